@@ -1,0 +1,663 @@
+==========================
+Alturas-SNCP interface
+==========================
+
+Alturas-SNCP takes the working and protect copies of up to ``NUM_ODU`` ODUs on two
+128-bit streams at its west edge, answers the egress mapper's slot requests at its east
+edge, and is configured and observed through a request and acknowledge register port on
+its south edge. This document gives what is seen at the ports and registers. How the
+block works inside is in the specification.
+
+All core-domain ports are sampled or driven by registers at the pins on ``clk_core``.
+Every input is driven by ``BUFx2_ASAP7_75t_R``, every output is loaded with 4 fF, and
+every input delay has a minimum of 0.
+
+
+Ports
+=====
+
+West edge
+---------
+
+Input delay 425 ps against ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``w_valid``
+     - in
+     - 1
+     - a working word is present in this cycle
+   * - ``w_slot``
+     - in
+     - 7
+     - tributary slot of the word, 0 to 79
+   * - ``w_fmark``
+     - in
+     - 1
+     - the word is the first word of an ODU frame
+   * - ``w_data``
+     - in
+     - 128
+     - the word
+   * - ``p_valid``, ``p_slot``, ``p_fmark``, ``p_data``
+     - in
+     - 1, 7, 1, 128
+     - the same for the protect copy
+   * - ``dst_valid``
+     - in
+     - 1
+     - a defect status update is present in this cycle
+   * - ``dst_odu``
+     - in
+     - 7
+     - ODU of the update
+   * - ``dst_w_sf``, ``dst_w_sd``
+     - in
+     - 1 each
+     - signal fail and signal degrade of the working copy
+   * - ``dst_p_sf``, ``dst_p_sd``
+     - in
+     - 1 each
+     - signal fail and signal degrade of the protect copy
+
+East edge
+---------
+
+Input and output delay 612 ps each against ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``eg_req_valid``
+     - in
+     - 1
+     - the mapper requests the next word of a slot
+   * - ``eg_req_slot``
+     - in
+     - 7
+     - slot of the request
+   * - ``eg_rsp_valid``
+     - out
+     - 1
+     - a response is present, 7 cycles after its request
+   * - ``eg_rsp_empty``
+     - out
+     - 1
+     - the response carries no word
+   * - ``eg_rsp_data``
+     - out
+     - 128
+     - the word, zero in an empty answer
+
+South edge
+----------
+
+Input and output delay 1.6 ns each against ``clk_cfg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_cfg``
+     - in
+     - 1
+     - register port clock, 250 MHz, asynchronous to ``clk_core``
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     - register port reset, active low, asserted asynchronously
+   * - ``cfg_req``
+     - in
+     - 1
+     - access request, held until acknowledged
+   * - ``cfg_we``
+     - in
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - in
+     - 16
+     - word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - one-cycle acknowledge
+   * - ``cfg_err``
+     - out
+     - 1
+     - the access had no effect, valid with ``cfg_ack``
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data, valid with ``cfg_ack``
+
+North edge
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - core clock, 1.0625 GHz (941 ps)
+   * - ``rst_core_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously
+   * - ``scan_clk``
+     - in
+     - 1
+     - scan clock, 100 MHz, used in shift only
+   * - ``test_mode``
+     - in
+     - 1
+     - both clock roots take ``scan_clk``, static in each mode
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, holds every clock gate open
+   * - ``scan_in``
+     - in
+     - 16
+     - chain inputs, input delay 3 ns against ``scan_clk`` in shift
+   * - ``scan_out``
+     - out
+     - 16
+     - chain outputs, output delay 3 ns against ``scan_clk`` in shift
+
+In the functional mode ``test_mode`` and ``scan_en`` are low. In shift both are high, the
+scan ports are the only ones in use, and the chains invert.
+
+
+Streams
+=======
+
+Words and frames
+----------------
+
+Each stream carries at most one word a cycle, with no back-pressure. Byte 0 of a word is
+``data[127:120]`` and byte 15 is ``data[7:0]``. A word with the frame marker set is word
+0 of an ODU frame, and its byte 6 (``data[79:72]``) is the MFAS, which rises by one per
+frame and wraps from 255 to 0. The block learns the frame length of each copy from the
+traffic, as the number of ODU words from one marker to the next. It must be between 16
+and 4,095 words and constant, and a real ODU frame of 16-byte words has 956. A copy is in
+multiframe after three markers in a row whose MFAS values each rise by one and whose two
+frame lengths are equal.
+
+Slot rules
+----------
+
+The following rules hold for each stream and for the egress requests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Rule
+     - Requirement
+     - When broken
+   * - calendar
+     - two words (or requests) for slots of one bank, ``s mod 8``, are at least 8 cycles
+       apart
+     - the word is dropped and counted, the request is answered empty and counted
+   * - slot range
+     - slot numbers are 0 to 79
+     - as for the calendar
+   * - order
+     - within each calendar round every slot of an ODU appears once, in increasing slot
+       number, on both streams and at egress
+     - not checked, words are misplaced
+   * - same slot
+     - both copies carry each word of an ODU in the same slot
+     - checked at every marker, see below
+
+The spacing of the calendar rule counts from the last word (or request) for that bank
+that was not refused. A refused word leaves the spacing as it was.
+
+The same-slot rule means that the two copies of any word of an ODU travel in slots of the
+same rank, where the rank is the slot's position among the ODU's slots in increasing
+number. The fabric keeps an ODU's slot phase on both paths.
+The block checks the rule at each marker. On a mismatch the pair is not hitless, the
+later copy stays out of service, ``ODU_STATUS`` shows the mismatch and ``ODU_COUNT``
+counts it.
+
+Delay between copies
+--------------------
+
+A pair is hitless while the copies are at most ``49 k`` ODU words apart, which is 49
+words of each slot, or 5.02 us at 1.25 Gb/s a slot. A longer pair is flagged as long and
+switches with a hit.
+
+The delay is measured from MFAS, which repeats every 256 frames. A pair whose true delay
+comes within ``49 k`` words of a nonzero multiple of 256 frames is therefore measured as
+short and taken as hitless. This is a known weakness. With real frames of 956 words that
+multiple is 244,736 words. With short test frames the true delay must stay below 128
+frames (2,048 words for 16-word frames), or it is measured wrong.
+
+A copy that aligns after the other one and lags it makes the reader fall back behind it
+before the pair is hitless (see `Egress requests and responses`_).
+
+
+Defect status
+=============
+
+A cycle with ``dst_valid`` high sets the four raw defects of ODU ``dst_odu`` to
+``dst_w_sf``, ``dst_w_sd``, ``dst_p_sf`` and ``dst_p_sd``. They hold until the next
+update of that ODU. Updates can come in any cycle, in any order of ODUs. An update for a
+disabled ODU, or for an ODU at or above ``NUM_ODU``, is ignored. A core reset clears every
+raw defect.
+
+The block filters each raw defect by the ``DEBOUNCE`` counts, counted in visits of the
+ODU, and acts on a new defect that would cause a switch after the ODU's hold-off time.
+A copy that is out of multiframe or not yet seeded counts as signal fail at once, with
+no debounce or hold-off.
+
+
+Egress requests and responses
+=============================
+
+The mapper may request a slot in every cycle, within the slot rules. Each request that is
+sampled while the core is ready gets one response, 7 cycles after the request is on the
+port, in request order. A data response has ``eg_rsp_empty`` low and carries the next
+word of the slot's ODU. Over the words of an ODU, the responses deliver the selected
+copy's words in order, each once, through hitless switches. An immediate switch, or a
+re-centre of the reader, skips or repeats words and is counted as a hit.
+
+.. list-table:: Example (slots 5 and 6 are in banks 5 and 6)
+   :header-rows: 1
+   :widths: 22 8 8 8 8 8 8 8 8 8 8
+
+   * - Cycle
+     - 0
+     - 1
+     - 2
+     - 3 to 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - ``eg_req_valid``
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``eg_req_slot``
+     - 5
+     - 6
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``eg_rsp_valid``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+   * - ``eg_rsp_empty``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+     - 0
+
+Here slot 5 belongs to an ODU in service and slot 6 is unmapped. In a cycle without a
+response ``eg_rsp_valid`` and ``eg_rsp_empty`` are low and ``eg_rsp_data`` is not
+specified.
+
+A request is answered empty, with zero data, when:
+
+1. it breaks the calendar rule or names a slot of 80 or more (counted in ``EG_DROP``);
+2. the slot is unmapped or its ODU is disabled;
+3. the ODU's reader is not loaded yet, because no copy has been in service;
+4. the reader is falling back behind a later copy and the ODU has a stall granted;
+5. the reader is loaded for that ODU in the cycle of the request.
+
+``EG_EMPTY`` counts every empty answer. Case 4 arises when the second copy of a pair
+aligns later than the live one and lags it. The reader then falls back by one word per
+stall, with at most one empty answer per ODU per comparator sweep (a pass over all
+``NUM_ODU`` contexts), until it trails the later copy by one word per slot. The pair is
+not hitless until then.
+
+While the core is not ready a request gets no response at all, and ``eg_rsp_valid``
+stays low 7 cycles later. Requests in flight when a core reset asserts get no response.
+
+
+Register port
+=============
+
+Protocol
+--------
+
+The master raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds
+all four until it sees ``cfg_ack`` high. ``cfg_ack`` is high for one cycle, with
+``cfg_err`` and ``cfg_rdata`` valid in that cycle. The master then drops ``cfg_req`` for
+at least one cycle. The port takes no new request until it has seen ``cfg_req`` low and
+its handshake with the core has finished. Every access completes within 64
+``clk_cfg`` cycles while both clocks run. ``cfg_rdata`` is zero for a write and for an
+access that ends in ``cfg_err``.
+
+.. list-table:: A read of ``ID`` (clk_cfg cycles, typical)
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Event
+   * - 0
+     - the master raises ``cfg_req`` with ``cfg_we`` = 0 and ``cfg_addr`` = 0x0000
+   * - 1
+     - the port holds the request and raises it to the core half
+   * - 2 to 4
+     - the core half decodes and answers, and its acknowledge crosses back
+   * - 5
+     - ``cfg_ack`` = 1, ``cfg_err`` = 0, ``cfg_rdata`` = 0x534E4350
+   * - 6
+     - the master drops ``cfg_req``
+   * - 7
+     - the master may raise the next request
+
+While the core is not ready the port answers at once, with ``cfg_ack`` and ``cfg_err``
+high in cycle 1. A write to ``ODU_CFG`` takes about 20 cycles longer, because the core
+walks the 80 slots before it completes.
+
+Register map
+------------
+
+Addresses are word addresses. Bits not listed read as 0 and ignore writes. Counters
+saturate, and a write of any value to a counter register clears it.
+
+.. list-table:: Global registers
+   :header-rows: 1
+   :widths: 11 13 8 15 53
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x534E4350
+     - [31:0] block identifier
+   * - 0x0001
+     - ``CONFIG``
+     - RO
+     - 0x00335050
+     - [7:0] ``NUM_ODU`` (value shown for 80), [15:8] slots (80), [23:16] ring words
+       (51)
+   * - 0x0002
+     - ``STATUS``
+     - RO
+     - 0x00000001
+     - [0] core ready (a read while not ready ends in ``cfg_err``, so it reads 1)
+   * - 0x0003
+     - ``TICK``
+     - RW
+     - 0
+     - [15:0] comparator sweeps per timer tick, minus one
+   * - 0x0004
+     - ``DEBOUNCE``
+     - RW
+     - 0
+     - [3:0] SF visits, [7:4] SD visits (0 acts at once)
+   * - 0x0008
+     - ``W_DROP``
+     - RW
+     - 0
+     - [15:0] working words refused (calendar, slot range), [31:16] working words of
+       unmapped slots or disabled ODUs
+   * - 0x0009
+     - ``P_DROP``
+     - RW
+     - 0
+     - the same for protect
+   * - 0x000A
+     - ``EG_DROP``
+     - RW
+     - 0
+     - [15:0] requests that broke the calendar or named a slot of 80 or more
+   * - 0x000B
+     - ``EG_EMPTY``
+     - RW
+     - 0
+     - [15:0] empty answers
+
+.. list-table:: Slot and ODU registers (``s`` < 80, ``o`` < ``NUM_ODU``)
+   :header-rows: 1
+   :widths: 11 15 8 8 58
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0100 + s
+     - ``SLOT_MAP[s]``
+     - RW
+     - 0
+     - [7] valid, [6:0] ODU carried in slot ``s``
+   * - 0x0200 + o
+     - ``ODU_CFG[o]``
+     - RW
+     - 0
+     - [0] enable, [1] revertive, [5:2] boundary power ``bpow`` (0 to 8), [15:8] hold-off
+       in ticks, [23:16] wait-to-restore in ticks
+   * - 0x0300 + o
+     - ``ODU_CMD[o]``
+     - RW
+     - 0
+     - [2:0] command: 0 clear, 1 lockout, 2 forced to protect, 3 forced to working,
+       4 manual to protect, 5 manual to working. A read returns the command in force.
+   * - 0x0400 + o
+     - ``ODU_STATUS[o]``
+     - RO
+     - 0
+     - see below
+   * - 0x0500 + o
+     - ``ODU_COUNT[o]``
+     - RW
+     - 0
+     - [7:0] switches, [15:8] hits, [23:16] slot phase mismatches. A write clears all
+       three.
+
+.. list-table:: ``ODU_STATUS`` fields
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [0]
+     - protect selected
+   * - [1]
+     - switch pending
+   * - [2]
+     - working in service (in multiframe and seeded)
+   * - [3]
+     - protect in service
+   * - [4]
+     - pair hitless
+   * - [5]
+     - pair long
+   * - [6]
+     - slot phase mismatch
+   * - [7]
+     - protect leads
+   * - [11:8]
+     - filtered defects {protect SD, protect SF, working SD, working SF}
+   * - [14:12]
+     - request in force: 0 NR, 1 WTR, 2 MS, 3 SD, 4 SF, 5 FS, 6 LO
+   * - [31:16]
+     - delay between the copies in ODU words, while both are seeded, else 0
+
+The switch boundary is a frame whose MFAS is a multiple of ``2^bpow``. A timer tick is
+``TICK + 1`` sweeps. The request priorities, from lockout down to no request, and the
+effect of each command are given in the specification's section on protection
+switching.
+
+Writing ``ODU_CFG`` walks the 80 slots to find the ODU's slot count and the rank of each
+of its slots, and completes after the walk. Enabling an ODU starts its positions,
+tracking and reader from reset values. Disabling it clears its state in every unit,
+counters and any pending switch included, and returns its selection to working. A
+command or defect update for a disabled ODU has no effect.
+
+Errors
+------
+
+An access that ends in ``cfg_err`` has no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Example
+   * - unmapped address
+     - 0x0005, 0x000C, 0x0600
+   * - index out of range
+     - ``SLOT_MAP`` at 0x0150, ``ODU_CFG`` at 0x0200 + ``NUM_ODU``
+   * - write to a read-only register
+     - ``ID``, ``CONFIG``, ``STATUS``, ``ODU_STATUS``
+   * - ``SLOT_MAP`` write with valid set naming an ODU at or above ``NUM_ODU``
+     - 0x0000_00D0 written to slot 3 with ``NUM_ODU`` = 80
+   * - ``SLOT_MAP`` write while the slot's old ODU or the new ODU is enabled
+     - remapping a slot of a live ODU
+   * - ``ODU_CFG`` write with ``bpow`` above 8
+     - 0x0000_0024
+   * - ``ODU_CMD`` write with code 6 or 7
+     - 0x0000_0007
+   * - any access while the core is not ready
+     - during a core reset and the context sweep after it
+
+Slots are therefore mapped while their ODU is disabled, and one enable write then takes
+the complete slot set into use.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - both streams and an egress request reach one bank in one cycle
+     - The egress read goes first and keeps its 7-cycle latency. Both writes queue. The
+       order of the two writes is free, because the write rules never give both copies
+       one address within a round. A read of a word with a write queued or in flight
+       returns that write's data.
+   * - two writes to one 256-bit line overlap
+     - Both halves are kept.
+   * - a register write changes ``ODU_CFG`` (revertive, ``bpow``, hold-off, WTR) while a
+       switch is pending
+     - The pending switch keeps its boundary. The new values apply from the next
+       decision.
+   * - an ``ODU_CFG`` write disables an ODU with a switch pending
+     - The switch is dropped and the ODU returns to reset values, selection working.
+   * - a command is written while a switch is pending
+     - The write completes normally. The command is taken at the first visit after the
+       switch completes.
+   * - a command and a defect change reach one ODU together
+     - Both are evaluated at the same visit, by priority.
+   * - a counter is cleared in the cycle it counts
+     - The order is free. The counter reads 0 or 1 afterwards.
+   * - a ``SLOT_MAP`` write while the old or new ODU is enabled
+     - ``cfg_err``, no effect.
+   * - words of a slot arrive while its ODU's ``ODU_CFG`` enable write is in progress
+     - They are dropped as unprovisioned until the write completes.
+   * - the reader of an ODU is loaded and a request for that ODU arrives in the same cycle
+     - The load wins. The request is answered empty.
+   * - two defect updates for one ODU in consecutive cycles
+     - The later one holds.
+   * - an access while the core is in reset or sweeping
+     - ``cfg_err``, answered at once by the register port.
+   * - an access in flight when a core reset asserts
+     - It completes with ``cfg_err``, or with an ordinary acknowledge if the core had
+       answered first. Either way the reset clears the configuration.
+   * - an access while ``rst_cfg_n`` is low
+     - No acknowledge. If the master holds ``cfg_req``, the access is taken once the
+       port has settled after the reset.
+   * - an access in flight when a cfg reset asserts
+     - No acknowledge for it. A write may or may not have taken effect, and the master
+       repeats it.
+   * - an ingress word, egress request or access in the first cycle after the core is
+       ready
+     - Taken as usual. The configuration is at reset values, so words are unprovisioned
+       and requests are answered empty.
+
+
+Reset as seen at the ports
+==========================
+
+Core reset
+----------
+
+``rst_core_n`` low resets the whole core domain, configuration included. The core is
+ready again at most 160 ``clk_core`` cycles after ``rst_core_n`` rises (two synchronizer
+cycles, 8 more cycles of reset, a 128-cycle clear of the context memories and a cycle to
+flag it). ``clk_core`` must run during that time. Until the core is ready:
+
+* no ingress word is taken, and none is counted;
+* no egress request gets a response;
+* every register access completes with ``cfg_err``.
+
+The register port's clk_cfg half is not reset and keeps answering. ``STATUS`` reads 1
+from the first access that completes without error.
+
+Cfg reset
+---------
+
+``rst_cfg_n`` low resets only the register port's clk_cfg half. ``cfg_ack`` stays low
+while the reset is asserted and until its synchronized release, and the port then waits
+until its handshake with the core is idle, a few cycles, before it takes a request.
+Traffic, configuration, status and counters are untouched.
+
+At power-up both resets must be applied with their clocks running.

@@ -1,0 +1,1004 @@
+==========================
+Alturas-SNCP specification
+==========================
+
+Alturas-SNCP is the hitless 1+1 subnetwork connection protection selector of one 100G
+slice. Every ODU of the slice reaches the block twice, as a working and a protect copy
+that crossed the network on different paths. We hold the copy that arrives first in a
+slot-interleaved buffer until the later copy catches up, so that both copies of a word
+land at the same address. The egress mapper reads one stream out of that buffer, and an
+ODU can move from one copy to the other at a multiframe boundary without losing or
+repeating a word.
+
+The block is one flat level in ASAP7 at 1.0625 GHz (941 ps), with about 48,000 cells,
+eight 256 x 256 bank macros and two 128 x 64 context macros. What is seen at its ports
+and registers is given in the interface specification. This document describes how the
+block works inside, where it sits on the die and how its budgets were sized.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 18 42
+
+   * - Unit
+     - Instances
+     - Clock
+     - Job
+   * - ingress
+     - ``u_ingress_w``, ``u_ingress_p``
+     - ``gclk_ing_w``, ``gclk_ing_p``
+     - port registers, calendar check, slot lookup, per-ODU positions, write decision,
+       bank write requests
+   * - context pipeline and SRAM
+     - one in each ingress unit
+     - as its ingress unit
+     - frame tracking at each marker, comparator state, one ``ram_1r1w_128x64`` each
+   * - comparator
+     - ``u_cmp``
+     - ``gclk_cmp``
+     - time-sliced over ODUs, names the lead copy and the delay, seeds later copies,
+       supervises the reader
+   * - arbiter
+     - ``u_arb``
+     - ``gclk_cmp``
+     - debounce, hold-off, wait-to-restore, commands, switch decision and boundary
+   * - bank controller
+     - ``u_bank0`` to ``u_bank7``
+     - ``gclk_bank0`` to ``gclk_bank7``
+     - write queue, read-merge-write of 256-bit lines, egress reads, macro pin and
+       capture registers
+   * - selector
+     - ``u_sel``
+     - ``gclk_sel``
+     - egress request pipeline, per-ODU reader, read return, east port registers
+   * - register port
+     - ``u_cfg_port``
+     - ``clk_cfg``
+     - request and acknowledge on the south edge, crossing to the core half
+   * - register file
+     - ``u_regs``
+     - ``clk``, rows gated
+     - slot map, per-ODU configuration, commands, status and counters
+   * - clocking and reset
+     - ``u_clocks``
+     - roots
+     - root muxes, twelve regional gates, reset synchronizers and stretch
+
+Each unit receives the ungated core clock ``clk``, a gated clock and the
+synchronous reset ``rst``. Units do not build clocks. Port registers, gate
+enables, reset synchronizers and the calendar spacing counters run on ``clk``.
+
+Ingress
+-------
+
+An ingress unit handles one stream in four stages. P0 holds the port registers on the
+ungated clock and checks the calendar rule with eight 3-bit spacing counters, one for
+each bank. I1 looks up the slot's ODU, its rank and the ODU's slot count ``k`` in the
+register file. I2 updates the ODU's position, handles a frame marker, checks the switch
+boundary and decides whether the word is written. I3 registers the bank write request
+(bank, word address and data), which enters the bank controller's queue at the next
+edge. Two words of one ODU in consecutive cycles are handled by a bypass in I2.
+
+A word is refused in P0 if it breaks the calendar rule, names a slot of 80 or more, or
+arrives while the core is not ready. The first two cases are counted. Words of unmapped
+slots or disabled ODUs pass P0 and are dropped in I1, counted apart.
+
+Context pipeline and SRAM
+-------------------------
+
+Each ingress unit keeps one 64-bit context word per ODU in its ``ram_1r1w_128x64``. A
+marker reads the word in C0, updates it in C1 and writes it back in C2. Markers of
+different ODUs can come back to back, so the read and write ports are both needed in
+one cycle. An operation on the same ODU within two cycles takes the result of the one
+ahead of it from the C1 or C2 register instead of the SRAM, which still holds the old
+word.
+
+The comparator uses the same pipeline. Its operations (a read, or a merge of its flags
+and of a frame-count offset) enter only in a cycle without a marker operation, and go
+through the same bypass. The tracker and the comparator therefore do not write back a
+stale copy of each other's fields.
+
+.. list-table:: Context word
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [1:0]
+     - tracker state (no marker yet, reference marker, one good step, in multiframe)
+   * - [4:2]
+     - consecutive bad MFAS values while in multiframe
+   * - [20:5]
+     - frame count ``fc`` (low 8 bits follow MFAS, upper 8 bits count its wraps)
+   * - [32:21]
+     - frame length ``F`` in ODU words
+   * - [33]
+     - frame length valid
+   * - [49:34]
+     - word number ``N_mk`` of the last marker
+   * - [56:50]
+     - slot rank of the last marker
+   * - [60:57]
+     - comparator flags {mismatch, long, hitless, lead}
+   * - [63:61]
+     - zero
+
+After a core reset both context SRAMs are cleared one entry a cycle, 128 cycles in all,
+before the core is ready.
+
+Frame tracking
+~~~~~~~~~~~~~~
+
+A marker word carries MFAS in byte 6 (``data[79:72]``). The frame length is the number
+of ODU words from one marker to the next, learnt from the traffic. A copy goes into
+multiframe after three markers in a row whose MFAS values each rise by one and whose two
+frame lengths are equal, and ``F`` is then fixed. In multiframe, three markers in a row
+with a wrong MFAS take the copy out, and so does a single frame of another length,
+because words were lost or added. Leaving multiframe clears the side's ``aligned`` and
+``seeded`` flags for that ODU, and the copy stops writing.
+
+Comparator
+----------
+
+The comparator visits the enabled ODUs in turn. A pass over all ODU indices is a sweep,
+and disabled ODUs are skipped quickly but still count in it. At a visit it reads both
+sides' context words through free slots of their pipelines and samples both sides'
+positions in the same cycle, so the snapshot is coherent. It then seeds a copy where
+needed, computes the delay, and writes its flags back by merge operations. Each visit
+ends with a one-cycle bundle to the arbiter, which processes that ODU at once.
+
+With both copies seeded, the delay is ``d = N_W - N_P`` (signed, 16 bits) in ODU words.
+The lead copy is protect when ``d < 0``. A pair is long when ``|d| > 49 k``. It is
+hitless while both copies are aligned and seeded, their slot phase matches, it is not
+long and the reader has no fall-back left to do. The comparator grants the lead side's
+``permit`` only while the pair is hitless.
+
+If the pair is not hitless and the reader's trail behind the selected copy
+(``N_sel - Nr``) lies outside ``[k, 50 k]``, the comparator re-centres the reader on the
+selected copy. This is a hit and is counted.
+
+Arbiter
+-------
+
+The arbiter keeps the protection state of each ODU and is described under
+`Protection switching`_.
+
+Bank controller
+---------------
+
+A bank controller takes at most one egress read and one write from each ingress side in
+a cycle. Egress reads go first. Writes wait in a queue of four entries, and an assertion
+checks that it does not overflow (two are enough, see `Bank queue depth`_). Each write is
+a read-merge-write of its 256-bit line. A write that reaches a line between another
+write's line read and its write-back merges that write's data, and an egress read of a
+word with a write queued or in flight returns that write's data. The address, enable,
+write-enable and write-data registers sit at the macro pins, and the read data is
+captured beside the macro.
+
+Selector
+--------
+
+The selector answers egress requests through a fixed pipeline of 7 cycles (see
+`Egress path`_). It keeps a reader for every ODU (round ``Rr``, rank ``last_pr``, word
+number ``Nr`` and a valid bit), loads it from one side's position when the comparator or
+the arbiter asks, and returns an empty answer for a stall, an unmapped slot, a disabled
+ODU or a reader that is not loaded.
+
+Register port and register file
+-------------------------------
+
+The register port's clk_cfg half talks to the master and crosses each access to the
+register file with a four-phase handshake. The register file runs on the ungated core
+clock, and its rows sit behind clock gates of their own that open for a write to that
+row. An access goes through decode, lookup, check and execute, one cycle each. A write
+to ``ODU_CFG`` then walks the 80 slots once to compute the ODU's slot count ``k`` and the
+rank of each of its slots, in increasing slot number, before it completes. The crossing
+is described under `Register port crossing`_.
+
+
+Slot buffer
+===========
+
+Layout
+------
+
+Slot ``s`` lives in bank ``s mod 8``, so each bank holds ten slots. Each slot owns a ring
+of 51 words of 128 bits, packed at word address ``(s div 8) * 51 + index`` in its bank.
+A bank line of 256 bits holds two neighbouring words. The word at address ``a`` is in
+line ``a >> 1`` and half ``a & 1``, where half 0 is bits 127:0. Ten rings take 510 of the
+bank's 512 words, so five lines of each bank are shared by two rings. The buffer holds
+4,080 words (63.75 KiB of the 64 KiB).
+
+For example, a word of slot 13 with ring index 7 goes to bank 5 at address
+``1 * 51 + 7 = 58``, which is half 0 of line 29.
+
+Words are stored by the slot they arrive in. Both copies must carry each word of an ODU
+in the same slot, which the interface specification makes an input requirement and the
+comparator checks at every frame.
+
+Positions
+---------
+
+Each side keeps, for every ODU ``o``, a round ``R[o]`` (0 to 50), the rank ``last_p[o]``
+of the last word taken, the 16-bit word number ``N[o]`` of that word and the flags
+``aligned[o]`` and ``seeded[o]``. The rank of a slot is its position, in increasing slot
+number, among the ``k`` slots of its ODU. Within one calendar round every slot of an ODU
+appears once in that order.
+
+A word of ODU ``o`` in a slot of rank ``p`` starts a new round when ``p`` is not above
+the last rank taken::
+
+    round  = (p <= last_p[o]) ? (R[o] + 1) mod 51 : R[o]
+    R[o]   = round
+    last_p[o] = p
+    N[o]   = N[o] + 1
+
+Its ring index is ``round``. A disabled ODU holds ``R = 0``, ``last_p = 127`` (none),
+``N = 0`` and both flags clear, so the first word taken starts round 1. For a 3-slot ODU,
+ranks 0, 1, 2, 0, 1, 2 give rounds 1, 1, 1, 2, 2, 2.
+
+Acquisition
+-----------
+
+Both copies must agree on where a word goes, so their rounds must count from one base.
+The first copy of a pair to reach multiframe is marked seeded as it stands. Its indices
+start wherever its first word put them, and the reader is loaded from it.
+
+A copy ``Y`` that aligns later, or realigns after an outage, is seeded from the seeded
+copy ``X``. The delay is measured between the two copies' markers of one frame, which
+MFAS identifies::
+
+    df = signed8(mfas_X - mfas_Y)
+    d  = df * F + (N_X - N_mk_X) - (N_Y - N_mk_Y)
+
+``d`` is positive when ``X`` is ahead. It depends only on MFAS and the words counted
+since each side's marker, not on the upper count bits that each stream keeps for
+itself. The comparator then divides ``|d|`` by ``k`` sequentially, ``|d| = q k + r``
+with ``0 <= r < k``, one quotient bit a cycle. For ``d >= 0`` the target position of
+``Y`` is::
+
+    last_p = (last_p_X - r) mod k
+    R      = R_X - q - (last_p_X < r ? 1 : 0)      (mod 51)
+
+and for ``d < 0`` it is ``last_p = (last_p_X + r) mod k`` and
+``R = R_X + q + (last_p_X + r >= k ? 1 : 0)``. The target ``N`` is ``N_X - d``. If the
+target rank differs from ``Y``'s rank at the snapshot, the copies do not carry a word
+in the same slot. The pair is then marked mismatched, the mismatch is counted and ``Y``
+stays unseeded. Otherwise the differences are added to ``Y``'s live ``R`` and ``N``
+(additions commute with words taken since the snapshot), ``Y`` is marked seeded and the
+upper count difference is merged into ``Y``'s context word.
+
+As an example, take ``k = 4`` with ``X`` at round 10, rank 1, and ``Y`` 9 words behind.
+Then ``q = 2`` and ``r = 1``, so ``Y`` must stand at rank 0 of round 8. Counting nine
+words back from round 10, rank 1, through ranks 0, 3, 2, 1, 0, 3, 2, 1 and 0 ends there
+too.
+
+If the new copy is behind the reader's target, the reader must fall back by ``d`` words
+before the pair is hitless. The comparator then grants one stall per visit, and each
+stall answers one request of that ODU empty without advancing the reader. A reader
+therefore falls back by at most one word per ODU per sweep, and the pair stays not
+hitless until the reader trails the later copy by its fill margin.
+
+A measured delay is reliable while the copies are less than 128 frames apart. A pair a
+multiple of 256 frames apart (plus a short delay) reads as a short pair. This is a known
+weakness, listed in the design review.
+
+Write rules
+-----------
+
+The selected copy writes every word. The other copy writes only while it leads inside a
+live window, so its words are in place early and are overwritten by the selected copy's
+identical words before the reader gets to them. For a word of side ``X`` and ODU ``o``,
+with ``Y`` the other side, I2 decides:
+
+1. ``X`` not aligned or not seeded: no write.
+2. ``X`` in the selected role: write.
+3. Otherwise write only if ``permit_X[o]`` is set and the live window holds. With ``i``
+   the word's ring index and ``n_Y`` the index ``Y``'s next word at rank ``p`` will take,
+   ``lead = (i - n_Y + 1) mod 51`` must satisfy ``2 <= lead <= 49``.
+
+The upper bound keeps the unselected copy off the words that the reader still needs (see
+`Delay limit`_). The lower bound keeps a full round between the two copies' writes of
+one word, because ``Y``'s position reaches ``X``'s I2 a cycle or two late and the two
+writes must not race. A standby copy that loses a few words falls behind its count,
+so its next words fail the window instead of overwriting selected words, and the frame
+length check at its next marker takes it out of multiframe.
+
+Read-merge-write
+----------------
+
+The macro has no write mask, so every write reads its line, replaces one half and writes
+the line back. Two writes to one line can overlap, for example a lag copy finishing the
+even word of a line while the lead copy starts the odd word after a switch. The bank
+controller therefore merges any write that reaches a line between another write's read
+and write-back into the pending line, in arrival order. Without this the later
+write-back restores the earlier half and loses a word.
+
+Reader
+------
+
+The reader trails the later copy by a fill margin of one word per slot (``FILL = 1``),
+so that a word is in place whatever the phase of the egress request within the round. A
+load from side ``X`` sets::
+
+    Rr     = (R_X - 1) mod 51
+    last_pr = last_p_X
+    Nr     = N_X - k
+
+and each request that is answered advances the reader by the same round rule as a
+write. The request for a slot reads address ``(s div 8) * 51 + round`` in bank
+``s mod 8``. If the request reaches the bank before the word's write-back, the bank
+controller forwards the queued data.
+
+Bank queue depth
+----------------
+
+Both streams and the egress requests follow the slice calendar, so two words (or
+requests) for slots of one bank are at least 8 cycles apart. Each write takes two port
+cycles (its line read and its write-back) and each egress read one, so a bank is asked
+for at most five accesses in any 8 cycles (one read, and two for the word of each
+stream).
+
+The queue bound follows from that. Take a write ``A`` of one stream that enters the
+queue of bank ``b`` in cycle ``a``. Until ``A`` issues its line read, the port can be
+taken only by:
+
+1. one egress read, because requests for bank ``b`` are at least 8 cycles apart;
+2. the line read and write-back of the other stream's write, if it entered first;
+3. the write-backs of both streams' previous words for ``b``, which entered at
+   ``a - 8`` or earlier and had issued their reads before ``a``.
+
+That is at most five port cycles, so ``A`` issues its line read by cycle ``a + 6`` at the
+latest. The same stream's next word for bank ``b`` arrives at ``a + 8`` at the earliest,
+so the queue never holds more than one write of each stream. Two entries are enough.
+The controller has four, and the workload run should show at most two in use.
+
+Delay limit
+-----------
+
+Take ``d`` as the delay between the copies in ring words (words of one slot) and ``f``
+as the reader's fill. In the round in which the lag copy writes its word ``L`` of a
+slot, the reader is due to deliver word ``L - f``, and its request may come after the
+lead copy has already written word ``L + d``. Words ``L - f`` to ``L + d`` must then
+all stand in the ring at once::
+
+    d + f + 1 <= 51,   so   d <= 50 - f = 49   for f = 1
+
+A slot of 1.25 Gb/s carries a 128-bit word every 102.4 ns, so 49 ring words are
+5,017.6 ns, or 5.02 us. In ODU words the limit is ``49 k``. A longer pair is flagged.
+Only the selected copy then writes, and a switch re-centres the reader, which is a hit.
+
+
+Protection switching
+====================
+
+Requests and priorities
+-----------------------
+
+Per ODU, the arbiter combines the defect status input, the service state of each copy
+and the operator's command into one request, and at each visit decides the selection.
+A copy that is not aligned and seeded is out of service and counts as signal fail at
+once, without debounce or hold-off, because it has stopped writing. The defects from
+the status input pass through debounce and, where they would cause a switch, hold-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 50 30
+
+   * - Request
+     - Code
+     - Condition
+     - Selection
+   * - LO
+     - 6
+     - lockout command
+     - working
+   * - FS
+     - 5
+     - forced switch command FS-P or FS-W
+     - the named copy
+   * - SF
+     - 4
+     - signal fail (filtered, or out of service) on one copy only
+     - the other copy (no change if both have failed)
+   * - SD
+     - 3
+     - signal degrade on one copy, the other free of SF and SD
+     - the other copy
+   * - MS
+     - 2
+     - manual switch command MS-P or MS-W, the named copy free of SF and SD
+     - the named copy
+   * - WTR
+     - 1
+     - revertive ODU on protect after a defect switch, working clear
+     - working when the timer expires
+   * - NR
+     - 0
+     - none of the above
+     - no change
+
+Debounce, hold-off and wait-to-restore
+--------------------------------------
+
+A filtered defect takes a new raw value only after the raw value has differed from it
+on ``DEBOUNCE`` consecutive visits of the ODU (SF and SD have separate 4-bit counts,
+and 0 means at once). Timers count ticks. A tick is ``TICK + 1`` sweeps and is the same
+for all ODUs. A new SF or SD that would cause a switch is acted on after it has lasted
+``hold-off`` ticks (0 means at once).
+
+A revertive ODU that switched to protect because of a defect on working starts its
+wait-to-restore timer when working is clear again. After ``WTR`` ticks it selects
+working. A new defect on working stops the timer. A non-revertive ODU stays on protect.
+
+Commands
+--------
+
+``ODU_CMD`` holds one command per ODU. Lockout and forced switch hold until cleared or
+replaced. A manual switch is cleared when an SF or SD request takes over. A command is
+stored when written, and the arbiter evaluates it at the ODU's next visit. While a switch
+is pending, no new decision is taken for that ODU, and commands and defects are
+re-evaluated at the first visit after the switch completes.
+
+Hitless switch
+--------------
+
+A switch is hitless when the comparator reports the pair hitless and both copies are
+aligned. The arbiter then chooses the boundary frame ``B``, the smallest multiple of
+``2^bpow`` not below the lead copy's last marker MFAS plus 2 (mod 256). The extra frame
+gives the decision time to reach both ingress units before the lead copy's marker of
+``B`` arrives. It sets ``pending`` and the new side. The boundary word ``n_M`` is the
+marker word of frame ``B``, which has the same word number on both copies once they are
+seeded.
+
+Each ingress unit reports ``passed`` when its I2 sees a marker with
+``signed8(mfas - B) >= 0``. That marker word and all later words of that side take the
+new role. When both sides have passed, the selection changes, ``pending`` clears and
+the switch counter rises. The result is that the old copy writes, as the selected copy,
+only words before ``n_M``, and the new copy writes every word from ``n_M`` on. Beside
+that, either copy writes only as an unselected lead inside the live window.
+
+Both directions work the same way. Take an ODU on 4 slots with working 10 ring words
+(40 ODU words) ahead of protect.
+
+* From protect (lag) to working (lead). Working reaches ``B`` first and writes every word
+  from ``n_M`` on as the selected copy. Protect keeps writing the 40 words before
+  ``n_M`` until it reaches its marker of ``B``, and then, being behind, stops. In the
+  slots where word ``n_M - 1`` of protect and word ``n_M`` of working share a line, the
+  same-line merge keeps both halves.
+* From working (lead) to protect (lag). Working reaches ``B`` first. Its words from
+  ``n_M`` on are unselected lead words written inside the live window, as protect's were
+  before. When protect reaches ``B`` it writes every word from ``n_M`` on, overwriting
+  working's copies before the reader gets to them.
+
+In both cases the reader keeps trailing the later copy, protect, by one word per slot, so
+it reads each word once and a switch back is possible at the next boundary.
+
+Immediate switches
+------------------
+
+A switch that is not hitless (pair long, mismatched or still falling back, or the
+selected copy out of service) takes effect at once. Both roles flip, the reader is
+re-centred on the new copy, and both the switch and the hit counters rise. A pending
+switch whose copy leaves service is completed the same way. Counters are 8 bits and
+saturate.
+
+
+Egress path
+===========
+
+A request is answered 7 cycles after it is on the port, with data, or empty. The
+response registers are ungated and sit at the east pins, and the pipeline between runs
+on the selector's and the banks' gated clocks.
+
+.. list-table:: Egress pipeline (cycle 0 is the request on the port)
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Cycle
+     - Work in the cycle
+     - Register loaded at its end
+   * - 0
+     - request on the east pins
+     - request register E0 (ungated, at the pins)
+   * - 1
+     - slot to ODU and rank, ODU to reader state, round and word address
+     - read address register E1 (selector)
+   * - 2
+     - address crosses to the bank
+     - bank address register (macro pins)
+   * - 3
+     - macro pins stable
+     - macro read
+   * - 4
+     - read data valid 240 ps after the edge, half select
+     - capture register (beside the bank)
+   * - 5
+     - capture register to the east strip, select among eight banks
+     - return register (east strip)
+   * - 6
+     - return register to the pins
+     - response register (ungated, at the pins)
+   * - 7
+     - response on the east pins
+     -
+
+The planned latency was 6 cycles, with the lookup driving the bank address register
+directly. A read crosses the block there and back, and each crossing needs a cycle of
+its own. The lookup is two 80-way selections in series (slot to ODU and rank, then ODU to
+reader state), a compare and two small additions, about 650 to 700 ps at SS with
+clock-to-output and setup, so it fills cycle 1 by itself. The bank address registers
+stand at the middle of each bank's pin edge, up to about 250 um from the selector, 170 um
+of it over banks where no repeater can stand. So the address is registered in the
+selector (E1) and crosses the block in cycle 2. On the way back the capture registers of the
+channel beside the west banks sit about 140 um from the east strip, behind three bank
+columns, and the response register can take no logic because the east output leaves
+301 ps. The return register therefore keeps a cycle to itself. That gives 7 cycles, one
+under the mapper's bound of 8.
+
+
+Register port crossing
+======================
+
+The clk_cfg half captures a request and raises ``xreq`` with ``xwe``, ``xaddr`` and
+``xwdata`` held. The core half synchronizes ``xreq`` with two flops, performs the access,
+and raises ``xack`` with ``xerr`` and ``xrdata`` held until ``xreq`` falls. The clk_cfg
+half synchronizes ``xack``, pulses ``cfg_ack`` for one cycle, drops ``xreq`` and waits
+for ``xack`` to fall and for the master to drop ``cfg_req`` before it takes another
+request. Each held word is read only after the synchronized level that qualifies it, and
+every path between the two clocks is bounded to one clk_core period (941 ps) with no
+hold check. That bound is no longer than the one cycle that a two-flop synchronizer
+adds on either side.
+
+The core's readiness crosses the other way through a synchronizer. While the
+synchronized ready level is low, the clk_cfg half answers a request itself with
+``cfg_err`` and does not raise ``xreq``. The core half also answers any request that it
+sees while not ready with ``xerr``, so a request that was in flight when a core reset
+arrived completes with ``cfg_err`` after the reset and is not carried out on the
+cleared configuration.
+
+
+Clocks, resets and modes
+========================
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Clock
+     - Pin
+     - Period
+     - Clocks
+   * - clk_core
+     - north
+     - 941 ps
+     - everything but the register port's clk_cfg half, through root mux
+       ``u_clocks.u_core_mux``
+   * - clk_cfg
+     - south
+     - 4 ns
+     - the register port's clk_cfg half, through root mux ``u_clocks.u_cfg_mux``
+   * - scan_clk
+     - north
+     - 10 ns
+     - every scan flop in shift, taken by both root muxes when ``test_mode`` is high
+
+``func`` holds ``test_mode`` and ``scan_en`` low. ``shift`` holds both high, so both
+roots take scan_clk and all clock gates are held open through its test enable.
+
+Core reset alone
+----------------
+
+``rst_core_n`` asserts asynchronously and is released through a two-flop synchronizer on
+the core clock. The synchronous reset ``rst`` then stays high for 8 more cycles, because
+a synchronous reset needs clock edges and the clock may have been stopped while
+``rst_core_n`` was low. While ``rst`` is high all regional gates are open, so each flop
+behind a gate sees the reset. The gate enable flops come out of reset set, so each region
+keeps its clock for the first edge after ``rst`` falls.
+
+A core reset clears the whole core, configuration included. After ``rst`` falls the two
+context SRAMs are swept clear in 128 cycles, and the core becomes ready in the cycle
+after the sweep. Until then no ingress word is taken (and none is counted), no egress
+request is answered, and every register access completes with ``cfg_err``. The clk_cfg
+half is not reset, so the register port keeps answering.
+
+Cfg reset alone
+---------------
+
+``rst_cfg_n`` also asserts asynchronously and is released through a second synchronizer.
+It clears only the clk_cfg half of the register port. ``cfg_ack`` is held low while the
+reset is asserted and until its synchronized release. An access that was in flight may
+still be carried out by the core half, which then withholds its acknowledge so that it
+is not taken for a later request's. After the release, the clk_cfg half waits until
+``xack`` has been low for three cycles before it takes a request. Traffic and
+configuration are untouched.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is sized at 53% utilization (macros and cells over the core area) with an
+aspect of 1.4:1, long side north to south::
+
+    A_core = (A_macro + A_cell) / 0.53
+    W = sqrt(A_core / 1.4),   H = 1.4 W
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Area (um2)
+     - Note
+   * - eight banks, 33.25 x 84 um
+     - 22,344
+     -
+   * - two context SRAMs, 16.72 x 21.6 um
+     - 722
+     -
+   * - macros, ``A_macro``
+     - 23,066
+     -
+   * - cells at the first estimate
+     - 8,000
+     - W x H = 205 x 287 um
+   * - **cells, A_cell, from the first synthesis**
+     - **from the first synthesis**
+     - **W x H from the first synthesis**
+
+The bank band sets a floor on the width. Four bank columns, two pin channels and the east
+strip take ``4 x 33.25 + 2 x 24 + 20 = 201`` um, so the width stays near 205 um and a
+larger cell area mostly deepens the north and south bands.
+
+Bank band and channels
+----------------------
+
+The eight banks form two rows of four across the middle of the core, a band
+``2 x 84 = 168`` um tall (about 170 um with spacing) that splits the core into a north
+and a south band, each about 60 um deep at 290 um. From west to east the columns are
+placed MY, R0, MY, R0. The macros' pins are on one long edge on M4, so the first two
+columns face a pin channel A between them and the last two a channel B. The first column
+stands at the west edge of the core, with no strip beside it.
+
+Each channel holds the controllers and gates of the four banks that face it. A
+controller has about 670 flops with a queue of two (266 macro pin registers, 128
+capture, two queue entries of 137) and about 940 with the four entries it has, about
+350 to 430 um2 with its logic. Four of them take 1,400 to 1,720 um2. A 24 um channel
+is 4,032 um2 over the band, or about 3,500 um2 once pin access along both macro edges is
+kept free, so the controllers fill 40 to 49% of it before the tree, hold buffers, scan
+and repair. The channel also carries the 2,092 macro pins of its four banks on M4.
+We chose 24 um so that the channel stays routable after those additions.
+
+East strip
+----------
+
+A strip of about 20 um east of the last column carries the eight-way read return, the
+return register and the east port registers. Write data reaches channel A over the first
+column on M6 and M7.
+
+North and south bands
+---------------------
+
+The north band holds the clock pin and root mux at its centre, the working ingress and
+its context SRAM at its west end, and the comparator and arbiter. The south band holds
+the protect ingress and its context SRAM at its west end, the register port and register
+file under their pins, and the selector's request side toward the east.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 10 35
+
+   * - Edge
+     - Groups
+     - Pins
+     - Placement
+   * - west
+     - working stream, defect status
+     - 149
+     - west end of the north band, M4 and M6
+   * - west
+     - protect stream
+     - 137
+     - west end of the south band, M4 and M6
+   * - east
+     - egress requests and responses
+     - 138
+     - centred on the bank band, M4 and M6
+   * - south
+     - register port, clk_cfg, rst_cfg_n
+     - 86
+     - under the register port, M5 and M7
+   * - north
+     - clocks, reset, test and scan
+     - 37
+     - at the centre, M5 and M7
+
+West pins sit on the ends of the bands because the bank band reaches the west edge. At
+four M4 tracks a pin, a 60 um band end holds over 300 pins on M4 alone. Only R0 and MY
+are used, so all macro pins stay on M4 facing a channel. Signals and clocks stay on M1
+to M7.
+
+
+Timing budgets
+==============
+
+Port budgets count from the mean clock arrival at the port registers, which must lie
+within 30 ps of the mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 20 20 25
+
+   * - Edge
+     - Clock
+     - Outside
+     - Inside
+     - Consequence
+   * - west inputs
+     - clk_core
+     - 425 ps
+     - 941 - 425 - 28 = 488 ps
+     - register near the edge, no logic ahead of it
+   * - east inputs and outputs
+     - clk_core
+     - 612 ps each
+     - 941 - 612 - 28 = 301 ps
+     - register within about 10 um of its pin, a buffer at most
+   * - south inputs and outputs
+     - clk_cfg
+     - 1.6 ns each
+     - 4000 - 1600 - 28 = 2,372 ps
+     - registers under the pins
+   * - scan in and out (shift)
+     - scan_clk
+     - 3 ns each
+     - 10000 - 3000 - 28 = 6,972 ps
+     - none
+
+On the east edge the 301 ps must hold an RVT clock-to-output of about 90 ps at SS, a
+buffer, up to 30 ps of arrival off the mean, 5% OCV and setup. About 120 ps is left for
+wire, so the registers stay next to the pins and take no logic. The mapper's schedule
+allows no repeater flop, so the 612 ps outside cannot be moved.
+
+The SRAM read takes 218 ps typical, or 240 ps derated, and is captured in the channel
+beside the bank.
+
+Early SRAM clock
+----------------
+
+The clock pins of all ten SRAMs are tapped ahead of the registers that drive them, by at
+least 30 ps at FF (about 50 ps at SS). The macros want 50 ps of input hold. With the
+early clock and an RVT clock-to-output of about 35 to 45 ps at FF, most of that hold
+comes from the tree instead of from buffers in the channels. The macro pin registers
+therefore stay RVT. The macro clock pins count in the 80 ps skew. With them 50 ps early
+at SS, the latest leaf flop may arrive at most 30 ps after the nominal leaf arrival.
+Intended skew of this kind is set per sink, as in *The clock tree came out skewed after CTS:
+configuring and debugging complex clock networks in CCOpt* (in Chinese), section 4.2.
+
+
+Clock trunk and gating
+======================
+
+Trunk
+-----
+
+The trunk runs from the root mux beside the ``clk_core`` pin to twelve regional gates
+and a few ungated taps. We build and place it with our own script on M6 and M7 with a
+non-default rule, and the tree builder works below each gate only. Each bank has a gate
+at the middle of its pin edge, which clocks the macro and its controller. Each ingress
+stream has one, and the comparator and arbiter share one, as does the selector. The
+ungated taps carry the port registers, the gate enable registers, the reset
+synchronizers, the calendar counters and the register file, whose rows have gates of
+their own. The gates are non-leaf sinks
+of the trunk with their own skew target, and the leaves under them form one skew group,
+as in *Digital IC back-end CTS in practice: skew group partitioning and engine tuning*
+(in Chinese), sections 2.2 and 3.4.
+
+.. list-table:: Insertion budget at SS
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Segment
+     - Budget
+   * - pin, root mux, SLVT trunk buffers and wire to the gate
+     - about 180 ps
+   * - regional gate (ICGx2, SLVT)
+     - 25 ps
+   * - leaf tree below the gate
+     - 120 ps
+   * - total, against 350 ps
+     - 325 ps
+
+The farthest gate, for the protect ingress in the south-west, is about 335 um from the
+root, about 85 um west and 250 um south, and 170 um of that is over banks where no
+buffer can stand. An SLVT BUFx12f drives a mid-size load in about 33 ps at SS, so the
+root mux and four buffer stages take about 150 ps. The 170 um crossing on double-width
+M7 (about 6 ohm/um) adds only about 20 ps of RC, which leaves the 180 ps budget with a
+little margin. With RVT buffers each stage takes about 50 ps and the trunk misses. So
+the trunk buffers and the twelve gates are SLVT, and the trunk crosses the banks on wide
+M7.
+
+The twelve gate clock inputs must fall within 25 ps of each other, and all clk_core
+sinks, macro clock pins included, within 80 ps. Cell delays shrink by about 40% from SS
+to FF while wire delay stays, so a branch balanced by extra buffers at SS is off at FF.
+We give all branches the same number of stages and lengthen the short ones with wire,
+so the window holds at both corners.
+
+Gating
+------
+
+A gate is open while its region has work in any pipeline stage. A bank gate opens for an
+enqueue, an access or a capture, an ingress gate for a valid word of a provisioned slot
+until it leaves the pipeline, the selector gate for a request until its response leaves,
+and the comparator and arbiter gate in the time slices of enabled ODUs and while work is
+in flight. The synchronized core reset opens all of them.
+
+A unit drives ``gate_req`` combinationally in cycle ``c``. It is registered at edge
+``c + 1`` into the enable flop, and the gate passes edge ``c + 2``. So ``gate_req`` must
+be high whenever the unit needs the edge after next. Bank gates take early notices from
+the ingress I2 write decisions and from the D side of the selector's E1 register for
+that reason.
+
+Bank-gate enable timing
+-----------------------
+
+The enable of a bank gate leaves a flop on an ungated tap, passes at most four gates
+(the OR with ``rst`` among them) and closes against the gate's propagated clock, with no
+exception. A bank gate sits high in the tree, so its clock arrives about 145 ps (the
+gate and the leaf tree) before the enable flop's clock, and that difference comes
+straight out of the enable path.
+
+.. list-table:: Enable path to the farthest bank gate at SS
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - period
+     - 941
+   * - setup uncertainty
+     - -28
+   * - gate clock earlier than the enable flop's clock
+     - -145
+   * - clock-to-output of the enable flop
+     - -90
+   * - OCV on the clock paths that are not shared
+     - -20
+   * - ICG enable setup
+     - -30
+   * - four gates
+     - -160
+   * - left for wire
+     - about 470
+
+The enable flops are placed beside their gates in the channels, so the wire takes a
+small part of what is left.
+
+Gated share and SLVT share
+--------------------------
+
+At least 85% of clk_core flops must sit behind a gate, counting the register file's
+row gates. The estimate at 80 ODUs is about 30,000 flops, of which about 600 are on
+ungated taps (about 420 port registers, the calendar counters, the gate enables, the
+reset flops and the register file's crossing). That is about 98%. Without the register
+file's row gates, whose rows hold about 3,800 flops, it would be about 85%, at the limit.
+
+At most 35% of cells may be SLVT. Synthesis maps to RVT and LVT, and SLVT is used for
+the trunk buffers, the twelve gates and where repair needs it. Our scripts report each
+gate's arrival at SS and FF, the gate window, insertion, skew, the gated-flop share and
+the SLVT share from the routed database.
+
+
+Power grid and IR drop
+======================
+
+The limit is 3% static drop per rail, 21 mV at the nominal 0.7 V, with 4 mW for each bank
+and 1.5 mW for each context SRAM. The macros draw ``(8 x 4 + 2 x 1.5) mW / 0.7 V``,
+about 50 mA in all, and each bank 5.7 mA through its M4 supply pins. The cells' share
+comes from the workload's activity.
+
+The grid has M1 and M2 rails and M5 and M6 straps, and joins the banks' M4 supply pins
+from M5 straps that cross each macro. A bank draws its current in 2,793 um2, which is
+denser than the cells around it, so the straps over the bank band set the pitch. We give
+half of the 21 mV to the straps and their vias and half to the rails and the vias down to
+them, and check the whole from the block's feed points in sign-off. This block is one
+level, so the full 3% is available to it.
+
+
+Scan
+====
+
+Sixteen chains are stitched by placement after a first global placement. Flops are
+swapped for ``SDFHx*`` after the floorplan by our own script. The scan flop has only
+``QN``, so chains invert. Reset synchronizer flops stay off the chains, and no chain ends
+on a synchronizer's first stage. A lockup latch (``DLLx1``) joins a chain where it passes
+from the clk_cfg tree to the clk_core tree. Each gate's test enable is driven by
+``scan_en``. The scan ports stand in the RTL with the outputs tied low.
+
+
+Memories and their views
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 12 12 36
+
+   * - Instances
+     - Macro
+     - Words x bits
+     - Ports
+     - Use
+   * - eight
+     - ``fakeram7_256x256`` (kit)
+     - 256 x 256
+     - 1RW
+     - slot buffer
+   * - two
+     - ``ram_1r1w_128x64`` (own views)
+     - 128 x 64
+     - 1R1W
+     - context words of one side
+
+The kit has no 128 x 64 memory with separate read and write ports, so we generate
+abstract views (LEF, typical Liberty and a behavioural model) with a committed
+generator, sized and pinned like the kit's 128 x 64 with a second address port. Read data
+of both macros is valid after the edge that samples a read and undefined after an edge
+without one. A read and a write of one context address in one cycle return the old word.
+
+Both memories have typical timing only (218 ps access, 50 ps setup and hold), derated by
+10% in all corners, so their access is 240 ps. Each figure in this document that rests
+on them, the egress pipeline and the early SRAM clock included, is an estimate. The
+flow's empty-GDS allowance names ``ram_1r1w_128x64`` as well as the kit's fakerams.
+
+
+Sizing parameter NUM_ODU
+========================
+
+``NUM_ODU`` is the number of ODU contexts, planned at 80 and accepted from 48 to 80.
+Per-ODU state in the ingress units, comparator, arbiter, selector and register file
+scales with it. The slot count stays 80 and the context SRAMs stay 128 deep. A slot-map
+write naming an ODU at or above ``NUM_ODU`` completes with ``cfg_err``.
+
+**Chosen value: set from the first synthesis.**
+
+
+Model checking results
+======================
+
+The ordering of words through the slot buffer is the block's main job. Its protocol (two
+writers, the reader, switches both ways, delay changes and realignment) and the context
+pipeline are model-checked in Murphi (``make model``) at the smallest size at which
+requests collide.
+
+One model covers the messages of the buffer protocol, where a message that a state does
+not expect is an error. The other follows the context pipeline cycle by cycle, with its
+tables and only the stalls and bypasses given above. Both check ownership, data, order
+and deadlock, and each counterexample becomes a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Model
+     - Size
+     - Result
+   * - buffer protocol
+     - **from the first model runs**
+     - **from the first model runs**
+   * - context pipeline
+     - **from the first model runs**
+     - **from the first model runs**
+
+**What the models found, what their writer had to decide and what they leave out: to be
+entered from the first model runs.**
