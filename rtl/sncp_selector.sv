@@ -1,0 +1,521 @@
+// Egress selector
+//
+// Each egress slot request is answered at the east pins exactly EG_LATENCY cycles after it
+// arrived. The request is registered at the pins, checked against the calendar and looked
+// up in the slot map, and then steps the reader of its ODU, which names the ring word and
+// sends the read to the slot's bank. The bank's capture register is muxed straight into the
+// response register. Reader loads and stall grants are registered on the ungated clock
+// first, so that the selector gate is open by the time they reach the reader.
+module sncp_selector
+  import sncp_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          gclk,
+  input  logic                          rst,
+  input  logic                          core_ready,
+  input  logic                          eg_req_valid,
+  input  logic [6:0]                    eg_req_slot,
+  output logic                          eg_rsp_valid,
+  output logic                          eg_rsp_empty,
+  output logic [127:0]                  eg_rsp_data,
+  input  logic [NUM_SLOT-1:0]           cfg_slot_valid,
+  input  logic [NUM_SLOT-1:0][6:0]      cfg_slot_odu,
+  input  logic [NUM_SLOT-1:0][6:0]      cfg_slot_rank,
+  input  logic [NUM_ODU-1:0]            cfg_odu_enable,
+  input  logic [NUM_ODU-1:0][6:0]       cfg_odu_slots,
+  input  logic [NUM_ODU-1:0][5:0]       w_r,
+  input  logic [NUM_ODU-1:0][5:0]       p_r,
+  input  logic [NUM_ODU-1:0][6:0]       w_last_p,
+  input  logic [NUM_ODU-1:0][6:0]       p_last_p,
+  input  logic [NUM_ODU-1:0][15:0]      w_n,
+  input  logic [NUM_ODU-1:0][15:0]      p_n,
+  input  logic                          cmp_load_valid,
+  input  logic [6:0]                    cmp_load_odu,
+  input  logic                          cmp_load_side,
+  input  logic                          arb_load_valid,
+  input  logic [6:0]                    arb_load_odu,
+  input  logic                          arb_load_side,
+  input  logic                          stall_valid,
+  input  logic [6:0]                    stall_odu,
+  output logic [NUM_ODU-1:0][15:0]      rd_n,
+  output logic [NUM_ODU-1:0]            rd_valid,
+  output logic                          rd_req_valid,
+  output logic [2:0]                    rd_req_bank,
+  output logic [8:0]                    rd_req_addr,
+  output logic [NUM_BANK-1:0]           rd_next_onehot,
+  input  logic [NUM_BANK-1:0]           bank_rvalid,
+  input  logic [NUM_BANK-1:0][127:0]    bank_rdata,
+  output logic [15:0]                   eg_drop_count,
+  output logic [15:0]                   eg_empty_count,
+  input  logic                          eg_drop_clear,
+  input  logic                          eg_empty_clear,
+  output logic                          gate_req
+);
+
+  // Stage registers are named by the cycle in which their output is valid, counted from
+  // the request at the port in cycle 0. s1 and s2 run on the ungated clock, so the gate
+  // request for the reader never depends on the input pins; s3 (the bank read request)
+  // to s6 run on gclk, and the response register is back on the ungated clock.
+
+  // s1: port register. It has no reset, so that nothing stands between pin and flop; a
+  // request only counts with s1_ready, which is low through reset and the sweep.
+  logic       s1_valid;
+  logic [6:0] s1_slot;
+  logic       s1_ready;
+
+  always_ff @(posedge clk) begin
+    s1_valid <= eg_req_valid;
+    s1_slot <= eg_req_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_ready <= 1'b0;
+    end else begin
+      s1_ready <= core_ready;
+    end
+  end
+
+  // calendar check
+  logic                      s1_taken;
+  logic                      s1_in_range;
+  logic                      s1_spaced;
+  logic                      s1_accept;
+  logic                      s1_violation;
+  logic [NUM_BANK-1:0][2:0]  spacing;
+
+  assign s1_taken = s1_valid && s1_ready;
+  assign s1_in_range = s1_slot < 7'(NUM_SLOT);
+  assign s1_spaced = spacing[s1_slot[2:0]] == 3'd0;
+  assign s1_accept = s1_taken && s1_in_range && s1_spaced;
+  assign s1_violation = s1_taken && !(s1_in_range && s1_spaced);
+
+  // A request restarts its bank's spacing only when it passes the check, so a refused
+  // request neither reads nor delays the next legal one. A slot of 80 or more counts as
+  // a calendar break.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANK; b++) begin
+      if (rst) begin
+        spacing[b] <= 3'd0;
+      end else if (s1_accept && s1_slot[2:0] == 3'(b)) begin
+        spacing[b] <= 3'd7;
+      end else if (spacing[b] != 3'd0) begin
+        spacing[b] <= spacing[b] - 3'd1;
+      end
+    end
+  end
+
+  // slot lookup
+  localparam int ODU_HIGH = (NUM_ODU + 15) / 16;
+
+  logic                map_valid;
+  logic [6:0]          map_odu;
+  logic [6:0]          map_rank;
+  logic [ODU_HIGH-1:0] map_high;
+  logic [15:0]         map_low;
+
+  always_comb begin
+    map_valid = 1'b0;
+    map_odu = '0;
+    map_rank = '0;
+    for (int s = 0; s < NUM_SLOT; s++) begin
+      if (s1_slot == 7'(s)) begin
+        map_valid = map_valid | cfg_slot_valid[s];
+        map_odu = map_odu | cfg_slot_odu[s];
+        map_rank = map_rank | cfg_slot_rank[s];
+      end
+    end
+  end
+
+  // The ODU number is also stored predecoded in two groups, so that each ODU's select in
+  // the next stage is a single gate. An ODU number at or above NUM_ODU selects nothing.
+  always_comb begin
+    for (int h = 0; h < ODU_HIGH; h++) begin
+      map_high[h] = map_odu[6:4] == 3'(h);
+    end
+    for (int l = 0; l < 16; l++) begin
+      map_low[l] = map_odu[3:0] == 4'(l);
+    end
+  end
+
+  // s2: lookup register
+  logic                s2_valid;
+  logic                s2_go;
+  logic                s2_violation;
+  logic [6:0]          s2_slot;
+  logic [6:0]          s2_odu;
+  logic [6:0]          s2_rank;
+  logic [ODU_HIGH-1:0] s2_high;
+  logic [15:0]         s2_low;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+      s2_go <= 1'b0;
+      s2_violation <= 1'b0;
+    end else begin
+      s2_valid <= s1_taken;
+      s2_go <= s1_accept && map_valid;
+      s2_violation <= s1_violation;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_slot <= s1_slot;
+    s2_odu <= map_odu;
+    s2_rank <= map_rank;
+    s2_high <= map_high;
+    s2_low <= map_low;
+  end
+
+  // reader load and stall inputs
+  logic                load_in_valid;
+  logic                load_in_side;
+  logic [ODU_HIGH-1:0] load_in_high;
+  logic [15:0]         load_in_low;
+  logic                stall_in_valid;
+  logic [6:0]          stall_in_odu;
+  logic [6:0]          load_pick;
+
+  // The arbiter's load wins when both units load in one cycle.
+  assign load_pick = arb_load_valid ? arb_load_odu : cmp_load_odu;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_in_valid <= 1'b0;
+      load_in_side <= 1'b0;
+      load_in_high <= '0;
+      load_in_low <= '0;
+      stall_in_valid <= 1'b0;
+      stall_in_odu <= '0;
+    end else begin
+      load_in_valid <= arb_load_valid || cmp_load_valid;
+      load_in_side <= arb_load_valid ? arb_load_side : cmp_load_side;
+      for (int h = 0; h < ODU_HIGH; h++) begin
+        load_in_high[h] <= load_pick[6:4] == 3'(h);
+      end
+      for (int l = 0; l < 16; l++) begin
+        load_in_low[l] <= load_pick[3:0] == 4'(l);
+      end
+      stall_in_valid <= stall_valid;
+      stall_in_odu <= stall_odu;
+    end
+  end
+
+  // load position sample
+  logic                load_valid;
+  logic [ODU_HIGH-1:0] load_high;
+  logic [15:0]         load_low;
+  logic [5:0]          load_r;
+  logic [6:0]          load_last_p;
+  logic [15:0]         load_n;
+  logic [6:0]          load_slots;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      load_valid <= 1'b0;
+    end else begin
+      load_valid <= load_in_valid;
+    end
+  end
+
+  logic [5:0]  pick_r;
+  logic [6:0]  pick_last_p;
+  logic [15:0] pick_n;
+  logic [6:0]  pick_slots;
+
+  always_comb begin
+    pick_r = '0;
+    pick_last_p = '0;
+    pick_n = '0;
+    pick_slots = '0;
+    for (int o = 0; o < NUM_ODU; o++) begin
+      if (load_in_high[o / 16] && load_in_low[o % 16]) begin
+        pick_r = pick_r | (load_in_side ? p_r[o] : w_r[o]);
+        pick_last_p = pick_last_p | (load_in_side ? p_last_p[o] : w_last_p[o]);
+        pick_n = pick_n | (load_in_side ? p_n[o] : w_n[o]);
+        pick_slots = pick_slots | cfg_odu_slots[o];
+      end
+    end
+  end
+
+  // The sampled position is used only with load_valid, so it needs no reset.
+  always_ff @(posedge gclk) begin
+    load_high <= load_in_high;
+    load_low <= load_in_low;
+    load_r <= pick_r;
+    load_last_p <= pick_last_p;
+    load_n <= pick_n;
+    load_slots <= pick_slots;
+  end
+
+  // reader position after a load, FILL ring words behind the side
+  logic [5:0]  load_round;
+  logic [15:0] load_count;
+
+  assign load_round = load_r >= 6'(FILL) ? load_r - 6'(FILL) : load_r + 6'(RING - FILL);
+  assign load_count = load_n - 16'(FILL) * 16'(load_slots);
+
+  // per-ODU reader
+  logic [NUM_ODU-1:0][5:0]  reader_round;
+  logic [NUM_ODU-1:0][6:0]  reader_last;
+  logic [NUM_ODU-1:0][15:0] reader_n;
+  logic [NUM_ODU-1:0]       reader_valid;
+  logic [NUM_ODU-1:0]       stall_pending;
+  logic [NUM_ODU-1:0]       request_hit;
+  logic [NUM_ODU-1:0]       load_hit;
+  logic [NUM_ODU-1:0]       advance;
+  logic [NUM_ODU-1:0]       stall_take;
+  logic [NUM_ODU-1:0]       stall_set;
+
+  // Each ODU decides from its own flags, which keeps the reader write enables off the
+  // lookup path. A load wins over a request of its ODU in the same cycle and drops a
+  // stall granted before it.
+  always_comb begin
+    for (int o = 0; o < NUM_ODU; o++) begin
+      request_hit[o] = s2_go && s2_high[o / 16] && s2_low[o % 16] && cfg_odu_enable[o];
+      load_hit[o] = load_valid && load_high[o / 16] && load_low[o % 16];
+      advance[o] = request_hit[o] && !load_hit[o] && reader_valid[o] && !stall_pending[o];
+      stall_take[o] = request_hit[o] && !load_hit[o] && stall_pending[o];
+      stall_set[o] = stall_in_valid && stall_in_odu == 7'(o);
+    end
+  end
+
+  // reader lookup
+  logic [5:0]  sel_round;
+  logic [6:0]  sel_last;
+  logic [15:0] sel_n;
+  logic        count_valid;
+  logic [6:0]  count_odu;
+  logic [15:0] count_value;
+
+  always_comb begin
+    sel_round = '0;
+    sel_last = '0;
+    sel_n = '0;
+    for (int o = 0; o < NUM_ODU; o++) begin
+      if (s2_high[o / 16] && s2_low[o % 16]) begin
+        sel_round = sel_round | reader_round[o];
+        sel_last = sel_last | reader_last[o];
+        sel_n = sel_n | reader_n[o];
+      end
+    end
+  end
+
+  // round of this word
+  logic [8:0]  ring_base;
+  logic        wrap;
+  logic [5:0]  next_round;
+  logic [5:0]  read_round;
+  logic [15:0] next_n;
+
+  assign ring_base = 9'(RING) * 9'(s2_slot[6:3]);
+  assign wrap = s2_rank <= sel_last;
+  assign next_round = sel_round == 6'(RING - 1) ? 6'd0 : sel_round + 6'd1;
+  assign read_round = wrap ? next_round : sel_round;
+
+  // The word count is incremented and written one cycle after the step, so a step of the
+  // same ODU in the next cycle takes its count from the write stage.
+  assign next_n = count_value + 16'd1;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= |advance;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    count_odu <= s2_odu;
+    count_value <= count_valid && count_odu == s2_odu ? next_n : sel_n;
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int o = 0; o < NUM_ODU; o++) begin
+      if (rst || !cfg_odu_enable[o]) begin
+        reader_round[o] <= '0;
+        reader_last[o] <= 7'h7F;
+        reader_n[o] <= '0;
+        reader_valid[o] <= 1'b0;
+        stall_pending[o] <= 1'b0;
+      end else if (load_hit[o]) begin
+        reader_round[o] <= load_round;
+        reader_last[o] <= load_last_p;
+        reader_n[o] <= load_count;
+        reader_valid[o] <= 1'b1;
+        stall_pending[o] <= stall_set[o];
+      end else begin
+        if (advance[o]) begin
+          reader_round[o] <= read_round;
+          reader_last[o] <= s2_rank;
+        end
+        if (count_valid && count_odu == 7'(o)) begin
+          reader_n[o] <= next_n;
+        end
+        if (stall_take[o]) begin
+          stall_pending[o] <= 1'b0;
+        end
+        if (stall_set[o]) begin
+          stall_pending[o] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign rd_n = reader_n;
+  assign rd_valid = reader_valid;
+
+  // s3: bank read request
+  logic       s3_valid;
+  logic       s3_empty;
+  logic       s3_violation;
+  logic [8:0] s3_base;
+  logic [5:0] s3_round;
+  logic       read_go;
+
+  assign read_go = |advance;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      rd_req_valid <= 1'b0;
+      rd_req_bank <= '0;
+      s3_valid <= 1'b0;
+      s3_empty <= 1'b0;
+      s3_violation <= 1'b0;
+      s3_base <= '0;
+      s3_round <= '0;
+    end else begin
+      rd_req_valid <= read_go;
+      rd_req_bank <= s2_slot[2:0];
+      s3_valid <= s2_valid;
+      s3_empty <= !read_go;
+      s3_violation <= s2_violation;
+      s3_base <= ring_base;
+      s3_round <= read_round;
+    end
+  end
+
+  // The ring address is added after the register: the reader lookup fills s2, while the
+  // path to the banks in s3 is mostly wire.
+  assign rd_req_addr = s3_base + 9'(s3_round);
+
+  // The bank gates open for every request that passed the calendar and the slot map,
+  // before the reader has decided whether it reads.
+  always_comb begin
+    for (int b = 0; b < NUM_BANK; b++) begin
+      rd_next_onehot[b] = s2_go && s2_slot[2:0] == 3'(b);
+    end
+  end
+
+  // s4 to s6: wait for the bank's capture register
+  logic       s4_valid;
+  logic       s4_empty;
+  logic [2:0] s4_bank;
+  logic       s5_valid;
+  logic       s5_empty;
+  logic [2:0] s5_bank;
+  logic       s6_valid;
+  logic       s6_empty;
+  logic [2:0] s6_bank;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      s4_valid <= 1'b0;
+      s4_empty <= 1'b0;
+      s4_bank <= '0;
+      s5_valid <= 1'b0;
+      s5_empty <= 1'b0;
+      s5_bank <= '0;
+      s6_valid <= 1'b0;
+      s6_empty <= 1'b0;
+      s6_bank <= '0;
+    end else begin
+      s4_valid <= s3_valid;
+      s4_empty <= s3_empty;
+      s4_bank <= rd_req_bank;
+      s5_valid <= s4_valid;
+      s5_empty <= s4_empty;
+      s5_bank <= s4_bank;
+      s6_valid <= s5_valid;
+      s6_empty <= s5_empty;
+      s6_bank <= s5_bank;
+    end
+  end
+
+  // response register at the east pins
+  logic [127:0] response_data;
+
+  always_comb begin
+    response_data = '0;
+    for (int b = 0; b < NUM_BANK; b++) begin
+      if (s6_valid && !s6_empty && s6_bank == 3'(b)) begin
+        response_data = response_data | bank_rdata[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eg_rsp_valid <= 1'b0;
+      eg_rsp_empty <= 1'b0;
+      eg_rsp_data <= '0;
+    end else begin
+      eg_rsp_valid <= s6_valid;
+      eg_rsp_empty <= s6_empty;
+      eg_rsp_data <= response_data;
+    end
+  end
+
+  // counters
+  logic drop_event;
+  logic empty_event;
+
+  assign drop_event = s3_valid && s3_violation;
+  assign empty_event = s3_valid && s3_empty;
+
+  // A clear in the cycle of an event leaves a count of one, so no event is lost.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eg_drop_count <= '0;
+      eg_empty_count <= '0;
+    end else begin
+      if (eg_drop_clear) begin
+        eg_drop_count <= 16'(drop_event);
+      end else if (drop_event && eg_drop_count != 16'hFFFF) begin
+        eg_drop_count <= eg_drop_count + 16'd1;
+      end
+      if (eg_empty_clear) begin
+        eg_empty_count <= 16'(empty_event);
+      end else if (empty_event && eg_empty_count != 16'hFFFF) begin
+        eg_empty_count <= eg_empty_count + 16'd1;
+      end
+    end
+  end
+
+  // clock request
+  logic disabled_busy;
+
+  // A disabled ODU's reader is cleared at the next gclk edge. Its clock request is
+  // registered to keep the 80-input reduction off the gate enable path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      disabled_busy <= 1'b0;
+    end else begin
+      disabled_busy <= |(~cfg_odu_enable & (reader_valid | stall_pending));
+    end
+  end
+
+  assign gate_req = s1_taken || s2_valid || s3_valid || s4_valid || s5_valid
+                 || cmp_load_valid || arb_load_valid || load_in_valid
+                 || stall_valid || disabled_busy;
+
+  // read return
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(s6_valid && !s6_empty) || bank_rvalid[s6_bank])
+        else $error("bank %0d has no read data for a response", s6_bank);
+    end
+  end
+
+endmodule
