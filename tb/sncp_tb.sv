@@ -1,0 +1,1740 @@
+// Self-checking testbench of the protection selector
+module sncp_tb;
+
+  import sncp_pkg::*;
+  import sncp_ref::*;
+
+  // clocks and resets
+  logic clk_core;
+  logic clk_cfg;
+  logic scan_clk;
+  logic rst_core_n;
+  logic rst_cfg_n;
+
+  // ports of the design
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         w_valid;
+  logic [6:0]   w_slot;
+  logic         w_fmark;
+  logic [127:0] w_data;
+  logic         p_valid;
+  logic [6:0]   p_slot;
+  logic         p_fmark;
+  logic [127:0] p_data;
+  logic         dst_valid;
+  logic [6:0]   dst_odu;
+  logic         dst_w_sf;
+  logic         dst_w_sd;
+  logic         dst_p_sf;
+  logic         dst_p_sd;
+  logic         eg_req_valid;
+  logic [6:0]   eg_req_slot;
+  logic         eg_rsp_valid;
+  logic         eg_rsp_empty;
+  logic [127:0] eg_rsp_data;
+  logic         cfg_req;
+  logic         cfg_we;
+  logic [15:0]  cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic         cfg_ack;
+  logic         cfg_err;
+  logic [31:0]  cfg_rdata;
+
+  sncp dut (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .clk_cfg      (clk_cfg),
+    .rst_cfg_n    (rst_cfg_n),
+    .scan_clk     (scan_clk),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .w_valid      (w_valid),
+    .w_slot       (w_slot),
+    .w_fmark      (w_fmark),
+    .w_data       (w_data),
+    .p_valid      (p_valid),
+    .p_slot       (p_slot),
+    .p_fmark      (p_fmark),
+    .p_data       (p_data),
+    .dst_valid    (dst_valid),
+    .dst_odu      (dst_odu),
+    .dst_w_sf     (dst_w_sf),
+    .dst_w_sd     (dst_w_sd),
+    .dst_p_sf     (dst_p_sf),
+    .dst_p_sd     (dst_p_sd),
+    .eg_req_valid (eg_req_valid),
+    .eg_req_slot  (eg_req_slot),
+    .eg_rsp_valid (eg_rsp_valid),
+    .eg_rsp_empty (eg_rsp_empty),
+    .eg_rsp_data  (eg_rsp_data),
+    .cfg_req      (cfg_req),
+    .cfg_we       (cfg_we),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_ack      (cfg_ack),
+    .cfg_err      (cfg_err),
+    .cfg_rdata    (cfg_rdata)
+  );
+
+  sncp_model model = new();
+
+  string test_name;
+  int seed;
+  real period_ns;
+  real core_high_ns;
+  real core_low_ns;
+  longint cyc;
+  longint cycle_limit;
+
+  // Clocks. The core period comes from +period_ns; clk_cfg and scan_clk are fixed.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.941;
+    end
+    core_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    core_low_ns = period_ns - core_high_ns;
+    clk_core = 1'b0;
+    forever begin
+      #(core_low_ns) clk_core = 1'b1;
+      #(core_high_ns) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    clk_cfg = 1'b0;
+    forever begin
+      #2.0 clk_cfg = ~clk_cfg;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #5.0 scan_clk = ~scan_clk;
+    end
+  end
+
+  // Streams and mapper. Each follows the slice calendar in increasing slot
+  // order from its own phase; a test can pause a stream or put one word or
+  // request out of place.
+  int phase[3];
+  bit stream_on[3];
+  longint inject_cycle[3];
+  int inject_slot[3];
+  logic [127:0] inject_data[3];
+  longint skip_cycle[3];
+
+  // egress requests in flight, by the edge that sampled them
+  bit req_valid_q[8];
+  int req_slot_q[8];
+  bit req_bad_q[8];
+  longint req_cycle_q[8];
+
+  // what a response must look like around a core reset
+  localparam int CORE_RESET = 0;
+  localparam int CORE_WAIT = 1;
+  localparam int CORE_READY = 2;
+  int core_state;
+  longint reset_fell;
+  longint reset_rose;
+  longint answered_from;
+  longint judge_from;
+
+  // workload figures
+  bit window_on;
+  longint window_cycles;
+  longint window_taken[2];
+  longint window_answered;
+  int latency_seen;
+
+  always @(negedge clk_core) begin
+    bit valid;
+    logic [6:0] slot;
+    bit fmark;
+    logic [127:0] data;
+    model.now = cyc;
+    for (int side = 0; side < 2; side++) begin
+      valid = 0;
+      slot = '0;
+      fmark = 0;
+      data = '0;
+      if (stream_on[side]) begin
+        model.stream_word(side, int'(cyc) + phase[side], valid, slot, fmark, data);
+      end
+      if (cyc == inject_cycle[side]) begin
+        valid = 1;
+        slot = 7'(inject_slot[side]);
+        fmark = 0;
+        data = inject_data[side];
+      end
+      if (cyc == skip_cycle[side]) begin
+        valid = 0;
+      end
+      model.ingress(side, valid, slot);
+      if (window_on && valid) begin
+        window_taken[side]++;
+      end
+      if (side == SIDE_W) begin
+        w_valid = valid;
+        w_slot = slot;
+        w_fmark = fmark;
+        w_data = data;
+      end else begin
+        p_valid = valid;
+        p_slot = slot;
+        p_fmark = fmark;
+        p_data = data;
+      end
+    end
+    valid = stream_on[2];
+    slot = 7'((int'(cyc) + phase[2]) % NUM_SLOT);
+    if (cyc == inject_cycle[2]) begin
+      valid = 1;
+      slot = 7'(inject_slot[2]);
+    end
+    if (cyc == skip_cycle[2]) begin
+      valid = 0;
+    end
+    eg_req_valid = valid;
+    eg_req_slot = slot;
+    req_valid_q[cyc % 8] = valid;
+    req_slot_q[cyc % 8] = int'(slot);
+    req_bad_q[cyc % 8] = model.request(valid, slot);
+    req_cycle_q[cyc % 8] = cyc;
+  end
+
+  // Responses, exactly EG_LATENCY edges after their requests
+  always @(posedge clk_core) begin
+    int index;
+    bit expected;
+    model.now = cyc;
+    index = int'((cyc - EG_LATENCY) % 8);
+    if (cyc >= judge_from && cyc >= EG_LATENCY) begin
+      expected = req_valid_q[index] && req_cycle_q[index] == cyc - EG_LATENCY;
+      if ($isunknown(eg_rsp_valid)) begin
+        model.fail("eg_rsp_valid is unknown");
+      end else begin
+        case (core_state)
+          CORE_RESET: begin
+            if (eg_rsp_valid && cyc >= reset_fell + 2) begin
+              model.fail("egress response during core reset");
+            end
+          end
+          CORE_WAIT: begin
+            if (eg_rsp_valid) begin
+              if (cyc - EG_LATENCY < reset_rose + 8 + CTX_DEPTH) begin
+                model.fail($sformatf("egress request %0d cycles after core reset release answered before the context sweep ended",
+                                     cyc - EG_LATENCY - reset_rose));
+              end
+              core_state = CORE_READY;
+              answered_from = cyc - EG_LATENCY;
+              model.ready = 1;
+              $display("NOTE cycle %0d: first egress request answered %0d cycles after core reset release", cyc,
+                       answered_from - reset_rose);
+            end else if (cyc - EG_LATENCY > reset_rose + 161) begin
+              model.fail("egress request 161 cycles after core reset release not answered");
+              core_state = CORE_READY;
+              answered_from = cyc;
+            end
+          end
+          default: ;
+        endcase
+        if (core_state == CORE_READY) begin
+          if (eg_rsp_valid != expected && cyc - EG_LATENCY >= answered_from) begin
+            model.fail($sformatf("eg_rsp_valid is %0d, expected %0d %0d cycles after the request", eg_rsp_valid, expected,
+                                 EG_LATENCY));
+          end
+          if (eg_rsp_valid && expected) begin
+            if ($isunknown(eg_rsp_empty) || (eg_rsp_empty && $isunknown(eg_rsp_data))) begin
+              model.fail($sformatf("response to slot %0d has unknown bits", req_slot_q[index]));
+            end else begin
+              model.response(req_slot_q[index], req_bad_q[index], eg_rsp_empty, eg_rsp_data);
+              latency_seen = EG_LATENCY;
+              if (window_on && !eg_rsp_empty) begin
+                window_answered++;
+              end
+            end
+          end
+        end
+      end
+    end
+    if (window_on) begin
+      window_cycles++;
+    end
+    if (cyc > cycle_limit) begin
+      model.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cyc));
+      finish_run();
+    end
+    cyc = cyc + 1;
+  end
+
+  // Register port protocol: an acknowledge only for a held request, never in reset
+  bit cfg_abort;
+  always @(posedge clk_cfg) begin
+    if (cyc >= judge_from) begin
+      if ($isunknown(cfg_ack) && rst_cfg_n) begin
+        model.fail("cfg_ack is unknown");
+      end else if (cfg_ack === 1'b1 && !rst_cfg_n) begin
+        model.fail("cfg_ack during cfg reset");
+      end else if (cfg_ack === 1'b1 && !cfg_req) begin
+        model.fail("cfg_ack without a request");
+      end
+    end
+  end
+
+  task automatic finish_run();
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: test %s, %0d errors", test_name, model.errors);
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // Register access
+  task automatic cfg_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata, output logic [31:0] rdata,
+                            output bit err, output bit done, input bit at_once = 0);
+    int waited;
+    if (!at_once) begin
+      @(negedge clk_cfg);
+    end
+    cfg_req = 1'b1;
+    cfg_we = we;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    waited = 0;
+    done = 0;
+    rdata = '0;
+    err = 0;
+    forever begin
+      @(posedge clk_cfg);
+      if (cfg_abort) begin
+        break;
+      end
+      if (cfg_ack === 1'b1) begin
+        done = 1;
+        rdata = cfg_rdata;
+        err = cfg_err;
+        break;
+      end
+      waited++;
+      if (waited > 64) begin
+        model.fail($sformatf("no cfg_ack for access to %h", addr));
+        break;
+      end
+    end
+    @(negedge clk_cfg);
+    cfg_req = 1'b0;
+  endtask
+
+  // Write or read with the model's expectation of cfg_err and read data
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    bit expected;
+    expected = model.access_error(1, addr, wdata);
+    cfg_access(1, addr, wdata, rdata, err, done);
+    if (!done) begin
+      return;
+    end
+    if (err !== expected) begin
+      model.fail($sformatf("write %h to %h: cfg_err %0d, expected %0d", wdata, addr, err, expected));
+    end
+    if (rdata !== '0) begin
+      model.fail($sformatf("write %h to %h: cfg_rdata %h, expected 0", wdata, addr, rdata));
+    end
+    if (!err && !expected) begin
+      model.write_done(addr, wdata);
+    end
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] rdata);
+    bit err;
+    bit done;
+    bit expected;
+    logic [31:0] value;
+    logic [31:0] mask;
+    expected = model.access_error(0, addr, '0);
+    cfg_access(0, addr, '0, rdata, err, done);
+    if (!done) begin
+      return;
+    end
+    if (err !== expected) begin
+      model.fail($sformatf("read of %h: cfg_err %0d, expected %0d", addr, err, expected));
+      return;
+    end
+    if (err && rdata !== '0) begin
+      model.fail($sformatf("read of %h ending in cfg_err: cfg_rdata %h, expected 0", addr, rdata));
+    end
+    if (!err) begin
+      model.read_value(addr, value, mask);
+      if ($isunknown(rdata) || ((rdata ^ value) & mask) != 0) begin
+        model.fail($sformatf("read of %h: %h, expected %h (mask %h)", addr, rdata, value, mask));
+      end
+    end
+  endtask
+
+  task automatic status(input int o, output logic [31:0] value);
+    reg_read(A_ODU_STATUS + 16'(o), value);
+  endtask
+
+  // Defect status of one ODU, one cycle
+  task automatic defects(input int o, input bit w_sf, input bit w_sd, input bit p_sf, input bit p_sd);
+    @(negedge clk_core);
+    dst_valid = 1'b1;
+    dst_odu = 7'(o);
+    dst_w_sf = w_sf;
+    dst_w_sd = w_sd;
+    dst_p_sf = p_sf;
+    dst_p_sd = p_sd;
+    if (o < NUM_ODU && model.odu_enable[o]) begin
+      model.raw_defect[o][0] = w_sf;
+      model.raw_defect[o][1] = w_sd;
+      model.raw_defect[o][2] = p_sf;
+      model.raw_defect[o][3] = p_sd;
+    end
+    @(negedge clk_core);
+    dst_valid = 1'b0;
+    dst_odu = '0;
+    dst_w_sf = 1'b0;
+    dst_w_sd = 1'b0;
+    dst_p_sf = 1'b0;
+    dst_p_sd = 1'b0;
+  endtask
+
+  // Provisioning. Writes land while the ODU is disabled, so the egress check
+  // gives the ODU's slots some slack around each enable and disable.
+  task automatic map_slots(input int o, input int slots[$]);
+    foreach (slots[i]) begin
+      reg_write(A_SLOT_MAP + 16'(slots[i]), {24'd0, 1'b1, 7'(o)});
+    end
+  endtask
+
+  // The later copy of a pair is started first in most tests, so that the
+  // reader is loaded from it and never has to fall back behind a copy that
+  // joins later; the join test covers that case on its own.
+  bit staging;
+  int staged_side[NUM_ODU];
+
+  task automatic traffic(input int o, input int frame, input int mfas, input int delay_w, input int delay_p);
+    model.frame_len[o] = frame;
+    model.mfas0[o] = mfas;
+    model.base[o] = 1_000_000 + o * 4096;
+    model.delay[SIDE_W][o] = delay_w;
+    model.delay[SIDE_P][o] = delay_p;
+    model.shift[SIDE_W][o] = 0;
+    model.shift[SIDE_P][o] = 0;
+    model.mode[SIDE_W][o] = MODE_ON;
+    model.mode[SIDE_P][o] = MODE_ON;
+    staged_side[o] = -1;
+    if (staging && delay_w != delay_p) begin
+      staged_side[o] = delay_w < delay_p ? SIDE_W : SIDE_P;
+      model.mode[staged_side[o]][o] = MODE_OFF;
+    end
+  endtask
+
+  function automatic logic [31:0] odu_config(input bit enable, input bit revertive, input int bpow, input int holdoff,
+                                             input int wtr);
+    return {8'd0, 8'(wtr), 8'(holdoff), 2'b00, 4'(bpow), revertive, enable};
+  endfunction
+
+  task automatic enable(input int o, input bit revertive, input int bpow, input int holdoff, input int wtr);
+    model.transit_until[o] = 64'h7FFF_FFFF_FFFF;
+    reg_write(A_ODU_CFG + 16'(o), odu_config(1, revertive, bpow, holdoff, wtr));
+    model.transit_until[o] = cyc + 16;
+  endtask
+
+  task automatic disable_odu(input int o);
+    model.transit_until[o] = 64'h7FFF_FFFF_FFFF;
+    reg_write(A_ODU_CFG + 16'(o), '0);
+    model.transit_until[o] = cyc + 16;
+  endtask
+
+  task automatic unmap(input int o);
+    for (int s = 0; s < NUM_SLOT; s++) begin
+      if (model.slot_valid[s] && model.slot_odu[s] == o) begin
+        reg_write(A_SLOT_MAP + 16'(s), '0);
+      end
+    end
+  endtask
+
+  function automatic bit hitless_expected(input int o);
+    return !model.pair_long(o) && !model.pair_mismatch(o);
+  endfunction
+
+  // Wait until every listed ODU is in service with its pair state settled,
+  // then clear its counters and check its output strictly from there on.
+  task automatic settle(input int list[$], input int limit, input bit need_p = 1, input int request = REQ_NR);
+    logic [31:0] value;
+    bit ready;
+    longint start;
+    int side;
+    start = cyc;
+    foreach (list[i]) begin
+      side = staged_side[list[i]];
+      if (side >= 0) begin
+        value = '0;
+        while (!value[side == SIDE_W ? 3 : 2] && cyc - start < limit) begin
+          status(list[i], value);
+        end
+        model.mode[side][list[i]] = MODE_ON;
+        staged_side[list[i]] = -1;
+      end
+    end
+    foreach (list[i]) begin
+      ready = 0;
+      while (!ready) begin
+        status(list[i], value);
+        ready = !value[1] && value[2] && (value[3] || !need_p) && value[14:12] == 3'(request);
+        if (need_p && ready) begin
+          ready = value[4] == hitless_expected(list[i]);
+        end
+        if (!ready && cyc - start > limit) begin
+          model.fail($sformatf("ODU %0d did not settle in %0d cycles (status %h)", list[i], limit, value));
+          break;
+        end
+      end
+    end
+    cycles(3 * NUM_SLOT + 2 * EG_LATENCY);
+    foreach (list[i]) begin
+      reg_write(A_ODU_COUNT + 16'(list[i]), '0);
+      status(list[i], value);
+      model.strict(list[i], int'(value[0]));
+    end
+  endtask
+
+  // Bring every listed ODU onto working by a manual switch, then clear the command
+  task automatic onto_working(input int list[$]);
+    longint seen;
+    bit moved;
+    moved = 0;
+    foreach (list[i]) begin
+      if (model.sel[list[i]] == SIDE_P) begin
+        reg_write(A_ODU_CMD + 16'(list[i]), CMD_MS_W);
+        model.expect_switch(list[i], SIDE_W, hitless_expected(list[i]));
+        moved = 1;
+      end
+    end
+    foreach (list[i]) begin
+      await_selection(list[i], SIDE_W, 20000, seen);
+    end
+    if (moved) begin
+      foreach (list[i]) begin
+        drain(list[i]);
+        check_counts(list[i], "onto working");
+        reg_write(A_ODU_CMD + 16'(list[i]), CMD_CLEAR);
+        model.close(list[i]);
+      end
+      cycles(600);
+    end
+  endtask
+
+  // Poll until an ODU has completed a switch to side, or time runs out
+  task automatic await_selection(input int o, input int side, input int limit, output longint seen);
+    logic [31:0] value;
+    longint start;
+    start = cyc;
+    seen = -1;
+    forever begin
+      status(o, value);
+      if (value[0] == side[0] && !value[1]) begin
+        seen = cyc;
+        break;
+      end
+      if (cyc - start > limit) begin
+        model.fail($sformatf("ODU %0d: no switch to %s within %0d cycles (status %h)", o, side ? "protect" : "working",
+                             limit, value));
+        break;
+      end
+    end
+  endtask
+
+  // Let the reader pass the switch boundary, then compare counters and output
+  task automatic check_counts(input int o, input string where);
+    logic [31:0] value;
+    reg_read(A_ODU_COUNT + 16'(o), value);
+    model.check_output(o, where);
+  endtask
+
+  task automatic drain(input int o);
+    int lag;
+    lag = model.delay[SIDE_W][o] - model.delay[SIDE_P][o];
+    lag = lag < 0 ? -lag : lag;
+    cycles((lag + 4) * NUM_SLOT + 4 * EG_LATENCY);
+  endtask
+
+  // Check ODU_STATUS against the model: selection, service, pair state and delay
+  task automatic check_status(input int o, input int request, input bit w_in, input bit p_in, input string where);
+    logic [31:0] value;
+    int delay;
+    int measured;
+    bit lead_p;
+    status(o, value);
+    delay = model.delay_words(o);
+    lead_p = delay < 0;
+    delay = delay < 0 ? -delay : delay;
+    measured = int'(value[31:16]);
+    if (value[0] != model.sel[o][0] || value[1] || value[2] != w_in || value[3] != p_in) begin
+      model.fail($sformatf("%s: ODU %0d status %h: selected %0d pending %0d in service %0d%0d, expected %0d 0 %0d%0d", where, o,
+                           value, value[0], value[1], value[2], value[3], model.sel[o], w_in, p_in));
+    end
+    if (value[14:12] != 3'(request)) begin
+      model.fail($sformatf("%s: ODU %0d request state %0d, expected %0d", where, o, value[14:12], request));
+    end
+    if (w_in && p_in) begin
+      if (value[4] != hitless_expected(o) || value[5] != model.pair_long(o) || value[6] != model.pair_mismatch(o)) begin
+        model.fail($sformatf("%s: ODU %0d hitless %0d long %0d mismatch %0d, expected %0d %0d %0d (delay %0d words)", where, o,
+                             value[4], value[5], value[6], hitless_expected(o), model.pair_long(o), model.pair_mismatch(o),
+                             delay));
+      end
+      if (!model.pair_mismatch(o)) begin
+        if (measured < delay - model.odu_slots[o] || measured > delay + model.odu_slots[o]) begin
+          model.fail($sformatf("%s: ODU %0d delay %0d words, expected %0d within %0d", where, o, measured, delay,
+                               model.odu_slots[o]));
+        end
+        if (delay > model.odu_slots[o] && value[7] != lead_p) begin
+          model.fail($sformatf("%s: ODU %0d lead %0d, expected %0d", where, o, value[7], lead_p));
+        end
+      end
+    end
+  endtask
+
+  // Expected request and selection from the model's arbiter, then status
+  task automatic expect_request(input int o, input bit wtr_done, input bit hitless, input string where);
+    int want;
+    int request;
+    request = model.request_state(o, 1, 1, wtr_done, want);
+    if (want != model.sel[o]) begin
+      model.expect_switch(o, want, hitless);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Start of every test: resets released, register port idle
+  task automatic start_up();
+    logic [31:0] value;
+    bit err;
+    bit done;
+    int tries;
+    cycles(20);
+    rst_cfg_n = 1'b1;
+    cycles(10);
+    rst_core_n = 1'b1;
+    reset_rose = cyc;
+    core_state = CORE_WAIT;
+    tries = 0;
+    forever begin
+      cfg_access(0, A_STATUS, '0, value, err, done);
+      if (done && !err && value[0]) begin
+        break;
+      end
+      tries++;
+      if (tries > 100) begin
+        model.fail("the core never became ready");
+        finish_run();
+      end
+    end
+    model.ready = 1;
+  endtask
+
+  // Core reset in mid-traffic
+  task automatic core_reset(input int length);
+    @(negedge clk_core);
+    #(period_ns / 4.0);
+    rst_core_n = 1'b0;
+    reset_fell = cyc;
+    core_state = CORE_RESET;
+    model.core_reset();
+    cycles(length);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    reset_rose = cyc;
+    core_state = CORE_WAIT;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Tests
+
+  // Sustained traffic on every slot, for throughput, latency and power
+  task automatic test_workload();
+    int sizes[13] = '{1, 1, 1, 1, 2, 2, 2, 8, 8, 31, 5, 3, 15};
+    int frames[13] = '{16, 16, 16, 16, 16, 16, 16, 32, 32, 62, 20, 24, 30};
+    int lags[13] = '{0, 1, -1, 2, 1, -2, 0, 1, -1, 2, 1, -1, 3};
+    int next_slot;
+    int list[$];
+    int slots[$];
+    logic [31:0] drops_start[2];
+    logic [31:0] drops_end[2];
+    longint least;
+    phase[SIDE_P] = 13;
+    phase[2] = 40;
+    next_slot = 0;
+    for (int o = 0; o < 13; o++) begin
+      slots = {};
+      for (int i = 0; i < sizes[o]; i++) begin
+        slots.push_back((next_slot * 37) % NUM_SLOT);
+        next_slot++;
+      end
+      traffic(o, frames[o], o * 19, lags[o] < 0 ? -lags[o] : 0, lags[o] > 0 ? lags[o] : 0);
+      map_slots(o, slots);
+      list.push_back(o);
+    end
+    for (int o = 0; o < 13; o++) begin
+      enable(o, o % 2, o % 3, 0, 1);
+    end
+    settle(list, 30000);
+
+    // measured window
+    reg_read(A_W_DROP, drops_start[0]);
+    reg_read(A_P_DROP, drops_start[1]);
+    @(negedge clk_core);
+    window_on = 1;
+    cycles(2000);
+    @(negedge clk_core);
+    window_on = 0;
+    reg_read(A_W_DROP, drops_end[0]);
+    reg_read(A_P_DROP, drops_end[1]);
+    for (int side = 0; side < 2; side++) begin
+      window_taken[side] -= longint'(drops_end[side][15:0]) - longint'(drops_start[side][15:0]);
+    end
+    least = window_taken[0] < window_taken[1] ? window_taken[0] : window_taken[1];
+    least = window_answered < least ? window_answered : least;
+    $display("FIGURE words_per_kcycle %0d", (least * 1000) / window_cycles);
+    $display("FIGURE egress_latency_cycles %0d", latency_seen);
+    if (least != window_cycles) begin
+      model.fail($sformatf("workload window of %0d cycles: %0d and %0d words taken, %0d answered with data", window_cycles,
+                           window_taken[0], window_taken[1], window_answered));
+    end
+    foreach (list[i]) begin
+      check_status(list[i], REQ_NR, 1, 1, "workload");
+      check_counts(list[i], "workload");
+    end
+  endtask
+
+  // Poll until a decision shows (pending, or a new selection)
+  task automatic await_decision(input int o, input int from, input int limit, output longint seen);
+    logic [31:0] value;
+    longint start;
+    start = cyc;
+    seen = -1;
+    forever begin
+      status(o, value);
+      if (value[1] || value[0] != from[0]) begin
+        seen = cyc;
+        break;
+      end
+      if (cyc - start > limit) begin
+        model.fail($sformatf("ODU %0d: no switch decision within %0d cycles (status %h)", o, limit, value));
+        break;
+      end
+    end
+  endtask
+
+  // Expected selection of each listed ODU from the model's arbiter; wait for
+  // the switches, let the readers pass their boundaries, then check counters,
+  // output and status.
+  task automatic switch_round(input int list[$], input bit wtr_done, input string where);
+    int want;
+    int request[$];
+    longint seen;
+    foreach (list[i]) begin
+      request.push_back(model.request_state(list[i], 1, 1, wtr_done, want));
+      if (want != model.sel[list[i]]) begin
+        model.expect_switch(list[i], want, hitless_expected(list[i]));
+      end
+    end
+    foreach (list[i]) begin
+      await_selection(list[i], model.sel[list[i]], 30000, seen);
+    end
+    foreach (list[i]) begin
+      drain(list[i]);
+    end
+    foreach (list[i]) begin
+      check_counts(list[i], where);
+      check_status(list[i], request[i], 1, 1, where);
+      model.close(list[i]);
+    end
+  endtask
+
+  task automatic command(input int o, input int code);
+    reg_write(A_ODU_CMD + 16'(o), 32'(code));
+  endtask
+
+  // Hitless and hit switches under SF, SD, hold-off, wait-to-restore and commands
+  task automatic test_switch();
+    int list[$] = '{0, 1, 2, 3, 4};
+    int pair[$] = '{2, 3};
+    int one[$];
+    longint t_defect;
+    longint t_clear;
+    longint t_holdoff;
+    longint t_revert_a;
+    longint t_revert_b;
+    longint t_revert_e;
+    longint tick;
+    longint slack;
+    longint seen;
+    logic [31:0] value;
+    traffic(0, 32, 10, 0, 2);
+    traffic(1, 32, 20, 0, 1);
+    traffic(2, 16, 30, 3, 0);
+    traffic(3, 24, 40, 0, 0);
+    traffic(4, 16, 50, 0, 5);
+    map_slots(0, '{0, 9, 18, 27, 36, 45, 54, 63});
+    map_slots(1, '{1, 10, 19, 28, 37, 46, 55, 64});
+    map_slots(2, '{2, 11, 20, 29});
+    map_slots(3, '{3, 12, 21});
+    map_slots(4, '{4});
+    reg_write(A_TICK, 7);
+    enable(0, 1, 0, 0, 3);
+    enable(1, 1, 1, 4, 0);
+    enable(2, 0, 2, 0, 0);
+    enable(3, 0, 1, 0, 0);
+    enable(4, 1, 0, 0, 2);
+    settle(list, 40000);
+    onto_working(list);
+
+    // SF on working everywhere; ODU 1 holds off for four ticks
+    foreach (list[i]) begin
+      defects(list[i], 1, 0, 0, 0);
+    end
+    t_defect = cyc;
+    await_decision(1, SIDE_W, 60000, t_holdoff);
+    switch_round(list, 0, "SF on working");
+
+    // SF cleared: ODU 1 reverts at once, ODUs 0 and 4 after WTR, 2 and 3 stay
+    foreach (list[i]) begin
+      defects(list[i], 0, 0, 0, 0);
+    end
+    t_clear = cyc;
+    await_decision(1, SIDE_P, 60000, t_revert_b);
+    status(0, value);
+    if (value[14:12] != REQ_WTR || value[0] != 1'b1) begin
+      model.fail($sformatf("ODU 0: status %h after SF cleared, expected wait-to-restore on protect", value));
+    end
+    t_revert_a = -1;
+    t_revert_e = -1;
+    while ((t_revert_a < 0 || t_revert_e < 0) && cyc - t_clear < 100000) begin
+      if (t_revert_e < 0) begin
+        status(4, value);
+        if (value[1] || !value[0]) begin
+          t_revert_e = cyc;
+        end
+      end
+      if (t_revert_a < 0) begin
+        status(0, value);
+        if (value[1] || !value[0]) begin
+          t_revert_a = cyc;
+        end
+      end
+    end
+    tick = t_revert_a - t_revert_e;
+    slack = 300;
+    $display("NOTE switch: tick %0d cycles; hold-off 4 ticks took %0d, WTR 0/2/3 ticks took %0d/%0d/%0d", tick,
+             t_holdoff - t_defect, t_revert_b - t_clear, t_revert_e - t_clear, t_revert_a - t_clear);
+    if (tick < 100) begin
+      model.fail($sformatf("WTR of 3 ticks ended %0d cycles after WTR of 2 ticks", tick));
+    end else begin
+      if (t_holdoff - t_defect < 3 * tick - slack || t_holdoff - t_defect > 4 * tick + slack) begin
+        model.fail($sformatf("hold-off of 4 ticks acted after %0d cycles (tick %0d)", t_holdoff - t_defect, tick));
+      end
+      if (t_revert_e - t_clear < tick - slack || t_revert_e - t_clear > 2 * tick + slack) begin
+        model.fail($sformatf("WTR of 2 ticks ended after %0d cycles (tick %0d)", t_revert_e - t_clear, tick));
+      end
+      if (t_revert_b - t_clear > tick / 2 + slack) begin
+        model.fail($sformatf("WTR of 0 ticks ended after %0d cycles (tick %0d)", t_revert_b - t_clear, tick));
+      end
+    end
+    switch_round(list, 1, "SF cleared");
+
+    // SD on protect of the two ODUs left on protect
+    foreach (pair[i]) begin
+      defects(pair[i], 0, 0, 0, 1);
+    end
+    switch_round(pair, 1, "SD on protect");
+    foreach (pair[i]) begin
+      defects(pair[i], 0, 0, 0, 0);
+    end
+    cycles(2000);
+    switch_round(pair, 1, "SD cleared");
+
+    // commands
+    command(3, CMD_MS_P);
+    command(2, CMD_FS_P);
+    switch_round(pair, 1, "MS-P and FS-P");
+    command(3, CMD_FS_W);
+    defects(2, 0, 0, 1, 0);
+    cycles(2000);
+    switch_round(pair, 1, "FS-W, and SF under FS-P");
+    command(3, CMD_LO);
+    defects(3, 1, 0, 0, 0);
+    defects(2, 0, 0, 0, 0);
+    cycles(2000);
+    switch_round(pair, 1, "lockout under SF");
+    defects(3, 0, 0, 0, 0);
+    command(3, CMD_CLEAR);
+    command(2, CMD_CLEAR);
+    cycles(2000);
+    switch_round(pair, 1, "commands cleared");
+    defects(3, 0, 0, 0, 1);
+    cycles(2000);
+    command(2, CMD_MS_W);
+    command(3, CMD_MS_P);
+    cycles(2000);
+    switch_round(pair, 1, "MS-W, and MS-P refused under SD");
+    reg_read(A_ODU_CMD + 16'(2), value);
+    reg_read(A_ODU_CMD + 16'(3), value);
+    defects(3, 0, 0, 0, 0);
+
+    // debounce: a short SF is filtered, a lasting one switches
+    reg_write(A_DEBOUNCE, 32'h0000_00FF);
+    one.push_back(0);
+    defects(0, 1, 0, 0, 0);
+    defects(0, 0, 0, 0, 0);
+    cycles(4000);
+    switch_round(one, 1, "SF shorter than the debounce");
+    defects(0, 1, 0, 0, 0);
+    switch_round(one, 1, "SF longer than the debounce");
+  endtask
+
+  // Pairs at 49 ring words (hitless) and 50 (long, switched with a hit)
+  task automatic test_delay();
+    int list[$] = '{0, 1};
+    traffic(0, 16, 3, 0, 49);
+    traffic(1, 16, 7, 0, LONG_LIMIT + 1);
+    map_slots(0, '{5});
+    map_slots(1, '{6});
+    enable(0, 0, 0, 0, 0);
+    enable(1, 0, 0, 0, 0);
+    settle(list, 60000);
+    onto_working(list);
+    foreach (list[i]) begin
+      check_status(list[i], REQ_NR, 1, 1, "delay limit");
+    end
+    command(0, CMD_FS_P);
+    command(1, CMD_FS_P);
+    switch_round(list, 1, "FS-P at the delay limit");
+    command(0, CMD_FS_W);
+    command(1, CMD_FS_W);
+    switch_round(list, 1, "FS-W at the delay limit");
+  endtask
+
+  // Loss and regain of multiframe, and realignment after a long outage
+  task automatic test_align();
+    int list[$] = '{0, 1, 2};
+    int one[$];
+    int slots[$];
+    logic [31:0] value;
+    longint seen;
+    longint start;
+    traffic(0, 32, 100, 0, 2);
+    traffic(1, 16, 200, 0, 1);
+    traffic(2, 16, 250, 0, 1);
+    map_slots(0, '{40, 41, 42, 43, 44, 45, 46, 47});
+    for (int s = 0; s < 40; s++) begin
+      slots.push_back(s);
+    end
+    map_slots(1, slots);
+    map_slots(2, '{50, 60});
+    enable(0, 1, 0, 0, 1);
+    enable(1, 0, 0, 0, 0);
+    enable(2, 0, 0, 0, 0);
+    settle(list, 30000);
+    onto_working(list);
+
+    // working of ODU 0 (selected) and protect of ODU 2 (standby) lose multiframe
+    model.mode[SIDE_W][0] = MODE_BAD_MFAS;
+    model.mode[SIDE_P][2] = MODE_BAD_MFAS;
+    model.expect_switch(0, SIDE_P, 0);
+    await_selection(0, SIDE_P, 20000, seen);
+    cycles(2000);
+    check_counts(0, "loss of multiframe on the selected copy");
+    check_status(0, REQ_SF, 0, 1, "loss of multiframe on the selected copy");
+    check_status(2, REQ_SF, 1, 0, "loss of multiframe on the standby copy");
+    check_counts(2, "loss of multiframe on the standby copy");
+    model.close(0);
+
+    // both regain it; ODU 0 returns to working after WTR, hitlessly
+    model.mode[SIDE_W][0] = MODE_ON;
+    model.mode[SIDE_P][2] = MODE_ON;
+    model.expect_switch(0, SIDE_W, 1);
+    await_selection(0, SIDE_W, 40000, seen);
+    drain(0);
+    check_counts(0, "multiframe regained");
+    check_status(0, REQ_NR, 1, 1, "multiframe regained");
+    check_status(2, REQ_NR, 1, 1, "multiframe regained");
+    check_counts(2, "multiframe regained");
+
+    // ODU 1 on protect; working (the lead) silent for more than a multiframe
+    one.push_back(1);
+    command(1, CMD_MS_P);
+    switch_round(one, 1, "MS-P before the outage");
+    command(1, CMD_CLEAR);
+    model.mode[SIDE_W][1] = MODE_OFF;
+    cycles(256 * 32 + 1000);
+    model.mode[SIDE_W][1] = MODE_ON;
+    start = cyc;
+    value = '0;
+    cycles(200);
+    while (!(value[2] && value[4]) && cyc - start < 20000) begin
+      status(1, value);
+    end
+    check_status(1, REQ_NR, 1, 1, "working realigned after the outage");
+    command(1, CMD_MS_W);
+    switch_round(one, 1, "MS-W after realignment");
+    command(1, CMD_CLEAR);
+
+    // selected working silent, with SF from the line: a switch with a hit
+    model.mode[SIDE_W][1] = MODE_OFF;
+    defects(1, 1, 0, 0, 0);
+    model.expect_switch(1, SIDE_P, 0);
+    cycles(3000);
+    model.mode[SIDE_W][1] = MODE_ON;
+    await_selection(1, SIDE_P, 20000, seen);
+    cycles(3000);
+    $display("NOTE align: outage of the selected copy: %0d jumps and %0d stale words at egress", model.jumps[1],
+             model.stale[1]);
+    check_counts(1, "outage of the selected copy");
+    model.close(1);
+  endtask
+
+  // Words and requests that break the calendar, and requests for unprovisioned slots
+  task automatic test_calendar();
+    int list[$] = '{0, 1, 3, 4};
+    int slots[$];
+    logic [31:0] value;
+    longint base;
+    traffic(0, 16, 1, 0, 1);
+    traffic(1, 32, 2, 1, 0);
+    traffic(2, 16, 3, 0, 0);
+    traffic(3, 16, 4, 0, 2);
+    traffic(4, 48, 5, 2, 0);
+    map_slots(0, '{0, 1, 2, 3, 4, 5, 6, 7});
+    for (int s = 8; s < 24; s++) begin
+      slots.push_back(s);
+    end
+    map_slots(1, slots);
+    map_slots(2, '{24, 25, 26, 27, 28, 29, 30, 31});
+    map_slots(3, '{32, 33, 34, 35, 36, 37, 38, 39});
+    slots = {};
+    for (int s = 56; s < NUM_SLOT; s++) begin
+      slots.push_back(s);
+    end
+    map_slots(4, slots);
+    phase[SIDE_P] = 5;
+    phase[2] = 70;
+    foreach (list[i]) begin
+      enable(list[i], 0, 0, 0, 0);
+    end
+    settle(list, 30000);
+
+    // counters cleared with the mapper held for two rounds
+    pause_mapper(2);
+    reg_write(A_W_DROP, '0);
+    reg_write(A_P_DROP, '0);
+    reg_write(A_EG_DROP, '0);
+    reg_write(A_EG_EMPTY, '0);
+    resume_mapper();
+
+    // A word for slot 8 (bank 0) three cycles after slot 40 (bank 0), with
+    // slot 48 left out so that no regular word depends on the spacing after a
+    // refused one; the same for protect and the mapper, and a slot above 79.
+    for (int n = 0; n < 3; n++) begin
+      base = next_position(SIDE_W, 43);
+      inject_cycle[SIDE_W] = base;
+      inject_slot[SIDE_W] = 8;
+      inject_data[SIDE_W] = make_word(1, model.last_sent[SIDE_W][1] - 8, SIDE_W, 0, 8'h00);
+      skip_cycle[SIDE_W] = base + 5;
+      cycles(100);
+      base = next_position(SIDE_P, 43);
+      inject_cycle[SIDE_P] = base;
+      inject_slot[SIDE_P] = 8;
+      inject_data[SIDE_P] = make_word(1, model.last_sent[SIDE_P][1] - 8, SIDE_P, 0, 8'h00);
+      skip_cycle[SIDE_P] = base + 5;
+      cycles(100);
+      base = next_position(2, 43);
+      inject_cycle[2] = base;
+      inject_slot[2] = 8;
+      skip_cycle[2] = base + 5;
+      cycles(100);
+    end
+    base = next_position(SIDE_W, 45);
+    inject_cycle[SIDE_W] = base;
+    inject_slot[SIDE_W] = 85;
+    inject_data[SIDE_W] = '1;
+    cycles(100);
+    base = next_position(SIDE_P, 45);
+    inject_cycle[SIDE_P] = base;
+    inject_slot[SIDE_P] = 127;
+    inject_data[SIDE_P] = '1;
+    cycles(2000);
+
+    pause_mapper(2);
+    reg_read(A_W_DROP, value);
+    if (value[31:16] == 16'd0) begin
+      model.fail("W_DROP counts no words of unmapped slots");
+    end
+    reg_read(A_P_DROP, value);
+    reg_read(A_EG_DROP, value);
+    reg_read(A_EG_EMPTY, value);
+    resume_mapper();
+    cycles(1000);
+    foreach (list[i]) begin
+      check_status(list[i], REQ_NR, 1, 1, "calendar");
+      check_counts(list[i], "calendar");
+    end
+  endtask
+
+  // first cycle at which a stream reaches a slot again
+  function automatic longint next_position(input int stream, input int slot);
+    longint at;
+    at = cyc + 20;
+    while ((int'(at) + phase[stream]) % NUM_SLOT != slot) begin
+      at++;
+    end
+    return at;
+  endfunction
+
+  // Hold the mapper for whole calendar rounds, so every reader falls back by
+  // the same number of rounds and no word is skipped
+  longint mapper_resume;
+  task automatic pause_mapper(input int rounds);
+    longint at;
+    at = next_position(2, 0);
+    while (cyc < at - 1) begin
+      @(posedge clk_core);
+    end
+    @(negedge clk_core);
+    stream_on[2] = 0;
+    mapper_resume = at + rounds * NUM_SLOT;
+    cycles(2 * EG_LATENCY);
+  endtask
+
+  task automatic resume_mapper();
+    if (cyc >= mapper_resume) begin
+      model.fail("register accesses outlasted the mapper pause");
+    end
+    while (cyc < mapper_resume - 1) begin
+      @(posedge clk_core);
+    end
+    @(negedge clk_core);
+    stream_on[2] = 1;
+  endtask
+
+  // Each reset alone, in mid-traffic, with accesses right after
+  task automatic provision_reset_set();
+    int slots[$];
+    traffic(0, 32, 9, 0, 2);
+    traffic(1, 16, 19, 1, 0);
+    traffic(2, 62, 29, 0, 1);
+    map_slots(0, '{0, 10, 20, 30, 40, 50, 60, 70});
+    map_slots(1, '{5});
+    for (int s = 0; s < NUM_SLOT; s++) begin
+      if (s % 10 != 0 && s != 5 && slots.size() < 31) begin
+        slots.push_back(s);
+      end
+    end
+    map_slots(2, slots);
+    enable(0, 0, 0, 0, 0);
+    enable(1, 0, 1, 0, 0);
+    enable(2, 0, 0, 0, 0);
+  endtask
+
+  task automatic test_reset();
+    int list[$] = '{0, 1, 2};
+    logic [31:0] value;
+    logic [31:0] tick_value;
+    bit err;
+    bit done;
+    longint start;
+    bit was_ready;
+    provision_reset_set();
+    settle(list, 30000);
+    cycles(1000);
+
+    // cfg reset during a read, then a write in the first cycle after it
+    fork
+      begin
+        cfg_access(0, A_ODU_CFG, '0, value, err, done);
+      end
+      begin
+        repeat (3) @(posedge clk_cfg);
+        @(negedge clk_cfg);
+        rst_cfg_n = 1'b0;
+        cfg_abort = 1;
+      end
+    join
+    repeat (6) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    cfg_abort = 0;
+    rst_cfg_n = 1'b1;
+    cfg_access(1, A_TICK, 32'h0000_0007, value, err, done, 1);
+    if (!done || err) begin
+      model.fail($sformatf("first access after cfg reset: done %0d cfg_err %0d", done, err));
+    end else begin
+      model.write_done(A_TICK, 32'h0000_0007);
+    end
+    reg_read(A_TICK, value);
+    reg_read(A_ODU_CFG + 16'(1), value);
+    reg_read(A_SLOT_MAP + 16'(5), value);
+
+    // cfg reset during a write: either outcome, but nothing else changes
+    fork
+      begin
+        cfg_access(1, A_TICK, 32'h0000_0009, value, err, done);
+      end
+      begin
+        repeat (2) @(posedge clk_cfg);
+        @(negedge clk_cfg);
+        rst_cfg_n = 1'b0;
+        cfg_abort = 1;
+      end
+    join
+    repeat (4) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    cfg_abort = 0;
+    rst_cfg_n = 1'b1;
+    cfg_access(0, A_TICK, '0, tick_value, err, done, 1);
+    if (!done || err || (tick_value != 32'd7 && tick_value != 32'd9)) begin
+      model.fail($sformatf("TICK after a write cut by cfg reset: %h (done %0d cfg_err %0d)", tick_value, done, err));
+    end
+    model.tick = tick_value[15:0];
+    cycles(1000);
+    foreach (list[i]) begin
+      check_status(list[i], REQ_NR, 1, 1, "cfg reset");
+      check_counts(list[i], "cfg reset");
+    end
+
+    // core reset with a write in flight, then accesses from the first cycle after
+    fork
+      begin
+        cfg_access(1, A_TICK, 32'h0000_0003, value, err, done);
+        if (!done) begin
+          model.fail("write in flight at core reset was not acknowledged");
+        end
+      end
+      begin
+        cycles(12);
+        core_reset(30);
+      end
+    join
+    while (core_state == CORE_RESET) begin
+      @(posedge clk_core);
+    end
+    start = cyc;
+    was_ready = 0;
+    while (!was_ready) begin
+      cfg_access(0, A_STATUS, '0, value, err, done);
+      if (done && !err) begin
+        was_ready = 1;
+        if (value != 32'd1) begin
+          model.fail($sformatf("STATUS %h at the first access without cfg_err", value));
+        end
+        if (cyc - reset_rose < 8 + CTX_DEPTH) begin
+          model.fail($sformatf("access without cfg_err %0d cycles after core reset release", cyc - reset_rose));
+        end
+      end else if (cyc - start > 2000) begin
+        model.fail("register port still answers cfg_err 2000 cycles after core reset");
+        break;
+      end
+    end
+    model.ready = 1;
+    reg_read(A_TICK, value);
+    reg_read(A_W_DROP, value);
+    reg_read(A_P_DROP, value);
+    reg_read(A_SLOT_MAP + 16'(5), value);
+    reg_read(A_ODU_CFG + 16'(0), value);
+    provision_reset_set();
+    settle(list, 30000);
+    cycles(2000);
+    foreach (list[i]) begin
+      check_status(list[i], REQ_NR, 1, 1, "after core reset");
+      check_counts(list[i], "after core reset");
+    end
+  endtask
+
+  // The register map
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [15:0] bad[$];
+    int o;
+    stream_on[2] = 0;
+    reg_read(A_ID, value);
+    reg_read(A_CONFIG, value);
+    reg_read(A_STATUS, value);
+    reg_read(A_TICK, value);
+    reg_read(A_DEBOUNCE, value);
+    reg_read(A_W_DROP, value);
+    reg_read(A_P_DROP, value);
+    reg_read(A_EG_DROP, value);
+    reg_read(A_EG_EMPTY, value);
+    reg_write(A_ID, 32'h1234_5678);
+    reg_write(A_CONFIG, 32'h0);
+    reg_write(A_STATUS, 32'h0);
+    reg_read(A_ID, value);
+    reg_read(A_CONFIG, value);
+    reg_write(A_TICK, 32'hFFFF_ABCD);
+    reg_read(A_TICK, value);
+    reg_write(A_DEBOUNCE, 32'h1234_5678);
+    reg_read(A_DEBOUNCE, value);
+    reg_write(A_TICK, 32'h0000_0001);
+    reg_read(A_TICK, value);
+
+    // slot map: reset value, read-back, ODUs out of range
+    for (int s = 0; s < NUM_SLOT; s++) begin
+      reg_read(A_SLOT_MAP + 16'(s), value);
+      reg_write(A_SLOT_MAP + 16'(s), {24'($urandom()), 1'b1, 7'((s * 7 + 3) % NUM_ODU)});
+      reg_read(A_SLOT_MAP + 16'(s), value);
+    end
+    reg_write(A_SLOT_MAP + 16'(3), {24'd0, 1'b1, 7'(NUM_ODU)});
+    reg_write(A_SLOT_MAP + 16'(4), {24'd0, 1'b1, 7'd127});
+    reg_read(A_SLOT_MAP + 16'(3), value);
+    reg_read(A_SLOT_MAP + 16'(4), value);
+    reg_write(A_SLOT_MAP + 16'(4), 32'h0);
+    reg_read(A_SLOT_MAP + 16'(4), value);
+
+    // per-ODU configuration, bpow above 8 refused
+    for (o = 0; o < NUM_ODU; o++) begin
+      reg_read(A_ODU_CFG + 16'(o), value);
+      reg_write(A_ODU_CFG + 16'(o), {8'($urandom()), 8'(o * 3), 8'(o * 5), 2'b11, 4'(o % 9), 1'(o), 1'b0});
+      reg_read(A_ODU_CFG + 16'(o), value);
+      reg_read(A_ODU_COUNT + 16'(o), value);
+    end
+    reg_write(A_ODU_CFG + 16'(1), odu_config(0, 0, 9, 0, 0));
+    reg_write(A_ODU_CFG + 16'(2), odu_config(0, 0, 15, 0, 0));
+    reg_read(A_ODU_CFG + 16'(1), value);
+    reg_read(A_ODU_CFG + 16'(2), value);
+
+    // Commands on an enabled ODU, codes 6 and 7 refused. A manual switch
+    // may be cleared at once by the copies' service state, so only the
+    // held commands are read back.
+    reg_write(A_ODU_CFG + 16'(0), odu_config(1, 0, 0, 0, 0));
+    for (int code = 0; code < 8; code++) begin
+      reg_write(A_ODU_CMD + 16'(0), 32'(code));
+      if (code < CMD_MS_P) begin
+        reg_read(A_ODU_CMD + 16'(0), value);
+      end
+      if (code == CMD_FS_W) begin
+        reg_write(A_ODU_CMD + 16'(0), 32'd6);
+        reg_read(A_ODU_CMD + 16'(0), value);
+        reg_write(A_ODU_CMD + 16'(0), 32'd7);
+        reg_read(A_ODU_CMD + 16'(0), value);
+      end
+    end
+    reg_write(A_ODU_CMD + 16'(0), 32'hFFFF_FFF8);
+    reg_write(A_ODU_CMD + 16'(0), CMD_CLEAR);
+    reg_read(A_ODU_CMD + 16'(0), value);
+
+    // slot map of an enabled ODU, and naming an enabled ODU, refused
+    for (int s = 0; s < NUM_SLOT; s++) begin
+      if (model.slot_valid[s] && model.slot_odu[s] == 0) begin
+        reg_write(A_SLOT_MAP + 16'(s), 32'h0);
+        reg_write(A_SLOT_MAP + 16'(s), {24'd0, 1'b1, 7'd1});
+        reg_read(A_SLOT_MAP + 16'(s), value);
+      end
+    end
+    reg_write(A_SLOT_MAP + 16'(4), {24'd0, 1'b1, 7'd0});
+    reg_read(A_SLOT_MAP + 16'(4), value);
+    reg_write(A_ODU_CFG + 16'(0), odu_config(0, 0, 0, 0, 0));
+    reg_write(A_SLOT_MAP + 16'(4), {24'd0, 1'b1, 7'd0});
+    reg_read(A_SLOT_MAP + 16'(4), value);
+
+    // status is read-only, counters clear on write
+    reg_write(A_ODU_STATUS + 16'(0), 32'h0);
+    reg_write(A_ODU_COUNT + 16'(0), 32'hFFFF_FFFF);
+    reg_read(A_ODU_COUNT + 16'(0), value);
+    reg_write(A_W_DROP, 32'h0);
+    reg_write(A_EG_EMPTY, 32'h0);
+    reg_read(A_W_DROP, value);
+    reg_read(A_EG_EMPTY, value);
+
+    // unmapped addresses and indices out of range, read and write
+    bad = '{16'h0005, 16'h0006, 16'h0007, 16'h000C, 16'h00FF, 16'h0150, 16'h01FF, 16'h0600, 16'h0F00, 16'h8000, 16'hFFFF,
+            16'h05FF, 16'h04FF, 16'h03FF, 16'h02FF};
+    if (NUM_ODU < 256) begin
+      bad.push_back(A_ODU_CFG + 16'(NUM_ODU));
+      bad.push_back(A_ODU_CMD + 16'(NUM_ODU));
+      bad.push_back(A_ODU_STATUS + 16'(NUM_ODU));
+      bad.push_back(A_ODU_COUNT + 16'(NUM_ODU));
+    end
+    foreach (bad[i]) begin
+      reg_read(bad[i], value);
+      reg_write(bad[i], 32'hA5A5_A5A5);
+    end
+    reg_read(A_TICK, value);
+    reg_read(A_DEBOUNCE, value);
+    reg_read(A_SLOT_MAP + 16'(NUM_SLOT - 1), value);
+    reg_read(A_ODU_CFG + 16'(NUM_ODU - 1), value);
+  endtask
+
+  // Line splits at the boundary (3, 31 and 80 slots), and markers next to
+  // comparator updates on one ODU
+  task automatic test_split();
+    int list[$] = '{0, 1};
+    int big[$] = '{2};
+    int slots[$];
+    for (int s = 0; s < 31; s++) begin
+      slots.push_back(s);
+    end
+    traffic(0, 62, 11, 2, 0);
+    traffic(1, 24, 22, 2, 0);
+    map_slots(0, slots);
+    map_slots(1, '{33, 42, 51});
+    enable(0, 0, 0, 0, 0);
+    enable(1, 0, 0, 0, 0);
+    settle(list, 30000);
+    onto_working(list);
+    for (int n = 0; n < 3; n++) begin
+      foreach (list[i]) begin
+        command(list[i], n % 2 == 0 ? CMD_MS_P : CMD_MS_W);
+      end
+      switch_round(list, 1, n % 2 == 0 ? "lag to lead" : "lead to lag");
+    end
+    foreach (list[i]) begin
+      command(list[i], CMD_CLEAR);
+      disable_odu(list[i]);
+      unmap(list[i]);
+    end
+
+    slots = {};
+    for (int s = 0; s < NUM_SLOT; s++) begin
+      slots.push_back(s);
+    end
+    traffic(2, 16, 33, 2, 0);
+    map_slots(2, slots);
+    enable(2, 0, 0, 0, 0);
+    settle(big, 30000);
+    onto_working(big);
+    for (int n = 0; n < 3; n++) begin
+      command(2, n % 2 == 0 ? CMD_MS_P : CMD_MS_W);
+      switch_round(big, 1, n % 2 == 0 ? "80 slots, lag to lead" : "80 slots, lead to lag");
+    end
+    cycles(8000);
+    check_status(2, REQ_MS, 1, 1, "markers every 16 cycles on both copies");
+    check_counts(2, "markers every 16 cycles on both copies");
+  endtask
+
+  // Mismatched slot phase, and copies 0, 30, 81 and 100 cycles apart with the
+  // unselected copy corrupted
+  task automatic test_phase();
+    int one[$] = '{0};
+    int pair[$] = '{1, 2};
+    int offsets[4] = '{0, -30, 81, 100};
+    int rounds;
+    logic [31:0] value;
+    longint seen;
+    traffic(0, 16, 5, 0, 0);
+    model.shift[SIDE_P][0] = 1;
+    model.mode[SIDE_P][0] = MODE_OFF;
+    staged_side[0] = SIDE_P;
+    map_slots(0, '{7, 8});
+    enable(0, 0, 0, 0, 0);
+    settle(one, 20000, 0, REQ_SF);
+    value = '0;
+    seen = cyc;
+    while (!value[6] && cyc - seen < 10000) begin
+      status(0, value);
+    end
+    cycles(500);
+    status(0, value);
+    if (!value[6] || value[4] || value[3]) begin
+      model.fail($sformatf("ODU 0 with protect one slot late: status %h, expected mismatch, not hitless, protect out of service",
+                           value));
+    end
+    model.mismatch_seen[0] = 1;
+    reg_read(A_ODU_COUNT, value);
+    if (value[23:16] == 8'd0) begin
+      model.fail("ODU 0 with protect one slot late: no mismatch counted");
+    end
+    command(0, CMD_FS_P);
+    model.expect_switch(0, SIDE_P, 0);
+    await_selection(0, SIDE_P, 20000, seen);
+    cycles(1000);
+    reg_read(A_ODU_COUNT, value);
+    command(0, CMD_FS_W);
+    model.expect_switch(0, SIDE_W, 0);
+    await_selection(0, SIDE_W, 20000, seen);
+    cycles(1000);
+    reg_read(A_ODU_COUNT, value);
+    command(0, CMD_CLEAR);
+    reg_write(A_ODU_COUNT, '0);
+    model.strict(0, SIDE_W);
+    model.mismatch_seen[0] = 1;
+    cycles(2000);
+    model.check_output(0, "mismatched pair back on working");
+    disable_odu(0);
+    unmap(0);
+
+    map_slots(1, '{20});
+    map_slots(2, '{21});
+    for (int n = 0; n < 4; n++) begin
+      // protect later by offsets[n] cycles; ODU 2 two more rounds
+      @(negedge clk_core);
+      stream_on[SIDE_P] = 0;
+      rounds = offsets[n] > 0 ? (offsets[n] + NUM_SLOT - 1) / NUM_SLOT : 0;
+      phase[SIDE_P] = phase[SIDE_W] + rounds * NUM_SLOT - offsets[n];
+      traffic(1, 16, 60 + n, 0, rounds);
+      traffic(2, 16, 90 + n, 0, rounds + 2);
+      foreach (pair[i]) begin
+        model.mode[SIDE_W][pair[i]] = MODE_CORRUPT;
+      end
+      cycles(20);
+      @(negedge clk_core);
+      stream_on[SIDE_P] = 1;
+      foreach (pair[i]) begin
+        enable(pair[i], 0, 0, 0, 0);
+        defects(pair[i], 0, 1, 0, 0);
+      end
+      settle(pair, 30000, 1, REQ_SD);
+      cycles(3000);
+      foreach (pair[i]) begin
+        if (model.sel[pair[i]] != SIDE_P) begin
+          model.fail($sformatf("ODU %0d with working degraded is not on protect", pair[i]));
+        end
+        check_status(pair[i], REQ_SD, 1, 1, $sformatf("protect %0d cycles later", offsets[n]));
+        check_counts(pair[i], $sformatf("protect %0d cycles later", offsets[n]));
+        disable_odu(pair[i]);
+      end
+    end
+  endtask
+
+  // A later copy joining behind a live reader, and slot maps of a live ODU
+  task automatic test_join();
+    int list[$] = '{0, 1};
+    int one[$] = '{1};
+    int expected[2] = '{10, 24};
+    bit done[2];
+    logic [31:0] value;
+    longint start;
+    staging = 0;
+    model.strict_load = 1;
+    traffic(0, 16, 70, 0, 10);
+    traffic(1, 16, 80, 0, 3);
+    model.mode[SIDE_P][0] = MODE_OFF;
+    model.mode[SIDE_P][1] = MODE_OFF;
+    map_slots(0, '{10});
+    map_slots(1, '{16, 17, 18, 19, 20, 21, 22, 23});
+    enable(0, 0, 0, 0, 0);
+    enable(1, 0, 0, 0, 0);
+    settle(list, 20000, 0, REQ_SF);
+
+    // protect joins ten and three rounds behind
+    foreach (list[i]) begin
+      model.allow_empty[list[i]] = 1;
+      model.mode[SIDE_P][list[i]] = MODE_ON;
+    end
+    start = cyc;
+    done[0] = 0;
+    done[1] = 0;
+    while (!(done[0] && done[1]) && cyc - start < 40000) begin
+      foreach (list[i]) begin
+        if (!done[i]) begin
+          status(list[i], value);
+          if (value[4]) begin
+            done[i] = 1;
+            model.no_empty_after[list[i]] = cyc;
+            model.allow_empty[list[i]] = 0;
+          end
+        end
+      end
+    end
+    foreach (list[i]) begin
+      if (!done[i]) begin
+        model.fail($sformatf("ODU %0d: pair not hitless 40000 cycles after protect joined", list[i]));
+      end
+      $display("NOTE join: ODU %0d fell back with %0d empty answers for a delay of %0d words", list[i],
+               model.empties[list[i]], expected[i]);
+      if (model.empties[list[i]] != expected[i]) begin
+        model.fail($sformatf("ODU %0d: %0d empty answers while falling back %0d words", list[i], model.empties[list[i]],
+                             expected[i]));
+      end
+    end
+    cycles(2000);
+    foreach (list[i]) begin
+      check_status(list[i], REQ_NR, 1, 1, "after protect joined");
+      check_counts(list[i], "after protect joined");
+      command(list[i], CMD_MS_P);
+    end
+    switch_round(list, 1, "MS-P after protect joined");
+
+    // slot map writes on a live ODU are refused; after disable they land
+    reg_write(A_SLOT_MAP + 16'(40), {24'd0, 1'b1, 7'd1});
+    reg_write(A_SLOT_MAP + 16'(16), 32'h0);
+    reg_write(A_SLOT_MAP + 16'(41), {24'd0, 1'b1, 7'd0});
+    reg_read(A_SLOT_MAP + 16'(40), value);
+    reg_read(A_SLOT_MAP + 16'(16), value);
+    disable_odu(1);
+    reg_write(A_SLOT_MAP + 16'(40), {24'd0, 1'b1, 7'd1});
+    reg_write(A_SLOT_MAP + 16'(16), 32'h0);
+    reg_read(A_SLOT_MAP + 16'(40), value);
+    enable(1, 0, 0, 0, 0);
+    settle(one, 20000);
+    onto_working(one);
+    command(1, CMD_MS_P);
+    switch_round(one, 1, "MS-P with the new slot map");
+    cycles(2000);
+    check_counts(1, "new slot map");
+  endtask
+
+  // Short dropouts on the standby leading copy
+  task automatic test_dropout();
+    int list[$] = '{0, 1};
+    int odu[5] = '{0, 0, 0, 1, 1};
+    int modes[5] = '{MODE_OFF, MODE_GARBAGE, MODE_OFF, MODE_OFF, MODE_GARBAGE};
+    int lengths[5] = '{240, 100, 30, 80, 160};
+    logic [31:0] value;
+    longint start;
+    traffic(0, 32, 44, 4, 0);
+    traffic(1, 16, 55, 3, 0);
+    map_slots(0, '{0, 1, 2, 3, 4, 5, 6, 7});
+    map_slots(1, '{12});
+    enable(0, 0, 0, 0, 0);
+    enable(1, 0, 0, 0, 0);
+    settle(list, 30000);
+    onto_working(list);
+    for (int n = 0; n < 5; n++) begin
+      model.mode[SIDE_P][odu[n]] = modes[n];
+      cycles(lengths[n]);
+      model.mode[SIDE_P][odu[n]] = MODE_ON;
+      start = cyc;
+      cycles(4000);
+      value = '0;
+      while (!(value[3] && value[4]) && cyc - start < 30000) begin
+        status(odu[n], value);
+      end
+      check_status(odu[n], REQ_NR, 1, 1, $sformatf("dropout %0d on the standby copy", n));
+      check_counts(odu[n], $sformatf("dropout %0d on the standby copy", n));
+    end
+    foreach (list[i]) begin
+      command(list[i], CMD_MS_P);
+    end
+    switch_round(list, 1, "MS-P after the dropouts");
+  endtask
+
+  // A pair 256 frames apart reads as a short pair (a known weakness): the
+  // checks expect a long pair and a counted hit
+  task automatic test_far();
+    int list[$] = '{0};
+    int slots[$];
+    logic [31:0] value;
+    longint seen;
+    for (int s = 0; s < 16; s++) begin
+      slots.push_back(s * 5);
+    end
+    traffic(0, 16, 77, 0, 256);
+    map_slots(0, slots);
+    enable(0, 0, 0, 0, 0);
+    settle(list, 8000);
+    check_status(0, REQ_NR, 1, 1, "pair 256 frames apart");
+
+    // the reader needs no drain of 256 rounds: a hit shows within a few
+    command(0, model.sel[0] == SIDE_W ? CMD_FS_P : CMD_FS_W);
+    model.expect_switch(0, model.sel[0] == SIDE_W ? SIDE_P : SIDE_W, hitless_expected(0));
+    await_selection(0, model.sel[0], 20000, seen);
+    cycles(8 * NUM_SLOT);
+    reg_read(A_ODU_COUNT, value);
+    $display("NOTE far: %0d jumps at egress, %0d switches and %0d hits counted", model.jumps[0], value[7:0], value[15:8]);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "switch": test_switch();
+      "delay": test_delay();
+      "align": test_align();
+      "calendar": test_calendar();
+      "reset": test_reset();
+      "regs": test_regs();
+      "split": test_split();
+      "phase": test_phase();
+      "join": test_join();
+      "dropout": test_dropout();
+      "far": test_far();
+      default: begin
+        model.fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    cyc = 0;
+    cycle_limit = 400000;
+    judge_from = 8;
+    core_state = CORE_RESET;
+    reset_fell = 0;
+    reset_rose = 0;
+    answered_from = 0;
+    window_on = 0;
+    window_cycles = 0;
+    window_taken[0] = 0;
+    window_taken[1] = 0;
+    window_answered = 0;
+    latency_seen = 0;
+    cfg_abort = 0;
+    staging = 1;
+    for (int o = 0; o < NUM_ODU; o++) begin
+      staged_side[o] = -1;
+    end
+    for (int x = 0; x < 3; x++) begin
+      phase[x] = 0;
+      stream_on[x] = 1;
+      inject_cycle[x] = -1;
+      inject_slot[x] = 0;
+      inject_data[x] = '0;
+      skip_cycle[x] = -1;
+    end
+    for (int i = 0; i < 8; i++) begin
+      req_valid_q[i] = 0;
+      req_slot_q[i] = 0;
+      req_bad_q[i] = 0;
+      req_cycle_q[i] = -1;
+    end
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    w_valid = 1'b0;
+    w_slot = '0;
+    w_fmark = 1'b0;
+    w_data = '0;
+    p_valid = 1'b0;
+    p_slot = '0;
+    p_fmark = 1'b0;
+    p_data = '0;
+    dst_valid = 1'b0;
+    dst_odu = '0;
+    dst_w_sf = 1'b0;
+    dst_w_sd = 1'b0;
+    dst_p_sf = 1'b0;
+    dst_p_sd = 1'b0;
+    eg_req_valid = 1'b0;
+    eg_req_slot = '0;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    start_up();
+    run_test();
+    finish_run();
+  end
+
+endmodule
