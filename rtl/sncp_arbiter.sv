@@ -905,8 +905,10 @@ module sncp_arbiter
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!recentre_valid || (visit_valid && (recentre_odu == visit_odu))) else $error("recentre outside its visit");
-      assert (!mismatch_valid || (visit_valid && (mismatch_odu == visit_odu))) else $error("mismatch outside its visit");
+      assert (!recentre_valid || (visit_valid && (recentre_odu == visit_odu)))
+        else $error("recentre outside its visit");
+      assert (!mismatch_valid || (visit_valid && (mismatch_odu == visit_odu)))
+        else $error("mismatch outside its visit");
       assert (!(visit_valid && (s1_valid || s2_valid || s3_valid))) else $error("visit while the pipeline is busy");
     end
   end

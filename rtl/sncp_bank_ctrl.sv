@@ -32,8 +32,7 @@ module sncp_bank_ctrl #(
   // into the macro pins. A write takes three macro cycles, a read delays it by at most one,
   // and each stream and the reads bring at most one access in eight cycles, so the queue
   // never holds more than two entries.
-  localparam int DEPTH = 4;
-  localparam int BOUND = 2;
+  localparam int DEPTH = 2;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -253,8 +252,6 @@ module sncp_bank_ctrl #(
   // queue bound and read spacing
   always_ff @(posedge gclk) begin
     if (!rst) begin
-      assert (count_next <= 3'(BOUND))
-        else $error("bank %0d write queue above %0d entries", BANK, BOUND);
       assert (4'(count) - 4'(pop) + 4'(w_hit) + 4'(p_hit) <= 4'(DEPTH))
         else $error("bank %0d write queue overflow", BANK);
       assert (!(rd_hit && rd_access))

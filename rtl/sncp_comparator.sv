@@ -539,7 +539,8 @@ module sncp_comparator
 
   // seeding delay range: below 32768 words and below 128 frames
   assign full_neg = full_delay[21];
-  assign magnitude_ok = ((full_delay[21:15] == 7'h00) || ((full_delay[21:15] == 7'h7F) && (full_delay[14:0] != 15'd0)))
+  assign magnitude_ok = ((full_delay[21:15] == 7'h00)
+                         || ((full_delay[21:15] == 7'h7F) && (full_delay[14:0] != 15'd0)))
                         && (frames_diff != 8'h80);
   assign full_abs = full_neg ? (16'd0 - full_delay[15:0]) : full_delay[15:0];
 
@@ -1053,8 +1054,8 @@ module sncp_comparator
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(w_rsp_valid && (w_outstanding == 3'd0) && !w_accept)) else $error("working answer without an op");
-      assert (!(p_rsp_valid && (p_outstanding == 3'd0) && !p_accept)) else $error("protect answer without an op");
+      assert (!(w_rsp_valid && (w_outstanding == 3'd0))) else $error("working answer without an op");
+      assert (!(p_rsp_valid && (p_outstanding == 3'd0))) else $error("protect answer without an op");
       assert (!(w_accept && (w_outstanding == 3'd7))) else $error("working ops in flight overflow");
       assert (!(p_accept && (p_outstanding == 3'd7))) else $error("protect ops in flight overflow");
       assert (!w_capture || (w_rsp_odu == odu_index)) else $error("working answer for another ODU");

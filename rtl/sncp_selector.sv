@@ -170,6 +170,7 @@ module sncp_selector
 
   // reader load and stall inputs
   logic                load_in_valid;
+  logic                load_in_arb;
   logic                load_in_side;
   logic [ODU_HIGH-1:0] load_in_high;
   logic [15:0]         load_in_low;
@@ -183,6 +184,7 @@ module sncp_selector
   always_ff @(posedge clk) begin
     if (rst) begin
       load_in_valid <= 1'b0;
+      load_in_arb <= 1'b0;
       load_in_side <= 1'b0;
       load_in_high <= '0;
       load_in_low <= '0;
@@ -190,6 +192,7 @@ module sncp_selector
       stall_in_odu <= '0;
     end else begin
       load_in_valid <= arb_load_valid || cmp_load_valid;
+      load_in_arb <= arb_load_valid;
       load_in_side <= arb_load_valid ? arb_load_side : cmp_load_side;
       for (int h = 0; h < ODU_HIGH; h++) begin
         load_in_high[h] <= load_pick[6:4] == 3'(h);
@@ -204,6 +207,7 @@ module sncp_selector
 
   // load position sample
   logic                load_valid;
+  logic                load_arb;
   logic [ODU_HIGH-1:0] load_high;
   logic [15:0]         load_low;
   logic [5:0]          load_r;
@@ -214,8 +218,10 @@ module sncp_selector
   always_ff @(posedge gclk) begin
     if (rst) begin
       load_valid <= 1'b0;
+      load_arb <= 1'b0;
     end else begin
       load_valid <= load_in_valid;
+      load_arb <= load_in_arb;
     end
   end
 
@@ -262,6 +268,7 @@ module sncp_selector
   logic [NUM_ODU-1:0][15:0] reader_n;
   logic [NUM_ODU-1:0]       reader_valid;
   logic [NUM_ODU-1:0]       stall_pending;
+  logic [NUM_ODU-1:0]       stall_active;
   logic [NUM_ODU-1:0]       request_hit;
   logic [NUM_ODU-1:0]       load_hit;
   logic [NUM_ODU-1:0]       advance;
@@ -274,9 +281,10 @@ module sncp_selector
   always_comb begin
     for (int o = 0; o < NUM_ODU; o++) begin
       request_hit[o] = s2_go && s2_high[o / 16] && s2_low[o % 16] && cfg_odu_enable[o];
-      load_hit[o] = load_valid && load_high[o / 16] && load_low[o % 16];
-      advance[o] = request_hit[o] && !load_hit[o] && reader_valid[o] && !stall_pending[o];
-      stall_take[o] = request_hit[o] && !load_hit[o] && stall_pending[o];
+      load_hit[o] = load_valid && load_high[o / 16] && load_low[o % 16] && (reader_valid[o] || !load_arb);
+      stall_take[o] = request_hit[o] && !load_hit[o]
+                      && ((stall_pending[o] && s2_rank == 7'd0) || (stall_active[o] && s2_rank != 7'd0));
+      advance[o] = request_hit[o] && !load_hit[o] && reader_valid[o] && !stall_take[o];
       stall_set[o] = stall_in_valid && stall_in_odu == 7'(o);
     end
   end
@@ -339,7 +347,9 @@ module sncp_selector
         reader_n[o] <= '0;
         reader_valid[o] <= 1'b0;
         stall_pending[o] <= 1'b0;
+        stall_active[o] <= 1'b0;
       end else if (load_hit[o]) begin
+        stall_active[o] <= 1'b0;
         reader_round[o] <= load_round;
         reader_last[o] <= load_last_p;
         reader_n[o] <= load_count;
@@ -353,7 +363,8 @@ module sncp_selector
         if (count_valid && count_odu == 7'(o)) begin
           reader_n[o] <= next_n;
         end
-        if (stall_take[o]) begin
+        if (request_hit[o] && s2_rank == 7'd0) begin
+          stall_active[o] <= stall_pending[o];
           stall_pending[o] <= 1'b0;
         end
         if (stall_set[o]) begin
@@ -502,7 +513,7 @@ module sncp_selector
     if (rst) begin
       disabled_busy <= 1'b0;
     end else begin
-      disabled_busy <= |(~cfg_odu_enable & (reader_valid | stall_pending));
+      disabled_busy <= |(~cfg_odu_enable & (reader_valid | stall_pending | stall_active));
     end
   end
 
