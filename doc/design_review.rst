@@ -180,6 +180,9 @@ failed in its first form.
      - A pair 256 frames apart (plus a short delay) is measured from MFAS as a short
        pair and switched with errors.
      - minor
-     - Open, a known weakness stated in the interface specification. Comparing a
-       payload checksum of the two copies is the candidate fix.
-     - none
+     - Each context word keeps a 4-bit signature of its last marker word. When both
+       last markers carry one MFAS, the comparator compares the signatures, and two
+       differences on different frames flag the pair far, which then reads as long. A
+       pair more than a frame off a multiple of 256 frames (20 slots or more) still
+       reads as short.
+     - ``far``

@@ -253,11 +253,25 @@ A pair is hitless while the copies are at most ``49 k`` ODU words apart, which i
 words of each slot, or 5.02 us at 1.25 Gb/s a slot. A longer pair is flagged as long and
 switches with a hit.
 
-The delay is measured from MFAS, which repeats every 256 frames. A pair whose true delay
-comes within ``49 k`` words of a nonzero multiple of 256 frames is therefore measured as
-short and taken as hitless. This is a known weakness. With real frames of 956 words that
-multiple is 244,736 words. With short test frames the true delay must stay below 128
-frames (2,048 words for 16-word frames), or it is measured wrong.
+The delay is measured from MFAS, which repeats every 256 frames, so a pair whose true
+delay comes within ``49 k`` words of a nonzero multiple of 256 frames is first measured as
+short. With real frames of 956 words that multiple is 244,736 words. The block tells
+such a pair apart by its marker words. Both copies of a frame must carry the same bytes
+7 to 15 (``data[71:0]``) in its marker word, and the check relies on these bytes
+changing from frame to frame. At each visit of the ODU at which the two copies' last
+markers carry the same MFAS, the block compares a 4-bit signature of those bytes. When
+the signatures differ on two different frames with no equal comparison between them,
+the pair is flagged far. One differing frame, for example a bit error in one copy, does
+not flag it. A far pair shows as long in ``ODU_STATUS`` and switches with a hit like any
+long pair, and its delay field reads the true delay modulo 256 frames. The flag clears
+when either copy leaves service.
+
+The check only sees a far pair whose delay is less than one frame off a multiple of 256
+frames. With 956-word frames that covers the hitless range of ODUs of up to 19 slots.
+On 20 slots or more, a pair more than one frame and at most ``49 k`` words off a multiple
+of 256 frames is still taken as short and hitless. With short test frames the delay reads
+correctly only below 128 frames (2,048 words for 16-word frames), and the same rules apply
+beyond that with the test frame length in place of 956 words.
 
 A copy that aligns after the other one and lags it makes the reader fall back behind it
 before the pair is hitless (see `Egress requests and responses`_).
@@ -525,7 +539,7 @@ saturate, and a write of any value to a counter register clears it.
    * - [4]
      - pair hitless
    * - [5]
-     - pair long
+     - pair long, or far (see `Delay between copies`_)
    * - [6]
      - slot phase mismatch
    * - [7]
@@ -535,7 +549,8 @@ saturate, and a write of any value to a counter register clears it.
    * - [14:12]
      - request in force: 0 NR, 1 WTR, 2 MS, 3 SD, 4 SF, 5 FS, 6 LO
    * - [31:16]
-     - delay between the copies in ODU words, while both are seeded, else 0
+     - delay between the copies in ODU words, while both are seeded, else 0 (modulo 256
+       frames for a far pair)
 
 The switch boundary is a frame whose MFAS is a multiple of ``2^bpow``. A timer tick is
 ``TICK + 1`` sweeps. The request priorities, from lockout down to no request, and the

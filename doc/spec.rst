@@ -108,22 +108,30 @@ stale copy of each other's fields.
      - Field
    * - [1:0]
      - tracker state (no marker yet, reference marker, one good step, in multiframe)
-   * - [4:2]
+   * - [3:2]
      - consecutive bad MFAS values while in multiframe
-   * - [20:5]
-     - frame count ``fc`` (low 8 bits follow MFAS, upper 8 bits count its wraps)
-   * - [32:21]
-     - frame length ``F`` in ODU words
-   * - [33]
-     - frame length valid
-   * - [49:34]
+   * - [15:4]
+     - frame count ``fc`` (low 8 bits follow MFAS, upper 4 bits count its wraps)
+   * - [19:16]
+     - signature of the last marker word
+   * - [35:20]
+     - word number expected at the next marker, ``N_mk + F``
+   * - [36]
+     - expected word number valid (frame length known)
+   * - [52:37]
      - word number ``N_mk`` of the last marker
-   * - [56:50]
+   * - [59:53]
      - slot rank of the last marker
-   * - [60:57]
+   * - [63:60]
      - comparator flags {mismatch, long, hitless, lead}
-   * - [63:61]
-     - zero
+
+The frame length ``F`` is the difference of the two word numbers. Keeping the next
+marker's word number instead of ``F`` makes the length check an equality right after the
+SRAM read. The signature is the XOR of the 18 nibbles of bytes 7 to 15 of the marker
+word (``data[71:0]``), the overhead after MFAS. Bytes 0 to 5 are the constant frame
+alignment pattern and byte 6 is MFAS itself, so they would add nothing. The fold is a
+tree of five XOR levels on the word in the cycle that starts its marker operation. No
+unit reads the upper bits of ``fc``, so 4 of them are enough.
 
 After a core reset both context SRAMs are cleared one entry a cycle, 128 cycles in all,
 before the core is ready.
@@ -158,6 +166,35 @@ long and the reader has no fall-back left to do. The comparator grants the lead 
 If the pair is not hitless and the reader's trail behind the selected copy
 (``N_sel - Nr``) lies outside ``[k, 50 k]``, the comparator re-centres the reader on the
 selected copy. This is a hit and is counted.
+
+Marker checks
+~~~~~~~~~~~~~
+
+When both copies are in service and their last markers carry the same MFAS, the visit
+compares the two markers' slot ranks and signatures. For a pair less than 128 frames
+apart the two markers are copies of one frame, so both must be equal. A different rank
+is a slot phase mismatch. A different signature comes from a bit error in one copy, or
+from markers of frames a multiple of 256 apart. MFAS cannot tell a pair that far apart
+from a short one, and its measured delay is short by that multiple.
+
+A pair whose signatures differ at two comparisons in a row, on two different frames, is
+flagged far. A far pair reads as long until either copy leaves service, and behaves as
+one: it is not hitless, only the selected copy writes, a switch takes effect at once and
+counts a hit, and the reader trails the selected copy. Its delay reads modulo 256
+frames. One difference alone only arms the check, and an equal comparison or a copy
+leaving service disarms it, because a single bit error in one copy's marker word must
+not break a hitless pair. A visit can find the same two markers as the visit before it,
+so the comparator keeps the lowest MFAS bit of the comparison that armed the check, and
+a second difference counts only on the other parity. That takes three flops per ODU
+(far, armed, parity). Once a pair is long or far, neither check is made.
+
+Both checks need the two last markers to carry the same MFAS at some visit. That only
+happens while the copies are less than one frame apart, modulo 256 frames. With frames
+of 956 words this covers the whole hitless range ``49 k`` for ODUs of up to 19 slots.
+For 20 slots or more a pair can be hitless more than a frame apart, and such a pair
+escapes both checks. For example, an ODU4 on 80 slots is hitless up to 3,920 words, or
+4.1 frames, so a pair 256 frames plus two frames apart is measured as 1,912 words and
+taken as hitless.
 
 Arbiter
 -------
@@ -282,8 +319,8 @@ therefore falls back by at most one word per ODU per sweep, and the pair stays n
 hitless until the reader trails the later copy by its fill margin.
 
 A measured delay is reliable while the copies are less than 128 frames apart. A pair a
-multiple of 256 frames apart (plus a short delay) reads as a short pair. This is a known
-weakness, listed in the design review.
+multiple of 256 frames apart (plus a short delay) is measured as a short pair, and is
+then found by the marker checks of the `Comparator`_ and flagged far.
 
 Write rules
 -----------

@@ -118,6 +118,7 @@ module sncp
   logic                     w_rsp_frame_len_valid;
   logic [15:0]              w_rsp_n_mk;
   logic [6:0]               w_rsp_mk_rank;
+  logic [3:0]               w_rsp_mk_sig;
   logic [15:0]              w_rsp_n;
   logic [5:0]               w_rsp_r;
   logic [6:0]               w_rsp_last_p;
@@ -159,6 +160,7 @@ module sncp
   logic                     p_rsp_frame_len_valid;
   logic [15:0]              p_rsp_n_mk;
   logic [6:0]               p_rsp_mk_rank;
+  logic [3:0]               p_rsp_mk_sig;
   logic [15:0]              p_rsp_n;
   logic [5:0]               p_rsp_r;
   logic [6:0]               p_rsp_last_p;
@@ -400,6 +402,7 @@ module sncp
     .rsp_frame_len_valid (w_rsp_frame_len_valid),
     .rsp_n_mk            (w_rsp_n_mk),
     .rsp_mk_rank         (w_rsp_mk_rank),
+    .rsp_mk_sig          (w_rsp_mk_sig),
     .rsp_n               (w_rsp_n),
     .rsp_r               (w_rsp_r),
     .rsp_last_p          (w_rsp_last_p),
@@ -462,6 +465,7 @@ module sncp
     .rsp_frame_len_valid (p_rsp_frame_len_valid),
     .rsp_n_mk            (p_rsp_n_mk),
     .rsp_mk_rank         (p_rsp_mk_rank),
+    .rsp_mk_sig          (p_rsp_mk_sig),
     .rsp_n               (p_rsp_n),
     .rsp_r               (p_rsp_r),
     .rsp_last_p          (p_rsp_last_p),
@@ -510,6 +514,7 @@ module sncp
     .w_rsp_frame_len_valid (w_rsp_frame_len_valid),
     .w_rsp_n_mk            (w_rsp_n_mk),
     .w_rsp_mk_rank         (w_rsp_mk_rank),
+    .w_rsp_mk_sig          (w_rsp_mk_sig),
     .w_rsp_n               (w_rsp_n),
     .w_rsp_r               (w_rsp_r),
     .w_rsp_last_p          (w_rsp_last_p),
@@ -532,6 +537,7 @@ module sncp
     .p_rsp_frame_len_valid (p_rsp_frame_len_valid),
     .p_rsp_n_mk            (p_rsp_n_mk),
     .p_rsp_mk_rank         (p_rsp_mk_rank),
+    .p_rsp_mk_sig          (p_rsp_mk_sig),
     .p_rsp_n               (p_rsp_n),
     .p_rsp_r               (p_rsp_r),
     .p_rsp_last_p          (p_rsp_last_p),

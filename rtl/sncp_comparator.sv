@@ -26,6 +26,7 @@ module sncp_comparator
   input  logic                    w_rsp_frame_len_valid,
   input  logic [15:0]             w_rsp_n_mk,
   input  logic [6:0]              w_rsp_mk_rank,
+  input  logic [3:0]              w_rsp_mk_sig,
   input  logic [15:0]             w_rsp_n,
   input  logic [5:0]              w_rsp_r,
   input  logic [6:0]              w_rsp_last_p,
@@ -50,6 +51,7 @@ module sncp_comparator
   input  logic                    p_rsp_frame_len_valid,
   input  logic [15:0]             p_rsp_n_mk,
   input  logic [6:0]              p_rsp_mk_rank,
+  input  logic [3:0]              p_rsp_mk_sig,
   input  logic [15:0]             p_rsp_n,
   input  logic [5:0]              p_rsp_r,
   input  logic [6:0]              p_rsp_last_p,
@@ -323,6 +325,9 @@ module sncp_comparator
   logic [NUM_ODU-1:0]       long_q;
   logic [NUM_ODU-1:0]       mismatch_q;
   logic [NUM_ODU-1:0]       lead_q;
+  logic [NUM_ODU-1:0]       far_q;
+  logic [NUM_ODU-1:0]       differ_q;
+  logic [NUM_ODU-1:0]       differ_odd_q;
   logic [NUM_ODU-1:0]       enable_seen;
   logic [NUM_ODU-1:0][15:0] delay_words;
   logic [NUM_ODU-1:0][6:0]  fall_rounds;
@@ -339,6 +344,9 @@ module sncp_comparator
   logic                     index_long;
   logic                     index_mismatch;
   logic                     index_lead;
+  logic                     index_far;
+  logic                     index_differ;
+  logic                     index_differ_odd;
   logic                     stat_reader;
   logic [15:0]              stat_words;
 
@@ -358,6 +366,9 @@ module sncp_comparator
     index_long = 1'b0;
     index_mismatch = 1'b0;
     index_lead = 1'b0;
+    index_far = 1'b0;
+    index_differ = 1'b0;
+    index_differ_odd = 1'b0;
     stat_words = '0;
     stat_reader = 1'b0;
     for (int o = 0; o < NUM_ODU; o++) begin
@@ -371,6 +382,9 @@ module sncp_comparator
       index_long = index_long | (index_select[o] & long_q[o]);
       index_mismatch = index_mismatch | (index_select[o] & mismatch_q[o]);
       index_lead = index_lead | (index_select[o] & lead_q[o]);
+      index_far = index_far | (index_select[o] & far_q[o]);
+      index_differ = index_differ | (index_select[o] & differ_q[o]);
+      index_differ_odd = index_differ_odd | (index_select[o] & differ_odd_q[o]);
       stat_words = stat_words | (delay_words[o] & {16{stat_select[o]}});
       stat_reader = stat_reader | (stat_select[o] & rd_valid[o]);
     end
@@ -390,6 +404,9 @@ module sncp_comparator
   logic        long_old;
   logic        mismatch_old;
   logic        lead_old;
+  logic        far_old;
+  logic        differ_old;
+  logic        differ_odd_old;
 
   // snapshot of each side
   logic [7:0]  w_mfas;
@@ -397,6 +414,7 @@ module sncp_comparator
   logic        w_frame_len_valid;
   logic [15:0] w_n_mk;
   logic [6:0]  w_mk_rank;
+  logic [3:0]  w_mk_sig;
   logic [15:0] w_n;
   logic [5:0]  w_r;
   logic [6:0]  w_last_p;
@@ -407,6 +425,7 @@ module sncp_comparator
   logic        p_frame_len_valid;
   logic [15:0] p_n_mk;
   logic [6:0]  p_mk_rank;
+  logic [3:0]  p_mk_sig;
   logic [15:0] p_n;
   logic [5:0]  p_r;
   logic [6:0]  p_last_p;
@@ -447,6 +466,7 @@ module sncp_comparator
   logic        trail_bad;
   logic        frame_same;
   logic        rank_differ;
+  logic        sig_differ;
   logic        long_check;
   logic [15:0] mark_gap;
   logic        mark_ready;
@@ -479,6 +499,9 @@ module sncp_comparator
   logic        new_long;
   logic        new_mismatch;
   logic        new_lead_p;
+  logic        new_far;
+  logic        new_differ;
+  logic        new_differ_odd;
   logic [15:0] new_delay;
   logic [6:0]  new_rounds;
   logic        do_seed_w;
@@ -584,11 +607,15 @@ module sncp_comparator
       long_old <= 1'b0;
       mismatch_old <= 1'b0;
       lead_old <= 1'b0;
+      far_old <= 1'b0;
+      differ_old <= 1'b0;
+      differ_odd_old <= 1'b0;
       w_mfas <= '0;
       w_frame_len <= '0;
       w_frame_len_valid <= 1'b0;
       w_n_mk <= '0;
       w_mk_rank <= '0;
+      w_mk_sig <= '0;
       w_n <= '0;
       w_r <= '0;
       w_last_p <= '0;
@@ -599,6 +626,7 @@ module sncp_comparator
       p_frame_len_valid <= 1'b0;
       p_n_mk <= '0;
       p_mk_rank <= '0;
+      p_mk_sig <= '0;
       p_n <= '0;
       p_r <= '0;
       p_last_p <= '0;
@@ -617,6 +645,7 @@ module sncp_comparator
       trail_bad <= 1'b0;
       frame_same <= 1'b0;
       rank_differ <= 1'b0;
+      sig_differ <= 1'b0;
       long_check <= 1'b0;
       mark_gap <= '0;
       mark_ready <= 1'b0;
@@ -652,6 +681,9 @@ module sncp_comparator
           long_old <= index_long;
           mismatch_old <= index_mismatch;
           lead_old <= index_lead;
+          far_old <= index_far;
+          differ_old <= index_differ;
+          differ_odd_old <= index_differ_odd;
         end
 
         // snapshot answers and the hitless and wrap limits
@@ -664,6 +696,7 @@ module sncp_comparator
             w_frame_len_valid <= w_rsp_frame_len_valid;
             w_n_mk <= w_rsp_n_mk;
             w_mk_rank <= w_rsp_mk_rank;
+            w_mk_sig <= w_rsp_mk_sig;
             w_n <= w_rsp_n;
             w_r <= w_rsp_r;
             w_last_p <= w_rsp_last_p;
@@ -676,6 +709,7 @@ module sncp_comparator
             p_frame_len_valid <= p_rsp_frame_len_valid;
             p_n_mk <= p_rsp_n_mk;
             p_mk_rank <= p_rsp_mk_rank;
+            p_mk_sig <= p_rsp_mk_sig;
             p_n <= p_rsp_n;
             p_r <= p_rsp_r;
             p_last_p <= p_rsp_last_p;
@@ -704,6 +738,7 @@ module sncp_comparator
           trail_bad <= trail[15] || (trail[14:0] > {3'd0, wrap_words});
           frame_same <= (w_mfas == p_mfas);
           rank_differ <= (w_mk_rank != p_mk_rank);
+          sig_differ <= (w_mk_sig != p_mk_sig);
           mark_ready <= !mark_gap[15] && (mark_gap >= {8'd0, slots, 1'b0});
           product <= '0;
           multiplier <= frames_diff[7] ? (8'd0 - frames_diff) : frames_diff;
@@ -806,6 +841,8 @@ module sncp_comparator
 
   logic              sel_in_service;
   logic              one_in_service;
+  logic              marker_check;
+  logic              far_seen;
   logic signed [7:0] rounds_kept;
   logic signed [7:0] rounds_base;
   logic [5:0]        rounds_need;
@@ -814,6 +851,9 @@ module sncp_comparator
   logic              d_long;
   logic              d_mismatch;
   logic              d_lead_p;
+  logic              d_far;
+  logic              d_differ;
+  logic              d_differ_odd;
   logic [15:0]       d_delay;
   logic signed [7:0] d_rounds_before;
   logic signed [6:0] d_rounds;
@@ -833,11 +873,23 @@ module sncp_comparator
   assign rounds_need = (x_ahead && !long_check) ? (round_offset + {5'd0, (rank_offset != 7'd0)}) : 6'd0;
   assign rounds_left = rounds_base - 8'(rounds_need);
 
+  // Far pair. Last markers with one MFAS but different signatures are frames a multiple
+  // of 256 apart, so the delay read from MFAS is short by that much. A pair is flagged
+  // only when a second comparison on another frame differs as well, because a single
+  // bit error in one copy's marker word must not break a hitless pair. Visits can see
+  // the same two markers more than once, so the MFAS parity of the last difference
+  // tells whether a new one is on another frame.
+  assign marker_check = frame_same && !long_check && !far_old;
+  assign far_seen = marker_check && sig_differ && differ_old && (differ_odd_old != w_mfas[0]);
+
   always_comb begin
     d_hitless = 1'b0;
     d_long = 1'b0;
     d_mismatch = 1'b0;
     d_lead_p = 1'b0;
+    d_far = 1'b0;
+    d_differ = 1'b0;
+    d_differ_odd = 1'b0;
     d_delay = '0;
     d_rounds_before = '0;
     d_seed_w = 1'b0;
@@ -882,15 +934,18 @@ module sncp_comparator
           end
         end
 
-        // both in service
+        // Both in service. A far pair reads as long until a copy leaves service.
         KIND_BOTH: begin
-          d_long = long_check;
+          d_far = far_old || far_seen;
+          d_differ = marker_check ? sig_differ : differ_old;
+          d_differ_odd = (marker_check && sig_differ) ? w_mfas[0] : differ_odd_old;
+          d_long = long_check || d_far;
           d_lead_p = delay_neg;
           d_delay = delay_mag;
           // marker slots, when both last markers belong to one frame
-          d_mismatch = (frame_same && !long_check) ? rank_differ : mismatch_old;
-          d_hitless = !d_mismatch && !long_check && (rounds_old >= 0);
-          d_rounds_before = (long_check || d_mismatch) ? 8'sd0 : rounds_kept;
+          d_mismatch = marker_check ? rank_differ : mismatch_old;
+          d_hitless = !d_mismatch && !d_long && (rounds_old >= 0);
+          d_rounds_before = (d_long || d_mismatch) ? 8'sd0 : rounds_kept;
         end
 
         default: begin
@@ -934,6 +989,9 @@ module sncp_comparator
       new_long <= 1'b0;
       new_mismatch <= 1'b0;
       new_lead_p <= 1'b0;
+      new_far <= 1'b0;
+      new_differ <= 1'b0;
+      new_differ_odd <= 1'b0;
       new_delay <= '0;
       new_rounds <= '0;
       do_seed_w <= 1'b0;
@@ -950,6 +1008,9 @@ module sncp_comparator
       new_long <= d_long;
       new_mismatch <= d_mismatch;
       new_lead_p <= d_lead_p;
+      new_far <= d_far;
+      new_differ <= d_differ;
+      new_differ_odd <= d_differ_odd;
       new_delay <= d_delay;
       new_rounds <= d_rounds;
       do_seed_w <= d_seed_w;
@@ -980,6 +1041,9 @@ module sncp_comparator
         long_q[o] <= !clear_row && new_long;
         mismatch_q[o] <= !clear_row && new_mismatch;
         lead_q[o] <= !clear_row && new_lead_p;
+        far_q[o] <= !clear_row && new_far;
+        differ_q[o] <= !clear_row && new_differ;
+        differ_odd_q[o] <= !clear_row && new_differ_odd;
         delay_words[o] <= clear_row ? 16'd0 : new_delay;
         fall_rounds[o] <= clear_row ? 7'd0 : new_rounds;
       end

@@ -10,7 +10,8 @@
 //   [1:0]    tracker state: 0 no marker yet, 1 reference marker, 2 one good step,
 //            3 in multiframe
 //   [3:2]    consecutive bad MFAS while in multiframe
-//   [19:4]   frame count (low 8 bits follow MFAS, upper 8 bits extend it)
+//   [15:4]   frame count (low 8 bits follow MFAS, upper 4 bits extend it)
+//   [19:16]  signature of the last marker word
 //   [35:20]  word number expected at the next marker
 //   [36]     expected word number valid (frame length known)
 //   [52:37]  word number of the last marker
@@ -32,6 +33,7 @@ module sncp_ctx_pipe
   input  logic [7:0]         mk_mfas,
   input  logic [15:0]        mk_n,
   input  logic [6:0]         mk_rank,
+  input  logic [3:0]         mk_sig,
 
   // comparator operation
   input  logic               op_valid,
@@ -66,6 +68,7 @@ module sncp_ctx_pipe
   output logic               rsp_frame_len_valid,
   output logic [15:0]        rsp_n_mk,
   output logic [6:0]         rsp_mk_rank,
+  output logic [3:0]         rsp_mk_sig,
   output logic [15:0]        rsp_n,
   output logic [5:0]         rsp_r,
   output logic [6:0]         rsp_last_p,
@@ -91,7 +94,8 @@ module sncp_ctx_pipe
     logic [15:0] n_mk;
     logic        len_valid;
     logic [15:0] n_next;
-    logic [15:0] fc;
+    logic [3:0]  mk_sig;
+    logic [11:0] fc;
     logic [1:0]  bad;
     logic [1:0]  state;
   } ctx_t;
@@ -114,6 +118,7 @@ module sncp_ctx_pipe
   logic [7:0]  c0_mfas_prev;
   logic [15:0] c0_n;
   logic [6:0]  c0_rank;
+  logic [3:0]  c0_sig;
   logic        c0_set_flags;
   logic [3:0]  c0_flags;
   logic [7:0]  c0_fc_add;
@@ -131,6 +136,7 @@ module sncp_ctx_pipe
   logic [15:0] c1_n_twice;
   logic [15:0] c1_n;
   logic [6:0]  c1_rank;
+  logic [3:0]  c1_sig;
   logic        c1_set_flags;
   logic [3:0]  c1_flags;
   logic [7:0]  c1_fc_add;
@@ -203,6 +209,7 @@ module sncp_ctx_pipe
     c0_mfas_prev <= mk_mfas - 8'd1;
     c0_n <= mk_valid ? mk_n : seed_dn;
     c0_rank <= mk_rank;
+    c0_sig <= mk_sig;
     c0_set_flags <= op_set_flags;
     c0_flags <= op_flags;
     c0_fc_add <= op_fc_add;
@@ -236,6 +243,7 @@ module sncp_ctx_pipe
     c1_n_twice <= {c0_n[14:0], 1'b0};
     c1_n <= c0_n;
     c1_rank <= c0_rank;
+    c1_sig <= c0_sig;
     c1_set_flags <= c0_set_flags;
     c1_flags <= c0_flags;
     c1_fc_add <= c0_fc_add;
@@ -275,21 +283,22 @@ module sncp_ctx_pipe
   // Multiframe tracking
   logic        len_same;
   logic        mfas_step;
-  logic [15:0] fc_next;
+  logic [11:0] fc_next;
 
   assign len_same = ctx_in.len_valid & (c1_n == ctx_in.n_next);
-  assign fc_next = ctx_in.fc + 16'd1;
+  assign fc_next = ctx_in.fc + 12'd1;
   assign mfas_step = ctx_in.fc[7:0] == c1_mfas_prev;
 
   always_comb begin
     ctx_marker = ctx_in;
     ctx_marker.n_mk = c1_n;
     ctx_marker.mk_rank = c1_rank;
+    ctx_marker.mk_sig = c1_sig;
     ctx_marker.bad = 2'd0;
 
     if (ctx_in.state == ST_NONE) begin
       ctx_marker.state = ST_REF;
-      ctx_marker.fc = {ctx_in.fc[15:8], c1_mfas};
+      ctx_marker.fc = {ctx_in.fc[11:8], c1_mfas};
       ctx_marker.len_valid = 1'b0;
     end else if ((ctx_in.state == ST_INFRAME) & len_same & (mfas_step | (ctx_in.bad < BAD_LIMIT - 2'd1))) begin
       // In multiframe the count runs on through a bad MFAS
@@ -307,7 +316,7 @@ module sncp_ctx_pipe
       ctx_marker.len_valid = 1'b1;
     end else begin
       ctx_marker.state = ST_REF;
-      ctx_marker.fc = {ctx_in.fc[15:8], c1_mfas};
+      ctx_marker.fc = {ctx_in.fc[11:8], c1_mfas};
       ctx_marker.len_valid = 1'b0;
     end
   end
@@ -315,7 +324,7 @@ module sncp_ctx_pipe
   // Comparator merge
   always_comb begin
     ctx_merged = ctx_in;
-    ctx_merged.fc[15:8] = ctx_in.fc[15:8] + c1_fc_add;
+    ctx_merged.fc[11:8] = 4'(ctx_in.fc[11:8] + c1_fc_add);
     if (c1_set_flags) begin
       ctx_merged.flags = c1_flags;
     end
@@ -388,6 +397,7 @@ module sncp_ctx_pipe
     rsp_frame_len_valid <= ctx_in.len_valid & (frame_words[15:12] == 4'd0) & (frame_words != 16'd0);
     rsp_n_mk <= ctx_in.n_mk;
     rsp_mk_rank <= ctx_in.mk_rank;
+    rsp_mk_sig <= ctx_in.mk_sig;
     rsp_n <= c1_snap_n;
     rsp_r <= c1_snap_r;
     rsp_last_p <= c1_snap_last_p;

@@ -50,6 +50,7 @@ module sncp_ingress
   output logic                     rsp_frame_len_valid,
   output logic [15:0]              rsp_n_mk,
   output logic [6:0]               rsp_mk_rank,
+  output logic [3:0]               rsp_mk_sig,
   output logic [15:0]              rsp_n,
   output logic [5:0]               rsp_r,
   output logic [6:0]               rsp_last_p,
@@ -559,6 +560,18 @@ module sncp_ingress
     passed_odu <= i2_odu;
   end
 
+  // Marker signature, bytes 7 to 15 folded into one nibble. Only these bytes must match
+  // on both copies of a frame. Bytes 0 to 5 hold the constant alignment pattern and
+  // byte 6 is MFAS, so they would tell the comparator nothing.
+  logic [3:0] mk_sig;
+
+  always_comb begin
+    mk_sig = 4'd0;
+    for (int i = 0; i < 18; i++) begin
+      mk_sig = mk_sig ^ i1_data[4*i +: 4];
+    end
+  end
+
   // Context pipeline
   logic ctx_busy;
 
@@ -570,6 +583,7 @@ module sncp_ingress
     .mk_mfas             (i1_data[79:72]),
     .mk_n                (u_n),
     .mk_rank             (i1_rank),
+    .mk_sig              (mk_sig),
     .op_valid            (op_valid),
     .op_odu              (op_odu),
     .op_set_flags        (op_set_flags),
@@ -594,6 +608,7 @@ module sncp_ingress
     .rsp_frame_len_valid (rsp_frame_len_valid),
     .rsp_n_mk            (rsp_n_mk),
     .rsp_mk_rank         (rsp_mk_rank),
+    .rsp_mk_sig          (rsp_mk_sig),
     .rsp_n               (rsp_n),
     .rsp_r               (rsp_r),
     .rsp_last_p          (rsp_last_p),
