@@ -1013,29 +1013,244 @@ write naming an ODU at or above ``NUM_ODU`` completes with ``cfg_err``.
 Model checking results
 ======================
 
-The ordering of words through the slot buffer is the block's main job. Its protocol (two
-writers, the reader, switches both ways, delay changes and realignment) and the context
-pipeline are model-checked in Murphi (``make model``) at the smallest size at which
-requests collide.
+The order of words through the slot buffer is the block's main job, so we checked its
+protocol and the context pipeline with two Murphi models before the RTL settled. Rumur
+builds a verifier from each, and ``make model`` compiles and runs them outside CI. A run
+passes only when the verifier finds no error, and a run longer than 300 s fails. Both
+models are cut down to the smallest size at which requests collide.
 
-One model covers the messages of the buffer protocol, where a message that a state does
-not expect is an error. The other follows the context pipeline cycle by cycle, with its
-tables and only the stalls and bypasses given above. Both check ownership, data, order
-and deadlock, and each counterexample becomes a testbench case.
+Slot buffer model
+-----------------
+
+The buffer model follows one ODU through the slot buffer. It contains both ingress sides
+with their positions, multiframe alignment, seeding and the window check of the
+unselected copy, the egress reader and a bank controller. The controller has a write
+queue of four entries, does read-merge-write of two-word lines with up to two line reads
+outstanding, and serves egress reads from queued writes. A neighbouring ring writes into
+the shared line. A comparator visit reads both sides, seeds, sets lead, long and
+hitless, grants permits and supervises the reader, and the arbiter decides on the same
+data. Either stream may fall out of multiframe, lose a round of words (a slip, found at
+its next marker), miss a round of its slots without losing a word (a gap) and realign,
+and the arbiter may be asked to switch.
+
+The ring is cut to 5 words a slot, the fill stays at one round and the hitless limit
+becomes 3 rounds, which keeps the design's rule that delay plus fill is at most the ring
+less one. The ODU has one slot in most runs and two in one, so that a calendar round
+holds more than one rank. Words are packed two to a line, and because the ring length is
+odd one line is shared with the neighbouring ring, as in the banks. In every slot time
+the working word, the protect word and the egress request come in a fixed order, and the
+model starts in each of the six orders and at every delay from -4 to +4 rounds. Bank and
+comparator steps interleave freely with these.
+
+Every word answered at egress must be the next word of the ODU, from the copy selected
+for it. The reader may move only at a counted hit, its word count must match its ring
+position, and the neighbour's half of a shared line must survive every write-back. A
+seeded copy must be numbered like the copy it was seeded from. A message that the
+receiving state does not expect is an error (a seed for a copy that is not aligned and
+unseeded, a stall granted while the last one is unused, a write to a full queue), and so
+are deadlock and a state in which both copies are aligned and neither can ever be
+seeded. The egress check excuses only what the inputs cause, such as the words of a copy
+out of service or of one that has slipped and not yet met its next marker. It re-arms
+when the reader is loaded from the selected copy.
+
+Context pipeline model
+----------------------
+
+The pipeline model runs the context pipeline of one side cycle by cycle for two ODUs.
+The SRAM is 1R1W, and a read of the address written in the same cycle returns the old
+word. C0 reads, C1 takes the newest context and updates it, and C2 writes it back. C1
+bypasses from the op one cycle ahead, and C0 captures the write of the op two cycles
+ahead, because that write meets its read. In every cycle the word in I2 is none, a word
+or a marker of either ODU, with at most two marker ops in a row. The comparator's next op
+is a read or a merge of either ODU and waits for a cycle without a marker op. The context
+holds a frame count, the word number of the last marker and the comparator's flags, and
+a reference context of each ODU is updated when an op is accepted.
+
+Every write at C2 must equal the reference, which is the lost update of finding R6 in
+the design review. Every response must carry the context as it stood ahead of its op
+and a position snapshot that agrees with it. Responses come one per op and in order, a
+comparator op waits at most two cycles, and there is no deadlock.
+
+Runs
+----
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 17 41 16 11 15
 
    * - Model
      - Size
+     - States
+     - Run time
      - Result
-   * - buffer protocol
-     - **from the first model runs**
-     - **from the first model runs**
+   * - slot buffer
+     - 1 slot, start-up and joins, 2 requested switches
+     - 18,550,811
+     - 36 s
+     - no error
+   * - slot buffer
+     - 1 slot, a gap of one round, 2 requested switches
+     - 64,044,242
+     - 117 s
+     - no error
+   * - slot buffer
+     - 1 slot, a loss of multiframe, 1 requested switch
+     - 121,973,204
+     - 179 s
+     - no error
+   * - slot buffer
+     - 1 slot, a slip of one round
+     - 66,458,268
+     - 79 s
+     - no error
+   * - slot buffer
+     - 2 slots, start-up and joins, 1 requested switch
+     - 62,821,615
+     - 86 s
+     - no error
    * - context pipeline
-     - **from the first model runs**
-     - **from the first model runs**
+     - 2 ODUs, at most 2 marker ops in a row
+     - 3,224,576
+     - 38 s
+     - no error
 
-**What the models found, what their writer had to decide and what they leave out: to be
-entered from the first model runs.**
+Each buffer run has one kind of disturbance, because the combinations take longer than
+300 s. Requested switches are bounded as shown, and forced switches away from a copy out
+of service are not. The times are wall-clock on 15 threads of a shared machine, with the
+verifier compiled at ``-O2 -mcx16``.
+
+Every check was seen to fail. ``make model`` also runs five broken variants and expects
+each to fail: the unselected lead writing with no window check, a line read that ignores
+a write waiting for its write-back, the pipeline with each of its two bypass paths
+removed in turn, and a position snapshot that misses the word in I2.
+
+Faults found
+------------
+
+The models found eight faults in the protocol as first written. Each of those rules is
+kept behind a constant, and the ``counterexamples`` target of the model Makefile runs
+every one of them to its expected failure. Every counterexample is repeated at full size
+as a case of the second testbench, ``sncp_cases_tb``.
+
+1. **Both copies aligned, neither seeded.** A first copy was seeded only when exactly one
+   copy was aligned. When both reached multiframe before the comparator's first visit,
+   no visit seeded either and the ODU never came into service. The comparator then seeds
+   the selected copy, and the other joins as the later copy.
+
+2. **A seed for a copy that has lost multiframe.** The copy fell out of multiframe
+   between the comparator's read of its context and the seed, and the seed marked it
+   seeded anyway. A later copy then moves all its words by the stale offset once it
+   realigns. The ingress takes a seed only while the copy is aligned.
+
+3. **A seed from an earlier alignment.** When the copy falls out of multiframe and
+   realigns between the read and the seed, the check of fault 2 passes. The offset
+   measured in the old alignment is then applied to the new one, and the copy comes into
+   service with every word at the wrong address. The fix is an epoch bit per ODU in each
+   ingress, toggled at every loss of multiframe, carried in the response and returned
+   with the seed. A seed whose epoch differs is dropped, and the ODU is seeded at the
+   next visit. The ingress RTL does not have the bit yet.
+
+4. **The delay is known to within one word.** Positions taken in one cycle differ from
+   the true delay by up to one word, because one copy may have taken its word of the
+   current slot and the other not yet. At ``k = 1`` that word is a whole round, so a pair
+   one round past the limit can read as within it, and after a switch to the lead, the
+   lead overwrites words that the reader has not read. The comparator takes both
+   positions in one cycle but still calls a pair long only above ``49 k``. Long at
+   ``|d| >= 49 k`` is safe for every ``k``, but then a pair is hitless at every calendar
+   phase only up to 48 rounds (4.92 us), which is short of the required 5 us. For
+   ``k >= 3``, long above ``49 k + 1`` separates 49 and 50 rounds exactly, though only by
+   this argument, because the model stops at two slots. At ``k = 1`` and 2 the readings
+   of 49 and 50 rounds overlap (48 to 50 words against 49 to 51 at ``k = 1``). The
+   threshold is still open, and the testbench case of a hitless pair at 49 words
+   (finding R2 in the design review) must allow for it.
+
+5. **The window check is taken modulo the ring.** The window test of the unselected copy
+   compares ring indices, so a copy 2 or more rounds behind looks up to 49 rounds ahead.
+   Only the comparator's permit tells the two apart, and it is only as fresh as the last
+   visit. In the model a permitted lead that missed two rounds overwrote words that the
+   selected copy had written and egress had not yet read. The fix also requires the
+   writer's word number to be ahead of the other copy's (a signed 16-bit compare of
+   ``N``), so each ingress needs the other side's ``N`` beside its ``R`` and ``last_p``.
+   The ingress RTL still tests ring indices only.
+
+6. **The reader overruns a copy that misses a round.** With a fill of one round, a copy
+   that carries no word for one round, though it loses none, falls behind the reader,
+   which then answers the ring word of the previous lap. The plan's fixed calendar has no
+   such gap, but a stream whose ODU is slower than its slots has them. The fix is the
+   copy guard below. The case is covered by the bench runs of the model cases.
+
+7. **Stall grants faster than requests.** One stall was granted per visit, but with few
+   ODUs enabled a sweep is shorter than the calendar round of an ODU0. A second grant
+   then came before the first was used, and the one-bit latch lost it. The rule of adding
+   ``d`` to the stall count also counted a fall-back again when the same copy rejoined.
+   The comparator keeps the rounds that the reader already trails as credit against
+   the next seeding, which fixes the second part. The selector still holds one pending
+   round stall per ODU, so the first part is open, and the bench case covers it.
+
+8. **A reader load in a round of several slots.** The reader is loaded with the copy's
+   last rank. If its own request for that rank is still to come in the same round, the
+   round rule moves it a whole round, so it skips up to ``k - 1`` words and its word
+   count stays off its ring position until the next load. The one-request stall at
+   ``k > 1`` is the same fault, because an empty answer does not move a multi-slot reader
+   back. The whole-round stalls of the RTL remove that form. The load case is covered by
+   the bench runs of the model cases.
+
+For faults 6 to 8 the models replace the stall count with a reader rule in two parts.
+First, the reader serves only the request whose rank follows its last one and answers
+any other request of the ODU empty. It therefore advances one word at a time, falls back
+by whole rounds and keeps ``Nr`` exact. Second, it serves a word only once every copy
+that guards it has taken that word, and answers empty otherwise. The guards are the
+selected copy, the new copy of a pending switch, and both copies while the pair is
+hitless. A later copy that joins behind the running reader holds it back by empty
+answers, and so does a copy that misses a round. The guard needs, per ODU, the
+selector's view of both ``N``, ``aligned``, ``seeded``, ``hitless``, the selection and
+``pending``. Positions one or two cycles old only make it stricter. The RTL does not
+have this rule yet.
+
+Decisions in the models
+-----------------------
+
+Some rules had to be settled to write the models, because the plan left them open.
+
+* Every stream follows the slice calendar with fixed phases. A delay change without loss
+  is a gap of whole rounds that keeps each word in its slot, and one with loss is a slip,
+  which the tracker finds at the next marker. Gaps that take a pair past the hitless
+  limit are left out, because such a pair loses words whatever the protocol does.
+* The boundary of a hitless switch lies ahead of both copies when it is committed, and a
+  new boundary is committed only after the reader has passed the last one. This holds
+  because a boundary is at least a frame ahead and a frame is far longer than the ring.
+* A side's ``passed`` flag takes effect from the marker word itself, inside the ingress,
+  without waiting for the arbiter's flop. The ingress RTL does the same.
+* A pending switch with a copy that falls out of service ends on the copy still in
+  service, re-centres the reader on it and counts one hit. Completing it literally would
+  select a failed new copy and switch back at the next visit, counting two hits.
+* After a reader load, the words up to the load copy's position need not have been
+  written, so they belong to the hit. For the first load the RTL avoids this by starting
+  the reader only once the first copy has written two rounds.
+* A line read merges the data of every write to the other half that still waits for its
+  write-back. The bank RTL never overlaps two read-merge-writes, which is one of the
+  orders the model allows.
+* In the pipeline, a read-only op may write its context back unchanged, and the latency
+  of a response does not matter to the checks.
+
+What the models leave out
+-------------------------
+
+* Size. The rings have 5 words, the limit is 3 rounds, the ODUs have one or two slots,
+  and word numbers run modulo three rings. ODUs with many slots, where a comparator visit
+  spans several of their words, are not covered, because a visit in the model ends
+  within the slot time of its snapshots.
+* Combined disturbances. Each run has one gap, slip or loss of multiframe and at most two
+  requested switches.
+* The arbiter's priorities, debounce, hold-off, wait-to-restore and commands. They are
+  reduced to requests to switch to a copy in service and forced switches away from a
+  copy out of service.
+* Slot phase mismatch, MFAS, frame lengths, far pairs, the division in seeding, the
+  16-bit and 128-frame limits, and the upper frame-count bits.
+* Other ODUs in a bank, apart from the neighbouring ring's writes into the shared line.
+  The calendar spacing and the bound on the queue depth are not modelled, and the model
+  only checks that four entries never overflow.
+* The whole-round stalls and the fall-back credit of the RTL.
+* Reset, the context sweep, enabling and disabling ODUs, and the register port.
+* In the pipeline model, seeds (which the ingress routes through the pipeline) and the
+  sweep. It has only two ODUs and contexts of a few bits.
