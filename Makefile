@@ -1,0 +1,114 @@
+# Build of sncp: synthesis, layout through global placement, checks and sign-off.
+# A stage runs again when the content of its inputs changes, whatever their dates.
+include tools/flow.mk
+
+BUILD := build/flow
+comma := ,
+SYNTH_DIR := $(BUILD)/synth
+WORK := $(BUILD)/orfs
+RESULTS := $(WORK)/results/asap7/sncp/base
+REPORTS := $(WORK)/reports/asap7/sncp/base
+LOGS := $(WORK)/logs/asap7/sncp/base
+STAMPS := $(BUILD)/stamps
+
+# Sources and views
+RTL := $(filter rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
+ifeq ($(RTL),)
+RTL := rtl/sncp_pkg.sv $(filter-out rtl/sncp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+CONTEXT_VIEWS := $(sort $(wildcard macros/ram_1r1w_128x64/*.lef macros/ram_1r1w_128x64/*.lib))
+MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(filter %.lib,$(CONTEXT_VIEWS))
+LAYOUT_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
+
+# Cells that layout may not add. The platform sets its own list, so this one goes on the
+# command line. DFFHQx4 and the falling-edge flops have no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+
+.PHONY: all synth floorplan place picture model bench check check-fails early eqcheck ci signoff clean FORCE
+
+all: synth place picture check early eqcheck
+
+# Content stamps
+# $(call content,NAME,FILES): the stamp's date moves only when the files' content or their
+# names change. Files that another stage makes are brought up to date first.
+define content
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(subst ','',$(2))'; cat $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Synthesis
+synth: $(SYNTH_DIR)/sncp.v
+$(eval $(call content,synth,$(RTL) tools/synth.tcl tools/flow.mk $(CONSTRAINTS) $(MACRO_LIBS)))
+$(SYNTH_DIR)/sncp.v: $(STAMPS)/synth
+	@mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),constraints/sncp_func.sdc,$(MACRO_LIBS),$(RTL)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# Floorplan, scan flops, pins and power grid
+# Constraints that match nothing stop the flow here, where the netlist first meets the SDC.
+floorplan: $(RESULTS)/2_floorplan.odb
+$(eval $(call content,floorplan,$(SYNTH_DIR)/sncp.v Makefile $(LAYOUT_SCRIPTS) $(CONSTRAINTS) $(CONTEXT_VIEWS)))
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call layout,$(WORK),$(SYNTH_DIR),do-yosys do-1_synth do-floorplan)
+	@if grep -H 'STA-03[45][0-9].*not found' $(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log; then \
+	  echo "constraints name objects that the netlist lacks"; exit 1; fi
+
+# Global placement, then the placed views, the flow's stops and the slow-corner timing
+place: $(RESULTS)/3_3_place_gp.def
+$(eval $(call content,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/report_place.tcl))
+$(RESULTS)/3_3_place_gp.def: $(STAMPS)/place
+	$(call layout,$(WORK),$(SYNTH_DIR),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report)
+
+picture: $(BUILD)/placed.png
+$(BUILD)/placed.png: $(RESULTS)/3_3_place_gp.def flow/picture.tcl
+	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=3_picture \
+	  OPENROAD_EXE='env QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) $(VIEW_EXE) -gui')
+
+# Floorplan and scan targets of the placed design, and the check's own failure on a bad input
+check: $(RESULTS)/3_3_place_gp.def
+	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check)
+
+check-fails:
+	@if $(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_bad \
+	  CHECK_DEF=$(abspath tests/cases/floorplan_bad.def)) > $(BUILD)/check_bad.log 2>&1; then \
+	  echo "the floorplan check passed a bad floorplan"; exit 1; \
+	else grep '^FAIL' $(BUILD)/check_bad.log; echo "the floorplan check fails the bad floorplan, as it must"; fi
+
+# Sign-off's early checks on the placed layout
+early: $(RESULTS)/3_3_place_gp.def
+	signoff run signoff/sncp.toml --early $(RESULTS)/3_3_place_gp.def
+
+# Equivalence of the placed netlist with the RTL as read by synthesis, scan held off and its
+# outputs left out on both sides
+EQUIV_DIR := $(BUILD)/eqcheck
+CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+EQUIV_LIBS := $(CELL_LIBS) $(abspath $(MACRO_LIBS))
+eqcheck: $(RESULTS)/3_3_place_gp.def
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	python3 scripts/drop_ports.py scan_out $(SYNTH_DIR)/words.v > $(EQUIV_DIR)/in/words.v
+	python3 scripts/drop_ports.py scan_out $(RESULTS)/3_3_place_gp.v > $(EQUIV_DIR)/in/placed.v
+	sed 's|LIBERTY_FILES|$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS)))|' tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
+	($(call prove,$(EQUIV_DIR))) || { tail -30 $(EQUIV_DIR)/eqcheck.log; exit 1; }
+	tail -1 $(EQUIV_DIR)/eqcheck.log
+
+# Models, testbench and sign-off
+model:
+	$(MAKE) -C model
+
+bench:
+	tests/run_bench.sh
+
+ci:
+	.ci/run
+
+signoff: place
+	signoff run signoff/sncp.toml
+
+clean:
+	rm -rf $(BUILD) build/signoff/sncp build/signoff/sncp.early

@@ -1,0 +1,58 @@
+# Layout settings of sncp for OpenROAD-flow-scripts on asap7
+
+export DESIGN_NAME = sncp
+export DESIGN_NICKNAME = sncp
+export PLATFORM = asap7
+export NUM_CORES = 8
+
+# Views
+CONTEXT_VIEWS ?= macros/ram_1r1w_128x64
+BANK_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
+BANK_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
+CONTEXT_LEF = $(firstword $(wildcard $(CONTEXT_VIEWS)/*.lef))
+CONTEXT_LIB = $(firstword $(wildcard $(CONTEXT_VIEWS)/*.lib))
+export ADDITIONAL_LEFS = $(BANK_LEF) $(CONTEXT_LEF)
+export ADDITIONAL_LIBS = $(BANK_LIB) $(CONTEXT_LIB)
+
+# Neither SRAM has a layout of its own.
+export GDS_ALLOW_EMPTY = (fakeram.*|ram_1r1w_128x64)
+
+# Synthesis
+# The netlist comes from the project's own synthesis at the slow corner.
+SYNTH_DIR ?= build/flow/synth
+export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/sncp.v
+export SDC_FILE = constraints/sncp_func.sdc
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+# The outline holds macros and cells at 53% and is 1.4 times as tall as it is wide.
+# floorplan.tcl works the outline out again from the netlist and places the macros.
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 1.4
+export CORE_MARGIN = 2
+export FOOTPRINT_TCL = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export IO_CONSTRAINTS = flow/pins.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = flow/pdn.tcl
+
+# Placement
+# The chains are stitched by location once the cells have a first place.
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,239 @@
+# Floorplan and scan targets of the placed sncp, and the layout settings that hold them
+#
+# Tolerances: the placed cells, taps and macros may fill 52 to 60% of the core, since the
+# floorplan is cut at 53% and scan flops, tie cells and port buffers come on top; the
+# core's height over its width lies within 1.35 to 1.45.
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(RESULTS_DIR)/3_3_place_gp.def"}]
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { read_lef $lef }
+read_def $def_file
+set block [ord::get_db_block]
+proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+
+# A failing item that signoff/pending lists under check_floorplan/ITEM is open, not failed,
+# and a listed item that passes is a failure, so that the row is removed.
+set open_items {}
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  foreach line [split [read $pending] "\n"] {
+    if {[regexp {^check_floorplan/(\S+)} $line -> item]} { dict set open_items $item 1 }
+  }
+  close $pending
+}
+set failures 0
+proc judge {item ok what} {
+  set listed [dict exists $::open_items $item]
+  if {$ok && $listed} {
+    puts "FAIL  $item: $what, but signoff/pending still lists it"
+    incr ::failures
+  } elseif {$ok} {
+    puts "pass  $item: $what"
+  } elseif {$listed} {
+    puts "open  $item: $what"
+  } else {
+    puts "FAIL  $item: $what"
+    incr ::failures
+  }
+}
+
+# Outline and utilization
+set core [$block getCoreArea]
+set core_w [um [$core dx]]
+set core_h [um [$core dy]]
+set used 0.0
+set logic 0
+set flops {}
+set banks {}
+set contexts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  switch -glob -- [$master getName] {
+    fakeram7_256x256 { lappend banks $inst }
+    ram_1r1w_128x64 { lappend contexts $inst }
+    DFFHQN* - SDFH* { lappend flops $inst }
+  }
+  if {![$master isBlock] && ![regexp {^(BUF|TIE|TAPCELL|FILLER|DECAP)} [$master getName]]} { incr logic }
+}
+set utilization [expr {100.0 * $used / ($core_w * $core_h)}]
+judge utilization [expr {$utilization >= 52.0 && $utilization <= 60.0}] [format "utilization %.1f%% of the core (52 to 60)" $utilization]
+judge outline [expr {$core_h / $core_w >= 1.35 && $core_h / $core_w <= 1.45}] [format "core %.1f x %.1f um, %.2f:1 (1.35 to 1.45)" $core_w $core_h [expr {$core_h / $core_w}]]
+judge logic_cells [expr {$logic <= 72000}] "$logic logic cells, buffers and ties aside (at most 1.5 x 48,000)"
+
+# Macros
+judge macro_count [expr {[llength $banks] == 8 && [llength $contexts] == 2}] "[llength $banks] banks and [llength $contexts] context SRAMs (8 and 2)"
+set columns {}
+foreach inst $banks {
+  set box [$inst getBBox]
+  dict lappend columns [um [$box xMin]] $inst
+}
+set order {}
+foreach x [lsort -real [dict keys $columns]] {
+  set column [dict get $columns $x]
+  set kinds [lsort -unique [lmap inst $column { $inst getOrient }]]
+  lappend order [expr {[llength $kinds] == 1 ? $kinds : "mixed"}]
+  judge bank_columns [expr {[llength $column] == 2}] [format "bank column at %.1f um holds two banks" $x]
+}
+judge bank_orientation [expr {$order eq {MY R0 MY R0}}] "bank columns from west to east are $order (MY R0 MY R0)"
+if {[dict size $columns]} {
+  set west [lindex [lsort -real [dict keys $columns]] 0]
+  judge west_column [expr {abs($west - [um [$core xMin]]) < 0.5}] [format "first bank column at the core's west edge (%.2f um off)" [expr {$west - [um [$core xMin]]}]]
+}
+foreach inst $contexts {
+  judge context_orientation [expr {[$inst getOrient] in {R0 MY}}] "[$inst getName] is [$inst getOrient] (R0 or MY)"
+}
+foreach inst [concat $banks $contexts] {
+  judge macro_fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "[$inst getName] is fixed"
+  judge macro_halo [expr {[$inst getHalo] ne "NULL"}] "[$inst getName] has a halo"
+}
+
+# Keep-outs
+set channel_blockages 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} { incr channel_blockages }
+}
+judge channel_keepouts [expr {$channel_blockages == 2}] "$channel_blockages partial blockages over the bank pin channels (2)"
+set inside 0
+set placed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  incr placed
+  lassign [$inst getLocation] x y
+  foreach macro [concat $banks $contexts] {
+    set box [$macro getBBox]
+    if {$x > [$box xMin] && $x < [$box xMax] - 1 && $y > [$box yMin] && $y < [$box yMax] - 1} { incr inside }
+  }
+}
+# Global placement leaves some overlap for legalization to clear.
+judge macro_overlap [expr {$inside <= 0.01 * $placed}] "$inside of $placed cells lie on a macro (1% at most before legalization)"
+
+# Pins by side
+if {[llength $banks]} {
+  set band_y0 [tcl::mathfunc::min {*}[lmap inst $banks { um [[$inst getBBox] yMin] }]]
+  set band_y1 [tcl::mathfunc::max {*}[lmap inst $banks { um [[$inst getBBox] yMax] }]]
+} else {
+  set band_y0 0.0
+  set band_y1 0.0
+}
+set die [$block getDieArea]
+set sides {
+  {^(w_|dst_)} left north
+  {^p_} left south
+  {^eg_} right band
+  {^(cfg_|clk_cfg$|rst_cfg_n$)} bottom any
+  {^(clk_core|scan_clk|rst_core_n|test_mode|scan_en|scan_in|scan_out)} top any
+}
+set misplaced {}
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    incr unplaced
+    continue
+  }
+  set box [[lindex [[lindex $pins 0] getBoxes] 0] getBox]
+  set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set edge [expr {$x <= [um [$die xMin]] + 1 ? "left" : $x >= [um [$die xMax]] - 1 ? "right" : $y <= [um [$die yMin]] + 1 ? "bottom" : "top"}]
+  foreach {pattern wanted band} $sides {
+    if {![regexp $pattern $name]} continue
+    set ok [expr {$edge eq $wanted}]
+    if {$band eq "north"} { set ok [expr {$ok && $y > $band_y1}] }
+    if {$band eq "south"} { set ok [expr {$ok && $y < $band_y0}] }
+    if {$band eq "band"} { set ok [expr {$ok && $y > $band_y0 && $y < $band_y1}] }
+    if {$wanted in {left right}} { set ok [expr {$ok && $layer in {M4 M6}}] }
+    if {$wanted in {top bottom}} { set ok [expr {$ok && $layer in {M5 M7}}] }
+    if {!$ok} { lappend misplaced "$name ($edge, $layer)" }
+  }
+}
+judge pins_placed [expr {$unplaced == 0}] "$unplaced ports without a pin"
+judge pin_sides [expr {![llength $misplaced]}] "[llength $misplaced] pins off their side or layer [lrange $misplaced 0 4]"
+
+# Scan flops and chains
+set plain {}
+set off_enable {}
+set stitched 0
+set scan_en [[$block findBTerm scan_en] getNet]
+foreach inst $flops {
+  set name [$inst getName]
+  if {[string match DFFHQN* [[$inst getMaster] getName]]} {
+    if {![string match *u_rst_sync* $name] && ![string match *_sync.meta_q* $name]} { lappend plain $name }
+    continue
+  }
+  # scan_en reaches SE through the port buffer and a tree of buffers or inverter pairs.
+  set net [[$inst findITerm SE] getNet]
+  set inverted 0
+  while {$net ne "NULL" && $net ne $scan_en} {
+    set driver [$net getFirstOutput]
+    set kind [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+    if {![regexp {^(BUF|HB|INV|CKINV)} $kind]} {
+      set net NULL
+      break
+    }
+    if {[regexp {^(CK)?INV} $kind]} { set inverted [expr {!$inverted}] }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$inverted} { set net NULL }
+  if {$net eq "NULL"} { lappend off_enable $name }
+  set si [[$inst findITerm SI] getNet]
+  if {$si ne "NULL" && ([$si getFirstOutput] eq "NULL" || ![string match TIE* [[[[$si getFirstOutput] getInst] getMaster] getName]])} { incr stitched }
+}
+judge scan_swap [expr {[llength $flops] > 0 && ![llength $plain]}] "[llength $plain] flops left without scan [lrange $plain 0 2]"
+judge scan_enable [expr {![llength $off_enable]}] "[llength $off_enable] scan flops whose SE is not on scan_en [lrange $off_enable 0 2]"
+if {$stitched} {
+  # Each chain runs from scan_in[i] to scan_out[i] through scan inputs, lockup latches and buffers.
+  set seen {}
+  set broken {}
+  set lengths {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set count 0
+    set ended 0
+    while {$net ne "NULL" && $count <= [llength $flops]} {
+      if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_out\[$chain\]"] >= 0} {
+        set ended 1
+        break
+      }
+      set onward NULL
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set kind [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $kind] && $pin eq "SI"} {
+          if {[dict exists $seen $inst]} { lappend broken "[$inst getName] is on two chains" }
+          dict set seen $inst 1
+          incr count
+          set onward [[$inst findITerm QN] getNet]
+        } elseif {[string match DLL* $kind] && $pin eq "D"} {
+          set onward [[$inst findITerm Q] getNet]
+        } elseif {[regexp {^(BUF|HB)} $kind] && $pin eq "A" && $onward eq "NULL"} {
+          set onward [[$inst findITerm Y] getNet]
+        }
+      }
+      set net $onward
+    }
+    if {!$ended} { lappend broken "chain $chain does not reach scan_out\[$chain\]" }
+    lappend lengths $count
+  }
+  judge scan_chains [expr {![llength $broken] && [dict size $seen] == $stitched}] \
+    "[dict size $seen] of $stitched scan flops on 16 chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] [lrange $broken 0 2]"
+} else {
+  puts "note  chains not stitched yet"
+}
+
+# Routing layers
+judge routing_layers [expr {[info exists ::env(MAX_ROUTING_LAYER)] && $::env(MAX_ROUTING_LAYER) eq "M7"}] "signals routed up to [expr {[info exists ::env(MAX_ROUTING_LAYER)] ? $::env(MAX_ROUTING_LAYER) : "?"}] (M7)"
+set high {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} { lappend high [$net getName] }
+    }
+  }
+}
+judge wires_above_m7 [expr {![llength $high]}] "[llength [lsort -unique $high]] nets with wires above M7"
+
+puts "$failures failed"
+if {$failures} { error "the floorplan check found $failures failures" }

@@ -1,0 +1,247 @@
+# Clock trunk and gating figures of sncp at one corner, from the routed layout
+
+# The specification's limits (ps, percent)
+array set limit {
+  gate_window_ps 25
+  insertion_ps 350
+  skew_ps 80
+  sram_lead_ps 30
+  gated_share_pct 85
+  slvt_share_pct 35
+}
+
+set failed 0
+
+# Settings come from CLOCK_REPORT_* in the environment, one corner a session.
+proc setting {name {default ""}} {
+  set key CLOCK_REPORT_$name
+  if {[info exists ::env($key)] && $::env($key) ne ""} { return $::env($key) }
+  if {$default ne ""} { return $default }
+  error "$key is not set"
+}
+
+# One line per figure: FIGURE name value limit PASS|FAIL
+proc figure {name value bound {relation <=}} {
+  if {$bound eq ""} {
+    puts [format "FIGURE %s %.1f none PASS" $name $value]
+    return
+  }
+  set pass [expr "$value $relation $bound"]
+  if {!$pass} { set ::failed 1 }
+  puts [format "FIGURE %s %.1f %s%s %s" $name $value $relation $bound [expr {$pass ? "PASS" : "FAIL"}]]
+}
+
+proc missing {name reason} {
+  puts "FIGURE $name - - FAIL ($reason)"
+  set ::failed 1
+}
+
+# A name as a pattern that matches only itself
+proc exact {name} {
+  string map {[ \\[ ] \\] * \\* ? \\?} $name
+}
+
+# The timer's cell of a layout instance, whose name the layout escapes
+proc cell_of {inst} {
+  get_cells [exact [string map {\\ ""} [$inst getName]]]
+}
+
+# Latest arrival of the rising clock edge at a pin, in ps
+proc arrival {pin} {
+  set time [get_property $pin arrival_max_rise]
+  if {![string is double -strict $time] || abs($time) > 1e6} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return $time
+}
+
+proc report {} {
+  global limit
+
+  set corner [setting CORNER]
+  set role [setting ROLE]
+  set limits [setting LIMITS none]
+  if {$limits ne "none"} { source $limits }
+
+  # Layout
+  set layout [setting LAYOUT]
+  foreach file [list $layout [setting SDC] {*}[setting LIBS]] {
+    if {![file readable $file]} { error "cannot read $file" }
+  }
+  if {[file extension $layout] eq ".odb"} {
+    read_db $layout
+  } else {
+    foreach lef [setting LEFS] { read_lef $lef }
+    read_def $layout
+  }
+  set block [ord::get_db_block]
+
+  foreach lib [setting LIBS] { read_liberty $lib }
+  read_sdc [setting SDC]
+  set_propagated_clock [all_clocks]
+
+  # Parasitics
+  # A layout without its parasitics would give arrivals from pin loads alone.
+  set spef [setting SPEF]
+  if {![file readable $spef]} { error "no parasitics: $spef" }
+  read_spef $spef
+  set clock [get_clocks clk_core]
+  if {[llength $clock] != 1} { error "no clock clk_core" }
+
+  # Every clock net that has loads must be annotated. Dummy loads of the tree drive no
+  # net and are the usual exceptions.
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "parasitic annotation unreadable"
+  }
+  if {$unannotated > 1000} { error "$unannotated drivers have no parasitics: $spef does not match the layout" }
+  set bare {}
+  foreach line [lrange [split $annotation "\n"] 1 end] {
+    set pin [get_pins -quiet [exact [string trim $line]]]
+    if {[llength $pin] != 1} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] < 2} continue
+    if {$clock in [get_property $pin clocks]} { lappend bare [get_full_name $pin] }
+  }
+  puts "parasitics: $unannotated unannotated drivers, [llength $bare] of them on clk_core"
+  if {[llength $bare]} { error "clock nets without parasitics, driven by [lrange $bare 0 4]" }
+
+  # Regional gates
+  set names {bank0 bank1 bank2 bank3 bank4 bank5 bank6 bank7 ing_w ing_p cmp sel}
+  set names [setting GATES $names]
+  set gate_arrivals {}
+  foreach name $names {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      if {[regexp "^u_clocks\[./\]u_gate_${name}(\[./\]|\$)" [$inst getName]]} { lappend found $inst }
+    }
+    set figure_name gate_arrival_${name}_${corner}_ps
+    if {[llength $found] != 1} {
+      missing $figure_name "[llength $found] clock gates match u_clocks.u_gate_$name"
+      continue
+    }
+    set time [arrival [get_pins -of_objects [cell_of [lindex $found 0]] -filter "name == CLK"]]
+    lappend gate_arrivals $time
+    figure $figure_name $time ""
+  }
+  if {[llength $gate_arrivals] == [llength $names] && [llength $names] > 1} {
+    figure gate_window_${corner}_ps [expr {[tcl::mathfunc::max {*}$gate_arrivals] - [tcl::mathfunc::min {*}$gate_arrivals]}] $limit(gate_window_ps)
+  } else {
+    missing gate_window_${corner}_ps "not every gate was found"
+  }
+
+  # clk_core sinks: register clock pins and macro clock pins
+  set sinks {}
+  foreach pin [all_registers -clock $clock -clock_pins] { dict set sinks [get_full_name $pin] $pin }
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set cell [cell_of $inst]
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock] && $clock in [get_property $pin clocks]} {
+        dict set sinks [get_full_name $pin] $pin
+        dict set macros [get_full_name $cell] $pin
+      }
+    }
+  }
+  set sinks [dict values $sinks]
+  if {[llength $sinks] == 0} { error "clk_core reaches no register" }
+  set sink_arrivals [lmap pin $sinks { arrival $pin }]
+  set latest [tcl::mathfunc::max {*}$sink_arrivals]
+  set earliest [tcl::mathfunc::min {*}$sink_arrivals]
+  puts "clk_core sinks: [llength $sinks], [dict size $macros] of them macros"
+  figure clk_core_insertion_${corner}_ps $latest $limit(insertion_ps)
+  figure clk_core_skew_${corner}_ps [expr {$latest - $earliest}] $limit(skew_ps)
+
+  # Early SRAM clock
+  # Each SRAM clock pin must see its edge ahead of every register that drives the SRAM's
+  # other inputs, which gives the macro most of its hold time from the tree.
+  if {[dict size $macros] == 0} { error "no SRAM clock pin on clk_core" }
+  set lead_bound [expr {$role eq "fast" ? $limit(sram_lead_ps) : ""}]
+  dict for {name clock_pin} $macros {
+    set inputs [get_pins -of_objects [get_cells [exact $name]] -filter "direction == input"]
+    set inputs [lsearch -all -inline -not -exact $inputs $clock_pin]
+    set launch {}
+    foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+      if {[get_property $pin is_register_clock]} { lappend launch [arrival $pin] }
+    }
+    if {[llength $launch] == 0} {
+      missing sram_lead_${name}_${corner}_ps "no register drives its pins"
+      continue
+    }
+    set lead [expr {[tcl::mathfunc::min {*}$launch] - [arrival $clock_pin]}]
+    figure sram_lead_${name}_${corner}_ps $lead $lead_bound >=
+  }
+
+  if {[setting STRUCTURE 0] != 1} return
+
+  # Gated flops
+  # Every sink below a clock gate, through buffers, inverters and further gates. The layout
+  # escapes brackets in names and the timer does not, so names are compared without escapes.
+  set gated {}
+  set pending {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend pending [[$inst findITerm GCLK] getNet] }
+  }
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out getIoType] eq "OUTPUT"} { lappend pending [$out getNet] }
+        }
+      } else {
+        dict set gated [string map {\\ ""} [$inst getName]] 1
+      }
+    }
+  }
+  set flops {}
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    if {![dict exists $macros [get_full_name $cell]]} { lappend flops [get_full_name $cell] }
+  }
+  if {[llength $flops] == 0} { error "no clk_core flop" }
+  set behind 0
+  foreach flop $flops {
+    if {[dict exists $gated $flop]} { incr behind }
+  }
+  puts "clk_core flops: [llength $flops], $behind behind a clock gate"
+  figure gated_flop_share_pct [expr {100.0 * $behind / [llength $flops]}] $limit(gated_share_pct) >=
+
+  # Threshold mix and utilization
+  # Fill, tap and decap cells are left out of both.
+  set cells 0
+  set slvt 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    if {[$master isBlock]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+  }
+  if {$cells == 0} { error "no standard cell" }
+  figure slvt_share_pct [expr {100.0 * $slvt / $cells}] $limit(slvt_share_pct)
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  figure utilization_pct [expr {100.0 * $area / $core_area}] ""
+}
+
+if {[catch report message]} {
+  puts "CLOCK REPORT FAIL: $message"
+  exit 1
+}
+if {$failed} {
+  puts "CLOCK REPORT FAIL"
+  exit 1
+}
+puts "CLOCK REPORT PASS"
+exit 0

@@ -1,0 +1,75 @@
+include = "signoff/sncp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/sncp.v"
+def = "build/flow/orfs/results/asap7/sncp/base/6_final.def"
+gds = "build/flow/orfs/results/asap7/sncp/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/sncp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sncp_shift.sdc"]
+
+# In shift the tester holds the functional ports, which keep the scan ports' budget.
+[[timing.port]]
+name = ["w_*", "p_*", "dst_*", "eg_req_*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["eg_rsp_*", "cfg_ack", "cfg_err", "cfg_rdata*"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+# Memories
+[[macro]]
+name = "fakeram7_256x256"
+
+# The context SRAM has its own abstract and no layout.
+[[macro]]
+name = "ram_1r1w_128x64"
+lef = "macros/ram_1r1w_128x64/ram_1r1w_128x64.lef"
+lib = { typical = "macros/ram_1r1w_128x64/ram_1r1w_128x64_tt.lib" }
+model = ["macros/ram_1r1w_128x64/ram_1r1w_128x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after the first placement"
+
+# Register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.xreq_q*", "u_regs.xack_q*", "core_ready_q*"]
+reason = "request, acknowledge and core_ready levels of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.xwe_q*", "u_cfg_port.xaddr_q*", "u_cfg_port.xwdata_q*", "u_regs.xerr_q*", "u_regs.xrdata_q*"]
+reason = "request and answer words held while the synchronized request or acknowledge stands"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted at any time and released through u_clocks.u_rst_sync_core and u_rst_sync_cfg"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "the same reset synchronizers, clocked by scan_clk in shift"
+
+# Counterexamples of the protocol models, one run per fault
+[[extra_bench]]
+top = "sncp_cases_tb"
+files = ["tb/sncp_ref.sv", "tb/sncp_cases_tb.sv"]
+plusargs = ["+case=first", "+case=forced", "+case=seed", "+case=epoch", "+case=long", "+case=window", "+case=gap", "+case=stall", "+case=load"]
