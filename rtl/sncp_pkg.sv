@@ -1,7 +1,7 @@
 package sncp_pkg;
 
   // sizing
-  localparam int NUM_ODU = 80;
+  localparam int NUM_ODU = 48;
   localparam int NUM_SLOT = 80;
   localparam int NUM_BANK = 8;
 
