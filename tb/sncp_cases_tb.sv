@@ -1,0 +1,1268 @@
+// Counterexamples of the protocol models, replayed at full size on the top level
+module sncp_cases_tb;
+
+  import sncp_pkg::*;
+  import sncp_ref::*;
+
+  localparam int W = 0;
+  localparam int P = 1;
+  localparam int EG = 2;
+
+  // ODU_STATUS fields
+  localparam int ST_SEL_P = 0;
+  localparam int ST_W_IN = 2;
+  localparam int ST_P_IN = 3;
+  localparam int ST_HITLESS = 4;
+  localparam int ST_LONG = 5;
+
+  localparam longint SLOTS = longint'(NUM_SLOT);
+  localparam longint LATENCY = longint'(EG_LATENCY);
+
+  // clocks and resets
+  logic clk_core;
+  logic clk_cfg;
+  logic scan_clk;
+  logic rst_core_n;
+  logic rst_cfg_n;
+
+  // ports of the design
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+  logic         w_valid;
+  logic [6:0]   w_slot;
+  logic         w_fmark;
+  logic [127:0] w_data;
+  logic         p_valid;
+  logic [6:0]   p_slot;
+  logic         p_fmark;
+  logic [127:0] p_data;
+  logic         dst_valid;
+  logic [6:0]   dst_odu;
+  logic         dst_w_sf;
+  logic         dst_w_sd;
+  logic         dst_p_sf;
+  logic         dst_p_sd;
+  logic         eg_req_valid;
+  logic [6:0]   eg_req_slot;
+  logic         eg_rsp_valid;
+  logic         eg_rsp_empty;
+  logic [127:0] eg_rsp_data;
+  logic         cfg_req;
+  logic         cfg_we;
+  logic [15:0]  cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic         cfg_ack;
+  logic         cfg_err;
+  logic [31:0]  cfg_rdata;
+
+  sncp dut (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .clk_cfg      (clk_cfg),
+    .rst_cfg_n    (rst_cfg_n),
+    .scan_clk     (scan_clk),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .w_valid      (w_valid),
+    .w_slot       (w_slot),
+    .w_fmark      (w_fmark),
+    .w_data       (w_data),
+    .p_valid      (p_valid),
+    .p_slot       (p_slot),
+    .p_fmark      (p_fmark),
+    .p_data       (p_data),
+    .dst_valid    (dst_valid),
+    .dst_odu      (dst_odu),
+    .dst_w_sf     (dst_w_sf),
+    .dst_w_sd     (dst_w_sd),
+    .dst_p_sf     (dst_p_sf),
+    .dst_p_sd     (dst_p_sd),
+    .eg_req_valid (eg_req_valid),
+    .eg_req_slot  (eg_req_slot),
+    .eg_rsp_valid (eg_rsp_valid),
+    .eg_rsp_empty (eg_rsp_empty),
+    .eg_rsp_data  (eg_rsp_data),
+    .cfg_req      (cfg_req),
+    .cfg_we       (cfg_we),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_ack      (cfg_ack),
+    .cfg_err      (cfg_err),
+    .cfg_rdata    (cfg_rdata)
+  );
+
+  string case_name;
+  string case_label;
+  real period_ns;
+  real core_high_ns;
+  real core_low_ns;
+  longint cyc;
+  longint cycle_limit;
+  longint judge_from;
+  int errors;
+  int reported;
+
+  function automatic void fail(input string text);
+    errors++;
+    if (reported < 40) begin
+      $display("ERROR cycle %0d (%s): %s", cyc, case_label, text);
+    end
+    reported++;
+  endfunction
+
+  function automatic void note(input string text);
+    $display("NOTE cycle %0d (%s): %s", cyc, case_label, text);
+  endfunction
+
+  // Clocks. The core period comes from +period_ns; clk_cfg and scan_clk are fixed.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.941;
+    end
+    core_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    core_low_ns = period_ns - core_high_ns;
+    clk_core = 1'b0;
+    forever begin
+      #(core_low_ns) clk_core = 1'b1;
+      #(core_high_ns) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    clk_cfg = 1'b0;
+    forever begin
+      #2.0 clk_cfg = ~clk_cfg;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #5.0 scan_clk = ~scan_clk;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Traffic. Each copy of an ODU carries word base + (round - delay) * k + rank
+  // in the slot of that rank, so a delay in whole rounds keeps both copies of
+  // a word in one slot. Changing the delay is a slip (words lost or repeated);
+  // a silent round with the delay raised by one is a gap (no word lost).
+
+  bit slot_valid[NUM_SLOT];
+  int slot_odu[NUM_SLOT];
+  int slot_rank[NUM_SLOT];
+  int odu_slots[NUM_ODU];
+  int frame_len[NUM_ODU];
+  int mfas0[NUM_ODU];
+  int base[NUM_ODU];
+  int bpow[NUM_ODU];
+  int delay[2][NUM_ODU];
+  int mode[2][NUM_ODU];
+  int silent_rounds[2][NUM_ODU];
+  bit silent_now[2][NUM_ODU];
+  int max_sent[2][NUM_ODU];
+  bit any_sent[2][NUM_ODU];
+  int markers_sent[2][NUM_ODU];
+
+  // A delay change at a round start: after ev_marks more markers, at the
+  // ev_rounds-th start of a round of the ODU on that stream
+  bit ev_active[2][NUM_ODU];
+  int ev_marks[2][NUM_ODU];
+  int ev_rounds[2][NUM_ODU];
+  int ev_delta[2][NUM_ODU];
+
+  longint phase[3];
+  bit stream_on[3];
+
+  // egress requests in flight, by the edge that sampled them
+  bit req_valid_q[8];
+  int req_slot_q[8];
+  longint req_cycle_q[8];
+
+  function automatic int mfas_of(input int o, input int word);
+    return (word / frame_len[o] + mfas0[o]) % 256;
+  endfunction
+
+  function automatic bit boundary_word(input int o, input int word);
+    if (word % frame_len[o] != 0) begin
+      return 0;
+    end
+    return (mfas_of(o, word) % (1 << bpow[o])) == 0;
+  endfunction
+
+  // first cycle from `from` on at which a copy sends a marker, with its delay as it stands
+  function automatic longint next_marker(input int side, input int o, input longint from);
+    longint c;
+    longint pos;
+    int s;
+    int word;
+    c = from;
+    repeat (NUM_SLOT * (frame_len[o] + 2)) begin
+      pos = c + phase[side];
+      s = int'(pos % SLOTS);
+      if (slot_valid[s] && slot_odu[s] == o) begin
+        word = base[o] + (int'(pos / SLOTS) - delay[side][o]) * odu_slots[o] + slot_rank[s];
+        if (word % frame_len[o] == 0) begin
+          return c;
+        end
+      end
+      c++;
+    end
+    return from;
+  endfunction
+
+  always @(negedge clk_core) begin
+    bit valid;
+    logic [6:0] slot;
+    bit fmark;
+    logic [127:0] data;
+    longint pos;
+    int s;
+    int o;
+    int rank;
+    int word;
+    logic [7:0] mfas;
+    for (int side = 0; side < 2; side++) begin
+      valid = 0;
+      slot = '0;
+      fmark = 0;
+      data = '0;
+      pos = cyc + phase[side];
+      s = int'(pos % SLOTS);
+      if (stream_on[side] && slot_valid[s]) begin
+        o = slot_odu[s];
+        rank = slot_rank[s];
+        if (rank == 0) begin
+          if (ev_active[side][o] && ev_marks[side][o] == 0) begin
+            if (ev_rounds[side][o] <= 1) begin
+              delay[side][o] += ev_delta[side][o];
+              ev_active[side][o] = 0;
+            end else begin
+              ev_rounds[side][o]--;
+            end
+          end
+          silent_now[side][o] = silent_rounds[side][o] > 0;
+          if (silent_now[side][o]) begin
+            silent_rounds[side][o]--;
+            delay[side][o]++;
+          end
+        end
+        if (mode[side][o] != MODE_OFF && !silent_now[side][o]) begin
+          word = base[o] + (int'(pos / SLOTS) - delay[side][o]) * odu_slots[o] + rank;
+          fmark = (word % frame_len[o]) == 0;
+          mfas = 8'(mfas_of(o, word));
+          if (mode[side][o] == MODE_BAD_MFAS && fmark) begin
+            mfas = mfas ^ 8'h5A;
+          end
+          data = make_word(o, word, side, mode[side][o] == MODE_CORRUPT, mfas);
+          valid = 1;
+          slot = s[6:0];
+          if (!any_sent[side][o] || word > max_sent[side][o]) begin
+            max_sent[side][o] = word;
+          end
+          any_sent[side][o] = 1;
+          if (fmark) begin
+            markers_sent[side][o]++;
+            if (ev_active[side][o] && ev_marks[side][o] > 0) begin
+              ev_marks[side][o]--;
+            end
+          end
+        end
+      end
+      if (side == W) begin
+        w_valid = valid;
+        w_slot = slot;
+        w_fmark = fmark;
+        w_data = data;
+      end else begin
+        p_valid = valid;
+        p_slot = slot;
+        p_fmark = fmark;
+        p_data = data;
+      end
+    end
+
+    // mapper: the mapped slots in calendar order from its own phase
+    pos = cyc + phase[EG];
+    s = int'(pos % SLOTS);
+    valid = stream_on[EG] && slot_valid[s];
+    eg_req_valid = valid;
+    eg_req_slot = s[6:0];
+    req_valid_q[int'(cyc % 8)] = valid;
+    req_slot_q[int'(cyc % 8)] = s;
+    req_cycle_q[int'(cyc % 8)] = cyc;
+  end
+
+  //--------------------------------------------------------------------------
+  // Egress check. From an ODU's first data answer on, every word must be the
+  // next word of the ODU from the copy selected for it, once, not corrupted,
+  // and already sent by that copy. A counted hit opens a window in which the
+  // reader may jump; a hitless switch changes copy only at a boundary word.
+
+  bit watch[NUM_ODU];
+  int sel[NUM_ODU];
+  bit allow_jump[NUM_ODU];
+  bit allow_empty[NUM_ODU];
+  bit allow_boundary[NUM_ODU];
+  bit have_last[NUM_ODU];
+  int last_word[NUM_ODU];
+  int out_side[NUM_ODU];
+  int transitions[NUM_ODU];
+  int jumps[NUM_ODU];
+  int empties[NUM_ODU];
+  int words[NUM_ODU];
+  longint first_data[NUM_ODU];
+
+  function automatic void odu_response(input int o, input int s, input bit empty, input logic [127:0] data);
+    int word;
+    int odu;
+    int side;
+    int k;
+    bit corrupt;
+    bit good;
+    if (empty) begin
+      empties[o]++;
+      if (watch[o] && have_last[o] && !allow_empty[o] && !allow_jump[o]) begin
+        fail($sformatf("ODU %0d slot %0d: empty answer after word %0d, none allowed here", o, s, last_word[o]));
+      end
+      return;
+    end
+    word = int'(data[127:96]);
+    odu = int'(data[95:89]);
+    side = int'(data[88]);
+    corrupt = data[83];
+    k = odu_slots[o];
+    good = data[87:84] == 4'hA && data[82:80] == 3'b000 && odu == o;
+    if (good) begin
+      good = data[71:0] == (corrupt ? ~check_bits(odu, word) : check_bits(odu, word));
+    end
+    if (good) begin
+      good = (((word - base[o]) % k) + k) % k == slot_rank[s];
+    end
+    if (!watch[o]) begin
+      return;
+    end
+    if (!good) begin
+      if (!allow_jump[o] && data == '0) begin
+        fail($sformatf("ODU %0d slot %0d: answered with data from a ring word that no copy has written (all zero), after word %0d",
+                       o, s, last_word[o]));
+      end else if (!allow_jump[o]) begin
+        fail($sformatf("ODU %0d slot %0d: answered with a word that is not this slot's (%h)", o, s, data));
+      end
+      return;
+    end
+    if (first_data[o] < 0) begin
+      first_data[o] = cyc;
+    end
+    words[o]++;
+    if (corrupt) begin
+      fail($sformatf("ODU %0d slot %0d: word %0d of the %s copy delivered corrupted (the inverted copy wrote it)", o, s,
+                     word, side == P ? "protect" : "working"));
+    end
+    if (!any_sent[side][o] || word > max_sent[side][o]) begin
+      fail($sformatf("ODU %0d slot %0d: word %0d delivered before the %s copy sent it (it has sent up to %0d)", o, s, word,
+                     side == P ? "protect" : "working", max_sent[side][o]));
+    end
+    if (!have_last[o] && sel[o] >= 0 && side != sel[o]) begin
+      fail($sformatf("ODU %0d: first word %0d from the %s copy, %s selected", o, word, side == P ? "protect" : "working",
+                     sel[o] == P ? "protect" : "working"));
+    end
+    if (have_last[o] && word != last_word[o] + 1) begin
+      if (allow_jump[o]) begin
+        jumps[o]++;
+      end else if (word <= last_word[o]) begin
+        fail($sformatf("ODU %0d slot %0d: word %0d repeated, expected %0d (%0d words back)", o, s, word, last_word[o] + 1,
+                       last_word[o] + 1 - word));
+      end else begin
+        fail($sformatf("ODU %0d slot %0d: words %0d to %0d lost", o, s, last_word[o] + 1, word - 1));
+      end
+    end
+    if (have_last[o] && side != out_side[o]) begin
+      if (allow_boundary[o] && word == last_word[o] + 1 && boundary_word(o, word)) begin
+        transitions[o]++;
+        allow_boundary[o] = 0;
+      end else if (allow_jump[o]) begin
+        transitions[o]++;
+      end else begin
+        fail($sformatf("ODU %0d: copy changed to %s at word %0d (MFAS %0d, frame word %0d), not at a switch boundary", o,
+                       side == P ? "protect" : "working", word, mfas_of(o, word), word % frame_len[o]));
+      end
+    end
+    have_last[o] = 1;
+    last_word[o] = word;
+    out_side[o] = side;
+  endfunction
+
+  // Responses, exactly EG_LATENCY edges after their requests
+  always @(posedge clk_core) begin
+    int index;
+    int s;
+    bit expected;
+    index = int'((cyc - LATENCY) % 8);
+    if (cyc >= judge_from && cyc >= LATENCY) begin
+      expected = req_valid_q[index] && req_cycle_q[index] == cyc - LATENCY;
+      s = req_slot_q[index];
+      if ($isunknown(eg_rsp_valid)) begin
+        fail("eg_rsp_valid is unknown");
+      end else if (eg_rsp_valid != expected) begin
+        fail($sformatf("eg_rsp_valid is %0d, expected %0d, %0d cycles after the request", eg_rsp_valid, expected,
+                       EG_LATENCY));
+      end else if (expected) begin
+        if ($isunknown(eg_rsp_empty) || $isunknown(eg_rsp_data)) begin
+          fail($sformatf("response to slot %0d has unknown bits", s));
+        end else if (eg_rsp_empty && eg_rsp_data != '0) begin
+          fail($sformatf("slot %0d: empty answer with data %h", s, eg_rsp_data));
+        end else if (slot_valid[s]) begin
+          odu_response(slot_odu[s], s, eg_rsp_empty, eg_rsp_data);
+        end
+      end
+    end
+    if (cyc > cycle_limit) begin
+      fail($sformatf("watchdog: case %s still running after %0d cycles", case_name, cyc));
+      finish_run();
+    end
+    cyc = cyc + 1;
+  end
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: case %s, %0d errors", case_name, errors);
+      $error("case %s failed", case_name);
+    end
+    $finish;
+  endtask
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_until(input longint at);
+    while (cyc < at) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Register master
+
+  task automatic cfg_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata, output logic [31:0] rdata,
+                            output bit err, output bit done);
+    int waited;
+    @(negedge clk_cfg);
+    cfg_req = 1'b1;
+    cfg_we = we;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    waited = 0;
+    done = 0;
+    rdata = '0;
+    err = 0;
+    forever begin
+      @(posedge clk_cfg);
+      if (cfg_ack === 1'b1) begin
+        done = 1;
+        rdata = cfg_rdata;
+        err = cfg_err;
+        break;
+      end
+      waited++;
+      if (waited > 64) begin
+        fail($sformatf("no cfg_ack for access to %h", addr));
+        break;
+      end
+    end
+    @(negedge clk_cfg);
+    cfg_req = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    cfg_access(1, addr, wdata, rdata, err, done);
+    if (done && err !== 1'b0) begin
+      fail($sformatf("write %h to %h ended in cfg_err", wdata, addr));
+    end
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] rdata);
+    bit err;
+    bit done;
+    cfg_access(0, addr, '0, rdata, err, done);
+    if (done && err !== 1'b0) begin
+      fail($sformatf("read of %h ended in cfg_err", addr));
+    end
+    if ($isunknown(rdata)) begin
+      fail($sformatf("read of %h returned unknown bits %h", addr, rdata));
+      rdata = '0;
+    end
+  endtask
+
+  task automatic status(input int o, output logic [31:0] value);
+    reg_read(A_ODU_STATUS + 16'(o), value);
+  endtask
+
+  task automatic command(input int o, input int code);
+    reg_write(A_ODU_CMD + 16'(o), 32'(code));
+  endtask
+
+  function automatic string side_name(input int side);
+    return side == P ? "protect" : "working";
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Provisioning and traffic set-up
+
+  // ranks follow increasing slot number
+  task automatic map_slots(input int o, input int slots[$]);
+    foreach (slots[i]) begin
+      reg_write(A_SLOT_MAP + 16'(slots[i]), {24'd0, 1'b1, 7'(o)});
+      slot_valid[slots[i]] = 1;
+      slot_odu[slots[i]] = o;
+    end
+    odu_slots[o] = 0;
+    for (int s = 0; s < NUM_SLOT; s++) begin
+      if (slot_valid[s] && slot_odu[s] == o) begin
+        slot_rank[s] = odu_slots[o];
+        odu_slots[o]++;
+      end
+    end
+  endtask
+
+  // delays in calendar rounds; the larger delay is the later copy
+  task automatic traffic(input int o, input int frame, input int mfas, input int delay_w, input int delay_p, input int w_mode,
+                         input int p_mode);
+    frame_len[o] = frame;
+    mfas0[o] = mfas;
+    base[o] = 1_000_000 + o * 4000;
+    delay[W][o] = delay_w;
+    delay[P][o] = delay_p;
+    mode[W][o] = w_mode;
+    mode[P][o] = p_mode;
+  endtask
+
+  task automatic enable(input int o, input int boundary_power);
+    bpow[o] = boundary_power;
+    watch[o] = 1;
+    reg_write(A_ODU_CFG + 16'(o), {24'd0, 2'b00, 4'(boundary_power), 1'b0, 1'b1});
+  endtask
+
+  // Enable an ODU shortly before the next marker of one copy, so that it
+  // reaches multiframe two frames later
+  task automatic enable_before_marker(input int o, input int side, input int boundary_power);
+    longint at;
+    at = next_marker(side, o, cyc + 300);
+    wait_until(at - 260);
+    enable(o, boundary_power);
+    if (cyc >= at) begin
+      note($sformatf("ODU %0d enabled %0d cycles after the %s marker it aimed at", o, cyc - at, side_name(side)));
+    end
+  endtask
+
+  // Turn a copy on shortly before its next marker
+  task automatic start_before_marker(input int o, input int side);
+    longint at;
+    at = next_marker(side, o, cyc + 20);
+    wait_until(at - 8);
+    @(negedge clk_core);
+    mode[side][o] = MODE_ON;
+  endtask
+
+  // Poll ODU_STATUS until the masked bits read `want`
+  task automatic await_status(input int o, input logic [31:0] mask, input logic [31:0] want, input int limit,
+                              input string where, output logic [31:0] value);
+    longint start;
+    start = cyc;
+    forever begin
+      status(o, value);
+      if ((value & mask) == want) begin
+        break;
+      end
+      if (cyc - start > longint'(limit)) begin
+        fail($sformatf("%s: ODU %0d status %h after %0d cycles, expected %h under mask %h", where, o, value, limit, want,
+                       mask));
+        break;
+      end
+    end
+  endtask
+
+  // Poll until every ODU of the list has answered data and reads the status
+  task automatic await_all(input int list[$], input logic [31:0] mask, input logic [31:0] want, input bit need_data,
+                           input int limit, input string where);
+    logic [31:0] value;
+    bit done[$];
+    bit all;
+    longint start;
+    start = cyc;
+    foreach (list[i]) begin
+      done.push_back(0);
+    end
+    all = 0;
+    while (!all) begin
+      all = 1;
+      foreach (list[i]) begin
+        if (!done[i]) begin
+          status(list[i], value);
+          done[i] = ((value & mask) == want) && (!need_data || first_data[list[i]] >= 0);
+          all = all && done[i];
+        end
+      end
+      if (!all && cyc - start > longint'(limit)) begin
+        foreach (list[i]) begin
+          if (!done[i]) begin
+            status(list[i], value);
+            fail($sformatf("%s: ODU %0d status %h after %0d cycles, expected %h under mask %h%s", where, list[i], value,
+                           cyc - start, want, mask, first_data[list[i]] < 0 ? ", and no data answered yet" : ""));
+          end
+        end
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_count(input int o, input int switches, input int hits, input string where);
+    logic [31:0] value;
+    reg_read(A_ODU_COUNT + 16'(o), value);
+    if (int'(value[7:0]) != switches || int'(value[15:8]) != hits) begin
+      fail($sformatf("%s: ODU %0d counts %0d switches and %0d hits, expected %0d and %0d", where, o, value[7:0],
+                     value[15:8], switches, hits));
+    end
+  endtask
+
+  task automatic clear_count(input int o);
+    reg_write(A_ODU_COUNT + 16'(o), '0);
+  endtask
+
+  task automatic check_output(input int o, input string where);
+    logic [31:0] value;
+    if (sel[o] < 0) begin
+      status(o, value);
+      sel[o] = int'(value[ST_SEL_P]);
+    end
+    if (!have_last[o]) begin
+      fail($sformatf("%s: ODU %0d delivered no word", where, o));
+    end else if (out_side[o] != sel[o]) begin
+      fail($sformatf("%s: ODU %0d delivers the %s copy, expected %s", where, o, side_name(out_side[o]), side_name(sel[o])));
+    end
+  endtask
+
+  // Delay field of ODU_STATUS against the words the copies carry, within one word
+  task automatic check_delay(input int o, input string where);
+    logic [31:0] value;
+    int truth;
+    int seen;
+    status(o, value);
+    truth = (delay[P][o] - delay[W][o]) * odu_slots[o];
+    truth = truth < 0 ? -truth : truth;
+    seen = int'(value[31:16]);
+    if (!value[ST_W_IN] || !value[ST_P_IN]) begin
+      fail($sformatf("%s: ODU %0d status %h, expected both copies in service", where, o, value));
+    end else if (seen < truth - 1 || seen > truth + 1) begin
+      fail($sformatf("%s: ODU %0d delay reads %0d words, the copies are %0d apart (a seed offset by %0d words)", where, o,
+                     seen, truth, seen - truth));
+    end
+  endtask
+
+  function automatic void report(input int list[$]);
+    foreach (list[i]) begin
+      note($sformatf("ODU %0d: %0d words, %0d empty answers, %0d jumps, %0d changes of copy, first data at cycle %0d",
+                     list[i], words[list[i]], empties[list[i]], jumps[list[i]], transitions[list[i]],
+                     first_data[list[i]]));
+    end
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Cases, numbered as the model faults
+
+  // 1. Both copies aligned before any visit: the selected copy is seeded
+  // first and the other joins. ODU0 pairs 0, 1 and 20 words apart either way,
+  // with 20-word frames for the 20-word pairs so that both copies' markers
+  // fall in one calendar round.
+  task automatic case_first();
+    int list[$] = '{0, 1, 2, 3, 4, 5};
+    int slots[6] = '{3, 17, 31, 45, 59, 73};
+    int lag[6] = '{0, 1, -1, 20, -20, 0};
+    int frames[6] = '{16, 16, 16, 20, 20, 16};
+    longint start;
+    phase[P] = 2;
+    foreach (list[i]) begin
+      traffic(list[i], frames[i], 10 * i, lag[i] < 0 ? -lag[i] : 0, lag[i] > 0 ? lag[i] : 0, MODE_ON, MODE_ON);
+      map_slots(list[i], '{slots[i]});
+      sel[list[i]] = -1;
+      allow_empty[list[i]] = 1;
+    end
+    start = cyc;
+    foreach (list[i]) begin
+      enable(list[i], 0);
+    end
+
+    // both copies in service and data answered within six frames
+    await_all(list, 32'h0000_000C, 32'h0000_000C, 1, 6 * 16 * NUM_SLOT, "both copies aligned before the first visit");
+    note($sformatf("all six ODUs in service %0d cycles after the first enable", cyc - start));
+    await_all(list, 32'h0000_001E, 32'h0000_001C, 1, 40 * 150, "pair hitless after the join");
+    foreach (list[i]) begin
+      allow_empty[list[i]] = 0;
+      clear_count(list[i]);
+    end
+    cycles(4 * NUM_SLOT);
+    foreach (list[i]) begin
+      check_delay(list[i], "after the join");
+      check_count(list[i], 0, 0, "after the join");
+      check_output(list[i], "after the join");
+    end
+    report(list);
+  endtask
+
+  // 2. A seed for a copy that has lost multiframe. Ten ODUs of 8 slots with
+  // 16-word frames (two rounds): protect joins one round behind and drops a
+  // round 1, 3, 5 or 7 rounds after the marker that aligns it, so the frame
+  // that ends the alignment falls at spread phases after the seeding visit's
+  // read. Each later trial first repeats a round to take protect out.
+  task automatic case_seed();
+    int list[$];
+    int slots[$];
+    int trials;
+    longint start;
+    bit busy;
+    trials = 4;
+    for (int o = 0; o < 10; o++) begin
+      slots = {};
+      for (int j = 0; j < 8; j++) begin
+        slots.push_back(o + 10 * j);
+      end
+      traffic(o, 16, 20 * o, 2, 4, MODE_ON, MODE_OFF);
+      map_slots(o, slots);
+      sel[o] = W;
+      list.push_back(o);
+    end
+    foreach (list[i]) begin
+      enable(list[i], 0);
+    end
+    await_all(list, 32'h0000_0005, 32'h0000_0004, 1, 10000, "working alone in service");
+    foreach (list[i]) begin
+      allow_empty[list[i]] = 1;
+    end
+
+    for (int t = 0; t < trials; t++) begin
+      // later trials: repeat the round that starts a frame, so the next
+      // marker ends a frame of 24 words and the one after realigns protect
+      if (t > 0) begin
+        foreach (list[i]) begin
+          ev_marks[P][list[i]] = 1;
+          ev_rounds[P][list[i]] = 2;
+          ev_delta[P][list[i]] = 1;
+          ev_active[P][list[i]] = 1;
+        end
+        busy = 1;
+        while (busy) begin
+          @(posedge clk_core);
+          busy = 0;
+          foreach (list[i]) begin
+            busy = busy || ev_active[P][list[i]];
+          end
+        end
+      end
+      foreach (list[i]) begin
+        int o;
+        o = list[i];
+        ev_marks[P][o] = t == 0 ? 3 : 2;
+        ev_rounds[P][o] = 1 + 2 * ((t + o) % 4);
+        ev_delta[P][o] = -1;
+        ev_active[P][o] = 1;
+        mode[P][o] = MODE_ON;
+      end
+      start = cyc;
+      busy = 1;
+      while (busy) begin
+        @(posedge clk_core);
+        busy = 0;
+        foreach (list[i]) begin
+          busy = busy || ev_active[P][list[i]];
+        end
+        if (cyc - start > 8000) begin
+          fail("protect did not reach the dropped round");
+          busy = 0;
+        end
+      end
+      cycles(3 * 16 * 8);
+      await_all(list, 32'h0000_001C, 32'h0000_001C, 0, 12000, $sformatf("trial %0d: protect back in service", t));
+      foreach (list[i]) begin
+        check_delay(list[i], $sformatf("trial %0d, protect realigned after the dropped round", t));
+      end
+    end
+    foreach (list[i]) begin
+      allow_empty[list[i]] = 0;
+      clear_count(list[i]);
+    end
+
+    // protect selected at the next boundary
+    foreach (list[i]) begin
+      command(list[i], CMD_MS_P);
+      sel[list[i]] = P;
+      allow_boundary[list[i]] = 1;
+    end
+    await_all(list, 32'h0000_0003, 32'h0000_0001, 0, 4000, "MS-P");
+    cycles(3 * 16 * 8);
+    foreach (list[i]) begin
+      check_count(list[i], 1, 0, "MS-P");
+      check_output(list[i], "MS-P");
+    end
+    report(list);
+  endtask
+
+  // 3. A seed from an earlier alignment. One ODU on all 80 slots with 16-word
+  // frames, protect three rounds ahead. Each trial repeats a round of protect,
+  // which takes it out of multiframe and back in within about 80 cycles, and
+  // then loses a round a swept number of cycles later, so the second loss
+  // falls at every phase of the seeding visit of the first realignment.
+  task automatic case_epoch();
+    int one[$] = '{0};
+    int slots[$];
+    logic [31:0] value;
+    int trial;
+    for (int s = 0; s < NUM_SLOT; s++) begin
+      slots.push_back(s);
+    end
+    traffic(0, 16, 40, 4, 1, MODE_ON, MODE_OFF);
+    map_slots(0, slots);
+    sel[0] = W;
+    enable(0, 0);
+    await_status(0, 32'h0000_0005, 32'h0000_0004, 4000, "working alone in service", value);
+    mode[P][0] = MODE_ON;
+    await_status(0, 32'h0000_001D, 32'h0000_001C, 4000, "protect joined", value);
+    check_delay(0, "protect joined");
+    trial = 0;
+    for (int gap = 60; gap <= 190; gap += 5) begin
+      @(negedge clk_core);
+      delay[P][0] += 1;
+      cycles(gap);
+      @(negedge clk_core);
+      delay[P][0] -= 1;
+      cycles(160);
+      await_status(0, 32'h0000_001D, 32'h0000_001C, 3000, $sformatf("trial %0d, loss %0d cycles after the repeat", trial, gap),
+                   value);
+      check_delay(0, $sformatf("trial %0d, loss %0d cycles after the repeat", trial, gap));
+      trial++;
+    end
+    clear_count(0);
+    command(0, CMD_MS_P);
+    sel[0] = P;
+    allow_boundary[0] = 1;
+    await_status(0, 32'h0000_0003, 32'h0000_0001, 2000, "MS-P", value);
+    cycles(5 * NUM_SLOT);
+    check_count(0, 1, 0, "MS-P");
+    check_output(0, "MS-P");
+    report(one);
+  endtask
+
+  // 4. A pair 50 words apart on an ODU0 reads 49 at some calendar phases.
+  // Protect is selected and 50 rounds behind, its slot 60 cycles earlier in
+  // the round than working's. Every manual switch must take effect with a
+  // counted hit, and the pair must read long at every visit.
+  task automatic case_long();
+    int one[$] = '{0};
+    logic [31:0] value;
+    int switches;
+    int side;
+    phase[P] = 60;
+    traffic(0, 16, 77, 0, LONG_LIMIT + 1, MODE_OFF, MODE_ON);
+    map_slots(0, '{11});
+    sel[0] = P;
+    enable_before_marker(0, P, 0);
+    await_status(0, 32'h0000_000D, 32'h0000_0009, 6000, "protect alone in service and selected", value);
+    start_before_marker(0, W);
+    await_status(0, 32'h0000_000D, 32'h0000_000D, 4000, "working joined 50 words ahead", value);
+    clear_count(0);
+    switches = 0;
+    for (int n = 0; n < 4; n++) begin
+      status(0, value);
+      if (!value[ST_LONG] || value[ST_HITLESS]) begin
+        fail($sformatf("switch %0d: ODU 0 status %h, a pair 50 words apart must read long and not hitless", n, value));
+      end
+      side = n % 2 == 0 ? W : P;
+      allow_jump[0] = 1;
+      allow_empty[0] = 1;
+      command(0, side == W ? CMD_MS_W : CMD_MS_P);
+      sel[0] = side;
+      switches++;
+      await_status(0, 32'h0000_0003, 32'(side), 5 * 16 * NUM_SLOT, $sformatf("MS to %s", side_name(side)), value);
+      cycles(3 * NUM_SLOT);
+      allow_jump[0] = 0;
+      allow_empty[0] = 0;
+      cycles(2 * NUM_SLOT + 29 * n);
+      check_count(0, switches, switches, $sformatf("switch %0d to %s of a pair 50 words apart", n, side_name(side)));
+      check_output(0, $sformatf("switch %0d", n));
+    end
+    report(one);
+  endtask
+
+  // 5. The window check modulo the ring. 24 ODU0s, protect selected and
+  // working inverted. Working first joins a round behind, so the reader falls
+  // back to trail it, then loses a word and rejoins level with protect, which
+  // leaves the reader two rounds behind protect and makes working the lead on
+  // the tie at most visits. In every round protect's word comes first, then
+  // working's 10 cycles later and the request 10 cycles after that. Working
+  // then carries no word for two rounds, each ODU at another time, and lands
+  // two rounds behind protect, where the reader is. Egress must keep carrying
+  // protect's words. With 24 ODUs a sweep is longer than the gap, so at some ODUs no
+  // visit renews the permit in between. Empty answers are allowed from the
+  // gaps on, since the guard of the reader rule holds the reader back for the
+  // lagging copy.
+  task automatic case_window();
+    int list[$];
+    int one[$];
+    longint start;
+    phase[W] = 0;
+    phase[P] = 10;
+    phase[EG] = SLOTS - 10;
+    for (int o = 0; o < 24; o++) begin
+      list.push_back(o);
+    end
+    foreach (list[i]) begin
+      traffic(list[i], 16, 10 * i, 1, 0, MODE_OFF, MODE_ON);
+      map_slots(list[i], '{1 + 3 * i});
+      sel[list[i]] = P;
+      allow_empty[list[i]] = 1;
+    end
+    foreach (list[i]) begin
+      enable(list[i], 0);
+    end
+
+    // working starts once protect is in service and selected
+    foreach (list[i]) begin
+      one = '{list[i]};
+      await_all(one, 32'h0000_0009, 32'h0000_0009, 1, 8000, "protect alone in service and selected");
+      mode[W][list[i]] = MODE_CORRUPT;
+    end
+    await_all(list, 32'h0000_001F, 32'h0000_001D, 1, 8000, "working joined a round behind protect");
+
+    // one working word lost: out at the next marker, back level with protect
+    @(negedge clk_core);
+    foreach (list[i]) begin
+      delay[W][list[i]] -= 1;
+    end
+    await_all(list, 32'h0000_0004, 32'h0000_0000, 0, 3 * 16 * NUM_SLOT, "working lost a word");
+    await_all(list, 32'h0000_001F, 32'h0000_001D, 0, 4 * 16 * NUM_SLOT, "working rejoined level with protect");
+    foreach (list[i]) begin
+      clear_count(list[i]);
+    end
+    start = cyc;
+    foreach (list[i]) begin
+      wait_until(start + 53 * i);
+      silent_rounds[W][list[i]] = 2;
+    end
+    cycles(8 * NUM_SLOT);
+    foreach (list[i]) begin
+      check_count(list[i], 0, 0, "working two rounds late");
+      check_output(list[i], "working two rounds late");
+    end
+    report(list);
+  endtask
+
+  // 6. The reader overruns a copy that misses a round. Eight ODU0s with
+  // working alone, requests 40 cycles ahead of working's word in the round,
+  // and one round without a word on each ODU at another time. No word may be
+  // answered before working has sent it; empty answers are allowed then.
+  task automatic case_gap();
+    int list[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    longint start;
+    phase[EG] = 40;
+    foreach (list[i]) begin
+      traffic(list[i], 16, 25 * i, 0, 0, MODE_ON, MODE_OFF);
+      map_slots(list[i], '{2 + 10 * i});
+      sel[list[i]] = W;
+    end
+    foreach (list[i]) begin
+      enable(list[i], 0);
+    end
+    await_all(list, 32'h0000_0005, 32'h0000_0004, 1, 8000, "working alone in service");
+    cycles(2 * NUM_SLOT);
+    foreach (list[i]) begin
+      clear_count(list[i]);
+      allow_empty[list[i]] = 1;
+    end
+    start = cyc;
+    foreach (list[i]) begin
+      wait_until(start + 97 * i);
+      silent_rounds[W][list[i]] = 1;
+    end
+    cycles(6 * NUM_SLOT);
+    foreach (list[i]) begin
+      check_count(list[i], 0, 0, "working missed a round");
+      check_output(list[i], "working missed a round");
+    end
+    report(list);
+  endtask
+
+  // 7. Stall grants and the fall-back of a rejoining copy. One ODU0 alone
+  // enabled, so a sweep takes about NUM_ODU cycles, near or below the ODU's
+  // calendar round, and grants can come faster than requests. Protect is in service
+  // and selected, working joins 4 words behind: exactly 4 empty answers.
+  // Working then loses a word, leaves multiframe and rejoins 3 words behind,
+  // which the reader already trails: no empty answer. Then MS-W.
+  task automatic case_stall();
+    int one[$] = '{0};
+    logic [31:0] value;
+    int empties_before;
+    traffic(0, 16, 90, 4, 0, MODE_OFF, MODE_ON);
+    map_slots(0, '{9});
+    sel[0] = P;
+    phase[EG] = 20;
+    enable_before_marker(0, P, 0);
+    await_status(0, 32'h0000_000D, 32'h0000_0009, 6000, "protect alone in service and selected", value);
+    await_all(one, 32'h0000_000D, 32'h0000_0009, 1, 2000, "protect answering");
+    cycles(2 * NUM_SLOT);
+    clear_count(0);
+    empties_before = empties[0];
+    allow_empty[0] = 1;
+    start_before_marker(0, W);
+    await_status(0, 32'h0000_001D, 32'h0000_001D, 6000, "working joined 4 words behind", value);
+    allow_empty[0] = 0;
+    cycles(2 * NUM_SLOT);
+    if (empties[0] - empties_before != 4) begin
+      fail($sformatf("ODU 0: %0d empty answers while the reader fell back behind working 4 words late, expected 4",
+                     empties[0] - empties_before));
+    end
+    check_delay(0, "working joined");
+
+    // one working word lost: out of multiframe at the next marker, back one frame later
+    @(negedge clk_core);
+    delay[W][0] -= 1;
+    await_status(0, 32'h0000_0004, 32'h0000_0000, 2 * 16 * NUM_SLOT, "working lost a word", value);
+    await_status(0, 32'h0000_001D, 32'h0000_001D, 4 * 16 * NUM_SLOT, "working rejoined 3 words behind", value);
+    cycles(2 * NUM_SLOT);
+    check_delay(0, "working rejoined");
+    check_count(0, 0, 0, "working rejoined");
+
+    command(0, CMD_MS_W);
+    sel[0] = W;
+    allow_boundary[0] = 1;
+    await_status(0, 32'h0000_0003, 32'h0000_0000, 5 * 16 * NUM_SLOT, "MS-W", value);
+    cycles(5 * NUM_SLOT);
+    check_count(0, 1, 0, "MS-W");
+    check_output(0, "MS-W");
+    report(one);
+  endtask
+
+  // 8. A reader load in a round of several slots. Eight ODUs on 2 slots 40
+  // apart, working alone, each request 35 cycles after working's word of its
+  // slot, so a load often falls between the two. Protect then joins 4 words
+  // behind and is selected: no word lost or repeated, and no re-centre.
+  task automatic case_load();
+    int list[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    phase[EG] = SLOTS - 35;
+    foreach (list[i]) begin
+      traffic(list[i], 16, 15 * i, 2, 4, MODE_ON, MODE_OFF);
+      map_slots(list[i], '{i, i + 40});
+      sel[list[i]] = W;
+    end
+    foreach (list[i]) begin
+      enable(list[i], 0);
+    end
+    await_all(list, 32'h0000_0005, 32'h0000_0004, 1, 8000, "working alone in service");
+    foreach (list[i]) begin
+      clear_count(list[i]);
+      allow_empty[list[i]] = 1;
+      mode[P][list[i]] = MODE_ON;
+    end
+    await_all(list, 32'h0000_001F, 32'h0000_001C, 0, 8000, "protect joined 4 words behind");
+    foreach (list[i]) begin
+      allow_empty[list[i]] = 0;
+    end
+    cycles(2 * NUM_SLOT);
+    foreach (list[i]) begin
+      check_delay(list[i], "protect joined");
+      command(list[i], CMD_MS_P);
+      sel[list[i]] = P;
+      allow_boundary[list[i]] = 1;
+    end
+    await_all(list, 32'h0000_0003, 32'h0000_0001, 0, 4 * 16 * 40, "MS-P");
+    cycles(4 * NUM_SLOT);
+    foreach (list[i]) begin
+      check_count(list[i], 1, 0, "MS-P after the join");
+      check_output(list[i], "MS-P after the join");
+    end
+    report(list);
+  endtask
+
+  // 1, with a forced switch. FS-P is written as the ODUs are enabled, and
+  // working reaches multiframe first and alone (one and two words ahead, or
+  // 20 cycles earlier in the round). The ODU must still come into service
+  // and answer protect's words within six frames.
+  task automatic case_forced();
+    int list[$] = '{0, 1, 2};
+    int slots[3] = '{6, 36, 66};
+    int lag[3] = '{1, 2, 0};
+    phase[W] = 20;
+    foreach (list[i]) begin
+      traffic(list[i], 16, 50 * i, 0, lag[i], MODE_ON, MODE_ON);
+      map_slots(list[i], '{slots[i]});
+      sel[list[i]] = P;
+      allow_empty[list[i]] = 1;
+    end
+    foreach (list[i]) begin
+      enable(list[i], 0);
+      command(list[i], CMD_FS_P);
+    end
+    await_all(list, 32'h0000_000D, 32'h0000_000D, 1, 6 * 16 * NUM_SLOT, "forced to protect before service");
+    await_all(list, 32'h0000_001F, 32'h0000_001D, 1, 40 * 150, "pair hitless after the join");
+    foreach (list[i]) begin
+      allow_empty[list[i]] = 0;
+      clear_count(list[i]);
+    end
+    cycles(4 * NUM_SLOT);
+    foreach (list[i]) begin
+      check_delay(list[i], "after the join");
+      check_count(list[i], 0, 0, "after the join");
+      check_output(list[i], "after the join");
+    end
+    report(list);
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  function automatic int fault_number(input string name);
+    case (name)
+      "first", "forced": return 1;
+      "seed": return 2;
+      "epoch": return 3;
+      "long": return 4;
+      "window": return 5;
+      "gap": return 6;
+      "stall": return 7;
+      "load": return 8;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic start_up();
+    logic [31:0] value;
+    bit err;
+    bit done;
+    int tries;
+    cycles(20);
+    rst_cfg_n = 1'b1;
+    cycles(10);
+    rst_core_n = 1'b1;
+    tries = 0;
+    forever begin
+      cfg_access(0, A_STATUS, '0, value, err, done);
+      if (done && !err && value[0]) begin
+        break;
+      end
+      tries++;
+      if (tries > 100) begin
+        fail("the core never became ready");
+        finish_run();
+      end
+    end
+    judge_from = cyc + 2;
+    @(negedge clk_core);
+    stream_on[EG] = 1;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "first";
+    end
+    case_label = $sformatf("%s, fault %0d", case_name, fault_number(case_name));
+    cyc = 0;
+    cycle_limit = 60000;
+    judge_from = 64'h7FFF_FFFF_FFFF;
+    errors = 0;
+    reported = 0;
+    for (int s = 0; s < NUM_SLOT; s++) begin
+      slot_valid[s] = 0;
+      slot_odu[s] = 0;
+      slot_rank[s] = 0;
+    end
+    for (int o = 0; o < NUM_ODU; o++) begin
+      odu_slots[o] = 1;
+      frame_len[o] = 16;
+      mfas0[o] = 0;
+      base[o] = 1_000_000 + o * 4000;
+      bpow[o] = 0;
+      watch[o] = 0;
+      sel[o] = W;
+      allow_jump[o] = 0;
+      allow_empty[o] = 0;
+      allow_boundary[o] = 0;
+      have_last[o] = 0;
+      last_word[o] = 0;
+      out_side[o] = W;
+      transitions[o] = 0;
+      jumps[o] = 0;
+      empties[o] = 0;
+      words[o] = 0;
+      first_data[o] = -1;
+      for (int side = 0; side < 2; side++) begin
+        delay[side][o] = 0;
+        mode[side][o] = MODE_OFF;
+        silent_rounds[side][o] = 0;
+        silent_now[side][o] = 0;
+        max_sent[side][o] = 0;
+        any_sent[side][o] = 0;
+        markers_sent[side][o] = 0;
+        ev_active[side][o] = 0;
+        ev_marks[side][o] = 0;
+        ev_rounds[side][o] = 0;
+        ev_delta[side][o] = 0;
+      end
+    end
+    for (int x = 0; x < 3; x++) begin
+      phase[x] = 0;
+      stream_on[x] = x != EG;
+    end
+    for (int i = 0; i < 8; i++) begin
+      req_valid_q[i] = 0;
+      req_slot_q[i] = 0;
+      req_cycle_q[i] = -1;
+    end
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    w_valid = 1'b0;
+    w_slot = '0;
+    w_fmark = 1'b0;
+    w_data = '0;
+    p_valid = 1'b0;
+    p_slot = '0;
+    p_fmark = 1'b0;
+    p_data = '0;
+    dst_valid = 1'b0;
+    dst_odu = '0;
+    dst_w_sf = 1'b0;
+    dst_w_sd = 1'b0;
+    dst_p_sf = 1'b0;
+    dst_p_sd = 1'b0;
+    eg_req_valid = 1'b0;
+    eg_req_slot = '0;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    start_up();
+    case (case_name)
+      "first": case_first();
+      "forced": case_forced();
+      "seed": case_seed();
+      "epoch": case_epoch();
+      "long": case_long();
+      "window": case_window();
+      "gap": case_gap();
+      "stall": case_stall();
+      "load": case_load();
+      default: fail($sformatf("unknown case %s", case_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
