@@ -58,7 +58,13 @@ module sncp
 
   // clocks and resets
   logic                clk;
-  logic                rst;
+  logic [NUM_BANK-1:0] rst_bank;
+  logic                rst_ing_w;
+  logic                rst_ing_p;
+  logic                rst_cmp;
+  logic                rst_sel;
+  logic                rst_regs;
+  logic                rst_top;
   logic                cfg_clk;
   logic                cfg_rst;
   logic [NUM_BANK-1:0] gclk_bank;
@@ -269,7 +275,13 @@ module sncp
     .gclk_ing_p     (gclk_ing_p),
     .gclk_cmp       (gclk_cmp),
     .gclk_sel       (gclk_sel),
-    .rst            (rst),
+    .rst_bank       (rst_bank),
+    .rst_ing_w      (rst_ing_w),
+    .rst_ing_p      (rst_ing_p),
+    .rst_cmp        (rst_cmp),
+    .rst_sel        (rst_sel),
+    .rst_regs       (rst_regs),
+    .rst_top        (rst_top),
     .cfg_clk        (cfg_clk),
     .cfg_rst        (cfg_rst)
   );
@@ -278,7 +290,7 @@ module sncp
   logic core_ready_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_top) begin
       core_ready_q <= 1'b0;
     end else begin
       core_ready_q <= w_sweep_done & p_sweep_done;
@@ -310,7 +322,7 @@ module sncp
 
   sncp_regfile u_regs (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst_regs),
     .core_ready        (core_ready),
     .scan_en           (scan_en),
     .xreq              (xreq),
@@ -371,7 +383,7 @@ module sncp
   sncp_ingress #(.SIDE(1'b0)) u_ingress_w (
     .clk                 (clk),
     .gclk                (gclk_ing_w),
-    .rst                 (rst),
+    .rst                 (rst_ing_w),
     .core_ready          (core_ready),
     .in_valid            (w_valid),
     .in_slot             (w_slot),
@@ -434,7 +446,7 @@ module sncp
   sncp_ingress #(.SIDE(1'b1)) u_ingress_p (
     .clk                 (clk),
     .gclk                (gclk_ing_p),
-    .rst                 (rst),
+    .rst                 (rst_ing_p),
     .core_ready          (core_ready),
     .in_valid            (p_valid),
     .in_slot             (p_slot),
@@ -498,7 +510,7 @@ module sncp
   sncp_comparator u_cmp (
     .clk                   (clk),
     .gclk                  (gclk_cmp),
-    .rst                   (rst),
+    .rst                   (rst_cmp),
     .cfg_odu_enable        (cfg_odu_enable),
     .cfg_odu_slots         (cfg_odu_slots),
     .w_op_valid            (w_op_valid),
@@ -583,7 +595,7 @@ module sncp
   sncp_arbiter u_arb (
     .clk                (clk),
     .gclk               (gclk_cmp),
-    .rst                (rst),
+    .rst                (rst_cmp),
     .dst_valid          (dst_valid),
     .dst_odu            (dst_odu),
     .dst_w_sf           (dst_w_sf),
@@ -644,7 +656,7 @@ module sncp
   sncp_selector u_sel (
     .clk            (clk),
     .gclk           (gclk_sel),
-    .rst            (rst),
+    .rst            (rst_sel),
     .core_ready     (core_ready),
     .eg_req_valid   (eg_req_valid),
     .eg_req_slot    (eg_req_slot),
@@ -688,7 +700,7 @@ module sncp
   // slot buffer banks
   sncp_bank_ctrl #(.BANK(0)) u_bank0 (
     .gclk         (gclk_bank[0]),
-    .rst          (rst),
+    .rst          (rst_bank[0]),
     .w_wr_valid   (w_wr_valid),
     .w_wr_bank    (w_wr_bank),
     .w_wr_addr    (w_wr_addr),
@@ -707,7 +719,7 @@ module sncp
 
   sncp_bank_ctrl #(.BANK(1)) u_bank1 (
     .gclk         (gclk_bank[1]),
-    .rst          (rst),
+    .rst          (rst_bank[1]),
     .w_wr_valid   (w_wr_valid),
     .w_wr_bank    (w_wr_bank),
     .w_wr_addr    (w_wr_addr),
@@ -726,7 +738,7 @@ module sncp
 
   sncp_bank_ctrl #(.BANK(2)) u_bank2 (
     .gclk         (gclk_bank[2]),
-    .rst          (rst),
+    .rst          (rst_bank[2]),
     .w_wr_valid   (w_wr_valid),
     .w_wr_bank    (w_wr_bank),
     .w_wr_addr    (w_wr_addr),
@@ -745,7 +757,7 @@ module sncp
 
   sncp_bank_ctrl #(.BANK(3)) u_bank3 (
     .gclk         (gclk_bank[3]),
-    .rst          (rst),
+    .rst          (rst_bank[3]),
     .w_wr_valid   (w_wr_valid),
     .w_wr_bank    (w_wr_bank),
     .w_wr_addr    (w_wr_addr),
@@ -764,7 +776,7 @@ module sncp
 
   sncp_bank_ctrl #(.BANK(4)) u_bank4 (
     .gclk         (gclk_bank[4]),
-    .rst          (rst),
+    .rst          (rst_bank[4]),
     .w_wr_valid   (w_wr_valid),
     .w_wr_bank    (w_wr_bank),
     .w_wr_addr    (w_wr_addr),
@@ -783,7 +795,7 @@ module sncp
 
   sncp_bank_ctrl #(.BANK(5)) u_bank5 (
     .gclk         (gclk_bank[5]),
-    .rst          (rst),
+    .rst          (rst_bank[5]),
     .w_wr_valid   (w_wr_valid),
     .w_wr_bank    (w_wr_bank),
     .w_wr_addr    (w_wr_addr),
@@ -802,7 +814,7 @@ module sncp
 
   sncp_bank_ctrl #(.BANK(6)) u_bank6 (
     .gclk         (gclk_bank[6]),
-    .rst          (rst),
+    .rst          (rst_bank[6]),
     .w_wr_valid   (w_wr_valid),
     .w_wr_bank    (w_wr_bank),
     .w_wr_addr    (w_wr_addr),
@@ -821,7 +833,7 @@ module sncp
 
   sncp_bank_ctrl #(.BANK(7)) u_bank7 (
     .gclk         (gclk_bank[7]),
-    .rst          (rst),
+    .rst          (rst_bank[7]),
     .w_wr_valid   (w_wr_valid),
     .w_wr_bank    (w_wr_bank),
     .w_wr_addr    (w_wr_addr),

@@ -161,6 +161,7 @@ module sncp_comparator
   kind_t      kind;
   logic       seeding;
   logic       credit_needed;
+  logic       credit_q;
   logic       magnitude_ok;
   logic       divider_done;
 
@@ -198,7 +199,7 @@ module sncp_comparator
         state_next = CHECK;
       end
       CHECK: begin
-        if (credit_needed) begin
+        if (credit_q) begin
           state_next = CREDIT;
         end else if (seeding) begin
           state_next = MULTIPLY;
@@ -471,6 +472,11 @@ module sncp_comparator
   logic [15:0] mark_gap;
   logic        mark_ready;
   logic [5:0]  credit_rounds;
+  logic signed [7:0] rounds_kept;
+  logic signed [7:0] rounds_base;
+  logic [5:0]        rounds_need;
+  logic signed [7:0] rounds_base_q;
+  logic signed [7:0] rounds_cut_q;
 
   // seeding arithmetic
   logic [19:0] product;
@@ -568,7 +574,7 @@ module sncp_comparator
   assign full_abs = full_neg ? (16'd0 - full_delay[15:0]) : full_delay[15:0];
 
   // one divider: the old delay by k for a credit, |d| by k, then the quotient by the ring
-  assign divider_start = ((state == CHECK) && credit_needed)
+  assign divider_start = ((state == CHECK) && credit_q)
                       || ((state == MAGNITUDE) && magnitude_ok)
                       || ((state == DIVIDE_SLOTS) && divider_done);
   always_comb begin
@@ -650,6 +656,9 @@ module sncp_comparator
       mark_gap <= '0;
       mark_ready <= 1'b0;
       credit_rounds <= '0;
+      credit_q <= 1'b0;
+      rounds_base_q <= '0;
+      rounds_cut_q <= '0;
       product <= '0;
       multiplier <= '0;
       words_diff <= '0;
@@ -721,6 +730,7 @@ module sncp_comparator
         // differences
         EVAL: begin
           kind <= kind_next;
+          credit_q <= credit_needed;
           first_p <= (w_unseeded && p_unseeded) ? sel_side : p_unseeded;
           x_is_p <= x_is_p_next;
           delta_wp <= w_n - p_n;
@@ -827,8 +837,11 @@ module sncp_comparator
           end
         end
 
+        // the fall-back before and after this seeding, chosen in DECIDE by long_check
         LIMIT: begin
           long_check <= (delay_mag > {4'd0, limit_words});
+          rounds_base_q <= rounds_base;
+          rounds_cut_q <= rounds_base - 8'(rounds_need);
         end
 
         default: begin
@@ -843,9 +856,6 @@ module sncp_comparator
   logic              one_in_service;
   logic              marker_check;
   logic              far_seen;
-  logic signed [7:0] rounds_kept;
-  logic signed [7:0] rounds_base;
-  logic [5:0]        rounds_need;
   logic signed [7:0] rounds_left;
   logic              d_hitless;
   logic              d_long;
@@ -867,11 +877,12 @@ module sncp_comparator
   assign sel_in_service = sel_side ? p_in_service : w_in_service;
   assign one_in_service = w_in_service != p_in_service;
 
-  // Fall-back in whole rounds: negative is still to go, positive is credit.
+  // Fall-back in whole rounds: negative is still to go, positive is credit. The base and
+  // the cut by this seeding are registered in LIMIT, and DECIDE only picks one.
   assign rounds_kept = (rounds_old < 0) ? 8'(rounds_old) : 8'sd0;
-  assign rounds_base = credit_needed ? (8'(credit_rounds) + rounds_kept) : 8'(rounds_old);
-  assign rounds_need = (x_ahead && !long_check) ? (round_offset + {5'd0, (rank_offset != 7'd0)}) : 6'd0;
-  assign rounds_left = rounds_base - 8'(rounds_need);
+  assign rounds_base = credit_q ? (8'(credit_rounds) + rounds_kept) : 8'(rounds_old);
+  assign rounds_need = round_offset + {5'd0, (rank_offset != 7'd0)};
+  assign rounds_left = (x_ahead && !long_check) ? rounds_cut_q : rounds_base_q;
 
   // Far pair. Last markers with one MFAS but different signatures are frames a multiple
   // of 256 apart, so the delay read from MFAS is short by that much. A pair is flagged
@@ -915,7 +926,7 @@ module sncp_comparator
         // Later copy: seeded from X and judged at the next visit. A copy that does not
         // carry its words in X's slots stays unseeded, so out of service.
         KIND_LATER: begin
-          d_rounds_before = rounds_base;
+          d_rounds_before = rounds_base_q;
           if (!seed_ok) begin
             d_long = 1'b1;
           end else if (phase_mismatch) begin
@@ -949,7 +960,7 @@ module sncp_comparator
         end
 
         default: begin
-          d_rounds_before = (w_in_service || p_in_service) ? rounds_base : 8'sd0;
+          d_rounds_before = (w_in_service || p_in_service) ? rounds_base_q : 8'sd0;
         end
       endcase
     end

@@ -131,6 +131,8 @@ module sncp_regfile
   logic            static_err_q;
   logic [31:0]     odu_word_q;
   logic            new_busy_q;
+  logic            old_busy_q;
+  logic [15:0]     stat_delay_q;
   logic            xack_q;
   logic            xerr_q;
   logic [31:0]     xrdata_q;
@@ -237,12 +239,10 @@ module sncp_regfile
   end
 
   // read data and final error
-  logic        old_busy;
   logic        access_err;
   logic [31:0] read_word;
 
-  assign old_busy   = w1_map_q[7] & cfg_odu_enable[w1_map_q[ODU_BITS-1:0]];
-  assign access_err = static_err_q | (we_q & kind_q[K_SLOT] & (old_busy | new_busy_q));
+  assign access_err = static_err_q | (we_q & kind_q[K_SLOT] & (old_busy_q | new_busy_q));
 
   always_comb begin
     read_word = odu_word_q;
@@ -277,7 +277,7 @@ module sncp_regfile
       read_word = {24'd0, w1_map_q};
     end
     if (kind_q[K_ODU_STAT]) begin
-      read_word[31:16] = stat_delay;
+      read_word[31:16] = stat_delay_q;
     end
     if (we_q || access_err) begin
       read_word = '0;
@@ -391,18 +391,26 @@ module sncp_regfile
     end
   end
 
+  // The slot's old entry is read in DECODE, so that the busy checks of both ODUs
+  // have LOOKUP to themselves and CHECK only combines registered flags.
   always_ff @(posedge clk) begin
     if (state_q == DECODE) begin
       kind_q       <= kind;
       static_err_q <= static_err;
     end
     if (state_q == LOOKUP) begin
-      odu_word_q <= odu_word;
-      new_busy_q <= wdata_q[7] & cfg_odu_enable[wdata_q[ODU_BITS-1:0]];
+      odu_word_q   <= odu_word;
+      stat_delay_q <= stat_delay;
+      new_busy_q   <= wdata_q[7] & cfg_odu_enable[wdata_q[ODU_BITS-1:0]];
+      old_busy_q   <= w1_map_q[7] & cfg_odu_enable[w1_map_q[ODU_BITS-1:0]];
     end
   end
 
   // slot walk pipeline
+  logic [6:0] map_index;
+
+  assign map_index = (state_q == DECODE) ? addr_q[6:0] : slot_index_q;
+
   always_ff @(posedge clk) begin
     if (state_q == DECODE) begin
       slot_index_q <= addr_q[6:0];
@@ -413,7 +421,7 @@ module sncp_regfile
     end
 
     w1_index_q <= slot_index_q;
-    w1_map_q   <= {cfg_slot_valid[slot_index_q], cfg_slot_odu[slot_index_q]};
+    w1_map_q   <= {cfg_slot_valid[map_index], cfg_slot_odu[map_index]};
   end
 
   always_ff @(posedge clk) begin

@@ -428,7 +428,7 @@ module sncp_selector
   logic [2:0] s5_bank;
   logic       s6_valid;
   logic       s6_empty;
-  logic [2:0] s6_bank;
+  logic [NUM_BANK-1:0] s6_pick;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -440,7 +440,7 @@ module sncp_selector
       s5_bank <= '0;
       s6_valid <= 1'b0;
       s6_empty <= 1'b0;
-      s6_bank <= '0;
+      s6_pick <= '0;
     end else begin
       s4_valid <= s3_valid;
       s4_empty <= s3_empty;
@@ -450,19 +450,24 @@ module sncp_selector
       s5_bank <= s4_bank;
       s6_valid <= s5_valid;
       s6_empty <= s5_empty;
-      s6_bank <= s5_bank;
+      for (int b = 0; b < NUM_BANK; b++) begin
+        s6_pick[b] <= s5_valid && !s5_empty && s5_bank == 3'(b);
+      end
     end
   end
 
   // response register at the east pins
-  logic [127:0] response_data;
+  // The bank is picked by a one-hot register, and the reset clears the eight picks
+  // rather than the 128 data bits, so the long return wires meet only an AND-OR.
+  logic [NUM_BANK-1:0] pick;
+  logic [127:0]        response_data;
+
+  assign pick = rst ? '0 : s6_pick;
 
   always_comb begin
     response_data = '0;
     for (int b = 0; b < NUM_BANK; b++) begin
-      if (s6_valid && !s6_empty && s6_bank == 3'(b)) begin
-        response_data = response_data | bank_rdata[b];
-      end
+      response_data = response_data | (bank_rdata[b] & {128{pick[b]}});
     end
   end
 
@@ -470,12 +475,14 @@ module sncp_selector
     if (rst) begin
       eg_rsp_valid <= 1'b0;
       eg_rsp_empty <= 1'b0;
-      eg_rsp_data <= '0;
     end else begin
       eg_rsp_valid <= s6_valid;
       eg_rsp_empty <= s6_empty;
-      eg_rsp_data <= response_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    eg_rsp_data <= response_data;
   end
 
   // counters
@@ -524,8 +531,8 @@ module sncp_selector
   // read return
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(s6_valid && !s6_empty) || bank_rvalid[s6_bank])
-        else $error("bank %0d has no read data for a response", s6_bank);
+      assert ((s6_pick & ~bank_rvalid) == '0)
+        else $error("banks %b have no read data for a response", s6_pick & ~bank_rvalid);
     end
   end
 
