@@ -26,7 +26,7 @@ pnr_script = $(PNR_EXE) -threads $(THREADS) -exit $(1) > $(2) 2>&1
 picture = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -no_splash -gui -exit $(1) > $(2) 2>&1
 
 # Equivalence: $(call prove,JOB_DIR) runs the job file job.yaml in that folder, logging to eqcheck.log
-prove = cd $(realpath $(1)) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1
+prove = cd "$$(realpath $(1))" && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1
 
 # Simulation of the testbench: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
