@@ -25,7 +25,7 @@ LAYOUT_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins
 # command line. DFFHQx4 and the falling-edge flops have no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 
-.PHONY: all synth floorplan place picture model bench check check-fails early eqcheck ci signoff clean FORCE
+.PHONY: all synth floorplan place cts cts-clock-report congestion picture model bench check check-fails early eqcheck ci signoff clean FORCE
 
 all: synth place picture check early eqcheck
 
@@ -56,21 +56,51 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	@if grep -H 'STA-03[45][0-9].*not found' $(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log; then \
 	  echo "constraints name objects that the netlist lacks"; exit 1; fi
 
-# Global placement, then the placed views, the flow's stops and the slow-corner timing
-place: $(RESULTS)/3_3_place_gp.def
-$(eval $(call content,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/report_place.tcl))
-$(RESULTS)/3_3_place_gp.def: $(STAMPS)/place
-	$(call layout,$(WORK),$(SYNTH_DIR),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
-	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report)
+# Placement: global placement with the scan chains, repair and detailed placement, then the
+# placed views, the flow's stops and the slow-corner timing by unit. PLACE_STOP = global ends
+# after global placement, with no repair.
+PLACE_STOP ?= detailed
+PLACED_STEP := $(if $(filter global,$(PLACE_STOP)),3_3_place_gp,3_5_place_dp)
+PLACED := $(RESULTS)/$(PLACED_STEP)
+PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+  $(if $(filter global,$(PLACE_STOP)),,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+place: $(PLACED).def
+$(eval $(call content,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl \
+  flow/place_resize_pre.tcl flow/place_repair.tcl flow/report_place.tcl flow/paths_by_unit.tcl))
+$(PLACED).def: $(STAMPS)/place
+	$(call layout,$(WORK),$(SYNTH_DIR),$(PLACE_STEPS))
+	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report PLACED=$(PLACED_STEP))
 
 picture: $(BUILD)/placed.png
-$(BUILD)/placed.png: $(RESULTS)/3_3_place_gp.def flow/picture.tcl
+$(BUILD)/placed.png: $(PLACED).def flow/picture.tcl
 	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=3_picture \
-	  OPENROAD_EXE='env QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) $(VIEW_EXE) -gui')
+	  PLACED=$(PLACED_STEP) OPENROAD_EXE='env QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) $(VIEW_EXE) -gui')
+	convert $@ -resize 36% $@
+
+# Global-route congestion map of the placed design and its figures for the bank pin channels
+congestion: $(BUILD)/congestion.png
+$(BUILD)/congestion.png: $(PLACED).def flow/congestion_map.tcl
+	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/congestion_map.tcl RUN_LOG_NAME_STEM=3_congestion \
+	  PLACED=$(PLACED_STEP) OPENROAD_EXE='env QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) $(VIEW_EXE) -gui')
+
+# Clock tree: the trunk, the trees below the gates and taps and repair on the built tree, then
+# the timing by unit. Until the layout is routed, the clock report takes the placement's own
+# estimate of the parasitics, since the estimated SPEF leaves out the nets that repair made.
+cts: $(RESULTS)/4_cts.odb
+$(eval $(call content,cts,$(RESULTS)/3_5_place_dp.def flow/config.mk flow/cts_trunk.tcl flow/cts_post.tcl \
+  flow/clock_rc.tcl flow/report_cts.tcl flow/paths_by_unit.tcl $(CONSTRAINTS)))
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(call layout,$(WORK),$(SYNTH_DIR),do-4_1_cts do-4_cts)
+	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/report_cts.tcl RUN_LOG_NAME_STEM=4_report)
+
+cts-clock-report: $(RESULTS)/4_cts.odb
+	$(MAKE) -f scripts/checks.mk clock-report CHECKS_DIR=$(BUILD)/checks CLOCK_LAYOUT=$(RESULTS)/4_cts.odb \
+	  CLOCK_SPEF_SS=estimate:flow/clock_rc.tcl CLOCK_SPEF_FF=estimate:flow/clock_rc.tcl
 
 # Floorplan and scan targets of the placed design, and the check's own failure on a bad input
-check: $(RESULTS)/3_3_place_gp.def
-	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check)
+check: $(PLACED).def
+	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check \
+	  CHECK_DEF=$(abspath $(PLACED).def))
 
 check-fails:
 	@if $(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_bad \
@@ -79,8 +109,8 @@ check-fails:
 	else grep '^FAIL' $(BUILD)/check_bad.log; echo "the floorplan check fails the bad floorplan, as it must"; fi
 
 # Sign-off's early checks on the placed layout
-early: $(RESULTS)/3_3_place_gp.def
-	signoff run signoff/sncp.toml --early $(RESULTS)/3_3_place_gp.def
+early: $(PLACED).def
+	signoff run signoff/sncp.toml --early $(PLACED).def
 
 # Equivalence of the placed netlist with the RTL as read by synthesis, scan held off and its
 # outputs left out on both sides
@@ -88,11 +118,11 @@ EQUIV_DIR := $(BUILD)/eqcheck
 CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 EQUIV_LIBS := $(CELL_LIBS) $(abspath $(MACRO_LIBS))
-eqcheck: $(RESULTS)/3_3_place_gp.def
+eqcheck: $(PLACED).def
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	python3 scripts/drop_ports.py scan_out $(SYNTH_DIR)/words.v > $(EQUIV_DIR)/in/words.v
-	python3 scripts/drop_ports.py scan_out $(RESULTS)/3_3_place_gp.v > $(EQUIV_DIR)/in/placed.v
+	python3 scripts/drop_ports.py scan_out $(PLACED).v > $(EQUIV_DIR)/in/placed.v
 	sed 's|LIBERTY_FILES|$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS)))|' tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
 	($(call prove,$(EQUIV_DIR))) || { tail -30 $(EQUIV_DIR)/eqcheck.log; exit 1; }
 	tail -1 $(EQUIV_DIR)/eqcheck.log

@@ -50,6 +50,29 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Placement repair
+# repair_design buffers the long and wide nets, scan_en among them, and setup repair
+# follows on the same placement, so that detailed placement legalizes both at once.
+export PRE_RESIZE_TCL = flow/place_resize_pre.tcl
+export POST_RESIZE_TCL = flow/place_repair.tcl
+export TNS_END_PERCENT = 100
+
+# Clock tree
+# cts_trunk.tcl builds and places the clk_core trunk and hands the tree builder the nets below
+# the gates and taps. Timing repair waits for cts_post.tcl, which reads the SDC again on the
+# built tree. A skew limit of 0 asks the tree builder for no skew on purpose. Hold margin
+# is in ps.
+export PRE_CTS_TCL = flow/cts_trunk.tcl
+export POST_CTS_TCL = flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SNCP_SDC = constraints/sncp_func.sdc
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_MAX_SKEW = 0
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

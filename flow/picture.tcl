@@ -1,6 +1,6 @@
 # Picture of the placed sncp, macros and cells without the grid
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { read_lef $lef }
-read_def $::env(RESULTS_DIR)/3_3_place_gp.def
+read_def $::env(RESULTS_DIR)/$::env(PLACED).def
 
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Shape Types/Routing/*" visible false

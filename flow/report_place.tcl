@@ -1,14 +1,16 @@
 # Placed sncp: views for the checks, the flow's own stops and the slow-corner timing
+# PLACED names the placement step that is reported: 3_3_place_gp or 3_5_place_dp.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_3_place_gp.odb 2_floorplan.sdc
+set placed $::env(PLACED)
+load_design $placed.odb 2_floorplan.sdc
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 
 # Views
-write_def $results/3_3_place_gp.def
-write_verilog -remove_cells {TAPCELL*} $results/3_3_place_gp.v
+write_def $results/$placed.def
+write_verilog -remove_cells {TAPCELL*} $results/$placed.v
 
 # Stops
 set faults {}
@@ -58,18 +60,24 @@ foreach line [split $unconstrained "\n"] {
 }
 if {[llength $loose]} { lappend faults "[llength $loose] unconstrained endpoints, such as [lrange $loose 0 4]" }
 
-# Timing at the slow corner
+# Timing at both corners
 estimate_parasitics -placement
 with_output_to_variable wns { report_worst_slack -max -digits 1 }
 with_output_to_variable tns { report_tns -max -digits 1 }
+with_output_to_variable hold { report_worst_slack -min -digits 1 }
 set report [open $reports/3_place_timing.rpt w]
-puts $report "Slow corner, ideal clocks, placement parasitics"
+puts $report "$placed: setup and hold over both corners, ideal clocks, placement parasitics"
 puts $report [string trim $wns]
 puts $report [string trim $tns]
+puts $report "hold [string trim $hold]"
 close $report
-puts "setup at the slow corner: [string trim $wns], [string trim $tns]"
+puts "setup: [string trim $wns], [string trim $tns]; hold: [string trim $hold]"
 report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $reports/3_place_timing.rpt
 report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} > $reports/3_place_paths.rpt
+
+# Worst paths by unit
+source flow/paths_by_unit.tcl
+paths_by_unit $reports/3_place
 
 # Density of the bank pin channels
 set banks [lmap inst $macros { if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue; set inst }]
@@ -96,10 +104,11 @@ foreach {name x0 x1} [list A [lindex $edges 0] [lindex $starts 1] B [lindex $edg
 }
 close $density
 
-# Congestion by a global route, on demand
-if {[info exists ::env(SNCP_CONGESTION)] && $::env(SNCP_CONGESTION)} {
-  global_route -congestion_iterations 30 -congestion_report_file $reports/3_place_congestion.rpt -allow_congestion
-}
+# Routability
+# A trial global route of a copy, without timing; the map of the channels is drawn by
+# flow/congestion_map.tcl.
+source $::env(FASTROUTE_TCL)
+if {![check_routability -report_file $reports/3_place_crowded.rpt]} { lappend faults "the placed design will not route" }
 
 if {[llength $faults]} {
   foreach fault $faults { puts "FAULT: $fault" }

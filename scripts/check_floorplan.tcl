@@ -87,11 +87,35 @@ foreach inst [concat $banks $contexts] {
 }
 
 # Keep-outs
+# Global placement works under two partial keep-outs over the bank pin channels, and repair
+# takes them away before legalization, so a legal placement is held to their 60% instead.
 set channel_blockages 0
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} { incr channel_blockages }
 }
-judge channel_keepouts [expr {$channel_blockages == 2}] "$channel_blockages partial blockages over the bank pin channels (2)"
+if {$channel_blockages || [llength $banks] != 8} {
+  judge channel_keepouts [expr {$channel_blockages == 2}] "$channel_blockages partial blockages over the bank pin channels (2)"
+} else {
+  set column_x [lsort -real -unique [lmap inst $banks { um [[$inst getBBox] xMin] }]]
+  set bank_w [um [[[lindex $banks 0] getBBox] dx]]
+  set band_y0 [tcl::mathfunc::min {*}[lmap inst $banks { um [[$inst getBBox] yMin] }]]
+  set band_y1 [tcl::mathfunc::max {*}[lmap inst $banks { um [[$inst getBBox] yMax] }]]
+  foreach {name left right} {A 0 1 B 2 3} {
+    set x0 [expr {[lindex $column_x $left] + $bank_w}]
+    set x1 [lindex $column_x $right]
+    set area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![$inst isPlaced]} continue
+      lassign [$inst getLocation] x y
+      if {[um $x] >= $x0 && [um $x] < $x1 && [um $y] >= $band_y0 && [um $y] < $band_y1} {
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      }
+    }
+    set density [expr {100.0 * $area / (($x1 - $x0) * ($band_y1 - $band_y0))}]
+    judge channel_keepouts [expr {$density <= 60.0}] [format "channel %s filled to %.1f%% (60 at most)" $name $density]
+  }
+}
 set inside 0
 set placed 0
 foreach inst [$block getInsts] {
@@ -182,7 +206,29 @@ foreach inst $flops {
 judge scan_swap [expr {[llength $flops] > 0 && ![llength $plain]}] "[llength $plain] flops left without scan [lrange $plain 0 2]"
 judge scan_enable [expr {![llength $off_enable]}] "[llength $off_enable] scan flops whose SE is not on scan_en [lrange $off_enable 0 2]"
 if {$stitched} {
-  # Each chain runs from scan_in[i] to scan_out[i] through scan inputs, lockup latches and buffers.
+  # Each chain runs from scan_in[i] to scan_out[i] through scan inputs and lockup latches. Repair
+  # may put buffers and inverters between two stages, so the next stage is searched for
+  # through them.
+  proc next_stage {net port} {
+    set pending [list $net]
+    set visited {}
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {$net eq "NULL" || [dict exists $visited $net]} continue
+      dict set visited $net 1
+      if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} { return [list end NULL] }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set kind [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $kind] && $pin eq "SI"} { return [list flop $inst] }
+        if {[string match DLL* $kind] && $pin eq "D"} { return [list latch $inst] }
+        if {[regexp {^(BUF|HB|INV)} $kind] && $pin eq "A"} { lappend pending [[$inst findITerm Y] getNet] }
+      }
+    }
+    return [list none NULL]
+  }
   set seen {}
   set broken {}
   set lengths {}
@@ -190,28 +236,24 @@ if {$stitched} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set count 0
     set ended 0
-    while {$net ne "NULL" && $count <= [llength $flops]} {
-      if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] "scan_out\[$chain\]"] >= 0} {
+    while {$count <= [llength $flops]} {
+      lassign [next_stage $net "scan_out\[$chain\]"] kind inst
+      if {$kind eq "end"} {
         set ended 1
         break
       }
-      set onward NULL
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set kind [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {[string match SDFH* $kind] && $pin eq "SI"} {
-          if {[dict exists $seen $inst]} { lappend broken "[$inst getName] is on two chains" }
-          dict set seen $inst 1
-          incr count
-          set onward [[$inst findITerm QN] getNet]
-        } elseif {[string match DLL* $kind] && $pin eq "D"} {
-          set onward [[$inst findITerm Q] getNet]
-        } elseif {[regexp {^(BUF|HB)} $kind] && $pin eq "A" && $onward eq "NULL"} {
-          set onward [[$inst findITerm Y] getNet]
-        }
+      if {$kind eq "none"} break
+      if {$kind eq "latch"} {
+        set net [[$inst findITerm Q] getNet]
+        continue
       }
-      set net $onward
+      if {[dict exists $seen $inst]} {
+        lappend broken "[$inst getName] is on two chains"
+        break
+      }
+      dict set seen $inst 1
+      incr count
+      set net [[$inst findITerm QN] getNet]
     }
     if {!$ended} { lappend broken "chain $chain does not reach scan_out\[$chain\]" }
     lappend lengths $count

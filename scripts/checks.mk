@@ -19,7 +19,7 @@ CLOCK_LIMITS ?=
 CLOCK_GATES ?=
 # The chains are stitched after global placement, so the placed netlist serves until the
 # routed one exists.
-SCAN_NETLIST ?= $(firstword $(wildcard $(LAYOUT_RESULTS)/6_final.v) $(LAYOUT_RESULTS)/3_3_place_gp.v)
+SCAN_NETLIST ?= $(firstword $(wildcard $(LAYOUT_RESULTS)/6_final.v $(LAYOUT_RESULTS)/3_5_place_dp.v) $(LAYOUT_RESULTS)/3_3_place_gp.v)
 XCHECK_RTL ?= $(or $(RTL),rtl/sncp_pkg.sv $(filter-out rtl/sncp_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 XCHECK_NETLIST ?=
 XCHECK_SEED ?= 1

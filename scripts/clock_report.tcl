@@ -81,30 +81,39 @@ proc report {} {
   set_propagated_clock [all_clocks]
 
   # Parasitics
-  # A layout without its parasitics would give arrivals from pin loads alone.
+  # A layout without its parasitics would give arrivals from pin loads alone. Before routing,
+  # SPEF given as estimate:FILE has the layout's own estimate from placement instead, with the
+  # wire values that FILE sets.
   set spef [setting SPEF]
-  if {![file readable $spef]} { error "no parasitics: $spef" }
-  read_spef $spef
   set clock [get_clocks clk_core]
   if {[llength $clock] != 1} { error "no clock clk_core" }
+  if {[regexp {^estimate:(.+)$} $spef -> wire_values]} {
+    if {![file readable $wire_values]} { error "no wire values: $wire_values" }
+    source $wire_values
+    estimate_parasitics -placement
+    puts "parasitics: estimated from placement with $wire_values"
+  } else {
+    if {![file readable $spef]} { error "no parasitics: $spef" }
+    read_spef $spef
 
-  # Every clock net that has loads must be annotated. Dummy loads of the tree drive no
-  # net and are the usual exceptions.
-  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    error "parasitic annotation unreadable"
+    # Every clock net that has loads must be annotated. Dummy loads of the tree drive no
+    # net and are the usual exceptions.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+      error "parasitic annotation unreadable"
+    }
+    if {$unannotated > 1000} { error "$unannotated drivers have no parasitics: $spef does not match the layout" }
+    set bare {}
+    foreach line [lrange [split $annotation "\n"] 1 end] {
+      set pin [get_pins -quiet [exact [string trim $line]]]
+      if {[llength $pin] != 1} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] < 2} continue
+      if {$clock in [get_property $pin clocks]} { lappend bare [get_full_name $pin] }
+    }
+    puts "parasitics: $unannotated unannotated drivers, [llength $bare] of them on clk_core"
+    if {[llength $bare]} { error "clock nets without parasitics, driven by [lrange $bare 0 4]" }
   }
-  if {$unannotated > 1000} { error "$unannotated drivers have no parasitics: $spef does not match the layout" }
-  set bare {}
-  foreach line [lrange [split $annotation "\n"] 1 end] {
-    set pin [get_pins -quiet [exact [string trim $line]]]
-    if {[llength $pin] != 1} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] < 2} continue
-    if {$clock in [get_property $pin clocks]} { lappend bare [get_full_name $pin] }
-  }
-  puts "parasitics: $unannotated unannotated drivers, [llength $bare] of them on clk_core"
-  if {[llength $bare]} { error "clock nets without parasitics, driven by [lrange $bare 0 4]" }
 
   # Regional gates
   set names {bank0 bank1 bank2 bank3 bank4 bank5 bank6 bank7 ing_w ing_p cmp sel}

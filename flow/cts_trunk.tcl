@@ -1,0 +1,257 @@
+# Clock trunk of sncp, from the root mux to the twelve regional gates and the ungated taps
+#
+# The trunk is built and placed here, and the tree builder then works only below each gate and
+# tap, with the gates as non-leaf sinks that have a target of their own, as in "Digital IC
+# back-end CTS in practice: skew group partitioning and engine tuning", sections 2.2 and 3.4.
+# The flow sources this file inside a procedure, so the names that the procedures below share
+# are global.
+global block db dbu row_h sram_clocks macros
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {$value / double($::dbu)} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+
+set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
+set leaf_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set tap_master [$db findMaster BUFx16f_ASAP7_75t_SL]
+set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
+
+# Regional gates and the root
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[regexp {^u_clocks[./]u_gate_([a-z_]+[0-9]?)[./]} [$inst getName] -> name]} { dict set gates $name $inst }
+}
+if {[dict size $gates] != 12} { error "found [dict size $gates] regional gates, expected 12" }
+
+# The gates drive a whole region's tree, so they take the strongest single-stage ICG.
+dict for {name gate} $gates { $gate swapMaster $gate_master }
+set root_net [[[dict get $gates bank0] findITerm CLK] getNet]
+dict for {name gate} $gates {
+  if {[[$gate findITerm CLK] getNet] ne $root_net} { error "gate $name is not on the root net [$root_net getName]" }
+}
+set root_driver [$root_net getFirstOutput]
+set root_mux [$root_driver getInst]
+puts "sncp trunk: root [$root_mux getName] ([[$root_mux getMaster] getName]) drives [llength [$root_net getITerms]] pins"
+
+# The root mux joins the trunk's first stage, so it is SLVT too.
+set mux_master [$db findMaster [regsub {_ASAP7_75t_(R|L|SL)$} [[$root_mux getMaster] getName] _ASAP7_75t_SL]]
+if {$mux_master ne "NULL"} { $root_mux swapMaster $mux_master }
+
+# Placement helpers
+set row_h [[lindex [$block getRows] 0] getSite]
+set row_h [um [$row_h getHeight]]
+proc snap_row {y} {
+  set core_y [um [[$::block getCoreArea] yMin]]
+  expr {$core_y + round(($y - $core_y) / $::row_h) * $::row_h}
+}
+proc place_at {inst x y} {
+  set site_w [um [[[lindex [$::block getRows] 0] getSite] getWidth]]
+  set core_x [um [[$::block getCoreArea] xMin]]
+  set x [expr {$core_x + round(($x - $core_x) / $site_w) * $site_w}]
+  $inst setLocation [dbu $x] [dbu [snap_row $y]]
+  $inst setPlacementStatus PLACED
+}
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A buffer of the trunk: driven from net 'from', it takes the given load pins onto a net of its
+# own, which is named after it.
+proc add_buffer {name master from loads x y} {
+  set inst [odb::dbInst_create $::block $master $name]
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  [$inst findITerm A] connect $from
+  [$inst findITerm Y] connect $net
+  place_at $inst $x $y
+  return $inst
+}
+
+# Bank gates
+# Each stands at the middle of its bank's pin edge, outside the halo, so that the macro clock
+# pin and the controller's flops are close.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue
+  if {![regexp {(?:^|[./])u_bank([0-7])[./]} [$inst getName] -> index]} { error "bank macro [$inst getName] lies in no u_bankN" }
+  dict set banks $index $inst
+}
+set gate_w [um [[[dict get $gates bank0] getMaster] getWidth]]
+set halo 1.0
+dict for {index bank} $banks {
+  set box [$bank getBBox]
+  set y [expr {[um [$box yMin]] + [um [$box dy]] / 2}]
+  if {[$bank getOrient] eq "MY"} {
+    set x [expr {[um [$box xMax]] + $halo + 0.5}]
+  } else {
+    set x [expr {[um [$box xMin]] - $halo - 0.5 - $gate_w}]
+  }
+  place_at [dict get $gates bank$index] $x $y
+}
+
+# Other gates
+# The ingress, comparator and selector gates stand at the centre of the flops that they clock,
+# or, where that falls on a macro, at the nearest point beside it.
+set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
+proc clear_of_macros {x y} {
+  foreach macro $::macros {
+    set box [$macro getBBox]
+    set x0 [expr {[um [$box xMin]] - 3.0}]
+    set x1 [expr {[um [$box xMax]] + 3.0}]
+    set y0 [expr {[um [$box yMin]] - 3.0}]
+    set y1 [expr {[um [$box yMax]] + 3.0}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  list $x $y
+}
+foreach name {ing_w ing_p cmp sel} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [[[[dict get $gates $name] findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [centre [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  place_at [dict get $gates $name] {*}[clear_of_macros [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Pin channels
+# The channels are the gaps between the first and second and between the third and fourth
+# bank columns; the trunk comes down the middle of each.
+set columns [lsort -real -unique [lmap bank [dict values $banks] { um [[$bank getBBox] xMin] }]]
+set bank_w [um [[[dict get $banks 0] getBBox] dx]]
+set band_y0 [tcl::mathfunc::min {*}[lmap bank [dict values $banks] { um [[$bank getBBox] yMin] }]]
+set band_y1 [tcl::mathfunc::max {*}[lmap bank [dict values $banks] { um [[$bank getBBox] yMax] }]]
+set band_mid [expr {($band_y0 + $band_y1) / 2}]
+set channel_a [expr {([lindex $columns 0] + $bank_w + [lindex $columns 1]) / 2}]
+set channel_b [expr {([lindex $columns 2] + $bank_w + [lindex $columns 3]) / 2}]
+
+# Ungated taps
+# Every other load of the root (port registers, gate enables, reset synchronizers, the register
+# file's row gates) goes to the tap beside the nearest regional gate, so that taps and gates
+# hang at the same depth of the trunk.
+set taps {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact [dict values $gates] $inst] >= 0} continue
+  lassign [centre $inst] x y
+  set best ""
+  set best_distance 1e9
+  dict for {name gate} $gates {
+    lassign [centre $gate] gx gy
+    set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  dict lappend taps $best $iterm
+}
+
+# Trunk
+# The first stage stands beside the root mux and drives one buffer in the middle of each
+# channel, about 210 um away. Each of these drives one leaf buffer for each gate, beside the
+# gate, and the leaf buffer drives the gate and the tap of its region. Every gate so sits
+# behind the mux and three SLVT buffers.
+lassign [centre $root_mux] root_x root_y
+set first [add_buffer clk_trunk_root $trunk_master $root_net [list] $root_x [expr {$root_y - 2 * $row_h}]]
+set first_net [[$first findITerm Y] getNet]
+set channel_a_buffer [add_buffer clk_trunk_a $trunk_master $first_net [list] $channel_a $band_mid]
+set channel_b_buffer [add_buffer clk_trunk_b $trunk_master $first_net [list] $channel_b $band_mid]
+set leaves {}
+dict for {name gate} $gates {
+  lassign [centre $gate] gx gy
+  set side [expr {abs($gx - $channel_a) + abs($gy - $band_mid) <= abs($gx - $channel_b) + abs($gy - $band_mid) ? "a" : "b"}]
+  set parent [expr {$side eq "a" ? $channel_a_buffer : $channel_b_buffer}]
+  # The leaf buffer stands beside the gate, on the side towards the channel's middle.
+  set channel_x [expr {$side eq "a" ? $channel_a : $channel_b}]
+  set lx [expr {$channel_x > $gx ? $gx + $gate_w + 0.5 : $gx - [um [$leaf_master getWidth]] - 0.5}]
+  set leaf [add_buffer clk_trunk_leaf_$name $leaf_master [[$parent findITerm Y] getNet] \
+    [list [$gate findITerm CLK]] $lx $gy]
+  dict set leaves $name $leaf
+  if {[dict exists $taps $name]} {
+    set tap [add_buffer clk_tap_$name $tap_master [[$leaf findITerm Y] getNet] [dict get $taps $name] $lx [expr {$gy + $row_h}]]
+    puts [format "sncp trunk: tap %-6s %4d loads" $name [llength [dict get $taps $name]]]
+  }
+}
+set trunk_buffers [concat [list $first $channel_a_buffer $channel_b_buffer] [dict values $leaves]]
+if {[llength [$root_net getITerms]] != 2} { error "the root net keeps [expr {[llength [$root_net getITerms]] - 1}] loads besides the trunk" }
+
+# Legal sites for the gates and the new buffers, which then stay where they are
+detailed_placement
+foreach inst [concat $trunk_buffers [dict values $gates]] { $inst setPlacementStatus FIRM }
+foreach net [$block getNets] {
+  if {[string match clk_tap_* [$net getName]]} {
+    [[$net getFirstOutput] getInst] setPlacementStatus FIRM
+  }
+}
+
+# Routing of the trunk
+# The trunk nets run on M6 and M7 at twice the width and spacing, which halves their
+# resistance along the 200 um from the root to each channel and down the channels.
+set trunk_nets [concat [list $root_net] [lmap inst $trunk_buffers { [$inst findITerm Y] getNet }]]
+create_ndr -name clk_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clk_trunk -net [$net getName]
+  $net setSigType CLOCK
+}
+set_net_routing -layers M6-M7 [lmap net $trunk_nets { $net getName }]
+set_dont_touch [lmap net $trunk_nets { $net getName }]
+set_dont_touch [concat [lmap inst $trunk_buffers { $inst getName }] [lmap inst [dict values $gates] { $inst getName }]]
+global_connect
+
+# Gate arrivals on the trunk alone, at the slow corner
+source flow/clock_rc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+dict for {name gate} $gates {
+  set pin [get_pins -of_objects [get_cells [$gate getName]] -filter "name == CLK"]
+  lassign [centre $gate] x y
+  puts [format "sncp trunk: gate %-6s at %6.1f %6.1f, clock %5.1f ps" $name $x $y [get_property $pin arrival_max_rise]]
+}
+
+# SRAM clock pins
+# The tree builder would balance the ten SRAM clock pins with the flops. They are taken off
+# their gate's net here and hung from it again, ahead of the leaf tree, once the tree is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {fakeram7_256x256 ram_1r1w_128x64}} continue
+  set pin [$inst findITerm clk]
+  lappend sram_clocks [list $pin [$pin getNet]]
+  $pin disconnect
+}
+
+# Trees below the gates and taps
+# Every clock gate's output, the regional gates and the register file's row gates alike, and every
+# tap gets a tree of its own, as does the clk_cfg root.
+set cfg_mux [[lindex [[[$block findBTerm clk_cfg] getNet] getITerms] 0] getInst]
+set tree_nets {}
+foreach iterm [$cfg_mux getITerms] {
+  if {[$iterm isOutputSignal]} { lappend tree_nets [[$iterm getNet] getName] }
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend tree_nets [[[$inst findITerm GCLK] getNet] getName] }
+}
+foreach net [$block getNets] {
+  if {[string match clk_tap_* [$net getName]]} { lappend tree_nets [$net getName] }
+}
+puts "sncp trunk: [llength $tree_nets] nets get a tree below the trunk"
+
+# The flow's tree step takes its options from CTS_ARGS alone.
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -buf_list $::env(CTS_BUF_LIST) \
+  -max_skew $::env(CTS_MAX_SKEW)]

@@ -1,0 +1,13 @@
+# Placement repair of sncp: ahead of repair_design
+
+# The partial keep-outs over the bank pin channels hold their density during global placement.
+# The legality check counts the channels' own taps and end caps as cells under them, so they
+# go once the cells have their places.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
+
+# The functional SDC holds scan_en at 0, so the timer sees no slew on it and repair_design
+# would leave its 22,000 scan-enable pins on one net from the port. Freed for this step
+# alone, the net gets a buffer tree like any other.
+unset_case_analysis [get_ports scan_en]

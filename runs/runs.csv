@@ -1,0 +1,13 @@
+run,date,rtl,num_odu,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,cells
+place-80,2026-12-20,before bcfd2f4,80,global placement,-909.3,-309.5,-,61 gcell edges over adjusted capacity,-,-,135136
+place-48-gp,2026-12-20,bcfd2f4 + working tree 19:17,48,global placement,-409.9,-53.5,-5.7,-,-,16208,103446
+place-48,2026-12-20,bcfd2f4 + working tree 19:17,48,detailed placement,51.8,0.0,-5.2,0 (trial route),-,16226,103011
+place-48-regions,2026-12-20,bcfd2f4 + working tree 19:17,48,detailed placement,-98.6,-2.107,-4.7,11% of the die over capacity (trial route),-,-,-
+cts-48a,2026-12-20,bcfd2f4 + working tree 19:17,48,clock tree,-120.3,-0.678,4.9,-,-,-,-
+cts-48b,2026-12-20,bcfd2f4 + working tree 19:17,48,clock tree,-75.9,-0.396,5.7,-,-,17418,114655
+place-48r2,2026-12-20,9fd7c4c + working tree 20:06,48,detailed placement,31.4,0.0,-3.9,0 (trial route),-,-,-
+cts-48r2,2026-12-20,9fd7c4c + working tree 20:06,48,clock tree,-87.7,-3.704,-7.0,-,-,-,-
+place-48r3,2026-12-20,9fd7c4c + working tree 20:11,48,detailed placement,-24.7,-0.026,-5.4,0 (trial route),-,-,-
+cts-48r3,2026-12-20,9fd7c4c + working tree 20:11,48,clock tree,-116.0,-3.375,1.6,-,-,19597,137658
+place-48r4,2026-12-20,9fd7c4c + working tree 20:17,48,detailed placement,-83.4,-0.267,-3.6,0 (trial route),-,17670,118301
+cts-48r4,2026-12-20,9fd7c4c + working tree 20:17,48,clock tree,-80.9,-1.855,4.9,-,-,19586,136932
