@@ -12,6 +12,7 @@ package sncp_ref;
   localparam int MODE_GARBAGE = 2;
   localparam int MODE_BAD_MFAS = 3;
   localparam int MODE_CORRUPT = 4;
+  localparam int MODE_SCRAMBLE = 5;
 
   // egress checking of one ODU
   localparam int EG_IDLE = 0;
@@ -56,7 +57,10 @@ package sncp_ref;
   // Word payload. Both copies carry the same check bits for a word, so a word
   // that arrives at egress names its ODU, its number and the copy it came from.
   //   [127:96] word number, [95:89] ODU, [88] copy, [87:84] 4'hA, [83] corrupt,
-  //   [79:72] MFAS (byte 6), [71:0] check bits
+  //   [82] scrambled, [79:72] MFAS (byte 6), [71:0] check bits
+  // A corrupt word has all 72 check bits inverted, which keeps the nibble fold
+  // of a marker word, so the marker signature matches the other copy's. A
+  // scrambled word keeps bit 0, so its marker signature differs on every frame.
   function automatic logic [31:0] mix(input logic [31:0] x);
     logic [31:0] y;
     y = x ^ (x >> 16);
@@ -77,20 +81,25 @@ package sncp_ref;
     return {c[7:0], b, a};
   endfunction
 
+  function automatic logic [71:0] corrupt_bits(input int odu, input int word, input bit scrambled);
+    return ~check_bits(odu, word) ^ {71'd0, scrambled};
+  endfunction
+
   function automatic logic [127:0] make_word(input int odu, input int word, input int side, input bit corrupt,
-                                             input logic [7:0] mfas);
+                                             input logic [7:0] mfas, input bit scrambled = 0);
     logic [127:0] data;
     logic [71:0] check;
     check = check_bits(odu, word);
-    if (corrupt) begin
-      check = ~check;
+    if (corrupt || scrambled) begin
+      check = corrupt_bits(odu, word, scrambled);
     end
     data = '0;
     data[127:96] = word;
     data[95:89] = odu[6:0];
     data[88] = side[0];
     data[87:84] = 4'hA;
-    data[83] = corrupt;
+    data[83] = corrupt || scrambled;
+    data[82] = scrambled;
     data[79:72] = mfas;
     data[71:0] = check;
     return data;
@@ -120,6 +129,11 @@ package sncp_ref;
     int last_sent[2][NUM_ODU];
     bit any_sent[2][NUM_ODU];
 
+    // single bit errors in marker words: two marker word numbers per copy
+    int flip_word[2][NUM_ODU][2];
+    int flip_bit;
+    int flips_sent[2][NUM_ODU];
+
     // calendar spacing of the two streams and the mapper
     longint last_bank[3][NUM_BANK];
     int drop_expected[2];
@@ -137,6 +151,7 @@ package sncp_ref;
     int out_side[NUM_ODU];
     int transitions[NUM_ODU];
     bit mismatch_seen[NUM_ODU];
+    bit far[NUM_ODU];
     int jumps[NUM_ODU];
     int empties[NUM_ODU];
     int words[NUM_ODU];
@@ -161,6 +176,7 @@ package sncp_ref;
     function new();
       errors = 0;
       reported = 0;
+      flip_bit = 13;
       strict_load = 0;
       now = 0;
       for (int o = 0; o < NUM_ODU; o++) begin
@@ -173,6 +189,9 @@ package sncp_ref;
           mode[side][o] = MODE_ON;
           last_sent[side][o] = 0;
           any_sent[side][o] = 0;
+          flip_word[side][o][0] = -1;
+          flip_word[side][o][1] = -1;
+          flips_sent[side][o] = 0;
         end
       end
       core_reset();
@@ -241,6 +260,7 @@ package sncp_ref;
       last_empty_cycle[o] = -1;
       no_empty_after[o] = -1;
       mismatch_seen[o] = 0;
+      far[o] = 0;
     endfunction
 
     // ranks follow increasing slot number
@@ -304,7 +324,11 @@ package sncp_ref;
       if (mode[side][o] == MODE_BAD_MFAS && fmark) begin
         mfas = mfas ^ 8'h5A;
       end
-      data = make_word(o, word, side, mode[side][o] == MODE_CORRUPT, mfas);
+      data = make_word(o, word, side, mode[side][o] == MODE_CORRUPT, mfas, mode[side][o] == MODE_SCRAMBLE);
+      if (fmark && (word == flip_word[side][o][0] || word == flip_word[side][o][1])) begin
+        data[flip_bit] = ~data[flip_bit];
+        flips_sent[side][o]++;
+      end
       last_sent[side][o] = word;
       any_sent[side][o] = 1;
     endfunction
@@ -421,9 +445,9 @@ package sncp_ref;
       side = int'(data[88]);
       corrupt = data[83];
       k = odu_slots[o];
-      good = data[87:84] == 4'hA && data[82:80] == 3'b000 && odu == o;
+      good = data[87:84] == 4'hA && data[81:80] == 2'b00 && odu == o && (corrupt || !data[82]);
       if (good) begin
-        good = data[71:0] == (corrupt ? ~check_bits(odu, word) : check_bits(odu, word));
+        good = data[71:0] == (corrupt ? corrupt_bits(odu, word, data[82]) : check_bits(odu, word));
       end
       if (good) begin
         good = ((word - base[o] + shift[side][o]) % k + k) % k == slot_rank[s];
@@ -541,10 +565,21 @@ package sncp_ref;
       return last_sent[SIDE_W][o] - last_sent[SIDE_P][o];
     endfunction
 
+    // The delay as MFAS measures it, modulo 256 frames
+    function int measured_delay(input int o);
+      int d;
+      int cycle;
+      d = delay_words(o);
+      cycle = 256 * frame_len[o];
+      d = ((d % cycle) + cycle) % cycle;
+      return d > cycle / 2 ? d - cycle : d;
+    endfunction
+
+    // A far pair reads as long; otherwise only the measured delay counts
     function bit pair_long(input int o);
       int d;
-      d = delay_words(o);
-      return (d < 0 ? -d : d) > LONG_LIMIT * odu_slots[o];
+      d = measured_delay(o);
+      return far[o] || (d < 0 ? -d : d) > LONG_LIMIT * odu_slots[o];
     endfunction
 
     function bit pair_mismatch(input int o);
@@ -709,6 +744,8 @@ package sncp_ref;
             eg_mode[index] = EG_IDLE;
             odu_cmd[index] = CMD_CLEAR;
             sel[index] = SIDE_W;
+            switches[index] = 0;
+            hits[index] = 0;
             for (int d = 0; d < 4; d++) begin
               raw_defect[index][d] = 0;
             end

@@ -426,6 +426,7 @@ module sncp_tb;
   // joins later; the join test covers that case on its own.
   bit staging;
   int staged_side[NUM_ODU];
+  int join_mode[NUM_ODU];
 
   task automatic traffic(input int o, input int frame, input int mfas, input int delay_w, input int delay_p);
     model.frame_len[o] = frame;
@@ -438,6 +439,7 @@ module sncp_tb;
     model.mode[SIDE_W][o] = MODE_ON;
     model.mode[SIDE_P][o] = MODE_ON;
     staged_side[o] = -1;
+    join_mode[o] = MODE_ON;
     if (staging && delay_w != delay_p) begin
       staged_side[o] = delay_w < delay_p ? SIDE_W : SIDE_P;
       model.mode[staged_side[o]][o] = MODE_OFF;
@@ -488,7 +490,7 @@ module sncp_tb;
         while (!value[side == SIDE_W ? 3 : 2] && cyc - start < limit) begin
           status(list[i], value);
         end
-        model.mode[side][list[i]] = MODE_ON;
+        model.mode[side][list[i]] = join_mode[list[i]];
         staged_side[list[i]] = -1;
       end
     end
@@ -581,7 +583,7 @@ module sncp_tb;
     int measured;
     bit lead_p;
     status(o, value);
-    delay = model.delay_words(o);
+    delay = model.measured_delay(o);
     lead_p = delay < 0;
     delay = delay < 0 ? -delay : delay;
     measured = int'(value[31:16]);
@@ -1309,7 +1311,6 @@ module sncp_tb;
       reg_read(A_ODU_CFG + 16'(o), value);
       reg_write(A_ODU_CFG + 16'(o), {8'($urandom()), 8'(o * 3), 8'(o * 5), 2'b11, 4'(o % 9), 1'(o), 1'b0});
       reg_read(A_ODU_CFG + 16'(o), value);
-      reg_read(A_ODU_COUNT + 16'(o), value);
     end
     reg_write(A_ODU_CFG + 16'(1), odu_config(0, 0, 9, 0, 0));
     reg_write(A_ODU_CFG + 16'(2), odu_config(0, 0, 15, 0, 0));
@@ -1376,6 +1377,93 @@ module sncp_tb;
     reg_read(A_DEBOUNCE, value);
     reg_read(A_SLOT_MAP + 16'(NUM_SLOT - 1), value);
     reg_read(A_ODU_CFG + 16'(NUM_ODU - 1), value);
+    all_contexts();
+  endtask
+
+  // Every context in service at once, so that each ODU's own state is used:
+  // one slot each, a hitless switch under SD on the selected copy, and a
+  // return after wait-to-restore for the revertive half
+  task automatic all_contexts();
+    int list[$];
+    int want;
+    int request[NUM_ODU];
+    int odu;
+    logic [31:0] value;
+    for (int s = 0; s < NUM_SLOT; s++) begin
+      odu = (s * 7 + 3) % NUM_ODU;
+      if (!model.slot_valid[s] || model.slot_odu[s] != odu) begin
+        reg_write(A_SLOT_MAP + 16'(s), {24'd0, 1'b1, 7'(odu)});
+      end
+    end
+    reg_write(A_DEBOUNCE, '0);
+    reg_write(A_TICK, '0);
+
+    // The mapper runs from before the first enable, because a reader that
+    // gets no requests falls behind its copies.
+    stream_on[2] = 1;
+    for (int o = 0; o < NUM_ODU; o++) begin
+      traffic(o, 16, (o * 37) % 256, o % 4 == 2 ? 1 : 0, o % 4 == 1 ? 1 : (o % 4 == 3 ? 2 : 0));
+      list.push_back(o);
+    end
+    foreach (list[i]) begin
+      enable(list[i], list[i] % 2, list[i] % 3 == 0 ? 1 : 0, 0, 0);
+    end
+    settle(list, 60000);
+
+    // SD on the selected copy of every ODU
+    foreach (list[i]) begin
+      defects(list[i], 0, model.sel[list[i]] == SIDE_W, 0, model.sel[list[i]] == SIDE_P);
+      request[i] = model.request_state(list[i], 1, 1, 0, want);
+      model.expect_switch(list[i], want, hitless_expected(list[i]));
+    end
+    all_switched(list, request, "SD on the selected copy of every ODU");
+
+    // SD cleared: revertive ODUs now on protect return to working
+    foreach (list[i]) begin
+      defects(list[i], 0, 0, 0, 0);
+      request[i] = model.request_state(list[i], 1, 1, 1, want);
+      if (want != model.sel[list[i]]) begin
+        model.expect_switch(list[i], want, hitless_expected(list[i]));
+      end
+    end
+    all_switched(list, request, "SD cleared on every ODU");
+
+    // FS-P on every ODU but the last, which takes lockout, so that a command
+    // that lands on another ODU's row shows in its request
+    foreach (list[i]) begin
+      command(list[i], i == list.size() - 1 ? CMD_LO : CMD_FS_P);
+      request[i] = model.request_state(list[i], 1, 1, 1, want);
+      if (want != model.sel[list[i]]) begin
+        model.expect_switch(list[i], want, hitless_expected(list[i]));
+      end
+    end
+    all_switched(list, request, "forced switch or lockout on every ODU");
+
+    // disabling an ODU on protect returns all of its state to reset values
+    foreach (list[i]) begin
+      disable_odu(list[i]);
+    end
+    foreach (list[i]) begin
+      status(list[i], value);
+      if (value !== '0) begin
+        model.fail($sformatf("ODU %0d: status %h after disable, expected 0", list[i], value));
+      end
+      reg_read(A_ODU_COUNT + 16'(list[i]), value);
+      reg_read(A_ODU_CMD + 16'(list[i]), value);
+    end
+  endtask
+
+  task automatic all_switched(input int list[$], input int request[NUM_ODU], input string where);
+    longint seen;
+    foreach (list[i]) begin
+      await_selection(list[i], model.sel[list[i]], 30000, seen);
+    end
+    cycles(6 * NUM_SLOT + 4 * EG_LATENCY);
+    foreach (list[i]) begin
+      check_counts(list[i], where);
+      check_status(list[i], request[i], 1, 1, where);
+      model.close(list[i]);
+    end
   endtask
 
   // Line splits at the boundary (3, 31 and 80 slots), and markers next to
@@ -1622,29 +1710,113 @@ module sncp_tb;
     switch_round(list, 1, "MS-P after the dropouts");
   endtask
 
-  // A pair 256 frames apart reads as a short pair (a known weakness): the
-  // checks expect a long pair and a counted hit
+  // Poll until some ODU_STATUS bits reach a value, or time runs out
+  task automatic await_status(input int o, input logic [31:0] mask, input logic [31:0] want, input int limit,
+                              input string where);
+    logic [31:0] value;
+    longint start;
+    start = cyc;
+    value = ~want;
+    while ((value & mask) != want) begin
+      if (cyc - start > limit) begin
+        model.fail($sformatf("%s: ODU %0d status %h after %0d cycles, expected %h under mask %h", where, o, value, limit,
+                             want, mask));
+        break;
+      end
+      status(o, value);
+    end
+  endtask
+
+  // Pairs a multiple of 256 frames apart, which MFAS measures as short, are
+  // found by their marker words. ODU 2 takes two single bit errors in its
+  // standby copy's marker words and must stay hitless; ODU 3's standby copy
+  // is scrambled on every word, so its marker words differ on every frame.
   task automatic test_far();
-    int list[$] = '{0};
+    int list[$] = '{0, 1, 2, 3};
+    int far_pairs[$] = '{0, 1, 3};
+    int hit_pairs[$] = '{0, 1};
+    int one[$] = '{3};
     int slots[$];
+    int target;
     logic [31:0] value;
     longint seen;
     for (int s = 0; s < 16; s++) begin
       slots.push_back(s * 5);
     end
     traffic(0, 16, 77, 0, 256);
+    traffic(1, 32, 140, 0, 2048 + 3);
+    traffic(2, 16, 200, 0, 1);
+    traffic(3, 16, 10, 0, 1);
+    join_mode[3] = MODE_SCRAMBLE;
     map_slots(0, slots);
-    enable(0, 0, 0, 0, 0);
-    settle(list, 8000);
+    map_slots(1, '{1, 21, 41, 61});
+    map_slots(2, '{2, 42});
+    map_slots(3, '{3, 23, 43, 63});
+    foreach (list[i]) begin
+      enable(list[i], 0, 0, 0, 0);
+    end
+    foreach (far_pairs[i]) begin
+      model.far[far_pairs[i]] = 1;
+    end
+    settle(list, 20000);
+    foreach (far_pairs[i]) begin
+      await_status(far_pairs[i], 32'h0000_0020, 32'h0000_0020, 10000, "far pair");
+    end
     check_status(0, REQ_NR, 1, 1, "pair 256 frames apart");
+    check_status(1, REQ_NR, 1, 1, "pair 256 frames and 12 words apart");
+    check_status(2, REQ_NR, 1, 1, "hitless pair");
+    check_status(3, REQ_NR, 1, 1, "standby copy scrambled");
 
-    // the reader needs no drain of 256 rounds: a hit shows within a few
-    command(0, model.sel[0] == SIDE_W ? CMD_FS_P : CMD_FS_W);
-    model.expect_switch(0, model.sel[0] == SIDE_W ? SIDE_P : SIDE_W, hitless_expected(0));
-    await_selection(0, model.sel[0], 20000, seen);
+    // Single bit errors in two working markers three frames apart, so the
+    // second falls on the other MFAS parity after equal frames. Scrambling
+    // of ODU 3 stops, and its pair stays far while both copies are in service.
+    target = (model.last_sent[SIDE_W][2] / 16 + 2) * 16;
+    model.flip_word[SIDE_W][2][0] = target;
+    model.flip_word[SIDE_W][2][1] = target + 3 * 16;
+    model.mode[SIDE_W][3] = MODE_ON;
+    cycles(7 * 8 * NUM_SLOT);
+    if (model.flips_sent[SIDE_W][2] != 2) begin
+      model.fail($sformatf("ODU 2: %0d marker words with a bit error sent, expected 2", model.flips_sent[SIDE_W][2]));
+    end
+    check_status(2, REQ_NR, 1, 1, "single bit errors in two markers");
+    check_counts(2, "single bit errors in two markers");
+    check_status(3, REQ_NR, 1, 1, "far pair with equal markers again");
+
+    // the far pairs switch with a hit, the hitless pair without
+    foreach (hit_pairs[i]) begin
+      command(hit_pairs[i], CMD_FS_W);
+      model.expect_switch(hit_pairs[i], SIDE_W, 0);
+    end
+    command(2, CMD_MS_W);
+    model.expect_switch(2, SIDE_W, 1);
+    foreach (hit_pairs[i]) begin
+      await_selection(hit_pairs[i], SIDE_W, 20000, seen);
+    end
+    await_selection(2, SIDE_W, 20000, seen);
     cycles(8 * NUM_SLOT);
+    foreach (hit_pairs[i]) begin
+      check_counts(hit_pairs[i], "forced switch of a far pair");
+      check_status(hit_pairs[i], REQ_FS, 1, 1, "forced switch of a far pair");
+      model.close(hit_pairs[i]);
+    end
+    check_counts(2, "manual switch after the bit errors");
+    check_status(2, REQ_MS, 1, 1, "manual switch after the bit errors");
     reg_read(A_ODU_COUNT, value);
     $display("NOTE far: %0d jumps at egress, %0d switches and %0d hits counted", model.jumps[0], value[7:0], value[15:8]);
+
+    // ODU 3's working copy leaves service, which clears the flag, and rejoins
+    model.mode[SIDE_W][3] = MODE_OFF;
+    cycles(2 * NUM_SLOT);
+    model.far[3] = 0;
+    model.mode[SIDE_W][3] = MODE_ON;
+    await_status(3, 32'h0000_003E, 32'h0000_001C, 20000, "working back in service");
+    check_status(3, REQ_NR, 1, 1, "working back in service");
+    command(3, CMD_MS_W);
+    switch_round(one, 1, "manual switch once the far flag cleared");
+    cycles(2000);
+    foreach (list[i]) begin
+      check_counts(list[i], "end of the far test");
+    end
   endtask
 
   task automatic run_test();

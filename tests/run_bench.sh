@@ -6,6 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 out=${BENCH_OUT:-build/tb/bench}
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+jobs=${BENCH_JOBS:-8}
 mkdir -p "$out"
 
 # file lists from design.json; the kit's bank model writes by OR, so a
@@ -27,14 +28,17 @@ sed -E 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' \
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   --x-initial unique --x-assign unique --top-module sncp_tb -o bench -Mdir "$out/obj" \
-  -j 15 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -f "$out/files.f" > "$out/build.log" 2>&1 \
+  -j "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -f "$out/files.f" > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; echo "the bench does not build"; exit 1; }
 
-# every run side by side
+# runs side by side, at most $jobs at a time
 pids=()
 names=()
 while read -r args; do
   [ -n "$args" ] || continue
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n || true
+  done
   name=$(echo "$args" | tr -d '+' | tr ' ' ',')
   names+=("$name")
   # shellcheck disable=SC2086
