@@ -25,7 +25,8 @@ LAYOUT_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins
 # command line. DFFHQx4 and the falling-edge flops have no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 
-.PHONY: all synth floorplan place cts cts-clock-report congestion picture model bench check check-fails early eqcheck ci signoff clean FORCE
+
+.PHONY: all test synth floorplan place cts cts-clock-report congestion picture model bench check check-fails early eqcheck ci signoff clean FORCE
 
 all: synth place picture check early eqcheck
 
@@ -136,6 +137,9 @@ bench:
 
 ci:
 	.ci/run
+
+test:
+	scripts/test.sh
 
 signoff: place
 	signoff run signoff/sncp.toml
