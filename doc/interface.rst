@@ -250,8 +250,13 @@ Delay between copies
 --------------------
 
 A pair is hitless while the copies are at most ``49 k`` ODU words apart, which is 49
-words of each slot, or 5.02 us at 1.25 Gb/s a slot. A longer pair is flagged as long and
-switches with a hit.
+words of each slot, or 5.02 us at 1.25 Gb/s a slot. The distance counts right after a
+word of the lead copy, so a pair whose lag copy sends its words of a slot later in the
+calendar round than 49 rounds after the lead copy is more than 49 words apart. A longer
+pair is flagged as long and switches with a hit. For ODUs of one slot the flag is set at
+the first visit of the comparator, and for larger ones at the first visit that falls in
+a part of the round where the lead is ahead by more than ``49 k`` words. It stays set
+until a copy leaves service.
 
 The delay is measured from MFAS, which repeats every 256 frames, so a pair whose true
 delay comes within ``49 k`` words of a nonzero multiple of 256 frames is first measured as
@@ -371,14 +376,21 @@ A request is answered empty, with zero data, when:
 1. it breaks the calendar rule or names a slot of 80 or more (counted in ``EG_DROP``);
 2. the slot is unmapped or its ODU is disabled;
 3. the ODU's reader is not loaded yet, because no copy has been in service;
-4. the reader is falling back behind a later copy and the ODU has a stall granted;
-5. the reader is loaded for that ODU in the cycle of the request.
+4. the reader is falling back behind a later copy and holds for a round of the ODU's
+   requests;
+5. the reader is loaded for that ODU in the cycle of the request;
+6. the selected copy, or either copy while a switch is pending, did not send the word
+   that the request would carry at least two cycles before the request;
+7. an earlier request of the same calendar round was answered empty by case 6, or the
+   reader was loaded after the request for the previous slot of the ODU.
 
 ``EG_EMPTY`` counts every empty answer. Case 4 arises when the second copy of a pair
-aligns later than the live one and lags it. The reader then falls back by one word per
-stall, with at most one empty answer per ODU per comparator sweep (a pass over all
-``NUM_ODU`` contexts), until it trails the later copy by one word per slot. The pair is
-not hitless until then.
+aligns later than the live one and lags it. The reader then falls back by one round per
+comparator sweep (a pass over all ``NUM_ODU`` contexts), one empty answer per slot of
+the ODU each, until it trails the later copy by one word per slot. The pair is not
+hitless until then. Case 6 arises when a copy carries no word in its slot for a round,
+and the reader then waits for the copy rather than answering an old word. Cases 6 and
+7 keep the words in order, so the reader always moves back by whole rounds.
 
 While the core is not ready a request gets no response at all, and ``eg_rsp_valid``
 stays low 7 cycles later. Requests in flight when a core reset asserts get no response.

@@ -145,7 +145,9 @@ multiframe after three markers in a row whose MFAS values each rise by one and w
 frame lengths are equal, and ``F`` is then fixed. In multiframe, three markers in a row
 with a wrong MFAS take the copy out, and so does a single frame of another length,
 because words were lost or added. Leaving multiframe clears the side's ``aligned`` and
-``seeded`` flags for that ODU, and the copy stops writing.
+``seeded`` flags for that ODU, and the copy stops writing. It also toggles the side's
+epoch bit for the ODU, which the comparator's seeds must carry back (see
+`Acquisition`_).
 
 Comparator
 ----------
@@ -158,10 +160,25 @@ needed, computes the delay, and writes its flags back by merge operations. Each 
 ends with a one-cycle bundle to the arbiter, which processes that ODU at once.
 
 With both copies seeded, the delay is ``d = N_W - N_P`` (signed, 16 bits) in ODU words.
-The lead copy is protect when ``d < 0``. A pair is long when ``|d| > 49 k``. It is
-hitless while both copies are aligned and seeded, their slot phase matches, it is not
-long and the reader has no fall-back left to do. The comparator grants the lead side's
-``permit`` only while the pair is hitless.
+The lead copy is protect when ``d < 0``. It is hitless while both copies are aligned and
+seeded, their slot phase matches, it is not long and the reader has no fall-back left to
+do. The comparator grants the lead side's ``permit`` only while the pair is hitless.
+
+Both positions are sampled in one cycle, but one copy may already have taken its word of
+a slot and the other not yet, so a single reading can be a word per slot short. The
+longest reading over time is the one the ring must hold, and it comes right after a
+word of the lead copy. The comparator therefore keeps, per ODU, which side took the
+latest word (or neither, when both took one in the same cycle). When the lag copy took
+it, the reading is one word short of that maximum. A pair is long when ``|d| > 49 k``,
+or when ``|d| = 49 k`` and the lag copy took the latest word, and it stays long until a
+copy leaves service. Every switch decision is taken on the flags of the visit that makes
+it, so it sees this test. At ``k = 1`` the rule is exact. For example, protect 50
+rounds behind working with its calendar 60 cycles ahead is 49.25 rounds late in time.
+It reads 49 for 60 cycles of each round and 50 for the other 20, and the correction
+makes every visit read it as long, while a pair 49 rounds apart never reads above 49.
+For larger ``k`` the correction adds at most one word, so a reading stays a lower bound
+of the maximum and a pair is never flagged long wrongly. A pair whose maximum is missed
+at one visit is caught, and then kept, at a later one.
 
 If the pair is not hitless and the reader's trail behind the selected copy
 (``N_sel - Nr``) lies outside ``[k, 50 k]``, the comparator re-centres the reader on the
@@ -221,7 +238,8 @@ The selector answers egress requests through a fixed pipeline of 7 cycles (see
 `Egress path`_). It keeps a reader for every ODU (round ``Rr``, rank ``last_pr``, word
 number ``Nr`` and a valid bit), loads it from one side's position when the comparator or
 the arbiter asks, and returns an empty answer for a stall, an unmapped slot, a disabled
-ODU or a reader that is not loaded.
+ODU, a reader that is not loaded, or a request that the reader may not serve yet (see
+`Reader`_).
 
 Register port and register file
 -------------------------------
@@ -312,11 +330,23 @@ Then ``q = 2`` and ``r = 1``, so ``Y`` must stand at rank 0 of round 8. Counting
 words back from round 10, rank 1, through ranks 0, 3, 2, 1, 0, 3, 2, 1 and 0 ends there
 too.
 
+The seed carries the epoch bit of ``Y`` from the snapshot. The ingress takes it only
+while ``Y`` is aligned, unseeded and still in that epoch, so an offset measured before a
+loss of multiframe is never applied to the next alignment, even when ``Y`` has realigned
+before the seed arrives. A dropped seed is computed again at the next visit.
+
+A later copy is seeded once the reader runs. When the copy in service is not the
+selected one, because a forced switch or lockout holds the selection on the copy still
+missing, the later copy is seeded at once instead. Its word number at the snapshot is
+then the mark, and the reader is started from it two rounds later, as for a first copy.
+
 If the new copy is behind the reader's target, the reader must fall back by ``d`` words
-before the pair is hitless. The comparator then grants one stall per visit, and each
-stall answers one request of that ODU empty without advancing the reader. A reader
-therefore falls back by at most one word per ODU per sweep, and the pair stays not
-hitless until the reader trails the later copy by its fill margin.
+before the pair is hitless. The comparator counts the fall-back in rounds and grants one
+round per visit, but only while the selector holds no grant that it has not started,
+because a sweep can be shorter than the calendar round of an ODU0. Each grant answers
+one whole round of that ODU's requests empty, from its next rank-0 request, without
+advancing the reader. The pair stays not hitless until the reader trails the later copy
+by its fill margin.
 
 A measured delay is reliable while the copies are less than 128 frames apart. A pair a
 multiple of 256 frames apart (plus a short delay) is measured as a short pair, and is
@@ -334,7 +364,8 @@ with ``Y`` the other side, I2 decides:
 2. ``X`` in the selected role: write.
 3. Otherwise write only if ``permit_X[o]`` is set and the live window holds. With ``i``
    the word's ring index and ``n_Y`` the index ``Y``'s next word at rank ``p`` will take,
-   ``lead = (i - n_Y + 1) mod 51`` must satisfy ``2 <= lead <= 49``.
+   ``lead = (i - n_Y + 1) mod 51`` must satisfy ``2 <= lead <= 49``, and the word
+   number of the word must be above ``N_Y`` (a signed 16-bit compare).
 
 The upper bound keeps the unselected copy off the words that the reader still needs (see
 `Delay limit`_). The lower bound keeps a full round between the two copies' writes of
@@ -368,6 +399,22 @@ and each request that is answered advances the reader by the same round rule as 
 write. The request for a slot reads address ``(s div 8) * 51 + round`` in bank
 ``s mod 8``. If the request reaches the bank before the word's write-back, the bank
 controller forwards the queued data.
+
+Two rules decide whether a request is served. First, the reader serves only the request
+whose rank follows its last one, and answers any other request of its ODU empty without
+moving, so it advances one word at a time, falls back by whole rounds and keeps ``Nr``
+exact. Second, it serves word ``Nr + 1`` only once every copy that guards it has taken
+that word. The guards are the selected copy and, during a pending switch, both copies,
+each while in service. A selected copy that misses a round therefore holds the reader
+back by empty answers instead of letting it read the previous lap. The unselected copy
+of a hitless pair does not guard, because a standby copy that falls silent must not
+stop the selected traffic. Its words are kept off the reader by the write rules, and
+a switch to it guards it while pending.
+
+The guard is computed per ODU one cycle ahead from the positions, so no position passes
+the request's ODU lookup. Positions one cycle old only make it stricter. The reader's
+own count lags its last steps by up to two words, and the guard is taken against the
+next one, two or three words to match.
 
 Bank queue depth
 ----------------
@@ -1135,7 +1182,12 @@ as a case of the second testbench, ``sncp_cases_tb``.
 1. **Both copies aligned, neither seeded.** A first copy was seeded only when exactly one
    copy was aligned. When both reached multiframe before the comparator's first visit,
    no visit seeded either and the ODU never came into service. The comparator then seeds
-   the selected copy, and the other joins as the later copy.
+   the selected copy, and the other joins as the later copy. A second form of the case
+   writes a forced switch to protect at enable while working aligns first and alone.
+   The comparator started the reader only from a selected first copy and seeded a later
+   copy only once the reader ran, so neither happened. Fixed in the RTL. When the copy
+   in service is not the selected one, the comparator seeds the later copy at once and
+   starts the reader from it two rounds later.
 
 2. **A seed for a copy that has lost multiframe.** The copy fell out of multiframe
    between the comparator's read of its context and the seed, and the seed marked it
@@ -1148,7 +1200,9 @@ as a case of the second testbench, ``sncp_cases_tb``.
    service with every word at the wrong address. The fix is an epoch bit per ODU in each
    ingress, toggled at every loss of multiframe, carried in the response and returned
    with the seed. A seed whose epoch differs is dropped, and the ODU is seeded at the
-   next visit. The ingress RTL does not have the bit yet.
+   next visit. Fixed in the RTL as the models propose. Each ingress keeps the bit per
+   ODU, toggles it when the ODU leaves multiframe, returns it in the comparator's
+   response, and sets ``seeded`` only for a seed that carries the current bit.
 
 4. **The delay is known to within one word.** Positions taken in one cycle differ from
    the true delay by up to one word, because one copy may have taken its word of the
@@ -1160,9 +1214,15 @@ as a case of the second testbench, ``sncp_cases_tb``.
    phase only up to 48 rounds (4.92 us), which is short of the required 5 us. For
    ``k >= 3``, long above ``49 k + 1`` separates 49 and 50 rounds exactly, though only by
    this argument, because the model stops at two slots. At ``k = 1`` and 2 the readings
-   of 49 and 50 rounds overlap (48 to 50 words against 49 to 51 at ``k = 1``). The
-   threshold is still open, and the testbench case of a hitless pair at 49 words
-   (finding R2 in the design review) must allow for it.
+   of 49 and 50 rounds overlap (48 to 50 words against 49 to 51 at ``k = 1``). Fixed in
+   the RTL with a rule that does not depend on the calendar phase of the visit. The
+   comparator keeps per ODU the side that took the latest word, and when the lag copy
+   took it, a reading of exactly ``49 k`` counts as long, because the reading right
+   after the lead's latest word was one more. A pair that has read long stays long
+   until a copy leaves service. At ``k = 1`` this gives the limit of 49 words exactly,
+   so the hitless range stays 5.02 us. For larger ``k`` a visit can still read a long
+   pair short, and the pair is then caught at a later visit. The rule is described
+   under `Comparator`_.
 
 5. **The window check is taken modulo the ring.** The window test of the unselected copy
    compares ring indices, so a copy 2 or more rounds behind looks up to 49 rounds ahead.
@@ -1171,29 +1231,33 @@ as a case of the second testbench, ``sncp_cases_tb``.
    selected copy had written and egress had not yet read. The fix also requires the
    writer's word number to be ahead of the other copy's (a signed 16-bit compare of
    ``N``), so each ingress needs the other side's ``N`` beside its ``R`` and ``last_p``.
-   The ingress RTL still tests ring indices only.
+   Fixed in the RTL as the models propose. The ingress reads the other side's ``N``
+   with its other positions in I1 and registers the sign of the difference, so the
+   write decision in I2 takes one more input and no adder.
 
 6. **The reader overruns a copy that misses a round.** With a fill of one round, a copy
    that carries no word for one round, though it loses none, falls behind the reader,
    which then answers the ring word of the previous lap. The plan's fixed calendar has no
-   such gap, but a stream whose ODU is slower than its slots has them. The fix is the
-   copy guard below. The case is covered by the bench runs of the model cases.
+   such gap, but a stream whose ODU is slower than its slots has them. Fixed in the RTL
+   by the rank sequence and the copy guard below.
 
 7. **Stall grants faster than requests.** One stall was granted per visit, but with few
    ODUs enabled a sweep is shorter than the calendar round of an ODU0. A second grant
    then came before the first was used, and the one-bit latch lost it. The rule of adding
    ``d`` to the stall count also counted a fall-back again when the same copy rejoined.
    The comparator keeps the rounds that the reader already trails as credit against
-   the next seeding, which fixes the second part. The selector still holds one pending
-   round stall per ODU, so the first part is open, and the bench case covers it.
+   the next seeding, which fixes the second part. Fixed in the RTL for the first part
+   as well. The comparator reads the selector's flag of a grant not yet started and
+   grants no further round while it is set, so the selector's one flag per ODU never
+   has to hold two grants.
 
 8. **A reader load in a round of several slots.** The reader is loaded with the copy's
    last rank. If its own request for that rank is still to come in the same round, the
    round rule moves it a whole round, so it skips up to ``k - 1`` words and its word
    count stays off its ring position until the next load. The one-request stall at
    ``k > 1`` is the same fault, because an empty answer does not move a multi-slot reader
-   back. The whole-round stalls of the RTL remove that form. The load case is covered by
-   the bench runs of the model cases.
+   back. The whole-round stalls of the RTL remove that form, and the rank sequence of
+   the reader rule below, now in the RTL, removes the load case as well.
 
 For faults 6 to 8 the models replace the stall count with a reader rule in two parts.
 First, the reader serves only the request whose rank follows its last one and answers
@@ -1204,8 +1268,13 @@ selected copy, the new copy of a pending switch, and both copies while the pair 
 hitless. A later copy that joins behind the running reader holds it back by empty
 answers, and so does a copy that misses a round. The guard needs, per ODU, the
 selector's view of both ``N``, ``aligned``, ``seeded``, ``hitless``, the selection and
-``pending``. Positions one or two cycles old only make it stricter. The RTL does not
-have this rule yet.
+``pending``. Positions one or two cycles old only make it stricter. The RTL has both
+parts, with one difference. Its guards are the selected copy and both copies of a
+pending switch, and the unselected copy of a hitless pair is left out, because a
+standby copy that falls silent for longer than a multiframe would otherwise stop the
+selected traffic until the pair reads long. The RTL also keeps the whole-round stalls
+and the fall-back credit for a later copy that joins behind the reader, so it needs
+no ``hitless`` in the selector.
 
 Decisions in the models
 -----------------------

@@ -111,6 +111,7 @@ module sncp
   logic [NUM_ODU-1:0][15:0] w_pos_n;
   logic [NUM_ODU-1:0]       w_aligned;
   logic [NUM_ODU-1:0]       w_seeded;
+  logic [NUM_ODU-1:0]       w_take;
   logic                     w_op_valid;
   logic [6:0]               w_op_odu;
   logic                     w_op_set_flags;
@@ -130,10 +131,12 @@ module sncp
   logic [6:0]               w_rsp_last_p;
   logic                     w_rsp_aligned;
   logic                     w_rsp_seeded;
+  logic                     w_rsp_epoch;
   logic                     w_seed_valid;
   logic [6:0]               w_seed_odu;
   logic [5:0]               w_seed_dr;
   logic [15:0]              w_seed_dn;
+  logic                     w_seed_epoch;
   logic                     w_passed_valid;
   logic [6:0]               w_passed_odu;
   logic                     w_wr_valid;
@@ -153,6 +156,7 @@ module sncp
   logic [NUM_ODU-1:0][15:0] p_pos_n;
   logic [NUM_ODU-1:0]       p_aligned;
   logic [NUM_ODU-1:0]       p_seeded;
+  logic [NUM_ODU-1:0]       p_take;
   logic                     p_op_valid;
   logic [6:0]               p_op_odu;
   logic                     p_op_set_flags;
@@ -172,10 +176,12 @@ module sncp
   logic [6:0]               p_rsp_last_p;
   logic                     p_rsp_aligned;
   logic                     p_rsp_seeded;
+  logic                     p_rsp_epoch;
   logic                     p_seed_valid;
   logic [6:0]               p_seed_odu;
   logic [5:0]               p_seed_dr;
   logic [15:0]              p_seed_dn;
+  logic                     p_seed_epoch;
   logic                     p_passed_valid;
   logic [6:0]               p_passed_odu;
   logic                     p_wr_valid;
@@ -241,6 +247,7 @@ module sncp
   // selector and banks
   logic [NUM_ODU-1:0][15:0]        rd_n;
   logic [NUM_ODU-1:0]              rd_valid;
+  logic [NUM_ODU-1:0]              rd_stall;
   logic                            rd_req_valid;
   logic [2:0]                      rd_req_bank;
   logic [8:0]                      rd_req_addr;
@@ -398,8 +405,10 @@ module sncp
     .pos_n               (w_pos_n),
     .trk_aligned         (w_aligned),
     .trk_seeded          (w_seeded),
+    .take                (w_take),
     .other_r             (p_pos_r),
     .other_last_p        (p_pos_last_p),
+    .other_n             (p_pos_n),
     .permit              (permit_w),
     .op_valid            (w_op_valid),
     .op_odu              (w_op_odu),
@@ -420,10 +429,12 @@ module sncp
     .rsp_last_p          (w_rsp_last_p),
     .rsp_aligned         (w_rsp_aligned),
     .rsp_seeded          (w_rsp_seeded),
+    .rsp_epoch           (w_rsp_epoch),
     .seed_valid          (w_seed_valid),
     .seed_odu            (w_seed_odu),
     .seed_dr             (w_seed_dr),
     .seed_dn             (w_seed_dn),
+    .seed_epoch          (w_seed_epoch),
     .arb_role            (role_w),
     .arb_pending         (pending),
     .arb_new_sel         (new_sel_p),
@@ -461,8 +472,10 @@ module sncp
     .pos_n               (p_pos_n),
     .trk_aligned         (p_aligned),
     .trk_seeded          (p_seeded),
+    .take                (p_take),
     .other_r             (w_pos_r),
     .other_last_p        (w_pos_last_p),
+    .other_n             (w_pos_n),
     .permit              (permit_p),
     .op_valid            (p_op_valid),
     .op_odu              (p_op_odu),
@@ -483,10 +496,12 @@ module sncp
     .rsp_last_p          (p_rsp_last_p),
     .rsp_aligned         (p_rsp_aligned),
     .rsp_seeded          (p_rsp_seeded),
+    .rsp_epoch           (p_rsp_epoch),
     .seed_valid          (p_seed_valid),
     .seed_odu            (p_seed_odu),
     .seed_dr             (p_seed_dr),
     .seed_dn             (p_seed_dn),
+    .seed_epoch          (p_seed_epoch),
     .arb_role            (role_p),
     .arb_pending         (pending),
     .arb_new_sel         (new_sel_p),
@@ -513,6 +528,8 @@ module sncp
     .rst                   (rst_cmp),
     .cfg_odu_enable        (cfg_odu_enable),
     .cfg_odu_slots         (cfg_odu_slots),
+    .w_take                (w_take),
+    .p_take                (p_take),
     .w_op_valid            (w_op_valid),
     .w_op_odu              (w_op_odu),
     .w_op_set_flags        (w_op_set_flags),
@@ -532,10 +549,12 @@ module sncp
     .w_rsp_last_p          (w_rsp_last_p),
     .w_rsp_aligned         (w_rsp_aligned),
     .w_rsp_seeded          (w_rsp_seeded),
+    .w_rsp_epoch           (w_rsp_epoch),
     .w_seed_valid          (w_seed_valid),
     .w_seed_odu            (w_seed_odu),
     .w_seed_dr             (w_seed_dr),
     .w_seed_dn             (w_seed_dn),
+    .w_seed_epoch          (w_seed_epoch),
     .p_op_valid            (p_op_valid),
     .p_op_odu              (p_op_odu),
     .p_op_set_flags        (p_op_set_flags),
@@ -555,10 +574,12 @@ module sncp
     .p_rsp_last_p          (p_rsp_last_p),
     .p_rsp_aligned         (p_rsp_aligned),
     .p_rsp_seeded          (p_rsp_seeded),
+    .p_rsp_epoch           (p_rsp_epoch),
     .p_seed_valid          (p_seed_valid),
     .p_seed_odu            (p_seed_odu),
     .p_seed_dr             (p_seed_dr),
     .p_seed_dn             (p_seed_dn),
+    .p_seed_epoch          (p_seed_epoch),
     .hitless               (hitless),
     .long_pair             (long_pair),
     .mismatch              (mismatch),
@@ -567,6 +588,7 @@ module sncp
     .permit_p              (permit_p),
     .rd_n                  (rd_n),
     .rd_valid              (rd_valid),
+    .rd_stall              (rd_stall),
     .sel_p                 (sel_p),
     .load_valid            (cmp_load_valid),
     .load_odu              (cmp_load_odu),
@@ -674,6 +696,12 @@ module sncp
     .p_last_p       (p_pos_last_p),
     .w_n            (w_pos_n),
     .p_n            (p_pos_n),
+    .w_aligned      (w_aligned),
+    .w_seeded       (w_seeded),
+    .p_aligned      (p_aligned),
+    .p_seeded       (p_seeded),
+    .sel_p          (sel_p),
+    .pending        (pending),
     .cmp_load_valid (cmp_load_valid),
     .cmp_load_odu   (cmp_load_odu),
     .cmp_load_side  (cmp_load_side),
@@ -684,6 +712,7 @@ module sncp
     .stall_odu      (stall_odu),
     .rd_n           (rd_n),
     .rd_valid       (rd_valid),
+    .rd_stall       (rd_stall),
     .rd_req_valid   (rd_req_valid),
     .rd_req_bank    (rd_req_bank),
     .rd_req_addr    (rd_req_addr),

@@ -12,6 +12,10 @@ module sncp_comparator
   input  logic [NUM_ODU-1:0]      cfg_odu_enable,
   input  logic [NUM_ODU-1:0][6:0] cfg_odu_slots,
 
+  // words taken by each side, per ODU, in the cycle their positions move
+  input  logic [NUM_ODU-1:0]      w_take,
+  input  logic [NUM_ODU-1:0]      p_take,
+
   // working side
   output logic                    w_op_valid,
   output logic [6:0]              w_op_odu,
@@ -32,10 +36,12 @@ module sncp_comparator
   input  logic [6:0]              w_rsp_last_p,
   input  logic                    w_rsp_aligned,
   input  logic                    w_rsp_seeded,
+  input  logic                    w_rsp_epoch,
   output logic                    w_seed_valid,
   output logic [6:0]              w_seed_odu,
   output logic [5:0]              w_seed_dr,
   output logic [15:0]             w_seed_dn,
+  output logic                    w_seed_epoch,
 
   // protect side
   output logic                    p_op_valid,
@@ -57,10 +63,12 @@ module sncp_comparator
   input  logic [6:0]              p_rsp_last_p,
   input  logic                    p_rsp_aligned,
   input  logic                    p_rsp_seeded,
+  input  logic                    p_rsp_epoch,
   output logic                    p_seed_valid,
   output logic [6:0]              p_seed_odu,
   output logic [5:0]              p_seed_dr,
   output logic [15:0]             p_seed_dn,
+  output logic                    p_seed_epoch,
 
   // per-ODU results
   output logic [NUM_ODU-1:0]      hitless,
@@ -73,6 +81,7 @@ module sncp_comparator
   // reader
   input  logic [NUM_ODU-1:0][15:0] rd_n,
   input  logic [NUM_ODU-1:0]      rd_valid,
+  input  logic [NUM_ODU-1:0]      rd_stall,
   input  logic [NUM_ODU-1:0]      sel_p,
   output logic                    load_valid,
   output logic [6:0]              load_odu,
@@ -156,6 +165,7 @@ module sncp_comparator
   logic       w_capture;
   logic       p_capture;
   logic       merging;
+  logic       snap_cycle;
 
   // datapath values the sequencer looks at
   kind_t      kind;
@@ -280,8 +290,10 @@ module sncp_comparator
       p_got <= 1'b0;
       w_merged <= 1'b0;
       p_merged <= 1'b0;
+      snap_cycle <= 1'b0;
     end else begin
       state <= state_next;
+      snap_cycle <= (state == ISSUE) && (state_next == WAIT);
       sweep_end_q <= advance && (odu_index == ODU_LAST);
       if (advance) begin
         odu_index <= (odu_index == ODU_LAST) ? 7'd0 : odu_index + 7'd1;
@@ -340,6 +352,7 @@ module sncp_comparator
   logic                     index_sel_p;
   logic [15:0]              index_rd_n;
   logic                     index_rd_valid;
+  logic                     index_rd_stall;
   logic [6:0]               index_rounds;
   logic [15:0]              index_delay;
   logic                     index_long;
@@ -350,6 +363,10 @@ module sncp_comparator
   logic                     index_differ_odd;
   logic                     stat_reader;
   logic [15:0]              stat_words;
+  logic [NUM_ODU-1:0]       newer_w;
+  logic [NUM_ODU-1:0]       newer_p;
+  logic                     index_newer_w;
+  logic                     index_newer_p;
 
   for (genvar o = 0; o < NUM_ODU; o++) begin : g_select
     assign index_select[o] = (odu_index == 7'(o));
@@ -362,6 +379,7 @@ module sncp_comparator
     index_sel_p = 1'b0;
     index_rd_n = '0;
     index_rd_valid = 1'b0;
+    index_rd_stall = 1'b0;
     index_rounds = '0;
     index_delay = '0;
     index_long = 1'b0;
@@ -372,12 +390,15 @@ module sncp_comparator
     index_differ_odd = 1'b0;
     stat_words = '0;
     stat_reader = 1'b0;
+    index_newer_w = 1'b0;
+    index_newer_p = 1'b0;
     for (int o = 0; o < NUM_ODU; o++) begin
       index_enabled = index_enabled | (index_select[o] & cfg_odu_enable[o]);
       index_slots = index_slots | (cfg_odu_slots[o] & {7{index_select[o]}});
       index_sel_p = index_sel_p | (index_select[o] & sel_p[o]);
       index_rd_n = index_rd_n | (rd_n[o] & {16{index_select[o]}});
       index_rd_valid = index_rd_valid | (index_select[o] & rd_valid[o]);
+      index_rd_stall = index_rd_stall | (index_select[o] & rd_stall[o]);
       index_rounds = index_rounds | (fall_rounds[o] & {7{index_select[o]}});
       index_delay = index_delay | (delay_words[o] & {16{index_select[o]}});
       index_long = index_long | (index_select[o] & long_q[o]);
@@ -388,6 +409,25 @@ module sncp_comparator
       index_differ_odd = index_differ_odd | (index_select[o] & differ_odd_q[o]);
       stat_words = stat_words | (delay_words[o] & {16{stat_select[o]}});
       stat_reader = stat_reader | (stat_select[o] & rd_valid[o]);
+      index_newer_w = index_newer_w | (index_select[o] & newer_w[o]);
+      index_newer_p = index_newer_p | (index_select[o] & newer_p[o]);
+    end
+  end
+
+  // Side of the latest word of each ODU, or neither when both took one in the same
+  // cycle. Positions sampled in one cycle read a pair up to a word per slot short when
+  // the lag copy has taken its latest word after the lead's, so the visit adds that
+  // word back before the limit check. These flops see every word, so they run on the
+  // free-running clock.
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < NUM_ODU; o++) begin
+      if (rst || !cfg_odu_enable[o]) begin
+        newer_w[o] <= 1'b0;
+        newer_p[o] <= 1'b0;
+      end else if (w_take[o] || p_take[o]) begin
+        newer_w[o] <= w_take[o] && !p_take[o];
+        newer_p[o] <= p_take[o] && !w_take[o];
+      end
     end
   end
 
@@ -400,6 +440,7 @@ module sncp_comparator
   logic        sel_side;
   logic [15:0] reader_n;
   logic        reader_valid;
+  logic        reader_stall;
   logic signed [6:0] rounds_old;
   logic [15:0] delay_old;
   logic        long_old;
@@ -421,6 +462,7 @@ module sncp_comparator
   logic [6:0]  w_last_p;
   logic        w_aligned;
   logic        w_seeded;
+  logic        w_epoch;
   logic [7:0]  p_mfas;
   logic [11:0] p_frame_len;
   logic        p_frame_len_valid;
@@ -432,6 +474,7 @@ module sncp_comparator
   logic [6:0]  p_last_p;
   logic        p_aligned;
   logic        p_seeded;
+  logic        p_epoch;
 
   // classification
   logic        w_in_service;
@@ -464,6 +507,8 @@ module sncp_comparator
   logic [7:0]  frames_diff;
   logic [15:0] delay_mag;
   logic        delay_neg;
+  logic        snap_newer_w;
+  logic        snap_newer_p;
   logic        trail_bad;
   logic        frame_same;
   logic        rank_differ;
@@ -559,10 +604,12 @@ module sncp_comparator
   assign y_last_p = x_is_p ? w_last_p : p_last_p;
   assign frames_ok = w_frame_len_valid && p_frame_len_valid && (w_frame_len == p_frame_len);
 
-  // A later copy is seeded only once the reader runs. When the lag copy of a pair in
-  // range leaves, the reader still trails its old place, so the rounds it trails the
+  // A later copy is seeded once the reader runs, or at once when the copy in service is
+  // not the selected one (a forced switch or lockout holds the selection on the later
+  // copy, and that copy must start the reader). When the lag copy of a pair in range
+  // leaves, the reader still trails its old place, so the rounds it trails the
   // remaining copy by are kept as credit against the next seeding.
-  assign seeding = (kind == KIND_LATER) && reader_valid;
+  assign seeding = (kind == KIND_LATER) && (reader_valid || (x_is_p != sel_side));
   assign credit_needed = reader_valid && (w_in_service != p_in_service) && (delay_old != 16'd0)
                          && !long_old && !mismatch_old && (p_in_service == lead_old);
 
@@ -608,6 +655,7 @@ module sncp_comparator
       sel_side <= 1'b0;
       reader_n <= '0;
       reader_valid <= 1'b0;
+      reader_stall <= 1'b0;
       rounds_old <= '0;
       delay_old <= '0;
       long_old <= 1'b0;
@@ -627,6 +675,7 @@ module sncp_comparator
       w_last_p <= '0;
       w_aligned <= 1'b0;
       w_seeded <= 1'b0;
+      w_epoch <= 1'b0;
       p_mfas <= '0;
       p_frame_len <= '0;
       p_frame_len_valid <= 1'b0;
@@ -638,6 +687,7 @@ module sncp_comparator
       p_last_p <= '0;
       p_aligned <= 1'b0;
       p_seeded <= 1'b0;
+      p_epoch <= 1'b0;
       kind <= KIND_NONE;
       first_p <= 1'b0;
       x_is_p <= 1'b0;
@@ -653,6 +703,8 @@ module sncp_comparator
       rank_differ <= 1'b0;
       sig_differ <= 1'b0;
       long_check <= 1'b0;
+      snap_newer_w <= 1'b0;
+      snap_newer_p <= 1'b0;
       mark_gap <= '0;
       mark_ready <= 1'b0;
       credit_rounds <= '0;
@@ -685,6 +737,7 @@ module sncp_comparator
           sel_side <= index_sel_p;
           reader_n <= index_rd_n;
           reader_valid <= index_rd_valid;
+          reader_stall <= index_rd_stall;
           rounds_old <= index_rounds;
           delay_old <= index_delay;
           long_old <= index_long;
@@ -697,6 +750,10 @@ module sncp_comparator
 
         // snapshot answers and the hitless and wrap limits
         WAIT: begin
+          if (snap_cycle) begin
+            snap_newer_w <= index_newer_w;
+            snap_newer_p <= index_newer_p;
+          end
           limit_words <= 12'({5'd0, slots} * 12'(LONG_LIMIT));
           wrap_words <= 12'({5'd0, slots} * 12'(RING));
           if (w_capture) begin
@@ -711,6 +768,7 @@ module sncp_comparator
             w_last_p <= w_rsp_last_p;
             w_aligned <= w_rsp_aligned;
             w_seeded <= w_rsp_seeded;
+            w_epoch <= w_rsp_epoch;
           end
           if (p_capture) begin
             p_mfas <= p_rsp_mfas;
@@ -724,6 +782,7 @@ module sncp_comparator
             p_last_p <= p_rsp_last_p;
             p_aligned <= p_rsp_aligned;
             p_seeded <= p_rsp_seeded;
+            p_epoch <= p_rsp_epoch;
           end
         end
 
@@ -738,7 +797,8 @@ module sncp_comparator
           words_x <= (x_is_p_next ? p_n : w_n) - x_n_mk;
           words_y <= (x_is_p_next ? w_n : p_n) - y_n_mk;
           frames_diff <= x_mfas - (x_is_p_next ? w_mfas : p_mfas);
-          mark_gap <= (p_in_service ? p_n : w_n) - delay_old;
+          mark_gap <= ((w_in_service && p_in_service) ? (sel_side ? p_n : w_n) : (p_in_service ? p_n : w_n))
+                      - delay_old;
         end
 
         // delay of a seeded pair, reader trail, marker slot check
@@ -839,7 +899,8 @@ module sncp_comparator
 
         // the fall-back before and after this seeding, chosen in DECIDE by long_check
         LIMIT: begin
-          long_check <= (delay_mag > {4'd0, limit_words});
+          long_check <= (delay_mag > {4'd0, limit_words})
+                        || ((delay_mag == {4'd0, limit_words}) && (delay_neg ? snap_newer_w : snap_newer_p));
           rounds_base_q <= rounds_base;
           rounds_cut_q <= rounds_base - 8'(rounds_need);
         end
@@ -905,12 +966,12 @@ module sncp_comparator
     d_rounds_before = '0;
     d_seed_w = 1'b0;
     d_seed_p = 1'b0;
-    if (!reader_valid && (kind != KIND_FIRST)) begin
+    if (!reader_valid && (kind != KIND_FIRST) && !seeding) begin
       // Waiting for the first copy to write two rounds. An unselected copy writes
       // nothing, so its mark moves with it until the arbiter has selected it.
       if (one_in_service && (p_in_service != sel_side)) begin
         d_delay = p_in_service ? p_n : w_n;
-      end else if (one_in_service && !mark_ready) begin
+      end else if ((w_in_service || p_in_service) && !mark_ready) begin
         d_delay = delay_old;
       end
     end else begin
@@ -937,7 +998,12 @@ module sncp_comparator
             d_long = long_check;
             d_lead_p = delay_neg;
             d_delay = delay_mag;
-            if (long_check || (rounds_left > 0)) begin
+            if (!reader_valid) begin
+              // The selected later copy starts the reader, so its word number at
+              // the snapshot, in the numbering of the seed, becomes the mark.
+              d_delay = target_n;
+              d_rounds_before = '0;
+            end else if (long_check || (rounds_left > 0)) begin
               d_rounds_before = '0;
             end else begin
               d_rounds_before = rounds_left;
@@ -945,12 +1011,17 @@ module sncp_comparator
           end
         end
 
-        // Both in service. A far pair reads as long until a copy leaves service.
+        // Both in service. A far pair reads as long until a copy leaves service, and
+        // so does a pair that has once read longer than the limit. Both positions are
+        // taken in one cycle, but one copy may have taken its word of a slot and the
+        // other not yet, so a pair read at a single calendar phase can look up to a
+        // word per slot shorter than it is. The longest reading over the visits is the
+        // one that decides.
         KIND_BOTH: begin
           d_far = far_old || far_seen;
           d_differ = marker_check ? sig_differ : differ_old;
           d_differ_odd = (marker_check && sig_differ) ? w_mfas[0] : differ_odd_old;
-          d_long = long_check || d_far;
+          d_long = long_check || d_far || long_old;
           d_lead_p = delay_neg;
           d_delay = delay_mag;
           // marker slots, when both last markers belong to one frame
@@ -966,8 +1037,10 @@ module sncp_comparator
     end
   end
 
-  // one round of fall-back granted a visit
-  assign d_stall_grant = reader_valid && (d_rounds_before < 0);
+  // One round of fall-back granted a visit, and only while the selector holds no grant
+  // that it has not started. A sweep can be shorter than an ODU0's calendar round, so
+  // a second grant could otherwise come before the first is taken.
+  assign d_stall_grant = reader_valid && !reader_stall && (d_rounds_before < 0);
   assign d_rounds = d_stall_grant ? 7'(d_rounds_before + 8'sd1) : 7'(d_rounds_before);
 
   // Reader: started from the first copy once it has written two rounds as the selected
@@ -986,7 +1059,7 @@ module sncp_comparator
         d_load = mark_ready && (p_in_service == sel_side);
         d_load_p = p_in_service;
       end else begin
-        d_load = sel_in_service;
+        d_load = sel_in_service && mark_ready;
       end
     end else begin
       d_load = sel_in_service && !d_hitless && trail_bad;
@@ -1097,10 +1170,12 @@ module sncp_comparator
   assign w_seed_odu = odu_index;
   assign w_seed_dr = seed_dr;
   assign w_seed_dn = seed_dn;
+  assign w_seed_epoch = w_epoch;
   assign p_seed_valid = (state == ACT) && do_seed_p;
   assign p_seed_odu = odu_index;
   assign p_seed_dr = seed_dr;
   assign p_seed_dn = seed_dn;
+  assign p_seed_epoch = p_epoch;
 
   assign load_valid = (state == ACT) && do_load;
   assign load_odu = odu_index;

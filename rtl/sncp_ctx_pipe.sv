@@ -60,6 +60,7 @@ module sncp_ctx_pipe
   input  logic [6:0]         snap_last_p,
   input  logic [15:0]        snap_n,
   input  logic               snap_seeded,
+  input  logic               snap_epoch,
 
   output logic               rsp_valid,
   output logic [6:0]         rsp_odu,
@@ -74,6 +75,7 @@ module sncp_ctx_pipe
   output logic [6:0]         rsp_last_p,
   output logic               rsp_aligned,
   output logic               rsp_seeded,
+  output logic               rsp_epoch,
 
   // tracker result of each marker
   output logic               trk_valid,
@@ -147,6 +149,7 @@ module sncp_ctx_pipe
   logic [6:0]  c1_snap_last_p;
   logic [15:0] c1_snap_n;
   logic        c1_snap_seeded;
+  logic        c1_snap_epoch;
 
   // C2: write pins, C3: word written in the cycle before
   logic        c2_we;
@@ -254,6 +257,7 @@ module sncp_ctx_pipe
     c1_snap_last_p <= snap_last_p;
     c1_snap_n <= snap_n;
     c1_snap_seeded <= snap_seeded;
+    c1_snap_epoch <= snap_epoch;
   end
 
   // Context SRAM
@@ -403,6 +407,7 @@ module sncp_ctx_pipe
     rsp_last_p <= c1_snap_last_p;
     rsp_aligned <= ctx_in.state == ST_INFRAME;
     rsp_seeded <= c1_snap_seeded & (ctx_in.state == ST_INFRAME);
+    rsp_epoch <= c1_snap_epoch;
   end
 
   always_ff @(posedge gclk) begin

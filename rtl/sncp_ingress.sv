@@ -32,9 +32,11 @@ module sncp_ingress
   output logic [NUM_ODU-1:0][15:0] pos_n,
   output logic [NUM_ODU-1:0]       trk_aligned,
   output logic [NUM_ODU-1:0]       trk_seeded,
+  output logic [NUM_ODU-1:0]       take,
 
   input  logic [NUM_ODU-1:0][5:0]  other_r,
   input  logic [NUM_ODU-1:0][6:0]  other_last_p,
+  input  logic [NUM_ODU-1:0][15:0] other_n,
 
   input  logic [NUM_ODU-1:0]       permit,
   input  logic                     op_valid,
@@ -56,10 +58,12 @@ module sncp_ingress
   output logic [6:0]               rsp_last_p,
   output logic                     rsp_aligned,
   output logic                     rsp_seeded,
+  output logic                     rsp_epoch,
   input  logic                     seed_valid,
   input  logic [6:0]               seed_odu,
   input  logic [5:0]               seed_dr,
   input  logic [15:0]              seed_dn,
+  input  logic                     seed_epoch,
 
   input  logic [NUM_ODU-1:0]       arb_role,
   input  logic [NUM_ODU-1:0]       arb_pending,
@@ -113,6 +117,7 @@ module sncp_ingress
     logic [15:0] n;
     logic        aligned;
     logic        seeded;
+    logic        epoch;
     logic        passed;
     logic        role;
     logic        pending;
@@ -122,9 +127,10 @@ module sncp_ingress
     logic        permit;
     logic [5:0]  other_r;
     logic [6:0]  other_last_p;
+    logic [15:0] other_n;
   } view_t;
 
-  localparam int VIEW_BITS = 59;
+  localparam int VIEW_BITS = 76;
 
   // A word at the port in cycle 0 is in P0 in cycle 1, I1 in cycle 2 (slot looked
   // up, positions read and updated), I2 in cycle 3 (write decision) and leaves as
@@ -166,6 +172,7 @@ module sncp_ingress
   logic         i2_arb_passed;
   logic         i2_permit;
   logic [5:0]   i2_other_next;
+  logic         i2_ahead;
   logic         i2_follows;
 
   // Per-ODU positions and flags
@@ -174,6 +181,7 @@ module sncp_ingress
   logic [NUM_ODU-1:0][15:0] n_q;
   logic [NUM_ODU-1:0]       aligned_q;
   logic [NUM_ODU-1:0]       seeded_q;
+  logic [NUM_ODU-1:0]       epoch_q;
   logic [NUM_ODU-1:0]       passed_q;
   logic [NUM_ODU-1:0]       live_q;
 
@@ -275,11 +283,13 @@ module sncp_ingress
   logic [6:0]  seed_hold_odu;
   logic [5:0]  seed_hold_dr;
   logic [15:0] seed_hold_dn;
+  logic        seed_hold_epoch;
   logic        seed_take;
   logic        seed_go;
   logic [6:0]  seed_go_odu;
   logic [5:0]  seed_go_dr;
   logic [15:0] seed_go_dn;
+  logic        seed_go_epoch;
   logic        gate_open_q;
   logic        gate_open;
 
@@ -298,6 +308,7 @@ module sncp_ingress
       seed_hold_odu <= seed_odu;
       seed_hold_dr <= seed_dr;
       seed_hold_dn <= seed_dn;
+      seed_hold_epoch <= seed_epoch;
     end
   end
 
@@ -315,6 +326,7 @@ module sncp_ingress
     seed_go_odu <= seed_hold_odu;
     seed_go_dr <= seed_hold_dr;
     seed_go_dn <= seed_hold_dn;
+    seed_go_epoch <= seed_hold_epoch;
   end
 
   // Position read
@@ -330,6 +342,7 @@ module sncp_ingress
       view[o].n = n_q[o];
       view[o].aligned = aligned_q[o];
       view[o].seeded = seeded_q[o];
+      view[o].epoch = epoch_q[o];
       view[o].passed = passed_q[o];
       view[o].role = arb_role[o];
       view[o].pending = arb_pending[o];
@@ -339,6 +352,7 @@ module sncp_ingress
       view[o].permit = permit[o];
       view[o].other_r = other_r[o];
       view[o].other_last_p = other_last_p[o];
+      view[o].other_n = other_n[o];
     end
   end
 
@@ -370,14 +384,21 @@ module sncp_ingress
   assign round_next = ring_add(u_view.r, step_next);
   assign u_round = (i1_rank <= u_view.last_p) ? round_next : round_same;
   assign u_n = u_view.n + (seed_same ? seed_go_dn + 16'd1 : 16'd1);
-  assign u_seeded = u_view.seeded | (seed_same & u_view.aligned);
+  assign u_seeded = u_view.seeded | (seed_same & u_view.aligned & (u_view.epoch == seed_go_epoch));
 
   // Other side's next index at this rank, and the switch boundary
-  logic [5:0] u_other_next;
-  logic [7:0] u_mfas_diff;
+  logic [5:0]  u_other_next;
+  logic [7:0]  u_mfas_diff;
+  logic        u_behind;
 
   assign u_other_next = ring_add(u_view.other_r, (i1_rank <= u_view.other_last_p) ? 6'd1 : 6'd0);
   assign u_mfas_diff = i1_data[79:72] - u_view.boundary;
+
+  // The ring index alone cannot tell a copy two or more rounds behind from one that
+  // leads, so the word must also be ahead of the other side's last word by number.
+  // The test is on the count before this word, which keeps the increment off it, and
+  // a seed in the same cycle moves the count, so that word is not taken as ahead.
+  assign u_behind = (u_view.n - u_view.other_n) >= 16'h8000;
 
   // Snapshot read of the ODU in C0, for a comparator response or a seed
   logic [NUM_ODU-1:0] snap_hot;
@@ -385,17 +406,20 @@ module sncp_ingress
   logic [6:0]         snap_last_p;
   logic [15:0]        snap_n;
   logic               snap_seeded;
+  logic               snap_epoch;
 
   always_comb begin
     snap_r = 6'd0;
     snap_last_p = 7'd0;
     snap_n = 16'd0;
     snap_seeded = 1'b0;
+    snap_epoch = 1'b0;
     for (int o = 0; o < NUM_ODU; o++) begin
       snap_r = snap_r | (r_q[o] & {6{snap_hot[o]}});
       snap_last_p = snap_last_p | (last_p_q[o] & {7{snap_hot[o]}});
       snap_n = snap_n | (n_q[o] & {16{snap_hot[o]}});
       snap_seeded = snap_seeded | (seeded_q[o] & snap_hot[o]);
+      snap_epoch = snap_epoch | (epoch_q[o] & snap_hot[o]);
     end
   end
 
@@ -423,6 +447,7 @@ module sncp_ingress
   assign trk_hot = odu_decode(trk_odu) & {NUM_ODU{trk_valid}};
   assign ctx_wr_hot = odu_decode(ctx_wr_odu) & {NUM_ODU{ctx_wr_valid}};
   assign word_hot = i1_hot & {NUM_ODU{i1_valid}};
+  assign take = word_hot & cfg_odu_enable;
   assign passed_set = odu_decode(i2_odu) & {NUM_ODU{passed_now}};
 
   // Per-ODU state; a disabled ODU is held at reset values
@@ -448,16 +473,21 @@ module sncp_ingress
       if (rst | ~cfg_odu_enable[o]) begin
         aligned_q[o] <= 1'b0;
         seeded_q[o] <= 1'b0;
+        epoch_q[o] <= 1'b0;
         live_q[o] <= 1'b0;
       end else begin
         if (trk_hot[o]) begin
           aligned_q[o] <= trk_in_frame;
         end
-        // A seed counts only while aligned, so that one computed before a loss of
-        // alignment cannot mark the side as seeded for its next alignment.
+        // A seed counts only while aligned and in the alignment it was measured in.
+        // The epoch toggles at every loss of multiframe, so a seed computed before a
+        // loss is dropped even when the side has realigned by the time it arrives.
+        if (trk_hot[o] & ~trk_in_frame & aligned_q[o]) begin
+          epoch_q[o] <= ~epoch_q[o];
+        end
         if (trk_hot[o] & ~trk_in_frame) begin
           seeded_q[o] <= 1'b0;
-        end else if (seed_hot[o] & aligned_q[o]) begin
+        end else if (seed_hot[o] & aligned_q[o] & (epoch_q[o] == seed_go_epoch)) begin
           seeded_q[o] <= 1'b1;
         end
         if (ctx_wr_hot[o]) begin
@@ -507,6 +537,7 @@ module sncp_ingress
     i2_arb_passed <= u_view.arb_passed;
     i2_permit <= u_view.permit;
     i2_other_next <= u_other_next;
+    i2_ahead <= ~u_behind & ~seed_same;
     i2_follows <= i2_valid & (i2_odu == i1_odu);
   end
 
@@ -534,7 +565,7 @@ module sncp_ingress
   assign passed_known = i2_passed | (passed_valid & i2_follows);
   assign passed_now = i2_valid & i2_fmark & i2_aligned & i2_pending & ~i2_arb_passed & ~passed_known & i2_mfas_reached;
   assign role = (i2_pending & (passed_known | passed_now)) ? (i2_new_sel == SIDE) : i2_role;
-  assign wr_take = i2_valid & i2_aligned & i2_seeded & (role | (i2_permit & window_ok));
+  assign wr_take = i2_valid & i2_aligned & i2_seeded & (role | (i2_permit & window_ok & i2_ahead));
 
   always_comb begin
     for (int b = 0; b < NUM_BANK; b++) begin
@@ -601,6 +632,7 @@ module sncp_ingress
     .snap_last_p         (snap_last_p),
     .snap_n              (snap_n),
     .snap_seeded         (snap_seeded),
+    .snap_epoch          (snap_epoch),
     .rsp_valid           (rsp_valid),
     .rsp_odu             (rsp_odu),
     .rsp_mfas            (rsp_mfas),
@@ -614,6 +646,7 @@ module sncp_ingress
     .rsp_last_p          (rsp_last_p),
     .rsp_aligned         (rsp_aligned),
     .rsp_seeded          (rsp_seeded),
+    .rsp_epoch           (rsp_epoch),
     .trk_valid           (trk_valid),
     .trk_odu             (trk_odu),
     .trk_aligned         (trk_in_frame),

@@ -29,6 +29,12 @@ module sncp_selector
   input  logic [NUM_ODU-1:0][6:0]       p_last_p,
   input  logic [NUM_ODU-1:0][15:0]      w_n,
   input  logic [NUM_ODU-1:0][15:0]      p_n,
+  input  logic [NUM_ODU-1:0]            w_aligned,
+  input  logic [NUM_ODU-1:0]            w_seeded,
+  input  logic [NUM_ODU-1:0]            p_aligned,
+  input  logic [NUM_ODU-1:0]            p_seeded,
+  input  logic [NUM_ODU-1:0]            sel_p,
+  input  logic [NUM_ODU-1:0]            pending,
   input  logic                          cmp_load_valid,
   input  logic [6:0]                    cmp_load_odu,
   input  logic                          cmp_load_side,
@@ -39,6 +45,7 @@ module sncp_selector
   input  logic [6:0]                    stall_odu,
   output logic [NUM_ODU-1:0][15:0]      rd_n,
   output logic [NUM_ODU-1:0]            rd_valid,
+  output logic [NUM_ODU-1:0]            rd_stall,
   output logic                          rd_req_valid,
   output logic [2:0]                    rd_req_bank,
   output logic [8:0]                    rd_req_addr,
@@ -145,6 +152,9 @@ module sncp_selector
   logic [6:0]          s2_slot;
   logic [6:0]          s2_odu;
   logic [6:0]          s2_rank;
+  logic [6:0]          s2_rank_before;
+  logic [6:0]          s2_rank_after;
+  logic                s2_rank_zero;
   logic [ODU_HIGH-1:0] s2_high;
   logic [15:0]         s2_low;
 
@@ -164,6 +174,9 @@ module sncp_selector
     s2_slot <= s1_slot;
     s2_odu <= map_odu;
     s2_rank <= map_rank;
+    s2_rank_before <= map_rank - 7'd1;
+    s2_rank_after <= map_rank + 7'd1;
+    s2_rank_zero <= map_rank == 7'd0;
     s2_high <= map_high;
     s2_low <= map_low;
   end
@@ -258,15 +271,23 @@ module sncp_selector
   // reader position after a load, FILL ring words behind the side
   logic [5:0]  load_round;
   logic [15:0] load_count;
+  logic        load_final;
 
   assign load_round = load_r >= 6'(FILL) ? load_r - 6'(FILL) : load_r + 6'(RING - FILL);
   assign load_count = load_n - 16'(FILL) * 16'(load_slots);
+  assign load_final = (load_last_p + 7'd1) == load_slots;
 
   // per-ODU reader
   logic [NUM_ODU-1:0][5:0]  reader_round;
   logic [NUM_ODU-1:0][6:0]  reader_last;
   logic [NUM_ODU-1:0][15:0] reader_n;
   logic [NUM_ODU-1:0]       reader_valid;
+  logic [NUM_ODU-1:0]       reader_final;
+  logic [NUM_ODU-1:0]       guard_q;
+  logic [NUM_ODU-1:0]       advanced_q;
+  logic [NUM_ODU-1:0]       advance_base;
+  logic [NUM_ODU-1:0]       in_sequence;
+  logic                     read_go;
   logic [NUM_ODU-1:0]       stall_pending;
   logic [NUM_ODU-1:0]       stall_active;
   logic [NUM_ODU-1:0]       request_hit;
@@ -284,7 +305,8 @@ module sncp_selector
       load_hit[o] = load_valid && load_high[o / 16] && load_low[o % 16] && (reader_valid[o] || !load_arb);
       stall_take[o] = request_hit[o] && !load_hit[o]
                       && ((stall_pending[o] && s2_rank == 7'd0) || (stall_active[o] && s2_rank != 7'd0));
-      advance[o] = request_hit[o] && !load_hit[o] && reader_valid[o] && !stall_take[o];
+      advance_base[o] = request_hit[o] && !load_hit[o] && reader_valid[o] && !stall_take[o] && guard_q[o];
+      advance[o] = advance_base[o] && in_sequence[o];
       stall_set[o] = stall_in_valid && stall_in_odu == 7'(o);
     end
   end
@@ -310,6 +332,16 @@ module sncp_selector
     end
   end
 
+  // Rank sequence. The reader serves only the request that follows its last rank and
+  // answers any other request of its ODU empty without moving. A reader held back
+  // therefore falls back by whole rounds, and its word count stays exact. Each ODU
+  // compares its own last rank, which keeps the ODU lookup off the reader enables.
+  always_comb begin
+    for (int o = 0; o < NUM_ODU; o++) begin
+      in_sequence[o] = (s2_rank_before == reader_last[o]) || (s2_rank_zero && reader_final[o]);
+    end
+  end
+
   // round of this word
   logic [8:0]  ring_base;
   logic        wrap;
@@ -330,7 +362,59 @@ module sncp_selector
     if (rst) begin
       count_valid <= 1'b0;
     end else begin
-      count_valid <= |advance;
+      count_valid <= read_go;
+    end
+  end
+
+  // Copy guard. A word is served only once every copy that guards the reader has taken
+  // it: the selected copy, and both copies of a pending switch, each while in service.
+  // A selected copy that misses a round, or a new copy behind the reader, therefore
+  // holds it back by empty answers. An unselected copy of a hitless pair does not
+  // guard, so that a standby copy that falls silent never stops the selected traffic.
+  // The guard is kept per ODU one cycle ahead, so that no position is read through the
+  // ODU lookup on the request path. Its reader count lags by the step in the count
+  // stage and by the step of this cycle, so it is taken against the next one, two or
+  // three words. It runs on the ungated clock, because the first request after an idle
+  // spell uses it.
+  logic [NUM_ODU-1:0] guard_d;
+
+  always_comb begin
+    for (int o = 0; o < NUM_ODU; o++) begin
+      logic [15:0] w_gap;
+      logic [15:0] p_gap;
+      logic        w_guards;
+      logic        p_guards;
+      logic [2:0]  w_ahead;
+      logic [2:0]  p_ahead;
+      logic [2:0]  ok;
+      w_gap = w_n[o] - reader_n[o];
+      p_gap = p_n[o] - reader_n[o];
+      w_guards = w_aligned[o] && w_seeded[o] && (!sel_p[o] || pending[o]);
+      p_guards = p_aligned[o] && p_seeded[o] && (sel_p[o] || pending[o]);
+      w_ahead[0] = !w_gap[15] && (w_gap[14:0] != 15'd0);
+      w_ahead[1] = !w_gap[15] && (w_gap[14:1] != 14'd0);
+      w_ahead[2] = !w_gap[15] && ((w_gap[14:2] != 13'd0) || (w_gap[1:0] == 2'd3));
+      p_ahead[0] = !p_gap[15] && (p_gap[14:0] != 15'd0);
+      p_ahead[1] = !p_gap[15] && (p_gap[14:1] != 14'd0);
+      p_ahead[2] = !p_gap[15] && ((p_gap[14:2] != 13'd0) || (p_gap[1:0] == 2'd3));
+      ok = (w_ahead | {3{!w_guards}}) & (p_ahead | {3{!p_guards}});
+      if (load_hit[o]) begin
+        guard_d[o] = 1'b0;
+      end else if (advance[o]) begin
+        guard_d[o] = advanced_q[o] ? ok[2] : ok[1];
+      end else begin
+        guard_d[o] = advanced_q[o] ? ok[1] : ok[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      guard_q <= '0;
+      advanced_q <= '0;
+    end else begin
+      guard_q <= guard_d;
+      advanced_q <= advance;
     end
   end
 
@@ -346,6 +430,7 @@ module sncp_selector
         reader_last[o] <= 7'h7F;
         reader_n[o] <= '0;
         reader_valid[o] <= 1'b0;
+        reader_final[o] <= 1'b0;
         stall_pending[o] <= 1'b0;
         stall_active[o] <= 1'b0;
       end else if (load_hit[o]) begin
@@ -353,12 +438,14 @@ module sncp_selector
         reader_round[o] <= load_round;
         reader_last[o] <= load_last_p;
         reader_n[o] <= load_count;
+        reader_final[o] <= load_final;
         reader_valid[o] <= 1'b1;
         stall_pending[o] <= stall_set[o];
       end else begin
         if (advance[o]) begin
           reader_round[o] <= read_round;
           reader_last[o] <= s2_rank;
+          reader_final[o] <= s2_rank_after == cfg_odu_slots[o];
         end
         if (count_valid && count_odu == 7'(o)) begin
           reader_n[o] <= next_n;
@@ -376,6 +463,7 @@ module sncp_selector
 
   assign rd_n = reader_n;
   assign rd_valid = reader_valid;
+  assign rd_stall = stall_pending;
 
   // s3: bank read request
   logic       s3_valid;
@@ -383,7 +471,6 @@ module sncp_selector
   logic       s3_violation;
   logic [8:0] s3_base;
   logic [5:0] s3_round;
-  logic       read_go;
 
   assign read_go = |advance;
 
