@@ -456,8 +456,8 @@ saturate, and a write of any value to a counter register clears it.
    * - 0x0001
      - ``CONFIG``
      - RO
-     - 0x00335050
-     - [7:0] ``NUM_ODU`` (value shown for 80), [15:8] slots (80), [23:16] ring words
+     - 0x00335030
+     - [7:0] ``NUM_ODU`` (48), [15:8] slots (80), [23:16] ring words
        (51)
    * - 0x0002
      - ``STATUS``
@@ -593,7 +593,7 @@ An access that ends in ``cfg_err`` has no effect.
    * - write to a read-only register
      - ``ID``, ``CONFIG``, ``STATUS``, ``ODU_STATUS``
    * - ``SLOT_MAP`` write with valid set naming an ODU at or above ``NUM_ODU``
-     - 0x0000_00D0 written to slot 3 with ``NUM_ODU`` = 80
+     - 0x0000_00B0 written to slot 3 with ``NUM_ODU`` = 48
    * - ``SLOT_MAP`` write while the slot's old ODU or the new ODU is enabled
      - remapping a slot of a live ODU
    * - ``ODU_CFG`` write with ``bpow`` above 8
@@ -669,8 +669,9 @@ Core reset
 
 ``rst_core_n`` low resets the whole core domain, configuration included. The core is
 ready again at most 160 ``clk_core`` cycles after ``rst_core_n`` rises (two synchronizer
-cycles, 8 more cycles of reset, a 128-cycle clear of the context memories and a cycle to
-flag it). ``clk_core`` must run during that time. Until the core is ready:
+cycles, 8 more cycles of reset, a cycle for the regional reset copies, a 128-cycle clear
+of the context memories and a cycle to flag it). ``clk_core`` must run during that time.
+Until the core is ready:
 
 * no ingress word is taken, and none is counted;
 * no egress request gets a response;

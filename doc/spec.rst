@@ -10,7 +10,7 @@ land at the same address. The egress mapper reads one stream out of that buffer,
 ODU can move from one copy to the other at a multiframe boundary without losing or
 repeating a word.
 
-The block is one flat level in ASAP7 at 1.0625 GHz (941 ps), with about 48,000 cells,
+The block is one flat level in ASAP7 at 1.0625 GHz (941 ps), with about 104,000 cells,
 eight 256 x 256 bank macros and two 128 x 64 context macros. What is seen at its ports
 and registers is given in the interface specification. This document describes how the
 block works inside, where it sits on the die and how its budgets were sized.
@@ -64,11 +64,13 @@ Units
    * - clocking and reset
      - ``u_clocks``
      - roots
-     - root muxes, twelve regional gates, reset synchronizers and stretch
+     - root muxes, twelve regional gates, reset synchronizers, stretch and regional
+       reset copies
 
-Each unit receives the ungated core clock ``clk``, a gated clock and the
-synchronous reset ``rst``. Units do not build clocks. Port registers, gate
-enables, reset synchronizers and the calendar spacing counters run on ``clk``.
+Each unit receives the ungated core clock ``clk``, a gated clock and its own copy of
+the synchronous core reset (see `Core reset alone`_). Units do not build clocks. Port
+registers, gate enables, reset synchronizers and copies, and the calendar spacing
+counters run on ``clk``.
 
 Ingress
 -------
@@ -180,9 +182,12 @@ For larger ``k`` the correction adds at most one word, so a reading stays a lowe
 of the maximum and a pair is never flagged long wrongly. A pair whose maximum is missed
 at one visit is caught, and then kept, at a later one.
 
-If the pair is not hitless and the reader's trail behind the selected copy
-(``N_sel - Nr``) lies outside ``[k, 50 k]``, the comparator re-centres the reader on the
-selected copy. This is a hit and is counted.
+If the pair is not hitless and the reader is ahead of the selected copy or more than
+a ring (``51 k`` words) behind it, the comparator re-centres the reader on the selected
+copy. The trail ``N_sel - Nr`` is therefore allowed anywhere in ``[0, 51 k]``. It swings
+by up to ``k`` words with the calendar phase of the visit, so a tighter bound near the
+fill of ``k`` words would re-centre a reader that is in place. A re-centre is a hit and
+is counted.
 
 Marker checks
 ~~~~~~~~~~~~~
@@ -223,13 +228,12 @@ Bank controller
 ---------------
 
 A bank controller takes at most one egress read and one write from each ingress side in
-a cycle. Egress reads go first. Writes wait in a queue of four entries, and an assertion
-checks that it does not overflow (two are enough, see `Bank queue depth`_). Each write is
-a read-merge-write of its 256-bit line. A write that reaches a line between another
-write's line read and its write-back merges that write's data, and an egress read of a
-word with a write queued or in flight returns that write's data. The address, enable,
-write-enable and write-data registers sit at the macro pins, and the read data is
-captured beside the macro.
+a cycle. Egress reads go first. Writes wait in a queue of two entries, the bound derived
+under `Bank queue depth`_, and an assertion checks that it does not overflow. The writes
+are applied one at a time, each as a read-merge-write of its 256-bit line (see
+`Read-merge-write`_). An egress read of a word with a write still in the queue returns
+that write's data. The address, enable, write-enable and write-data registers sit at the
+macro pins, and the read data is captured beside the macro.
 
 Selector
 --------
@@ -247,7 +251,10 @@ Register port and register file
 The register port's clk_cfg half talks to the master and crosses each access to the
 register file with a four-phase handshake. The register file runs on the ungated core
 clock, and its rows sit behind clock gates of their own that open for a write to that
-row. An access goes through decode, lookup, check and execute, one cycle each. A write
+row. An access goes through decode, lookup, check and execute, one cycle each. The
+slot's old entry is read in decode. Lookup then samples both busy checks of a
+``SLOT_MAP`` write (the slot's old ODU and the new one enabled) and the per-ODU words,
+``ODU_STATUS[31:16]`` included, so check only combines registered flags. A write
 to ``ODU_CFG`` then walks the 80 slots once to compute the ODU's slot count ``k`` and the
 rank of each of its slots, in increasing slot number, before it completes. The crossing
 is described under `Register port crossing`_.
@@ -378,11 +385,20 @@ Read-merge-write
 ----------------
 
 The macro has no write mask, so every write reads its line, replaces one half and writes
-the line back. Two writes to one line can overlap, for example a lag copy finishing the
-even word of a line while the lead copy starts the odd word after a switch. The bank
-controller therefore merges any write that reaches a line between another write's read
-and write-back into the pending line, in arrival order. Without this the later
-write-back restores the earlier half and loses a word.
+the line back. Two writes to one line can follow each other closely, for example a lag
+copy finishing the even word of a line while the lead copy starts the odd word after a
+switch. If the second line read came before the first write-back, the later write-back
+would restore the earlier half and lose a word.
+
+The bank controller avoids this by running one read-merge-write at a time. The oldest
+queued write reads its line, the next macro cycle is left free for an egress read, and
+the merged line is then written back. When an egress read takes the write-back's cycle,
+the merged line waits in the write-data pin registers and is written in the next cycle.
+No line is read between another write's line read and its write-back, so there is
+nothing to forward into a pending line, and every write sees the line as the write
+before it left it. This covers both same-line cases of the design review, the switch
+away from the lag copy and the deselected lead that restores its own stale word, without
+the pending-line merge that the review proposed.
 
 Reader
 ------
@@ -420,24 +436,24 @@ Bank queue depth
 ----------------
 
 Both streams and the egress requests follow the slice calendar, so two words (or
-requests) for slots of one bank are at least 8 cycles apart. Each write takes two port
-cycles (its line read and its write-back) and each egress read one, so a bank is asked
-for at most five accesses in any 8 cycles (one read, and two for the word of each
-stream).
+requests) for slots of one bank are at least 8 cycles apart. A bank therefore receives
+at most one write from each stream and one egress read in any 8 cycles.
 
-The queue bound follows from that. Take a write ``A`` of one stream that enters the
-queue of bank ``b`` in cycle ``a``. Until ``A`` issues its line read, the port can be
-taken only by:
+A write holds the merge engine for three macro cycles (its line read, the free cycle and
+its write-back), and an egress read can delay it by one cycle, either ahead of the line
+read or in the write-back's cycle. A queue entry is held from the edge that stores it to the
+edge that loads its write-back into the macro pins.
 
-1. one egress read, because requests for bank ``b`` are at least 8 cycles apart;
-2. the line read and write-back of the other stream's write, if it entered first;
-3. the write-backs of both streams' previous words for ``b``, which entered at
-   ``a - 8`` or earlier and had issued their reads before ``a``.
-
-That is at most five port cycles, so ``A`` issues its line read by cycle ``a + 6`` at the
-latest. The same stream's next word for bank ``b`` arrives at ``a + 8`` at the earliest,
-so the queue never holds more than one write of each stream. Two entries are enough.
-The controller has four, and the workload run should show at most two in use.
+Take a write ``A`` stored in the queue of bank ``b`` at the edge that starts cycle ``a``.
+Assume that every earlier write left the queue within 7 cycles of being stored. Every
+write stored at ``a - 8`` or earlier is then gone, so at most one write ``B`` of the
+other stream can be ahead of ``A``. In the worst case ``B`` is stored at the same edge.
+``B`` takes cycles ``a`` to ``a + 2`` and ``A`` cycles ``a + 3`` to ``a + 5``, and at
+most one egress read falls in these 7 cycles, so ``A`` loads its
+write-back by the edge that starts cycle ``a + 7``. The same stream's next word for bank
+``b`` is stored at ``a + 8`` at the earliest, so the queue never holds more than one
+write of each stream, and the assumption carries on to ``A``. Two entries are enough,
+and the controller has exactly two.
 
 Delay limit
 -----------
@@ -573,9 +589,9 @@ saturate.
 Egress path
 ===========
 
-A request is answered 7 cycles after it is on the port, with data, or empty. The
-response registers are ungated and sit at the east pins, and the pipeline between runs
-on the selector's and the banks' gated clocks.
+A request is answered 7 cycles after it is on the port (``EG_LATENCY``), with data, or
+empty. The port, lookup and response registers are ungated and run on ``clk``, and the
+stages between run on the selector's and the banks' gated clocks.
 
 .. list-table:: Egress pipeline (cycle 0 is the request on the port)
    :header-rows: 1
@@ -586,41 +602,45 @@ on the selector's and the banks' gated clocks.
      - Register loaded at its end
    * - 0
      - request on the east pins
-     - request register E0 (ungated, at the pins)
+     - port register (ungated, at the pins)
    * - 1
-     - slot to ODU and rank, ODU to reader state, round and word address
-     - read address register E1 (selector)
+     - calendar check, slot to ODU and rank, ODU number predecoded
+     - lookup register (ungated, selector)
    * - 2
-     - address crosses to the bank
-     - bank address register (macro pins)
+     - ODU to reader state, rank sequence and guard, round of the word
+     - bank read request (selector)
    * - 3
-     - macro pins stable
-     - macro read
+     - ring address added, request crosses to the bank
+     - bank address register (macro pins)
    * - 4
+     - macro pins stable, queue searched for a write of the word
+     - macro read (a queued word goes to the capture register)
+   * - 5
      - read data valid 240 ps after the edge, half select
      - capture register (beside the bank)
-   * - 5
-     - capture register to the east strip, select among eight banks
-     - return register (east strip)
    * - 6
-     - return register to the pins
+     - capture registers to the east pins, AND-OR of the eight under a one-hot bank pick
      - response register (ungated, at the pins)
    * - 7
      - response on the east pins
      -
 
 The planned latency was 6 cycles, with the lookup driving the bank address register
-directly. A read crosses the block there and back, and each crossing needs a cycle of
-its own. The lookup is two 80-way selections in series (slot to ODU and rank, then ODU to
-reader state), a compare and two small additions, about 650 to 700 ps at SS with
-clock-to-output and setup, so it fills cycle 1 by itself. The bank address registers
-stand at the middle of each bank's pin edge, up to about 250 um from the selector, 170 um
-of it over banks where no repeater can stand. So the address is registered in the
-selector (E1) and crosses the block in cycle 2. On the way back the capture registers of the
-channel beside the west banks sit about 140 um from the east strip, behind three bank
-columns, and the response register can take no logic because the east output leaves
-301 ps. The return register therefore keeps a cycle to itself. That gives 7 cycles, one
-under the mapper's bound of 8.
+directly. The lookup is two 80-way selections in series (slot to ODU and rank, then ODU
+to reader state) with the rank sequence, the guard and a small addition, too much for one
+cycle at SS, so each selection has a cycle of its own. The ODU number is stored
+predecoded in the lookup register, so each reader's select in cycle 2 is a single gate.
+The ring address is added after the bank read request register, because the path to the
+banks in cycle 3 is mostly wire. The bank address registers stand at the middle of each
+bank's pin edge, up to about 250 um from the selector, 170 um of it over banks where no
+repeater can stand.
+
+On the way back there is no return register. The selector loads a one-hot pick of the
+bank at the end of cycle 5, and the response register takes the AND-OR of the eight
+capture registers under it, so the long return wires meet one level of logic. The response
+register must stay near its pin because the east output leaves 301 ps, and the whole of
+cycle 6 is left for the wire from the capture registers. That gives 7 cycles, one under
+the mapper's bound of 8.
 
 
 Register port crossing
@@ -679,13 +699,43 @@ Core reset alone
 ----------------
 
 ``rst_core_n`` asserts asynchronously and is released through a two-flop synchronizer on
-the core clock. The synchronous reset ``rst`` then stays high for 8 more cycles, because
-a synchronous reset needs clock edges and the clock may have been stopped while
-``rst_core_n`` was low. While ``rst`` is high all regional gates are open, so each flop
-behind a gate sees the reset. The gate enable flops come out of reset set, so each region
-keeps its clock for the first edge after ``rst`` falls.
+the core clock. The reset then stays asserted for 8 more cycles, because a synchronous
+reset needs clock edges and the clock may have been stopped while ``rst_core_n`` was low.
 
-A core reset clears the whole core, configuration included. After ``rst`` falls the two
+No single flop drives the reset into the whole core. Each region takes the core reset
+from a registered copy of its own, which runs on the ungated clock and is placed beside
+the region. With a single reset flop, the layout at 80 ODUs spent 470 ps of the worst
+path to the response registers in that flop's buffer tree.
+
+.. list-table:: Regional reset copies
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Region
+     - Copy
+   * - bank ``b`` (controller and macro pins)
+     - ``u_clocks.rst_bank_q[b]``
+   * - working ingress and its context pipeline
+     - ``u_clocks.rst_ing_w_q``
+   * - protect ingress and its context pipeline
+     - ``u_clocks.rst_ing_p_q``
+   * - comparator and arbiter
+     - ``u_clocks.rst_cmp_q``
+   * - selector
+     - ``u_clocks.rst_sel_q``
+   * - register file
+     - ``u_clocks.rst_regs_q``
+   * - top level (core ready)
+     - ``u_clocks.rst_top_q``
+
+Every copy loads the same value at the same edge, so all regions enter and leave reset
+together. Each regional gate is held open by its own region's copy, which is ORed into
+the gate enable, and the enable flop is set while the copy is asserted. Each flop behind
+a gate therefore sees the reset, the edge at which the copy falls and the first edge
+after it, when the unit's own ``gate_req`` takes over. The register file's row gates
+open on the register file's copy in the same way.
+
+A core reset clears the whole core, configuration included. After the reset falls the two
 context SRAMs are swept clear in 128 cycles, and the core becomes ready in the cycle
 after the sweep. Until then no ingress word is taken (and none is counted), no egress
 request is answered, and every register access completes with ``cfg_err``. The clk_cfg
@@ -713,7 +763,9 @@ The core is sized at 53% utilization (macros and cells over the core area) with 
 aspect of 1.4:1, long side north to south::
 
     A_core = (A_macro + A_cell) / 0.53
-    W = sqrt(A_core / 1.4),   H = 1.4 W
+    W = sqrt(A_core / 1.4),   H = A_core / W
+
+The flow rounds ``W`` up to whole sites (0.432 um) and ``H`` up to whole rows (2.16 um).
 
 .. list-table::
    :header-rows: 1
@@ -725,47 +777,59 @@ aspect of 1.4:1, long side north to south::
    * - eight banks, 33.25 x 84 um
      - 22,344
      -
-   * - two context SRAMs, 16.72 x 21.6 um
-     - 722
+   * - two context SRAMs, 21.0 x 23.2 um
+     - 976
      -
    * - macros, ``A_macro``
-     - 23,066
+     - 23,320
      -
    * - cells at the first estimate
      - 8,000
-     - W x H = 205 x 287 um
-   * - **cells, A_cell, from the first synthesis**
-     - **from the first synthesis**
-     - **W x H from the first synthesis**
+     - W x H = 205 x 288 um
+   * - cells at 80 ODUs, first synthesis
+     - about 18,600
+     - W x H = 238 x 333 um
+   * - cells at 48 ODUs, ``A_cell``, from synthesis (run place-48r4)
+     - about 14,800
+     - W x H = 226.8 x 317.5 um
 
-The bank band sets a floor on the width. Four bank columns, two pin channels and the east
-strip take ``4 x 33.25 + 2 x 24 + 20 = 201`` um, so the width stays near 205 um and a
-larger cell area mostly deepens the north and south bands.
+The bank band sets a floor on the width. Four bank columns, two pin channels of 24 um and
+the east strip take ``4 x 33.25 + 2 x 24 + 20 = 201`` um, which the first estimate just
+cleared. The flow keeps the aspect ratio, so the cell area of the synthesis, almost twice
+the estimate, widens the core as well as deepening it. The bank band fixes the layout
+across the core, and the flow gives the channels whatever width is left after the four
+columns and the east strip::
+
+    channel = (W - 4 x 33.25 - 20) / 2 = (226.8 - 153) / 2 = 36.9 um
+
+The channels therefore come out 35 to 37 um wide over the runs at 48 ODUs, rather than
+the planned 24 um. The 1.4:1 rectangle is the specification's, and the wider channels
+only lower their density.
 
 Bank band and channels
 ----------------------
 
 The eight banks form two rows of four across the middle of the core, a band
 ``2 x 84 = 168`` um tall (about 170 um with spacing) that splits the core into a north
-and a south band, each about 60 um deep at 290 um. From west to east the columns are
+and a south band, each about 75 um deep at 317.5 um. From west to east the columns are
 placed MY, R0, MY, R0. The macros' pins are on one long edge on M4, so the first two
 columns face a pin channel A between them and the last two a channel B. The first column
 stands at the west edge of the core, with no strip beside it.
 
 Each channel holds the controllers and gates of the four banks that face it. A
-controller has about 670 flops with a queue of two (266 macro pin registers, 128
-capture, two queue entries of 137) and about 940 with the four entries it has, about
-350 to 430 um2 with its logic. Four of them take 1,400 to 1,720 um2. A 24 um channel
-is 4,032 um2 over the band, or about 3,500 um2 once pin access along both macro edges is
-kept free, so the controllers fill 40 to 49% of it before the tree, hold buffers, scan
-and repair. The channel also carries the 2,092 macro pins of its four banks on M4.
-We chose 24 um so that the channel stays routable after those additions.
+controller has about 670 flops (266 macro pin registers, 128 capture, two queue entries
+of 137), about 350 um2 with its logic, so four of them take about 1,400 um2. We planned
+24 um, which is 4,032 um2 over the band, or about 3,500 um2 once pin access along both
+macro edges is kept free, so that the controllers fill about 40% of it before the tree,
+hold buffers, scan and repair. The channel also carries the 2,092 macro pins of its four
+banks on M4. At the 36.9 um that the outline gives, placement fills 28 to 32% of each
+channel, and the placed design routes in the trial route.
 
 East strip
 ----------
 
-A strip of about 20 um east of the last column carries the eight-way read return, the
-return register and the east port registers. Write data reaches channel A over the first
+A strip of about 20 um east of the last column carries the eight-way read return and
+the east port registers. Write data reaches channel A over the first
 column on M6 and M7.
 
 North and south bands
@@ -809,7 +873,7 @@ Pins
      - at the centre, M5 and M7
 
 West pins sit on the ends of the bands because the bank band reaches the west edge. At
-four M4 tracks a pin, a 60 um band end holds over 300 pins on M4 alone. Only R0 and MY
+four M4 tracks a pin, a band end of about 75 um holds over 300 pins on M4 alone. Only R0 and MY
 are used, so all macro pins stay on M4 facing a channel. Signals and clocks stay on M1
 to M7.
 
@@ -883,7 +947,8 @@ non-default rule, and the tree builder works below each gate only. Each bank has
 at the middle of its pin edge, which clocks the macro and its controller. Each ingress
 stream has one, and the comparator and arbiter share one, as does the selector. The
 ungated taps carry the port registers, the gate enable registers, the reset
-synchronizers, the calendar counters and the register file, whose rows have gates of
+synchronizers and copies, the calendar counters, the selector's port and lookup
+registers and the register file, whose rows have gates of
 their own. The gates are non-leaf sinks
 of the trunk with their own skew target, and the leaves under them form one skew group,
 as in *Digital IC back-end CTS in practice: skew group partitioning and engine tuning*
@@ -926,19 +991,19 @@ A gate is open while its region has work in any pipeline stage. A bank gate open
 enqueue, an access or a capture, an ingress gate for a valid word of a provisioned slot
 until it leaves the pipeline, the selector gate for a request until its response leaves,
 and the comparator and arbiter gate in the time slices of enabled ODUs and while work is
-in flight. The synchronized core reset opens all of them.
+in flight. Each gate is also held open while its region's reset copy is asserted.
 
 A unit drives ``gate_req`` combinationally in cycle ``c``. It is registered at edge
 ``c + 1`` into the enable flop, and the gate passes edge ``c + 2``. So ``gate_req`` must
 be high whenever the unit needs the edge after next. Bank gates take early notices from
-the ingress I2 write decisions and from the D side of the selector's E1 register for
-that reason.
+the ingress I2 write decisions and from the selector's lookup register, a cycle ahead
+of the bank read request, for that reason.
 
 Bank-gate enable timing
 -----------------------
 
 The enable of a bank gate leaves a flop on an ungated tap, passes at most four gates
-(the OR with ``rst`` among them) and closes against the gate's propagated clock, with no
+(the OR with the bank's reset copy among them) and closes against the gate's propagated clock, with no
 exception. A bank gate sits high in the tree, so its clock arrives about 145 ps (the
 gate and the leaf tree) before the enable flop's clock, and that difference comes
 straight out of the enable path.
@@ -1054,7 +1119,16 @@ Per-ODU state in the ingress units, comparator, arbiter, selector and register f
 scales with it. The slot count stays 80 and the context SRAMs stay 128 deep. A slot-map
 write naming an ODU at or above ``NUM_ODU`` completes with ``cfg_err``.
 
-**Chosen value: set from the first synthesis.**
+We build the block with ``NUM_ODU = 48``, the smallest accepted value and the one
+nearest the planned size. The first
+synthesis at 80 gave 124,111 cells and 29,859 flops, where the plan had assumed about
+48,000 cells. Most of that is per-ODU state and the selections over it, which
+scale with ``NUM_ODU``, while the banks, the port registers and the slot map do not. At
+48 the RTL gave 91,632 cells (commit 9fd7c4c), and with the fixes that came out of model
+checking it gives 103,656 cells. The outline at 48 is derived under `Outline`_.
+
+At 48 contexts every slot can still be mapped, but at most 48 ODUs are enabled at once.
+``CONFIG`` reads 48 in its ``NUM_ODU`` field.
 
 
 Model checking results
