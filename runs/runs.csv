@@ -11,3 +11,4 @@ place-48r3,2026-12-20,9fd7c4c + working tree 20:11,48,detailed placement,-24.7,-
 cts-48r3,2026-12-20,9fd7c4c + working tree 20:11,48,clock tree,-116.0,-3.375,1.6,-,-,19597,137658
 place-48r4,2026-12-20,9fd7c4c + working tree 20:17,48,detailed placement,-83.4,-0.267,-3.6,0 (trial route),-,17670,118301
 cts-48r4,2026-12-20,9fd7c4c + working tree 20:17,48,clock tree,-80.9,-1.855,4.9,-,-,19586,136932
+place-48-final,2026-12-20,d857d5d,48,detailed placement,9.5,0.0,-5.1,0 (trial route; tightest spot 107%),-,-,114713
