@@ -27,7 +27,7 @@ Architecture review
      - serious
      - Every write is a read-merge-write, and a write that reaches a line between
        another write's read and write-back merges into it.
-     - ``review_line`` (3, 31 and 80 slots), buffer model
+     - ``split`` (3, 31 and 80 slots), buffer model
    * - R2
      - 50-word rings with even writes that destroy the odd word of the previous lap
        allow only 47 words (4.81 us) with a one-word fill, so a 4.9 us pair switches with
@@ -35,7 +35,7 @@ Architecture review
      - serious
      - Read-merge-write everywhere and 51-word rings in 510 of 512 words, so 49 words
        (5.02 us) stay hitless.
-     - ``delay_limit`` (49 words hitless, 50 words long with a counted hit)
+     - ``delay`` (49 words hitless, 50 words long with a counted hit)
    * - R3
      - At power-up every gate enable is clear, so gated flops never see their
        synchronous reset and ``eg_rsp_valid`` is unknown. A mid-traffic reset leaves
@@ -61,7 +61,7 @@ Architecture review
      - serious
      - Words are stored by arrival slot, both copies must carry a word in the same slot,
        and the comparator checks the marker's slot rank at every frame.
-     - ``review_phase`` (mismatch flagged, counted, hit on switch)
+     - ``phase`` (mismatch flagged, counted, hit on switch)
    * - R6
      - A marker read at t and written at t+2 while the comparator writes a new delay at
        t+1, so one of the two updates is lost.
@@ -75,7 +75,7 @@ Architecture review
        degraded even word.
      - serious
      - The same-line merge of R1.
-     - ``review_copies`` (delays within a slot period plus the merge latency, unselected
+     - ``phase`` (delays within a slot period plus the merge latency, unselected
        copy corrupted)
    * - R8
      - An unselected working copy 30 cycles behind, named lead on a tie, overwrites
@@ -84,7 +84,7 @@ Architecture review
      - The selected copy writes every word, the other only while it leads by 2 to 49 ring
        words, and at a switch the old copy writes before the boundary and the new one
        from it.
-     - ``review_copies`` (0, 30 and 100 cycles apart), ``switch``
+     - ``phase`` (0, 30 and 100 cycles apart), ``switch``
    * - R9
      - Four controllers of about 668 flops fill a 16 um channel to 69% before the tree
        and repair, beside 2,092 macro pins.
@@ -108,7 +108,7 @@ Architecture review
      - At ``NUM_ODU`` = 48 a slot map entry can name a missing context.
      - minor
      - Such a write completes with ``cfg_err``.
-     - ``regmap``
+     - ``regs``
    * - R13
      - The GDS merge stops on the own context SRAM view, which has no layout.
      - minor
@@ -158,24 +158,25 @@ failed in its first form.
        trails the live copy, so after a switch to the late copy it reads words that
        copy has not written yet.
      - serious
-     - The reader falls back behind the later copy with spaced empty answers, at most
-       one per ODU per sweep, and the pair is not hitless until the reader reaches its
-       margin.
-     - ``review_late``
+     - The reader falls back behind the later copy by whole rounds of empty answers,
+       one round per grant and a grant only while none is pending, and the pair is not
+       hitless until the reader reaches its margin.
+     - ``join``, and the model cases ``stall`` and ``gap``
    * - S2
      - A short dropout on the standby lead copy shifts its indices, and its next words
        overwrite words that the selected copy has already written.
      - serious
-     - The live window check on every unselected write, and the frame length check at
-       markers, which takes the copy out of multiframe.
-     - ``review_copies`` (dropout on the standby lead)
+     - The live window check on every unselected write, which also needs the writer's
+       word number ahead of the other copy's, and the frame length check at markers,
+       which takes the copy out of multiframe.
+     - ``dropout``, and the model case ``window``
    * - S3
      - Slots of a live ODU are mapped one by one, so ranks and slot count change under
        traffic and words land in the wrong rings.
      - serious
      - Slot map writes only while the ODU is disabled, and one enable write takes the
        complete slot set into use and reseeds.
-     - ``regmap``
+     - ``regs`` and ``join`` (remap of a disabled ODU)
    * - S4
      - A pair 256 frames apart (plus a short delay) is measured from MFAS as a short
        pair and switched with errors.
