@@ -25,6 +25,7 @@ RTL of each is named by its commit).
 | Egress latency | at most 8 cycles | 7 | bench `workload` |
 | Testbench | every run passes | 12 of 12 runs and the four-state run; 9 of 9 model cases | `make bench`, d857d5d |
 | Coverage | 90% of lines and branches | 99.05% of lines, 97.04% of branches | `signoff --only coverage`, b4503e4 |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | `make test`, 2e49e01 |
 | Cells | about 48,000 (NUM_ODU 48 to 80) | 103,656 at NUM_ODU = 48 (124,111 at 80) | synthesis of d857d5d |
 | Setup at SS, 941 ps, 5% OCV, 28 ps | slack >= 0 | +9.5 ps after placement and repair, ideal clocks; -80.9 ps after the first clock tree | place-48-final (d857d5d); cts-48r4 |
 | Hold at FF | slack >= 0 | -5.1 ps before the tree; +4.9 ps after the first tree | place-48-final; cts-48r4 |
@@ -51,7 +52,6 @@ through global placement with equivalence and early sign-off.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- Mutants: 24 of 30 caught against 26; the control bar (14 of 20) is met.
 - A pair a multiple of 256 frames apart is found only while its copies are within one
   frame of each other modulo 256 frames.
 - Routing, GDS and a whole `signoff run` in both modes; the clock tree's figures are from
