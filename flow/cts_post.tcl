@@ -5,7 +5,7 @@
 # leaf tree that now clocks the registers driving its pins, so that the macro's input hold
 # comes mostly from the tree. The buffer keeps the wire to the macro off the gate's own edge.
 set block [ord::get_db_block]
-set sram_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set sram_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 foreach entry $::sram_clocks {
   lassign $entry pin net
   set macro [$pin getInst]
@@ -21,6 +21,25 @@ foreach entry $::sram_clocks {
   set x [expr {[$pin_box xMin] <= [$macro_box xMin] ? [$macro_box xMin] - 2000 - [[$buffer getMaster] getWidth] : [$macro_box xMax] + 2000}]
   $buffer setLocation $x [$pin_box yMin]
   $buffer setPlacementStatus PLACED
+
+  # A context SRAM stands about 200 um from its gate, and that wire on the gate's output slowed
+  # the whole ingress tree by about 35 ps. A second buffer a quarter of the way out, clear of
+  # the banks, drives it instead. Beside the gate, the SRAM's clock fell behind its registers.
+  set gate_box [[[$net getFirstOutput] getInst] getBBox]
+  if {abs([$gate_box xMin] - $x) + abs([$gate_box yMin] - [$pin_box yMin]) > [dbu 100]} {
+    set near [odb::dbInst_create $block $sram_master ${name}_near]
+    set near_net [odb::dbNet_create $block ${name}_near]
+    $near_net setSigType CLOCK
+    [$near findITerm A] connect $net
+    [$near findITerm Y] connect $near_net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $near_net
+    set near_x [um [expr {0.75 * [$gate_box xMin] + 0.25 * $x}]]
+    set near_y [um [expr {0.75 * [$gate_box yMin] + 0.25 * [$pin_box yMin]}]]
+    lassign [clear_of_macros $near_x $near_y] near_x near_y
+    $near setLocation [dbu $near_x] [dbu $near_y]
+    $near setPlacementStatus PLACED
+  }
 }
 global_connect
 

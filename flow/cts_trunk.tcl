@@ -27,6 +27,14 @@ if {[dict size $gates] != 12} { error "found [dict size $gates] regional gates, 
 
 # The gates drive a whole region's tree, so they take the strongest single-stage ICG.
 dict for {name gate} $gates { $gate swapMaster $gate_master }
+
+# The register file's row gates clock rows of about 29 flops spread among their readers. An
+# RVT ICGx1 took 36 to 47 ps there, so they take the SLVT ICGx2.
+set row_gate_master [$db findMaster ICGx2_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in [dict values $gates]} continue
+  $inst swapMaster $row_gate_master
+}
 set root_net [[[dict get $gates bank0] findITerm CLK] getNet]
 dict for {name gate} $gates {
   if {[[$gate findITerm CLK] getNet] ne $root_net} { error "gate $name is not on the root net [$root_net getName]" }
@@ -251,7 +259,9 @@ foreach net [$block getNets] {
 }
 puts "sncp trunk: [llength $tree_nets] nets get a tree below the trunk"
 
-# The flow's tree step takes its options from CTS_ARGS alone.
+# The flow's tree step takes its options from CTS_ARGS alone. The trees below the gates span
+# most of the core, so they are built from SLVT buffers, which took 34 to 50 ps off them.
+set tree_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -buf_list $tree_buffers \
   -max_skew $::env(CTS_MAX_SKEW)]

@@ -12,3 +12,10 @@ cts-48r3,2026-12-20,9fd7c4c + working tree 20:11,48,clock tree,-116.0,-3.375,1.6
 place-48r4,2026-12-20,9fd7c4c + working tree 20:17,48,detailed placement,-83.4,-0.267,-3.6,0 (trial route),-,17670,118301
 cts-48r4,2026-12-20,9fd7c4c + working tree 20:17,48,clock tree,-80.9,-1.855,4.9,-,-,19586,136932
 place-48-final,2026-12-20,d857d5d,48,detailed placement,9.5,0.0,-5.1,0 (trial route; tightest spot 107%),-,-,114713
+cts-48s0,2026-12-20,d857d5d,48,clock tree,-98.7,-2.875,1.6,-,-,-,-
+cts-48s1,2026-12-20,d857d5d,48,clock tree,-69.1,-1.249,2.8,-,-,-,-
+cts-48s2,2026-12-20,d857d5d,48,clock tree,-66.6,-1.530,2.3,-,-,-,-
+cts-48s3,2026-12-20,d857d5d,48,clock tree,-63.8,-0.920,4.0,-,-,-,-
+cts-48s4,2026-12-20,d857d5d,48,clock tree,-66.9,-1.151,1.2,-,-,-,-
+cts-48s5,2026-12-20,d857d5d,48,clock tree,-61.8,-0.190,10.1,-,-,-,-
+cts-48s6,2026-12-20,d857d5d,48,clock tree,-61.8,-0.190,10.1,-,-,-,-
