@@ -27,13 +27,13 @@ RTL of each is named by its commit).
 | Coverage | 90% of lines and branches | 99.05% of lines, 97.04% of branches | `signoff --only coverage`, b4503e4 |
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | `make test`, 2e49e01 |
 | Cells | about 48,000 (NUM_ODU 48 to 80) | 103,656 at NUM_ODU = 48 (124,111 at 80) | synthesis of d857d5d |
-| Setup at SS, 941 ps, 5% OCV, 28 ps | slack >= 0 | +9.5 ps after placement and repair, ideal clocks; -80.9 ps after the first clock tree | place-48-final (d857d5d); cts-48r4 |
-| Hold at FF | slack >= 0 | -5.1 ps before the tree; +4.9 ps after the first tree | place-48-final; cts-48r4 |
-| clk_core insertion | <= 350 ps | 601 ps (estimated parasitics) | cts-48r4 |
-| clk_core skew | <= 80 ps | 344 ps (estimated parasitics) | cts-48r4 |
-| Gate window (twelve regional gates) | <= 25 ps | 17.3 ps | cts-48r4 |
-| Gated clk_core flops | >= 85% | 94.5% | cts-48r4 |
-| SLVT cells | <= 35% | 7.0% | cts-48r4 |
+| Setup at SS, 941 ps, 5% OCV, 28 ps | slack >= 0 | +9.5 ps after placement and repair, ideal clocks; -61.8 ps after the clock tree | place-48-final; cts-48s6 |
+| Hold at FF | slack >= 0 | -5.1 ps before the tree; +10.1 ps after it | place-48-final; cts-48s6 |
+| clk_core insertion | <= 350 ps | 446 ps (estimated parasitics) | cts-48s6 |
+| clk_core skew | <= 80 ps | 193 ps (estimated parasitics) | cts-48s6 |
+| Gate window (twelve regional gates) | <= 25 ps | 17.9 ps | cts-48s6 |
+| Gated clk_core flops | >= 85% | 94.5% | cts-48s6 |
+| SLVT cells | <= 35% | 10.4% | cts-48s6 |
 | Utilization | 53% at the floorplan | 57.0% after repair, core 227.7 x 319.7 um (1.40:1) | place-48-final |
 | Static IR drop | <= 3% per rail | not measured yet | |
 | Routing layers | M1 to M7 | not routed yet | |
@@ -43,8 +43,8 @@ on estimated parasitics, so they are estimates.
 
 ## What is closed and what is open
 
-Figures above come from commit d857d5d, except those of the clock tree, which come from
-run cts-48r4 on the RTL of commit 9fd7c4c with later edits (runs/runs.csv). Closed: the specification, interface and
+Figures above come from the RTL of commit d857d5d; the clock tree's come from run
+cts-48s6 of the scripts of commit ba8b7a7 on that placement (runs/cts-48-study.rst). Closed: the specification, interface and
 review table (doc/), the Murphi models (`make model`), the RTL at full size, the
 self-checking testbench and reference model, the bench of the model counterexamples, the constraints for both modes, synthesis,
 floorplan, pins, power grid, scan swap and stitching, placement with repair, and CI
