@@ -21,12 +21,10 @@ CONTEXT_VIEWS := $(sort $(wildcard macros/ram_1r1w_128x64/*.lef macros/ram_1r1w_
 MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib $(filter %.lib,$(CONTEXT_VIEWS))
 LAYOUT_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 
-# Cells that layout may not add. The platform sets its own list, so this one goes on the
-# command line. DFFHQx4 and the falling-edge flops have no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+include flow/dont_use.mk
 
 
-.PHONY: all test synth floorplan place cts cts-clock-report congestion picture model bench check check-fails early eqcheck ci signoff clean FORCE
+.PHONY: all test synth floorplan place cts grt route final cts-clock-report congestion picture model bench check check-fails early eqcheck ci signoff clean FORCE
 
 all: synth place picture check early eqcheck
 
@@ -51,7 +49,7 @@ $(SYNTH_DIR)/sncp.v: $(STAMPS)/synth
 # Floorplan, scan flops, pins and power grid
 # Constraints that match nothing stop the flow here, where the netlist first meets the SDC.
 floorplan: $(RESULTS)/2_floorplan.odb
-$(eval $(call content,floorplan,$(SYNTH_DIR)/sncp.v Makefile $(LAYOUT_SCRIPTS) $(CONSTRAINTS) $(CONTEXT_VIEWS)))
+$(eval $(call content,floorplan,$(SYNTH_DIR)/sncp.v flow/dont_use.mk $(LAYOUT_SCRIPTS) $(CONSTRAINTS) $(CONTEXT_VIEWS)))
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(call layout,$(WORK),$(SYNTH_DIR),do-yosys do-1_synth do-floorplan)
 	@if grep -H 'STA-03[45][0-9].*not found' $(LOGS)/1_synth.log $(LOGS)/2_1_floorplan.log; then \
@@ -98,6 +96,24 @@ cts-clock-report: $(RESULTS)/4_cts.odb
 	$(MAKE) -f scripts/checks.mk clock-report CHECKS_DIR=$(BUILD)/checks CLOCK_LAYOUT=$(RESULTS)/4_cts.odb \
 	  CLOCK_SPEF_SS=estimate:flow/clock_rc.tcl CLOCK_SPEF_FF=estimate:flow/clock_rc.tcl
 
+# Global routing with repair on its parasitics and antenna repair
+grt: $(RESULTS)/5_1_grt.odb
+$(eval $(call content,grt,$(RESULTS)/4_cts.odb flow/config.mk))
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt
+	$(call layout,$(WORK),$(SYNTH_DIR),do-5_1_grt)
+
+# Detailed routing, antenna repair and fill cells
+route: $(RESULTS)/5_route.odb
+$(eval $(call content,route,$(RESULTS)/5_1_grt.odb flow/config.mk))
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(call layout,$(WORK),$(SYNTH_DIR),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Metal fill, the final database, netlist and reports, and the GDS
+final: $(RESULTS)/6_final.gds
+$(eval $(call content,final,$(RESULTS)/5_route.odb flow/config.mk))
+$(RESULTS)/6_final.gds: $(STAMPS)/final
+	$(call layout,$(WORK),$(SYNTH_DIR),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
 # Floorplan and scan targets of the placed design, and the check's own failure on a bad input
 check: $(PLACED).def
 	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check \
@@ -141,8 +157,19 @@ ci:
 test:
 	scripts/test.sh
 
-signoff: place
-	signoff run signoff/sncp.toml
+# Sign-off: the whole run on the final layout, then the project's own checks on the routed
+# database and netlist, with the parasitics that sign-off extracted. Every step runs, and
+# the target fails if any of them failed.
+FINAL := $(RESULTS)/6_final
+signoff: final
+	@status=0; \
+	signoff run signoff/sncp.toml || status=1; \
+	$(MAKE) -f scripts/checks.mk clock-report CHECKS_DIR=$(BUILD)/checks CLOCK_LAYOUT=$(FINAL).def || status=1; \
+	$(MAKE) -f scripts/checks.mk xcheck CHECKS_DIR=$(BUILD)/checks XCHECK_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) -f scripts/checks.mk scan-shift CHECKS_DIR=$(BUILD)/checks SCAN_NETLIST=$(FINAL).v || status=1; \
+	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check \
+	  CHECK_DEF=$(abspath $(FINAL).def)) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD) build/signoff/sncp build/signoff/sncp.early

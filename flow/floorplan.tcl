@@ -62,17 +62,23 @@ source $::env(MAKE_TRACKS)
 # columns 3 and 4 face channel B with their pins. Columns 2 and 3 stand back to back, and a
 # strip on the east side takes the read return and the east port registers. The two channels
 # share what width is left.
+# Macros that abut leave their blockages a few nm apart, which breaks the spacing rules on
+# M1 to M4, and hem in the pins at their corners. Back-to-back columns stand two sites
+# apart and the two rows one M4 pitch group apart.
 set east_strip 20.0
-set channel [expr {($core_w - 4 * $bank_w - $east_strip) / 2}]
+set column_gap [expr {2 * $x_grid}]
+set row_gap $y_grid
+set channel [expr {($core_w - 4 * $bank_w - $east_strip - $column_gap) / 2}]
 if {$channel < 20.0} { error [format "pin channels of %.1f um are too narrow for the bank controllers" $channel] }
 set column_x [list $core_x \
   [expr {$core_x + $bank_w + $channel}] \
-  [expr {$core_x + 2 * $bank_w + $channel}] \
-  [expr {$core_x + 3 * $bank_w + 2 * $channel}]]
+  [expr {$core_x + 2 * $bank_w + $channel + $column_gap}] \
+  [expr {$core_x + 3 * $bank_w + 2 * $channel + $column_gap}]]
 set column_orient {MY R0 MY R0}
-set band_y [snap_down [expr {$core_y + ($core_h - 2 * $bank_h) / 2}] $y_grid]
+set band_h [expr {2 * $bank_h + $row_gap}]
+set band_y [snap_down [expr {$core_y + ($core_h - $band_h) / 2}] $y_grid]
 puts [format "sncp banks: channels %.2f um, east strip %.2f um, band %.2f to %.2f um" \
-  $channel [expr {$core_x + $core_w - [lindex $column_x 3] - $bank_w}] $band_y [expr {$band_y + 2 * $bank_h}]]
+  $channel [expr {$core_x + $core_w - [lindex $column_x 3] - $bank_w}] $band_y [expr {$band_y + $band_h}]]
 
 # Bank b stands in column b / 2, in the north row if b is even. Every macro keeps a halo of
 # 1 um, as wide as the rows' own keep-out, so that no cell touches its pins.
@@ -93,13 +99,13 @@ dict for {index inst} $banks {
   } else {
     set x [snap_up $x 0.048]
   }
-  place_fixed $inst $x [expr {$band_y + $row * $bank_h}] [lindex $column_orient $column] $halo
+  place_fixed $inst $x [expr {$band_y + $row * ($bank_h + $row_gap)}] [lindex $column_orient $column] $halo
 }
 
 # Context SRAMs
 # Each stands in the west end of its band, pins facing west towards its ingress unit, with a
 # strip as wide as a bank channel between it and the west edge for the port registers.
-set north_y [expr {$band_y + 2 * $bank_h}]
+set north_y [expr {$band_y + $band_h}]
 set north_h [expr {$core_y + $core_h - $north_y}]
 set south_h [expr {$band_y - $core_y}]
 set context_x [snap_up [expr {$core_x + $channel}] 0.048]
@@ -117,5 +123,5 @@ foreach inst [concat [dict values $banks] [dict values $contexts]] {
 foreach column {0 2} {
   set x0 [expr {[lindex $column_x $column] + $bank_w + $halo}]
   set x1 [expr {[lindex $column_x [expr {$column + 1}]] - $halo}]
-  create_blockage -region [list $x0 $band_y $x1 [expr {$band_y + 2 * $bank_h}]] -max_density 60
+  create_blockage -region [list $x0 $band_y $x1 [expr {$band_y + $band_h}]] -max_density 60
 }

@@ -26,7 +26,7 @@ skip() {
   echo "=== $1: FAILED, not run because the layout did not reach detailed placement"
 }
 
-step "sign-off: lock, design, bench and mutants" signoff run signoff/sncp.toml --only lock,design,bench,mutants
+step "sign-off: lock, design, bench, coverage and mutants" signoff run signoff/sncp.toml --only lock,design,bench,coverage,mutants
 
 # The layout runs through placement repair and detailed placement, which take about two
 # minutes more than global placement alone, and stops on unconstrained endpoints,
