@@ -75,9 +75,10 @@ counters run on ``clk``.
 Ingress
 -------
 
-An ingress unit handles one stream in four stages. P0 holds the port registers on the
-ungated clock and checks the calendar rule with eight 3-bit spacing counters, one for
-each bank. I1 looks up the slot's ODU, its rank and the ODU's slot count ``k`` in the
+An ingress unit handles one stream in four stages behind its pin registers. The pin
+registers take the word at the west pins on the ungated clock, with no logic ahead of
+them, since the port budget leaves none. P0 decodes the slot for the ingress gate and
+checks the calendar rule with eight 3-bit spacing counters, one for each bank. I1 looks up the slot's ODU, its rank and the ODU's slot count ``k`` in the
 register file. I2 updates the ODU's position, handles a frame marker, checks the switch
 boundary and decides whether the word is written. I3 registers the bank write request
 (bank, word address and data), which enters the bank controller's queue at the next

@@ -132,12 +132,12 @@ module sncp_ingress
 
   localparam int VIEW_BITS = 76;
 
-  // A word at the port in cycle 0 is in P0 in cycle 1, I1 in cycle 2 (slot looked
-  // up, positions read and updated), I2 in cycle 3 (write decision) and leaves as
-  // wr_valid in cycle 4. Its marker operation reads the context SRAM in cycle 3,
-  // updates in cycle 4 and writes in cycle 5.
+  // A word at the port in cycle 0 is in the pin registers in cycle 1, P0 in cycle 2,
+  // I1 in cycle 3 (slot looked up, positions read and updated), I2 in cycle 4 (write
+  // decision) and leaves as wr_valid in cycle 5. Its marker operation reads the context
+  // SRAM in cycle 4, updates in cycle 5 and writes in cycle 6.
 
-  // P0: port registers, ungated
+  // P0: calendar check, ungated
   logic         p0_valid;
   logic         p0_mapped;
   logic [6:0]   p0_slot;
@@ -191,25 +191,47 @@ module sncp_ingress
   assign trk_aligned = aligned_q;
   assign trk_seeded = seeded_q;
 
-  // Raw port: does the word need the gated clock
+  // Pin registers
+  // The west inputs leave no room for logic ahead of the first register, so the slot
+  // decode that opens the gate works on the registered word.
+  logic         pin_valid;
+  logic [6:0]   pin_slot;
+  logic         pin_fmark;
+  logic [127:0] pin_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_slot <= in_slot;
+    pin_fmark <= in_fmark;
+    pin_data <= in_data;
+  end
+
+  // Registered word: does it need the gated clock
   logic raw_take;
 
-  assign raw_take = in_valid & |(slot_decode(in_slot) & cfg_slot_valid);
+  assign raw_take = pin_valid & |(slot_decode(pin_slot) & cfg_slot_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       p0_valid <= 1'b0;
       p0_mapped <= 1'b0;
     end else begin
-      p0_valid <= in_valid;
+      p0_valid <= pin_valid;
       p0_mapped <= raw_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    p0_slot <= in_slot;
-    p0_fmark <= in_fmark;
-    p0_data <= in_data;
+    p0_slot <= pin_slot;
+    p0_fmark <= pin_fmark;
+    p0_data <= pin_data;
   end
 
   // Slot calendar
