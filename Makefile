@@ -110,9 +110,10 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 
 # Metal fill, the final database, netlist and reports, and the GDS
 final: $(RESULTS)/6_final.gds
-$(eval $(call content,final,$(RESULTS)/5_route.odb flow/config.mk))
+$(eval $(call content,final,$(RESULTS)/5_route.odb flow/config.mk flow/report_final.tcl flow/paths_by_unit.tcl))
 $(RESULTS)/6_final.gds: $(STAMPS)/final
 	$(call layout,$(WORK),$(SYNTH_DIR),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/report_final.tcl RUN_LOG_NAME_STEM=6_timing)
 
 # Floorplan and scan targets of the placed design, and the check's own failure on a bad input
 check: $(PLACED).def

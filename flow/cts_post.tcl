@@ -10,7 +10,7 @@ foreach entry $::sram_clocks {
   lassign $entry pin net
   set macro [$pin getInst]
   set name clk_sram_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]
-  set buffer [odb::dbInst_create $block $sram_master $name]
+  set buffer [odb::dbInst_create $block $sram_master ${name}_buf]
   set sram_net [odb::dbNet_create $block $name]
   $sram_net setSigType CLOCK
   [$buffer findITerm A] connect $net
@@ -27,7 +27,7 @@ foreach entry $::sram_clocks {
   # the banks, drives it instead. Beside the gate, the SRAM's clock fell behind its registers.
   set gate_box [[[$net getFirstOutput] getInst] getBBox]
   if {abs([$gate_box xMin] - $x) + abs([$gate_box yMin] - [$pin_box yMin]) > [dbu 100]} {
-    set near [odb::dbInst_create $block $sram_master ${name}_near]
+    set near [odb::dbInst_create $block $sram_master ${name}_near_buf]
     set near_net [odb::dbNet_create $block ${name}_near]
     $near_net setSigType CLOCK
     [$near findITerm A] connect $net

@@ -67,9 +67,10 @@ proc centre {inst} {
 }
 
 # A buffer of the trunk: driven from net 'from', it takes the given load pins onto a net of its
-# own, which is named after it.
+# own. The net takes the name and the buffer adds _buf to it, since a netlist cannot give
+# one name to a wire and a cell.
 proc add_buffer {name master from loads x y} {
-  set inst [odb::dbInst_create $::block $master $name]
+  set inst [odb::dbInst_create $::block $master ${name}_buf]
   set net [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
   foreach load $loads {
