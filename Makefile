@@ -24,7 +24,7 @@ LAYOUT_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins
 include flow/dont_use.mk
 
 
-.PHONY: all test synth floorplan place cts grt route final cts-clock-report congestion picture model bench check check-fails early eqcheck ci signoff clean FORCE
+.PHONY: all test synth floorplan place cts grt route eco final cts-clock-report congestion picture model bench check check-fails early eqcheck ci signoff clean FORCE
 
 all: synth place picture check early eqcheck
 
@@ -108,12 +108,29 @@ $(eval $(call content,route,$(RESULTS)/5_1_grt.odb flow/config.mk))
 $(RESULTS)/5_route.odb: $(STAMPS)/route
 	$(call layout,$(WORK),$(SYNTH_DIR),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Metal fill, the final database, netlist and reports, and the GDS
-final: $(RESULTS)/6_final.gds
-$(eval $(call content,final,$(RESULTS)/5_route.odb flow/config.mk flow/report_final.tcl flow/paths_by_unit.tcl))
-$(RESULTS)/6_final.gds: $(STAMPS)/final
-	$(call layout,$(WORK),$(SYNTH_DIR),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
-	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/report_final.tcl RUN_LOG_NAME_STEM=6_timing)
+# ECO on the routed database: repair on extracted parasitics in the functional mode, then
+# hold in the shift mode, each followed by incremental routing. The result is the flow
+# variant eco, from which the final stage goes on.
+ECO := $(WORK)/results/asap7/sncp/eco
+eco: $(ECO)/5_route.odb
+$(eval $(call content,eco,$(RESULTS)/5_route.odb flow/eco.tcl flow/config.mk $(CONSTRAINTS)))
+$(ECO)/5_route.odb: $(STAMPS)/eco
+	mkdir -p $(ECO)
+	cp $(RESULTS)/5_route.sdc $(ECO)/5_route.sdc
+	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func FLOW_VARIANT=eco \
+	  ECO_MODE=func ECO_SDC=constraints/sncp_func.sdc ECO_INPUT=$(abspath $(RESULTS)/5_route.odb) \
+	  ECO_OUTPUT=$(abspath $(ECO)/5_4_eco_func.odb))
+	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_shift FLOW_VARIANT=eco \
+	  ECO_MODE=shift ECO_SDC=constraints/sncp_shift.sdc ECO_INPUT=$(abspath $(ECO)/5_4_eco_func.odb) \
+	  ECO_OUTPUT=$(abspath $@))
+
+# Metal fill, the final database, netlist and reports, and the GDS, from the ECO's database
+FINAL_DIR := $(ECO)
+final: $(FINAL_DIR)/6_final.gds
+$(eval $(call content,final,$(ECO)/5_route.odb flow/config.mk flow/report_final.tcl flow/paths_by_unit.tcl))
+$(FINAL_DIR)/6_final.gds: $(STAMPS)/final
+	$(call layout,$(WORK),$(SYNTH_DIR),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds FLOW_VARIANT=eco)
+	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/report_final.tcl RUN_LOG_NAME_STEM=6_timing FLOW_VARIANT=eco)
 
 # Floorplan and scan targets of the placed design, and the check's own failure on a bad input
 check: $(PLACED).def
@@ -161,7 +178,7 @@ test:
 # Sign-off: the whole run on the final layout, then the project's own checks on the routed
 # database and netlist, with the parasitics that sign-off extracted. Every step runs, and
 # the target fails if any of them failed.
-FINAL := $(RESULTS)/6_final
+FINAL := $(FINAL_DIR)/6_final
 signoff: final
 	@status=0; \
 	signoff run signoff/sncp.toml || status=1; \

@@ -247,7 +247,17 @@ foreach inst [$block getInsts] {
 # Trees below the gates and taps
 # Every clock gate's output, the regional gates and the register file's row gates alike, and every
 # tap gets a tree of its own, as does the clk_cfg root.
-set cfg_mux [[lindex [[[$block findBTerm clk_cfg] getNet] getITerms] 0] getInst]
+# The clk_cfg pin reaches its root mux through the port buffer.
+proc first_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { return [$iterm getInst] }
+  }
+  error "net [$net getName] drives nothing"
+}
+set cfg_mux [first_load [[$block findBTerm clk_cfg] getNet]]
+while {[string match BUF* [[$cfg_mux getMaster] getName]]} {
+  set cfg_mux [first_load [[$cfg_mux findITerm Y] getNet]]
+}
 set tree_nets {}
 foreach iterm [$cfg_mux getITerms] {
   if {[$iterm isOutputSignal]} { lappend tree_nets [[$iterm getNet] getName] }

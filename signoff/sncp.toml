@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/sncp.v"
-def = "build/flow/orfs/results/asap7/sncp/base/6_final.def"
-gds = "build/flow/orfs/results/asap7/sncp/base/6_final.gds"
+def = "build/flow/orfs/results/asap7/sncp/eco/6_final.def"
+gds = "build/flow/orfs/results/asap7/sncp/eco/6_final.gds"
 
 # Modes
 [[mode]]

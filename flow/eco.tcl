@@ -1,0 +1,100 @@
+# ECO on the routed sncp: timing repair in one mode on extracted parasitics, then incremental
+# routing of what changed
+#
+# ECO_MODE names the mode and ECO_SDC its constraints. The flow repairs with the functional
+# constraints only, so the shift mode's hold checks, which join the clock domains on
+# scan_clk, get a round of their own.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} { source $::env(PLATFORM_DIR)/derate.tcl }
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set mode $::env(ECO_MODE)
+set block [ord::get_db_block]
+
+# Extracted parasitics
+# The kit has one set of extraction rules, so one file serves both corners.
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) 5_eco_$::env(ECO_MODE).spef]
+  write_spef $spef
+  read_spef $spef
+}
+proc figures {label} {
+  with_output_to_variable setup { report_worst_slack -max -digits 1 }
+  with_output_to_variable hold { report_worst_slack -min -digits 1 }
+  with_output_to_variable hold_tns { report_tns -min -digits 1 }
+  puts "sncp eco $::env(ECO_MODE) $label: [string trim $setup]; [string trim $hold], [string trim $hold_tns]"
+}
+extract
+report_worst_slack -max
+figures before
+
+# Where each net's pins stand, so that the nets that the repair touches can be found
+proc pin_places {} {
+  set places {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]
+    }
+    dict set places [$net getName] [lsort $pins]
+  }
+  return $places
+}
+
+# Repair
+# Cells already placed are locked, so that detailed placement moves only new and resized
+# cells into the room that the fillers leave.
+remove_fillers
+set before [pin_places]
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+global_route -start_incremental
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_cell_moves -verbose
+}
+# Only the ends that miss hold are padded. With a margin on every end, the shift round
+# padded the east outputs, which cost 67 ps of functional setup there.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only -skip_cell_moves -verbose
+detailed_placement
+foreach inst $fixed { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires and are routed again
+set after [pin_places]
+set touched 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr touched
+}
+puts "sncp eco $mode: $touched nets routed again"
+global_route -end_incremental
+detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_eco_$mode.drc.rpt] -verbose 1
+if {[repair_antennas]} {
+  detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_eco_$mode.drc.rpt] -verbose 1
+}
+check_antennas
+filler_placement $::env(FILL_CELLS)
+global_connect
+if {![design_is_routed]} { error "the ECO left nets unrouted" }
+
+extract
+figures after
+write_db $::env(ECO_OUTPUT)
