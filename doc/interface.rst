@@ -408,7 +408,8 @@ all four until it sees ``cfg_ack`` high. ``cfg_ack`` is high for one cycle, with
 at least one cycle. The port takes no new request until it has seen ``cfg_req`` low and
 its handshake with the core has finished. Every access completes within 64
 ``clk_cfg`` cycles while both clocks run. ``cfg_rdata`` is zero for a write and for an
-access that ends in ``cfg_err``.
+access that ends in ``cfg_err``. No register has a field above bit 23, so bits 31 to 24
+of ``cfg_wdata`` are ignored.
 
 .. list-table:: A read of ``ID`` (clk_cfg cycles, typical)
    :header-rows: 1

@@ -44,6 +44,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after the first placement"
 
+# No register has fields above bit 23, so writes leave the top byte unread.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the register map has no field above bit 23, so bits 31 to 24 of a write are ignored"
+
 # Register port crossing
 [[crossing]]
 scheme = "synchroniser"

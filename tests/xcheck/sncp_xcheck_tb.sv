@@ -144,7 +144,9 @@ module sncp_xcheck_tb;
     cfg_cycle <= cfg_cycle + 1;
   end
 
-  // Outputs are sampled half a cycle after the edge that drives them.
+  // Outputs are sampled half a cycle after the edge that drives them. scan_out is left
+  // out: outside shift it shows the last flop of each chain, which may hold data that
+  // no reset clears, and the scan shift simulation checks it while shifting.
   always @(negedge clk_core) begin
     if (checking) begin
       if ($isunknown(eg_rsp_valid)) begin
@@ -153,11 +155,7 @@ module sncp_xcheck_tb;
       if ($isunknown(eg_rsp_empty)) begin
         $error("eg_rsp_empty is %b in clk_core cycle %0d, %0d after reset", eg_rsp_empty, core_cycle, core_cycle - release_cycle);
       end
-      if ($isunknown(scan_out)) begin
-        $error("scan_out is %b in clk_core cycle %0d, %0d after reset", scan_out, core_cycle, core_cycle - release_cycle);
-      end
-      core_unknown <= core_unknown + int'($isunknown(eg_rsp_valid)) + int'($isunknown(eg_rsp_empty))
-                      + int'($isunknown(scan_out));
+      core_unknown <= core_unknown + int'($isunknown(eg_rsp_valid)) + int'($isunknown(eg_rsp_empty));
     end
   end
 
@@ -225,12 +223,15 @@ module sncp_xcheck_tb;
   endtask
 
   // Stream words
-  // Marker words carry a known MFAS in byte 6 and nothing else is defined.
+  // Marker words carry MFAS in byte 6 and overhead in bytes 7 to 15, which must match on
+  // both copies of a frame because the block compares a signature of it. The overhead
+  // follows MFAS here, and nothing else is defined.
   function automatic logic [127:0] word(input bit fmark, input logic [7:0] mfas);
     logic [127:0] value;
     value = 'x;
     if (fmark) begin
       value[79:72] = mfas;
+      value[71:0] = {9{mfas}};
     end
     return value;
   endfunction
