@@ -9,6 +9,8 @@ WORK := $(BUILD)/orfs
 RESULTS := $(WORK)/results/asap7/sncp/base
 REPORTS := $(WORK)/reports/asap7/sncp/base
 LOGS := $(WORK)/logs/asap7/sncp/base
+ECO := $(WORK)/results/asap7/sncp/eco
+FINAL_DIR := $(ECO)
 STAMPS := $(BUILD)/stamps
 
 # Sources and views
@@ -24,7 +26,7 @@ LAYOUT_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins
 include flow/dont_use.mk
 
 
-.PHONY: all test synth floorplan place cts grt route eco final cts-clock-report congestion picture model bench check check-fails early eqcheck ci signoff clean FORCE
+.PHONY: all test synth floorplan place cts grt route eco final cts-clock-report congestion picture routed-picture model bench check check-fails early eqcheck ci signoff clean FORCE
 
 all: synth place picture check early eqcheck
 
@@ -73,7 +75,15 @@ $(PLACED).def: $(STAMPS)/place
 picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(PLACED).def flow/picture.tcl
 	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=3_picture \
-	  PLACED=$(PLACED_STEP) OPENROAD_EXE='env QT_QPA_PLATFORM=offscreen PICTURE=$(abspath $@) $(VIEW_EXE) -gui')
+	  OPENROAD_EXE='env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE=$(abspath $@) $(VIEW_EXE) -gui')
+	convert $@ -resize 36% $@
+
+# Picture of the final layout with its signal wires
+routed-picture: $(BUILD)/routed.png
+$(BUILD)/routed.png: $(FINAL_DIR)/6_final.gds flow/picture.tcl
+	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=6_picture \
+	  OPENROAD_EXE='env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FINAL_DIR)/6_final.def) \
+	  PICTURE_ROUTING=1 PICTURE=$(abspath $@) $(VIEW_EXE) -gui')
 	convert $@ -resize 36% $@
 
 # Global-route congestion map of the placed design and its figures for the bank pin channels
@@ -111,7 +121,6 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 # ECO on the routed database: repair on extracted parasitics in the functional mode, then
 # hold in the shift mode, each followed by incremental routing. The result is the flow
 # variant eco, from which the final stage goes on.
-ECO := $(WORK)/results/asap7/sncp/eco
 eco: $(ECO)/5_route.odb
 $(eval $(call content,eco,$(RESULTS)/5_route.odb flow/eco.tcl flow/config.mk $(CONSTRAINTS)))
 $(ECO)/5_route.odb: $(STAMPS)/eco
@@ -125,7 +134,6 @@ $(ECO)/5_route.odb: $(STAMPS)/eco
 	  ECO_OUTPUT=$(abspath $@))
 
 # Metal fill, the final database, netlist and reports, and the GDS, from the ECO's database
-FINAL_DIR := $(ECO)
 final: $(FINAL_DIR)/6_final.gds
 $(eval $(call content,final,$(ECO)/5_route.odb flow/config.mk flow/report_final.tcl flow/paths_by_unit.tcl))
 $(FINAL_DIR)/6_final.gds: $(STAMPS)/final
