@@ -26,7 +26,7 @@ LAYOUT_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins
 include flow/dont_use.mk
 
 
-.PHONY: all test synth floorplan place cts grt route eco final cts-clock-report congestion picture routed-picture model bench check check-fails early eqcheck ci signoff clean FORCE
+.PHONY: all test synth floorplan place cts grt route eco final cts-clock-report congestion picture routed-picture model bench gates check check-fails early eqcheck ci signoff clean FORCE
 
 all: synth place picture check early eqcheck
 
@@ -176,6 +176,16 @@ model:
 
 bench:
 	tests/run_bench.sh
+
+# Clock-gate activity with one ODU provisioned and with the full workload, then the same
+# check on a comparator that requests its clock in every cycle, where it must fail
+gates:
+	tests/run_gates.sh
+	@mkdir -p build/tb
+	@if GATES_OUT=build/tb/gates_bad GATES_PATCH=tests/cases/gates_cmp_always_open.patch \
+	  tests/run_gates.sh > build/tb/gates_bad.log 2>&1; then \
+	  echo "the gate activity check passed a comparator gate that is always open"; exit 1; \
+	else grep -m1 'above' build/tb/gates_bad.log; echo "the gate activity check fails it, as it must"; fi
 
 ci:
 	.ci/run

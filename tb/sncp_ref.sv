@@ -762,6 +762,11 @@ package sncp_ref;
       endcase
     endfunction
 
+    // counters stop at their largest value
+    function logic [7:0] saturated(input int count);
+      return count > 255 ? 8'hFF : 8'(count);
+    endfunction
+
     // Expected read data of the registers whose value the model holds;
     // mask is zero where the bench checks the value itself.
     function void read_value(input logic [15:0] addr, output logic [31:0] value, output logic [31:0] mask);
@@ -794,7 +799,7 @@ package sncp_ref;
         8'h02: value = odu_cfg[index];
         8'h03: value = odu_cmd[index];
         8'h05: begin
-          value = {16'd0, 8'(hits[index]), 8'(switches[index])};
+          value = {16'd0, saturated(hits[index]), saturated(switches[index])};
           if (mismatch_seen[index]) begin
             mask = 32'hFF00_FFFF;
           end

@@ -90,6 +90,7 @@ module sncp_tb;
   real core_low_ns;
   longint cyc;
   longint cycle_limit;
+  bit func_clocks_held;
 
   // Clocks. The core period comes from +period_ns; clk_cfg and scan_clk are fixed.
   initial begin
@@ -100,7 +101,7 @@ module sncp_tb;
     core_low_ns = period_ns - core_high_ns;
     clk_core = 1'b0;
     forever begin
-      #(core_low_ns) clk_core = 1'b1;
+      #(core_low_ns) clk_core = !func_clocks_held;
       #(core_high_ns) clk_core = 1'b0;
     end
   end
@@ -108,7 +109,7 @@ module sncp_tb;
   initial begin
     clk_cfg = 1'b0;
     forever begin
-      #2.0 clk_cfg = ~clk_cfg;
+      #2.0 clk_cfg = !clk_cfg && !func_clocks_held;
     end
   end
 
@@ -303,7 +304,7 @@ module sncp_tb;
 
   // Register access
   task automatic cfg_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata, output logic [31:0] rdata,
-                            output bit err, output bit done, input bit at_once = 0);
+                            output bit err, output bit done, input bit at_once = 0, input int hold = 0);
     int waited;
     if (!at_once) begin
       @(negedge clk_cfg);
@@ -331,6 +332,12 @@ module sncp_tb;
       if (waited > 64) begin
         model.fail($sformatf("no cfg_ack for access to %h", addr));
         break;
+      end
+    end
+    for (int n = 0; n < hold; n++) begin
+      @(posedge clk_cfg);
+      if (cfg_ack === 1'b1) begin
+        model.fail($sformatf("second cfg_ack for access to %h while cfg_req is held", addr));
       end
     end
     @(negedge clk_cfg);
@@ -668,33 +675,47 @@ module sncp_tb;
   //--------------------------------------------------------------------------
   // Tests
 
-  // Sustained traffic on every slot, for throughput, latency and power
-  task automatic test_workload();
-    int sizes[13] = '{1, 1, 1, 1, 2, 2, 2, 8, 8, 31, 5, 3, 15};
-    int frames[13] = '{16, 16, 16, 16, 16, 16, 16, 32, 32, 62, 20, 24, 30};
-    int lags[13] = '{0, 1, -1, 2, 1, -2, 0, 1, -1, 2, 1, -1, 3};
+  // The workload's ODUs on all 80 slots, or only one of them mapped and
+  // enabled; the streams and the mapper run on every slot either way
+  localparam int WORKLOAD_ODUS = 13;
+
+  task automatic workload_traffic(input int only);
+    int sizes[WORKLOAD_ODUS] = '{1, 1, 1, 1, 2, 2, 2, 8, 8, 31, 5, 3, 15};
+    int frames[WORKLOAD_ODUS] = '{16, 16, 16, 16, 16, 16, 16, 32, 32, 62, 20, 24, 30};
+    int lags[WORKLOAD_ODUS] = '{0, 1, -1, 2, 1, -2, 0, 1, -1, 2, 1, -1, 3};
     int next_slot;
-    int list[$];
     int slots[$];
-    logic [31:0] drops_start[2];
-    logic [31:0] drops_end[2];
-    longint least;
     phase[SIDE_P] = 13;
     phase[2] = 40;
     next_slot = 0;
-    for (int o = 0; o < 13; o++) begin
+    for (int o = 0; o < WORKLOAD_ODUS; o++) begin
       slots = {};
       for (int i = 0; i < sizes[o]; i++) begin
         slots.push_back((next_slot * 37) % NUM_SLOT);
         next_slot++;
       end
-      traffic(o, frames[o], o * 19, lags[o] < 0 ? -lags[o] : 0, lags[o] > 0 ? lags[o] : 0);
-      map_slots(o, slots);
+      if (only < 0 || o == only) begin
+        traffic(o, frames[o], o * 19, lags[o] < 0 ? -lags[o] : 0, lags[o] > 0 ? lags[o] : 0);
+        map_slots(o, slots);
+      end
+    end
+    for (int o = 0; o < WORKLOAD_ODUS; o++) begin
+      if (only < 0 || o == only) begin
+        enable(o, o % 2, o % 3, 0, 1);
+      end
+    end
+  endtask
+
+  // Sustained traffic on every slot, for throughput, latency and power
+  task automatic test_workload();
+    int list[$];
+    logic [31:0] drops_start[2];
+    logic [31:0] drops_end[2];
+    longint least;
+    for (int o = 0; o < WORKLOAD_ODUS; o++) begin
       list.push_back(o);
     end
-    for (int o = 0; o < 13; o++) begin
-      enable(o, o % 2, o % 3, 0, 1);
-    end
+    workload_traffic(-1);
     settle(list, 30000);
 
     // measured window
@@ -722,6 +743,28 @@ module sncp_tb;
       check_status(list[i], REQ_NR, 1, 1, "workload");
       check_counts(list[i], "workload");
     end
+  endtask
+
+  // Workload traffic with only the workload's ODU 7 (8 slots, one in each bank)
+  // provisioned. Words and requests of the 72 other slots keep arriving and
+  // must be dropped or answered empty. The window gives the gate activity.
+  task automatic test_gates();
+    int list[$] = '{7};
+    logic [31:0] value;
+    workload_traffic(7);
+    settle(list, 30000);
+    @(negedge clk_core);
+    window_on = 1;
+    cycles(4000);
+    @(negedge clk_core);
+    window_on = 0;
+    reg_read(A_W_DROP, value);
+    if (value[31:16] == 16'd0) begin
+      model.fail("W_DROP counts no words of the unmapped slots");
+    end
+    reg_read(A_P_DROP, value);
+    check_status(7, REQ_NR, 1, 1, "one ODU provisioned");
+    check_counts(7, "one ODU provisioned");
   endtask
 
   // Poll until a decision shows (pending, or a new selection)
@@ -1153,6 +1196,76 @@ module sncp_tb;
     enable(2, 0, 0, 0, 0);
   endtask
 
+  // An access cut by a cfg reset some clk_cfg cycles after it is raised
+  task automatic cut_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata, input int after);
+    logic [31:0] value;
+    bit err;
+    bit done;
+    repeat (4) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    fork
+      begin
+        cfg_access(we, addr, wdata, value, err, done);
+      end
+      begin
+        repeat (after) @(posedge clk_cfg);
+        @(negedge clk_cfg);
+        rst_cfg_n = 1'b0;
+        cfg_abort = 1;
+      end
+    join
+    repeat (4) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    cfg_abort = 0;
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // In test mode both roots take scan_clk: with clk_core and clk_cfg held
+  // low, the register port and the register file still answer a read.
+  task automatic scan_clock_read();
+    logic [31:0] value;
+    int waited;
+    stream_on[SIDE_W] = 0;
+    stream_on[SIDE_P] = 0;
+    stream_on[2] = 0;
+    cycles(2 * NUM_SLOT);
+    @(negedge clk_core);
+    func_clocks_held = 1;
+    #(10.0);
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    repeat (4) @(posedge scan_clk);
+    @(negedge scan_clk);
+    cfg_req = 1'b1;
+    cfg_we = 1'b0;
+    cfg_addr = A_ID;
+    cfg_wdata = '0;
+    waited = 0;
+    value = '0;
+    forever begin
+      @(posedge scan_clk);
+      if (cfg_ack === 1'b1) begin
+        value = cfg_rdata;
+        if (cfg_err !== 1'b0 || value !== ID_VALUE) begin
+          model.fail($sformatf("read of ID on scan_clk: %h, cfg_err %0d", value, cfg_err));
+        end
+        break;
+      end
+      waited++;
+      if (waited > 64) begin
+        model.fail("no cfg_ack on scan_clk in test mode");
+        break;
+      end
+    end
+    @(negedge scan_clk);
+    cfg_req = 1'b0;
+    repeat (8) @(posedge scan_clk);
+    @(negedge scan_clk);
+    test_mode = 1'b0;
+    func_clocks_held = 0;
+    cycles(20);
+  endtask
+
   task automatic test_reset();
     int list[$] = '{0, 1, 2};
     logic [31:0] value;
@@ -1212,6 +1325,43 @@ module sncp_tb;
       model.fail($sformatf("TICK after a write cut by cfg reset: %h (done %0d cfg_err %0d)", tick_value, done, err));
     end
     model.tick = tick_value[15:0];
+
+    // Reads cut one cycle after the port takes them, so that the core half sees
+    // the request fall before it answers. The clocks' ratio moves the phase.
+    for (int n = 0; n < 4; n++) begin
+      cut_access(0, A_ODU_CFG + 16'(1), '0, 2);
+      reg_read(A_ODU_CFG + 16'(1), value);
+    end
+
+    // A cfg reset shorter than a clk_cfg cycle while the core half's acknowledge
+    // crosses: the port waits for that acknowledge to fall before it takes the next access
+    fork
+      begin
+        cfg_access(0, A_TICK, '0, value, err, done);
+      end
+      begin
+        repeat (4) @(posedge clk_cfg);
+        #1.0;
+        rst_cfg_n = 1'b0;
+        cfg_abort = 1;
+        #1.0;
+        rst_cfg_n = 1'b1;
+      end
+    join
+    repeat (2) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    cfg_abort = 0;
+    reg_read(A_TICK, value);
+
+    // cfg reset during the slot walk of an ODU_CFG write that only changes the
+    // WTR time of a live ODU: either value, and the ODU runs on
+    cut_access(1, A_ODU_CFG + 16'(1), odu_config(1, 0, 1, 0, 5), 6);
+    cfg_access(0, A_ODU_CFG + 16'(1), '0, value, err, done, 1);
+    if (!done || err || (value != odu_config(1, 0, 1, 0, 0) && value != odu_config(1, 0, 1, 0, 5))) begin
+      model.fail($sformatf("ODU_CFG after a write cut by cfg reset: %h (done %0d cfg_err %0d)", value, done, err));
+    end else begin
+      model.write_done(A_ODU_CFG + 16'(1), value);
+    end
     cycles(1000);
     foreach (list[i]) begin
       check_status(list[i], REQ_NR, 1, 1, "cfg reset");
@@ -1264,12 +1414,15 @@ module sncp_tb;
       check_status(list[i], REQ_NR, 1, 1, "after core reset");
       check_counts(list[i], "after core reset");
     end
+    scan_clock_read();
   endtask
 
   // The register map
   task automatic test_regs();
     logic [31:0] value;
     logic [15:0] bad[$];
+    bit err;
+    bit done;
     int o;
     stream_on[2] = 0;
     reg_read(A_ID, value);
@@ -1290,6 +1443,12 @@ module sncp_tb;
     reg_read(A_TICK, value);
     reg_write(A_DEBOUNCE, 32'h1234_5678);
     reg_read(A_DEBOUNCE, value);
+
+    // a master that holds cfg_req for three cycles after its acknowledge
+    cfg_access(0, A_ID, '0, value, err, done, 0, 3);
+    if (!done || err || value !== ID_VALUE) begin
+      model.fail($sformatf("read of ID with cfg_req held after the acknowledge: %h (done %0d cfg_err %0d)", value, done, err));
+    end
     reg_write(A_TICK, 32'h0000_0001);
     reg_read(A_TICK, value);
 
@@ -1526,7 +1685,7 @@ module sncp_tb;
     model.shift[SIDE_P][0] = 1;
     model.mode[SIDE_P][0] = MODE_OFF;
     staged_side[0] = SIDE_P;
-    map_slots(0, '{7, 8});
+    map_slots(0, '{7, 48});
     enable(0, 0, 0, 0, 0);
     settle(one, 20000, 0, REQ_SF);
     value = '0;
@@ -1553,6 +1712,18 @@ module sncp_tb;
     command(0, CMD_FS_W);
     model.expect_switch(0, SIDE_W, 0);
     await_selection(0, SIDE_W, 20000, seen);
+    cycles(1000);
+    reg_read(A_ODU_COUNT, value);
+
+    // 260 more switches, each with a hit: both counters stop at 255
+    for (int n = 0; n < 130; n++) begin
+      command(0, CMD_FS_P);
+      model.expect_switch(0, SIDE_P, 0);
+      await_selection(0, SIDE_P, 20000, seen);
+      command(0, CMD_FS_W);
+      model.expect_switch(0, SIDE_W, 0);
+      await_selection(0, SIDE_W, 20000, seen);
+    end
     cycles(1000);
     reg_read(A_ODU_COUNT, value);
     command(0, CMD_CLEAR);
@@ -1594,6 +1765,20 @@ module sncp_tb;
         check_counts(pair[i], $sformatf("protect %0d cycles later", offsets[n]));
         disable_odu(pair[i]);
       end
+    end
+
+    // At most two of the 80 slots were provisioned at any time, so the counts of
+    // unprovisioned words pass 65,535 within 70,000 cycles and stop there.
+    while (cyc - reset_rose < 70000) begin
+      cycles(100);
+    end
+    reg_read(A_W_DROP, value);
+    if (value[31:16] != 16'hFFFF) begin
+      model.fail($sformatf("W_DROP %h: unprovisioned words not saturated at 65535", value));
+    end
+    reg_read(A_P_DROP, value);
+    if (value[31:16] != 16'hFFFF) begin
+      model.fail($sformatf("P_DROP %h: unprovisioned words not saturated at 65535", value));
     end
   endtask
 
@@ -1675,7 +1860,18 @@ module sncp_tb;
     check_counts(1, "new slot map");
   endtask
 
-  // Short dropouts on the standby leading copy
+  // One round without words of an ODU on one copy, which loses none of them
+  task automatic gap(input int side, input int o);
+    @(posedge clk_core);
+    model.mode[side][o] = MODE_OFF;
+    cycles(NUM_SLOT);
+    model.delay[side][o]++;
+    model.mode[side][o] = MODE_ON;
+  endtask
+
+  // Short dropouts on the standby leading copy, and a gap on the selected copy.
+  // Each request comes four cycles after the words of its slot, so a read can
+  // meet the write-back of a word of its bank or the queued write of its own word.
   task automatic test_dropout();
     int list[$] = '{0, 1};
     int odu[5] = '{0, 0, 0, 1, 1};
@@ -1683,6 +1879,7 @@ module sncp_tb;
     int lengths[5] = '{240, 100, 30, 80, 160};
     logic [31:0] value;
     longint start;
+    phase[2] = NUM_SLOT - 4;
     traffic(0, 32, 44, 4, 0);
     traffic(1, 16, 55, 3, 0);
     map_slots(0, '{0, 1, 2, 3, 4, 5, 6, 7});
@@ -1704,6 +1901,13 @@ module sncp_tb;
       check_status(odu[n], REQ_NR, 1, 1, $sformatf("dropout %0d on the standby copy", n));
       check_counts(odu[n], $sformatf("dropout %0d on the standby copy", n));
     end
+
+    // After a gap on the selected later copy the reader takes each word four
+    // cycles after it arrives, still in the bank's write queue.
+    gap(SIDE_W, 1);
+    cycles(4000);
+    check_status(1, REQ_NR, 1, 1, "gap on the selected copy");
+    check_counts(1, "gap on the selected copy");
     foreach (list[i]) begin
       command(list[i], CMD_MS_P);
     end
@@ -1733,6 +1937,7 @@ module sncp_tb;
   // is scrambled on every word, so its marker words differ on every frame.
   task automatic test_far();
     int list[$] = '{0, 1, 2, 3};
+    int beyond[$] = '{4};
     int far_pairs[$] = '{0, 1, 3};
     int hit_pairs[$] = '{0, 1};
     int one[$] = '{3};
@@ -1747,14 +1952,17 @@ module sncp_tb;
     traffic(1, 32, 140, 0, 2048 + 3);
     traffic(2, 16, 200, 0, 1);
     traffic(3, 16, 10, 0, 1);
+    traffic(4, 16, 90, 2048, 0);
     join_mode[3] = MODE_SCRAMBLE;
     map_slots(0, slots);
     map_slots(1, '{1, 21, 41, 61});
     map_slots(2, '{2, 42});
     map_slots(3, '{3, 23, 43, 63});
+    map_slots(4, '{9});
     foreach (list[i]) begin
       enable(list[i], 0, 0, 0, 0);
     end
+    enable(4, 0, 0, 0, 0);
     foreach (far_pairs[i]) begin
       model.far[far_pairs[i]] = 1;
     end
@@ -1766,6 +1974,13 @@ module sncp_tb;
     check_status(1, REQ_NR, 1, 1, "pair 256 frames and 12 words apart");
     check_status(2, REQ_NR, 1, 1, "hitless pair");
     check_status(3, REQ_NR, 1, 1, "standby copy scrambled");
+
+    // Working 128 frames behind protect, where MFAS no longer tells which copy
+    // leads: the later copy is never seeded and the pair reads as long.
+    settle(beyond, 20000, 0, REQ_SF);
+    await_status(4, 32'h0000_003E, 32'h0000_0024, 20000, "pair 128 frames apart");
+    check_status(4, REQ_SF, 1, 0, "pair 128 frames apart");
+    check_counts(4, "pair 128 frames apart");
 
     // Single bit errors in two working markers three frames apart, so the
     // second falls on the other MFAS parity after equal frames. Scrambling
@@ -1822,6 +2037,7 @@ module sncp_tb;
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
+      "gates": test_gates();
       "switch": test_switch();
       "delay": test_delay();
       "align": test_align();
@@ -1849,6 +2065,7 @@ module sncp_tb;
     void'($urandom(seed));
     cyc = 0;
     cycle_limit = 400000;
+    func_clocks_held = 0;
     judge_from = 8;
     core_state = CORE_RESET;
     reset_fell = 0;
