@@ -515,7 +515,7 @@ saturate, and a write of any value to a counter register clears it.
      - ``ODU_CFG[o]``
      - RW
      - 0
-     - [0] enable, [1] revertive, [5:2] boundary power ``bpow`` (0 to 8), [15:8] hold-off
+     - [0] enable, [1] revertive, [5:2] boundary power ``bpow`` (0 to 6), [15:8] hold-off
        in ticks, [23:16] wait-to-restore in ticks
    * - 0x0300 + o
      - ``ODU_CMD[o]``
@@ -597,7 +597,7 @@ An access that ends in ``cfg_err`` has no effect.
      - 0x0000_00B0 written to slot 3 with ``NUM_ODU`` = 48
    * - ``SLOT_MAP`` write while the slot's old ODU or the new ODU is enabled
      - remapping a slot of a live ODU
-   * - ``ODU_CFG`` write with ``bpow`` above 8
+   * - ``ODU_CFG`` write with ``bpow`` above 6
      - 0x0000_0024
    * - ``ODU_CMD`` write with code 6 or 7
      - 0x0000_0007

@@ -555,7 +555,11 @@ marker word of frame ``B``, which has the same word number on both copies once t
 seeded.
 
 Each ingress unit reports ``passed`` when its I2 sees a marker with
-``signed8(mfas - B) >= 0``. That marker word and all later words of that side take the
+``signed8(mfas - B) >= 0``. That test needs ``B`` less than 128 frames ahead of either
+copy's MFAS when the switch is decided, so ``bpow`` is at most 6: ``B`` then lies at
+most 65 frames ahead of the lead copy, and the lag copy trails it by a few frames at
+most. With ``bpow`` at 8 every boundary is MFAS 0, and a copy between MFAS 0 and 127
+would pass at once, at the wrong frame. That marker word and all later words of that side take the
 new role. When both sides have passed, the selection changes, ``pending`` clears and
 the switch counter rises. The result is that the old copy writes, as the selected copy,
 only words before ``n_M``, and the new copy writes every word from ``n_M`` on. Beside

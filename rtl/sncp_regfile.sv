@@ -192,7 +192,7 @@ module sncp_regfile
       if (kind[K_ID] || kind[K_CONFIG] || kind[K_STATUS] || kind[K_ODU_STAT]) begin
         static_err = 1'b1;
       end
-      if (kind[K_ODU_CFG] && (wdata_q[5:2] > 4'd8)) begin
+      if (kind[K_ODU_CFG] && (wdata_q[5:2] > 4'd6)) begin
         static_err = 1'b1;
       end
       if (kind[K_ODU_CMD] && (wdata_q[2:1] == 2'b11)) begin

@@ -95,3 +95,8 @@ reason = "The slice sequencer never holds one of its twelve unused state codes. 
 module = "sncp_arbiter"
 text = ["sum_mismatch[8] ? 8'hFF"]
 reason = "Saturating the 8-bit slot phase mismatch count takes 256 separate findings, each after a copy has lost multiframe and realigned, several hundred cycles apart even for an 80-slot ODU with 16-word frames. That would add several seconds to every pass of the bench. The switch and hit counts beside it use the same saturating adder and are run into saturation."
+
+[[coverage.exclude]]
+module = "sncp_arbiter"
+text = ["s1_bpow >= 4'd8"]
+reason = "The register file refuses a boundary power above 6, so the arbiter never reads 8 or more."

@@ -694,7 +694,7 @@ package sncp_ref;
           if (index >= NUM_ODU) begin
             return 1;
           end
-          return we && wdata[5:2] > 4'd8;
+          return we && wdata[5:2] > 4'd6;
         end
         8'h03: begin
           if (index >= NUM_ODU) begin

@@ -1465,7 +1465,7 @@ module sncp_tb;
     reg_write(A_SLOT_MAP + 16'(4), 32'h0);
     reg_read(A_SLOT_MAP + 16'(4), value);
 
-    // per-ODU configuration, bpow above 8 refused
+    // per-ODU configuration, bpow above 6 refused
     for (o = 0; o < NUM_ODU; o++) begin
       reg_read(A_ODU_CFG + 16'(o), value);
       reg_write(A_ODU_CFG + 16'(o), {8'($urandom()), 8'(o * 3), 8'(o * 5), 2'b11, 4'(o % 9), 1'(o), 1'b0});
