@@ -67,7 +67,7 @@ PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
   $(if $(filter global,$(PLACE_STOP)),,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 place: $(PLACED).def
 $(eval $(call content,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl \
-  flow/place_resize_pre.tcl flow/place_repair.tcl flow/report_place.tcl flow/paths_by_unit.tcl))
+  flow/place_resize_pre.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/report_place.tcl flow/paths_by_unit.tcl))
 $(PLACED).def: $(STAMPS)/place
 	$(call layout,$(WORK),$(SYNTH_DIR),$(PLACE_STEPS))
 	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/report_place.tcl RUN_LOG_NAME_STEM=3_report PLACED=$(PLACED_STEP))
@@ -122,7 +122,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route
 # hold in the shift mode, each followed by incremental routing. The result is the flow
 # variant eco, from which the final stage goes on.
 eco: $(ECO)/5_route.odb
-$(eval $(call content,eco,$(RESULTS)/5_route.odb flow/eco.tcl flow/config.mk $(CONSTRAINTS)))
+$(eval $(call content,eco,$(RESULTS)/5_route.odb flow/eco.tcl flow/port_buffers.tcl flow/config.mk $(CONSTRAINTS)))
 $(ECO)/5_route.odb: $(STAMPS)/eco
 	mkdir -p $(ECO)
 	cp $(RESULTS)/5_route.sdc $(ECO)/5_route.sdc

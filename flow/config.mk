@@ -66,7 +66,6 @@ export PRE_CTS_TCL = flow/cts_trunk.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SNCP_SDC = constraints/sncp_func.sdc
-export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW = 0

@@ -51,12 +51,236 @@ set_propagated_clock [all_clocks]
 source flow/clock_rc.tcl
 estimate_parasitics -placement
 
+# Early trees
+# The tree builder balances each tree on its own, so the taps, the row gates and the bank
+# trees see the edge up to 180 ps before the ingress trees. Delay cells at the root of each
+# early tree bring its registers up to the latest tree, which cuts skew and leaves insertion
+# as it is. A bank tree is delayed after its gate, so that its SRAM keeps its lead and the
+# gate window stays as it is. A tap or a row gate takes them ahead of its clock pin.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set out [$inst findITerm Y]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend sinks {*}[clock_sinks [$out getNet]] }
+    } elseif {![string match ICG* $master] && ![[$inst getMaster] isBlock] && [$iterm isClocked]} {
+      lappend sinks [get_pins [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    }
+  }
+  return $sinks
+}
+proc latest_arrival {pins} {
+  set latest -1e9
+  foreach pin $pins { set latest [expr {max($latest, [get_property $pin arrival_max_rise])}] }
+  return $latest
+}
+proc timer_name {inst} { string map {\\ ""} [$inst getName] }
+
+# Roots, each with the pins it is judged by: its latest registers
+set roots {}
+set target -1e9
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match clk_tap_* $name] && ![string match clk_tap_rows_* $name]} {
+    set where A
+    set net [[$inst findITerm Y] getNet]
+  } elseif {[string match ICG* $master]} {
+    set where [expr {[string match u_clocks?u_gate_* $name] ? "GCLK" : "CLK"}]
+    set net [[$inst findITerm GCLK] getNet]
+  } else continue
+  set pins [clock_sinks $net]
+  if {![llength $pins]} continue
+  set arrivals [lmap pin $pins { list [get_property $pin arrival_max_rise] $pin }]
+  set arrivals [lsort -real -decreasing -index 0 $arrivals]
+  set target [expr {max($target, [lindex $arrivals 0 0])}]
+  dict set roots $name [list $where $inst [lmap entry [lrange $arrivals 0 7] { lindex $entry 1 }] [lindex $arrivals 0 0] 0]
+}
+# The aim stays 8 ps short of the latest root, so that no delay cell adds to insertion.
+set target [expr {$target - 8.0}]
+
+# Delay cells, slowest first, with the delay that each adds, refined as they go in
+set ::delay_cells {HB1xp67_ASAP7_75t_R 40.0 BUFx2_ASAP7_75t_R 24.5 BUFx2_ASAP7_75t_SL 16.0}
+proc pick_cell {need} {
+  foreach {cell delay} $::delay_cells {
+    if {$delay <= $need} { return $cell }
+  }
+  return ""
+}
+# A cell goes in after a gate's output, or ahead of a buffer's or a row gate's clock pin.
+proc add_delay {pin inst cell buffer_name} {
+  set box [$inst getBBox]
+  set location [list [um [$box xMin]] [um [$box yMin]]]
+  if {$pin eq "GCLK"} {
+    # The regional gates are held from repair, and let go for this one edit.
+    set net [[$inst findITerm GCLK] getNet]
+    unset_dont_touch [timer_name $inst]
+    insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net -location $location
+    set_dont_touch [timer_name $inst]
+  } else {
+    set net [[$inst findITerm $pin] getNet]
+    unset_dont_touch [get_nets [$net getName]]
+    insert_buffer -buffer_cell $cell -load_pins [list [timer_name $inst]/$pin] -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net -location $location
+  }
+}
+
+# Each round gives every early root one more cell and then times them all again.
+set tolerance 10.0
+set ::inserted 0
+proc balance {roots target tolerance} {
+  for {set round 0} {$round < 10} {incr round} {
+    set added {}
+    dict for {name root} $roots {
+      lassign $root where inst pins latest count
+      set need [expr {$target - $latest}]
+      if {$need < $tolerance} continue
+      # The first cell after a gate drives the whole tree, so it is a strong buffer.
+      if {$where eq "GCLK" && $count == 0} {
+        set cell [expr {$need >= 14.0 ? "BUFx12f_ASAP7_75t_SL" : ""}]
+      } else {
+        set cell [pick_cell $need]
+      }
+      if {$cell eq ""} continue
+      add_delay $where $inst $cell clkbuf_balance_[incr ::inserted]
+      dict set roots $name [list $where $inst $pins $latest [incr count]]
+      lappend added $name $cell
+    }
+    if {![llength $added]} break
+    estimate_parasitics -placement
+    set deltas {}
+    dict for {name root} $roots {
+      lassign $root where inst pins latest count
+      set now [latest_arrival $pins]
+      dict set roots $name [list $where $inst $pins $now $count]
+      if {[dict exists $added $name]} { dict lappend deltas [dict get $added $name] [expr {$now - $latest}] }
+    }
+    dict for {cell values} $deltas {
+      set index [lsearch -exact $::delay_cells $cell]
+      if {$index < 0} continue
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      lset ::delay_cells [expr {$index + 1}] [expr {max([lindex $::delay_cells [expr {$index + 1}]], $mean)}]
+    }
+    puts "sncp balance: round $round, [expr {[llength $added] / 2}] cells"
+  }
+  set spread {}
+  dict for {name root} $roots { lappend spread [lindex $root 3] }
+  puts [format "sncp balance: %d roots, latest arrivals %.1f to %.1f, aim %.1f" [dict size $roots] \
+    [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target]
+}
+balance $roots $target $tolerance
+
+# Leaves
+# A tree is flat to a few picoseconds, but an ingress tree spreads over 25 ps. Each leaf
+# buffer whose registers are early takes cells ahead of it in the same way.
+proc leaf_buffers {net} {
+  set found {}
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend found {*}[leaf_buffers [[$inst findITerm Y] getNet]]
+    } elseif {[$iterm isClocked] && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend pins [get_pins [timer_name $inst]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {[llength $pins] && [string match clkbuf_* [$driver getName]] && ![string match clkbuf_balance_* [$driver getName]]} {
+    lappend found [list $driver $pins]
+  }
+  return $found
+}
+set leaves {}
+dict for {name root} $roots {
+  set inst [lindex $root 1]
+  set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+  foreach leaf [leaf_buffers $net] {
+    lassign $leaf driver pins
+    dict set leaves [$driver getName] [list A $driver $pins [latest_arrival $pins] 0]
+  }
+}
+balance $leaves $target $tolerance
+puts "sncp balance: $::inserted delay cells"
+
+# SRAM clocks
+# An SRAM whose clock leads its registers by more than it needs gives the difference back to
+# skew: delay cells go in ahead of its clock buffer, down to a lead of about 50 ps at this
+# corner, which leaves 30 ps or more at the fast one.
+set least_lead 50.0
+set srams {}
+foreach entry $::sram_clocks {
+  set macro [[lindex $entry 0] getInst]
+  set clock_pin [get_pins [timer_name $macro]/clk]
+  set inputs [lsearch -all -inline -not -exact [get_pins -of_objects [get_cells [timer_name $macro]] -filter "direction == input"] $clock_pin]
+  set launch {}
+  foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+    if {[get_property $start is_register_clock]} { lappend launch $start }
+  }
+  if {![llength $launch]} continue
+  # A context SRAM is clocked through 200 um of wire, which keeps its pace at the fast corner
+  # while the cells speed up, so its lead shrinks more there and it keeps 8 ps more here.
+  set bank [expr {[[$macro getMaster] getName] eq "fakeram7_256x256"}]
+  set least [expr {$bank ? $least_lead : $least_lead + 8.0}]
+  dict set srams [timer_name $macro] [list $clock_pin $launch [[[[lindex $entry 0] getNet] getFirstOutput] getInst] $least]
+}
+proc sram_lead {clock_pin launch} {
+  set first 1e9
+  foreach start $launch { set first [expr {min($first, [get_property $start arrival_max_rise])}] }
+  expr {$first - [get_property $clock_pin arrival_max_rise]}
+}
+# A cell ahead of an SRAM buffer adds more than in a tree, so each is timed and taken back if
+# it leaves too little lead. Two strong SLVT buffers give the finer steps.
+set sram_cells [concat $::delay_cells {BUFx4f_ASAP7_75t_SL 12.0 BUFx12f_ASAP7_75t_SL 8.0}]
+dict for {name sram} $srams {
+  lassign $sram clock_pin launch buffer least
+  set lead [sram_lead $clock_pin $launch]
+  foreach {cell delay} $sram_cells {
+    while {$lead - $delay > $least} {
+      begin_trial
+      add_delay A $buffer $cell clkbuf_balance_[incr ::inserted]
+      estimate_parasitics -placement
+      set new_lead [sram_lead $clock_pin $launch]
+      if {$new_lead < $least} {
+        end_trial -undo
+        break
+      }
+      end_trial -keep
+      set lead $new_lead
+    }
+  }
+}
+dict for {name sram} $srams {
+  lassign $sram clock_pin launch buffer least
+  puts [format "sncp balance: %-42s SRAM lead %5.1f" $name [sram_lead $clock_pin $launch]]
+}
+detailed_placement
+estimate_parasitics -placement
+source $::env(SNCP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Repair on the built tree, setup first, then hold at both corners
 # The tree's buffers and nets stay as built, so that repair works on the data paths alone
 # and spends no skew on them.
-set tree_cells [lmap inst [$block getInsts] { if {![string match clkbuf_* [$inst getName]]} continue; $inst getName }]
+# The tap, SRAM and balancing buffers and the clock gates stay as built as well.
+set tree_cells {}
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkbuf_|clk_tap_|clk_sram_)} [$inst getName]]} {
+    set output Y
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    set output GCLK
+  } else continue
+  lappend tree_cells [timer_name $inst]
+  lappend tree_nets [[[$inst findITerm $output] getNet] getName]
+}
 set_dont_touch $tree_cells
-set_dont_touch [lmap name $tree_cells { [[[$block findInst $name] findITerm Y] getNet] getName }]
+set_dont_touch $tree_nets
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement

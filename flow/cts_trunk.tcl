@@ -13,7 +13,6 @@ proc um {value} { expr {$value / double($::dbu)} }
 proc dbu {value} { expr {round($value * $::dbu)} }
 
 set trunk_master [$db findMaster BUFx24_ASAP7_75t_SL]
-set leaf_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set tap_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set gate_master [$db findMaster ICGx5_ASAP7_75t_SL]
 
@@ -150,9 +149,11 @@ set channel_b [expr {([lindex $columns 2] + $bank_w + [lindex $columns 3]) / 2}]
 
 # Ungated taps
 # Every other load of the root (port registers, gate enables, reset synchronizers, the register
-# file's row gates) goes to the tap beside the nearest regional gate, so that taps and gates
-# hang at the same depth of the trunk.
+# file's row gates) goes to a tap beside the nearest regional gate, so that taps and gates
+# hang at the same depth of the trunk. The row gates get a tap of their own, so that their
+# clock pins are not balanced against the flops of the tap, which sit one gate lower.
 set taps {}
+set row_taps {}
 foreach iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal]} continue
   set inst [$iterm getInst]
@@ -168,36 +169,96 @@ foreach iterm [$root_net getITerms] {
       set best_distance $distance
     }
   }
-  dict lappend taps $best $iterm
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend row_taps $best $iterm
+  } else {
+    dict lappend taps $best $iterm
+  }
 }
 
 # Trunk
-# The first stage stands beside the root mux and drives one buffer in the middle of each
-# channel, about 210 um away. Each of these drives one leaf buffer for each gate, beside the
-# gate, and the leaf buffer drives the gate and the tap of its region. Every gate so sits
-# behind the mux and three SLVT buffers.
+# The first stage stands beside the root mux. On each side a repeater halfway along the
+# 200 um run drives the buffer in the middle of the channel, which drives one buffer for each
+# group of up to three neighbouring gates. That buffer clocks its gates and their taps, so
+# that no buffer drives more than four long branches.
 lassign [centre $root_mux] root_x root_y
 set first [add_buffer clk_trunk_root $trunk_master $root_net [list] $root_x [expr {$root_y - 2 * $row_h}]]
 set first_net [[$first findITerm Y] getNet]
-set channel_a_buffer [add_buffer clk_trunk_a $trunk_master $first_net [list] $channel_a $band_mid]
-set channel_b_buffer [add_buffer clk_trunk_b $trunk_master $first_net [list] $channel_b $band_mid]
-set leaves {}
+set trunk_buffers [list $first]
+set channel_nets {}
+foreach side {a b} channel_x [list $channel_a $channel_b] {
+  # The run goes across the north band and then down the channel.
+  set across [expr {abs($root_x - $channel_x)}]
+  set half [expr {($across + abs($root_y - $band_mid)) / 2}]
+  if {$half <= $across} {
+    set x [expr {$root_x + ($channel_x > $root_x ? $half : -$half)}]
+    set y $root_y
+  } else {
+    set x $channel_x
+    set y [expr {$root_y - ($half - $across)}]
+  }
+  set repeater [add_buffer clk_trunk_${side}_run $trunk_master $first_net [list] {*}[clear_of_macros $x $y]]
+  set channel_buffer [add_buffer clk_trunk_$side $trunk_master [[$repeater findITerm Y] getNet] [list] $channel_x $band_mid]
+  lappend trunk_buffers $repeater $channel_buffer
+  dict set channel_nets $side [[$channel_buffer findITerm Y] getNet]
+}
+
+# Gate groups
+# A gate joins a group of its channel whose first gate lies within 45 um, else it starts one.
+set groups {}
 dict for {name gate} $gates {
   lassign [centre $gate] gx gy
   set side [expr {abs($gx - $channel_a) + abs($gy - $band_mid) <= abs($gx - $channel_b) + abs($gy - $band_mid) ? "a" : "b"}]
-  set parent [expr {$side eq "a" ? $channel_a_buffer : $channel_b_buffer}]
-  # The leaf buffer stands beside the gate, on the side towards the channel's middle.
-  set channel_x [expr {$side eq "a" ? $channel_a : $channel_b}]
-  set lx [expr {$channel_x > $gx ? $gx + $gate_w + 0.5 : $gx - [um [$leaf_master getWidth]] - 0.5}]
-  set leaf [add_buffer clk_trunk_leaf_$name $leaf_master [[$parent findITerm Y] getNet] \
-    [list [$gate findITerm CLK]] $lx $gy]
-  dict set leaves $name $leaf
-  if {[dict exists $taps $name]} {
-    set tap [add_buffer clk_tap_$name $tap_master [[$leaf findITerm Y] getNet] [dict get $taps $name] $lx [expr {$gy + $row_h}]]
-    puts [format "sncp trunk: tap %-6s %4d loads" $name [llength [dict get $taps $name]]]
+  set joined 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] group_side members
+    if {$group_side ne $side || [llength $members] >= 3} continue
+    lassign [centre [dict get $gates [lindex $members 0]]] fx fy
+    if {abs($gx - $fx) + abs($gy - $fy) > 45.0} continue
+    lset groups $index [list $side [concat $members [list $name]]]
+    set joined 1
+    break
   }
+  if {!$joined} { lappend groups [list $side [list $name]] }
 }
-set trunk_buffers [concat [list $first $channel_a_buffer $channel_b_buffer] [dict values $leaves]]
+
+# Group buffers and taps
+# The group buffer stands at the middle of its gates, and each tap beside its gate. A row tap
+# stands among its row gates.
+proc middle {insts} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  clear_of_macros [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+set index 0
+foreach group $groups {
+  lassign $group side members
+  lassign [middle [lmap name $members { dict get $gates $name }]] x y
+  set pins [lmap name $members { [dict get $gates $name] findITerm CLK }]
+  set group_buffer [add_buffer clk_trunk_group_$index $trunk_master [dict get $channel_nets $side] $pins $x $y]
+  lappend trunk_buffers $group_buffer
+  set group_net [[$group_buffer findITerm Y] getNet]
+  puts [format "sncp trunk: group %d (%s) at %6.1f %6.1f" $index [join $members ,] $x $y]
+  foreach name $members {
+    lassign [centre [dict get $gates $name]] gx gy
+    if {[dict exists $taps $name]} {
+      add_buffer clk_tap_$name $tap_master $group_net [dict get $taps $name] \
+        [expr {$gx - [um [$tap_master getWidth]] - 0.5}] [expr {$gy + $row_h}]
+      puts [format "sncp trunk: tap %-6s %4d loads" $name [llength [dict get $taps $name]]]
+    }
+    if {[dict exists $row_taps $name]} {
+      set loads [dict get $row_taps $name]
+      add_buffer clk_tap_rows_$name $tap_master $group_net $loads {*}[middle [lmap iterm $loads { $iterm getInst }]]
+      puts [format "sncp trunk: row tap %-6s %4d row gates" $name [llength $loads]]
+    }
+  }
+  incr index
+}
 if {[llength [$root_net getITerms]] != 2} { error "the root net keeps [expr {[llength [$root_net getITerms]] - 1}] loads besides the trunk" }
 
 # Legal sites for the gates and the new buffers, which then stay where they are

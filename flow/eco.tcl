@@ -65,6 +65,16 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 if {$mode eq "func"} {
+  # An input whose port buffer repair took out gets it back.
+  source flow/port_buffers.tcl
+
+  # Slew and capacitance on the extracted wires. The scan enable tree is held by case
+  # analysis in both modes, so the timer would leave it out. It is freed for this step, as
+  # in placement, because its slews still count at sign-off (up to 375 ps against 320).
+  unset_case_analysis [get_ports scan_en]
+  repair_design -verbose
+  set_case_analysis 0 [get_ports scan_en]
+
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_cell_moves -verbose
 }
 # Only the ends that miss hold are padded. With a margin on every end, the shift round
