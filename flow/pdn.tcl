@@ -2,14 +2,10 @@
 #
 # The grid is sized for 3% static drop per rail (21 mV of 0.7 V), with the chip's grid feeding
 # the M7 straps from above. About 35 mW of SRAM (4 mW a bank, 1.5 mW a context SRAM) and some
-# 30 mW of logic over the 79,000 um2 core give 1.2 uA/um2 at 0.7 V on average; the
-# figures below take twice that, 2.4 uA/um2, for the densest regions.
-#   M1 and M2 rails, 28 ohm/um together, fed every 10.8 um by M5: 0.66 uA/um x 28 x 10.8^2 / 8 = 0.3 mV
-#   M5 straps of 0.12 um (3.9 ohm/um), 10.8 um apart, fed every 10.8 um by M6: 26 uA/um x 3.9 x 10.8^2 / 8 = 1.5 mV
-#   M6 straps of 0.288 um (1.3 ohm/um), 10.8 um apart, fed every 21.6 um by M7: 26 uA/um x 1.3 x 21.6^2 / 8 = 2.0 mV
-#   via stacks M2 to M6, some 50 ohm a crossing at 7 uA: 0.4 mV
-# That is about 4 mV, or 0.6%. A bank draws 5.7 mA through its M4 pins into the six M5 straps
-# of its own grid, 11 uA/um along each, which stays within the same figures.
+# 30 mW of logic over the 79,000 um2 core give 1.2 uA/um2 at 0.7 V on average. A hand estimate
+# of the straps and rails gave 0.6%, but the flow's drop analysis of the routed block found
+# 5.2% with M5 straps 10.8 um apart, worst in the strip east of the banks. With M5 straps
+# 5.4 um apart it found 2.5%.
 
 # Supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
