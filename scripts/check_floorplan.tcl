@@ -44,8 +44,10 @@ set logic 0
 set flops {}
 set banks {}
 set contexts {}
+# Fill cells of a routed layout stand in free space and do not count.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   switch -glob -- [$master getName] {
     fakeram7_256x256 { lappend banks $inst }
@@ -106,7 +108,7 @@ if {$channel_blockages || [llength $banks] != 8} {
     set area 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {[$master isBlock] || ![$inst isPlaced]} continue
+      if {[$master isBlock] || ![$inst isPlaced] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
       lassign [$inst getLocation] x y
       if {[um $x] >= $x0 && [um $x] < $x1 && [um $y] >= $band_y0 && [um $y] < $band_y1} {
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -224,7 +226,7 @@ if {$stitched} {
         set pin [[$iterm getMTerm] getName]
         if {[string match SDFH* $kind] && $pin eq "SI"} { return [list flop $inst] }
         if {[string match DLL* $kind] && $pin eq "D"} { return [list latch $inst] }
-        if {[regexp {^(BUF|HB|INV)} $kind] && $pin eq "A"} { lappend pending [[$inst findITerm Y] getNet] }
+        if {[regexp {^(BUF|HB|INV|CKINV)} $kind] && $pin eq "A"} { lappend pending [[$inst findITerm Y] getNet] }
       }
     }
     return [list none NULL]
