@@ -68,18 +68,26 @@ if {$mode eq "func"} {
   # An input whose port buffer repair took out gets it back.
   source flow/port_buffers.tcl
 
-  # Slew and capacitance on the extracted wires. The scan enable tree is held by case
-  # analysis in both modes, so the timer would leave it out. It is freed for this step, as
-  # in placement, because its slews still count at sign-off (up to 375 ps against 320).
-  unset_case_analysis [get_ports scan_en]
-  repair_design -verbose
-  set_case_analysis 0 [get_ports scan_en]
+  # Slew and capacitance on the extracted wires. The scan enable and test mode nets are
+  # held by case analysis in both modes, so the timer would leave them out. They are freed
+  # for this step, as in placement, because their slews still count at sign-off (up to 375
+  # ps against 320). Sign-off's own extraction read slews up to 30 ps above this one's, so
+  # the repair keeps a margin.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_cell_moves -verbose
 }
-# Only the ends that miss hold are padded. With a margin on every end, the shift round
-# padded the east outputs, which cost 67 ps of functional setup there.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only -skip_cell_moves -verbose
+# In the functional round every end is padded to the margin, twice the flow's, since
+# sign-off's extraction read input hold up to 10 ps below this one's. In the shift round
+# only the ends that miss hold are padded: with a margin on every end, it padded the east
+# outputs, which cost 67 ps of functional setup there.
+if {$mode eq "func"} {
+  repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}] -skip_cell_moves -verbose
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only -skip_cell_moves -verbose
+}
 detailed_placement
 foreach inst $fixed { $inst setPlacementStatus PLACED }
 check_placement -verbose
