@@ -113,30 +113,32 @@ Architecture review
      - The GDS merge stops on the own context SRAM view, which has no layout.
      - minor
      - The flow's empty-GDS allowance names it.
-     - first GDS
+     - first GDS, route-48b: the merge passed
    * - R14
      - The comparator and arbiter gate runs with one ODU provisioned as with 80.
      - minor
      - It opens in the time slices of enabled ODUs.
-     - gate activity of ``workload`` with one ODU enabled
+     - ``make gates``: open 23.4% of cycles with one ODU, bound 25.4%
    * - R15
      - The trunk to the south-west gate crosses 170 um of banks and misses 180 ps with
        RVT buffers.
      - minor
      - SLVT trunk buffers and gates, wide M7 over the banks, short branches lengthened
        with wire.
-     - gate arrival report at SS and FF
+     - clock report of route-48f: gates at 232.6 to 262.4 ps (SS), 164.2 to 189.8 ps
+       (FF); the window of 29.8 ps at SS still misses 25
    * - R16
      - The early SRAM clock shrinks at FF and covered the banks only.
      - minor
      - At least 30 ps at FF on all ten SRAMs, RVT macro pin registers, macro clock pins
        counted in the skew.
-     - FF hold at the macro pins, skew report
+     - clock report of route-48f: SRAM leads 32.4 to 46.8 ps at FF; skew with macro
+       pins 101.3 ps at SS, still over 80
    * - R17
      - The register file sits behind no gate, leaving the gated share near 84%.
      - minor
      - Its row write enables drive gates of their own.
-     - gated-share report
+     - clock report of route-48f: 93.4% gated
 
 Review of the specification
 ===========================

@@ -19,3 +19,13 @@ cts-48s3,2026-12-20,d857d5d,48,clock tree,-63.8,-0.920,4.0,-,-,-,-
 cts-48s4,2026-12-20,d857d5d,48,clock tree,-66.9,-1.151,1.2,-,-,-,-
 cts-48s5,2026-12-20,d857d5d,48,clock tree,-61.8,-0.190,10.1,-,-,-,-
 cts-48s6,2026-12-20,d857d5d,48,clock tree,-61.8,-0.190,10.1,-,-,-,-
+route-48a,2026-12-20,d857d5d,48,detailed routing,-,-,-,0,38 (abutting banks),-,-
+route-48b,2026-12-20,2db880d,48,final (GDS),-30.5,-,-,0,0,-,-
+signoff-48b,2026-12-20,2db880d,48,sign-off (stopped in the exception audit),-38.2,-0.897,-1.0,0,0 (drc passed),-,-
+route-48c,2026-12-20,b681b69,48,final (GDS),1.2,0.0,7.2,0,0,-,-
+route-48d,2026-12-20,103835d,48,ECO and final (GDS),3.4,0.0,4.5,0,0,-,-
+signoff-48d,2026-12-21,eae669e,48,sign-off (stopped in the exception audit),1.6,0.0,1.2,0,0 (drc passed),-,-
+route-48f,2026-12-21,1090283,48,ECO and final (GDS),35.2,0.0,7.4,0,0,20031,138214
+signoff-48f,2026-12-21,1090283,48,sign-off (whole run),48.1,0.0,-2.1,0,0 (drc passed),-,-
+route-48g,2026-12-21,38dd8ff,48,ECO and final (GDS),30.9,0.0,18.4,0,0,-,-
+signoff-48g,2026-12-21,38dd8ff,48,"sign-off, parasitics, slack, electrical, routing, antenna and equivalence only",34.2,0.0,-0.05,0,-,-,-

@@ -9,56 +9,81 @@ multiframe boundary without losing or repeating a word. The egress mapper reads 
 selected stream one word a cycle. The design is one flat level in ASAP7 at 1.0625 GHz
 (941 ps) with ten SRAM macros.
 
-![Placed layout](runs/placed.png)
+![Routed layout, signal wires without the power grid](runs/routed.png)
 
-The block is **not signed off**. The layout has reached placement and a first clock tree;
-routing, GDS and the full sign-off run are still open (see below).
+The block is **not signed off**. The layout is routed to GDS with scan, the clock trunk
+and an ECO stage, and the whole sign-off run has been made on it in both modes
+(signoff-48f, layout of commit 1090283). It ended **SIGNOFF FAIL**: it ran with the
+pending list of the placement stage, whose rows for checks that now pass fail as rows
+with nothing under them. The checks themselves missed only on one hold end, by 0.2 ps
+(functional) and 2.1 ps (shift), and on two slews. The project's clock report misses the
+specification's insertion, skew and gate window (see below). The pending list now holds
+only the misses.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs/runs.csv lists every run; the
-RTL of each is named by its commit).
+Figures come from the runs named in the last column; runs/runs.csv lists every run with
+the commit of its RTL and flow. Route-48f is the layout of commit 1090283, signoff-48f
+its whole sign-off run, and route-48g the same layout after the ECO of commit 38dd8ff,
+on which only the timing, electrical, routing, antenna and equivalence checks were run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1,000 words per 1,000 cycles on each stream and at egress | 1,000 | bench `workload`, commit d857d5d |
-| Egress latency | at most 8 cycles | 7 | bench `workload` |
-| Testbench | every run passes | 12 of 12 runs and the four-state run; 9 of 9 model cases | `make bench`, d857d5d |
-| Coverage | 90% of lines and branches | 99.05% of lines, 97.04% of branches | `signoff --only coverage`, b4503e4 |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 16 of 20 | `make test`, 2e49e01 |
-| Cells | about 48,000 (NUM_ODU 48 to 80) | 103,656 at NUM_ODU = 48 (124,111 at 80) | synthesis of d857d5d |
-| Setup at SS, 941 ps, 5% OCV, 28 ps | slack >= 0 | +9.5 ps after placement and repair, ideal clocks; -61.8 ps after the clock tree | place-48-final; cts-48s6 |
-| Hold at FF | slack >= 0 | -5.1 ps before the tree; +10.1 ps after it | place-48-final; cts-48s6 |
-| clk_core insertion | <= 350 ps | 446 ps (estimated parasitics) | cts-48s6 |
-| clk_core skew | <= 80 ps | 193 ps (estimated parasitics) | cts-48s6 |
-| Gate window (twelve regional gates) | <= 25 ps | 17.9 ps | cts-48s6 |
-| Gated clk_core flops | >= 85% | 94.5% | cts-48s6 |
-| SLVT cells | <= 35% | 10.4% | cts-48s6 |
-| Utilization | 53% at the floorplan | 57.0% after repair, core 227.7 x 319.7 um (1.40:1) | place-48-final |
-| Static IR drop | <= 3% per rail | not measured yet | |
-| Routing layers | M1 to M7 | not routed yet | |
+| Throughput | 1,000 words per 1,000 cycles on each stream and at egress | 1,000 | bench `workload`, signoff-48f |
+| Egress latency | at most 8 cycles | 7 | bench `workload`, signoff-48f |
+| Testbench | every run passes | 12 of 12 runs, the four-state run and 9 of 9 model cases | signoff-48f |
+| Coverage | 90% of lines and branches | 100% of lines, 99.9% of branches (four exclusions) | signoff-48f |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 16 of 20 | signoff-48f |
+| Cells | about 48,000 (NUM_ODU 48 to 80) | 104,191 from synthesis at NUM_ODU = 48 | synthesis of 1aaa859 |
+| Setup, 941 ps, 5% OCV, 28 ps | slack >= 0 in both modes, SS/TT/FF | +48.1 ps (functional, SS) | signoff-48f |
+| Hold | slack >= 0 in both modes, SS/TT/FF | -0.2 ps (functional, FF), -2.1 ps (shift, FF); route-48g: functional met, shift -0.05 ps at FF | signoff-48f, route-48g |
+| Slew | Liberty's 320 ps | 349 ps on a buffer of a west data input, 327 ps on a gate's test enable; route-48g: 349 ps on the first, the second mended | signoff-48f, route-48g |
+| clk_core insertion | <= 350 ps | 483.2 ps at SS, 341.1 ps at FF | route-48f, clock report |
+| clk_core skew | <= 80 ps | 101.3 ps at SS, 91.2 ps at FF | route-48f, clock report |
+| Gate window (twelve regional gates) | <= 25 ps | 29.8 ps at SS, 25.6 ps at FF | route-48f, clock report |
+| SRAM clock lead at FF | >= 30 ps | 32.4 to 46.8 ps | route-48f, clock report |
+| Gated clk_core flops | >= 85% | 93.4% | route-48f, clock report |
+| SLVT cells | <= 35% | 10.6% | route-48f, clock report |
+| Static IR drop | <= 3% per rail | 1.82% VDD, 1.90% VSS at 111 mW | signoff-48f |
+| Routing | M1 to M7, DRC and LVS clean | M2 to M7, no routing violation, DRC and LVS pass | signoff-48f |
+| Scan | 16 chains, shift through every chain | 16 chains, 22,851 flops, shift passes | route-48f, scan shift |
+| Reset | no control output unknown after reset | passes on the RTL and the final netlist | route-48f, X check |
+| Outline | 53% at the floorplan | core 227.7 x 319.7 um (1.40:1), 59.6% after routing | route-48f, floorplan check |
 
-Timing figures rest on the SRAMs' typical-only views, derated by 10%, and before routing
-on estimated parasitics, so they are estimates.
+Timing rests on the SRAMs' typical-only views, derated by 10%. The clock report takes
+sign-off's extraction of each corner; the flow's own extraction read a gate window of
+21.0 ps on the same layout.
 
 ## What is closed and what is open
 
-Figures above come from the RTL of commit d857d5d; the clock tree's come from run
-cts-48s6 of the scripts of commit ba8b7a7 on that placement (runs/cts-48-study.rst). Closed: the specification, interface and
-review table (doc/), the Murphi models (`make model`), the RTL at full size, the
-self-checking testbench and reference model, the bench of the model counterexamples, the constraints for both modes, synthesis,
-floorplan, pins, power grid, scan swap and stitching, placement with repair, and CI
-through global placement with equivalence and early sign-off.
+Closed: the specification, interface and review table (doc/), the Murphi models
+(`make model`), the RTL at full size, the testbench with its reference model, the bench
+of the model counterexamples and the gate activity run (`make gates`), the constraints of
+both modes, synthesis, floorplan, pins, power grid, scan, placement, the clock trunk and
+trees, routing, the ECO stage and the GDS (`make final`), and the project's own checks on
+the routed layout. CI runs the sign-off of sources, bench, coverage and mutants, the
+layout through placement, equivalence, early sign-off and the floorplan check.
 
-Open, each listed with its figure in `signoff/pending`:
+The RTL is frozen at commit 1aaa859: later changes need a reason from a report, a review
+or a failing test, written in their commit.
 
+Open, each with its figure in `signoff/pending`:
+
+- The clock tree misses the specification's insertion (483 against 350 ps at SS), skew
+  (101 against 80 ps) and gate window (29.8 against 25 ps at SS). The flops behind each
+  ingress gate lie over the whole core.
+- Signoff-48f missed hold on one east input by 0.2 ps (functional) and 2.1 ps (shift),
+  and slew on two pins by up to 29 ps. The ECO of commit 38dd8ff pads and repairs them
+  with margins (route-48g); the whole sign-off run has not been made on that layout.
 - A pair a multiple of 256 frames apart is found only while its copies are within one
   frame of each other modulo 256 frames.
-- Routing, GDS and a whole `signoff run` in both modes; the clock tree's figures are from
-  the first tree only.
 - The cell count is about twice the plan, because per-ODU state lives in flops behind
   80:1 multiplexers. The locked `cells` figure (96,000, called twice the plan) is read by
   the sign-off command as the planned size; the row `cell_ceiling` says so.
+- Seven mutants survive (the mutant check passes at 27 of 30 and 16 of 20), the bench
+  runs boundary powers 0 to 2 only, and the hold-off and wait-to-restore timers count
+  sweeps, which are shorter when fewer ODUs are enabled.
+- CI takes about 30 minutes against the 20-minute aim.
 
 ## Layout of the repository
 
@@ -69,9 +94,9 @@ Open, each listed with its figure in `signoff/pending`:
 | `model/` | Murphi models of the slot-buffer protocol and the context pipeline |
 | `macros/` | the generator and abstract views of the 128 x 64 context SRAM |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | floorplan, pins, power grid, scan, clock trunk and repair scripts for OpenROAD-flow-scripts |
+| `flow/` | floorplan, pins, power grid, scan, clock trunk, repair, ECO and report scripts for OpenROAD-flow-scripts |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `scripts/` | the project's own checks: floorplan, clock report, X-check, scan shift |
+| `scripts/` | the project's own checks: floorplan, clock report, X check, scan shift |
 | `doc/` | specification, interface, design review |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | every call of the team's tools, with their versions (see `tools/README.rst`) |
@@ -84,15 +109,23 @@ platform, Verilator, Yosys, KLayout, and the sign-off command `signoff`, which i
 project's sign-off. Only its verdict SIGNOFF PASS signs the block off.
 
     make                # synthesis, placement, picture, checks, early sign-off, equivalence
+    make final          # clock tree, routing, ECO, fill and GDS (about 30 minutes from scratch)
     make bench          # every testbench run
+    make gates          # clock-gate activity with one ODU provisioned, and its failing case
     make model          # the Murphi models (outside CI, needs the rumur package)
-    make signoff        # the sign-off run
+    make signoff        # GDS, the whole sign-off run, then the project's checks on the layout
+
+`make signoff` runs `signoff run signoff/sncp.toml` (every check, both modes, SS, TT and
+FF), then the clock report on the final layout with sign-off's extraction of each
+corner, the reset X check on the RTL and the final netlist, the scan shift simulation and
+the floorplan check. The sign-off run alone takes about two and a half hours on 15
+cores, most of it in the audit of the timing exceptions.
 
 The test command, which `.ci/run` runs:
 
     make test
 
-It runs `signoff run signoff/sncp.toml --only lock,design,bench,mutants`, the layout
+It runs `signoff run signoff/sncp.toml --only lock,design,bench,coverage,mutants`, the layout
 through detailed placement (which stops on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro, an unconnected supply or a placement that will not
 route), equivalence of the placed netlist with the RTL, `signoff run --early` on the
