@@ -171,8 +171,11 @@ hold). Its partial sign-off run (parasitics, slack, electrical, routing, antenna
 equivalence) passes every functional slack item (setup +34.2 ps at SS, hold +13.4 ps at
 FF). Shift hold misses by 0.05 ps at FF on
 ``scan_in[12]`` to ``u_ingress_p.r_q[60]/SI``, the gate's test enable is mended, and the
-349 ps slew on ``rebuffer2115/A`` stays: that wire runs from ``p_data[24]`` to its pin
-register, and the ECO's slew repair did not take it up.
+349 ps slew on ``rebuffer2115/A`` stays: that wire runs 180 um from ``p_data[24]`` to its
+pin register, and the ECO's slew repair did not take it up. The placer put 127 of the
+protect stream's 137 pin registers north of the bank band, though its pins stand south
+of it, so the specification's rule that pin registers stand at the pins holds only for
+the working stream. Placing them by script beside their pins is the next step.
 
 What is still open
 ------------------
