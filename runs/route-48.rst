@@ -161,9 +161,18 @@ VSS at 111 mW. It missed::
   fail slew/func/SS: 2 pins over; worst rebuffer2115/A 0.3494 ns (at most 0.32),
        u_clocks.u_gate_bank5.g_slvt.u_icg/SE 0.3273 ns
 
-The run was made with the pending list of the placement stage, whose rows for checks
-that now pass (placement, grid, routing and the others) each fail as a row with nothing
-under it, so its verdict is SIGNOFF FAIL. The pending list now holds only the misses.
+The sdc, constrained, exceptions and clocks checks share one audit of the constraints,
+which ran out of its 60-minute time-out at 350 of 532 ports, so these four were not
+judged::
+
+  ERROR sdc          0 of 1 items passed, 5779 s
+        error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+
+The configuration now sets a patience of 6. The record check found no recorded run, since
+none has been made with ``--record``. The run was made with the pending list of the
+placement stage, whose rows for checks that now pass (placement, grid, routing and the
+others) each fail as a row with nothing under it, so its verdict is SIGNOFF FAIL. The
+pending list now holds only the misses.
 
 The ECO of commit 38dd8ff pads every functional end to 20 ps and repairs slew with a
 margin of 20% with the test nets freed (route-48g, flow report +30.9 ps setup, +18.4 ps

@@ -1,6 +1,10 @@
 include = "signoff/sncp.limits.toml"
 design = "design.json"
 
+# The timing audit of the exceptions takes about 100 minutes on this layout, past the
+# 60 minutes that a patience of 3 allows.
+patience = 6
+
 [files]
 synth = "build/flow/synth/sncp.v"
 def = "build/flow/orfs/results/asap7/sncp/eco/6_final.def"

@@ -16,9 +16,13 @@ and an ECO stage, and the whole sign-off run has been made on it in both modes
 (signoff-48f, layout of commit 1090283). It ended **SIGNOFF FAIL**: it ran with the
 pending list of the placement stage, whose rows for checks that now pass fail as rows
 with nothing under them. The checks themselves missed only on one hold end, by 0.2 ps
-(functional) and 2.1 ps (shift), and on two slews. The project's clock report misses the
-specification's insertion, skew and gate window (see below). The pending list now holds
-only the misses.
+(functional) and 2.1 ps (shift), and on two slews. The sdc, constrained, exceptions and
+clocks checks were not judged: the timing audit that they share ran out of its 60-minute
+time-out, and the configuration now allows it 120 (the early sign-off in CI passes the
+first three on the placed layout). The record check found no recorded run yet. The
+project's clock report misses the specification's insertion, skew and gate window (see
+below). The pending list now holds only the misses. Excerpts of both sign-off runs'
+reports are in runs/.
 
 ## Targets and results
 
