@@ -78,16 +78,23 @@ Open, each with its figure in `signoff/pending`:
   ingress gate lie over the whole core.
 - Signoff-48f missed hold on one east input by 0.2 ps (functional) and 2.1 ps (shift),
   and slew on two pins by up to 29 ps. The ECO of commit 38dd8ff pads and repairs them
-  with margins (route-48g); the whole sign-off run has not been made on that layout.
+  with margins (route-48g), which leaves 0.05 ps of shift hold and one slew of 349 ps;
+  the whole sign-off run has not been made on that layout.
+- The placer put 127 of the protect stream's 137 pin registers north of the bank band,
+  though its pins stand south of it; that 180 um wire carries the remaining slew. Placing
+  the pin registers beside their pins by script is the next step.
+- The sdc, constrained, exceptions and clocks checks have not been judged on a routed
+  layout, and no run has been recorded for the record check.
 - A pair a multiple of 256 frames apart is found only while its copies are within one
   frame of each other modulo 256 frames.
 - The cell count is about twice the plan, because per-ODU state lives in flops behind
   80:1 multiplexers. The locked `cells` figure (96,000, called twice the plan) is read by
   the sign-off command as the planned size; the row `cell_ceiling` says so.
-- Seven mutants survive (the mutant check passes at 27 of 30 and 16 of 20), the bench
-  runs boundary powers 0 to 2 only, and the hold-off and wait-to-restore timers count
-  sweeps, which are shorter when fewer ODUs are enabled.
-- CI takes about 30 minutes against the 20-minute aim.
+- Seven mutants survive (the mutant check passes at 27 of 30 and 16 of 20), one coverage
+  exclusion covers reachable code, the bench runs boundary powers 0 to 2 only, and the
+  hold-off and wait-to-restore timers count sweeps, which are shorter when fewer ODUs are
+  enabled.
+- CI takes 27 minutes against the 20-minute aim.
 
 ## Layout of the repository
 
