@@ -989,6 +989,16 @@ to FF while wire delay stays, so a branch balanced by extra buffers at SS is off
 We give all branches the same number of stages and lengthen the short ones with wire,
 so the window holds at both corners.
 
+As built, the trunk has a repeater halfway along each 200 um run from the root to the
+middle of a pin channel, and the channel buffer drives one buffer for each group of up to
+three neighbouring gates, which also drives their taps. The register file's row gates
+hang on taps of their own. After the tree builder, delay cells bring every early tree up
+to about 8 ps short of the latest one, and SRAM clocks with spare lead give it back. The
+latest tree is the protect ingress's, because the placer spreads that unit's flops over
+the whole core, so insertion on the routed layout is about 480 ps at SS against the
+budget's 325, and skew about 100 ps (run route-48f). Holding each unit's flops near its
+gate is the open part of this plan.
+
 Gating
 ------
 
