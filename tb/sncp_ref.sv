@@ -127,6 +127,7 @@ package sncp_ref;
     int shift[2][NUM_ODU];
     int mode[2][NUM_ODU];
     int last_sent[2][NUM_ODU];
+    longint sent_at[2][NUM_ODU];
     bit any_sent[2][NUM_ODU];
 
     // single bit errors in marker words: two marker word numbers per copy
@@ -188,6 +189,7 @@ package sncp_ref;
           shift[side][o] = 0;
           mode[side][o] = MODE_ON;
           last_sent[side][o] = 0;
+          sent_at[side][o] = 0;
           any_sent[side][o] = 0;
           flip_word[side][o][0] = -1;
           flip_word[side][o][1] = -1;
@@ -330,6 +332,7 @@ package sncp_ref;
         flips_sent[side][o]++;
       end
       last_sent[side][o] = word;
+      sent_at[side][o] = now;
       any_sent[side][o] = 1;
     endfunction
 
@@ -575,10 +578,16 @@ package sncp_ref;
       return d > cycle / 2 ? d - cycle : d;
     endfunction
 
-    // A far pair reads as long; otherwise only the measured delay counts
+    // A far pair reads as long; otherwise the measured delay counts, and a reading
+    // at the limit is long when the lag copy sent the latest word
     function bit pair_long(input int o);
       int d;
+      int lag;
       d = measured_delay(o);
+      lag = d > 0 ? SIDE_P : SIDE_W;
+      if ((d < 0 ? -d : d) == LONG_LIMIT * odu_slots[o] && sent_at[lag][o] > sent_at[1 - lag][o]) begin
+        return 1;
+      end
       return far[o] || (d < 0 ? -d : d) > LONG_LIMIT * odu_slots[o];
     endfunction
 

@@ -951,17 +951,68 @@ module sncp_tb;
     switch_round(one, 1, "SF shorter than the debounce");
     defects(0, 1, 0, 0, 0);
     switch_round(one, 1, "SF longer than the debounce");
+
+    // tick length in sweeps: one tick of TICK = 7 is eight sweeps, so it outlasts
+    // a wait-to-restore of three ticks of a single sweep each
+    reg_write(A_DEBOUNCE, '0);
+    reg_write(A_TICK, '0);
+    defects(0, 0, 0, 0, 0);
+    t_clear = cyc;
+    t_revert_a = -1;
+    while (t_revert_a < 0 && cyc - t_clear < 30000) begin
+      status(0, value);
+      if (value[1] || !value[0]) begin
+        t_revert_a = cyc;
+      end
+    end
+    $display("NOTE switch: WTR of 3 ticks at TICK 0 took %0d cycles", t_revert_a - t_clear);
+    if (tick <= t_revert_a - t_clear) begin
+      model.fail($sformatf("a tick of 8 sweeps took %0d cycles, no longer than a WTR of 3 single-sweep ticks (%0d)", tick,
+                           t_revert_a - t_clear));
+    end
+    switch_round(one, 1, "SF cleared at TICK 0");
   endtask
 
   // Pairs at 49 ring words (hitless) and 50 (long, switched with a hit)
   task automatic test_delay();
-    int list[$] = '{0, 1};
+    int list[$] = '{0, 1, 2};
+    logic [31:0] value;
+    longint start;
+    phase[SIDE_P] = 1;
     traffic(0, 16, 3, 0, 49);
     traffic(1, 16, 7, 0, LONG_LIMIT + 1);
+    traffic(2, 16, 11, 49, 0);
     map_slots(0, '{5});
     map_slots(1, '{6});
+    map_slots(2, '{7});
     enable(0, 0, 0, 0, 0);
     enable(1, 0, 0, 0, 0);
+    enable(2, 0, 0, 0, 0);
+
+    // Working lags ODU 2 by 49 rounds and one cycle, so it reads 49 rounds with
+    // working's word the latest for all but one cycle of each round: long at every
+    // visit, never hitless.
+    start = cyc;
+    value = '0;
+    while (!value[2] && cyc - start < 60000) begin
+      status(2, value);
+    end
+    model.mode[SIDE_P][2] = MODE_ON;
+    staged_side[2] = -1;
+    while (!(value[2] && value[3]) && cyc - start < 60000) begin
+      status(2, value);
+      if (value[4]) begin
+        model.fail($sformatf("ODU 2: pair 49 rounds and one cycle apart reported hitless (status %h)", value));
+      end
+    end
+    start = cyc;
+    while (cyc - start < 3000) begin
+      status(2, value);
+      if (value[4] || !value[5]) begin
+        model.fail($sformatf("ODU 2: pair 49 rounds and one cycle apart not long (status %h)", value));
+        break;
+      end
+    end
     settle(list, 60000);
     onto_working(list);
     foreach (list[i]) begin
@@ -969,9 +1020,11 @@ module sncp_tb;
     end
     command(0, CMD_FS_P);
     command(1, CMD_FS_P);
+    command(2, CMD_FS_P);
     switch_round(list, 1, "FS-P at the delay limit");
     command(0, CMD_FS_W);
     command(1, CMD_FS_W);
+    command(2, CMD_FS_W);
     switch_round(list, 1, "FS-W at the delay limit");
   endtask
 
@@ -1784,7 +1837,7 @@ module sncp_tb;
 
   // A later copy joining behind a live reader, and slot maps of a live ODU
   task automatic test_join();
-    int list[$] = '{0, 1};
+    int list[$] = '{15, 1};
     int one[$] = '{1};
     int expected[2] = '{10, 24};
     bit done[2];
@@ -1792,13 +1845,13 @@ module sncp_tb;
     longint start;
     staging = 0;
     model.strict_load = 1;
-    traffic(0, 16, 70, 0, 10);
-    traffic(1, 16, 80, 0, 3);
-    model.mode[SIDE_P][0] = MODE_OFF;
+    traffic(15, 16, 70, 0, 10);
+    traffic(1, 128, 80, 0, 3);
+    model.mode[SIDE_P][15] = MODE_OFF;
     model.mode[SIDE_P][1] = MODE_OFF;
-    map_slots(0, '{10});
+    map_slots(15, '{10});
     map_slots(1, '{16, 17, 18, 19, 20, 21, 22, 23});
-    enable(0, 0, 0, 0, 0);
+    enable(15, 0, 0, 0, 0);
     enable(1, 0, 0, 0, 0);
     settle(list, 20000, 0, REQ_SF);
 
@@ -1844,7 +1897,7 @@ module sncp_tb;
     // slot map writes on a live ODU are refused; after disable they land
     reg_write(A_SLOT_MAP + 16'(40), {24'd0, 1'b1, 7'd1});
     reg_write(A_SLOT_MAP + 16'(16), 32'h0);
-    reg_write(A_SLOT_MAP + 16'(41), {24'd0, 1'b1, 7'd0});
+    reg_write(A_SLOT_MAP + 16'(41), {24'd0, 1'b1, 7'd15});
     reg_read(A_SLOT_MAP + 16'(40), value);
     reg_read(A_SLOT_MAP + 16'(16), value);
     disable_odu(1);
