@@ -90,8 +90,9 @@ Open, each with its figure in `signoff/pending`:
 - The cell count is about twice the plan, because per-ODU state lives in flops behind
   80:1 multiplexers. The locked `cells` figure (96,000, called twice the plan) is read by
   the sign-off command as the planned size; the row `cell_ceiling` says so.
-- Seven mutants survived signoff-48f (the check passed at 27 of 30 and 16 of 20). Four
-  now have tests that catch them, one changes only power, and two still survive. One coverage
+- Seven mutants survived signoff-48f (the check passed at 27 of 30 and 16 of 20). With
+  the new tests five survive in CI's mutant check (27 of 30, 18 of 20): one changes only
+  power, and the tests for two do not yet catch them as the check applies them. One coverage
   exclusion covers reachable code, the bench runs boundary powers 0 to 2 only, and the
   hold-off and wait-to-restore timers count sweeps, which are shorter when fewer ODUs are
   enabled.
