@@ -96,7 +96,7 @@ Open, each with its figure in `signoff/pending`:
   exclusion covers reachable code, the bench runs boundary powers 0 to 2 only, and the
   hold-off and wait-to-restore timers count sweeps, which are shorter when fewer ODUs are
   enabled.
-- CI took 19 and 27 minutes in two runs against the 20-minute aim.
+- CI took 19 to 27 minutes in three runs against the 20-minute aim.
 
 ## Layout of the repository
 
