@@ -31,10 +31,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The outline holds macros and cells at 53% and is 1.4 times as tall as it is wide.
-# floorplan.tcl works the outline out again from the netlist and places the macros.
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 1.4
+# The outline is frozen: the core held the synthesized cells and the macros at 53% when the
+# RTL was frozen, 1.40 times as tall as it is wide, inside a margin of 2.16 um.
+export SNCP_CORE_WIDTH = 227.664
+export SNCP_CORE_HEIGHT = 319.680
 export CORE_MARGIN = 2
 export FOOTPRINT_TCL = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl

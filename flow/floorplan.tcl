@@ -39,11 +39,10 @@ set macro_area [expr {8 * $bank_w * $bank_h + 2 * $context_w * $context_h}]
 # so that rows, tracks and macro pins line up from the die's corner.
 set x_grid 0.432
 set y_grid 2.16
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_w [snap_up [expr {sqrt($core_area / $aspect)}] $x_grid]
-set core_h [snap_up [expr {$core_area / $core_w}] $y_grid]
+# The outline is frozen with the RTL at the size that 53% utilization of the first full
+# synthesis gave, so later netlists fill the same core.
+set core_w $::env(SNCP_CORE_WIDTH)
+set core_h $::env(SNCP_CORE_HEIGHT)
 set margin [snap_up $::env(CORE_MARGIN) $y_grid]
 set core_x [snap_up $margin $x_grid]
 set core_y $margin

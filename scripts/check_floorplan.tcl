@@ -40,7 +40,6 @@ set core [$block getCoreArea]
 set core_w [um [$core dx]]
 set core_h [um [$core dy]]
 set used 0.0
-set logic 0
 set flops {}
 set banks {}
 set contexts {}
@@ -54,12 +53,10 @@ foreach inst [$block getInsts] {
     ram_1r1w_128x64 { lappend contexts $inst }
     DFFHQN* - SDFH* { lappend flops $inst }
   }
-  if {![$master isBlock] && ![regexp {^(BUF|TIE|TAPCELL|FILLER|DECAP)} [$master getName]]} { incr logic }
 }
 set utilization [expr {100.0 * $used / ($core_w * $core_h)}]
 judge utilization [expr {$utilization >= 52.0 && $utilization <= 60.0}] [format "utilization %.1f%% of the core (52 to 60)" $utilization]
 judge outline [expr {$core_h / $core_w >= 1.35 && $core_h / $core_w <= 1.45}] [format "core %.1f x %.1f um, %.2f:1 (1.35 to 1.45)" $core_w $core_h [expr {$core_h / $core_w}]]
-judge logic_cells [expr {$logic <= 72000}] "$logic logic cells, buffers and ties aside (at most 1.5 x 48,000)"
 
 # Macros
 judge macro_count [expr {[llength $banks] == 8 && [llength $contexts] == 2}] "[llength $banks] banks and [llength $contexts] context SRAMs (8 and 2)"

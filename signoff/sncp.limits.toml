@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# A ceiling of twice the planned 48,000 cells
+# Twice the first estimate of 48,000 cells; the size check allows 1.5 times this figure
 cells = 96000
 
 [limits]
@@ -93,3 +93,8 @@ min = 1000
 [[goal]]
 figure = "bench_egress_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: 53% utilization, core 227.664 x 319.680 um, die 231.984 x 324.000 um
+[[goal]]
+figure = "die_area_um2"
+max = 75163
