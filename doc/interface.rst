@@ -437,133 +437,282 @@ walks the 80 slots before it completes.
 Register map
 ------------
 
-Addresses are word addresses. Bits not listed read as 0 and ignore writes. Counters
-saturate, and a write of any value to a counter register clears it.
+Every register is 32 bits wide at a word address. The upper byte of an address selects a
+page, and the lower byte the register or the slot or ODU index within the page. Reset
+values are those after a core reset, and a cfg reset leaves every register as it is. Bits
+that are not listed read as 0 and ignore writes.
+
+.. list-table:: Access types
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Access
+     - Behaviour
+   * - RW
+     - Read and write. A read returns the value last written.
+   * - RW/H
+     - Read and write, and the block can also change the value. A read returns the value
+       in force.
+   * - RO
+     - Read only. A write ends in ``cfg_err``.
+   * - R/WC
+     - A read returns the count, and a write of any value clears every count of the
+       register. A count stops at its largest value (0xFFFF, or 0xFF in ``ODU_COUNT``) and
+       never wraps.
 
 .. list-table:: Global registers
    :header-rows: 1
-   :widths: 11 13 8 15 53
+   :widths: 10 13 9 8 12 48
 
    * - Address
-     - Name
+     - Register
+     - Bits
      - Access
      - Reset
-     - Fields
+     - Meaning
    * - 0x0000
      - ``ID``
+     - [31:0]
      - RO
      - 0x534E4350
-     - [31:0] block identifier
+     - block identifier ("SNCP" in ASCII)
    * - 0x0001
      - ``CONFIG``
+     - [7:0]
      - RO
-     - 0x00335030
-     - [7:0] ``NUM_ODU`` (48), [15:8] slots (80), [23:16] ring words
-       (51)
+     - 0x30
+     - ``NUM_ODU``, the number of ODU contexts (48 in this build)
+   * -
+     -
+     - [15:8]
+     - RO
+     - 0x50
+     - slots (80)
+   * -
+     -
+     - [23:16]
+     - RO
+     - 0x33
+     - ring words per slot (51)
    * - 0x0002
      - ``STATUS``
+     - [0]
      - RO
-     - 0x00000001
-     - [0] core ready (a read while not ready ends in ``cfg_err``, so it reads 1)
+     - 1
+     - core ready. A read while the core is not ready ends in ``cfg_err``, so a read that
+       completes always returns 1.
    * - 0x0003
      - ``TICK``
+     - [15:0]
      - RW
      - 0
-     - [15:0] comparator sweeps per timer tick, minus one
+     - comparator sweeps per timer tick, minus one
    * - 0x0004
      - ``DEBOUNCE``
+     - [3:0]
      - RW
      - 0
-     - [3:0] SF visits, [7:4] SD visits (0 acts at once)
+     - SF debounce in visits of the ODU. A filtered SF takes a new raw value at the visit
+       that finds the two different for the N-th time in a row, and 0 and 1 both take it
+       at the first such visit.
+   * -
+     -
+     - [7:4]
+     - RW
+     - 0
+     - SD debounce, in the same way
    * - 0x0008
      - ``W_DROP``
-     - RW
+     - [15:0]
+     - R/WC
      - 0
-     - [15:0] working words refused (calendar, slot range), [31:16] working words of
-       unmapped slots or disabled ODUs
+     - working words refused because they broke the calendar rule or named a slot of 80
+       or more
+   * -
+     -
+     - [31:16]
+     - R/WC
+     - 0
+     - working words of unmapped slots or of disabled ODUs
    * - 0x0009
      - ``P_DROP``
-     - RW
+     - [15:0], [31:16]
+     - R/WC
      - 0
-     - the same for protect
+     - the same two counts for protect
    * - 0x000A
      - ``EG_DROP``
-     - RW
+     - [15:0]
+     - R/WC
      - 0
-     - [15:0] requests that broke the calendar or named a slot of 80 or more
+     - egress requests that broke the calendar rule or named a slot of 80 or more
    * - 0x000B
      - ``EG_EMPTY``
-     - RW
+     - [15:0]
+     - R/WC
      - 0
-     - [15:0] empty answers
+     - empty answers, those counted in ``EG_DROP`` included
+
+Words and requests that arrive while the core is not ready are not counted.
 
 .. list-table:: Slot and ODU registers (``s`` < 80, ``o`` < ``NUM_ODU``)
    :header-rows: 1
-   :widths: 11 15 8 8 58
+   :widths: 10 15 9 8 8 50
 
    * - Address
-     - Name
+     - Register
+     - Bits
      - Access
      - Reset
-     - Fields
+     - Meaning
    * - 0x0100 + s
      - ``SLOT_MAP[s]``
+     - [6:0]
      - RW
      - 0
-     - [7] valid, [6:0] ODU carried in slot ``s``
+     - ODU carried in slot ``s``. With [7] clear any value is stored and read back.
+   * -
+     -
+     - [7]
+     - RW
+     - 0
+     - valid. A write with [7] set and [6:0] at or above ``NUM_ODU`` ends in
+       ``cfg_err``.
    * - 0x0200 + o
      - ``ODU_CFG[o]``
+     - [0]
      - RW
      - 0
-     - [0] enable, [1] revertive, [5:2] boundary power ``bpow`` (0 to 6), [15:8] hold-off
-       in ticks, [23:16] wait-to-restore in ticks
+     - enable
+   * -
+     -
+     - [1]
+     - RW
+     - 0
+     - revertive
+   * -
+     -
+     - [5:2]
+     - RW
+     - 0
+     - boundary power ``bpow``, 0 to 6. A write of 7 or more ends in ``cfg_err``.
+   * -
+     -
+     - [15:8]
+     - RW
+     - 0
+     - hold-off in ticks
+   * -
+     -
+     - [23:16]
+     - RW
+     - 0
+     - wait-to-restore in ticks
    * - 0x0300 + o
      - ``ODU_CMD[o]``
-     - RW
+     - [2:0]
+     - RW/H
      - 0
-     - [2:0] command: 0 clear, 1 lockout, 2 forced to protect, 3 forced to working,
-       4 manual to protect, 5 manual to working. A read returns the command in force.
+     - command: 0 clear, 1 lockout, 2 forced to protect, 3 forced to working, 4 manual to
+       protect, 5 manual to working. A write of 6 or 7 ends in ``cfg_err``. The block
+       clears a manual command to 0 at the first visit that finds SF or SD on either
+       copy, where a copy out of service counts as SF.
    * - 0x0400 + o
      - ``ODU_STATUS[o]``
+     - [0]
      - RO
      - 0
-     - see below
+     - protect selected. While a switch is pending this is still the old selection.
+   * -
+     -
+     - [1]
+     - RO
+     - 0
+     - switch pending
+   * -
+     -
+     - [2]
+     - RO
+     - 0
+     - working in service (in multiframe and seeded)
+   * -
+     -
+     - [3]
+     - RO
+     - 0
+     - protect in service
+   * -
+     -
+     - [4]
+     - RO
+     - 0
+     - pair hitless
+   * -
+     -
+     - [5]
+     - RO
+     - 0
+     - pair long or far (see `Delay between copies`_). A later copy too far from the
+       other to be measured (32,768 ODU words or more, or last markers whose MFAS values
+       are 128 apart) also reads as long, and stays out of service.
+   * -
+     -
+     - [6]
+     - RO
+     - 0
+     - slot phase mismatch
+   * -
+     -
+     - [7]
+     - RO
+     - 0
+     - protect leads
+   * -
+     -
+     - [11:8]
+     - RO
+     - 0
+     - filtered defects {protect SD, protect SF, working SD, working SF}, as reported at
+       the defect status port and debounced
+   * -
+     -
+     - [14:12]
+     - RO
+     - 0
+     - request of the ODU's last decision: 0 NR, 1 WTR, 2 MS, 3 SD, 4 SF, 5 FS, 6 LO.
+       It holds while a switch is pending. A copy out of service counts as SF, so an
+       enabled ODU without traffic reads 4 after its first visit.
+   * -
+     -
+     - [31:16]
+     - RO
+     - 0
+     - delay between the copies in ODU words, without its sign (bit 7 gives the lead).
+       It is measured from the visit that seeds the later copy on, and reads 0 once a
+       visit finds a copy out of service and while the reader is not running. For a far
+       pair it is the delay modulo 256 frames.
    * - 0x0500 + o
      - ``ODU_COUNT[o]``
-     - RW
+     - [7:0]
+     - R/WC
      - 0
-     - [7:0] switches, [15:8] hits, [23:16] slot phase mismatches. A write clears all
-       three.
+     - switches completed, hitless or not
+   * -
+     -
+     - [15:8]
+     - R/WC
+     - 0
+     - hits: every switch that takes effect at once, every pending switch that ends
+       because a copy left service, and every re-centre of the reader
+   * -
+     -
+     - [23:16]
+     - R/WC
+     - 0
+     - slot phase mismatches, one for each visit that finds a mismatch after a visit that
+       did not
 
-.. list-table:: ``ODU_STATUS`` fields
-   :header-rows: 1
-   :widths: 15 85
-
-   * - Bits
-     - Field
-   * - [0]
-     - protect selected
-   * - [1]
-     - switch pending
-   * - [2]
-     - working in service (in multiframe and seeded)
-   * - [3]
-     - protect in service
-   * - [4]
-     - pair hitless
-   * - [5]
-     - pair long, or far (see `Delay between copies`_)
-   * - [6]
-     - slot phase mismatch
-   * - [7]
-     - protect leads
-   * - [11:8]
-     - filtered defects {protect SD, protect SF, working SD, working SF}
-   * - [14:12]
-     - request in force: 0 NR, 1 WTR, 2 MS, 3 SD, 4 SF, 5 FS, 6 LO
-   * - [31:16]
-     - delay between the copies in ODU words, while both are seeded, else 0 (modulo 256
-       frames for a far pair)
+Every register of a disabled ODU other than ``ODU_CFG`` reads 0.
 
 The switch boundary is a frame whose MFAS is a multiple of ``2^bpow``. A timer tick is
 ``TICK + 1`` sweeps. The request priorities, from lockout down to no request, and the
@@ -571,10 +720,61 @@ effect of each command are given in the specification's section on protection
 switching.
 
 Writing ``ODU_CFG`` walks the 80 slots to find the ODU's slot count and the rank of each
-of its slots, and completes after the walk. Enabling an ODU starts its positions,
+of its slots, and completes after the walk. Ranks and the slot count change only at such
+a write, and since only such a write can enable an ODU, an enabled ODU always uses the
+slot set that stood at its enabling write. Enabling an ODU starts its positions,
 tracking and reader from reset values. Disabling it clears its state in every unit,
 counters and any pending switch included, and returns its selection to working. A
-command or defect update for a disabled ODU has no effect.
+command or defect update for a disabled ODU has no effect, and the write completes
+without ``cfg_err``.
+
+Accesses that meet
+~~~~~~~~~~~~~~~~~~
+
+The register port takes one access at a time, so accesses never overlap each other. Every
+field that one read returns is taken at one core clock edge. An access can still meet the
+traffic, the counters and the per-ODU state, with these outcomes. The cases of an access
+that meets a pending switch, a reset, or words of an ODU being enabled are in `Where
+requests meet`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - a counter is read as it counts or saturates
+     - The read returns the count before or after the event. At its largest value the
+       count stays there, and later events are lost until it is cleared.
+   * - a counter is read and then cleared
+     - There is no read and clear in one access. Events counted between the read and the
+       clearing write are lost.
+   * - ``W_DROP`` or ``P_DROP`` is cleared in the cycle that it counts
+     - The clear wins, and the word is not counted.
+   * - ``EG_DROP`` or ``EG_EMPTY`` is cleared in the cycle that it counts
+     - The request is counted, and the count reads 1.
+   * - ``ODU_COUNT`` is cleared while a visit of that ODU is in the arbiter
+     - A clear that reaches the arbiter while the visit's results are being written back
+       wins, and they are lost. A clear that arrives earlier in the visit leaves the
+       visit's counts (at most one switch, two hits and one mismatch) on top of 0.
+   * - ``DEBOUNCE`` or ``TICK`` is written while counts run
+     - Running counts go on and are compared with the new value from the next visit (for
+       ``DEBOUNCE``) or the next end of a sweep (for ``TICK``). A count that has already
+       reached the new value acts at that point.
+   * - ``ODU_CFG`` changes hold-off or wait-to-restore while the ODU's timer runs
+     - The timer goes on from its count, and the new value applies when a timer next
+       starts. A hold-off of 0 lets a held switch act at the next visit.
+   * - an ``ODU_CFG`` write leaves enable set
+     - The other fields change and the ODU keeps its state and traffic. The walk writes
+       back the ranks that the slots already hold, because the slot map of an enabled ODU
+       cannot change.
+   * - ``ODU_CMD`` is written while a visit of that ODU is in the arbiter
+     - The visit decides on the command that it read. The new command is stored at once,
+       reads back, and is weighed at the next visit. The visit does not clear a manual
+       command that was written after it read.
+   * - a manual command is written while SF or SD stands on either copy
+     - The write completes without ``cfg_err`` and the command reads back until the next
+       visit, which clears it to 0.
 
 Errors
 ------
