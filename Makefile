@@ -26,7 +26,7 @@ LAYOUT_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins
 include flow/dont_use.mk
 
 
-.PHONY: all test synth floorplan place cts grt route eco final cts-clock-report congestion picture routed-picture model bench gates check check-fails early eqcheck ci signoff clean FORCE
+.PHONY: all test synth floorplan place cts grt route eco final cts-clock-report congestion picture routed-picture floorplan-picture model bench gates check check-fails early eqcheck ci signoff clean FORCE
 
 all: synth place picture check early eqcheck
 
@@ -66,7 +66,7 @@ PLACED := $(RESULTS)/$(PLACED_STEP)
 PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
   $(if $(filter global,$(PLACE_STOP)),,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 place: $(PLACED).def
-$(eval $(call content,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl \
+$(eval $(call content,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/pin_registers.tcl flow/place_pin_registers.tcl \
   flow/place_resize_pre.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/report_place.tcl flow/paths_by_unit.tcl))
 $(PLACED).def: $(STAMPS)/place
 	$(call layout,$(WORK),$(SYNTH_DIR),$(PLACE_STEPS))
@@ -84,6 +84,14 @@ $(BUILD)/routed.png: $(FINAL_DIR)/6_final.gds flow/picture.tcl
 	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=6_picture \
 	  OPENROAD_EXE='env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FINAL_DIR)/6_final.def) \
 	  PICTURE_ROUTING=1 PICTURE=$(abspath $@) $(VIEW_EXE) -gui')
+	convert $@ -resize 36% $@
+
+# Floorplan picture of the final layout: macros, each unit's cells in its colour, the trunk
+floorplan-picture: $(BUILD)/floorplan.png
+$(BUILD)/floorplan.png: $(FINAL_DIR)/6_final.gds flow/floorplan_picture.tcl
+	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/floorplan_picture.tcl RUN_LOG_NAME_STEM=6_floorplan_picture \
+	  OPENROAD_EXE='env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FINAL_DIR)/6_final.def) \
+	  PICTURE=$(abspath $@) $(VIEW_EXE) -gui')
 	convert $@ -resize 36% $@
 
 # Global-route congestion map of the placed design and its figures for the bank pin channels

@@ -33,9 +33,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # The outline is frozen: the core held the synthesized cells and the macros at 53% when the
 # RTL was frozen, 1.40 times as tall as it is wide, inside a margin of 2.16 um.
-export SNCP_CORE_WIDTH = 227.664
-export SNCP_CORE_HEIGHT = 319.680
-export CORE_MARGIN = 2
+export DIE_AREA = 0 0 231.984 324.000
+export CORE_AREA = 2.160 2.160 229.824 321.840
 export FOOTPRINT_TCL = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export IO_CONSTRAINTS = flow/pins.tcl
@@ -44,8 +43,10 @@ export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = flow/pdn.tcl
 
 # Placement
-# The chains are stitched by location once the cells have a first place.
+# Pin registers are held beside their pins while the rest is placed, and the chains are
+# stitched by location once the cells have a first place.
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = flow/place_pin_registers.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

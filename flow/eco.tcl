@@ -79,14 +79,15 @@ if {$mode eq "func"} {
 
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_cell_moves -verbose
 }
-# In the functional round every end is padded to the margin, twice the flow's, since
-# sign-off's extraction read input hold up to 10 ps below this one's. In the shift round
-# only the ends that miss hold are padded: with a margin on every end, it padded the east
-# outputs, which cost 67 ps of functional setup there.
+# Every end is padded to twice the flow's margin, since sign-off's extraction of the fast
+# corner read hold up to 10.6 ps below this one's (route-48g: 20.5 ps here against 13.4 at
+# sign-off in the functional mode, 10.5 against -0.05 in shift). In the shift round only the
+# ends under that margin are padded: with padding beyond it on every end, it padded the
+# east outputs, which cost 67 ps of functional setup there.
 if {$mode eq "func"} {
   repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}] -skip_cell_moves -verbose
 } else {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only -skip_cell_moves -verbose
+  repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}] -hold_missed_only -skip_cell_moves -verbose
 }
 detailed_placement
 foreach inst $fixed { $inst setPlacementStatus PLACED }

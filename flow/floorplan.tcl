@@ -35,26 +35,20 @@ set context_h [um [$context_master getHeight]]
 set macro_area [expr {8 * $bank_w * $bank_h + 2 * $context_w * $context_h}]
 
 # Outline
-# x steps are whole sites and M5 tracks (0.432 um), y steps whole rows and M4 tracks (2.16 um),
-# so that rows, tracks and macro pins line up from the die's corner.
+# The flow has made the frozen outline from DIE_AREA and CORE_AREA. Its x steps are whole
+# sites and M5 tracks (0.432 um), its y steps whole rows and M4 tracks (2.16 um), so that
+# rows, tracks and macro pins line up from the die's corner.
 set x_grid 0.432
 set y_grid 2.16
-# The outline is frozen with the RTL at the size that 53% utilization of the first full
-# synthesis gave, so later netlists fill the same core.
-set core_w $::env(SNCP_CORE_WIDTH)
-set core_h $::env(SNCP_CORE_HEIGHT)
-set margin [snap_up $::env(CORE_MARGIN) $y_grid]
-set core_x [snap_up $margin $x_grid]
-set core_y $margin
-set die_w [expr {$core_w + 2 * $core_x}]
-set die_h [expr {$core_h + 2 * $core_y}]
-puts [format "sncp outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um (%.2f:1), die %.3f x %.3f um" \
-  $cell_area $macro_area $core_w $core_h [expr {$core_h / $core_w}] $die_w $die_h]
-
-initialize_floorplan -die_area [list 0 0 $die_w $die_h] \
-  -core_area [list $core_x $core_y [expr {$core_x + $core_w}] [expr {$core_y + $core_h}]] \
-  -site $::env(PLACE_SITE)
-source $::env(MAKE_TRACKS)
+set core [$block getCoreArea]
+set core_x [um [$core xMin]]
+set core_y [um [$core yMin]]
+set core_w [um [$core dx]]
+set core_h [um [$core dy]]
+set die [$block getDieArea]
+puts [format "sncp outline: cells %.0f um2, macros %.0f um2 (%.1f%% of the core), core %.3f x %.3f um (%.2f:1), die %.3f x %.3f um" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}] $core_w $core_h \
+  [expr {$core_h / $core_w}] [um [$die dx]] [um [$die dy]]]
 
 # Bank columns
 # From west to east the columns are MY, R0, MY, R0, so columns 1 and 2 face channel A and

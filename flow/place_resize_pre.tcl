@@ -11,3 +11,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # would leave its 22,000 scan-enable pins on one net from the port. Freed for this step
 # alone, the net gets a buffer tree like any other.
 unset_case_analysis [get_ports scan_en]
+
+# The pin registers were held in place through global placement. Detailed placement may now
+# move them to legal sites.
+source flow/pin_registers.tcl
+foreach {port inst} [sncp_pin_registers [ord::get_db_block]] { $inst setPlacementStatus PLACED }

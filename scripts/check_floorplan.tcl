@@ -173,6 +173,23 @@ foreach bterm [$block getBTerms] {
 judge pins_placed [expr {$unplaced == 0}] "$unplaced ports without a pin"
 judge pin_sides [expr {![llength $misplaced]}] "[llength $misplaced] pins off their side or layer [lrange $misplaced 0 4]"
 
+# Pin registers
+# East registers sit within 12 um of their pins, since the mapper's budget leaves about
+# 300 ps inside the block; every other pin register within 20 um.
+source flow/pin_registers.tcl
+set far_registers {}
+set pin_registers 0
+foreach {port inst} [sncp_pin_registers $block] {
+  lassign [sncp_pin_centre [$block findBTerm $port]] pin_x pin_y
+  set box [$inst getBBox]
+  set distance [expr {abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $pin_x) + abs([um [expr {([$box yMin] + [$box yMax]) / 2}]] - $pin_y)}]
+  set limit [expr {[string match eg_* $port] ? 12.0 : 20.0}]
+  if {$distance > $limit} { lappend far_registers [format "%s (%s, %.0f um)" $port [$inst getName] $distance] }
+  incr pin_registers
+}
+judge pin_registers [expr {$pin_registers > 0 && ![llength $far_registers]}] \
+  "[llength $far_registers] of $pin_registers pin registers further from their pins than allowed [lrange $far_registers 0 3]"
+
 # Scan flops and chains
 set plain {}
 set off_enable {}

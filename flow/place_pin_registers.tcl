@@ -1,0 +1,55 @@
+# Pin registers of sncp beside their pins, ahead of global placement
+#
+# The placer pulled most of the protect stream's pin registers across the bank band towards
+# their loads, which left 180 um of wire from the pin. Each pin register is put here at the
+# row of its pin, just inside the core edge, and held while the rest is placed around it.
+# place_resize_pre.tcl releases them, so that detailed placement legalizes them.
+source flow/pin_registers.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_w [expr {[$site getWidth] / double($dbu)}]
+set row_h [expr {[$site getHeight] / double($dbu)}]
+
+# Clear of the taps and end caps at the row ends
+set inset 2.0
+set taken {}
+set count 0
+foreach {port inst} [sncp_pin_registers $block] {
+  lassign [sncp_pin_centre [$block findBTerm $port]] pin_x pin_y
+  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+  if {$pin_x <= $core_x0} {
+    set x [expr {$core_x0 + $inset}]
+    set y $pin_y
+    set step $width
+  } elseif {$pin_x >= $core_x1} {
+    set x [expr {$core_x1 - $inset - $width}]
+    set y $pin_y
+    set step [expr {-$width}]
+  } else {
+    set x $pin_x
+    set y [expr {$pin_y <= $core_y0 ? $core_y0 + $inset : $core_y1 - $inset}]
+    set step 0.0
+  }
+  set row [expr {int(round(($y - $core_y0) / $row_h))}]
+  # Registers of neighbouring pins that land on one row stand side by side, or in the next
+  # rows on the north and south edges.
+  while {[dict exists $taken $row,[expr {round($x / $site_w)}]]} {
+    if {$step == 0.0} {
+      incr row [expr {$pin_y <= $core_y0 ? 1 : -1}]
+    } else {
+      set x [expr {$x + $step}]
+    }
+  }
+  dict set taken $row,[expr {round($x / $site_w)}] 1
+  set x [expr {$core_x0 + round(($x - $core_x0) / $site_w) * $site_w}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round(($core_y0 + $row * $row_h) * $dbu)}]
+  $inst setPlacementStatus FIRM
+  incr count
+}
+puts "sncp pins: $count pin registers placed beside their pins"
