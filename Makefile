@@ -26,7 +26,7 @@ LAYOUT_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins
 include flow/dont_use.mk
 
 
-.PHONY: all test synth floorplan place cts grt route eco final cts-clock-report congestion picture routed-picture model bench gates check check-fails early eqcheck ci signoff clean FORCE
+.PHONY: all test synth floorplan place cts grt route eco final cts-clock-report congestion picture routed-picture model bench gates check check-fails early eqcheck ci signoff handoff handoff-check handoff-check-fails clean FORCE
 
 all: synth place picture check early eqcheck
 
@@ -207,5 +207,83 @@ signoff: final
 	  CHECK_DEF=$(abspath $(FINAL).def)) || status=1; \
 	exit $$status
 
+# Hand-off views of the final layout
+# HANDOFF_FINAL names another final layout, and HANDOFF_SPEF_DIR its sign-off parasitics.
+# Where sign-off has not extracted a corner, the flow's own extraction stands in for it and
+# the view says so. Each corner's timing is written in a session with that corner alone.
+HANDOFF := build/handoff
+HANDOFF_FINAL ?= $(FINAL)
+HANDOFF_SPEF_DIR ?= build/signoff/sncp/parasitics
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(HANDOFF)/sncp.gds $(HANDOFF)/sncp.lef $(HANDOFF)/sncp.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sncp_$(corner).lib $(HANDOFF)/sncp_$(corner).spef \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sncp_$(mode)_$(corner).sdc))
+handoff_setting = $(shell env -u MAKEFLAGS -u MAKELEVEL make -s -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) print-$(1) | sed -n 's/^$(1): //p')
+handoff_libs = $(call handoff_setting,$(if $(filter ss,$(1)),WC,$(if $(filter tt,$(1)),TC,BC))_NLDM_LIB_FILES) \
+  $(abspath $(MACRO_LIBS))
+handoff_signoff_spef = $(wildcard $(HANDOFF_SPEF_DIR)/$(shell echo $(1) | tr a-z A-Z).spef)
+handoff_spef = $(or $(call handoff_signoff_spef,$(1)),$(HANDOFF_FINAL).spef)
+handoff_origin = $(if $(call handoff_signoff_spef,$(1)),sign-off's extraction of this corner,the flow's extraction in place of sign-off's)
+
+# The views' sessions take four threads each, one session at a time.
+$(HANDOFF_VIEWS) handoff: private THREADS := 4
+.NOTPARALLEL: handoff
+
+handoff: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory handoff-check
+
+# The GDS holds the SRAMs as empty cells, placed and named, since neither has a layout of
+# its own. The chip's merge puts theirs in.
+$(HANDOFF)/sncp.gds: $(HANDOFF_FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/sncp.v: $(HANDOFF_FINAL).gds
+	@mkdir -p $(@D)
+	cp $(HANDOFF_FINAL).v $@
+
+$(HANDOFF)/sncp.lef: $(HANDOFF_FINAL).gds flow/handoff_abstract.tcl
+	@mkdir -p $(HANDOFF)/logs
+	@echo "handoff: $@"
+	@HANDOFF_LAYOUT=$(HANDOFF_FINAL).odb HANDOFF_OUTPUT=$@ \
+	  $(call pnr_script,flow/handoff_abstract.tcl,$(HANDOFF)/logs/abstract.log) || { tail -5 $(HANDOFF)/logs/abstract.log; exit 1; }
+
+$(HANDOFF)/sncp_%.spef: $(HANDOFF_FINAL).gds
+	@mkdir -p $(@D)
+	cp $(call handoff_spef,$*) $@
+	@echo "sncp_$*.spef: $(call handoff_origin,$*)"
+
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sncp_$(mode)_%.sdc): $(HANDOFF_FINAL).gds flow/handoff_sdc.tcl $(CONSTRAINTS)
+	@mkdir -p $(HANDOFF)/logs
+	@echo "handoff: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sncp_$(mode)_$*.sdc)"
+	@$(foreach mode,$(HANDOFF_MODES),HANDOFF_MODE=$(mode) HANDOFF_CORNER=$* HANDOFF_LIBS='$(call handoff_libs,$*)' \
+	  HANDOFF_LAYOUT=$(HANDOFF_FINAL).odb HANDOFF_SPEF=$(call handoff_spef,$*) HANDOFF_OUTPUT=$(HANDOFF)/sncp_$(mode)_$*.sdc \
+	  $(call pnr_script,flow/handoff_sdc.tcl,$(HANDOFF)/logs/sdc_$(mode)_$*.log) || { tail -5 $(HANDOFF)/logs/sdc_$(mode)_$*.log; exit 1; };)
+
+$(HANDOFF)/sncp_%.lib: $(HANDOFF)/sncp_func_%.sdc flow/handoff_liberty.tcl
+	@echo "handoff: $@"
+	@HANDOFF_CORNER=$* HANDOFF_LIBS='$(call handoff_libs,$*)' HANDOFF_LAYOUT=$(HANDOFF_FINAL).odb \
+	  HANDOFF_SPEF=$(call handoff_spef,$*) HANDOFF_SPEF_ORIGIN="$(call handoff_origin,$*)" \
+	  HANDOFF_SDC=$(HANDOFF)/sncp_func_$*.sdc HANDOFF_OUTPUT=$@ \
+	  $(call pnr_script,flow/handoff_liberty.tcl,$(HANDOFF)/logs/liberty_$*.log) || { tail -5 $(HANDOFF)/logs/liberty_$*.log; exit 1; }
+
+# Read-back of the views: ports, directions and widths against the netlist, and each
+# model's clock pins and port arcs against the functional SDC of its corner. It must fail
+# on an abstract with a wrong direction and a short bus.
+HANDOFF_CHECK = python3 scripts/handoff_check.py --netlist $(HANDOFF)/sncp.v --lef $(1) \
+  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF)/sncp_$(corner).lib --sdc $(HANDOFF)/sncp_func_$(corner).sdc)
+
+handoff-check:
+	@$(call HANDOFF_CHECK,$(HANDOFF)/sncp.lef) > $(HANDOFF)/check.log 2>&1; status=$$?; cat $(HANDOFF)/check.log; exit $$status
+
+handoff-check-fails:
+	@if $(call HANDOFF_CHECK,tests/cases/handoff_bad.lef) > $(HANDOFF)/check_bad.log 2>&1; then \
+	  cat $(HANDOFF)/check_bad.log; echo "the read-back check passed a bad abstract"; exit 1; \
+	elif grep -q '^FAIL lef: clk_core' $(HANDOFF)/check_bad.log && grep -q '^FAIL lef: w_slot' $(HANDOFF)/check_bad.log; then \
+	  grep '^FAIL lef: \(clk_core\|w_slot\)' $(HANDOFF)/check_bad.log; echo "the read-back check fails the bad abstract, as it must"; \
+	else cat $(HANDOFF)/check_bad.log; echo "the read-back check failed the bad abstract for another reason"; exit 1; fi
+
 clean:
-	rm -rf $(BUILD) build/signoff/sncp build/signoff/sncp.early
+	rm -rf $(BUILD) $(HANDOFF) build/signoff/sncp build/signoff/sncp.early
