@@ -270,10 +270,12 @@ $(HANDOFF)/sncp_%.lib: $(HANDOFF)/sncp_func_%.sdc flow/handoff_liberty.tcl
 	  $(call pnr_script,flow/handoff_liberty.tcl,$(HANDOFF)/logs/liberty_$*.log) || { tail -5 $(HANDOFF)/logs/liberty_$*.log; exit 1; }
 
 # Read-back of the views: ports, directions and widths against the netlist, and each
-# model's clock pins and port arcs against the functional SDC of its corner. It must fail
-# on an abstract with a wrong direction and a short bus.
+# model's clock pins and port arcs against the functional SDC of its corner. The shift
+# SDCs are read for their ports and commands. The check must fail on an abstract with a
+# wrong direction and a short bus.
 HANDOFF_CHECK = python3 scripts/handoff_check.py --netlist $(HANDOFF)/sncp.v --lef $(1) \
-  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF)/sncp_$(corner).lib --sdc $(HANDOFF)/sncp_func_$(corner).sdc)
+  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF)/sncp_$(corner).lib --sdc $(HANDOFF)/sncp_func_$(corner).sdc \
+  --other-sdc $(HANDOFF)/sncp_shift_$(corner).sdc)
 
 handoff-check:
 	@$(call HANDOFF_CHECK,$(HANDOFF)/sncp.lef) > $(HANDOFF)/check.log 2>&1; status=$$?; cat $(HANDOFF)/check.log; exit $$status

@@ -426,6 +426,8 @@ def main():
     parser.add_argument("--liberty", action="append", default=[], required=True)
     parser.add_argument("--sdc", action="append", default=[], required=True,
                         help="the constraints of each --liberty, in the same order")
+    parser.add_argument("--other-sdc", action="append", default=[],
+                        help="constraints of another mode, read for their ports and commands alone")
     options = parser.parse_args()
     if len(options.liberty) != len(options.sdc):
         parser.error("give one --sdc for each --liberty")
@@ -463,6 +465,14 @@ def main():
                   f" {counts['setup']} and {counts['hold']}, outputs with clock-to-output arcs"
                   f" {counts['clock_to_output']}, against {sdc_path.rsplit('/', 1)[-1]}")
         except (OSError, ValueError, KeyError, IndexError) as error:
+            failures.add(view, f"unreadable: {error}")
+
+    for sdc_path in options.other_sdc:
+        view = sdc_path.rsplit("/", 1)[-1]
+        try:
+            sdc = Sdc(sdc_path, ports)
+            print(f"{view}: clocks {' '.join(sorted(sdc.clocks))}, {len(sdc.delays)} ports with delays")
+        except (OSError, ValueError) as error:
             failures.add(view, f"unreadable: {error}")
 
     if failures.count:
