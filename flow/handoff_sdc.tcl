@@ -90,12 +90,11 @@ set spreads [join [lmap {clock half} $half_spread { string cat "$clock $half ps"
 set clock_block [list \
   "# Clock arrival" \
   "# Port budgets count from the mean register clock arrival of the routed layout at [string toupper $corner]," \
-  "# $figures, which each delay below holds as a figure. Input" \
-  "# delays add it and output delays take it off, so this file matches the signed-off" \
-  "# constraints at this corner only. Sign-off timed each input against the late (setup) or" \
-  "# early (hold) arrival of one register near the mean, without reconvergence credit. Those" \
-  "# lie $spreads either side of it, so its input slacks" \
-  "# are that much smaller than with this file." \
+  "# $figures. Each delay below holds it as a figure, added to input delays" \
+  "# and taken off output delays, so the file serves this corner only. Sign-off took the late" \
+  "# (setup) or early (hold) arrival of one register near the mean instead, with no reconvergence" \
+  "# credit. Those lie $spreads either side of the mean, which left" \
+  "# sign-off's input slacks that much smaller than this file gives." \
   "set_propagated_clock \[all_clocks\]"]
 set body {}
 foreach line $lines {
