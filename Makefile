@@ -272,7 +272,7 @@ $(HANDOFF)/sncp_%.lib: $(HANDOFF)/sncp_func_%.sdc flow/handoff_liberty.tcl
 # Read-back of the views: ports, directions and widths against the netlist, and each
 # model's clock pins and port arcs against the functional SDC of its corner. The shift
 # SDCs are read for their ports and commands. The check must fail on an abstract with a
-# wrong direction and a short bus.
+# wrong direction and a short bus, and on a model without a clock pin and with arcs missing.
 HANDOFF_CHECK = python3 scripts/handoff_check.py --netlist $(HANDOFF)/sncp.v --lef $(1) \
   $(foreach corner,$(HANDOFF_CORNERS),--liberty $(HANDOFF)/sncp_$(corner).lib --sdc $(HANDOFF)/sncp_func_$(corner).sdc \
   --other-sdc $(HANDOFF)/sncp_shift_$(corner).sdc)
@@ -280,12 +280,18 @@ HANDOFF_CHECK = python3 scripts/handoff_check.py --netlist $(HANDOFF)/sncp.v --l
 handoff-check:
 	@$(call HANDOFF_CHECK,$(HANDOFF)/sncp.lef) > $(HANDOFF)/check.log 2>&1; status=$$?; cat $(HANDOFF)/check.log; exit $$status
 
+# $(call handoff_fails,CASE,COMMAND,PATTERN): the check must fail, with at least three
+# lines that match PATTERN among its failures.
+handoff_fails = if $(2) > $(HANDOFF)/check_$(1).log 2>&1; then \
+    cat $(HANDOFF)/check_$(1).log; echo "the read-back check passed the $(subst _, ,$(1))"; exit 1; \
+  elif [ "$$(grep -c '$(3)' $(HANDOFF)/check_$(1).log)" -ge 3 ]; then \
+    grep '$(3)' $(HANDOFF)/check_$(1).log; echo "the read-back check fails the $(subst _, ,$(1)), as it must"; \
+  else cat $(HANDOFF)/check_$(1).log; echo "the read-back check failed the $(subst _, ,$(1)) for another reason"; exit 1; fi
+
 handoff-check-fails:
-	@if $(call HANDOFF_CHECK,tests/cases/handoff_bad.lef) > $(HANDOFF)/check_bad.log 2>&1; then \
-	  cat $(HANDOFF)/check_bad.log; echo "the read-back check passed a bad abstract"; exit 1; \
-	elif grep -q '^FAIL lef: clk_core' $(HANDOFF)/check_bad.log && grep -q '^FAIL lef: w_slot' $(HANDOFF)/check_bad.log; then \
-	  grep '^FAIL lef: \(clk_core\|w_slot\)' $(HANDOFF)/check_bad.log; echo "the read-back check fails the bad abstract, as it must"; \
-	else cat $(HANDOFF)/check_bad.log; echo "the read-back check failed the bad abstract for another reason"; exit 1; fi
+	@$(call handoff_fails,bad_abstract,$(call HANDOFF_CHECK,tests/cases/handoff_bad.lef),^FAIL lef: \(clk_core\|w_slot\))
+	@$(call handoff_fails,bad_model,python3 scripts/handoff_check.py --netlist $(HANDOFF)/sncp.v --lef $(HANDOFF)/sncp.lef \
+	  --liberty tests/cases/handoff_bad.lib --sdc $(HANDOFF)/sncp_func_ss.sdc,^FAIL handoff_bad.lib: \(clk_core\|w_valid\|eg_rsp_valid\) )
 
 clean:
 	rm -rf $(BUILD) $(HANDOFF) build/signoff/sncp build/signoff/sncp.early

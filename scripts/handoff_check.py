@@ -16,9 +16,9 @@ class Failures:
     def add(self, view, text):
         self.count += 1
         shown = self.shown.get(view, 0)
-        if shown < 40:
+        if shown < 60:
             print(f"FAIL {view}: {text}")
-        elif shown == 40:
+        elif shown == 60:
             print(f"FAIL {view}: further failures left out")
         self.shown[view] = shown + 1
 
@@ -389,7 +389,7 @@ def check_liberty(failures, view, ports, unread, liberty, sdc):
 
     counts = {"setup": 0, "hold": 0, "clock_to_output": 0}
     for port, direction in sorted(ports.items()):
-        if port in clock_ports or port in sdc.constants:
+        if port in clock_ports or port in sdc.constants or port not in directions:
             continue
         found = arcs.get(port, [])
         related = {pin for pin, kind in found if kind and not kind.startswith(("min_", "max_", "minimum_"))}
