@@ -1,4 +1,4 @@
-# Build of sncp: synthesis, layout through global placement, checks and sign-off.
+# Build of sncp: synthesis, layout, checks, sign-off and the hand-off views.
 # A stage runs again when the content of its inputs changes, whatever their dates.
 include tools/flow.mk
 
@@ -227,6 +227,9 @@ handoff_signoff_spef = $(wildcard $(HANDOFF_SPEF_DIR)/$(shell echo $(1) | tr a-z
 handoff_spef = $(or $(call handoff_signoff_spef,$(1)),$(HANDOFF_FINAL).spef)
 handoff_origin = $(if $(call handoff_signoff_spef,$(1)),sign-off's extraction of this corner,the flow's extraction in place of sign-off's)
 
+# A view that rests on parasitics is made again when sign-off extracts them anew.
+.SECONDEXPANSION:
+
 # The views' sessions take four threads each, one session at a time.
 $(HANDOFF_VIEWS) handoff: private THREADS := 4
 .NOTPARALLEL: handoff
@@ -250,19 +253,23 @@ $(HANDOFF)/sncp.lef: $(HANDOFF_FINAL).gds flow/handoff_abstract.tcl
 	@HANDOFF_LAYOUT=$(HANDOFF_FINAL).odb HANDOFF_OUTPUT=$@ \
 	  $(call pnr_script,flow/handoff_abstract.tcl,$(HANDOFF)/logs/abstract.log) || { tail -5 $(HANDOFF)/logs/abstract.log; exit 1; }
 
-$(HANDOFF)/sncp_%.spef: $(HANDOFF_FINAL).gds
+# The final stage writes the flow's own parasitics along with the GDS.
+$(HANDOFF_FINAL).spef: $(HANDOFF_FINAL).gds ;
+
+$(HANDOFF)/sncp_%.spef: $(HANDOFF_FINAL).gds $$(call handoff_spef,$$*)
 	@mkdir -p $(@D)
 	cp $(call handoff_spef,$*) $@
 	@echo "sncp_$*.spef: $(call handoff_origin,$*)"
 
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sncp_$(mode)_%.sdc): $(HANDOFF_FINAL).gds flow/handoff_sdc.tcl $(CONSTRAINTS)
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sncp_$(mode)_%.sdc): $(HANDOFF_FINAL).gds $$(call handoff_spef,$$*) \
+  flow/handoff_sdc.tcl $(CONSTRAINTS)
 	@mkdir -p $(HANDOFF)/logs
 	@echo "handoff: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sncp_$(mode)_$*.sdc)"
 	@$(foreach mode,$(HANDOFF_MODES),HANDOFF_MODE=$(mode) HANDOFF_CORNER=$* HANDOFF_LIBS='$(call handoff_libs,$*)' \
 	  HANDOFF_LAYOUT=$(HANDOFF_FINAL).odb HANDOFF_SPEF=$(call handoff_spef,$*) HANDOFF_OUTPUT=$(HANDOFF)/sncp_$(mode)_$*.sdc \
 	  $(call pnr_script,flow/handoff_sdc.tcl,$(HANDOFF)/logs/sdc_$(mode)_$*.log) || { tail -5 $(HANDOFF)/logs/sdc_$(mode)_$*.log; exit 1; };)
 
-$(HANDOFF)/sncp_%.lib: $(HANDOFF)/sncp_func_%.sdc flow/handoff_liberty.tcl
+$(HANDOFF)/sncp_%.lib: $(HANDOFF)/sncp_func_%.sdc $$(call handoff_spef,$$*) flow/handoff_liberty.tcl
 	@echo "handoff: $@"
 	@HANDOFF_CORNER=$* HANDOFF_LIBS='$(call handoff_libs,$*)' HANDOFF_LAYOUT=$(HANDOFF_FINAL).odb \
 	  HANDOFF_SPEF=$(call handoff_spef,$*) HANDOFF_SPEF_ORIGIN="$(call handoff_origin,$*)" \

@@ -34,7 +34,7 @@ def base(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-# Netlist: {port bit: direction}
+# Netlist: {port bit: direction}, and the inputs that nothing reads
 def read_netlist(path):
     text = open(path).read()
     text = re.sub(r"//[^\n]*", "", text)
