@@ -770,7 +770,10 @@ aspect of 1.4:1, long side north to south::
     A_core = (A_macro + A_cell) / 0.53
     W = sqrt(A_core / 1.4),   H = A_core / W
 
-The flow rounds ``W`` up to whole sites (0.432 um) and ``H`` up to whole rows (2.16 um).
+The flow rounded ``W`` up to whole sites (0.432 um) and ``H`` up to whole rows
+(2.16 um). At the RTL freeze this gave a core of 227.664 x 319.680 um (1.40:1) inside a
+die of 231.984 x 324.000 um, or 75,163 um2. The outline is now fixed at those figures,
+so later netlists fill the same core, and the die area is held to that figure.
 
 .. list-table::
    :header-rows: 1
@@ -859,23 +862,23 @@ Pins
    * - west
      - working stream, defect status
      - 149
-     - west end of the north band, M4 and M6
+     - west end of the north band, M4 (M6 allowed)
    * - west
      - protect stream
      - 137
-     - west end of the south band, M4 and M6
+     - west end of the south band, M4 (M6 allowed)
    * - east
      - egress requests and responses
      - 138
-     - centred on the bank band, M4 and M6
+     - centred on the bank band, M4 (M6 allowed)
    * - south
      - register port, clk_cfg, rst_cfg_n
      - 86
-     - under the register port, M5 and M7
+     - under the register port, M5 (M7 allowed)
    * - north
      - clocks, reset, test and scan
      - 37
-     - at the centre, M5 and M7
+     - at the centre, M5 (M7 allowed)
 
 West pins sit on the ends of the bands because the bank band reaches the west edge. At
 four M4 tracks a pin, a band end of about 75 um holds over 300 pins on M4 alone. Only R0 and MY
@@ -1076,8 +1079,9 @@ The grid has M1 and M2 rails and M5 and M6 straps, and joins the banks' M4 suppl
 from M5 straps that cross each macro. A bank draws its current in 2,793 um2, which is
 denser than the cells around it, so the straps over the bank band set the pitch. We give
 half of the 21 mV to the straps and their vias and half to the rails and the vias down to
-them, and check the whole from the block's feed points in sign-off. This block is one
-level, so the full 3% is available to it.
+them, and check the whole from the block's feed points in sign-off. The chip's grid
+adds its own drop to the block's, so the block's measured drop is given to the chip team
+with the share of 3% that it leaves.
 
 
 Scan
@@ -1086,8 +1090,9 @@ Scan
 Sixteen chains are stitched by placement after a first global placement. Flops are
 swapped for ``SDFHx*`` after the floorplan by our own script. The scan flop has only
 ``QN``, so chains invert. Reset synchronizer flops stay off the chains, and no chain ends
-on a synchronizer's first stage. A lockup latch (``DLLx1``) joins a chain where it passes
-from the clk_cfg tree to the clk_core tree. Each gate's test enable is driven by
+on a synchronizer's first stage. The 83 clk_cfg flops make chain 15 on their own and
+the clk_core flops the other 15, so no chain passes from one tree to the other and none
+needs a lockup latch. Each gate's test enable is driven by
 ``scan_en``. The scan ports stand in the RTL with the outputs tied low.
 
 
