@@ -203,11 +203,11 @@ test:
 
 # Sign-off: the whole run on the final layout, then the project's own checks on the routed
 # database and netlist, with the parasitics that sign-off extracted. Every step runs, and
-# the target fails if any of them failed.
+# the target fails if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 FINAL := $(FINAL_DIR)/6_final
 signoff: final
 	@status=0; \
-	signoff run signoff/sncp.toml || status=1; \
+	signoff run signoff/sncp.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -f scripts/checks.mk clock-report CHECKS_DIR=$(BUILD)/checks CLOCK_LAYOUT=$(FINAL).def || status=1; \
 	$(MAKE) -f scripts/checks.mk xcheck CHECKS_DIR=$(BUILD)/checks XCHECK_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) -f scripts/checks.mk scan-shift CHECKS_DIR=$(BUILD)/checks SCAN_NETLIST=$(FINAL).v || status=1; \
