@@ -29,5 +29,5 @@ route-48f,2026-12-21,1090283,48,ECO and final (GDS),35.2,0.0,7.4,0,0,20031,13821
 signoff-48f,2026-12-21,1090283,48,sign-off (whole run),48.1,0.0,-2.1,0,0 (drc passed),-,-
 route-48g,2026-12-21,38dd8ff,48,ECO and final (GDS),30.9,0.0,18.4,0,0,-,-
 signoff-48g,2026-12-21,38dd8ff,48,"sign-off, parasitics, slack, electrical, routing, antenna and equivalence only",34.2,0.0,-0.05,0,-,-,-
-route-48h,2026-12-21,da3824f,48,ECO and final (GDS),5.4,0.0,20.4,0,0,-,-
-signoff-48h,2026-12-21,da3824f,48,"sign-off, parasitics, slack and electrical only",1.7,0.0,17.8,0,-,-,-
+route-48p,2026-12-21,da3824f,48,ECO and final (GDS),5.4,0.0,20.4,0,0,-,-
+signoff-48p,2026-12-21,da3824f,48,"sign-off, parasitics, slack and electrical only",1.7,0.0,17.8,0,-,-,-
