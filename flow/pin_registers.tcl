@@ -49,3 +49,20 @@ proc sncp_pin_centre {bterm} {
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
+
+# The clk_cfg root mux: the first cell past any buffers on the clk_cfg pin's net
+proc sncp_cfg_root_mux {block} {
+  set net [[$block findBTerm clk_cfg] getNet]
+  while {1} {
+    set load ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load [$iterm getInst]
+        break
+      }
+    }
+    if {$load eq ""} { error "clk_cfg drives no cell" }
+    if {![string match BUF* [[$load getMaster] getName]]} { return $load }
+    set net [[$load findITerm Y] getNet]
+  }
+}

@@ -53,3 +53,16 @@ foreach {port inst} [sncp_pin_registers $block] {
   incr count
 }
 puts "sncp pins: $count pin registers placed beside their pins"
+
+# clk_cfg root mux
+# Its flops stand in the south band under the register port, but the placer drew the mux to
+# the north edge beside scan_clk. The clk_cfg tree then came 130 ps before the clk_core tree
+# in shift at FF, and every path from the register port into the core took that much hold
+# padding. Beside the clk_cfg pin, scan_clk reaches it over the core's height, as late as
+# the trunk reaches the clk_core flops.
+set mux [sncp_cfg_root_mux $block]
+lassign [sncp_pin_centre [$block findBTerm clk_cfg]] pin_x pin_y
+set x [expr {$core_x0 + round(($pin_x + 2.0 - $core_x0) / $site_w) * $site_w}]
+$mux setLocation [expr {round($x * $dbu)}] [expr {round(($core_y0 + 4 * $row_h) * $dbu)}]
+$mux setPlacementStatus FIRM
+puts "sncp pins: clk_cfg root mux [$mux getName] placed beside its pin"

@@ -12,7 +12,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # alone, the net gets a buffer tree like any other.
 unset_case_analysis [get_ports scan_en]
 
-# The pin registers were held in place through global placement. Detailed placement may now
-# move them to legal sites.
+# The pin registers and the clk_cfg root mux were held in place through global placement.
+# Detailed placement may now move them to legal sites.
 source flow/pin_registers.tcl
 foreach {port inst} [sncp_pin_registers [ord::get_db_block]] { $inst setPlacementStatus PLACED }
+[sncp_cfg_root_mux [ord::get_db_block]] setPlacementStatus PLACED
