@@ -253,30 +253,38 @@ A pair is hitless while the copies are at most ``49 k`` ODU words apart, which i
 words of each slot, or 5.02 us at 1.25 Gb/s a slot. The distance counts right after a
 word of the lead copy, so a pair whose lag copy sends its words of a slot later in the
 calendar round than 49 rounds after the lead copy is more than 49 words apart. A longer
-pair is flagged as long and switches with a hit. For ODUs of one slot the flag is set at
-the first visit of the comparator, and for larger ones at the first visit that falls in
-a part of the round where the lead is ahead by more than ``49 k`` words. It stays set
-until a copy leaves service.
+pair is flagged as long and switches with a hit. The block follows the distance from
+word to word, so a pair is flagged at the first visit of the comparator after the lead
+copy's first word that puts it more than ``49 k`` words ahead. A pair that stays more
+than ``49 k`` words apart gets there once in every calendar round of the ODU, so it is
+flagged at most one calendar round (80 cycles on a full calendar) and one visit period
+after the visit that brings the later copy into service. The visit period is a sweep of
+the comparator over all ``NUM_ODU`` contexts, 10 cycles for each enabled ODU and one for
+each disabled one, plus up to 64 more for each ODU being seeded and one for each cycle in
+which a marker holds the comparator back (480 cycles with 48 ODUs enabled and none
+seeding). The flag stays set until a copy leaves service.
 
 The delay is measured from MFAS, which repeats every 256 frames, so a pair whose true
 delay comes within ``49 k`` words of a nonzero multiple of 256 frames is first measured as
 short. With real frames of 956 words that multiple is 244,736 words. The block tells
 such a pair apart by its marker words. Both copies of a frame must carry the same bytes
 7 to 15 (``data[71:0]``) in its marker word, and the check relies on these bytes
-changing from frame to frame. At each visit of the ODU at which the two copies' last
-markers carry the same MFAS, the block compares a 4-bit signature of those bytes. When
-the signatures differ on two different frames with no equal comparison between them,
+changing from frame to frame. The block compares a 4-bit signature of those bytes for
+the two copies' markers of one frame, as the markers arrive, in every ``j + 1``-th frame,
+where ``j`` is the measured delay in whole frames. When two comparisons in a row differ,
 the pair is flagged far. One differing frame, for example a bit error in one copy, does
 not flag it. A far pair shows as long in ``ODU_STATUS`` and switches with a hit like any
 long pair, and its delay field reads the true delay modulo 256 frames. The flag clears
 when either copy leaves service.
 
-The check only sees a far pair whose delay is less than one frame off a multiple of 256
-frames. With 956-word frames that covers the hitless range of ODUs of up to 19 slots.
-On 20 slots or more, a pair more than one frame and at most ``49 k`` words off a multiple
-of 256 frames is still taken as short and hitless. With short test frames the delay reads
-correctly only below 128 frames (2,048 words for 16-word frames), and the same rules apply
-beyond that with the test frame length in place of 956 words.
+A far pair is flagged within ``2 j + 3`` frames of the lag copy and one visit period
+after both copies are in service, for example within 3 frames for a pair 256 frames
+apart and within 11 frames (10,516 cycles on 80 slots) for one 256 plus or minus 4
+frames apart. A far pair whose measured delay is above ``49 k`` words, for example one
+on a single slot, is flagged long at once. The check covers every pair whose measured
+delay is below 127 frames, which with 956-word frames is the whole hitless range of every
+ODU size. With short test frames the delay reads correctly only below 128 frames (2,048
+words for 16-word frames).
 
 A copy that aligns after the other one and lags it makes the reader fall back behind it
 before the pair is hitless (see `Egress requests and responses`_).
@@ -469,7 +477,7 @@ saturate, and a write of any value to a counter register clears it.
      - ``TICK``
      - RW
      - 0
-     - [15:0] comparator sweeps per timer tick, minus one
+     - [15:0] timer tick length in units of 1,024 ``clk_core`` cycles, minus one
    * - 0x0004
      - ``DEBOUNCE``
      - RW
@@ -565,8 +573,14 @@ saturate, and a write of any value to a counter register clears it.
      - delay between the copies in ODU words, while both are seeded, else 0 (modulo 256
        frames for a far pair)
 
-The switch boundary is a frame whose MFAS is a multiple of ``2^bpow``. A timer tick is
-``TICK + 1`` sweeps. The request priorities, from lockout down to no request, and the
+The switch boundary is a frame whose MFAS is a multiple of ``2^bpow``. A timer tick
+lasts ``1024 (TICK + 1)`` cycles of ``clk_core`` whatever the number of enabled ODUs,
+from 0.96 us to 63.2 ms, so hold-off and wait-to-restore reach 255 ticks or 16.1 s. A
+timer of ``H`` ticks is started at a visit of the ODU and acts at the first visit that
+comes more than ``H`` ticks later, so it lasts more than ``H`` ticks and at most ``H + 1``
+ticks and one visit period. A value of 0 acts at the visit that starts it.
+
+The request priorities, from lockout down to no request, and the
 effect of each command are given in the specification's section on protection
 switching.
 

@@ -167,21 +167,41 @@ The lead copy is protect when ``d < 0``. It is hitless while both copies are ali
 seeded, their slot phase matches, it is not long and the reader has no fall-back left to
 do. The comparator grants the lead side's ``permit`` only while the pair is hitless.
 
-Both positions are sampled in one cycle, but one copy may already have taken its word of
-a slot and the other not yet, so a single reading can be a word per slot short. The
-longest reading over time is the one the ring must hold, and it comes right after a
-word of the lead copy. The comparator therefore keeps, per ODU, which side took the
-latest word (or neither, when both took one in the same cycle). When the lag copy took
-it, the reading is one word short of that maximum. A pair is long when ``|d| > 49 k``,
-or when ``|d| = 49 k`` and the lag copy took the latest word, and it stays long until a
-copy leaves service. Every switch decision is taken on the flags of the visit that makes
-it, so it sees this test. At ``k = 1`` the rule is exact. For example, protect 50
-rounds behind working with its calendar 60 cycles ahead is 49.25 rounds late in time.
-It reads 49 for 60 cycles of each round and 50 for the other 20, and the correction
-makes every visit read it as long, while a pair 49 rounds apart never reads above 49.
-For larger ``k`` the correction adds at most one word, so a reading stays a lower bound
-of the maximum and a pair is never flagged long wrongly. A pair whose maximum is missed
-at one visit is caught, and then kept, at a later one.
+The distance between the copies is the lead copy's word count less the lag copy's. It
+moves by one word at each word that only one copy takes, and the ring must hold its
+largest value, which comes right after a word of the lead copy. A visit samples both
+positions in one cycle, at any phase of the calendar round, so the distance at the
+snapshot alone can be up to ``k - 1`` words below that largest value. The comparator
+therefore follows the distance between visits as well. For each enabled ODU it keeps an
+excess ``e`` (7 bits, on the free-running clock), the largest distance since the ODU's
+last snapshot less the present distance, counted in the direction of the lead flag in
+force. In each cycle a word of the lead copy alone lowers ``e`` by one, down to 0, a word
+of the lag copy alone raises it by one, up to 127, and words of both copies in one cycle
+leave it unchanged. At the snapshot the visit reads ``e`` and restarts it from 0 with the
+words of that cycle. The largest distance since the last snapshot is then
+``m = d_lead + e``, where ``d_lead`` is the snapshot's distance in the direction of the
+lead flag in force.
+
+A pair is long at a visit that finds both copies seeded when ``|d| > 49 k`` or
+``m > 49 k``, and it stays long until a copy leaves service. Every distance that the
+pair reaches falls between two snapshots, so the rule is exact. A pair is flagged at the
+first visit whose snapshot follows the first word of the lead copy after which the
+distance exceeds ``49 k``. The visit that seeds a later copy decides on ``|d| > 49 k``
+alone and never reports a pair hitless, and ``e`` counts from its snapshot. A pair that
+stays just over ``49 k`` words apart exceeds it after one word of the lead copy in every
+calendar round of the ODU, so it is flagged at the latest at the first visit whose
+snapshot is one calendar round or more after the snapshot of the visit that seeded the
+later copy. That is at most ``C + V`` cycles after that snapshot, where ``C`` is the
+calendar round (80 cycles when every cycle carries a word) and ``V`` is the visit period
+given under `Visit period`_. For example, take an ODU on slots 0 to 7 of a full
+calendar, with protect 49 rounds and 4 cycles behind working. The distance is exactly
+``49 k = 392`` words in 69 cycles of every 80 and up to 396 in the other 11, so a
+snapshot alone would mostly read the pair as hitless. With ``e``, the first visit whose
+snapshot follows one of those 11 cycles reads ``m`` above 392 and flags the pair. A pair exactly 49 rounds apart
+never exceeds ``49 k`` and is never flagged. The count ``e`` saturates at 127 only when
+the lag copy takes 127 words more than the lead copy between two snapshots, which a
+pair in service does only while the lead copy stops. A largest distance reached before
+such a stop can then be read up to that excess short.
 
 If the pair is not hitless and the reader is ahead of the selected copy or more than
 a ring (``51 k`` words) behind it, the comparator re-centres the reader on the selected
@@ -190,34 +210,114 @@ by up to ``k`` words with the calendar phase of the visit, so a tighter bound ne
 fill of ``k`` words would re-centre a reader that is in place. A re-centre is a hit and
 is counted.
 
+Visit period
+~~~~~~~~~~~~
+
+A disabled ODU takes one cycle of the sweep. A visit that neither seeds nor credits takes
+10 cycles (scan, issue, three cycles for the answers, then evaluate, check, limit, decide
+and act). Credit adds 17 cycles for its division, and seeding adds 47 (8 multiply steps,
+3 cycles to form ``d``, two divisions of 17 and 4 cycles for the target position), so no
+visit takes more than 74 cycles. On top of that, every cycle in which a marker op or a
+seed holds a side's pipeline while the visit issues or merges adds one cycle. The visit
+period ``V`` of an ODU, from one of its snapshots to the next, is one sweep: with ``n`` of
+the 48 ODUs enabled and none seeding, ``10 n + (48 - n)`` cycles plus the held cycles
+(480 cycles with all enabled), and never more than ``74 n + (48 - n)`` plus the held
+cycles.
+
 Marker checks
 ~~~~~~~~~~~~~
 
-When both copies are in service and their last markers carry the same MFAS, the visit
-compares the two markers' slot ranks and signatures. For a pair less than 128 frames
-apart the two markers are copies of one frame, so both must be equal. A different rank
-is a slot phase mismatch. A different signature comes from a bit error in one copy, or
-from markers of frames a multiple of 256 apart. MFAS cannot tell a pair that far apart
-from a short one, and its measured delay is short by that multiple.
+Two checks compare the copies' markers of one frame. The slot check runs at the visit.
+When both copies are in service and their last markers carry the same MFAS, it compares
+the two markers' slot ranks, and a different rank is a slot phase mismatch. Once a pair
+is long, the check is not made.
 
-A pair whose signatures differ at two comparisons in a row, on two different frames, is
-flagged far. A far pair reads as long until either copy leaves service, and behaves as
-one: it is not hitless, only the selected copy writes, a switch takes effect at once and
-counts a hit, and the reader trails the selected copy. Its delay reads modulo 256
-frames. One difference alone only arms the check, and an equal comparison or a copy
-leaving service disarms it, because a single bit error in one copy's marker word must
-not break a hitless pair. A visit can find the same two markers as the visit before it,
-so the comparator keeps the lowest MFAS bit of the comparison that armed the check, and
-a second difference counts only on the other parity. That takes three flops per ODU
-(far, armed, parity). Once a pair is long or far, neither check is made.
+The signature check tells a pair a multiple of 256 frames apart from a short one. MFAS
+cannot tell them apart, and the measured delay of such a pair is short by that multiple,
+so without the check it could read as hitless. Both copies of one frame carry the same
+signature, and frames 256 apart carry different ones as long as the overhead changes
+from frame to frame. The check works on the markers themselves, so it does not depend on
+when the comparator visits.
 
-Both checks need the two last markers to carry the same MFAS at some visit. That only
-happens while the copies are less than one frame apart, modulo 256 frames. With frames
-of 956 words this covers the whole hitless range ``49 k`` for ODUs of up to 19 slots.
-For 20 slots or more a pair can be hitless more than a frame apart, and such a pair
-escapes both checks. For example, an ODU4 on 80 slots is hitless up to 3,920 words, or
-4.1 frames, so a pair 256 frames plus two frames apart is measured as 1,912 words and
-taken as hitless.
+Each ingress reports every marker of a copy that is in multiframe and seeded, with its
+ODU, its MFAS (the tracker's count, ``fc[7:0]``) and its signature, two cycles after the
+marker word leaves I2. The comparator keeps, for every ODU, one held marker (valid bit,
+side, MFAS and signature) and applies each report of side ``X`` with MFAS ``a`` as
+follows:
+
+1. Nothing held: the report is held.
+2. A marker of ``X`` held: no change, since the other copy has not sent that frame yet.
+3. A marker of the other side held with MFAS ``a``: the two signatures are compared,
+   and the held marker is dropped.
+4. A marker of the other side held with MFAS ``h`` and ``signed8(a - h) > 0``: the other
+   copy has passed ``h`` without sending it, and the report is held instead.
+5. A marker of the other side held with ``signed8(a - h) < 0``: no change.
+
+When both sides report markers of one ODU in the same cycle, the working report is
+applied first. Each frame is therefore compared once, and the copy whose marker comes
+first is always the one held. A pair that is ``j`` whole frames apart (``j`` is the
+measured delay divided by the frame length, rounded down) compares one frame in every
+``j + 1``.
+
+A difference arms the check, an equal comparison disarms it, and a second difference
+while armed flags the pair far. Two comparisons in a row are always of two different
+frames, so a single bit error in one copy's marker word cannot flag a hitless pair. The
+held marker, the armed bit and the far bit are cleared while the ODU is not watched.
+Each visit that finds both copies in service watches the ODU as long as the pair is not
+long, and every other visit stops watching it, so the state starts afresh whenever a copy
+leaves service, is seeded again or the pair is flagged. The visit reads the far bit, and
+a far pair is then long until either copy leaves service, and behaves as one. It is not
+hitless, only the selected copy writes, a switch takes effect at once and counts a hit,
+and the reader trails the selected copy. Its delay reads modulo 256 frames. This takes
+17 flops per ODU on the free-running clock, since reports come in every cycle.
+
+Take the first visit that finds both copies in service and watches the ODU. The first
+marker of the lead copy after it is held, or takes over from a lag marker, within one
+frame, and the lag copy sends that frame at most ``j + 1`` frames later. The next
+comparison comes ``j + 1`` frames after that. A far pair is therefore flagged at the
+first visit that starts after the lag copy's marker of the second comparison, that is
+within ``2 j + 3`` frames of the lag copy and one visit period ``V`` after the watching
+visit ends. A frame of ``F`` words on ``k`` slots lasts ``80 F / k`` cycles on a full
+calendar. Examples with 956-word frames:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - Pair
+     - Slots
+     - ``j``
+     - Flagged within
+   * - 256 frames plus less than one frame
+     - any
+     - 0
+     - 3 frames and ``V`` (2,868 cycles and ``V`` on 80 slots)
+   * - 256 frames plus or minus 1 frame
+     - 20 or 80
+     - 1
+     - 5 frames and ``V`` (4,780 cycles and ``V`` on 80 slots)
+   * - 256 frames plus or minus 2 frames
+     - 80
+     - 2
+     - 7 frames and ``V`` (6,692 cycles and ``V``)
+   * - 256 frames plus or minus 4 frames
+     - 80
+     - 4
+     - 11 frames and ``V`` (10,516 cycles and ``V``)
+   * - 256 frames plus or minus 1, 2 or 4 frames
+     - 1
+     - 1 to 4
+     - long at the seeding visit, since the measured delay is above ``49 k``
+   * - 256 frames plus or minus 2 or 4 frames
+     - 20
+     - 2 or 4
+     - long at the seeding visit, as above
+
+The check covers every pair whose measured delay is below 127 frames, which with frames
+of 956 words is the whole hitless range of every ODU size (``49 k`` is at most 3,920
+words, or 4.1 frames, so ``j`` is at most 4). With short test frames the hitless range
+can exceed 127 frames, and the delay is then not measured correctly either (see
+`Acquisition`_).
 
 Arbiter
 -------
@@ -526,9 +626,28 @@ Debounce, hold-off and wait-to-restore
 
 A filtered defect takes a new raw value only after the raw value has differed from it
 on ``DEBOUNCE`` consecutive visits of the ODU (SF and SD have separate 4-bit counts,
-and 0 means at once). Timers count ticks. A tick is ``TICK + 1`` sweeps and is the same
-for all ODUs. A new SF or SD that would cause a switch is acted on after it has lasted
-``hold-off`` ticks (0 means at once).
+and 0 means at once).
+
+Hold-off and wait-to-restore count ticks of a fixed length in ``clk_core`` cycles,
+whatever the number of enabled ODUs. A free-running prescaler divides the clock by 1,024,
+and a tick ends after ``TICK + 1`` prescaler periods, so a tick lasts
+``P = 1024 (TICK + 1)`` cycles (0.96 us to 63.2 ms at 1.0625 GHz). A 9-bit tick count
+``G`` rises at the end of each tick. A timer of ``H`` ticks (1 to 255) is started at a
+visit of its ODU by storing the deadline ``G + H + 1`` (modulo 512), and it expires at
+the first later visit at which ``signed9(G - deadline) >= 0``. The visit samples ``G`` in
+the first stage of the arbiter's pipeline, at a fixed offset from its snapshot. The
+start lies somewhere in a tick and the expiry is seen only at a visit, so the time from
+the starting visit to the expiring one is more than ``H P`` and at most ``(H + 1) P + V``
+cycles, with ``V`` the visit period (see `Visit period`_). The resolution is therefore
+one tick plus one visit period. For example, with ``TICK = 0`` and 48 ODUs enabled, a
+hold-off of 4 ticks acts between 4,097 and 5,120 + ``V`` cycles after the visit that
+started it, which is about 5,600 cycles when no visit seeds. A deadline stays valid
+while the ODU is visited within 256 ticks of it, and a sweep is far shorter than the
+shortest tick.
+
+A new SF or SD that would cause a switch starts the hold-off at the visit that first
+sees it filtered, and the switch is acted on at the visit at which the hold-off
+expires, if the request still stands (a hold-off of 0 acts at once).
 
 A revertive ODU that switched to protect because of a defect on working starts its
 wait-to-restore timer when working is clear again. After ``WTR`` ticks it selects
