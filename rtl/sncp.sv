@@ -112,6 +112,10 @@ module sncp
   logic [NUM_ODU-1:0]       w_aligned;
   logic [NUM_ODU-1:0]       w_seeded;
   logic [NUM_ODU-1:0]       w_take;
+  logic                     w_mk_report_valid;
+  logic [6:0]               w_mk_report_odu;
+  logic [7:0]               w_mk_report_mfas;
+  logic [3:0]               w_mk_report_sig;
   logic                     w_op_valid;
   logic [6:0]               w_op_odu;
   logic                     w_op_set_flags;
@@ -125,7 +129,6 @@ module sncp
   logic                     w_rsp_frame_len_valid;
   logic [15:0]              w_rsp_n_mk;
   logic [6:0]               w_rsp_mk_rank;
-  logic [3:0]               w_rsp_mk_sig;
   logic [15:0]              w_rsp_n;
   logic [5:0]               w_rsp_r;
   logic [6:0]               w_rsp_last_p;
@@ -157,6 +160,10 @@ module sncp
   logic [NUM_ODU-1:0]       p_aligned;
   logic [NUM_ODU-1:0]       p_seeded;
   logic [NUM_ODU-1:0]       p_take;
+  logic                     p_mk_report_valid;
+  logic [6:0]               p_mk_report_odu;
+  logic [7:0]               p_mk_report_mfas;
+  logic [3:0]               p_mk_report_sig;
   logic                     p_op_valid;
   logic [6:0]               p_op_odu;
   logic                     p_op_set_flags;
@@ -170,7 +177,6 @@ module sncp
   logic                     p_rsp_frame_len_valid;
   logic [15:0]              p_rsp_n_mk;
   logic [6:0]               p_rsp_mk_rank;
-  logic [3:0]               p_rsp_mk_sig;
   logic [15:0]              p_rsp_n;
   logic [5:0]               p_rsp_r;
   logic [6:0]               p_rsp_last_p;
@@ -219,7 +225,6 @@ module sncp
   logic [6:0]         recentre_odu;
   logic               mismatch_valid;
   logic [6:0]         mismatch_odu;
-  logic               sweep_end;
   logic [6:0]         stat_odu;
   logic [15:0]        stat_delay;
 
@@ -406,6 +411,10 @@ module sncp
     .trk_aligned         (w_aligned),
     .trk_seeded          (w_seeded),
     .take                (w_take),
+    .mk_report_valid     (w_mk_report_valid),
+    .mk_report_odu       (w_mk_report_odu),
+    .mk_report_mfas      (w_mk_report_mfas),
+    .mk_report_sig       (w_mk_report_sig),
     .other_r             (p_pos_r),
     .other_last_p        (p_pos_last_p),
     .other_n             (p_pos_n),
@@ -423,7 +432,6 @@ module sncp
     .rsp_frame_len_valid (w_rsp_frame_len_valid),
     .rsp_n_mk            (w_rsp_n_mk),
     .rsp_mk_rank         (w_rsp_mk_rank),
-    .rsp_mk_sig          (w_rsp_mk_sig),
     .rsp_n               (w_rsp_n),
     .rsp_r               (w_rsp_r),
     .rsp_last_p          (w_rsp_last_p),
@@ -473,6 +481,10 @@ module sncp
     .trk_aligned         (p_aligned),
     .trk_seeded          (p_seeded),
     .take                (p_take),
+    .mk_report_valid     (p_mk_report_valid),
+    .mk_report_odu       (p_mk_report_odu),
+    .mk_report_mfas      (p_mk_report_mfas),
+    .mk_report_sig       (p_mk_report_sig),
     .other_r             (w_pos_r),
     .other_last_p        (w_pos_last_p),
     .other_n             (w_pos_n),
@@ -490,7 +502,6 @@ module sncp
     .rsp_frame_len_valid (p_rsp_frame_len_valid),
     .rsp_n_mk            (p_rsp_n_mk),
     .rsp_mk_rank         (p_rsp_mk_rank),
-    .rsp_mk_sig          (p_rsp_mk_sig),
     .rsp_n               (p_rsp_n),
     .rsp_r               (p_rsp_r),
     .rsp_last_p          (p_rsp_last_p),
@@ -530,6 +541,14 @@ module sncp
     .cfg_odu_slots         (cfg_odu_slots),
     .w_take                (w_take),
     .p_take                (p_take),
+    .w_mk_report_valid     (w_mk_report_valid),
+    .w_mk_report_odu       (w_mk_report_odu),
+    .w_mk_report_mfas      (w_mk_report_mfas),
+    .w_mk_report_sig       (w_mk_report_sig),
+    .p_mk_report_valid     (p_mk_report_valid),
+    .p_mk_report_odu       (p_mk_report_odu),
+    .p_mk_report_mfas      (p_mk_report_mfas),
+    .p_mk_report_sig       (p_mk_report_sig),
     .w_op_valid            (w_op_valid),
     .w_op_odu              (w_op_odu),
     .w_op_set_flags        (w_op_set_flags),
@@ -543,7 +562,6 @@ module sncp
     .w_rsp_frame_len_valid (w_rsp_frame_len_valid),
     .w_rsp_n_mk            (w_rsp_n_mk),
     .w_rsp_mk_rank         (w_rsp_mk_rank),
-    .w_rsp_mk_sig          (w_rsp_mk_sig),
     .w_rsp_n               (w_rsp_n),
     .w_rsp_r               (w_rsp_r),
     .w_rsp_last_p          (w_rsp_last_p),
@@ -568,7 +586,6 @@ module sncp
     .p_rsp_frame_len_valid (p_rsp_frame_len_valid),
     .p_rsp_n_mk            (p_rsp_n_mk),
     .p_rsp_mk_rank         (p_rsp_mk_rank),
-    .p_rsp_mk_sig          (p_rsp_mk_sig),
     .p_rsp_n               (p_rsp_n),
     .p_rsp_r               (p_rsp_r),
     .p_rsp_last_p          (p_rsp_last_p),
@@ -607,7 +624,6 @@ module sncp
     .recentre_odu          (recentre_odu),
     .mismatch_valid        (mismatch_valid),
     .mismatch_odu          (mismatch_odu),
-    .sweep_end             (sweep_end),
     .stat_odu              (stat_odu),
     .stat_delay            (stat_delay),
     .gate_req              (cmp_own_gate_req)
@@ -647,7 +663,6 @@ module sncp
     .recentre_odu       (recentre_odu),
     .mismatch_valid     (mismatch_valid),
     .mismatch_odu       (mismatch_odu),
-    .sweep_end          (sweep_end),
     .w_passed_valid     (w_passed_valid),
     .w_passed_odu       (w_passed_odu),
     .p_passed_valid     (p_passed_valid),

@@ -45,7 +45,6 @@ module sncp_arbiter
   input  logic [6:0]              recentre_odu,
   input  logic                    mismatch_valid,
   input  logic [6:0]              mismatch_odu,
-  input  logic                    sweep_end,
 
   // boundary passed, from ingress
   input  logic                    w_passed_valid,
@@ -121,9 +120,11 @@ module sncp_arbiter
   logic       clear_hold_valid;
   logic [6:0] clear_hold_odu;
 
-  // Sweeps end while the gate may be closed, so they are counted here.
-  logic [15:0] sweep_count;
-  logic        tick_sweep;
+  // Timer ticks of 1,024 (cfg_tick + 1) cycles, counted here because the gate may be
+  // closed. Timers hold a deadline in ticks, so a visit at any time sees them right.
+  logic [9:0]  prescale;
+  logic [15:0] tick_count;
+  logic [8:0]  tick_now;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -138,8 +139,9 @@ module sncp_arbiter
       cmd_hold_code <= '0;
       clear_hold_valid <= 1'b0;
       clear_hold_odu <= '0;
-      sweep_count <= '0;
-      tick_sweep <= 1'b0;
+      prescale <= '0;
+      tick_count <= '0;
+      tick_now <= '0;
     end else begin
       dst_port_valid <= dst_valid;
       dst_port_odu <= dst_odu;
@@ -153,14 +155,14 @@ module sncp_arbiter
       clear_hold_valid <= cnt_clear_valid;
       clear_hold_odu <= cnt_clear_odu;
 
-      // tick: one sweep in every cfg_tick + 1
-      if (sweep_end) begin
-        if (sweep_count >= cfg_tick) begin
-          sweep_count <= '0;
-          tick_sweep <= 1'b1;
+      // ticks
+      prescale <= prescale + 10'd1;
+      if (prescale == 10'd1023) begin
+        if (tick_count >= cfg_tick) begin
+          tick_count <= '0;
+          tick_now <= tick_now + 9'd1;
         end else begin
-          sweep_count <= sweep_count + 16'd1;
-          tick_sweep <= 1'b0;
+          tick_count <= tick_count + 16'd1;
         end
       end
     end
@@ -179,7 +181,7 @@ module sncp_arbiter
   logic [NUM_ODU-1:0]       passed_p_q;
   logic [NUM_ODU-1:0][2:0]  cmd_q;
   logic [NUM_ODU-1:0][2:0]  req_q;
-  logic [NUM_ODU-1:0][7:0]  timer_q;
+  logic [NUM_ODU-1:0][8:0]  timer_q;
   logic [NUM_ODU-1:0][1:0]  timer_mode_q;
   logic [NUM_ODU-1:0]       armed_q;
   logic [NUM_ODU-1:0][7:0]  switch_q;
@@ -208,7 +210,7 @@ module sncp_arbiter
   logic [7:0]  s1_mfas_p;
   logic        s1_recentre;
   logic        s1_mismatch;
-  logic        s1_tick;
+  logic [8:0]  s1_now;
   logic [3:0]  s1_raw;
   logic [15:0] s1_debounce;
   logic [3:0]  s1_filt;
@@ -218,7 +220,7 @@ module sncp_arbiter
   logic        s1_passed_w;
   logic        s1_passed_p;
   logic [2:0]  s1_cmd;
-  logic [7:0]  s1_timer;
+  logic [8:0]  s1_timer;
   logic [1:0]  s1_timer_mode;
   logic        s1_armed;
   logic [7:0]  s1_switch;
@@ -247,8 +249,9 @@ module sncp_arbiter
   logic        s2_passed_w;
   logic        s2_passed_p;
   logic [2:0]  s2_cmd;
-  logic [7:0]  s2_timer;
-  logic [7:0]  s2_timer_next;
+  logic [8:0]  s2_timer;
+  logic [8:0]  s2_now;
+  logic [8:0]  s2_timer_next;
   logic        s2_timer_expired;
   logic [1:0]  s2_timer_mode;
   logic        s2_armed;
@@ -277,7 +280,7 @@ module sncp_arbiter
   logic        s3_drop_cmd;
   logic        s3_write_req;
   logic [2:0]  s3_req;
-  logic [7:0]  s3_timer;
+  logic [8:0]  s3_timer;
   logic [1:0]  s3_timer_mode;
   logic        s3_armed;
   logic [7:0]  s3_switch;
@@ -306,7 +309,7 @@ module sncp_arbiter
   logic               read_passed_w;
   logic               read_passed_p;
   logic [2:0]         read_cmd;
-  logic [7:0]         read_timer;
+  logic [8:0]         read_timer;
   logic [1:0]         read_timer_mode;
   logic               read_armed;
   logic [7:0]         read_switch;
@@ -351,7 +354,7 @@ module sncp_arbiter
       read_passed_w = read_passed_w | (passed_w_q[o] & visit_select[o]);
       read_passed_p = read_passed_p | (passed_p_q[o] & visit_select[o]);
       read_cmd = read_cmd | (cmd_q[o] & {3{visit_select[o]}});
-      read_timer = read_timer | (timer_q[o] & {8{visit_select[o]}});
+      read_timer = read_timer | (timer_q[o] & {9{visit_select[o]}});
       read_timer_mode = read_timer_mode | (timer_mode_q[o] & {2{visit_select[o]}});
       read_armed = read_armed | (armed_q[o] & visit_select[o]);
       read_switch = read_switch | (switch_q[o] & {8{visit_select[o]}});
@@ -376,7 +379,7 @@ module sncp_arbiter
       s1_mfas_p <= '0;
       s1_recentre <= 1'b0;
       s1_mismatch <= 1'b0;
-      s1_tick <= 1'b0;
+      s1_now <= '0;
       s1_raw <= '0;
       s1_debounce <= '0;
       s1_filt <= '0;
@@ -410,7 +413,7 @@ module sncp_arbiter
         s1_mfas_p <= visit_mfas_p;
         s1_recentre <= recentre_valid;
         s1_mismatch <= mismatch_valid;
-        s1_tick <= tick_sweep;
+        s1_now <= tick_now;
         s1_raw <= read_raw;
         s1_debounce <= read_debounce;
         s1_filt <= read_filt;
@@ -463,6 +466,11 @@ module sncp_arbiter
   assign boundary_mask = (s1_bpow >= 4'd8) ? 8'hFF : ((8'd1 << s1_bpow[2:0]) - 8'd1);
   assign boundary_up = lead_mfas + 8'd2 + boundary_mask;
 
+  // a deadline is reached when the tick count has come up to it, modulo 512 ticks
+  logic [8:0] timer_left;
+
+  assign timer_left = s1_now - s1_timer;
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       s2_valid <= 1'b0;
@@ -481,6 +489,7 @@ module sncp_arbiter
       s2_passed_p <= 1'b0;
       s2_cmd <= '0;
       s2_timer <= '0;
+      s2_now <= '0;
       s2_timer_next <= '0;
       s2_timer_expired <= 1'b0;
       s2_timer_mode <= TIMER_IDLE;
@@ -512,8 +521,9 @@ module sncp_arbiter
         s2_passed_p <= s1_passed_p;
         s2_cmd <= s1_cmd;
         s2_timer <= s1_timer;
-        s2_timer_next <= (s1_tick && (s1_timer != 8'd0)) ? (s1_timer - 8'd1) : s1_timer;
-        s2_timer_expired <= (s1_timer == 8'd0) || (s1_tick && (s1_timer == 8'd1));
+        s2_now <= s1_now;
+        s2_timer_next <= s1_timer;
+        s2_timer_expired <= !timer_left[8];
         s2_timer_mode <= s1_timer_mode;
         s2_armed <= s1_armed;
         s2_switch <= s1_switch;
@@ -561,7 +571,7 @@ module sncp_arbiter
   logic       n_set_boundary;
   logic       n_clear_passed;
   logic       n_drop_cmd;
-  logic [7:0] n_timer;
+  logic [8:0] n_timer;
   logic [1:0] n_timer_mode;
   logic       n_armed;
   logic       n_load;
@@ -632,7 +642,7 @@ module sncp_arbiter
 
   always_comb begin
     act = 1'b0;
-    n_timer = 8'd0;
+    n_timer = 9'd0;
     n_timer_mode = TIMER_IDLE;
     if (defect_switch && (s2_holdoff != 8'd0)) begin
       if (s2_timer_mode == TIMER_HOLDOFF) begin
@@ -640,7 +650,7 @@ module sncp_arbiter
         n_timer = s2_timer_next;
         n_timer_mode = s2_timer_expired ? TIMER_IDLE : TIMER_HOLDOFF;
       end else begin
-        n_timer = s2_holdoff;
+        n_timer = s2_now + {1'b0, s2_holdoff} + 9'd1;
         n_timer_mode = TIMER_HOLDOFF;
       end
     end else if (request == REQ_WTR) begin
@@ -651,7 +661,7 @@ module sncp_arbiter
       end else if (s2_wtr == 8'd0) begin
         act = 1'b1;
       end else begin
-        n_timer = s2_wtr;
+        n_timer = s2_now + {1'b0, s2_wtr} + 9'd1;
         n_timer_mode = TIMER_WTR;
       end
     end else begin
@@ -819,7 +829,7 @@ module sncp_arbiter
         filt_q[o] <= clear_row ? 4'd0 : s3_filt;
         sel_q[o] <= !clear_row && s3_sel;
         pending_q[o] <= !clear_row && s3_pending;
-        timer_q[o] <= clear_row ? 8'd0 : s3_timer;
+        timer_q[o] <= clear_row ? 9'd0 : s3_timer;
         timer_mode_q[o] <= clear_row ? TIMER_IDLE : s3_timer_mode;
         armed_q[o] <= !clear_row && s3_armed;
       end

@@ -16,6 +16,16 @@ module sncp_comparator
   input  logic [NUM_ODU-1:0]      w_take,
   input  logic [NUM_ODU-1:0]      p_take,
 
+  // markers of copies in service, two cycles after I2
+  input  logic                    w_mk_report_valid,
+  input  logic [6:0]              w_mk_report_odu,
+  input  logic [7:0]              w_mk_report_mfas,
+  input  logic [3:0]              w_mk_report_sig,
+  input  logic                    p_mk_report_valid,
+  input  logic [6:0]              p_mk_report_odu,
+  input  logic [7:0]              p_mk_report_mfas,
+  input  logic [3:0]              p_mk_report_sig,
+
   // working side
   output logic                    w_op_valid,
   output logic [6:0]              w_op_odu,
@@ -30,7 +40,6 @@ module sncp_comparator
   input  logic                    w_rsp_frame_len_valid,
   input  logic [15:0]             w_rsp_n_mk,
   input  logic [6:0]              w_rsp_mk_rank,
-  input  logic [3:0]              w_rsp_mk_sig,
   input  logic [15:0]             w_rsp_n,
   input  logic [5:0]              w_rsp_r,
   input  logic [6:0]              w_rsp_last_p,
@@ -57,7 +66,6 @@ module sncp_comparator
   input  logic                    p_rsp_frame_len_valid,
   input  logic [15:0]             p_rsp_n_mk,
   input  logic [6:0]              p_rsp_mk_rank,
-  input  logic [3:0]              p_rsp_mk_sig,
   input  logic [15:0]             p_rsp_n,
   input  logic [5:0]              p_rsp_r,
   input  logic [6:0]              p_rsp_last_p,
@@ -102,7 +110,6 @@ module sncp_comparator
   output logic [6:0]              recentre_odu,
   output logic                    mismatch_valid,
   output logic [6:0]              mismatch_odu,
-  output logic                    sweep_end,
 
   // status
   input  logic [6:0]              stat_odu,
@@ -152,7 +159,6 @@ module sncp_comparator
   logic       index_enabled;
   logic       advance;
   logic       visit_end;
-  logic       sweep_end_q;
   logic [2:0] step;
   logic [2:0] w_outstanding;
   logic [2:0] p_outstanding;
@@ -282,7 +288,6 @@ module sncp_comparator
     if (rst) begin
       state <= SCAN;
       odu_index <= '0;
-      sweep_end_q <= 1'b0;
       step <= '0;
       w_outstanding <= '0;
       p_outstanding <= '0;
@@ -294,7 +299,6 @@ module sncp_comparator
     end else begin
       state <= state_next;
       snap_cycle <= (state == ISSUE) && (state_next == WAIT);
-      sweep_end_q <= advance && (odu_index == ODU_LAST);
       if (advance) begin
         odu_index <= (odu_index == ODU_LAST) ? 7'd0 : odu_index + 7'd1;
       end
@@ -330,17 +334,13 @@ module sncp_comparator
     end
   end
 
-  assign sweep_end = sweep_end_q;
-
   // Per-ODU results, on the gated clock
 
   logic [NUM_ODU-1:0]       hitless_q;
   logic [NUM_ODU-1:0]       long_q;
   logic [NUM_ODU-1:0]       mismatch_q;
   logic [NUM_ODU-1:0]       lead_q;
-  logic [NUM_ODU-1:0]       far_q;
-  logic [NUM_ODU-1:0]       differ_q;
-  logic [NUM_ODU-1:0]       differ_odd_q;
+  logic [NUM_ODU-1:0]       watch_q;
   logic [NUM_ODU-1:0]       enable_seen;
   logic [NUM_ODU-1:0][15:0] delay_words;
   logic [NUM_ODU-1:0][6:0]  fall_rounds;
@@ -359,14 +359,11 @@ module sncp_comparator
   logic                     index_mismatch;
   logic                     index_lead;
   logic                     index_far;
-  logic                     index_differ;
-  logic                     index_differ_odd;
+  logic [6:0]               index_excess;
   logic                     stat_reader;
   logic [15:0]              stat_words;
-  logic [NUM_ODU-1:0]       newer_w;
-  logic [NUM_ODU-1:0]       newer_p;
-  logic                     index_newer_w;
-  logic                     index_newer_p;
+  logic [NUM_ODU-1:0][6:0]  excess;
+  logic [NUM_ODU-1:0]       far_bit;
 
   for (genvar o = 0; o < NUM_ODU; o++) begin : g_select
     assign index_select[o] = (odu_index == 7'(o));
@@ -386,12 +383,9 @@ module sncp_comparator
     index_mismatch = 1'b0;
     index_lead = 1'b0;
     index_far = 1'b0;
-    index_differ = 1'b0;
-    index_differ_odd = 1'b0;
+    index_excess = '0;
     stat_words = '0;
     stat_reader = 1'b0;
-    index_newer_w = 1'b0;
-    index_newer_p = 1'b0;
     for (int o = 0; o < NUM_ODU; o++) begin
       index_enabled = index_enabled | (index_select[o] & cfg_odu_enable[o]);
       index_slots = index_slots | (cfg_odu_slots[o] & {7{index_select[o]}});
@@ -404,31 +398,144 @@ module sncp_comparator
       index_long = index_long | (index_select[o] & long_q[o]);
       index_mismatch = index_mismatch | (index_select[o] & mismatch_q[o]);
       index_lead = index_lead | (index_select[o] & lead_q[o]);
-      index_far = index_far | (index_select[o] & far_q[o]);
-      index_differ = index_differ | (index_select[o] & differ_q[o]);
-      index_differ_odd = index_differ_odd | (index_select[o] & differ_odd_q[o]);
+      index_far = index_far | (index_select[o] & far_bit[o]);
+      index_excess = index_excess | (excess[o] & {7{index_select[o]}});
       stat_words = stat_words | (delay_words[o] & {16{stat_select[o]}});
       stat_reader = stat_reader | (stat_select[o] & rd_valid[o]);
-      index_newer_w = index_newer_w | (index_select[o] & newer_w[o]);
-      index_newer_p = index_newer_p | (index_select[o] & newer_p[o]);
     end
   end
 
-  // Side of the latest word of each ODU, or neither when both took one in the same
-  // cycle. Positions sampled in one cycle read a pair up to a word per slot short when
-  // the lag copy has taken its latest word after the lead's, so the visit adds that
-  // word back before the limit check. These flops see every word, so they run on the
-  // free-running clock.
-  always_ff @(posedge clk) begin
-    for (int o = 0; o < NUM_ODU; o++) begin
+  // Excess of each ODU: the largest distance since its last snapshot less the present
+  // one, in the direction of the lead flag. A visit samples the distance at one phase
+  // of the calendar round, and the excess adds back what it missed since the visit
+  // before. These flops see every word, so they run on the free-running clock.
+  for (genvar o = 0; o < NUM_ODU; o++) begin : g_excess
+    logic       lead_only;
+    logic       lag_only;
+    logic [6:0] excess_base;
+
+    assign lead_only = lead_q[o] ? (p_take[o] && !w_take[o]) : (w_take[o] && !p_take[o]);
+    assign lag_only = lead_q[o] ? (w_take[o] && !p_take[o]) : (p_take[o] && !w_take[o]);
+    assign excess_base = (snap_cycle && index_select[o]) ? 7'd0 : excess[o];
+
+    always_ff @(posedge clk) begin
       if (rst || !cfg_odu_enable[o]) begin
-        newer_w[o] <= 1'b0;
-        newer_p[o] <= 1'b0;
-      end else if (w_take[o] || p_take[o]) begin
-        newer_w[o] <= w_take[o] && !p_take[o];
-        newer_p[o] <= p_take[o] && !w_take[o];
+        excess[o] <= '0;
+      end else if (lead_only) begin
+        excess[o] <= (excess_base == 7'd0) ? 7'd0 : (excess_base - 7'd1);
+      end else if (lag_only) begin
+        excess[o] <= (excess_base == 7'd127) ? 7'd127 : (excess_base + 7'd1);
+      end else begin
+        excess[o] <= excess_base;
       end
     end
+  end
+
+  // Far check on the markers themselves. Each ODU holds the marker of the copy that
+  // sent a frame first until the other copy sends the same frame, so every frame is
+  // compared at most once and two comparisons in a row are of different frames.
+  typedef struct packed {
+    logic       held;
+    logic       side;
+    logic [7:0] mfas;
+    logic [3:0] sig;
+    logic       armed;
+    logic       flagged;
+  } marks_t;
+
+  function automatic marks_t mark_apply(marks_t current, logic side, logic [7:0] mfas, logic [3:0] sig);
+    marks_t     result;
+    logic [7:0] ahead;
+    result = current;
+    ahead = mfas - current.mfas;
+    if (!current.held) begin
+      result.held = 1'b1;
+      result.side = side;
+      result.mfas = mfas;
+      result.sig = sig;
+    end else if (current.side != side) begin
+      if (ahead == 8'd0) begin
+        result.held = 1'b0;
+        if (sig != current.sig) begin
+          result.flagged = current.flagged || current.armed;
+          result.armed = 1'b1;
+        end else begin
+          result.armed = 1'b0;
+        end
+      end else if (!ahead[7]) begin
+        result.side = side;
+        result.mfas = mfas;
+        result.sig = sig;
+      end
+    end
+    return result;
+  endfunction
+
+  // reports
+  logic       w_report;
+  logic [6:0] w_report_odu;
+  logic [7:0] w_report_mfas;
+  logic [3:0] w_report_sig;
+  logic       p_report;
+  logic [6:0] p_report_odu;
+  logic [7:0] p_report_mfas;
+  logic [3:0] p_report_sig;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w_report <= 1'b0;
+      p_report <= 1'b0;
+    end else begin
+      w_report <= w_mk_report_valid;
+      p_report <= p_mk_report_valid;
+    end
+    w_report_odu <= w_mk_report_odu;
+    w_report_mfas <= w_mk_report_mfas;
+    w_report_sig <= w_mk_report_sig;
+    p_report_odu <= p_mk_report_odu;
+    p_report_mfas <= p_mk_report_mfas;
+    p_report_sig <= p_mk_report_sig;
+  end
+
+  marks_t [NUM_ODU-1:0] marks;
+  marks_t               w_marks_old;
+  marks_t               p_marks_old;
+  marks_t               w_marks_new;
+  marks_t               p_marks_in;
+  marks_t               p_marks_new;
+  logic [NUM_ODU-1:0]   w_report_hot;
+  logic [NUM_ODU-1:0]   p_report_hot;
+
+  for (genvar o = 0; o < NUM_ODU; o++) begin : g_report
+    assign w_report_hot[o] = w_report && (w_report_odu == 7'(o));
+    assign p_report_hot[o] = p_report && (p_report_odu == 7'(o));
+  end
+
+  always_comb begin
+    w_marks_old = '0;
+    p_marks_old = '0;
+    for (int o = 0; o < NUM_ODU; o++) begin
+      w_marks_old = w_marks_old | (marks[o] & {$bits(marks_t){w_report_hot[o]}});
+      p_marks_old = p_marks_old | (marks[o] & {$bits(marks_t){p_report_hot[o]}});
+    end
+  end
+
+  // both sides on one ODU in one cycle: working first
+  assign w_marks_new = mark_apply(w_marks_old, 1'b0, w_report_mfas, w_report_sig);
+  assign p_marks_in = (w_report && (w_report_odu == p_report_odu)) ? w_marks_new : p_marks_old;
+  assign p_marks_new = mark_apply(p_marks_in, 1'b1, p_report_mfas, p_report_sig);
+
+  for (genvar o = 0; o < NUM_ODU; o++) begin : g_marks
+    always_ff @(posedge clk) begin
+      if (rst || !watch_q[o]) begin
+        marks[o] <= '0;
+      end else if (p_report_hot[o]) begin
+        marks[o] <= p_marks_new;
+      end else if (w_report_hot[o]) begin
+        marks[o] <= w_marks_new;
+      end
+    end
+    assign far_bit[o] = marks[o].flagged;
   end
 
   // Visit datapath, on the gated clock
@@ -447,8 +554,6 @@ module sncp_comparator
   logic        mismatch_old;
   logic        lead_old;
   logic        far_old;
-  logic        differ_old;
-  logic        differ_odd_old;
 
   // snapshot of each side
   logic [7:0]  w_mfas;
@@ -456,7 +561,6 @@ module sncp_comparator
   logic        w_frame_len_valid;
   logic [15:0] w_n_mk;
   logic [6:0]  w_mk_rank;
-  logic [3:0]  w_mk_sig;
   logic [15:0] w_n;
   logic [5:0]  w_r;
   logic [6:0]  w_last_p;
@@ -468,7 +572,6 @@ module sncp_comparator
   logic        p_frame_len_valid;
   logic [15:0] p_n_mk;
   logic [6:0]  p_mk_rank;
-  logic [3:0]  p_mk_sig;
   logic [15:0] p_n;
   logic [5:0]  p_r;
   logic [6:0]  p_last_p;
@@ -507,12 +610,11 @@ module sncp_comparator
   logic [7:0]  frames_diff;
   logic [15:0] delay_mag;
   logic        delay_neg;
-  logic        snap_newer_w;
-  logic        snap_newer_p;
+  logic [6:0]  snap_excess;
+  logic [16:0] reach;
   logic        trail_bad;
   logic        frame_same;
   logic        rank_differ;
-  logic        sig_differ;
   logic        long_check;
   logic [15:0] mark_gap;
   logic        mark_ready;
@@ -550,9 +652,7 @@ module sncp_comparator
   logic        new_long;
   logic        new_mismatch;
   logic        new_lead_p;
-  logic        new_far;
-  logic        new_differ;
-  logic        new_differ_odd;
+  logic        new_watch;
   logic [15:0] new_delay;
   logic [6:0]  new_rounds;
   logic        do_seed_w;
@@ -662,14 +762,11 @@ module sncp_comparator
       mismatch_old <= 1'b0;
       lead_old <= 1'b0;
       far_old <= 1'b0;
-      differ_old <= 1'b0;
-      differ_odd_old <= 1'b0;
       w_mfas <= '0;
       w_frame_len <= '0;
       w_frame_len_valid <= 1'b0;
       w_n_mk <= '0;
       w_mk_rank <= '0;
-      w_mk_sig <= '0;
       w_n <= '0;
       w_r <= '0;
       w_last_p <= '0;
@@ -681,7 +778,6 @@ module sncp_comparator
       p_frame_len_valid <= 1'b0;
       p_n_mk <= '0;
       p_mk_rank <= '0;
-      p_mk_sig <= '0;
       p_n <= '0;
       p_r <= '0;
       p_last_p <= '0;
@@ -701,10 +797,9 @@ module sncp_comparator
       trail_bad <= 1'b0;
       frame_same <= 1'b0;
       rank_differ <= 1'b0;
-      sig_differ <= 1'b0;
       long_check <= 1'b0;
-      snap_newer_w <= 1'b0;
-      snap_newer_p <= 1'b0;
+      snap_excess <= '0;
+      reach <= '0;
       mark_gap <= '0;
       mark_ready <= 1'b0;
       credit_rounds <= '0;
@@ -744,15 +839,12 @@ module sncp_comparator
           mismatch_old <= index_mismatch;
           lead_old <= index_lead;
           far_old <= index_far;
-          differ_old <= index_differ;
-          differ_odd_old <= index_differ_odd;
         end
 
         // snapshot answers and the hitless and wrap limits
         WAIT: begin
           if (snap_cycle) begin
-            snap_newer_w <= index_newer_w;
-            snap_newer_p <= index_newer_p;
+            snap_excess <= index_excess;
           end
           limit_words <= 12'({5'd0, slots} * 12'(LONG_LIMIT));
           wrap_words <= 12'({5'd0, slots} * 12'(RING));
@@ -762,7 +854,6 @@ module sncp_comparator
             w_frame_len_valid <= w_rsp_frame_len_valid;
             w_n_mk <= w_rsp_n_mk;
             w_mk_rank <= w_rsp_mk_rank;
-            w_mk_sig <= w_rsp_mk_sig;
             w_n <= w_rsp_n;
             w_r <= w_rsp_r;
             w_last_p <= w_rsp_last_p;
@@ -776,7 +867,6 @@ module sncp_comparator
             p_frame_len_valid <= p_rsp_frame_len_valid;
             p_n_mk <= p_rsp_n_mk;
             p_mk_rank <= p_rsp_mk_rank;
-            p_mk_sig <= p_rsp_mk_sig;
             p_n <= p_rsp_n;
             p_r <= p_rsp_r;
             p_last_p <= p_rsp_last_p;
@@ -805,10 +895,11 @@ module sncp_comparator
         CHECK: begin
           delay_mag <= delta_wp[15] ? (16'd0 - delta_wp) : delta_wp;
           delay_neg <= delta_wp[15];
+          reach <= (lead_old ? (17'd0 - {delta_wp[15], delta_wp}) : {delta_wp[15], delta_wp})
+                   + {10'd0, snap_excess};
           trail_bad <= trail[15] || (trail[14:0] > {3'd0, wrap_words});
           frame_same <= (w_mfas == p_mfas);
           rank_differ <= (w_mk_rank != p_mk_rank);
-          sig_differ <= (w_mk_sig != p_mk_sig);
           mark_ready <= !mark_gap[15] && (mark_gap >= {8'd0, slots, 1'b0});
           product <= '0;
           multiplier <= frames_diff[7] ? (8'd0 - frames_diff) : frames_diff;
@@ -900,7 +991,7 @@ module sncp_comparator
         // the fall-back before and after this seeding, chosen in DECIDE by long_check
         LIMIT: begin
           long_check <= (delay_mag > {4'd0, limit_words})
-                        || ((delay_mag == {4'd0, limit_words}) && (delay_neg ? snap_newer_w : snap_newer_p));
+                        || ((kind == KIND_BOTH) && !reach[16] && (reach[15:0] > {4'd0, limit_words}));
           rounds_base_q <= rounds_base;
           rounds_cut_q <= rounds_base - 8'(rounds_need);
         end
@@ -916,15 +1007,13 @@ module sncp_comparator
   logic              sel_in_service;
   logic              one_in_service;
   logic              marker_check;
-  logic              far_seen;
   logic signed [7:0] rounds_left;
   logic              d_hitless;
   logic              d_long;
   logic              d_mismatch;
   logic              d_lead_p;
   logic              d_far;
-  logic              d_differ;
-  logic              d_differ_odd;
+  logic              d_watch;
   logic [15:0]       d_delay;
   logic signed [7:0] d_rounds_before;
   logic signed [6:0] d_rounds;
@@ -945,14 +1034,8 @@ module sncp_comparator
   assign rounds_need = round_offset + {5'd0, (rank_offset != 7'd0)};
   assign rounds_left = (x_ahead && !long_check) ? rounds_cut_q : rounds_base_q;
 
-  // Far pair. Last markers with one MFAS but different signatures are frames a multiple
-  // of 256 apart, so the delay read from MFAS is short by that much. A pair is flagged
-  // only when a second comparison on another frame differs as well, because a single
-  // bit error in one copy's marker word must not break a hitless pair. Visits can see
-  // the same two markers more than once, so the MFAS parity of the last difference
-  // tells whether a new one is on another frame.
+  // The slot check of the marker ranks, while both last markers belong to one frame
   assign marker_check = frame_same && !long_check && !far_old;
-  assign far_seen = marker_check && sig_differ && differ_old && (differ_odd_old != w_mfas[0]);
 
   always_comb begin
     d_hitless = 1'b0;
@@ -960,8 +1043,7 @@ module sncp_comparator
     d_mismatch = 1'b0;
     d_lead_p = 1'b0;
     d_far = 1'b0;
-    d_differ = 1'b0;
-    d_differ_odd = 1'b0;
+    d_watch = 1'b0;
     d_delay = '0;
     d_rounds_before = '0;
     d_seed_w = 1'b0;
@@ -1012,16 +1094,13 @@ module sncp_comparator
         end
 
         // Both in service. A far pair reads as long until a copy leaves service, and
-        // so does a pair that has once read longer than the limit. Both positions are
-        // taken in one cycle, but one copy may have taken its word of a slot and the
-        // other not yet, so a pair read at a single calendar phase can look up to a
-        // word per slot shorter than it is. The longest reading over the visits is the
-        // one that decides.
+        // so does a pair that has once read longer than the limit, at its snapshot or
+        // at any word since the last one. The far check watches the pair while it is
+        // not long.
         KIND_BOTH: begin
-          d_far = far_old || far_seen;
-          d_differ = marker_check ? sig_differ : differ_old;
-          d_differ_odd = (marker_check && sig_differ) ? w_mfas[0] : differ_odd_old;
+          d_far = far_old;
           d_long = long_check || d_far || long_old;
+          d_watch = !d_long;
           d_lead_p = delay_neg;
           d_delay = delay_mag;
           // marker slots, when both last markers belong to one frame
@@ -1073,9 +1152,7 @@ module sncp_comparator
       new_long <= 1'b0;
       new_mismatch <= 1'b0;
       new_lead_p <= 1'b0;
-      new_far <= 1'b0;
-      new_differ <= 1'b0;
-      new_differ_odd <= 1'b0;
+      new_watch <= 1'b0;
       new_delay <= '0;
       new_rounds <= '0;
       do_seed_w <= 1'b0;
@@ -1092,9 +1169,7 @@ module sncp_comparator
       new_long <= d_long;
       new_mismatch <= d_mismatch;
       new_lead_p <= d_lead_p;
-      new_far <= d_far;
-      new_differ <= d_differ;
-      new_differ_odd <= d_differ_odd;
+      new_watch <= d_watch;
       new_delay <= d_delay;
       new_rounds <= d_rounds;
       do_seed_w <= d_seed_w;
@@ -1125,9 +1200,7 @@ module sncp_comparator
         long_q[o] <= !clear_row && new_long;
         mismatch_q[o] <= !clear_row && new_mismatch;
         lead_q[o] <= !clear_row && new_lead_p;
-        far_q[o] <= !clear_row && new_far;
-        differ_q[o] <= !clear_row && new_differ;
-        differ_odd_q[o] <= !clear_row && new_differ_odd;
+        watch_q[o] <= !clear_row && new_watch;
         delay_words[o] <= clear_row ? 16'd0 : new_delay;
         fall_rounds[o] <= clear_row ? 7'd0 : new_rounds;
       end

@@ -69,7 +69,6 @@ module sncp_ctx_pipe
   output logic               rsp_frame_len_valid,
   output logic [15:0]        rsp_n_mk,
   output logic [6:0]         rsp_mk_rank,
-  output logic [3:0]         rsp_mk_sig,
   output logic [15:0]        rsp_n,
   output logic [5:0]         rsp_r,
   output logic [6:0]         rsp_last_p,
@@ -81,6 +80,8 @@ module sncp_ctx_pipe
   output logic               trk_valid,
   output logic [6:0]         trk_odu,
   output logic               trk_aligned,
+  output logic [7:0]         trk_mfas,
+  output logic [3:0]         trk_sig,
 
   // context write of each operation
   output logic               ctx_wr_valid,
@@ -387,6 +388,8 @@ module sncp_ctx_pipe
     c2_data <= sweep_active ? '0 : ctx_out;
     trk_odu <= c1_odu;
     trk_aligned <= ctx_marker.state == ST_INFRAME;
+    trk_mfas <= ctx_marker.fc[7:0];
+    trk_sig <= c1_sig;
   end
 
   // Response: context before this operation's merge, positions from its acceptance
@@ -401,7 +404,6 @@ module sncp_ctx_pipe
     rsp_frame_len_valid <= ctx_in.len_valid & (frame_words[15:12] == 4'd0) & (frame_words != 16'd0);
     rsp_n_mk <= ctx_in.n_mk;
     rsp_mk_rank <= ctx_in.mk_rank;
-    rsp_mk_sig <= ctx_in.mk_sig;
     rsp_n <= c1_snap_n;
     rsp_r <= c1_snap_r;
     rsp_last_p <= c1_snap_last_p;

@@ -34,6 +34,12 @@ module sncp_ingress
   output logic [NUM_ODU-1:0]       trk_seeded,
   output logic [NUM_ODU-1:0]       take,
 
+  // markers of a copy in service, for the far check
+  output logic                     mk_report_valid,
+  output logic [6:0]               mk_report_odu,
+  output logic [7:0]               mk_report_mfas,
+  output logic [3:0]               mk_report_sig,
+
   input  logic [NUM_ODU-1:0][5:0]  other_r,
   input  logic [NUM_ODU-1:0][6:0]  other_last_p,
   input  logic [NUM_ODU-1:0][15:0] other_n,
@@ -52,7 +58,6 @@ module sncp_ingress
   output logic                     rsp_frame_len_valid,
   output logic [15:0]              rsp_n_mk,
   output logic [6:0]               rsp_mk_rank,
-  output logic [3:0]               rsp_mk_sig,
   output logic [15:0]              rsp_n,
   output logic [5:0]               rsp_r,
   output logic [6:0]               rsp_last_p,
@@ -458,6 +463,8 @@ module sncp_ingress
   logic               trk_valid;
   logic [6:0]         trk_odu;
   logic               trk_in_frame;
+  logic [7:0]         trk_mfas;
+  logic [3:0]         trk_sig;
   logic               ctx_wr_valid;
   logic [6:0]         ctx_wr_odu;
   logic [NUM_ODU-1:0] trk_hot;
@@ -471,6 +478,13 @@ module sncp_ingress
   assign word_hot = i1_hot & {NUM_ODU{i1_valid}};
   assign take = word_hot & cfg_odu_enable;
   assign passed_set = odu_decode(i2_odu) & {NUM_ODU{passed_now}};
+
+  // A report repeats while the gate holds the tracker's result, which the
+  // comparator's check takes as the same marker again.
+  assign mk_report_valid = trk_valid & trk_in_frame & |(trk_hot & seeded_q);
+  assign mk_report_odu = trk_odu;
+  assign mk_report_mfas = trk_mfas;
+  assign mk_report_sig = trk_sig;
 
   // Per-ODU state; a disabled ODU is held at reset values
   always_ff @(posedge gclk) begin
@@ -662,7 +676,6 @@ module sncp_ingress
     .rsp_frame_len_valid (rsp_frame_len_valid),
     .rsp_n_mk            (rsp_n_mk),
     .rsp_mk_rank         (rsp_mk_rank),
-    .rsp_mk_sig          (rsp_mk_sig),
     .rsp_n               (rsp_n),
     .rsp_r               (rsp_r),
     .rsp_last_p          (rsp_last_p),
@@ -672,6 +685,8 @@ module sncp_ingress
     .trk_valid           (trk_valid),
     .trk_odu             (trk_odu),
     .trk_aligned         (trk_in_frame),
+    .trk_mfas            (trk_mfas),
+    .trk_sig             (trk_sig),
     .ctx_wr_valid        (ctx_wr_valid),
     .ctx_wr_odu          (ctx_wr_odu),
     .sweep_done          (sweep_done),
