@@ -363,6 +363,10 @@ module sncp_comparator
   logic                     stat_reader;
   logic [15:0]              stat_words;
   logic [NUM_ODU-1:0][6:0]  excess;
+  logic [NUM_ODU-1:0]       newer_w;
+  logic [NUM_ODU-1:0]       newer_p;
+  logic                     index_newer_w;
+  logic                     index_newer_p;
   logic [NUM_ODU-1:0]       far_bit;
 
   for (genvar o = 0; o < NUM_ODU; o++) begin : g_select
@@ -384,6 +388,8 @@ module sncp_comparator
     index_lead = 1'b0;
     index_far = 1'b0;
     index_excess = '0;
+    index_newer_w = 1'b0;
+    index_newer_p = 1'b0;
     stat_words = '0;
     stat_reader = 1'b0;
     for (int o = 0; o < NUM_ODU; o++) begin
@@ -400,6 +406,8 @@ module sncp_comparator
       index_lead = index_lead | (index_select[o] & lead_q[o]);
       index_far = index_far | (index_select[o] & far_bit[o]);
       index_excess = index_excess | (excess[o] & {7{index_select[o]}});
+      index_newer_w = index_newer_w | (index_select[o] & newer_w[o]);
+      index_newer_p = index_newer_p | (index_select[o] & newer_p[o]);
       stat_words = stat_words | (delay_words[o] & {16{stat_select[o]}});
       stat_reader = stat_reader | (stat_select[o] & rd_valid[o]);
     end
@@ -427,6 +435,22 @@ module sncp_comparator
         excess[o] <= (excess_base == 7'd127) ? 7'd127 : (excess_base + 7'd1);
       end else begin
         excess[o] <= excess_base;
+      end
+    end
+  end
+
+  // Side of the latest word of each ODU, or neither when both took one in the same
+  // cycle. A visit that seeds a later copy has no excess in the new pair's direction,
+  // so at k = 1 it counts a distance of exactly 49 words as long when the lag copy took
+  // the latest word, because the distance right after the lead's word was one more.
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < NUM_ODU; o++) begin
+      if (rst || !cfg_odu_enable[o]) begin
+        newer_w[o] <= 1'b0;
+        newer_p[o] <= 1'b0;
+      end else if (w_take[o] || p_take[o]) begin
+        newer_w[o] <= w_take[o] && !p_take[o];
+        newer_p[o] <= p_take[o] && !w_take[o];
       end
     end
   end
@@ -611,6 +635,8 @@ module sncp_comparator
   logic [15:0] delay_mag;
   logic        delay_neg;
   logic [6:0]  snap_excess;
+  logic        snap_newer_w;
+  logic        snap_newer_p;
   logic [16:0] reach;
   logic        trail_bad;
   logic        frame_same;
@@ -799,6 +825,8 @@ module sncp_comparator
       rank_differ <= 1'b0;
       long_check <= 1'b0;
       snap_excess <= '0;
+      snap_newer_w <= 1'b0;
+      snap_newer_p <= 1'b0;
       reach <= '0;
       mark_gap <= '0;
       mark_ready <= 1'b0;
@@ -845,6 +873,8 @@ module sncp_comparator
         WAIT: begin
           if (snap_cycle) begin
             snap_excess <= index_excess;
+            snap_newer_w <= index_newer_w;
+            snap_newer_p <= index_newer_p;
           end
           limit_words <= 12'({5'd0, slots} * 12'(LONG_LIMIT));
           wrap_words <= 12'({5'd0, slots} * 12'(RING));
@@ -991,6 +1021,7 @@ module sncp_comparator
         // the fall-back before and after this seeding, chosen in DECIDE by long_check
         LIMIT: begin
           long_check <= (delay_mag > {4'd0, limit_words})
+                        || ((delay_mag == {4'd0, limit_words}) && (delay_neg ? snap_newer_w : snap_newer_p))
                         || ((kind == KIND_BOTH) && !reach[16] && (reach[15:0] > {4'd0, limit_words}));
           rounds_base_q <= rounds_base;
           rounds_cut_q <= rounds_base - 8'(rounds_need);
