@@ -479,6 +479,25 @@ module sncp_ingress
   assign take = word_hot & cfg_odu_enable;
   assign passed_set = odu_decode(i2_odu) & {NUM_ODU{passed_now}};
 
+  // The arbiter hears of a passed boundary only once the tracker has kept the copy in
+  // multiframe at that marker. A marker that passes the boundary and breaks multiframe
+  // must end the switch with a hit, and a visit whose snapshot came before the marker
+  // would otherwise see the copy in service with both sides passed.
+  logic       c2_passed;
+  logic [6:0] c2_passed_odu;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      c2_passed <= 1'b0;
+    end else begin
+      c2_passed <= i3_passed;
+    end
+    c2_passed_odu <= i3_passed_odu;
+  end
+
+  assign passed_valid = c2_passed & trk_valid & trk_in_frame & (trk_odu == c2_passed_odu);
+  assign passed_odu = c2_passed_odu;
+
   // A report repeats while the gate holds the tracker's result, which the
   // comparator's check takes as the same marker again.
   assign mk_report_valid = trk_valid & trk_in_frame & |(trk_hot & seeded_q);
@@ -594,11 +613,13 @@ module sncp_ingress
   end
 
   // Switch boundary and role
-  logic passed_known;
+  logic       passed_known;
+  logic       i3_passed;
+  logic [6:0] i3_passed_odu;
   logic role;
   logic wr_take;
 
-  assign passed_known = i2_passed | (passed_valid & i2_follows);
+  assign passed_known = i2_passed | (i3_passed & i2_follows);
   assign passed_now = i2_valid & i2_fmark & i2_aligned & i2_pending & ~i2_arb_passed & ~passed_known & i2_mfas_reached;
   assign role = (i2_pending & (passed_known | passed_now)) ? (i2_new_sel == SIDE) : i2_role;
   assign wr_take = i2_valid & i2_aligned & i2_seeded & (role | (i2_permit & window_ok & i2_ahead));
@@ -613,10 +634,10 @@ module sncp_ingress
   always_ff @(posedge gclk) begin
     if (rst) begin
       wr_valid <= 1'b0;
-      passed_valid <= 1'b0;
+      i3_passed <= 1'b0;
     end else begin
       wr_valid <= wr_take;
-      passed_valid <= passed_now;
+      i3_passed <= passed_now;
     end
   end
 
@@ -624,7 +645,7 @@ module sncp_ingress
     wr_bank <= i2_bank;
     wr_addr <= i2_base + 9'(i2_round);
     wr_data <= i2_data;
-    passed_odu <= i2_odu;
+    i3_passed_odu <= i2_odu;
   end
 
   // Marker signature, bytes 7 to 15 folded into one nibble. Only these bytes must match
