@@ -189,3 +189,73 @@ failed in its first form.
        pair more than a frame off a multiple of 256 frames (20 slots or more) still
        reads as short.
      - ``far``
+
+Changes after RTL freeze
+========================
+
+These cases were found in the frozen RTL, and each fix changed the RTL. The figures of
+the specification's sections on the comparator, the marker checks and the timers give the
+bounds that the tests check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or status
+     - Covered by
+   * - F1
+     - An ODU4 on 80 slots with protect 256 frames plus 2 frames behind working. The
+       pair is hitless up to 4.1 frames, MFAS reads it 2 frames (1,912 words) apart, and
+       the two last markers never carry the same MFAS at a visit, so the signature check
+       of S4 never runs. The pair reads hitless and a switch delivers words 256 frames
+       old without a counted hit.
+     - serious
+     - The comparator holds the first copy's marker of a frame per ODU until the other
+       copy sends the same frame and compares them then, whatever the delay. Two
+       differing comparisons in a row flag the pair far within ``2 j + 3`` frames and a
+       visit period.
+     - ``far`` (256 frames and 256 plus or minus 1, 2 and 4 frames on 1, 20 and 80
+       slots)
+   * - F2
+     - Hold-off and wait-to-restore counted ticks of ``TICK + 1`` sweeps, and a sweep
+       skips disabled ODUs, so a timer lasted about eight times fewer cycles with one ODU
+       enabled than with 48.
+     - minor
+     - A tick is ``1024 (TICK + 1)`` cycles of a free-running prescaler, and a timer
+       holds a 9-bit deadline in ticks, so it lasts more than ``H`` ticks and at most
+       ``H + 1`` ticks and a visit period.
+     - ``timer`` (one and 48 ODUs enabled)
+   * - F3
+     - An ODU on slots 0 to 7 with protect 49 rounds and 4 cycles behind working. The
+       distance is above ``49 k`` in only 11 cycles of 80, so a sweep whose length is a
+       multiple of 80 cycles can read the pair at 392 words at every visit and keep it
+       hitless, and no bound on the time to flag it could be given.
+     - serious
+     - A 7-bit excess per ODU follows the distance from word to word between visits,
+       so a visit judges the largest distance since the last snapshot. A pair just over
+       ``49 k`` is flagged within one calendar round and a visit period of the visit
+       that seeds the later copy.
+     - ``long`` (1, 8 and 80 slots, just over and exactly at ``49 k``)
+   * - F4
+     - The RTL's reader guard leaves out the unselected copy of a hitless pair, which
+       the buffer model's guard includes, so the model's result did not cover the RTL's
+       rule.
+     - minor
+     - The buffer model has the RTL's guard as a constant and its runs are repeated with
+       it (see the specification's model checking results).
+     - ``model`` (the buffer model runs with the RTL's guard)
+   * - F5
+     - An ODU on 40 slots, working selected and lead, falls silent with SF and a
+       hitless switch to protect is pending. When working comes back, its first marker
+       passes the boundary and breaks multiframe. The ingress reported the pass at once,
+       so a visit whose snapshot came just before the marker saw working in service with
+       both sides passed and completed the switch as hitless. Egress jumped twice and no
+       hit was counted. Which visit wins the race depends on the sweep's timing.
+     - serious
+     - The ingress still takes the new role from the marker word, but tells the arbiter
+       of the pass only two cycles later, once the tracker has kept the copy in
+       multiframe at that marker. The switch then ends with a counted hit.
+     - ``align`` (outage of the selected copy)

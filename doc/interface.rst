@@ -259,10 +259,10 @@ copy's first word that puts it more than ``49 k`` words ahead. A pair that stays
 than ``49 k`` words apart gets there once in every calendar round of the ODU, so it is
 flagged at most one calendar round (80 cycles on a full calendar) and one visit period
 after the visit that brings the later copy into service. The visit period is a sweep of
-the comparator over all ``NUM_ODU`` contexts, 10 cycles for each enabled ODU and one for
-each disabled one, plus up to 64 more for each ODU being seeded and one for each cycle in
-which a marker holds the comparator back (480 cycles with 48 ODUs enabled and none
-seeding). The flag stays set until a copy leaves service.
+the comparator over all ``NUM_ODU`` contexts, 10 to 12 cycles for each enabled ODU and
+one for each disabled one, plus up to 66 more for each ODU being seeded and one for each
+cycle in which a marker holds the comparator back (480 to 576 cycles with 48 ODUs enabled
+and none seeding). The flag stays set until a copy leaves service.
 
 The delay is measured from MFAS, which repeats every 256 frames, so a pair whose true
 delay comes within ``49 k`` words of a nonzero multiple of 256 frames is first measured as

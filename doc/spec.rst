@@ -10,7 +10,7 @@ land at the same address. The egress mapper reads one stream out of that buffer,
 ODU can move from one copy to the other at a multiframe boundary without losing or
 repeating a word.
 
-The block is one flat level in ASAP7 at 1.0625 GHz (941 ps), with about 104,000 cells,
+The block is one flat level in ASAP7 at 1.0625 GHz (941 ps), with about 112,000 cells,
 eight 256 x 256 bank macros and two 128 x 64 context macros. What is seen at its ports
 and registers is given in the interface specification. This document describes how the
 block works inside, where it sits on the die and how its budgets were sized.
@@ -182,26 +182,33 @@ words of that cycle. The largest distance since the last snapshot is then
 ``m = d_lead + e``, where ``d_lead`` is the snapshot's distance in the direction of the
 lead flag in force.
 
-A pair is long at a visit that finds both copies seeded when ``|d| > 49 k`` or
-``m > 49 k``, and it stays long until a copy leaves service. Every distance that the
-pair reaches falls between two snapshots, so the rule is exact. A pair is flagged at the
-first visit whose snapshot follows the first word of the lead copy after which the
-distance exceeds ``49 k``. The visit that seeds a later copy decides on ``|d| > 49 k``
-alone and never reports a pair hitless, and ``e`` counts from its snapshot. A pair that
-stays just over ``49 k`` words apart exceeds it after one word of the lead copy in every
-calendar round of the ODU, so it is flagged at the latest at the first visit whose
-snapshot is one calendar round or more after the snapshot of the visit that seeded the
-later copy. That is at most ``C + V`` cycles after that snapshot, where ``C`` is the
-calendar round (80 cycles when every cycle carries a word) and ``V`` is the visit period
-given under `Visit period`_. For example, take an ODU on slots 0 to 7 of a full
-calendar, with protect 49 rounds and 4 cycles behind working. The distance is exactly
-``49 k = 392`` words in 69 cycles of every 80 and up to 396 in the other 11, so a
-snapshot alone would mostly read the pair as hitless. With ``e``, the first visit whose
-snapshot follows one of those 11 cycles reads ``m`` above 392 and flags the pair. A pair exactly 49 rounds apart
-never exceeds ``49 k`` and is never flagged. The count ``e`` saturates at 127 only when
-the lag copy takes 127 words more than the lead copy between two snapshots, which a
-pair in service does only while the lead copy stops. A largest distance reached before
-such a stop can then be read up to that excess short.
+At every visit a pair is long when ``|d| > 49 k``, or when ``|d| = 49 k`` and the lag
+copy took the latest word of the ODU (one flop per side and ODU keeps which side took
+it, or neither when both took one in the same cycle). That part is exact at ``k = 1``.
+A visit that finds both copies seeded also calls the pair long when ``m > 49 k``. A pair
+stays long until a copy leaves service. Every distance that the pair reaches falls
+between two snapshots, so with the excess the rule is exact for every ``k``, and a pair
+is flagged at the first visit whose snapshot follows the first word of the lead copy
+after which the distance exceeds ``49 k``. The visit that seeds a later copy has no
+excess in the new pair's direction and uses the first part alone. It never reports a
+pair hitless, and the excess counts from its snapshot.
+
+A pair that stays just over ``49 k`` words apart exceeds it after one word of the lead
+copy in every calendar round of the ODU, so it is flagged at the latest at the first
+visit whose snapshot is one calendar round or more after the snapshot of the visit that
+seeded the later copy. That is at most ``C + V`` cycles after that snapshot, where
+``C`` is the calendar round (80 cycles when every cycle carries a word) and ``V`` is the
+visit period given under `Visit period`_. For example, take an ODU on slots 0 to 7 of a
+full calendar, with protect 49 rounds and 4 cycles behind working. The distance is
+exactly ``49 k = 392`` words in 69 cycles of every 80 and up to 396 in the other 11, so
+a snapshot alone would mostly read the pair as hitless. With ``e``, the first visit
+whose snapshot follows one of those 11 cycles reads ``m`` above 392 and flags the pair.
+A pair exactly 49 rounds apart never exceeds ``49 k`` and is never flagged.
+
+The count ``e`` saturates at 127 only when the lag copy takes 127 words more than the
+lead copy between two snapshots, which a pair in service does only while the lead copy
+stops. A largest distance reached before such a stop can then be read up to that excess
+short.
 
 If the pair is not hitless and the reader is ahead of the selected copy or more than
 a ring (``51 k`` words) behind it, the comparator re-centres the reader on the selected
@@ -215,14 +222,19 @@ Visit period
 
 A disabled ODU takes one cycle of the sweep. A visit that neither seeds nor credits takes
 10 cycles (scan, issue, three cycles for the answers, then evaluate, check, limit, decide
-and act). Credit adds 17 cycles for its division, and seeding adds 47 (8 multiply steps,
-3 cycles to form ``d``, two divisions of 17 and 4 cycles for the target position), so no
-visit takes more than 74 cycles. On top of that, every cycle in which a marker op or a
-seed holds a side's pipeline while the visit issues or merges adds one cycle. The visit
-period ``V`` of an ODU, from one of its snapshots to the next, is one sweep: with ``n`` of
-the 48 ODUs enabled and none seeding, ``10 n + (48 - n)`` cycles plus the held cycles
-(480 cycles with all enabled), and never more than ``74 n + (48 - n)`` plus the held
-cycles.
+and act). Its ops open the ingress clock gates, so a gate that is closed when the visit
+issues or merges adds one cycle each time, and such a visit takes 10 to 12 cycles.
+Credit adds 17 cycles for its division, and seeding adds 49 (8 multiply steps, 3 cycles
+to form ``d``, two divisions of 17 and 4 cycles for the target position), so no visit
+takes more than 78 cycles. On top of that, every cycle in which a marker op or a seed
+holds a side's pipeline while the visit issues or merges adds one cycle. The visit
+period ``V`` of an ODU, from one of its snapshots to the next, is one sweep: with ``n``
+of the 48 ODUs enabled and none seeding, ``10 n + (48 - n)`` to ``12 n + (48 - n)``
+cycles plus the held cycles (480 to 576 cycles with all enabled), and never more than
+``78 n + (48 - n)`` plus the held cycles. With 3 ODUs enabled and traffic on 50 of the
+80 slots, the bench run ``test=align`` (commit e42c857) showed 114 visits of ODU 1 75 to
+80 cycles apart, against 75 to 81 by this count, and two sweeps with a seeding visit of
+125 and 142 cycles.
 
 Marker checks
 ~~~~~~~~~~~~~
@@ -241,7 +253,7 @@ when the comparator visits.
 
 Each ingress reports every marker of a copy that is in multiframe and seeded, with its
 ODU, its MFAS (the tracker's count, ``fc[7:0]``) and its signature, two cycles after the
-marker word leaves I2. The comparator keeps, for every ODU, one held marker (valid bit,
+marker word's cycle in I2, and the comparator registers the report once more. The comparator keeps, for every ODU, one held marker (valid bit,
 side, MFAS and signature) and applies each report of side ``X`` with MFAS ``a`` as
 follows:
 
@@ -263,13 +275,14 @@ A difference arms the check, an equal comparison disarms it, and a second differ
 while armed flags the pair far. Two comparisons in a row are always of two different
 frames, so a single bit error in one copy's marker word cannot flag a hitless pair. The
 held marker, the armed bit and the far bit are cleared while the ODU is not watched.
-Each visit that finds both copies in service watches the ODU as long as the pair is not
-long, and every other visit stops watching it, so the state starts afresh whenever a copy
+Each visit that finds both copies in service, with the reader running, watches the ODU
+as long as the pair is not long, and every other visit stops watching it, so the state starts afresh whenever a copy
 leaves service, is seeded again or the pair is flagged. The visit reads the far bit, and
 a far pair is then long until either copy leaves service, and behaves as one. It is not
 hitless, only the selected copy writes, a switch takes effect at once and counts a hit,
-and the reader trails the selected copy. Its delay reads modulo 256 frames. This takes
-17 flops per ODU on the free-running clock, since reports come in every cycle.
+and the reader trails the selected copy. Its delay reads modulo 256 frames. The held
+marker takes 16 flops per ODU on the free-running clock, since reports can come in any
+cycle, and the watch bit one more on the comparator's clock.
 
 Take the first visit that finds both copies in service and watches the ODU. The first
 marker of the lead copy after it is held, or takes over from a lag marker, within one
@@ -641,7 +654,7 @@ the starting visit to the expiring one is more than ``H P`` and at most ``(H + 1
 cycles, with ``V`` the visit period (see `Visit period`_). The resolution is therefore
 one tick plus one visit period. For example, with ``TICK = 0`` and 48 ODUs enabled, a
 hold-off of 4 ticks acts between 4,097 and 5,120 + ``V`` cycles after the visit that
-started it, which is about 5,600 cycles when no visit seeds. A deadline stays valid
+started it, which is at most about 5,700 cycles when no visit seeds. A deadline stays valid
 while the ODU is visited within 256 ticks of it, and a sweep is far shorter than the
 shortest tick.
 
@@ -678,9 +691,13 @@ Each ingress unit reports ``passed`` when its I2 sees a marker with
 copy's MFAS when the switch is decided, so ``bpow`` is at most 6: ``B`` then lies at
 most 65 frames ahead of the lead copy, and the lag copy trails it by a few frames at
 most. With ``bpow`` at 8 every boundary is MFAS 0, and a copy between MFAS 0 and 127
-would pass at once, at the wrong frame. That marker word and all later words of that side take the
-new role. When both sides have passed, the selection changes, ``pending`` clears and
-the switch counter rises. The result is that the old copy writes, as the selected copy,
+would pass at once, at the wrong frame. That marker word and all later words of that
+side take the new role. The ingress tells the arbiter two cycles later, once the tracker
+has handled the marker, and only if the copy is still in multiframe after it. A marker
+that passes the boundary and breaks multiframe is therefore never counted as passed,
+and the switch ends with a hit at the next visit, which finds that copy out of service.
+When both sides have passed, the selection changes, ``pending`` clears and the switch
+counter rises. The result is that the old copy writes, as the selected copy,
 only words before ``n_M``, and the new copy writes every word from ``n_M`` on. Beside
 that, either copy writes only as an unselected lead inside the live window.
 
@@ -1259,7 +1276,104 @@ synthesis at 80 gave 124,111 cells and 29,859 flops, where the plan had assumed 
 48,000 cells. Most of that is per-ODU state and the selections over it, which
 scale with ``NUM_ODU``, while the banks, the port registers and the slot map do not. At
 48 the RTL gave 91,632 cells (commit 9fd7c4c), and with the fixes that came out of model
-checking it gives 103,656 cells. The outline at 48 is derived under `Outline`_.
+checking it gave 103,656 cells. The changes after RTL freeze bring it to 112,061 cells
+(commit e1127b0). The outline at 48 is derived under `Outline`_, and the core was frozen
+from it at 227.664 x 319.680 um. The synthesis puts the cell area of e1127b0 2.6% above
+that of 3562650 (39,098 against 38,095 in its units). Scaled the same way, the
+outline's cell area of about 14,800 um2 grows by about 390 um2 and its utilization by
+about half a point. That is an estimate from synthesis, and no layout of e1127b0 has
+been run.
+
+The table below splits the synthesized netlist by unit. A flop counts in the unit that
+its name starts with. The netlist is flat and its combinational cells are unnamed, so a
+combinational cell counts in the unit whose flops and macros its output reaches most
+often through other combinational cells. Cells that reach only ports, such as the port
+buffers, count under the top level. The first two columns come from the synthesis of
+commit 3562650 (the frozen RTL), and the last two from the synthesis of commit e1127b0,
+which adds the far check on arriving markers, the per-ODU excess of the long rule, the
+timers in cycles and the later report of a passed boundary. Both runs used the
+project's synthesis script at 4 threads with ``NUM_ODU = 48``, and their totals are the
+synthesis log's own counts.
+
+.. list-table:: Cells and flops by unit at ``NUM_ODU = 48``
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Cells, 3562650
+     - Flops, 3562650
+     - Cells, e1127b0
+     - Flops, e1127b0
+   * - selector
+     - 19,815
+     - 2,087
+     - 19,661
+     - 2,087
+   * - arbiter
+     - 16,017
+     - 4,216
+     - 16,403
+     - 4,303
+   * - ingress, working
+     - 13,144
+     - 2,978
+     - 13,522
+     - 2,994
+   * - ingress, protect
+     - 13,622
+     - 2,978
+     - 13,329
+     - 2,994
+   * - comparator
+     - 10,191
+     - 2,255
+     - 17,762
+     - 3,313
+   * - register file
+     - 6,582
+     - 2,800
+     - 6,537
+     - 2,800
+   * - bank controllers (eight)
+     - 22,008
+     - 5,424
+     - 21,731
+     - 5,424
+   * - register port
+     - 326
+     - 85
+     - 323
+     - 85
+   * - clocking and reset
+     - 670
+     - 34
+     - 679
+     - 34
+   * - top level (port buffers, ties)
+     - 1,816
+     - 1
+     - 2,114
+     - 1
+   * - total
+     - 104,191
+     - 22,858
+     - 112,061
+     - 24,035
+
+Per-ODU state and the 48-way selections over it make up most of the selector, arbiter,
+ingress, comparator and register file, about 80,000 cells at commit 3562650, which is
+why the plan's 48,000 was far short. The selector's reader state (``Nr``, round, rank
+and guard inputs for every ODU) and its two 80-way lookups are the largest single part.
+The eight bank controllers hold 678 flops each (macro pins, capture register and two
+queue entries), which does not scale with ``NUM_ODU``. The changes up to e1127b0 add
+1,177 flops. Of these, 1,058 are in the comparator: per ODU 16 for the held marker, 7
+for the excess and 1 for the watch bit, less the 3 far-check flags they replace, then 40
+report registers and a few visit registers. The ingress units add 8 each for the delayed
+report of a passed boundary, and the arbiter 87 for the tick counters and the ninth
+timer bit. The 7,870 added cells are mostly the per-ODU update of the held markers and
+the excess, and the two 48-way reads of the held markers. With the excess and the held
+markers on the free-running clock, 88.5% of the flops stay behind clock gates (93.0%
+before), above the 85% target.
 
 At 48 contexts every slot can still be mapped, but at most 48 ODUs are enabled at once.
 ``CONFIG`` reads 48 in its ``NUM_ODU`` field.
@@ -1374,6 +1488,62 @@ Each buffer run has one kind of disturbance, because the combinations take longe
 of service are not. The times are wall-clock on 15 threads of a shared machine, with the
 verifier compiled at ``-O2 -mcx16``.
 
+Runs with the RTL's guard
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL leaves the unselected copy of a hitless pair out of the reader's guard, and the
+runs above were made with the model's guard, which includes it. ``make model`` therefore
+repeats the buffer runs with ``GUARD_RULE = 0``. They were run on 4 threads, and the
+three largest were cut down to finish within 300 s. They start only from delays of -3
+to +3 rounds (``DSTART = 3``), which leaves out pairs that start at 4 rounds. Such a
+pair is long from the start (the limit is 3 rounds), so the guard of a hitless pair
+does not apply to it until a gap brings it within the limit, and that case is not
+checked with the RTL's guard. The run with a loss of multiframe also has no requested
+switch, since with one it ran past 300 s, so a requested switch around a loss of
+multiframe is not checked with the RTL's guard either. Forced switches away from a
+copy out of service stay in it.
+
+Every run passed, so the narrower guard of the RTL keeps the model's properties (every
+word at egress is the next word of the ODU from the selected copy, the reader moves only
+at a counted hit, and no deadlock) within the cases above. The runs in the table below
+are those of ``make model`` with ``RUMUR="rumur --threads 4"``, and the times are
+wall-clock on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 41 16 11 15
+
+   * - Model
+     - Size
+     - States
+     - Run time
+     - Result
+   * - slot buffer, RTL guard
+     - 1 slot, start-up and joins, 2 requested switches
+     - 17,763,283
+     - 58 s
+     - no error
+   * - slot buffer, RTL guard
+     - 1 slot, a gap of one round, 2 requested switches, starts at -3 to +3 rounds
+     - 57,153,938
+     - 245 s
+     - no error
+   * - slot buffer, RTL guard
+     - 1 slot, a loss of multiframe, no requested switch, starts at -3 to +3 rounds
+     - 23,053,491
+     - 83 s
+     - no error
+   * - slot buffer, RTL guard
+     - 1 slot, a slip of one round
+     - 60,516,190
+     - 284 s
+     - no error
+   * - slot buffer, RTL guard
+     - 2 slots, start-up and joins, 1 requested switch, starts at -3 to +3 rounds
+     - 55,336,201
+     - 275 s
+     - no error
+
 Every check was seen to fail. ``make model`` also runs five broken variants and expects
 each to fail: the unselected lead writing with no window check, a line read that ignores
 a write waiting for its write-back, the pipeline with each of its two bypass paths
@@ -1428,9 +1598,10 @@ as a case of the second testbench, ``sncp_cases_tb``.
    took it, a reading of exactly ``49 k`` counts as long, because the reading right
    after the lead's latest word was one more. A pair that has read long stays long
    until a copy leaves service. At ``k = 1`` this gives the limit of 49 words exactly,
-   so the hitless range stays 5.02 us. For larger ``k`` a visit can still read a long
-   pair short, and the pair is then caught at a later visit. The rule is described
-   under `Comparator`_.
+   so the hitless range stays 5.02 us. For larger ``k`` a single snapshot can still read
+   a long pair short, so the comparator also keeps the excess of the largest distance
+   since the last snapshot, which makes the rule exact for every ``k``. The rule is
+   described under `Comparator`_.
 
 5. **The window check is taken modulo the ring.** The window test of the unselected copy
    compares ring indices, so a copy 2 or more rounds behind looks up to 49 rounds ahead.
@@ -1482,7 +1653,8 @@ pending switch, and the unselected copy of a hitless pair is left out, because a
 standby copy that falls silent for longer than a multiframe would otherwise stop the
 selected traffic until the pair reads long. The RTL also keeps the whole-round stalls
 and the fall-back credit for a later copy that joins behind the reader, so it needs
-no ``hitless`` in the selector.
+no ``hitless`` in the selector. The buffer model has the RTL's guard behind the constant
+``GUARD_RULE`` (0), and its runs were repeated with it (see `Runs with the RTL's guard`_).
 
 Decisions in the models
 -----------------------

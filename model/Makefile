@@ -31,6 +31,28 @@ buffer-2_model := buffer
 buffer-2_set := SLOTS=2 DISTURB=0 SWITCHES=1
 buffer-2_expect := pass
 
+# the same runs with the RTL's reader guard, which leaves out the unselected copy; the
+# longer ones start only from pairs within the hitless limit, to stay within the time limit
+rtl-guard-1_model := buffer
+rtl-guard-1_set := $(buffer-1_set) GUARD_RULE=0
+rtl-guard-1_expect := pass
+
+rtl-guard-1-gap_model := buffer
+rtl-guard-1-gap_set := $(buffer-1-gap_set) GUARD_RULE=0 DSTART=3
+rtl-guard-1-gap_expect := pass
+
+rtl-guard-1-loss_model := buffer
+rtl-guard-1-loss_set := $(buffer-1-loss_set) GUARD_RULE=0 DSTART=3 SWITCHES=0
+rtl-guard-1-loss_expect := pass
+
+rtl-guard-1-slip_model := buffer
+rtl-guard-1-slip_set := $(buffer-1-slip_set) GUARD_RULE=0
+rtl-guard-1-slip_expect := pass
+
+rtl-guard-2_model := buffer
+rtl-guard-2_set := $(buffer-2_set) GUARD_RULE=0 DSTART=3
+rtl-guard-2_expect := pass
+
 ctxpipe_model := ctxpipe
 ctxpipe_set :=
 ctxpipe_expect := pass
@@ -89,7 +111,8 @@ cx-window_model := buffer
 cx-window_set := $(buffer-1-gap_set) GAP_ROUNDS=2 WINDOW_RULE=1
 cx-window_expect := egress word from the unselected copy
 
-CHECKS := buffer-1 buffer-1-gap buffer-1-loss buffer-1-slip buffer-2 ctxpipe
+CHECKS := buffer-1 buffer-1-gap buffer-1-loss buffer-1-slip buffer-2 ctxpipe \
+  rtl-guard-1 rtl-guard-1-gap rtl-guard-1-loss rtl-guard-1-slip rtl-guard-2
 BITES := no-window no-merge no-bypass-c1 no-bypass-c2 late-snapshot
 COUNTER := cx-seed cx-epoch cx-first cx-stall cx-gap cx-load cx-long cx-window
 

@@ -24,6 +24,7 @@ const
   READER_RULE: 1;     -- 0: round rule and stall count; 1: rank sequence and copy guard
   STALL_RULE: 0;      -- 1: a stall is granted only while the last one is used (reader rule 0)
   LONG_RULE: 1;       -- 0: delay from the two snapshots; 1: one-cycle sample with a word of margin
+  GUARD_RULE: 1;      -- 1: the unselected copy of a hitless pair guards the reader; 0: it does not
   GAPS: 1;            -- 1: a copy may miss GAP_ROUNDS rounds of its slots
   GAP_ROUNDS: 1;
   SLIPS: 1;           -- 1: a copy may lose one round of words, found at its next marker
@@ -247,11 +248,12 @@ begin
 end;
 
 -- A word may leave once every copy that guards the reader has taken it: the
--- selected copy, the new one of a pending switch, and both while hitless.
+-- selected copy, the new one of a pending switch, and both while hitless. The
+-- RTL leaves out the last (GUARD_RULE = 0).
 function guard_ok(w: word_t): boolean;
 begin
   for g: side_t do
-    if in_service(g) & (g = sel | pending | hitless) then
+    if in_service(g) & (g = sel | pending | (hitless & GUARD_RULE = 1)) then
       if sdiff(pos[g], w) < 0 then
         return false;
       end;
