@@ -495,12 +495,18 @@ module sncp_ingress
     c2_passed_odu <= i3_passed_odu;
   end
 
-  assign passed_valid = c2_passed & trk_valid & trk_in_frame & (trk_odu == c2_passed_odu);
+  // The tracker's result stays in its flops while the gate is closed, so reports to
+  // the free-running side are taken only in the cycle after a gated edge.
+  logic clocked;
+
+  always_ff @(posedge clk) begin
+    clocked <= gate_open;
+  end
+
+  assign passed_valid = clocked & c2_passed & trk_valid & trk_in_frame & (trk_odu == c2_passed_odu);
   assign passed_odu = c2_passed_odu;
 
-  // A report repeats while the gate holds the tracker's result, which the
-  // comparator's check takes as the same marker again.
-  assign mk_report_valid = trk_valid & trk_in_frame & |(trk_hot & seeded_q);
+  assign mk_report_valid = clocked & trk_valid & trk_in_frame & |(trk_hot & seeded_q);
   assign mk_report_odu = trk_odu;
   assign mk_report_mfas = trk_mfas;
   assign mk_report_sig = trk_sig;
