@@ -1271,29 +1271,28 @@ scales with it. The slot count stays 80 and the context SRAMs stay 128 deep. A s
 write naming an ODU at or above ``NUM_ODU`` completes with ``cfg_err``.
 
 We build the block with ``NUM_ODU = 48``, the smallest accepted value and the one
-nearest the planned size. The first
-synthesis at 80 gave 124,111 cells and 29,859 flops, where the plan had assumed about
-48,000 cells. Most of that is per-ODU state and the selections over it, which
-scale with ``NUM_ODU``, while the banks, the port registers and the slot map do not. At
-48 the RTL gave 91,632 cells (commit 9fd7c4c), and with the fixes that came out of model
-checking it gave 103,656 cells. The changes after RTL freeze bring it to 112,061 cells
-(commit e1127b0). The outline at 48 is derived under `Outline`_, and the core was frozen
-from it at 227.664 x 319.680 um. The synthesis puts the cell area of e1127b0 2.6% above
-that of 3562650 (39,098 against 38,095 in its units). Scaled the same way, the
-outline's cell area of about 14,800 um2 grows by about 390 um2 and its utilization by
-about half a point. That is an estimate from synthesis, and no layout of e1127b0 has
-been run.
+nearest the planned size. The first synthesis at 80 gave 124,111 cells and 29,859 flops,
+where the plan had assumed about 48,000 cells. Most of that is per-ODU state and the
+selections over it, which scale with ``NUM_ODU``, while the banks, the port registers
+and the slot map do not. At 48 the RTL gave 91,632 cells (commit 9fd7c4c), and with the
+fixes that came out of model checking it gave 103,656 cells. The changes after RTL
+freeze bring it to 112,187 cells (commit 24a5d40). The outline at 48 is derived under
+`Outline`_, and the core was frozen from it at 227.664 x 319.680 um. The synthesis puts
+the cell area of 24a5d40 2.7% above that of 3562650 (39,109 against 38,095 in its
+units). Scaled the same way, the outline's cell area of about 14,800 um2 grows by about
+390 um2 and its utilization by about half a point. That is an estimate from synthesis,
+and no layout of 24a5d40 has been run.
 
 The table below splits the synthesized netlist by unit. A flop counts in the unit that
 its name starts with. The netlist is flat and its combinational cells are unnamed, so a
 combinational cell counts in the unit whose flops and macros its output reaches most
 often through other combinational cells. Cells that reach only ports, such as the port
 buffers, count under the top level. The first two columns come from the synthesis of
-commit 3562650 (the frozen RTL), and the last two from the synthesis of commit e1127b0,
+commit 3562650 (the frozen RTL), and the last two from the synthesis of commit 24a5d40,
 which adds the far check on arriving markers, the per-ODU excess of the long rule, the
-timers in cycles and the later report of a passed boundary. Both runs used the
-project's synthesis script at 4 threads with ``NUM_ODU = 48``, and their totals are the
-synthesis log's own counts.
+timers in cycles and the later report of a passed boundary. Both runs used the project's
+synthesis script at 4 threads with ``NUM_ODU = 48``, and their totals are the synthesis
+log's own counts.
 
 .. list-table:: Cells and flops by unit at ``NUM_ODU = 48``
    :header-rows: 1
@@ -1302,75 +1301,77 @@ synthesis log's own counts.
    * - Unit
      - Cells, 3562650
      - Flops, 3562650
-     - Cells, e1127b0
-     - Flops, e1127b0
+     - Cells, 24a5d40
+     - Flops, 24a5d40
    * - selector
      - 19,815
      - 2,087
-     - 19,661
+     - 19,731
      - 2,087
    * - arbiter
      - 16,017
      - 4,216
-     - 16,403
+     - 16,387
      - 4,303
    * - ingress, working
      - 13,144
      - 2,978
-     - 13,522
-     - 2,994
+     - 13,494
+     - 2,995
    * - ingress, protect
      - 13,622
      - 2,978
-     - 13,329
-     - 2,994
+     - 13,452
+     - 2,995
    * - comparator
      - 10,191
      - 2,255
-     - 17,762
+     - 17,672
      - 3,313
    * - register file
      - 6,582
      - 2,800
-     - 6,537
+     - 6,632
      - 2,800
    * - bank controllers (eight)
      - 22,008
      - 5,424
-     - 21,731
+     - 21,743
      - 5,424
    * - register port
      - 326
      - 85
-     - 323
+     - 322
      - 85
    * - clocking and reset
      - 670
      - 34
-     - 679
+     - 672
      - 34
    * - top level (port buffers, ties)
      - 1,816
      - 1
-     - 2,114
+     - 2,082
      - 1
    * - total
      - 104,191
      - 22,858
-     - 112,061
-     - 24,035
+     - 112,187
+     - 24,037
 
 Per-ODU state and the 48-way selections over it make up most of the selector, arbiter,
 ingress, comparator and register file, about 80,000 cells at commit 3562650, which is
 why the plan's 48,000 was far short. The selector's reader state (``Nr``, round, rank
 and guard inputs for every ODU) and its two 80-way lookups are the largest single part.
 The eight bank controllers hold 678 flops each (macro pins, capture register and two
-queue entries), which does not scale with ``NUM_ODU``. The changes up to e1127b0 add
-1,177 flops. Of these, 1,058 are in the comparator: per ODU 16 for the held marker, 7
+queue entries), which does not scale with ``NUM_ODU``. The changes up to 24a5d40 add
+1,179 flops. Of these, 1,058 are in the comparator: per ODU 16 for the held marker, 7
 for the excess and 1 for the watch bit, less the 3 far-check flags they replace, then 40
-report registers and a few visit registers. The ingress units add 8 each for the delayed
-report of a passed boundary, and the arbiter 87 for the tick counters and the ninth
-timer bit. The 7,870 added cells are mostly the per-ODU update of the held markers and
+report registers and a few visit registers. The ingress units add 17 each: 12 for the
+MFAS and signature of the marker report, less the 4 of the signature that the
+comparator's snapshot no longer carries, 8 for the delayed report of a passed boundary
+and 1 for the gate's edge flop. The arbiter adds 87 for the tick counters and the ninth
+timer bit. The 7,996 added cells are mostly the per-ODU update of the held markers and
 the excess, and the two 48-way reads of the held markers. With the excess and the held
 markers on the free-running clock, 88.5% of the flops stay behind clock gates (93.0%
 before), above the 85% target.
