@@ -3,6 +3,8 @@
 // and starts a visit on each enabled one, so the gated datapath clock runs only in
 // the slices of enabled ODUs. A visit reads both sides in one cycle, seeds a copy that
 // has just aligned, measures the delay, writes the pair's flags and tells the arbiter.
+// Between visits, the distance excess and the far check on marker reports follow every
+// word and marker on the free-running clock, and the next visit reads them.
 module sncp_comparator
   import sncp_pkg::*;
 (
