@@ -10,7 +10,7 @@ land at the same address. The egress mapper reads one stream out of that buffer,
 ODU can move from one copy to the other at a multiframe boundary without losing or
 repeating a word.
 
-The block is one flat level in ASAP7 at 1.0625 GHz (941 ps), with about 104,000 cells,
+The block is one flat level in ASAP7 at 1.0625 GHz (941 ps), with about 112,000 cells,
 eight 256 x 256 bank macros and two 128 x 64 context macros. What is seen at its ports
 and registers is given in the interface specification. This document describes how the
 block works inside, where it sits on the die and how its budgets were sized.
@@ -167,21 +167,48 @@ The lead copy is protect when ``d < 0``. It is hitless while both copies are ali
 seeded, their slot phase matches, it is not long and the reader has no fall-back left to
 do. The comparator grants the lead side's ``permit`` only while the pair is hitless.
 
-Both positions are sampled in one cycle, but one copy may already have taken its word of
-a slot and the other not yet, so a single reading can be a word per slot short. The
-longest reading over time is the one the ring must hold, and it comes right after a
-word of the lead copy. The comparator therefore keeps, per ODU, which side took the
-latest word (or neither, when both took one in the same cycle). When the lag copy took
-it, the reading is one word short of that maximum. A pair is long when ``|d| > 49 k``,
-or when ``|d| = 49 k`` and the lag copy took the latest word, and it stays long until a
-copy leaves service. Every switch decision is taken on the flags of the visit that makes
-it, so it sees this test. At ``k = 1`` the rule is exact. For example, protect 50
-rounds behind working with its calendar 60 cycles ahead is 49.25 rounds late in time.
-It reads 49 for 60 cycles of each round and 50 for the other 20, and the correction
-makes every visit read it as long, while a pair 49 rounds apart never reads above 49.
-For larger ``k`` the correction adds at most one word, so a reading stays a lower bound
-of the maximum and a pair is never flagged long wrongly. A pair whose maximum is missed
-at one visit is caught, and then kept, at a later one.
+The distance between the copies is the lead copy's word count less the lag copy's. It
+moves by one word at each word that only one copy takes, and the ring must hold its
+largest value, which comes right after a word of the lead copy. A visit samples both
+positions in one cycle, at any phase of the calendar round, so the distance at the
+snapshot alone can be up to ``k - 1`` words below that largest value. The comparator
+therefore follows the distance between visits as well. For each enabled ODU it keeps an
+excess ``e`` (7 bits, on the free-running clock), the largest distance since the ODU's
+last snapshot less the present distance, counted in the direction of the lead flag in
+force. In each cycle a word of the lead copy alone lowers ``e`` by one, down to 0, a word
+of the lag copy alone raises it by one, up to 127, and words of both copies in one cycle
+leave it unchanged. At the snapshot the visit reads ``e`` and restarts it from 0 with the
+words of that cycle. The largest distance since the last snapshot is then
+``m = d_lead + e``, where ``d_lead`` is the snapshot's distance in the direction of the
+lead flag in force.
+
+At every visit a pair is long when ``|d| > 49 k``, or when ``|d| = 49 k`` and the lag
+copy took the latest word of the ODU (one flop per side and ODU keeps which side took
+it, or neither when both took one in the same cycle). That part is exact at ``k = 1``.
+A visit that finds both copies seeded also calls the pair long when ``m > 49 k``. A pair
+stays long until a copy leaves service. Every distance that the pair reaches falls
+between two snapshots, so with the excess the rule is exact for every ``k``, and a pair
+is flagged at the first visit whose snapshot follows the first word of the lead copy
+after which the distance exceeds ``49 k``. The visit that seeds a later copy has no
+excess in the new pair's direction and uses the first part alone. It never reports a
+pair hitless, and the excess counts from its snapshot.
+
+A pair that stays just over ``49 k`` words apart exceeds it after one word of the lead
+copy in every calendar round of the ODU, so it is flagged at the latest at the first
+visit whose snapshot is one calendar round or more after the snapshot of the visit that
+seeded the later copy. That is at most ``C + V`` cycles after that snapshot, where
+``C`` is the calendar round (80 cycles when every cycle carries a word) and ``V`` is the
+visit period given under `Visit period`_. For example, take an ODU on slots 0 to 7 of a
+full calendar, with protect 49 rounds and 4 cycles behind working. The distance is
+exactly ``49 k = 392`` words in 69 cycles of every 80 and up to 396 in the other 11, so
+a snapshot alone would mostly read the pair as hitless. With ``e``, the first visit
+whose snapshot follows one of those 11 cycles reads ``m`` above 392 and flags the pair.
+A pair exactly 49 rounds apart never exceeds ``49 k`` and is never flagged.
+
+The count ``e`` saturates at 127 only when the lag copy takes 127 words more than the
+lead copy between two snapshots, which a pair in service does only while the lead copy
+stops. A largest distance reached before such a stop can then be read up to that excess
+short.
 
 If the pair is not hitless and the reader is ahead of the selected copy or more than
 a ring (``51 k`` words) behind it, the comparator re-centres the reader on the selected
@@ -190,34 +217,120 @@ by up to ``k`` words with the calendar phase of the visit, so a tighter bound ne
 fill of ``k`` words would re-centre a reader that is in place. A re-centre is a hit and
 is counted.
 
+Visit period
+~~~~~~~~~~~~
+
+A disabled ODU takes one cycle of the sweep. A visit that neither seeds nor credits takes
+10 cycles (scan, issue, three cycles for the answers, then evaluate, check, limit, decide
+and act). Its ops open the ingress clock gates, so a gate that is closed when the visit
+issues or merges adds one cycle each time, and such a visit takes 10 to 12 cycles.
+Credit adds 17 cycles for its division, and seeding adds 49 (8 multiply steps, 3 cycles
+to form ``d``, two divisions of 17 and 4 cycles for the target position), so no visit
+takes more than 78 cycles. On top of that, every cycle in which a marker op or a seed
+holds a side's pipeline while the visit issues or merges adds one cycle. The visit
+period ``V`` of an ODU, from one of its snapshots to the next, is one sweep: with ``n``
+of the 48 ODUs enabled and none seeding, ``10 n + (48 - n)`` to ``12 n + (48 - n)``
+cycles plus the held cycles (480 to 576 cycles with all enabled), and never more than
+``78 n + (48 - n)`` plus the held cycles. With 3 ODUs enabled and traffic on 50 of the
+80 slots, the bench run ``test=align`` (commit e42c857) showed 114 visits of ODU 1 75 to
+80 cycles apart, against 75 to 81 by this count, and two sweeps with a seeding visit of
+125 and 142 cycles.
+
 Marker checks
 ~~~~~~~~~~~~~
 
-When both copies are in service and their last markers carry the same MFAS, the visit
-compares the two markers' slot ranks and signatures. For a pair less than 128 frames
-apart the two markers are copies of one frame, so both must be equal. A different rank
-is a slot phase mismatch. A different signature comes from a bit error in one copy, or
-from markers of frames a multiple of 256 apart. MFAS cannot tell a pair that far apart
-from a short one, and its measured delay is short by that multiple.
+Two checks compare the copies' markers of one frame. The slot check runs at the visit.
+When both copies are in service and their last markers carry the same MFAS, it compares
+the two markers' slot ranks, and a different rank is a slot phase mismatch. Once a pair
+is long, the check is not made.
 
-A pair whose signatures differ at two comparisons in a row, on two different frames, is
-flagged far. A far pair reads as long until either copy leaves service, and behaves as
-one: it is not hitless, only the selected copy writes, a switch takes effect at once and
-counts a hit, and the reader trails the selected copy. Its delay reads modulo 256
-frames. One difference alone only arms the check, and an equal comparison or a copy
-leaving service disarms it, because a single bit error in one copy's marker word must
-not break a hitless pair. A visit can find the same two markers as the visit before it,
-so the comparator keeps the lowest MFAS bit of the comparison that armed the check, and
-a second difference counts only on the other parity. That takes three flops per ODU
-(far, armed, parity). Once a pair is long or far, neither check is made.
+The signature check tells a pair a multiple of 256 frames apart from a short one. MFAS
+cannot tell them apart, and the measured delay of such a pair is short by that multiple,
+so without the check it could read as hitless. Both copies of one frame carry the same
+signature, and frames 256 apart carry different ones as long as the overhead changes
+from frame to frame. The check works on the markers themselves, so it does not depend on
+when the comparator visits.
 
-Both checks need the two last markers to carry the same MFAS at some visit. That only
-happens while the copies are less than one frame apart, modulo 256 frames. With frames
-of 956 words this covers the whole hitless range ``49 k`` for ODUs of up to 19 slots.
-For 20 slots or more a pair can be hitless more than a frame apart, and such a pair
-escapes both checks. For example, an ODU4 on 80 slots is hitless up to 3,920 words, or
-4.1 frames, so a pair 256 frames plus two frames apart is measured as 1,912 words and
-taken as hitless.
+Each ingress reports every marker of a copy that is in multiframe and seeded, with its
+ODU, its MFAS (the tracker's count, ``fc[7:0]``) and its signature, two cycles after the
+marker word's cycle in I2, and the comparator registers the report once more. The comparator keeps, for every ODU, one held marker (valid bit,
+side, MFAS and signature) and applies each report of side ``X`` with MFAS ``a`` as
+follows:
+
+1. Nothing held: the report is held.
+2. A marker of ``X`` held: no change, since the other copy has not sent that frame yet.
+3. A marker of the other side held with MFAS ``a``: the two signatures are compared,
+   and the held marker is dropped.
+4. A marker of the other side held with MFAS ``h`` and ``signed8(a - h) > 0``: the other
+   copy has passed ``h`` without sending it, and the report is held instead.
+5. A marker of the other side held with ``signed8(a - h) < 0``: no change.
+
+When both sides report markers of one ODU in the same cycle, the working report is
+applied first. Each frame is therefore compared once, and the copy whose marker comes
+first is always the one held. A pair that is ``j`` whole frames apart (``j`` is the
+measured delay divided by the frame length, rounded down) compares one frame in every
+``j + 1``.
+
+A difference arms the check, an equal comparison disarms it, and a second difference
+while armed flags the pair far. Two comparisons in a row are always of two different
+frames, so a single bit error in one copy's marker word cannot flag a hitless pair. The
+held marker, the armed bit and the far bit are cleared while the ODU is not watched.
+Each visit that finds both copies in service, with the reader running, watches the ODU
+as long as the pair is not long, and every other visit stops watching it, so the state starts afresh whenever a copy
+leaves service, is seeded again or the pair is flagged. The visit reads the far bit, and
+a far pair is then long until either copy leaves service, and behaves as one. It is not
+hitless, only the selected copy writes, a switch takes effect at once and counts a hit,
+and the reader trails the selected copy. Its delay reads modulo 256 frames. The held
+marker takes 16 flops per ODU on the free-running clock, since reports can come in any
+cycle, and the watch bit one more on the comparator's clock.
+
+Take the first visit that finds both copies in service and watches the ODU. The first
+marker of the lead copy after it is held, or takes over from a lag marker, within one
+frame, and the lag copy sends that frame at most ``j + 1`` frames later. The next
+comparison comes ``j + 1`` frames after that. A far pair is therefore flagged at the
+first visit that starts after the lag copy's marker of the second comparison, that is
+within ``2 j + 3`` frames of the lag copy and one visit period ``V`` after the watching
+visit ends. A frame of ``F`` words on ``k`` slots lasts ``80 F / k`` cycles on a full
+calendar. Examples with 956-word frames:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - Pair
+     - Slots
+     - ``j``
+     - Flagged within
+   * - 256 frames plus less than one frame
+     - any
+     - 0
+     - 3 frames and ``V`` (2,868 cycles and ``V`` on 80 slots)
+   * - 256 frames plus or minus 1 frame
+     - 20 or 80
+     - 1
+     - 5 frames and ``V`` (4,780 cycles and ``V`` on 80 slots)
+   * - 256 frames plus or minus 2 frames
+     - 80
+     - 2
+     - 7 frames and ``V`` (6,692 cycles and ``V``)
+   * - 256 frames plus or minus 4 frames
+     - 80
+     - 4
+     - 11 frames and ``V`` (10,516 cycles and ``V``)
+   * - 256 frames plus or minus 1, 2 or 4 frames
+     - 1
+     - 1 to 4
+     - long at the seeding visit, since the measured delay is above ``49 k``
+   * - 256 frames plus or minus 2 or 4 frames
+     - 20
+     - 2 or 4
+     - long at the seeding visit, as above
+
+The check covers every pair whose measured delay is below 127 frames, which with frames
+of 956 words is the whole hitless range of every ODU size (``49 k`` is at most 3,920
+words, or 4.1 frames, so ``j`` is at most 4). With short test frames the hitless range
+can exceed 127 frames, and the delay is then not measured correctly either (see
+`Acquisition`_).
 
 Arbiter
 -------
@@ -526,9 +639,28 @@ Debounce, hold-off and wait-to-restore
 
 A filtered defect takes a new raw value only after the raw value has differed from it
 on ``DEBOUNCE`` consecutive visits of the ODU (SF and SD have separate 4-bit counts,
-and 0 means at once). Timers count ticks. A tick is ``TICK + 1`` sweeps and is the same
-for all ODUs. A new SF or SD that would cause a switch is acted on after it has lasted
-``hold-off`` ticks (0 means at once).
+and 0 means at once).
+
+Hold-off and wait-to-restore count ticks of a fixed length in ``clk_core`` cycles,
+whatever the number of enabled ODUs. A free-running prescaler divides the clock by 1,024,
+and a tick ends after ``TICK + 1`` prescaler periods, so a tick lasts
+``P = 1024 (TICK + 1)`` cycles (0.96 us to 63.2 ms at 1.0625 GHz). A 9-bit tick count
+``G`` rises at the end of each tick. A timer of ``H`` ticks (1 to 255) is started at a
+visit of its ODU by storing the deadline ``G + H + 1`` (modulo 512), and it expires at
+the first later visit at which ``signed9(G - deadline) >= 0``. The visit samples ``G`` in
+the first stage of the arbiter's pipeline, at a fixed offset from its snapshot. The
+start lies somewhere in a tick and the expiry is seen only at a visit, so the time from
+the starting visit to the expiring one is more than ``H P`` and at most ``(H + 1) P + V``
+cycles, with ``V`` the visit period (see `Visit period`_). The resolution is therefore
+one tick plus one visit period. For example, with ``TICK = 0`` and 48 ODUs enabled, a
+hold-off of 4 ticks acts between 4,097 and 5,120 + ``V`` cycles after the visit that
+started it, which is at most about 5,700 cycles when no visit seeds. A deadline stays valid
+while the ODU is visited within 256 ticks of it, and a sweep is far shorter than the
+shortest tick.
+
+A new SF or SD that would cause a switch starts the hold-off at the visit that first
+sees it filtered, and the switch is acted on at the visit at which the hold-off
+expires, if the request still stands (a hold-off of 0 acts at once).
 
 A revertive ODU that switched to protect because of a defect on working starts its
 wait-to-restore timer when working is clear again. After ``WTR`` ticks it selects
@@ -559,9 +691,13 @@ Each ingress unit reports ``passed`` when its I2 sees a marker with
 copy's MFAS when the switch is decided, so ``bpow`` is at most 6: ``B`` then lies at
 most 65 frames ahead of the lead copy, and the lag copy trails it by a few frames at
 most. With ``bpow`` at 8 every boundary is MFAS 0, and a copy between MFAS 0 and 127
-would pass at once, at the wrong frame. That marker word and all later words of that side take the
-new role. When both sides have passed, the selection changes, ``pending`` clears and
-the switch counter rises. The result is that the old copy writes, as the selected copy,
+would pass at once, at the wrong frame. That marker word and all later words of that
+side take the new role. The ingress tells the arbiter two cycles later, once the tracker
+has handled the marker, and only if the copy is still in multiframe after it. A marker
+that passes the boundary and breaks multiframe is therefore never counted as passed,
+and the switch ends with a hit at the next visit, which finds that copy out of service.
+When both sides have passed, the selection changes, ``pending`` clears and the switch
+counter rises. The result is that the old copy writes, as the selected copy,
 only words before ``n_M``, and the new copy writes every word from ``n_M`` on. Beside
 that, either copy writes only as an unselected lead inside the live window.
 
@@ -1140,12 +1276,110 @@ scales with it. The slot count stays 80 and the context SRAMs stay 128 deep. A s
 write naming an ODU at or above ``NUM_ODU`` completes with ``cfg_err``.
 
 We build the block with ``NUM_ODU = 48``, the smallest accepted value and the one
-nearest the planned size. The first
-synthesis at 80 gave 124,111 cells and 29,859 flops, where the plan had assumed about
-48,000 cells. Most of that is per-ODU state and the selections over it, which
-scale with ``NUM_ODU``, while the banks, the port registers and the slot map do not. At
-48 the RTL gave 91,632 cells (commit 9fd7c4c), and with the fixes that came out of model
-checking it gives 103,656 cells. The outline at 48 is derived under `Outline`_.
+nearest the planned size. The first synthesis at 80 gave 124,111 cells and 29,859 flops,
+where the plan had assumed about 48,000 cells. Most of that is per-ODU state and the
+selections over it, which scale with ``NUM_ODU``, while the banks, the port registers
+and the slot map do not. At 48 the RTL gave 91,632 cells (commit 9fd7c4c), and with the
+fixes that came out of model checking it gave 103,656 cells. The changes after RTL
+freeze bring it to 112,187 cells (commit 24a5d40). The outline at 48 is derived under
+`Outline`_, and the core was frozen from it at 227.664 x 319.680 um. The synthesis puts
+the cell area of 24a5d40 2.7% above that of 3562650 (39,109 against 38,095 in its
+units). Scaled the same way, the outline's cell area of about 14,800 um2 grows by about
+390 um2 and its utilization by about half a point. That is an estimate from synthesis,
+and no layout of 24a5d40 has been run.
+
+The table below splits the synthesized netlist by unit. A flop counts in the unit that
+its name starts with. The netlist is flat and its combinational cells are unnamed, so a
+combinational cell counts in the unit whose flops and macros its output reaches most
+often through other combinational cells. Cells that reach only ports, such as the port
+buffers, count under the top level. The first two columns come from the synthesis of
+commit 3562650 (the frozen RTL), and the last two from the synthesis of commit 24a5d40,
+which adds the far check on arriving markers, the per-ODU excess of the long rule, the
+timers in cycles and the later report of a passed boundary. Both runs used the project's
+synthesis script at 4 threads with ``NUM_ODU = 48``, and their totals are the synthesis
+log's own counts.
+
+.. list-table:: Cells and flops by unit at ``NUM_ODU = 48``
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Cells, 3562650
+     - Flops, 3562650
+     - Cells, 24a5d40
+     - Flops, 24a5d40
+   * - selector
+     - 19,815
+     - 2,087
+     - 19,731
+     - 2,087
+   * - arbiter
+     - 16,017
+     - 4,216
+     - 16,387
+     - 4,303
+   * - ingress, working
+     - 13,144
+     - 2,978
+     - 13,494
+     - 2,995
+   * - ingress, protect
+     - 13,622
+     - 2,978
+     - 13,452
+     - 2,995
+   * - comparator
+     - 10,191
+     - 2,255
+     - 17,672
+     - 3,313
+   * - register file
+     - 6,582
+     - 2,800
+     - 6,632
+     - 2,800
+   * - bank controllers (eight)
+     - 22,008
+     - 5,424
+     - 21,743
+     - 5,424
+   * - register port
+     - 326
+     - 85
+     - 322
+     - 85
+   * - clocking and reset
+     - 670
+     - 34
+     - 672
+     - 34
+   * - top level (port buffers, ties)
+     - 1,816
+     - 1
+     - 2,082
+     - 1
+   * - total
+     - 104,191
+     - 22,858
+     - 112,187
+     - 24,037
+
+Per-ODU state and the 48-way selections over it make up most of the selector, arbiter,
+ingress, comparator and register file, about 80,000 cells at commit 3562650, which is
+why the plan's 48,000 was far short. The selector's reader state (``Nr``, round, rank
+and guard inputs for every ODU) and its two 80-way lookups are the largest single part.
+The eight bank controllers hold 678 flops each (macro pins, capture register and two
+queue entries), which does not scale with ``NUM_ODU``. The changes up to 24a5d40 add
+1,179 flops. Of these, 1,058 are in the comparator: per ODU 16 for the held marker, 7
+for the excess and 1 for the watch bit, less the 3 far-check flags they replace, then 40
+report registers and a few visit registers. The ingress units add 17 each: 12 for the
+MFAS and signature of the marker report, less the 4 of the signature that the
+comparator's snapshot no longer carries, 8 for the delayed report of a passed boundary
+and 1 for the gate's edge flop. The arbiter adds 87 for the tick counters and the ninth
+timer bit. The 7,996 added cells are mostly the per-ODU update of the held markers and
+the excess, and the two 48-way reads of the held markers. With the excess and the held
+markers on the free-running clock, 88.5% of the flops stay behind clock gates (93.0%
+before), above the 85% target.
 
 At 48 contexts every slot can still be mapped, but at most 48 ODUs are enabled at once.
 ``CONFIG`` reads 48 in its ``NUM_ODU`` field.
@@ -1260,6 +1494,62 @@ Each buffer run has one kind of disturbance, because the combinations take longe
 of service are not. The times are wall-clock on 15 threads of a shared machine, with the
 verifier compiled at ``-O2 -mcx16``.
 
+Runs with the RTL's guard
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL leaves the unselected copy of a hitless pair out of the reader's guard, and the
+runs above were made with the model's guard, which includes it. ``make model`` therefore
+repeats the buffer runs with ``GUARD_RULE = 0``. They were run on 4 threads, and the
+three largest were cut down to finish within 300 s. They start only from delays of -3
+to +3 rounds (``DSTART = 3``), which leaves out pairs that start at 4 rounds. Such a
+pair is long from the start (the limit is 3 rounds), so the guard of a hitless pair
+does not apply to it until a gap brings it within the limit, and that case is not
+checked with the RTL's guard. The run with a loss of multiframe also has no requested
+switch, since with one it ran past 300 s, so a requested switch around a loss of
+multiframe is not checked with the RTL's guard either. Forced switches away from a
+copy out of service stay in it.
+
+Every run passed, so the narrower guard of the RTL keeps the model's properties (every
+word at egress is the next word of the ODU from the selected copy, the reader moves only
+at a counted hit, and no deadlock) within the cases above. The runs in the table below
+are those of ``make model`` with ``RUMUR="rumur --threads 4"``, and the times are
+wall-clock on 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 41 16 11 15
+
+   * - Model
+     - Size
+     - States
+     - Run time
+     - Result
+   * - slot buffer, RTL guard
+     - 1 slot, start-up and joins, 2 requested switches
+     - 17,763,283
+     - 58 s
+     - no error
+   * - slot buffer, RTL guard
+     - 1 slot, a gap of one round, 2 requested switches, starts at -3 to +3 rounds
+     - 57,153,938
+     - 245 s
+     - no error
+   * - slot buffer, RTL guard
+     - 1 slot, a loss of multiframe, no requested switch, starts at -3 to +3 rounds
+     - 23,053,491
+     - 83 s
+     - no error
+   * - slot buffer, RTL guard
+     - 1 slot, a slip of one round
+     - 60,516,190
+     - 284 s
+     - no error
+   * - slot buffer, RTL guard
+     - 2 slots, start-up and joins, 1 requested switch, starts at -3 to +3 rounds
+     - 55,336,201
+     - 275 s
+     - no error
+
 Every check was seen to fail. ``make model`` also runs five broken variants and expects
 each to fail: the unselected lead writing with no window check, a line read that ignores
 a write waiting for its write-back, the pipeline with each of its two bypass paths
@@ -1314,9 +1604,10 @@ as a case of the second testbench, ``sncp_cases_tb``.
    took it, a reading of exactly ``49 k`` counts as long, because the reading right
    after the lead's latest word was one more. A pair that has read long stays long
    until a copy leaves service. At ``k = 1`` this gives the limit of 49 words exactly,
-   so the hitless range stays 5.02 us. For larger ``k`` a visit can still read a long
-   pair short, and the pair is then caught at a later visit. The rule is described
-   under `Comparator`_.
+   so the hitless range stays 5.02 us. For larger ``k`` a single snapshot can still read
+   a long pair short, so the comparator also keeps the excess of the largest distance
+   since the last snapshot, which makes the rule exact for every ``k``. The rule is
+   described under `Comparator`_.
 
 5. **The window check is taken modulo the ring.** The window test of the unselected copy
    compares ring indices, so a copy 2 or more rounds behind looks up to 49 rounds ahead.
@@ -1368,7 +1659,8 @@ pending switch, and the unselected copy of a hitless pair is left out, because a
 standby copy that falls silent for longer than a multiframe would otherwise stop the
 selected traffic until the pair reads long. The RTL also keeps the whole-round stalls
 and the fall-back credit for a later copy that joins behind the reader, so it needs
-no ``hitless`` in the selector.
+no ``hitless`` in the selector. The buffer model has the RTL's guard behind the constant
+``GUARD_RULE`` (0), and its runs were repeated with it (see `Runs with the RTL's guard`_).
 
 Decisions in the models
 -----------------------

@@ -34,6 +34,12 @@ module sncp_ingress
   output logic [NUM_ODU-1:0]       trk_seeded,
   output logic [NUM_ODU-1:0]       take,
 
+  // markers of a copy in service, for the far check
+  output logic                     mk_report_valid,
+  output logic [6:0]               mk_report_odu,
+  output logic [7:0]               mk_report_mfas,
+  output logic [3:0]               mk_report_sig,
+
   input  logic [NUM_ODU-1:0][5:0]  other_r,
   input  logic [NUM_ODU-1:0][6:0]  other_last_p,
   input  logic [NUM_ODU-1:0][15:0] other_n,
@@ -52,7 +58,6 @@ module sncp_ingress
   output logic                     rsp_frame_len_valid,
   output logic [15:0]              rsp_n_mk,
   output logic [6:0]               rsp_mk_rank,
-  output logic [3:0]               rsp_mk_sig,
   output logic [15:0]              rsp_n,
   output logic [5:0]               rsp_r,
   output logic [6:0]               rsp_last_p,
@@ -458,6 +463,8 @@ module sncp_ingress
   logic               trk_valid;
   logic [6:0]         trk_odu;
   logic               trk_in_frame;
+  logic [7:0]         trk_mfas;
+  logic [3:0]         trk_sig;
   logic               ctx_wr_valid;
   logic [6:0]         ctx_wr_odu;
   logic [NUM_ODU-1:0] trk_hot;
@@ -471,6 +478,38 @@ module sncp_ingress
   assign word_hot = i1_hot & {NUM_ODU{i1_valid}};
   assign take = word_hot & cfg_odu_enable;
   assign passed_set = odu_decode(i2_odu) & {NUM_ODU{passed_now}};
+
+  // The arbiter hears of a passed boundary only once the tracker has kept the copy in
+  // multiframe at that marker. A marker that passes the boundary and breaks multiframe
+  // must end the switch with a hit, and a visit whose snapshot came before the marker
+  // would otherwise see the copy in service with both sides passed.
+  logic       c2_passed;
+  logic [6:0] c2_passed_odu;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      c2_passed <= 1'b0;
+    end else begin
+      c2_passed <= i3_passed;
+    end
+    c2_passed_odu <= i3_passed_odu;
+  end
+
+  // The tracker's result stays in its flops while the gate is closed, so reports to
+  // the free-running side are taken only in the cycle after a gated edge.
+  logic clocked;
+
+  always_ff @(posedge clk) begin
+    clocked <= gate_open;
+  end
+
+  assign passed_valid = clocked & c2_passed & trk_valid & trk_in_frame & (trk_odu == c2_passed_odu);
+  assign passed_odu = c2_passed_odu;
+
+  assign mk_report_valid = clocked & trk_valid & trk_in_frame & |(trk_hot & seeded_q);
+  assign mk_report_odu = trk_odu;
+  assign mk_report_mfas = trk_mfas;
+  assign mk_report_sig = trk_sig;
 
   // Per-ODU state; a disabled ODU is held at reset values
   always_ff @(posedge gclk) begin
@@ -580,11 +619,13 @@ module sncp_ingress
   end
 
   // Switch boundary and role
-  logic passed_known;
+  logic       passed_known;
+  logic       i3_passed;
+  logic [6:0] i3_passed_odu;
   logic role;
   logic wr_take;
 
-  assign passed_known = i2_passed | (passed_valid & i2_follows);
+  assign passed_known = i2_passed | (i3_passed & i2_follows);
   assign passed_now = i2_valid & i2_fmark & i2_aligned & i2_pending & ~i2_arb_passed & ~passed_known & i2_mfas_reached;
   assign role = (i2_pending & (passed_known | passed_now)) ? (i2_new_sel == SIDE) : i2_role;
   assign wr_take = i2_valid & i2_aligned & i2_seeded & (role | (i2_permit & window_ok & i2_ahead));
@@ -599,10 +640,10 @@ module sncp_ingress
   always_ff @(posedge gclk) begin
     if (rst) begin
       wr_valid <= 1'b0;
-      passed_valid <= 1'b0;
+      i3_passed <= 1'b0;
     end else begin
       wr_valid <= wr_take;
-      passed_valid <= passed_now;
+      i3_passed <= passed_now;
     end
   end
 
@@ -610,7 +651,7 @@ module sncp_ingress
     wr_bank <= i2_bank;
     wr_addr <= i2_base + 9'(i2_round);
     wr_data <= i2_data;
-    passed_odu <= i2_odu;
+    i3_passed_odu <= i2_odu;
   end
 
   // Marker signature, bytes 7 to 15 folded into one nibble. Only these bytes must match
@@ -662,7 +703,6 @@ module sncp_ingress
     .rsp_frame_len_valid (rsp_frame_len_valid),
     .rsp_n_mk            (rsp_n_mk),
     .rsp_mk_rank         (rsp_mk_rank),
-    .rsp_mk_sig          (rsp_mk_sig),
     .rsp_n               (rsp_n),
     .rsp_r               (rsp_r),
     .rsp_last_p          (rsp_last_p),
@@ -672,6 +712,8 @@ module sncp_ingress
     .trk_valid           (trk_valid),
     .trk_odu             (trk_odu),
     .trk_aligned         (trk_in_frame),
+    .trk_mfas            (trk_mfas),
+    .trk_sig             (trk_sig),
     .ctx_wr_valid        (ctx_wr_valid),
     .ctx_wr_odu          (ctx_wr_odu),
     .sweep_done          (sweep_done),
