@@ -1,52 +1,97 @@
 #!/usr/bin/env bash
-# Test command of sncp: sign-off of the sources and bench, layout through detailed
-# placement, equivalence, early sign-off and the floorplan check
+# Test command of sncp, which .ci/run runs through make test
 set -u
 cd "$(dirname "$0")/.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 start=$(date +%s)
 
+# Thread shares of 15 cores
+# The sign-off of the sources takes 9 and the layout 6, of which placement keeps about two
+# busy. Once placement is done, the early sign-off runs its six single-threaded timing
+# sessions in the layout's share, and equivalence (8 threads, set in its job file) takes
+# about half a minute beside them.
+SOURCES_JOBS=${SOURCES_JOBS:-9}
+LAYOUT_THREADS=${LAYOUT_THREADS:-6}
+EARLY_JOBS=${EARLY_JOBS:-6}
+
+logs=build/test
+rm -rf "$logs"
+mkdir -p "$logs"
+
 passed=0
 failed=0
-step() {
-  local name=$1
-  shift
-  echo "=== $name"
-  if "$@"; then
+declare -A pids titles begun
+
+seconds() { echo $(( $(date +%s) - $1 )); }
+
+# Each step runs in the background with its output in build/test/NAME.log.
+launch() {
+  local name=$1 title=$2
+  shift 2
+  titles[$name]=$title
+  begun[$name]=$(date +%s)
+  "$@" > "$logs/$name.log" 2>&1 &
+  pids[$name]=$!
+  echo "--- $title: started at $(seconds "$start") s"
+}
+
+# Waits for a step, prints its output and counts it. A step that was killed or could not
+# start ends with a non-zero status and fails like any other.
+finish() {
+  local name=$1 status
+  wait "${pids[$name]}"
+  status=$?
+  echo "=== ${titles[$name]}"
+  cat "$logs/$name.log"
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "=== $name: passed"
+    echo "=== ${titles[$name]}: passed in $(seconds "${begun[$name]}") s"
   else
     failed=$((failed + 1))
-    echo "=== $name: FAILED"
+    echo "=== ${titles[$name]}: FAILED (exit $status) after $(seconds "${begun[$name]}") s"
   fi
+  return "$status"
 }
+
 skip() {
   failed=$((failed + 1))
   echo "=== $1: FAILED, not run because the layout did not reach detailed placement"
 }
 
-step "sign-off: lock, design, bench, coverage and mutants" signoff run signoff/sncp.toml --only lock,design,bench,coverage,mutants
+# The bad-floorplan check logs into build/flow, which must exist before it starts, because
+# its make target takes a failed redirection for the expected failure.
+mkdir -p build/flow
+
+launch sources "sign-off: lock, design, bench, coverage and mutants" \
+  signoff run signoff/sncp.toml --only lock,design,bench,coverage,mutants -j "$SOURCES_JOBS"
+launch check_bad "floorplan check on a bad floorplan" make check-fails THREADS=1
 
 # The layout runs through placement repair and detailed placement, which take about two
 # minutes more than global placement alone, and stops on unconstrained endpoints,
 # constraints that match nothing, illegal macros, unconnected supplies and a placement
 # that will not route.
-if make place; then
-  passed=$((passed + 1))
-  echo "=== layout through detailed placement: passed"
-  step "equivalence of the placed netlist" make eqcheck
-  step "early sign-off on the placed layout" make early
-  step "floorplan check" make check
+launch layout "layout through detailed placement" make place THREADS="$LAYOUT_THREADS"
+
+# The steps on the placed layout are told not to remake it (-o), so that their makes run
+# no stage or content stamp of the layout while the others read it.
+placed=build/flow/orfs/results/asap7/sncp/base/3_5_place_dp
+if finish layout; then
+  launch eqcheck "equivalence of the placed netlist" make -o "$placed.def" eqcheck
+  launch early "early sign-off on the placed layout" \
+    signoff run signoff/sncp.toml --early "$placed.def" -j "$EARLY_JOBS"
+  launch check "floorplan check" make -o "$placed.def" check THREADS=1
+  finish eqcheck
+  finish check
+  finish early
 else
-  failed=$((failed + 1))
-  echo "=== layout through detailed placement: FAILED"
   skip "equivalence of the placed netlist"
   skip "early sign-off on the placed layout"
   skip "floorplan check"
 fi
-step "floorplan check on a bad floorplan" make check-fails
+finish check_bad
+finish sources
 
-echo "the test command took $(( $(date +%s) - start )) s"
+echo "the test command took $(seconds "$start") s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
