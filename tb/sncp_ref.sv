@@ -13,6 +13,7 @@ package sncp_ref;
   localparam int MODE_BAD_MFAS = 3;
   localparam int MODE_CORRUPT = 4;
   localparam int MODE_SCRAMBLE = 5;
+  localparam int MODE_ODD_MFAS = 6;
 
   // egress checking of one ODU
   localparam int EG_IDLE = 0;
@@ -61,6 +62,8 @@ package sncp_ref;
   // A corrupt word has all 72 check bits inverted, which keeps the nibble fold
   // of a marker word, so the marker signature matches the other copy's. A
   // scrambled word keeps bit 0, so its marker signature differs on every frame.
+  // Given the frame length, the nibble fold of the check bits is the word's count
+  // of 256-frame periods, so markers of frames 256 apart never share a signature.
   function automatic logic [31:0] mix(input logic [31:0] x);
     logic [31:0] y;
     y = x ^ (x >> 16);
@@ -71,27 +74,41 @@ package sncp_ref;
     return y;
   endfunction
 
-  function automatic logic [71:0] check_bits(input int odu, input int word);
+  function automatic logic [3:0] fold(input logic [71:0] bits);
+    logic [3:0] sum;
+    sum = '0;
+    for (int n = 0; n < 18; n++) begin
+      sum = sum ^ bits[4*n +: 4];
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [71:0] check_bits(input int odu, input int word, input int frame = 0);
     logic [31:0] a;
     logic [31:0] b;
     logic [31:0] c;
+    logic [71:0] bits;
     a = mix(word ^ (odu << 25));
     b = mix(a ^ 32'h5BD1_E995);
     c = mix(b + odu);
-    return {c[7:0], b, a};
+    bits = {c[7:0], b, a};
+    if (frame > 0) begin
+      bits[3:0] = bits[3:0] ^ fold(bits) ^ 4'(word / (256 * frame));
+    end
+    return bits;
   endfunction
 
-  function automatic logic [71:0] corrupt_bits(input int odu, input int word, input bit scrambled);
-    return ~check_bits(odu, word) ^ {71'd0, scrambled};
+  function automatic logic [71:0] corrupt_bits(input int odu, input int word, input bit scrambled, input int frame = 0);
+    return ~check_bits(odu, word, frame) ^ {71'd0, scrambled};
   endfunction
 
   function automatic logic [127:0] make_word(input int odu, input int word, input int side, input bit corrupt,
-                                             input logic [7:0] mfas, input bit scrambled = 0);
+                                             input logic [7:0] mfas, input bit scrambled = 0, input int frame = 0);
     logic [127:0] data;
     logic [71:0] check;
-    check = check_bits(odu, word);
+    check = check_bits(odu, word, frame);
     if (corrupt || scrambled) begin
-      check = corrupt_bits(odu, word, scrambled);
+      check = corrupt_bits(odu, word, scrambled, frame);
     end
     data = '0;
     data[127:96] = word;
@@ -129,6 +146,15 @@ package sncp_ref;
     int last_sent[2][NUM_ODU];
     longint sent_at[2][NUM_ODU];
     bit any_sent[2][NUM_ODU];
+
+    // Highest word number each copy ever sent. The banks keep their words across
+    // a disable and a core reset, so after a hit they can answer words of a copy
+    // that was last run with another delay.
+    int most_sent[2][NUM_ODU];
+
+    // largest distance between the copies in this calendar round and the last
+    int peak[NUM_ODU];
+    int peak_last[NUM_ODU];
 
     // single bit errors in marker words: two marker word numbers per copy
     int flip_word[2][NUM_ODU][2];
@@ -191,10 +217,13 @@ package sncp_ref;
           last_sent[side][o] = 0;
           sent_at[side][o] = 0;
           any_sent[side][o] = 0;
+          most_sent[side][o] = 0;
           flip_word[side][o][0] = -1;
           flip_word[side][o][1] = -1;
           flips_sent[side][o] = 0;
         end
+        peak[o] = 0;
+        peak_last[o] = 0;
       end
       core_reset();
     endfunction
@@ -263,6 +292,8 @@ package sncp_ref;
       no_empty_after[o] = -1;
       mismatch_seen[o] = 0;
       far[o] = 0;
+      peak[o] = 0;
+      peak_last[o] = 0;
     endfunction
 
     // ranks follow increasing slot number
@@ -323,10 +354,10 @@ package sncp_ref;
       word = word_at(side, o, position / NUM_SLOT, slot_rank[s]);
       mfas = 8'(mfas_of(o, word));
       fmark = (word % frame_len[o]) == 0;
-      if (mode[side][o] == MODE_BAD_MFAS && fmark) begin
+      if (fmark && (mode[side][o] == MODE_BAD_MFAS || (mode[side][o] == MODE_ODD_MFAS && mfas[0]))) begin
         mfas = mfas ^ 8'h5A;
       end
-      data = make_word(o, word, side, mode[side][o] == MODE_CORRUPT, mfas, mode[side][o] == MODE_SCRAMBLE);
+      data = make_word(o, word, side, mode[side][o] == MODE_CORRUPT, mfas, mode[side][o] == MODE_SCRAMBLE, frame_len[o]);
       if (fmark && (word == flip_word[side][o][0] || word == flip_word[side][o][1])) begin
         data[flip_bit] = ~data[flip_bit];
         flips_sent[side][o]++;
@@ -334,6 +365,7 @@ package sncp_ref;
       last_sent[side][o] = word;
       sent_at[side][o] = now;
       any_sent[side][o] = 1;
+      most_sent[side][o] = word > most_sent[side][o] ? word : most_sent[side][o];
     endfunction
 
     // Calendar rule: slots of one bank at least eight cycles apart. Returns 1
@@ -450,7 +482,7 @@ package sncp_ref;
       k = odu_slots[o];
       good = data[87:84] == 4'hA && data[81:80] == 2'b00 && odu == o && (corrupt || !data[82]);
       if (good) begin
-        good = data[71:0] == (corrupt ? corrupt_bits(odu, word, data[82]) : check_bits(odu, word));
+        good = data[71:0] == (corrupt ? corrupt_bits(odu, word, data[82], frame_len[o]) : check_bits(odu, word, frame_len[o]));
       end
       if (good) begin
         good = ((word - base[o] + shift[side][o]) % k + k) % k == slot_rank[s];
@@ -471,7 +503,7 @@ package sncp_ref;
         if (corrupt) begin
           fail($sformatf("ODU %0d word %0d: corrupted word of the %s copy delivered", o, word, side ? "protect" : "working"));
         end
-        if (!any_sent[side][o] || word > last_sent[side][o]) begin
+        if (!any_sent[side][o] || word > most_sent[side][o]) begin
           fail($sformatf("ODU %0d word %0d: delivered before the %s copy sent it", o, word, side ? "protect" : "working"));
         end
         if (have_last[o] && word != last_word[o] + 1) begin
@@ -578,17 +610,31 @@ package sncp_ref;
       return d > cycle / 2 ? d - cycle : d;
     endfunction
 
-    // A far pair reads as long; otherwise the measured delay counts, and a reading
-    // at the limit is long when the lag copy sent the latest word
+    // Distance between the copies after the words of this cycle, once per cycle
+    function void track_distance();
+      int d;
+      for (int o = 0; o < NUM_ODU; o++) begin
+        if (any_sent[SIDE_W][o] && any_sent[SIDE_P][o]) begin
+          d = measured_delay(o);
+          d = d < 0 ? -d : d;
+          peak[o] = d > peak[o] ? d : peak[o];
+        end
+        if (now % NUM_SLOT == 0) begin
+          peak_last[o] = peak[o];
+          peak[o] = 0;
+        end
+      end
+    endfunction
+
+    // A far pair reads as long, and so does a pair whose distance went past the
+    // limit at any word of the last calendar round
     function bit pair_long(input int o);
       int d;
-      int lag;
       d = measured_delay(o);
-      lag = d > 0 ? SIDE_P : SIDE_W;
-      if ((d < 0 ? -d : d) == LONG_LIMIT * odu_slots[o] && sent_at[lag][o] > sent_at[1 - lag][o]) begin
-        return 1;
-      end
-      return far[o] || (d < 0 ? -d : d) > LONG_LIMIT * odu_slots[o];
+      d = d < 0 ? -d : d;
+      d = peak[o] > d ? peak[o] : d;
+      d = peak_last[o] > d ? peak_last[o] : d;
+      return far[o] || d > LONG_LIMIT * odu_slots[o];
     endfunction
 
     function bit pair_mismatch(input int o);

@@ -207,6 +207,7 @@ module sncp_tb;
     req_slot_q[cyc % 8] = int'(slot);
     req_bad_q[cyc % 8] = model.request(valid, slot);
     req_cycle_q[cyc % 8] = cyc;
+    model.track_distance();
   end
 
   // Responses, exactly EG_LATENCY edges after their requests
@@ -675,6 +676,16 @@ module sncp_tb;
   //--------------------------------------------------------------------------
   // Tests
 
+  // Visit period of the comparator with some ODUs enabled, some of them seeding,
+  // and a few cycles held by markers
+  function automatic longint visit_period(input int enabled, input int seeding = 0);
+    return 10 * enabled + (NUM_ODU - enabled) + 64 * seeding + 16;
+  endfunction
+
+  // A status read takes about 25 core cycles; this covers it with room to spare.
+  localparam int READ_CYCLES = 100;
+
+
   // The workload's ODUs on all 80 slots, or only one of them mapped and
   // enabled; the streams and the mapper run on every slot either way
   localparam int WORKLOAD_ODUS = 13;
@@ -827,8 +838,6 @@ module sncp_tb;
     longint t_revert_a;
     longint t_revert_b;
     longint t_revert_e;
-    longint tick;
-    longint slack;
     longint seen;
     logic [31:0] value;
     traffic(0, 32, 10, 0, 2);
@@ -841,7 +850,7 @@ module sncp_tb;
     map_slots(2, '{2, 11, 20, 29});
     map_slots(3, '{3, 12, 21});
     map_slots(4, '{4});
-    reg_write(A_TICK, 7);
+    reg_write(A_TICK, 1);
     enable(0, 1, 0, 0, 3);
     enable(1, 1, 1, 4, 0);
     enable(2, 0, 2, 0, 0);
@@ -884,23 +893,12 @@ module sncp_tb;
         end
       end
     end
-    tick = t_revert_a - t_revert_e;
-    slack = 300;
-    $display("NOTE switch: tick %0d cycles; hold-off 4 ticks took %0d, WTR 0/2/3 ticks took %0d/%0d/%0d", tick,
-             t_holdoff - t_defect, t_revert_b - t_clear, t_revert_e - t_clear, t_revert_a - t_clear);
-    if (tick < 100) begin
-      model.fail($sformatf("WTR of 3 ticks ended %0d cycles after WTR of 2 ticks", tick));
-    end else begin
-      if (t_holdoff - t_defect < 3 * tick - slack || t_holdoff - t_defect > 4 * tick + slack) begin
-        model.fail($sformatf("hold-off of 4 ticks acted after %0d cycles (tick %0d)", t_holdoff - t_defect, tick));
-      end
-      if (t_revert_e - t_clear < tick - slack || t_revert_e - t_clear > 2 * tick + slack) begin
-        model.fail($sformatf("WTR of 2 ticks ended after %0d cycles (tick %0d)", t_revert_e - t_clear, tick));
-      end
-      if (t_revert_b - t_clear > tick / 2 + slack) begin
-        model.fail($sformatf("WTR of 0 ticks ended after %0d cycles (tick %0d)", t_revert_b - t_clear, tick));
-      end
-    end
+    $display("NOTE switch: hold-off 4 ticks took %0d cycles; WTR 0/2/3 ticks took %0d/%0d/%0d", t_holdoff - t_defect,
+             t_revert_b - t_clear, t_revert_e - t_clear, t_revert_a - t_clear);
+    check_timer("hold-off of ODU 1", 4, t_holdoff - t_defect - READ_CYCLES, t_holdoff - t_defect, list.size());
+    check_timer("wait-to-restore of ODU 1", 0, t_revert_b - t_clear - READ_CYCLES, t_revert_b - t_clear, list.size());
+    check_timer("wait-to-restore of ODU 4", 2, t_revert_e - t_clear - READ_CYCLES, t_revert_e - t_clear, list.size());
+    check_timer("wait-to-restore of ODU 0", 3, t_revert_a - t_clear - READ_CYCLES, t_revert_a - t_clear, list.size());
     switch_round(list, 1, "SF cleared");
 
     // SD on protect of the two ODUs left on protect
@@ -952,8 +950,7 @@ module sncp_tb;
     defects(0, 1, 0, 0, 0);
     switch_round(one, 1, "SF longer than the debounce");
 
-    // tick length in sweeps: one tick of TICK = 7 is eight sweeps, so it outlasts
-    // a wait-to-restore of three ticks of a single sweep each
+    // the shortest tick
     reg_write(A_DEBOUNCE, '0);
     reg_write(A_TICK, '0);
     defects(0, 0, 0, 0, 0);
@@ -965,52 +962,71 @@ module sncp_tb;
         t_revert_a = cyc;
       end
     end
-    $display("NOTE switch: WTR of 3 ticks at TICK 0 took %0d cycles", t_revert_a - t_clear);
-    if (tick <= t_revert_a - t_clear) begin
-      model.fail($sformatf("a tick of 8 sweeps took %0d cycles, no longer than a WTR of 3 single-sweep ticks (%0d)", tick,
-                           t_revert_a - t_clear));
-    end
+    check_timer("wait-to-restore of ODU 0 at TICK 0", 3, t_revert_a - t_clear - READ_CYCLES, t_revert_a - t_clear,
+                list.size());
     switch_round(one, 1, "SF cleared at TICK 0");
   endtask
 
-  // Pairs at 49 ring words (hitless) and 50 (long, switched with a hit)
+  // Pairs at 49 ring words (hitless) and 50 (long, switched with a hit), and
+  // pairs at 49 rounds and one cycle on every other ODU index
   task automatic test_delay();
     int list[$] = '{0, 1, 2};
+    int others[$];
+    bit both[NUM_ODU];
+    int left;
     logic [31:0] value;
     longint start;
     phase[SIDE_P] = 1;
     traffic(0, 16, 3, 0, 49);
     traffic(1, 16, 7, 0, LONG_LIMIT + 1);
-    traffic(2, 16, 11, 49, 0);
     map_slots(0, '{5});
     map_slots(1, '{6});
-    map_slots(2, '{7});
     enable(0, 0, 0, 0, 0);
     enable(1, 0, 0, 0, 0);
-    enable(2, 0, 0, 0, 0);
-
-    // Working lags ODU 2 by 49 rounds and one cycle, so it reads 49 rounds with
-    // working's word the latest for all but one cycle of each round: long at every
-    // visit, never hitless.
-    start = cyc;
-    value = '0;
-    while (!value[2] && cyc - start < 60000) begin
-      status(2, value);
+    for (int o = 2; o < NUM_ODU; o++) begin
+      others.push_back(o);
+      traffic(o, 16, 11 + 5 * o, 49, 0);
+      map_slots(o, '{o + 5});
+      enable(o, 0, 0, 0, 0);
     end
-    model.mode[SIDE_P][2] = MODE_ON;
-    staged_side[2] = -1;
-    while (!(value[2] && value[3]) && cyc - start < 60000) begin
-      status(2, value);
-      if (value[4]) begin
-        model.fail($sformatf("ODU 2: pair 49 rounds and one cycle apart reported hitless (status %h)", value));
+
+    // Working lags these ODUs by 49 rounds and one cycle, so it reads 49 rounds
+    // with working's word the latest for all but one cycle of each round: long
+    // at every visit, never hitless.
+    start = cyc;
+    left = others.size();
+    foreach (others[i]) begin
+      both[others[i]] = 0;
+    end
+    while (left > 0 && cyc - start < 60000) begin
+      foreach (others[i]) begin
+        if (both[others[i]]) begin
+          continue;
+        end
+        status(others[i], value);
+        if (value[2] && staged_side[others[i]] >= 0) begin
+          model.mode[SIDE_P][others[i]] = MODE_ON;
+          staged_side[others[i]] = -1;
+        end
+        if (value[4]) begin
+          model.fail($sformatf("ODU %0d: pair 49 rounds and one cycle apart reported hitless (status %h)", others[i], value));
+        end
+        if (value[2] && value[3]) begin
+          both[others[i]] = 1;
+          left--;
+        end
       end
+    end
+    if (left > 0) begin
+      model.fail($sformatf("%0d pairs 49 rounds and one cycle apart not in service after 60000 cycles", left));
     end
     start = cyc;
     while (cyc - start < 3000) begin
-      status(2, value);
-      if (value[4] || !value[5]) begin
-        model.fail($sformatf("ODU 2: pair 49 rounds and one cycle apart not long (status %h)", value));
-        break;
+      foreach (others[i]) begin
+        status(others[i], value);
+        if (value[4] || !value[5]) begin
+          model.fail($sformatf("ODU %0d: pair 49 rounds and one cycle apart not long (status %h)", others[i], value));
+        end
       end
     end
     settle(list, 60000);
@@ -1684,6 +1700,8 @@ module sncp_tb;
     int list[$] = '{0, 1};
     int big[$] = '{2};
     int slots[$];
+    logic [31:0] value;
+    longint start;
     for (int s = 0; s < 31; s++) begin
       slots.push_back(s);
     end
@@ -1723,6 +1741,24 @@ module sncp_tb;
     cycles(8000);
     check_status(2, REQ_MS, 1, 1, "markers every 16 cycles on both copies");
     check_counts(2, "markers every 16 cycles on both copies");
+
+    // A wrong MFAS in every other marker of both copies never makes three in a
+    // row, so both stay in multiframe. Comparator operations on the ODU then
+    // meet its marker operations one and two cycles ahead, at every phase.
+    model.mode[SIDE_W][2] = MODE_ODD_MFAS;
+    model.mode[SIDE_P][2] = MODE_ODD_MFAS;
+    start = cyc;
+    while (cyc - start < 8000) begin
+      status(2, value);
+      if (!value[2] || !value[3] || value[1]) begin
+        model.fail($sformatf("ODU 2 with a wrong MFAS in every other marker: status %h", value));
+        break;
+      end
+    end
+    model.mode[SIDE_W][2] = MODE_ON;
+    model.mode[SIDE_P][2] = MODE_ON;
+    check_status(2, REQ_MS, 1, 1, "a wrong MFAS in every other marker");
+    check_counts(2, "a wrong MFAS in every other marker");
   endtask
 
   // Mismatched slot phase, and copies 0, 30, 81 and 100 cycles apart with the
@@ -1835,12 +1871,16 @@ module sncp_tb;
     end
   endtask
 
-  // A later copy joining behind a live reader, and slot maps of a live ODU
+  // A later copy joining behind a live reader, on every ODU index, and slot maps
+  // of a live ODU
   task automatic test_join();
     int list[$] = '{15, 1};
     int one[$] = '{1};
-    int expected[2] = '{10, 24};
-    bit done[2];
+    int every[$];
+    int expected[NUM_ODU];
+    bit done[NUM_ODU];
+    int left;
+    int next_slot;
     logic [31:0] value;
     longint start;
     staging = 0;
@@ -1853,37 +1893,61 @@ module sncp_tb;
     map_slots(1, '{16, 17, 18, 19, 20, 21, 22, 23});
     enable(15, 0, 0, 0, 0);
     enable(1, 0, 0, 0, 0);
-    settle(list, 20000, 0, REQ_SF);
+    expected[15] = 10;
+    expected[1] = 24;
+    every = list;
 
-    // protect joins ten and three rounds behind
-    foreach (list[i]) begin
-      model.allow_empty[list[i]] = 1;
-      model.mode[SIDE_P][list[i]] = MODE_ON;
+    // the other ODUs on one slot each, protect two rounds behind
+    next_slot = 24;
+    for (int o = 0; o < NUM_ODU; o++) begin
+      if (o == 1 || o == 15) begin
+        continue;
+      end
+      if (next_slot == 40) begin
+        next_slot = 42;
+      end
+      traffic(o, 16, 3 * o, 0, 2);
+      model.mode[SIDE_P][o] = MODE_OFF;
+      map_slots(o, '{next_slot});
+      next_slot++;
+      enable(o, 0, 0, 0, 0);
+      expected[o] = 2;
+      every.push_back(o);
+    end
+    settle(every, 30000, 0, REQ_SF);
+
+    // protect joins behind working
+    foreach (every[i]) begin
+      model.allow_empty[every[i]] = 1;
+      model.mode[SIDE_P][every[i]] = MODE_ON;
+      done[every[i]] = 0;
     end
     start = cyc;
-    done[0] = 0;
-    done[1] = 0;
-    while (!(done[0] && done[1]) && cyc - start < 40000) begin
-      foreach (list[i]) begin
-        if (!done[i]) begin
-          status(list[i], value);
+    left = every.size();
+    while (left > 0 && cyc - start < 40000) begin
+      foreach (every[i]) begin
+        if (!done[every[i]]) begin
+          status(every[i], value);
           if (value[4]) begin
-            done[i] = 1;
-            model.no_empty_after[list[i]] = cyc;
-            model.allow_empty[list[i]] = 0;
+            done[every[i]] = 1;
+            left--;
+            model.no_empty_after[every[i]] = cyc;
+            model.allow_empty[every[i]] = 0;
           end
         end
       end
     end
-    foreach (list[i]) begin
-      if (!done[i]) begin
-        model.fail($sformatf("ODU %0d: pair not hitless 40000 cycles after protect joined", list[i]));
+    foreach (every[i]) begin
+      if (!done[every[i]]) begin
+        model.fail($sformatf("ODU %0d: pair not hitless 40000 cycles after protect joined", every[i]));
       end
-      $display("NOTE join: ODU %0d fell back with %0d empty answers for a delay of %0d words", list[i],
-               model.empties[list[i]], expected[i]);
-      if (model.empties[list[i]] != expected[i]) begin
-        model.fail($sformatf("ODU %0d: %0d empty answers while falling back %0d words", list[i], model.empties[list[i]],
-                             expected[i]));
+      if (i < 2) begin
+        $display("NOTE join: ODU %0d fell back with %0d empty answers for a delay of %0d words", every[i],
+                 model.empties[every[i]], expected[every[i]]);
+      end
+      if (model.empties[every[i]] != expected[every[i]]) begin
+        model.fail($sformatf("ODU %0d: %0d empty answers while falling back %0d words", every[i], model.empties[every[i]],
+                             expected[every[i]]));
       end
     end
     cycles(2000);
@@ -2087,6 +2151,435 @@ module sncp_tb;
     end
   endtask
 
+  // A timer of ticks ticks, started at a visit, acts more than ticks * P and at
+  // most (ticks + 1) P and a visit period after that visit. The bench counts from
+  // the input, up to a visit period before the starting visit. The decision fell
+  // after the last read that did not show it (unseen) and by the first that did
+  // (shown), both counted from the input.
+  task automatic check_timer(input string what, input int ticks, input longint unseen, input longint shown,
+                             input int enabled);
+    longint unit;
+    longint low;
+    longint high;
+    unit = 1024 * (longint'(model.tick) + 1);
+    low = ticks == 0 ? 0 : ticks * unit - 16;
+    high = (ticks == 0 ? 0 : (ticks + 1) * unit) + 2 * visit_period(enabled);
+    $display("NOTE %s: %0d ticks of %0d cycles with %0d ODUs enabled acted %0d to %0d cycles after the input (bounds %0d to %0d)",
+             what, ticks, unit, enabled, unseen, shown, low, high);
+    if ((ticks > 0 && shown <= low) || unseen > high) begin
+      model.fail($sformatf("%s: %0d ticks of %0d cycles acted %0d to %0d cycles after the input with %0d ODUs enabled, outside %0d to %0d",
+                           what, ticks, unit, unseen, shown, enabled, low, high));
+    end
+  endtask
+
+  // Poll the listed ODUs until each shows both copies in service and then the
+  // long flag, starting a staged copy once the other is in service. A read that
+  // still shows the flag clear more than bound[i] cycles after the first read
+  // that showed both copies in service is a miss.
+  task automatic await_long(input int list[$], input longint bound[$], input int limit, input string where);
+    logic [31:0] value;
+    longint both[$];
+    longint last_clear[$];
+    bit flagged[$];
+    int left;
+    int o;
+    longint start;
+    start = cyc;
+    foreach (list[i]) begin
+      both.push_back(-1);
+      last_clear.push_back(-1);
+      flagged.push_back(0);
+    end
+    left = list.size();
+    while (left > 0 && cyc - start < limit) begin
+      foreach (list[i]) begin
+        o = list[i];
+        if (flagged[i]) begin
+          continue;
+        end
+        status(o, value);
+        if (staged_side[o] >= 0 && value[staged_side[o] == SIDE_W ? 3 : 2]) begin
+          model.mode[staged_side[o]][o] = join_mode[o];
+          staged_side[o] = -1;
+        end
+        if (!(value[2] && value[3])) begin
+          continue;
+        end
+        if (both[i] < 0) begin
+          both[i] = cyc;
+        end
+        if (value[5]) begin
+          flagged[i] = 1;
+          left--;
+          $display("NOTE %s: ODU %0d long %0d cycles after both copies were seen in service (last seen clear after %0d, bound %0d)",
+                   where, o, cyc - both[i], last_clear[i] < 0 ? 0 : last_clear[i] - both[i], bound[i]);
+          if (last_clear[i] - both[i] > bound[i]) begin
+            model.fail($sformatf("%s: ODU %0d still not long %0d cycles after both copies were in service, bound %0d", where,
+                                 o, last_clear[i] - both[i], bound[i]));
+          end
+        end else begin
+          last_clear[i] = cyc;
+        end
+      end
+    end
+    foreach (list[i]) begin
+      if (!flagged[i]) begin
+        model.fail($sformatf("%s: ODU %0d not long within %0d cycles (%s)", where, list[i], limit,
+                             both[i] < 0 ? "both copies never in service" : "both copies in service"));
+      end
+    end
+  endtask
+
+  // Forced switch of each listed ODU to its other copy, which must count a hit.
+  // The model takes the switch before the command is written, because the hit can
+  // reach egress before the write is acknowledged.
+  task automatic forced_hit(input int list[$], input string where);
+    longint seen;
+    int side;
+    foreach (list[i]) begin
+      side = 1 - model.sel[list[i]];
+      model.expect_switch(list[i], side, 0);
+      command(list[i], side == SIDE_P ? CMD_FS_P : CMD_FS_W);
+    end
+    foreach (list[i]) begin
+      await_selection(list[i], model.sel[list[i]], 20000, seen);
+    end
+    cycles(8 * NUM_SLOT);
+    foreach (list[i]) begin
+      check_counts(list[i], where);
+      check_status(list[i], REQ_FS, 1, 1, where);
+      model.close(list[i]);
+      command(list[i], CMD_CLEAR);
+    end
+  endtask
+
+  // Far pairs at 256 frames and at 256 frames plus or minus 1, 2 and 4 frames.
+  // Each must read long or far within 2j + 3 frames and a visit period of both
+  // copies being in service (j whole frames of measured delay), and switch with
+  // a counted hit.
+  task automatic far_pairs(input int list[$], input int frames[$], input int offsets[$], input string where);
+    longint bound[$];
+    int o;
+    int k;
+    int j;
+    int rounds;
+    foreach (list[i]) begin
+      o = list[i];
+      k = model.odu_slots[o];
+      rounds = (256 + offsets[i]) * frames[i] / k;
+      if (offsets[i] >= 0) begin
+        traffic(o, frames[i], 17 * o + 3, 0, rounds);
+      end else begin
+        traffic(o, frames[i], 17 * o + 3, rounds, 0);
+      end
+      j = offsets[i] < 0 ? -offsets[i] : offsets[i];
+      bound.push_back((2 * j + 3) * frames[i] * NUM_SLOT / k + visit_period(list.size(), list.size()) + READ_CYCLES);
+      enable(o, 0, 0, 0, 0);
+      model.far[o] = 1;
+    end
+    await_long(list, bound, 40000, where);
+  endtask
+
+  // One slot on every ODU index, 16-word frames; then three ODUs of 20 slots and
+  // one of 80, with a frame of k words, which takes one calendar round
+  task automatic test_reach();
+    int every[$];
+    int frames[$];
+    int offsets[$];
+    int steps[7] = '{0, 1, -1, 2, -2, 4, -4};
+    int seven[$] = '{0, 1, 2, 3, 4, 5, 6};
+    int twenty[$] = '{5, 26, 47};
+    int slots[$];
+    for (int o = 0; o < NUM_ODU; o++) begin
+      every.push_back(o);
+      frames.push_back(16);
+      offsets.push_back(steps[o % 7]);
+      map_slots(o, '{o});
+    end
+    far_pairs(every, frames, offsets, "far pairs on one slot");
+    settle(seven, 20000);
+    forced_hit(seven, "far pairs on one slot");
+
+    // 20 slots, seven offsets over three rounds
+    restart();
+    foreach (twenty[i]) begin
+      slots = {};
+      for (int s = 0; s < 20; s++) begin
+        slots.push_back(i + 4 * s);
+      end
+      map_slots(twenty[i], slots);
+    end
+    for (int n = 0; n < 3; n++) begin
+      every = {};
+      frames = {};
+      offsets = {};
+      foreach (twenty[i]) begin
+        if (3 * n + i < 7) begin
+          every.push_back(twenty[i]);
+          frames.push_back(20);
+          offsets.push_back(steps[3 * n + i]);
+        end
+      end
+      far_pairs(every, frames, offsets, "far pairs on 20 slots");
+      settle(every, 20000);
+      forced_hit(every, "far pairs on 20 slots");
+      foreach (every[i]) begin
+        disable_odu(every[i]);
+      end
+    end
+
+    // 80 slots, one offset at a time
+    restart();
+    slots = {};
+    for (int s = 0; s < NUM_SLOT; s++) begin
+      slots.push_back(s);
+    end
+    map_slots(11, slots);
+    every = '{11};
+    frames = '{80};
+    foreach (steps[n]) begin
+      offsets = '{steps[n]};
+      far_pairs(every, frames, offsets, $sformatf("far pair on 80 slots, %0d frames off 256", steps[n]));
+      settle(every, 20000);
+      forced_hit(every, "far pair on 80 slots");
+      disable_odu(11);
+    end
+  endtask
+
+  // Pairs just over 49 words a slot on 3, 8 and 20 slots, with working 49 rounds
+  // and one cycle behind protect, must read long within a calendar round and a
+  // visit period of the visit that brings working into service. They exceed 49
+  // words a slot only in the cycle of each protect word. A pair with protect 49
+  // rounds less one cycle behind never exceeds it and stays hitless.
+  task automatic test_long();
+    int list[$] = '{0, 1, 2, 3};
+    int over[$] = '{0, 1, 2};
+    int one[$] = '{3};
+    int slots[$];
+    longint bound[$];
+    logic [31:0] value;
+    longint start;
+    phase[SIDE_P] = 1;
+    traffic(0, 16, 30, 49, 0);
+    traffic(1, 16, 90, 49, 0);
+    traffic(2, 40, 150, 49, 0);
+    traffic(3, 16, 210, 0, 49);
+    map_slots(0, '{0, 1, 2, 3, 4, 5, 6, 7});
+    map_slots(1, '{10, 35, 61});
+    for (int s = 40; s < 60; s++) begin
+      slots.push_back(s);
+    end
+    map_slots(2, slots);
+    map_slots(3, '{64, 65, 66, 67, 68, 69, 70, 71});
+    foreach (list[i]) begin
+      enable(list[i], 0, 0, 0, 0);
+    end
+    foreach (over[i]) begin
+      bound.push_back(NUM_SLOT + visit_period(list.size(), list.size()) + READ_CYCLES);
+    end
+    await_long(over, bound, 30000, "just over 49 words a slot");
+    settle(list, 20000);
+
+    // the flag holds, and the pair at exactly 49 words a slot stays hitless
+    start = cyc;
+    while (cyc - start < 4 * NUM_SLOT * 8) begin
+      foreach (list[i]) begin
+        status(list[i], value);
+        if (value[5] != (list[i] != 3) || value[4] != (list[i] == 3)) begin
+          model.fail($sformatf("ODU %0d: status %h, expected %s", list[i], value,
+                               list[i] == 3 ? "hitless at 49 words a slot" : "long just over 49 words a slot"));
+        end
+      end
+    end
+    foreach (list[i]) begin
+      check_status(list[i], REQ_NR, 1, 1, "pairs at 49 words a slot");
+    end
+    forced_hit(over, "forced switch just over 49 words a slot");
+    command(3, CMD_MS_P);
+    switch_round(one, 1, "manual switch at 49 words a slot");
+  endtask
+
+  // Hitless switches at boundary powers 6 and 4, each way, on 16 slots with one
+  // frame a calendar round
+  task automatic test_bpow();
+    int list[$] = '{0, 1};
+    int slots[2][$];
+    for (int s = 0; s < 16; s++) begin
+      slots[0].push_back(s * 5);
+      slots[1].push_back(s * 5 + 2);
+    end
+    traffic(0, 16, 200, 0, 3);
+    traffic(1, 16, 20, 2, 0);
+    map_slots(0, slots[0]);
+    map_slots(1, slots[1]);
+    enable(0, 0, 6, 0, 0);
+    enable(1, 0, 4, 0, 0);
+    settle(list, 20000);
+    onto_working(list);
+    foreach (list[i]) begin
+      command(list[i], CMD_MS_P);
+    end
+    switch_round(list, 1, "manual switch to protect at boundary powers 6 and 4");
+    foreach (list[i]) begin
+      command(list[i], CMD_MS_W);
+    end
+    switch_round(list, 1, "manual switch to working at boundary powers 6 and 4");
+  endtask
+
+  // SF on working of every listed ODU, then SF cleared: each must switch to protect
+  // after its hold-off and back after its wait-to-restore, within the timer bounds.
+  // The first ODU is read between every two other reads, so its times are close.
+  task automatic timed_switches(input int list[$], input int enabled);
+    longint applied[$];
+    longint clear_seen[$];
+    longint seen[$];
+    int request[$];
+    int left;
+    int next;
+    int i;
+    int o;
+    int want;
+    logic [31:0] value;
+    longint start;
+    longint waited;
+    for (int step = 0; step < 2; step++) begin
+      applied = {};
+      clear_seen = {};
+      seen = {};
+      foreach (list[i]) begin
+        defects(list[i], step == 0, 0, 0, 0);
+        applied.push_back(cyc);
+        clear_seen.push_back(cyc);
+        seen.push_back(-1);
+      end
+      start = cyc;
+      left = list.size();
+      next = 0;
+      while (left > 0 && cyc - start < 30000) begin
+        for (int n = 0; n < 2; n++) begin
+          if (n == 0) begin
+            i = 0;
+          end else if (list.size() > 1) begin
+            next = next % (list.size() - 1) + 1;
+            i = next;
+          end else begin
+            break;
+          end
+          if (seen[i] < 0) begin
+            status(list[i], value);
+            if (value[1] || value[0] != model.sel[list[i]][0]) begin
+              seen[i] = cyc;
+              left--;
+            end else begin
+              clear_seen[i] = cyc;
+            end
+          end
+        end
+      end
+      foreach (list[i]) begin
+        o = list[i];
+        if (seen[i] < 0) begin
+          model.fail($sformatf("ODU %0d: no decision within 30000 cycles of %s", o, step == 0 ? "SF" : "SF cleared"));
+          continue;
+        end
+        check_timer($sformatf("%s of ODU %0d", step == 0 ? "hold-off" : "wait-to-restore", o), step == 0 ? 3 : 2,
+                    clear_seen[i] - applied[i], seen[i] - applied[i], enabled);
+        request.push_back(model.request_state(o, 1, 1, step == 1, want));
+        model.expect_switch(o, want, hitless_expected(o));
+      end
+      foreach (list[i]) begin
+        await_selection(list[i], model.sel[list[i]], 20000, waited);
+      end
+      cycles(5 * NUM_SLOT + 4 * EG_LATENCY);
+      foreach (list[i]) begin
+        check_counts(list[i], step == 0 ? "SF on working" : "wait-to-restore");
+        check_status(list[i], request[i], 1, 1, step == 0 ? "SF on working" : "wait-to-restore");
+        model.close(list[i]);
+      end
+      request = {};
+    end
+  endtask
+
+  // Hold-off and wait-to-restore in core cycles, with ODU 0 alone enabled and then
+  // with all NUM_ODU enabled, which makes a sweep eight times longer
+  task automatic test_timers();
+    int one[$] = '{0};
+    int every[$];
+    traffic(0, 16, 60, 0, 1);
+    map_slots(0, '{0, 20, 40, 60});
+    reg_write(A_TICK, 0);
+    enable(0, 1, 0, 3, 2);
+    settle(one, 20000);
+    onto_working(one);
+    timed_switches(one, 1);
+
+    every = one;
+    for (int o = 1; o < NUM_ODU; o++) begin
+      traffic(o, 16, 5 * o, 1, 0);
+      map_slots(o, '{o + (o - 1) / 19});
+      enable(o, 1, 0, 3, 2);
+      every.push_back(o);
+    end
+    settle(every, 30000);
+    timed_switches(every, NUM_ODU);
+  endtask
+
+  // Between two tests of one run: a core reset, which clears the configuration,
+  // and the streams, the mapper and the model's traffic back to their start
+  task automatic restart();
+    logic [31:0] value;
+    bit err;
+    bit done;
+    core_reset(16);
+    done = 0;
+    err = 1;
+    while (!done || err) begin
+      cfg_access(0, A_STATUS, '0, value, err, done);
+    end
+    model.ready = 1;
+    model.strict_load = 0;
+    staging = 1;
+    for (int x = 0; x < 3; x++) begin
+      phase[x] = 0;
+      stream_on[x] = 1;
+      inject_cycle[x] = -1;
+      skip_cycle[x] = -1;
+    end
+    for (int o = 0; o < NUM_ODU; o++) begin
+      staged_side[o] = -1;
+      join_mode[o] = MODE_ON;
+      for (int side = 0; side < 2; side++) begin
+        model.mode[side][o] = MODE_ON;
+        model.flip_word[side][o][0] = -1;
+        model.flip_word[side][o][1] = -1;
+      end
+    end
+  endtask
+
+  // +test= names one test, or several separated by commas that run in turn
+  task automatic run_tests();
+    string name;
+    string list;
+    int count;
+    list = test_name;
+    name = "";
+    count = 0;
+    for (int n = 0; n <= list.len(); n++) begin
+      if (n == list.len() || list[n] == ",") begin
+        if (count > 0) begin
+          restart();
+        end
+        test_name = name;
+        run_test();
+        count++;
+        name = "";
+      end else begin
+        name = {name, string'(list[n])};
+      end
+    end
+    test_name = list;
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2102,6 +2595,10 @@ module sncp_tb;
       "join": test_join();
       "dropout": test_dropout();
       "far": test_far();
+      "reach": test_reach();
+      "long": test_long();
+      "bpow": test_bpow();
+      "timers": test_timers();
       default: begin
         model.fail($sformatf("unknown test %s", test_name));
       end
@@ -2175,7 +2672,7 @@ module sncp_tb;
     cfg_addr = '0;
     cfg_wdata = '0;
     start_up();
-    run_test();
+    run_tests();
     finish_run();
   end
 

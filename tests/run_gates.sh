@@ -37,7 +37,7 @@ sed -E 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' \
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   --x-initial unique --x-assign unique --top-module sncp_gate_activity_tb -o gates -Mdir "$out/obj" \
-  --output-split 20000 --output-groups "$jobs" -j "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+  --output-groups "$jobs" --output-split-cfuncs 1000 -j "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   -f "$out/files.f" > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; echo "the gate activity bench does not build"; exit 1; }
 
