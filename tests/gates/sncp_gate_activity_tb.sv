@@ -14,6 +14,11 @@ module sncp_gate_activity_tb;
   localparam int ARBITER_STAGES = 3;
   localparam real CMP_BOUND_PCT = 100.0 * real'(VISIT_CYCLES + ARBITER_STAGES) / real'(VISIT_CYCLES + NUM_ODU - 1);
 
+  // With one ODU on eight slots, the banks and ingress units have work only around
+  // that ODU's words, so each of their gates must close within a calendar round.
+  localparam int IDLE_GATES = 10;
+  localparam int SPELL_BOUND = NUM_SLOT;
+
   sncp_tb bench ();
 
   string names[GATES] = '{"bank0", "bank1", "bank2", "bank3", "bank4", "bank5", "bank6", "bank7", "ing_w", "ing_p",
@@ -23,6 +28,8 @@ module sncp_gate_activity_tb;
   longint window_cycles;
   int cmp_spell;
   int cmp_longest;
+  int spell[GATES];
+  int longest[GATES];
   bit measured;
   bit window_was_on;
 
@@ -41,6 +48,8 @@ module sncp_gate_activity_tb;
     window_was_on = 0;
     for (int g = 0; g < GATES; g++) begin
       open_cycles[g] = 0;
+      spell[g] = 0;
+      longest[g] = 0;
     end
   end
 
@@ -52,6 +61,8 @@ module sncp_gate_activity_tb;
         if (enables[g] === 1'b1) begin
           open_cycles[g]++;
         end
+        spell[g] = enables[g] === 1'b1 ? spell[g] + 1 : 0;
+        longest[g] = spell[g] > longest[g] ? spell[g] : longest[g];
       end
       cmp_spell = enables[CMP_GATE] === 1'b1 ? cmp_spell + 1 : 0;
       cmp_longest = cmp_spell > cmp_longest ? cmp_spell : cmp_longest;
@@ -75,6 +86,13 @@ module sncp_gate_activity_tb;
       if (share[CMP_GATE] > CMP_BOUND_PCT) begin
         $error("comparator and arbiter gate open in %0.2f%% of cycles with one ODU enabled, above %0.2f%%", share[CMP_GATE],
                CMP_BOUND_PCT);
+      end
+      for (int g = 0; g < IDLE_GATES; g++) begin
+        $display("NOTE gate %s: longest open spell %0d cycles", names[g], longest[g]);
+        if (longest[g] >= SPELL_BOUND) begin
+          $error("gate %s stayed open for %0d cycles with one ODU provisioned, at least a calendar round of %0d", names[g],
+                 longest[g], SPELL_BOUND);
+        end
       end
     end
   endtask
