@@ -852,14 +852,14 @@ module sncp_tb;
     map_slots(4, '{4});
     reg_write(A_TICK, 1);
     enable(0, 1, 0, 0, 3);
-    enable(1, 1, 1, 4, 0);
+    enable(1, 1, 1, 2, 0);
     enable(2, 0, 2, 0, 0);
     enable(3, 0, 1, 0, 0);
     enable(4, 1, 0, 0, 2);
     settle(list, 40000);
     onto_working(list);
 
-    // SF on working everywhere; ODU 1 holds off for four ticks
+    // SF on working everywhere; ODU 1 holds off for two ticks
     foreach (list[i]) begin
       defects(list[i], 1, 0, 0, 0);
     end
@@ -893,9 +893,9 @@ module sncp_tb;
         end
       end
     end
-    $display("NOTE switch: hold-off 4 ticks took %0d cycles; WTR 0/2/3 ticks took %0d/%0d/%0d", t_holdoff - t_defect,
+    $display("NOTE switch: hold-off 2 ticks took %0d cycles; WTR 0/2/3 ticks took %0d/%0d/%0d", t_holdoff - t_defect,
              t_revert_b - t_clear, t_revert_e - t_clear, t_revert_a - t_clear);
-    check_timer("hold-off of ODU 1", 4, t_holdoff - t_defect - READ_CYCLES, t_holdoff - t_defect, list.size());
+    check_timer("hold-off of ODU 1", 2, t_holdoff - t_defect - READ_CYCLES, t_holdoff - t_defect, list.size());
     check_timer("wait-to-restore of ODU 1", 0, t_revert_b - t_clear - READ_CYCLES, t_revert_b - t_clear, list.size());
     check_timer("wait-to-restore of ODU 4", 2, t_revert_e - t_clear - READ_CYCLES, t_revert_e - t_clear, list.size());
     check_timer("wait-to-restore of ODU 0", 3, t_revert_a - t_clear - READ_CYCLES, t_revert_a - t_clear, list.size());
