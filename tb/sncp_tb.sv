@@ -679,7 +679,7 @@ module sncp_tb;
   // Visit period of the comparator with some ODUs enabled, some of them seeding,
   // and a few cycles held by markers
   function automatic longint visit_period(input int enabled, input int seeding = 0);
-    return 10 * enabled + (NUM_ODU - enabled) + 64 * seeding + 16;
+    return 12 * enabled + (NUM_ODU - enabled) + 66 * seeding + 16;
   endfunction
 
   // A status read takes about 25 core cycles; this covers it with room to spare.
