@@ -69,6 +69,9 @@ export SNCP_SDC = constraints/sncp_func.sdc
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW = 0
+# Least number of a unit's flops in one region of the core that gets a copy of its gate
+# (0: no copies).
+export SNCP_GATE_COPY_FLOPS = 0
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 

@@ -99,6 +99,9 @@ foreach inst [$block getInsts] {
   set target [expr {max($target, [lindex $arrivals 0 0])}]
   dict set roots $name [list $where $inst [lmap entry [lrange $arrivals 0 7] { lindex $entry 1 }] [lindex $arrivals 0 0] 0]
 }
+set latest_roots [lsort -real -decreasing -stride 2 -index 1 [concat {*}[lmap {name root} $roots { list $name [lindex $root 3] }]]]
+foreach {name latest} [lrange $latest_roots 0 15] { puts [format "sncp balance: latest before balance %-48s %6.1f" $name $latest] }
+
 # The aim stays 8 ps short of the latest root, so that no delay cell adds to insertion.
 set target [expr {$target - 8.0}]
 

@@ -5,7 +5,7 @@
 # back-end CTS in practice: skew group partitioning and engine tuning", sections 2.2 and 3.4.
 # The flow sources this file inside a procedure, so the names that the procedures below share
 # are global.
-global block db dbu row_h sram_clocks macros
+global block db dbu row_h sram_clocks macros band_y0 band_y1 core_x0 third strip_x middle_x
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -104,7 +104,7 @@ dict for {index bank} $banks {
   place_at [dict get $gates bank$index] $x $y
 }
 
-# Other gates
+# Unit gates
 # The ingress, comparator and selector gates stand at the centre of the flops that they clock,
 # or, where that falls on a macro, at the nearest point beside it.
 set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
@@ -122,27 +122,120 @@ proc clear_of_macros {x y} {
   }
   list $x $y
 }
+
+# Copies of the unit gates by region
+# The placer spreads the flops of the ingress, comparator and selector units over the core,
+# because many of their registers face the banks, the selector or the east strip. One gate
+# for such a unit drives a tree of about 300 um, so a unit gate can get a copy in every
+# region of the core that holds at least SNCP_GATE_COPY_FLOPS of its flops (none at 0), on
+# the same enable and test enable. The regions are the thirds of the north and south bands,
+# the two pin channels and the east strip. Flops in a region below that count join the
+# nearest copy, and the gate itself stands in the region with the most.
+set band_boxes [lmap inst $macros { if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue; $inst getBBox }]
+set band_y0 [tcl::mathfunc::min {*}[lmap box $band_boxes { um [$box yMin] }]]
+set band_y1 [tcl::mathfunc::max {*}[lmap box $band_boxes { um [$box yMax] }]]
+set columns [lsort -real -unique [lmap box $band_boxes { um [$box xMin] }]]
+set bank_w [um [[lindex $band_boxes 0] dx]]
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set third [expr {[um [$core dx]] / 3.0}]
+set strip_x [expr {[lindex $columns 3] + $bank_w}]
+set middle_x [expr {([lindex $columns 1] + $bank_w + [lindex $columns 2]) / 2}]
+proc region_of {x y} {
+  global band_y0 band_y1 core_x0 third strip_x middle_x
+  if {$y >= $band_y1 || $y <= $band_y0} {
+    set band [expr {$y >= $band_y1 ? "north" : "south"}]
+    return ${band}_[lindex {west middle east} [expr {min(2, int(($x - $core_x0) / $third))}]]
+  }
+  if {$x >= $strip_x} { return east }
+  expr {$x < $middle_x ? "channel_a" : "channel_b"}
+}
+
+set least_copy $::env(SNCP_GATE_COPY_FLOPS)
 foreach name {ing_w ing_p cmp sel} {
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach iterm [[[[dict get $gates $name] findITerm GCLK] getNet] getITerms] {
+  set gate [dict get $gates $name]
+  set gclk [[$gate findITerm GCLK] getNet]
+  set members {}
+  foreach iterm [$gclk getITerms] {
     if {[$iterm isOutputSignal]} continue
     lassign [centre [$iterm getInst]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
+    dict lappend members [region_of $x $y] [list $iterm $x $y]
   }
-  place_at [dict get $gates $name] {*}[clear_of_macros [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set regions [lsort -command [list apply {{members a b} {
+    expr {[llength [dict get $members $b]] - [llength [dict get $members $a]]}
+  }} $members] [dict keys $members]]
+  set kept [list [lindex $regions 0]]
+  foreach region [lrange $regions 1 end] {
+    if {$least_copy > 0 && [llength [dict get $members $region]] >= $least_copy} { lappend kept $region }
+  }
+
+  set centres {}
+  foreach region $kept {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry [dict get $members $region] {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set count [llength [dict get $members $region]]
+    dict set centres $region [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  set clusters {}
+  dict for {region list} $members {
+    foreach entry $list {
+      lassign $entry iterm x y
+      set home $region
+      if {$region ni $kept} {
+        set best 1e9
+        dict for {other xy} $centres {
+          set distance [expr {abs($x - [lindex $xy 0]) + abs($y - [lindex $xy 1])}]
+          if {$distance < $best} {
+            set best $distance
+            set home $other
+          }
+        }
+      }
+      dict lappend clusters $home [list $iterm $x $y]
+    }
+  }
+
+  set enable [[$gate findITerm ENA] getNet]
+  set test_enable [[$gate findITerm SE] getNet]
+  foreach region $kept {
+    if {$region eq [lindex $kept 0]} {
+      set copy $gate
+      set key $name
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_$region"]
+      set net [odb::dbNet_create $block "[$gclk getName]_$region"]
+      $net setSigType CLOCK
+      [$copy findITerm CLK] connect $root_net
+      [$copy findITerm ENA] connect $enable
+      [$copy findITerm SE] connect $test_enable
+      [$copy findITerm GCLK] connect $net
+      foreach entry [dict get $clusters $region] {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set key ${name}_$region
+      dict set gates $key $copy
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry [dict get $clusters $region] {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set count [llength [dict get $clusters $region]]
+    place_at $copy {*}[clear_of_macros [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    puts [format "sncp trunk: gate %-22s %5d sinks in %s" $key [llength [dict get $clusters $region]] $region]
+  }
 }
 
 # Pin channels
 # The channels are the gaps between the first and second and between the third and fourth
 # bank columns; the trunk comes down the middle of each.
-set columns [lsort -real -unique [lmap bank [dict values $banks] { um [[$bank getBBox] xMin] }]]
-set bank_w [um [[[dict get $banks 0] getBBox] dx]]
-set band_y0 [tcl::mathfunc::min {*}[lmap bank [dict values $banks] { um [[$bank getBBox] yMin] }]]
-set band_y1 [tcl::mathfunc::max {*}[lmap bank [dict values $banks] { um [[$bank getBBox] yMax] }]]
 set band_mid [expr {($band_y0 + $band_y1) / 2}]
 set channel_a [expr {([lindex $columns 0] + $bank_w + [lindex $columns 1]) / 2}]
 set channel_b [expr {([lindex $columns 2] + $bank_w + [lindex $columns 3]) / 2}]
@@ -271,10 +364,12 @@ foreach net [$block getNets] {
 }
 
 # Routing of the trunk
-# The trunk nets run on M6 and M7 at twice the width and spacing, which halves their
-# resistance along the 200 um from the root to each channel and down the channels.
+# The trunk nets run on M6 and M7 at twice the width, which halves their resistance along
+# the 200 um from the root to each channel and down the channels. At twice the spacing the
+# east runs of route-48f took up to 18 fF from signal wires beside them and came 17 to 19 ps
+# late at the slow corner, which no estimate foresees, so they keep four times the spacing.
 set trunk_nets [concat [list $root_net] [lmap inst $trunk_buffers { [$inst findITerm Y] getNet }]]
-create_ndr -name clk_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+create_ndr -name clk_trunk -width {M6:M7 *2} -spacing {M6:M7 *4}
 foreach net $trunk_nets {
   assign_ndr -ndr clk_trunk -net [$net getName]
   $net setSigType CLOCK

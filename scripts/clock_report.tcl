@@ -116,25 +116,32 @@ proc report {} {
   }
 
   # Regional gates
+  # A unit gate may have copies by region, named after it with the region added
+  # (u_icg_north_west). Every copy counts in the window.
   set names {bank0 bank1 bank2 bank3 bank4 bank5 bank6 bank7 ing_w ing_p cmp sel}
   set names [setting GATES $names]
   set gate_arrivals {}
+  set found_all 1
   foreach name $names {
     set found {}
     foreach inst [$block getInsts] {
       if {![string match ICG* [[$inst getMaster] getName]]} continue
       if {[regexp "^u_clocks\[./\]u_gate_${name}(\[./\]|\$)" [$inst getName]]} { lappend found $inst }
     }
-    set figure_name gate_arrival_${name}_${corner}_ps
-    if {[llength $found] != 1} {
-      missing $figure_name "[llength $found] clock gates match u_clocks.u_gate_$name"
+    set originals [lsearch -all -inline -regexp [lmap inst $found { $inst getName }] {u_icg$}]
+    if {[llength $originals] != 1} {
+      missing gate_arrival_${name}_${corner}_ps "[llength $originals] clock gates match u_clocks.u_gate_$name without a region"
+      set found_all 0
       continue
     }
-    set time [arrival [get_pins -of_objects [cell_of [lindex $found 0]] -filter "name == CLK"]]
-    lappend gate_arrivals $time
-    figure $figure_name $time ""
+    foreach inst $found {
+      set region [expr {[regexp {u_icg_([a-z_]+)$} [$inst getName] -> region] ? "_$region" : ""}]
+      set time [arrival [get_pins -of_objects [cell_of $inst] -filter "name == CLK"]]
+      lappend gate_arrivals $time
+      figure gate_arrival_${name}${region}_${corner}_ps $time ""
+    }
   }
-  if {[llength $gate_arrivals] == [llength $names] && [llength $names] > 1} {
+  if {$found_all && [llength $gate_arrivals] > 1} {
     figure gate_window_${corner}_ps [expr {[tcl::mathfunc::max {*}$gate_arrivals] - [tcl::mathfunc::min {*}$gate_arrivals]}] $limit(gate_window_ps)
   } else {
     missing gate_window_${corner}_ps "not every gate was found"
