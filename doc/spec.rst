@@ -959,29 +959,80 @@ of the trunk with their own skew target, and the leaves under them form one skew
 as in *Digital IC back-end CTS in practice: skew group partitioning and engine tuning*
 (in Chinese), sections 2.2 and 3.4.
 
-.. list-table:: Insertion budget at SS
-   :header-rows: 1
-   :widths: 60 40
+Insertion is budgeted stage by stage from the ``clk_core`` pin to the latest register, at
+both corners. Each stage is held to its figure on sign-off's extraction of the routed
+layout, and the measured column is bank 1's latest register on route-48f (route-48g's
+database, whose tree is the same), which is the trunk's best branch.
 
-   * - Segment
-     - Budget
-   * - pin, root mux, SLVT trunk buffers and wire to the gate
-     - about 180 ps
-   * - regional gate (ICGx2, SLVT)
-     - 25 ps
-   * - leaf tree below the gate
-     - 120 ps
-   * - total, against 350 ps
-     - 325 ps
+.. list-table:: Insertion budget (ps)
+   :header-rows: 1
+   :widths: 40 12 12 18 18
+
+   * - Stage
+     - SS
+     - FF
+     - route-48f, SS
+     - route-48f, FF
+   * - pin, port buffer and root mux
+     - 65
+     - 42
+     - 66.7
+     - 41.6
+   * - trunk buffers, three stages (SLVT BUFx24)
+     - 90
+     - 60
+     - 122.9 (four)
+     - 79.5 (four)
+   * - trunk wire on M6 and M7, root mux to gate
+     - 45
+     - 45
+     - 48.7
+     - 48.2
+   * - regional gate, CLK to GCLK (ICGx5, SLVT)
+     - 20
+     - 12
+     - 18.8
+     - 12.0
+   * - tree buffers below the gate, three levels
+     - 80
+     - 50
+     - 106.0 (four)
+     - 62.0 (four)
+   * - tree wire below the gate
+     - 25
+     - 25
+     - 25.4
+     - 26.4
+   * - margin for the spread of the latest trees
+     - 25
+     - 6
+     - 46.1 (delay cells)
+     - 23.4 (delay cells)
+   * - total
+     - 350
+     - 240
+     - 434.6
+     - 293.2
+
+Wire delay is the same at both corners, because the wire does not speed up and the
+driver's share is small, so the FF column keeps the SS wire figures. The margin at SS
+covers trees that end apart, because the balance after the tree delays every early tree
+up to the latest one. The skew limit sets how far apart that can be. With the SRAM clock
+pins 50 ps early at SS, the registers must all land within 30 ps.
+
+As built, the trunk misses its share by one buffer stage at each level: the run repeaters
+add a fourth trunk stage, and the tree builder puts four levels below a gate where three
+should serve. The east half of the trunk on route-48f was also 17 to 19 ps later than
+the west, because its runs took up to 18 fF of coupling from signal wires beside them
+(run record "Clock estimate against sign-off's extraction"), so the trunk keeps four times
+the minimum spacing on M6 and M7. The trees below the gates reach 199 to 222 ps on
+route-48f, because the registers behind every gate, the banks' included, spread across
+the core (run record "Spread of the gated units and copies of their gates").
 
 The farthest gate, for the protect ingress in the south-west, is about 335 um from the
 root, about 85 um west and 250 um south, and 170 um of that is over banks where no
-buffer can stand. An SLVT BUFx12f drives a mid-size load in about 33 ps at SS, so the
-root mux and four buffer stages take about 150 ps. The 170 um crossing on double-width
-M7 (about 6 ohm/um) adds only about 20 ps of RC, which leaves the 180 ps budget with a
-little margin. With RVT buffers each stage takes about 50 ps and the trunk misses. So
-the trunk buffers and the twelve gates are SLVT, and the trunk crosses the banks on wide
-M7.
+buffer can stand. The trunk buffers and the twelve gates are therefore SLVT, and the
+trunk crosses the banks on wide M7. With RVT buffers each stage takes about 50 ps.
 
 The twelve gate clock inputs must fall within 25 ps of each other, and all clk_core
 sinks, macro clock pins included, within 80 ps. Cell delays shrink by about 40% from SS
@@ -989,15 +1040,20 @@ to FF while wire delay stays, so a branch balanced by extra buffers at SS is off
 We give all branches the same number of stages and lengthen the short ones with wire,
 so the window holds at both corners.
 
-As built, the trunk has a repeater halfway along each 200 um run from the root to the
-middle of a pin channel, and the channel buffer drives one buffer for each group of up to
-three neighbouring gates, which also drives their taps. The register file's row gates
-hang on taps of their own. After the tree builder, delay cells bring every early tree up
-to about 8 ps short of the latest one, and SRAM clocks with spare lead give it back. The
-latest tree is the protect ingress's, because the placer spreads that unit's flops over
-the whole core, so insertion on the routed layout is about 480 ps at SS against the
-budget's 325, and skew about 100 ps (run route-48f). Holding each unit's flops near its
-gate is the open part of this plan.
+The trunk has a repeater halfway along each 200 um run from the root to the middle of a
+pin channel, and the channel buffer drives one buffer for each group of up to three
+neighbouring gates, which also drives their taps. The register file's row gates hang on
+taps of their own. After the tree builder, delay cells bring every early tree up to about
+8 ps short of the latest one, and SRAM clocks with spare lead give it back. The latest
+tree is the protect ingress's, so insertion on the routed layout is about 480 ps at SS and
+skew about 100 ps (run route-48f).
+
+A unit gate can be copied into each region of the core that holds enough of its flops, on
+the same enable (``SNCP_GATE_COPY_FLOPS`` in the flow settings). Each copy counts in the
+gate window. With the present trunk the copies far from the channel buffers see the edge
+up to 80 ps late, so they are off. Keeping each unit's flops near its gate needs the
+register moves that the run record lists, or a trunk that reaches the north and south
+bands at the depth of the channels.
 
 Gating
 ------
