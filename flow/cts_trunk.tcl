@@ -364,12 +364,12 @@ foreach net [$block getNets] {
 }
 
 # Routing of the trunk
-# The trunk nets run on M6 and M7 at twice the width, which halves their resistance along
-# the 200 um from the root to each channel and down the channels. At twice the spacing the
-# east runs of route-48f took up to 18 fF from signal wires beside them and came 17 to 19 ps
-# late at the slow corner, which no estimate foresees, so they keep four times the spacing.
+# The trunk nets run on M6 and M7 with four times the minimum spacing. The router keeps
+# wide wires on M6 and M7 only at the least width and drops their spacing too (DRT-9973),
+# so a rule of twice the width left route-48f's trunk at minimum width, with signal wires on
+# the next track that added up to 18 fF to a run. The rule therefore sets spacing alone.
 set trunk_nets [concat [list $root_net] [lmap inst $trunk_buffers { [$inst findITerm Y] getNet }]]
-create_ndr -name clk_trunk -width {M6:M7 *2} -spacing {M6:M7 *4}
+create_ndr -name clk_trunk -spacing {M6:M7 *4}
 foreach net $trunk_nets {
   assign_ndr -ndr clk_trunk -net [$net getName]
   $net setSigType CLOCK

@@ -110,10 +110,64 @@ router prices trunk nets by the layers they are routed on, whatever ``set_wire_r
 -clock`` says, so ``flow/clock_rc.tcl`` cannot move the trunk figures. Its M5 values fit
 the trees below the gates and stay.
 
-The cause is removed at the trunk instead: its nets keep four times the minimum spacing on
-M6 and M7 rather than twice, which keeps signal wires off the runs. At the tree stage this
-changes nothing (cts-48c3 gives the figures of the committed tree to the tenth). Whether
-the routed east runs then match the estimate is checked on route-48h.
+Route-48h (commit 2d1cea2) kept the trunk's rule at twice the width and raised its spacing
+to four times. The east lag grew to 22 to 25 ps, and the routed clock report read a
+window of 33.7 ps, insertion of 495.5 ps and skew of 112.0 ps at SS (28.1, 343.7 and
+92.3 ps at FF). The routed DEF shows why: every trunk segment is written as ``TAPER``, and
+the router says so::
+
+  [WARNING DRT-9973] Wires of wide rules on M6 M7 keep the least width and are written
+  as taper, without the rule's spacing, since the cuts under them have to be as wide as
+  the metal, or the layer's table of widths lacks theirs.
+  [INFO DRT-9922] 1201 um of the wire of nets with a non-default rule are written as TAPER.
+
+So the trunk has always been routed at minimum width and spacing on M6 and M7. Channel
+B's run lies on M7 at x = 158.22 um for 95 um, with a rebuffered signal net on the tracks
+at 158.16 and 158.29 um beside it for most of that length. The rule now sets four times
+the spacing and leaves the width alone. The router keeps it (87 um of trunk wire left as
+taper, at pins), and route-48i (commit of this record) shows the east lag gone:
+
+.. list-table:: Route-48i, clock figures (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Tree stage, estimate (cts-48c4)
+     - Routed, sign-off's extraction
+     - route-48f, sign-off's extraction
+     - Limit
+   * - gate window SS / FF
+     - 17.0 / 16.2
+     - 11.6 / 11.0
+     - 29.8 / 25.6
+     - 25
+   * - insertion SS / FF
+     - 457.5 / 320.6
+     - 457.2 / 321.3
+     - 483.1 / 341.1
+     - 350
+   * - skew SS / FF
+     - 82.9 / 70.8
+     - 90.8 / 75.9
+     - 101.3 / 91.2
+     - 80
+   * - gates at SS
+     - 233.0 to 250.0
+     - 226.8 to 238.5
+     - 232.5 to 262.4
+     -
+   * - least SRAM lead at FF
+     - 30 or more
+     - 32.3
+     - 32.4
+     - 30
+
+The channel buffers now see the edge at 158.3 ps (A) and 154.0 ps (B), and the estimate
+reads every gate 3.5 to 11.9 ps later than sign-off does, the comparator's most. So the
+estimate at the tree stage is now slightly pessimistic on the trunk and the window, and
+within a ps on insertion, since the trees below the gates still agree. Skew reads 8 ps
+better at the tree stage than routed, at SS, because the earliest sinks (SRAM clock pins
+of bank 4 and 7) come earlier in the routed layout. The flow's final report on route-48i
+reads +25.1 ps of setup and +17.3 ps of hold.
 
 Not checked here: the FF corner stage by stage (sign-off's FF gate arrivals are 164.2 to
 189.8 ps, with the same east lag of 17 to 19 ps), and crosstalk in timing, which sign-off

@@ -29,3 +29,9 @@ route-48f,2026-12-21,1090283,48,ECO and final (GDS),35.2,0.0,7.4,0,0,20031,13821
 signoff-48f,2026-12-21,1090283,48,sign-off (whole run),48.1,0.0,-2.1,0,0 (drc passed),-,-
 route-48g,2026-12-21,38dd8ff,48,ECO and final (GDS),30.9,0.0,18.4,0,0,-,-
 signoff-48g,2026-12-21,38dd8ff,48,"sign-off, parasitics, slack, electrical, routing, antenna and equivalence only",34.2,0.0,-0.05,0,-,-,-
+cts-48c1,2026-12-21,3562650 + gate copies at 100 flops,48,clock tree,21.8,0.0,16.4,-,-,-,-
+cts-48c2,2026-12-21,3562650 + gate copies and region groups,48,clock tree,18.2,0.0,16.3,-,-,-,-
+cts-48c3,2026-12-21,2d1cea2,48,clock tree,18.7,0.0,15.9,-,-,-,-
+route-48h,2026-12-21,2d1cea2,48,ECO and final (GDS),12.9,0.0,20.2,0,0,-,-
+cts-48c4,2026-12-21,working tree after 2d1cea2 (trunk rule of spacing alone),48,clock tree,21.9,0.0,16.7,-,-,-,-
+route-48i,2026-12-21,working tree after 2d1cea2 (trunk rule of spacing alone),48,ECO and final (GDS),25.1,0.0,17.3,0,0,-,-
