@@ -961,8 +961,8 @@ as in *Digital IC back-end CTS in practice: skew group partitioning and engine t
 
 Insertion is budgeted stage by stage from the ``clk_core`` pin to the latest register, at
 both corners. Each stage is held to its figure on sign-off's extraction of the routed
-layout, and the measured column is bank 1's latest register on route-48f (route-48g's
-database, whose tree is the same), which is the trunk's best branch.
+layout, and the measured columns follow bank 1's latest register on route-48i, one of
+the trunk's shortest branches.
 
 .. list-table:: Insertion budget (ps)
    :header-rows: 1
@@ -971,23 +971,23 @@ database, whose tree is the same), which is the trunk's best branch.
    * - Stage
      - SS
      - FF
-     - route-48f, SS
-     - route-48f, FF
+     - route-48i, SS
+     - route-48i, FF
    * - pin, port buffer and root mux
      - 65
      - 42
-     - 66.7
-     - 41.6
+     - 66.6
+     - 41.2
    * - trunk buffers, three stages (SLVT BUFx24)
      - 90
      - 60
-     - 122.9 (four)
-     - 79.5 (four)
+     - 121.6 (four)
+     - 78.8 (four)
    * - trunk wire on M6 and M7, root mux to gate
      - 45
      - 45
-     - 48.7
-     - 48.2
+     - 45.3
+     - 45.3
    * - regional gate, CLK to GCLK (ICGx5, SLVT)
      - 20
      - 12
@@ -996,23 +996,23 @@ database, whose tree is the same), which is the trunk's best branch.
    * - tree buffers below the gate, three levels
      - 80
      - 50
-     - 106.0 (four)
-     - 62.0 (four)
+     - 106.1 (four)
+     - 62.2 (four)
    * - tree wire below the gate
      - 25
      - 25
-     - 25.4
-     - 26.4
+     - 25.3
+     - 25.6
    * - margin for the spread of the latest trees
      - 25
      - 6
-     - 46.1 (delay cells)
+     - 46.5 (delay cells)
      - 23.4 (delay cells)
    * - total
      - 350
      - 240
-     - 434.6
-     - 293.2
+     - 430.2
+     - 288.7
 
 Wire delay is the same at both corners, because the wire does not speed up and the
 driver's share is small, so the FF column keeps the SS wire figures. The margin at SS
@@ -1022,17 +1022,21 @@ pins 50 ps early at SS, the registers must all land within 30 ps.
 
 As built, the trunk misses its share by one buffer stage at each level: the run repeaters
 add a fourth trunk stage, and the tree builder puts four levels below a gate where three
-should serve. The east half of the trunk on route-48f was also 17 to 19 ps later than
-the west, because its runs took up to 18 fF of coupling from signal wires beside them
-(run record "Clock estimate against sign-off's extraction"), so the trunk keeps four times
-the minimum spacing on M6 and M7. The trees below the gates reach 199 to 222 ps on
-route-48f, because the registers behind every gate, the banks' included, spread across
-the core (run record "Spread of the gated units and copies of their gates").
+should serve. The trees below the gates reach about 200 to 220 ps, because the
+registers behind every gate, the banks' included, spread across the core (run record
+"Spread of the gated units and copies of their gates").
+
+The trunk nets are routed at the minimum width with four times the minimum spacing. The
+router keeps wide wires on M6 and M7 only at the least width and then drops their spacing
+as well, so a rule of twice the width left signal wires on the tracks beside the trunk,
+and the east half of route-48f saw the edge 17 to 19 ps after the west (run record "Clock
+estimate against sign-off's extraction"). With the spacing alone the gates of route-48i
+see the edge within 11.6 ps at SS and 11.0 ps at FF.
 
 The farthest gate, for the protect ingress in the south-west, is about 335 um from the
 root, about 85 um west and 250 um south, and 170 um of that is over banks where no
 buffer can stand. The trunk buffers and the twelve gates are therefore SLVT, and the
-trunk crosses the banks on wide M7. With RVT buffers each stage takes about 50 ps.
+trunk crosses the banks on M7. With RVT buffers each stage takes about 50 ps.
 
 The twelve gate clock inputs must fall within 25 ps of each other, and all clk_core
 sinks, macro clock pins included, within 80 ps. Cell delays shrink by about 40% from SS
@@ -1045,8 +1049,8 @@ pin channel, and the channel buffer drives one buffer for each group of up to th
 neighbouring gates, which also drives their taps. The register file's row gates hang on
 taps of their own. After the tree builder, delay cells bring every early tree up to about
 8 ps short of the latest one, and SRAM clocks with spare lead give it back. The latest
-tree is the protect ingress's, so insertion on the routed layout is about 480 ps at SS and
-skew about 100 ps (run route-48f).
+tree is the protect ingress's or a register file row's, so insertion on the routed layout
+is 457.2 ps at SS and skew 90.8 ps (run route-48i).
 
 A unit gate can be copied into each region of the core that holds enough of its flops, on
 the same enable (``SNCP_GATE_COPY_FLOPS`` in the flow settings). Each copy counts in the
