@@ -5,7 +5,7 @@
 # back-end CTS in practice: skew group partitioning and engine tuning", sections 2.2 and 3.4.
 # The flow sources this file inside a procedure, so the names that the procedures below share
 # are global.
-global block db dbu row_h sram_clocks macros band_y0 band_y1 core_x0 third strip_x middle_x
+global block db dbu row_h sram_clocks macros band_y0 band_y1 core_x0 third strip_x middle_x channel_spans gate_master
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -151,6 +151,23 @@ proc region_of {x y} {
   expr {$x < $middle_x ? "channel_a" : "channel_b"}
 }
 
+# A unit gate stands in the pin channel nearest the centre of its flops, so that the trunk
+# reaches every gate over the same channel wiring and the long wire to its flops is the
+# tree's, after the gate.
+set channel_spans [list [list [expr {[lindex $columns 0] + $bank_w}] [lindex $columns 1]] \
+  [list [expr {[lindex $columns 2] + $bank_w}] [lindex $columns 3]]]
+proc into_channel {x y} {
+  global band_y0 band_y1 channel_spans
+  set gate_w [um [$::gate_master getWidth]]
+  set best ""
+  foreach span $channel_spans {
+    lassign $span x0 x1
+    set cx [expr {min(max($x, $x0 + 3.0), $x1 - 3.0 - $gate_w)}]
+    if {$best eq "" || abs($cx - $x) < abs([lindex $best 0] - $x)} { set best [list $cx] }
+  }
+  list [lindex $best 0] [expr {min(max($y, $band_y0 + 3.0), $band_y1 - 3.0)}]
+}
+
 set least_copy $::env(SNCP_GATE_COPY_FLOPS)
 foreach name {ing_w ing_p cmp sel} {
   set gate [dict get $gates $name]
@@ -228,7 +245,7 @@ foreach name {ing_w ing_p cmp sel} {
       set sum_y [expr {$sum_y + [lindex $entry 2]}]
     }
     set count [llength [dict get $clusters $region]]
-    place_at $copy {*}[clear_of_macros [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    place_at $copy {*}[into_channel [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     puts [format "sncp trunk: gate %-22s %5d sinks in %s" $key [llength [dict get $clusters $region]] $region]
   }
 }
@@ -271,9 +288,8 @@ foreach iterm [$root_net getITerms] {
 
 # Trunk
 # The first stage stands beside the root mux. On each side a repeater halfway along the
-# 200 um run drives the buffer in the middle of the channel, which drives one buffer for each
-# group of up to three neighbouring gates. That buffer clocks its gates and their taps, so
-# that no buffer drives more than four long branches.
+# 200 um run drives two buffers in the middle of the channel, one for the gates of each half
+# of the channel. Such a buffer clocks its gates and their taps.
 lassign [centre $root_mux] root_x root_y
 set first [add_buffer clk_trunk_root $trunk_master $root_net [list] $root_x [expr {$root_y - 2 * $row_h}]]
 set first_net [[$first findITerm Y] getNet]
@@ -291,33 +307,23 @@ foreach side {a b} channel_x [list $channel_a $channel_b] {
     set y [expr {$root_y - ($half - $across)}]
   }
   set repeater [add_buffer clk_trunk_${side}_run $trunk_master $first_net [list] {*}[clear_of_macros $x $y]]
-  set channel_buffer [add_buffer clk_trunk_$side $trunk_master [[$repeater findITerm Y] getNet] [list] $channel_x $band_mid]
-  lappend trunk_buffers $repeater $channel_buffer
-  dict set channel_nets $side [[$channel_buffer findITerm Y] getNet]
+  lappend trunk_buffers $repeater
+  dict set channel_nets $side [[$repeater findITerm Y] getNet]
 }
 
 # Gate groups
-# A gate joins a group of its channel whose first gate lies within 45 um, else it starts one.
+# A group is the gates of one half of one channel.
 set groups {}
 dict for {name gate} $gates {
   lassign [centre $gate] gx gy
-  set side [expr {abs($gx - $channel_a) + abs($gy - $band_mid) <= abs($gx - $channel_b) + abs($gy - $band_mid) ? "a" : "b"}]
-  set joined 0
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    lassign [lindex $groups $index] group_side members
-    if {$group_side ne $side || [llength $members] >= 3} continue
-    lassign [centre [dict get $gates [lindex $members 0]]] fx fy
-    if {abs($gx - $fx) + abs($gy - $fy) > 45.0} continue
-    lset groups $index [list $side [concat $members [list $name]]]
-    set joined 1
-    break
-  }
-  if {!$joined} { lappend groups [list $side [list $name]] }
+  set side [expr {abs($gx - $channel_a) <= abs($gx - $channel_b) ? "a" : "b"}]
+  dict lappend groups [list $side [expr {$gy >= $band_mid ? "north" : "south"}]] $name
 }
+set groups [lmap {key members} $groups { list [lindex $key 0] $members }]
 
 # Group buffers and taps
-# The group buffer stands at the middle of its gates, and each tap beside its gate. A row tap
-# stands among its row gates.
+# A group buffer stands on the channel's run at the height of its gates' middle, and each
+# tap beside its gate. A row tap stands among its row gates.
 proc middle {insts} {
   set sum_x 0.0
   set sum_y 0.0
@@ -331,7 +337,8 @@ proc middle {insts} {
 set index 0
 foreach group $groups {
   lassign $group side members
-  lassign [middle [lmap name $members { dict get $gates $name }]] x y
+  set x [expr {$side eq "a" ? $channel_a : $channel_b}]
+  set y [lindex [middle [lmap name $members { dict get $gates $name }]] 1]
   set pins [lmap name $members { [dict get $gates $name] findITerm CLK }]
   set group_buffer [add_buffer clk_trunk_group_$index $trunk_master [dict get $channel_nets $side] $pins $x $y]
   lappend trunk_buffers $group_buffer
