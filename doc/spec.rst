@@ -1020,11 +1020,12 @@ covers trees that end apart, because the balance after the tree delays every ear
 up to the latest one. The skew limit sets how far apart that can be. With the SRAM clock
 pins 50 ps early at SS, the registers must all land within 30 ps.
 
-As built, the trunk misses its share by one buffer stage at each level: the run repeaters
-add a fourth trunk stage, and the tree builder puts four levels below a gate where three
-should serve. The trees below the gates reach about 200 to 220 ps, because the
-registers behind every gate, the banks' included, spread across the core (run record
-"Spread of the gated units and copies of their gates").
+On route-48i the trunk still had a fourth stage (a buffer in the middle of each channel
+ahead of the group buffers), which the present trunk has dropped (run record "Clock trunk
+of three stages"). The tree builder puts four levels below a gate where three should
+serve, and the trees below the gates reach about 200 to 220 ps, because the registers
+behind every gate, the banks' included, spread across the core (run record "Spread of
+the gated units and copies of their gates").
 
 The trunk nets are routed at the minimum width with four times the minimum spacing. The
 router keeps wide wires on M6 and M7 only at the least width and then drops their spacing
@@ -1044,13 +1045,18 @@ to FF while wire delay stays, so a branch balanced by extra buffers at SS is off
 We give all branches the same number of stages and lengthen the short ones with wire,
 so the window holds at both corners.
 
-The trunk has a repeater halfway along each 200 um run from the root to the middle of a
-pin channel, and the channel buffer drives one buffer for each group of up to three
-neighbouring gates, which also drives their taps. The register file's row gates hang on
-taps of their own. After the tree builder, delay cells bring every early tree up to about
-8 ps short of the latest one, and SRAM clocks with spare lead give it back. The latest
-tree is the protect ingress's or a register file row's, so insertion on the routed layout
-is 457.2 ps at SS and skew 90.8 ps (run route-48i).
+The trunk has three stages. A root buffer beside the root mux drives a repeater halfway
+along the 200 um run to each pin channel, and the repeater drives two group buffers on
+the channel's run, one for the gates in each half of the channel, at the height of the
+middle of those gates. A group buffer clocks its gates and their taps. Every gate stands
+in a channel: a bank gate at the middle of its bank's pin edge, and a unit gate in the
+channel nearest the centre of its flops, so that the long wire to a unit's flops belongs
+to its tree. The register file's row gates hang on taps of their own. After the tree
+builder, delay cells bring every early tree up to about 8 ps short of the latest one,
+and SRAM clocks with spare lead give it back. The latest trees are the two ingress
+units' and the register file's rows, whose flops lie across the core. On route-48j the
+gates see the edge within 17.1 ps at SS and 15.6 ps at FF, insertion is 433.3 ps at SS
+and 305.0 ps at FF, and skew is 90.6 ps and 76.1 ps.
 
 A unit gate can be copied into each region of the core that holds enough of its flops, on
 the same enable (``SNCP_GATE_COPY_FLOPS`` in the flow settings). Each copy counts in the

@@ -134,7 +134,9 @@ are. Regions far from the channel buffers (north middle, north east, south east)
 edge 30 to 80 ps after the channel gates, because each channel buffer drove five to nine
 branches of up to 180 um. The register file's rows, whose taps now hung on those late
 branches, became the latest trees. Copies therefore stay off (``SNCP_GATE_COPY_FLOPS = 0``)
-until the trunk reaches every region at one depth.
+until the trunk reaches every region at one depth. On the trunk of three stages, with each
+copy in the channel nearest its flops (cts-48c8, record "Clock trunk of three stages"),
+the register file's rows became the latest trees instead, and insertion rose by 7 ps.
 
 What would keep the flops near their gates
 ------------------------------------------

@@ -35,3 +35,8 @@ cts-48c3,2026-12-21,2d1cea2,48,clock tree,18.7,0.0,15.9,-,-,-,-
 route-48h,2026-12-21,2d1cea2,48,ECO and final (GDS),12.9,0.0,20.2,0,0,-,-
 cts-48c4,2026-12-21,working tree after 2d1cea2 (trunk rule of spacing alone),48,clock tree,21.9,0.0,16.7,-,-,-,-
 route-48i,2026-12-21,working tree after 2d1cea2 (trunk rule of spacing alone),48,ECO and final (GDS),25.1,0.0,17.3,0,0,-,-
+cts-48c5,2026-12-21,1e13073 + leaf clusters of 40 within 60 um,48,clock tree,18.2,0.0,11.5,-,-,-,-
+cts-48c6,2026-12-21,1e13073 + group buffers at the channel middle,48,clock tree,29.5,0.0,12.1,-,-,-,-
+cts-48c7,2026-12-21,3729e74,48,clock tree,21.5,0.0,16.2,-,-,-,-
+cts-48c8,2026-12-21,3729e74 + gate copies at 400 flops,48,clock tree,20.4,0.0,15.4,-,-,-,-
+route-48j,2026-12-21,3729e74,48,ECO and final (GDS),15.4,0.0,5.7,0,0,-,-
