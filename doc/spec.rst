@@ -961,8 +961,8 @@ as in *Digital IC back-end CTS in practice: skew group partitioning and engine t
 
 Insertion is budgeted stage by stage from the ``clk_core`` pin to the latest register, at
 both corners. Each stage is held to its figure on sign-off's extraction of the routed
-layout, and the measured columns follow bank 1's latest register on route-48i, one of
-the trunk's shortest branches.
+layout. The measured columns follow bank 1's latest register on route-48j, a branch of
+the trunk with a compact gate.
 
 .. list-table:: Insertion budget (ps)
    :header-rows: 1
@@ -971,48 +971,48 @@ the trunk's shortest branches.
    * - Stage
      - SS
      - FF
-     - route-48i, SS
-     - route-48i, FF
+     - route-48j, SS
+     - route-48j, FF
    * - pin, port buffer and root mux
      - 65
      - 42
-     - 66.6
-     - 41.2
+     - 66.8
+     - 41.4
    * - trunk buffers, three stages (SLVT BUFx24)
      - 90
      - 60
-     - 121.6 (four)
-     - 78.8 (four)
+     - 96.1
+     - 61.8
    * - trunk wire on M6 and M7, root mux to gate
      - 45
      - 45
-     - 45.3
-     - 45.3
+     - 48.0
+     - 48.9
    * - regional gate, CLK to GCLK (ICGx5, SLVT)
      - 20
      - 12
-     - 18.8
-     - 12.0
+     - 20.5
+     - 13.1
    * - tree buffers below the gate, three levels
      - 80
      - 50
-     - 106.1 (four)
-     - 62.2 (four)
+     - 105.3 (four)
+     - 61.7 (four)
    * - tree wire below the gate
      - 25
      - 25
-     - 25.3
-     - 25.6
+     - 24.4
+     - 25.0
    * - margin for the spread of the latest trees
      - 25
      - 6
      - 46.5 (delay cells)
-     - 23.4 (delay cells)
+     - 23.5 (delay cells)
    * - total
      - 350
      - 240
-     - 430.2
-     - 288.7
+     - 407.6
+     - 275.4
 
 Wire delay is the same at both corners, because the wire does not speed up and the
 driver's share is small, so the FF column keeps the SS wire figures. The margin at SS
@@ -1020,12 +1020,13 @@ covers trees that end apart, because the balance after the tree delays every ear
 up to the latest one. The skew limit sets how far apart that can be. With the SRAM clock
 pins 50 ps early at SS, the registers must all land within 30 ps.
 
-On route-48i the trunk still had a fourth stage (a buffer in the middle of each channel
-ahead of the group buffers), which the present trunk has dropped (run record "Clock trunk
-of three stages"). The tree builder puts four levels below a gate where three should
-serve, and the trees below the gates reach about 200 to 220 ps, because the registers
-behind every gate, the banks' included, spread across the core (run record "Spread of
-the gated units and copies of their gates").
+The pin, root mux and trunk take 210.9 ps at SS against their 200, and 152.1 ps at FF
+against 147. The tree builder puts
+four levels below a bank gate where three should serve, and five below an ingress gate,
+whose flops lie across the core: the latest register of route-48j, ``u_ingress_w.n_q``
+in the east strip, is 188 ps behind its gate. Every other tree is then delayed up to that
+one, which is the delay cells' 46.5 ps in bank 1's branch (run record "Spread of the gated
+units and copies of their gates").
 
 The trunk nets are routed at the minimum width with four times the minimum spacing. The
 router keeps wide wires on M6 and M7 only at the least width and then drops their spacing
@@ -1060,10 +1061,10 @@ and 305.0 ps at FF, and skew is 90.6 ps and 76.1 ps.
 
 A unit gate can be copied into each region of the core that holds enough of its flops, on
 the same enable (``SNCP_GATE_COPY_FLOPS`` in the flow settings). Each copy counts in the
-gate window. With the present trunk the copies far from the channel buffers see the edge
-up to 80 ps late, so they are off. Keeping each unit's flops near its gate needs the
-register moves that the run record lists, or a trunk that reaches the north and south
-bands at the depth of the channels.
+gate window, and a copy stands in the channel nearest its flops like any unit gate.
+Copies at 400 flops shortened the ingress trees, but the register file's rows then ended
+last and insertion rose by 7 ps (run cts-48c8), so they are off. Keeping each unit's
+flops near its gate needs the register moves that the run record lists.
 
 Gating
 ------
