@@ -104,9 +104,8 @@ dict for {index bank} $banks {
   place_at [dict get $gates bank$index] $x $y
 }
 
-# Unit gates
-# The ingress, comparator and selector gates stand at the centre of the flops that they clock,
-# or, where that falls on a macro, at the nearest point beside it.
+# Points clear of the macros
+# A point on a macro, or within 3 um of it, moves to the nearest point beside it.
 set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
 proc clear_of_macros {x y} {
   foreach macro $::macros {
@@ -130,7 +129,7 @@ proc clear_of_macros {x y} {
 # region of the core that holds at least SNCP_GATE_COPY_FLOPS of its flops (none at 0), on
 # the same enable and test enable. The regions are the thirds of the north and south bands,
 # the two pin channels and the east strip. Flops in a region below that count join the
-# nearest copy, and the gate itself stands in the region with the most.
+# nearest copy, and the gate itself takes the region with the most.
 set band_boxes [lmap inst $macros { if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue; $inst getBBox }]
 set band_y0 [tcl::mathfunc::min {*}[lmap box $band_boxes { um [$box yMin] }]]
 set band_y1 [tcl::mathfunc::max {*}[lmap box $band_boxes { um [$box yMax] }]]
@@ -151,21 +150,21 @@ proc region_of {x y} {
   expr {$x < $middle_x ? "channel_a" : "channel_b"}
 }
 
-# A unit gate stands in the pin channel nearest the centre of its flops, so that the trunk
-# reaches every gate over the same channel wiring and the long wire to its flops is the
-# tree's, after the gate.
+# Each unit gate and copy stands in the pin channel nearest the centre of its flops, so
+# that the trunk reaches every gate over the same channel wiring and the long wire to its
+# flops is the tree's, after the gate.
 set channel_spans [list [list [expr {[lindex $columns 0] + $bank_w}] [lindex $columns 1]] \
   [list [expr {[lindex $columns 2] + $bank_w}] [lindex $columns 3]]]
 proc into_channel {x y} {
   global band_y0 band_y1 channel_spans
   set gate_w [um [$::gate_master getWidth]]
-  set best ""
+  set best_x ""
   foreach span $channel_spans {
     lassign $span x0 x1
     set cx [expr {min(max($x, $x0 + 3.0), $x1 - 3.0 - $gate_w)}]
-    if {$best eq "" || abs($cx - $x) < abs([lindex $best 0] - $x)} { set best [list $cx] }
+    if {$best_x eq "" || abs($cx - $x) < abs($best_x - $x)} { set best_x $cx }
   }
-  list [lindex $best 0] [expr {min(max($y, $band_y0 + 3.0), $band_y1 - 3.0)}]
+  list $best_x [expr {min(max($y, $band_y0 + 3.0), $band_y1 - 3.0)}]
 }
 
 set least_copy $::env(SNCP_GATE_COPY_FLOPS)
