@@ -360,6 +360,33 @@ foreach group $groups {
 }
 if {[llength [$root_net getITerms]] != 2} { error "the root net keeps [expr {[llength [$root_net getITerms]] - 1}] loads besides the trunk" }
 
+# Test enables of moved gates
+# The scan enable tree was buffered for the gates where the placer left them. A gate that
+# now stands more than 60 um from its SE driver gets a buffer of its own halfway there,
+# since 200 um of wire from a BUFx3 gave 359 ps of slew at the comparator gate's SE
+# (route-48j), over the 320 ps limit.
+set enable_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set enable_buffers {}
+dict for {name gate} $gates {
+  set pin [$gate findITerm SE]
+  set net [$pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [centre $gate] gx gy
+  lassign [centre [$driver getInst]] dx dy
+  if {abs($gx - $dx) + abs($gy - $dy) <= 60.0} continue
+  set buffer [odb::dbInst_create $block $enable_master se_gate_${name}_buf]
+  set branch [odb::dbNet_create $block se_gate_$name]
+  $pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $pin connect $branch
+  place_at $buffer {*}[clear_of_macros [expr {($gx + $dx) / 2}] [expr {($gy + $dy) / 2}]]
+  lappend enable_buffers $buffer
+  puts [format "sncp trunk: SE of gate %-6s buffered at %6.1f %6.1f, %5.1f um from its driver" $name \
+    {*}[centre $buffer] [expr {abs($gx - $dx) + abs($gy - $dy)}]]
+}
+
 # Legal sites for the gates and the new buffers, which then stay where they are
 detailed_placement
 foreach inst [concat $trunk_buffers [dict values $gates]] { $inst setPlacementStatus FIRM }
