@@ -124,5 +124,18 @@ flops, ten unit gates), cut the ingress trees, but the register file's rows then
 last (439.6 ps before balance), and insertion read 440.8 ps and the window 23.2 ps at SS,
 against 433.6 and 19.2 ps without copies. Copies stay off.
 
-Not checked: sign-off's slack and electrical checks on route-48j were still running when
-this record was written.
+Sign-off's slack and electrical checks on route-48j (``--only slack,electrical``) passed
+every slack item of both modes at all three corners (setup +36.2 ps at SS in the
+functional mode, least hold +8.3 ps). The slack check itself still fails, because the
+pending list keeps a row ``sncp:slack`` under which nothing fails any more. Electrical
+missed at one pin::
+
+  fail slew/func/SS: 1 pins over; worst u_clocks.u_gate_cmp.g_slvt.u_icg/SE 0.3591 ns (at most 0.32)
+
+The comparator gate now stands 198 um south of the scan enable buffer that placement made
+for it where the placer had left it, and the ECO's slew repair hung a BUFx3 at the far
+end. Every regional gate stood 77 to 240 um from its SE driver after the move, so
+``flow/cts_trunk.tcl`` now puts a BUFx4f halfway to the driver of each gate that stands
+more than 60 um from it. Route-48k (cts-48c9) has the same clock figures at the tree stage
+(433.8 ps, 78.7 ps and 19.2 ps at SS), the gates' SE pins read 7 to 95 ps on the flow's
+extraction, and the flow report gives +21.0 ps of setup and +12.3 ps of hold.

@@ -40,5 +40,6 @@ cts-48c6,2026-12-21,1e13073 + group buffers at the channel middle,48,clock tree,
 cts-48c7,2026-12-21,3729e74,48,clock tree,21.5,0.0,16.2,-,-,-,-
 cts-48c8,2026-12-21,3729e74 + gate copies at 400 flops,48,clock tree,20.4,0.0,15.4,-,-,-,-
 route-48j,2026-12-21,3729e74,48,ECO and final (GDS),15.4,0.0,5.7,0,0,-,-
+signoff-48j,2026-12-21,3729e74,48,"sign-off, slack and electrical only (SE slew 359 ps on the comparator gate)",36.2,0.0,8.3,-,-,-,-
 cts-48c9,2026-12-21,working tree after 73a43fd (SE buffers of moved gates),48,clock tree,28.6,0.0,12.1,-,-,-,-
 route-48k,2026-12-21,working tree after 73a43fd (SE buffers of moved gates),48,ECO and final (GDS),21.0,0.0,12.3,0,0,-,-
