@@ -1098,29 +1098,86 @@ of the trunk with their own skew target, and the leaves under them form one skew
 as in *Digital IC back-end CTS in practice: skew group partitioning and engine tuning*
 (in Chinese), sections 2.2 and 3.4.
 
-.. list-table:: Insertion budget at SS
-   :header-rows: 1
-   :widths: 60 40
+Insertion is budgeted stage by stage from the ``clk_core`` pin to the latest register, at
+both corners. Each stage is held to its figure on sign-off's extraction of the routed
+layout. The measured columns follow bank 1's latest register on route-48j, a branch of
+the trunk with a compact gate.
 
-   * - Segment
-     - Budget
-   * - pin, root mux, SLVT trunk buffers and wire to the gate
-     - about 180 ps
-   * - regional gate (ICGx2, SLVT)
-     - 25 ps
-   * - leaf tree below the gate
-     - 120 ps
-   * - total, against 350 ps
-     - 325 ps
+.. list-table:: Insertion budget (ps)
+   :header-rows: 1
+   :widths: 40 12 12 18 18
+
+   * - Stage
+     - SS
+     - FF
+     - route-48j, SS
+     - route-48j, FF
+   * - pin, port buffer and root mux
+     - 65
+     - 42
+     - 66.8
+     - 41.4
+   * - trunk buffers, three stages (SLVT BUFx24)
+     - 90
+     - 60
+     - 96.1
+     - 61.8
+   * - trunk wire on M6 and M7, root mux to gate
+     - 45
+     - 45
+     - 48.0
+     - 48.9
+   * - regional gate, CLK to GCLK (ICGx5, SLVT)
+     - 20
+     - 12
+     - 20.5
+     - 13.1
+   * - tree buffers below the gate, three levels
+     - 80
+     - 50
+     - 105.3 (four)
+     - 61.7 (four)
+   * - tree wire below the gate
+     - 25
+     - 25
+     - 24.4
+     - 25.0
+   * - margin for the spread of the latest trees
+     - 25
+     - 6
+     - 46.5 (delay cells)
+     - 23.5 (delay cells)
+   * - total
+     - 350
+     - 240
+     - 407.6
+     - 275.4
+
+Wire delay is the same at both corners, because the wire does not speed up and the
+driver's share is small, so the FF column keeps the SS wire figures. The margin at SS
+covers trees that end apart, because the balance after the tree delays every early tree
+up to the latest one. The skew limit sets how far apart that can be. With the SRAM clock
+pins 50 ps early at SS, the registers must all land within 30 ps.
+
+The pin, root mux and trunk take 210.9 ps at SS against their 200, and 152.1 ps at FF
+against 147. The tree builder puts
+four levels below a bank gate where three should serve, and five below an ingress gate,
+whose flops lie across the core: the latest register of route-48j, ``u_ingress_w.n_q``
+in the east strip, is 188 ps behind its gate. Every other tree is then delayed up to that
+one, which is the delay cells' 46.5 ps in bank 1's branch (run record "Spread of the gated
+units and copies of their gates").
+
+The trunk nets are routed at the minimum width with four times the minimum spacing. The
+router keeps wide wires on M6 and M7 only at the least width and then drops their spacing
+as well, so a rule of twice the width left signal wires on the tracks beside the trunk,
+and the east half of route-48f saw the edge 17 to 19 ps after the west (run record "Clock
+estimate against sign-off's extraction"). With the spacing alone the gates of route-48i
+see the edge within 11.6 ps at SS and 11.0 ps at FF.
 
 The farthest gate, for the protect ingress in the south-west, is about 335 um from the
 root, about 85 um west and 250 um south, and 170 um of that is over banks where no
-buffer can stand. An SLVT BUFx12f drives a mid-size load in about 33 ps at SS, so the
-root mux and four buffer stages take about 150 ps. The 170 um crossing on double-width
-M7 (about 6 ohm/um) adds only about 20 ps of RC, which leaves the 180 ps budget with a
-little margin. With RVT buffers each stage takes about 50 ps and the trunk misses. So
-the trunk buffers and the twelve gates are SLVT, and the trunk crosses the banks on wide
-M7.
+buffer can stand. The trunk buffers and the twelve gates are therefore SLVT, and the
+trunk crosses the banks on M7. With RVT buffers each stage takes about 50 ps.
 
 The twelve gate clock inputs must fall within 25 ps of each other, and all clk_core
 sinks, macro clock pins included, within 80 ps. Cell delays shrink by about 40% from SS
@@ -1128,15 +1185,25 @@ to FF while wire delay stays, so a branch balanced by extra buffers at SS is off
 We give all branches the same number of stages and lengthen the short ones with wire,
 so the window holds at both corners.
 
-As built, the trunk has a repeater halfway along each 200 um run from the root to the
-middle of a pin channel, and the channel buffer drives one buffer for each group of up to
-three neighbouring gates, which also drives their taps. The register file's row gates
-hang on taps of their own. After the tree builder, delay cells bring every early tree up
-to about 8 ps short of the latest one, and SRAM clocks with spare lead give it back. The
-latest tree is the protect ingress's, because the placer spreads that unit's flops over
-the whole core, so insertion on the routed layout is about 480 ps at SS against the
-budget's 325, and skew about 100 ps (run route-48f). Holding each unit's flops near its
-gate is the open part of this plan.
+The trunk has three stages. A root buffer beside the root mux drives a repeater halfway
+along the 200 um run to each pin channel, and the repeater drives two group buffers on
+the channel's run, one for the gates in each half of the channel, at the height of the
+middle of those gates. A group buffer clocks its gates and their taps. Every gate stands
+in a channel: a bank gate at the middle of its bank's pin edge, and a unit gate in the
+channel nearest the centre of its flops, so that the long wire to a unit's flops belongs
+to its tree. The register file's row gates hang on taps of their own. After the tree
+builder, delay cells bring every early tree up to about 8 ps short of the latest one,
+and SRAM clocks with spare lead give it back. The latest trees are the two ingress
+units' and the register file's rows, whose flops lie across the core. On route-48j the
+gates see the edge within 17.1 ps at SS and 15.6 ps at FF, insertion is 433.3 ps at SS
+and 305.0 ps at FF, and skew is 90.6 ps and 76.1 ps.
+
+A unit gate can be copied into each region of the core that holds enough of its flops, on
+the same enable (``SNCP_GATE_COPY_FLOPS`` in the flow settings). Each copy counts in the
+gate window, and a copy stands in the channel nearest its flops like any unit gate.
+Copies at 400 flops shortened the ingress trees, but the register file's rows then ended
+last and insertion rose by 7 ps (run cts-48c8), so they are off. Keeping each unit's
+flops near its gate needs the register moves that the run record lists.
 
 Gating
 ------

@@ -5,7 +5,7 @@
 # back-end CTS in practice: skew group partitioning and engine tuning", sections 2.2 and 3.4.
 # The flow sources this file inside a procedure, so the names that the procedures below share
 # are global.
-global block db dbu row_h sram_clocks macros
+global block db dbu row_h sram_clocks macros band_y0 band_y1 core_x0 third strip_x middle_x channel_spans gate_master
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -104,9 +104,8 @@ dict for {index bank} $banks {
   place_at [dict get $gates bank$index] $x $y
 }
 
-# Other gates
-# The ingress, comparator and selector gates stand at the centre of the flops that they clock,
-# or, where that falls on a macro, at the nearest point beside it.
+# Points clear of the macros
+# A point on a macro, or within 3 um of it, moves to the nearest point beside it.
 set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
 proc clear_of_macros {x y} {
   foreach macro $::macros {
@@ -122,27 +121,137 @@ proc clear_of_macros {x y} {
   }
   list $x $y
 }
+
+# Copies of the unit gates by region
+# The placer spreads the flops of the ingress, comparator and selector units over the core,
+# because many of their registers face the banks, the selector or the east strip. One gate
+# for such a unit drives a tree of about 300 um, so a unit gate can get a copy in every
+# region of the core that holds at least SNCP_GATE_COPY_FLOPS of its flops (none at 0), on
+# the same enable and test enable. The regions are the thirds of the north and south bands,
+# the two pin channels and the east strip. Flops in a region below that count join the
+# nearest copy, and the gate itself takes the region with the most.
+set band_boxes [lmap inst $macros { if {[[$inst getMaster] getName] ne "fakeram7_256x256"} continue; $inst getBBox }]
+set band_y0 [tcl::mathfunc::min {*}[lmap box $band_boxes { um [$box yMin] }]]
+set band_y1 [tcl::mathfunc::max {*}[lmap box $band_boxes { um [$box yMax] }]]
+set columns [lsort -real -unique [lmap box $band_boxes { um [$box xMin] }]]
+set bank_w [um [[lindex $band_boxes 0] dx]]
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set third [expr {[um [$core dx]] / 3.0}]
+set strip_x [expr {[lindex $columns 3] + $bank_w}]
+set middle_x [expr {([lindex $columns 1] + $bank_w + [lindex $columns 2]) / 2}]
+proc region_of {x y} {
+  global band_y0 band_y1 core_x0 third strip_x middle_x
+  if {$y >= $band_y1 || $y <= $band_y0} {
+    set band [expr {$y >= $band_y1 ? "north" : "south"}]
+    return ${band}_[lindex {west middle east} [expr {min(2, int(($x - $core_x0) / $third))}]]
+  }
+  if {$x >= $strip_x} { return east }
+  expr {$x < $middle_x ? "channel_a" : "channel_b"}
+}
+
+# Each unit gate and copy stands in the pin channel nearest the centre of its flops, so
+# that the trunk reaches every gate over the same channel wiring and the long wire to its
+# flops is the tree's, after the gate.
+set channel_spans [list [list [expr {[lindex $columns 0] + $bank_w}] [lindex $columns 1]] \
+  [list [expr {[lindex $columns 2] + $bank_w}] [lindex $columns 3]]]
+proc into_channel {x y} {
+  global band_y0 band_y1 channel_spans
+  set gate_w [um [$::gate_master getWidth]]
+  set best_x ""
+  foreach span $channel_spans {
+    lassign $span x0 x1
+    set cx [expr {min(max($x, $x0 + 3.0), $x1 - 3.0 - $gate_w)}]
+    if {$best_x eq "" || abs($cx - $x) < abs($best_x - $x)} { set best_x $cx }
+  }
+  list $best_x [expr {min(max($y, $band_y0 + 3.0), $band_y1 - 3.0)}]
+}
+
+set least_copy $::env(SNCP_GATE_COPY_FLOPS)
 foreach name {ing_w ing_p cmp sel} {
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach iterm [[[[dict get $gates $name] findITerm GCLK] getNet] getITerms] {
+  set gate [dict get $gates $name]
+  set gclk [[$gate findITerm GCLK] getNet]
+  set members {}
+  foreach iterm [$gclk getITerms] {
     if {[$iterm isOutputSignal]} continue
     lassign [centre [$iterm getInst]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
+    dict lappend members [region_of $x $y] [list $iterm $x $y]
   }
-  place_at [dict get $gates $name] {*}[clear_of_macros [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set regions [lsort -command [list apply {{members a b} {
+    expr {[llength [dict get $members $b]] - [llength [dict get $members $a]]}
+  }} $members] [dict keys $members]]
+  set kept [list [lindex $regions 0]]
+  foreach region [lrange $regions 1 end] {
+    if {$least_copy > 0 && [llength [dict get $members $region]] >= $least_copy} { lappend kept $region }
+  }
+
+  set centres {}
+  foreach region $kept {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry [dict get $members $region] {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set count [llength [dict get $members $region]]
+    dict set centres $region [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  set clusters {}
+  dict for {region list} $members {
+    foreach entry $list {
+      lassign $entry iterm x y
+      set home $region
+      if {$region ni $kept} {
+        set best 1e9
+        dict for {other xy} $centres {
+          set distance [expr {abs($x - [lindex $xy 0]) + abs($y - [lindex $xy 1])}]
+          if {$distance < $best} {
+            set best $distance
+            set home $other
+          }
+        }
+      }
+      dict lappend clusters $home [list $iterm $x $y]
+    }
+  }
+
+  set enable [[$gate findITerm ENA] getNet]
+  set test_enable [[$gate findITerm SE] getNet]
+  foreach region $kept {
+    if {$region eq [lindex $kept 0]} {
+      set copy $gate
+      set key $name
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_$region"]
+      set net [odb::dbNet_create $block "[$gclk getName]_$region"]
+      $net setSigType CLOCK
+      [$copy findITerm CLK] connect $root_net
+      [$copy findITerm ENA] connect $enable
+      [$copy findITerm SE] connect $test_enable
+      [$copy findITerm GCLK] connect $net
+      foreach entry [dict get $clusters $region] {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set key ${name}_$region
+      dict set gates $key $copy
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry [dict get $clusters $region] {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set count [llength [dict get $clusters $region]]
+    place_at $copy {*}[into_channel [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    puts [format "sncp trunk: gate %-22s %5d sinks in %s" $key [llength [dict get $clusters $region]] $region]
+  }
 }
 
 # Pin channels
 # The channels are the gaps between the first and second and between the third and fourth
 # bank columns; the trunk comes down the middle of each.
-set columns [lsort -real -unique [lmap bank [dict values $banks] { um [[$bank getBBox] xMin] }]]
-set bank_w [um [[[dict get $banks 0] getBBox] dx]]
-set band_y0 [tcl::mathfunc::min {*}[lmap bank [dict values $banks] { um [[$bank getBBox] yMin] }]]
-set band_y1 [tcl::mathfunc::max {*}[lmap bank [dict values $banks] { um [[$bank getBBox] yMax] }]]
 set band_mid [expr {($band_y0 + $band_y1) / 2}]
 set channel_a [expr {([lindex $columns 0] + $bank_w + [lindex $columns 1]) / 2}]
 set channel_b [expr {([lindex $columns 2] + $bank_w + [lindex $columns 3]) / 2}]
@@ -178,9 +287,8 @@ foreach iterm [$root_net getITerms] {
 
 # Trunk
 # The first stage stands beside the root mux. On each side a repeater halfway along the
-# 200 um run drives the buffer in the middle of the channel, which drives one buffer for each
-# group of up to three neighbouring gates. That buffer clocks its gates and their taps, so
-# that no buffer drives more than four long branches.
+# 200 um run drives two buffers in the middle of the channel, one for the gates of each half
+# of the channel. Such a buffer clocks its gates and their taps.
 lassign [centre $root_mux] root_x root_y
 set first [add_buffer clk_trunk_root $trunk_master $root_net [list] $root_x [expr {$root_y - 2 * $row_h}]]
 set first_net [[$first findITerm Y] getNet]
@@ -198,33 +306,23 @@ foreach side {a b} channel_x [list $channel_a $channel_b] {
     set y [expr {$root_y - ($half - $across)}]
   }
   set repeater [add_buffer clk_trunk_${side}_run $trunk_master $first_net [list] {*}[clear_of_macros $x $y]]
-  set channel_buffer [add_buffer clk_trunk_$side $trunk_master [[$repeater findITerm Y] getNet] [list] $channel_x $band_mid]
-  lappend trunk_buffers $repeater $channel_buffer
-  dict set channel_nets $side [[$channel_buffer findITerm Y] getNet]
+  lappend trunk_buffers $repeater
+  dict set channel_nets $side [[$repeater findITerm Y] getNet]
 }
 
 # Gate groups
-# A gate joins a group of its channel whose first gate lies within 45 um, else it starts one.
+# A group is the gates of one half of one channel.
 set groups {}
 dict for {name gate} $gates {
   lassign [centre $gate] gx gy
-  set side [expr {abs($gx - $channel_a) + abs($gy - $band_mid) <= abs($gx - $channel_b) + abs($gy - $band_mid) ? "a" : "b"}]
-  set joined 0
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    lassign [lindex $groups $index] group_side members
-    if {$group_side ne $side || [llength $members] >= 3} continue
-    lassign [centre [dict get $gates [lindex $members 0]]] fx fy
-    if {abs($gx - $fx) + abs($gy - $fy) > 45.0} continue
-    lset groups $index [list $side [concat $members [list $name]]]
-    set joined 1
-    break
-  }
-  if {!$joined} { lappend groups [list $side [list $name]] }
+  set side [expr {abs($gx - $channel_a) <= abs($gx - $channel_b) ? "a" : "b"}]
+  dict lappend groups [list $side [expr {$gy >= $band_mid ? "north" : "south"}]] $name
 }
+set groups [lmap {key members} $groups { list [lindex $key 0] $members }]
 
 # Group buffers and taps
-# The group buffer stands at the middle of its gates, and each tap beside its gate. A row tap
-# stands among its row gates.
+# A group buffer stands on the channel's run at the height of its gates' middle, and each
+# tap beside its gate. A row tap stands among its row gates.
 proc middle {insts} {
   set sum_x 0.0
   set sum_y 0.0
@@ -238,7 +336,8 @@ proc middle {insts} {
 set index 0
 foreach group $groups {
   lassign $group side members
-  lassign [middle [lmap name $members { dict get $gates $name }]] x y
+  set x [expr {$side eq "a" ? $channel_a : $channel_b}]
+  set y [lindex [middle [lmap name $members { dict get $gates $name }]] 1]
   set pins [lmap name $members { [dict get $gates $name] findITerm CLK }]
   set group_buffer [add_buffer clk_trunk_group_$index $trunk_master [dict get $channel_nets $side] $pins $x $y]
   lappend trunk_buffers $group_buffer
@@ -261,6 +360,33 @@ foreach group $groups {
 }
 if {[llength [$root_net getITerms]] != 2} { error "the root net keeps [expr {[llength [$root_net getITerms]] - 1}] loads besides the trunk" }
 
+# Test enables of moved gates
+# The scan enable tree was buffered for the gates where the placer left them. A gate that
+# now stands more than 60 um from its SE driver gets a buffer of its own halfway there,
+# since 200 um of wire from a BUFx3 gave 359 ps of slew at the comparator gate's SE
+# (route-48j), over the 320 ps limit.
+set enable_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set enable_buffers {}
+dict for {name gate} $gates {
+  set pin [$gate findITerm SE]
+  set net [$pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [centre $gate] gx gy
+  lassign [centre [$driver getInst]] dx dy
+  if {abs($gx - $dx) + abs($gy - $dy) <= 60.0} continue
+  set buffer [odb::dbInst_create $block $enable_master se_gate_${name}_buf]
+  set branch [odb::dbNet_create $block se_gate_$name]
+  $pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $pin connect $branch
+  place_at $buffer {*}[clear_of_macros [expr {($gx + $dx) / 2}] [expr {($gy + $dy) / 2}]]
+  lappend enable_buffers $buffer
+  puts [format "sncp trunk: SE of gate %-6s buffered at %6.1f %6.1f, %5.1f um from its driver" $name \
+    {*}[centre $buffer] [expr {abs($gx - $dx) + abs($gy - $dy)}]]
+}
+
 # Legal sites for the gates and the new buffers, which then stay where they are
 detailed_placement
 foreach inst [concat $trunk_buffers [dict values $gates]] { $inst setPlacementStatus FIRM }
@@ -271,10 +397,12 @@ foreach net [$block getNets] {
 }
 
 # Routing of the trunk
-# The trunk nets run on M6 and M7 at twice the width and spacing, which halves their
-# resistance along the 200 um from the root to each channel and down the channels.
+# The trunk nets run on M6 and M7 with four times the minimum spacing. The router keeps
+# wide wires on M6 and M7 only at the least width and drops their spacing too (DRT-9973),
+# so a rule of twice the width left route-48f's trunk at minimum width, with signal wires on
+# the next track that added up to 18 fF to a run. The rule therefore sets spacing alone.
 set trunk_nets [concat [list $root_net] [lmap inst $trunk_buffers { [$inst findITerm Y] getNet }]]
-create_ndr -name clk_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+create_ndr -name clk_trunk -spacing {M6:M7 *4}
 foreach net $trunk_nets {
   assign_ndr -ndr clk_trunk -net [$net getName]
   $net setSigType CLOCK
