@@ -188,7 +188,7 @@ failed in its first form.
        differences on different frames flag the pair far, which then reads as long. A
        pair more than a frame off a multiple of 256 frames (20 slots or more) still
        reads as short.
-     - ``far``
+     - ``test=far,reach``
 
 Changes after RTL freeze
 ========================
@@ -217,7 +217,7 @@ bounds that the tests check.
        copy sends the same frame and compares them then, whatever the delay. Two
        differing comparisons in a row flag the pair far within ``2 j + 3`` frames and a
        visit period.
-     - ``far`` (256 frames and 256 plus or minus 1, 2 and 4 frames on 1, 20 and 80
+     - ``test=far,reach`` (256 frames and 256 plus or minus 1, 2 and 4 frames on 1, 20 and 80
        slots)
    * - F2
      - Hold-off and wait-to-restore counted ticks of ``TICK + 1`` sweeps, and a sweep
@@ -227,7 +227,7 @@ bounds that the tests check.
      - A tick is ``1024 (TICK + 1)`` cycles of a free-running prescaler, and a timer
        holds a 9-bit deadline in ticks, so it lasts more than ``H`` ticks and at most
        ``H + 1`` ticks and a visit period.
-     - ``timer`` (one and 48 ODUs enabled)
+     - ``test=switch,timers`` (one and 48 ODUs enabled)
    * - F3
      - An ODU on slots 0 to 7 with protect 49 rounds and 4 cycles behind working. The
        distance is above ``49 k`` in only 11 cycles of 80, so a sweep whose length is a
@@ -238,7 +238,7 @@ bounds that the tests check.
        so a visit judges the largest distance since the last snapshot. A pair just over
        ``49 k`` is flagged within one calendar round and a visit period of the visit
        that seeds the later copy.
-     - ``long`` (1, 8 and 80 slots, just over and exactly at ``49 k``)
+     - ``test=delay,long`` (1, 8 and 80 slots, just over and exactly at ``49 k``)
    * - F4
      - The RTL's reader guard leaves out the unselected copy of a hitless pair, which
        the buffer model's guard includes, so the model's result did not cover the RTL's
@@ -246,7 +246,7 @@ bounds that the tests check.
      - minor
      - The buffer model has the RTL's guard as a constant and its runs are repeated with
        it (see the specification's model checking results).
-     - ``model`` (the buffer model runs with the RTL's guard)
+     - ``make model`` (the buffer model runs with the RTL's guard)
    * - F5
      - An ODU on 40 slots, working selected and lead, falls silent with SF and a
        hitless switch to protect is pending. When working comes back, its first marker
