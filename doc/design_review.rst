@@ -238,7 +238,7 @@ bounds that the tests check.
        so a visit judges the largest distance since the last snapshot. A pair just over
        ``49 k`` is flagged within one calendar round and a visit period of the visit
        that seeds the later copy.
-     - ``test=delay,long`` (1, 8 and 80 slots, just over and exactly at ``49 k``)
+     - ``test=delay,long`` (3, 8 and 20 slots, just over and exactly at ``49 k``)
    * - F4
      - The RTL's reader guard leaves out the unselected copy of a hitless pair, which
        the buffer model's guard includes, so the model's result did not cover the RTL's
