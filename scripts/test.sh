@@ -7,11 +7,12 @@ export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 start=$(date +%s)
 
 # Thread shares of 15 cores
-# The sign-off of the sources takes 9 and the layout 6, of which placement keeps about two
+# The sign-off of the sources takes 7 and the layout 6, of which placement keeps about two
 # busy. Once placement is done, the early sign-off runs its six single-threaded timing
 # sessions in the layout's share, and equivalence (8 threads, set in its job file) takes
-# about half a minute beside them.
-SOURCES_JOBS=${SOURCES_JOBS:-9}
+# about half a minute beside them. The early sign-off is the longest step, so the sources'
+# share stays below what would slow its timing sessions.
+SOURCES_JOBS=${SOURCES_JOBS:-7}
 LAYOUT_THREADS=${LAYOUT_THREADS:-6}
 EARLY_JOBS=${EARLY_JOBS:-6}
 
@@ -31,7 +32,7 @@ launch() {
   shift 2
   titles[$name]=$title
   begun[$name]=$(date +%s)
-  "$@" > "$logs/$name.log" 2>&1 &
+  { "$@" > "$logs/$name.log" 2>&1; status=$?; date +%s > "$logs/$name.end"; exit "$status"; } &
   pids[$name]=$!
   echo "--- $title: started at $(seconds "$start") s"
 }
@@ -42,14 +43,15 @@ finish() {
   local name=$1 status
   wait "${pids[$name]}"
   status=$?
+  local took=$(( $(cat "$logs/$name.end" 2>/dev/null || date +%s) - ${begun[$name]} ))
   echo "=== ${titles[$name]}"
   cat "$logs/$name.log"
   if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "=== ${titles[$name]}: passed in $(seconds "${begun[$name]}") s"
+    echo "=== ${titles[$name]}: passed in $took s"
   else
     failed=$((failed + 1))
-    echo "=== ${titles[$name]}: FAILED (exit $status) after $(seconds "${begun[$name]}") s"
+    echo "=== ${titles[$name]}: FAILED (exit $status) after $took s"
   fi
   return "$status"
 }
