@@ -157,7 +157,7 @@ check-fails:
 	@if $(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_bad \
 	  CHECK_DEF=$(abspath tests/cases/floorplan_bad.def)) > $(BUILD)/check_bad.log 2>&1; then \
 	  echo "the floorplan check passed a bad floorplan"; exit 1; \
-	else grep '^FAIL' $(BUILD)/check_bad.log; echo "the floorplan check fails the bad floorplan, as it must"; fi
+	else grep '^FAIL' $(BUILD)/check_bad.log && echo "the floorplan check fails the bad floorplan, as it must"; fi
 
 # Sign-off's early checks on the placed layout
 early: $(PLACED).def
@@ -186,14 +186,19 @@ bench:
 	tests/run_bench.sh
 
 # Clock-gate activity with one ODU provisioned and with the full workload, then the same
-# check on a comparator that requests its clock in every cycle, where it must fail
+# check on a comparator, and on a protect ingress, that requests its clock in every cycle,
+# where it must fail
 gates:
 	tests/run_gates.sh
 	@mkdir -p build/tb
 	@if GATES_OUT=build/tb/gates_bad GATES_PATCH=tests/cases/gates_cmp_always_open.patch \
 	  tests/run_gates.sh > build/tb/gates_bad.log 2>&1; then \
 	  echo "the gate activity check passed a comparator gate that is always open"; exit 1; \
-	else grep -m1 'above' build/tb/gates_bad.log; echo "the gate activity check fails it, as it must"; fi
+	else grep -m1 'above' build/tb/gates_bad.log && echo "the gate activity check fails it, as it must"; fi
+	@if GATES_OUT=build/tb/gates_bad_ing_p GATES_PATCH=tests/cases/gates_ing_p_always_open.patch \
+	  tests/run_gates.sh > build/tb/gates_bad_ing_p.log 2>&1; then \
+	  echo "the gate activity check passed a protect ingress gate that is always open"; exit 1; \
+	else grep -m1 'stayed open' build/tb/gates_bad_ing_p.log && echo "the gate activity check fails it, as it must"; fi
 
 ci:
 	.ci/run
