@@ -1055,9 +1055,11 @@ channel nearest the centre of its flops, so that the long wire to a unit's flops
 to its tree. The register file's row gates hang on taps of their own. After the tree
 builder, delay cells bring every early tree up to about 8 ps short of the latest one,
 and SRAM clocks with spare lead give it back. The latest trees are the two ingress
-units' and the register file's rows, whose flops lie across the core. On route-48j the
-gates see the edge within 17.1 ps at SS and 15.6 ps at FF, insertion is 433.3 ps at SS
-and 305.0 ps at FF, and skew is 90.6 ps and 76.1 ps.
+units' and the register file's rows, whose flops lie across the core. On route-48k the
+gates see the edge within 20.4 ps at SS and 17.6 ps at FF, insertion is 434.3 ps at SS
+and 300.5 ps at FF, and skew is 89.5 ps and 68.9 ps. A gate that stands more than 60 um
+from the driver of its test enable gets a buffer halfway, because the scan enable tree
+is built for where the placer left the gates.
 
 A unit gate can be copied into each region of the core that holds enough of its flops, on
 the same enable (``SNCP_GATE_COPY_FLOPS`` in the flow settings). Each copy counts in the

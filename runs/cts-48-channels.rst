@@ -139,3 +139,7 @@ end. Every regional gate stood 77 to 240 um from its SE driver after the move, s
 more than 60 um from it. Route-48k (cts-48c9) has the same clock figures at the tree stage
 (433.8 ps, 78.7 ps and 19.2 ps at SS), the gates' SE pins read 7 to 95 ps on the flow's
 extraction, and the flow report gives +21.0 ps of setup and +12.3 ps of hold.
+
+On sign-off's extraction route-48k reads a window of 20.4 ps at SS and 17.6 ps at FF,
+insertion of 434.3 ps and 300.5 ps, skew of 89.5 ps and 68.9 ps, and at least 32.6 ps of
+SRAM lead at FF. The gates see the edge at 193.6 to 214.0 ps at SS.
