@@ -143,3 +143,9 @@ extraction, and the flow report gives +21.0 ps of setup and +12.3 ps of hold.
 On sign-off's extraction route-48k reads a window of 20.4 ps at SS and 17.6 ps at FF,
 insertion of 434.3 ps and 300.5 ps, skew of 89.5 ps and 68.9 ps, and at least 32.6 ps of
 SRAM lead at FF. The gates see the edge at 193.6 to 214.0 ps at SS.
+
+Sign-off's timing of route-48k (``--only slack,electrical``, read from its timing
+reports while the shift mode at FF and TT and the electrical check were still running):
+setup +23.7 ps at SS and hold +18.5 ps at FF in the functional mode, hold +21.4 ps at
+SS in the shift mode. The shift mode at FF and the slew check had not finished when
+this was written.
