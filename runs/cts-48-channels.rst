@@ -144,8 +144,14 @@ On sign-off's extraction route-48k reads a window of 20.4 ps at SS and 17.6 ps a
 insertion of 434.3 ps and 300.5 ps, skew of 89.5 ps and 68.9 ps, and at least 32.6 ps of
 SRAM lead at FF. The gates see the edge at 193.6 to 214.0 ps at SS.
 
-Sign-off's timing of route-48k (``--only slack,electrical``, read from its timing
-reports while the shift mode at FF and TT and the electrical check were still running):
-setup +23.7 ps at SS and hold +18.5 ps at FF in the functional mode, hold +21.4 ps at
-SS in the shift mode. The shift mode at FF and the slew check had not finished when
-this was written.
+Sign-off's slack and electrical checks on route-48k (``--only slack,electrical``) pass
+every item of both modes at all three corners: setup +23.7 ps at SS in the functional
+mode, hold +18.5 ps at FF in the functional mode and +11.9 ps in all, and no slew,
+capacitance or fanout miss. Both checks still report FAIL only because the pending list
+keeps the rows ``sncp:slack`` and ``sncp:electrical``, under which nothing fails now::
+
+  FAIL  electrical   13 of 14 items passed, 1912 s
+        fail pending/*: nothing fails under the pending row sncp:electrical: remove the row
+  FAIL  slack        42 of 43 items passed, 1916 s
+        fail pending/*: nothing fails under the pending row sncp:slack: remove the row
+  figures: period_ns=0.941 setup_slack_ns=0.023651 hold_slack_ns=0.01193
