@@ -43,5 +43,6 @@ route-48j,2026-12-21,3729e74,48,ECO and final (GDS),15.4,0.0,5.7,0,0,-,-
 signoff-48j,2026-12-21,3729e74,48,"sign-off, slack and electrical only (SE slew 359 ps on the comparator gate)",36.2,0.0,8.3,-,-,-,-
 cts-48c9,2026-12-21,working tree after 73a43fd (SE buffers of moved gates),48,clock tree,28.6,0.0,12.1,-,-,-,-
 route-48k,2026-12-21,working tree after 73a43fd (SE buffers of moved gates),48,ECO and final (GDS),21.0,0.0,12.3,0,0,-,-
+signoff-48k,2026-12-21,676a559,48,"sign-off, slack and electrical only (every item passed)",23.7,0.0,11.9,-,-,-,-
 route-48p,2026-12-21,da3824f,48,ECO and final (GDS),5.4,0.0,20.4,0,0,-,-
 signoff-48p,2026-12-21,da3824f,48,"sign-off, parasitics, slack and electrical only",1.7,0.0,17.8,0,-,-,-
