@@ -259,3 +259,92 @@ bounds that the tests check.
        of the pass only two cycles later, once the tracker has kept the copy in
        multiframe at that marker. The switch then ends with a counted hit.
      - ``align`` (outage of the selected copy)
+
+Proposed floorplan change: a clock channel down the middle
+==========================================================
+
+The routed clock tree misses the specification's insertion at SS (434.3 ps against 350,
+route-48k), so a change of the floorplan was drawn up and reviewed by reading alone,
+against the requirements and the plan. It opens a clock channel of about 12 um between
+the back-to-back bank columns, under the clock pin, narrows channels A and B to about
+31 um, runs the trunk straight south down that channel, gives the ingress word numbers
+(``n_q``, 1,536 flops in the east strip) a gate of their own, and moves each bank's queue
+count and the selector's bank-pick stages into the bank gates' domains. It claimed 315 ps
+of insertion at SS. The change is not built. Before it is, each fault below must be fixed
+in the plan and a clock tree trial on the placed design must show the budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The new trunk still has three stages in series (root, middle of the band, group
+       buffer), the south-west gate is still about 335 um of wire from the pin, and only
+       the working ingress tree loses sinks. With today's stage figures the latest path is
+       65 + 96 + 48 + 20 + 105 + 24 + 25 = 383 ps at SS, not 315.
+     - serious
+     - Keep the ``n_q`` gate, which removes the latest tree (about 59 ps). Take one tree
+       level out of every region by capping the sinks of a gate (the comparator and
+       arbiter, and the selector, each over two gates), and hold the spread between
+       trees to about 15 ps, which gives about 349 ps with nothing to spare.
+     - not built; a tree trial on the placed design must show it
+   * - C2
+     - The ``n_q`` gate opens only for word writes and the core reset, but a realigning
+       copy also writes every slot's index from the aligned copy. With one ODU on slots 0
+       and 40 the takeover write lands while the gate is closed and is lost, and a later
+       switch to that copy is not hitless.
+     - serious
+     - The gate's enable is the OR of every ``n_q`` write enable (word writes, the
+       takeover, slot-map clears).
+     - not built; a realignment run with one ODU provisioned
+   * - C3
+     - With the bank-pick stages behind a bank gate that opens only for an enqueue, an
+       access or a capture, a lone egress request leaves a pick valid bit loaded that is
+       never cleared, and the next pick of another bank returns wrong data.
+     - serious
+     - The capture-valid and pick-valid flops join the bank gate's enable (one more OR
+       input, within the four gates), and the pick stages stay in the channel beside the
+       capture register.
+     - not built; lone egress requests
+   * - C4
+     - The SRAM clock pins lead by about 50 ps at SS and count in the 80 ps skew, so a
+       spread of 25 ps between trees leaves 5 ps for skew inside a tree and the taps.
+     - serious
+     - Hold spread and local skew to about 30 ps together, or lower the SRAM clock lead
+       and take more of the macros' hold from buffers after the pin registers.
+     - not built; clock report
+   * - C5
+     - The east strip, where the ``n_q`` gate and the east port registers' taps stand,
+       has no trunk branch, and its arrival sets the 301 ps east port budget.
+     - minor
+     - A branch from a channel-B group buffer at the same depth, with matched wire.
+     - not built
+   * - C6
+     - The change places the group buffers both in the clock channel and in the pin
+       channel halves, and names 12 and 13 gates.
+     - minor
+     - One place for the group buffers and 13 gates.
+     - not built
+   * - C7
+     - The change names the column at x = 72 um MY and the one at 106 um R0, the other
+       way round from the plan, which would face their pins into the blocked channel.
+     - minor
+     - Columns numbered from 0, R0 at 72 um and MY at 106 um, as now.
+     - not built
+   * - C8
+     - The clock channel's centre is at x = 105.7 um and the middle of the north edge
+       at 116.0 um, so the pin stands over a bank column.
+     - minor
+     - The ``clk_core`` pin at x = 105.7 um.
+     - not built
+   * - C9
+     - A blockage that admits only trunk buffers and filler shuts out the tap and end cap
+       cells that every row needs.
+     - minor
+     - The blockage admits taps and end caps.
+     - not built
