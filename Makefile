@@ -217,7 +217,7 @@ signoff: final
 	$(MAKE) -f scripts/checks.mk xcheck CHECKS_DIR=$(BUILD)/checks XCHECK_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) -f scripts/checks.mk scan-shift CHECKS_DIR=$(BUILD)/checks SCAN_NETLIST=$(FINAL).v || status=1; \
 	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check \
-	  CHECK_DEF=$(abspath $(FINAL).def)) || status=1; \
+	  CHECK_DEF=$(abspath $(FINAL).def) CHECK_STAGE=final) || status=1; \
 	exit $$status
 
 # Hand-off views of the final layout

@@ -1,7 +1,7 @@
 # Floorplan and scan targets of the placed sncp, and the layout settings that hold them
 #
 # Tolerances: the placed cells, taps and macros may fill 52 to 60% of the core, since the
-# floorplan is cut at 53% and scan flops, tie cells and port buffers come on top; the
+# outline was cut at 53% and scan flops, tie cells and port buffers come on top; the
 # core's height over its width lies within 1.35 to 1.45.
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$::env(RESULTS_DIR)/3_3_place_gp.def"}]
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] { read_lef $lef }
@@ -55,7 +55,14 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / ($core_w * $core_h)}]
-judge utilization [expr {$utilization >= 52.0 && $utilization <= 60.0}] [format "utilization %.1f%% of the core (52 to 60)" $utilization]
+# The window holds for the placed design. The routed layout carries the tree, the repair
+# and the hold padding on top, and whether those fit is judged by sign-off's routing and
+# DRC checks, so its figure is only reported.
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"} {
+  puts [format "note  utilization: %.1f%% of the core after the clock tree, repair and hold padding" $utilization]
+} else {
+  judge utilization [expr {$utilization >= 52.0 && $utilization <= 60.0}] [format "utilization %.1f%% of the core (52 to 60)" $utilization]
+}
 judge outline [expr {$core_h / $core_w >= 1.35 && $core_h / $core_w <= 1.45}] [format "core %.1f x %.1f um, %.2f:1 (1.35 to 1.45)" $core_w $core_h [expr {$core_h / $core_w}]]
 
 # Macros
