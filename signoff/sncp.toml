@@ -1,9 +1,10 @@
 include = "signoff/sncp.limits.toml"
 design = "design.json"
 
-# The timing audit of the exceptions takes about 100 minutes on this layout, past the
-# 60 minutes that a patience of 3 allows.
-patience = 6
+# The timing audit of the exceptions takes about 100 minutes on this layout on a quiet
+# machine, past the 60 minutes that a patience of 3 allows; under the load of other runs
+# it has come close to 120, so patience is 8 (160 minutes).
+patience = 8
 
 [files]
 synth = "build/flow/synth/sncp.v"
