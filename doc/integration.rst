@@ -11,31 +11,33 @@ and two context memories at the west end. What is seen at the ports and register
 given in the interface specification, and how the block works inside in the
 specification.
 
-The block is **not signed off**. Its last whole sign-off run, signoff-48f, ended in
-SIGNOFF FAIL, and the misses that concern the chip are listed under `What the top must
-re-time or re-check`_. Every figure below names the run that produced it, and the timing,
-clock and power figures stand together under `Measured figures`_, so that they can be
-brought up to date from the closing run in one place.
+The block is **not signed off**, because its clock tree misses the specification's
+insertion and skew limits, which the project's own clock report judges. What this means
+for the chip is listed under `What the top must re-time or re-check`_. The closing layout
+is route-48r, and the verdict of its whole sign-off run, signoff-48r, is SIGNOFF PASS.
+Every figure below names the run that produced it, and the timing, clock and power
+figures stand together under `Measured figures`_, so that they can be brought up to date
+in one place.
 
 
 Outline and layers
 ==================
 
 The die is 231.984 by 324.000 um and the core 227.664 by 319.680 um, set in by 2.160 um
-on every side (route-48g). The outline was frozen with the RTL at the size that 53%
+on every side (route-48r). The outline was frozen with the RTL at the size that 53%
 utilization of the first full synthesis gave, 1.40 times as tall as it is wide, and every
 later layout fills the same core. Positions below count from the south-west corner of
 the die.
 
 The eight banks stand in two rows of four across the middle of the core, from y = 75.600
 to 245.760 um. From west to east the columns are mirrored (MY), R0, MY and R0, so the
-first two face a pin channel A and the last two a channel B, each 36.90 um wide, with a
-strip of 20.00 um east of the last column for the read return and the east port
+first two face a pin channel A and the last two a channel B, each 36.89 um wide, with a
+strip of 19.98 um east of the last column for the read return and the east port
 registers. Banks 0, 2, 4 and 6 form the north row. The two context SRAMs stand at the west
 end of the north and south bands, beside their ingress units. The positions are those of
-route-48g.
+route-48r.
 
-.. list-table:: Macros of route-48g (lower left corner)
+.. list-table:: Macros of route-48r (lower left corner)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -89,26 +91,26 @@ on M5 on the north and south edges.
      - Pins
      - Layer
      - Range allowed (um)
-     - Used in route-48g (um)
+     - Used in route-48r (um)
    * - west
      - ``w_valid``, ``w_slot``, ``w_fmark``, ``w_data``, ``dst_*``
      - 149
      - M4
      - y 247.76 to 322.00
-     - y 247.788 to 273.612
+     - y 247.788 to 295.308
    * - west
      - ``p_valid``, ``p_slot``, ``p_fmark``, ``p_data``
      - 137
      - M4
      - y 2.00 to 73.60
-     - y 30.636 to 73.548
+     - y 45.228 to 73.548
    * - east
      - ``eg_req_valid``, ``eg_req_slot``, ``eg_rsp_valid``, ``eg_rsp_empty``,
        ``eg_rsp_data``
      - 138
      - M4
      - y 118.14 to 203.22
-     - y 155.340 to 203.148
+     - y 118.188 to 203.148
    * - south
      - ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``
      - 86
@@ -125,7 +127,7 @@ on M5 on the north and south edges.
 
 ``clk_core`` and ``scan_clk`` are fixed at the middle of the north edge, at x = 115.980
 and 117.996 um beside the core's root mux. ``clk_cfg`` lies in the south range, at x =
-118.284 um in route-48g. The west ranges are the ends of the north and south bands,
+117.228 um in route-48r. The west ranges are the ends of the north and south bands,
 because the bank band reaches the west edge, and the east range is the middle half of the
 bank band.
 
@@ -138,7 +140,7 @@ M5 straps every 5.4 um, M6 straps every 10.8 um and M7 straps every 21.6 um, and
 banks' M4 supply pins are joined from M5. The supply pins are the M7 straps, eleven for
 ``VDD`` and eleven for ``VSS``, each 0.544 um wide and running from y = 2.151 to 321.849
 um. ``VSS`` straps are centred at x = 7.560 + 21.6 k um and ``VDD`` straps at x = 8.264 +
-21.6 k um, for k = 0 to 10 (route-48g). The chip's grid lands on them from M8.
+21.6 k um, for k = 0 to 10 (route-48r). The chip's grid lands on them from M8.
 
 The block's grid was sized and checked against the specification's 3% static drop per
 rail (21 mV), taken from its own M7 straps held at the nominal supply, with 4 mW for
@@ -195,9 +197,9 @@ Inside the block, ``clk_core`` runs from the root mux over a trunk on M6 and M7 
 regional clock gates and a few ungated taps, and a tree below each. The port budgets
 below count from the mean clock arrival at the block's registers, so the chip must
 balance its ``clk_core`` tree to the block's registers, not to its clock pin. The
-insertion to take is the one in the hand-off timing views. The block misses its own
-insertion limit of 350 ps (see `Measured figures`_), so the chip sees a larger insertion
-than the specification plans.
+insertion to take is the one in the hand-off timing views. The block misses the
+specification's insertion limit of 350 ps and its skew limit of 80 ps (see `Measured
+figures`_), so the chip sees a larger insertion than the specification plans.
 
 
 Port budgets
@@ -260,14 +262,23 @@ each pin to its synchronizer is bounded to 941 ps inside the block. In the funct
 mode the scan ports reach only scan inputs that ``scan_en`` deselects, so they have no
 functional timing.
 
-The specification puts every port register next to its pin on an ungated clock tap,
-with nothing but a buffer between them. In route-48g that holds for the working stream,
-the defect status and the register port. The placer put the protect stream's registers
-and both sets of egress registers far from their pins, in the north band (see `Measured
-figures`_), and timing still closed in signoff-48f and signoff-48g. Either way the 301 ps
-left inside on the east edge hold the register's clock-to-output, the wire, the
-register's distance from the mean clock arrival, OCV and setup, so the block has nothing
-to give back to the chip there.
+The port registers run on ungated clock taps, and most of them take their port, or
+drive it, through nothing but buffers. Before global placement a script of the flow puts
+each of these at the row of its pin, just inside the core edge, and holds it there while
+the rest is placed. The floorplan check then fails the layout if such a register lies
+more than 12 um from its pin on the east edge or more than 20 um elsewhere. The
+distances of route-48r are given under `Measured figures`_. On the east edge the 301 ps
+left inside still hold the register's clock-to-output, the wire, the register's distance
+from the mean clock arrival, OCV and setup, so the block has nothing to give back to the
+chip there.
+
+A few registers take their port through a logic gate, because they have a synchronous
+reset (the valid bits of both streams and the defect status registers) or sit behind the
+register port's request logic (``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``).
+The placer places these with the rest. In route-48r they all stand within 15 um of their
+pins except the ``w_valid`` register, 140 um from its pin, the ``p_valid`` register at
+72 um and the ``dst_valid`` register at 42 um. That wire is timed inside the block,
+against the 488 ps left inside on the west edge, and does not change the chip's budget.
 
 
 Egress mapper latency
@@ -338,7 +349,7 @@ edge up, so chain 0 covers the south of the core and chain 14 the north. The sca
 has only an inverted output, so every stage of a chain inverts, and the netlist gives the
 polarity of each stage.
 
-.. list-table:: Chains of route-48g
+.. list-table:: Chains of route-48r
    :header-rows: 1
    :widths: 16 24 20 40
 
@@ -349,20 +360,23 @@ polarity of each stage.
    * - 0 to 13
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk_core``
-     - 1,518 each
+     - 1,597 each
    * - 14
      - ``scan_in[14]`` to ``scan_out[14]``
      - ``clk_core``
-     - 1,516
+     - 1,589
    * - 15
      - ``scan_in[15]`` to ``scan_out[15]``
      - ``clk_cfg``
      - 83
 
-A load therefore takes 1,518 shift cycles. There are no lock-up points. The ``clk_cfg``
-flops make chain 15 on their own, so no chain passes from one clock tree to the other,
-and both trees run on ``scan_clk`` in shift. The scan shift simulation passes through all
-16 chains (22,851 flops, route-48f).
+The chains hold 24,030 flops, and a load takes 1,597 shift cycles. There are no lock-up
+points, and the final netlist holds no lock-up latch. The ``clk_cfg`` flops make chain 15
+on their own, so no chain passes from one clock tree to the other, and both trees run on
+``scan_clk`` in shift. The chain lengths above were counted by walking each chain from
+``scan_in[i]`` over the scan inputs and inverted outputs to ``scan_out[i]`` in the final
+netlist. The scan shift simulation through all 16 chains runs in sign-off, and its result
+is given under `Measured figures`_.
 
 Only the two modes above are constrained and timed. A capture cycle (``test_mode`` high
 and ``scan_en`` low) is neither constrained nor timed, and no test pattern beyond the
@@ -401,67 +415,106 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views below into ``build/handoff/`` from the routed layout
-of ``make final``.
+of ``make final`` and then runs the read-back check, ``make handoff-check``. A view that
+rests on parasitics takes sign-off's extraction of its corner
+(``build/signoff/sncp/parasitics``), and it is built again when sign-off extracts anew.
+Where sign-off has not extracted a corner, the flow's own extraction stands in, and the
+model's header says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 12 26 30 32
 
    * - View
+     - Files
      - Content
      - Note
    * - GDS
+     - ``sncp.gds``
      - the routed layout with fill
-     - the ten SRAMs are empty cells
+     - the ten SRAMs are empty cells, for the chip's merge to fill
    * - LEF
-     - outline, pins and obstructions
-     - pin positions are those of the layout it comes from
-   * - Liberty, SS, TT and FF
-     - timing model of the block's ports
-     - arcs through the SRAMs rest on their typical views
+     - ``sncp.lef``
+     - outline, signal pins, ``VDD`` and ``VSS`` on the M7 straps, obstructions
+     - every layer that the block uses is blocked over the whole outline
    * - netlist
+     - ``sncp.v``
      - the final netlist with scan flops and stitched chains
      - the netlist of the layout in the GDS
    * - SPEF
+     - ``sncp_ss.spef``, ``sncp_tt.spef``, ``sncp_ff.spef``
      - parasitics of the routed layout
      - for flat timing at the top
-   * - SDC, ``func`` and ``shift``
-     - the block's constraints of each mode
-     - port budgets count from the mean register clock arrival
+   * - SDC
+     - ``sncp_func_ss.sdc``, ``sncp_shift_ss.sdc`` and the same for TT and FF
+     - the block's constraints of one mode at one corner
+     - clock arrival written in as a figure of that corner
+   * - Liberty
+     - ``sncp_ss.lib``, ``sncp_tt.lib``, ``sncp_ff.lib``
+     - timing model of the block's ports, functional mode only
+     - arcs through the SRAMs rest on their typical views
+
+The block's own constraints count the port budgets from the mean register clock
+arrival, which they take from the layout when they are read. A stand-alone SDC cannot do
+that, so each file holds that arrival as a figure in ps, added to every input delay and
+taken off every output delay. A file therefore serves its own corner only. Its header
+gives the arrivals, and how far the register that sign-off took as its reference lies
+from the mean, which is how much larger the input slacks of the file are than sign-off's.
+
+Each Liberty model is written in a session with only its own corner's libraries loaded,
+because with a second corner loaded the fast model took the slow corner's
+clock-to-output. It is written from the functional SDC of its corner with the
+``set_driving_cell`` lines taken out. Otherwise the model would count the clock port's
+driver into every arc and each data input's driver into that input's checks, where the
+chip's own driver stands. There is no model of the shift mode, so shift is timed at the
+top from the shift SDCs with the netlist and SPEF.
+
+The read-back check compares the views with the netlist and with each other. It checks
+the ports, directions and bus widths of the LEF and of each model against the netlist,
+that the LEF has both supplies and obstructions, and that each model has exactly the
+clock pins of the functional SDC of its corner. Every input with a delay in that SDC
+must have a setup and a hold arc, and every such output a clock-to-output arc. Inputs
+that nothing reads (``cfg_wdata[31:24]``) and ports under a false path are exempt. The
+shift SDCs are read for their ports and commands. The check prints ``HANDOFF CHECK PASS``
+or the number of mismatches, and ``make handoff-check-fails`` shows that it fails an
+abstract with a wrong direction and a short bus, and a model without a clock pin and with
+arcs missing.
 
 
 What the top must re-time or re-check
 =====================================
 
 * The east edge, with the mapper's own clock-to-output and setup, in one cycle each way
-  and without a repeater flop. Flat timing with the hand-off netlist and SPEF is the
-  safer check here, since the block leaves nothing inside and its egress registers do
-  not stand at their pins.
-* The clock. The chip must balance its tree to the block's registers at the block's
-  measured insertion, which misses the specification's limit.
-* Hold at every input at FF, against the chip's own drivers. The block's margins at its
-  input ports are thin, and signoff-48f missed on ``eg_req_slot[2]``.
+  and without a repeater flop. The block uses all of the 301 ps left inside, so flat
+  timing with the hand-off netlist and SPEF is the safer check here.
+* The clock. The chip must balance its tree to the block's registers at the insertion of
+  the hand-off views, which is above the specification's limit, and allow for the
+  block's skew, which is also above its limit (see `Measured figures`_).
+* Hold at every input at FF, against the chip's own drivers, since every minimum external
+  delay is 0.
 * Any port whose driver is weaker than ``BUFx2_ASAP7_75t_R`` or whose load is above 4 fF.
 * The resets as asynchronous inputs, free of glitches.
 * ``clk_core`` and ``clk_cfg`` as asynchronous clocks, ``test_mode`` changed only with
   the clocks stopped, and the idle clock of each mode held low.
 * The chip's drop at the block's M7 straps, within what the block's share leaves.
-* Shift hold at the scan ports with the tester's timing, since route-48g still misses by
-  a fraction of a picosecond at FF, and capture, which the block does not time.
+* Shift timing at the scan ports and at the functional ports that the tester holds,
+  which the Liberty models do not cover, and capture, which the block does not time.
 * Timing, DRC and LVS again once real SRAM views and layouts exist.
-* The block's own open items: the clock tree misses its insertion, skew and gate window
-  limits, one slew stays above 320 ps on the protect stream, whose pin registers the
-  placer put north of the bank band though their pins are south of it, and the
-  exception, constraint and clock checks of sign-off were not judged.
+* The block's own open items, which are its clock insertion and skew and whatever
+  signoff-48r leaves open.
 
 
 Measured figures
 ================
 
-Signoff-48f is the whole sign-off run on route-48f (commit 1090283). Route-48g is the same
-layout after the ECO of commit 38dd8ff, and signoff-48g is its sign-off run of the
-parasitics, slack, electrical, routing, antenna and equivalence checks only. The clock
+Signoff-48r is the whole sign-off run on route-48r, the layout of commit 8db96e5,
+together with the project's own checks that ``make signoff`` runs after it. The clock
 figures come from the project's clock report on sign-off's extraction of each corner.
+The last two rows are measured on the final DEF of route-48r. A pin's distance to its
+port register is taken from the centre of the pin to the register's origin (its lower
+left corner). For ``cfg_wdata`` the register is the first one behind its load enable.
+The utilization counts the cells and macros without fill, taps and decaps, over the
+core.
 
 .. list-table::
    :header-rows: 1
@@ -471,60 +524,61 @@ figures come from the project's clock report on sign-off's extraction of each co
      - Value
      - Run
    * - setup slack at SS, ``func``
-     - +48.1 ps
-     - signoff-48f
-   * - setup slack at SS, ``func``
-     - +34.2 ps
-     - signoff-48g
+     - +18.9 ps, ``eg_req_slot[2]`` to ``u_sel.s1_slot[2]``
+     - signoff-48r
+   * - setup slack at SS, ``shift``
+     - +6,308.9 ps at 10 ns, ``cfg_req`` to ``u_cfg_port.xwdata_q[6]``
+     - signoff-48r
    * - hold slack at FF, ``func``
-     - -0.2 ps, ``eg_req_slot[2]`` to ``u_sel.s1_slot[2]``
-     - signoff-48f
-   * - hold slack at FF, ``func``
-     - +13.4 ps
-     - signoff-48g
+     - +19.5 ps, a scan input of ``u_cfg_port.xwdata_q[19]``
+     - signoff-48r
    * - hold slack at FF, ``shift``
-     - -2.1 ps, ``eg_req_slot[2]`` to ``u_sel.s1_slot[2]``
-     - signoff-48f
-   * - hold slack at FF, ``shift``
-     - -0.05 ps, ``scan_in[12]`` to ``u_ingress_p.r_q[60]``
-     - signoff-48g
+     - +19.5 ps, the same scan input
+     - signoff-48r
    * - worst slew at SS (320 ps allowed)
-     - 349 ps on the wire from ``p_data[24]`` to its pin register
-     - signoff-48g
+     - within 320 ps on every pin, SS, TT and FF, both modes
+     - signoff-48r
    * - ``clk_core`` insertion, SS and FF (350 ps allowed)
-     - 483.2 ps and 341.1 ps
-     - route-48f
+     - 483.5 ps and 335.0 ps
+     - signoff-48r
    * - ``clk_core`` skew, SS and FF (80 ps allowed)
-     - 101.3 ps and 91.2 ps
-     - route-48f
+     - 92.6 ps and 85.4 ps
+     - signoff-48r
    * - regional gate clock arrivals, SS and FF
-     - 232.6 to 262.4 ps and 164.2 to 189.8 ps
-     - route-48f
+     - 193.6 to 214.7 ps and 135.9 to 154.1 ps
+     - signoff-48r
    * - gate window, SS and FF (25 ps allowed)
-     - 29.8 ps and 25.6 ps
-     - route-48f
+     - 21.1 ps and 18.2 ps
+     - signoff-48r
    * - SRAM clock lead at FF (30 ps at least)
-     - 32.4 to 46.8 ps
-     - route-48f
-   * - egress latency
+     - 31.1 to 55.1 ps
+     - signoff-48r
+   * - egress latency (8 cycles allowed)
      - 7 cycles
-     - bench ``workload``, signoff-48f
+     - bench ``workload``, signoff-48r
    * - power
-     - 111 mW (about 160 mA at 0.7 V)
-     - signoff-48f
+     - 116 mW at TT (about 166 mA at 0.7 V)
+     - signoff-48r
    * - static drop, ``VDD`` and ``VSS`` (3% allowed)
-     - 1.82% and 1.90%
-     - signoff-48f
+     - 1.83% (12.8 mV) and 1.92% (13.4 mV)
+     - signoff-48r
    * - left of 3% for the chip's grid, ``VDD`` and ``VSS``
-     - 1.18% (8.3 mV) and 1.10% (7.7 mV)
-     - signoff-48f
-   * - pin to port register, median and largest (Manhattan, to the register's corner)
-     - ``w_data`` 9.9 and 16.6 um, ``p_data`` 187.5 and 207.3 um, ``eg_req_slot`` 177.1
-       and 180.5 um, ``eg_rsp_data`` 116.1 and 220.0 um, ``cfg_wdata`` 7.2 and 9.2 um
-     - route-48g
-   * - core utilization after routing
-     - 59.6%
-     - route-48f
+     - 1.17% (8.2 mV) and 1.08% (7.6 mV)
+     - signoff-48r
+   * - equivalence of the final netlist with the RTL
+     - pass, with ``scan_en`` at 0 and the scan outputs left out
+     - signoff-48r
+   * - scan shift simulation through the 16 chains
+     - pass through all 16 chains (14 of 1,597 flops, one of 1,589, one of 83)
+     - signoff-48r
    * - DRC and LVS
-     - pass
-     - signoff-48f
+     - pass; DRC on 159 of the die's 792 windows, LVS by tracing metal and vias to the cells' pins, since the kit has no LVS deck
+     - signoff-48r
+   * - pin to port register, median and largest
+     - ``w_data`` 6.08 and 10.58 um, ``p_data`` 5.58 and 9.28 um, ``eg_req_slot``
+       6.97 and 8.27 um, ``eg_rsp_data`` 6.72 and 10.05 um, ``cfg_wdata`` 6.63 and
+       12.26 um
+     - route-48r
+   * - core utilization after routing
+     - 61.6%
+     - route-48r
