@@ -77,8 +77,13 @@ The balancing step then delays the other trees towards that one (794 delay cells
 every register lies between 436 and 481 ps at SS. On route-48k the latest tree was the
 working ingress unit's. Between the two layouts the RTL changed (the far check, the
 timers and the ingress unit's reports, 676a559 to 8db96e5), the outline became fixed
-figures, and the pin registers are placed first. Which of these pulls protect ingress
-flops into the east strip has not been traced. The skew at FF now misses as well, at 85.4 ps.
+figures, and the pin registers are placed first. A count of the final layout
+(flops of ``u_ingress_p`` east of x = 195 um in the DEF) shows 950 of the unit's 2,995
+flops in the east strip, all 288 bits of its round counts ``r_q`` and 520 of the 768 bits
+of its multiframe counts ``n_q`` among them. The selector in the south-east reads both
+counts of every ODU of both streams for its lookup, and the placer pulls them towards
+it. Which of the changes above sends the protect unit's counts east in route-48r, where
+the working unit's went east in route-48j, has not been traced. The skew at FF now misses as well, at 85.4 ps.
 
 Sign-off
 --------
@@ -139,7 +144,8 @@ of ``tests/cases``.
 Unchecked
 ---------
 
-* The clock regression above is measured, not explained.
+* Which change sends one ingress unit's position counts or the other's east is not
+  known.
 * The port registers behind a logic gate are not placed by the script and not judged by
   the floorplan check (``w_valid`` 140 um, ``p_valid`` 72 um and ``dst_valid`` 42 um
   from their pins).

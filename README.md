@@ -80,7 +80,8 @@ Open, each with its figure and cause in `signoff/pending`:
   at 194 to 215 ps at SS, within the 25 ps window, but the trees below the ingress gates
   take up to 226 ps, since those units' flops spread over the core, and the balancing
   delay cells hold every other tree back to them. In route-48r the latest flops are the
-  protect ingress unit's in the east strip. Three attempts (a planned trunk, a non-default
+  protect ingress unit's position counts, which the placer pulls into the east strip
+  towards the selector that reads them. Three attempts (a planned trunk, a non-default
   rule, a three-stage trunk with gates in channels and gate copies) brought insertion
   from 483 to 434 ps on route-48k, and a floorplan with a clock channel down the middle
   was rejected on review.
