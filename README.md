@@ -92,7 +92,8 @@ Open, each with its figure and cause in `signoff/pending`:
   context word bit that the RTL writes but no longer reads.
 - One coverage exclusion covers reachable code (a saturation after 256 realignments),
   and boundary powers 3 and 5 are accepted but not simulated.
-- CI took 1,205 s and 1,351 s on a loaded machine against the 20-minute aim.
+- CI took 1,197 s at commit b6eb83a, 3 s inside the 20-minute aim, and 1,205 s and
+  1,351 s on a more heavily loaded machine.
 - Capture mode is neither constrained nor timed, and no test pattern beyond the shift
   check exists. The SRAMs have typical views and no layout, so every figure at their pins
   is an estimate and the GDS holds them as empty cells.
@@ -171,4 +172,5 @@ the layout through detailed placement (which stops on an unconstrained endpoint,
 constraint that matches nothing, an illegal macro, an unconnected supply or a placement
 that will not route), equivalence of the placed netlist with the RTL, `signoff run --early`
 on the placed layout, and the floorplan check with its failing case, with independent
-parts side by side. It took 20 to 23 minutes on a loaded machine, against an aim of 20.
+parts side by side. It took 1,197 s from a clean clone with an empty HOME at commit b6eb83a, with two other
+timing runs beside it.
