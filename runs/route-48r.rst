@@ -149,3 +149,15 @@ Unchecked
 * The port registers behind a logic gate are not placed by the script and not judged by
   the floorplan check (``w_valid`` 140 um, ``p_valid`` 72 um and ``dst_valid`` 42 um
   from their pins).
+
+Release run
+-----------
+
+Signoff-48s is ``make signoff`` from a clean clone of commit 98413fa, the release 1.0.
+The flow rebuilt route-48r exactly (the final netlist and DEF have the same checksums),
+and the sign-off run ended SIGNOFF PASS with 28 checks passed, the record check among
+them (17 of 17 figures within 2% of runs/signoff.csv). Its figures equal signoff-48r's,
+and the project's checks gave the same results: the clock report fails insertion
+(483.5 ps at SS) and skew (92.6 ps at SS, 85.4 ps at FF), and the X check, the scan
+shift and the floorplan check pass. The timing audit took 102 minutes, and the whole
+command 2 h 43 min. runs/signoff-48s.txt holds the console's lines.

@@ -48,3 +48,4 @@ route-48p,2026-12-21,da3824f,48,ECO and final (GDS),5.4,0.0,20.4,0,0,-,-
 signoff-48p,2026-12-21,da3824f,48,"sign-off, parasitics, slack and electrical only",1.7,0.0,17.8,0,-,-,-
 route-48r,2026-12-21,8db96e5,48,ECO and final (GDS) from a clean clone,4.9,0.0,20.4,0,0,21526,112177
 signoff-48r,2026-12-21,8db96e5,48,"whole sign-off run, recorded (SIGNOFF PASS; the project's clock report fails insertion 483.5 ps and skew 92.6/85.4 ps)",18.9,0.0,19.5,0,0,21526,112177
+signoff-48s,2026-12-21,98413fa (release 1.0),48,"release run: make signoff from a clean clone, layout rebuilt equal to route-48r (same netlist and DEF); SIGNOFF PASS with the record check passed; the clock report fails as on route-48r",18.9,0.0,19.5,0,0,21526,112177

@@ -117,9 +117,11 @@ It is released **not signed off**. The `clk_core` insertion (483.5 ps at SS agai
 by trees of up to 226 ps below the ingress gates, whose flops spread over the core. The
 chip must balance its tree to the insertion of the Liberty models.
 
-The release run is `make signoff` from a clean checkout of the tagged commit, compared
-with runs/signoff.csv by the record check; runs/runs.csv and runs/ name it once it is
-made.
+The release run, signoff-48s, is `make signoff` from a clean checkout of the tagged
+commit. It rebuilt the layout of route-48r exactly and ended SIGNOFF PASS, its record
+check finding every figure equal to runs/signoff.csv. Every figure of the table above is
+the same in both runs, and the project's clock report fails insertion and skew in both
+(runs/signoff-48s.txt).
 
 ## Layout of the repository
 
