@@ -525,7 +525,16 @@ load from side ``X`` sets::
     last_pr = last_p_X
     Nr     = N_X - k
 
-and each request that is answered advances the reader by the same round rule as a
+Each ingress unit picks the position of the ODU to be loaded itself and registers it on
+the ungated clock, from the predecoded ODU number in the selector's load input register.
+The selector then takes one side's 29 bits by the load's side. This register stands at
+the same edge as the selector's load register, and ``load_valid`` is always followed by
+a selector clock edge, because the load input is in the selector's ``gate_req``. The
+reader therefore loads exactly the position that it read before from every ODU of both
+sides. Only the chosen position crosses the core, so the position counts are no longer
+drawn toward the selector by the load.
+
+Each request that is answered advances the reader by the same round rule as a
 write. The request for a slot reads address ``(s div 8) * 51 + round`` in bank
 ``s mod 8``. If the request reaches the bank before the word's write-back, the bank
 controller forwards the queued data.
@@ -541,10 +550,12 @@ of a hitless pair does not guard, because a standby copy that falls silent must 
 stop the selected traffic. Its words are kept off the reader by the write rules, and
 a switch to it guards it while pending.
 
-The guard is computed per ODU one cycle ahead from the positions, so no position passes
-the request's ODU lookup. Positions one cycle old only make it stricter. The reader's
-own count lags its last steps by up to two words, and the guard is taken against the
-next one, two or three words to match.
+The guard is computed per ODU one cycle ahead from the word numbers of both sides, so no
+position passes the request's ODU lookup. It is the one place where the selector still
+reads every ODU's word number (768 bits a side), so the placer keeps part of the word
+numbers between the ingress units and the selector's readers. Positions one cycle old
+only make it stricter. The reader's own count lags its last steps by up to two words,
+and the guard is taken against the next one, two or three words to match.
 
 Bank queue depth
 ----------------

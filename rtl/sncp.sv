@@ -105,6 +105,10 @@ module sncp
   logic        xerr;
   logic [31:0] xrdata;
 
+  // reader load, chosen in the ingress units
+  logic [ODU_GROUPS-1:0]    load_high;
+  logic [15:0]              load_low;
+
   // working side
   logic [NUM_ODU-1:0][5:0]  w_pos_r;
   logic [NUM_ODU-1:0][6:0]  w_pos_last_p;
@@ -112,6 +116,9 @@ module sncp
   logic [NUM_ODU-1:0]       w_aligned;
   logic [NUM_ODU-1:0]       w_seeded;
   logic [NUM_ODU-1:0]       w_take;
+  logic [5:0]               w_load_r;
+  logic [6:0]               w_load_last_p;
+  logic [15:0]              w_load_n;
   logic                     w_mk_report_valid;
   logic [6:0]               w_mk_report_odu;
   logic [7:0]               w_mk_report_mfas;
@@ -160,6 +167,9 @@ module sncp
   logic [NUM_ODU-1:0]       p_aligned;
   logic [NUM_ODU-1:0]       p_seeded;
   logic [NUM_ODU-1:0]       p_take;
+  logic [5:0]               p_load_r;
+  logic [6:0]               p_load_last_p;
+  logic [15:0]              p_load_n;
   logic                     p_mk_report_valid;
   logic [6:0]               p_mk_report_odu;
   logic [7:0]               p_mk_report_mfas;
@@ -411,6 +421,11 @@ module sncp
     .trk_aligned         (w_aligned),
     .trk_seeded          (w_seeded),
     .take                (w_take),
+    .load_high           (load_high),
+    .load_low            (load_low),
+    .load_r              (w_load_r),
+    .load_last_p         (w_load_last_p),
+    .load_n              (w_load_n),
     .mk_report_valid     (w_mk_report_valid),
     .mk_report_odu       (w_mk_report_odu),
     .mk_report_mfas      (w_mk_report_mfas),
@@ -481,6 +496,11 @@ module sncp
     .trk_aligned         (p_aligned),
     .trk_seeded          (p_seeded),
     .take                (p_take),
+    .load_high           (load_high),
+    .load_low            (load_low),
+    .load_r              (p_load_r),
+    .load_last_p         (p_load_last_p),
+    .load_n              (p_load_n),
     .mk_report_valid     (p_mk_report_valid),
     .mk_report_odu       (p_mk_report_odu),
     .mk_report_mfas      (p_mk_report_mfas),
@@ -705,10 +725,14 @@ module sncp
     .cfg_slot_rank  (cfg_slot_rank),
     .cfg_odu_enable (cfg_odu_enable),
     .cfg_odu_slots  (cfg_odu_slots),
-    .w_r            (w_pos_r),
-    .p_r            (p_pos_r),
-    .w_last_p       (w_pos_last_p),
-    .p_last_p       (p_pos_last_p),
+    .load_high_out  (load_high),
+    .load_low_out   (load_low),
+    .w_load_r       (w_load_r),
+    .p_load_r       (p_load_r),
+    .w_load_last_p  (w_load_last_p),
+    .p_load_last_p  (p_load_last_p),
+    .w_load_n       (w_load_n),
+    .p_load_n       (p_load_n),
     .w_n            (w_pos_n),
     .p_n            (p_pos_n),
     .w_aligned      (w_aligned),

@@ -34,6 +34,13 @@ module sncp_ingress
   output logic [NUM_ODU-1:0]       trk_seeded,
   output logic [NUM_ODU-1:0]       take,
 
+  // one ODU's position for the egress reader's load
+  input  logic [ODU_GROUPS-1:0]    load_high,
+  input  logic [15:0]              load_low,
+  output logic [5:0]               load_r,
+  output logic [6:0]               load_last_p,
+  output logic [15:0]              load_n,
+
   // markers of a copy in service, for the far check
   output logic                     mk_report_valid,
   output logic [6:0]               mk_report_odu,
@@ -195,6 +202,34 @@ module sncp_ingress
   assign pos_n = n_q;
   assign trk_aligned = aligned_q;
   assign trk_seeded = seeded_q;
+
+  // Reader load sample
+  // The egress reader loads one ODU's position at a time. The choice is made here and
+  // registered, so that only 29 bits cross the core instead of every ODU's counts, and
+  // the counts stay beside this unit's clock gate. The sample runs on the ungated clock:
+  // the reader uses it only in the cycle after a load request, whatever this unit's gate.
+  logic [5:0]  load_pick_r;
+  logic [6:0]  load_pick_last_p;
+  logic [15:0] load_pick_n;
+
+  always_comb begin
+    load_pick_r = '0;
+    load_pick_last_p = '0;
+    load_pick_n = '0;
+    for (int o = 0; o < NUM_ODU; o++) begin
+      if (load_high[o / 16] && load_low[o % 16]) begin
+        load_pick_r = load_pick_r | r_q[o];
+        load_pick_last_p = load_pick_last_p | last_p_q[o];
+        load_pick_n = load_pick_n | n_q[o];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_r <= load_pick_r;
+    load_last_p <= load_pick_last_p;
+    load_n <= load_pick_n;
+  end
 
   // Pin registers
   // The west inputs leave no room for logic ahead of the first register, so the slot

@@ -5,6 +5,9 @@ package sncp_pkg;
   localparam int NUM_SLOT = 80;
   localparam int NUM_BANK = 8;
 
+  // ODU numbers predecoded in groups of 16
+  localparam int ODU_GROUPS = (NUM_ODU + 15) / 16;
+
   // slot buffer
   localparam int RING = 51;
   localparam int FILL = 1;

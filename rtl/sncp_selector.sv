@@ -23,10 +23,14 @@ module sncp_selector
   input  logic [NUM_SLOT-1:0][6:0]      cfg_slot_rank,
   input  logic [NUM_ODU-1:0]            cfg_odu_enable,
   input  logic [NUM_ODU-1:0][6:0]       cfg_odu_slots,
-  input  logic [NUM_ODU-1:0][5:0]       w_r,
-  input  logic [NUM_ODU-1:0][5:0]       p_r,
-  input  logic [NUM_ODU-1:0][6:0]       w_last_p,
-  input  logic [NUM_ODU-1:0][6:0]       p_last_p,
+  output logic [ODU_GROUPS-1:0]         load_high_out,
+  output logic [15:0]                   load_low_out,
+  input  logic [5:0]                    w_load_r,
+  input  logic [5:0]                    p_load_r,
+  input  logic [6:0]                    w_load_last_p,
+  input  logic [6:0]                    p_load_last_p,
+  input  logic [15:0]                   w_load_n,
+  input  logic [15:0]                   p_load_n,
   input  logic [NUM_ODU-1:0][15:0]      w_n,
   input  logic [NUM_ODU-1:0][15:0]      p_n,
   input  logic [NUM_ODU-1:0]            w_aligned,
@@ -113,12 +117,10 @@ module sncp_selector
   end
 
   // slot lookup
-  localparam int ODU_HIGH = (NUM_ODU + 15) / 16;
-
   logic                map_valid;
   logic [6:0]          map_odu;
   logic [6:0]          map_rank;
-  logic [ODU_HIGH-1:0] map_high;
+  logic [ODU_GROUPS-1:0] map_high;
   logic [15:0]         map_low;
 
   always_comb begin
@@ -137,7 +139,7 @@ module sncp_selector
   // The ODU number is also stored predecoded in two groups, so that each ODU's select in
   // the next stage is a single gate. An ODU number at or above NUM_ODU selects nothing.
   always_comb begin
-    for (int h = 0; h < ODU_HIGH; h++) begin
+    for (int h = 0; h < ODU_GROUPS; h++) begin
       map_high[h] = map_odu[6:4] == 3'(h);
     end
     for (int l = 0; l < 16; l++) begin
@@ -155,7 +157,7 @@ module sncp_selector
   logic [6:0]          s2_rank_before;
   logic [6:0]          s2_rank_after;
   logic                s2_rank_zero;
-  logic [ODU_HIGH-1:0] s2_high;
+  logic [ODU_GROUPS-1:0] s2_high;
   logic [15:0]         s2_low;
 
   always_ff @(posedge clk) begin
@@ -185,7 +187,7 @@ module sncp_selector
   logic                load_in_valid;
   logic                load_in_arb;
   logic                load_in_side;
-  logic [ODU_HIGH-1:0] load_in_high;
+  logic [ODU_GROUPS-1:0] load_in_high;
   logic [15:0]         load_in_low;
   logic                stall_in_valid;
   logic [6:0]          stall_in_odu;
@@ -207,7 +209,7 @@ module sncp_selector
       load_in_valid <= arb_load_valid || cmp_load_valid;
       load_in_arb <= arb_load_valid;
       load_in_side <= arb_load_valid ? arb_load_side : cmp_load_side;
-      for (int h = 0; h < ODU_HIGH; h++) begin
+      for (int h = 0; h < ODU_GROUPS; h++) begin
         load_in_high[h] <= load_pick[6:4] == 3'(h);
       end
       for (int l = 0; l < 16; l++) begin
@@ -219,14 +221,20 @@ module sncp_selector
   end
 
   // load position sample
+  // Each ingress unit registers the chosen ODU's position at the same edge as load_valid,
+  // and the side is picked here.
   logic                load_valid;
   logic                load_arb;
-  logic [ODU_HIGH-1:0] load_high;
+  logic                load_side;
+  logic [ODU_GROUPS-1:0] load_high;
   logic [15:0]         load_low;
   logic [5:0]          load_r;
   logic [6:0]          load_last_p;
   logic [15:0]         load_n;
   logic [6:0]          load_slots;
+
+  assign load_high_out = load_in_high;
+  assign load_low_out = load_in_low;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -238,21 +246,12 @@ module sncp_selector
     end
   end
 
-  logic [5:0]  pick_r;
-  logic [6:0]  pick_last_p;
-  logic [15:0] pick_n;
-  logic [6:0]  pick_slots;
+  logic [6:0] pick_slots;
 
   always_comb begin
-    pick_r = '0;
-    pick_last_p = '0;
-    pick_n = '0;
     pick_slots = '0;
     for (int o = 0; o < NUM_ODU; o++) begin
       if (load_in_high[o / 16] && load_in_low[o % 16]) begin
-        pick_r = pick_r | (load_in_side ? p_r[o] : w_r[o]);
-        pick_last_p = pick_last_p | (load_in_side ? p_last_p[o] : w_last_p[o]);
-        pick_n = pick_n | (load_in_side ? p_n[o] : w_n[o]);
         pick_slots = pick_slots | cfg_odu_slots[o];
       end
     end
@@ -262,11 +261,13 @@ module sncp_selector
   always_ff @(posedge gclk) begin
     load_high <= load_in_high;
     load_low <= load_in_low;
-    load_r <= pick_r;
-    load_last_p <= pick_last_p;
-    load_n <= pick_n;
+    load_side <= load_in_side;
     load_slots <= pick_slots;
   end
+
+  assign load_r = load_side ? p_load_r : w_load_r;
+  assign load_last_p = load_side ? p_load_last_p : w_load_last_p;
+  assign load_n = load_side ? p_load_n : w_load_n;
 
   // reader position after a load, FILL ring words behind the side
   logic [5:0]  load_round;
