@@ -1,46 +1,84 @@
-# Pin registers of sncp: the flops that take an input port's data, or drive an output port,
-# through nothing but buffers and inverters
+# Clock, reset and test ports, which have no pin register
+proc sncp_clock_or_test_port {name} {
+  regexp {^(clk_core|clk_cfg|scan_clk|rst_core_n|rst_cfg_n|test_mode|scan_en|scan_in|scan_out)} $name
+}
+
+# Pin registers of sncp: for each port, the flops that take its data, or drive it, through at
+# most three logic cells, buffers and inverters not counted, whatever clock or gate they are
+# on. The search stops at flops, latches, clock gates and macros. A flop that several ports
+# reach belongs to the port, or the ports, that it is fewest logic cells from. The reset
+# synchronizers, whose flops have an asynchronous reset, feed the reset gating of many ports
+# and belong to none. The list holds port and flop pairs, those behind buffers alone first,
+# then by logic depth, each group in port order.
 proc sncp_pin_registers {block} {
-  set found {}
+  set depth_limit 3
+  set owner {}
+  set order 0
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[regexp {^(clk_core|clk_cfg|scan_clk|rst_core_n|rst_cfg_n|test_mode|scan_en|scan_in|scan_out)} $name]} continue
+    if {[sncp_clock_or_test_port $name]} continue
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$bterm getIoType] eq "INPUT"} {
-      set nets [list $net]
-      set seen {}
-      while {[llength $nets]} {
-        set nets [lassign $nets net]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    incr order
+
+    # Cone of the port, each net with the fewest logic cells from the pin
+    set depths [dict create $net 0]
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      set depth [dict get $depths $net]
+      if {$input} {
+        set steps {}
         foreach iterm [$net getITerms] {
-          if {![$iterm isInputSignal]} continue
-          set inst [$iterm getInst]
-          set master [[$inst getMaster] getName]
-          if {[regexp {^(BUF|INV)} $master]} {
-            set next [[$inst findITerm Y] getNet]
-            if {$next ne "NULL"} { lappend nets $next }
-          } elseif {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "D"} {
-            lappend found $name $inst
-          }
+          if {[$iterm isInputSignal]} { lappend steps $iterm }
         }
+      } else {
+        set steps [expr {[$net getFirstOutput] eq "NULL" ? {} : [list [$net getFirstOutput]]}]
       }
-    } else {
-      set driver [$net getFirstOutput]
-      while {$driver ne "NULL"} {
-        set inst [$driver getInst]
+      foreach iterm $steps {
+        set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
+        if {[regexp {^DFFASR} $master]} continue
         if {[regexp {^(DFF|SDF)} $master]} {
-          lappend found $name $inst
-          break
+          if {$input && [[$iterm getMTerm] getName] ne "D"} continue
+          if {![dict exists $owner $inst]} {
+            dict set owner $inst [list $depth [list $order $name]]
+            continue
+          }
+          lassign [dict get $owner $inst] fewest ports
+          if {$depth < $fewest} {
+            dict set owner $inst [list $depth [list $order $name]]
+          } elseif {$depth == $fewest && $name ni $ports} {
+            dict set owner $inst [list $depth [concat $ports [list $order $name]]]
+          }
+          continue
         }
-        if {![regexp {^(BUF|INV)} $master]} break
-        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {[[$inst getMaster] isBlock] || [regexp {^(ICG|DLL|DHL)} $master]} continue
+        set next_depth [expr {[regexp {^(BUF|INV|HB)} $master] ? $depth : $depth + 1}]
+        if {$next_depth > $depth_limit} continue
+        foreach pin [$inst getITerms] {
+          if {!($input ? [$pin isOutputSignal] : [$pin isInputSignal])} continue
+          set next [$pin getNet]
+          if {$next eq "NULL" || [$next getSigType] in {POWER GROUND}} continue
+          if {[dict exists $depths $next] && [dict get $depths $next] <= $next_depth} continue
+          dict set depths $next $next_depth
+          lappend nets $next
+        }
       }
     }
   }
-  return $found
+
+  set claims {}
+  dict for {inst value} $owner {
+    lassign $value depth ports
+    foreach {order port} $ports { lappend claims [list $depth $order $port $inst] }
+  }
+  set pairs {}
+  foreach claim [lsort -integer -index 0 [lsort -integer -index 1 $claims]] {
+    lappend pairs {*}[lrange $claim 2 3]
+  }
+  return $pairs
 }
 
 # Centre of a port's first pin shape, in um

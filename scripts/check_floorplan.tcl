@@ -182,20 +182,46 @@ judge pin_sides [expr {![llength $misplaced]}] "[llength $misplaced] pins off th
 
 # Pin registers
 # East registers sit within 12 um of their pins, since the mapper's budget leaves about
-# 300 ps inside the block; every other pin register within 20 um.
+# 300 ps inside the block; every other pin register within 20 um. This holds as well for a
+# register behind a reset gate or the register port's request logic.
 source flow/pin_registers.tcl
 set far_registers {}
-set pin_registers 0
+set distances {}
+set registered {}
 foreach {port inst} [sncp_pin_registers $block] {
   lassign [sncp_pin_centre [$block findBTerm $port]] pin_x pin_y
   set box [$inst getBBox]
   set distance [expr {abs([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $pin_x) + abs([um [expr {([$box yMin] + [$box yMax]) / 2}]] - $pin_y)}]
   set limit [expr {[string match eg_* $port] ? 12.0 : 20.0}]
   if {$distance > $limit} { lappend far_registers [format "%s (%s, %.0f um)" $port [$inst getName] $distance] }
-  incr pin_registers
+  lappend distances [list $distance $port $limit]
+  dict set registered $port 1
 }
+set pin_registers [llength $distances]
 judge pin_registers [expr {$pin_registers > 0 && ![llength $far_registers]}] \
   "[llength $far_registers] of $pin_registers pin registers further from their pins than allowed [lrange $far_registers 0 3]"
+set farthest {}
+foreach entry [lrange [lsort -real -decreasing -index 0 $distances] 0 4] {
+  lassign $entry distance port limit
+  lappend farthest [format "%s %.1f/%.0f" $port $distance $limit]
+}
+puts "note  farthest pin registers, um from the pin against the limit: [join $farthest {, }]"
+
+# Every other port must have a pin register. One that no cell connects to is only listed.
+set unregistered {}
+set unread {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[sncp_clock_or_test_port $name] || [dict exists $registered $name] || [$bterm getSigType] in {POWER GROUND}} continue
+  if {$net eq "NULL" || ![llength [$net getITerms]]} {
+    lappend unread $name
+  } else {
+    lappend unregistered $name
+  }
+}
+judge pin_register_ports [expr {![llength $unregistered]}] "[llength $unregistered] ports without a pin register [lrange $unregistered 0 3]"
+if {[llength $unread]} { puts "note  [llength $unread] ports connect to no cell [lrange $unread 0 7]" }
 
 # Scan flops and chains
 set plain {}
