@@ -1080,14 +1080,66 @@ beside the bank.
 Early SRAM clock
 ----------------
 
-The clock pins of all ten SRAMs are tapped ahead of the registers that drive them, by at
-least 30 ps at FF (about 50 ps at SS). The macros want 50 ps of input hold. With the
-early clock and an RVT clock-to-output of about 35 to 45 ps at FF, most of that hold
-comes from the tree instead of from buffers in the channels. The macro pin registers
-therefore stay RVT. The macro clock pins count in the 80 ps skew. With them 50 ps early
-at SS, the latest leaf flop may arrive at most 30 ps after the nominal leaf arrival.
-Intended skew of this kind is set per sink, as in *The clock tree came out skewed after CTS:
-configuring and debugging complex clock networks in CCOpt* (in Chinese), section 4.2.
+The clock pins of all ten SRAMs are tapped ahead of the registers that drive them, so
+that the macros' 50 ps of input hold comes from the tree instead of from buffers in the
+channels. The lead is the SRAM clock's arrival subtracted from the earliest clock
+arrival among the registers that drive the macro's inputs. It must be at least 20 ps at
+FF, and at least 35 ps at SS for the two context SRAMs. Both macro views are typical
+only, with 50 ps of setup and of hold on every input and a 218 ps read (240 ps derated),
+so the figures below are estimates.
+
+Hold at FF sets the floor. Every input is driven by an RVT pin register (``SDFHx1``,
+output ``QN``) through at most an inverter and a short wire, and the data reaches the
+pin 57 to 71 ps after the register's clock. The check needs 50 ps of hold, 8 ps of
+uncertainty and about 7 ps of OCV on the unshared branches, so the shortest path needs
+about 8 ps of lead, and a register that drives a pin with no inverter about 13 ps. We
+keep 20 ps, 7 ps above the largest need, for the typical-only views. At SS the same
+paths take 117 to 143 ps and need no lead. Input setup never limits (353 ps of slack at
+SS at worst). The read path gains from the lead, since the macro launches early and its
+capture register is on the later register tree. Bank reads keep 277 ps of slack at SS
+without it, but the protect context read into the context pipeline (``c2_data``) needs
+about 34 ps of lead at SS, hence the 35 ps for the context SRAMs.
+
+Skew sets the ceiling. The SRAM clock pins count in the 80 ps skew, so an SRAM may lead
+its own registers by at most 80 ps less the distance from them to the latest register,
+at each corner. The lead at FF is 0.63 to 0.75 of the lead at SS, because the wire keeps
+its pace while the cells speed up. The tree step therefore trims each bank's lead to
+about 32 ps at SS and each context SRAM's to about 40 ps, which keeps 20 ps at FF, and
+keeps no more.
+
+.. list-table:: SRAM lead and the checks that depend on it, route-48r on signoff-48r's extraction (ps)
+   :header-rows: 1
+
+   * - SRAM
+     - Lead, SS / FF
+     - Input hold slack, FF
+     - Lead that hold needs, FF
+     - Read setup slack, SS
+     - Lead that the read needs, SS
+   * - banks 0 to 7
+     - 47.8 to 55.2 / 31.1 to 39.7
+     - 26.3 to 40.9
+     - 11 at most
+     - 276.7 to 460.7
+     - none
+   * - protect context
+     - 73.5 / 55.1
+     - 46.8
+     - 10.5
+     - 41.6
+     - 33.9
+   * - working context
+     - 63.9 / 40.4
+     - 28.8
+     - 13.0
+     - 64.6
+     - 2.4
+
+On route-48r the registers alone spread over 44.7 ps at SS and 58.0 ps at FF, so the
+skew misses of that layout (92.6 and 85.4 ps) came from SRAM pins that led by more than
+this window allows. Intended skew of this kind is set per sink, as in *The clock tree
+came out skewed after CTS: configuring and debugging complex clock networks in CCOpt*
+(in Chinese), section 4.2.
 
 
 Clock trunk and gating

@@ -212,9 +212,11 @@ puts "sncp balance: $::inserted delay cells"
 
 # SRAM clocks
 # An SRAM whose clock leads its registers by more than it needs gives the difference back to
-# skew: delay cells go in ahead of its clock buffer, down to a lead of about 50 ps at this
-# corner, which leaves 30 ps or more at the fast one.
-set least_lead 50.0
+# skew: delay cells go in ahead of its clock buffer, down to a lead of about 32 ps at this
+# corner. The lead at the fast corner is 0.63 to 0.75 of it, which keeps the 20 ps that the
+# macros' input hold needs there, and a context SRAM's 40 ps covers its read into the
+# context pipeline.
+set least_lead 32.0
 set srams {}
 foreach entry $::sram_clocks {
   set macro [[lindex $entry 0] getInst]

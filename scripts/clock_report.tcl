@@ -5,7 +5,7 @@ array set limit {
   gate_window_ps 25
   insertion_ps 350
   skew_ps 80
-  sram_lead_ps 30
+  sram_lead_ps 20
   gated_share_pct 85
   slvt_share_pct 35
 }
