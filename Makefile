@@ -26,7 +26,7 @@ LAYOUT_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins
 include flow/dont_use.mk
 
 
-.PHONY: all test synth floorplan place cts grt route eco final cts-clock-report congestion picture routed-picture floorplan-picture model bench gates check check-fails early eqcheck ci signoff handoff handoff-check handoff-check-fails clean FORCE
+.PHONY: all test synth floorplan place cts grt route eco final cts-clock-report congestion picture routed-picture floorplan-picture model bench gates check gate-spread check-fails early eqcheck ci signoff handoff handoff-check handoff-check-fails clean FORCE
 
 all: synth place picture check early eqcheck
 
@@ -153,6 +153,11 @@ check: $(PLACED).def
 	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check \
 	  CHECK_DEF=$(abspath $(PLACED).def))
 
+# Each clock gate's sinks on the placed design: their box and the farthest from the gate
+gate-spread: $(PLACED).def
+	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=scripts/gate_spread.tcl RUN_LOG_NAME_STEM=3_gate_spread \
+	  GATE_SPREAD_LAYOUT=$(abspath $(PLACED).def))
+
 check-fails:
 	@if $(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_bad \
 	  CHECK_DEF=$(abspath tests/cases/floorplan_bad.def)) > $(BUILD)/check_bad.log 2>&1; then \
@@ -218,6 +223,8 @@ signoff: final
 	$(MAKE) -f scripts/checks.mk scan-shift CHECKS_DIR=$(BUILD)/checks SCAN_NETLIST=$(FINAL).v || status=1; \
 	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_check \
 	  CHECK_DEF=$(abspath $(FINAL).def) CHECK_STAGE=final) || status=1; \
+	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=scripts/gate_spread.tcl RUN_LOG_NAME_STEM=6_gate_spread \
+	  GATE_SPREAD_LAYOUT=$(abspath $(FINAL).def)) || status=1; \
 	exit $$status
 
 # Hand-off views of the final layout

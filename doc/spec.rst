@@ -1285,6 +1285,15 @@ be high whenever the unit needs the edge after next. Bank gates take early notic
 the ingress I2 write decisions and from the selector's lookup register, a cycle ahead
 of the bank read request, for that reason.
 
+Each gate's domain must be compact, because the tree below the gate has 105 ps of the
+insertion budget at SS. A tree stage costs 25 to 35 ps at SS and 100 um of clock wire
+about 15 ps, so three levels reach about 100 um. Every sink must therefore lie within
+100 um (Manhattan) of its gate on the routed layout. On the placed design, where the
+gates are not yet where the trunk puts them, the sinks' box may be at most 200 um wide
+and high together, which a gate at its centre serves. ``scripts/gate_spread.tcl`` lists
+each gate's sinks, their box and the farthest sink, and the floorplan check holds the
+limit.
+
 Bank-gate enable timing
 -----------------------
 

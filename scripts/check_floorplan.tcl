@@ -313,6 +313,29 @@ if {$stitched} {
   puts "note  chains not stitched yet"
 }
 
+# Clock gate domains
+# A tree of three levels below a gate reaches about 100 um at the slow corner within the
+# tree's share of the insertion budget, so every sink lies within 100 um of its gate. The
+# placed design has its gates where the placer left them, so there the sinks' box is held
+# to 200 um of width and height together, which a gate at its centre serves.
+source scripts/gate_spread.tcl
+set routed [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
+set spread {}
+set domains [gate_domains $block]
+foreach record $domains {
+  set box [dict get $record box]
+  if {![llength $box]} continue
+  lassign $box x0 y0 x1 y1
+  set size [expr {$x1 - $x0 + $y1 - $y0}]
+  set far [dict get $record far]
+  if {$routed ? $far > 100.0 : $size > 200.0} {
+    lappend spread [format "%s (%d sinks, box %.0f um, farthest %.0f um)" \
+      [regsub {\.g_(slvt|rvt)\.u_icg$} [dict get $record name] ""] [dict get $record sinks] $size $far]
+  }
+}
+judge gate_spread [expr {[llength $domains] > 0 && ![llength $spread]}] \
+  "[llength $spread] of [llength $domains] clock gates with sinks too far apart [lrange $spread 0 4]"
+
 # Routing layers
 judge routing_layers [expr {[info exists ::env(MAX_ROUTING_LAYER)] && $::env(MAX_ROUTING_LAYER) eq "M7"}] "signals routed up to [expr {[info exists ::env(MAX_ROUTING_LAYER)] ? $::env(MAX_ROUTING_LAYER) : "?"}] (M7)"
 set high {}
