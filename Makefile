@@ -136,10 +136,10 @@ $(ECO)/5_route.odb: $(STAMPS)/eco
 	cp $(RESULTS)/5_route.sdc $(ECO)/5_route.sdc
 	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func FLOW_VARIANT=eco \
 	  ECO_MODE=func ECO_SDC=constraints/sncp_func.sdc ECO_INPUT=$(abspath $(RESULTS)/5_route.odb) \
-	  ECO_OUTPUT=$(abspath $(ECO)/5_4_eco_func.odb))
+	  ECO_OUTPUT=$(abspath $(ECO)/5_4_eco_func.odb) ECO_TIGHT=$(abspath $(ECO)/5_4_eco_func_tight.txt))
 	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_shift FLOW_VARIANT=eco \
 	  ECO_MODE=shift ECO_SDC=constraints/sncp_shift.sdc ECO_INPUT=$(abspath $(ECO)/5_4_eco_func.odb) \
-	  ECO_OUTPUT=$(abspath $@))
+	  ECO_TIGHT=$(abspath $(ECO)/5_4_eco_func_tight.txt) ECO_OUTPUT=$(abspath $@))
 
 # Metal fill, the final database, netlist and reports, and the GDS, from the ECO's database
 final: $(FINAL_DIR)/6_final.gds

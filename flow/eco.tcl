@@ -84,10 +84,43 @@ if {$mode eq "func"} {
 # sign-off in the functional mode, 10.5 against -0.05 in shift). In the shift round only the
 # ends under that margin are padded: with padding beyond it on every end, it padded the
 # east outputs, which cost 67 ps of functional setup there.
+set hold_target [expr {2 * $::env(HOLD_SLACK_MARGIN)}]
 if {$mode eq "func"} {
-  repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}] -skip_cell_moves -verbose
+  repair_timing -hold -hold_margin $hold_target -skip_cell_moves -verbose
 } else {
-  repair_timing -hold -hold_margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}] -hold_missed_only -skip_cell_moves -verbose
+  # Shift misses at the ends of tight functional paths
+  # Hold cells at such an end slow its functional paths as well, which this round cannot
+  # see (route-49a: seven buffers before a register file data input, for a shift path
+  # from the register port, took 104 ps of functional setup from the reset path into the
+  # same input). These misses are padded at the first load after their start instead,
+  # and the end's own net is left alone.
+  set tight {}
+  set list [open $::env(ECO_TIGHT)]
+  foreach name [split [read $list] "\n"] { if {$name ne ""} { dict set tight $name 1 } }
+  close $list
+  set padded 0
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_target] {
+    set pin [get_property $end endpoint]
+    if {![dict exists $tight [get_full_name $pin]]} continue
+    for {set step 0} {$step < 16} {incr step} {
+      set worst [find_timing_paths -path_delay min -to $pin]
+      if {[get_property $worst slack] >= $hold_target} break
+      set load ""
+      foreach point [lrange [get_property $worst points] 1 end] {
+        set candidate [get_property $point pin]
+        if {[get_property $candidate direction] eq "input"} {
+          set load $candidate
+          break
+        }
+      }
+      if {$load eq "" || [get_full_name $load] eq [get_full_name $pin]} break
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $load] -buffer_name hold_start -net_name hold_start
+      incr padded
+    }
+    set_dont_touch [get_nets -of_objects $pin]
+  }
+  puts "sncp eco shift: $padded hold cells after the start of tight functional paths"
+  repair_timing -hold -hold_margin $hold_target -hold_missed_only -skip_cell_moves -verbose
 }
 detailed_placement
 foreach inst $fixed { $inst setPlacementStatus PLACED }
@@ -116,4 +149,13 @@ if {![design_is_routed]} { error "the ECO left nets unrouted" }
 
 extract
 figures after
+
+# Ends within 300 ps of functional setup, for the shift round
+if {$mode eq "func"} {
+  set list [open $::env(ECO_TIGHT) w]
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 300] {
+    puts $list [get_full_name [get_property $end endpoint]]
+  }
+  close $list
+}
 write_db $::env(ECO_OUTPUT)
