@@ -37,7 +37,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=switch,timers", "+test=delay,long", "+test=align", "+test=calendar", "+test=reset", "+test=regs", "+test=split,bpow", "+test=phase", "+test=join", "+test=dropout", "+test=far,reach"]
+    "plusargs": ["+test=workload", "+test=switch,timers", "+test=delay,long", "+test=align", "+test=calendar", "+test=reset", "+test=regs", "+test=split,bpow", "+test=phase", "+test=join", "+test=dropout", "+test=far,reach,twins"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/sncp_ref.sv",

@@ -2281,7 +2281,9 @@ module sncp_tb;
   endtask
 
   // One slot on every ODU index, 16-word frames; then three ODUs of 20 slots and
-  // one of 80, with a frame of k words, which takes one calendar round
+  // one of 80, with a frame of k words, which takes one calendar round. ODUs 32 to 47
+  // are exactly 256 frames apart, so only their own protect marker reports can flag
+  // them far.
   task automatic test_reach();
     int every[$];
     int frames[$];
@@ -2293,7 +2295,7 @@ module sncp_tb;
     for (int o = 0; o < NUM_ODU; o++) begin
       every.push_back(o);
       frames.push_back(16);
-      offsets.push_back(steps[o % 7]);
+      offsets.push_back(o < 32 ? steps[o % 7] : 0);
       map_slots(o, '{o});
     end
     far_pairs(every, frames, offsets, "far pairs on one slot");
@@ -2343,6 +2345,55 @@ module sncp_tb;
       settle(every, 20000);
       forced_hit(every, "far pair on 80 slots");
       disable_odu(11);
+    end
+  endtask
+
+  // ODUs o and o + 32 (o below 16), whose numbers differ only in bit 5, run as twins:
+  // two slots each, markers of one MFAS in the same calendar round, and signatures 5
+  // and 10. A protect marker report of o + 32 that also reached the held marker of o
+  // would then compare unequal on every frame and flag both pairs far.
+  task automatic test_twins();
+    int list[$];
+    int round;
+    int mfas;
+    logic [31:0] value;
+    longint start;
+    for (int o = 0; o < 16; o++) begin
+      map_slots(o, '{o, o + 40});
+      map_slots(o + 32, '{o + 16, o + 56});
+    end
+
+    // Word numbers start in the middle of a 256-frame period, which lasts 2,048
+    // rounds on two slots, so the signatures hold for the whole test.
+    round = (int'(cyc) + 4 * NUM_SLOT) / NUM_SLOT;
+    for (int o = 0; o < 16; o++) begin
+      mfas = (o * 37 + 11) % 256;
+      traffic(o, 16, mfas, 0, 1);
+      traffic(o + 32, 16, mfas, 0, 1);
+      model.base[o] = 4096 * (16 * 300 + 5) + 2048 - 2 * round;
+      model.base[o + 32] = model.base[o] + 4096 * 5;
+      list.push_back(o);
+      list.push_back(o + 32);
+    end
+    foreach (list[i]) begin
+      enable(list[i], 0, 0, 0, 0);
+    end
+    settle(list, 30000);
+
+    // eight frames with every pair watched
+    start = cyc;
+    while (cyc - start < 8 * 8 * NUM_SLOT) begin
+      foreach (list[i]) begin
+        status(list[i], value);
+        if (value[5] || !value[4]) begin
+          model.fail($sformatf("ODU %0d: status %h, expected a hitless pair next to its twin ODU %0d", list[i], value,
+                               list[i] ^ 32));
+        end
+      end
+    end
+    foreach (list[i]) begin
+      check_status(list[i], REQ_NR, 1, 1, "twin ODUs");
+      check_counts(list[i], "twin ODUs");
     end
   endtask
 
@@ -2399,31 +2450,38 @@ module sncp_tb;
     switch_round(one, 1, "manual switch at 49 words a slot");
   endtask
 
-  // Hitless switches at boundary powers 6 and 4, each way, on 16 slots with one
-  // frame a calendar round
+  // Hitless switches at boundary powers 6, 4, 5 and 3, each way, on 16 slots with
+  // one frame a calendar round
   task automatic test_bpow();
-    int list[$] = '{0, 1};
-    int slots[2][$];
+    int list[$] = '{0, 1, 2, 3};
+    int powers[4] = '{6, 4, 5, 3};
+    int slots[4][$];
     for (int s = 0; s < 16; s++) begin
       slots[0].push_back(s * 5);
       slots[1].push_back(s * 5 + 2);
+      slots[2].push_back(s * 5 + 1);
+      slots[3].push_back(s * 5 + 3);
     end
     traffic(0, 16, 200, 0, 3);
     traffic(1, 16, 20, 2, 0);
-    map_slots(0, slots[0]);
-    map_slots(1, slots[1]);
-    enable(0, 0, 6, 0, 0);
-    enable(1, 0, 4, 0, 0);
+    traffic(2, 16, 110, 0, 1);
+    traffic(3, 16, 70, 3, 0);
+    foreach (list[i]) begin
+      map_slots(list[i], slots[i]);
+    end
+    foreach (list[i]) begin
+      enable(list[i], 0, powers[i], 0, 0);
+    end
     settle(list, 20000);
     onto_working(list);
     foreach (list[i]) begin
       command(list[i], CMD_MS_P);
     end
-    switch_round(list, 1, "manual switch to protect at boundary powers 6 and 4");
+    switch_round(list, 1, "manual switch to protect at boundary powers 6, 4, 5 and 3");
     foreach (list[i]) begin
       command(list[i], CMD_MS_W);
     end
-    switch_round(list, 1, "manual switch to working at boundary powers 6 and 4");
+    switch_round(list, 1, "manual switch to working at boundary powers 6, 4, 5 and 3");
   endtask
 
   // SF on working of every listed ODU, then SF cleared: each must switch to protect
@@ -2596,6 +2654,7 @@ module sncp_tb;
       "dropout": test_dropout();
       "far": test_far();
       "reach": test_reach();
+      "twins": test_twins();
       "long": test_long();
       "bpow": test_bpow();
       "timers": test_timers();
