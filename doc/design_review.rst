@@ -131,9 +131,12 @@ Architecture review
      - The early SRAM clock shrinks at FF and covered the banks only.
      - minor
      - At least 30 ps at FF on all ten SRAMs, RVT macro pin registers, macro clock pins
-       counted in the skew.
+       counted in the skew. The lead was later sized from the macros' input hold and the
+       context read: at least 20 ps at FF, and 35 ps at SS on the context SRAMs, and no
+       more (specification, early SRAM clock).
      - clock report of route-48f: SRAM leads 32.4 to 46.8 ps at FF; skew with macro
-       pins 101.3 ps at SS, still over 80
+       pins 101.3 ps at SS, still over 80. Route-49a: leads 22.1 to 40.5 ps at FF, skew
+       72.8 ps at SS and 59.2 ps at FF
    * - R17
      - The register file sits behind no gate, leaving the gated share near 84%.
      - minor
@@ -259,6 +262,19 @@ bounds that the tests check.
        of the pass only two cycles later, once the tracker has kept the copy in
        multiframe at that marker. The switch then ends with a counted hit.
      - ``align`` (outage of the selected copy)
+   * - F6
+     - The selector loads a reader by picking one ODU's round, rank and word number out
+       of every ODU's of both ingress units, so 1,392 position bits a side cross the
+       core. With the east port registers held at their pins, the placer draws the
+       counts into the east strip, and the protect ingress tree of route-48r took six
+       levels and 226 ps below its gate to reach them.
+     - serious (clock insertion)
+     - Each ingress unit picks the loaded ODU's position from the selector's predecoded
+       load ODU and registers it at the same edge as the selector's load register, so
+       the reader loads the same values in the same cycle and only 29 bits cross. The
+       copy guard still reads every ODU's word number of both sides.
+     - bench, 17 of 17 runs with egress latency 7; run record "Clock domains at their
+       cause" (round counts in the east strip 288 to 0)
 
 Proposed floorplan change: a clock channel down the middle
 ==========================================================

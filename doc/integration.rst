@@ -198,8 +198,14 @@ regional clock gates and a few ungated taps, and a tree below each. The port bud
 below count from the mean clock arrival at the block's registers, so the chip must
 balance its ``clk_core`` tree to the block's registers, not to its clock pin. The
 insertion to take is the one in the hand-off timing views. The block misses the
-specification's insertion limit of 350 ps and its skew limit of 80 ps (see `Measured
-figures`_), so the chip sees a larger insertion than the specification plans.
+specification's insertion limit of 350 ps (see `Measured figures`_), so the chip sees a
+larger insertion than the specification plans.
+
+The block's timing takes ``clk_core`` as driven by a ``BUFx2_ASAP7_75t_R``, like every
+data input, with an edge of 25 ps at SS into the pin. The chip's clock tree must deliver
+an edge at least that sharp. A stronger driver only shortens the first stage: with a
+``BUFx8_ASAP7_75t_SL`` the pin to root mux stage of route-48r took 10.5 ps less at SS
+and 4.7 ps less at FF, and the block's timing does not count on that gain.
 
 
 Port budgets
@@ -262,24 +268,19 @@ each pin to its synchronizer is bounded to 941 ps inside the block. In the funct
 mode the scan ports reach only scan inputs that ``scan_en`` deselects, so they have no
 functional timing.
 
-The port registers run on ungated clock taps, and most of them take their port, or
-drive it, through nothing but buffers. Before global placement a script of the flow puts
-each of these at the row of its pin, just inside the core edge, and holds it there while
-the rest is placed. The floorplan check then fails the layout if such a register lies
-more than 12 um from its pin on the east edge or more than 20 um elsewhere. The
+Every port's first register (and every output's last) is found in the netlist, through
+buffers and up to three logic cells, so that the registers behind a synchronous reset
+(the valid bits of both streams and the defect status) and behind the register port's
+request logic (``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` and ``cfg_ack``) count
+too. Before global placement a script of the flow puts each of these 503 registers at
+the row of its pin, just inside the core edge, and holds it there while the rest is
+placed. The floorplan check then fails the layout if such a register lies more than
+12 um from its pin on the east edge or more than 20 um elsewhere, or if a port has no
+such register. The
 distances of route-48r are given under `Measured figures`_. On the east edge the 301 ps
 left inside still hold the register's clock-to-output, the wire, the register's distance
 from the mean clock arrival, OCV and setup, so the block has nothing to give back to the
 chip there.
-
-A few registers take their port through a logic gate, because they have a synchronous
-reset (the valid bits of both streams and the defect status registers) or sit behind the
-register port's request logic (``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``).
-The placer places these with the rest. In route-48r they all stand within 15 um of their
-pins except the ``w_valid`` register, 140 um from its pin, the ``p_valid`` register at
-72 um and the ``dst_valid`` register at 42 um. That wire is timed inside the block,
-against the 488 ps left inside on the west edge, and does not change the chip's budget.
-
 
 Egress mapper latency
 =====================

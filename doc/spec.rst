@@ -1220,7 +1220,7 @@ Wire delay is the same at both corners, because the wire does not speed up and t
 driver's share is small, so the FF column keeps the SS wire figures. The margin at SS
 covers trees that end apart, because the balance after the tree delays every early tree
 up to the latest one. The skew limit sets how far apart that can be. With the SRAM clock
-pins 50 ps early at SS, the registers must all land within 30 ps.
+pins about 32 ps early at SS, the registers must all land within about 48 ps.
 
 The pin, root mux and trunk take 210.9 ps at SS against their 200, and 152.1 ps at FF
 against 147. The tree builder puts
@@ -1229,6 +1229,15 @@ whose flops lie across the core: the latest register of route-48j, ``u_ingress_w
 in the east strip, is 188 ps behind its gate. Every other tree is then delayed up to that
 one, which is the delay cells' 46.5 ps in bank 1's branch (run record "Spread of the gated
 units and copies of their gates").
+
+The first stage depends on what drives the ``clk_core`` pin. The constraints give it the
+specification's driver of every port, a ``BUFx2_ASAP7_75t_R``, whose edge into the pin's
+3 fF is 25.0 ps at SS. A chip's clock tree ends in a stronger clock buffer, so this model
+is pessimistic. Timed on route-48r with signoff-48r's extraction, the pin to the root mux
+output took 66.6 ps at SS and 40.9 ps at FF with the ``BUFx2``, and 56.1 and 36.2 ps with
+a ``BUFx8_ASAP7_75t_SL``, which lowered insertion from 483.5 to 472.9 ps at SS. Sign-off
+holds the constraints to the specification's driver, so every figure in this document
+is taken with the ``BUFx2``.
 
 The trunk nets are routed at the minimum width with four times the minimum spacing. The
 router keeps wide wires on M6 and M7 only at the least width and then drops their spacing

@@ -49,3 +49,10 @@ signoff-48p,2026-12-21,da3824f,48,"sign-off, parasitics, slack and electrical on
 route-48r,2026-12-21,8db96e5,48,ECO and final (GDS) from a clean clone,4.9,0.0,20.4,0,0,21526,112177
 signoff-48r,2026-12-21,8db96e5,48,"whole sign-off run, recorded (SIGNOFF PASS; the project's clock report fails insertion 483.5 ps and skew 92.6/85.4 ps)",18.9,0.0,19.5,0,0,21526,112177
 signoff-48s,2026-12-21,98413fa (release 1.0),48,"release run: make signoff from a clean clone, layout rebuilt equal to route-48r (same netlist and DEF); SIGNOFF PASS with the record check passed; the clock report fails as on route-48r",18.9,0.0,19.5,0,0,21526,112177
+place-49p,2026-12-21,8db96e5 with the pin registers free in global placement,48,global placement (ingress flops east of 195 um: protect 195 and working 35; no position count),-395.4,-195.5,-4.5,-,-,-,-
+place-49q,2026-12-21,aac04e0 RTL on the flow of 8db96e5,48,global placement (ingress flops east: protect 855 and working 275; round counts 0),-290.9,-105.6,-4.3,-,-,-,-
+cts-49g,2026-12-21,8db96e5 with the 503 pin registers of 0716f07,48,clock tree (insertion 444.4/310.4 ps and skew 82.6/79.4 ps at SS/FF on the estimate),2.5,0.0,10.1,-,-,-,-
+cts-49a,2026-12-21,6c0343e,48,clock tree (insertion 448.9/308.7 ps and skew 67.3/60.5 ps at SS/FF on the estimate),28.5,0.0,11.1,-,-,-,-
+cts-49b,2026-12-21,6c0343e with the ingress units in placement areas (not committed),48,clock tree (insertion 452.6/315.0 ps and skew 67.3/62.7 ps at SS/FF on the estimate),-260.3,-17.7,2.7,-,-,-,-
+route-49a,2026-12-21,6c0343e,48,ECO and final (GDS); clock report on sign-off's extraction: insertion 437.9/297.2 ps and skew 72.8/59.2 ps at SS/FF,-104.1,-0.899,19.9,0,-,-,-
+route-49b,2026-12-21,64da943,48,ECO and final (GDS) from the routed database of route-49a,6.9,0.0,19.9,0,-,-,-
