@@ -364,3 +364,71 @@ in the plan and a clock tree trial on the placed design must show the budget.
      - minor
      - The blockage admits taps and end caps.
      - not built
+
+Proposed floorplan change: units along the data flow
+====================================================
+
+After the fixes of the run record "Clock domains at their cause", insertion still missed
+at SS (437.9 ps, route-49a), so a second floorplan change was drawn up and reviewed by
+reading alone, against the requirements and the plan. It moves both ingress units, their
+context SRAMs, the protect stream pins and the comparator into the north band, gives the
+arbiter a gate of its own in the south band beside the register file, feeds the three
+north-band gates from one group buffer near the root, and holds each unit to an area in
+global placement. It claimed about 270 ps for the north-band trees and 350 ps at most
+elsewhere. The change is not built. Every serious fault below comes back to the per-ODU
+state that the units read from each other whole, so the reads must first be narrowed to
+one ODU at a time, as the reader load now is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The north-band gates are reached at 65 + 60 + 20 = 145 ps and the other ten at
+       200 to 215 ps, a window of 70 ps against 25.
+     - serious
+     - Delay the north branch into the window, so the north trees also end at about
+       315 to 340 ps, and drop the 270 ps figure.
+     - not built
+   * - U2
+     - The budget starts at 200 ps where gates are reached at up to 215 ps:
+       215 + 20 + 80 + 25 = 340 ps leaves 10 ps, and 357 ps with the 5% late derate.
+     - serious
+     - Hold every gate input to about 208 ps, or the tree below a gate to 118 ps, and
+       name and shorten the branch that takes 215 ps today.
+     - not built
+   * - U3
+     - The ingress units read the arbiter's per-ODU roles and boundaries every cycle.
+       With the arbiter in the south band that read spans about 295 um, longer than
+       the 250 um window check that missed setup by 441 ps in cts-49b.
+     - serious
+     - Keep the arbiter in the north band (about 68% full there), or narrow the read to
+       one ODU a cycle with a register at each end.
+     - not built
+   * - U4
+     - The copy guard still reads 48 x 16 word numbers of each side, 3,072 wires into
+       the 20 um east strip, against about 1,283 vertical tracks across its north edge,
+       and it is the same whole-array read that missed by 441 ps at 250 um.
+     - serious
+     - Send the requested ODU to the ingress units and return one ODU's word numbers,
+       registered at both ends, within the 8-cycle egress latency.
+     - not built
+   * - U5
+     - The window check needs 2 x 48 x 29 = 2,784 wires across the 76 um boundary
+       between the two ingress areas, against about 2,770 M4 and M6 tracks (4,777 wires
+       at 80 ODUs), and most of its 1,566 um in cts-49b did not depend on the distance.
+     - serious
+     - Exchange only the ODU under check, about 2 x 36 wires selected at the source,
+       and derive the path from its wire again.
+     - not built
+   * - U6
+     - The bands are sized at 48 ODUs, not the planned 80 (the north band would be about
+       82% full), and the plan states no utilization.
+     - minor
+     - Size the areas at 80 ODUs and state the utilization against the 53% target.
+     - not built
