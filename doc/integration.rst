@@ -12,9 +12,9 @@ given in the interface specification, and how the block works inside in the
 specification.
 
 The block is **not signed off**, because its clock tree misses the specification's
-insertion and skew limits, which the project's own clock report judges. What this means
-for the chip is listed under `What the top must re-time or re-check`_. The closing layout
-is route-48r, and the verdict of its whole sign-off run, signoff-48r, is SIGNOFF PASS.
+insertion limit, which the project's own clock report judges. What this means for the
+chip is listed under `What the top must re-time or re-check`_. The release layout of 1.1
+is route-49s, and the verdict of its whole sign-off run, signoff-49s, is SIGNOFF PASS.
 Every figure below names the run that produced it, and the timing, clock and power
 figures stand together under `Measured figures`_, so that they can be brought up to date
 in one place.
@@ -24,7 +24,7 @@ Outline and layers
 ==================
 
 The die is 231.984 by 324.000 um and the core 227.664 by 319.680 um, set in by 2.160 um
-on every side (route-48r). The outline was frozen with the RTL at the size that 53%
+on every side (route-49s). The outline was frozen with the RTL at the size that 53%
 utilization of the first full synthesis gave, 1.40 times as tall as it is wide, and every
 later layout fills the same core. Positions below count from the south-west corner of
 the die.
@@ -35,9 +35,9 @@ first two face a pin channel A and the last two a channel B, each 36.89 um wide,
 strip of 19.98 um east of the last column for the read return and the east port
 registers. Banks 0, 2, 4 and 6 form the north row. The two context SRAMs stand at the west
 end of the north and south bands, beside their ingress units. The positions are those of
-route-48r.
+route-49s.
 
-.. list-table:: Macros of route-48r (lower left corner)
+.. list-table:: Macros of route-49s (lower left corner)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -91,19 +91,19 @@ on M5 on the north and south edges.
      - Pins
      - Layer
      - Range allowed (um)
-     - Used in route-48r (um)
+     - Used in route-49s (um)
    * - west
      - ``w_valid``, ``w_slot``, ``w_fmark``, ``w_data``, ``dst_*``
      - 149
      - M4
      - y 247.76 to 322.00
-     - y 247.788 to 295.308
+     - y 247.788 to 273.900
    * - west
      - ``p_valid``, ``p_slot``, ``p_fmark``, ``p_data``
      - 137
      - M4
      - y 2.00 to 73.60
-     - y 45.228 to 73.548
+     - y 56.556 to 73.548
    * - east
      - ``eg_req_valid``, ``eg_req_slot``, ``eg_rsp_valid``, ``eg_rsp_empty``,
        ``eg_rsp_data``
@@ -123,11 +123,11 @@ on M5 on the north and south edges.
      - 37
      - M5
      - x 85.99 to 145.99
-     - x 86.124 to 145.932
+     - x 86.028 to 145.932
 
 ``clk_core`` and ``scan_clk`` are fixed at the middle of the north edge, at x = 115.980
 and 117.996 um beside the core's root mux. ``clk_cfg`` lies in the south range, at x =
-117.228 um in route-48r. The west ranges are the ends of the north and south bands,
+117.228 um in route-49s. The west ranges are the ends of the north and south bands,
 because the bank band reaches the west edge, and the east range is the middle half of the
 bank band.
 
@@ -140,7 +140,7 @@ M5 straps every 5.4 um, M6 straps every 10.8 um and M7 straps every 21.6 um, and
 banks' M4 supply pins are joined from M5. The supply pins are the M7 straps, eleven for
 ``VDD`` and eleven for ``VSS``, each 0.544 um wide and running from y = 2.151 to 321.849
 um. ``VSS`` straps are centred at x = 7.560 + 21.6 k um and ``VDD`` straps at x = 8.264 +
-21.6 k um, for k = 0 to 10 (route-48r). The chip's grid lands on them from M8.
+21.6 k um, for k = 0 to 10 (route-49s). The chip's grid lands on them from M8.
 
 The block's grid was sized and checked against the specification's 3% static drop per
 rail (21 mV), taken from its own M7 straps held at the nominal supply, with 4 mW for
@@ -277,7 +277,7 @@ the row of its pin, just inside the core edge, and holds it there while the rest
 placed. The floorplan check then fails the layout if such a register lies more than
 12 um from its pin on the east edge or more than 20 um elsewhere, or if a port has no
 such register. The
-distances of route-48r are given under `Measured figures`_. On the east edge the 301 ps
+distances of route-49s are given under `Measured figures`_. On the east edge the 301 ps
 left inside still hold the register's clock-to-output, the wire, the register's distance
 from the mean clock arrival, OCV and setup, so the block has nothing to give back to the
 chip there.
@@ -350,7 +350,7 @@ edge up, so chain 0 covers the south of the core and chain 14 the north. The sca
 has only an inverted output, so every stage of a chain inverts, and the netlist gives the
 polarity of each stage.
 
-.. list-table:: Chains of route-48r
+.. list-table:: Chains of route-49s
    :header-rows: 1
    :widths: 16 24 20 40
 
@@ -361,17 +361,17 @@ polarity of each stage.
    * - 0 to 13
      - ``scan_in[i]`` to ``scan_out[i]``
      - ``clk_core``
-     - 1,597 each
+     - 1,599 each
    * - 14
      - ``scan_in[14]`` to ``scan_out[14]``
      - ``clk_core``
-     - 1,589
+     - 1,591
    * - 15
      - ``scan_in[15]`` to ``scan_out[15]``
      - ``clk_cfg``
      - 83
 
-The chains hold 24,030 flops, and a load takes 1,597 shift cycles. There are no lock-up
+The chains hold 24,060 flops, and a load takes 1,599 shift cycles. There are no lock-up
 points, and the final netlist holds no lock-up latch. The ``clk_cfg`` flops make chain 15
 on their own, so no chain passes from one clock tree to the other, and both trees run on
 ``scan_clk`` in shift. The chain lengths above were counted by walking each chain from
@@ -501,21 +501,20 @@ What the top must re-time or re-check
 * Shift timing at the scan ports and at the functional ports that the tester holds,
   which the Liberty models do not cover, and capture, which the block does not time.
 * Timing, DRC and LVS again once real SRAM views and layouts exist.
-* The block's own open items, which are its clock insertion and skew and whatever
-  signoff-48r leaves open.
+* The block's own open items, which are its clock insertion and whatever signoff-49s
+  leaves open.
 
 
 Measured figures
 ================
 
-Signoff-48r is the whole sign-off run on route-48r, the layout of commit 8db96e5,
-together with the project's own checks that ``make signoff`` runs after it. The clock
-figures come from the project's clock report on sign-off's extraction of each corner.
-The last two rows are measured on the final DEF of route-48r. A pin's distance to its
-port register is taken from the centre of the pin to the register's origin (its lower
-left corner). For ``cfg_wdata`` the register is the first one behind its load enable.
-The utilization counts the cells and macros without fill, taps and decaps, over the
-core.
+Signoff-49s is the whole sign-off run on route-49s, the layout of commit 6669ad2
+(release 1.1), together with the project's own checks that ``make signoff`` runs after
+it. The clock figures come from the project's clock report on sign-off's extraction of
+each corner. The last two rows are measured on the final DEF of route-49s by the
+floorplan check, which takes a pin's distance to its port register from the centre of
+the pin to the centre of the register. The utilization counts the cells and macros
+without fill, taps and decaps, over the core.
 
 .. list-table::
    :header-rows: 1
@@ -525,61 +524,62 @@ core.
      - Value
      - Run
    * - setup slack at SS, ``func``
-     - +18.9 ps, ``eg_req_slot[2]`` to ``u_sel.s1_slot[2]``
-     - signoff-48r
+     - +36.2 ps, ``u_sel.load_in_high[0]`` to ``u_ingress_w.load_n[4]``
+     - signoff-49s
+   * - output setup slack at SS, ``func``
+     - +45.6 ps, ``eg_rsp_data[102]``
+     - signoff-49s
    * - setup slack at SS, ``shift``
-     - +6,308.9 ps at 10 ns, ``cfg_req`` to ``u_cfg_port.xwdata_q[6]``
-     - signoff-48r
+     - +915.2 ps at 10 ns
+     - signoff-49s
    * - hold slack at FF, ``func``
-     - +19.5 ps, a scan input of ``u_cfg_port.xwdata_q[19]``
-     - signoff-48r
+     - +17.5 ps, a scan input of ``u_cmp.p_n_mk[15]``
+     - signoff-49s
    * - hold slack at FF, ``shift``
-     - +19.5 ps, the same scan input
-     - signoff-48r
-   * - worst slew at SS (320 ps allowed)
-     - within 320 ps on every pin, SS, TT and FF, both modes
-     - signoff-48r
+     - +16.3 ps, ``u_cfg_port.xaddr_q[11]`` to ``u_regs.addr_q[11]``
+     - signoff-49s
+   * - worst slew (320 ps allowed)
+     - 250.4 ps at SS, every pin within the limit at SS, TT and FF in both modes
+     - signoff-49s
    * - ``clk_core`` insertion, SS and FF (350 ps allowed)
-     - 483.5 ps and 335.0 ps
-     - signoff-48r
+     - 437.9 ps and 297.2 ps
+     - signoff-49s
    * - ``clk_core`` skew, SS and FF (80 ps allowed)
-     - 92.6 ps and 85.4 ps
-     - signoff-48r
+     - 72.8 ps and 59.2 ps
+     - signoff-49s
    * - regional gate clock arrivals, SS and FF
-     - 193.6 to 214.7 ps and 135.9 to 154.1 ps
-     - signoff-48r
+     - 188.8 to 206.0 ps and 128.7 to 145.1 ps
+     - signoff-49s
    * - gate window, SS and FF (25 ps allowed)
-     - 21.1 ps and 18.2 ps
-     - signoff-48r
-   * - SRAM clock lead at FF (30 ps at least)
-     - 31.1 to 55.1 ps
-     - signoff-48r
+     - 17.2 ps and 16.4 ps
+     - signoff-49s
+   * - SRAM clock lead at FF (20 ps at least)
+     - 22.1 to 40.5 ps
+     - signoff-49s
    * - egress latency (8 cycles allowed)
      - 7 cycles
-     - bench ``workload``, signoff-48r
+     - bench ``workload``, signoff-49s
    * - power
-     - 116 mW at TT (about 166 mA at 0.7 V)
-     - signoff-48r
+     - 113.5 mW at TT (about 162 mA at 0.7 V)
+     - signoff-49s
    * - static drop, ``VDD`` and ``VSS`` (3% allowed)
-     - 1.83% (12.8 mV) and 1.92% (13.4 mV)
-     - signoff-48r
+     - 1.84% (12.9 mV) and 1.93% (13.5 mV)
+     - signoff-49s
    * - left of 3% for the chip's grid, ``VDD`` and ``VSS``
-     - 1.17% (8.2 mV) and 1.08% (7.6 mV)
-     - signoff-48r
+     - 1.16% (8.1 mV) and 1.07% (7.5 mV)
+     - signoff-49s
    * - equivalence of the final netlist with the RTL
      - pass, with ``scan_en`` at 0 and the scan outputs left out
-     - signoff-48r
+     - signoff-49s
    * - scan shift simulation through the 16 chains
-     - pass through all 16 chains (14 of 1,597 flops, one of 1,589, one of 83)
-     - signoff-48r
+     - pass through all 16 chains (14 of 1,599 flops, one of 1,591, one of 83)
+     - signoff-49s
    * - DRC and LVS
-     - pass; DRC on 159 of the die's 792 windows, LVS by tracing metal and vias to the cells' pins, since the kit has no LVS deck
-     - signoff-48r
-   * - pin to port register, median and largest
-     - ``w_data`` 6.08 and 10.58 um, ``p_data`` 5.58 and 9.28 um, ``eg_req_slot``
-       6.97 and 8.27 um, ``eg_rsp_data`` 6.72 and 10.05 um, ``cfg_wdata`` 6.63 and
-       12.26 um
-     - route-48r
+     - pass; LVS by tracing metal and vias to the cells' pins, since the kit has no LVS deck
+     - signoff-49s
+   * - pin to port register, farthest
+     - every one of the 503 within its limit; farthest ``p_data[57]`` at 12.2 um (20 allowed)
+     - route-49s
    * - core utilization after routing
-     - 61.6%
-     - route-48r
+     - 61.5%
+     - route-49s

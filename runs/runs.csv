@@ -56,3 +56,5 @@ cts-49a,2026-12-21,6c0343e,48,clock tree (insertion 448.9/308.7 ps and skew 67.3
 cts-49b,2026-12-21,6c0343e with the ingress units in placement areas (not committed),48,clock tree (insertion 452.6/315.0 ps and skew 67.3/62.7 ps at SS/FF on the estimate),-260.3,-17.7,2.7,-,-,-,-
 route-49a,2026-12-21,6c0343e,48,ECO and final (GDS); clock report on sign-off's extraction: insertion 437.9/297.2 ps and skew 72.8/59.2 ps at SS/FF,-104.1,-0.899,19.9,0,-,-,-
 route-49b,2026-12-21,64da943,48,ECO and final (GDS) from the routed database of route-49a,6.9,0.0,19.9,0,-,-,-
+route-49s,2026-12-21,6669ad2 (release 1.1),48,ECO and final (GDS) from a clean clone with the locked limits beside it; final DEF and netlist equal to route-49b,6.9,0.0,19.9,0,0,21202,112179
+signoff-49s,2026-12-21,6669ad2 (release 1.1),48,"release run: whole sign-off, recorded (SIGNOFF PASS, lock judged); the project's clock report fails insertion 437.9 ps at SS and passes skew 72.8/59.2 ps",36.2,0.0,16.3,0,0,21202,112179

@@ -1,16 +1,16 @@
 name,figure,value
 sncp,bench_egress_latency_cycles,7
 sncp,bench_words_per_kcycle,1000
-sncp,cell_area_um2,21525.5
+sncp,cell_area_um2,21202.5
 sncp,core_area_um2,72779.6
 sncp,die_area_um2,75162.8
 sncp,excepted_endpoints,202
 sncp,exceptions,14
-sncp,hold_slack_ns,0.019502
+sncp,hold_slack_ns,0.016315
 sncp,max_delays_ns,0.941
 sncp,period_ns,0.941
-sncp,power_mw,115.901
-sncp,setup_slack_ns,0.018865
-sncp,synth_cells,112177
-sncp,timed_endpoints,101306
-sncp,wire_length_um,1.89635e+06
+sncp,power_mw,113.466
+sncp,setup_slack_ns,0.03616
+sncp,synth_cells,112179
+sncp,timed_endpoints,101426
+sncp,wire_length_um,1.63896e+06

@@ -11,53 +11,55 @@ selected stream one word a cycle. The design is one flat hard block in ASAP7 at
 
 ![Floorplan of the final layout](runs/floorplan.png)
 
-The picture shows the final layout of route-48r: the eight banks across the middle and
-the two context SRAMs at the west end (pale boxes with their names), the working ingress
-(green), the protect ingress (yellow), the comparator and arbiter (cyan), the selector
-(magenta), the bank controllers (red), the register file and port (dark green) and the
-clock trunk with its regional gates (blue).
+The picture shows the final layout of route-49s, the release layout of 1.1: the eight
+banks across the middle and the two context SRAMs at the west end (pale boxes with their
+names), the working ingress (green), the protect ingress (yellow), the comparator and
+arbiter (cyan), the selector (magenta), the bank controllers (red), the register file and
+port (dark green) and the clock trunk with its regional gates (blue).
 
-The block is **not signed off**. The closing layout, route-48r, was built and signed
-by one `make signoff` from a clean checkout of commit 8db96e5. Its sign-off run,
-signoff-48r, ended **SIGNOFF PASS** in both modes at SS, TT and FF. The project's own
-clock report on the same routed database fails, because the `clk_core` tree misses the
-specification's insertion (483.5 ps at SS against 350) and skew (92.6 ps at SS and
-85.4 ps at FF against 80). Every other target is met. Both misses stand in
-`signoff/pending` with their best figures and causes, after the attempts that
-runs/ records.
+The block is **not signed off**. The release layout, route-49s, was built and signed by
+one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 6669ad2, with
+the locked limits beside it. Its sign-off run, signoff-49s, ended **SIGNOFF PASS** in
+both modes at SS, TT and FF, the lock check included. The project's own clock report on
+the same routed database fails one figure: the `clk_core` insertion, 437.9 ps at SS
+against the specification's 350. Skew now meets its limit (72.8 ps at SS and 59.2 ps at
+FF against 80), and every other target is met. The insertion miss stands in
+`signoff/pending` with its cause, after three attempts at that cause that runs/ records.
 
 ## Targets and results
 
-Every figure comes from signoff-48r, the whole sign-off run (`make signoff`) from a
-clean checkout of commit 8db96e5, on the layout route-48r that the same run built, unless
-the last column names another run. runs/runs.csv lists every run, and runs/signoff-48r.txt
+Every figure comes from signoff-49s, the whole sign-off run (`make signoff`) from a clean
+checkout of commit 6669ad2, on the layout route-49s that the same run built, unless the
+last column names another run. runs/runs.csv lists every run, and runs/signoff-49s.txt
 holds excerpts of its reports.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS | signoff-48r |
-| Throughput | 1,000 words per 1,000 cycles on each stream and at egress | 1,000 | bench `workload`, signoff-48r |
-| Egress latency | at most 8 cycles | 7 | bench `workload`, signoff-48r |
-| Testbench | every run passes, on the RTL and the netlists | 17 of 17 items; gate-level runs 24 of 24 | signoff-48r |
-| Coverage | lines and branches | 100% of lines, 99.9% of branches | signoff-48r |
-| Mutants | caught by the bench | 27 of 30 (90.0%), 19 of 20 in control logic (95.0%) | signoff-48r |
-| Equivalence | final netlist equal to the RTL | pass, with `scan_en` at 0 | signoff-48r |
-| Cells | about 48,000 planned | 112,177 from synthesis at NUM_ODU = 48 (the size check allows 144,000 against the 96,000 that the specification plans; the specification explains the count by unit) | signoff-48r |
-| Setup, 941 ps, 5% OCV, 28 ps | slack of at least 0 in both modes at SS, TT and FF | +18.9 ps (`func`, SS, `eg_req_slot[2]`); every mode and corner met | signoff-48r |
-| Hold, 8 ps | slack of at least 0 in both modes at SS, TT and FF | +19.5 ps (FF, both modes) | signoff-48r |
-| Slew, capacitance, fanout | Liberty's limits | every pin within them, both modes, SS, TT and FF | signoff-48r |
-| `clk_core` insertion | at most 350 ps | **483.5 ps at SS**, 335.0 ps at FF (best layout, route-48k: 434.3 and 300.5 ps) | clock report, signoff-48r |
-| `clk_core` skew | at most 80 ps | **92.6 ps at SS, 85.4 ps at FF** (route-48k: 89.5 and 68.9 ps) | clock report, signoff-48r |
-| Gate window, twelve regional gates | at most 25 ps | 21.1 ps at SS, 18.2 ps at FF | clock report, signoff-48r |
-| SRAM clock lead at FF | at least 30 ps | 31.1 to 55.1 ps (estimate, typical SRAM views) | clock report, signoff-48r |
-| Gated `clk_core` flops | at least 85% | 88.8% | clock report, signoff-48r |
-| SLVT cells | at most 35% | 10.1% | clock report, signoff-48r |
-| Routing | signals on M1 to M7, DRC and LVS clean | no routing violation, DRC and LVS pass | signoff-48r |
-| Static IR drop | at most 3% per rail, 4 mW a bank and 1.5 mW a context SRAM | 1.83% `VDD`, 1.92% `VSS` at 116 mW (estimate, SRAM power assumed) | signoff-48r |
-| Outline | 53% at the floorplan, about 1.4:1 | core 227.7 x 319.7 um (1.40:1), die 75,163 um2, 54.2% at the floorplan, 61.6% after routing | route-48r |
-| Scan | shift through every chain | 16 chains, 24,030 flops, shift passes through every chain | scan shift, signoff-48r |
-| Reset | no control output unknown after reset | passes on the RTL and the final netlist | X check, signoff-48r |
-| Hand-off views | every view builds and reads back | `make handoff`: HANDOFF CHECK PASS | route-48r |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, lock judged | signoff-49s |
+| Throughput | 1,000 words per 1,000 cycles on each stream and at egress | 1,000 | bench `workload`, signoff-49s |
+| Egress latency | at most 8 cycles | 7 | bench `workload`, signoff-49s |
+| Testbench | every run passes, on the RTL and the netlists | 17 of 17 items; gate-level runs 24 of 24 | signoff-49s |
+| Coverage | lines and branches | 100% of lines, 99.9% of branches | signoff-49s |
+| Mutants | caught by the bench | 27 of 30 (90.0%), 19 of 20 in control logic (95.0%) | signoff-49s |
+| Equivalence | final netlist equal to the RTL | pass, with `scan_en` at 0 | signoff-49s |
+| Cells | about 48,000 planned | 112,179 from synthesis at NUM_ODU = 48 (the size check allows 144,000 against the 96,000 that the specification plans; the specification explains the count by unit) | signoff-49s |
+| Setup, 941 ps, 5% OCV, 28 ps | slack of at least 0 in both modes at SS, TT and FF | +36.2 ps (`func`, SS, `u_sel.load_in_high[0]` to `u_ingress_w.load_n[4]`); every mode and corner met | signoff-49s |
+| Hold, 8 ps | slack of at least 0 in both modes at SS, TT and FF | +16.3 ps (`shift`, FF); +17.5 ps in `func` | signoff-49s |
+| Slew, capacitance, fanout | Liberty's limits | every pin within them, both modes, SS, TT and FF | signoff-49s |
+| `clk_core` insertion | at most 350 ps | **437.9 ps at SS**, 297.2 ps at FF | clock report, signoff-49s |
+| `clk_core` skew | at most 80 ps | 72.8 ps at SS, 59.2 ps at FF | clock report, signoff-49s |
+| Gate window, twelve regional gates | at most 25 ps | 17.2 ps at SS, 16.4 ps at FF | clock report, signoff-49s |
+| SRAM clock lead | at least 20 ps at FF (the specification's derivation) | 22.1 to 40.5 ps (estimate, typical SRAM views) | clock report, signoff-49s |
+| Gated `clk_core` flops | at least 85% | 88.6% | clock report, signoff-49s |
+| SLVT cells | at most 35% | 10.8% | clock report, signoff-49s |
+| Gate domains | every sink within 100 um of its gate | **56 of 142 gates have a sink further away** (up to 303 um) | gate spread report, route-49s |
+| Routing | signals on M1 to M7, DRC and LVS clean | no routing violation, DRC and LVS pass | signoff-49s |
+| Static IR drop | at most 3% per rail, 4 mW a bank and 1.5 mW a context SRAM | 1.84% `VDD`, 1.93% `VSS` at 113 mW (estimate, SRAM power assumed) | signoff-49s |
+| Outline | 53% at the floorplan, about 1.4:1 | core 227.7 x 319.7 um (1.40:1), die 75,163 um2, 54.2% at the floorplan, 61.5% after routing | route-49s |
+| Pin registers | beside their pins (12 um east, 20 um elsewhere) | all 503 within their limits | floorplan check, signoff-49s |
+| Scan | shift through every chain | 16 chains, 24,060 flops, shift passes through every chain | scan shift, signoff-49s |
+| Reset | no control output unknown after reset | passes on the RTL and the final netlist | X check, signoff-49s |
+| Hand-off views | every view builds and reads back | `make handoff` with signoff-49s's extraction: HANDOFF CHECK PASS | route-49s |
 
 The SRAMs have typical views only, so every figure at their pins rests on those views,
 derated by 10% at every corner.
@@ -67,61 +69,63 @@ derated by 10% at every corner.
 Closed: the specification, interface, integration notes and review table (doc/), the
 Murphi models, the RTL at full size, the testbench with its reference model, the bench of
 the model cases and the gate activity run (`make gates`), the constraints of both modes,
-synthesis, floorplan, pins and pin registers, power grid, scan, placement, the clock
-trunk and trees, routing, the ECO stage and the GDS (`make final`), the hand-off views
-and their read-back check (`make handoff`), and every sign-off check and project check
-but the clock report's two figures. CI runs the sign-off of sources, bench, coverage and
-mutants, the layout through placement, equivalence, early sign-off and the floorplan
-check.
+synthesis, floorplan, pins and every port's register beside its pin, power grid, scan,
+placement, the clock trunk and trees, routing, the ECO stage and the GDS (`make final`),
+the hand-off views and their read-back check (`make handoff`), and every sign-off check
+and project check but the clock report's insertion and the gate domains that cause it.
+CI runs the sign-off of sources, bench, coverage and mutants, the layout through
+placement, equivalence, early sign-off and the floorplan check.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- `clk_core` insertion and skew miss at SS (and skew at FF). The trunk reaches the gates
-  at 194 to 215 ps at SS, within the 25 ps window, but the trees below the ingress gates
-  take up to 226 ps, since those units' flops spread over the core, and the balancing
-  delay cells hold every other tree back to them. In route-48r the latest flops are the
-  protect ingress unit's position counts, which the placer pulls into the east strip
-  towards the selector that reads them. Three attempts (a planned trunk, a non-default
-  rule, a three-stage trunk with gates in channels and gate copies) brought insertion
-  from 483 to 434 ps on route-48k, and a floorplan with a clock channel down the middle
-  was rejected on review.
-- The pin registers that their pin reaches through a gate are placed with the rest:
-  `w_valid`'s register stands 140 um from its pin. Timing and slew are met.
-- Four mutants survive (27 of 30 and 19 of 20 are caught). One changes only when the
-  protect ingress clock runs, which the gate activity bench does catch, and one is a
-  context word bit that the RTL writes but no longer reads.
-- One coverage exclusion covers reachable code (a saturation after 256 realignments),
-  and boundary powers 3 and 5 are accepted but not simulated.
-- CI took 1,197 s at commit b6eb83a, 3 s inside the 20-minute aim, and 1,205 s and
-  1,351 s on a more heavily loaded machine.
+- `clk_core` insertion misses at SS (437.9 ps against 350). The trunk reaches the gates at
+  188.8 to 206.0 ps at SS, within the 25 ps window, but the trees below the comparator
+  and arbiter gate and the two ingress gates take six or seven levels, because those
+  units' flops lie over the whole core, and the balancing delay cells hold every other
+  tree back to them. The units read each other's per-ODU state whole (the selector's copy
+  guard, the ingress units' window check, the arbiter's roles and the register file's
+  rows), so the placer spreads each unit towards its readers. Three attempts at that
+  cause (the reader load chosen in the ingress units, every pin register held at its
+  pin, placement areas for the ingress units) are recorded in runs/cts-49.rst, and a
+  floorplan along the data flow was rejected on review. The next step is to narrow those
+  reads to one ODU a cycle.
+- The floorplan check's gate domain item is open for the same reason: 9 of 142 gates
+  have sinks over more than 200 um on the placed design.
+- Three mutants survive that no test can reach (27 of 30 and 19 of 20 are caught): one
+  changes only when the protect ingress clock runs, which the gate activity bench does
+  catch, one is a context word bit that the RTL writes but no longer reads, and one
+  aliases an ODU number that the register file never lets the slot map name. A fourth
+  changes only the seeding visit's reading of a pair at exactly 49 words.
+- One coverage exclusion covers reachable code (a saturation after 256 realignments).
+- CI of the last landing took 1,293 s, over the 20-minute aim; the test command took
+  979 s from a clean clone at commit 64da943.
 - Capture mode is neither constrained nor timed, and no test pattern beyond the shift
   check exists. The SRAMs have typical views and no layout, so every figure at their pins
   is an estimate and the GDS holds them as empty cells.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its design files (RTL, constraints, flow,
-tools and sign-off configuration) are those of commit 8db96e5, from which route-48r and
-signoff-48r were built, and every figure above comes from that run. Later commits up to
-the tag change only the documents, the records in runs/, the pending list and the
-generator of the specification's clock tables.
+Tags are not carried with the branch, so each release is named by its commit as well.
+
+| Release | Tag | Commit | Layout and sign-off run | Clock report |
+|---|---|---|---|---|
+| 1.1 | `v1.1` | 6669ad2 | route-49s, signoff-49s: SIGNOFF PASS, lock judged | insertion 437.9 ps at SS (fails), skew 72.8 and 59.2 ps (passes) |
+| 1.0 | `v1.0` | 98413fa | route-48r, signoff-48r and the release run signoff-48s: SIGNOFF PASS | insertion 483.5 ps and skew 92.6 and 85.4 ps (fail) |
+
+Release 1.1 moves the reader load's choice of ODU into the ingress units, holds every
+port's register beside its pin, sizes the SRAM clock lead from what the macros need,
+measures each clock gate's domain, protects functional setup in the ECO stage's shift
+round, and adds the bench runs for twin ODUs and boundary powers 3 and 5. Its release run
+is `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 6669ad2, which
+renewed runs/signoff.csv. Later commits change only the documents, the records in runs/
+and the pending list.
 
 It hands over the RTL, the constraints of both modes, the scripts that rebuild the layout
 from a clean checkout, and the views that `make handoff` builds from it: GDS, LEF
 abstract, Liberty at SS, TT and FF, the final netlist, SPEF of each corner and the
-stand-alone SDC of each mode and corner (doc/integration.rst). The read-back check of
-those views passed on route-48r.
-
-It is released **not signed off**. The `clk_core` insertion (483.5 ps at SS against
-350) and skew (92.6 ps at SS and 85.4 ps at FF against 80) stay listed as misses, caused
-by trees of up to 226 ps below the ingress gates, whose flops spread over the core. The
-chip must balance its tree to the insertion of the Liberty models.
-
-The release run, signoff-48s, is `make signoff` from a clean checkout of the tagged
-commit. It rebuilt the layout of route-48r exactly and ended SIGNOFF PASS, its record
-check finding every figure equal to runs/signoff.csv. Every figure of the table above is
-the same in both runs, and the project's clock report fails insertion and skew in both
-(runs/signoff-48s.txt).
+stand-alone SDC of each mode and corner (doc/integration.rst). It is released **not
+signed off**, with the insertion miss above, and the chip must balance its tree to the
+insertion of the Liberty models.
 
 ## Layout of the repository
 
@@ -156,14 +160,18 @@ committed files.
     make signoff        # GDS, the whole sign-off run, then the project's checks on the layout
     make handoff        # hand-off views into build/handoff, then their read-back check
     make floorplan-picture   # the picture above, from the final layout
+    make gate-spread    # each clock gate's sinks on the placed design: box and farthest sink
 
 `make signoff` runs `signoff run signoff/sncp.toml` (every check, both modes, SS, TT and
 FF), then the project's own checks on the routed database: the clock report at SS and FF
 with sign-off's extraction (gate arrivals and window, insertion, skew, SRAM clock lead,
 gated share, SLVT share, utilization), the reset X check on the RTL and the final
-netlist, the scan shift simulation through all 16 chains and the floorplan check. It
+netlist, the scan shift simulation through all 16 chains, the floorplan check and the
+gate spread report of the routed layout. It
 fails if any of them fails. `make signoff SIGNOFF_ARGS=--record` also renews
-runs/signoff.csv, against which the record check compares later runs. On this machine (15 cores) the flow takes about 21 minutes from an empty `build/` and the sign-off run 2 h 44 min, most of it in the audit of the timing exceptions.
+runs/signoff.csv, against which the record check compares later runs. On this machine (15 cores)
+the whole command took 2 h 7 min from an empty `build/` for signoff-49s, 1 h 56 min of it in
+the sign-off run and most of that in the audit of the timing exceptions.
 
 The test command, which `.ci/run` runs:
 
@@ -174,5 +182,5 @@ the layout through detailed placement (which stops on an unconstrained endpoint,
 constraint that matches nothing, an illegal macro, an unconnected supply or a placement
 that will not route), equivalence of the placed netlist with the RTL, `signoff run --early`
 on the placed layout, and the floorplan check with its failing case, with independent
-parts side by side. It took 1,197 s from a clean clone with an empty HOME at commit b6eb83a, with two other
-timing runs beside it.
+parts side by side. It took 979 s from a clean clone with an empty HOME at commit 64da943,
+with the locked limits beside the clone. CI of the last landing took 1,293 s.
