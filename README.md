@@ -98,7 +98,7 @@ Open, each with its figure and cause in `signoff/pending`:
   changes only the seeding visit's reading of a pair at exactly 49 words.
 - One coverage exclusion covers reachable code (a saturation after 256 realignments).
 - CI of the last landing took 1,293 s, over the 20-minute aim; the test command took
-  979 s from a clean clone at commit 64da943.
+  1,017 s from a clean clone at commit 834f294.
 - Capture mode is neither constrained nor timed, and no test pattern beyond the shift
   check exists. The SRAMs have typical views and no layout, so every figure at their pins
   is an estimate and the GDS holds them as empty cells.
@@ -182,5 +182,5 @@ the layout through detailed placement (which stops on an unconstrained endpoint,
 constraint that matches nothing, an illegal macro, an unconnected supply or a placement
 that will not route), equivalence of the placed netlist with the RTL, `signoff run --early`
 on the placed layout, and the floorplan check with its failing case, with independent
-parts side by side. It took 979 s from a clean clone with an empty HOME at commit 64da943,
+parts side by side. It took 1,017 s from a clean clone with an empty HOME at commit 834f294,
 with the locked limits beside the clone. CI of the last landing took 1,293 s.
