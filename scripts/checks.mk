@@ -51,7 +51,7 @@ clock_corner = CLOCK_REPORT_CORNER=$(1) CLOCK_REPORT_ROLE=$(2) CLOCK_REPORT_SPEF
   CLOCK_REPORT_LIBS='$(4)' CLOCK_REPORT_STRUCTURE=$(5) CLOCK_REPORT_LIMITS='$(6)' CLOCK_REPORT_GATES='$(7)' \
   CLOCK_REPORT_LAYOUT='$(CLOCK_LAYOUT)' CLOCK_REPORT_LEFS='$(CLOCK_LEFS)' CLOCK_REPORT_SDC='$(CLOCK_SDC)' \
   $(call pnr_script,scripts/clock_report.tcl,$(8)); code=$$?; \
-  grep -E '^(FIGURE|CLOCK REPORT|clk_core|parasitics)' $(8); \
+  grep -E '^(FIGURE|CLOCK REPORT|clk_core|parasitics|tree)' $(8); \
   [ $$code -eq 0 ] && grep -q '^CLOCK REPORT PASS' $(8)
 
 .PHONY: clock-report xcheck scan-shift checks-selftest

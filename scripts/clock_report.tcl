@@ -219,6 +219,60 @@ proc report {} {
       }
     }
   }
+  # Trees below the gates
+  # The latest sink of each gate is followed back to its gate: its levels are the buffers
+  # and the delay cells that balancing added, and its delay runs from the gate's output.
+  # The budget allows three buffer levels and 105 ps at SS. Row gates share one line.
+  set trees {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set start [arrival [get_pins -of_objects [cell_of $inst] -filter "name == GCLK"]]
+    set latest {-1e9 0 0}
+    set sinks 0
+    set front [list [list [[$inst findITerm GCLK] getNet] 0 0]]
+    while {[llength $front]} {
+      lassign [lindex $front end] net buffers delays
+      set front [lrange $front 0 end-1]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          set step [expr {[string match HB* $master] ? {0 1} : {1 0}}]
+          foreach out [$load getITerms] {
+            if {[$out getIoType] ne "OUTPUT"} continue
+            lappend front [list [$out getNet] [expr {$buffers + [lindex $step 0]}] [expr {$delays + [lindex $step 1]}]]
+          }
+        } elseif {![string match ICG* $master]} {
+          set pin [get_pins [exact [string map {\\ ""} "[$load getName]/[[$iterm getMTerm] getName]"]]]
+          set time [expr {[arrival $pin] - $start}]
+          if {$time > [lindex $latest 0]} { set latest [list $time $buffers $delays] }
+          incr sinks
+        }
+      }
+    }
+    if {$sinks > 0} { lappend trees [list [string map {\\ ""} [$inst getName]] $sinks {*}$latest] }
+  }
+  if {[llength $trees] == 0} { error "no clock gate drives a sink" }
+  set others {}
+  foreach tree [lsort -real -decreasing -index 2 $trees] {
+    lassign $tree name sinks delay buffers delays
+    if {[regexp {^u_clocks[./]u_gate_} $name]} {
+      puts [format "tree %-38s sinks %5d  latest %6.1f ps after %d buffers and %d delay cells" \
+        $name $sinks $delay $buffers $delays]
+    } else {
+      lappend others $tree
+    }
+  }
+  if {[llength $others]} {
+    lassign [lindex $others 0] name sinks delay
+    set deepest [tcl::mathfunc::max {*}[lmap tree $others { lindex $tree 3 }]]
+    puts [format "tree %d other gates: latest %.1f ps (%s), up to %d buffers" [llength $others] $delay $name $deepest]
+  }
+  figure tree_buffers_max [tcl::mathfunc::max {*}[lmap tree $trees { lindex $tree 3 }]] ""
+  figure tree_latest_${corner}_ps [tcl::mathfunc::max {*}[lmap tree $trees { lindex $tree 2 }]] ""
+
   set flops {}
   foreach cell [all_registers -clock $clock -edge_triggered -cells] {
     if {![dict exists $macros [get_full_name $cell]]} { lappend flops [get_full_name $cell] }
