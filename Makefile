@@ -26,7 +26,7 @@ LAYOUT_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins
 include flow/dont_use.mk
 
 
-.PHONY: all test synth floorplan place cts grt route eco final cts-clock-report congestion picture routed-picture floorplan-picture model bench gates check gate-spread check-fails early eqcheck ci signoff handoff handoff-check handoff-check-fails clean FORCE
+.PHONY: all test synth floorplan place cts grt route eco final cts-clock-report congestion picture routed-picture floorplan-picture model bench gates check gate-spread check-fails early eqcheck unit-links ci signoff handoff handoff-check handoff-check-fails clean FORCE
 
 all: synth place picture check early eqcheck
 
@@ -182,6 +182,16 @@ eqcheck: $(PLACED).def
 	sed 's|LIBERTY_FILES|$(subst $(eval) ,$(comma) ,$(strip $(EQUIV_LIBS)))|' tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
 	($(call prove,$(EQUIV_DIR))) || { tail -30 $(EQUIV_DIR)/eqcheck.log; exit 1; }
 	tail -1 $(EQUIV_DIR)/eqcheck.log
+
+# Source bits that reach another unit through combinational cells alone, counted on the
+# synthesized netlist and held to scripts/unit_links.limits. UNIT_LINKS_ARGS=--group-banks
+# counts the bank controllers as one unit.
+UNIT_LINKS_NETLIST ?= $(SYNTH_DIR)/sncp.v
+unit-links:
+	@mkdir -p build
+	@python3 scripts/unit_links.py --netlist $(UNIT_LINKS_NETLIST) --limits scripts/unit_links.limits \
+	  --liberty $(call handoff_setting,WC_NLDM_LIB_FILES) $(abspath $(MACRO_LIBS)) $(UNIT_LINKS_ARGS) \
+	  > build/unit_links.rst; status=$$?; cat build/unit_links.rst; exit $$status
 
 # Models, testbench and sign-off
 model:

@@ -161,6 +161,7 @@ committed files.
     make handoff        # hand-off views into build/handoff, then their read-back check
     make floorplan-picture   # the picture above, from the final layout
     make gate-spread    # each clock gate's sinks on the placed design: box and farthest sink
+    make unit-links     # bits between units in the synthesized netlist, against their limits
 
 `make signoff` runs `signoff run signoff/sncp.toml` (every check, both modes, SS, TT and
 FF), then the project's own checks on the routed database: the clock report at SS and FF
