@@ -387,8 +387,10 @@ A request is answered empty, with zero data, when:
 4. the reader is falling back behind a later copy and holds for a round of the ODU's
    requests;
 5. the reader is loaded for that ODU in the cycle of the request;
-6. the selected copy, or either copy while a switch is pending, did not send the word
-   that the request would carry at least two cycles before the request;
+6. the selected copy, or either copy while a switch is pending, had not sent the word
+   that the request would carry three or more cycles before the request (a word on the
+   west pins in cycle ``c`` counts for a request on the east pins in cycle ``c + 3`` or
+   later);
 7. an earlier request of the same calendar round was answered empty by case 6, or the
    reader was loaded after the request for the previous slot of the ODU.
 

@@ -72,6 +72,30 @@ the synchronous core reset (see `Core reset alone`_). Units do not build clocks.
 registers, gate enables, reset synchronizers and copies, and the calendar spacing
 counters run on ``clk``.
 
+Signals between units
+---------------------
+
+No unit reads another unit's per-ODU state whole. Where a unit needs the state of one
+ODU, it sends the ODU's number (or the slot's) to the unit that keeps the state, which
+selects it and registers the answer there, or it keeps a copy written from the owner's
+registered updates. Each exchange is described with the unit that answers it below, and
+each gives the reader the same value in the same cycle as the whole read did, so no
+decision moves. A whole read pulls the owner's flops towards every reader, which spreads
+a unit over the core and lengthens the tree below its gate (see `Gating`_).
+
+``scripts/unit_links.py`` holds the design to this. On the synthesized netlist it counts,
+for each ordered pair of units, the flop and SRAM output bits of the first unit that reach
+a flop, clock gate or SRAM of the second through logic alone. The limit is 160 bits for
+every pair among the two ingress units, the comparator, the arbiter, the selector and the
+register file (``scripts/unit_links.limits``). A whole read of one bit of every ODU is
+already 48 bits at ``NUM_ODU`` 48 and 80 at 80, and release 1.1 sent up to 1,728 bits
+between two units. The widest exchange now, the context pipeline's response bundle from
+an ingress unit to the comparator, is 152 bits and does not grow with ``NUM_ODU``. Pairs
+with the clock unit have no limit, because a gate request is a reduction over many flops
+of its unit that crosses as one wire. The counts before and after are in the run record
+"Signals between units".
+
+
 Ingress
 -------
 
@@ -87,6 +111,122 @@ edge. Two words of one ODU in consecutive cycles are handled by a bypass in I2.
 A word is refused in P0 if it breaks the calendar rule, names a slot of 80 or more, or
 arrives while the core is not ready. The first two cases are counted. Words of unmapped
 slots or disabled ODUs pass P0 and are dropped in I1, counted apart.
+
+State of other units
+~~~~~~~~~~~~~~~~~~~~
+
+The write decision in I2 needs per-ODU state that other units keep: the other ingress
+unit's position of the ODU for the live window and the ahead test, the arbiter's role,
+pending switch, new side, boundary and passed flag, and the comparator's permit. Each is
+read for the word's own ODU only. In I1 the unit sends the ODU number from its I1
+register (``query_odu``) to the other ingress unit, the comparator and the arbiter. Each
+of them selects its own per-ODU flops for that ODU and registers the result at the edge
+that ends I1, the edge that also loads the unit's I2 registers. I2 uses these answer
+registers where it used its own I2 copies before, so every decision is taken on the
+same flop values in the same cycle. Only 8 bits go out and 42 come back per word,
+instead of every ODU's state every cycle, and each source keeps its state beside its
+own gate.
+
+The answer registers run on ``clk``. The source's gate may be closed while a word is in
+I1, since the comparator and arbiter gate follows the visits and the other ingress gate
+follows the other stream. An answer changes at every edge, which is safe because a word
+always leaves I1 and I2 on consecutive edges (its own gate requests cover both). The
+assertion ``a_word_answered`` checks that, and a number of 48 or more selects nothing,
+as the one-hot view did.
+
+The comparator's excess and latest-word flops follow every word taken in I1. They used
+to get a one-hot vector of 48 bits from each unit. Now they get ``query_valid`` and
+``query_odu``, both I1 registers, and the comparator decodes them with its own
+``cfg_odu_enable`` in the same cycle, which gives the same vector. ``i1_hot`` is loaded
+from the decode of the same lookup as ``i1_odu``, so the two never differ.
+
+Where the old I2 register held a function of a remote and a local value, the local
+operand is registered into I2 and the function is computed there: the other side's next
+ring index at the word's rank, the ahead test on the word counts (with the same-cycle
+seed flag), and the boundary test ``signed8(mfas - B) >= 0`` on the marker's MFAS from
+``i2_data``. This puts a 7-bit compare and a ring increment ahead of the window check,
+and an 8-bit subtraction ahead of the boundary test, on I2 paths that start at the
+sources' answer registers.
+
+.. list-table:: Exchange ports of an ingress unit (W shown, P mirrored)
+   :header-rows: 1
+   :widths: 26 8 8 28 30
+
+   * - Port
+     - Bits
+     - Dir
+     - Source or sink
+     - Taken
+   * - ``query_valid``
+     - 1
+     - out
+     - I1 register ``i1_valid``
+     - by the comparator in I1
+   * - ``query_odu``
+     - 7
+     - out
+     - I1 register ``i1_odu``
+     - by the sources at the edge that ends I1
+   * - ``other_r``, ``other_last_p``, ``other_n``
+     - 6, 7, 16
+     - in
+     - other unit's ``answer_*``
+     - in I2
+   * - ``other_odu``
+     - 7
+     - in
+     - other unit's ``query_odu``
+     - at the edge that ends the other unit's I1
+   * - ``answer_r``, ``answer_last_p``, ``answer_n``
+     - 6, 7, 16
+     - out
+     - own ``r``, ``last_p`` and ``n`` of ``other_odu``, on ``clk``
+     - by the other unit in its I2
+   * - ``permit``
+     - 1
+     - in
+     - comparator ``w_word_permit``
+     - in I2
+   * - ``arb_word_role``, ``arb_word_pending``, ``arb_word_new_sel``, ``arb_word_passed``
+     - 1 each
+     - in
+     - arbiter ``w_word_*``
+     - in I2
+   * - ``arb_word_boundary``
+     - 8
+     - in
+     - arbiter ``w_word_boundary``
+     - in I2
+   * - ``arb_start_valid``, ``arb_start_odu``
+     - 1, 7
+     - in
+     - arbiter S3 registers
+     - in the cycle before the write-back edge that starts a switch
+
+The unit keeps its own passed flag per ODU from the marker that passes the boundary,
+because the arbiter hears of it some cycles later. The flag used to be cleared at every
+gated edge at which the arbiter showed the ODU not pending or passed by this side, which
+needed both of the arbiter's 48-bit vectors. Now it is cleared only when a switch of the
+ODU starts. The arbiter sends the start from its S3 registers in the cycle before the
+write-back edge that sets ``pending``. The unit clears the flag on that edge if its gate
+is open. Otherwise it holds the start on ``clk`` and masks the flag in the I1 view until
+its next gated edge. Starts are write-backs of different visits, at least four cycles
+apart, and the hold asks for the gate, so one hold register is enough (assertion
+``a_start_overrun``).
+
+The decisions stay the same. The flag is read only through ``passed_known``, and that
+matters only when the word's answer shows the switch pending and not yet passed by this
+side. With the arbiter's passed flag set, the boundary test is off and the arbiter's
+role already names the new side. In that state the arbiter has not changed the ODU's
+pending or passed flag since the start. The old rule cleared a flag within two edges of
+the arbiter showing the ODU not pending or passed, and the next start is a later
+visit's write-back, so the old flag there is set exactly when a marker of this side has
+passed the boundary since the start. The new flag is cleared at the start and set by
+the same markers. No marker sets it on the start edge itself, because its answer showed
+the ODU not yet pending (assertion ``a_start_unpassed``). Between switches the new flag
+can stay set where the old one was cleared, and that value is never used. A disabled
+ODU's flag is cleared as before, and the gate is asked for while one is set. The gate
+no longer opens only to clear a stale flag.
 
 Context pipeline and SRAM
 -------------------------
@@ -161,6 +301,39 @@ sides' context words through free slots of their pipelines and samples both side
 positions in the same cycle, so the snapshot is coherent. It then seeds a copy where
 needed, computes the delay, and writes its flags back by merge operations. Each visit
 ends with a one-cycle bundle to the arbiter, which processes that ODU at once.
+
+The visit also needs the egress reader of its ODU. The comparator sends its ODU index
+and its ISSUE state to the selector, which selects that reader and registers it in every
+ISSUE cycle, on the ungated clock and with the same reset as the comparator. The
+comparator gate is open at the end of every ISSUE cycle, so these registers load at the
+edges at which the comparator's own visit registers loaded before, and the visit sees
+the same values in the same cycles. The delay status of the register file needs one
+reader's valid bit, which the selector selects by the status ODU without a register.
+
+.. list-table:: Reader of the visited ODU
+   :header-rows: 1
+   :widths: 24 30 8 38
+
+   * - Signal
+     - From, to
+     - Width
+     - Timing
+   * - ``rd_odu``, ``rd_take``
+     - comparator to selector
+     - 7, 1
+     - ODU index and ISSUE state, every cycle
+   * - ``cmp_rd_n``, ``cmp_rd_valid``, ``cmp_rd_stall``
+     - selector to comparator
+     - 16, 1, 1
+     - ``Nr``, valid bit and stall flag, loaded at the end of each ISSUE cycle
+   * - ``stat_odu``
+     - register file to selector and comparator
+     - 7
+     - ODU of the status access
+   * - ``stat_rd_valid``
+     - selector to comparator
+     - 1
+     - that ODU's reader valid bit, in the same cycle
 
 With both copies seeded, the delay is ``d = N_W - N_P`` (signed, 16 bits) in ODU words.
 The lead copy is protect when ``d < 0``. It is hitless while both copies are aligned and
@@ -338,6 +511,49 @@ Arbiter
 The arbiter keeps the protection state of each ODU and is described under
 `Protection switching`_.
 
+It answers each ingress unit for the ODU of that unit's word in I1, as described under
+`State of other units`_, with one set of answer registers per unit on ``clk``. The
+comparator answers the same way with the lead side's permit. A switch start is sent as
+one event, since the visit pipeline writes one ODU back at a time and both units clear
+their flag for it.
+
+.. list-table:: Exchange ports of the arbiter and the comparator
+   :header-rows: 1
+   :widths: 34 8 8 50
+
+   * - Port
+     - Bits
+     - Dir
+     - Meaning
+   * - ``w_query_odu``, ``p_query_odu``
+     - 7 each
+     - in
+     - ODU of each unit's word in I1
+   * - ``w_query_valid``, ``p_query_valid``
+     - 1 each
+     - in
+     - comparator, a word in I1, decoded into the words taken per ODU
+   * - ``w_word_role``, ``p_word_role``
+     - 1 each
+     - out
+     - role of the queried ODU on that side, registered on ``clk``
+   * - ``w_word_pending``, ``w_word_new_sel``, ``w_word_passed`` and the ``p_`` set
+     - 1 each
+     - out
+     - pending switch, new side and that side's passed flag, registered on ``clk``
+   * - ``w_word_boundary``, ``p_word_boundary``
+     - 8 each
+     - out
+     - boundary MFAS ``B``, registered on ``clk``
+   * - ``start_valid``, ``start_odu``
+     - 1, 7
+     - out
+     - S3 of a visit that starts a hitless switch of ``start_odu``
+   * - ``w_word_permit``, ``p_word_permit``
+     - 1 each
+     - out
+     - comparator, the lead side's permit of the queried ODU, registered on ``clk``
+
 Bank controller
 ---------------
 
@@ -367,11 +583,254 @@ register file with a four-phase handshake. The register file runs on the ungated
 clock, and its rows sit behind clock gates of their own that open for a write to that
 row. An access goes through decode, lookup, check and execute, one cycle each. The
 slot's old entry is read in decode. Lookup then samples both busy checks of a
-``SLOT_MAP`` write (the slot's old ODU and the new one enabled) and the per-ODU words,
-``ODU_STATUS[31:16]`` included, so check only combines registered flags. A write
+``SLOT_MAP`` write (the slot's old ODU and the new one enabled) and the ``ODU_CFG``
+word, so check only combines registered flags. A write
 to ``ODU_CFG`` then walks the 80 slots once to compute the ODU's slot count ``k`` and the
 rank of each of its slots, in increasing slot number, before it completes. The crossing
 is described under `Register port crossing`_.
+
+Configuration reads
+~~~~~~~~~~~~~~~~~~~
+
+The rows stay in the register file, which serves the register port's reads and the
+busy checks from them. No unit sees a whole row array. A unit that needs a field of
+every slot or ODU in every cycle keeps its own copy, and a unit that needs the fields of
+the one slot or ODU it works on sends that number to the register file, which muxes the
+row there and registers it. Both forms give the reader the value it read from the
+rows before, in the same cycle, so no decision moves.
+
+Copies are written from a broadcast of the row writes. The register file sends the
+strobe, the row number and the field from its own flops, and every copy is written at
+the edge at which the register file writes its row. In reset every copy clears, as the
+rows do. A slot walk rewrites the ODU and rank of mapped slots only and leaves their
+valid bit set, so the slot broadcast carries the port writes to ``SLOT_MAP`` alone
+(an assertion checks that no walk write changes a valid bit).
+
+Each copy runs on the gated clock of its unit and holds its value unless the strobe
+names its row, so it is a sink of the unit's regional tree. A unit's gate passes edge
+``e`` only if ``gate_req`` was high in cycle ``e - 2`` (see `Gating`_), but the strobes are
+flops set at edge ``e - 1``. The register file therefore also sends the next value of
+each strobe flop (``slot_write_next``, ``odu_write_next``), and every unit that keeps a
+copy adds it to its ``gate_req``. In reset the gates are held open. Each unit asserts
+that its gate is open in every cycle in which a strobe is high (``a_slot_copy_clocked``,
+``a_odu_copy_clocked``). A clock gate of its own for each copy made deep trees, because
+the copies are read per ODU all over their unit and spread with it. On the placed
+design those trees took five to seven levels and 170 to 200 ps, and the tree balancing
+delayed every other tree up to them.
+
+.. list-table:: Row write broadcasts
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Signal
+     - Bits
+     - Meaning
+   * - ``slot_write_valid``
+     - 1
+     - a ``SLOT_MAP`` write takes effect at the next edge (the execute cycle)
+   * - ``slot_write_slot``
+     - 7
+     - slot number
+   * - ``slot_write_mapped``
+     - 1
+     - new valid bit (bit 7 of the write)
+   * - ``odu_write_valid``
+     - 1
+     - an ``ODU_CFG`` write takes effect at the next edge (the cycle after the walk)
+   * - ``odu_write_odu``
+     - 7
+     - ODU number
+   * - ``odu_write_enable``
+     - 1
+     - new enable bit (bit 0 of the write)
+   * - ``odu_write_slots``
+     - 7
+     - the ODU's slot count ``k`` that the walk counted
+   * - ``slot_write_next``
+     - 1
+     - ``slot_write_valid`` at the next edge (the check cycle), not a register
+   * - ``odu_write_next``
+     - 1
+     - ``odu_write_valid`` at the next edge (the last cycle of the walk), not a register
+
+.. list-table:: Copies
+   :header-rows: 1
+   :widths: 20 22 14 44
+
+   * - Unit
+     - Copy
+     - Clock
+     - Read
+   * - each ingress unit
+     - slot valid bits (80), ODU enables (48)
+     - ``gclk_ing_w``, ``gclk_ing_p``
+     - valid bit of the word's slot at the pin stage, which opens the gate for P0, and
+       every ODU's enable, which holds its positions in reset
+   * - comparator
+     - ODU enables (48)
+     - ``gclk_cmp``
+     - the scan, the row clears and the excess counters
+   * - arbiter
+     - ODU enables (48)
+     - ``gclk_cmp``
+     - the row clears and the gate request
+   * - selector
+     - ODU enables (48), slot counts (48 x 7)
+     - ``gclk_sel``
+     - the request hit, the reader clears, the gate request and the clears of the guard
+       input copies, and the reader's last-rank flag
+
+The slot valid bit at the pin stage cannot be a registered read. The gate request for
+the P0 edge depends on it in the pin cycle itself, and ``pin_slot`` is the earliest
+register that holds the slot number.
+
+.. list-table:: Registered reads (cycle 0 is the cycle in which the reader sends the number)
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Number sent
+     - Answer, bits
+     - Use in cycle 1
+   * - ``w_map_slot``, ``p_map_slot`` (each ingress unit's ``p0_slot``)
+     - ``*_map_odu`` 7, ``*_map_rank`` 7
+     - I1 (``i1_odu``, ``i1_rank``, and ``i1_hot`` decoded in the unit)
+   * - ``eg_map_slot`` (the selector's ``s1_slot``)
+     - ``eg_map_valid`` 1, ``eg_map_odu`` 7, ``eg_map_rank`` 7, ``eg_map_rank_before`` 7,
+       ``eg_map_rank_zero`` 1, ``eg_map_rank_after`` 7, ``eg_map_high`` 3, ``eg_map_low`` 16
+     - s2 (``s2_go`` is the registered calendar pass and ``eg_map_valid``)
+   * - ``load_high``, ``load_low`` (the selector's load select)
+     - ``load_slots`` 7
+     - the cycle in which ``load_valid`` is set
+   * - ``visit_odu`` (the comparator's ``odu_index``)
+     - ``visit_slots`` 7, ``visit_revertive`` 1, ``visit_bpow`` 4, ``visit_holdoff`` 8,
+       ``visit_wtr`` 8
+     - the comparator's ISSUE cycles and the arbiter's S1 read (``visit_valid``)
+
+The ingress and selector lookups were already registered in the reader, and the
+register now sits in the register file. The ingress I1 registers ran on the unit's
+gated clock and the register file's run on the ungated one, so they differ in cycles
+after a closed edge. Everything that reads them is qualified by ``i1_valid``, which is set
+only at an edge of the gated clock and always meets an open one next (assertion
+``a_lookup_fresh``), so in every cycle that counts both hold the row of the same slot.
+The reader load's ``load_valid`` follows the same rule, because the selector's gate
+request includes ``load_in_valid``.
+
+The reader's last-rank flag is ``rank + 1 = k`` of the slot's ODU, compared in s2 for
+every ODU as before, now against the selector's own copy of the slot counts, which the ODU
+broadcast writes with the enables (``odu_write_slots``, 7 bits). Computing the flag in the
+register file in s1 put the slot select, the ODU select of the slot counts and the compare
+in series behind the wire from the east pins, and missed setup by 82 ps on the placed
+design. Selecting the count in s2 by the registered ODU instead pulled every row's count
+towards the selector, 270 um from the rest of its row, and each row's tree grew to seven
+levels (run record "Signals between units").
+
+The visit read returns the row as of the cycle after the number was sent, and a field
+written at the same edge is taken from the write bus rather than the row, so the register
+holds what the row holds in the reader's cycle. The visit read further needs the number to
+stand still for one cycle before each use, which holds because ``odu_index`` only moves in
+SCAN, ACT and MERGE and never into ISSUE or ACT (an assertion in the comparator checks it).
+
+Each request wire now ends in a row mux and a register in the register file, and each
+answer leaves a register there. The answers enter the reader's stage logic (the ODU decode
+and position mux in I1, the reader selects in s2) after a wire from the register file,
+where the rows used to reach the reader's lookup mux in the cycle before.
+
+Configuration flops
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - Flops
+     - Added
+     - Removed
+   * - copies in the ingress units (2 x 128)
+     - 256
+     -
+   * - copies in comparator, arbiter and selector (3 x 48)
+     - 144
+     -
+   * - register file lookup and visit registers
+     - 106
+     -
+   * - register file broadcast strobes
+     - 2
+     -
+   * - ingress ``work_open_q`` (2 x 1)
+     - 2
+     -
+   * - ingress ``i1_hot``, ``i1_odu``, ``i1_rank`` (2 x 62)
+     -
+     - 124
+   * - selector s2 lookup registers and ``load_slots``
+     -
+     - 55
+   * - total
+     - 510
+     - 179
+
+The net is 331 flops and no clock gate. The copies are on their units' gated clocks,
+and the register file's 108 new registers and the two ``work_open_q`` flops are on the
+ungated clock.
+
+Status reads
+~~~~~~~~~~~~
+
+``ODU_CMD``, ``ODU_STATUS`` and ``ODU_COUNT`` are read where their flops are. The
+register file sends the ODU number of the access (``stat_odu``, from ``addr_q``) to the
+arbiter, the comparator and both ingress units, with a strobe ``stat_take`` that is high
+in the lookup cycle of a read of one of these registers. Each unit selects its own
+fields of that ODU and registers them on the edge that ends lookup, and check builds the
+read word from these answer registers. Only the read ODU's fields cross the core, and no
+unit's per-ODU state is pulled towards the register file.
+
+.. list-table:: Answer registers
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Unit
+     - Fields of ``stat_odu``
+     - Bits
+   * - arbiter
+     - selection, pending switch, filtered defects, request, command, switch, hit and
+       mismatch counts
+     - 36
+   * - comparator
+     - hitless, long, slot phase mismatch, protect leads, delay
+     - 20
+   * - ingress, each
+     - in service (aligned and seeded)
+     - 1
+
+The answer registers run on the ungated clock, because a unit's gate can be closed
+during a read. The gated flops that they sample only change on edges of the unit's gated
+clock, which are also edges of the ungated clock, so the answer is the value that the
+row holds at that edge.
+
+Status is live, and a read returns a sample of it at one edge, the one that ends lookup.
+That is 3 core cycles after the register file sees the synchronized request, and
+``xack`` rises 2 cycles later. Every field of one read comes from this edge, whichever
+unit holds it, so one read is still taken at one core clock edge. A change in the cycles
+between lookup and the acknowledge shows in the next read, as it would for any change
+after the read.
+
+No read clears anything. A count is cleared only by a write to ``ODU_COUNT``, so no
+clear has to act on exactly the value that a read returned. The clear leaves the
+register file as ``cnt_clear_valid`` with ``cnt_clear_odu`` on the edge that ends the
+write's execute cycle. The arbiter holds it for one cycle and clears the row on the
+gated edge after that. A command written to ``ODU_CMD`` takes the same path. The next
+access is taken only once ``xreq`` has fallen and risen again through the synchronizer.
+Even a request seen in the cycle of the clear pulse, after an access cut short by a cfg
+reset, has the row cleared on the edge that starts its lookup, one cycle before its
+answer is taken. A read that follows a clear therefore returns the cleared count plus
+the events counted since, and a read that precedes it returns the count before. Apart
+from a clear and the ODU's disable, only the visit write-back changes a count. It
+changes the row on one gated edge and saturates at 255, so a read returns the count before or after a write-back and
+never counts an event twice. Events between a read and a later clearing write are lost,
+as the interface states. The arbiter asserts that no command or clear, nor its held
+copy, is in flight when ``stat_take`` is high, and the register file asserts that
+``stat_take`` is high exactly in the lookup cycle of a status read.
 
 
 Slot buffer
@@ -550,12 +1009,136 @@ of a hitless pair does not guard, because a standby copy that falls silent must 
 stop the selected traffic. Its words are kept off the reader by the write rules, and
 a switch to it guards it while pending.
 
-The guard is computed per ODU one cycle ahead from the word numbers of both sides, so no
-position passes the request's ODU lookup. It is the one place where the selector still
-reads every ODU's word number (768 bits a side), so the placer keeps part of the word
-numbers between the ingress units and the selector's readers. Positions one cycle old
-only make it stricter. The reader's own count lags its last steps by up to two words,
-and the guard is taken against the next one, two or three words to match.
+The guard is computed per ODU one cycle ahead, so no position passes the request's ODU
+lookup. The reader's own count lags its last steps by up to two words, and the guard is
+taken against the next one, two or three words to match.
+
+Guard inputs
+~~~~~~~~~~~~
+
+The guard needs, for every ODU and in every cycle, both sides' word numbers ``n_q`` and
+their ``aligned_q`` and ``seeded_q`` flags, and the arbiter's ``sel_q`` and
+``pending_q``. The selector keeps copies of these, written from update events. This
+keeps the word numbers and flags in their own units, where the placer can hold them
+together, and only a few dozen wires cross the core.
+
+A source unit writes these flops on an edge of its gated clock, which we call edge
+``t``. At that edge it also registers the update on the ungated clock, with the ODU
+number and the new value, so the event is valid in cycle ``t`` only. The selector
+writes its copy at edge ``t + 1``. In cycle ``t`` the guard takes the event's value for
+the ODU that the event names and the copy for every other ODU. That is exactly the
+source's state in that cycle, so every guard decision is taken from the same values in
+the same cycle as when the selector read the source flops directly, and the egress
+latency stays at 7.
+
+A source writes a field of at most one ODU per channel on each edge. The ingress
+unit's word number changes for the word in I1 and for a seed, and the two can name
+different ODUs on one edge. Its flags change for the tracker's result and for a seed,
+and these can also differ. Each ingress unit therefore has three channels. When two
+channels name one ODU they carry the same new value (an assertion in the selector
+checks it), because each carries the flop's next value, not its own contribution. The
+arbiter writes ``sel_q`` and ``pending_q`` only in its visit write-back, one ODU per
+edge, so it needs one channel.
+
+The other change is the clear of a disabled ODU, which the ingress units and the
+arbiter make on every gated edge and which can reach several ODUs at once. It is not
+sent as an event. The selector keeps its own copy of the ODU enables, written at the
+same edge as the units' copies, and takes each source's gate enable (``*_pos_tick``),
+which is high in the cycle before every gated edge of that source. On an edge that the
+tick announces, the selector clears its copy of every disabled ODU, at the same edge as
+the source does. The arbiter clears a row only when its ODU had been enabled at its
+last gated edge, but a row that was not is already clear, so clearing every disabled
+ODU gives the same copy (an arbiter assertion checks that no selection or pending flag
+is set in a row not seen enabled). A disabled ODU is never written, so an event never
+names an ODU that the same edge clears. An ODU that is disabled at the edge of its
+event is cleared by the source at its next gated edge, which can be the edge at which
+the selector writes the event into its copy, so the clear is written last and wins.
+Reset clears the copies at every edge, as it
+clears the sources, and every gate is open in reset.
+
+.. list-table:: Update events (each valid in the cycle after the source edge)
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - Signal
+     - Bits
+     - Meaning
+   * - ``*_pos_word_valid``
+     - 1
+     - the word in I1 numbered an enabled ODU
+   * - ``*_pos_word_odu``, ``*_pos_word_n``
+     - 7, 16
+     - its ODU and new ``n_q`` (including a seed of the same ODU)
+   * - ``*_pos_seed_valid``
+     - 1
+     - a seed was applied to an enabled ODU
+   * - ``*_pos_seed_odu``, ``*_pos_seed_n``, ``*_pos_seed_seeded``
+     - 7, 16, 1
+     - its ODU, new ``n_q`` and new ``seeded_q``
+   * - ``*_pos_trk_valid``
+     - 1
+     - the tracker wrote the flags of an enabled ODU
+   * - ``*_pos_trk_odu``, ``*_pos_trk_aligned``, ``*_pos_trk_seeded``
+     - 7, 1, 1
+     - its ODU, new ``aligned_q`` and new ``seeded_q``
+   * - ``*_pos_tick``
+     - 1
+     - the ingress gate enable, high in the cycle before a gated edge (not a register)
+   * - ``*_pos_tick_req``
+     - 1
+     - the ingress ``gate_req``, a cycle ahead of ``*_pos_tick``
+   * - ``arb_pos_valid``
+     - 1
+     - the arbiter's visit wrote back an enabled ODU
+   * - ``arb_pos_odu``, ``arb_pos_sel_p``, ``arb_pos_pending``
+     - 7, 1, 1
+     - its ODU, new ``sel_q`` and new ``pending_q``
+   * - ``arb_pos_tick``
+     - 1
+     - the comparator and arbiter gate enable (``cmp_open`` of the clock unit)
+   * - ``arb_pos_tick_req``
+     - 1
+     - the comparator's and arbiter's ``gate_req`` together, a cycle ahead of ``arb_pos_tick``
+
+An event register is on the ungated clock and is loaded only when the gate enable is
+high, because the gated flops that feed it (``i1_valid``, ``seed_go``, ``trk_valid``,
+``s3_valid``) hold their value while the gate is closed. Each ingress unit asserts that
+an event equals the named ODU's flops in its cycle, and the arbiter asserts the same for
+its event. No check in the top compares the copies with the sources, because the sources
+no longer leave their units.
+
+The copies run on the selector's gated clock, so the selector's gate must pass every
+edge at which one of them changes. An event registered at a source edge ``t`` is written
+at edge ``t + 1``. The source's gate enable is high in cycle ``t - 1``, so the three ticks
+are added to the selector's ``gate_req``. The clear of disabled ODUs falls on edge ``t``
+itself, for which the request must be made in cycle ``t - 2``. There the source's own
+gate request is the only early signal, so the selector also takes the sources'
+requests (``*_pos_tick_req``) and adds them while any ODU is disabled or
+``odu_write_valid`` is high. The second term covers an ODU disabled at edge ``t - 1``,
+because the selector's copy of the enables changes only at a strobe edge. Assertions
+check that the gate is open in every cycle that precedes a write of the copies
+(``a_w_copy_clocked``, ``a_p_copy_clocked``, ``a_arb_copy_clocked``).
+
+.. list-table:: Flops of the guard inputs
+   :header-rows: 1
+   :widths: 60 15
+
+   * - Flops
+     - Added
+   * - event registers in each ingress unit (2 x 59)
+     - 118
+   * - event register in the arbiter
+     - 10
+   * - word number and flag copies in the selector (2 x 48 x 18)
+     - 1,728
+   * - selection and pending copies in the selector (2 x 48)
+     - 96
+   * - total
+     - 1,952
+
+No flop is removed and no clock gate is added. The copies sit in the selector's
+area, so the whole reads that drew the ingress and arbiter state towards the selector
+are now 131 wires of events and ticks.
 
 Bank queue depth
 ----------------
@@ -991,9 +1574,168 @@ North and south bands
 ---------------------
 
 The north band holds the clock pin and root mux at its centre, the working ingress and
-its context SRAM at its west end, and the comparator and arbiter. The south band holds
-the protect ingress and its context SRAM at its west end, the register port and register
-file under their pins, and the selector's request side toward the east.
+its context SRAM at its west end, and the arbiter. The south band holds the protect
+ingress and its context SRAM at its west end, the register port and register file under
+their pins, and the comparator toward the east. The selector takes the east strip.
+
+Unit areas
+----------
+
+The areas below are the plan for a floorplan along the data flow. The flow does not use
+them at present (``flow/unit_areas.tcl`` is not among the scripts before global
+placement). With the narrowed reads between units, every read between two areas is a
+one-cycle path that ends in the reader's logic, and with the areas as planned the placed
+design missed setup by 147 ps (guard updates from the ingress units to the selector over
+943 um, the window answer into the bank gate enables over 930 um) and would not route
+(the register file's strip in channel A asked for 315% of its tracks). Areas for the
+register file and the bank controllers alone placed with 26 ps to spare, but the tree
+stage read 521.8 ps of insertion. The review entries V1 to V9 and the run record "Unit
+areas on the narrowed RTL" give the figures. Without areas the units still spread (8 of
+142 gates have a sink box over 200 um on place-50h, the comparator and arbiter gate's
+458 um), so this plan stays the next step once the reads between areas can take a
+register at each end.
+
+Each unit is held to an area of its own during global placement, so that the flops below
+one clock gate lie close together and its tree keeps to the reach given in `Gating`_:
+every sink within 100 um of its gate on the routed layout, and a sink box of at most
+200 um in width and height together on the placed design. The areas follow the data flow.
+The ingress units take the west ends of their bands beside their pins and context SRAMs.
+The arbiter takes the rest of the north band, between the working ingress and the root
+mux, which is held below the ``clk_core`` pin. The register port and register file stand
+under their pins in the south band, with the comparator east of them. The selector takes
+the east strip beside the egress pins and reaches 24 um into the north band. Each bank
+controller takes the half of its pin channel on its bank's side, as tall as the bank.
+
+Every standard cell is given a unit. A register or clock gate belongs to the unit that its
+name starts with (``u_ingress_w``, ``u_bank3`` and so on). Every other cell takes the unit
+that most of its neighbours have on nets of up to 40 pins, round by round until no cell
+changes. On the 48-ODU netlist this takes 12 rounds and leaves 20 of 112,161 cells in no
+unit. Those 20, the clock unit's 216 cells (gate enables, reset copies), the pin registers
+and both root muxes stay out of the areas.
+
+The areas are regions of global placement alone. The placer keeps every other cell out of
+a region, so the free cells go to the gaps of about a row left between areas. Repair and
+detailed placement run with the regions removed, so that their buffers can use the gaps.
+The bank areas fill the pin channels to about a third, below the placer's density target,
+so the channels' partial keep-outs go before global placement rather than after it.
+
+The areas are sized for 80 ODUs. A unit's flops are either per-ODU or fixed: a register
+array is per-ODU when it has one entry for each ODU, as the register file's ODU rows do.
+Pipelines, the 80 slot rows of the register file and the bank queues are fixed. A unit's
+logic is taken to grow in the share ``s`` of its flops that are per-ODU, so a unit of cell
+area ``A`` at 48 ODUs takes about::
+
+    A_80 = A x (1 - s + s x 80 / 48)
+
+Utilization is the unit's cell area over its area's room, the box less the macros with
+their halos and the cells held before placement. The cells at 80 ODUs follow the same
+scale. The gate stands at the centre of its sinks, as placed at 48 ODUs.
+
+.. list-table:: Unit areas
+   :header-rows: 1
+   :widths: 15 22 7 9 9 9 9 20
+
+   * - Unit
+     - Area (um), x0 y0 x1 y1
+     - ``s``
+     - Cells at 48
+     - Cells at 80
+     - Utilization at 48 (%)
+     - Utilization at 80 (%)
+     - Gate (um)
+   * - ``u_ingress_w``
+     - 2.2 247.8 87.3 321.8
+     - 0.56
+     - 15,754
+     - 21,600
+     - 42.8
+     - 58.6
+     - 42.0 284.3, beside the context SRAM at 36.8 284.7
+   * - ``u_arb``
+     - 89.3 247.8 208.8 321.8
+     - 0.90
+     - 17,932
+     - 28,700
+     - 32.4
+     - 52.0
+     - 146.9 282.8
+   * - ``u_sel``
+     - 210.8 89.6 229.8 271.8
+     - 0.82
+     - 11,778
+     - 18,200
+     - 51.9
+     - 80.1
+     - 220.9 187.1
+   * - ``u_ingress_p``
+     - 2.2 2.2 85.3 73.6
+     - 0.56
+     - 15,659
+     - 21,500
+     - 45.6
+     - 62.5
+     - 38.1 36.0, beside the context SRAM at 36.0 36.0
+   * - ``u_regs`` and ``u_cfg_port``
+     - 87.3 2.2 141.7 73.6
+     - 0.49 and 0
+     - 8,948
+     - 11,800
+     - 46.5
+     - 61.6
+     - row gates among their rows
+   * - ``u_cmp``
+     - 143.7 2.2 229.8 73.6
+     - 0.78
+     - 17,469
+     - 26,600
+     - 42.9
+     - 65.3
+     - 179.0 40.7 (copy of the arbiter's gate)
+   * - ``u_bank0``, ``u_bank1``
+     - 35.4 161.8 53.4 245.8, 35.4 75.6 53.4 159.6
+     - 0
+     - 2,940, 3,255
+     - the same
+     - 33.8, 36.2
+     - the same
+     - middle of the bank's pin edge
+   * - ``u_bank2``, ``u_bank3``
+     - 54.4 161.8 72.3 245.8, 54.4 75.6 72.3 159.6
+     - 0
+     - 2,676, 3,007
+     - the same
+     - 31.3, 34.1
+     - the same
+     - middle of the bank's pin edge
+   * - ``u_bank4``, ``u_bank5``
+     - 139.7 161.8 157.6 245.8, 139.7 75.6 157.6 159.6
+     - 0
+     - 2,727, 2,931
+     - the same
+     - 31.8, 32.7
+     - the same
+     - middle of the bank's pin edge
+   * - ``u_bank6``, ``u_bank7``
+     - 158.6 161.8 176.6 245.8, 158.6 75.6 176.6 159.6
+     - 0
+     - 3,298, 3,038
+     - the same
+     - 36.3, 33.8
+     - the same
+     - middle of the bank's pin edge
+
+The comparator and the arbiter share one gate but stand in two areas, one in each band, so
+the gate gets a copy for the comparator on the same enable and each area has its own
+(``SNCP_GATE_COPY_FLOPS``, which without areas copies a gate into each region of the core
+that holds enough of its flops).
+
+At 48 ODUs every area stays under the placer's density target of 55%. At 80 ODUs the cells
+take about 24,100 um2 against 17,700 um2, and the core with its macros would be about 63%
+full, so the areas run at 52 to 80% against the 53% target. The outline was frozen at the
+48-ODU netlist, and holding 53% at 80 ODUs needs a core about 19% larger, or a higher
+density target for that build. The selector is the tightest, because its strip is 20 um
+wide and a taller area would break the 200 um sink box. At 80 ODUs it needs a second area
+and a gate copy of its own, in the north band's east end.
 
 Pins
 ----
@@ -1263,7 +2005,15 @@ the channel's run, one for the gates in each half of the channel, at the height 
 middle of those gates. A group buffer clocks its gates and their taps. Every gate stands
 in a channel: a bank gate at the middle of its bank's pin edge, and a unit gate in the
 channel nearest the centre of its flops, so that the long wire to a unit's flops belongs
-to its tree. The register file's row gates hang on taps of their own. After the tree
+to its tree. Each gate that the trunk reaches more than 8 ps before the latest one gets
+SLVT buffers (``BUFx4f``) in front of its clock pin, one at a time and timed again, as
+long as the next one would not take it more than 4 ps past the latest. A buffer takes 12
+to 19 ps at SS, and cell delay shrinks at FF where wire delay does not, so the window is
+checked at both corners. Gates at the centres of their flops out in the bands, as the
+unit areas place them, were reached at 252.5 to 267.3 ps at SS, against about 208 ps that
+the budget leaves for the pin, root mux and trunk (review entry V1), so the gates stay in
+the channels. The register file's row gates hang on taps of their
+own. After the tree
 builder, delay cells bring every early tree up to about 8 ps short of the latest one,
 and SRAM clocks with spare lead give it back. The latest trees are the two ingress
 units' and the register file's rows, whose flops lie across the core. On route-48k the
@@ -1273,11 +2023,13 @@ from the driver of its test enable gets a buffer halfway, because the scan enabl
 is built for where the placer left the gates.
 
 A unit gate can be copied into each region of the core that holds enough of its flops, on
-the same enable (``SNCP_GATE_COPY_FLOPS`` in the flow settings). Each copy counts in the
-gate window, and a copy stands in the channel nearest its flops like any unit gate.
-Copies at 400 flops shortened the ingress trees, but the register file's rows then ended
-last and insertion rose by 7 ps (run cts-48c8), so they are off. Keeping each unit's
-flops near its gate needs the register moves that the run record lists.
+the same enable (``SNCP_GATE_COPY_FLOPS`` in the flow settings). The regions are the thirds
+of the north and south bands, the two pin channels and the east strip. Each copy counts in
+the gate window, and a copy stands in the channel nearest its flops like any unit gate.
+Copies at 400 flops shortened the ingress trees of release 1.0, but the register file's
+rows then ended last and insertion rose by 7 ps (run cts-48c8). On the narrowed RTL, whose
+units spread without areas, copies at 300 flops took 33 ps off insertion at the tree stage
+(cts-50f), and the padding keeps their gates in the window, so they are on.
 
 Gating
 ------
@@ -1294,6 +2046,39 @@ be high whenever the unit needs the edge after next. Bank gates take early notic
 the ingress I2 write decisions and from the selector's lookup register, a cycle ahead
 of the bank read request, for that reason.
 
+A unit's copies of other units' state (see `Configuration reads`_ and `Guard inputs`_)
+are clocked by the unit's own gate, and the terms below keep it open for every write.
+
+.. list-table:: Gate request terms for the copies
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Gate
+     - Term in ``gate_req``
+     - High in cycle ``e - 2`` for a copy written at edge ``e``
+   * - each ingress gate
+     - ``slot_write_next``, ``odu_write_next``
+     - the register file sets the strobe at ``e - 1``
+   * - comparator and arbiter
+     - ``odu_write_next`` (from each unit)
+     - as above
+   * - selector
+     - ``odu_write_next``
+     - as above
+   * - selector
+     - ``w_pos_tick``, ``p_pos_tick``, ``arb_pos_tick``
+     - the source's gate enable for its edge ``e - 1``, whose event the copy takes at ``e``
+   * - selector
+     - the sources' ``gate_req`` while an ODU is disabled or ``odu_write_valid`` is high
+     - the source clears a disabled ODU at its edge ``e``, and so does the copy
+
+These edges can fall where the unit has no work, and there the stage registers
+reload their idle values. The ingress context pipeline, however, takes a seed or an
+operation in any cycle before an open edge, which would move them earlier. It is
+therefore offered entries only when a second enable register, ``work_open_q``, shows
+that the unit's own work asked for the edge, so seeds and operations are taken in the
+same cycles as when the copies had gates of their own.
+
 Each gate's domain must be compact, because the tree below the gate has 105 ps of the
 insertion budget at SS. A tree stage costs 25 to 35 ps at SS and 100 um of clock wire
 about 15 ps, so three levels reach about 100 um. Every sink must therefore lie within
@@ -1302,6 +2087,12 @@ gates are not yet where the trunk puts them, the sinks' box may be at most 200 u
 and high together, which a gate at its centre serves. ``scripts/gate_spread.tcl`` lists
 each gate's sinks, their box and the farthest sink, and the floorplan check holds the
 limit.
+
+The clock report prints a line for each unit and bank gate (and each copy) with the delay
+from the gate's output to its latest sink and the buffers and delay cells on the way, and
+one line for the worst of the other gates. On route-49s at SS the selector's tree took
+216.0 ps after six buffers and a delay cell and the working ingress's 205.4 ps after seven
+buffers, against three levels and 105 ps in the budget.
 
 Bank-gate enable timing
 -----------------------

@@ -71,24 +71,52 @@ module sncp
   logic                gclk_ing_w;
   logic                gclk_ing_p;
   logic                gclk_cmp;
+  logic                cmp_open;
+  logic                sel_open;
   logic                gclk_sel;
   logic [NUM_BANK-1:0] bank_gate_req;
   logic [NUM_BANK-1:0] bank_own_gate_req;
   logic                cmp_own_gate_req;
   logic                arb_gate_req;
+  logic                cmp_gate_req;
   logic                sel_gate_req;
   logic                core_ready;
 
-  // configuration
-  logic [NUM_SLOT-1:0]      cfg_slot_valid;
-  logic [NUM_SLOT-1:0][6:0] cfg_slot_odu;
-  logic [NUM_SLOT-1:0][6:0] cfg_slot_rank;
-  logic [NUM_ODU-1:0]       cfg_odu_enable;
-  logic [NUM_ODU-1:0][6:0]  cfg_odu_slots;
-  logic [NUM_ODU-1:0]       cfg_odu_revertive;
-  logic [NUM_ODU-1:0][3:0]  cfg_odu_bpow;
-  logic [NUM_ODU-1:0][7:0]  cfg_odu_holdoff;
-  logic [NUM_ODU-1:0][7:0]  cfg_odu_wtr;
+  // configuration row writes
+  logic                     slot_write_valid;
+  logic [6:0]               slot_write_slot;
+  logic                     slot_write_mapped;
+  logic                     odu_write_valid;
+  logic                     odu_write_next;
+  logic                     slot_write_next;
+  logic [6:0]               odu_write_odu;
+  logic                     odu_write_enable;
+  logic [6:0]               odu_write_slots;
+
+  // configuration reads
+  logic [6:0]               w_map_slot;
+  logic [6:0]               w_map_odu;
+  logic [6:0]               w_map_rank;
+  logic [6:0]               p_map_slot;
+  logic [6:0]               p_map_odu;
+  logic [6:0]               p_map_rank;
+  logic [6:0]               eg_map_slot;
+  logic                     eg_map_valid;
+  logic [6:0]               eg_map_odu;
+  logic [6:0]               eg_map_rank;
+  logic [6:0]               eg_map_rank_before;
+  logic                     eg_map_rank_zero;
+  logic [6:0]               eg_map_rank_after;
+  logic [ODU_GROUPS-1:0]    eg_map_high;
+  logic [15:0]              eg_map_low;
+  logic [6:0]               load_slots;
+  logic [6:0]               visit_slots;
+  logic                     visit_revertive;
+  logic [3:0]               visit_bpow;
+  logic [7:0]               visit_holdoff;
+  logic [7:0]               visit_wtr;
+
+  // global configuration
   logic [15:0]              cfg_tick;
   logic [3:0]               cfg_sf_debounce;
   logic [3:0]               cfg_sd_debounce;
@@ -110,15 +138,32 @@ module sncp
   logic [15:0]              load_low;
 
   // working side
-  logic [NUM_ODU-1:0][5:0]  w_pos_r;
-  logic [NUM_ODU-1:0][6:0]  w_pos_last_p;
-  logic [NUM_ODU-1:0][15:0] w_pos_n;
-  logic [NUM_ODU-1:0]       w_aligned;
-  logic [NUM_ODU-1:0]       w_seeded;
-  logic [NUM_ODU-1:0]       w_take;
+  logic                     w_pos_tick;
+  logic                     w_pos_word_valid;
+  logic [6:0]               w_pos_word_odu;
+  logic [15:0]              w_pos_word_n;
+  logic                     w_pos_seed_valid;
+  logic [6:0]               w_pos_seed_odu;
+  logic [15:0]              w_pos_seed_n;
+  logic                     w_pos_seed_seeded;
+  logic                     w_pos_trk_valid;
+  logic [6:0]               w_pos_trk_odu;
+  logic                     w_pos_trk_aligned;
+  logic                     w_pos_trk_seeded;
   logic [5:0]               w_load_r;
   logic [6:0]               w_load_last_p;
   logic [15:0]              w_load_n;
+  logic                     w_query_valid;
+  logic [6:0]               w_query_odu;
+  logic [5:0]               w_answer_r;
+  logic [6:0]               w_answer_last_p;
+  logic [15:0]              w_answer_n;
+  logic                     w_word_permit;
+  logic                     w_word_role;
+  logic                     w_word_pending;
+  logic                     w_word_new_sel;
+  logic [7:0]               w_word_boundary;
+  logic                     w_word_passed;
   logic                     w_mk_report_valid;
   logic [6:0]               w_mk_report_odu;
   logic [7:0]               w_mk_report_mfas;
@@ -159,17 +204,35 @@ module sncp
   logic                     w_drop_clear;
   logic                     w_sweep_done;
   logic                     ing_w_gate_req;
+  logic                     w_stat_in_service;
 
   // protect side
-  logic [NUM_ODU-1:0][5:0]  p_pos_r;
-  logic [NUM_ODU-1:0][6:0]  p_pos_last_p;
-  logic [NUM_ODU-1:0][15:0] p_pos_n;
-  logic [NUM_ODU-1:0]       p_aligned;
-  logic [NUM_ODU-1:0]       p_seeded;
-  logic [NUM_ODU-1:0]       p_take;
+  logic                     p_pos_tick;
+  logic                     p_pos_word_valid;
+  logic [6:0]               p_pos_word_odu;
+  logic [15:0]              p_pos_word_n;
+  logic                     p_pos_seed_valid;
+  logic [6:0]               p_pos_seed_odu;
+  logic [15:0]              p_pos_seed_n;
+  logic                     p_pos_seed_seeded;
+  logic                     p_pos_trk_valid;
+  logic [6:0]               p_pos_trk_odu;
+  logic                     p_pos_trk_aligned;
+  logic                     p_pos_trk_seeded;
   logic [5:0]               p_load_r;
   logic [6:0]               p_load_last_p;
   logic [15:0]              p_load_n;
+  logic                     p_query_valid;
+  logic [6:0]               p_query_odu;
+  logic [5:0]               p_answer_r;
+  logic [6:0]               p_answer_last_p;
+  logic [15:0]              p_answer_n;
+  logic                     p_word_permit;
+  logic                     p_word_role;
+  logic                     p_word_pending;
+  logic                     p_word_new_sel;
+  logic [7:0]               p_word_boundary;
+  logic                     p_word_passed;
   logic                     p_mk_report_valid;
   logic [6:0]               p_mk_report_odu;
   logic [7:0]               p_mk_report_mfas;
@@ -210,14 +273,9 @@ module sncp
   logic                     p_drop_clear;
   logic                     p_sweep_done;
   logic                     ing_p_gate_req;
+  logic                     p_stat_in_service;
 
   // comparator
-  logic [NUM_ODU-1:0] hitless;
-  logic [NUM_ODU-1:0] long_pair;
-  logic [NUM_ODU-1:0] mismatch;
-  logic [NUM_ODU-1:0] lead_p;
-  logic [NUM_ODU-1:0] permit_w;
-  logic [NUM_ODU-1:0] permit_p;
   logic               cmp_load_valid;
   logic [6:0]         cmp_load_odu;
   logic               cmp_load_side;
@@ -236,33 +294,42 @@ module sncp
   logic               mismatch_valid;
   logic [6:0]         mismatch_odu;
   logic [6:0]         stat_odu;
+  logic               stat_take;
+  logic               stat_hitless;
+  logic               stat_long;
+  logic               stat_mismatch;
+  logic               stat_lead_p;
   logic [15:0]        stat_delay;
 
   // arbiter
   logic [NUM_ODU-1:0]      sel_p;
-  logic [NUM_ODU-1:0]      pending;
-  logic [NUM_ODU-1:0]      new_sel_p;
-  logic [NUM_ODU-1:0][7:0] boundary;
-  logic [NUM_ODU-1:0]      passed_w;
-  logic [NUM_ODU-1:0]      passed_p;
-  logic [NUM_ODU-1:0]      role_w;
-  logic [NUM_ODU-1:0]      role_p;
+  logic                    arb_pos_valid;
+  logic [6:0]              arb_pos_odu;
+  logic                    arb_pos_sel_p;
+  logic                    arb_pos_pending;
+  logic                    start_valid;
+  logic [6:0]              start_odu;
   logic                    arb_load_valid;
   logic [6:0]              arb_load_odu;
   logic                    arb_load_side;
-  logic [NUM_ODU-1:0][3:0] filt_defects;
-  logic [NUM_ODU-1:0][2:0] req_state;
-  logic [NUM_ODU-1:0][2:0] cmd_active;
-  logic [NUM_ODU-1:0][7:0] cnt_switch;
-  logic [NUM_ODU-1:0][7:0] cnt_hit;
-  logic [NUM_ODU-1:0][7:0] cnt_mismatch;
+  logic                    stat_sel_p;
+  logic                    stat_pending;
+  logic [3:0]              stat_filt_defects;
+  logic [2:0]              stat_req_state;
+  logic [2:0]              stat_cmd_active;
+  logic [7:0]              stat_cnt_switch;
+  logic [7:0]              stat_cnt_hit;
+  logic [7:0]              stat_cnt_mismatch;
   logic                    cnt_clear_valid;
   logic [6:0]              cnt_clear_odu;
 
   // selector and banks
-  logic [NUM_ODU-1:0][15:0]        rd_n;
-  logic [NUM_ODU-1:0]              rd_valid;
-  logic [NUM_ODU-1:0]              rd_stall;
+  logic [6:0]                      cmp_rd_odu;
+  logic                            cmp_rd_take;
+  logic [15:0]                     cmp_rd_n;
+  logic                            cmp_rd_valid;
+  logic                            cmp_rd_stall;
+  logic                            stat_rd_valid;
   logic                            rd_req_valid;
   logic [2:0]                      rd_req_bank;
   logic [8:0]                      rd_req_addr;
@@ -277,6 +344,7 @@ module sncp
   // A bank gate also opens for a write or read that its controller will
   // register at the next edge, since the controller cannot see it coming.
   assign bank_gate_req = bank_own_gate_req | w_wr_next_onehot | p_wr_next_onehot | rd_next_onehot;
+  assign cmp_gate_req = cmp_own_gate_req | arb_gate_req;
 
   sncp_clocks u_clocks (
     .clk_core       (clk_core),
@@ -289,14 +357,16 @@ module sncp
     .bank_gate_req  (bank_gate_req),
     .ing_w_gate_req (ing_w_gate_req),
     .ing_p_gate_req (ing_p_gate_req),
-    .cmp_gate_req   (cmp_own_gate_req | arb_gate_req),
+    .cmp_gate_req   (cmp_gate_req),
     .sel_gate_req   (sel_gate_req),
     .clk            (clk),
     .gclk_bank      (gclk_bank),
     .gclk_ing_w     (gclk_ing_w),
     .gclk_ing_p     (gclk_ing_p),
     .gclk_cmp       (gclk_cmp),
+    .cmp_open       (cmp_open),
     .gclk_sel       (gclk_sel),
+    .sel_open       (sel_open),
     .rst_bank       (rst_bank),
     .rst_ing_w      (rst_ing_w),
     .rst_ing_p      (rst_ing_p),
@@ -354,43 +424,66 @@ module sncp
     .xack              (xack),
     .xerr              (xerr),
     .xrdata            (xrdata),
-    .cfg_slot_valid    (cfg_slot_valid),
-    .cfg_slot_odu      (cfg_slot_odu),
-    .cfg_slot_rank     (cfg_slot_rank),
-    .cfg_odu_enable    (cfg_odu_enable),
-    .cfg_odu_slots     (cfg_odu_slots),
-    .cfg_odu_revertive (cfg_odu_revertive),
-    .cfg_odu_bpow      (cfg_odu_bpow),
-    .cfg_odu_holdoff   (cfg_odu_holdoff),
-    .cfg_odu_wtr       (cfg_odu_wtr),
+    .slot_write_valid  (slot_write_valid),
+    .slot_write_slot   (slot_write_slot),
+    .slot_write_mapped (slot_write_mapped),
+    .odu_write_valid   (odu_write_valid),
+    .odu_write_odu     (odu_write_odu),
+    .odu_write_enable  (odu_write_enable),
+    .odu_write_slots   (odu_write_slots),
+    .slot_write_next   (slot_write_next),
+    .odu_write_next    (odu_write_next),
+    .w_map_slot        (w_map_slot),
+    .w_map_odu         (w_map_odu),
+    .w_map_rank        (w_map_rank),
+    .p_map_slot        (p_map_slot),
+    .p_map_odu         (p_map_odu),
+    .p_map_rank        (p_map_rank),
+    .eg_map_slot       (eg_map_slot),
+    .eg_map_valid      (eg_map_valid),
+    .eg_map_odu        (eg_map_odu),
+    .eg_map_rank       (eg_map_rank),
+    .eg_map_rank_before (eg_map_rank_before),
+    .eg_map_rank_zero  (eg_map_rank_zero),
+    .eg_map_rank_after (eg_map_rank_after),
+    .eg_map_high       (eg_map_high),
+    .eg_map_low        (eg_map_low),
+    .load_high         (load_high),
+    .load_low          (load_low),
+    .load_slots        (load_slots),
+    .visit_odu         (visit_odu),
+    .visit_slots       (visit_slots),
+    .visit_revertive   (visit_revertive),
+    .visit_bpow        (visit_bpow),
+    .visit_holdoff     (visit_holdoff),
+    .visit_wtr         (visit_wtr),
     .cfg_tick          (cfg_tick),
     .cfg_sf_debounce   (cfg_sf_debounce),
     .cfg_sd_debounce   (cfg_sd_debounce),
     .cmd_valid         (cmd_valid),
     .cmd_odu           (cmd_odu),
     .cmd_code          (cmd_code),
-    .w_aligned         (w_aligned),
-    .w_seeded          (w_seeded),
-    .p_aligned         (p_aligned),
-    .p_seeded          (p_seeded),
+    .stat_odu          (stat_odu),
+    .stat_take         (stat_take),
+    .w_in_service      (w_stat_in_service),
+    .p_in_service      (p_stat_in_service),
     .w_drop_count      (w_drop_count),
     .w_unprov_count    (w_unprov_count),
     .p_drop_count      (p_drop_count),
     .p_unprov_count    (p_unprov_count),
-    .cmp_hitless       (hitless),
-    .cmp_long          (long_pair),
-    .cmp_mismatch      (mismatch),
-    .cmp_lead_p        (lead_p),
-    .stat_odu          (stat_odu),
+    .cmp_hitless       (stat_hitless),
+    .cmp_long          (stat_long),
+    .cmp_mismatch      (stat_mismatch),
+    .cmp_lead_p        (stat_lead_p),
     .stat_delay        (stat_delay),
-    .arb_sel_p         (sel_p),
-    .arb_pending       (pending),
-    .arb_filt_defects  (filt_defects),
-    .arb_req_state     (req_state),
-    .arb_cmd_active    (cmd_active),
-    .arb_cnt_switch    (cnt_switch),
-    .arb_cnt_hit       (cnt_hit),
-    .arb_cnt_mismatch  (cnt_mismatch),
+    .arb_sel_p         (stat_sel_p),
+    .arb_pending       (stat_pending),
+    .arb_filt_defects  (stat_filt_defects),
+    .arb_req_state     (stat_req_state),
+    .arb_cmd_active    (stat_cmd_active),
+    .arb_cnt_switch    (stat_cnt_switch),
+    .arb_cnt_hit       (stat_cnt_hit),
+    .arb_cnt_mismatch  (stat_cnt_mismatch),
     .eg_drop_count     (eg_drop_count),
     .eg_empty_count    (eg_empty_count),
     .w_drop_clear      (w_drop_clear),
@@ -411,16 +504,32 @@ module sncp
     .in_slot             (w_slot),
     .in_fmark            (w_fmark),
     .in_data             (w_data),
-    .cfg_slot_valid      (cfg_slot_valid),
-    .cfg_slot_odu        (cfg_slot_odu),
-    .cfg_slot_rank       (cfg_slot_rank),
-    .cfg_odu_enable      (cfg_odu_enable),
-    .pos_r               (w_pos_r),
-    .pos_last_p          (w_pos_last_p),
-    .pos_n               (w_pos_n),
-    .trk_aligned         (w_aligned),
-    .trk_seeded          (w_seeded),
-    .take                (w_take),
+    .slot_write_valid    (slot_write_valid),
+    .slot_write_slot     (slot_write_slot),
+    .slot_write_mapped   (slot_write_mapped),
+    .odu_write_valid     (odu_write_valid),
+    .odu_write_odu       (odu_write_odu),
+    .odu_write_enable    (odu_write_enable),
+    .slot_write_next     (slot_write_next),
+    .odu_write_next      (odu_write_next),
+    .map_slot            (w_map_slot),
+    .map_odu             (w_map_odu),
+    .map_rank            (w_map_rank),
+    .pos_tick            (w_pos_tick),
+    .pos_word_valid      (w_pos_word_valid),
+    .pos_word_odu        (w_pos_word_odu),
+    .pos_word_n          (w_pos_word_n),
+    .pos_seed_valid      (w_pos_seed_valid),
+    .pos_seed_odu        (w_pos_seed_odu),
+    .pos_seed_n          (w_pos_seed_n),
+    .pos_seed_seeded     (w_pos_seed_seeded),
+    .pos_trk_valid       (w_pos_trk_valid),
+    .pos_trk_odu         (w_pos_trk_odu),
+    .pos_trk_aligned     (w_pos_trk_aligned),
+    .pos_trk_seeded      (w_pos_trk_seeded),
+    .stat_odu            (stat_odu),
+    .stat_take           (stat_take),
+    .stat_in_service     (w_stat_in_service),
     .load_high           (load_high),
     .load_low            (load_low),
     .load_r              (w_load_r),
@@ -430,10 +539,16 @@ module sncp
     .mk_report_odu       (w_mk_report_odu),
     .mk_report_mfas      (w_mk_report_mfas),
     .mk_report_sig       (w_mk_report_sig),
-    .other_r             (p_pos_r),
-    .other_last_p        (p_pos_last_p),
-    .other_n             (p_pos_n),
-    .permit              (permit_w),
+    .query_valid         (w_query_valid),
+    .query_odu           (w_query_odu),
+    .other_r             (p_answer_r),
+    .other_last_p        (p_answer_last_p),
+    .other_n             (p_answer_n),
+    .other_odu           (p_query_odu),
+    .answer_r            (w_answer_r),
+    .answer_last_p       (w_answer_last_p),
+    .answer_n            (w_answer_n),
+    .permit              (w_word_permit),
     .op_valid            (w_op_valid),
     .op_odu              (w_op_odu),
     .op_set_flags        (w_op_set_flags),
@@ -458,11 +573,13 @@ module sncp
     .seed_dr             (w_seed_dr),
     .seed_dn             (w_seed_dn),
     .seed_epoch          (w_seed_epoch),
-    .arb_role            (role_w),
-    .arb_pending         (pending),
-    .arb_new_sel         (new_sel_p),
-    .arb_boundary        (boundary),
-    .arb_passed          (passed_w),
+    .arb_word_role       (w_word_role),
+    .arb_word_pending    (w_word_pending),
+    .arb_word_new_sel    (w_word_new_sel),
+    .arb_word_boundary   (w_word_boundary),
+    .arb_word_passed     (w_word_passed),
+    .arb_start_valid     (start_valid),
+    .arb_start_odu       (start_odu),
     .passed_valid        (w_passed_valid),
     .passed_odu          (w_passed_odu),
     .wr_valid            (w_wr_valid),
@@ -486,16 +603,32 @@ module sncp
     .in_slot             (p_slot),
     .in_fmark            (p_fmark),
     .in_data             (p_data),
-    .cfg_slot_valid      (cfg_slot_valid),
-    .cfg_slot_odu        (cfg_slot_odu),
-    .cfg_slot_rank       (cfg_slot_rank),
-    .cfg_odu_enable      (cfg_odu_enable),
-    .pos_r               (p_pos_r),
-    .pos_last_p          (p_pos_last_p),
-    .pos_n               (p_pos_n),
-    .trk_aligned         (p_aligned),
-    .trk_seeded          (p_seeded),
-    .take                (p_take),
+    .slot_write_valid    (slot_write_valid),
+    .slot_write_slot     (slot_write_slot),
+    .slot_write_mapped   (slot_write_mapped),
+    .odu_write_valid     (odu_write_valid),
+    .odu_write_odu       (odu_write_odu),
+    .odu_write_enable    (odu_write_enable),
+    .slot_write_next     (slot_write_next),
+    .odu_write_next      (odu_write_next),
+    .map_slot            (p_map_slot),
+    .map_odu             (p_map_odu),
+    .map_rank            (p_map_rank),
+    .pos_tick            (p_pos_tick),
+    .pos_word_valid      (p_pos_word_valid),
+    .pos_word_odu        (p_pos_word_odu),
+    .pos_word_n          (p_pos_word_n),
+    .pos_seed_valid      (p_pos_seed_valid),
+    .pos_seed_odu        (p_pos_seed_odu),
+    .pos_seed_n          (p_pos_seed_n),
+    .pos_seed_seeded     (p_pos_seed_seeded),
+    .pos_trk_valid       (p_pos_trk_valid),
+    .pos_trk_odu         (p_pos_trk_odu),
+    .pos_trk_aligned     (p_pos_trk_aligned),
+    .pos_trk_seeded      (p_pos_trk_seeded),
+    .stat_odu            (stat_odu),
+    .stat_take           (stat_take),
+    .stat_in_service     (p_stat_in_service),
     .load_high           (load_high),
     .load_low            (load_low),
     .load_r              (p_load_r),
@@ -505,10 +638,16 @@ module sncp
     .mk_report_odu       (p_mk_report_odu),
     .mk_report_mfas      (p_mk_report_mfas),
     .mk_report_sig       (p_mk_report_sig),
-    .other_r             (w_pos_r),
-    .other_last_p        (w_pos_last_p),
-    .other_n             (w_pos_n),
-    .permit              (permit_p),
+    .query_valid         (p_query_valid),
+    .query_odu           (p_query_odu),
+    .other_r             (w_answer_r),
+    .other_last_p        (w_answer_last_p),
+    .other_n             (w_answer_n),
+    .other_odu           (w_query_odu),
+    .answer_r            (p_answer_r),
+    .answer_last_p       (p_answer_last_p),
+    .answer_n            (p_answer_n),
+    .permit              (p_word_permit),
     .op_valid            (p_op_valid),
     .op_odu              (p_op_odu),
     .op_set_flags        (p_op_set_flags),
@@ -533,11 +672,13 @@ module sncp
     .seed_dr             (p_seed_dr),
     .seed_dn             (p_seed_dn),
     .seed_epoch          (p_seed_epoch),
-    .arb_role            (role_p),
-    .arb_pending         (pending),
-    .arb_new_sel         (new_sel_p),
-    .arb_boundary        (boundary),
-    .arb_passed          (passed_p),
+    .arb_word_role       (p_word_role),
+    .arb_word_pending    (p_word_pending),
+    .arb_word_new_sel    (p_word_new_sel),
+    .arb_word_boundary   (p_word_boundary),
+    .arb_word_passed     (p_word_passed),
+    .arb_start_valid     (start_valid),
+    .arb_start_odu       (start_odu),
     .passed_valid        (p_passed_valid),
     .passed_odu          (p_passed_odu),
     .wr_valid            (p_wr_valid),
@@ -556,11 +697,15 @@ module sncp
   sncp_comparator u_cmp (
     .clk                   (clk),
     .gclk                  (gclk_cmp),
+    .gate_open             (cmp_open),
     .rst                   (rst_cmp),
-    .cfg_odu_enable        (cfg_odu_enable),
-    .cfg_odu_slots         (cfg_odu_slots),
-    .w_take                (w_take),
-    .p_take                (p_take),
+    .odu_write_valid       (odu_write_valid),
+    .odu_write_odu         (odu_write_odu),
+    .odu_write_enable      (odu_write_enable),
+    .odu_write_next        (odu_write_next),
+    .visit_slots           (visit_slots),
+    .w_query_valid         (w_query_valid),
+    .p_query_valid         (p_query_valid),
     .w_mk_report_valid     (w_mk_report_valid),
     .w_mk_report_odu       (w_mk_report_odu),
     .w_mk_report_mfas      (w_mk_report_mfas),
@@ -617,15 +762,16 @@ module sncp
     .p_seed_dr             (p_seed_dr),
     .p_seed_dn             (p_seed_dn),
     .p_seed_epoch          (p_seed_epoch),
-    .hitless               (hitless),
-    .long_pair             (long_pair),
-    .mismatch              (mismatch),
-    .lead_p                (lead_p),
-    .permit_w              (permit_w),
-    .permit_p              (permit_p),
-    .rd_n                  (rd_n),
-    .rd_valid              (rd_valid),
-    .rd_stall              (rd_stall),
+    .w_query_odu           (w_query_odu),
+    .w_word_permit         (w_word_permit),
+    .p_query_odu           (p_query_odu),
+    .p_word_permit         (p_word_permit),
+    .rd_odu                (cmp_rd_odu),
+    .rd_take               (cmp_rd_take),
+    .rd_n                  (cmp_rd_n),
+    .rd_valid              (cmp_rd_valid),
+    .rd_stall              (cmp_rd_stall),
+    .stat_rd_valid         (stat_rd_valid),
     .sel_p                 (sel_p),
     .load_valid            (cmp_load_valid),
     .load_odu              (cmp_load_odu),
@@ -645,6 +791,11 @@ module sncp
     .mismatch_valid        (mismatch_valid),
     .mismatch_odu          (mismatch_odu),
     .stat_odu              (stat_odu),
+    .stat_take             (stat_take),
+    .stat_hitless          (stat_hitless),
+    .stat_long             (stat_long),
+    .stat_mismatch         (stat_mismatch),
+    .stat_lead_p           (stat_lead_p),
     .stat_delay            (stat_delay),
     .gate_req              (cmp_own_gate_req)
   );
@@ -653,6 +804,7 @@ module sncp
   sncp_arbiter u_arb (
     .clk                (clk),
     .gclk               (gclk_cmp),
+    .gate_open          (cmp_open),
     .rst                (rst_cmp),
     .dst_valid          (dst_valid),
     .dst_odu            (dst_odu),
@@ -660,11 +812,14 @@ module sncp
     .dst_w_sd           (dst_w_sd),
     .dst_p_sf           (dst_p_sf),
     .dst_p_sd           (dst_p_sd),
-    .cfg_odu_enable     (cfg_odu_enable),
-    .cfg_odu_revertive  (cfg_odu_revertive),
-    .cfg_odu_bpow       (cfg_odu_bpow),
-    .cfg_odu_holdoff    (cfg_odu_holdoff),
-    .cfg_odu_wtr        (cfg_odu_wtr),
+    .odu_write_valid    (odu_write_valid),
+    .odu_write_odu      (odu_write_odu),
+    .odu_write_enable   (odu_write_enable),
+    .odu_write_next     (odu_write_next),
+    .visit_revertive    (visit_revertive),
+    .visit_bpow         (visit_bpow),
+    .visit_holdoff      (visit_holdoff),
+    .visit_wtr          (visit_wtr),
     .cfg_tick           (cfg_tick),
     .cfg_sf_debounce    (cfg_sf_debounce),
     .cfg_sd_debounce    (cfg_sd_debounce),
@@ -688,22 +843,37 @@ module sncp
     .p_passed_valid     (p_passed_valid),
     .p_passed_odu       (p_passed_odu),
     .sel_p              (sel_p),
-    .pending            (pending),
-    .new_sel_p          (new_sel_p),
-    .boundary           (boundary),
-    .passed_w           (passed_w),
-    .passed_p           (passed_p),
-    .role_w             (role_w),
-    .role_p             (role_p),
+    .pos_valid          (arb_pos_valid),
+    .pos_odu            (arb_pos_odu),
+    .pos_sel_p          (arb_pos_sel_p),
+    .pos_pending        (arb_pos_pending),
+    .start_valid        (start_valid),
+    .start_odu          (start_odu),
+    .w_query_odu        (w_query_odu),
+    .w_word_role        (w_word_role),
+    .w_word_pending     (w_word_pending),
+    .w_word_new_sel     (w_word_new_sel),
+    .w_word_boundary    (w_word_boundary),
+    .w_word_passed      (w_word_passed),
+    .p_query_odu        (p_query_odu),
+    .p_word_role        (p_word_role),
+    .p_word_pending     (p_word_pending),
+    .p_word_new_sel     (p_word_new_sel),
+    .p_word_boundary    (p_word_boundary),
+    .p_word_passed      (p_word_passed),
     .load_valid         (arb_load_valid),
     .load_odu           (arb_load_odu),
     .load_side          (arb_load_side),
-    .filt_defects       (filt_defects),
-    .req_state          (req_state),
-    .cmd_active         (cmd_active),
-    .cnt_switch         (cnt_switch),
-    .cnt_hit            (cnt_hit),
-    .cnt_mismatch       (cnt_mismatch),
+    .stat_odu           (stat_odu),
+    .stat_take          (stat_take),
+    .stat_sel_p         (stat_sel_p),
+    .stat_pending       (stat_pending),
+    .stat_filt_defects  (stat_filt_defects),
+    .stat_req_state     (stat_req_state),
+    .stat_cmd_active    (stat_cmd_active),
+    .stat_cnt_switch    (stat_cnt_switch),
+    .stat_cnt_hit       (stat_cnt_hit),
+    .stat_cnt_mismatch  (stat_cnt_mismatch),
     .cnt_clear_valid    (cnt_clear_valid),
     .cnt_clear_odu      (cnt_clear_odu),
     .gate_req           (arb_gate_req)
@@ -713,6 +883,7 @@ module sncp
   sncp_selector u_sel (
     .clk            (clk),
     .gclk           (gclk_sel),
+    .gate_open      (sel_open),
     .rst            (rst_sel),
     .core_ready     (core_ready),
     .eg_req_valid   (eg_req_valid),
@@ -720,11 +891,21 @@ module sncp
     .eg_rsp_valid   (eg_rsp_valid),
     .eg_rsp_empty   (eg_rsp_empty),
     .eg_rsp_data    (eg_rsp_data),
-    .cfg_slot_valid (cfg_slot_valid),
-    .cfg_slot_odu   (cfg_slot_odu),
-    .cfg_slot_rank  (cfg_slot_rank),
-    .cfg_odu_enable (cfg_odu_enable),
-    .cfg_odu_slots  (cfg_odu_slots),
+    .odu_write_valid (odu_write_valid),
+    .odu_write_odu   (odu_write_odu),
+    .odu_write_enable (odu_write_enable),
+    .odu_write_slots  (odu_write_slots),
+    .odu_write_next   (odu_write_next),
+    .map_slot       (eg_map_slot),
+    .map_valid      (eg_map_valid),
+    .map_odu        (eg_map_odu),
+    .map_rank       (eg_map_rank),
+    .map_rank_before (eg_map_rank_before),
+    .map_rank_zero  (eg_map_rank_zero),
+    .map_rank_after (eg_map_rank_after),
+    .map_high       (eg_map_high),
+    .map_low        (eg_map_low),
+    .load_slots     (load_slots),
     .load_high_out  (load_high),
     .load_low_out   (load_low),
     .w_load_r       (w_load_r),
@@ -733,14 +914,38 @@ module sncp
     .p_load_last_p  (p_load_last_p),
     .w_load_n       (w_load_n),
     .p_load_n       (p_load_n),
-    .w_n            (w_pos_n),
-    .p_n            (p_pos_n),
-    .w_aligned      (w_aligned),
-    .w_seeded       (w_seeded),
-    .p_aligned      (p_aligned),
-    .p_seeded       (p_seeded),
-    .sel_p          (sel_p),
-    .pending        (pending),
+    .w_pos_tick_req    (ing_w_gate_req),
+    .w_pos_tick        (w_pos_tick),
+    .w_pos_word_valid  (w_pos_word_valid),
+    .w_pos_word_odu    (w_pos_word_odu),
+    .w_pos_word_n      (w_pos_word_n),
+    .w_pos_seed_valid  (w_pos_seed_valid),
+    .w_pos_seed_odu    (w_pos_seed_odu),
+    .w_pos_seed_n      (w_pos_seed_n),
+    .w_pos_seed_seeded (w_pos_seed_seeded),
+    .w_pos_trk_valid   (w_pos_trk_valid),
+    .w_pos_trk_odu     (w_pos_trk_odu),
+    .w_pos_trk_aligned (w_pos_trk_aligned),
+    .w_pos_trk_seeded  (w_pos_trk_seeded),
+    .p_pos_tick_req    (ing_p_gate_req),
+    .p_pos_tick        (p_pos_tick),
+    .p_pos_word_valid  (p_pos_word_valid),
+    .p_pos_word_odu    (p_pos_word_odu),
+    .p_pos_word_n      (p_pos_word_n),
+    .p_pos_seed_valid  (p_pos_seed_valid),
+    .p_pos_seed_odu    (p_pos_seed_odu),
+    .p_pos_seed_n      (p_pos_seed_n),
+    .p_pos_seed_seeded (p_pos_seed_seeded),
+    .p_pos_trk_valid   (p_pos_trk_valid),
+    .p_pos_trk_odu     (p_pos_trk_odu),
+    .p_pos_trk_aligned (p_pos_trk_aligned),
+    .p_pos_trk_seeded  (p_pos_trk_seeded),
+    .arb_pos_tick_req  (cmp_gate_req),
+    .arb_pos_tick      (cmp_open),
+    .arb_pos_valid     (arb_pos_valid),
+    .arb_pos_odu       (arb_pos_odu),
+    .arb_pos_sel_p     (arb_pos_sel_p),
+    .arb_pos_pending   (arb_pos_pending),
     .cmp_load_valid (cmp_load_valid),
     .cmp_load_odu   (cmp_load_odu),
     .cmp_load_side  (cmp_load_side),
@@ -749,9 +954,13 @@ module sncp
     .arb_load_side  (arb_load_side),
     .stall_valid    (stall_valid),
     .stall_odu      (stall_odu),
-    .rd_n           (rd_n),
-    .rd_valid       (rd_valid),
-    .rd_stall       (rd_stall),
+    .cmp_odu        (cmp_rd_odu),
+    .cmp_take       (cmp_rd_take),
+    .cmp_rd_n       (cmp_rd_n),
+    .cmp_rd_valid   (cmp_rd_valid),
+    .cmp_rd_stall   (cmp_rd_stall),
+    .stat_odu       (stat_odu),
+    .stat_rd_valid  (stat_rd_valid),
     .rd_req_valid   (rd_req_valid),
     .rd_req_bank    (rd_req_bank),
     .rd_req_addr    (rd_req_addr),

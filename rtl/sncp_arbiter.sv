@@ -9,6 +9,7 @@ module sncp_arbiter
 (
   input  logic                    clk,
   input  logic                    gclk,
+  input  logic                    gate_open,
   input  logic                    rst,
 
   // defect status port
@@ -20,11 +21,14 @@ module sncp_arbiter
   input  logic                    dst_p_sd,
 
   // configuration
-  input  logic [NUM_ODU-1:0]      cfg_odu_enable,
-  input  logic [NUM_ODU-1:0]      cfg_odu_revertive,
-  input  logic [NUM_ODU-1:0][3:0] cfg_odu_bpow,
-  input  logic [NUM_ODU-1:0][7:0] cfg_odu_holdoff,
-  input  logic [NUM_ODU-1:0][7:0] cfg_odu_wtr,
+  input  logic                    odu_write_valid,
+  input  logic [6:0]              odu_write_odu,
+  input  logic                    odu_write_enable,
+  input  logic                    odu_write_next,
+  input  logic                    visit_revertive,
+  input  logic [3:0]              visit_bpow,
+  input  logic [7:0]              visit_holdoff,
+  input  logic [7:0]              visit_wtr,
   input  logic [15:0]             cfg_tick,
   input  logic [3:0]              cfg_sf_debounce,
   input  logic [3:0]              cfg_sd_debounce,
@@ -52,26 +56,43 @@ module sncp_arbiter
   input  logic                    p_passed_valid,
   input  logic [6:0]              p_passed_odu,
 
-  // selection and roles
+  // selection
   output logic [NUM_ODU-1:0]      sel_p,
-  output logic [NUM_ODU-1:0]      pending,
-  output logic [NUM_ODU-1:0]      new_sel_p,
-  output logic [NUM_ODU-1:0][7:0] boundary,
-  output logic [NUM_ODU-1:0]      passed_w,
-  output logic [NUM_ODU-1:0]      passed_p,
-  output logic [NUM_ODU-1:0]      role_w,
-  output logic [NUM_ODU-1:0]      role_p,
+  output logic                    pos_valid,
+  output logic [6:0]              pos_odu,
+  output logic                    pos_sel_p,
+  output logic                    pos_pending,
+  output logic                    start_valid,
+  output logic [6:0]              start_odu,
+
+  // role and boundary of the ODU of each ingress word in I1, for its I2
+  input  logic [6:0]              w_query_odu,
+  output logic                    w_word_role,
+  output logic                    w_word_pending,
+  output logic                    w_word_new_sel,
+  output logic [7:0]              w_word_boundary,
+  output logic                    w_word_passed,
+  input  logic [6:0]              p_query_odu,
+  output logic                    p_word_role,
+  output logic                    p_word_pending,
+  output logic                    p_word_new_sel,
+  output logic [7:0]              p_word_boundary,
+  output logic                    p_word_passed,
   output logic                    load_valid,
   output logic [6:0]              load_odu,
   output logic                    load_side,
 
-  // status and counters
-  output logic [NUM_ODU-1:0][3:0] filt_defects,
-  output logic [NUM_ODU-1:0][2:0] req_state,
-  output logic [NUM_ODU-1:0][2:0] cmd_active,
-  output logic [NUM_ODU-1:0][7:0] cnt_switch,
-  output logic [NUM_ODU-1:0][7:0] cnt_hit,
-  output logic [NUM_ODU-1:0][7:0] cnt_mismatch,
+  // status and counters of one ODU, for a register read
+  input  logic [6:0]              stat_odu,
+  input  logic                    stat_take,
+  output logic                    stat_sel_p,
+  output logic                    stat_pending,
+  output logic [3:0]              stat_filt_defects,
+  output logic [2:0]              stat_req_state,
+  output logic [2:0]              stat_cmd_active,
+  output logic [7:0]              stat_cnt_switch,
+  output logic [7:0]              stat_cnt_hit,
+  output logic [7:0]              stat_cnt_mismatch,
   input  logic                    cnt_clear_valid,
   input  logic [6:0]              cnt_clear_odu,
 
@@ -99,6 +120,19 @@ module sncp_arbiter
   localparam logic [1:0] TIMER_IDLE = 2'd0;
   localparam logic [1:0] TIMER_HOLDOFF = 2'd1;
   localparam logic [1:0] TIMER_WTR = 2'd2;
+
+  // ODU enable copy, written at the same edge as the register file's rows
+  logic [NUM_ODU-1:0] cfg_odu_enable;
+
+  always_ff @(posedge gclk) begin
+    for (int o = 0; o < NUM_ODU; o++) begin
+      if (rst) begin
+        cfg_odu_enable[o] <= 1'b0;
+      end else if (odu_write_valid && (odu_write_odu == 7'(o))) begin
+        cfg_odu_enable[o] <= odu_write_enable;
+      end
+    end
+  end
 
   // Event capture and tick, on the free-running clock
 
@@ -188,6 +222,8 @@ module sncp_arbiter
   logic [NUM_ODU-1:0][7:0]  hit_q;
   logic [NUM_ODU-1:0][7:0]  mismatch_q;
   logic [NUM_ODU-1:0]       enable_seen;
+  logic [NUM_ODU-1:0]       role_w;
+  logic [NUM_ODU-1:0]       role_p;
 
   // Visit pipeline: S1 reads, S2 debounces, S3 decides, then the write-back
 
@@ -320,6 +356,12 @@ module sncp_arbiter
   logic [7:0]         read_holdoff;
   logic [7:0]         read_wtr;
 
+  // The configuration fields come from the register file's visit read.
+  assign read_revertive = visit_revertive;
+  assign read_bpow = visit_bpow;
+  assign read_holdoff = visit_holdoff;
+  assign read_wtr = visit_wtr;
+
   for (genvar o = 0; o < NUM_ODU; o++) begin : g_visit_select
     assign visit_select[o] = (visit_odu == 7'(o));
   end
@@ -340,10 +382,6 @@ module sncp_arbiter
     read_switch = '0;
     read_hit = '0;
     read_mismatch = '0;
-    read_revertive = 1'b0;
-    read_bpow = '0;
-    read_holdoff = '0;
-    read_wtr = '0;
     for (int o = 0; o < NUM_ODU; o++) begin
       read_raw = read_raw | (raw_q[o] & {4{visit_select[o]}});
       read_debounce = read_debounce | (debounce_q[o] & {16{visit_select[o]}});
@@ -360,10 +398,6 @@ module sncp_arbiter
       read_switch = read_switch | (switch_q[o] & {8{visit_select[o]}});
       read_hit = read_hit | (hit_q[o] & {8{visit_select[o]}});
       read_mismatch = read_mismatch | (mismatch_q[o] & {8{visit_select[o]}});
-      read_revertive = read_revertive | (cfg_odu_revertive[o] & visit_select[o]);
-      read_bpow = read_bpow | (cfg_odu_bpow[o] & {4{visit_select[o]}});
-      read_holdoff = read_holdoff | (cfg_odu_holdoff[o] & {8{visit_select[o]}});
-      read_wtr = read_wtr | (cfg_odu_wtr[o] & {8{visit_select[o]}});
     end
   end
 
@@ -874,6 +908,64 @@ module sncp_arbiter
     assign role_p[o] = pending_q[o] ? (passed_p_q[o] ? new_sel_q[o] : sel_q[o]) : sel_q[o];
   end
 
+  // Answers to the ingress words in I1. They run on the free-running clock because
+  // this gate may be closed while a word is in I1.
+  logic [NUM_ODU-1:0] w_query_hot;
+  logic [NUM_ODU-1:0] p_query_hot;
+  logic               w_pick_role;
+  logic               w_pick_pending;
+  logic               w_pick_new_sel;
+  logic [7:0]         w_pick_boundary;
+  logic               w_pick_passed;
+  logic               p_pick_role;
+  logic               p_pick_pending;
+  logic               p_pick_new_sel;
+  logic [7:0]         p_pick_boundary;
+  logic               p_pick_passed;
+
+  for (genvar o = 0; o < NUM_ODU; o++) begin : g_query_select
+    assign w_query_hot[o] = (w_query_odu == 7'(o));
+    assign p_query_hot[o] = (p_query_odu == 7'(o));
+  end
+
+  always_comb begin
+    w_pick_role = 1'b0;
+    w_pick_pending = 1'b0;
+    w_pick_new_sel = 1'b0;
+    w_pick_boundary = '0;
+    w_pick_passed = 1'b0;
+    p_pick_role = 1'b0;
+    p_pick_pending = 1'b0;
+    p_pick_new_sel = 1'b0;
+    p_pick_boundary = '0;
+    p_pick_passed = 1'b0;
+    for (int o = 0; o < NUM_ODU; o++) begin
+      w_pick_role = w_pick_role | (role_w[o] & w_query_hot[o]);
+      w_pick_pending = w_pick_pending | (pending_q[o] & w_query_hot[o]);
+      w_pick_new_sel = w_pick_new_sel | (new_sel_q[o] & w_query_hot[o]);
+      w_pick_boundary = w_pick_boundary | (boundary_q[o] & {8{w_query_hot[o]}});
+      w_pick_passed = w_pick_passed | (passed_w_q[o] & w_query_hot[o]);
+      p_pick_role = p_pick_role | (role_p[o] & p_query_hot[o]);
+      p_pick_pending = p_pick_pending | (pending_q[o] & p_query_hot[o]);
+      p_pick_new_sel = p_pick_new_sel | (new_sel_q[o] & p_query_hot[o]);
+      p_pick_boundary = p_pick_boundary | (boundary_q[o] & {8{p_query_hot[o]}});
+      p_pick_passed = p_pick_passed | (passed_p_q[o] & p_query_hot[o]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_word_role <= w_pick_role;
+    w_word_pending <= w_pick_pending;
+    w_word_new_sel <= w_pick_new_sel;
+    w_word_boundary <= w_pick_boundary;
+    w_word_passed <= w_pick_passed;
+    p_word_role <= p_pick_role;
+    p_word_pending <= p_pick_pending;
+    p_word_new_sel <= p_pick_new_sel;
+    p_word_boundary <= p_pick_boundary;
+    p_word_passed <= p_pick_passed;
+  end
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       enable_seen <= '0;
@@ -883,21 +975,98 @@ module sncp_arbiter
   end
 
   assign sel_p = sel_q;
-  assign pending = pending_q;
-  assign new_sel_p = new_sel_q;
-  assign boundary = boundary_q;
-  assign passed_w = passed_w_q;
-  assign passed_p = passed_p_q;
-  assign filt_defects = filt_q;
-  assign req_state = req_q;
-  assign cmd_active = cmd_q;
-  assign cnt_switch = switch_q;
-  assign cnt_hit = hit_q;
-  assign cnt_mismatch = mismatch_q;
+
+  // Selection updates for the selector's copies
+  // The visit write-back is the only write of sel_q and pending_q apart from the row
+  // clear, and it writes one ODU per gated edge. It is registered on the ungated clock,
+  // so the event is valid for exactly the cycle after that edge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pos_valid <= 1'b0;
+    end else begin
+      pos_valid <= gate_open && s3_valid && |(s3_select & cfg_odu_enable);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pos_odu <= s3_odu;
+    pos_sel_p <= s3_sel;
+    pos_pending <= s3_pending;
+  end
+
+  assign start_valid = s3_valid && s3_set_boundary;
+  assign start_odu = s3_odu;
 
   assign load_valid = s3_valid && s3_load;
   assign load_odu = s3_odu;
   assign load_side = s3_load_side;
+
+  // Register read of one ODU. The answer is taken on the free-running clock because
+  // the gate may be closed, and the gated flops hold still while it is.
+  logic [NUM_ODU-1:0] stat_select;
+  logic               stat_read_sel;
+  logic               stat_read_pending;
+  logic [3:0]         stat_read_filt;
+  logic [2:0]         stat_read_req;
+  logic [2:0]         stat_read_cmd;
+  logic [7:0]         stat_read_switch;
+  logic [7:0]         stat_read_hit;
+  logic [7:0]         stat_read_mismatch;
+  logic               stat_sel_q;
+  logic               stat_pending_q;
+  logic [3:0]         stat_filt_q;
+  logic [2:0]         stat_req_q;
+  logic [2:0]         stat_cmd_q;
+  logic [7:0]         stat_switch_q;
+  logic [7:0]         stat_hit_q;
+  logic [7:0]         stat_mismatch_q;
+
+  for (genvar o = 0; o < NUM_ODU; o++) begin : g_stat_select
+    assign stat_select[o] = (stat_odu == 7'(o));
+  end
+
+  always_comb begin
+    stat_read_sel = 1'b0;
+    stat_read_pending = 1'b0;
+    stat_read_filt = '0;
+    stat_read_req = '0;
+    stat_read_cmd = '0;
+    stat_read_switch = '0;
+    stat_read_hit = '0;
+    stat_read_mismatch = '0;
+    for (int o = 0; o < NUM_ODU; o++) begin
+      stat_read_sel = stat_read_sel | (sel_q[o] & stat_select[o]);
+      stat_read_pending = stat_read_pending | (pending_q[o] & stat_select[o]);
+      stat_read_filt = stat_read_filt | (filt_q[o] & {4{stat_select[o]}});
+      stat_read_req = stat_read_req | (req_q[o] & {3{stat_select[o]}});
+      stat_read_cmd = stat_read_cmd | (cmd_q[o] & {3{stat_select[o]}});
+      stat_read_switch = stat_read_switch | (switch_q[o] & {8{stat_select[o]}});
+      stat_read_hit = stat_read_hit | (hit_q[o] & {8{stat_select[o]}});
+      stat_read_mismatch = stat_read_mismatch | (mismatch_q[o] & {8{stat_select[o]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stat_take) begin
+      stat_sel_q <= stat_read_sel;
+      stat_pending_q <= stat_read_pending;
+      stat_filt_q <= stat_read_filt;
+      stat_req_q <= stat_read_req;
+      stat_cmd_q <= stat_read_cmd;
+      stat_switch_q <= stat_read_switch;
+      stat_hit_q <= stat_read_hit;
+      stat_mismatch_q <= stat_read_mismatch;
+    end
+  end
+
+  assign stat_sel_p = stat_sel_q;
+  assign stat_pending = stat_pending_q;
+  assign stat_filt_defects = stat_filt_q;
+  assign stat_req_state = stat_req_q;
+  assign stat_cmd_active = stat_cmd_q;
+  assign stat_cnt_switch = stat_switch_q;
+  assign stat_cnt_hit = stat_hit_q;
+  assign stat_cnt_mismatch = stat_mismatch_q;
 
   // Gate: held events, the visit pipeline, any pending switch (its passed pulses come
   // from the ingress at any time) and the edge that clears a disabled ODU.
@@ -909,9 +1078,12 @@ module sncp_arbiter
                  || s2_valid
                  || s3_valid
                  || (|pending_q)
-                 || (|(enable_seen & ~cfg_odu_enable));
+                 || (|(enable_seen & ~cfg_odu_enable))
+                 || odu_write_next;
 
   // Checks
+
+  a_odu_copy_clocked: assert property (@(posedge clk) disable iff (rst) !(odu_write_valid && !gate_open));
 
   always_ff @(posedge clk) begin
     if (!rst) begin
@@ -920,6 +1092,15 @@ module sncp_arbiter
       assert (!mismatch_valid || (visit_valid && (mismatch_odu == visit_odu)))
         else $error("mismatch outside its visit");
       assert (!(visit_valid && (s1_valid || s2_valid || s3_valid))) else $error("visit while the pipeline is busy");
+      // The selector clears its copy of every disabled ODU at each gated edge, which
+      // matches the row clear only while a row not seen enabled is already clear.
+      assert (((sel_q | pending_q) & ~enable_seen) == '0) else $error("selection set on a row not seen enabled");
+      assert (!pos_valid || (sel_q[pos_odu[$clog2(NUM_ODU)-1:0]] == pos_sel_p && pending_q[pos_odu[$clog2(NUM_ODU)-1:0]] == pos_pending))
+        else $error("selection update differs from its row");
+      // A command or clear written ahead of a read has reached its row when the read
+      // takes its answer.
+      assert (!(stat_take && (cmd_valid || cmd_hold_valid || cnt_clear_valid || clear_hold_valid)))
+        else $error("status answer taken with a command or clear in flight");
     end
   end
 

@@ -25,7 +25,9 @@ module sncp_clocks
   output logic                gclk_ing_w,
   output logic                gclk_ing_p,
   output logic                gclk_cmp,
+  output logic                cmp_open,
   output logic                gclk_sel,
+  output logic                sel_open,
   output logic [NUM_BANK-1:0] rst_bank,
   output logic                rst_ing_w,
   output logic                rst_ing_p,
@@ -234,12 +236,16 @@ module sncp_clocks
     .gclk    (gclk_ing_p)
   );
 
+  assign cmp_open = cmp_en_q | rst_cmp_q;
+
   sncp_clk_gate #(.SLVT(1'b1)) u_gate_cmp (
     .clk     (clk),
     .en      (cmp_en_q | rst_cmp_q),
     .test_en (scan_en),
     .gclk    (gclk_cmp)
   );
+
+  assign sel_open = sel_en_q | rst_sel_q;
 
   sncp_clk_gate #(.SLVT(1'b1)) u_gate_sel (
     .clk     (clk),

@@ -10,13 +10,17 @@ module sncp_comparator
 (
   input  logic                    clk,
   input  logic                    gclk,
+  input  logic                    gate_open,
   input  logic                    rst,
-  input  logic [NUM_ODU-1:0]      cfg_odu_enable,
-  input  logic [NUM_ODU-1:0][6:0] cfg_odu_slots,
+  input  logic                    odu_write_valid,
+  input  logic [6:0]              odu_write_odu,
+  input  logic                    odu_write_enable,
+  input  logic                    odu_write_next,
+  input  logic [6:0]              visit_slots,
 
-  // words taken by each side, per ODU, in the cycle their positions move
-  input  logic [NUM_ODU-1:0]      w_take,
-  input  logic [NUM_ODU-1:0]      p_take,
+  // word of each side in I1, of the ODU in w_query_odu or p_query_odu
+  input  logic                    w_query_valid,
+  input  logic                    p_query_valid,
 
   // markers of copies in service, two cycles after I2
   input  logic                    w_mk_report_valid,
@@ -81,17 +85,19 @@ module sncp_comparator
   output logic                    p_seed_epoch,
 
   // per-ODU results
-  output logic [NUM_ODU-1:0]      hitless,
-  output logic [NUM_ODU-1:0]      long_pair,
-  output logic [NUM_ODU-1:0]      mismatch,
-  output logic [NUM_ODU-1:0]      lead_p,
-  output logic [NUM_ODU-1:0]      permit_w,
-  output logic [NUM_ODU-1:0]      permit_p,
+  // permit of the ODU of each ingress word in I1, for its I2
+  input  logic [6:0]              w_query_odu,
+  output logic                    w_word_permit,
+  input  logic [6:0]              p_query_odu,
+  output logic                    p_word_permit,
 
-  // reader
-  input  logic [NUM_ODU-1:0][15:0] rd_n,
-  input  logic [NUM_ODU-1:0]      rd_valid,
-  input  logic [NUM_ODU-1:0]      rd_stall,
+  // reader of the ODU under visit, registered in the selector
+  output logic [6:0]              rd_odu,
+  output logic                    rd_take,
+  input  logic [15:0]             rd_n,
+  input  logic                    rd_valid,
+  input  logic                    rd_stall,
+  input  logic                    stat_rd_valid,
   input  logic [NUM_ODU-1:0]      sel_p,
   output logic                    load_valid,
   output logic [6:0]              load_odu,
@@ -113,8 +119,13 @@ module sncp_comparator
   output logic                    mismatch_valid,
   output logic [6:0]              mismatch_odu,
 
-  // status
+  // status of one ODU, for a register read
   input  logic [6:0]              stat_odu,
+  input  logic                    stat_take,
+  output logic                    stat_hitless,
+  output logic                    stat_long,
+  output logic                    stat_mismatch,
+  output logic                    stat_lead_p,
   output logic [15:0]             stat_delay,
 
   output logic                    gate_req
@@ -152,6 +163,28 @@ module sncp_comparator
     KIND_LATER,
     KIND_BOTH
   } kind_t;
+
+  // ODU enable copy, written at the same edge as the register file's rows
+  logic [NUM_ODU-1:0] cfg_odu_enable;
+
+  always_ff @(posedge gclk) begin
+    for (int o = 0; o < NUM_ODU; o++) begin
+      if (rst) begin
+        cfg_odu_enable[o] <= 1'b0;
+      end else if (odu_write_valid && (odu_write_odu == 7'(o))) begin
+        cfg_odu_enable[o] <= odu_write_enable;
+      end
+    end
+  end
+
+  // Words taken by each side, in the cycle their positions move
+  logic [NUM_ODU-1:0] w_take;
+  logic [NUM_ODU-1:0] p_take;
+
+  for (genvar o = 0; o < NUM_ODU; o++) begin : g_take
+    assign w_take[o] = w_query_valid && (w_query_odu == 7'(o)) && cfg_odu_enable[o];
+    assign p_take[o] = p_query_valid && (p_query_odu == 7'(o)) && cfg_odu_enable[o];
+  end
 
   // Slice sequencer and handshake state, on the free-running clock
 
@@ -352,9 +385,6 @@ module sncp_comparator
   logic [NUM_ODU-1:0]       stat_select;
   logic [6:0]               index_slots;
   logic                     index_sel_p;
-  logic [15:0]              index_rd_n;
-  logic                     index_rd_valid;
-  logic                     index_rd_stall;
   logic [6:0]               index_rounds;
   logic [15:0]              index_delay;
   logic                     index_long;
@@ -362,7 +392,6 @@ module sncp_comparator
   logic                     index_lead;
   logic                     index_far;
   logic [6:0]               index_excess;
-  logic                     stat_reader;
   logic [15:0]              stat_words;
   logic [NUM_ODU-1:0][6:0]  excess;
   logic [NUM_ODU-1:0]       newer_w;
@@ -376,13 +405,13 @@ module sncp_comparator
     assign stat_select[o] = (stat_odu == 7'(o));
   end
 
+  // The slot count comes from the register file's visit read, which holds the row of
+  // odu_index as of this cycle.
+  assign index_slots = visit_slots;
+
   always_comb begin
     index_enabled = 1'b0;
-    index_slots = '0;
     index_sel_p = 1'b0;
-    index_rd_n = '0;
-    index_rd_valid = 1'b0;
-    index_rd_stall = 1'b0;
     index_rounds = '0;
     index_delay = '0;
     index_long = 1'b0;
@@ -393,14 +422,9 @@ module sncp_comparator
     index_newer_w = 1'b0;
     index_newer_p = 1'b0;
     stat_words = '0;
-    stat_reader = 1'b0;
     for (int o = 0; o < NUM_ODU; o++) begin
       index_enabled = index_enabled | (index_select[o] & cfg_odu_enable[o]);
-      index_slots = index_slots | (cfg_odu_slots[o] & {7{index_select[o]}});
       index_sel_p = index_sel_p | (index_select[o] & sel_p[o]);
-      index_rd_n = index_rd_n | (rd_n[o] & {16{index_select[o]}});
-      index_rd_valid = index_rd_valid | (index_select[o] & rd_valid[o]);
-      index_rd_stall = index_rd_stall | (index_select[o] & rd_stall[o]);
       index_rounds = index_rounds | (fall_rounds[o] & {7{index_select[o]}});
       index_delay = index_delay | (delay_words[o] & {16{index_select[o]}});
       index_long = index_long | (index_select[o] & long_q[o]);
@@ -411,7 +435,6 @@ module sncp_comparator
       index_newer_w = index_newer_w | (index_select[o] & newer_w[o]);
       index_newer_p = index_newer_p | (index_select[o] & newer_p[o]);
       stat_words = stat_words | (delay_words[o] & {16{stat_select[o]}});
-      stat_reader = stat_reader | (stat_select[o] & rd_valid[o]);
     end
   end
 
@@ -574,6 +597,14 @@ module sncp_comparator
   logic [15:0] reader_n;
   logic        reader_valid;
   logic        reader_stall;
+
+  // The selector loads the reader of the ODU under visit in every ISSUE cycle, at the
+  // edges at which this unit took it before, so these act as visit context registers.
+  assign rd_odu = odu_index;
+  assign rd_take = state == ISSUE;
+  assign reader_n = rd_n;
+  assign reader_valid = rd_valid;
+  assign reader_stall = rd_stall;
   logic signed [6:0] rounds_old;
   logic [15:0] delay_old;
   logic        long_old;
@@ -781,9 +812,6 @@ module sncp_comparator
       limit_words <= '0;
       wrap_words <= '0;
       sel_side <= 1'b0;
-      reader_n <= '0;
-      reader_valid <= 1'b0;
-      reader_stall <= 1'b0;
       rounds_old <= '0;
       delay_old <= '0;
       long_old <= 1'b0;
@@ -860,9 +888,6 @@ module sncp_comparator
         ISSUE: begin
           slots <= index_slots;
           sel_side <= index_sel_p;
-          reader_n <= index_rd_n;
-          reader_valid <= index_rd_valid;
-          reader_stall <= index_rd_stall;
           rounds_old <= index_rounds;
           delay_old <= index_delay;
           long_old <= index_long;
@@ -1248,15 +1273,49 @@ module sncp_comparator
     end
   end
 
-  assign hitless = hitless_q;
-  assign long_pair = long_q;
-  assign mismatch = mismatch_q;
-  assign lead_p = lead_q;
-  assign permit_w = hitless_q & ~lead_q;
-  assign permit_p = hitless_q & lead_q;
+  // Permits of the ingress words in I1, on the free-running clock because this gate
+  // may be closed while a word is in I1
+  logic w_pick_permit;
+  logic p_pick_permit;
 
-  // a first copy's mark is not a delay
-  assign stat_delay = stat_reader ? stat_words : 16'd0;
+  always_comb begin
+    w_pick_permit = 1'b0;
+    p_pick_permit = 1'b0;
+    for (int o = 0; o < NUM_ODU; o++) begin
+      w_pick_permit = w_pick_permit | (hitless_q[o] & ~lead_q[o] & (w_query_odu == 7'(o)));
+      p_pick_permit = p_pick_permit | (hitless_q[o] & lead_q[o] & (p_query_odu == 7'(o)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_word_permit <= w_pick_permit;
+    p_word_permit <= p_pick_permit;
+  end
+
+  // Register read of one ODU. The answer is taken on the free-running clock because
+  // the gate may be closed, and the gated flops hold still while it is.
+  logic        stat_hitless_q;
+  logic        stat_long_q;
+  logic        stat_mismatch_q;
+  logic        stat_lead_q;
+  logic [15:0] stat_delay_q;
+
+  always_ff @(posedge clk) begin
+    if (stat_take) begin
+      stat_hitless_q <= |(hitless_q & stat_select);
+      stat_long_q <= |(long_q & stat_select);
+      stat_mismatch_q <= |(mismatch_q & stat_select);
+      stat_lead_q <= |(lead_q & stat_select);
+      // a first copy's mark is not a delay
+      stat_delay_q <= stat_rd_valid ? stat_words : 16'd0;
+    end
+  end
+
+  assign stat_hitless = stat_hitless_q;
+  assign stat_long = stat_long_q;
+  assign stat_mismatch = stat_mismatch_q;
+  assign stat_lead_p = stat_lead_q;
+  assign stat_delay = stat_delay_q;
 
   // Ops, seeds and pulses
 
@@ -1303,8 +1362,11 @@ module sncp_comparator
   assign mismatch_valid = (state == ACT) && do_count_mismatch;
   assign mismatch_odu = odu_index;
 
-  // Gate: every cycle of a visit, and the edge that clears a disabled ODU.
-  assign gate_req = (state_next != SCAN) || (|(enable_seen & ~cfg_odu_enable));
+  // Gate: every cycle of a visit, the edge that clears a disabled ODU and the edge that
+  // writes the enable copy.
+  assign gate_req = (state_next != SCAN) || (|(enable_seen & ~cfg_odu_enable)) || odu_write_next;
+
+  a_odu_copy_clocked: assert property (@(posedge clk) disable iff (rst) !(odu_write_valid && !gate_open));
 
   // Checks
 
@@ -1317,6 +1379,7 @@ module sncp_comparator
       assert (!w_capture || (w_rsp_odu == odu_index)) else $error("working answer for another ODU");
       assert (!p_capture || (p_rsp_odu == odu_index)) else $error("protect answer for another ODU");
       assert (!(divider_start && divider_busy)) else $error("divider restarted while busy");
+      assert (!((state_next == ISSUE || state_next == ACT) && advance)) else $error("ODU index moves before a visit read");
     end
   end
 

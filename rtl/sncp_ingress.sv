@@ -22,17 +22,36 @@ module sncp_ingress
   input  logic                     in_fmark,
   input  logic [127:0]             in_data,
 
-  input  logic [NUM_SLOT-1:0]      cfg_slot_valid,
-  input  logic [NUM_SLOT-1:0][6:0] cfg_slot_odu,
-  input  logic [NUM_SLOT-1:0][6:0] cfg_slot_rank,
-  input  logic [NUM_ODU-1:0]       cfg_odu_enable,
+  // register file: row writes and the P0 slot lookup
+  input  logic                     slot_write_valid,
+  input  logic [6:0]               slot_write_slot,
+  input  logic                     slot_write_mapped,
+  input  logic                     odu_write_valid,
+  input  logic [6:0]               odu_write_odu,
+  input  logic                     odu_write_enable,
+  input  logic                     slot_write_next,
+  input  logic                     odu_write_next,
+  output logic [6:0]               map_slot,
+  input  logic [6:0]               map_odu,
+  input  logic [6:0]               map_rank,
 
-  output logic [NUM_ODU-1:0][5:0]  pos_r,
-  output logic [NUM_ODU-1:0][6:0]  pos_last_p,
-  output logic [NUM_ODU-1:0][15:0] pos_n,
-  output logic [NUM_ODU-1:0]       trk_aligned,
-  output logic [NUM_ODU-1:0]       trk_seeded,
-  output logic [NUM_ODU-1:0]       take,
+  output logic                     pos_tick,
+  output logic                     pos_word_valid,
+  output logic [6:0]               pos_word_odu,
+  output logic [15:0]              pos_word_n,
+  output logic                     pos_seed_valid,
+  output logic [6:0]               pos_seed_odu,
+  output logic [15:0]              pos_seed_n,
+  output logic                     pos_seed_seeded,
+  output logic                     pos_trk_valid,
+  output logic [6:0]               pos_trk_odu,
+  output logic                     pos_trk_aligned,
+  output logic                     pos_trk_seeded,
+
+  // one ODU's service state, for a register read
+  input  logic [6:0]               stat_odu,
+  input  logic                     stat_take,
+  output logic                     stat_in_service,
 
   // one ODU's position for the egress reader's load
   input  logic [ODU_GROUPS-1:0]    load_high,
@@ -47,11 +66,20 @@ module sncp_ingress
   output logic [7:0]               mk_report_mfas,
   output logic [3:0]               mk_report_sig,
 
-  input  logic [NUM_ODU-1:0][5:0]  other_r,
-  input  logic [NUM_ODU-1:0][6:0]  other_last_p,
-  input  logic [NUM_ODU-1:0][15:0] other_n,
+  // word in I1, and its ODU asked of the other side, the comparator and the arbiter
+  output logic                     query_valid,
+  output logic [6:0]               query_odu,
 
-  input  logic [NUM_ODU-1:0]       permit,
+  // the other side's positions of this side's word, and ours of its word
+  input  logic [5:0]               other_r,
+  input  logic [6:0]               other_last_p,
+  input  logic [15:0]              other_n,
+  input  logic [6:0]               other_odu,
+  output logic [5:0]               answer_r,
+  output logic [6:0]               answer_last_p,
+  output logic [15:0]              answer_n,
+
+  input  logic                     permit,
   input  logic                     op_valid,
   input  logic [6:0]               op_odu,
   input  logic                     op_set_flags,
@@ -77,11 +105,13 @@ module sncp_ingress
   input  logic [15:0]              seed_dn,
   input  logic                     seed_epoch,
 
-  input  logic [NUM_ODU-1:0]       arb_role,
-  input  logic [NUM_ODU-1:0]       arb_pending,
-  input  logic [NUM_ODU-1:0]       arb_new_sel,
-  input  logic [NUM_ODU-1:0][7:0]  arb_boundary,
-  input  logic [NUM_ODU-1:0]       arb_passed,
+  input  logic                     arb_word_role,
+  input  logic                     arb_word_pending,
+  input  logic                     arb_word_new_sel,
+  input  logic [7:0]               arb_word_boundary,
+  input  logic                     arb_word_passed,
+  input  logic                     arb_start_valid,
+  input  logic [6:0]               arb_start_odu,
   output logic                     passed_valid,
   output logic [6:0]               passed_odu,
 
@@ -115,11 +145,45 @@ module sncp_ingress
     end
   endfunction
 
+  function automatic logic [NUM_ODU-1:0] odu_n_equal(input logic [NUM_ODU-1:0][15:0] n, input logic [15:0] value);
+    for (int o = 0; o < NUM_ODU; o++) begin
+      odu_n_equal[o] = n[o] == value;
+    end
+  endfunction
+
   function automatic logic [NUM_SLOT-1:0] slot_decode(input logic [6:0] slot);
     for (int s = 0; s < NUM_SLOT; s++) begin
       slot_decode[s] = slot == 7'(s);
     end
   endfunction
+
+  // Configuration copies
+  // The slot valid bits and ODU enables are needed for every slot and ODU in every
+  // cycle, so they are kept here and written at the same edge as the register file's
+  // rows. Both copies clear in reset like the rows. They run on gclk, which the
+  // register file's early write notices in gate_req open for the write edge.
+  logic [NUM_SLOT-1:0] cfg_slot_valid;
+  logic [NUM_ODU-1:0]  cfg_odu_enable;
+
+  always_ff @(posedge gclk) begin
+    for (int s = 0; s < NUM_SLOT; s++) begin
+      if (rst) begin
+        cfg_slot_valid[s] <= 1'b0;
+      end else if (slot_write_valid && (slot_write_slot == 7'(s))) begin
+        cfg_slot_valid[s] <= slot_write_mapped;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int o = 0; o < NUM_ODU; o++) begin
+      if (rst) begin
+        cfg_odu_enable[o] <= 1'b0;
+      end else if (odu_write_valid && (odu_write_odu == 7'(o))) begin
+        cfg_odu_enable[o] <= odu_write_enable;
+      end
+    end
+  end
 
   // Per-ODU fields read by the word in I1
   typedef struct packed {
@@ -131,18 +195,9 @@ module sncp_ingress
     logic        seeded;
     logic        epoch;
     logic        passed;
-    logic        role;
-    logic        pending;
-    logic        new_sel;
-    logic        arb_passed;
-    logic [7:0]  boundary;
-    logic        permit;
-    logic [5:0]  other_r;
-    logic [6:0]  other_last_p;
-    logic [15:0] other_n;
   } view_t;
 
-  localparam int VIEW_BITS = 76;
+  localparam int VIEW_BITS = 34;
 
   // A word at the port in cycle 0 is in the pin registers in cycle 1, P0 in cycle 2,
   // I1 in cycle 3 (slot looked up, positions read and updated), I2 in cycle 4 (write
@@ -173,7 +228,9 @@ module sncp_ingress
   logic [2:0]   i2_bank;
   logic [8:0]   i2_base;
   logic         i2_fmark;
-  logic         i2_mfas_reached;
+  logic [6:0]   i2_rank;
+  logic [15:0]  i2_n;
+  logic         i2_seed_same;
   logic [127:0] i2_data;
   logic         i2_aligned;
   logic         i2_seeded;
@@ -183,8 +240,6 @@ module sncp_ingress
   logic         i2_new_sel;
   logic         i2_arb_passed;
   logic         i2_permit;
-  logic [5:0]   i2_other_next;
-  logic         i2_ahead;
   logic         i2_follows;
 
   // Per-ODU positions and flags
@@ -197,11 +252,6 @@ module sncp_ingress
   logic [NUM_ODU-1:0]       passed_q;
   logic [NUM_ODU-1:0]       live_q;
 
-  assign pos_r = r_q;
-  assign pos_last_p = last_p_q;
-  assign pos_n = n_q;
-  assign trk_aligned = aligned_q;
-  assign trk_seeded = seeded_q;
 
   // Reader load sample
   // The egress reader loads one ODU's position at a time. The choice is made here and
@@ -301,21 +351,16 @@ module sncp_ingress
   end
 
   // Slot lookup
-  logic [NUM_SLOT-1:0] p0_slot_hot;
-  logic [6:0]          map_odu;
-  logic [6:0]          map_rank;
-  logic                i1_take;
+  // The register file muxes the slot's row and registers it at the P0 edge. Its
+  // register loads at every edge, and this unit's I1 registers only at gated ones,
+  // but everything read from it here is qualified by i1_valid, which is set only at a
+  // gated edge and always cleared at the next one.
+  logic i1_take;
 
-  assign p0_slot_hot = slot_decode(p0_slot);
-
-  always_comb begin
-    map_odu = 7'd0;
-    map_rank = 7'd0;
-    for (int s = 0; s < NUM_SLOT; s++) begin
-      map_odu = map_odu | (cfg_slot_odu[s] & {7{p0_slot_hot[s]}});
-      map_rank = map_rank | (cfg_slot_rank[s] & {7{p0_slot_hot[s]}});
-    end
-  end
+  assign map_slot = p0_slot;
+  assign i1_odu = map_odu;
+  assign i1_rank = map_rank;
+  assign i1_hot = odu_decode(map_odu);
 
   assign i1_take = p0_cal_take & p0_mapped;
 
@@ -328,9 +373,6 @@ module sncp_ingress
   end
 
   always_ff @(posedge gclk) begin
-    i1_hot <= odu_decode(map_odu);
-    i1_odu <= map_odu;
-    i1_rank <= map_rank;
     i1_bank <= p0_bank;
     i1_base <= 9'(p0_slot[6:3]) * 9'(RING);
     i1_fmark <= p0_fmark;
@@ -354,14 +396,21 @@ module sncp_ingress
   logic        seed_go_epoch;
   logic        gate_open_q;
   logic        gate_open;
+  logic        work_req;
+  logic        work_open_q;
 
+  // The gate also opens for the copy writes, where the unit may have no work. The
+  // context pipeline is offered entries only ahead of the edges its work asked for,
+  // so that a seed or an operation is never taken earlier than without those edges.
   always_ff @(posedge clk) begin
     if (rst) begin
       seed_hold_valid <= 1'b0;
       gate_open_q <= 1'b1;
+      work_open_q <= 1'b1;
     end else begin
       seed_hold_valid <= seed_valid | (seed_hold_valid & ~seed_take);
       gate_open_q <= gate_req;
+      work_open_q <= work_req;
     end
   end
 
@@ -391,6 +440,32 @@ module sncp_ingress
     seed_go_epoch <= seed_hold_epoch;
   end
 
+  // Switch starts come from the arbiter's write-back as one-cycle pulses. One that
+  // meets a closed gate is held until the next gated edge and masks the flag it
+  // clears meanwhile. Starts are at least four cycles apart, and the hold asks for
+  // the gate, so one register is enough.
+  logic               start_hold_valid;
+  logic [6:0]         start_hold_odu;
+  logic [NUM_ODU-1:0] start_hot;
+  logic [NUM_ODU-1:0] start_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_hold_valid <= 1'b0;
+    end else begin
+      start_hold_valid <= ~gate_open & (arb_start_valid | start_hold_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arb_start_valid) begin
+      start_hold_odu <= arb_start_odu;
+    end
+  end
+
+  assign start_hot = odu_decode(arb_start_odu) & {NUM_ODU{arb_start_valid}};
+  assign start_held = odu_decode(start_hold_odu) & {NUM_ODU{start_hold_valid}};
+
   // Position read
   view_t [NUM_ODU-1:0]  view;
   logic [VIEW_BITS-1:0] view_pick;
@@ -405,16 +480,7 @@ module sncp_ingress
       view[o].aligned = aligned_q[o];
       view[o].seeded = seeded_q[o];
       view[o].epoch = epoch_q[o];
-      view[o].passed = passed_q[o];
-      view[o].role = arb_role[o];
-      view[o].pending = arb_pending[o];
-      view[o].new_sel = arb_new_sel[o];
-      view[o].arb_passed = arb_passed[o];
-      view[o].boundary = arb_boundary[o];
-      view[o].permit = permit[o];
-      view[o].other_r = other_r[o];
-      view[o].other_last_p = other_last_p[o];
-      view[o].other_n = other_n[o];
+      view[o].passed = passed_q[o] & ~start_held[o];
     end
   end
 
@@ -448,19 +514,33 @@ module sncp_ingress
   assign u_n = u_view.n + (seed_same ? seed_go_dn + 16'd1 : 16'd1);
   assign u_seeded = u_view.seeded | (seed_same & u_view.aligned & (u_view.epoch == seed_go_epoch));
 
-  // Other side's next index at this rank, and the switch boundary
-  logic [5:0]  u_other_next;
-  logic [7:0]  u_mfas_diff;
-  logic        u_behind;
+  // Answer to the other side's I1 word. It runs on the ungated clock because our gate
+  // may be closed while the other side's word is in I1.
+  logic [NUM_ODU-1:0] other_hot;
+  logic [5:0]         other_pick_r;
+  logic [6:0]         other_pick_last_p;
+  logic [15:0]        other_pick_n;
 
-  assign u_other_next = ring_add(u_view.other_r, (i1_rank <= u_view.other_last_p) ? 6'd1 : 6'd0);
-  assign u_mfas_diff = i1_data[79:72] - u_view.boundary;
+  assign other_hot = odu_decode(other_odu);
+  assign query_valid = i1_valid;
+  assign query_odu = i1_odu;
 
-  // The ring index alone cannot tell a copy two or more rounds behind from one that
-  // leads, so the word must also be ahead of the other side's last word by number.
-  // The test is on the count before this word, which keeps the increment off it, and
-  // a seed in the same cycle moves the count, so that word is not taken as ahead.
-  assign u_behind = (u_view.n - u_view.other_n) >= 16'h8000;
+  always_comb begin
+    other_pick_r = '0;
+    other_pick_last_p = '0;
+    other_pick_n = '0;
+    for (int o = 0; o < NUM_ODU; o++) begin
+      other_pick_r = other_pick_r | (r_q[o] & {6{other_hot[o]}});
+      other_pick_last_p = other_pick_last_p | (last_p_q[o] & {7{other_hot[o]}});
+      other_pick_n = other_pick_n | (n_q[o] & {16{other_hot[o]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_r <= other_pick_r;
+    answer_last_p <= other_pick_last_p;
+    answer_n <= other_pick_n;
+  end
 
   // Snapshot read of the ODU in C0, for a comparator response or a seed
   logic [NUM_ODU-1:0] snap_hot;
@@ -511,7 +591,6 @@ module sncp_ingress
   assign trk_hot = odu_decode(trk_odu) & {NUM_ODU{trk_valid}};
   assign ctx_wr_hot = odu_decode(ctx_wr_odu) & {NUM_ODU{ctx_wr_valid}};
   assign word_hot = i1_hot & {NUM_ODU{i1_valid}};
-  assign take = word_hot & cfg_odu_enable;
   assign passed_set = odu_decode(i2_odu) & {NUM_ODU{passed_now}};
 
   // The arbiter hears of a passed boundary only once the tracker has kept the copy in
@@ -546,6 +625,68 @@ module sncp_ingress
   assign mk_report_mfas = trk_mfas;
   assign mk_report_sig = trk_sig;
 
+  // Flags of an enabled ODU after the coming edge
+  // A seed counts only while aligned and in the alignment it was measured in.
+  logic [NUM_ODU-1:0] aligned_next;
+  logic [NUM_ODU-1:0] seeded_next;
+
+  always_comb begin
+    for (int o = 0; o < NUM_ODU; o++) begin
+      aligned_next[o] = trk_hot[o] ? trk_in_frame : aligned_q[o];
+      if (trk_hot[o] & ~trk_in_frame) begin
+        seeded_next[o] = 1'b0;
+      end else if (seed_hot[o] & aligned_q[o] & (epoch_q[o] == seed_go_epoch)) begin
+        seeded_next[o] = 1'b1;
+      end else begin
+        seeded_next[o] = seeded_q[o];
+      end
+    end
+  end
+
+  // Position updates for the selector's copies
+  // Every change of n_q, aligned_q or seeded_q of an enabled ODU is registered here on
+  // the ungated clock, so each event is valid for exactly the cycle after the gated
+  // edge that made it. The word and the seed can name different ODUs in one cycle, and
+  // so can the seed and the tracker, so each keeps its own channel. Where two channels
+  // name one ODU they carry the same new value. The clear of a disabled ODU is not an
+  // event, because the selector applies it itself on every edge that pos_tick announces.
+  logic seed_enabled;
+  logic trk_enabled;
+
+  assign seed_enabled = |(seed_hot & cfg_odu_enable);
+  assign trk_enabled = |(trk_hot & cfg_odu_enable);
+  assign pos_tick = gate_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pos_word_valid <= 1'b0;
+      pos_seed_valid <= 1'b0;
+      pos_trk_valid <= 1'b0;
+    end else begin
+      pos_word_valid <= gate_open & u_word;
+      pos_seed_valid <= gate_open & seed_enabled;
+      pos_trk_valid <= gate_open & trk_enabled;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pos_word_odu <= i1_odu;
+    pos_word_n <= u_n;
+    pos_seed_odu <= seed_go_odu;
+    pos_seed_n <= (i1_valid & seed_same) ? u_n : seed_n;
+    pos_seed_seeded <= |(seeded_next & seed_hot);
+    pos_trk_odu <= trk_odu;
+    pos_trk_aligned <= trk_in_frame;
+    pos_trk_seeded <= |(seeded_next & trk_hot);
+  end
+
+  a_pos_word: assert property (@(posedge clk) disable iff (rst)
+    pos_word_valid |-> |(odu_decode(pos_word_odu) & ~odu_n_equal(n_q, pos_word_n)) == 1'b0);
+  a_pos_seed: assert property (@(posedge clk) disable iff (rst)
+    pos_seed_valid |-> |(odu_decode(pos_seed_odu) & (~odu_n_equal(n_q, pos_seed_n) | (seeded_q ^ {NUM_ODU{pos_seed_seeded}}))) == 1'b0);
+  a_pos_trk: assert property (@(posedge clk) disable iff (rst)
+    pos_trk_valid |-> |(odu_decode(pos_trk_odu) & ((aligned_q ^ {NUM_ODU{pos_trk_aligned}}) | (seeded_q ^ {NUM_ODU{pos_trk_seeded}}))) == 1'b0);
+
   // Per-ODU state; a disabled ODU is held at reset values
   always_ff @(posedge gclk) begin
     for (int o = 0; o < NUM_ODU; o++) begin
@@ -572,19 +713,12 @@ module sncp_ingress
         epoch_q[o] <= 1'b0;
         live_q[o] <= 1'b0;
       end else begin
-        if (trk_hot[o]) begin
-          aligned_q[o] <= trk_in_frame;
-        end
-        // A seed counts only while aligned and in the alignment it was measured in.
+        aligned_q[o] <= aligned_next[o];
+        seeded_q[o] <= seeded_next[o];
         // The epoch toggles at every loss of multiframe, so a seed computed before a
         // loss is dropped even when the side has realigned by the time it arrives.
         if (trk_hot[o] & ~trk_in_frame & aligned_q[o]) begin
           epoch_q[o] <= ~epoch_q[o];
-        end
-        if (trk_hot[o] & ~trk_in_frame) begin
-          seeded_q[o] <= 1'b0;
-        end else if (seed_hot[o] & aligned_q[o] & (epoch_q[o] == seed_go_epoch)) begin
-          seeded_q[o] <= 1'b1;
         end
         if (ctx_wr_hot[o]) begin
           live_q[o] <= 1'b1;
@@ -594,14 +728,16 @@ module sncp_ingress
   end
 
   // The arbiter learns of a passed boundary some cycles later, so the side keeps
-  // its own flag until the arbiter shows it or the switch ends.
+  // its own flag until the next switch of the ODU starts. The flag is read only while
+  // the arbiter shows the switch pending and not yet passed by this side, and in that
+  // state it is the flag set since the start, so it needs no other clear.
   always_ff @(posedge gclk) begin
     for (int o = 0; o < NUM_ODU; o++) begin
       if (rst | ~cfg_odu_enable[o]) begin
         passed_q[o] <= 1'b0;
       end else if (passed_set[o]) begin
         passed_q[o] <= 1'b1;
-      end else if (~arb_pending[o] | arb_passed[o]) begin
+      end else if (start_hot[o] | start_held[o]) begin
         passed_q[o] <= 1'b0;
       end
     end
@@ -622,20 +758,41 @@ module sncp_ingress
     i2_bank <= i1_bank;
     i2_base <= i1_base;
     i2_fmark <= i1_fmark;
-    i2_mfas_reached <= u_mfas_diff < 8'd128;
+    i2_rank <= i1_rank;
+    i2_n <= u_view.n;
+    i2_seed_same <= seed_same;
     i2_data <= i1_data;
     i2_aligned <= u_view.aligned;
     i2_seeded <= u_seeded;
     i2_passed <= u_view.passed;
-    i2_role <= u_view.role;
-    i2_pending <= u_view.pending;
-    i2_new_sel <= u_view.new_sel;
-    i2_arb_passed <= u_view.arb_passed;
-    i2_permit <= u_view.permit;
-    i2_other_next <= u_other_next;
-    i2_ahead <= ~u_behind & ~seed_same;
     i2_follows <= i2_valid & (i2_odu == i1_odu);
   end
+
+  // Answers for the word in I2, registered at their sources on the same edge as the I2
+  // registers
+  assign i2_role = arb_word_role;
+  assign i2_pending = arb_word_pending;
+  assign i2_new_sel = arb_word_new_sel;
+  assign i2_arb_passed = arb_word_passed;
+  assign i2_permit = permit;
+
+  // Other side's next index at this rank, and the switch boundary
+  logic [5:0] other_next;
+  logic [7:0] mfas_diff;
+  logic       mfas_reached;
+  logic       behind;
+  logic       ahead;
+
+  assign other_next = ring_add(other_r, (i2_rank <= other_last_p) ? 6'd1 : 6'd0);
+  assign mfas_diff = i2_data[79:72] - arb_word_boundary;
+  assign mfas_reached = mfas_diff < 8'd128;
+
+  // The ring index alone cannot tell a copy two or more rounds behind from one that
+  // leads, so the word must also be ahead of the other side's last word by number.
+  // The test is on the count before this word, which keeps the increment off it, and
+  // a seed in the same cycle moves the count, so that word is not taken as ahead.
+  assign behind = (i2_n - other_n) >= 16'h8000;
+  assign ahead = ~behind & ~i2_seed_same;
 
   // Live window against the other side's next index at this rank. The lead in
   // ring words is (round - next + 1) mod RING; it is tested on the plain signed
@@ -643,7 +800,7 @@ module sncp_ingress
   logic [6:0] lead_diff;
   logic       window_ok;
 
-  assign lead_diff = {1'b0, i2_round} - {1'b0, i2_other_next};
+  assign lead_diff = {1'b0, i2_round} - {1'b0, other_next};
 
   always_comb begin
     if (lead_diff[6]) begin
@@ -661,9 +818,9 @@ module sncp_ingress
   logic wr_take;
 
   assign passed_known = i2_passed | (i3_passed & i2_follows);
-  assign passed_now = i2_valid & i2_fmark & i2_aligned & i2_pending & ~i2_arb_passed & ~passed_known & i2_mfas_reached;
+  assign passed_now = i2_valid & i2_fmark & i2_aligned & i2_pending & ~i2_arb_passed & ~passed_known & mfas_reached;
   assign role = (i2_pending & (passed_known | passed_now)) ? (i2_new_sel == SIDE) : i2_role;
-  assign wr_take = i2_valid & i2_aligned & i2_seeded & (role | (i2_permit & window_ok & i2_ahead));
+  assign wr_take = i2_valid & i2_aligned & i2_seeded & (role | (i2_permit & window_ok & ahead));
 
   always_comb begin
     for (int b = 0; b < NUM_BANK; b++) begin
@@ -723,7 +880,7 @@ module sncp_ingress
     .seed_odu            (seed_hold_odu),
     .seed_dn             (seed_hold_dn),
     .seed_take           (seed_take),
-    .entry_free          (gate_open & ~(i1_valid & i1_fmark)),
+    .entry_free          ((work_open_q | rst) & ~(i1_valid & i1_fmark)),
     .ctx_live            (live_q),
     .snap_hot            (snap_hot),
     .snap_r              (snap_r),
@@ -788,23 +945,43 @@ module sncp_ingress
     end
   end
 
+  // Register read of one ODU, on the ungated clock since the gate may be closed
+  logic stat_in_service_q;
+
+  always_ff @(posedge clk) begin
+    if (stat_take) begin
+      stat_in_service_q <= |(aligned_q & seeded_q & odu_decode(stat_odu));
+    end
+  end
+
+  assign stat_in_service = stat_in_service_q;
+
   // Gate request: work for the edge after next. A word in I2 stands for the I3
   // registers, which keeps the write decision off this path.
-  logic passed_stale;
   logic state_stale;
 
   always_comb begin
     state_stale = 1'b0;
     for (int o = 0; o < NUM_ODU; o++) begin
-      state_stale = state_stale | (~cfg_odu_enable[o] & (live_q[o] | (last_p_q[o] != NO_RANK)));
+      state_stale = state_stale | (~cfg_odu_enable[o] & (live_q[o] | passed_q[o] | (last_p_q[o] != NO_RANK)));
     end
   end
 
-  assign passed_stale = |(passed_q & (~arb_pending | arb_passed));
-
-  assign gate_req = rst | raw_take | i1_take | u_word | i2_valid | ctx_busy | seed_valid | seed_hold_valid | op_valid | passed_stale | state_stale;
+  assign work_req = rst | raw_take | i1_take | u_word | i2_valid | ctx_busy | seed_valid | seed_hold_valid | op_valid | start_hold_valid | state_stale;
+  assign gate_req = work_req | slot_write_next | odu_write_next;
 
   a_seed_overrun: assert property (@(posedge clk) disable iff (rst) !(seed_valid && seed_hold_valid && !seed_take));
   a_word_clocked: assert property (@(posedge clk) disable iff (rst) !(i1_take && !gate_open));
+  a_start_overrun: assert property (@(posedge clk) disable iff (rst) !(arb_start_valid && start_hold_valid && !gate_open));
+  a_start_unpassed: assert property (@(posedge clk) disable iff (rst) !(arb_start_valid && passed_now && (i2_odu == arb_start_odu)));
+
+  // The answers of the other units are taken on every edge, so a word must leave I1
+  // and I2 on consecutive edges to meet them in the cycle they were registered for.
+  a_word_answered: assert property (@(posedge clk) disable iff (rst) !((u_word || i2_valid) && !gate_open));
+  a_lookup_fresh: assert property (@(posedge clk) disable iff (rst) !(i1_valid && !gate_open));
+
+  // copy writes
+  a_slot_copy_clocked: assert property (@(posedge clk) disable iff (rst) !(slot_write_valid && !gate_open));
+  a_odu_copy_clocked: assert property (@(posedge clk) disable iff (rst) !(odu_write_valid && !gate_open));
 
 endmodule

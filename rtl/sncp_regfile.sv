@@ -4,7 +4,11 @@
 // stays high with xerr and xrdata until xreq falls. Every ODU_CFG write walks
 // the 80 slots to rewrite the ranks and the slot count of that ODU before it
 // completes. Register rows sit behind clock gates of their own, which open for
-// a write to the row and throughout rst, and take shared write buses.
+// a write to the row and throughout rst, and take shared write buses. The units
+// never see the rows: they send a slot or ODU number and get the row registered
+// here, or keep copies written from the row write broadcasts. Reads of the
+// per-ODU status and counters are answered by the units that hold them, which
+// register the ODU's fields at the end of lookup.
 module sncp_regfile
   import sncp_pkg::*;
 (
@@ -22,16 +26,50 @@ module sncp_regfile
   output logic                     xerr,
   output logic [31:0]              xrdata,
 
-  // configuration
-  output logic [NUM_SLOT-1:0]      cfg_slot_valid,
-  output logic [NUM_SLOT-1:0][6:0] cfg_slot_odu,
-  output logic [NUM_SLOT-1:0][6:0] cfg_slot_rank,
-  output logic [NUM_ODU-1:0]       cfg_odu_enable,
-  output logic [NUM_ODU-1:0][6:0]  cfg_odu_slots,
-  output logic [NUM_ODU-1:0]       cfg_odu_revertive,
-  output logic [NUM_ODU-1:0][3:0]  cfg_odu_bpow,
-  output logic [NUM_ODU-1:0][7:0]  cfg_odu_holdoff,
-  output logic [NUM_ODU-1:0][7:0]  cfg_odu_wtr,
+  // row writes for the units' own copies
+  output logic                     slot_write_valid,
+  output logic [6:0]               slot_write_slot,
+  output logic                     slot_write_mapped,
+  output logic                     odu_write_valid,
+  output logic [6:0]               odu_write_odu,
+  output logic                     odu_write_enable,
+  output logic [6:0]               odu_write_slots,
+  output logic                     slot_write_next,
+  output logic                     odu_write_next,
+
+  // slot lookups of the ingress units, registered here
+  input  logic [6:0]               w_map_slot,
+  output logic [6:0]               w_map_odu,
+  output logic [6:0]               w_map_rank,
+  input  logic [6:0]               p_map_slot,
+  output logic [6:0]               p_map_odu,
+  output logic [6:0]               p_map_rank,
+
+  // slot lookup of the selector, registered here
+  input  logic [6:0]               eg_map_slot,
+  output logic                     eg_map_valid,
+  output logic [6:0]               eg_map_odu,
+  output logic [6:0]               eg_map_rank,
+  output logic [6:0]               eg_map_rank_before,
+  output logic                     eg_map_rank_zero,
+  output logic [6:0]               eg_map_rank_after,
+  output logic [ODU_GROUPS-1:0]    eg_map_high,
+  output logic [15:0]              eg_map_low,
+
+  // slot count of the selector's reader load
+  input  logic [ODU_GROUPS-1:0]    load_high,
+  input  logic [15:0]              load_low,
+  output logic [6:0]               load_slots,
+
+  // ODU fields of the comparator's and arbiter's visit
+  input  logic [6:0]               visit_odu,
+  output logic [6:0]               visit_slots,
+  output logic                     visit_revertive,
+  output logic [3:0]               visit_bpow,
+  output logic [7:0]               visit_holdoff,
+  output logic [7:0]               visit_wtr,
+
+  // global configuration
   output logic [15:0]              cfg_tick,
   output logic [3:0]               cfg_sf_debounce,
   output logic [3:0]               cfg_sd_debounce,
@@ -41,33 +79,34 @@ module sncp_regfile
   output logic [6:0]               cmd_odu,
   output logic [2:0]               cmd_code,
 
+  // per-ODU status reads, answered by the owning unit
+  output logic [6:0]               stat_odu,
+  output logic                     stat_take,
+
   // status from the ingress units
-  input  logic [NUM_ODU-1:0]       w_aligned,
-  input  logic [NUM_ODU-1:0]       w_seeded,
-  input  logic [NUM_ODU-1:0]       p_aligned,
-  input  logic [NUM_ODU-1:0]       p_seeded,
+  input  logic                     w_in_service,
+  input  logic                     p_in_service,
   input  logic [15:0]              w_drop_count,
   input  logic [15:0]              w_unprov_count,
   input  logic [15:0]              p_drop_count,
   input  logic [15:0]              p_unprov_count,
 
   // status from the comparator
-  input  logic [NUM_ODU-1:0]       cmp_hitless,
-  input  logic [NUM_ODU-1:0]       cmp_long,
-  input  logic [NUM_ODU-1:0]       cmp_mismatch,
-  input  logic [NUM_ODU-1:0]       cmp_lead_p,
-  output logic [6:0]               stat_odu,
+  input  logic                     cmp_hitless,
+  input  logic                     cmp_long,
+  input  logic                     cmp_mismatch,
+  input  logic                     cmp_lead_p,
   input  logic [15:0]              stat_delay,
 
   // status from the arbiter
-  input  logic [NUM_ODU-1:0]       arb_sel_p,
-  input  logic [NUM_ODU-1:0]       arb_pending,
-  input  logic [NUM_ODU-1:0][3:0]  arb_filt_defects,
-  input  logic [NUM_ODU-1:0][2:0]  arb_req_state,
-  input  logic [NUM_ODU-1:0][2:0]  arb_cmd_active,
-  input  logic [NUM_ODU-1:0][7:0]  arb_cnt_switch,
-  input  logic [NUM_ODU-1:0][7:0]  arb_cnt_hit,
-  input  logic [NUM_ODU-1:0][7:0]  arb_cnt_mismatch,
+  input  logic                     arb_sel_p,
+  input  logic                     arb_pending,
+  input  logic [3:0]               arb_filt_defects,
+  input  logic [2:0]               arb_req_state,
+  input  logic [2:0]               arb_cmd_active,
+  input  logic [7:0]               arb_cnt_switch,
+  input  logic [7:0]               arb_cnt_hit,
+  input  logic [7:0]               arb_cnt_mismatch,
 
   // status from the selector
   input  logic [15:0]              eg_drop_count,
@@ -101,6 +140,17 @@ module sncp_regfile
 
   localparam int ODU_BITS = $clog2(NUM_ODU);
 
+  // register rows
+  logic [NUM_SLOT-1:0]      cfg_slot_valid;
+  logic [NUM_SLOT-1:0][6:0] cfg_slot_odu;
+  logic [NUM_SLOT-1:0][6:0] cfg_slot_rank;
+  logic [NUM_ODU-1:0]       cfg_odu_enable;
+  logic [NUM_ODU-1:0][6:0]  cfg_odu_slots;
+  logic [NUM_ODU-1:0]       cfg_odu_revertive;
+  logic [NUM_ODU-1:0][3:0]  cfg_odu_bpow;
+  logic [NUM_ODU-1:0][7:0]  cfg_odu_holdoff;
+  logic [NUM_ODU-1:0][7:0]  cfg_odu_wtr;
+
   typedef enum logic [2:0] {
     IDLE,
     DECODE,
@@ -132,7 +182,6 @@ module sncp_regfile
   logic [31:0]     odu_word_q;
   logic            new_busy_q;
   logic            old_busy_q;
-  logic [15:0]     stat_delay_q;
   logic            xack_q;
   logic            xerr_q;
   logic [31:0]     xrdata_q;
@@ -216,25 +265,34 @@ module sncp_regfile
       odu_word[15:8]  = cfg_odu_holdoff[odu_index];
       odu_word[23:16] = cfg_odu_wtr[odu_index];
     end
+  end
+
+  // Status and counter fields are taken by their own units at the end of lookup,
+  // from stat_odu, and arrive here registered for check.
+  logic [31:0] stat_word;
+
+  always_comb begin
+    stat_word = '0;
     if (kind_q[K_ODU_CMD]) begin
-      odu_word[2:0] = arb_cmd_active[odu_index];
+      stat_word[2:0] = arb_cmd_active;
     end
     if (kind_q[K_ODU_STAT]) begin
-      odu_word[0]     = arb_sel_p[odu_index];
-      odu_word[1]     = arb_pending[odu_index];
-      odu_word[2]     = w_aligned[odu_index] & w_seeded[odu_index];
-      odu_word[3]     = p_aligned[odu_index] & p_seeded[odu_index];
-      odu_word[4]     = cmp_hitless[odu_index];
-      odu_word[5]     = cmp_long[odu_index];
-      odu_word[6]     = cmp_mismatch[odu_index];
-      odu_word[7]     = cmp_lead_p[odu_index];
-      odu_word[11:8]  = arb_filt_defects[odu_index];
-      odu_word[14:12] = arb_req_state[odu_index];
+      stat_word[0]     = arb_sel_p;
+      stat_word[1]     = arb_pending;
+      stat_word[2]     = w_in_service;
+      stat_word[3]     = p_in_service;
+      stat_word[4]     = cmp_hitless;
+      stat_word[5]     = cmp_long;
+      stat_word[6]     = cmp_mismatch;
+      stat_word[7]     = cmp_lead_p;
+      stat_word[11:8]  = arb_filt_defects;
+      stat_word[14:12] = arb_req_state;
+      stat_word[31:16] = stat_delay;
     end
     if (kind_q[K_ODU_CNT]) begin
-      odu_word[7:0]   = arb_cnt_switch[odu_index];
-      odu_word[15:8]  = arb_cnt_hit[odu_index];
-      odu_word[23:16] = arb_cnt_mismatch[odu_index];
+      stat_word[7:0]   = arb_cnt_switch;
+      stat_word[15:8]  = arb_cnt_hit;
+      stat_word[23:16] = arb_cnt_mismatch;
     end
   end
 
@@ -245,7 +303,7 @@ module sncp_regfile
   assign access_err = static_err_q | (we_q & kind_q[K_SLOT] & (old_busy_q | new_busy_q));
 
   always_comb begin
-    read_word = odu_word_q;
+    read_word = odu_word_q | stat_word;
     if (kind_q[K_ID]) begin
       read_word = ID_VALUE;
     end
@@ -275,9 +333,6 @@ module sncp_regfile
     end
     if (kind_q[K_SLOT]) begin
       read_word = {24'd0, w1_map_q};
-    end
-    if (kind_q[K_ODU_STAT]) begin
-      read_word[31:16] = stat_delay_q;
     end
     if (we_q || access_err) begin
       read_word = '0;
@@ -400,9 +455,32 @@ module sncp_regfile
     end
     if (state_q == LOOKUP) begin
       odu_word_q   <= odu_word;
-      stat_delay_q <= stat_delay;
       new_busy_q   <= wdata_q[7] & cfg_odu_enable[wdata_q[ODU_BITS-1:0]];
       old_busy_q   <= w1_map_q[7] & cfg_odu_enable[w1_map_q[ODU_BITS-1:0]];
+    end
+  end
+
+  // Status read strobe, high in lookup of a read of ODU_CMD, ODU_STATUS or ODU_COUNT.
+  // Each unit registers its fields of stat_odu on the edge that ends lookup.
+  logic stat_take_q;
+  logic stat_read;
+
+  assign stat_read = !we_q && (kind_q[K_ODU_CMD] || kind_q[K_ODU_STAT] || kind_q[K_ODU_CNT]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stat_take_q <= 1'b0;
+    end else begin
+      stat_take_q <= (state_q == DECODE) && !we_q && (kind[K_ODU_CMD] || kind[K_ODU_STAT] || kind[K_ODU_CNT]);
+    end
+  end
+
+  // The strobe marks exactly the lookup of a status read, so the fields that check
+  // puts in the read word were all taken on the edge before, for the ODU in addr_q.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (stat_take_q == ((state_q == LOOKUP) && stat_read))
+        else $error("status answers taken outside the lookup of a status read");
     end
   end
 
@@ -537,6 +615,145 @@ module sncp_regfile
     assign cfg_odu_slots[o]     = slots_q;
   end
 
+  // Row writes for the units' copies. They leave flops, so that each copy is written
+  // at the same edge as its row. A slot walk only rewrites mapped slots, which keep
+  // their valid bit, so the slot broadcast carries port writes alone.
+  // The units clock their copies from their own gates, which open two edges after a
+  // request, so the flops' next values go out as well, one cycle ahead of the strobes.
+  logic odu_write_q;
+  logic slot_write_q;
+
+  assign odu_write_next  = (state_q == WALK) && w1_last_q;
+  assign slot_write_next = (state_q == CHECK) && we_q && !access_err && kind_q[K_SLOT];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      odu_write_q  <= 1'b0;
+      slot_write_q <= 1'b0;
+    end else begin
+      odu_write_q  <= odu_write_next;
+      slot_write_q <= slot_write_next;
+    end
+  end
+
+  assign odu_write_valid   = odu_write_q;
+  assign odu_write_odu     = odu;
+  assign odu_write_enable  = wdata_q[0];
+  assign odu_write_slots   = count_q;
+  assign slot_write_valid  = slot_write_q;
+  assign slot_write_slot   = w1_index_q;
+  assign slot_write_mapped = wdata_q[7];
+
+  // slot lookups
+  logic [6:0] w_pick_odu;
+  logic [6:0] w_pick_rank;
+  logic [6:0] p_pick_odu;
+  logic [6:0] p_pick_rank;
+  logic       eg_pick_valid;
+  logic [6:0] eg_pick_odu;
+  logic [6:0] eg_pick_rank;
+
+  always_comb begin
+    w_pick_odu    = '0;
+    w_pick_rank   = '0;
+    p_pick_odu    = '0;
+    p_pick_rank   = '0;
+    eg_pick_valid = 1'b0;
+    eg_pick_odu   = '0;
+    eg_pick_rank  = '0;
+    for (int s = 0; s < NUM_SLOT; s++) begin
+      if (w_map_slot == 7'(s)) begin
+        w_pick_odu  = w_pick_odu | cfg_slot_odu[s];
+        w_pick_rank = w_pick_rank | cfg_slot_rank[s];
+      end
+      if (p_map_slot == 7'(s)) begin
+        p_pick_odu  = p_pick_odu | cfg_slot_odu[s];
+        p_pick_rank = p_pick_rank | cfg_slot_rank[s];
+      end
+      if (eg_map_slot == 7'(s)) begin
+        eg_pick_valid = eg_pick_valid | cfg_slot_valid[s];
+        eg_pick_odu   = eg_pick_odu | cfg_slot_odu[s];
+        eg_pick_rank  = eg_pick_rank | cfg_slot_rank[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_map_odu          <= w_pick_odu;
+    w_map_rank         <= w_pick_rank;
+    p_map_odu          <= p_pick_odu;
+    p_map_rank         <= p_pick_rank;
+    eg_map_valid       <= eg_pick_valid;
+    eg_map_odu         <= eg_pick_odu;
+    eg_map_rank        <= eg_pick_rank;
+    eg_map_rank_before <= eg_pick_rank - 7'd1;
+    eg_map_rank_zero   <= eg_pick_rank == 7'd0;
+    eg_map_rank_after  <= eg_pick_rank + 7'd1;
+    for (int h = 0; h < ODU_GROUPS; h++) begin
+      eg_map_high[h] <= eg_pick_odu[6:4] == 3'(h);
+    end
+    for (int l = 0; l < 16; l++) begin
+      eg_map_low[l] <= eg_pick_odu[3:0] == 4'(l);
+    end
+  end
+
+  // reader load count
+  logic [6:0] load_pick_slots;
+
+  always_comb begin
+    load_pick_slots = '0;
+    for (int o = 0; o < NUM_ODU; o++) begin
+      if (load_high[o / 16] && load_low[o % 16]) begin
+        load_pick_slots = load_pick_slots | cfg_odu_slots[o];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_slots <= load_pick_slots;
+  end
+
+  // Visit read. The comparator holds its ODU number for the cycle before every read,
+  // and a row written at this edge is taken from the write bus, so the register holds
+  // exactly the row that the comparator and arbiter see in the next cycle.
+  logic       visit_pick_revertive;
+  logic [3:0] visit_pick_bpow;
+  logic [7:0] visit_pick_holdoff;
+  logic [7:0] visit_pick_wtr;
+  logic [6:0] visit_pick_slots;
+
+  always_comb begin
+    visit_pick_revertive = 1'b0;
+    visit_pick_bpow      = '0;
+    visit_pick_holdoff   = '0;
+    visit_pick_wtr       = '0;
+    visit_pick_slots     = '0;
+    for (int o = 0; o < NUM_ODU; o++) begin
+      if (visit_odu == 7'(o)) begin
+        visit_pick_revertive = visit_pick_revertive | cfg_odu_revertive[o];
+        visit_pick_bpow      = visit_pick_bpow | cfg_odu_bpow[o];
+        visit_pick_holdoff   = visit_pick_holdoff | cfg_odu_holdoff[o];
+        visit_pick_wtr       = visit_pick_wtr | cfg_odu_wtr[o];
+        visit_pick_slots     = visit_pick_slots | cfg_odu_slots[o];
+      end
+    end
+    if (rst || (odu_we && (odu == visit_odu))) begin
+      visit_pick_revertive = odu_cfg_bus[1];
+      visit_pick_bpow      = odu_cfg_bus[5:2];
+      visit_pick_holdoff   = odu_cfg_bus[13:6];
+      visit_pick_wtr       = odu_cfg_bus[21:14];
+      visit_pick_slots     = odu_slots_bus;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    visit_revertive <= visit_pick_revertive;
+    visit_bpow      <= visit_pick_bpow;
+    visit_holdoff   <= visit_pick_holdoff;
+    visit_wtr       <= visit_pick_wtr;
+    visit_slots     <= visit_pick_slots;
+  end
+
   // global rows
   logic        tick_gclk;
   logic        debounce_gclk;
@@ -606,6 +823,19 @@ module sncp_regfile
   assign eg_drop_clear   = eg_drop_clear_q;
   assign eg_empty_clear  = eg_empty_clear_q;
   assign stat_odu        = odu;
+  assign stat_take       = stat_take_q;
+
+  // row write broadcasts
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (odu_write_q == odu_we)
+        else $error("ODU row write not broadcast");
+      assert (slot_write_q == (exec_write && kind_q[K_SLOT]))
+        else $error("slot row write not broadcast");
+      assert (!walk_match || cfg_slot_valid[w1_index_q])
+        else $error("slot walk changes the valid bit of slot %0d", w1_index_q);
+    end
+  end
 
   assign xack   = xack_q;
   assign xerr   = xerr_q;

@@ -11,6 +11,7 @@ module sncp_selector
 (
   input  logic                          clk,
   input  logic                          gclk,
+  input  logic                          gate_open,
   input  logic                          rst,
   input  logic                          core_ready,
   input  logic                          eg_req_valid,
@@ -18,11 +19,21 @@ module sncp_selector
   output logic                          eg_rsp_valid,
   output logic                          eg_rsp_empty,
   output logic [127:0]                  eg_rsp_data,
-  input  logic [NUM_SLOT-1:0]           cfg_slot_valid,
-  input  logic [NUM_SLOT-1:0][6:0]      cfg_slot_odu,
-  input  logic [NUM_SLOT-1:0][6:0]      cfg_slot_rank,
-  input  logic [NUM_ODU-1:0]            cfg_odu_enable,
-  input  logic [NUM_ODU-1:0][6:0]       cfg_odu_slots,
+  input  logic                          odu_write_valid,
+  input  logic [6:0]                    odu_write_odu,
+  input  logic                          odu_write_enable,
+  input  logic [6:0]                    odu_write_slots,
+  input  logic                          odu_write_next,
+  output logic [6:0]                    map_slot,
+  input  logic                          map_valid,
+  input  logic [6:0]                    map_odu,
+  input  logic [6:0]                    map_rank,
+  input  logic [6:0]                    map_rank_before,
+  input  logic                          map_rank_zero,
+  input  logic [6:0]                    map_rank_after,
+  input  logic [ODU_GROUPS-1:0]         map_high,
+  input  logic [15:0]                   map_low,
+  input  logic [6:0]                    load_slots,
   output logic [ODU_GROUPS-1:0]         load_high_out,
   output logic [15:0]                   load_low_out,
   input  logic [5:0]                    w_load_r,
@@ -31,14 +42,38 @@ module sncp_selector
   input  logic [6:0]                    p_load_last_p,
   input  logic [15:0]                   w_load_n,
   input  logic [15:0]                   p_load_n,
-  input  logic [NUM_ODU-1:0][15:0]      w_n,
-  input  logic [NUM_ODU-1:0][15:0]      p_n,
-  input  logic [NUM_ODU-1:0]            w_aligned,
-  input  logic [NUM_ODU-1:0]            w_seeded,
-  input  logic [NUM_ODU-1:0]            p_aligned,
-  input  logic [NUM_ODU-1:0]            p_seeded,
-  input  logic [NUM_ODU-1:0]            sel_p,
-  input  logic [NUM_ODU-1:0]            pending,
+  input  logic                          w_pos_tick_req,
+  input  logic                          w_pos_tick,
+  input  logic                          w_pos_word_valid,
+  input  logic [6:0]                    w_pos_word_odu,
+  input  logic [15:0]                   w_pos_word_n,
+  input  logic                          w_pos_seed_valid,
+  input  logic [6:0]                    w_pos_seed_odu,
+  input  logic [15:0]                   w_pos_seed_n,
+  input  logic                          w_pos_seed_seeded,
+  input  logic                          w_pos_trk_valid,
+  input  logic [6:0]                    w_pos_trk_odu,
+  input  logic                          w_pos_trk_aligned,
+  input  logic                          w_pos_trk_seeded,
+  input  logic                          p_pos_tick_req,
+  input  logic                          p_pos_tick,
+  input  logic                          p_pos_word_valid,
+  input  logic [6:0]                    p_pos_word_odu,
+  input  logic [15:0]                   p_pos_word_n,
+  input  logic                          p_pos_seed_valid,
+  input  logic [6:0]                    p_pos_seed_odu,
+  input  logic [15:0]                   p_pos_seed_n,
+  input  logic                          p_pos_seed_seeded,
+  input  logic                          p_pos_trk_valid,
+  input  logic [6:0]                    p_pos_trk_odu,
+  input  logic                          p_pos_trk_aligned,
+  input  logic                          p_pos_trk_seeded,
+  input  logic                          arb_pos_tick_req,
+  input  logic                          arb_pos_tick,
+  input  logic                          arb_pos_valid,
+  input  logic [6:0]                    arb_pos_odu,
+  input  logic                          arb_pos_sel_p,
+  input  logic                          arb_pos_pending,
   input  logic                          cmp_load_valid,
   input  logic [6:0]                    cmp_load_odu,
   input  logic                          cmp_load_side,
@@ -47,9 +82,13 @@ module sncp_selector
   input  logic                          arb_load_side,
   input  logic                          stall_valid,
   input  logic [6:0]                    stall_odu,
-  output logic [NUM_ODU-1:0][15:0]      rd_n,
-  output logic [NUM_ODU-1:0]            rd_valid,
-  output logic [NUM_ODU-1:0]            rd_stall,
+  input  logic [6:0]                    cmp_odu,
+  input  logic                          cmp_take,
+  output logic [15:0]                   cmp_rd_n,
+  output logic                          cmp_rd_valid,
+  output logic                          cmp_rd_stall,
+  input  logic [6:0]                    stat_odu,
+  output logic                          stat_rd_valid,
   output logic                          rd_req_valid,
   output logic [2:0]                    rd_req_bank,
   output logic [8:0]                    rd_req_addr,
@@ -67,6 +106,22 @@ module sncp_selector
   // the request at the port in cycle 0. s1 and s2 run on the ungated clock, so the gate
   // request for the reader never depends on the input pins; s3 (the bank read request)
   // to s6 run on gclk, and the response register is back on the ungated clock.
+
+  // ODU enable copy, written at the same edge as the register file's rows
+  logic [NUM_ODU-1:0]      cfg_odu_enable;
+  logic [NUM_ODU-1:0][6:0] cfg_odu_slots;
+
+  always_ff @(posedge gclk) begin
+    for (int o = 0; o < NUM_ODU; o++) begin
+      if (rst) begin
+        cfg_odu_enable[o] <= 1'b0;
+        cfg_odu_slots[o] <= '0;
+      end else if (odu_write_valid && (odu_write_odu == 7'(o))) begin
+        cfg_odu_enable[o] <= odu_write_enable;
+        cfg_odu_slots[o] <= odu_write_slots;
+      end
+    end
+  end
 
   // s1: port register. It has no reset, so that nothing stands between pin and flop; a
   // request only counts with s1_ready, which is low through reset and the sweep.
@@ -116,72 +171,47 @@ module sncp_selector
     end
   end
 
-  // slot lookup
-  logic                map_valid;
-  logic [6:0]          map_odu;
-  logic [6:0]          map_rank;
-  logic [ODU_GROUPS-1:0] map_high;
-  logic [15:0]         map_low;
-
-  always_comb begin
-    map_valid = 1'b0;
-    map_odu = '0;
-    map_rank = '0;
-    for (int s = 0; s < NUM_SLOT; s++) begin
-      if (s1_slot == 7'(s)) begin
-        map_valid = map_valid | cfg_slot_valid[s];
-        map_odu = map_odu | cfg_slot_odu[s];
-        map_rank = map_rank | cfg_slot_rank[s];
-      end
-    end
-  end
-
-  // The ODU number is also stored predecoded in two groups, so that each ODU's select in
-  // the next stage is a single gate. An ODU number at or above NUM_ODU selects nothing.
-  always_comb begin
-    for (int h = 0; h < ODU_GROUPS; h++) begin
-      map_high[h] = map_odu[6:4] == 3'(h);
-    end
-    for (int l = 0; l < 16; l++) begin
-      map_low[l] = map_odu[3:0] == 4'(l);
-    end
-  end
-
   // s2: lookup register
+  // The register file muxes the slot's row by s1_slot and registers it on the ungated
+  // clock, with the ODU number predecoded in two groups so that each ODU's select is a
+  // single gate. An ODU number at or above NUM_ODU selects nothing.
   logic                s2_valid;
+  logic                s2_accept;
   logic                s2_go;
   logic                s2_violation;
   logic [6:0]          s2_slot;
   logic [6:0]          s2_odu;
   logic [6:0]          s2_rank;
   logic [6:0]          s2_rank_before;
-  logic [6:0]          s2_rank_after;
   logic                s2_rank_zero;
   logic [ODU_GROUPS-1:0] s2_high;
   logic [15:0]         s2_low;
 
+  assign map_slot = s1_slot;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
-      s2_go <= 1'b0;
+      s2_accept <= 1'b0;
       s2_violation <= 1'b0;
     end else begin
       s2_valid <= s1_taken;
-      s2_go <= s1_accept && map_valid;
+      s2_accept <= s1_accept;
       s2_violation <= s1_violation;
     end
   end
 
   always_ff @(posedge clk) begin
     s2_slot <= s1_slot;
-    s2_odu <= map_odu;
-    s2_rank <= map_rank;
-    s2_rank_before <= map_rank - 7'd1;
-    s2_rank_after <= map_rank + 7'd1;
-    s2_rank_zero <= map_rank == 7'd0;
-    s2_high <= map_high;
-    s2_low <= map_low;
   end
+
+  assign s2_go = s2_accept && map_valid;
+  assign s2_odu = map_odu;
+  assign s2_rank = map_rank;
+  assign s2_rank_before = map_rank_before;
+  assign s2_rank_zero = map_rank_zero;
+  assign s2_high = map_high;
+  assign s2_low = map_low;
 
   // reader load and stall inputs
   logic                load_in_valid;
@@ -222,7 +252,7 @@ module sncp_selector
 
   // load position sample
   // Each ingress unit registers the chosen ODU's position at the same edge as load_valid,
-  // and the side is picked here.
+  // the register file registers its slot count there too, and the side is picked here.
   logic                load_valid;
   logic                load_arb;
   logic                load_side;
@@ -231,7 +261,6 @@ module sncp_selector
   logic [5:0]          load_r;
   logic [6:0]          load_last_p;
   logic [15:0]         load_n;
-  logic [6:0]          load_slots;
 
   assign load_high_out = load_in_high;
   assign load_low_out = load_in_low;
@@ -246,23 +275,11 @@ module sncp_selector
     end
   end
 
-  logic [6:0] pick_slots;
-
-  always_comb begin
-    pick_slots = '0;
-    for (int o = 0; o < NUM_ODU; o++) begin
-      if (load_in_high[o / 16] && load_in_low[o % 16]) begin
-        pick_slots = pick_slots | cfg_odu_slots[o];
-      end
-    end
-  end
-
   // The sampled position is used only with load_valid, so it needs no reset.
   always_ff @(posedge gclk) begin
     load_high <= load_in_high;
     load_low <= load_in_low;
     load_side <= load_in_side;
-    load_slots <= pick_slots;
   end
 
   assign load_r = load_side ? p_load_r : w_load_r;
@@ -367,6 +384,136 @@ module sncp_selector
     end
   end
 
+  // Guard input copies
+  // Each side's word numbers and service flags, and the arbiter's selection and pending
+  // flags, are kept here from update events, which are valid in the cycle after the
+  // source edge that wrote them. The copies take an event at the next edge, so in the
+  // cycle of an event the guard takes the event's value for its ODU and the copy for
+  // every other one, which is exactly the source state of that cycle. A source clears
+  // its disabled ODUs at every one of its gated edges, so the copies clear them at the
+  // edges that the source's tick announces rather than from an event.
+  logic [NUM_ODU-1:0][15:0] w_copy_n;
+  logic [NUM_ODU-1:0]       w_copy_aligned;
+  logic [NUM_ODU-1:0]       w_copy_seeded;
+  logic [NUM_ODU-1:0][15:0] p_copy_n;
+  logic [NUM_ODU-1:0]       p_copy_aligned;
+  logic [NUM_ODU-1:0]       p_copy_seeded;
+  logic [NUM_ODU-1:0][15:0] w_n;
+  logic [NUM_ODU-1:0]       w_aligned;
+  logic [NUM_ODU-1:0]       w_seeded;
+  logic [NUM_ODU-1:0][15:0] p_n;
+  logic [NUM_ODU-1:0]       p_aligned;
+  logic [NUM_ODU-1:0]       p_seeded;
+  logic [NUM_ODU-1:0]       arb_copy_sel_p;
+  logic [NUM_ODU-1:0]       arb_copy_pending;
+  logic [NUM_ODU-1:0]       sel_p;
+  logic [NUM_ODU-1:0]       pending;
+  logic                     w_copy_write;
+  logic                     p_copy_write;
+  logic                     arb_copy_write;
+  logic                     any_disabled;
+
+  localparam int ODU_BITS = $clog2(NUM_ODU);
+
+  assign any_disabled = ~&cfg_odu_enable;
+
+  // a copy is written at the next edge
+  assign w_copy_write = w_pos_word_valid | w_pos_seed_valid | w_pos_trk_valid | (w_pos_tick & any_disabled);
+  assign p_copy_write = p_pos_word_valid | p_pos_seed_valid | p_pos_trk_valid | (p_pos_tick & any_disabled);
+  assign arb_copy_write = arb_pos_valid | (arb_pos_tick & any_disabled);
+
+  always_comb begin
+    for (int o = 0; o < NUM_ODU; o++) begin
+      logic arb_hit;
+      logic w_word_hit;
+      logic w_seed_hit;
+      logic w_trk_hit;
+      logic p_word_hit;
+      logic p_seed_hit;
+      logic p_trk_hit;
+      w_word_hit = w_pos_word_valid && w_pos_word_odu == 7'(o);
+      w_seed_hit = w_pos_seed_valid && w_pos_seed_odu == 7'(o);
+      w_trk_hit = w_pos_trk_valid && w_pos_trk_odu == 7'(o);
+      p_word_hit = p_pos_word_valid && p_pos_word_odu == 7'(o);
+      p_seed_hit = p_pos_seed_valid && p_pos_seed_odu == 7'(o);
+      p_trk_hit = p_pos_trk_valid && p_pos_trk_odu == 7'(o);
+      w_n[o] = w_word_hit ? w_pos_word_n : w_seed_hit ? w_pos_seed_n : w_copy_n[o];
+      w_aligned[o] = w_trk_hit ? w_pos_trk_aligned : w_copy_aligned[o];
+      w_seeded[o] = w_trk_hit ? w_pos_trk_seeded : w_seed_hit ? w_pos_seed_seeded : w_copy_seeded[o];
+      p_n[o] = p_word_hit ? p_pos_word_n : p_seed_hit ? p_pos_seed_n : p_copy_n[o];
+      p_aligned[o] = p_trk_hit ? p_pos_trk_aligned : p_copy_aligned[o];
+      p_seeded[o] = p_trk_hit ? p_pos_trk_seeded : p_seed_hit ? p_pos_seed_seeded : p_copy_seeded[o];
+      arb_hit = arb_pos_valid && arb_pos_odu == 7'(o);
+      sel_p[o] = arb_hit ? arb_pos_sel_p : arb_copy_sel_p[o];
+      pending[o] = arb_hit ? arb_pos_pending : arb_copy_pending[o];
+    end
+  end
+
+  // The clear is written last. An ODU disabled at the edge of its event is cleared by
+  // the source at its next gated edge, which can be the edge that takes the event.
+  always_ff @(posedge gclk) begin
+    if (w_pos_seed_valid) begin
+      w_copy_n[w_pos_seed_odu[ODU_BITS-1:0]] <= w_pos_seed_n;
+      w_copy_seeded[w_pos_seed_odu[ODU_BITS-1:0]] <= w_pos_seed_seeded;
+    end
+    if (w_pos_word_valid) begin
+      w_copy_n[w_pos_word_odu[ODU_BITS-1:0]] <= w_pos_word_n;
+    end
+    if (w_pos_trk_valid) begin
+      w_copy_aligned[w_pos_trk_odu[ODU_BITS-1:0]] <= w_pos_trk_aligned;
+      w_copy_seeded[w_pos_trk_odu[ODU_BITS-1:0]] <= w_pos_trk_seeded;
+    end
+    for (int o = 0; o < NUM_ODU; o++) begin
+      if (rst || (w_pos_tick && !cfg_odu_enable[o])) begin
+        w_copy_n[o] <= '0;
+        w_copy_aligned[o] <= 1'b0;
+        w_copy_seeded[o] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (p_pos_seed_valid) begin
+      p_copy_n[p_pos_seed_odu[ODU_BITS-1:0]] <= p_pos_seed_n;
+      p_copy_seeded[p_pos_seed_odu[ODU_BITS-1:0]] <= p_pos_seed_seeded;
+    end
+    if (p_pos_word_valid) begin
+      p_copy_n[p_pos_word_odu[ODU_BITS-1:0]] <= p_pos_word_n;
+    end
+    if (p_pos_trk_valid) begin
+      p_copy_aligned[p_pos_trk_odu[ODU_BITS-1:0]] <= p_pos_trk_aligned;
+      p_copy_seeded[p_pos_trk_odu[ODU_BITS-1:0]] <= p_pos_trk_seeded;
+    end
+    for (int o = 0; o < NUM_ODU; o++) begin
+      if (rst || (p_pos_tick && !cfg_odu_enable[o])) begin
+        p_copy_n[o] <= '0;
+        p_copy_aligned[o] <= 1'b0;
+        p_copy_seeded[o] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (arb_pos_valid) begin
+      arb_copy_sel_p[arb_pos_odu[ODU_BITS-1:0]] <= arb_pos_sel_p;
+      arb_copy_pending[arb_pos_odu[ODU_BITS-1:0]] <= arb_pos_pending;
+    end
+    for (int o = 0; o < NUM_ODU; o++) begin
+      if (rst || (arb_pos_tick && !cfg_odu_enable[o])) begin
+        arb_copy_sel_p[o] <= 1'b0;
+        arb_copy_pending[o] <= 1'b0;
+      end
+    end
+  end
+
+  // Two channels of one side that name one ODU must agree on the fields they share.
+  a_w_pos_agree: assert property (@(posedge clk) disable iff (rst)
+    !(w_pos_word_valid && w_pos_seed_valid && w_pos_word_odu == w_pos_seed_odu && w_pos_word_n != w_pos_seed_n)
+    && !(w_pos_trk_valid && w_pos_seed_valid && w_pos_trk_odu == w_pos_seed_odu && w_pos_trk_seeded != w_pos_seed_seeded));
+  a_p_pos_agree: assert property (@(posedge clk) disable iff (rst)
+    !(p_pos_word_valid && p_pos_seed_valid && p_pos_word_odu == p_pos_seed_odu && p_pos_word_n != p_pos_seed_n)
+    && !(p_pos_trk_valid && p_pos_seed_valid && p_pos_trk_odu == p_pos_seed_odu && p_pos_trk_seeded != p_pos_seed_seeded));
+
   // Copy guard. A word is served only once every copy that guards the reader has taken
   // it: the selected copy, and both copies of a pending switch, each while in service.
   // A selected copy that misses a round, or a new copy behind the reader, therefore
@@ -446,7 +593,7 @@ module sncp_selector
         if (advance[o]) begin
           reader_round[o] <= read_round;
           reader_last[o] <= s2_rank;
-          reader_final[o] <= s2_rank_after == cfg_odu_slots[o];
+          reader_final[o] <= map_rank_after == cfg_odu_slots[o];
         end
         if (count_valid && count_odu == 7'(o)) begin
           reader_n[o] <= next_n;
@@ -462,9 +609,42 @@ module sncp_selector
     end
   end
 
-  assign rd_n = reader_n;
-  assign rd_valid = reader_valid;
-  assign rd_stall = stall_pending;
+  // Reader of the comparator's visit
+  // The comparator used to take this ODU's reader into its visit registers in every ISSUE
+  // cycle. The choice is now made here and registered at the same edges, on the ungated
+  // clock and the same reset, so the comparator sees the same values in the same cycles.
+  logic [15:0] cmp_pick_n;
+  logic        cmp_pick_valid;
+  logic        cmp_pick_stall;
+
+  always_comb begin
+    cmp_pick_n = '0;
+    cmp_pick_valid = 1'b0;
+    cmp_pick_stall = 1'b0;
+    stat_rd_valid = 1'b0;
+    for (int o = 0; o < NUM_ODU; o++) begin
+      if (cmp_odu == 7'(o)) begin
+        cmp_pick_n = cmp_pick_n | reader_n[o];
+        cmp_pick_valid = cmp_pick_valid | reader_valid[o];
+        cmp_pick_stall = cmp_pick_stall | stall_pending[o];
+      end
+      if (stat_odu == 7'(o)) begin
+        stat_rd_valid = stat_rd_valid | reader_valid[o];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmp_rd_n <= '0;
+      cmp_rd_valid <= 1'b0;
+      cmp_rd_stall <= 1'b0;
+    end else if (cmp_take) begin
+      cmp_rd_n <= cmp_pick_n;
+      cmp_rd_valid <= cmp_pick_valid;
+      cmp_rd_stall <= cmp_pick_stall;
+    end
+  end
 
   // s3: bank read request
   logic       s3_valid;
@@ -612,9 +792,23 @@ module sncp_selector
     end
   end
 
+  // The copies take an event at the edge after its source's edge, and clear disabled
+  // ODUs at the source's edge itself. The source's gate enable is high two cycles before
+  // the first, and its gate request two cycles before the second.
+  logic tick_soon;
+
+  assign tick_soon = (w_pos_tick_req | p_pos_tick_req | arb_pos_tick_req) & (any_disabled | odu_write_valid);
+
   assign gate_req = s1_taken || s2_valid || s3_valid || s4_valid || s5_valid
                  || cmp_load_valid || arb_load_valid || load_in_valid
-                 || stall_valid || disabled_busy;
+                 || stall_valid || disabled_busy
+                 || odu_write_next || w_pos_tick || p_pos_tick || arb_pos_tick || tick_soon;
+
+  // copy writes
+  a_odu_copy_clocked: assert property (@(posedge clk) disable iff (rst) !(odu_write_valid && !gate_open));
+  a_w_copy_clocked: assert property (@(posedge clk) disable iff (rst) !(w_copy_write && !gate_open));
+  a_p_copy_clocked: assert property (@(posedge clk) disable iff (rst) !(p_copy_write && !gate_open));
+  a_arb_copy_clocked: assert property (@(posedge clk) disable iff (rst) !(arb_copy_write && !gate_open));
 
   // read return
   always_ff @(posedge clk) begin
