@@ -250,6 +250,7 @@ signoff: final
 	  CHECK_DEF=$(abspath $(FINAL).def) CHECK_STAGE=final) || status=1; \
 	$(call layout,$(WORK),$(SYNTH_DIR),run RUN_SCRIPT=scripts/gate_spread.tcl RUN_LOG_NAME_STEM=6_gate_spread \
 	  GATE_SPREAD_LAYOUT=$(abspath $(FINAL).def)) || status=1; \
+	$(MAKE) --no-print-directory unit-links || status=1; \
 	exit $$status
 
 # Hand-off views of the final layout

@@ -83,6 +83,8 @@ if finish layout; then
   launch early "early sign-off on the placed layout" \
     signoff run signoff/sncp.toml --early "$placed.def" -j "$EARLY_JOBS"
   launch check "floorplan check" make -o "$placed.def" check THREADS=1
+  launch links "signals between units" make unit-links
+  finish links
   finish eqcheck
   finish check
   finish early
@@ -90,6 +92,7 @@ else
   skip "equivalence of the placed netlist"
   skip "early sign-off on the placed layout"
   skip "floorplan check"
+  skip "signals between units"
 fi
 finish check_bad
 finish sources
