@@ -67,6 +67,7 @@ PLACE_STEPS := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
   $(if $(filter global,$(PLACE_STOP)),,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 place: $(PLACED).def
 $(eval $(call content,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/pin_registers.tcl flow/place_pin_registers.tcl \
+  flow/place_pre_global.tcl flow/unit_areas.tcl \
   flow/place_resize_pre.tcl flow/place_repair.tcl flow/port_buffers.tcl flow/report_place.tcl flow/paths_by_unit.tcl))
 $(PLACED).def: $(STAMPS)/place
 	$(call layout,$(WORK),$(SYNTH_DIR),$(PLACE_STEPS))

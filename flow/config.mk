@@ -43,10 +43,15 @@ export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = flow/pdn.tcl
 
 # Placement
-# Pin registers are held beside their pins while the rest is placed, and the chains are
-# stitched by location once the cells have a first place.
+# Pin registers and the clk_core root mux are held beside their pins while the rest is
+# placed, and the chains are stitched by location once the cells have a first place. The
+# flow sources one script before global placement, so place_pre_global.tcl runs the listed
+# ones in turn. flow/unit_areas.tcl, which holds each unit to an area, is left out: with
+# the areas of the specification's "Unit areas" the placed design missed setup by 147 ps
+# and would not route (run record "Unit areas on the narrowed RTL").
 export PLACE_DENSITY = 0.55
-export PRE_GLOBAL_PLACE_TCL = flow/place_pin_registers.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/place_pre_global.tcl
+export SNCP_PRE_GLOBAL_PLACE = flow/place_pin_registers.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -67,12 +72,17 @@ export PRE_CTS_TCL = flow/cts_trunk.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SNCP_SDC = constraints/sncp_func.sdc
+# A leaf buffer drives at most 24 flops within 40 um, which keeps the edge at the registers
+# near the libraries' 33 ps. Leaves of 40 within 60 um shortened the latest trees by 7 ps
+# and a slew aim of 60 ps by none (cts-50f), since the levels come from the spread of the
+# sinks, not from the leaves. Clock wires are estimated on M5 (flow/clock_rc.tcl).
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
 export CTS_MAX_SKEW = 0
-# Least number of a unit's flops in one region of the core that gets a copy of its gate
-# (0: no copies).
-export SNCP_GATE_COPY_FLOPS = 0
+# Least number of a unit's flops in one region of the core that gets a copy of the unit's
+# gate (0: no copies). Copies in the regions that hold 300 flops or more took 33 ps off
+# insertion on the tree stage (cts-50f), and the early gates are padded into the window.
+export SNCP_GATE_COPY_FLOPS = 300
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 

@@ -422,6 +422,62 @@ dict for {name gate} $gates {
   puts [format "sncp trunk: gate %-6s at %6.1f %6.1f, clock %5.1f ps" $name $x $y [get_property $pin arrival_max_rise]]
 }
 
+proc gate_arrival {gate} {
+  get_property [get_pins -of_objects [get_cells [$gate getName]] -filter "name == CLK"] arrival_max_rise
+}
+
+# Early gates
+# A gate that stands near the root, as a copy of a unit gate in its region can, sees the
+# edge long before the others. Each gate more than 8 ps ahead of the latest gets SLVT
+# buffers in front of its clock pin, one a round and timed again, as long as the next one
+# would not take it more than 4 ps past the latest. A buffer took 12 to 19 ps at SS in the
+# trial, and cell delay shrinks at FF where wire does not, so the window needs both corners.
+set pad_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set pads {}
+set arrivals [dict map {name gate} $gates { gate_arrival $gate }]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set steps [dict map {name gate} $gates { expr {15.0} }]
+for {set round 1} {$round <= 8} {incr round} {
+  set early [dict filter $arrivals script {name arrival} {
+    expr {$latest - $arrival > 8.0 && $arrival + [dict get $steps $name] <= $latest + 4.0}
+  }]
+  if {![dict size $early]} break
+  dict for {name arrival} $early {
+    set gate [dict get $gates $name]
+    set pin [$gate findITerm CLK]
+    lassign [centre $gate] x y
+    set from [[$pin getNet] getName]
+    unset_dont_touch $from
+    unset_dont_touch [$gate getName]
+    lappend pads [add_buffer clk_pad_${name}_$round $pad_master [$pin getNet] [list $pin] $x [expr {$y + $row_h}]]
+    set_dont_touch $from
+    set_dont_touch [$gate getName]
+  }
+  estimate_parasitics -placement
+  dict for {name arrival} $early {
+    set now [gate_arrival [dict get $gates $name]]
+    dict set steps $name [expr {$now - $arrival}]
+    dict set arrivals $name $now
+  }
+}
+if {[llength $pads]} {
+  detailed_placement
+  foreach pad $pads {
+    $pad setPlacementStatus FIRM
+    set net [[$pad findITerm Y] getNet]
+    assign_ndr -ndr clk_trunk -net [$net getName]
+    $net setSigType CLOCK
+  }
+  set_net_routing -layers M6-M7 [lmap pad $pads { [[$pad findITerm Y] getNet] getName }]
+  set_dont_touch [lmap pad $pads { [[$pad findITerm Y] getNet] getName }]
+  set_dont_touch [lmap pad $pads { $pad getName }]
+  estimate_parasitics -placement
+}
+dict for {name gate} $gates {
+  puts [format "sncp trunk: gate %-6s clock %5.1f ps after %d pad buffers" $name [gate_arrival $gate] \
+    [llength [lsearch -all -glob [lmap pad $pads { $pad getName }] clk_pad_${name}_*]]]
+}
+
 # SRAM clock pins
 # The tree builder would balance the ten SRAM clock pins with the flops. They are taken off
 # their gate's net here and hung from it again, ahead of the leaf tree, once the tree is built.

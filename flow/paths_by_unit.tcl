@@ -2,13 +2,16 @@
 #
 # A unit is the first part of the end register's name (u_sel, u_bank3, ...), and ports make a
 # unit of their own. Logic depth counts gates and buffers. The wire share is the wire's part of
-# the path's delay from the launching clock pin on. Every end under slack_max ps is counted.
+# the path's delay from the launching clock pin on. Every end under slack_max ps is counted,
+# and a second table gives the worst slack from each start unit to each end unit.
 proc paths_by_unit {stem {slack_max 150}} {
   report_failing_paths -format tsv -scene slow -slack_max $slack_max -file $stem.paths.tsv
   set failing [open $stem.paths.tsv]
   set header {}
   set units {}
   set count {}
+  set pairs {}
+  set pair_count {}
   foreach line [split [read $failing] "\n"] {
     if {$line eq ""} continue
     set fields [split $line "\t"]
@@ -20,6 +23,13 @@ proc paths_by_unit {stem {slack_max 150}} {
     set unit [lindex [split [dict get $path end] ./] 0]
     if {![string match u_* $unit]} { set unit ports }
     dict incr count $unit
+    set from [lindex [split [dict get $path start] ./] 0]
+    if {![string match u_* $from]} { set from ports }
+    set pair "$from $unit"
+    dict incr pair_count $pair
+    if {![dict exists $pairs $pair] || [dict get $path slack] < [dict get $pairs $pair]} {
+      dict set pairs $pair [dict get $path slack]
+    }
     if {![dict exists $units $unit] || [dict get $path slack] < [dict get $units $unit slack]} {
       dict set units $unit $path
     }
@@ -39,4 +49,13 @@ proc paths_by_unit {stem {slack_max 150}} {
   }
   close $table
   puts [exec cat $stem.units.rpt]
+
+  # Worst slack from each start unit to each end unit
+  set table [open $stem.pairs.rpt w]
+  puts $table [format "%-11s %-11s %6s %7s" from to ends slack]
+  foreach entry [lsort -real -index 1 [lmap pair [dict keys $pairs] { list $pair [dict get $pairs $pair] }]] {
+    lassign $entry pair slack
+    puts $table [format "%-11s %-11s %6d %7.1f" {*}$pair [dict get $pair_count $pair] $slack]
+  }
+  close $table
 }

@@ -88,9 +88,9 @@ proc sncp_pin_centre {bterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# The clk_cfg root mux: the first cell past any buffers on the clk_cfg pin's net
-proc sncp_cfg_root_mux {block} {
-  set net [[$block findBTerm clk_cfg] getNet]
+# A clock's root mux: the first cell past any buffers on its pin's net
+proc sncp_root_mux {block port} {
+  set net [[$block findBTerm $port] getNet]
   while {1} {
     set load ""
     foreach iterm [$net getITerms] {
@@ -99,8 +99,9 @@ proc sncp_cfg_root_mux {block} {
         break
       }
     }
-    if {$load eq ""} { error "clk_cfg drives no cell" }
+    if {$load eq ""} { error "$port drives no cell" }
     if {![string match BUF* [[$load getMaster] getName]]} { return $load }
     set net [[$load findITerm Y] getNet]
   }
 }
+proc sncp_cfg_root_mux {block} { sncp_root_mux $block clk_cfg }

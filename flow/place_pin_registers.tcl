@@ -20,7 +20,12 @@ set row_h [expr {[$site getHeight] / double($dbu)}]
 set inset 2.0
 set taken {}
 set count 0
+set placed {}
 foreach {port inst} [sncp_pin_registers $block] {
+  # Synthesis merges the registers of pins that carry the same value, such as address
+  # bits that no register reads, so one register can stand for several pins.
+  if {[dict exists $placed [$inst getName]]} continue
+  dict set placed [$inst getName] 1
   lassign [sncp_pin_centre [$block findBTerm $port]] pin_x pin_y
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   if {$pin_x <= $core_x0} {
@@ -66,3 +71,15 @@ set x [expr {$core_x0 + round(($pin_x + 2.0 - $core_x0) / $site_w) * $site_w}]
 $mux setLocation [expr {round($x * $dbu)}] [expr {round(($core_y0 + 4 * $row_h) * $dbu)}]
 $mux setPlacementStatus FIRM
 puts "sncp pins: clk_cfg root mux [$mux getName] placed beside its pin"
+
+# clk_core root mux
+# Nothing but the clock pulls on the mux during global placement, and the placer left it in
+# the south band, 260 um from its pin, which put 264 ps of wire and mux on every clock path
+# at SS. It is held below its pin, beside the trunk's first stage.
+set mux [sncp_root_mux $block clk_core]
+lassign [sncp_pin_centre [$block findBTerm clk_core]] pin_x pin_y
+set x [expr {$core_x0 + round(($pin_x - $core_x0) / $site_w) * $site_w}]
+set y [expr {$core_y0 + (round(($core_y1 - $core_y0) / $row_h) - 3) * $row_h}]
+$mux setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+$mux setPlacementStatus FIRM
+puts "sncp pins: clk_core root mux [$mux getName] placed below its pin"

@@ -55,13 +55,16 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $used / ($core_w * $core_h)}]
-# The window holds for the placed design. The routed layout carries the tree, the repair
-# and the hold padding on top, and whether those fit is judged by sign-off's routing and
-# DRC checks, so its figure is only reported.
+# The window holds for the placed design. Its top was 60% until the copies that replaced the
+# whole reads between units added 2,700 flops (59.1 to 62.0%, runs place-50f and place-50c)
+# in the frozen outline. 63% leaves a point for repair, and release 1.1 routed clean at
+# 61.5% after the tree. The routed layout carries the tree, the repair and the hold padding
+# on top, and whether those fit is judged by sign-off's routing and DRC checks, so its
+# figure is only reported.
 if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"} {
   puts [format "note  utilization: %.1f%% of the core after the clock tree, repair and hold padding" $utilization]
 } else {
-  judge utilization [expr {$utilization >= 52.0 && $utilization <= 60.0}] [format "utilization %.1f%% of the core (52 to 60)" $utilization]
+  judge utilization [expr {$utilization >= 52.0 && $utilization <= 63.0}] [format "utilization %.1f%% of the core (52 to 63)" $utilization]
 }
 judge outline [expr {$core_h / $core_w >= 1.35 && $core_h / $core_w <= 1.45}] [format "core %.1f x %.1f um, %.2f:1 (1.35 to 1.45)" $core_w $core_h [expr {$core_h / $core_w}]]
 
