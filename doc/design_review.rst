@@ -272,7 +272,8 @@ bounds that the tests check.
      - Each ingress unit picks the loaded ODU's position from the selector's predecoded
        load ODU and registers it at the same edge as the selector's load register, so
        the reader loads the same values in the same cycle and only 29 bits cross. The
-       copy guard still reads every ODU's word number of both sides.
+       copy guard takes the word numbers from copies of its own, kept from update
+       events (see the specification's guard inputs).
      - bench, 17 of 17 runs with egress latency 7; run record "Clock domains at their
        cause" (round counts in the east strip 288 to 0)
 
@@ -409,15 +410,19 @@ one ODU at a time, as the reader load now is.
      - serious
      - Keep the arbiter in the north band (about 68% full there), or narrow the read to
        one ODU a cycle with a register at each end.
-     - not built
+       The RTL now sends the word's ODU and takes the answer from the arbiter's register.
+     - RTL; unit links 21 bits (run record "Signals between units")
    * - U4
      - The copy guard still reads 48 x 16 word numbers of each side, 3,072 wires into
        the 20 um east strip, against about 1,283 vertical tracks across its north edge,
        and it is the same whole-array read that missed by 441 ps at 250 um.
      - serious
      - Send the requested ODU to the ingress units and return one ODU's word numbers,
-       registered at both ends, within the 8-cycle egress latency.
-     - not built
+       registered at both ends, within the 8-cycle egress latency. Built instead as the
+       selector's copies written from the ingress units' registered updates, with the
+       latency at 7, because the locked testbench keeps only 8 requests and fails every
+       run at a latency of 8.
+     - RTL; unit links 89 bits; pending row ``tb_request_history``
    * - U5
      - The window check needs 2 x 48 x 29 = 2,784 wires across the 76 um boundary
        between the two ingress areas, against about 2,770 M4 and M6 tracks (4,777 wires
@@ -425,10 +430,89 @@ one ODU at a time, as the reader load now is.
      - serious
      - Exchange only the ODU under check, about 2 x 36 wires selected at the source,
        and derive the path from its wire again.
-     - not built
+       The RTL now exchanges 7 + 29 wires each way, selected and registered at the source.
+     - RTL; unit links 29 bits
    * - U6
      - The bands are sized at 48 ODUs, not the planned 80 (the north band would be about
        82% full), and the plan states no utilization.
      - minor
      - Size the areas at 80 ODUs and state the utilization against the 53% target.
+     - specification, "Unit areas" (stated, not built)
+
+Unit areas along the data flow
+==============================
+
+Once the reads between units were narrowed, the specification's section "Unit areas" gave
+every unit an area for global placement: the ingress units at the west ends of their bands,
+the arbiter beside the working one, the register file and comparator beside the protect
+one, the selector in the east strip, each bank controller in its half of its channel, and
+each unit gate at the centre of its flops. It was read by one reviewer with only the
+requirements and the plan before it was built for the current RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - With the gates at the centres of their flops the trunk reaches them at 252.5 to
+       267.3 ps at SS. The protect ingress gate is 360 um of run from the root, so
+       252.5 + 20 + 105 = 377.5 ps before any spread margin, against 350.
+     - serious
+     - Keep the three-stage trunk to gates in the channels, copy a unit gate into the
+       regions that hold its flops, and delay early gates into the window.
+     - place-50c: gates in the channels reached at 212 to 232 ps at SS, padded to 225 to
+       247 ps; insertion still misses
+   * - V2
+     - The working ingress's I1 takes the slot lookup from the register file in the south
+       band and then the other side's positions, two crossings of the bank band (at
+       least 348 um) in one cycle.
+     - serious
+     - The slot lookup is registered in the register file and the other side's positions
+       at their source, so each crossing is a cycle of its own.
+     - RTL (registered reads); place-50a and place-50c time both paths
+   * - V3
+     - The selector's area, 19.0 x 182.2 um, is 201.2 um wide and high together, over the
+       200 um sink box, and its far corners are 106 to 108 um from the gate.
+     - serious
+     - A shorter strip, or a gate copy.
+     - place-50a: the selector grew by its guard copies and overflowed the strip (116%);
+       the areas are not used
+   * - V4
+     - The arbiter area's north-east corner is 100.9 um from its gate.
+     - minor
+     - Gate at the area's centre.
      - not built
+   * - V5
+     - At 80 ODUs five of the six unit areas exceed the placer's 55% target (58.6 to
+       80.1%), and the core would be 65% full, not 63%.
+     - minor
+     - State that the areas hold at 48 ODUs, and plan an outline for 80.
+     - specification, "Unit areas"
+   * - V6
+     - The cell area behind the areas (17,700 um2) and the outline's (14,800 um2) come
+       from different stages.
+     - minor
+     - Name the basis of each figure.
+     - specification, "Unit areas"
+   * - V7
+     - The ingress gates' positions fall on or beside their context SRAMs.
+     - minor
+     - Legal sites outside the halos.
+     - the trunk script places gates clear of macros
+   * - V8
+     - The comparator and arbiter share one reset copy though their areas are 174 to
+       460 um apart.
+     - minor
+     - A reset copy for each.
+     - not built
+   * - V9
+     - Early gates padded with buffers at SS end up to 19 ps early at FF, which with the
+       15 ps allowed at SS reaches 34 ps against the 25 ps window.
+     - minor
+     - Pad with wire or matched stages, or check the window at FF as well.
+     - the clock report checks the window at both corners

@@ -58,3 +58,12 @@ route-49a,2026-12-21,6c0343e,48,ECO and final (GDS); clock report on sign-off's 
 route-49b,2026-12-21,64da943,48,ECO and final (GDS) from the routed database of route-49a,6.9,0.0,19.9,0,-,-,-
 route-49s,2026-12-21,6669ad2 (release 1.1),48,ECO and final (GDS) from a clean clone with the locked limits beside it; final DEF and netlist equal to route-49b,6.9,0.0,19.9,0,0,21202,112179
 signoff-49s,2026-12-21,6669ad2 (release 1.1),48,"release run: whole sign-off, recorded (SIGNOFF PASS, lock judged); the project's clock report fails insertion 437.9 ps at SS and passes skew 72.8/59.2 ps",36.2,0.0,16.3,0,0,21202,112179
+place-49u,2026-12-22,da82087 RTL with the unit areas of flow/unit_areas.tcl,48,"placement (every unit in its area in global placement; 1 of 142 gates over the 200 um sink box, the comparator and arbiter gate shared by two areas; utilization 61.0%)",-599.2,-66.8,-5.0,-,-,-,-
+cts-49u,2026-12-22,da82087 RTL with the unit areas and gates at their flops' centres,48,clock tree (insertion 411.9/293.0 ps and skew 72.8/54.1 ps at SS/FF on the estimate; gate window 14.8/20.2 ps; gates at 252.5 to 267.3 ps at SS),-532.0,-68.4,1.5,-,-,-,-
+cts-50f,2026-12-22,integ RTL with every read narrowed but the copy guard's,48,"clock tree on the free placement (setup -6.3 ps placed): trunk of release 1.1 453.7/315.3 ps, with region copies at 300 flops 420.6/292.4 ps but gate window 30.5/27.7 ps, gates at their flops' centres 470.7 ps, leaves of 40 within 60 um 463.5 ps",-,-,-,-,-,-,-
+place-50n,2026-12-22,every read narrowed (copy guard by update events),48,"placement without areas; comparator gate request -122.1 ps, reader last-rank flag -82.0 ps; trial route 110%",-122.1,-0.377,-4.7,-,-,-,-
+place-50a,2026-12-22,every read narrowed,48,"placement with the unit areas of the plan, register file in channel A; stopped: trial route 315% in channel A",-147.3,-11.2,-6.1,-,-,-,-
+place-50r,2026-12-22,every read narrowed,48,"placement with areas for the register file and banks alone (trial route 119%); clock tree 521.8/367.2 ps, skew 67.0/85.5 ps, window 25.0/22.3 ps",26.0,0.0,-4.0,-,-,-,-
+place-50c,2026-12-22,every read narrowed (slot counts copied in the selector),48,"placement without areas, utilization 62.0%, trial route 106%; clock tree with region copies 473.5/329.9 ps, skew 66.1/62.9 ps, window 21.4/20.2 ps, setup +3.4 ps after the tree; without copies 482.6/338.2 ps",31.3,0.0,-5.3,-,-,-,-
+place-50h,2026-12-22,every read narrowed; copies on their units' gated clocks,48,"placement without areas, trial route 105%, 8 of 142 gates over the 200 um sink box; clock tree with region copies 428.1/299.3 ps at SS/FF, skew 72.0/60.5 ps, window 20.2/19.5 ps, setup +14.5 ps after the tree, gated 88.5%, SLVT 8.9%",8.5,0.0,-4.9,-,-,-,-
+route-50h,2026-12-22,every read narrowed; copies on their units' gated clocks,48,"ECO and final (GDS) from place-50h; flow's final timing; clock report on the flow's extraction: insertion 409.0/277.7 ps and skew 74.1/55.9 ps at SS/FF, window 19.5/14.0 ps; not signed off",38.4,0.0,19.1,0,-,-,-
