@@ -18,13 +18,23 @@ arbiter (cyan), the selector (magenta), the bank controllers (red), the register
 port (dark green) and the clock trunk with its regional gates (blue).
 
 The block is **not signed off**. The release layout, route-49s, was built and signed by
-one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 6669ad2, with
-the locked limits beside it. Its sign-off run, signoff-49s, ended **SIGNOFF PASS** in
-both modes at SS, TT and FF, the lock check included. The project's own clock report on
-the same routed database fails one figure: the `clk_core` insertion, 437.9 ps at SS
-against the specification's 350. Skew now meets its limit (72.8 ps at SS and 59.2 ps at
-FF against 80), and every other target is met. The insertion miss stands in
-`signoff/pending` with its cause, after three attempts at that cause that runs/ records.
+one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 6669ad2 (release
+1.1), with the locked limits beside it. Its sign-off run, signoff-49s, ended **SIGNOFF
+PASS** in both modes at SS, TT and FF, the lock check included. The project's own clock
+report on the same routed database fails one figure: the `clk_core` insertion, 437.9 ps
+at SS against the specification's 350. Skew meets its limit (72.8 ps at SS and 59.2 ps at
+FF against 80), and every other target is met.
+
+Since release 1.1 the RTL no longer lets any unit read another unit's per-ODU state whole:
+each such read is an exchange of one ODU a cycle or a copy kept by registered updates, with
+every decision taken in the same cycle as before (run record "Signals between units").
+The copies are clocked by their units' own gates. Without areas for the units their flops
+still spread, but with gate copies by region the tree stage of the narrowed RTL reads
+428.1 ps of insertion at SS, against release 1.1's 448.9 ps at the same stage, and its
+routed layout route-50h 409.0 ps on the flow's own extraction (run record "Unit areas on
+the narrowed RTL"). This RTL has been through the sources' sign-off, the
+layout to GDS and the project's bench of edge cases, not through a whole sign-off run, so
+every figure in the table below is release 1.1's.
 
 ## Targets and results
 
@@ -68,37 +78,34 @@ derated by 10% at every corner.
 
 Closed: the specification, interface, integration notes and review table (doc/), the
 Murphi models, the RTL at full size, the testbench with its reference model, the bench of
-the model cases and the gate activity run (`make gates`), the constraints of both modes,
-synthesis, floorplan, pins and every port's register beside its pin, power grid, scan,
-placement, the clock trunk and trees, routing, the ECO stage and the GDS (`make final`),
-the hand-off views and their read-back check (`make handoff`), and every sign-off check
-and project check but the clock report's insertion and the gate domains that cause it.
-CI runs the sign-off of sources, bench, coverage and mutants, the layout through
-placement, equivalence, early sign-off and the floorplan check.
+the model cases, the bench of port-level edge cases and the gate activity run, the
+constraints of both modes, synthesis, floorplan, pins and every port's register beside its
+pin, power grid, scan, placement, the clock trunk and trees, routing, the ECO stage and the
+GDS (`make final`), the hand-off views and their read-back check (`make handoff`), and, on
+release 1.1, every sign-off check and project check but the clock report's insertion and
+the gate domains that cause it. Every whole read of per-ODU state between units is
+narrowed, and `make unit-links` holds each pair of units to 160 bits. CI runs the sign-off
+of sources, bench, coverage and mutants, the layout through placement, equivalence, early
+sign-off, the floorplan check and the count of bits between units.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- `clk_core` insertion misses at SS (437.9 ps against 350). The trunk reaches the gates at
-  188.8 to 206.0 ps at SS, within the 25 ps window, but the trees below the comparator
-  and arbiter gate and the two ingress gates take six or seven levels, because those
-  units' flops lie over the whole core, and the balancing delay cells hold every other
-  tree back to them. The units read each other's per-ODU state whole (the selector's copy
-  guard, the ingress units' window check, the arbiter's roles and the register file's
-  rows), so the placer spreads each unit towards its readers. Three attempts at that
-  cause (the reader load chosen in the ingress units, every pin register held at its
-  pin, placement areas for the ingress units) are recorded in runs/cts-49.rst, and a
-  floorplan along the data flow was rejected on review. The next step is to narrow those
-  reads to one ODU a cycle.
-- The floorplan check's gate domain item is open for the same reason: 9 of 142 gates
-  have sinks over more than 200 um on the placed design.
-- Three mutants survive that no test can reach (27 of 30 and 19 of 20 are caught): one
-  changes only when the protect ingress clock runs, which the gate activity bench does
-  catch, one is a context word bit that the RTL writes but no longer reads, and one
-  aliases an ODU number that the register file never lets the slot map name. A fourth
-  changes only the seeding visit's reading of a pair at exactly 49 words.
+- `clk_core` insertion misses at SS (437.9 ps against 350 on release 1.1). The units'
+  flops lie over the whole core, so the trees below the unit gates take six or seven
+  levels. The reads between units that pulled them apart are narrowed now, and the tree
+  stage of that RTL reads 428.1 ps, but the units still spread without areas. The plan's
+  unit areas missed setup by 147 ps and would not route, because every exchange between
+  areas ends in the reader's logic. Next: a register at each end of the exchanges between
+  areas, then the areas.
+- The floorplan check's gate domain item is open for the same reason: 8 of 142 gates
+  have sinks over more than 200 um on the placed design of the narrowed RTL.
+- The copy guard's exchange of one ODU a request needs an egress latency of 8, which the
+  requirements allow but the locked testbench cannot check (it keeps 8 requests), so the
+  guard keeps copies instead, at 2.9 points of utilization. The floorplan check's window
+  for the placed design now ends at 63% instead of 60% for that reason.
+- Mutants on the narrowed RTL: see `signoff/pending` (mutant_survivors).
 - One coverage exclusion covers reachable code (a saturation after 256 realignments).
-- CI of the last landing took 1,293 s, over the 20-minute aim; the test command took
-  1,017 s from a clean clone at commit 834f294.
+- CI takes longer than the 20-minute aim (ci_time).
 - Capture mode is neither constrained nor timed, and no test pattern beyond the shift
   check exists. The SRAMs have typical views and no layout, so every figure at their pins
   is an estimate and the GDS holds them as empty cells.
@@ -132,7 +139,7 @@ insertion of the Liberty models.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `sncp.sv` is the top |
-| `tb/`, `tests/` | the top-level testbench and reference model, the bench of the model cases, test inputs and failing cases in `tests/cases/` |
+| `tb/`, `tests/` | the top-level testbench and reference model, the bench of the model cases, the bench of port-level edge cases (`tests/sncp_narrow_tb.sv`), test inputs and failing cases in `tests/cases/` |
 | `model/` | Murphi models of the slot-buffer protocol and the context pipeline |
 | `macros/` | the generator and abstract views of the 128 x 64 context SRAM |
 | `constraints/` | SDC for the modes `func` and `shift` |
@@ -162,13 +169,14 @@ committed files.
     make floorplan-picture   # the picture above, from the final layout
     make gate-spread    # each clock gate's sinks on the placed design: box and farthest sink
     make unit-links     # bits between units in the synthesized netlist, against their limits
+    make narrow         # the bench of port-level edge cases, with assertions, and its failing cases
 
 `make signoff` runs `signoff run signoff/sncp.toml` (every check, both modes, SS, TT and
 FF), then the project's own checks on the routed database: the clock report at SS and FF
 with sign-off's extraction (gate arrivals and window, insertion, skew, SRAM clock lead,
-gated share, SLVT share, utilization), the reset X check on the RTL and the final
-netlist, the scan shift simulation through all 16 chains, the floorplan check and the
-gate spread report of the routed layout. It
+gated share, SLVT share, utilization, and each gate's latest sink after the gate), the reset X check on the RTL and the final
+netlist, the scan shift simulation through all 16 chains, the floorplan check, the
+gate spread report of the routed layout and the count of bits between units. It
 fails if any of them fails. `make signoff SIGNOFF_ARGS=--record` also renews
 runs/signoff.csv, against which the record check compares later runs. On this machine (15 cores)
 the whole command took 2 h 7 min from an empty `build/` for signoff-49s, 1 h 56 min of it in
@@ -182,6 +190,6 @@ It runs `scripts/test.sh`: `signoff run signoff/sncp.toml --only lock,design,ben
 the layout through detailed placement (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro, an unconnected supply or a placement
 that will not route), equivalence of the placed netlist with the RTL, `signoff run --early`
-on the placed layout, and the floorplan check with its failing case, with independent
-parts side by side. It took 1,017 s from a clean clone with an empty HOME at commit 834f294,
+on the placed layout, the floorplan check with its failing case, and the count of bits
+between units on the synthesized netlist, with independent parts side by side. It took 1,017 s from a clean clone with an empty HOME at commit 834f294,
 with the locked limits beside the clone. CI of the last landing took 1,293 s.
