@@ -105,7 +105,8 @@ Open, each with its figure and cause in `signoff/pending`:
   for the placed design now ends at 63% instead of 60% for that reason.
 - Mutants on the narrowed RTL: see `signoff/pending` (mutant_survivors).
 - One coverage exclusion covers reachable code (a saturation after 256 realignments).
-- CI takes longer than the 20-minute aim (ci_time).
+- CI leaves no margin under its 20-minute aim: the test command took 1,188 s at commit
+  1865fb5 (ci_time).
 - Capture mode is neither constrained nor timed, and no test pattern beyond the shift
   check exists. The SRAMs have typical views and no layout, so every figure at their pins
   is an estimate and the GDS holds them as empty cells.
@@ -191,5 +192,6 @@ the layout through detailed placement (which stops on an unconstrained endpoint,
 constraint that matches nothing, an illegal macro, an unconnected supply or a placement
 that will not route), equivalence of the placed netlist with the RTL, `signoff run --early`
 on the placed layout, the floorplan check with its failing case, and the count of bits
-between units on the synthesized netlist, with independent parts side by side. It took 1,017 s from a clean clone with an empty HOME at commit 834f294,
-with the locked limits beside the clone. CI of the last landing took 1,293 s.
+between units on the synthesized netlist, with independent parts side by side. It took
+1,188 s from a clean clone with an empty HOME at commit 1865fb5, with the locked limits
+and testbench beside the clone, just under the 20-minute aim.
