@@ -103,7 +103,9 @@ Open, each with its figure and cause in `signoff/pending`:
   requirements allow but the locked testbench cannot check (it keeps 8 requests), so the
   guard keeps copies instead, at 2.9 points of utilization. The floorplan check's window
   for the placed design now ends at 63% instead of 60% for that reason.
-- Mutants on the narrowed RTL: see `signoff/pending` (mutant_survivors).
+- Mutants on the narrowed RTL: 26 of 30 and 19 of 20 are caught with every bench, but 24
+  of 30 by the design's own testbench alone, which is locked and is what a release counts,
+  so a release of this RTL would fail the mutant check (mutant_survivors).
 - One coverage exclusion covers reachable code (a saturation after 256 realignments).
 - CI leaves no margin under its 20-minute aim: the test command took 1,188 s at commit
   1865fb5 (ci_time).
@@ -113,7 +115,9 @@ Open, each with its figure and cause in `signoff/pending`:
 
 ## Releases
 
-Tags are not carried with the branch, so each release is named by its commit as well.
+Tags are not carried with the branch, so each release is named by its commit as well. No
+release has been made of the narrowed RTL: its layout has not been through a whole sign-off
+run, and its mutant score by the design's own testbench is below the bar.
 
 | Release | Tag | Commit | Layout and sign-off run | Clock report |
 |---|---|---|---|---|
