@@ -162,6 +162,20 @@ gates over the sink box). On route-49s the same report read 437.9 ps at SS with 
 extraction, and 448.9 ps at the tree stage against 428.1 ps here, so the change is worth
 about 20 to 30 ps. route-50h has not been through sign-off.
 
+Two tree-stage trials on the placed design of place-50h followed. Leaves of 40 flops within
+60 um read 431.4 ps (skew 64.9 ps). Gate copies in every region that holds 200 of a unit's
+flops read 412.5 ps at the tree stage (window 11.6 ps, skew 69.1 ps, setup +21.1 ps), and
+routed as route-50g they read 400.5 ps at SS on the flow's extraction, but skew 80.0 ps
+against 80, which fails, so the flow keeps copies at 300:
+
+::
+
+  FIGURE gate_window_ss_ps 11.0 <=25 PASS
+  FIGURE clk_core_insertion_ss_ps 400.5 <=350 FAIL
+  FIGURE clk_core_skew_ss_ps 80.0 <=80 FAIL
+  FIGURE clk_core_insertion_ff_ps 266.7 <=350 PASS
+  FIGURE clk_core_skew_ff_ps 57.9 <=80 PASS
+
 Not done
 --------
 

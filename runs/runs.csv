@@ -67,3 +67,4 @@ place-50r,2026-12-22,every read narrowed,48,"placement with areas for the regist
 place-50c,2026-12-22,every read narrowed (slot counts copied in the selector),48,"placement without areas, utilization 62.0%, trial route 106%; clock tree with region copies 473.5/329.9 ps, skew 66.1/62.9 ps, window 21.4/20.2 ps, setup +3.4 ps after the tree; without copies 482.6/338.2 ps",31.3,0.0,-5.3,-,-,-,-
 place-50h,2026-12-22,every read narrowed; copies on their units' gated clocks,48,"placement without areas, trial route 105%, 8 of 142 gates over the 200 um sink box; clock tree with region copies 428.1/299.3 ps at SS/FF, skew 72.0/60.5 ps, window 20.2/19.5 ps, setup +14.5 ps after the tree, gated 88.5%, SLVT 8.9%",8.5,0.0,-4.9,-,-,-,-
 route-50h,2026-12-22,every read narrowed; copies on their units' gated clocks,48,"ECO and final (GDS) from place-50h; flow's final timing; clock report on the flow's extraction: insertion 409.0/277.7 ps and skew 74.1/55.9 ps at SS/FF, window 19.5/14.0 ps; not signed off",38.4,0.0,19.1,0,-,-,-
+route-50g,2026-12-22,every read narrowed; copies on their units' gated clocks,48,"as route-50h with gate copies at 200 flops: tree stage 412.5/287.7 ps, window 11.6/15.7 ps; routed, on the flow's extraction, insertion 400.5/266.7 ps and skew 80.0/57.9 ps at SS/FF (skew fails), so copies stay at 300",27.5,0.0,20.3,0,-,-,-
