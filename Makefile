@@ -26,7 +26,7 @@ LAYOUT_SCRIPTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins
 include flow/dont_use.mk
 
 
-.PHONY: all test synth floorplan place cts grt route eco final cts-clock-report congestion picture routed-picture floorplan-picture model bench gates narrow check gate-spread check-fails early eqcheck unit-links ci signoff handoff handoff-check handoff-check-fails clean FORCE
+.PHONY: all test synth floorplan place cts grt route eco final cts-clock-report congestion picture routed-picture floorplan-picture model bench gates bench-fails check gate-spread check-fails early eqcheck unit-links ci signoff handoff handoff-check handoff-check-fails clean FORCE
 
 all: synth place picture check early eqcheck
 
@@ -216,20 +216,19 @@ gates:
 	  echo "the gate activity check passed a protect ingress gate that is always open"; exit 1; \
 	else grep -m1 'stayed open' build/tb/gates_bad_ing_p.log && echo "the gate activity check fails it, as it must"; fi
 
-# Port-level edge cases, then the same cases on a copy guard that lets a reader serve a word
-# one word early, where reader_catch must fail, and on a switch boundary without its extra
-# frame, where switch_edge must fail
-narrow:
-	tests/run_narrow.sh
+# The bench's edge cases on a copy guard that lets a reader serve a word one word early,
+# where reader_catch must fail, and on a switch boundary without its extra frame, where
+# switch_edge must fail
+bench-fails:
 	@mkdir -p build/tb
-	@if NARROW_OUT=build/tb/narrow_bad NARROW_PATCH=tests/cases/selector_guard_one_early.patch \
-	  tests/run_narrow.sh > build/tb/narrow_bad.log 2>&1; then \
-	  echo "the edge cases passed a copy guard that serves a word early"; exit 1; \
-	else grep -m1 '^case=reader_catch *FAIL' build/tb/narrow_bad.log && echo "reader_catch fails it, as it must"; fi
-	@if NARROW_OUT=build/tb/narrow_bad_boundary NARROW_PATCH=tests/cases/arbiter_boundary_one_frame.patch \
-	  tests/run_narrow.sh > build/tb/narrow_bad_boundary.log 2>&1; then \
-	  echo "the edge cases passed a switch boundary one frame ahead"; exit 1; \
-	else grep -m1 '^case=switch_edge *FAIL' build/tb/narrow_bad_boundary.log && echo "switch_edge fails it, as it must"; fi
+	@if BENCH_OUT=build/tb/bench_bad_guard BENCH_PATCH=tests/cases/selector_guard_one_early.patch \
+	  BENCH_RUNS=+test=reader_catch tests/run_bench.sh > build/tb/bench_bad_guard.log 2>&1; then \
+	  echo "the bench passed a copy guard that serves a word early"; exit 1; \
+	else grep -m1 '^test=reader_catch *FAIL' build/tb/bench_bad_guard.log && echo "reader_catch fails it, as it must"; fi
+	@if BENCH_OUT=build/tb/bench_bad_boundary BENCH_PATCH=tests/cases/arbiter_boundary_one_frame.patch \
+	  BENCH_RUNS=+test=switch_edge tests/run_bench.sh > build/tb/bench_bad_boundary.log 2>&1; then \
+	  echo "the bench passed a switch boundary one frame ahead"; exit 1; \
+	else grep -m1 '^test=switch_edge *FAIL' build/tb/bench_bad_boundary.log && echo "switch_edge fails it, as it must"; fi
 
 ci:
 	.ci/run

@@ -33,11 +33,11 @@
   ],
   "bench": {
     "top": "sncp_tb",
-    "files": ["tb/sncp_ref.sv", "tb/sncp_tb.sv"],
-    "inc": [],
+    "files": ["tb/sncp_ref.sv", "tb/sncp_cases.sv", "tb/sncp_narrow.sv", "tb/sncp_tb.sv"],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=switch,timers", "+test=delay,long", "+test=align", "+test=calendar", "+test=reset", "+test=regs", "+test=split,bpow", "+test=phase", "+test=join", "+test=dropout", "+test=far,reach,twins"]
+    "plusargs": ["+test=workload", "+test=switch,timers", "+test=delay,long", "+test=align,first,forced,seed", "+test=calendar,epoch,long_pair,window", "+test=reset,gap,stall,load", "+test=regs", "+test=split,bpow,reader_catch,seed_guard", "+test=phase,switch_edge", "+test=join,cfg_while_visited,realign_two_slots", "+test=dropout,count_guard,lag_latest", "+test=far,reach,twins"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/sncp_ref.sv",

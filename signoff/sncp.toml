@@ -79,18 +79,6 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "the same reset synchronizers, clocked by scan_clk in shift"
 
-# Counterexamples of the protocol models, one run per fault
-[[extra_bench]]
-top = "sncp_cases_tb"
-files = ["tb/sncp_ref.sv", "tb/sncp_cases_tb.sv"]
-plusargs = ["+case=first", "+case=forced", "+case=seed", "+case=epoch", "+case=long", "+case=window", "+case=gap", "+case=stall", "+case=load"]
-
-# Port-level cases at the edges of the reader guard, the switch boundary, register writes and realignment
-[[extra_bench]]
-top = "sncp_narrow_tb"
-files = ["tb/sncp_ref.sv", "tests/sncp_narrow_tb.sv"]
-plusargs = ["+case=reader_catch", "+case=switch_edge", "+case=cfg_while_visited", "+case=realign_two_slots", "+case=seed_guard", "+case=count_guard", "+case=lag_latest"]
-
 # Coverage exclusions
 [[coverage.exclude]]
 module = "sncp_cfg_port"

@@ -43,39 +43,209 @@ module sncp_tb;
   logic         cfg_err;
   logic [31:0]  cfg_rdata;
 
+  // Design inputs come from the agent that runs the current test: this module's
+  // own tasks, the model counterexamples or the port-level edge cases.
+  localparam int AGENT_MAIN = 0;
+  localparam int AGENT_CASES = 1;
+  localparam int AGENT_NARROW = 2;
+  int agent;
+
+  logic         c_clk_core, c_clk_cfg, c_scan_clk, c_rst_core_n, c_rst_cfg_n, c_test_mode, c_scan_en;
+  logic [15:0]  c_scan_in;
+  logic         c_w_valid, c_w_fmark, c_p_valid, c_p_fmark;
+  logic [6:0]   c_w_slot, c_p_slot;
+  logic [127:0] c_w_data, c_p_data;
+  logic         c_dst_valid, c_dst_w_sf, c_dst_w_sd, c_dst_p_sf, c_dst_p_sd;
+  logic [6:0]   c_dst_odu;
+  logic         c_eg_req_valid;
+  logic [6:0]   c_eg_req_slot;
+  logic         c_cfg_req, c_cfg_we;
+  logic [15:0]  c_cfg_addr;
+  logic [31:0]  c_cfg_wdata;
+
+  logic         n_clk_core, n_clk_cfg, n_scan_clk, n_rst_core_n, n_rst_cfg_n, n_test_mode, n_scan_en;
+  logic [15:0]  n_scan_in;
+  logic         n_w_valid, n_w_fmark, n_p_valid, n_p_fmark;
+  logic [6:0]   n_w_slot, n_p_slot;
+  logic [127:0] n_w_data, n_p_data;
+  logic         n_dst_valid, n_dst_w_sf, n_dst_w_sd, n_dst_p_sf, n_dst_p_sd;
+  logic [6:0]   n_dst_odu;
+  logic         n_eg_req_valid;
+  logic [6:0]   n_eg_req_slot;
+  logic         n_cfg_req, n_cfg_we;
+  logic [15:0]  n_cfg_addr;
+  logic [31:0]  n_cfg_wdata;
+
+  // The three input sets in one order: clocks, resets, test, streams, defects, mapper, register port
+  localparam int IN_BITS = 3 + 2 + 2 + 16 + 2 * (1 + 7 + 1 + 128) + 1 + 7 + 4 + 1 + 7 + 2 + 16 + 32;
+  logic [IN_BITS-1:0] main_in;
+  logic [IN_BITS-1:0] cases_in;
+  logic [IN_BITS-1:0] narrow_in;
+  logic [IN_BITS-1:0] dut_in;
+
+  assign main_in = {clk_core, clk_cfg, scan_clk, rst_core_n, rst_cfg_n, test_mode, scan_en, scan_in,
+                    w_valid, w_slot, w_fmark, w_data, p_valid, p_slot, p_fmark, p_data,
+                    dst_valid, dst_odu, dst_w_sf, dst_w_sd, dst_p_sf, dst_p_sd, eg_req_valid, eg_req_slot,
+                    cfg_req, cfg_we, cfg_addr, cfg_wdata};
+  assign cases_in = {c_clk_core, c_clk_cfg, c_scan_clk, c_rst_core_n, c_rst_cfg_n, c_test_mode, c_scan_en, c_scan_in,
+                     c_w_valid, c_w_slot, c_w_fmark, c_w_data, c_p_valid, c_p_slot, c_p_fmark, c_p_data,
+                     c_dst_valid, c_dst_odu, c_dst_w_sf, c_dst_w_sd, c_dst_p_sf, c_dst_p_sd, c_eg_req_valid,
+                     c_eg_req_slot, c_cfg_req, c_cfg_we, c_cfg_addr, c_cfg_wdata};
+  assign narrow_in = {n_clk_core, n_clk_cfg, n_scan_clk, n_rst_core_n, n_rst_cfg_n, n_test_mode, n_scan_en, n_scan_in,
+                      n_w_valid, n_w_slot, n_w_fmark, n_w_data, n_p_valid, n_p_slot, n_p_fmark, n_p_data,
+                      n_dst_valid, n_dst_odu, n_dst_w_sf, n_dst_w_sd, n_dst_p_sf, n_dst_p_sd, n_eg_req_valid,
+                      n_eg_req_slot, n_cfg_req, n_cfg_we, n_cfg_addr, n_cfg_wdata};
+  assign dut_in = agent == AGENT_CASES ? cases_in : agent == AGENT_NARROW ? narrow_in : main_in;
+
+  logic         d_clk_core, d_clk_cfg, d_scan_clk, d_rst_core_n, d_rst_cfg_n, d_test_mode, d_scan_en;
+  logic [15:0]  d_scan_in;
+  logic         d_w_valid, d_w_fmark, d_p_valid, d_p_fmark;
+  logic [6:0]   d_w_slot, d_p_slot;
+  logic [127:0] d_w_data, d_p_data;
+  logic         d_dst_valid, d_dst_w_sf, d_dst_w_sd, d_dst_p_sf, d_dst_p_sd;
+  logic [6:0]   d_dst_odu;
+  logic         d_eg_req_valid;
+  logic [6:0]   d_eg_req_slot;
+  logic         d_cfg_req, d_cfg_we;
+  logic [15:0]  d_cfg_addr;
+  logic [31:0]  d_cfg_wdata;
+
+  assign {d_clk_core, d_clk_cfg, d_scan_clk, d_rst_core_n, d_rst_cfg_n, d_test_mode, d_scan_en, d_scan_in,
+          d_w_valid, d_w_slot, d_w_fmark, d_w_data, d_p_valid, d_p_slot, d_p_fmark, d_p_data,
+          d_dst_valid, d_dst_odu, d_dst_w_sf, d_dst_w_sd, d_dst_p_sf, d_dst_p_sd, d_eg_req_valid, d_eg_req_slot,
+          d_cfg_req, d_cfg_we, d_cfg_addr, d_cfg_wdata} = dut_in;
+
+  logic         dut_rsp_valid;
+  logic         dut_rsp_empty;
+  logic [127:0] dut_rsp_data;
+
   sncp dut (
-    .clk_core     (clk_core),
-    .rst_core_n   (rst_core_n),
-    .clk_cfg      (clk_cfg),
-    .rst_cfg_n    (rst_cfg_n),
-    .scan_clk     (scan_clk),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in),
+    .clk_core     (d_clk_core),
+    .rst_core_n   (d_rst_core_n),
+    .clk_cfg      (d_clk_cfg),
+    .rst_cfg_n    (d_rst_cfg_n),
+    .scan_clk     (d_scan_clk),
+    .test_mode    (d_test_mode),
+    .scan_en      (d_scan_en),
+    .scan_in      (d_scan_in),
     .scan_out     (scan_out),
-    .w_valid      (w_valid),
-    .w_slot       (w_slot),
-    .w_fmark      (w_fmark),
-    .w_data       (w_data),
-    .p_valid      (p_valid),
-    .p_slot       (p_slot),
-    .p_fmark      (p_fmark),
-    .p_data       (p_data),
-    .dst_valid    (dst_valid),
-    .dst_odu      (dst_odu),
-    .dst_w_sf     (dst_w_sf),
-    .dst_w_sd     (dst_w_sd),
-    .dst_p_sf     (dst_p_sf),
-    .dst_p_sd     (dst_p_sd),
-    .eg_req_valid (eg_req_valid),
-    .eg_req_slot  (eg_req_slot),
+    .w_valid      (d_w_valid),
+    .w_slot       (d_w_slot),
+    .w_fmark      (d_w_fmark),
+    .w_data       (d_w_data),
+    .p_valid      (d_p_valid),
+    .p_slot       (d_p_slot),
+    .p_fmark      (d_p_fmark),
+    .p_data       (d_p_data),
+    .dst_valid    (d_dst_valid),
+    .dst_odu      (d_dst_odu),
+    .dst_w_sf     (d_dst_w_sf),
+    .dst_w_sd     (d_dst_w_sd),
+    .dst_p_sf     (d_dst_p_sf),
+    .dst_p_sd     (d_dst_p_sd),
+    .eg_req_valid (d_eg_req_valid),
+    .eg_req_slot  (d_eg_req_slot),
+    .eg_rsp_valid (dut_rsp_valid),
+    .eg_rsp_empty (dut_rsp_empty),
+    .eg_rsp_data  (dut_rsp_data),
+    .cfg_req      (d_cfg_req),
+    .cfg_we       (d_cfg_we),
+    .cfg_addr     (d_cfg_addr),
+    .cfg_wdata    (d_cfg_wdata),
+    .cfg_ack      (cfg_ack),
+    .cfg_err      (cfg_err),
+    .cfg_rdata    (cfg_rdata)
+  );
+
+  // Self-test of the response checkers: +response_delay=N holds the design's responses
+  // back by N more core cycles, so a latency of 8 must pass and one of 9 must fail.
+  localparam int DELAY_LINE = 8;
+  int response_delay;
+  logic [129:0] delay_line[DELAY_LINE];
+
+  always @(posedge d_clk_core) begin
+    if (response_delay > 0) begin
+      for (int stage = DELAY_LINE - 1; stage > 0; stage--) begin
+        delay_line[stage] <= delay_line[stage-1];
+      end
+      delay_line[0] <= {dut_rsp_valid, dut_rsp_empty, dut_rsp_data};
+    end
+  end
+
+  assign {eg_rsp_valid, eg_rsp_empty, eg_rsp_data} = response_delay == 0 ? {dut_rsp_valid, dut_rsp_empty, dut_rsp_data}
+                                                                          : delay_line[response_delay-1];
+
+  sncp_cases u_cases (
+    .clk_core     (c_clk_core),
+    .clk_cfg      (c_clk_cfg),
+    .scan_clk     (c_scan_clk),
+    .rst_core_n   (c_rst_core_n),
+    .rst_cfg_n    (c_rst_cfg_n),
+    .test_mode    (c_test_mode),
+    .scan_en      (c_scan_en),
+    .scan_in      (c_scan_in),
+    .scan_out     (scan_out),
+    .w_valid      (c_w_valid),
+    .w_slot       (c_w_slot),
+    .w_fmark      (c_w_fmark),
+    .w_data       (c_w_data),
+    .p_valid      (c_p_valid),
+    .p_slot       (c_p_slot),
+    .p_fmark      (c_p_fmark),
+    .p_data       (c_p_data),
+    .dst_valid    (c_dst_valid),
+    .dst_odu      (c_dst_odu),
+    .dst_w_sf     (c_dst_w_sf),
+    .dst_w_sd     (c_dst_w_sd),
+    .dst_p_sf     (c_dst_p_sf),
+    .dst_p_sd     (c_dst_p_sd),
+    .eg_req_valid (c_eg_req_valid),
+    .eg_req_slot  (c_eg_req_slot),
     .eg_rsp_valid (eg_rsp_valid),
     .eg_rsp_empty (eg_rsp_empty),
     .eg_rsp_data  (eg_rsp_data),
-    .cfg_req      (cfg_req),
-    .cfg_we       (cfg_we),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
+    .cfg_req      (c_cfg_req),
+    .cfg_we       (c_cfg_we),
+    .cfg_addr     (c_cfg_addr),
+    .cfg_wdata    (c_cfg_wdata),
+    .cfg_ack      (cfg_ack),
+    .cfg_err      (cfg_err),
+    .cfg_rdata    (cfg_rdata)
+  );
+
+  sncp_narrow u_narrow (
+    .clk_core     (n_clk_core),
+    .clk_cfg      (n_clk_cfg),
+    .scan_clk     (n_scan_clk),
+    .rst_core_n   (n_rst_core_n),
+    .rst_cfg_n    (n_rst_cfg_n),
+    .test_mode    (n_test_mode),
+    .scan_en      (n_scan_en),
+    .scan_in      (n_scan_in),
+    .scan_out     (scan_out),
+    .w_valid      (n_w_valid),
+    .w_slot       (n_w_slot),
+    .w_fmark      (n_w_fmark),
+    .w_data       (n_w_data),
+    .p_valid      (n_p_valid),
+    .p_slot       (n_p_slot),
+    .p_fmark      (n_p_fmark),
+    .p_data       (n_p_data),
+    .dst_valid    (n_dst_valid),
+    .dst_odu      (n_dst_odu),
+    .dst_w_sf     (n_dst_w_sf),
+    .dst_w_sd     (n_dst_w_sd),
+    .dst_p_sf     (n_dst_p_sf),
+    .dst_p_sd     (n_dst_p_sd),
+    .eg_req_valid (n_eg_req_valid),
+    .eg_req_slot  (n_eg_req_slot),
+    .eg_rsp_valid (eg_rsp_valid),
+    .eg_rsp_empty (eg_rsp_empty),
+    .eg_rsp_data  (eg_rsp_data),
+    .cfg_req      (n_cfg_req),
+    .cfg_we       (n_cfg_we),
+    .cfg_addr     (n_cfg_addr),
+    .cfg_wdata    (n_cfg_wdata),
     .cfg_ack      (cfg_ack),
     .cfg_err      (cfg_err),
     .cfg_rdata    (cfg_rdata)
@@ -101,7 +271,7 @@ module sncp_tb;
     core_low_ns = period_ns - core_high_ns;
     clk_core = 1'b0;
     forever begin
-      #(core_low_ns) clk_core = !func_clocks_held;
+      #(core_low_ns) clk_core = !func_clocks_held && agent == AGENT_MAIN;
       #(core_high_ns) clk_core = 1'b0;
     end
   end
@@ -109,14 +279,14 @@ module sncp_tb;
   initial begin
     clk_cfg = 1'b0;
     forever begin
-      #2.0 clk_cfg = !clk_cfg && !func_clocks_held;
+      #2.0 clk_cfg = !clk_cfg && !func_clocks_held && agent == AGENT_MAIN;
     end
   end
 
   initial begin
     scan_clk = 1'b0;
     forever begin
-      #5.0 scan_clk = ~scan_clk;
+      #5.0 scan_clk = !scan_clk && agent == AGENT_MAIN;
     end
   end
 
@@ -130,11 +300,15 @@ module sncp_tb;
   logic [127:0] inject_data[3];
   longint skip_cycle[3];
 
-  // egress requests in flight, by the edge that sampled them
-  bit req_valid_q[8];
-  int req_slot_q[8];
-  bit req_bad_q[8];
-  longint req_cycle_q[8];
+  // Egress requests in flight, by the edge that sampled them. The history holds twice
+  // the longest latency that the mapper allows, and each entry keeps its cycle.
+  localparam int HISTORY = 16;
+  localparam int MAPPER_LATENCY = 8;
+  bit req_valid_q[HISTORY];
+  int req_slot_q[HISTORY];
+  bit req_bad_q[HISTORY];
+  longint req_cycle_q[HISTORY];
+  int latency;
 
   // what a response must look like around a core reset
   localparam int CORE_RESET = 0;
@@ -203,21 +377,21 @@ module sncp_tb;
     end
     eg_req_valid = valid;
     eg_req_slot = slot;
-    req_valid_q[cyc % 8] = valid;
-    req_slot_q[cyc % 8] = int'(slot);
-    req_bad_q[cyc % 8] = model.request(valid, slot);
-    req_cycle_q[cyc % 8] = cyc;
+    req_valid_q[cyc % HISTORY] = valid;
+    req_slot_q[cyc % HISTORY] = int'(slot);
+    req_bad_q[cyc % HISTORY] = model.request(valid, slot);
+    req_cycle_q[cyc % HISTORY] = cyc;
     model.track_distance();
   end
 
-  // Responses, exactly EG_LATENCY edges after their requests
+  // Responses, exactly latency edges after their requests
   always @(posedge clk_core) begin
     int index;
     bit expected;
     model.now = cyc;
-    index = int'((cyc - EG_LATENCY) % 8);
-    if (cyc >= judge_from && cyc >= EG_LATENCY) begin
-      expected = req_valid_q[index] && req_cycle_q[index] == cyc - EG_LATENCY;
+    index = int'((cyc - latency) % HISTORY);
+    if (cyc >= judge_from && cyc >= latency) begin
+      expected = req_valid_q[index] && req_cycle_q[index] == cyc - latency;
       if ($isunknown(eg_rsp_valid)) begin
         model.fail("eg_rsp_valid is unknown");
       end else begin
@@ -229,16 +403,16 @@ module sncp_tb;
           end
           CORE_WAIT: begin
             if (eg_rsp_valid) begin
-              if (cyc - EG_LATENCY < reset_rose + 8 + CTX_DEPTH) begin
+              if (cyc - latency < reset_rose + 8 + CTX_DEPTH) begin
                 model.fail($sformatf("egress request %0d cycles after core reset release answered before the context sweep ended",
-                                     cyc - EG_LATENCY - reset_rose));
+                                     cyc - latency - reset_rose));
               end
               core_state = CORE_READY;
-              answered_from = cyc - EG_LATENCY;
+              answered_from = cyc - latency;
               model.ready = 1;
               $display("NOTE cycle %0d: first egress request answered %0d cycles after core reset release", cyc,
                        answered_from - reset_rose);
-            end else if (cyc - EG_LATENCY > reset_rose + 161) begin
+            end else if (cyc - latency > reset_rose + 161) begin
               model.fail("egress request 161 cycles after core reset release not answered");
               core_state = CORE_READY;
               answered_from = cyc;
@@ -247,16 +421,16 @@ module sncp_tb;
           default: ;
         endcase
         if (core_state == CORE_READY) begin
-          if (eg_rsp_valid != expected && cyc - EG_LATENCY >= answered_from) begin
+          if (eg_rsp_valid != expected && cyc - latency >= answered_from) begin
             model.fail($sformatf("eg_rsp_valid is %0d, expected %0d %0d cycles after the request", eg_rsp_valid, expected,
-                                 EG_LATENCY));
+                                 latency));
           end
           if (eg_rsp_valid && expected) begin
             if ($isunknown(eg_rsp_empty) || (eg_rsp_empty && $isunknown(eg_rsp_data))) begin
               model.fail($sformatf("response to slot %0d has unknown bits", req_slot_q[index]));
             end else begin
               model.response(req_slot_q[index], req_bad_q[index], eg_rsp_empty, eg_rsp_data);
-              latency_seen = EG_LATENCY;
+              latency_seen = latency;
               if (window_on && !eg_rsp_empty) begin
                 window_answered++;
               end
@@ -290,10 +464,10 @@ module sncp_tb;
   end
 
   task automatic finish_run();
-    if (model.errors == 0) begin
+    if (model.errors + agent_errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: test %s, %0d errors", test_name, model.errors);
+      $display("BENCH FAIL: test %s, %0d errors", test_name, model.errors + agent_errors);
       $error("test %s failed", test_name);
     end
     $finish;
@@ -2614,22 +2788,49 @@ module sncp_tb;
     end
   endtask
 
-  // +test= names one test, or several separated by commas that run in turn
+  // +test= names one test, or several separated by commas that run in turn. The
+  // agents' tests start from a power-on reset of their own, after this module's tests.
+  int agent_errors;
+
   task automatic run_tests();
     string name;
     string list;
     int count;
+    int errors;
+    longint started;
     list = test_name;
     name = "";
     count = 0;
     for (int n = 0; n <= list.len(); n++) begin
       if (n == list.len() || list[n] == ",") begin
-        if (count > 0) begin
-          restart();
+        if (u_cases.knows(name) || u_narrow.knows(name)) begin
+          if (agent == AGENT_MAIN) begin
+            @(negedge clk_core);
+          end
+          $display("NOTE cycle %0d: test %s starts", cyc, name);
+          errors = 0;
+          if (u_cases.knows(name)) begin
+            agent = AGENT_CASES;
+            u_cases.run_case(name, errors);
+          end else begin
+            agent = AGENT_NARROW;
+            u_narrow.run_case(name, errors);
+          end
+          agent_errors += errors;
+        end else if (agent != AGENT_MAIN) begin
+          model.fail($sformatf("test %s must come before the tests of the other agents", name));
+        end else begin
+          if (count == 0) begin
+            start_up();
+          end else begin
+            restart();
+          end
+          test_name = name;
+          started = cyc;
+          run_test();
+          $display("NOTE cycle %0d: test %s ends after %0d cycles", cyc, name, cyc - started);
+          count++;
         end
-        test_name = name;
-        run_test();
-        count++;
         name = "";
       end else begin
         name = {name, string'(list[n])};
@@ -2659,10 +2860,20 @@ module sncp_tb;
       "bpow": test_bpow();
       "timers": test_timers();
       default: begin
-        model.fail($sformatf("unknown test %s", test_name));
+        bit known;
+        gate_test(test_name, known);
+        if (!known) begin
+          flag_test(test_name, known);
+        end
+        if (!known) begin
+          model.fail($sformatf("unknown test %s", test_name));
+        end
       end
     endcase
   endtask
+
+`include "sncp_gate_tests.svh"
+`include "sncp_flag_tests.svh"
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2672,6 +2883,21 @@ module sncp_tb;
       seed = 1;
     end
     void'($urandom(seed));
+    if (!$value$plusargs("response_delay=%d", response_delay)) begin
+      response_delay = 0;
+    end
+    if (response_delay < 0 || response_delay > DELAY_LINE) begin
+      $display("BENCH FAIL: +response_delay=%0d is outside 0 to %0d", response_delay, DELAY_LINE);
+      $error("bad response delay");
+      $finish;
+    end
+    latency = EG_LATENCY + response_delay;
+    if (latency > MAPPER_LATENCY) begin
+      model.fail($sformatf("responses come %0d cycles after their requests, past the %0d that the mapper allows", latency,
+                           MAPPER_LATENCY));
+    end
+    agent = AGENT_MAIN;
+    agent_errors = 0;
     cyc = 0;
     cycle_limit = 400000;
     func_clocks_held = 0;
@@ -2699,7 +2925,7 @@ module sncp_tb;
       inject_data[x] = '0;
       skip_cycle[x] = -1;
     end
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < HISTORY; i++) begin
       req_valid_q[i] = 0;
       req_slot_q[i] = 0;
       req_bad_q[i] = 0;
@@ -2730,7 +2956,6 @@ module sncp_tb;
     cfg_we = 1'b0;
     cfg_addr = '0;
     cfg_wdata = '0;
-    start_up();
     run_tests();
     finish_run();
   end

@@ -7,28 +7,41 @@ cd "$root"
 out=${BENCH_OUT:-build/tb/bench}
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 jobs=${BENCH_JOBS:-8}
+patch_file=${BENCH_PATCH:-}
+selected_runs=${BENCH_RUNS:-}
 mkdir -p "$out"
+
+# A patch from tests/cases turns a copy of the RTL into a faulty design, on which the
+# runs named in BENCH_RUNS (separated by semicolons) must fail.
+rtl=""
+if [ -n "$patch_file" ]; then
+  rm -rf "$out/patched"
+  mkdir -p "$out/patched"
+  cp -r rtl "$out/patched/"
+  patch -s -p1 -d "$out/patched" < "$patch_file"
+  rtl="$out/patched"
+fi
 
 # file lists from design.json; the kit's bank model writes by OR, so a
 # corrected copy is made here, outside the repository
-python3 - "$out" <<'PY'
-import json, sys
+python3 - "$out" "$rtl" "$selected_runs" <<'PY'
+import json, os, sys
 design = json.load(open("design.json"))
 bench = design["bench"]
-folder = sys.argv[1]
+folder, rtl, selected = sys.argv[1], sys.argv[2], sys.argv[3]
+files = [os.path.join(rtl, name) if rtl else name for name in design["files"]]
 models = ["macros/ram_1r1w_128x64/ram_1r1w_128x64.v", f"{folder}/fakeram7_256x256.v",
           "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/ICGx2_ASAP7_75t_SL.sv"]
-with open(f"{folder}/files.f", "w") as files:
-    files.write("\n".join(design["files"] + models + bench["files"]) + "\n")
-with open(f"{folder}/runs.txt", "w") as runs:
-    runs.write("\n".join(bench["plusargs"]) + "\n")
+with open(f"{folder}/files.f", "w") as listing:
+    listing.write("\n".join(files + models + bench["files"]) + "\n")
+runs = selected.split(";") if selected else bench["plusargs"]
+with open(f"{folder}/runs.txt", "w") as listing:
+    listing.write("\n".join(runs) + "\n")
 PY
 sed -E 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' \
   "$FLOW_HOME/platforms/asap7/verilog/fakeram7_256x256.v" > "$out/fakeram7_256x256.v"
 
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  --x-initial unique --x-assign unique --top-module sncp_tb -o bench -Mdir "$out/obj" \
-  --output-groups "$jobs" --output-split-cfuncs 1000 -j "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -f "$out/files.f" > "$out/build.log" 2>&1 \
+tests/build_bench.sh sncp_tb "$out/files.f" "$out" "$jobs" \
   || { tail -20 "$out/build.log"; echo "the bench does not build"; exit 1; }
 
 # runs side by side, at most $jobs at a time
@@ -66,8 +79,33 @@ for i in "${!pids[@]}"; do
 done
 echo "run time $total s"
 
+# Self-test of the response checkers, not one of the design's runs. The bench holds the
+# design's responses back by one more cycle, a latency of 8 that the mapper allows, where
+# every checker must pass, and by two, a latency of 9, where each of the three must fail.
+selftest() {
+  local name=$1 want=$2 args=$3 log="$out/selftest.$1.log" verdict
+  # shellcheck disable=SC2086
+  "$out/obj/bench" $args "+period_ns=$period" > "$log" 2>&1 || true
+  verdict=$(grep -v -E '^(FIGURE |NOTE |- )' "$log" | grep -v '^\s*$' | tail -1 || true)
+  if [ "$want" = pass ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' "$log"; then
+    passed=$((passed + 1))
+    printf '%-16s pass  latency 8 judged\n' "$name"
+  elif [ "$want" = fail ] && [ "$(grep -c 'past the 8\|over the 8' "$log")" -eq 3 ] && grep -q '^BENCH FAIL' "$log"; then
+    passed=$((passed + 1))
+    printf '%-16s pass  latency 9 failed by all three checkers\n' "$name"
+  else
+    failed=$((failed + 1))
+    printf '%-16s FAIL  %s\n' "$name" "$verdict"
+  fi
+}
+# The self-test and the four-state run are left out on a patched design.
+if [ -z "$patch_file" ]; then
+  selftest latency-8 pass "+test=align,first,reader_catch +response_delay=1"
+  selftest latency-9 fail "+test=calendar,first,reader_catch +response_delay=2"
+fi
+
 # one run in the four-state simulator
-if [ -x tools/bench_four_state.sh ]; then
+if [ -z "$patch_file" ] && [ -x tools/bench_four_state.sh ]; then
   if tools/bench_four_state.sh "$out/files.f" "$out" > "$out/four_state.log" 2>&1 \
       && grep -q '^BENCH PASS' "$out/four_state.log"; then
     passed=$((passed + 1))

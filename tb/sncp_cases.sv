@@ -1,5 +1,41 @@
 // Counterexamples of the protocol models, replayed at full size on the top level
-module sncp_cases_tb;
+module sncp_cases (
+  output logic         clk_core,
+  output logic         clk_cfg,
+  output logic         scan_clk,
+  output logic         rst_core_n,
+  output logic         rst_cfg_n,
+  output logic         test_mode,
+  output logic         scan_en,
+  output logic [15:0]  scan_in,
+  input  logic [15:0]  scan_out,
+  output logic         w_valid,
+  output logic [6:0]   w_slot,
+  output logic         w_fmark,
+  output logic [127:0] w_data,
+  output logic         p_valid,
+  output logic [6:0]   p_slot,
+  output logic         p_fmark,
+  output logic [127:0] p_data,
+  output logic         dst_valid,
+  output logic [6:0]   dst_odu,
+  output logic         dst_w_sf,
+  output logic         dst_w_sd,
+  output logic         dst_p_sf,
+  output logic         dst_p_sd,
+  output logic         eg_req_valid,
+  output logic [6:0]   eg_req_slot,
+  input  logic         eg_rsp_valid,
+  input  logic         eg_rsp_empty,
+  input  logic [127:0] eg_rsp_data,
+  output logic         cfg_req,
+  output logic         cfg_we,
+  output logic [15:0]  cfg_addr,
+  output logic [31:0]  cfg_wdata,
+  input  logic         cfg_ack,
+  input  logic         cfg_err,
+  input  logic [31:0]  cfg_rdata
+);
 
   import sncp_pkg::*;
   import sncp_ref::*;
@@ -16,84 +52,16 @@ module sncp_cases_tb;
   localparam int ST_LONG = 5;
 
   localparam longint SLOTS = longint'(NUM_SLOT);
-  localparam longint LATENCY = longint'(EG_LATENCY);
 
-  // clocks and resets
-  logic clk_core;
-  logic clk_cfg;
-  logic scan_clk;
-  logic rst_core_n;
-  logic rst_cfg_n;
+  // Requests are kept for twice the longest latency that the mapper allows
+  localparam int HISTORY = 16;
+  localparam int LATENCY_LIMIT = 8;
 
-  // ports of the design
-  logic         test_mode;
-  logic         scan_en;
-  logic [15:0]  scan_in;
-  logic [15:0]  scan_out;
-  logic         w_valid;
-  logic [6:0]   w_slot;
-  logic         w_fmark;
-  logic [127:0] w_data;
-  logic         p_valid;
-  logic [6:0]   p_slot;
-  logic         p_fmark;
-  logic [127:0] p_data;
-  logic         dst_valid;
-  logic [6:0]   dst_odu;
-  logic         dst_w_sf;
-  logic         dst_w_sd;
-  logic         dst_p_sf;
-  logic         dst_p_sd;
-  logic         eg_req_valid;
-  logic [6:0]   eg_req_slot;
-  logic         eg_rsp_valid;
-  logic         eg_rsp_empty;
-  logic [127:0] eg_rsp_data;
-  logic         cfg_req;
-  logic         cfg_we;
-  logic [15:0]  cfg_addr;
-  logic [31:0]  cfg_wdata;
-  logic         cfg_ack;
-  logic         cfg_err;
-  logic [31:0]  cfg_rdata;
-
-  sncp dut (
-    .clk_core     (clk_core),
-    .rst_core_n   (rst_core_n),
-    .clk_cfg      (clk_cfg),
-    .rst_cfg_n    (rst_cfg_n),
-    .scan_clk     (scan_clk),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out),
-    .w_valid      (w_valid),
-    .w_slot       (w_slot),
-    .w_fmark      (w_fmark),
-    .w_data       (w_data),
-    .p_valid      (p_valid),
-    .p_slot       (p_slot),
-    .p_fmark      (p_fmark),
-    .p_data       (p_data),
-    .dst_valid    (dst_valid),
-    .dst_odu      (dst_odu),
-    .dst_w_sf     (dst_w_sf),
-    .dst_w_sd     (dst_w_sd),
-    .dst_p_sf     (dst_p_sf),
-    .dst_p_sd     (dst_p_sd),
-    .eg_req_valid (eg_req_valid),
-    .eg_req_slot  (eg_req_slot),
-    .eg_rsp_valid (eg_rsp_valid),
-    .eg_rsp_empty (eg_rsp_empty),
-    .eg_rsp_data  (eg_rsp_data),
-    .cfg_req      (cfg_req),
-    .cfg_we       (cfg_we),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
-    .cfg_ack      (cfg_ack),
-    .cfg_err      (cfg_err),
-    .cfg_rdata    (cfg_rdata)
-  );
+  // A case runs while `active` is set; the clocks stop at the end of their period after it
+  bit active = 1'b0;
+  bit core_busy = 1'b0;
+  bit cfg_busy = 1'b0;
+  bit scan_busy = 1'b0;
 
   string case_name;
   string case_label;
@@ -103,11 +71,12 @@ module sncp_cases_tb;
   longint cyc;
   longint cycle_limit;
   longint judge_from;
-  int errors;
+  longint latency;
+  int error_count;
   int reported;
 
   function automatic void fail(input string text);
-    errors++;
+    error_count++;
     if (reported < 40) begin
       $display("ERROR cycle %0d (%s): %s", cyc, case_label, text);
     end
@@ -119,6 +88,7 @@ module sncp_cases_tb;
   endfunction
 
   // Clocks. The core period comes from +period_ns; clk_cfg and scan_clk are fixed.
+  // Each starts with a full low phase when a case starts.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.941;
@@ -127,6 +97,9 @@ module sncp_cases_tb;
     core_low_ns = period_ns - core_high_ns;
     clk_core = 1'b0;
     forever begin
+      core_busy = 1'b0;
+      wait (active);
+      core_busy = 1'b1;
       #(core_low_ns) clk_core = 1'b1;
       #(core_high_ns) clk_core = 1'b0;
     end
@@ -135,14 +108,22 @@ module sncp_cases_tb;
   initial begin
     clk_cfg = 1'b0;
     forever begin
-      #2.0 clk_cfg = ~clk_cfg;
+      cfg_busy = 1'b0;
+      wait (active);
+      cfg_busy = 1'b1;
+      #2.0 clk_cfg = 1'b1;
+      #2.0 clk_cfg = 1'b0;
     end
   end
 
   initial begin
     scan_clk = 1'b0;
     forever begin
-      #5.0 scan_clk = ~scan_clk;
+      scan_busy = 1'b0;
+      wait (active);
+      scan_busy = 1'b1;
+      #5.0 scan_clk = 1'b1;
+      #5.0 scan_clk = 1'b0;
     end
   end
 
@@ -179,9 +160,9 @@ module sncp_cases_tb;
   bit stream_on[3];
 
   // egress requests in flight, by the edge that sampled them
-  bit req_valid_q[8];
-  int req_slot_q[8];
-  longint req_cycle_q[8];
+  bit req_valid_q[HISTORY];
+  int req_slot_q[HISTORY];
+  longint req_cycle_q[HISTORY];
 
   function automatic int mfas_of(input int o, input int word);
     return (word / frame_len[o] + mfas0[o]) % 256;
@@ -226,75 +207,77 @@ module sncp_cases_tb;
     int rank;
     int word;
     logic [7:0] mfas;
-    for (int side = 0; side < 2; side++) begin
-      valid = 0;
-      slot = '0;
-      fmark = 0;
-      data = '0;
-      pos = cyc + phase[side];
-      s = int'(pos % SLOTS);
-      if (stream_on[side] && slot_valid[s]) begin
-        o = slot_odu[s];
-        rank = slot_rank[s];
-        if (rank == 0) begin
-          if (ev_active[side][o] && ev_marks[side][o] == 0) begin
-            if (ev_rounds[side][o] <= 1) begin
-              delay[side][o] += ev_delta[side][o];
-              ev_active[side][o] = 0;
-            end else begin
-              ev_rounds[side][o]--;
+    if (active) begin
+      for (int side = 0; side < 2; side++) begin
+        valid = 0;
+        slot = '0;
+        fmark = 0;
+        data = '0;
+        pos = cyc + phase[side];
+        s = int'(pos % SLOTS);
+        if (stream_on[side] && slot_valid[s]) begin
+          o = slot_odu[s];
+          rank = slot_rank[s];
+          if (rank == 0) begin
+            if (ev_active[side][o] && ev_marks[side][o] == 0) begin
+              if (ev_rounds[side][o] <= 1) begin
+                delay[side][o] += ev_delta[side][o];
+                ev_active[side][o] = 0;
+              end else begin
+                ev_rounds[side][o]--;
+              end
+            end
+            silent_now[side][o] = silent_rounds[side][o] > 0;
+            if (silent_now[side][o]) begin
+              silent_rounds[side][o]--;
+              delay[side][o]++;
             end
           end
-          silent_now[side][o] = silent_rounds[side][o] > 0;
-          if (silent_now[side][o]) begin
-            silent_rounds[side][o]--;
-            delay[side][o]++;
-          end
-        end
-        if (mode[side][o] != MODE_OFF && !silent_now[side][o]) begin
-          word = base[o] + (int'(pos / SLOTS) - delay[side][o]) * odu_slots[o] + rank;
-          fmark = (word % frame_len[o]) == 0;
-          mfas = 8'(mfas_of(o, word));
-          if (mode[side][o] == MODE_BAD_MFAS && fmark) begin
-            mfas = mfas ^ 8'h5A;
-          end
-          data = make_word(o, word, side, mode[side][o] == MODE_CORRUPT, mfas);
-          valid = 1;
-          slot = s[6:0];
-          if (!any_sent[side][o] || word > max_sent[side][o]) begin
-            max_sent[side][o] = word;
-          end
-          any_sent[side][o] = 1;
-          if (fmark) begin
-            markers_sent[side][o]++;
-            if (ev_active[side][o] && ev_marks[side][o] > 0) begin
-              ev_marks[side][o]--;
+          if (mode[side][o] != MODE_OFF && !silent_now[side][o]) begin
+            word = base[o] + (int'(pos / SLOTS) - delay[side][o]) * odu_slots[o] + rank;
+            fmark = (word % frame_len[o]) == 0;
+            mfas = 8'(mfas_of(o, word));
+            if (mode[side][o] == MODE_BAD_MFAS && fmark) begin
+              mfas = mfas ^ 8'h5A;
+            end
+            data = make_word(o, word, side, mode[side][o] == MODE_CORRUPT, mfas);
+            valid = 1;
+            slot = s[6:0];
+            if (!any_sent[side][o] || word > max_sent[side][o]) begin
+              max_sent[side][o] = word;
+            end
+            any_sent[side][o] = 1;
+            if (fmark) begin
+              markers_sent[side][o]++;
+              if (ev_active[side][o] && ev_marks[side][o] > 0) begin
+                ev_marks[side][o]--;
+              end
             end
           end
         end
+        if (side == W) begin
+          w_valid = valid;
+          w_slot = slot;
+          w_fmark = fmark;
+          w_data = data;
+        end else begin
+          p_valid = valid;
+          p_slot = slot;
+          p_fmark = fmark;
+          p_data = data;
+        end
       end
-      if (side == W) begin
-        w_valid = valid;
-        w_slot = slot;
-        w_fmark = fmark;
-        w_data = data;
-      end else begin
-        p_valid = valid;
-        p_slot = slot;
-        p_fmark = fmark;
-        p_data = data;
-      end
-    end
 
-    // mapper: the mapped slots in calendar order from its own phase
-    pos = cyc + phase[EG];
-    s = int'(pos % SLOTS);
-    valid = stream_on[EG] && slot_valid[s];
-    eg_req_valid = valid;
-    eg_req_slot = s[6:0];
-    req_valid_q[int'(cyc % 8)] = valid;
-    req_slot_q[int'(cyc % 8)] = s;
-    req_cycle_q[int'(cyc % 8)] = cyc;
+      // mapper: the mapped slots in calendar order from its own phase
+      pos = cyc + phase[EG];
+      s = int'(pos % SLOTS);
+      valid = stream_on[EG] && slot_valid[s];
+      eg_req_valid = valid;
+      eg_req_slot = s[6:0];
+      req_valid_q[int'(cyc % HISTORY)] = valid;
+      req_slot_q[int'(cyc % HISTORY)] = s;
+      req_cycle_q[int'(cyc % HISTORY)] = cyc;
+    end
   end
 
   //--------------------------------------------------------------------------
@@ -397,44 +380,43 @@ module sncp_cases_tb;
     out_side[o] = side;
   endfunction
 
-  // Responses, exactly EG_LATENCY edges after their requests
+  // Responses, exactly `latency` edges after their requests
   always @(posedge clk_core) begin
     int index;
     int s;
     bit expected;
-    index = int'((cyc - LATENCY) % 8);
-    if (cyc >= judge_from && cyc >= LATENCY) begin
-      expected = req_valid_q[index] && req_cycle_q[index] == cyc - LATENCY;
-      s = req_slot_q[index];
-      if ($isunknown(eg_rsp_valid)) begin
-        fail("eg_rsp_valid is unknown");
-      end else if (eg_rsp_valid != expected) begin
-        fail($sformatf("eg_rsp_valid is %0d, expected %0d, %0d cycles after the request", eg_rsp_valid, expected,
-                       EG_LATENCY));
-      end else if (expected) begin
-        if ($isunknown(eg_rsp_empty) || $isunknown(eg_rsp_data)) begin
-          fail($sformatf("response to slot %0d has unknown bits", s));
-        end else if (eg_rsp_empty && eg_rsp_data != '0) begin
-          fail($sformatf("slot %0d: empty answer with data %h", s, eg_rsp_data));
-        end else if (slot_valid[s]) begin
-          odu_response(slot_odu[s], s, eg_rsp_empty, eg_rsp_data);
+    if (active) begin
+      index = int'((cyc - latency) % HISTORY);
+      if (cyc >= judge_from && cyc >= latency) begin
+        expected = req_valid_q[index] && req_cycle_q[index] == cyc - latency;
+        s = req_slot_q[index];
+        if ($isunknown(eg_rsp_valid)) begin
+          fail("eg_rsp_valid is unknown");
+        end else if (eg_rsp_valid != expected) begin
+          fail($sformatf("eg_rsp_valid is %0d, expected %0d, %0d cycles after the request", eg_rsp_valid, expected,
+                         latency));
+        end else if (expected) begin
+          if ($isunknown(eg_rsp_empty) || $isunknown(eg_rsp_data)) begin
+            fail($sformatf("response to slot %0d has unknown bits", s));
+          end else if (eg_rsp_empty && eg_rsp_data != '0) begin
+            fail($sformatf("slot %0d: empty answer with data %h", s, eg_rsp_data));
+          end else if (slot_valid[s]) begin
+            odu_response(slot_odu[s], s, eg_rsp_empty, eg_rsp_data);
+          end
         end
       end
+      if (cyc > cycle_limit) begin
+        fail($sformatf("watchdog: case %s still running after %0d cycles", case_name, cyc));
+        stop_run();
+      end
+      cyc = cyc + 1;
     end
-    if (cyc > cycle_limit) begin
-      fail($sformatf("watchdog: case %s still running after %0d cycles", case_name, cyc));
-      finish_run();
-    end
-    cyc = cyc + 1;
   end
 
-  task automatic finish_run();
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: case %s, %0d errors", case_name, errors);
-      $error("case %s failed", case_name);
-    end
+  // A case that cannot go on ends the simulation
+  task automatic stop_run();
+    $display("BENCH FAIL: case %s, %0d errors", case_name, error_count);
+    $error("case %s failed", case_name);
     $finish;
   endtask
 
@@ -865,7 +847,7 @@ module sncp_cases_tb;
   // Protect is selected and 50 rounds behind, its slot 60 cycles earlier in
   // the round than working's. Every manual switch must take effect with a
   // counted hit, and the pair must read long at every visit.
-  task automatic case_long();
+  task automatic case_long_pair();
     int one[$] = '{0};
     logic [31:0] value;
     int switches;
@@ -1132,7 +1114,7 @@ module sncp_cases_tb;
       "first", "forced": return 1;
       "seed": return 2;
       "epoch": return 3;
-      "long": return 4;
+      "long_pair": return 4;
       "window": return 5;
       "gap": return 6;
       "stall": return 7;
@@ -1159,7 +1141,7 @@ module sncp_cases_tb;
       tries++;
       if (tries > 100) begin
         fail("the core never became ready");
-        finish_run();
+        stop_run();
       end
     end
     judge_from = cyc + 2;
@@ -1167,15 +1149,40 @@ module sncp_cases_tb;
     stream_on[EG] = 1;
   endtask
 
+  function automatic bit knows(input string name);
+    return fault_number(name) != 0;
+  endfunction
+
+  // Cases run in this module's own process, and run_case only hands over the name and
+  // waits. That keeps the case code out of the caller's process, which the simulator
+  // compiles as one function.
+  bit requested = 1'b0;
+  string requested_name;
+
+  task automatic run_case(input string name, output int errors);
+    requested_name = name;
+    requested = 1;
+    wait (!requested);
+    errors = error_count;
+  endtask
+
   initial begin
-    if (!$value$plusargs("case=%s", case_name)) begin
-      case_name = "first";
+    forever begin
+      wait (requested);
+      run_requested();
+      requested = 0;
     end
+  end
+
+  // One case from power-on, with both resets asserted at entry
+  task automatic run_requested();
+    int response_delay;
+    case_name = requested_name;
     case_label = $sformatf("%s, fault %0d", case_name, fault_number(case_name));
     cyc = 0;
     cycle_limit = 60000;
     judge_from = 64'h7FFF_FFFF_FFFF;
-    errors = 0;
+    error_count = 0;
     reported = 0;
     for (int s = 0; s < NUM_SLOT; s++) begin
       slot_valid[s] = 0;
@@ -1219,7 +1226,7 @@ module sncp_cases_tb;
       phase[x] = 0;
       stream_on[x] = x != EG;
     end
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < HISTORY; i++) begin
       req_valid_q[i] = 0;
       req_slot_q[i] = 0;
       req_cycle_q[i] = -1;
@@ -1249,20 +1256,32 @@ module sncp_cases_tb;
     cfg_we = 1'b0;
     cfg_addr = '0;
     cfg_wdata = '0;
+
+    if (!$value$plusargs("response_delay=%d", response_delay)) begin
+      response_delay = 0;
+    end
+    latency = longint'(EG_LATENCY + response_delay);
+    if (latency > LATENCY_LIMIT) begin
+      fail($sformatf("the response latency %0d is over the %0d cycles that the mapper allows", latency, LATENCY_LIMIT));
+    end
+
+    // clocks restart together once each has finished its last period
+    wait (!core_busy && !cfg_busy && !scan_busy);
+    active = 1;
     start_up();
     case (case_name)
       "first": case_first();
       "forced": case_forced();
       "seed": case_seed();
       "epoch": case_epoch();
-      "long": case_long();
+      "long_pair": case_long_pair();
       "window": case_window();
       "gap": case_gap();
       "stall": case_stall();
       "load": case_load();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
-    finish_run();
-  end
+    active = 0;
+  endtask
 
 endmodule

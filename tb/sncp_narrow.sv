@@ -1,5 +1,41 @@
 // Port-level cases at the edges of the reader guard, the switch boundary, register writes and realignment
-module sncp_narrow_tb;
+module sncp_narrow (
+  output logic         clk_core,
+  output logic         clk_cfg,
+  output logic         scan_clk,
+  output logic         rst_core_n,
+  output logic         rst_cfg_n,
+  output logic         test_mode,
+  output logic         scan_en,
+  output logic [15:0]  scan_in,
+  output logic         w_valid,
+  output logic [6:0]   w_slot,
+  output logic         w_fmark,
+  output logic [127:0] w_data,
+  output logic         p_valid,
+  output logic [6:0]   p_slot,
+  output logic         p_fmark,
+  output logic [127:0] p_data,
+  output logic         dst_valid,
+  output logic [6:0]   dst_odu,
+  output logic         dst_w_sf,
+  output logic         dst_w_sd,
+  output logic         dst_p_sf,
+  output logic         dst_p_sd,
+  output logic         eg_req_valid,
+  output logic [6:0]   eg_req_slot,
+  output logic         cfg_req,
+  output logic         cfg_we,
+  output logic [15:0]  cfg_addr,
+  output logic [31:0]  cfg_wdata,
+  input  logic [15:0]  scan_out,
+  input  logic         eg_rsp_valid,
+  input  logic         eg_rsp_empty,
+  input  logic [127:0] eg_rsp_data,
+  input  logic         cfg_ack,
+  input  logic         cfg_err,
+  input  logic [31:0]  cfg_rdata
+);
 
   import sncp_pkg::*;
   import sncp_ref::*;
@@ -16,7 +52,9 @@ module sncp_narrow_tb;
   localparam int ST_HITLESS = 4;
 
   localparam longint SLOTS = longint'(NUM_SLOT);
-  localparam longint LATENCY = longint'(EG_LATENCY);
+
+  // the mapper's limit on the response latency
+  localparam longint LATENCY_LIMIT = 8;
 
   // A word on a copy's port in cycle t may be answered for a request in cycle t + 3 or later.
   // The two cycles of the interface's rule are read as two whole cycles between the two.
@@ -25,82 +63,8 @@ module sncp_narrow_tb;
   // words remembered per copy and ODU, indexed by word number modulo HISTORY
   localparam int HISTORY = 4096;
 
-  // clocks and resets
-  logic clk_core;
-  logic clk_cfg;
-  logic scan_clk;
-  logic rst_core_n;
-  logic rst_cfg_n;
-
-  // ports of the design
-  logic         test_mode;
-  logic         scan_en;
-  logic [15:0]  scan_in;
-  logic [15:0]  scan_out;
-  logic         w_valid;
-  logic [6:0]   w_slot;
-  logic         w_fmark;
-  logic [127:0] w_data;
-  logic         p_valid;
-  logic [6:0]   p_slot;
-  logic         p_fmark;
-  logic [127:0] p_data;
-  logic         dst_valid;
-  logic [6:0]   dst_odu;
-  logic         dst_w_sf;
-  logic         dst_w_sd;
-  logic         dst_p_sf;
-  logic         dst_p_sd;
-  logic         eg_req_valid;
-  logic [6:0]   eg_req_slot;
-  logic         eg_rsp_valid;
-  logic         eg_rsp_empty;
-  logic [127:0] eg_rsp_data;
-  logic         cfg_req;
-  logic         cfg_we;
-  logic [15:0]  cfg_addr;
-  logic [31:0]  cfg_wdata;
-  logic         cfg_ack;
-  logic         cfg_err;
-  logic [31:0]  cfg_rdata;
-
-  sncp dut (
-    .clk_core     (clk_core),
-    .rst_core_n   (rst_core_n),
-    .clk_cfg      (clk_cfg),
-    .rst_cfg_n    (rst_cfg_n),
-    .scan_clk     (scan_clk),
-    .test_mode    (test_mode),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out),
-    .w_valid      (w_valid),
-    .w_slot       (w_slot),
-    .w_fmark      (w_fmark),
-    .w_data       (w_data),
-    .p_valid      (p_valid),
-    .p_slot       (p_slot),
-    .p_fmark      (p_fmark),
-    .p_data       (p_data),
-    .dst_valid    (dst_valid),
-    .dst_odu      (dst_odu),
-    .dst_w_sf     (dst_w_sf),
-    .dst_w_sd     (dst_w_sd),
-    .dst_p_sf     (dst_p_sf),
-    .dst_p_sd     (dst_p_sd),
-    .eg_req_valid (eg_req_valid),
-    .eg_req_slot  (eg_req_slot),
-    .eg_rsp_valid (eg_rsp_valid),
-    .eg_rsp_empty (eg_rsp_empty),
-    .eg_rsp_data  (eg_rsp_data),
-    .cfg_req      (cfg_req),
-    .cfg_we       (cfg_we),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
-    .cfg_ack      (cfg_ack),
-    .cfg_err      (cfg_err),
-    .cfg_rdata    (cfg_rdata)
-  );
+  // egress requests remembered, indexed by cycle modulo REQUESTS
+  localparam int REQUESTS = 16;
 
   string case_name;
   real period_ns;
@@ -109,14 +73,21 @@ module sncp_narrow_tb;
   longint cyc;
   longint cycle_limit;
   longint judge_from;
-  int errors;
+  longint latency;
+  int error_count;
   int reported;
+
+  // set while a case runs
+  bit active;
+  bit core_busy;
+  bit cfg_busy;
+  bit scan_busy;
 
   // register shadow of the reference model
   sncp_model regs;
 
   function automatic void fail(input string text);
-    errors++;
+    error_count++;
     if (reported < 40) begin
       $display("ERROR cycle %0d (%s): %s", cyc, case_name, text);
     end
@@ -131,7 +102,8 @@ module sncp_narrow_tb;
     return side == P ? "protect" : "working";
   endfunction
 
-  // Clocks. The core period comes from +period_ns.
+  // Clocks. The core period comes from +period_ns. Between cases each
+  // generator parks low, and a case starts them all with a full low phase.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.941;
@@ -140,22 +112,42 @@ module sncp_narrow_tb;
     core_low_ns = period_ns - core_high_ns;
     clk_core = 1'b0;
     forever begin
-      #(core_low_ns) clk_core = 1'b1;
-      #(core_high_ns) clk_core = 1'b0;
+      wait (active);
+      core_busy = 1;
+      #(core_low_ns);
+      if (active) begin
+        clk_core = 1'b1;
+        #(core_high_ns) clk_core = 1'b0;
+      end
+      core_busy = 0;
     end
   end
 
   initial begin
     clk_cfg = 1'b0;
     forever begin
-      #2.0 clk_cfg = ~clk_cfg;
+      wait (active);
+      cfg_busy = 1;
+      #2.0;
+      if (active) begin
+        clk_cfg = 1'b1;
+        #2.0 clk_cfg = 1'b0;
+      end
+      cfg_busy = 0;
     end
   end
 
   initial begin
     scan_clk = 1'b0;
     forever begin
-      #5.0 scan_clk = ~scan_clk;
+      wait (active);
+      scan_busy = 1;
+      #5.0;
+      if (active) begin
+        scan_clk = 1'b1;
+        #5.0 scan_clk = 1'b0;
+      end
+      scan_busy = 0;
     end
   end
 
@@ -188,9 +180,9 @@ module sncp_narrow_tb;
   longint phase_next;
 
   // egress requests in flight, by the cycle they were on the port
-  bit req_valid_q[32];
-  int req_slot_q[32];
-  longint req_cycle_q[32];
+  bit req_valid_q[REQUESTS];
+  int req_slot_q[REQUESTS];
+  longint req_cycle_q[REQUESTS];
 
   function automatic int mfas_of(input int o, input int word);
     return (word / frame_len[o] + mfas0[o]) % 256;
@@ -252,70 +244,72 @@ module sncp_narrow_tb;
     int word;
     int index;
     logic [7:0] mfas;
-    for (int side = 0; side < 2; side++) begin
-      valid = 0;
-      slot = '0;
-      fmark = 0;
-      data = '0;
-      pos = cyc + phase[side];
-      s = int'(pos % SLOTS);
-      if (stream_on[side] && slot_valid[s]) begin
-        o = slot_odu[s];
-        rank = slot_rank[s];
-        if (rank == 0) begin
-          delay[side][o] += delay_step[side][o];
-          delay_step[side][o] = 0;
-          silent_now[side][o] = silent_rounds[side][o] > 0;
-          if (silent_now[side][o]) begin
-            silent_rounds[side][o]--;
-            delay[side][o]++;
+    if (active) begin
+      for (int side = 0; side < 2; side++) begin
+        valid = 0;
+        slot = '0;
+        fmark = 0;
+        data = '0;
+        pos = cyc + phase[side];
+        s = int'(pos % SLOTS);
+        if (stream_on[side] && slot_valid[s]) begin
+          o = slot_odu[s];
+          rank = slot_rank[s];
+          if (rank == 0) begin
+            delay[side][o] += delay_step[side][o];
+            delay_step[side][o] = 0;
+            silent_now[side][o] = silent_rounds[side][o] > 0;
+            if (silent_now[side][o]) begin
+              silent_rounds[side][o]--;
+              delay[side][o]++;
+            end
+          end
+          if (on[side][o] && !silent_now[side][o]) begin
+            word = base[o] + (int'(pos / SLOTS) - delay[side][o]) * odu_slots[o] + rank;
+            fmark = (word % frame_len[o]) == 0;
+            mfas = 8'(mfas_of(o, word));
+            if (fmark && bad_mfas[side][o] > 0) begin
+              mfas = mfas ^ 8'h5A;
+              bad_mfas[side][o]--;
+            end
+            data = make_word(o, word, side, 1'b0, mfas);
+            valid = 1;
+            slot = s[6:0];
+            index = word % HISTORY;
+            if (sent_word[side][o][index] != word) begin
+              sent_word[side][o][index] = word;
+              sent_cycle[side][o][index] = cyc;
+            end
           end
         end
-        if (on[side][o] && !silent_now[side][o]) begin
-          word = base[o] + (int'(pos / SLOTS) - delay[side][o]) * odu_slots[o] + rank;
-          fmark = (word % frame_len[o]) == 0;
-          mfas = 8'(mfas_of(o, word));
-          if (fmark && bad_mfas[side][o] > 0) begin
-            mfas = mfas ^ 8'h5A;
-            bad_mfas[side][o]--;
-          end
-          data = make_word(o, word, side, 1'b0, mfas);
-          valid = 1;
-          slot = s[6:0];
-          index = word % HISTORY;
-          if (sent_word[side][o][index] != word) begin
-            sent_word[side][o][index] = word;
-            sent_cycle[side][o][index] = cyc;
-          end
+        if (side == W) begin
+          w_valid = valid;
+          w_slot = slot;
+          w_fmark = fmark;
+          w_data = data;
+        end else begin
+          p_valid = valid;
+          p_slot = slot;
+          p_fmark = fmark;
+          p_data = data;
         end
       end
-      if (side == W) begin
-        w_valid = valid;
-        w_slot = slot;
-        w_fmark = fmark;
-        w_data = data;
-      end else begin
-        p_valid = valid;
-        p_slot = slot;
-        p_fmark = fmark;
-        p_data = data;
-      end
-    end
 
-    // Mapper: the mapped slots in calendar order from its own phase. A phase
-    // move is made at calendar position 74, where no slot of the cases is mapped.
-    if (phase_move && (cyc + phase[EG]) % SLOTS == 74) begin
-      phase[EG] = phase_next;
-      phase_move = 0;
+      // Mapper: the mapped slots in calendar order from its own phase. A phase
+      // move is made at calendar position 74, where no slot of the cases is mapped.
+      if (phase_move && (cyc + phase[EG]) % SLOTS == 74) begin
+        phase[EG] = phase_next;
+        phase_move = 0;
+      end
+      pos = cyc + phase[EG];
+      s = int'(pos % SLOTS);
+      valid = stream_on[EG] && slot_valid[s];
+      eg_req_valid = valid;
+      eg_req_slot = s[6:0];
+      req_valid_q[int'(cyc % REQUESTS)] = valid;
+      req_slot_q[int'(cyc % REQUESTS)] = s;
+      req_cycle_q[int'(cyc % REQUESTS)] = cyc;
     end
-    pos = cyc + phase[EG];
-    s = int'(pos % SLOTS);
-    valid = stream_on[EG] && slot_valid[s];
-    eg_req_valid = valid;
-    eg_req_slot = s[6:0];
-    req_valid_q[int'(cyc % 32)] = valid;
-    req_slot_q[int'(cyc % 32)] = s;
-    req_cycle_q[int'(cyc % 32)] = cyc;
   end
 
   //--------------------------------------------------------------------------
@@ -458,51 +452,50 @@ module sncp_narrow_tb;
     out_side[o] = side;
   endfunction
 
-  // Responses, exactly EG_LATENCY cycles after their requests
+  // Responses, exactly `latency` cycles after their requests
   always @(posedge clk_core) begin
     int index;
     int s;
     bit expected;
-    index = int'((cyc - LATENCY) % 32);
-    if (cyc >= judge_from && cyc >= LATENCY) begin
-      expected = req_valid_q[index] && req_cycle_q[index] == cyc - LATENCY;
-      s = req_slot_q[index];
-      if ($isunknown(eg_rsp_valid)) begin
-        fail("eg_rsp_valid is unknown");
-      end else if (eg_rsp_valid != expected) begin
-        fail($sformatf("eg_rsp_valid is %0d, expected %0d, %0d cycles after the request", eg_rsp_valid, expected,
-                       EG_LATENCY));
-      end else if (expected) begin
-        if ($isunknown(eg_rsp_empty) || $isunknown(eg_rsp_data)) begin
-          fail($sformatf("response to slot %0d has unknown bits", s));
-        end else begin
-          if (eg_rsp_empty) begin
-            empty_total++;
-          end
-          if (eg_rsp_empty && eg_rsp_data != '0) begin
-            fail($sformatf("slot %0d: empty answer with data %h", s, eg_rsp_data));
-          end else if (slot_valid[s]) begin
-            odu_response(slot_odu[s], s, cyc - LATENCY, eg_rsp_empty, eg_rsp_data);
-          end else if (!eg_rsp_empty) begin
-            fail($sformatf("slot %0d is unmapped and was answered with data", s));
+    if (active) begin
+      index = int'((cyc - latency) % REQUESTS);
+      if (cyc >= judge_from && cyc >= latency) begin
+        expected = req_valid_q[index] && req_cycle_q[index] == cyc - latency;
+        s = req_slot_q[index];
+        if ($isunknown(eg_rsp_valid)) begin
+          fail("eg_rsp_valid is unknown");
+        end else if (eg_rsp_valid != expected) begin
+          fail($sformatf("eg_rsp_valid is %0d, expected %0d, %0d cycles after the request", eg_rsp_valid, expected,
+                         latency));
+        end else if (expected) begin
+          if ($isunknown(eg_rsp_empty) || $isunknown(eg_rsp_data)) begin
+            fail($sformatf("response to slot %0d has unknown bits", s));
+          end else begin
+            if (eg_rsp_empty) begin
+              empty_total++;
+            end
+            if (eg_rsp_empty && eg_rsp_data != '0) begin
+              fail($sformatf("slot %0d: empty answer with data %h", s, eg_rsp_data));
+            end else if (slot_valid[s]) begin
+              odu_response(slot_odu[s], s, cyc - latency, eg_rsp_empty, eg_rsp_data);
+            end else if (!eg_rsp_empty) begin
+              fail($sformatf("slot %0d is unmapped and was answered with data", s));
+            end
           end
         end
       end
+      if (cyc > cycle_limit) begin
+        fail($sformatf("watchdog: case %s still running after %0d cycles", case_name, cyc));
+        stop_run();
+      end
+      cyc = cyc + 1;
     end
-    if (cyc > cycle_limit) begin
-      fail($sformatf("watchdog: case %s still running after %0d cycles", case_name, cyc));
-      finish_run();
-    end
-    cyc = cyc + 1;
   end
 
-  task automatic finish_run();
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: case %s, %0d errors", case_name, errors);
-      $error("case %s failed", case_name);
-    end
+  // fatal stop of the whole run
+  task automatic stop_run();
+    $display("BENCH FAIL: case %s, %0d errors", case_name, error_count);
+    $error("case %s failed", case_name);
     $finish;
   endtask
 
@@ -856,7 +849,7 @@ module sncp_narrow_tb;
     // EG_EMPTY against the empty answers seen, with the mapper stopped
     @(negedge clk_core);
     stream_on[EG] = 0;
-    cycles(2 * EG_LATENCY + 4);
+    cycles(2 * int'(latency) + 4);
     reg_read(A_EG_EMPTY, value);
     if (int'(value[15:0]) != empty_total) begin
       fail($sformatf("EG_EMPTY reads %0d, %0d empty answers were seen", value[15:0], empty_total));
@@ -1307,7 +1300,7 @@ module sncp_narrow_tb;
       tries++;
       if (tries > 100) begin
         fail("the core never became ready");
-        finish_run();
+        stop_run();
       end
     end
     regs.ready = 1;
@@ -1316,14 +1309,23 @@ module sncp_narrow_tb;
     stream_on[EG] = 1;
   endtask
 
-  initial begin
-    if (!$value$plusargs("case=%s", case_name)) begin
-      case_name = "reader_catch";
-    end
+  function automatic bit knows(input string name);
+    case (name)
+      "reader_catch", "switch_edge", "cfg_while_visited", "realign_two_slots", "seed_guard", "count_guard",
+      "lag_latest": return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  // One case from power-on, with both resets asserted at entry
+  task automatic run_case(input string name, output int errors);
+    int response_delay;
+    wait (!core_busy && !cfg_busy && !scan_busy);
+    case_name = name;
     cyc = 0;
     cycle_limit = 60000;
     judge_from = 64'h7FFF_FFFF_FFFF;
-    errors = 0;
+    error_count = 0;
     reported = 0;
     empty_total = 0;
     regs = new();
@@ -1379,7 +1381,7 @@ module sncp_narrow_tb;
     end
     phase_move = 0;
     phase_next = 0;
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < REQUESTS; i++) begin
       req_valid_q[i] = 0;
       req_slot_q[i] = 0;
       req_cycle_q[i] = -1;
@@ -1409,6 +1411,16 @@ module sncp_narrow_tb;
     cfg_we = 1'b0;
     cfg_addr = '0;
     cfg_wdata = '0;
+
+    if (!$value$plusargs("response_delay=%d", response_delay)) begin
+      response_delay = 0;
+    end
+    latency = longint'(EG_LATENCY + response_delay);
+    if (latency > LATENCY_LIMIT) begin
+      fail($sformatf("the response latency %0d is over the %0d cycles that the mapper allows", latency, LATENCY_LIMIT));
+    end
+
+    active = 1;
     start_up();
     case (case_name)
       "reader_catch": case_reader_catch();
@@ -1420,7 +1432,8 @@ module sncp_narrow_tb;
       "lag_latest": case_lag_latest();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
-    finish_run();
-  end
+    active = 0;
+    errors = error_count;
+  endtask
 
 endmodule
