@@ -201,20 +201,19 @@ model:
 bench:
 	tests/run_bench.sh
 
-# Clock-gate activity with one ODU provisioned and with the full workload, then the same
-# check on a comparator, and on a protect ingress, that requests its clock in every cycle,
+# Clock-gate enables against their regions' work, then the same check on a comparator
+# that requests its clock in every cycle, on a protect ingress gate that is always open
+# and on a protect ingress that asks for its gate for stale state of a disabled ODU,
 # where it must fail
 gates:
 	tests/run_gates.sh
 	@mkdir -p build/tb
-	@if GATES_OUT=build/tb/gates_bad GATES_PATCH=tests/cases/gates_cmp_always_open.patch \
-	  tests/run_gates.sh > build/tb/gates_bad.log 2>&1; then \
-	  echo "the gate activity check passed a comparator gate that is always open"; exit 1; \
-	else grep -m1 'above' build/tb/gates_bad.log && echo "the gate activity check fails it, as it must"; fi
-	@if GATES_OUT=build/tb/gates_bad_ing_p GATES_PATCH=tests/cases/gates_ing_p_always_open.patch \
-	  tests/run_gates.sh > build/tb/gates_bad_ing_p.log 2>&1; then \
-	  echo "the gate activity check passed a protect ingress gate that is always open"; exit 1; \
-	else grep -m1 'stayed open' build/tb/gates_bad_ing_p.log && echo "the gate activity check fails it, as it must"; fi
+	@for fault in gates_cmp_always_open gates_ing_p_always_open gates_ing_stale_always; do \
+	  if GATES_OUT=build/tb/$$fault GATES_PATCH=tests/cases/$$fault.patch \
+	    tests/run_gates.sh > build/tb/$$fault.log 2>&1; then \
+	    echo "the gate check passed tests/cases/$$fault.patch"; exit 1; \
+	  else grep -m1 'ERROR.*gate' build/tb/$$fault.log && echo "the gate check fails $$fault, as it must"; fi; \
+	done
 
 # The bench's edge cases on a copy guard that lets a reader serve a word one word early,
 # where reader_catch must fail, and on a switch boundary without its extra frame, where

@@ -79,6 +79,14 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "the same reset synchronizers, clocked by scan_clk in shift"
 
+# Gate enables against their regions' work. The probes are bound into the kit's clock gate
+# cells, because no port shows an enable and the design's own bench may not reach inside
+# the design, so this check stands as a bench of its own.
+[[extra_bench]]
+top = "sncp_gate_tb"
+files = ["tb/sncp_ref.sv", "tb/sncp_cases.sv", "tb/sncp_narrow.sv", "tb/sncp_tb.sv", "tests/gates/sncp_gate_tb.sv"]
+plusargs = ["+test=gates_idle,gates_one"]
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "sncp_cfg_port"

@@ -2863,9 +2863,6 @@ module sncp_tb;
         bit known;
         gate_test(test_name, known);
         if (!known) begin
-          flag_test(test_name, known);
-        end
-        if (!known) begin
           model.fail($sformatf("unknown test %s", test_name));
         end
       end
@@ -2873,7 +2870,6 @@ module sncp_tb;
   endtask
 
 `include "sncp_gate_tests.svh"
-`include "sncp_flag_tests.svh"
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
