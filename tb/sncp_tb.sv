@@ -664,6 +664,7 @@ module sncp_tb;
     bit ready;
     longint start;
     int side;
+    int selected[$];
     start = cyc;
     foreach (list[i]) begin
       side = staged_side[list[i]];
@@ -686,15 +687,15 @@ module sncp_tb;
         end
         if (!ready && cyc - start > limit) begin
           model.fail($sformatf("ODU %0d did not settle in %0d cycles (status %h)", list[i], limit, value));
-          break;
+          ready = 1;
         end
       end
+      selected.push_back(int'(value[0]));
     end
     cycles(3 * NUM_SLOT + 2 * EG_LATENCY);
     foreach (list[i]) begin
       reg_write(A_ODU_COUNT + 16'(list[i]), '0);
-      status(list[i], value);
-      model.strict(list[i], int'(value[0]));
+      model.strict(list[i], selected[i]);
     end
   endtask
 
@@ -714,13 +715,13 @@ module sncp_tb;
       await_selection(list[i], SIDE_W, 20000, seen);
     end
     if (moved) begin
+      drain();
       foreach (list[i]) begin
-        drain(list[i]);
         check_counts(list[i], "onto working");
         reg_write(A_ODU_CMD + 16'(list[i]), CMD_CLEAR);
         model.close(list[i]);
       end
-      cycles(600);
+      await_visit();
     end
   endtask
 
@@ -751,11 +752,11 @@ module sncp_tb;
     model.check_output(o, where);
   endtask
 
-  task automatic drain(input int o);
-    int lag;
-    lag = model.delay[SIDE_W][o] - model.delay[SIDE_P][o];
-    lag = lag < 0 ? -lag : lag;
-    cycles((lag + 4) * NUM_SLOT + 4 * EG_LATENCY);
+  // After a hitless switch the reader trails the later copy by one round, and a
+  // switch with a hit re-centres it on the new copy, so a few rounds cover every
+  // switch that the status already shows complete.
+  task automatic drain();
+    cycles(4 * NUM_SLOT + 4 * EG_LATENCY);
   endtask
 
   // Check ODU_STATUS against the model: selection, service, pair state and delay
@@ -858,6 +859,29 @@ module sncp_tb;
 
   // A status read takes about 25 core cycles; this covers it with room to spare.
   localparam int READ_CYCLES = 100;
+
+  // Commands and filtered defects take effect at the ODU's next visit, so this
+  // waits two visit periods of the enabled ODUs and a status read.
+  task automatic await_visit();
+    int enabled;
+    enabled = 0;
+    for (int o = 0; o < NUM_ODU; o++) begin
+      enabled += model.odu_enable[o];
+    end
+    cycles(2 * visit_period(enabled) + READ_CYCLES);
+  endtask
+
+  // Cycles of the longest frame among some ODUs, on a full calendar
+  function automatic longint longest_frame(input int list[$]);
+    longint longest;
+    longest = 0;
+    foreach (list[i]) begin
+      if (model.frame_len[list[i]] * NUM_SLOT / model.odu_slots[list[i]] > longest) begin
+        longest = model.frame_len[list[i]] * NUM_SLOT / model.odu_slots[list[i]];
+      end
+    end
+    return longest;
+  endfunction
 
 
   // The workload's ODUs on all 80 slots, or only one of them mapped and
@@ -987,9 +1011,7 @@ module sncp_tb;
     foreach (list[i]) begin
       await_selection(list[i], model.sel[list[i]], 30000, seen);
     end
-    foreach (list[i]) begin
-      drain(list[i]);
-    end
+    drain();
     foreach (list[i]) begin
       check_counts(list[i], where);
       check_status(list[i], request[i], 1, 1, where);
@@ -1083,7 +1105,7 @@ module sncp_tb;
     foreach (pair[i]) begin
       defects(pair[i], 0, 0, 0, 0);
     end
-    cycles(2000);
+    await_visit();
     switch_round(pair, 1, "SD cleared");
 
     // commands
@@ -1092,23 +1114,23 @@ module sncp_tb;
     switch_round(pair, 1, "MS-P and FS-P");
     command(3, CMD_FS_W);
     defects(2, 0, 0, 1, 0);
-    cycles(2000);
+    await_visit();
     switch_round(pair, 1, "FS-W, and SF under FS-P");
     command(3, CMD_LO);
     defects(3, 1, 0, 0, 0);
     defects(2, 0, 0, 0, 0);
-    cycles(2000);
+    await_visit();
     switch_round(pair, 1, "lockout under SF");
     defects(3, 0, 0, 0, 0);
     command(3, CMD_CLEAR);
     command(2, CMD_CLEAR);
-    cycles(2000);
+    await_visit();
     switch_round(pair, 1, "commands cleared");
     defects(3, 0, 0, 0, 1);
-    cycles(2000);
+    await_visit();
     command(2, CMD_MS_W);
     command(3, CMD_MS_P);
-    cycles(2000);
+    await_visit();
     switch_round(pair, 1, "MS-W, and MS-P refused under SD");
     reg_read(A_ODU_CMD + 16'(2), value);
     reg_read(A_ODU_CMD + 16'(3), value);
@@ -1119,7 +1141,7 @@ module sncp_tb;
     one.push_back(0);
     defects(0, 1, 0, 0, 0);
     defects(0, 0, 0, 0, 0);
-    cycles(4000);
+    await_visit();
     switch_round(one, 1, "SF shorter than the debounce");
     defects(0, 1, 0, 0, 0);
     switch_round(one, 1, "SF longer than the debounce");
@@ -1173,6 +1195,17 @@ module sncp_tb;
       both[others[i]] = 0;
     end
     while (left > 0 && cyc - start < 60000) begin
+
+      // the earlier copies of ODUs 0 and 1 join here too, to align meanwhile
+      for (int o = 0; o < 2; o++) begin
+        if (staged_side[o] >= 0) begin
+          status(o, value);
+          if (value[staged_side[o] == SIDE_W ? 3 : 2]) begin
+            model.mode[staged_side[o]][o] = join_mode[o];
+            staged_side[o] = -1;
+          end
+        end
+      end
       foreach (others[i]) begin
         if (both[others[i]]) begin
           continue;
@@ -1221,6 +1254,7 @@ module sncp_tb;
   // Loss and regain of multiframe, and realignment after a long outage
   task automatic test_align();
     int list[$] = '{0, 1, 2};
+    int outage_at;
     int one[$];
     int slots[$];
     logic [31:0] value;
@@ -1246,7 +1280,8 @@ module sncp_tb;
     model.mode[SIDE_P][2] = MODE_BAD_MFAS;
     model.expect_switch(0, SIDE_P, 0);
     await_selection(0, SIDE_P, 20000, seen);
-    cycles(2000);
+    await_status(2, 32'h0000_0008, 32'h0000_0000, 20000, "loss of multiframe on the standby copy");
+    drain();
     check_counts(0, "loss of multiframe on the selected copy");
     check_status(0, REQ_SF, 0, 1, "loss of multiframe on the selected copy");
     check_status(2, REQ_SF, 1, 0, "loss of multiframe on the standby copy");
@@ -1258,7 +1293,7 @@ module sncp_tb;
     model.mode[SIDE_P][2] = MODE_ON;
     model.expect_switch(0, SIDE_W, 1);
     await_selection(0, SIDE_W, 40000, seen);
-    drain(0);
+    drain();
     check_counts(0, "multiframe regained");
     check_status(0, REQ_NR, 1, 1, "multiframe regained");
     check_status(2, REQ_NR, 1, 1, "multiframe regained");
@@ -1283,14 +1318,24 @@ module sncp_tb;
     switch_round(one, 1, "MS-W after realignment");
     command(1, CMD_CLEAR);
 
-    // selected working silent, with SF from the line: a switch with a hit
+    // Selected working silent, with SF from the line: a switch with a hit. Whether
+    // the switch counts its hit and delivers no working word after it depends on
+    // where the outage starts in ODU 1's frames, which repeat every two rounds, so
+    // it starts 6 cycles into an even round, where it does both. +outage_at=N
+    // starts it N cycles into the two rounds instead.
+    if (!$value$plusargs("outage_at=%d", outage_at)) begin
+      outage_at = 6;
+    end
+    while (cyc % (2 * NUM_SLOT) != outage_at) begin
+      @(posedge clk_core);
+    end
     model.mode[SIDE_W][1] = MODE_OFF;
     defects(1, 1, 0, 0, 0);
     model.expect_switch(1, SIDE_P, 0);
     cycles(3000);
     model.mode[SIDE_W][1] = MODE_ON;
     await_selection(1, SIDE_P, 20000, seen);
-    cycles(3000);
+    drain();
     $display("NOTE align: outage of the selected copy: %0d jumps and %0d stale words at egress", model.jumps[1],
              model.stale[1]);
     check_counts(1, "outage of the selected copy");
@@ -1366,7 +1411,11 @@ module sncp_tb;
     inject_cycle[SIDE_P] = base;
     inject_slot[SIDE_P] = 127;
     inject_data[SIDE_P] = '1;
-    cycles(2000);
+    cycles(100);
+
+    // a word taken out of turn would show at egress or at its ODU's next marker
+    cycles(longest_frame(list));
+    drain();
 
     pause_mapper(2);
     reg_read(A_W_DROP, value);
@@ -1377,7 +1426,7 @@ module sncp_tb;
     reg_read(A_EG_DROP, value);
     reg_read(A_EG_EMPTY, value);
     resume_mapper();
-    cycles(1000);
+    drain();
     foreach (list[i]) begin
       check_status(list[i], REQ_NR, 1, 1, "calendar");
       check_counts(list[i], "calendar");
@@ -1519,7 +1568,7 @@ module sncp_tb;
     bit was_ready;
     provision_reset_set();
     settle(list, 30000);
-    cycles(1000);
+    drain();
 
     // cfg reset during a read, then a write in the first cycle after it
     fork
@@ -1605,7 +1654,7 @@ module sncp_tb;
     end else begin
       model.write_done(A_ODU_CFG + 16'(1), value);
     end
-    cycles(1000);
+    drain();
     foreach (list[i]) begin
       check_status(list[i], REQ_NR, 1, 1, "cfg reset");
       check_counts(list[i], "cfg reset");
@@ -1652,7 +1701,7 @@ module sncp_tb;
     reg_read(A_ODU_CFG + 16'(0), value);
     provision_reset_set();
     settle(list, 30000);
-    cycles(2000);
+    drain();
     foreach (list[i]) begin
       check_status(list[i], REQ_NR, 1, 1, "after core reset");
       check_counts(list[i], "after core reset");
@@ -1860,7 +1909,7 @@ module sncp_tb;
     foreach (list[i]) begin
       await_selection(list[i], model.sel[list[i]], 30000, seen);
     end
-    cycles(6 * NUM_SLOT + 4 * EG_LATENCY);
+    drain();
     foreach (list[i]) begin
       check_counts(list[i], where);
       check_status(list[i], request[i], 1, 1, where);
@@ -1912,7 +1961,10 @@ module sncp_tb;
       command(2, n % 2 == 0 ? CMD_MS_P : CMD_MS_W);
       switch_round(big, 1, n % 2 == 0 ? "80 slots, lag to lead" : "80 slots, lead to lag");
     end
-    cycles(8000);
+
+    // A multiframe of markers every 16 cycles on both copies, in which comparator
+    // operations meet marker operations at every phase several times over.
+    cycles(256 * longest_frame(big));
     check_status(2, REQ_MS, 1, 1, "markers every 16 cycles on both copies");
     check_counts(2, "markers every 16 cycles on both copies");
 
@@ -1922,7 +1974,7 @@ module sncp_tb;
     model.mode[SIDE_W][2] = MODE_ODD_MFAS;
     model.mode[SIDE_P][2] = MODE_ODD_MFAS;
     start = cyc;
-    while (cyc - start < 8000) begin
+    while (cyc - start < 256 * longest_frame(big)) begin
       status(2, value);
       if (!value[2] || !value[3] || value[1]) begin
         model.fail($sformatf("ODU 2 with a wrong MFAS in every other marker: status %h", value));
@@ -1970,12 +2022,12 @@ module sncp_tb;
     command(0, CMD_FS_P);
     model.expect_switch(0, SIDE_P, 0);
     await_selection(0, SIDE_P, 20000, seen);
-    cycles(1000);
+    drain();
     reg_read(A_ODU_COUNT, value);
     command(0, CMD_FS_W);
     model.expect_switch(0, SIDE_W, 0);
     await_selection(0, SIDE_W, 20000, seen);
-    cycles(1000);
+    drain();
     reg_read(A_ODU_COUNT, value);
 
     // 260 more switches, each with a hit: both counters stop at 255
@@ -1987,13 +2039,13 @@ module sncp_tb;
       model.expect_switch(0, SIDE_W, 0);
       await_selection(0, SIDE_W, 20000, seen);
     end
-    cycles(1000);
+    drain();
     reg_read(A_ODU_COUNT, value);
     command(0, CMD_CLEAR);
     reg_write(A_ODU_COUNT, '0);
     model.strict(0, SIDE_W);
     model.mismatch_seen[0] = 1;
-    cycles(2000);
+    drain();
     model.check_output(0, "mismatched pair back on working");
     disable_odu(0);
     unmap(0);
@@ -2019,7 +2071,8 @@ module sncp_tb;
         defects(pair[i], 0, 1, 0, 0);
       end
       settle(pair, 30000, 1, REQ_SD);
-      cycles(3000);
+      cycles(longest_frame(pair));
+      drain();
       foreach (pair[i]) begin
         if (model.sel[pair[i]] != SIDE_P) begin
           model.fail($sformatf("ODU %0d with working degraded is not on protect", pair[i]));
@@ -2030,9 +2083,10 @@ module sncp_tb;
       end
     end
 
-    // At most two of the 80 slots were provisioned at any time, so the counts of
-    // unprovisioned words pass 65,535 within 70,000 cycles and stop there.
-    while (cyc - reset_rose < 70000) begin
+    // At most two of the 80 slots were provisioned at any time and protect paused
+    // for less than two rounds, so the counts of unprovisioned words pass 65,535
+    // this long after the context sweep and stop there.
+    while (cyc - reset_rose < 8 + CTX_DEPTH + 65536 * NUM_SLOT / (NUM_SLOT - 2) + 2 * NUM_SLOT) begin
       cycles(100);
     end
     reg_read(A_W_DROP, value);
@@ -2124,7 +2178,7 @@ module sncp_tb;
                              expected[every[i]]));
       end
     end
-    cycles(2000);
+    drain();
     foreach (list[i]) begin
       check_status(list[i], REQ_NR, 1, 1, "after protect joined");
       check_counts(list[i], "after protect joined");
@@ -2147,7 +2201,7 @@ module sncp_tb;
     onto_working(one);
     command(1, CMD_MS_P);
     switch_round(one, 1, "MS-P with the new slot map");
-    cycles(2000);
+    drain();
     check_counts(1, "new slot map");
   endtask
 
@@ -2168,6 +2222,7 @@ module sncp_tb;
     int odu[5] = '{0, 0, 0, 1, 1};
     int modes[5] = '{MODE_OFF, MODE_GARBAGE, MODE_OFF, MODE_OFF, MODE_GARBAGE};
     int lengths[5] = '{240, 100, 30, 80, 160};
+    int starts[5] = '{12, 200, 248, 544, 891};
     logic [31:0] value;
     longint start;
     phase[2] = NUM_SLOT - 4;
@@ -2179,12 +2234,21 @@ module sncp_tb;
     enable(1, 0, 0, 0, 0);
     settle(list, 30000);
     onto_working(list);
+
+    // Whether a dropout costs the copy a marker depends on where it falls in its
+    // ODU's frame, so each starts at a fixed cycle of that frame. The first and the
+    // fourth take the copy out of multiframe, and it rides through the others.
     for (int n = 0; n < 5; n++) begin
+      while (cyc % longest_frame('{odu[n]}) != starts[n]) begin
+        @(posedge clk_core);
+      end
       model.mode[SIDE_P][odu[n]] = modes[n];
       cycles(lengths[n]);
       model.mode[SIDE_P][odu[n]] = MODE_ON;
       start = cyc;
-      cycles(4000);
+
+      // A copy that lost its frame leaves multiframe at its next marker.
+      cycles(longest_frame('{odu[n]}) + visit_period(list.size()) + READ_CYCLES);
       value = '0;
       while (!(value[3] && value[4]) && cyc - start < 30000) begin
         status(odu[n], value);
@@ -2196,7 +2260,8 @@ module sncp_tb;
     // After a gap on the selected later copy the reader takes each word four
     // cycles after it arrives, still in the bank's write queue.
     gap(SIDE_W, 1);
-    cycles(4000);
+    cycles(longest_frame('{1}));
+    drain();
     check_status(1, REQ_NR, 1, 1, "gap on the selected copy");
     check_counts(1, "gap on the selected copy");
     foreach (list[i]) begin
@@ -2299,7 +2364,7 @@ module sncp_tb;
       await_selection(hit_pairs[i], SIDE_W, 20000, seen);
     end
     await_selection(2, SIDE_W, 20000, seen);
-    cycles(8 * NUM_SLOT);
+    drain();
     foreach (hit_pairs[i]) begin
       check_counts(hit_pairs[i], "forced switch of a far pair");
       check_status(hit_pairs[i], REQ_FS, 1, 1, "forced switch of a far pair");
@@ -2319,7 +2384,7 @@ module sncp_tb;
     check_status(3, REQ_NR, 1, 1, "working back in service");
     command(3, CMD_MS_W);
     switch_round(one, 1, "manual switch once the far flag cleared");
-    cycles(2000);
+    drain();
     foreach (list[i]) begin
       check_counts(list[i], "end of the far test");
     end
@@ -2418,7 +2483,7 @@ module sncp_tb;
     foreach (list[i]) begin
       await_selection(list[i], model.sel[list[i]], 20000, seen);
     end
-    cycles(8 * NUM_SLOT);
+    drain();
     foreach (list[i]) begin
       check_counts(list[i], where);
       check_status(list[i], REQ_FS, 1, 1, where);
@@ -2554,9 +2619,10 @@ module sncp_tb;
     end
     settle(list, 30000);
 
-    // eight frames with every pair watched
+    // Every pair is watched from before the settle ended, so a far flag would show
+    // within three frames and a visit period.
     start = cyc;
-    while (cyc - start < 8 * 8 * NUM_SLOT) begin
+    while (cyc - start < 3 * longest_frame(list) + visit_period(list.size()) + READ_CYCLES) begin
       foreach (list[i]) begin
         status(list[i], value);
         if (value[5] || !value[4]) begin
@@ -2722,7 +2788,7 @@ module sncp_tb;
       foreach (list[i]) begin
         await_selection(list[i], model.sel[list[i]], 20000, waited);
       end
-      cycles(5 * NUM_SLOT + 4 * EG_LATENCY);
+      drain();
       foreach (list[i]) begin
         check_counts(list[i], step == 0 ? "SF on working" : "wait-to-restore");
         check_status(list[i], request[i], 1, 1, step == 0 ? "SF on working" : "wait-to-restore");

@@ -89,7 +89,7 @@ selftest() {
   verdict=$(grep -v -E '^(FIGURE |NOTE |- )' "$log" | grep -v '^\s*$' | tail -1 || true)
   if [ "$want" = pass ] && [ "$verdict" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' "$log"; then
     passed=$((passed + 1))
-    printf '%-16s pass  latency 8 judged\n' "$name"
+    printf '%-16s pass\n' "$name"
   elif [ "$want" = fail ] && [ "$(grep -c 'past the 8\|over the 8' "$log")" -eq 3 ] && grep -q '^BENCH FAIL' "$log"; then
     passed=$((passed + 1))
     printf '%-16s pass  latency 9 failed by all three checkers\n' "$name"
@@ -102,6 +102,11 @@ selftest() {
 if [ -z "$patch_file" ]; then
   selftest latency-8 pass "+test=align,first,reader_catch +response_delay=1"
   selftest latency-9 fail "+test=calendar,first,reader_catch +response_delay=2"
+
+  # A listed miss (align_outage_phase in signoff/pending): the align test's last outage
+  # started 40 cycles into ODU 1's two rounds, where egress changes copy six times for
+  # four switches. It fails on the current RTL and must pass once the fault is fixed.
+  selftest align-outage-40 pass "+test=align +outage_at=40"
 fi
 
 # one run in the four-state simulator
