@@ -664,7 +664,6 @@ module sncp_tb;
     bit ready;
     longint start;
     int side;
-    int selected[$];
     start = cyc;
     foreach (list[i]) begin
       side = staged_side[list[i]];
@@ -690,12 +689,12 @@ module sncp_tb;
           ready = 1;
         end
       end
-      selected.push_back(int'(value[0]));
     end
     cycles(3 * NUM_SLOT + 2 * EG_LATENCY);
     foreach (list[i]) begin
       reg_write(A_ODU_COUNT + 16'(list[i]), '0);
-      model.strict(list[i], selected[i]);
+      status(list[i], value);
+      model.strict(list[i], int'(value[0]));
     end
   endtask
 
