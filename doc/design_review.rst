@@ -118,7 +118,8 @@ Architecture review
      - The comparator and arbiter gate runs with one ODU provisioned as with 80.
      - minor
      - It opens in the time slices of enabled ODUs.
-     - ``make gates``: open 23.4% of cycles with one ODU, bound 25.4%
+     - ``make gates``: open 23.75% of cycles with one ODU, bound 25.4%; the gate activity
+       bench holds every gate to its region's work
    * - R15
      - The trunk to the south-west gate crosses 170 um of banks and misses 180 ps with
        RVT buffers.
@@ -166,7 +167,7 @@ failed in its first form.
      - The reader falls back behind the later copy by whole rounds of empty answers,
        one round per grant and a grant only while none is pending, and the pair is not
        hitless until the reader reaches its margin.
-     - ``join``, and the model cases ``stall`` and ``gap``
+     - ``join``, ``stall`` and ``gap``
    * - S2
      - A short dropout on the standby lead copy shifts its indices, and its next words
        overwrite words that the selected copy has already written.
@@ -174,7 +175,7 @@ failed in its first form.
      - The live window check on every unselected write, which also needs the writer's
        word number ahead of the other copy's, and the frame length check at markers,
        which takes the copy out of multiframe.
-     - ``dropout``, and the model case ``window``
+     - ``dropout`` and ``window``
    * - S3
      - Slots of a live ODU are mapped one by one, so ranks and slot count change under
        traffic and words land in the wrong rings.
@@ -516,3 +517,53 @@ requirements and the plan before it was built for the current RTL.
      - minor
      - Pad with wire or matched stages, or check the window at FF as well.
      - the clock report checks the window at both corners
+
+
+Review of the testbench
+=======================
+
+These cases were found in the testbench of release 1.2, held against the requirements and
+the sign-off command's release bars.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or status
+     - Covered by
+   * - T1
+     - At an egress latency of 8, which the requirements allow, the bench compared each
+       response with the request that had just replaced it, because it kept 8 requests
+       indexed by cycle modulo 8.
+     - serious
+     - Every response checker keeps 16 requests with their cycles and fails a latency
+       over 8.
+     - self-test of ``tests/run_bench.sh``: latency 8 passes, 9 fails in all three
+       checkers
+   * - T2
+     - The model counterexamples and the port-level edge cases ran as separate benches,
+       which the sign-off command does not count at a release, so the design's own bench
+       alone caught 24 of 30 mutants against the 26 needed.
+     - serious
+     - The cases are tests of the design's own bench, each from a power-on reset in an
+       agent of the top.
+     - mutant check in CI on d345e1c: 26 of 30 and 19 of 20 by the design's own bench
+       alone
+   * - T3
+     - No run of the design's own bench checked that a gate closes when its region has no
+       work, so a protect ingress gate that is always open survived the mutant check.
+     - minor
+     - The gate activity bench holds all 142 gates to their regions' work. It cannot be
+       part of the design's own bench, which may not reach inside the design.
+     - ``make gates``, and the mutant check with every bench (survivors 9 and 100 caught)
+   * - T4
+     - The align test's outage of the selected copy, started so that working stops after
+       the last slot of a round and returns in slot 0 38 rounds later, lets the switch
+       complete as hitless while egress skips 1,520 words, and no hit is counted.
+     - serious
+     - Open: the passed rule and the RTL. The bench's run starts the outage mid-round,
+       which breaks the interface's order rule, and its result there says little.
+     - ``tests/run_bench.sh`` (``+test=align +outage_at=79``, fails)

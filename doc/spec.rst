@@ -2619,6 +2619,171 @@ At 48 contexts every slot can still be mapped, but at most 48 ODUs are enabled a
 ``CONFIG`` reads 48 in its ``NUM_ODU`` field.
 
 
+Verification
+============
+
+The testbench ``sncp_tb`` is written from this specification and the interface
+specification, and checks the design at its ports only. It holds the one design instance,
+a reference model (``tb/sncp_ref.sv``) that predicts every egress word, status and count,
+and three agents that drive the design in turn: the bench's own tasks, the model
+counterexamples (``sncp_cases``) and the port-level edge cases (``sncp_narrow``). A run
+names its tests in ``+test=``. The bench's own tests come first and follow each other
+after a core reset, and each agent's test starts from a power-on reset of both domains,
+so one run can carry tests of all three. The sign-off command counts only this bench
+at a release, so every case that the design is held to is one of its tests.
+
+Each response checker keeps the last 16 egress requests with the cycle of each, and
+judges a response against the request exactly ``EG_LATENCY`` (7) cycles before it, as
+the interface states. A latency over the mapper's 8 cycles is an error. With
+``+response_delay=N`` the bench holds the design's responses back by ``N`` more cycles.
+``tests/run_bench.sh`` runs that as a self-test, which is not one of the design's runs: at
+a latency of 8 every checker passes (``test=align,first,reader_catch``), and at 9 each of
+the three fails. The align test at a latency of 8 gives the same egress, jumps and counts
+as at 7.
+
+The align test's last outage of the selected copy starts 6 cycles into ODU 1's two-round
+frame period. Started 79 cycles in, so that the silent copy stops after the last slot of
+a round and returns in slot 0 as the interface's order rule asks, the switch completes
+as hitless while egress skips 1,520 words, and no hit is counted. That is a fault of the
+passed rule and the RTL, and ``tests/run_bench.sh`` runs it as a listed miss. Started
+mid-round, as at 6, the outage breaks the order rule, and the reference model's count of
+copy changes then also fails at some phases (40 to 60, 90 to 150) where the RTL follows
+this specification.
+
+.. list-table:: Runs of the testbench
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What it reaches
+   * - ``test=workload``
+     - every slot of 80 ODU0s at one word a stream a cycle, throughput, latency and the
+       activity for power
+   * - ``test=switch,timers``
+     - hitless switches and switches with a hit under SF, SD, hold-off, wait-to-restore
+       and every command, then the timers with one ODU and with 48
+   * - ``test=delay,long``
+     - pairs at 49 ring words (hitless) and 50 (long), pairs 49 rounds and a cycle apart
+       on every other ODU, and the long rule on 3, 8 and 20 slots
+   * - ``test=align,first,forced,seed``
+     - loss and regain of multiframe, realignment after a long outage, then model faults
+       1 (both copies aligned before a visit, also under a forced switch) and 2 (a seed
+       for a copy that lost multiframe)
+   * - ``test=calendar,epoch,long_pair,window``
+     - words and requests off the calendar and requests for unmapped slots, then model
+       faults 3 (a seed from an earlier alignment), 4 (a pair 50 words apart read as 49)
+       and 5 (an expired permit)
+   * - ``test=reset,gap,stall,load``
+     - each reset alone in mid-traffic and an access in the first cycle after it, then
+       model faults 6 (a reader that overruns a gap), 7 (stall grants and a rejoining
+       copy) and 8 (a reader load in a round of several slots)
+   * - ``test=regs``
+     - the register map, every field, error answers and the counters
+   * - ``test=split,bpow,reader_catch,seed_guard``
+     - line splits at the bank boundary and markers beside updates, switches at boundary
+       powers 3 to 6, a reader that catches its writer, and the guard's seed channel
+   * - ``test=phase,switch_edge``
+     - slot phase mismatch and copies 0 to 100 cycles apart with the unselected copy
+       corrupted, then switches started one cycle later each time against the markers
+   * - ``test=join,cfg_while_visited,realign_two_slots``
+     - a later copy joining behind a live reader on every ODU and slot maps of a live
+       ODU, slot-map and threshold writes while the ODU carries words, and realignment of
+       a two-slot ODU
+   * - ``test=dropout,count_guard,lag_latest``
+     - dropouts of the standby leading copy and a gap on the selected copy, the guard's
+       count past word 8,192, and a one-slot pair 49 words apart at the seeding visit
+   * - ``test=far,reach,twins``
+     - pairs a multiple of 256 frames apart, every ODU index and ODUs of 20 and 80
+       slots, and ODUs whose numbers differ only in bit 5
+
+Gate activity
+-------------
+
+No port shows a clock gate's enable, and the sign-off command fails a testbench that
+reaches inside the design, so requirement 4 is checked by a bench of its own,
+``sncp_gate_tb`` (``make gates``). It runs ``sncp_tb`` with the scenarios
+``gates_idle`` (nothing enabled, both streams carrying words of unmapped slots) and
+``gates_one`` (one ODU on slots of four banks, register writes and a core reset), and a
+probe bound into each of the kit's clock gate cells finds all 142 gates by name and
+follows its enable. Each gate must be open when its region has work and closed
+otherwise, counted from the word or request at its port in cycle 0.
+
+.. list-table:: Rules of the gate activity run
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Gate
+     - Open
+     - Closed unless
+   * - each ingress
+     - cycles 2 and 3 for a word of a mapped slot, through cycle 5 if its ODU is
+       enabled and through cycle 6 for a marker, and for every row write that reaches
+       its copies
+     - a word of a mapped slot arrived 2 to 6 cycles before, the comparator gate was
+       open in the last 6 cycles, or a slot-map or ODU write is in flight
+   * - each bank
+     - cycles 3 to 5 of a read answered with data, and cycle 5 of a word of the
+       selected copy of a settled ODU
+     - a word of an enabled ODU's slot in that bank arrived 5 to 13 cycles before, or a
+       request for a mapped slot of that bank 3 to 5 cycles before
+   * - comparator and arbiter
+     - every ODU row write and every command or count write
+     - with no ODU enabled, a row, command or count write or a defect input is in flight;
+       with ``n`` enabled, it closes for 44 - ``n`` to 48 - ``n`` cycles between visits
+   * - selector
+     - cycles 2 to 6 of every request, every ODU row write, and any cycle in which an
+       ingress or comparator gate is open then or one cycle before
+     - a request arrived 2 to 6 cycles before, a source gate was open in the last 3
+       cycles, or an ODU write is in flight
+   * - register-file rows
+     - once for each write to the row, and for each mapped slot of an ODU that an ODU
+       write walks
+     - a write to the row is in flight; a write answered with ``cfg_err`` opens none
+   * - every gate
+     - from 2 cycles after ``rst_core_n`` falls to 10 cycles after it rises
+     - no exception
+
+The tick and debounce gates have no rule of their own and are held to the row rule. The
+run fails on a comparator gate that is always open, and on survivors 9 and 100 of the
+mutant check: a protect ingress gate that is always open, and a protect ingress that
+asks for its gate for stale state of a disabled ODU (``tests/cases/``, and the mutant
+check's own design with each mutant on).
+
+Sign-off of the function
+------------------------
+
+The sign-off command runs every run of the testbench on the RTL and on both netlists,
+and counts coverage and mutants. At a release it counts only this testbench. The figures
+below are those of the release bars on commit f3b1706 (signoff-52r), unless another run
+is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result
+   * - runs on the RTL
+     - 12 of 12 pass, 41.1 s of CPU on a quiet machine (signoff-52d), over the 40 s that
+       the sign-off command asks for
+   * - runs on the synthesized and the final netlist
+     - 24 of 24 pass
+   * - coverage
+     - 100% of lines and 99.9% of branches
+   * - mutants
+     - 25 of 30 and 19 of 20 in control logic, against 26 and 14, because the shorter
+       ``settle`` of that commit lost mutant 31; with the status read back (d345e1c)
+       CI counted 26 of 30 and 19 of 20 by this testbench alone, which meets the bars
+   * - mutants with the gate activity bench
+     - 27 of 30 and 20 of 20 (signoff-52c)
+
+Survivors 9 and 100 change only a gate enable, which the gate activity bench sees and no
+port shows. Survivor 10 is a context bit that the RTL writes and no longer reads, 27 a
+compare that aliases only an ODU that the slot map cannot name at ``NUM_ODU = 48``, and
+22 an answer of the arbiter that the protect ingress reads only while its own passed
+flag already decides the same way. Each is traced in the pending list.
+
+
 Model checking results
 ======================
 
@@ -2795,7 +2960,7 @@ Faults found
 The models found eight faults in the protocol as first written. Each of those rules is
 kept behind a constant, and the ``counterexamples`` target of the model Makefile runs
 every one of them to its expected failure. Every counterexample is repeated at full size
-as a case of the second testbench, ``sncp_cases_tb``.
+as a test of the testbench (see `Verification`_).
 
 1. **Both copies aligned, neither seeded.** A first copy was seeded only when exactly one
    copy was aligned. When both reached multiframe before the comparator's first visit,

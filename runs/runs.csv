@@ -80,3 +80,8 @@ cts-51p,2026-12-22,commit 7a755c1,48,"no port buffer on clk_core, far copies dow
 route-51d,2026-12-22,commit 7a755c1 with the flow of a03bc69,48,"cts-51p routed; clock report on sign-off's extraction: insertion 374.1/256.1 ps, skew 73.5/55.5 ps, window 19.4/18.5 ps, SRAM leads at FF 23.1 ps or more",37.0,0.0,16.7,0,-,-,-
 route-51e,2026-12-22,commit 7a755c1,48,"route-51d with balancing aimed 16 ps short of the latest tree: insertion 366.5/254.7 ps, skew 78.1/61.8 ps, window 18.4/17.4 ps; not taken",16.8,0.0,20.2,0,-,-,-
 route-51r,2026-12-22,commit a03bc69 (release 1.2),48,"make signoff SIGNOFF_ARGS=--record from a clean clone (52 min): signoff-51r SIGNOFF PASS (28 checks, lock judged); clock report on sign-off's extraction: insertion 374.1/256.1 ps (fails at SS), skew 73.5/55.5 ps, window 19.4/18.5 ps, SRAM leads at FF 23.1 to 37.3 ps; floorplan check 0 failed (gate spread open, 13 of 163); make handoff: HANDOFF CHECK PASS",31.2,0.0,15.4,0,0,22870,126319
+signoff-52a,2026-12-22,commit 7ec7198,48,"sign-off of design and bench: the 12 runs with the 16 moved cases pass, 52.5 s of CPU",-,-,-,-,-,-,-
+signoff-52b,2026-12-22,commit 7ec7198,48,"mutant check with the design's own bench alone: 26 of 30, 19 of 20 in control logic",-,-,-,-,-,-,-
+signoff-52c,2026-12-22,commit 25b252c,48,"coverage and mutants with the gate activity bench: 100% lines, 99.9% branches, 27 of 30 and 20 of 20; own bench alone 26 of 30 and 19 of 20",-,-,-,-,-,-,-
+signoff-52d,2026-12-22,commit f3b1706,48,"sign-off of design and bench after the shorter waits: 12 runs pass, 41.1 s of CPU",-,-,-,-,-,-,-
+route-52r,2026-12-22,commit f3b1706,48,"make signoff SIGNOFF_ARGS=--release from a clean clone (57 min): signoff-52r SIGNOFF FAIL, 28 checks passed, mutants 25 of 30 under the release bars (survivor 31 lost by the shorter settle); layout as route-51r; clock report insertion 374.1/256.1 ps (fails at SS), skew 73.5/55.5 ps, window 19.4/18.5 ps; X check, scan shift and floorplan check pass",31.2,0.0,15.4,0,0,22870,126319

@@ -26,6 +26,16 @@ the `clk_core` insertion, 374.1 ps at SS against the specification's 350 (437.9 
 release 1.1). Skew (73.5 ps at SS, 55.5 ps at FF, against 80) and every other target are
 met.
 
+Since release 1.2 the testbench runs the model counterexamples and the port-level edge
+cases as its own tests, judges responses against a history of 16 requests, and a bench
+of its own holds every clock gate to its region's work (run record "The design's own
+testbench made whole"). `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+commit f3b1706 (signoff-52r) rebuilt the layout of route-51r and passed 28 checks under
+the release bars, where only the design's own bench counts, but failed the mutant check
+with 25 of 30 against 26: a shorter wait in that commit's bench had lost mutant 31.
+Commit d345e1c brings the catch back (the sign-off of the sources in CI on it:
+26 of 30 and 19 of 20 by the design's own bench alone, which meets the release bars), and the release run was not repeated on it.
+
 Release 1.2 narrows every read of another unit's per-ODU state to one ODU a cycle (run
 record "Signals between units") and rebuilds the clock below the pin: the root mux is an
 AO22 that the pin drives without a port buffer, unit gates have copies in every region
@@ -44,12 +54,15 @@ holds excerpts of its reports.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, lock judged | signoff-51r |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, lock judged, on release 1.2; under the release bars, **SIGNOFF FAIL** on f3b1706 (mutants only) | signoff-51r; signoff-52r |
 | Throughput | 1,000 words per 1,000 cycles on each stream and at egress | 1,000 | bench `workload`, signoff-51r |
 | Egress latency | at most 8 cycles | 7 | bench `workload`, signoff-51r |
-| Testbench | every run passes, on the RTL and the netlists | 17 of 17 items; gate-level runs 24 of 24 | signoff-51r |
-| Coverage | lines and branches | 100% of lines, 99.9% of branches | signoff-51r |
-| Mutants | caught by the bench | 26 of 30 (86.7%), 19 of 20 in control logic (95.0%), with every bench; 24 of 30 by the design's own bench alone | signoff-51r |
+| Testbench | every run passes, on the RTL and the netlists | 17 of 17 items, with the model cases and edge cases among the 12 runs; gate-level runs 24 of 24 | signoff-52r (f3b1706) |
+| Testbench time | the 12 runs within the sign-off command's 40 s | **41.1 s** on a quiet machine (50 s in signoff-52r, loaded) | signoff-52d (f3b1706) |
+| Response latency | judged up to 8 cycles, 9 fails | the self-test of `tests/run_bench.sh` passes at 8 and fails at 9 in all three checkers | bench-52 record |
+| Coverage | lines and branches, by the design's own bench | 100% of lines, 99.9% of branches | signoff-52r (f3b1706) |
+| Mutants | 26 of 30 and 14 of 20 by the design's own bench (release bars) | **25 of 30** (83.3%), 19 of 20 in f3b1706; 26 of 30 (86.7%) and 19 of 20 on d345e1c, by the design's own bench alone; 27 of 30 with the gate activity bench | signoff-52r; CI on d345e1c |
+| Gate activity | every gate closed without work in its region, open with it | all 142 gates follow their rules; fails on survivors 9 and 100 | `make gates`, commit 25b252c |
 | Equivalence | final netlist equal to the RTL | pass, with `scan_en` at 0; the RTL check took 10 of 83,077 compare points on 20,000 random cycles instead of a proof | signoff-51r |
 | Cells | about 48,000 planned | 126,319 from synthesis at NUM_ODU = 48 (the size check allows 144,000 against the 96,000 that the specification plans; the specification explains the count by unit) | signoff-51r |
 | Setup, 941 ps, 5% OCV, 28 ps | slack of at least 0 in both modes at SS, TT and FF | +31.2 ps (`func`, SS, `eg_req_slot[6]` to `u_sel.s1_slot[6]`); every mode and corner met | signoff-51r |
@@ -77,9 +90,10 @@ derated by 10% at every corner.
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and review table (doc/), the
-Murphi models, the RTL at full size, the testbench with its reference model, the bench of
-the model cases, the bench of port-level edge cases and the gate activity run, the
-constraints of both modes, synthesis, floorplan, pins and every port's register beside its
+Murphi models, the RTL at full size, the testbench with its reference model, which runs
+the model counterexamples and the port-level edge cases as its own tests and judges every
+response against a history of 16 requests (a latency of 8 passes, 9 fails), the gate
+activity bench, the constraints of both modes, synthesis, floorplan, pins and every port's register beside its
 pin, power grid, scan, placement, the clock trunk and trees, routing, the ECO stage and the
 GDS (`make final`), the hand-off views and their read-back check (`make handoff`), and, on
 release 1.2, every sign-off check and project check but the clock report's insertion and
@@ -98,13 +112,25 @@ Open, each with its figure and cause in `signoff/pending`:
   the areas.
 - The floorplan check's gate domain item is open for the same reason: 13 of 163 gates and
   copies have sinks over more than 200 um on route-51r.
-- The copy guard's exchange of one ODU a request needs an egress latency of 8, which the
-  requirements allow but the locked testbench cannot check (it keeps 8 requests), so the
-  guard keeps copies instead, at 2.9 points of utilization. The floorplan check's window
-  for the placed design ends at 63% instead of 60% for that reason.
-- Mutants: 26 of 30 and 19 of 20 are caught with every bench, which passes the check, but
-  24 of 30 by the design's own testbench alone, which is locked and which the sign-off
-  command notes as what binds under its release bars (mutant_survivors).
+- The align test's outage of the selected copy, started so that the silent copy returns
+  at a round boundary as the interface asks, lets a switch complete as hitless while
+  egress skips 1,520 words, with no hit counted. The fix belongs to the passed rule and
+  the RTL; `tests/run_bench.sh` runs it as a listed miss, so `make bench` fails until then
+  (align_outage_phase). The bench's own run starts that outage mid-round, where its result
+  says little.
+- Under the release bars, commit f3b1706 failed the mutant check (25 of 30, signoff-52r),
+  because a shorter wait of its bench lost mutant 31. Commit d345e1c restores the catch
+  and meets the bars in CI's count, but the whole release run was not repeated on it.
+- The design's own bench takes 41.1 s of the sign-off command's 40 (bench_time).
+- The gate activity check cannot be part of the design's own bench, which the sign-off
+  command forbids to reach inside the design, so under the release bars survivors 9 and
+  100 stay survivors (tb_gate_activity, mutant_survivors). Survivors 10, 22 and 27 cannot
+  change an output.
+- The copy guard keeps copies of both sides' positions, at 2.9 points of utilization,
+  because the locked testbench of release 1.2 could not judge the latency of 8 that an
+  exchange of one ODU a request needs. The bench now can, so the next RTL change may
+  take it. The floorplan check's window for the placed design ends at 63% instead of 60%
+  for that reason.
 - Sign-off's RTL check took 10 of its 83,077 compare points (`u_regs.odu_word_q[24]` and
   nine more) on 20,000 random cycles instead of a proof, on release 1.2 as on route-51a.
 - One coverage exclusion covers reachable code (a saturation after 256 realignments).
@@ -147,7 +173,7 @@ insertion of the Liberty models.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `sncp.sv` is the top |
-| `tb/`, `tests/` | the top-level testbench and reference model, the bench of the model cases, the bench of port-level edge cases (`tests/sncp_narrow_tb.sv`), test inputs and failing cases in `tests/cases/` |
+| `tb/`, `tests/` | the testbench with its reference model and its agents for the model cases and the port-level edge cases, the gate activity bench (`tests/gates/`), the reset X check, test inputs and failing cases in `tests/cases/` |
 | `model/` | Murphi models of the slot-buffer protocol and the context pipeline |
 | `macros/` | the generator and abstract views of the 128 x 64 context SRAM |
 | `constraints/` | SDC for the modes `func` and `shift` |
@@ -169,15 +195,15 @@ committed files.
 
     make                # synthesis, placement, picture, checks, early sign-off, equivalence
     make final          # clock tree, routing, ECO, fill and GDS
-    make bench          # every testbench run
-    make gates          # clock-gate activity with one ODU provisioned, and its failing cases
+    make bench          # every testbench run, the latency self-test, the listed miss and the four-state run
+    make bench-fails    # the bench's edge cases on two faulty designs, where they must fail
+    make gates          # gate enables against their regions' work, and its failing cases
     make model          # the Murphi models (needs the rumur package)
     make signoff        # GDS, the whole sign-off run, then the project's checks on the layout
     make handoff        # hand-off views into build/handoff, then their read-back check
     make floorplan-picture   # the picture above, from the final layout
     make gate-spread    # each clock gate's sinks on the placed design: box and farthest sink
     make unit-links     # bits between units in the synthesized netlist, against their limits
-    make narrow         # the bench of port-level edge cases, with assertions, and its failing cases
 
 `make signoff` runs `signoff run signoff/sncp.toml` (every check, both modes, SS, TT and
 FF), then the project's own checks on the routed database: the clock report at SS and FF
@@ -200,5 +226,5 @@ constraint that matches nothing, an illegal macro, an unconnected supply or a pl
 that will not route), equivalence of the placed netlist with the RTL, `signoff run --early`
 on the placed layout, the floorplan check with its failing case, and the count of bits
 between units on the synthesized netlist, with independent parts side by side. It took
-875 s from a clean clone with an empty HOME at commit 9540f53, with the locked limits
-and testbench beside the clone, 325 s under the 20-minute aim.
+906 s from a clean clone with an empty HOME at commit d345e1c, with the locked limits
+beside the clone, 294 s under the 20-minute aim (7 of 7 steps passed).
