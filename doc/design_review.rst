@@ -564,6 +564,7 @@ the sign-off command's release bars.
        the last slot of a round and returns in slot 0 38 rounds later, lets the switch
        complete as hitless while egress skips 1,520 words, and no hit is counted.
      - serious
-     - Open: the passed rule and the RTL. The bench's run starts the outage mid-round,
-       which breaks the interface's order rule, and its result there says little.
-     - ``tests/run_bench.sh`` (``+test=align +outage_at=79``, fails)
+     - Fixed in the RTL: one wrong MFAS ends multiframe, so the copy that lost frames
+       leaves service at its next marker and the switch ends with a hit. The align test
+       starts its outage at the round boundary by default.
+     - bench run ``test=align`` (``+outage_at`` moves the outage)

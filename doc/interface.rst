@@ -207,7 +207,10 @@ frame and wraps from 255 to 0. The block learns the frame length of each copy fr
 traffic, as the number of ODU words from one marker to the next. It must be between 16
 and 4,095 words and constant, and a real ODU frame of 16-byte words has 956. A copy is in
 multiframe after three markers in a row whose MFAS values each rise by one and whose two
-frame lengths are equal.
+frame lengths are equal. It leaves multiframe at the first marker whose MFAS is not the
+next one or whose frame has another length, since words or whole frames were lost or
+added, and it is then out of service until it is back in multiframe and measured
+against the other copy.
 
 Slot rules
 ----------
@@ -277,6 +280,14 @@ not flag it. A far pair shows as long in ``ODU_STATUS`` and switches with a hit 
 long pair, and its delay field reads the true delay modulo 256 frames. The flag clears
 when either copy leaves service.
 
+The same comparisons show a pair short. Since two different frames share a 4-bit
+signature once in 16, a pair reads hitless only after three comparisons in a row have
+been equal since both copies came into service, and a switch before that takes effect at
+once with a hit. A short pair therefore reads hitless within ``3 j + 4`` frames of the lag
+copy and one visit period after both copies are in service. A far pair gets three equal
+comparisons in a row before it is flagged in about one case in 2,000, and then reads
+hitless until it is flagged.
+
 A far pair is flagged within ``2 j + 3`` frames of the lag copy and one visit period
 after both copies are in service, for example within 3 frames for a pair 256 frames
 apart and within 11 frames (10,516 cycles on 80 slots) for one 256 plus or minus 4
@@ -312,8 +323,9 @@ The mapper may request a slot in every cycle, within the slot rules. Each reques
 sampled while the core is ready gets one response, 7 cycles after the request is on the
 port, in request order. A data response has ``eg_rsp_empty`` low and carries the next
 word of the slot's ODU. Over the words of an ODU, the responses deliver the selected
-copy's words in order, each once, through hitless switches. An immediate switch, or a
-re-centre of the reader, skips or repeats words and is counted as a hit.
+copy's words in order, each once, through hitless switches. An immediate switch, a
+re-centre of the reader, or an outage of the selected copy skips or repeats words and is
+counted as a hit. No answer carries a word that no copy of the ODU has written.
 
 .. list-table:: Example (slots 5 and 6 are in banks 5 and 6)
    :header-rows: 1
@@ -383,16 +395,19 @@ A request is answered empty, with zero data, when:
 
 1. it breaks the calendar rule or names a slot of 80 or more (counted in ``EG_DROP``);
 2. the slot is unmapped or its ODU is disabled;
-3. the ODU's reader is not loaded yet, because no copy has been in service;
+3. the ODU's reader is not running: no copy has been in service yet, the selected copy
+   or either copy of a pending switch is out of service, or an immediate switch or a
+   re-centre has stopped the reader and the new copy has not yet written two rounds
+   (about two comparator sweeps and two calendar rounds of the ODU);
 4. the reader is falling back behind a later copy and holds for a round of the ODU's
    requests;
-5. the reader is loaded for that ODU in the cycle of the request;
+5. the reader is started for that ODU in the cycle of the request;
 6. the selected copy, or either copy while a switch is pending, had not sent the word
    that the request would carry three or more cycles before the request (a word on the
    west pins in cycle ``c`` counts for a request on the east pins in cycle ``c + 3`` or
    later);
 7. an earlier request of the same calendar round was answered empty by case 6, or the
-   reader was loaded after the request for the previous slot of the ODU.
+   reader was started after the request for the previous slot of the ODU.
 
 ``EG_EMPTY`` counts every empty answer. Case 4 arises when the second copy of a pair
 aligns later than the live one and lags it. The reader then falls back by one round per
@@ -713,7 +728,9 @@ Words and requests that arrive while the core is not ready are not counted.
      - R/WC
      - 0
      - hits: every switch that takes effect at once, every pending switch that ends
-       because a copy left service, and every re-centre of the reader
+       because a copy left service or the pair stopped being hitless, every re-centre of
+       the reader, and every restart of a reader that an outage of its copy stopped with
+       no switch or re-centre since
    * -
      -
      - [23:16]

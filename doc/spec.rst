@@ -252,7 +252,7 @@ stale copy of each other's fields.
    * - [1:0]
      - tracker state (no marker yet, reference marker, one good step, in multiframe)
    * - [3:2]
-     - consecutive bad MFAS values while in multiframe
+     - spare, written 0
    * - [15:4]
      - frame count ``fc`` (low 8 bits follow MFAS, upper 4 bits count its wraps)
    * - [19:16]
@@ -285,9 +285,11 @@ Frame tracking
 A marker word carries MFAS in byte 6 (``data[79:72]``). The frame length is the number
 of ODU words from one marker to the next, learnt from the traffic. A copy goes into
 multiframe after three markers in a row whose MFAS values each rise by one and whose two
-frame lengths are equal, and ``F`` is then fixed. In multiframe, three markers in a row
-with a wrong MFAS take the copy out, and so does a single frame of another length,
-because words were lost or added. Leaving multiframe clears the side's ``aligned`` and
+frame lengths are equal, and ``F`` is then fixed. In multiframe, a single marker with a
+wrong MFAS takes the copy out, and so does a single frame of another length. A frame of
+another length means that words were lost or added, and a wrong MFAS after a frame of the
+right length can mean that whole frames were lost, which would leave the copy's word
+numbers short by those frames. A bit error in MFAS therefore also costs a realignment. Leaving multiframe clears the side's ``aligned`` and
 ``seeded`` flags for that ODU, and the copy stops writing. It also toggles the side's
 epoch bit for the ODU, which the comparator's seeds must carry back (see
 `Acquisition`_).
@@ -337,8 +339,9 @@ reader's valid bit, which the selector selects by the status ODU without a regis
 
 With both copies seeded, the delay is ``d = N_W - N_P`` (signed, 16 bits) in ODU words.
 The lead copy is protect when ``d < 0``. It is hitless while both copies are aligned and
-seeded, their slot phase matches, it is not long and the reader has no fall-back left to
-do. The comparator grants the lead side's ``permit`` only while the pair is hitless.
+seeded, their slot phase matches, it is not long, the reader has no fall-back left to do
+and the signature check has found it short (see `Marker checks`_). The comparator grants
+the lead side's ``permit`` only while the pair is hitless.
 
 The distance between the copies is the lead copy's word count less the lag copy's. It
 moves by one word at each word that only one copy takes, and the ring must hold its
@@ -353,7 +356,10 @@ of the lag copy alone raises it by one, up to 127, and words of both copies in o
 leave it unchanged. At the snapshot the visit reads ``e`` and restarts it from 0 with the
 words of that cycle. The largest distance since the last snapshot is then
 ``m = d_lead + e``, where ``d_lead`` is the snapshot's distance in the direction of the
-lead flag in force.
+lead flag in force. A visit writes the lead flag back up to 78 cycles after its
+snapshot, and the words between were counted in the old direction, so a write-back that
+turns the lead restarts ``e`` from 0, counting the words of that cycle in the new
+direction.
 
 At every visit a pair is long when ``|d| > 49 k``, or when ``|d| = 49 k`` and the lag
 copy took the latest word of the ODU (one flop per side and ODU keeps which side took
@@ -364,7 +370,9 @@ between two snapshots, so with the excess the rule is exact for every ``k``, and
 is flagged at the first visit whose snapshot follows the first word of the lead copy
 after which the distance exceeds ``49 k``. The visit that seeds a later copy has no
 excess in the new pair's direction and uses the first part alone. It never reports a
-pair hitless, and the excess counts from its snapshot.
+pair hitless, and the excess counts from its snapshot, or from its write-back when that
+turns the lead. Such a pair is never hitless before the next visit, and a pair over the
+limit exceeds it again in every calendar round, so no excess that matters is lost.
 
 A pair that stays just over ``49 k`` words apart exceeds it after one word of the lead
 copy in every calendar round of the ODU, so it is flagged at the latest at the first
@@ -384,8 +392,8 @@ stops. A largest distance reached before such a stop can then be read up to that
 short.
 
 If the pair is not hitless and the reader is ahead of the selected copy or more than
-a ring (``51 k`` words) behind it, the comparator re-centres the reader on the selected
-copy. The trail ``N_sel - Nr`` is therefore allowed anywhere in ``[0, 51 k]``. It swings
+a ring (``51 k`` words) behind it, the comparator re-centres the reader: it stops the
+reader and starts it again (see `Reader start`_). The trail ``N_sel - Nr`` is therefore allowed anywhere in ``[0, 51 k]``. It swings
 by up to ``k`` words with the calendar phase of the visit, so a tighter bound near the
 fill of ``k`` words would re-centre a reader that is in place. A re-centre is a hit and
 is counted.
@@ -446,7 +454,18 @@ measured delay divided by the frame length, rounded down) compares one frame in 
 
 A difference arms the check, an equal comparison disarms it, and a second difference
 while armed flags the pair far. Two comparisons in a row are always of two different
-frames, so a single bit error in one copy's marker word cannot flag a hitless pair. The
+frames, so a single bit error in one copy's marker word cannot flag a hitless pair.
+
+The same comparisons decide when a pair is short enough to be hitless. Two different
+frames share a 4-bit signature once in 16, so one equal comparison would let one far pair
+in 16 read hitless until it is flagged. A pair is found short only once three
+comparisons in a row have been equal since the ODU was last watched. A difference before
+that starts the count again, and once found short the pair stays so while it is watched.
+A far pair meets three equal comparisons in a row before two different ones in about one
+case in 2,000, and only then reads hitless until it is flagged. A short pair is found
+short at the first visit that starts after the lag copy's marker of the third
+comparison, within ``3 j + 4`` frames of the lag copy and one visit period ``V`` after the
+watching visit ends. The count takes two flops per ODU beside the held marker. The
 held marker, the armed bit and the far bit are cleared while the ODU is not watched.
 Each visit that finds both copies in service, with the reader running, watches the ODU
 as long as the pair is not long, and every other visit stops watching it, so the state starts afresh whenever a copy
@@ -879,7 +898,8 @@ Acquisition
 
 Both copies must agree on where a word goes, so their rounds must count from one base.
 The first copy of a pair to reach multiframe is marked seeded as it stands. Its indices
-start wherever its first word put them, and the reader is loaded from it.
+start wherever its first word put them, and the reader is started from it once it is the
+selected copy (see `Reader start`_).
 
 A copy ``Y`` that aligns later, or realigns after an outage, is seeded from the seeded
 copy ``X``. The delay is measured between the two copies' markers of one frame, which
@@ -917,8 +937,7 @@ before the seed arrives. A dropped seed is computed again at the next visit.
 
 A later copy is seeded once the reader runs. When the copy in service is not the
 selected one, because a forced switch or lockout holds the selection on the copy still
-missing, the later copy is seeded at once instead. Its word number at the snapshot is
-then the mark, and the reader is started from it two rounds later, as for a first copy.
+missing, the later copy is seeded at once instead, and the reader is started from it.
 
 If the new copy is behind the reader's target, the reader must fall back by ``d`` words
 before the pair is hitless. The comparator counts the fall-back in rounds and grants one
@@ -977,12 +996,20 @@ Reader
 ------
 
 The reader trails the later copy by a fill margin of one word per slot (``FILL = 1``),
-so that a word is in place whatever the phase of the egress request within the round. A
-load from side ``X`` sets::
+so that a word is in place whatever the phase of the egress request within the round.
+Only the comparator loads it, when it starts the reader from side ``X`` (see
+`Reader start`_)::
 
     Rr     = (R_X - 1) mod 51
     last_pr = last_p_X
     Nr     = N_X - k
+
+An immediate switch, a pending switch that ends with a hit and a re-centre stop the
+reader instead of loading it. The new copy may have written nothing yet, because an
+unselected copy of a pair that is not hitless writes nothing, and for a switch from the
+lag copy to the lead the words between the two copies' positions are written by
+neither. The comparator then starts the reader again once the new copy has written two
+rounds, and no answer carries a word that no copy of the ODU wrote.
 
 Each ingress unit picks the position of the ODU to be loaded itself and registers it on
 the ungated clock, from the predecoded ODU number in the selector's load input register.
@@ -1002,16 +1029,49 @@ Two rules decide whether a request is served. First, the reader serves only the 
 whose rank follows its last one, and answers any other request of its ODU empty without
 moving, so it advances one word at a time, falls back by whole rounds and keeps ``Nr``
 exact. Second, it serves word ``Nr + 1`` only once every copy that guards it has taken
-that word. The guards are the selected copy and, during a pending switch, both copies,
-each while in service. A selected copy that misses a round therefore holds the reader
-back by empty answers instead of letting it read the previous lap. The unselected copy
-of a hitless pair does not guard, because a standby copy that falls silent must not
-stop the selected traffic. Its words are kept off the reader by the write rules, and
-a switch to it guards it while pending.
+that word. The guards are the selected copy and, during a pending switch, both copies.
+A selected copy that misses a round therefore holds the reader back by empty answers
+instead of letting it read the previous lap. The unselected copy of a hitless pair does
+not guard, because a standby copy that falls silent must not stop the selected traffic.
+Its words are kept off the reader by the write rules, and a switch to it guards it
+while pending.
+
+A guarding copy out of service writes nothing, and its word count runs on without it,
+so it stops the reader. A stopped reader answers every request empty, like one that has
+not started, until the comparator starts it again. The stop takes
+effect in the cycle after the copy's flags change, so a word that the copy took before
+its tracker handled the marker that ended its multiframe can still be served.
 
 The guard is computed per ODU one cycle ahead, so no position passes the request's ODU
 lookup. The reader's own count lags its last steps by up to two words, and the guard is
 taken against the next one, two or three words to match.
+
+Reader start
+~~~~~~~~~~~~
+
+The comparator starts a reader that does not run, at the first start and after a stop.
+It keeps a mark for each ODU, a word number and the side that it belongs to. The mark is
+the selected copy's word number at the first visit that finds that copy selected and in
+service, or at the visit that seeds it as the first copy or as the selected later copy.
+A mark of the other side, which the selection has left since, is taken again, and a
+visit that finds the selected copy out of service drops the mark. The selected copy
+writes every word from its mark on.
+
+The reader starts from the later copy when both copies are in service and the pair is
+neither long, far nor mismatched, so that it trails both copies and a later hitless
+switch needs no fall-back. Otherwise it starts from the selected copy. It starts at the
+first visit at which that copy stands ``2 k`` words or more past the mark, so the fill
+margin lies in words that the selected copy has written, even when the visit that
+seeded it took up to a round of words before the seed applied. While the reader is
+stopped, a visit that finds both copies in service keeps the pair's long, far and
+mismatch flags and the far check as a running reader's visit does.
+
+After an immediate switch the reader therefore runs again within two visit periods and
+two calendar rounds of the ODU, or later by the lag when it starts from a lag copy. A
+start after a stop that an outage caused, with no switch or re-centre since, is a hit
+and is counted, since the copy's words of the outage are skipped. The mark and its side
+take two flops per ODU, and the selector keeps one flop per ODU for a reader that an
+outage stopped.
 
 Guard inputs
 ~~~~~~~~~~~~
@@ -1290,6 +1350,11 @@ side take the new role. The ingress tells the arbiter two cycles later, once the
 has handled the marker, and only if the copy is still in multiframe after it. A marker
 that passes the boundary and breaks multiframe is therefore never counted as passed,
 and the switch ends with a hit at the next visit, which finds that copy out of service.
+A copy that lost whole frames comes back with a wrong MFAS at its next marker, which
+ends its multiframe (see `Frame tracking`_), so it never passes on a count that is short
+by those frames. A copy that falls silent stays in service and never reaches ``B``. The
+distance then grows until the pair reads long, and the first visit that finds the pair
+no longer hitless ends the switch with a hit.
 When both sides have passed, the selection changes, ``pending`` clears and the switch
 counter rises. The result is that the old copy writes, as the selected copy,
 only words before ``n_M``, and the new copy writes every word from ``n_M`` on. Beside
@@ -1314,11 +1379,11 @@ it reads each word once and a switch back is possible at the next boundary.
 Immediate switches
 ------------------
 
-A switch that is not hitless (pair long, mismatched or still falling back, or the
-selected copy out of service) takes effect at once. Both roles flip, the reader is
-re-centred on the new copy, and both the switch and the hit counters rise. A pending
-switch whose copy leaves service is completed the same way. Counters are 8 bits and
-saturate.
+A switch that is not hitless (pair long, far, mismatched, still falling back or not yet
+found short, or the selected copy out of service) takes effect at once. Both roles flip,
+the reader is stopped and started again from the new copy (see `Reader start`_), and
+both the switch and the hit counters rise. A pending switch whose copy leaves service, or whose pair is no
+longer hitless, is completed the same way. Counters are 8 bits and saturate.
 
 
 Egress path
@@ -1393,10 +1458,15 @@ adds on either side.
 
 The core's readiness crosses the other way through a synchronizer. While the
 synchronized ready level is low, the clk_cfg half answers a request itself with
-``cfg_err`` and does not raise ``xreq``. The core half also answers any request that it
-sees while not ready with ``xerr``, so a request that was in flight when a core reset
-arrived completes with ``cfg_err`` after the reset and is not carried out on the
-cleared configuration.
+``cfg_err`` and does not raise ``xreq``. It also ends an access that it has passed to the
+core half with ``cfg_err`` and zero data once the level falls before ``xack`` has come,
+because a core half held in reset cannot answer. The core half answers any request that
+it sees while not ready with ``xerr``, so an access in flight when a core reset arrives
+is never carried out on the cleared configuration. An answer that the core half has
+already raised is kept through a core reset, ``xack`` included, until ``xreq`` falls.
+``xerr`` and ``xrdata`` have no reset and change only while ``xack`` is low, so the
+clk_cfg half, which takes them two edges after it sees ``xack``, always takes the
+access's own answer.
 
 
 Clocks, resets and modes
@@ -2641,14 +2711,10 @@ a latency of 8 every checker passes (``test=align,first,reader_catch``), and at 
 the three fails. The align test at a latency of 8 gives the same egress, jumps and counts
 as at 7.
 
-The align test's last outage of the selected copy starts 6 cycles into ODU 1's two-round
-frame period. Started 79 cycles in, so that the silent copy stops after the last slot of
-a round and returns in slot 0 as the interface's order rule asks, the switch completes
-as hitless while egress skips 1,520 words, and no hit is counted. That is a fault of the
-passed rule and the RTL, and ``tests/run_bench.sh`` runs it as a listed miss. Started
-mid-round, as at 6, the outage breaks the order rule, and the reference model's count of
-copy changes then also fails at some phases (40 to 60, 90 to 150) where the RTL follows
-this specification.
+The align test's last outage of the selected copy starts at a round boundary of ODU 1, so
+that the silent copy stops after the last slot of a round and returns in slot 0 as the
+interface's order rule asks. It comes back with whole frames lost, its MFAS ahead, and
+``+outage_at=N`` moves the outage to ``N`` cycles into ODU 1's two-round frame period.
 
 .. list-table:: Runs of the testbench
    :header-rows: 1
@@ -2662,39 +2728,46 @@ this specification.
    * - ``test=switch,timers``
      - hitless switches and switches with a hit under SF, SD, hold-off, wait-to-restore
        and every command, then the timers with one ODU and with 48
-   * - ``test=delay,long``
+   * - ``test=delay,long,lead_flip``
      - pairs at 49 ring words (hitless) and 50 (long), pairs 49 rounds and a cycle apart
-       on every other ODU, and the long rule on 3, 8 and 20 slots
-   * - ``test=align,first,forced,seed``
-     - loss and regain of multiframe, realignment after a long outage, then model faults
-       1 (both copies aligned before a visit, also under a forced switch) and 2 (a seed
-       for a copy that lost multiframe)
+       on every other ODU, the long rule on 3, 8 and 20 slots, then pairs 49 rounds apart
+       whose seeding visit turns the lead
+   * - ``test=align,first,forced,seed,outage_guard``
+     - loss and regain of multiframe, realignment after a long outage, whole frames lost
+       by the selected copy, then model faults 1 (both copies aligned before a visit, also
+       under a forced switch) and 2 (a seed for a copy that lost multiframe), then a
+       selected copy out of service alone, under a forced switch and with SF on the other
    * - ``test=calendar,epoch,long_pair,window``
      - words and requests off the calendar and requests for unmapped slots, then model
        faults 3 (a seed from an earlier alignment), 4 (a pair 50 words apart read as 49)
        and 5 (an expired permit)
-   * - ``test=reset,gap,stall,load``
+   * - ``test=reset,gap,stall,load,load_written``
      - each reset alone in mid-traffic and an access in the first cycle after it, then
        model faults 6 (a reader that overruns a gap), 7 (stall grants and a rejoining
-       copy) and 8 (a reader load in a round of several slots)
-   * - ``test=regs``
-     - the register map, every field, error answers and the counters
+       copy) and 8 (a reader load in a round of several slots), then first starts and
+       forced switches onto copies that have not written yet
+   * - ``test=regs,cfg_core_reset,idle_empty``
+     - the register map, every field, error answers and the counters, then register
+       accesses that meet a core reset, and the response outputs in idle cycles
    * - ``test=split,bpow,reader_catch,seed_guard``
      - line splits at the bank boundary and markers beside updates, switches at boundary
        powers 3 to 6, a reader that catches its writer, and the guard's seed channel
-   * - ``test=phase,switch_edge``
+   * - ``test=phase,switch_edge,frames_lost``
      - slot phase mismatch and copies 0 to 100 cycles apart with the unselected copy
-       corrupted, then switches started one cycle later each time against the markers
+       corrupted, then switches started one cycle later each time against the markers,
+       then a selected copy that loses whole frames during a switch, both directions
    * - ``test=join,cfg_while_visited,realign_two_slots``
      - a later copy joining behind a live reader on every ODU and slot maps of a live
        ODU, slot-map and threshold writes while the ODU carries words, and realignment of
        a two-slot ODU
-   * - ``test=dropout,count_guard,lag_latest``
+   * - ``test=dropout,count_guard,lag_latest,silent_pending``
      - dropouts of the standby leading copy and a gap on the selected copy, the guard's
-       count past word 8,192, and a one-slot pair 49 words apart at the seeding visit
-   * - ``test=far,reach,twins``
+       count past word 8,192, a one-slot pair 49 words apart at the seeding visit, then a
+       selected copy that falls silent before SF, also with a switch pending
+   * - ``test=far,reach,twins,far_trust``
      - pairs a multiple of 256 frames apart, every ODU index and ODUs of 20 and 80
-       slots, and ODUs whose numbers differ only in bit 5
+       slots, ODUs whose numbers differ only in bit 5, then pairs 256 - j frames apart
+       commanded before the signature check has judged them
 
 Gate activity
 -------------

@@ -329,6 +329,7 @@ module sncp
   logic [15:0]                     cmp_rd_n;
   logic                            cmp_rd_valid;
   logic                            cmp_rd_stall;
+  logic                            cmp_rd_lost;
   logic                            stat_rd_valid;
   logic                            rd_req_valid;
   logic [2:0]                      rd_req_bank;
@@ -771,6 +772,7 @@ module sncp
     .rd_n                  (cmp_rd_n),
     .rd_valid              (cmp_rd_valid),
     .rd_stall              (cmp_rd_stall),
+    .rd_lost               (cmp_rd_lost),
     .stat_rd_valid         (stat_rd_valid),
     .sel_p                 (sel_p),
     .load_valid            (cmp_load_valid),
@@ -959,6 +961,7 @@ module sncp
     .cmp_rd_n       (cmp_rd_n),
     .cmp_rd_valid   (cmp_rd_valid),
     .cmp_rd_stall   (cmp_rd_stall),
+    .cmp_rd_lost     (cmp_rd_lost),
     .stat_odu       (stat_odu),
     .stat_rd_valid  (stat_rd_valid),
     .rd_req_valid   (rd_req_valid),

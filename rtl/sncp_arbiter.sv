@@ -705,8 +705,10 @@ module sncp_arbiter
 
   assign swap = act && (target != s2_sel);
   // A lost side ends the switch as a hit even after both passed, because the marker
-  // that broke its multiframe can also be the one that passed the boundary.
-  assign finish_hit = !s2_in_w || !s2_in_p;
+  // that broke its multiframe can also be the one that passed the boundary. So does a
+  // pair that is no longer hitless: a copy that falls silent stays in service and never
+  // reaches the boundary, but the distance then grows until the pair reads long.
+  assign finish_hit = !s2_in_w || !s2_in_p || !s2_hitless;
   assign finish_passed = s2_passed_w && s2_passed_p && !finish_hit;
 
   always_comb begin
@@ -723,7 +725,7 @@ module sncp_arbiter
     inc_hit = {1'b0, s2_recentre};
     if (s2_pending) begin
       // A pending switch ends at the first visit after both sides passed, or at the first
-      // visit that finds a side lost. The roles follow the passed flags meanwhile, and no
+      // visit that finds a side lost or the pair not hitless. The roles follow the passed flags meanwhile, and no
       // request is weighed until the switch has ended.
       if (finish_passed || finish_hit) begin
         n_sel = s2_new_sel;

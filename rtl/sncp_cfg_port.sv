@@ -2,7 +2,8 @@
 // A request is captured and handed to the core half with a four-phase
 // handshake: xreq rises with xwe, xaddr and xwdata held, and falls once the
 // synchronized xack has been seen and cfg_ack pulsed. While the core is not
-// ready we answer a request here with cfg_err and never raise xreq.
+// ready we answer a request here with cfg_err, and an access waiting for the
+// core ends the same way when the core stops being ready.
 module sncp_cfg_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst,
@@ -94,12 +95,20 @@ module sncp_cfg_port (
           end
         end
 
+        // A core reset stops the core half before it answers, so the access ends here
+        // with an error once the core is seen not ready.
         BUSY: begin
           if (xack_sync) begin
             xreq_q  <= 1'b0;
             ack_q   <= 1'b1;
             err_q   <= xerr;
             rdata_q <= xrdata;
+            state_q <= ACK;
+          end else if (!ready_sync) begin
+            xreq_q  <= 1'b0;
+            ack_q   <= 1'b1;
+            err_q   <= 1'b1;
+            rdata_q <= '0;
             state_q <= ACK;
           end
         end

@@ -97,6 +97,7 @@ module sncp_comparator
   input  logic [15:0]             rd_n,
   input  logic                    rd_valid,
   input  logic                    rd_stall,
+  input  logic                    rd_lost,
   input  logic                    stat_rd_valid,
   input  logic [NUM_ODU-1:0]      sel_p,
   output logic                    load_valid,
@@ -133,6 +134,7 @@ module sncp_comparator
 
   localparam logic [6:0] ODU_LAST = 7'(NUM_ODU - 1);
   localparam logic [6:0] RING_WORDS = 7'(RING);
+  localparam logic [1:0] TRUST_RUN = 2'd3;
 
   typedef enum logic [4:0] {
     SCAN,
@@ -376,6 +378,10 @@ module sncp_comparator
   logic [NUM_ODU-1:0]       mismatch_q;
   logic [NUM_ODU-1:0]       lead_q;
   logic [NUM_ODU-1:0]       watch_q;
+  logic [NUM_ODU-1:0]       mark_set_q;
+  logic [NUM_ODU-1:0]       mark_side_q;
+  logic [NUM_ODU-1:0]       lead_flip;
+  logic                     new_lead_p;
   logic [NUM_ODU-1:0]       enable_seen;
   logic [NUM_ODU-1:0][15:0] delay_words;
   logic [NUM_ODU-1:0][6:0]  fall_rounds;
@@ -391,6 +397,9 @@ module sncp_comparator
   logic                     index_mismatch;
   logic                     index_lead;
   logic                     index_far;
+  logic                     index_trusted;
+  logic                     index_mark_set;
+  logic                     index_mark_side;
   logic [6:0]               index_excess;
   logic [15:0]              stat_words;
   logic [NUM_ODU-1:0][6:0]  excess;
@@ -399,6 +408,7 @@ module sncp_comparator
   logic                     index_newer_w;
   logic                     index_newer_p;
   logic [NUM_ODU-1:0]       far_bit;
+  logic [NUM_ODU-1:0]       trust_bit;
 
   for (genvar o = 0; o < NUM_ODU; o++) begin : g_select
     assign index_select[o] = (odu_index == 7'(o));
@@ -418,6 +428,9 @@ module sncp_comparator
     index_mismatch = 1'b0;
     index_lead = 1'b0;
     index_far = 1'b0;
+    index_trusted = 1'b0;
+    index_mark_set = 1'b0;
+    index_mark_side = 1'b0;
     index_excess = '0;
     index_newer_w = 1'b0;
     index_newer_p = 1'b0;
@@ -431,6 +444,9 @@ module sncp_comparator
       index_mismatch = index_mismatch | (index_select[o] & mismatch_q[o]);
       index_lead = index_lead | (index_select[o] & lead_q[o]);
       index_far = index_far | (index_select[o] & far_bit[o]);
+      index_trusted = index_trusted | (index_select[o] & trust_bit[o]);
+      index_mark_set = index_mark_set | (index_select[o] & mark_set_q[o]);
+      index_mark_side = index_mark_side | (index_select[o] & mark_side_q[o]);
       index_excess = index_excess | (excess[o] & {7{index_select[o]}});
       index_newer_w = index_newer_w | (index_select[o] & newer_w[o]);
       index_newer_p = index_newer_p | (index_select[o] & newer_p[o]);
@@ -441,15 +457,19 @@ module sncp_comparator
   // Excess of each ODU: the largest distance since its last snapshot less the present
   // one, in the direction of the lead flag. A visit samples the distance at one phase
   // of the calendar round, and the excess adds back what it missed since the visit
-  // before. These flops see every word, so they run on the free-running clock.
+  // before. These flops see every word, so they run on the free-running clock. A
+  // write-back that turns the lead starts the excess again, since what it counted
+  // since the snapshot was counted the other way.
   for (genvar o = 0; o < NUM_ODU; o++) begin : g_excess
+    logic       lead_dir;
     logic       lead_only;
     logic       lag_only;
     logic [6:0] excess_base;
 
-    assign lead_only = lead_q[o] ? (p_take[o] && !w_take[o]) : (w_take[o] && !p_take[o]);
-    assign lag_only = lead_q[o] ? (w_take[o] && !p_take[o]) : (p_take[o] && !w_take[o]);
-    assign excess_base = (snap_cycle && index_select[o]) ? 7'd0 : excess[o];
+    assign lead_dir = lead_flip[o] ? new_lead_p : lead_q[o];
+    assign lead_only = lead_dir ? (p_take[o] && !w_take[o]) : (w_take[o] && !p_take[o]);
+    assign lag_only = lead_dir ? (w_take[o] && !p_take[o]) : (p_take[o] && !w_take[o]);
+    assign excess_base = ((snap_cycle && index_select[o]) || lead_flip[o]) ? 7'd0 : excess[o];
 
     always_ff @(posedge clk) begin
       if (rst || !cfg_odu_enable[o]) begin
@@ -482,7 +502,10 @@ module sncp_comparator
 
   // Far check on the markers themselves. Each ODU holds the marker of the copy that
   // sent a frame first until the other copy sends the same frame, so every frame is
-  // compared at most once and two comparisons in a row are of different frames.
+  // compared at most once and two comparisons in a row are of different frames. A pair
+  // is trusted to be short once TRUST_RUN comparisons in a row were equal, and stays
+  // trusted while watched. Two different frames share a 4-bit signature once in 16, so
+  // one equal comparison would let one far pair in 16 read hitless.
   typedef struct packed {
     logic       held;
     logic       side;
@@ -490,6 +513,7 @@ module sncp_comparator
     logic [3:0] sig;
     logic       armed;
     logic       flagged;
+    logic [1:0] equal_run;
   } marks_t;
 
   function automatic marks_t mark_apply(marks_t current, logic side, logic [7:0] mfas, logic [3:0] sig);
@@ -508,8 +532,14 @@ module sncp_comparator
         if (sig != current.sig) begin
           result.flagged = current.flagged || current.armed;
           result.armed = 1'b1;
+          if (current.equal_run != TRUST_RUN) begin
+            result.equal_run = 2'd0;
+          end
         end else begin
           result.armed = 1'b0;
+          if (current.equal_run != TRUST_RUN) begin
+            result.equal_run = current.equal_run + 2'd1;
+          end
         end
       end else if (!ahead[7]) begin
         result.side = side;
@@ -585,6 +615,7 @@ module sncp_comparator
       end
     end
     assign far_bit[o] = marks[o].flagged;
+    assign trust_bit[o] = marks[o].equal_run == TRUST_RUN;
   end
 
   // Visit datapath, on the gated clock
@@ -597,6 +628,7 @@ module sncp_comparator
   logic [15:0] reader_n;
   logic        reader_valid;
   logic        reader_stall;
+  logic        reader_lost;
 
   // The selector loads the reader of the ODU under visit in every ISSUE cycle, at the
   // edges at which this unit took it before, so these act as visit context registers.
@@ -605,12 +637,16 @@ module sncp_comparator
   assign reader_n = rd_n;
   assign reader_valid = rd_valid;
   assign reader_stall = rd_stall;
+  assign reader_lost = rd_lost;
   logic signed [6:0] rounds_old;
   logic [15:0] delay_old;
   logic        long_old;
   logic        mismatch_old;
   logic        lead_old;
   logic        far_old;
+  logic        trusted_old;
+  logic        mark_set_old;
+  logic        mark_side_old;
 
   // snapshot of each side
   logic [7:0]  w_mfas;
@@ -661,6 +697,7 @@ module sncp_comparator
 
   // measurements
   logic [15:0] delta_wp;
+  logic        w_behind;
   logic [15:0] trail;
   logic [15:0] words_x;
   logic [15:0] words_y;
@@ -676,7 +713,11 @@ module sncp_comparator
   logic        rank_differ;
   logic        long_check;
   logic [15:0] mark_gap;
+  logic [15:0] later_gap;
   logic        mark_ready;
+  logic        later_ready;
+  logic        later_p;
+  logic        use_later;
   logic [5:0]  credit_rounds;
   logic signed [7:0] rounds_kept;
   logic signed [7:0] rounds_base;
@@ -710,8 +751,9 @@ module sncp_comparator
   logic        new_hitless;
   logic        new_long;
   logic        new_mismatch;
-  logic        new_lead_p;
   logic        new_watch;
+  logic        new_mark_set;
+  logic        new_mark_side;
   logic [15:0] new_delay;
   logic [6:0]  new_rounds;
   logic        do_seed_w;
@@ -733,6 +775,7 @@ module sncp_comparator
   logic [6:0]  divider_remainder;
 
   // side selection for seeding
+  assign w_behind = (w_n - p_n) >= 16'h8000;
   assign w_in_service = w_aligned && w_seeded;
   assign p_in_service = p_aligned && p_seeded;
   assign w_unseeded = w_aligned && !w_seeded;
@@ -818,6 +861,9 @@ module sncp_comparator
       mismatch_old <= 1'b0;
       lead_old <= 1'b0;
       far_old <= 1'b0;
+      trusted_old <= 1'b0;
+      mark_set_old <= 1'b0;
+      mark_side_old <= 1'b0;
       w_mfas <= '0;
       w_frame_len <= '0;
       w_frame_len_valid <= 1'b0;
@@ -859,7 +905,10 @@ module sncp_comparator
       snap_newer_p <= 1'b0;
       reach <= '0;
       mark_gap <= '0;
+      later_gap <= '0;
       mark_ready <= 1'b0;
+      later_ready <= 1'b0;
+      later_p <= 1'b0;
       credit_rounds <= '0;
       credit_q <= 1'b0;
       rounds_base_q <= '0;
@@ -894,6 +943,9 @@ module sncp_comparator
           mismatch_old <= index_mismatch;
           lead_old <= index_lead;
           far_old <= index_far;
+          trusted_old <= index_trusted;
+          mark_set_old <= index_mark_set;
+          mark_side_old <= index_mark_side;
         end
 
         // snapshot answers and the hitless and wrap limits
@@ -944,8 +996,9 @@ module sncp_comparator
           words_x <= (x_is_p_next ? p_n : w_n) - x_n_mk;
           words_y <= (x_is_p_next ? w_n : p_n) - y_n_mk;
           frames_diff <= x_mfas - (x_is_p_next ? w_mfas : p_mfas);
-          mark_gap <= ((w_in_service && p_in_service) ? (sel_side ? p_n : w_n) : (p_in_service ? p_n : w_n))
-                      - delay_old;
+          mark_gap <= (sel_side ? p_n : w_n) - delay_old;
+          later_gap <= (w_behind ? w_n : p_n) - delay_old;
+          later_p <= !w_behind;
         end
 
         // delay of a seeded pair, reader trail, marker slot check
@@ -958,6 +1011,7 @@ module sncp_comparator
           frame_same <= (w_mfas == p_mfas);
           rank_differ <= (w_mk_rank != p_mk_rank);
           mark_ready <= !mark_gap[15] && (mark_gap >= {8'd0, slots, 1'b0});
+          later_ready <= !later_gap[15] && (later_gap >= {8'd0, slots, 1'b0});
           product <= '0;
           multiplier <= frames_diff[7] ? (8'd0 - frames_diff) : frames_diff;
         end
@@ -1063,7 +1117,6 @@ module sncp_comparator
   // Decision
 
   logic              sel_in_service;
-  logic              one_in_service;
   logic              marker_check;
   logic signed [7:0] rounds_left;
   logic              d_hitless;
@@ -1072,6 +1125,8 @@ module sncp_comparator
   logic              d_lead_p;
   logic              d_far;
   logic              d_watch;
+  logic              d_mark_set;
+  logic              d_mark_side;
   logic [15:0]       d_delay;
   logic signed [7:0] d_rounds_before;
   logic signed [6:0] d_rounds;
@@ -1081,9 +1136,15 @@ module sncp_comparator
   logic              d_load;
   logic              d_load_p;
   logic              d_recentre;
+  logic              start_ready;
 
   assign sel_in_service = sel_side ? p_in_service : w_in_service;
-  assign one_in_service = w_in_service != p_in_service;
+
+  // A reader starts from the later copy of a pair in reach, so that it trails both
+  // copies and a hitless switch needs no fall-back, and otherwise from the selected copy.
+  assign use_later = (kind == KIND_BOTH) && !long_check && !far_old && !long_old
+                     && !(marker_check ? rank_differ : mismatch_old);
+  assign start_ready = use_later ? later_ready : mark_ready;
 
   // Fall-back in whole rounds: negative is still to go, positive is credit. The base and
   // the cut by this seeding are registered in LIMIT, and DECIDE only picks one.
@@ -1106,22 +1167,45 @@ module sncp_comparator
     d_rounds_before = '0;
     d_seed_w = 1'b0;
     d_seed_p = 1'b0;
+    d_mark_set = 1'b0;
+    d_mark_side = sel_side;
     if (!reader_valid && (kind != KIND_FIRST) && !seeding) begin
-      // Waiting for the first copy to write two rounds. An unselected copy writes
-      // nothing, so its mark moves with it until the arbiter has selected it.
-      if (one_in_service && (p_in_service != sel_side)) begin
-        d_delay = p_in_service ? p_n : w_n;
-      end else if ((w_in_service || p_in_service) && !mark_ready) begin
-        d_delay = delay_old;
+      // Waiting to start the reader. Only the selected copy in service writes every
+      // word, so the mark is its word number at the first visit that finds it so, and
+      // a mark of the other copy, or one taken before the copy left service, is taken
+      // again.
+      if (kind == KIND_BOTH) begin
+        d_far = far_old;
+        d_long = long_check || d_far || long_old;
+        d_watch = !d_long;
+        d_lead_p = delay_neg;
+        d_mismatch = marker_check ? rank_differ : mismatch_old;
+      end
+      if (sel_in_service) begin
+        if (mark_set_old && (mark_side_old == sel_side)) begin
+          // The visit that starts the reader shows the pair's delay at once.
+          d_mark_set = !start_ready;
+          if (!start_ready) begin
+            d_delay = delay_old;
+          end else if (kind == KIND_BOTH) begin
+            d_delay = delay_mag;
+          end
+        end else begin
+          d_mark_set = 1'b1;
+          d_delay = sel_side ? p_n : w_n;
+        end
       end
     end else begin
       case (kind)
         // First copy to align: seeded where it stands. Its word number is kept as a
-        // mark, and the reader is loaded once two rounds have been written from it.
+        // mark if it is the selected copy, and the reader is loaded once two rounds
+        // have been written from it.
         KIND_FIRST: begin
           d_seed_w = !first_p;
           d_seed_p = first_p;
           d_delay = reader_valid ? 16'd0 : (first_p ? p_n : w_n);
+          d_mark_set = !reader_valid && (first_p == sel_side);
+          d_mark_side = first_p;
         end
 
         // Later copy: seeded from X and judged at the next visit. A copy that does not
@@ -1143,6 +1227,8 @@ module sncp_comparator
               // the snapshot, in the numbering of the seed, becomes the mark.
               d_delay = target_n;
               d_rounds_before = '0;
+              d_mark_set = x_is_p == !sel_side;
+              d_mark_side = !x_is_p;
             end else if (long_check || (rounds_left > 0)) begin
               d_rounds_before = '0;
             end else begin
@@ -1163,7 +1249,7 @@ module sncp_comparator
           d_delay = delay_mag;
           // marker slots, when both last markers belong to one frame
           d_mismatch = marker_check ? rank_differ : mismatch_old;
-          d_hitless = !d_mismatch && !d_long && (rounds_old >= 0);
+          d_hitless = !d_mismatch && !d_long && (rounds_old >= 0) && trusted_old;
           d_rounds_before = (d_long || d_mismatch) ? 8'sd0 : rounds_kept;
         end
 
@@ -1180,11 +1266,11 @@ module sncp_comparator
   assign d_stall_grant = reader_valid && !reader_stall && (d_rounds_before < 0);
   assign d_rounds = d_stall_grant ? 7'(d_rounds_before + 8'sd1) : 7'(d_rounds_before);
 
-  // Reader: started from the first copy once it has written two rounds as the selected
-  // copy, then re-centred on the selected copy of a pair that is not hitless when it runs
+  // Reader: started from the selected copy once it has written two rounds from its
+  // mark, then re-centred on the selected copy of a pair that is not hitless when it runs
   // ahead of that copy or more than a ring behind. The trail seen at a visit swings by up
   // to k words with the calendar phase, so a bound at FILL * k would re-centre a reader
-  // that is in place.
+  // that is in place. A start of a reader that has run before is a hit.
   always_comb begin
     d_load = 1'b0;
     d_load_p = sel_side;
@@ -1192,12 +1278,9 @@ module sncp_comparator
     if (kind == KIND_FIRST) begin
       d_load = 1'b0;
     end else if (!reader_valid) begin
-      if (one_in_service) begin
-        d_load = mark_ready && (p_in_service == sel_side);
-        d_load_p = p_in_service;
-      end else begin
-        d_load = sel_in_service && mark_ready;
-      end
+      d_load = sel_in_service && mark_set_old && (mark_side_old == sel_side) && start_ready;
+      d_load_p = use_later ? later_p : sel_side;
+      d_recentre = d_load && reader_lost;
     end else begin
       d_load = sel_in_service && !d_hitless && trail_bad;
       d_recentre = d_load;
@@ -1211,6 +1294,8 @@ module sncp_comparator
       new_mismatch <= 1'b0;
       new_lead_p <= 1'b0;
       new_watch <= 1'b0;
+      new_mark_set <= 1'b0;
+      new_mark_side <= 1'b0;
       new_delay <= '0;
       new_rounds <= '0;
       do_seed_w <= 1'b0;
@@ -1228,6 +1313,8 @@ module sncp_comparator
       new_mismatch <= d_mismatch;
       new_lead_p <= d_lead_p;
       new_watch <= d_watch;
+      new_mark_set <= d_mark_set;
+      new_mark_side <= d_mark_side;
       new_delay <= d_delay;
       new_rounds <= d_rounds;
       do_seed_w <= d_seed_w;
@@ -1251,6 +1338,7 @@ module sncp_comparator
 
     assign clear_row = rst || (enable_seen[o] && !cfg_odu_enable[o]);
     assign write_row = (state == ACT) && index_select[o] && cfg_odu_enable[o];
+    assign lead_flip[o] = write_row && !clear_row && (new_lead_p != lead_q[o]);
 
     always_ff @(posedge gclk) begin
       if (clear_row || write_row) begin
@@ -1259,6 +1347,8 @@ module sncp_comparator
         mismatch_q[o] <= !clear_row && new_mismatch;
         lead_q[o] <= !clear_row && new_lead_p;
         watch_q[o] <= !clear_row && new_watch;
+        mark_set_q[o] <= !clear_row && new_mark_set;
+        mark_side_q[o] <= !clear_row && new_mark_side;
         delay_words[o] <= clear_row ? 16'd0 : new_delay;
         fall_rounds[o] <= clear_row ? 7'd0 : new_rounds;
       end

@@ -9,7 +9,7 @@
 // Context word
 //   [1:0]    tracker state: 0 no marker yet, 1 reference marker, 2 one good step,
 //            3 in multiframe
-//   [3:2]    consecutive bad MFAS while in multiframe
+//   [3:2]    spare, written 0
 //   [15:4]   frame count (low 8 bits follow MFAS, upper 4 bits extend it)
 //   [19:16]  signature of the last marker word
 //   [35:20]  word number expected at the next marker
@@ -99,7 +99,7 @@ module sncp_ctx_pipe
     logic [15:0] n_next;
     logic [3:0]  mk_sig;
     logic [11:0] fc;
-    logic [1:0]  bad;
+    logic [1:0]  spare;
     logic [1:0]  state;
   } ctx_t;
 
@@ -107,7 +107,6 @@ module sncp_ctx_pipe
   localparam logic [1:0] ST_REF = 2'd1;
   localparam logic [1:0] ST_STEP = 2'd2;
   localparam logic [1:0] ST_INFRAME = 2'd3;
-  localparam logic [1:0] BAD_LIMIT = 2'd3;
   localparam logic [6:0] LAST_ENTRY = 7'(CTX_DEPTH - 1);
   localparam int GROUPS = (NUM_ODU + 7) / 8;
 
@@ -299,17 +298,17 @@ module sncp_ctx_pipe
     ctx_marker.n_mk = c1_n;
     ctx_marker.mk_rank = c1_rank;
     ctx_marker.mk_sig = c1_sig;
-    ctx_marker.bad = 2'd0;
+    ctx_marker.spare = 2'd0;
 
     if (ctx_in.state == ST_NONE) begin
       ctx_marker.state = ST_REF;
       ctx_marker.fc = {ctx_in.fc[11:8], c1_mfas};
       ctx_marker.len_valid = 1'b0;
-    end else if ((ctx_in.state == ST_INFRAME) & len_same & (mfas_step | (ctx_in.bad < BAD_LIMIT - 2'd1))) begin
-      // In multiframe the count runs on through a bad MFAS
+    end else if ((ctx_in.state == ST_INFRAME) & len_same & mfas_step) begin
+      // One wrong MFAS ends multiframe, because whole frames lost keep the frame
+      // length and would otherwise leave the word numbers short by those frames.
       ctx_marker.fc = fc_next;
       ctx_marker.n_next = c1_n_twice - ctx_in.n_mk;
-      ctx_marker.bad = mfas_step ? 2'd0 : ctx_in.bad + 2'd1;
     end else if ((ctx_in.state == ST_STEP) & mfas_step & len_same) begin
       ctx_marker.state = ST_INFRAME;
       ctx_marker.fc = fc_next;

@@ -345,14 +345,19 @@ module sncp_regfile
   assign exec_write  = (state_q == EXEC) && we_q && !xerr_q;
   assign ack_allowed = !aborted_q && xreq_sync;
 
+  // An answer already given is held through a core reset until the clk_cfg half has
+  // dropped xreq, because that half takes xerr and xrdata some edges after it sees
+  // xack. They have no reset for the same reason, and change only while xack is low.
   always_ff @(posedge clk) begin
     if (rst) begin
-      state_q    <= IDLE;
       aborted_q  <= 1'b0;
-      xack_q     <= 1'b0;
-      xerr_q     <= 1'b0;
-      xrdata_q   <= '0;
       walk_run_q <= 1'b0;
+      if (xack_q && xreq_sync) begin
+        state_q <= ACKED;
+      end else begin
+        state_q <= IDLE;
+        xack_q  <= 1'b0;
+      end
     end else begin
       // A cfg reset can drop xreq in the middle of an access. The access
       // still completes, but its ack is withheld so that it cannot be taken

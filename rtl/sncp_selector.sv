@@ -87,6 +87,7 @@ module sncp_selector
   output logic [15:0]                   cmp_rd_n,
   output logic                          cmp_rd_valid,
   output logic                          cmp_rd_stall,
+  output logic                          cmp_rd_lost,
   input  logic [6:0]                    stat_odu,
   output logic                          stat_rd_valid,
   output logic                          rd_req_valid,
@@ -286,7 +287,7 @@ module sncp_selector
   assign load_last_p = load_side ? p_load_last_p : w_load_last_p;
   assign load_n = load_side ? p_load_n : w_load_n;
 
-  // reader position after a load, FILL ring words behind the side
+  // reader position after a start, FILL ring words behind the side
   logic [5:0]  load_round;
   logic [15:0] load_count;
   logic        load_final;
@@ -300,7 +301,11 @@ module sncp_selector
   logic [NUM_ODU-1:0][6:0]  reader_last;
   logic [NUM_ODU-1:0][15:0] reader_n;
   logic [NUM_ODU-1:0]       reader_valid;
+  logic [NUM_ODU-1:0]       reader_lost;
+  logic [NUM_ODU-1:0]       stop_hit;
   logic [NUM_ODU-1:0]       reader_final;
+  logic [NUM_ODU-1:0]       halt;
+  logic [NUM_ODU-1:0]       load_named;
   logic [NUM_ODU-1:0]       guard_q;
   logic [NUM_ODU-1:0]       advanced_q;
   logic [NUM_ODU-1:0]       advance_base;
@@ -316,11 +321,16 @@ module sncp_selector
 
   // Each ODU decides from its own flags, which keeps the reader write enables off the
   // lookup path. A load wins over a request of its ODU in the same cycle and drops a
-  // stall granted before it.
+  // stall granted before it. Only the comparator starts a reader. A switch's load, and
+  // the comparator's load of a running reader, stop it instead, because the new copy
+  // may have written nothing yet, and the comparator then starts it once that copy
+  // has written two rounds.
   always_comb begin
     for (int o = 0; o < NUM_ODU; o++) begin
       request_hit[o] = s2_go && s2_high[o / 16] && s2_low[o % 16] && cfg_odu_enable[o];
-      load_hit[o] = load_valid && load_high[o / 16] && load_low[o % 16] && (reader_valid[o] || !load_arb);
+      load_named[o] = load_valid && load_high[o / 16] && load_low[o % 16];
+      load_hit[o] = load_named[o] && !load_arb && !reader_valid[o];
+      stop_hit[o] = load_named[o] && (load_arb || reader_valid[o]);
       stall_take[o] = request_hit[o] && !load_hit[o]
                       && ((stall_pending[o] && s2_rank == 7'd0) || (stall_active[o] && s2_rank != 7'd0));
       advance_base[o] = request_hit[o] && !load_hit[o] && reader_valid[o] && !stall_take[o] && guard_q[o];
@@ -515,10 +525,12 @@ module sncp_selector
     && !(p_pos_trk_valid && p_pos_seed_valid && p_pos_trk_odu == p_pos_seed_odu && p_pos_trk_seeded != p_pos_seed_seeded));
 
   // Copy guard. A word is served only once every copy that guards the reader has taken
-  // it: the selected copy, and both copies of a pending switch, each while in service.
-  // A selected copy that misses a round, or a new copy behind the reader, therefore
-  // holds it back by empty answers. An unselected copy of a hitless pair does not
-  // guard, so that a standby copy that falls silent never stops the selected traffic.
+  // it: the selected copy, and both copies of a pending switch. A selected copy that
+  // misses a round, or a new copy behind the reader, therefore holds it back by empty
+  // answers. A guarding copy out of service writes nothing, so it halts the reader
+  // until the comparator starts it again. An unselected copy of a hitless pair does
+  // not guard, so that a standby copy that falls silent never stops the selected
+  // traffic.
   // The guard is kept per ODU one cycle ahead, so that no position is read through the
   // ODU lookup on the request path. Its reader count lags by the step in the count
   // stage and by the step of this cycle, so it is taken against the next one, two or
@@ -532,13 +544,18 @@ module sncp_selector
       logic [15:0] p_gap;
       logic        w_guards;
       logic        p_guards;
+      logic        w_in;
+      logic        p_in;
       logic [2:0]  w_ahead;
       logic [2:0]  p_ahead;
       logic [2:0]  ok;
       w_gap = w_n[o] - reader_n[o];
       p_gap = p_n[o] - reader_n[o];
-      w_guards = w_aligned[o] && w_seeded[o] && (!sel_p[o] || pending[o]);
-      p_guards = p_aligned[o] && p_seeded[o] && (sel_p[o] || pending[o]);
+      w_guards = !sel_p[o] || pending[o];
+      p_guards = sel_p[o] || pending[o];
+      w_in = w_aligned[o] && w_seeded[o];
+      p_in = p_aligned[o] && p_seeded[o];
+      halt[o] = (w_guards && !w_in) || (p_guards && !p_in);
       w_ahead[0] = !w_gap[15] && (w_gap[14:0] != 15'd0);
       w_ahead[1] = !w_gap[15] && (w_gap[14:1] != 14'd0);
       w_ahead[2] = !w_gap[15] && ((w_gap[14:2] != 13'd0) || (w_gap[1:0] == 2'd3));
@@ -546,7 +563,7 @@ module sncp_selector
       p_ahead[1] = !p_gap[15] && (p_gap[14:1] != 14'd0);
       p_ahead[2] = !p_gap[15] && ((p_gap[14:2] != 13'd0) || (p_gap[1:0] == 2'd3));
       ok = (w_ahead | {3{!w_guards}}) & (p_ahead | {3{!p_guards}});
-      if (load_hit[o]) begin
+      if (load_hit[o] || stop_hit[o] || halt[o]) begin
         guard_d[o] = 1'b0;
       end else if (advance[o]) begin
         guard_d[o] = advanced_q[o] ? ok[2] : ok[1];
@@ -578,7 +595,14 @@ module sncp_selector
         reader_last[o] <= 7'h7F;
         reader_n[o] <= '0;
         reader_valid[o] <= 1'b0;
+        reader_lost[o] <= 1'b0;
         reader_final[o] <= 1'b0;
+        stall_pending[o] <= 1'b0;
+        stall_active[o] <= 1'b0;
+      end else if (halt[o] || stop_hit[o]) begin
+        // A stop by a switch or re-centre is already counted as a hit there.
+        reader_valid[o] <= 1'b0;
+        reader_lost[o] <= !stop_hit[o] && (reader_lost[o] || reader_valid[o]);
         stall_pending[o] <= 1'b0;
         stall_active[o] <= 1'b0;
       end else if (load_hit[o]) begin
@@ -588,6 +612,7 @@ module sncp_selector
         reader_n[o] <= load_count;
         reader_final[o] <= load_final;
         reader_valid[o] <= 1'b1;
+        reader_lost[o] <= 1'b0;
         stall_pending[o] <= stall_set[o];
       end else begin
         if (advance[o]) begin
@@ -616,17 +641,20 @@ module sncp_selector
   logic [15:0] cmp_pick_n;
   logic        cmp_pick_valid;
   logic        cmp_pick_stall;
+  logic        cmp_pick_lost;
 
   always_comb begin
     cmp_pick_n = '0;
     cmp_pick_valid = 1'b0;
     cmp_pick_stall = 1'b0;
+    cmp_pick_lost = 1'b0;
     stat_rd_valid = 1'b0;
     for (int o = 0; o < NUM_ODU; o++) begin
       if (cmp_odu == 7'(o)) begin
         cmp_pick_n = cmp_pick_n | reader_n[o];
         cmp_pick_valid = cmp_pick_valid | reader_valid[o];
         cmp_pick_stall = cmp_pick_stall | stall_pending[o];
+        cmp_pick_lost = cmp_pick_lost | reader_lost[o];
       end
       if (stat_odu == 7'(o)) begin
         stat_rd_valid = stat_rd_valid | reader_valid[o];
@@ -639,10 +667,12 @@ module sncp_selector
       cmp_rd_n <= '0;
       cmp_rd_valid <= 1'b0;
       cmp_rd_stall <= 1'b0;
+      cmp_rd_lost <= 1'b0;
     end else if (cmp_take) begin
       cmp_rd_n <= cmp_pick_n;
       cmp_rd_valid <= cmp_pick_valid;
       cmp_rd_stall <= cmp_pick_stall;
+      cmp_rd_lost <= cmp_pick_lost;
     end
   end
 
@@ -668,7 +698,7 @@ module sncp_selector
       rd_req_valid <= read_go;
       rd_req_bank <= s2_slot[2:0];
       s3_valid <= s2_valid;
-      s3_empty <= !read_go;
+      s3_empty <= s2_valid && !read_go;
       s3_violation <= s2_violation;
       s3_base <= ring_base;
       s3_round <= read_round;
@@ -809,6 +839,7 @@ module sncp_selector
   a_w_copy_clocked: assert property (@(posedge clk) disable iff (rst) !(w_copy_write && !gate_open));
   a_p_copy_clocked: assert property (@(posedge clk) disable iff (rst) !(p_copy_write && !gate_open));
   a_arb_copy_clocked: assert property (@(posedge clk) disable iff (rst) !(arb_copy_write && !gate_open));
+  a_halt_clocked: assert property (@(posedge clk) disable iff (rst) !(|(halt & reader_valid) && !gate_open));
 
   // read return
   always_ff @(posedge clk) begin

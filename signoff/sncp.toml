@@ -64,7 +64,7 @@ reason = "request, acknowledge and core_ready levels of the four-phase handshake
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_port.xwe_q*", "u_cfg_port.xaddr_q*", "u_cfg_port.xwdata_q*", "u_regs.xerr_q*", "u_regs.xrdata_q*"]
-reason = "request and answer words held while the synchronized request or acknowledge stands"
+reason = "request and answer words, held while the synchronized request or acknowledge stands. The answer words have no reset, so a core reset leaves them as they are while xack stands"
 
 # Resets
 [[crossing]]
