@@ -1,4 +1,4 @@
-// Counterexamples of the protocol models, replayed at full size on the top level
+// Model counterexamples and port-level faults, each replayed at full size from a power-on reset
 module sncp_cases (
   output logic         clk_core,
   output logic         clk_cfg,
@@ -149,6 +149,16 @@ module sncp_cases (
   bit any_sent[2][NUM_ODU];
   int markers_sent[2][NUM_ODU];
 
+  // One frame whose marker comes a word late (the word after late_mark), and a
+  // range of words that a copy never sends (lost, not delayed)
+  int late_mark[2][NUM_ODU];
+  int lost_from[2][NUM_ODU];
+  int lost_to[2][NUM_ODU];
+
+  // Frame length folded into the marker signature, so that frames 256 apart
+  // never share one (0 leaves the check bits as they are)
+  int sig_frame[NUM_ODU];
+
   // A delay change at a round start: after ev_marks more markers, at the
   // ev_rounds-th start of a round of the ODU on that stream
   bit ev_active[2][NUM_ODU];
@@ -166,6 +176,24 @@ module sncp_cases (
 
   function automatic int mfas_of(input int o, input int word);
     return (word / frame_len[o] + mfas0[o]) % 256;
+  endfunction
+
+  function automatic bit marker_word(input int side, input int o, input int word);
+    if (word == late_mark[side][o] + 1) begin
+      return 1;
+    end
+    return word % frame_len[o] == 0 && word != late_mark[side][o];
+  endfunction
+
+  // word at rank 0 of the round that holds cycle `at`, with the delay as it stands
+  function automatic int round_word(input int side, input int o, input longint at);
+    return base[o] + (int'((at + phase[side]) / SLOTS) - delay[side][o]) * odu_slots[o];
+  endfunction
+
+  function automatic int frame_start_after(input int side, input int o, input int ahead);
+    int word;
+    word = round_word(side, o, cyc) + ahead;
+    return ((word + frame_len[o] - 1) / frame_len[o]) * frame_len[o];
   endfunction
 
   function automatic bit boundary_word(input int o, input int word);
@@ -233,14 +261,15 @@ module sncp_cases (
               delay[side][o]++;
             end
           end
-          if (mode[side][o] != MODE_OFF && !silent_now[side][o]) begin
-            word = base[o] + (int'(pos / SLOTS) - delay[side][o]) * odu_slots[o] + rank;
-            fmark = (word % frame_len[o]) == 0;
+          word = base[o] + (int'(pos / SLOTS) - delay[side][o]) * odu_slots[o] + rank;
+          if (mode[side][o] != MODE_OFF && !silent_now[side][o]
+              && (word < lost_from[side][o] || word >= lost_to[side][o])) begin
+            fmark = marker_word(side, o, word);
             mfas = 8'(mfas_of(o, word));
             if (mode[side][o] == MODE_BAD_MFAS && fmark) begin
               mfas = mfas ^ 8'h5A;
             end
-            data = make_word(o, word, side, mode[side][o] == MODE_CORRUPT, mfas);
+            data = make_word(o, word, side, mode[side][o] == MODE_CORRUPT, mfas, 0, sig_frame[o]);
             valid = 1;
             slot = s[6:0];
             if (!any_sent[side][o] || word > max_sent[side][o]) begin
@@ -285,6 +314,9 @@ module sncp_cases (
   // next word of the ODU from the copy selected for it, once, not corrupted,
   // and already sent by that copy. A counted hit opens a window in which the
   // reader may jump; a hitless switch changes copy only at a boundary word.
+  // A case that expects one hit can instead allow exactly one discontinuity,
+  // onto one copy and to a word no lower than a bound, and can name words that
+  // a copy never wrote, which must never be answered.
 
   bit watch[NUM_ODU];
   int sel[NUM_ODU];
@@ -299,6 +331,14 @@ module sncp_cases (
   int empties[NUM_ODU];
   int words[NUM_ODU];
   longint first_data[NUM_ODU];
+  bit hit_pending[NUM_ODU];
+  int hit_side[NUM_ODU];
+  int hit_from[NUM_ODU];
+  longint resumed_at[NUM_ODU];
+  int resumed_empties[NUM_ODU];
+  int unwritten_from[2][NUM_ODU];
+  int unwritten_to[2][NUM_ODU];
+  string unwritten_why[2][NUM_ODU];
 
   function automatic void odu_response(input int o, input int s, input bit empty, input logic [127:0] data);
     int word;
@@ -307,6 +347,7 @@ module sncp_cases (
     int k;
     bit corrupt;
     bit good;
+    bit excused;
     if (empty) begin
       empties[o]++;
       if (watch[o] && have_last[o] && !allow_empty[o] && !allow_jump[o]) begin
@@ -321,7 +362,7 @@ module sncp_cases (
     k = odu_slots[o];
     good = data[87:84] == 4'hA && data[82:80] == 3'b000 && odu == o;
     if (good) begin
-      good = data[71:0] == (corrupt ? ~check_bits(odu, word) : check_bits(odu, word));
+      good = data[71:0] == (corrupt ? ~check_bits(odu, word, sig_frame[o]) : check_bits(odu, word, sig_frame[o]));
     end
     if (good) begin
       good = (((word - base[o]) % k) + k) % k == slot_rank[s];
@@ -354,7 +395,23 @@ module sncp_cases (
       fail($sformatf("ODU %0d: first word %0d from the %s copy, %s selected", o, word, side == P ? "protect" : "working",
                      sel[o] == P ? "protect" : "working"));
     end
-    if (have_last[o] && word != last_word[o] + 1) begin
+    if (word >= unwritten_from[side][o] && word < unwritten_to[side][o]) begin
+      fail($sformatf("ODU %0d slot %0d: word %0d of the %s copy answered, which that copy never wrote (%s, words %0d to %0d)",
+                     o, s, word, side_name(side), unwritten_why[side][o], unwritten_from[side][o],
+                     unwritten_to[side][o] - 1));
+    end
+    excused = have_last[o] && hit_pending[o] && side == hit_side[o] && word >= hit_from[o]
+              && (word != last_word[o] + 1 || side != out_side[o]);
+    if (excused) begin
+      hit_pending[o] = 0;
+      resumed_at[o] = cyc;
+      resumed_empties[o] = empties[o];
+      jumps[o]++;
+      if (side != out_side[o]) begin
+        transitions[o]++;
+      end
+    end
+    if (have_last[o] && word != last_word[o] + 1 && !excused) begin
       if (allow_jump[o]) begin
         jumps[o]++;
       end else if (word <= last_word[o]) begin
@@ -364,7 +421,7 @@ module sncp_cases (
         fail($sformatf("ODU %0d slot %0d: words %0d to %0d lost", o, s, last_word[o] + 1, word - 1));
       end
     end
-    if (have_last[o] && side != out_side[o]) begin
+    if (have_last[o] && side != out_side[o] && !excused) begin
       if (allow_boundary[o] && word == last_word[o] + 1 && boundary_word(o, word)) begin
         transitions[o]++;
         allow_boundary[o] = 0;
@@ -498,6 +555,129 @@ module sncp_cases (
     return side == P ? "protect" : "working";
   endfunction
 
+  task automatic defects(input int o, input bit w_sf, input bit w_sd, input bit p_sf, input bit p_sd);
+    @(negedge clk_core);
+    dst_valid = 1'b1;
+    dst_odu = 7'(o);
+    dst_w_sf = w_sf;
+    dst_w_sd = w_sd;
+    dst_p_sf = p_sf;
+    dst_p_sd = p_sd;
+    @(negedge clk_core);
+    dst_valid = 1'b0;
+  endtask
+
+  task automatic disable_odu(input int o);
+    watch[o] = 0;
+    reg_write(A_ODU_CFG + 16'(o), '0);
+    mode[W][o] = MODE_OFF;
+    mode[P][o] = MODE_OFF;
+  endtask
+
+  // Allow one discontinuity of the ODU's answers, onto `side` at word `from` or later
+  task automatic expect_hit(input int o, input int side, input int from);
+    hit_pending[o] = 1;
+    hit_side[o] = side;
+    hit_from[o] = from;
+    resumed_at[o] = -1;
+  endtask
+
+  task automatic never_written(input int o, input int side, input int from, input int to, input string why);
+    unwritten_from[side][o] = from;
+    unwritten_to[side][o] = to;
+    unwritten_why[side][o] = why;
+  endtask
+
+  // Visit period of the comparator with some ODUs enabled and some seeding, and a
+  // few cycles held by markers, counted as the top-level bench counts it
+  function automatic longint visit_period(input int enabled, input int seeding = 0);
+    return longint'(12 * enabled + (NUM_ODU - enabled) + 66 * seeding + 16);
+  endfunction
+
+  // Cycles from a switch, or from the selected copy's return to multiframe, until a
+  // stopped reader runs again. The next visit takes the mark, the start copy must then
+  // stand two rounds past it, and the visit after that starts the reader. A start copy
+  // that lags the selected one gets there later by the lag.
+  function automatic longint restart_window(input longint visit, input int lag_rounds);
+    return 2 * visit + longint'(2 + lag_rounds) * SLOTS;
+  endfunction
+
+  // cycle in which a copy sends one of its words, with its delay as it stands
+  function automatic longint send_cycle(input int side, input int o, input int word);
+    longint round;
+    int rank;
+    int slot;
+    round = longint'((word - base[o]) / odu_slots[o] + delay[side][o]);
+    rank = (word - base[o]) % odu_slots[o];
+    slot = 0;
+    for (int s = 0; s < NUM_SLOT; s++) begin
+      if (slot_valid[s] && slot_odu[s] == o && slot_rank[s] == rank) begin
+        slot = s;
+      end
+    end
+    return round * SLOTS + longint'(slot) - phase[side];
+  endfunction
+
+  // The discontinuity allowed by expect_hit must come in a response by `limit`. Until
+  // then the ODU's requests may be answered empty from `since` on, which bounds their
+  // number, and after it none may be.
+  task automatic check_resumed(input int o, input longint since, input longint limit, input int empties_before,
+                               input string where);
+    int most;
+    int seen;
+    most = odu_slots[o] * int'((limit - since + SLOTS) / SLOTS);
+    if (hit_pending[o]) begin
+      fail($sformatf("%s: ODU %0d answered no word of the %s copy from word %0d on by cycle %0d (last word %0d)", where,
+                     o, side_name(hit_side[o]), hit_from[o], limit, last_word[o]));
+      seen = empties[o] - empties_before;
+    end else begin
+      if (resumed_at[o] > limit) begin
+        fail($sformatf("%s: ODU %0d answered its first word of the %s copy at cycle %0d, %0d cycles past the restart bound",
+                       where, o, side_name(hit_side[o]), resumed_at[o], resumed_at[o] - limit));
+      end
+      if (empties[o] != resumed_empties[o]) begin
+        fail($sformatf("%s: ODU %0d answered %0d requests empty after its first word of the %s copy", where, o,
+                       empties[o] - resumed_empties[o], side_name(hit_side[o])));
+      end
+      seen = resumed_empties[o] - empties_before;
+      allow_empty[o] = 0;
+      note($sformatf("ODU %0d: first word of the %s copy at cycle %0d, bound %0d, after %0d empty answers of at most %0d",
+                     o, side_name(hit_side[o]), resumed_at[o], limit, seen, most));
+    end
+    if (seen > most) begin
+      fail($sformatf("%s: ODU %0d answered %0d requests empty before the %s copy's words, at most %0d in the %0d cycles to the restart bound",
+                     where, o, seen, side_name(hit_side[o]), most, limit - since));
+    end
+  endtask
+
+  // Wait for the discontinuity of each ODU of the list. Its reader may start as late
+  // as ready[i] and then answers the rest of that round empty, so the first word of
+  // the new copy may come a round and the response latency after that.
+  task automatic await_resumed(input int list[$], input longint since[$], input longint ready[$],
+                               input int empties_before[$], input string where);
+    longint limit[$];
+    longint last;
+    bit all;
+    last = cyc;
+    foreach (list[i]) begin
+      limit.push_back(ready[i] + SLOTS + latency);
+      if (limit[i] > last) begin
+        last = limit[i];
+      end
+    end
+    all = 0;
+    while (!all && cyc <= last) begin
+      @(negedge clk_core);
+      all = 1;
+      foreach (list[i]) begin
+        all = all && !hit_pending[list[i]];
+      end
+    end
+    foreach (list[i]) begin
+      check_resumed(list[i], since[i], limit[i], empties_before[i], where);
+    end
+  endtask
+
   //--------------------------------------------------------------------------
   // Provisioning and traffic set-up
 
@@ -554,6 +734,20 @@ module sncp_cases (
     wait_until(at - 8);
     @(negedge clk_core);
     mode[side][o] = MODE_ON;
+  endtask
+
+  // Protect starts after working's next marker, so that working aligns first and
+  // stays selected
+  task automatic protect_after_working(input int list[$]);
+    longint at[$];
+    foreach (list[i]) begin
+      at.push_back(next_marker(W, list[i], cyc + 2));
+    end
+    foreach (list[i]) begin
+      wait_until(at[i] + 2);
+      @(negedge clk_core);
+      mode[P][list[i]] = MODE_ON;
+    end
   endtask
 
   // Poll ODU_STATUS until the masked bits read `want`
@@ -672,6 +866,10 @@ module sncp_cases (
     int lag[6] = '{0, 1, -1, 20, -20, 0};
     int frames[6] = '{16, 16, 16, 20, 20, 16};
     longint start;
+    longint visit;
+    longint trust;
+    longint bound;
+    int j;
     phase[P] = 2;
     foreach (list[i]) begin
       traffic(list[i], frames[i], 10 * i, lag[i] < 0 ? -lag[i] : 0, lag[i] > 0 ? lag[i] : 0, MODE_ON, MODE_ON);
@@ -687,7 +885,21 @@ module sncp_cases (
     // both copies in service and data answered within six frames
     await_all(list, 32'h0000_000C, 32'h0000_000C, 1, 6 * 16 * NUM_SLOT, "both copies aligned before the first visit");
     note($sformatf("all six ODUs in service %0d cycles after the first enable", cyc - start));
-    await_all(list, 32'h0000_001E, 32'h0000_001C, 1, 40 * 150, "pair hitless after the join");
+
+    // Hitless once three signature comparisons in a row were equal: within 3 j + 4
+    // frames of the lag copy (j whole frames apart) and a visit period of the visit
+    // that starts watching, itself within a visit period. The visit period counts
+    // one seeding visit.
+    visit = 12 * list.size() + NUM_ODU - list.size() + 16 + 66;
+    bound = 0;
+    foreach (list[i]) begin
+      j = (lag[i] < 0 ? -lag[i] : lag[i]) / frames[i];
+      trust = (3 * j + 4) * frames[i] * SLOTS;
+      bound = trust > bound ? trust : bound;
+    end
+    start = cyc;
+    await_all(list, 32'h0000_001E, 32'h0000_001C, 1, bound + 2 * visit + 100, "pair hitless after the join");
+    note($sformatf("all six pairs hitless %0d cycles after both copies were in service", cyc - start));
     foreach (list[i]) begin
       allow_empty[list[i]] = 0;
       clear_count(list[i]);
@@ -846,12 +1058,20 @@ module sncp_cases (
   // 4. A pair 50 words apart on an ODU0 reads 49 at some calendar phases.
   // Protect is selected and 50 rounds behind, its slot 60 cycles earlier in
   // the round than working's. Every manual switch must take effect with a
-  // counted hit, and the pair must read long at every visit.
+  // counted hit, and the pair must read long at every visit. Each switch stops
+  // the reader, and it starts again from the new copy within two visit periods
+  // and two rounds of the stop. One more round and the latency bring its first
+  // word, which may skip or repeat, and the words run on in order from there.
   task automatic case_long_pair();
     int one[$] = '{0};
     logic [31:0] value;
     int switches;
     int side;
+    int empties_before;
+    longint visit;
+    longint bound;
+    longint stopped;
+    longint seen;
     phase[P] = 60;
     traffic(0, 16, 77, 0, LONG_LIMIT + 1, MODE_OFF, MODE_ON);
     map_slots(0, '{11});
@@ -862,6 +1082,8 @@ module sncp_cases (
     await_status(0, 32'h0000_000D, 32'h0000_000D, 4000, "working joined 50 words ahead", value);
     clear_count(0);
     switches = 0;
+    visit = 12 + NUM_ODU - 1 + 16 + 66;
+    bound = 2 * visit + 3 * SLOTS + 2 * latency;
     for (int n = 0; n < 4; n++) begin
       status(0, value);
       if (!value[ST_LONG] || value[ST_HITLESS]) begin
@@ -870,11 +1092,27 @@ module sncp_cases (
       side = n % 2 == 0 ? W : P;
       allow_jump[0] = 1;
       allow_empty[0] = 1;
+      empties_before = empties[0];
       command(0, side == W ? CMD_MS_W : CMD_MS_P);
       sel[0] = side;
       switches++;
       await_status(0, 32'h0000_0003, 32'(side), 5 * 16 * NUM_SLOT, $sformatf("MS to %s", side_name(side)), value);
-      cycles(3 * NUM_SLOT);
+      stopped = -1;
+      seen = cyc;
+      while (out_side[0] != side && cyc - (stopped < 0 ? seen : stopped) <= bound) begin
+        @(posedge clk_core);
+        if (stopped < 0 && empties[0] > empties_before) begin
+          stopped = cyc;
+        end
+      end
+      if (out_side[0] != side) begin
+        fail($sformatf("switch %0d to %s: the reader did not start again within %0d cycles of its stop", n, side_name(side),
+                       bound));
+      end else if (stopped < 0) begin
+        fail($sformatf("switch %0d to %s: words of the new copy with no empty answer before them", n, side_name(side)));
+      end else begin
+        note($sformatf("switch %0d to %s: reader started again %0d cycles after its stop", n, side_name(side), cyc - stopped));
+      end
       allow_jump[0] = 0;
       allow_empty[0] = 0;
       cycles(2 * NUM_SLOT + 29 * n);
@@ -900,6 +1138,7 @@ module sncp_cases (
     int list[$];
     int one[$];
     longint start;
+    longint visit;
     phase[W] = 0;
     phase[P] = 10;
     phase[EG] = SLOTS - 10;
@@ -930,7 +1169,13 @@ module sncp_cases (
       delay[W][list[i]] -= 1;
     end
     await_all(list, 32'h0000_0004, 32'h0000_0000, 0, 3 * 16 * NUM_SLOT, "working lost a word");
-    await_all(list, 32'h0000_001F, 32'h0000_001D, 0, 4 * 16 * NUM_SLOT, "working rejoined level with protect");
+
+    // Back after three good markers and a seeding visit, and hitless once three
+    // signature comparisons in a row were equal, which for a pair within a frame
+    // takes four frames and two visit periods more.
+    visit = 12 * list.size() + NUM_ODU - list.size() + 16 + 66;
+    await_all(list, 32'h0000_001F, 32'h0000_001D, 0, 7 * 16 * NUM_SLOT + 3 * visit + 100,
+              "working rejoined level with protect");
     foreach (list[i]) begin
       clear_count(list[i]);
     end
@@ -992,6 +1237,7 @@ module sncp_cases (
     int one[$] = '{0};
     logic [31:0] value;
     int empties_before;
+    longint visit;
     traffic(0, 16, 90, 4, 0, MODE_OFF, MODE_ON);
     map_slots(0, '{9});
     sel[0] = P;
@@ -1004,7 +1250,13 @@ module sncp_cases (
     empties_before = empties[0];
     allow_empty[0] = 1;
     start_before_marker(0, W);
-    await_status(0, 32'h0000_001D, 32'h0000_001D, 6000, "working joined 4 words behind", value);
+
+    // Multiframe at the third marker and seeded at the next visit, then hitless once
+    // three signature comparisons in a row were equal: four frames and two visit
+    // periods more for a pair within a frame.
+    visit = 12 + NUM_ODU - 1 + 16 + 66;
+    await_status(0, 32'h0000_001D, 32'h0000_001D, 6 * 16 * NUM_SLOT + 3 * visit + 100, "working joined 4 words behind",
+                 value);
     allow_empty[0] = 0;
     cycles(2 * NUM_SLOT);
     if (empties[0] - empties_before != 4) begin
@@ -1017,7 +1269,8 @@ module sncp_cases (
     @(negedge clk_core);
     delay[W][0] -= 1;
     await_status(0, 32'h0000_0004, 32'h0000_0000, 2 * 16 * NUM_SLOT, "working lost a word", value);
-    await_status(0, 32'h0000_001D, 32'h0000_001D, 4 * 16 * NUM_SLOT, "working rejoined 3 words behind", value);
+    await_status(0, 32'h0000_001D, 32'h0000_001D, 7 * 16 * NUM_SLOT + 3 * visit + 100, "working rejoined 3 words behind",
+                 value);
     cycles(2 * NUM_SLOT);
     check_delay(0, "working rejoined");
     check_count(0, 0, 0, "working rejoined");
@@ -1081,6 +1334,7 @@ module sncp_cases (
     int list[$] = '{0, 1, 2};
     int slots[3] = '{6, 36, 66};
     int lag[3] = '{1, 2, 0};
+    longint visit;
     phase[W] = 20;
     foreach (list[i]) begin
       traffic(list[i], 16, 50 * i, 0, lag[i], MODE_ON, MODE_ON);
@@ -1093,7 +1347,11 @@ module sncp_cases (
       command(list[i], CMD_FS_P);
     end
     await_all(list, 32'h0000_000D, 32'h0000_000D, 1, 6 * 16 * NUM_SLOT, "forced to protect before service");
-    await_all(list, 32'h0000_001F, 32'h0000_001D, 1, 40 * 150, "pair hitless after the join");
+
+    // three equal signature comparisons in a row, four frames at most for pairs
+    // within a frame, and two visit periods
+    visit = 12 * list.size() + NUM_ODU - list.size() + 16 + 66;
+    await_all(list, 32'h0000_001F, 32'h0000_001D, 1, 4 * 16 * NUM_SLOT + 2 * visit + 100, "pair hitless after the join");
     foreach (list[i]) begin
       allow_empty[list[i]] = 0;
       clear_count(list[i]);
@@ -1103,6 +1361,614 @@ module sncp_cases (
       check_delay(list[i], "after the join");
       check_count(list[i], 0, 0, "after the join");
       check_output(list[i], "after the join");
+    end
+    report(list);
+  endtask
+
+  // The reader stops while the selected copy is out of service. ODU 0 runs
+  // working alone on 8 slots, ODUs 1 and 2 are hitless pairs on 4 slots with
+  // working selected. One marker a word late takes a copy out of multiframe
+  // until three good markers follow: working of ODU 0, protect of ODU 1, which
+  // is then forced to protect while out, and working of ODU 2 while SF stands
+  // on protect. Egress must answer empty until the selected copy is back and
+  // has written two rounds, then carry its new words. A restart after an outage
+  // alone counts a hit. The forced switch counts its own, and the start after it
+  // none. The readers of ODUs 1 and 2 start from the lag copy, a round behind.
+  task automatic case_outage_guard();
+    int list[$] = '{0, 1, 2};
+    int alone[$] = '{0};
+    int pairs[$] = '{1, 2};
+    int outage_side[3] = '{W, P, W};
+    int switches[3] = '{0, 1, 0};
+    int hits[3] = '{1, 1, 1};
+    int start_lag[3] = '{0, 1, 1};
+    longint since[$];
+    longint ready[$];
+    int empties_before[$];
+    longint visit;
+    int late;
+    int restart;
+    int o;
+    int side;
+    logic [31:0] value;
+    traffic(0, 16, 30, 0, 0, MODE_ON, MODE_OFF);
+    traffic(1, 16, 90, 1, 0, MODE_ON, MODE_OFF);
+    traffic(2, 16, 150, 0, 1, MODE_ON, MODE_OFF);
+    map_slots(0, '{2, 12, 22, 32, 42, 52, 62, 72});
+    map_slots(1, '{5, 25, 45, 65});
+    map_slots(2, '{8, 28, 48, 68});
+    foreach (list[i]) begin
+      sel[list[i]] = W;
+      allow_empty[list[i]] = 1;
+      enable(list[i], 0);
+    end
+    protect_after_working(pairs);
+    await_all(alone, 32'h0000_0005, 32'h0000_0004, 1, 4000, "working alone in service");
+    await_all(pairs, 32'h0000_001F, 32'h0000_001C, 1, 8000, "pair hitless on working");
+    defects(2, 0, 0, 1, 0);
+    foreach (list[i]) begin
+      clear_count(list[i]);
+    end
+
+    // One late marker on each. The three copies realign together, so one sweep
+    // may hold three seeding visits.
+    visit = visit_period(list.size(), list.size());
+    foreach (list[i]) begin
+      o = list[i];
+      side = outage_side[i];
+      late = frame_start_after(side, o, frame_len[o]);
+      restart = late + 3 * frame_len[o] + odu_slots[o];
+      late_mark[side][o] = late;
+      note($sformatf("ODU %0d: %s marker of word %0d one word late, last word answered %0d", o, side_name(side), late,
+                     last_word[o]));
+      expect_hit(o, side, restart);
+      never_written(o, side, side == P ? 0 : late + 2, restart, "taken out of service or before the restart");
+      since.push_back(send_cycle(side, o, late + 1));
+      ready.push_back(send_cycle(side, o, late + 3 * frame_len[o]) + restart_window(visit, start_lag[i]));
+      empties_before.push_back(empties[o]);
+    end
+
+    // ODU 1 forced to protect while protect is out
+    await_status(1, 32'h0000_0008, 32'h0000_0000, 6 * 4 * NUM_SLOT, "protect of ODU 1 out after its late marker", value);
+    note($sformatf("ODU 1: FS-P written with protect out of service (status %h)", value));
+    command(1, CMD_FS_P);
+    sel[1] = P;
+    await_status(1, 32'h0000_000B, 32'h0000_0001, 1000, "forced to protect while protect is out", value);
+
+    await_resumed(list, since, ready, empties_before, "after the outage");
+    cycles(3 * NUM_SLOT);
+    foreach (list[i]) begin
+      o = list[i];
+      check_count(o, switches[i], hits[i], "after the outage");
+      check_output(o, "after the outage");
+    end
+    report(list);
+  endtask
+
+  // No answer after a reader start may carry a word that the start copy did not
+  // write. First ODU 2 on 4 slots: working in service, protect joins 54 rounds
+  // ahead (a long pair, so protect writes nothing while unselected), then FS-P,
+  // which switches at once and stops the reader until protect has written two
+  // rounds. Then ODUs 0 and 1 on 8 slots with 16-word frames
+  // are started afresh in two trials, both copies in one cycle with protect
+  // 1, 3, 5 or 7 rounds ahead, so that protect aligns a round before working.
+  // Each trial numbers its words anew, so a word left in the ring from before
+  // the start is caught.
+  task automatic case_load_written();
+    int long_one[$] = '{2};
+    int list[$] = '{0, 1};
+    int trials = 2;
+    longint since[$];
+    longint ready[$];
+    int empties_before[$];
+    int o;
+    longint at;
+    logic [31:0] value;
+    traffic(2, 16, 70, 0, -54, MODE_ON, MODE_OFF);
+    map_slots(2, '{4, 24, 44, 64});
+    sel[2] = W;
+    allow_empty[2] = 1;
+    enable(2, 0);
+    await_all(long_one, 32'h0000_0005, 32'h0000_0004, 1, 4000, "working alone in service");
+    mode[P][2] = MODE_ON;
+    await_all(long_one, 32'h0000_002C, 32'h0000_002C, 0, 6000, "protect joined 54 rounds ahead");
+    clear_count(2);
+    expect_hit(2, P, max_sent[P][2] + 1);
+    never_written(2, P, 0, max_sent[P][2] + 1, "taken while unselected in a long pair");
+    note($sformatf("ODU 2: FS-P written with protect at word %0d, working at %0d", max_sent[P][2], max_sent[W][2]));
+    command(2, CMD_FS_P);
+    sel[2] = P;
+    await_status(2, 32'h0000_0003, 32'h0000_0001, 2000, "FS-P on a long pair", value);
+
+    // restart from protect, the selected copy of a long pair
+    since.push_back(cyc);
+    ready.push_back(cyc + restart_window(visit_period(long_one.size()), 0));
+    empties_before.push_back(empties[2]);
+    await_resumed(long_one, since, ready, empties_before, "FS-P on a long pair");
+    cycles(2 * NUM_SLOT);
+    check_count(2, 1, 1, "FS-P on a long pair");
+    check_output(2, "FS-P on a long pair");
+    report(long_one);
+    disable_odu(2);
+
+    // first loads
+    map_slots(0, '{2, 12, 22, 32, 42, 52, 62, 72});
+    map_slots(1, '{7, 17, 27, 37, 47, 57, 67, 77});
+    for (int t = 0; t < trials; t++) begin
+      foreach (list[i]) begin
+        o = list[i];
+        if (t > 0) begin
+          disable_odu(o);
+        end
+        clear_odu(o);
+        base[o] = 2_000_000 + 100_000 * t + 4000 * o;
+        traffic(o, 16, (53 * t + 97 * o) % 256, 1 + 2 * ((t + 2 * o) % 4), 0, MODE_OFF, MODE_OFF);
+        sel[o] = -1;
+        allow_empty[o] = 1;
+        enable(o, 0);
+      end
+      foreach (list[i]) begin
+        o = list[i];
+        at = next_marker(P, o, cyc + 20 + 29 * ((t + o) % 5));
+        wait_until(at - 5);
+        @(negedge clk_core);
+        mode[W][o] = MODE_ON;
+        mode[P][o] = MODE_ON;
+        never_written(o, W, 0, round_word(W, o, at), "left in the ring from before the start");
+        never_written(o, P, 0, round_word(P, o, at), "left in the ring from before the start");
+      end
+      await_all(list, 32'h0000_0000, 32'h0000_0000, 1, 4000, $sformatf("trial %0d: both copies started", t));
+      cycles(3 * NUM_SLOT);
+    end
+    foreach (list[i]) begin
+      check_output(list[i], "first loads");
+    end
+    report(list);
+  endtask
+
+  // A selected copy falls silent with SF reported. ODU 0: working selected and
+  // a round behind, silent, then SF on working. ODU 1: protect selected by
+  // FS-P before service and a clear, a round ahead, silent, then SF on
+  // protect. ODU 2: FS-P at boundary power 6 leaves a switch to protect
+  // pending, then working (a round ahead) falls silent and SF on it follows.
+  // Each pending switch must end with a hit once the distance passes 49 k
+  // words, and egress must then carry the other copy's new words once the
+  // reader starts again, from the new copy of what is now a long pair.
+  task automatic case_silent_pending();
+    int list[$] = '{0, 1, 2};
+    int one[$];
+    int silent[3] = '{W, P, W};
+    int silent_leads[3] = '{-1, 1, 1};
+    int sf_order[3] = '{2, 0, 1};
+    int sf_after[3] = '{120, 150, 250};
+    longint since[$];
+    longint ready[$];
+    int empties_before[$];
+    longint quiet;
+    longint deadline[3];
+    bit done[3];
+    bit all;
+    int o;
+    int other;
+    int seen;
+    logic [31:0] value;
+    traffic(0, 16, 40, 1, 0, MODE_ON, MODE_OFF);
+    traffic(1, 16, 100, 1, 0, MODE_ON, MODE_ON);
+    traffic(2, 20, 70, 0, 1, MODE_ON, MODE_OFF);
+    map_slots(0, '{1, 21, 41, 61});
+    map_slots(1, '{3, 23, 43, 63});
+    map_slots(2, '{6, 26, 46, 66});
+    foreach (list[i]) begin
+      allow_empty[list[i]] = 1;
+    end
+    sel[0] = W;
+    sel[1] = P;
+    sel[2] = W;
+    enable(0, 1);
+    enable(1, 2);
+    command(1, CMD_FS_P);
+    enable(2, 6);
+    one = '{0, 2};
+    protect_after_working(one);
+    one = '{0};
+    await_all(one, 32'h0000_001F, 32'h0000_001C, 1, 8000, "pair hitless on working");
+    one = '{1};
+    await_all(one, 32'h0000_001F, 32'h0000_001D, 1, 8000, "pair hitless on protect after FS-P");
+    one = '{2};
+    await_all(one, 32'h0000_001F, 32'h0000_001C, 1, 8000, "pair hitless on working");
+    command(1, CMD_CLEAR);
+    foreach (list[i]) begin
+      clear_count(list[i]);
+    end
+    command(2, CMD_FS_P);
+    await_status(2, 32'h0000_0003, 32'h0000_0002, 2000, "FS-P pending at boundary power 6", value);
+
+    // silent from the start of a round, for good
+    foreach (list[i]) begin
+      o = list[i];
+      lost_from[silent[i]][o] = round_word(silent[i], o, cyc) + 2 * odu_slots[o];
+      lost_to[silent[i]][o] = 32'h7FFF_FFFF;
+    end
+    quiet = cyc + 3 * NUM_SLOT;
+    foreach (sf_order[n]) begin
+      o = sf_order[n];
+      other = 1 - silent[o];
+      wait_until(quiet + sf_after[n]);
+      note($sformatf("ODU %0d: %s silent from word %0d, SF on it", o, side_name(silent[o]), lost_from[silent[o]][o]));
+      expect_hit(o, other, max_sent[other][o] + 1);
+      defects(o, silent[o] == W, 0, silent[o] == P, 0);
+      deadline[o] = quiet + (LONG_LIMIT + 3 + silent_leads[o]) * NUM_SLOT + 400;
+    end
+
+    // each pending switch ends with a hit
+    foreach (list[i]) begin
+      done[i] = 0;
+      since.push_back(0);
+      ready.push_back(0);
+      empties_before.push_back(0);
+    end
+    all = 0;
+    while (!all) begin
+      all = 1;
+      foreach (list[i]) begin
+        if (!done[i]) begin
+          o = list[i];
+          other = 1 - silent[i];
+          seen = max_sent[other][o];
+          status(o, value);
+          if (!value[1] && int'(value[ST_SEL_P]) == other) begin
+            note($sformatf("ODU %0d: status %h %0d cycles after the silence began", o, value, cyc - quiet));
+            done[i] = 1;
+            sel[o] = other;
+          end else if (cyc > deadline[i]) begin
+            fail($sformatf("ODU %0d: status %h %0d cycles after the selected %s copy fell silent, expected %s selected and no switch pending",
+                           o, value, cyc - quiet, side_name(silent[i]), side_name(other)));
+            done[i] = 1;
+          end
+          if (done[i]) begin
+            since[i] = cyc;
+            ready[i] = cyc + restart_window(visit_period(list.size()), 0);
+            empties_before[i] = empties[o];
+          end else if (hit_pending[o] && seen + 1 > hit_from[o]) begin
+            hit_from[o] = seen + 1;
+          end
+          all = all && done[i];
+        end
+      end
+    end
+    await_resumed(list, since, ready, empties_before, "selected copy silent");
+    cycles(2 * NUM_SLOT);
+    foreach (list[i]) begin
+      o = list[i];
+      check_count(o, 1, 1, "selected copy silent");
+      check_output(o, "selected copy silent");
+    end
+    report(list);
+  endtask
+
+  // A far pair must not read hitless before its signature check has agreed.
+  // Three ODUs on 8 slots with 16-word frames and working in service; protect
+  // joins 256 - j frames ahead (j = 1, 3, 6), which MFAS reads as j frames
+  // behind. Markers of frames 256 apart carry different signatures. FS-P is
+  // written once the pair reads long or hitless, and must switch with a hit
+  // onto protect's new words. The command acts at the next visit, and the reader
+  // starts again from protect, the selected copy of a far pair.
+  task automatic case_far_trust();
+    int list[$] = '{0, 1, 2};
+    int frames_off[3] = '{1, 3, 6};
+    longint since[$];
+    longint ready[$];
+    int empties_before[$];
+    longint visit;
+    longint joined;
+    longint limit[3];
+    bit done[3];
+    bit all;
+    int o;
+    logic [31:0] value;
+    foreach (list[i]) begin
+      o = list[i];
+      traffic(o, 16, 60 * i + 20, 0, -2 * (256 - frames_off[i]), MODE_ON, MODE_OFF);
+      sig_frame[o] = 16;
+      sel[o] = W;
+      allow_empty[o] = 1;
+    end
+    map_slots(0, '{0, 10, 20, 30, 40, 50, 60, 70});
+    map_slots(1, '{3, 13, 23, 33, 43, 53, 63, 73});
+    map_slots(2, '{6, 16, 26, 36, 46, 56, 66, 76});
+    foreach (list[i]) begin
+      enable(list[i], 0);
+    end
+    await_all(list, 32'h0000_0005, 32'h0000_0004, 1, 4000, "working alone in service");
+    foreach (list[i]) begin
+      clear_count(list[i]);
+    end
+    joined = cyc;
+    visit = visit_period(list.size());
+    foreach (list[i]) begin
+      mode[P][list[i]] = MODE_ON;
+      limit[i] = joined + (2 * frames_off[i] + 7) * 2 * NUM_SLOT + 400;
+      done[i] = 0;
+      since.push_back(0);
+      ready.push_back(0);
+      empties_before.push_back(0);
+    end
+    all = 0;
+    while (!all) begin
+      all = 1;
+      foreach (list[i]) begin
+        if (!done[i]) begin
+          o = list[i];
+          status(o, value);
+          if (value[ST_HITLESS]) begin
+            fail($sformatf("ODU %0d: status %h reads hitless with protect %0d frames ahead, before any signatures agreed", o,
+                           value, 256 - frames_off[i]));
+          end
+          if (value[ST_HITLESS] || value[ST_LONG] || cyc > limit[i]) begin
+            if (!value[ST_HITLESS] && !value[ST_LONG]) begin
+              fail($sformatf("ODU %0d: status %h %0d cycles after protect joined %0d frames ahead, expected long", o, value,
+                             cyc - joined, 256 - frames_off[i]));
+            end
+            expect_hit(o, P, max_sent[P][o] + 1);
+            note($sformatf("ODU %0d: FS-P written at status %h, last word answered %0d", o, value, last_word[o]));
+            since[i] = cyc;
+            empties_before[i] = empties[o];
+            command(o, CMD_FS_P);
+            sel[o] = P;
+            ready[i] = cyc + visit + restart_window(visit, 0);
+            done[i] = 1;
+          end
+          all = all && done[i];
+        end
+      end
+    end
+    foreach (list[i]) begin
+      await_status(list[i], 32'h0000_0003, 32'h0000_0001, 2000, "FS-P on a far pair", value);
+    end
+    await_resumed(list, since, ready, empties_before, "FS-P on a far pair");
+    cycles(2 * NUM_SLOT);
+    foreach (list[i]) begin
+      o = list[i];
+      check_count(o, 1, 1, "FS-P on a far pair");
+      check_output(o, "FS-P on a far pair");
+    end
+    report(list);
+  endtask
+
+  // The selected copy loses whole frames and comes back with its frame length
+  // intact and its MFAS jumped, with SF on it meanwhile. ODU 0: working
+  // selected and a round ahead, silent for 3 frames. ODU 1: protect selected by
+  // FS-P before service and a clear, three rounds ahead, silent for 7 frames.
+  // The marker that comes back takes the copy out of multiframe, so the pending
+  // switch ends with a hit at the next visit, the reader starts again on the
+  // other copy without another, and egress must carry none of the words twice or
+  // skip any unseen.
+  task automatic case_frames_lost();
+    int list[$] = '{0, 1};
+    int one[$];
+    int silent[2] = '{W, P};
+    int lost_frames[2] = '{3, 7};
+    longint deadline[2];
+    longint since[$];
+    longint ready[$];
+    int empties_before[$];
+    longint visit;
+    bit done[2];
+    bit all;
+    int o;
+    int side;
+    int other;
+    logic [31:0] value;
+    traffic(0, 16, 10, 0, 1, MODE_ON, MODE_OFF);
+    traffic(1, 16, 130, 3, 0, MODE_ON, MODE_ON);
+    map_slots(0, '{1, 11, 21, 31, 41, 51, 61, 71});
+    map_slots(1, '{4, 14, 24, 34, 44, 54, 64, 74});
+    sel[0] = W;
+    sel[1] = P;
+    foreach (list[i]) begin
+      allow_empty[list[i]] = 1;
+    end
+    enable(0, 0);
+    enable(1, 0);
+    command(1, CMD_FS_P);
+    one = '{0};
+    protect_after_working(one);
+    await_all(one, 32'h0000_001F, 32'h0000_001C, 1, 8000, "pair hitless on working");
+    one = '{1};
+    await_all(one, 32'h0000_001F, 32'h0000_001D, 1, 8000, "pair hitless on protect after FS-P");
+    command(1, CMD_CLEAR);
+    foreach (list[i]) begin
+      clear_count(list[i]);
+    end
+
+    // whole frames lost from a frame start, SF soon after it
+    foreach (list[i]) begin
+      o = list[i];
+      side = silent[i];
+      lost_from[side][o] = frame_start_after(side, o, frame_len[o]);
+      lost_to[side][o] = lost_from[side][o] + lost_frames[i] * frame_len[o];
+    end
+    foreach (list[i]) begin
+      o = list[i];
+      side = silent[i];
+      other = 1 - side;
+      while (round_word(side, o, cyc) < lost_from[side][o]) begin
+        @(posedge clk_core);
+      end
+      cycles(100);
+      note($sformatf("ODU %0d: %s silent from word %0d to word %0d, SF on it", o, side_name(side), lost_from[side][o],
+                     lost_to[side][o] - 1));
+      expect_hit(o, other, max_sent[other][o] + 1);
+      defects(o, side == W, 0, side == P, 0);
+    end
+
+    // The copy comes back, and the other copy's words follow. The other ODU's copy
+    // can realign meanwhile, so one sweep may hold a seeding visit.
+    visit = visit_period(list.size(), 1);
+    foreach (list[i]) begin
+      o = list[i];
+      side = silent[i];
+      other = 1 - side;
+      while (round_word(side, o, cyc) < lost_to[side][o]) begin
+        @(posedge clk_core);
+      end
+      if (hit_pending[o]) begin
+        hit_from[o] = max_sent[other][o] + 1;
+      end
+      since.push_back(cyc);
+      ready.push_back(send_cycle(side, o, lost_to[side][o]) + visit + restart_window(visit, 0));
+      empties_before.push_back(empties[o]);
+      deadline[i] = cyc + 1000;
+      done[i] = 0;
+    end
+    all = 0;
+    while (!all) begin
+      all = 1;
+      foreach (list[i]) begin
+        if (!done[i]) begin
+          o = list[i];
+          other = 1 - silent[i];
+          status(o, value);
+          if (!value[1] && int'(value[ST_SEL_P]) == other) begin
+            done[i] = 1;
+          end else if (cyc > deadline[i]) begin
+            fail($sformatf("ODU %0d: status %h after the %s copy came back with %0d frames lost, expected %s selected and no switch pending",
+                           o, value, side_name(silent[i]), lost_frames[i], side_name(other)));
+            done[i] = 1;
+          end
+          if (done[i]) begin
+            sel[o] = other;
+          end
+          all = all && done[i];
+        end
+      end
+    end
+    await_resumed(list, since, ready, empties_before, "frames lost");
+    cycles(3 * NUM_SLOT);
+    foreach (list[i]) begin
+      o = list[i];
+      check_count(o, 1, 1, "frames lost");
+      check_output(o, "frames lost");
+    end
+    report(list);
+  endtask
+
+  // A seeding visit that reverses the lead. Protect's calendar runs 36 cycles
+  // behind working's, and each ODU takes consecutive slots, so its words of a
+  // round come in one burst per copy. ODUs 0 to 3 (2 to 4 slots): working in
+  // service, then protect joins 49 rounds ahead in content, which is 49 rounds
+  // less 36 cycles. ODUs 4 to 6 (3 and 4 slots), held on protect by FS-P:
+  // protect leads by 44 cycles, then working slips 49 rounds ahead, leaves
+  // multiframe and rejoins 49 rounds less 44 cycles ahead. Each pair is at most
+  // 49 k words apart, so it must never read long, and no hit may be counted.
+  task automatic case_lead_flip();
+    int list[$] = '{0, 1, 2, 3, 4, 5, 6};
+    int first[$] = '{0, 1, 2, 3};
+    int joining[7] = '{P, P, P, P, W, W, W};
+    int slot_sets[7][$];
+    int stage[7];
+    longint joined_at[7];
+    longint start;
+    int watch_cycles = 900;
+    int o;
+    int k;
+    int seen;
+    bit all;
+    logic [31:0] value;
+    slot_sets[0] = '{0, 1};
+    slot_sets[1] = '{10, 11, 12};
+    slot_sets[2] = '{20, 21, 22, 23};
+    slot_sets[3] = '{31, 32, 33, 34};
+    slot_sets[4] = '{44, 45, 46};
+    slot_sets[5] = '{56, 57, 58, 59};
+    slot_sets[6] = '{68, 69, 70, 71};
+    phase[P] = SLOTS - 36;
+    foreach (list[i]) begin
+      o = list[i];
+      if (joining[i] == P) begin
+        traffic(o, 16, 33 * i + 5, 0, 1 - LONG_LIMIT, MODE_ON, MODE_OFF);
+        sel[o] = W;
+      end else begin
+        traffic(o, 16, 33 * i + 5, 0, 0, MODE_ON, MODE_ON);
+        sel[o] = P;
+      end
+      map_slots(o, slot_sets[i]);
+      allow_empty[o] = 1;
+    end
+    foreach (list[i]) begin
+      enable(list[i], 0);
+      if (joining[i] == W) begin
+        command(list[i], CMD_FS_P);
+      end
+      stage[i] = 0;
+    end
+    protect_after_working(first);
+
+    // stage 0: first copy in service; 1: joining copy out (slips only); 2: waiting
+    // for the join; 3: watching
+    start = cyc;
+    all = 0;
+    while (!all && cyc - start < 12000) begin
+      all = 1;
+      foreach (list[i]) begin
+        o = list[i];
+        k = odu_slots[o];
+        if (stage[i] < 4) begin
+          status(o, value);
+          case (stage[i])
+            0: begin
+              if (joining[i] == P && value[ST_W_IN]) begin
+                clear_count(o);
+                stage[i] = 2;
+              end else if (joining[i] == W && value[ST_W_IN] && value[ST_P_IN] && value[7] && value[ST_SEL_P]) begin
+                ev_marks[W][o] = 0;
+                ev_rounds[W][o] = 1;
+                ev_delta[W][o] = -LONG_LIMIT;
+                ev_active[W][o] = 1;
+                stage[i] = 1;
+              end
+            end
+            1: begin
+              if (!value[ST_W_IN]) begin
+                clear_count(o);
+                stage[i] = 2;
+              end
+            end
+            2: begin
+              if (value[ST_W_IN] && value[ST_P_IN]) begin
+                joined_at[i] = cyc;
+                allow_empty[o] = 0;
+                seen = int'(value[31:16]);
+                note($sformatf("ODU %0d: the %s copy joined, status %h", o, side_name(joining[i]), value));
+                if (seen < (LONG_LIMIT - 1) * k || seen > LONG_LIMIT * k) begin
+                  fail($sformatf("ODU %0d: delay reads %0d words after the %s copy joined, expected %0d to %0d", o, seen,
+                                 side_name(joining[i]), (LONG_LIMIT - 1) * k, LONG_LIMIT * k));
+                end
+                stage[i] = 3;
+              end
+            end
+            default: begin
+              if (cyc - joined_at[i] > watch_cycles) begin
+                stage[i] = 4;
+              end
+            end
+          endcase
+          if (stage[i] >= 2 && value[ST_LONG]) begin
+            fail($sformatf("ODU %0d: status %h reads long after the %s copy joined %0d rounds ahead, a pair at most %0d words apart",
+                           o, value, side_name(joining[i]), LONG_LIMIT, LONG_LIMIT * k));
+            stage[i] = 4;
+          end
+        end
+        all = all && stage[i] == 4;
+      end
+    end
+    foreach (list[i]) begin
+      o = list[i];
+      if (stage[i] != 4) begin
+        fail($sformatf("ODU %0d: the %s copy never joined 49 rounds ahead (stage %0d)", o, side_name(joining[i]), stage[i]));
+      end
+      check_count(o, 0, 0, "lead reversed by the join");
+      check_output(o, "lead reversed by the join");
     end
     report(list);
   endtask
@@ -1119,6 +1985,13 @@ module sncp_cases (
       "gap": return 6;
       "stall": return 7;
       "load": return 8;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic bit port_case(input string name);
+    case (name)
+      "outage_guard", "load_written", "silent_pending", "far_trust", "frames_lost", "lead_flip": return 1;
       default: return 0;
     endcase
   endfunction
@@ -1150,7 +2023,7 @@ module sncp_cases (
   endtask
 
   function automatic bit knows(input string name);
-    return fault_number(name) != 0;
+    return fault_number(name) != 0 || port_case(name);
   endfunction
 
   // Cases run in this module's own process, and run_case only hands over the name and
@@ -1174,11 +2047,56 @@ module sncp_cases (
     end
   end
 
+  // Traffic and egress state of one ODU back to a quiet, unwatched copy pair
+  function automatic void clear_odu(input int o);
+    frame_len[o] = 16;
+    mfas0[o] = 0;
+    bpow[o] = 0;
+    sig_frame[o] = 0;
+    watch[o] = 0;
+    sel[o] = W;
+    allow_jump[o] = 0;
+    allow_empty[o] = 0;
+    allow_boundary[o] = 0;
+    hit_pending[o] = 0;
+    hit_side[o] = W;
+    hit_from[o] = 0;
+    resumed_at[o] = -1;
+    resumed_empties[o] = 0;
+    have_last[o] = 0;
+    last_word[o] = 0;
+    out_side[o] = W;
+    transitions[o] = 0;
+    jumps[o] = 0;
+    empties[o] = 0;
+    words[o] = 0;
+    first_data[o] = -1;
+    for (int side = 0; side < 2; side++) begin
+      delay[side][o] = 0;
+      mode[side][o] = MODE_OFF;
+      silent_rounds[side][o] = 0;
+      silent_now[side][o] = 0;
+      max_sent[side][o] = 0;
+      any_sent[side][o] = 0;
+      markers_sent[side][o] = 0;
+      ev_active[side][o] = 0;
+      ev_marks[side][o] = 0;
+      ev_rounds[side][o] = 0;
+      ev_delta[side][o] = 0;
+      late_mark[side][o] = -1000;
+      lost_from[side][o] = 0;
+      lost_to[side][o] = 0;
+      unwritten_from[side][o] = 0;
+      unwritten_to[side][o] = 0;
+      unwritten_why[side][o] = "";
+    end
+  endfunction
+
   // One case from power-on, with both resets asserted at entry
   task automatic run_requested();
     int response_delay;
     case_name = requested_name;
-    case_label = $sformatf("%s, fault %0d", case_name, fault_number(case_name));
+    case_label = port_case(case_name) ? case_name : $sformatf("%s, fault %0d", case_name, fault_number(case_name));
     cyc = 0;
     cycle_limit = 60000;
     judge_from = 64'h7FFF_FFFF_FFFF;
@@ -1191,36 +2109,8 @@ module sncp_cases (
     end
     for (int o = 0; o < NUM_ODU; o++) begin
       odu_slots[o] = 1;
-      frame_len[o] = 16;
-      mfas0[o] = 0;
       base[o] = 1_000_000 + o * 4000;
-      bpow[o] = 0;
-      watch[o] = 0;
-      sel[o] = W;
-      allow_jump[o] = 0;
-      allow_empty[o] = 0;
-      allow_boundary[o] = 0;
-      have_last[o] = 0;
-      last_word[o] = 0;
-      out_side[o] = W;
-      transitions[o] = 0;
-      jumps[o] = 0;
-      empties[o] = 0;
-      words[o] = 0;
-      first_data[o] = -1;
-      for (int side = 0; side < 2; side++) begin
-        delay[side][o] = 0;
-        mode[side][o] = MODE_OFF;
-        silent_rounds[side][o] = 0;
-        silent_now[side][o] = 0;
-        max_sent[side][o] = 0;
-        any_sent[side][o] = 0;
-        markers_sent[side][o] = 0;
-        ev_active[side][o] = 0;
-        ev_marks[side][o] = 0;
-        ev_rounds[side][o] = 0;
-        ev_delta[side][o] = 0;
-      end
+      clear_odu(o);
     end
     for (int x = 0; x < 3; x++) begin
       phase[x] = 0;
@@ -1279,6 +2169,12 @@ module sncp_cases (
       "gap": case_gap();
       "stall": case_stall();
       "load": case_load();
+      "outage_guard": case_outage_guard();
+      "load_written": case_load_written();
+      "silent_pending": case_silent_pending();
+      "far_trust": case_far_trust();
+      "frames_lost": case_frames_lost();
+      "lead_flip": case_lead_flip();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     active = 0;

@@ -1,4 +1,4 @@
-// Port-level cases at the edges of the reader guard, the switch boundary, register writes and realignment
+// Port-level cases at the edges of the reader guard, the switch boundary, register writes, realignment and resets
 module sncp_narrow (
   output logic         clk_core,
   output logic         clk_cfg,
@@ -52,6 +52,9 @@ module sncp_narrow (
   localparam int ST_HITLESS = 4;
 
   localparam longint SLOTS = longint'(NUM_SLOT);
+
+  // cycles of the power-on reset after which the outputs are judged in the idle case
+  localparam int RESET_JUDGED = 24;
 
   // the mapper's limit on the response latency
   localparam longint LATENCY_LIMIT = 8;
@@ -342,6 +345,11 @@ module sncp_narrow (
   int edge_empty[NUM_ODU][8];
   int empty_total;
 
+  // idle responses, judged from idle_from on
+  longint idle_from;
+  longint idle_cycles;
+  longint idle_faults;
+
   // cycles from the guarding copies' send of a word to the request, the least of them
   function automatic longint guard_age(input int o, input int word, input longint request);
     longint age;
@@ -484,6 +492,19 @@ module sncp_narrow (
           end
         end
       end
+
+      // Idle response outputs. Before the core is ready no response may be present at all.
+      if (cyc >= idle_from && (eg_rsp_valid !== 1'b1 || cyc < judge_from)) begin
+        idle_cycles++;
+        if (eg_rsp_empty !== 1'b0 || (cyc < judge_from && eg_rsp_valid !== 1'b0)) begin
+          idle_faults++;
+          if (idle_faults == 1) begin
+            fail($sformatf("eg_rsp_valid %b and eg_rsp_empty %b in a cycle without a response", eg_rsp_valid,
+                           eg_rsp_empty));
+          end
+        end
+      end
+
       if (cyc > cycle_limit) begin
         fail($sformatf("watchdog: case %s still running after %0d cycles", case_name, cyc));
         stop_run();
@@ -1280,6 +1301,219 @@ module sncp_narrow (
     report(one);
   endtask
 
+  // Register accesses that meet a core reset. Each access is either answered
+  // as its own or ends in cfg_err with zero data, within 64 clk_cfg cycles of
+  // its raise, and so is every access that follows.
+  localparam logic [31:0] ID_WORD = 32'h534E_4350;
+  localparam int ACK_LIMIT = 64;
+  localparam int ACK_WAIT = 200;
+
+  localparam int TICK_READ = 0;
+  localparam int TICK_WRITE = 1;
+  localparam int ID_READ = 2;
+  localparam int ID_WRITE = 3;
+
+  int reset_accesses;
+  int reset_errors;
+  int reset_answers;
+
+  function automatic string access_name(input int kind);
+    case (kind)
+      TICK_READ: return "read of TICK";
+      TICK_WRITE: return "write of TICK";
+      ID_READ: return "read of ID";
+      default: return "write to ID";
+    endcase
+  endfunction
+
+  // One access raised at a falling edge of clk_cfg, which the caller meets. A
+  // missing acknowledge is waited for up to ACK_WAIT cycles so that the next
+  // access starts from an idle port.
+  task automatic timed_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata, input string where,
+                              output bit done, output bit err, output logic [31:0] rdata, output int taken);
+    cfg_req = 1'b1;
+    cfg_we = we;
+    cfg_addr = addr;
+    cfg_wdata = wdata;
+    done = 0;
+    err = 0;
+    rdata = '0;
+    taken = 0;
+    while (taken < ACK_WAIT) begin
+      @(posedge clk_cfg);
+      taken++;
+      if (cfg_ack === 1'b1) begin
+        done = 1;
+        err = cfg_err;
+        rdata = cfg_rdata;
+        break;
+      end
+    end
+    if (!done) begin
+      fail($sformatf("%s: no cfg_ack %0d clk_cfg cycles after the raise", where, ACK_WAIT));
+    end else if (taken > ACK_LIMIT) begin
+      fail($sformatf("%s: cfg_ack %0d clk_cfg cycles after the raise, over %0d", where, taken, ACK_LIMIT));
+    end else if ($isunknown(err) || $isunknown(rdata)) begin
+      fail($sformatf("%s: cfg_err %b with cfg_rdata %h has unknown bits", where, err, rdata));
+    end else if (err && rdata != '0) begin
+      fail($sformatf("%s: cfg_err with cfg_rdata %h", where, rdata));
+    end
+    @(negedge clk_cfg);
+    cfg_req = 1'b0;
+  endtask
+
+  // Read STATUS until the core is ready. Every read must complete, with 1 or with cfg_err.
+  task automatic await_ready(input string where);
+    bit done;
+    bit err;
+    logic [31:0] value;
+    int taken;
+    for (int tries = 0; tries < 100; tries++) begin
+      @(negedge clk_cfg);
+      timed_access(0, A_STATUS, '0, $sformatf("%s, read of STATUS", where), done, err, value, taken);
+      if (done && err === 1'b0) begin
+        if (value !== 32'h1) begin
+          fail($sformatf("%s: STATUS reads %h without cfg_err", where, value));
+        end
+        return;
+      end
+    end
+    fail($sformatf("%s: the core was not ready again after 100 reads of STATUS", where));
+  endtask
+
+  // One access and one core reset. The reset falls fall_ns after the start, a
+  // falling edge of clk_cfg, and the access is raised raise_cycles clk_cfg
+  // cycles after it. A short reset is held for 30 clk_core cycles, a long one
+  // for 81 clk_cfg cycles.
+  task automatic reset_trial(input int kind, input int raise_cycles, input real fall_ns, input bit long_hold,
+                             input int trial);
+    string where;
+    logic [15:0] tick_value;
+    bit we;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+    logic [31:0] own;
+    bit done;
+    bit err;
+    logic [31:0] rdata;
+    int taken;
+    where = $sformatf("trial %0d, %s, reset %0.2f ns after the raise", trial, access_name(kind),
+                      fall_ns - 4.0 * raise_cycles);
+    await_ready(where);
+
+    // a known TICK to read back
+    tick_value = 16'h1000 + 16'(trial * 77);
+    if (kind == TICK_READ) begin
+      @(negedge clk_cfg);
+      timed_access(1, A_TICK, {16'd0, tick_value}, {where, ", setup write"}, done, err, rdata, taken);
+      if (done && err !== 1'b0) begin
+        fail($sformatf("%s: setup write of TICK ended in cfg_err", where));
+      end
+    end
+    we = kind == TICK_WRITE || kind == ID_WRITE;
+    addr = kind == TICK_READ || kind == TICK_WRITE ? A_TICK : A_ID;
+    wdata = kind == TICK_WRITE ? {16'hA5A5, ~tick_value} : kind == ID_WRITE ? 32'h0000_1234 : '0;
+    own = kind == TICK_READ ? {16'd0, tick_value} : kind == ID_READ ? ID_WORD : '0;
+
+    @(negedge clk_cfg);
+    fork
+      begin
+        #(fall_ns);
+        rst_core_n = 1'b0;
+        if (long_hold) begin
+          repeat (81) @(posedge clk_cfg);
+        end else begin
+          repeat (30) @(posedge clk_core);
+        end
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+      begin
+        repeat (raise_cycles) @(negedge clk_cfg);
+        timed_access(we, addr, wdata, where, done, err, rdata, taken);
+      end
+    join
+    reset_accesses++;
+
+    // the access's own answer, or cfg_err
+    if (done && !$isunknown({err, rdata})) begin
+      if (err) begin
+        reset_errors++;
+      end else if (kind == ID_WRITE) begin
+        fail($sformatf("%s: acknowledged without cfg_err, cfg_rdata %h", where, rdata));
+      end else if (rdata != own) begin
+        fail($sformatf("%s: cfg_rdata %h without cfg_err, expected %h", where, rdata, own));
+      end else begin
+        reset_answers++;
+      end
+    end
+
+    // The reset clears TICK, whatever became of the write.
+    if (kind == TICK_WRITE) begin
+      await_ready(where);
+      @(negedge clk_cfg);
+      timed_access(0, A_TICK, '0, {where, ", read back"}, done, err, rdata, taken);
+      if (done && (err !== 1'b0 || rdata !== '0)) begin
+        fail($sformatf("%s: TICK reads %h with cfg_err %b after the reset, expected 0", where, rdata, err));
+      end
+    end
+  endtask
+
+  // A long reset falls from 2 clk_cfg cycles before the raise to 1 after it,
+  // one access kind each, so that the port has taken the access or is about to
+  // when the core half goes into reset. Short resets then fall at 0.75 ns steps
+  // over cycles 2 to 5 of the access, where the core half answers and its
+  // answer crosses back. The step is shorter than a clk_core period, so every
+  // core edge of the window is met. Each trial costs a core start of about 200
+  // cycles, which is why the other cycles are left out.
+  task automatic case_cfg_core_reset();
+    int trial;
+    cycle_limit = 20000;
+    reset_accesses = 0;
+    reset_errors = 0;
+    reset_answers = 0;
+    trial = 0;
+
+    for (int offset = -2; offset <= 1; offset++) begin
+      reset_trial(offset + 2, 3, 12.0 + 4.0 * offset + 0.5 * ((offset + 2) * 3 % 8), 1, trial);
+      trial++;
+    end
+
+    for (int step = 0; step < 20; step++) begin
+      reset_trial(step % 4, 0, 8.0 + 0.75 * step, 0, trial);
+      trial++;
+    end
+
+    await_ready("after the trials");
+    note($sformatf("%0d accesses met a core reset: %0d own answers, %0d cfg_err", reset_accesses, reset_answers,
+                   reset_errors));
+  endtask
+
+  // Responses and the cycles between them, from power-up with nothing requested,
+  // then ODU 0 working alone on slots 5, 40, 41 and 42 and slot 6 of the disabled
+  // ODU 1, which is answered empty after each answer of slot 5, and at the end
+  // with the mapper stopped.
+  task automatic case_idle_empty();
+    int one[$] = '{0};
+    cycles(400);
+    map_slots(0, '{5, 40, 41, 42});
+    map_slots(1, '{6});
+    traffic(0, 16, 30, 0, 0, 1, 0);
+    sel[0] = W;
+    enable(0, 0);
+    await_all(one, 32'h0000_0005, 32'h0000_0004, 1, 8000, "working alone in service");
+    cycles(2 * NUM_SLOT);
+    allow_empty[0] = 0;
+    cycles(20 * NUM_SLOT);
+    @(negedge clk_core);
+    stream_on[EG] = 0;
+    cycles(200);
+    check_count(0, 0, 0, "after the idle cycles");
+    check_output(0, "after the idle cycles");
+    note($sformatf("%0d cycles without a response judged", idle_cycles));
+    report(one);
+  endtask
+
   //--------------------------------------------------------------------------
 
   task automatic start_up();
@@ -1305,6 +1539,9 @@ module sncp_narrow (
     end
     regs.ready = 1;
     judge_from = cyc + 2;
+    if (idle_from > judge_from) begin
+      idle_from = judge_from;
+    end
     @(negedge clk_core);
     stream_on[EG] = 1;
   endtask
@@ -1312,7 +1549,7 @@ module sncp_narrow (
   function automatic bit knows(input string name);
     case (name)
       "reader_catch", "switch_edge", "cfg_while_visited", "realign_two_slots", "seed_guard", "count_guard",
-      "lag_latest": return 1;
+      "lag_latest", "cfg_core_reset", "idle_empty": return 1;
       default: return 0;
     endcase
   endfunction
@@ -1328,6 +1565,10 @@ module sncp_narrow (
     error_count = 0;
     reported = 0;
     empty_total = 0;
+    idle_cycles = 0;
+    idle_faults = 0;
+    // The idle case judges its outputs from late in the power-on reset, the others from the ready core.
+    idle_from = name == "idle_empty" ? longint'(RESET_JUDGED) : 64'h7FFF_FFFF_FFFF;
     regs = new();
     for (int s = 0; s < NUM_SLOT; s++) begin
       slot_valid[s] = 0;
@@ -1430,8 +1671,14 @@ module sncp_narrow (
       "seed_guard": case_seed_guard();
       "count_guard": case_count_guard();
       "lag_latest": case_lag_latest();
+      "cfg_core_reset": case_cfg_core_reset();
+      "idle_empty": case_idle_empty();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
+    if (idle_faults > 0) begin
+      note($sformatf("eg_rsp_empty or eg_rsp_valid high in %0d of %0d cycles without a response", idle_faults,
+                     idle_cycles));
+    end
     active = 0;
     errors = error_count;
   endtask

@@ -13,7 +13,6 @@ package sncp_ref;
   localparam int MODE_BAD_MFAS = 3;
   localparam int MODE_CORRUPT = 4;
   localparam int MODE_SCRAMBLE = 5;
-  localparam int MODE_ODD_MFAS = 6;
 
   // egress checking of one ODU
   localparam int EG_IDLE = 0;
@@ -186,6 +185,19 @@ package sncp_ref;
     longint last_empty_cycle[NUM_ODU];
     longint no_empty_after[NUM_ODU];
 
+    // A hit stops the reader until the comparator starts it again, with empty answers
+    // in between. The start is the first word of the selected copy after a run of
+    // empty answers, and it ends the hit's slack. It is timed from the start of that
+    // run, or from stop_floor, when the bench saw the switch, if that is later. A hit
+    // while the reader is still stopped from the last one is timed from stop_floor
+    // alone.
+    bit restart_wait[NUM_ODU];
+    bit restart_late_hit[NUM_ODU];
+    longint stop_seen[NUM_ODU];
+    longint stop_floor[NUM_ODU];
+    longint restart_took[NUM_ODU];
+    bit restart_done[NUM_ODU];
+
     // expected selection and counters
     int sel[NUM_ODU];
     int switches[NUM_ODU];
@@ -290,6 +302,12 @@ package sncp_ref;
       stale[o] = 0;
       last_empty_cycle[o] = -1;
       no_empty_after[o] = -1;
+      restart_wait[o] = 0;
+      restart_late_hit[o] = 0;
+      stop_seen[o] = -1;
+      stop_floor[o] = -1;
+      restart_took[o] = -1;
+      restart_done[o] = 0;
       mismatch_seen[o] = 0;
       far[o] = 0;
       peak[o] = 0;
@@ -354,7 +372,7 @@ package sncp_ref;
       word = word_at(side, o, position / NUM_SLOT, slot_rank[s]);
       mfas = 8'(mfas_of(o, word));
       fmark = (word % frame_len[o]) == 0;
-      if (fmark && (mode[side][o] == MODE_BAD_MFAS || (mode[side][o] == MODE_ODD_MFAS && mfas[0]))) begin
+      if (fmark && mode[side][o] == MODE_BAD_MFAS) begin
         mfas = mfas ^ 8'h5A;
       end
       data = make_word(o, word, side, mode[side][o] == MODE_CORRUPT, mfas, mode[side][o] == MODE_SCRAMBLE, frame_len[o]);
@@ -464,9 +482,14 @@ package sncp_ref;
       int k;
       bit corrupt;
       bit good;
+      bit restarted;
+      longint stopped;
       if (empty) begin
         empties[o]++;
         last_empty_cycle[o] = now;
+        if (restart_wait[o] && stop_seen[o] == -1) begin
+          stop_seen[o] = now;
+        end
         if (eg_mode[o] == EG_STRICT && !allow_empty[o] && !allow_jump[o]) begin
           fail($sformatf("ODU %0d slot %0d: empty answer while the ODU is in service", o, s));
         end
@@ -499,6 +522,15 @@ package sncp_ref;
         return;
       end
       words[o]++;
+      restarted = restart_wait[o] && stop_seen[o] >= 0 && side == sel[o];
+      if (restarted) begin
+        stopped = restart_late_hit[o] ? stop_floor[o] : (stop_floor[o] > stop_seen[o] ? stop_floor[o] : stop_seen[o]);
+        restart_wait[o] = 0;
+        restart_done[o] = 1;
+        restart_took[o] = stopped >= 0 ? now - stopped : -1;
+      end else if (restart_wait[o]) begin
+        stop_seen[o] = -1;
+      end
       if (eg_mode[o] == EG_STRICT) begin
         if (corrupt) begin
           fail($sformatf("ODU %0d word %0d: corrupted word of the %s copy delivered", o, word, side ? "protect" : "working"));
@@ -529,6 +561,9 @@ package sncp_ref;
       have_last[o] = 1;
       last_word[o] = word;
       out_side[o] = side;
+      if (restarted) begin
+        close(o);
+      end
     endfunction
 
     // checking modes driven by the bench
@@ -552,15 +587,15 @@ package sncp_ref;
       hits[o] = 0;
       empties[o] = 0;
       stale[o] = 0;
+      restart_wait[o] = 0;
+      restart_done[o] = 0;
     endfunction
 
     function void expect_switch(input int o, input int to, input bit hitless);
       sel[o] = to;
       switches[o]++;
       if (!hitless) begin
-        hits[o]++;
-        allow_jump[o] = 1;
-        allow_empty[o] = 1;
+        expect_hit(o);
       end
     endfunction
 
@@ -574,6 +609,11 @@ package sncp_ref;
       hits[o]++;
       allow_jump[o] = 1;
       allow_empty[o] = 1;
+      restart_late_hit[o] = restart_wait[o];
+      restart_wait[o] = 1;
+      restart_done[o] = 0;
+      stop_seen[o] = -1;
+      stop_floor[o] = -1;
     endfunction
 
     // After a switch has settled the output comes from the selected copy,

@@ -728,14 +728,22 @@ module sncp_tb;
   task automatic await_selection(input int o, input int side, input int limit, output longint seen);
     logic [31:0] value;
     longint start;
+    longint unseen;
     start = cyc;
+    unseen = cyc;
     seen = -1;
     forever begin
       status(o, value);
       if (value[0] == side[0] && !value[1]) begin
         seen = cyc;
+
+        // a hit's stop came after the last read that did not show the switch
+        if (model.restart_wait[o] && model.stop_floor[o] < 0) begin
+          model.stop_floor[o] = unseen;
+        end
         break;
       end
+      unseen = cyc;
       if (cyc - start > limit) begin
         model.fail($sformatf("ODU %0d: no switch to %s within %0d cycles (status %h)", o, side ? "protect" : "working",
                              limit, value));
@@ -751,11 +759,89 @@ module sncp_tb;
     model.check_output(o, where);
   endtask
 
-  // After a hitless switch the reader trails the later copy by one round, and a
-  // switch with a hit re-centres it on the new copy, so a few rounds cover every
-  // switch that the status already shows complete.
+  // After a hitless switch the reader trails the later copy by one round, so a few
+  // rounds cover every switch that the status already shows complete. A hit stops
+  // the reader instead, and each reader so stopped must run again within its bound.
   task automatic drain();
     cycles(4 * NUM_SLOT + 4 * EG_LATENCY);
+    await_restart();
+  endtask
+
+  // traffic that keeps a copy in service
+  function automatic bit sending(input int side, input int o);
+    return model.mode[side][o] != MODE_OFF && model.mode[side][o] != MODE_GARBAGE && model.mode[side][o] != MODE_BAD_MFAS;
+  endfunction
+
+  // A stopped reader starts once its start copy stands two rounds past the mark that
+  // the next visit takes, at a visit, so within two visit periods and two calendar
+  // rounds of the stop. It starts from the later copy of a pair in reach, which takes
+  // the lag in rounds more when the selected copy leads. Its first word reaches the
+  // port within one more round and the latency.
+  function automatic longint restart_bound(input int o, input int enabled);
+    int lag;
+    lag = 0;
+    if (hitless_expected(o) && sending(SIDE_W, o) && sending(SIDE_P, o)) begin
+      lag = model.delay[1 - model.sel[o]][o] - model.delay[model.sel[o]][o];
+      lag = lag < 0 ? 0 : lag;
+    end
+    return 2 * visit_period(enabled, 1) + (3 + lag) * NUM_SLOT + 2 * EG_LATENCY;
+  endfunction
+
+  // Wait until every reader that a hit stopped answers words of its selected copy
+  // again, each within its bound of the stop, which the model times. One that has
+  // not started yet is timed from here at the latest.
+  task automatic await_restart();
+    int enabled;
+    int started;
+    longint bound[NUM_ODU];
+    longint entered;
+    longint from;
+    longint longest;
+    bit waiting;
+    enabled = 0;
+    for (int o = 0; o < NUM_ODU; o++) begin
+      enabled += model.odu_enable[o];
+    end
+    for (int o = 0; o < NUM_ODU; o++) begin
+      bound[o] = restart_bound(o, enabled);
+    end
+    entered = cyc;
+    waiting = 1;
+    while (waiting) begin
+      waiting = 0;
+      for (int o = 0; o < NUM_ODU; o++) begin
+        if (model.restart_wait[o]) begin
+          from = model.stop_seen[o] > entered ? model.stop_seen[o] : entered;
+          if (cyc - from > bound[o]) begin
+            model.fail($sformatf("ODU %0d: no word of the %s copy %0d cycles after a hit stopped the reader", o,
+                                 model.sel[o] == SIDE_P ? "protect" : "working", bound[o]));
+            model.restart_wait[o] = 0;
+          end else begin
+            waiting = 1;
+          end
+        end
+      end
+      if (waiting) begin
+        @(posedge clk_core);
+      end
+    end
+    started = 0;
+    longest = 0;
+    for (int o = 0; o < NUM_ODU; o++) begin
+      if (model.restart_done[o]) begin
+        model.restart_done[o] = 0;
+        started += model.restart_took[o] >= 0;
+        if (model.restart_took[o] > bound[o]) begin
+          model.fail($sformatf("ODU %0d: reader started again %0d cycles after its stop, bound %0d", o,
+                               model.restart_took[o], bound[o]));
+        end
+        longest = model.restart_took[o] > longest ? model.restart_took[o] : longest;
+      end
+    end
+    if (started > 0) begin
+      $display("NOTE cycle %0d: %0d readers stopped by a hit started again, the slowest %0d cycles after its stop",
+               cyc, started, longest);
+    end
   endtask
 
   // Check ODU_STATUS against the model: selection, service, pair state and delay
@@ -1317,13 +1403,13 @@ module sncp_tb;
     switch_round(one, 1, "MS-W after realignment");
     command(1, CMD_CLEAR);
 
-    // Selected working silent, with SF from the line: a switch with a hit. Whether
-    // the switch counts its hit and delivers no working word after it depends on
-    // where the outage starts in ODU 1's frames, which repeat every two rounds, so
-    // it starts 6 cycles into an even round, where it does both. +outage_at=N
-    // starts it N cycles into the two rounds instead.
+    // Selected working silent, with SF from the line: a switch with a hit. The
+    // outage starts 79 cycles into ODU 1's two-round frame period, so working stops
+    // after the last slot of a round and comes back in slot 0, as the interface's
+    // order rule asks. Its words are lost, and the marker that comes back must take
+    // it out of multiframe. +outage_at=N starts it N cycles into the two rounds.
     if (!$value$plusargs("outage_at=%d", outage_at)) begin
-      outage_at = 6;
+      outage_at = 79;
     end
     while (cyc % (2 * NUM_SLOT) != outage_at) begin
       @(posedge clk_core);
@@ -1916,6 +2002,30 @@ module sncp_tb;
     end
   endtask
 
+  // A pair is found short after three equal signature comparisons in a row, the
+  // third within 3 j + 4 frames of the lag copy and a visit period of the visit that
+  // starts watching it, which comes within a visit period itself.
+  function automatic longint trust_bound(input int o, input int enabled);
+    int k;
+    int j;
+    k = model.odu_slots[o];
+    j = model.delay[SIDE_W][o] - model.delay[SIDE_P][o];
+    j = (j < 0 ? -j : j) * k / model.frame_len[o];
+    return (3 * j + 4) * model.frame_len[o] * NUM_SLOT / k + 2 * visit_period(enabled, 1);
+  endfunction
+
+  // One wrong MFAS on the next marker of one copy
+  task automatic wrong_mfas(input int side, input int o, output longint sent);
+    int word;
+    word = model.last_sent[side][o];
+    model.mode[side][o] = MODE_BAD_MFAS;
+    do begin
+      @(posedge clk_core);
+    end while (model.last_sent[side][o] == word || model.last_sent[side][o] % model.frame_len[o] != 0);
+    model.mode[side][o] = MODE_ON;
+    sent = cyc;
+  endtask
+
   // Line splits at the boundary (3, 31 and 80 slots), and markers next to
   // comparator updates on one ODU
   task automatic test_split();
@@ -1924,6 +2034,12 @@ module sncp_tb;
     int slots[$];
     logic [31:0] value;
     longint start;
+    longint frame;
+    longint marked;
+    longint back;
+    int lost;
+    int jumps;
+    bit sweeping;
     for (int s = 0; s < 31; s++) begin
       slots.push_back(s);
     end
@@ -1967,23 +2083,76 @@ module sncp_tb;
     check_status(2, REQ_MS, 1, 1, "markers every 16 cycles on both copies");
     check_counts(2, "markers every 16 cycles on both copies");
 
-    // A wrong MFAS in every other marker of both copies never makes three in a
-    // row, so both stay in multiframe. Comparator operations on the ODU then
-    // meet its marker operations one and two cycles ahead, at every phase.
-    model.mode[SIDE_W][2] = MODE_ODD_MFAS;
-    model.mode[SIDE_P][2] = MODE_ODD_MFAS;
-    start = cyc;
-    while (cyc - start < 256 * longest_frame(big)) begin
-      status(2, value);
-      if (!value[2] || !value[3] || value[1]) begin
-        model.fail($sformatf("ODU 2 with a wrong MFAS in every other marker: status %h", value));
-        break;
+    command(2, CMD_CLEAR);
+
+    // A wrong MFAS in every sixth marker of working, the standby copy. Each one takes
+    // working out of multiframe and three good markers bring it back, so working keeps
+    // leaving service and being seeded again, and the comparator's operations on the
+    // ODU meet its marker operations at spread phases. Protect stays selected and its
+    // words flow on.
+    frame = longest_frame(big);
+    sweeping = 1;
+    lost = 0;
+    fork
+      begin
+        for (int n = 0; n < 40; n++) begin
+          wrong_mfas(SIDE_W, 2, marked);
+          cycles(5 * frame - 1);
+        end
+        sweeping = 0;
       end
+      begin
+        while (sweeping) begin
+          status(2, value);
+          if (!value[0] || value[1] || !value[3]) begin
+            model.fail($sformatf("ODU 2 with a wrong MFAS in every sixth working marker: status %h", value));
+          end
+          lost += !value[2];
+        end
+      end
+    join
+    if (lost == 0) begin
+      model.fail("ODU 2: working never read out of service with a wrong MFAS in every sixth marker");
     end
-    model.mode[SIDE_W][2] = MODE_ON;
-    model.mode[SIDE_P][2] = MODE_ON;
-    check_status(2, REQ_MS, 1, 1, "a wrong MFAS in every other marker");
-    check_counts(2, "a wrong MFAS in every other marker");
+    await_status(2, 32'h0000_001C, 32'h0000_001C, 3 * frame + visit_period(1, 1) + trust_bound(2, 1),
+                 "working back after the wrong MFAS values");
+
+    // A single wrong MFAS on working: out of service at once, and back no sooner than
+    // three good markers later
+    wrong_mfas(SIDE_W, 2, marked);
+    await_status(2, 32'h0000_0004, 32'h0000_0000, READ_CYCLES, "a wrong MFAS on the standby copy");
+    value = '0;
+    while (!value[2] && cyc - marked < 3 * frame + 2 * visit_period(1, 1) + READ_CYCLES) begin
+      status(2, value);
+    end
+    back = cyc - marked;
+    if (!value[2]) begin
+      model.fail($sformatf("ODU 2: working still out of service %0d cycles after a wrong MFAS", back));
+    end else if (back < 3 * frame) begin
+      model.fail($sformatf("ODU 2: working back in service %0d cycles after a wrong MFAS, before three good markers", back));
+    end
+    await_status(2, 32'h0000_001C, 32'h0000_001C, trust_bound(2, 1), "working back after a wrong MFAS");
+    check_status(2, REQ_NR, 1, 1, "a wrong MFAS on the standby copy");
+    check_counts(2, "a wrong MFAS on the standby copy");
+
+    // A single wrong MFAS on protect, the selected copy, stops the reader. The next
+    // visit switches to working with a hit, and the reader starts again from working
+    // with one skip of the words that passed meanwhile. Protect comes back, and the
+    // ODU, which does not revert, stays on working.
+    jumps = model.jumps[2];
+    model.expect_switch(2, SIDE_W, 0);
+    wrong_mfas(SIDE_P, 2, marked);
+    await_selection(2, SIDE_W, frame + visit_period(1, 1) + READ_CYCLES, start);
+    drain();
+    if (model.jumps[2] - jumps != 1) begin
+      model.fail($sformatf("ODU 2: %0d skips or repeats at egress after a wrong MFAS on the selected copy, expected 1",
+                           model.jumps[2] - jumps));
+    end
+    await_status(2, 32'h0000_001C, 32'h0000_001C, 3 * frame + visit_period(1, 1) + trust_bound(2, 1),
+                 "protect back after a wrong MFAS");
+    check_counts(2, "a wrong MFAS on the selected copy");
+    check_status(2, REQ_NR, 1, 1, "a wrong MFAS on the selected copy");
+    model.close(2);
   endtask
 
   // Mismatched slot phase, and copies 0, 30, 81 and 100 cycles apart with the
@@ -1993,6 +2162,7 @@ module sncp_tb;
     int pair[$] = '{1, 2};
     int offsets[4] = '{0, -30, 81, 100};
     int rounds;
+    int words;
     logic [31:0] value;
     longint seen;
     traffic(0, 16, 5, 0, 0);
@@ -2018,10 +2188,19 @@ module sncp_tb;
     if (value[23:16] == 8'd0) begin
       model.fail("ODU 0 with protect one slot late: no mismatch counted");
     end
+
+    // Protect is out of service, so the reader stays stopped and answers empty until
+    // the switch back to working starts it again.
     command(0, CMD_FS_P);
     model.expect_switch(0, SIDE_P, 0);
     await_selection(0, SIDE_P, 20000, seen);
+    model.restart_wait[0] = 0;
     drain();
+    words = model.words[0];
+    cycles(restart_bound(0, 1));
+    if (model.words[0] != words) begin
+      model.fail($sformatf("ODU 0: %0d words answered while the selected copy is out of service", model.words[0] - words));
+    end
     reg_read(A_ODU_COUNT, value);
     command(0, CMD_FS_W);
     model.expect_switch(0, SIDE_W, 0);

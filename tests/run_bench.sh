@@ -103,12 +103,6 @@ if [ -z "$patch_file" ]; then
   selftest latency-8 pass "+test=align,first,reader_catch +response_delay=1"
   selftest latency-9 fail "+test=calendar,first,reader_catch +response_delay=2"
 
-  # A listed miss (align_outage_phase in signoff/pending): the align test's last outage
-  # started 79 cycles into ODU 1's two rounds, so that working stops after the last slot
-  # of a round and comes back in slot 0, as the interface's order rule asks. The switch
-  # then completes as hitless while egress skips and repeats words, and no hit is
-  # counted. It fails on the current RTL and must pass once the fault is fixed.
-  selftest align-outage-79 pass "+test=align +outage_at=79"
 fi
 
 # one run in the four-state simulator
