@@ -312,7 +312,8 @@ and a clear of the context memories, one entry a cycle. ``clk_core`` must run th
 of it.
 Until the core is ready again, no ingress word is taken, no egress request gets a
 response (``eg_rsp_valid`` stays low) and every register access completes with
-``cfg_err``. Requests in flight when the reset asserts get no response. The block has no
+``cfg_err``. What becomes of requests in flight when the reset asserts is in the
+interface specification (Egress requests and responses). The block has no
 ready output, so software learns that the core is ready from the first register access
 that completes without ``cfg_err``, and it must then write the slot map and the ODU
 configuration again. The interface specification gives the exact cycle count.

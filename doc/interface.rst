@@ -288,10 +288,11 @@ copy and one visit period after both copies are in service. A far pair gets thre
 comparisons in a row before it is flagged in about one case in 2,000, and then reads
 hitless until it is flagged.
 
-A far pair is flagged within ``2 j + 3`` frames of the lag copy and one visit period
-after both copies are in service, for example within 3 frames for a pair 256 frames
-apart and within 11 frames (10,516 cycles on 80 slots) for one 256 plus or minus 4
-frames apart. A far pair whose measured delay is above ``49 k`` words, for example one
+While the compared signatures differ, a far pair is flagged within ``2 j + 3`` frames of
+the lag copy and one visit period after both copies are in service. Each comparison
+whose signatures agree by chance (one in 16) disarms the check and adds ``j + 1`` frames.
+The bound is 3 frames for a pair 256 frames apart and 11 frames (10,516 cycles on 80
+slots) for one 256 plus or minus 4 frames apart. A far pair whose measured delay is above ``49 k`` words, for example one
 on a single slot, is flagged long at once. The check covers every pair whose measured
 delay is below 127 frames, which with 956-word frames is the whole hitless range of every
 ODU size. With short test frames the delay reads correctly only below 128 frames (2,048
@@ -323,7 +324,10 @@ The mapper may request a slot in every cycle, within the slot rules. Each reques
 sampled while the core is ready gets one response, 7 cycles after the request is on the
 port, in request order. A data response has ``eg_rsp_empty`` low and carries the next
 word of the slot's ODU. Over the words of an ODU, the responses deliver the selected
-copy's words in order, each once, through hitless switches. An immediate switch, a
+copy's words in order, each once, through hitless switches, as long as the mapper
+requests every slot of an ODU once in each calendar round of the streams and never falls
+more than one round behind the later copy. A slower mapper overruns the 51-word ring and
+is not served. An immediate switch, a
 re-centre of the reader, or an outage of the selected copy skips or repeats words and is
 counted as a hit. No answer carries a word that no copy of the ODU has written.
 
@@ -418,7 +422,9 @@ and the reader then waits for the copy rather than answering an old word. Cases 
 7 keep the words in order, so the reader always moves back by whole rounds.
 
 While the core is not ready a request gets no response at all, and ``eg_rsp_valid``
-stays low 7 cycles later. Requests in flight when a core reset asserts get no response.
+stays low 7 cycles later. Of the requests in flight when a core reset asserts, only the
+response registered at the first edge after ``rst_core_n`` falls can still come, a right
+answer to a request made while the core was ready. None comes after it.
 
 
 Register port
@@ -432,7 +438,8 @@ all four until it sees ``cfg_ack`` high. ``cfg_ack`` is high for one cycle, with
 ``cfg_err`` and ``cfg_rdata`` valid in that cycle. The master then drops ``cfg_req`` for
 at least one cycle. The port takes no new request until it has seen ``cfg_req`` low and
 its handshake with the core has finished. Every access completes within 64
-``clk_cfg`` cycles while both clocks run. ``cfg_rdata`` is zero for a write and for an
+``clk_cfg`` cycles while both clocks run. ``clk_cfg`` may stop in the functional mode:
+traffic goes on, and an access in flight completes once the clock runs again. ``cfg_rdata`` is zero for a write and for an
 access that ends in ``cfg_err``. No register has a field above bit 23, so bits 31 to 24
 of ``cfg_wdata`` are ignored.
 
@@ -456,7 +463,7 @@ of ``cfg_wdata`` are ignored.
      - the master may raise the next request
 
 While the core is not ready the port answers at once, with ``cfg_ack`` and ``cfg_err``
-high in cycle 1. A write to ``ODU_CFG`` takes about 20 cycles longer, because the core
+high in cycle 1, or in cycle 2 when ``cfg_req`` was low for only one cycle before. A write to ``ODU_CFG`` takes about 20 cycles longer, because the core
 walks the 80 slots before it completes.
 
 Register map
@@ -595,7 +602,8 @@ Words and requests that arrive while the core is not ready are not counted.
      - [6:0]
      - RW
      - 0
-     - ODU carried in slot ``s``. With [7] clear any value is stored and read back.
+     - ODU carried in slot ``s``. With [7] clear any value is stored and read back, and
+       the entry names no ODU.
    * -
      -
      - [7]
@@ -671,7 +679,9 @@ Words and requests that arrive while the core is not ready are not counted.
      - [4]
      - RO
      - 0
-     - pair hitless
+     - pair hitless, the comparator's result at its last visit of the ODU, so it can read
+       1 for up to a visit period after a copy has left service, while [2] and [3]
+       change at once
    * -
      -
      - [5]
@@ -757,7 +767,9 @@ of its slots, and completes after the walk. Ranks and the slot count change only
 a write, and since only such a write can enable an ODU, an enabled ODU always uses the
 slot set that stood at its enabling write. Enabling an ODU starts its positions,
 tracking and reader from reset values. Disabling it clears its state in every unit,
-counters and any pending switch included, and returns its selection to working. A
+counters, raw defects, the command in ``ODU_CMD`` and any pending switch included, and
+returns its selection to working. The raw defects and the command stay 0 after the next
+enable until they are written again. A
 command or defect update for a disabled ODU has no effect, and the write completes
 without ``cfg_err``.
 
@@ -869,14 +881,13 @@ Where requests meet
        switch completes.
    * - a command and a defect change reach one ODU together
      - Both are evaluated at the same visit, by priority.
-   * - a counter is cleared in the cycle it counts
-     - The order is free. The counter reads 0 or 1 afterwards.
    * - a ``SLOT_MAP`` write while the old or new ODU is enabled
      - ``cfg_err``, no effect.
    * - words of a slot arrive while its ODU's ``ODU_CFG`` enable write is in progress
      - They are dropped as unprovisioned until the write completes.
-   * - the reader of an ODU is loaded and a request for that ODU arrives in the same cycle
-     - The load wins. The request is answered empty.
+   * - the reader of an ODU is started and a request for that ODU arrives in the same
+       cycle
+     - The start wins. The request is answered empty.
    * - two defect updates for one ODU in consecutive cycles
      - The later one holds.
    * - an access while the core is in reset or sweeping
@@ -890,10 +901,12 @@ Where requests meet
    * - an access in flight when a cfg reset asserts
      - No acknowledge for it. A write may or may not have taken effect, and the master
        repeats it.
-   * - an ingress word, egress request or access in the first cycle after the core is
-       ready
-     - Taken as usual. The configuration is at reset values, so words are unprovisioned
-       and requests are answered empty.
+   * - an ingress word, egress request or access as the core becomes ready
+     - Ingress words are taken and counted from two cycles before the first egress
+       request that gets a response. An access ends in ``cfg_err`` until the register
+       port's ready synchronizer has seen the core ready, up to two ``clk_cfg`` cycles
+       later. The configuration is at reset values, so words are unprovisioned and
+       requests are answered empty.
 
 
 Reset as seen at the ports

@@ -1274,7 +1274,7 @@ the status input pass through debounce and, where they would cause a switch, hol
    * - SD
      - 3
      - signal degrade on one copy, the other free of SF and SD
-     - the other copy
+     - the other copy (no change if both have SD)
    * - MS
      - 2
      - manual switch command MS-P or MS-W, the named copy free of SF and SD
@@ -1286,7 +1286,7 @@ the status input pass through debounce and, where they would cause a switch, hol
    * - NR
      - 0
      - none of the above
-     - no change
+     - working for a revertive ODU, otherwise no change
 
 Debounce, hold-off and wait-to-restore
 --------------------------------------
