@@ -85,3 +85,6 @@ signoff-52b,2026-12-22,commit 7ec7198,48,"mutant check with the design's own ben
 signoff-52c,2026-12-22,commit 25b252c,48,"coverage and mutants with the gate activity bench: 100% lines, 99.9% branches, 27 of 30 and 20 of 20; own bench alone 26 of 30 and 19 of 20",-,-,-,-,-,-,-
 signoff-52d,2026-12-22,commit f3b1706,48,"sign-off of design and bench after the shorter waits: 12 runs pass, 41.1 s of CPU",-,-,-,-,-,-,-
 route-52r,2026-12-22,commit f3b1706,48,"make signoff SIGNOFF_ARGS=--release from a clean clone (57 min): signoff-52r SIGNOFF FAIL, 28 checks passed, mutants 25 of 30 under the release bars (survivor 31 lost by the shorter settle); layout as route-51r; clock report insertion 374.1/256.1 ps (fails at SS), skew 73.5/55.5 ps, window 19.4/18.5 ps; X check, scan shift and floorplan check pass",31.2,0.0,15.4,0,0,22870,126319
+bench-53,2026-12-23,commit fea10cb (RTL of 231249d),48,"12 bench runs on the mended RTL, 8 at a time: 15 of 15 items pass, 70.4 s of CPU",-,-,-,-,-,-,-
+route-53a,2026-12-23,RTL of 231249d before the start-visit delay fix,48,"trial make final in a work tree: flow's final report setup +4.4 ps, hold +20.3 ps",4.4,0.0,20.3,-,-,-,-
+route-53r,2026-12-23,commit fea10cb,48,"make signoff SIGNOFF_ARGS=--release from a clean clone (138 min): signoff-53r SIGNOFF FAIL, 28 passed, record failed (cell area 23621 and wire length 1.74e6 against release 1.2's recorded 22870 and 1.58e6); mutants 26 of 30 and 18 of 20; clock report insertion 411.6/285.8 ps (fails at SS), skew 67.0/60.1 ps, window 19.1/15.4 ps, SRAM lead at FF under 20 ps at banks 2 and 4 (fails); scan shift and floorplan check pass",14.8,0.0,15.3,0,0,23621,127380

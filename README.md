@@ -17,24 +17,21 @@ names), the working ingress (green), the protect ingress (yellow), the comparato
 arbiter (cyan), the selector (magenta), the bank controllers (red), the register file and
 port (dark green) and the clock trunk with its regional gates (blue).
 
-The block is **not signed off**. The release layout of 1.2, route-51r, was built and
-signed by one `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit a03bc69
-(release 1.2), with the locked limits and testbench beside it. Its sign-off run,
-signoff-51r, ended **SIGNOFF PASS** in both modes at SS, TT and FF, the lock check
-included. The project's own clock report on the same routed database fails one figure:
-the `clk_core` insertion, 374.1 ps at SS against the specification's 350 (437.9 ps on
-release 1.1). Skew (73.5 ps at SS, 55.5 ps at FF, against 80) and every other target are
-met.
+The block is **not signed off**. Commit fea10cb mends eight faults that release 1.2
+showed at its ports (run record "Faults at the ports of release 1.2"): the reader stops
+while a copy that guards it is out of service and starts again only over words that the
+selected copy wrote, a switch or re-centre stops the reader instead of loading it on
+unwritten words, a pending switch ends with a hit once the pair is no longer hitless, a
+pair is hitless only after three equal signature comparisons in a row, one wrong MFAS ends
+multiframe, a write-back that turns the lead restarts the distance excess, the register
+port answers an access that meets a core reset within its 64 cycles, and
+`eg_rsp_empty` is low without a response. Each fault has a test in the design's own bench
+that fails on the RTL before (commit f30d9fb). Later commits change only documents and
+records.
 
-Since release 1.2 the testbench runs the model counterexamples and the port-level edge
-cases as its own tests, judges responses against a history of 16 requests, and a bench
-of its own holds every clock gate to its region's work (run record "The design's own
-testbench made whole"). `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
-commit f3b1706 (signoff-52r) rebuilt the layout of route-51r and passed 28 checks under
-the release bars, where only the design's own bench counts, but failed the mutant check
-with 25 of 30 against 26: a shorter wait in that commit's bench had lost mutant 31.
-Commit d345e1c brings the catch back (the sign-off of the sources in CI on it:
-26 of 30 and 19 of 20 by the design's own bench alone, which meets the release bars), and the release run was not repeated on it.
+The layout route-53r and its sign-off run signoff-53r come from one
+`make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit fea10cb with the
+locked limits beside it. It ended **SIGNOFF FAIL**: 28 checks passed and one failed, the record check, because runs/signoff.csv still holds release 1.2's figures and the mended RTL grew the cell area from 22,870 to 23,621 um2 and the wire length from 1.58 to 1.74 m (renewing the record needs a run with `--record`, which was not made). Under the release bars the design's own bench passed 17 of 17 items, gate-level runs 24 of 24, and the mutant check passed with 26 of 30 and 18 of 20. Setup slack is +14.8 ps (`func`, SS, `eg_req_slot[2]` to `u_sel.s1_slot[2]`) and hold +15.3 ps (`shift`, FF). The project's clock report on the same database fails the `clk_core` insertion, 411.6 ps at SS against 350 (374.1 ps on release 1.2), and the SRAM clock lead at FF of banks 2 and 4 (15.1 and 15.0 ps against 20); skew (67.0 and 60.1 ps) and the gate window (19.1 and 15.4 ps) pass. Scan shift and the floorplan check pass. The figures in the table below are release 1.2's unless a row names signoff-53r.
 
 Release 1.2 narrows every read of another unit's per-ODU state to one ODU a cycle (run
 record "Signals between units") and rebuilds the clock below the pin: the root mux is an
@@ -112,12 +109,6 @@ Open, each with its figure and cause in `signoff/pending`:
   the areas.
 - The floorplan check's gate domain item is open for the same reason: 13 of 163 gates and
   copies have sinks over more than 200 um on route-51r.
-- The align test's outage of the selected copy, started so that the silent copy returns
-  at a round boundary as the interface asks, lets a switch complete as hitless while
-  egress skips 1,520 words, with no hit counted. The fix belongs to the passed rule and
-  the RTL; `tests/run_bench.sh` runs it as a listed miss, so `make bench` fails until then
-  (align_outage_phase). The bench's own run starts that outage mid-round, where its result
-  says little.
 - Under the release bars, commit f3b1706 failed the mutant check (25 of 30, signoff-52r),
   because a shorter wait of its bench lost mutant 31. Commit d345e1c restores the catch
   and meets the bars in CI's count, but the whole release run was not repeated on it.
@@ -195,7 +186,7 @@ committed files.
 
     make                # synthesis, placement, picture, checks, early sign-off, equivalence
     make final          # clock tree, routing, ECO, fill and GDS
-    make bench          # every testbench run, the latency self-test, the listed miss and the four-state run
+    make bench          # every testbench run, the latency self-test and the four-state run
     make bench-fails    # the bench's edge cases on two faulty designs, where they must fail
     make gates          # gate enables against their regions' work, and its failing cases
     make model          # the Murphi models (needs the rumur package)
