@@ -290,7 +290,8 @@ hitless until it is flagged.
 
 While the compared signatures differ, a far pair is flagged within ``2 j + 3`` frames of
 the lag copy and one visit period after both copies are in service. Each comparison
-whose signatures agree by chance (one in 16) disarms the check and adds ``j + 1`` frames.
+whose signatures agree by chance (one in 16) disarms the check and adds up to
+``2 (j + 1)`` frames.
 The bound is 3 frames for a pair 256 frames apart and 11 frames (10,516 cycles on 80
 slots) for one 256 plus or minus 4 frames apart. A far pair whose measured delay is above ``49 k`` words, for example one
 on a single slot, is flagged long at once. The check covers every pair whose measured
