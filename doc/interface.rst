@@ -406,7 +406,7 @@ A request is answered empty, with zero data, when:
    (about two comparator sweeps and two calendar rounds of the ODU);
 4. the reader is falling back behind a later copy and holds for a round of the ODU's
    requests;
-5. the reader is started for that ODU in the cycle of the request;
+5. the reader is started or stopped for that ODU in the cycle of the request;
 6. the selected copy, or either copy while a switch is pending, had not sent the word
    that the request would carry three or more cycles before the request (a word on the
    west pins in cycle ``c`` counts for a request on the east pins in cycle ``c + 3`` or
@@ -886,16 +886,18 @@ Where requests meet
      - ``cfg_err``, no effect.
    * - words of a slot arrive while its ODU's ``ODU_CFG`` enable write is in progress
      - They are dropped as unprovisioned until the write completes.
-   * - the reader of an ODU is started and a request for that ODU arrives in the same
-       cycle
-     - The start wins. The request is answered empty.
+   * - the reader of an ODU is started or stopped and a request for that ODU arrives in
+       the same cycle
+     - The start or stop wins. The request is answered empty.
    * - two defect updates for one ODU in consecutive cycles
      - The later one holds.
    * - an access while the core is in reset or sweeping
      - ``cfg_err``, answered at once by the register port.
    * - an access in flight when a core reset asserts
      - It completes with ``cfg_err``, or with an ordinary acknowledge if the core had
-       answered first. Either way the reset clears the configuration.
+       answered first. Either way the reset clears the configuration, and the next
+       accesses complete with ``cfg_err`` at once while the core is not ready, also with
+       ``clk_core`` stopped.
    * - an access while ``rst_cfg_n`` is low
      - No acknowledge. If the master holds ``cfg_req``, the access is taken once the
        port has settled after the reset.

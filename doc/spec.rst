@@ -684,7 +684,8 @@ delayed every other tree up to them.
      - slot valid bits (80), ODU enables (48)
      - ``gclk_ing_w``, ``gclk_ing_p``
      - valid bit of the word's slot at the pin stage, which opens the gate for P0, and
-       every ODU's enable, which holds its positions in reset
+       in P0, which decides the take, and every ODU's enable, which holds its positions
+       in reset
    * - comparator
      - ODU enables (48)
      - ``gclk_cmp``
@@ -701,7 +702,10 @@ delayed every other tree up to them.
 
 The slot valid bit at the pin stage cannot be a registered read. The gate request for
 the P0 edge depends on it in the pin cycle itself, and ``pin_slot`` is the earliest
-register that holds the slot number.
+register that holds the slot number. The register file picks the slot's ODU and rank in
+P0, so the word is taken only if its slot is still valid in P0. A ``SLOT_MAP`` write
+between the two edges then never pairs the old valid bit with the new ODU number, and
+the word is counted as unprovisioned.
 
 .. list-table:: Registered reads (cycle 0 is the cycle in which the reader sends the number)
    :header-rows: 1
@@ -1009,7 +1013,8 @@ reader instead of loading it. The new copy may have written nothing yet, because
 unselected copy of a pair that is not hitless writes nothing, and for a switch from the
 lag copy to the lead the words between the two copies' positions are written by
 neither. The comparator then starts the reader again once the new copy has written two
-rounds, and no answer carries a word that no copy of the ODU wrote.
+rounds, and no answer carries a word that no copy of the ODU wrote. A request of the ODU
+in the cycle of a stop is answered empty, as in the cycle of a start.
 
 Each ingress unit picks the position of the ODU to be loaded itself and registers it on
 the ungated clock, from the predecoded ODU number in the selector's load input register.
@@ -1451,7 +1456,9 @@ The clk_cfg half captures a request and raises ``xreq`` with ``xwe``, ``xaddr`` 
 and raises ``xack`` with ``xerr`` and ``xrdata`` held until ``xreq`` falls. The clk_cfg
 half synchronizes ``xack``, pulses ``cfg_ack`` for one cycle, drops ``xreq`` and waits
 for ``xack`` to fall and for the master to drop ``cfg_req`` before it takes another
-request. Each held word is read only after the synchronized level that qualifies it, and
+request. It stops waiting for ``xack`` once the synchronized ready level is low, because
+a core half held in reset with its clock stopped keeps an answer that it gave, and it
+passes a request to the core half only while ``xack`` is low. Each held word is read only after the synchronized level that qualifies it, and
 every path between the two clocks is bounded to one clk_core period (941 ps) with no
 hold check. That bound is no longer than the one cycle that a two-flop synchronizer
 adds on either side.

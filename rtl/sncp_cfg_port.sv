@@ -62,7 +62,8 @@ module sncp_cfg_port (
 
   // A cfg reset can cut a handshake that the core half is still finishing.
   // The core half then drops its late xack within a few core cycles, so we
-  // wait for xack to stay low for QUIET cycles before taking a new request.
+  // wait for xack to stay low, or the core to be seen not ready, for QUIET
+  // cycles before taking a new request.
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
       state_q <= SETTLE;
@@ -74,7 +75,7 @@ module sncp_cfg_port (
     end else begin
       case (state_q)
         SETTLE: begin
-          if (xack_sync) begin
+          if (xack_sync && ready_sync) begin
             quiet_q <= '0;
           end else if (quiet_q == QUIET - 2'd1) begin
             state_q <= IDLE;
@@ -89,7 +90,7 @@ module sncp_cfg_port (
             err_q   <= 1'b1;
             rdata_q <= '0;
             state_q <= ACK;
-          end else if (cfg_req) begin
+          end else if (cfg_req && !xack_sync) begin
             xreq_q  <= 1'b1;
             state_q <= BUSY;
           end
@@ -125,8 +126,11 @@ module sncp_cfg_port (
           end
         end
 
+        // A core half held in reset by a stopped clock cannot drop an answer it gave,
+        // so a low ready level ends the wait as well. A request is then passed on only
+        // once xack has fallen.
         DRAIN: begin
-          if (!xack_sync) begin
+          if (!xack_sync || !ready_sync) begin
             state_q <= IDLE;
           end
         end
@@ -144,7 +148,7 @@ module sncp_cfg_port (
   logic [31:0] xwdata_q;
 
   always_ff @(posedge cfg_clk) begin
-    if (state_q == IDLE && cfg_req && ready_sync) begin
+    if (state_q == IDLE && cfg_req && ready_sync && !xack_sync) begin
       xwe_q    <= cfg_we;
       xaddr_q  <= cfg_addr;
       xwdata_q <= cfg_wdata;

@@ -331,12 +331,14 @@ module sncp_ingress
   logic                     p0_cal_take;
   logic                     p0_drop;
   logic                     p0_unmapped;
+  logic                     p0_live;
 
   assign p0_bank = p0_slot[2:0];
   assign p0_slot_ok = p0_slot < 7'(NUM_SLOT);
   assign p0_cal_take = p0_valid & core_ready & p0_slot_ok & (spacing[p0_bank] == 3'd0);
   assign p0_drop = p0_valid & core_ready & ~(p0_slot_ok & (spacing[p0_bank] == 3'd0));
-  assign p0_unmapped = p0_cal_take & ~p0_mapped;
+  assign p0_live = p0_mapped & |(slot_decode(p0_slot) & cfg_slot_valid);
+  assign p0_unmapped = p0_cal_take & ~p0_live;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < NUM_BANK; b++) begin
@@ -362,7 +364,10 @@ module sncp_ingress
   assign i1_rank = map_rank;
   assign i1_hot = odu_decode(map_odu);
 
-  assign i1_take = p0_cal_take & p0_mapped;
+  // The gate opened on the valid bit at the pin stage, but the row is picked in P0. A
+  // SLOT_MAP write between the two would pair the old valid bit with the new ODU, so
+  // the word is taken only if the slot is still valid in P0, and counted otherwise.
+  assign i1_take = p0_cal_take & p0_live;
 
   always_ff @(posedge gclk) begin
     if (rst) begin

@@ -324,7 +324,8 @@ module sncp_selector
   // stall granted before it. Only the comparator starts a reader. A switch's load, and
   // the comparator's load of a running reader, stop it instead, because the new copy
   // may have written nothing yet, and the comparator then starts it once that copy
-  // has written two rounds.
+  // has written two rounds. A stop wins over a request of its ODU as a start does, so
+  // that request is answered empty.
   always_comb begin
     for (int o = 0; o < NUM_ODU; o++) begin
       request_hit[o] = s2_go && s2_high[o / 16] && s2_low[o % 16] && cfg_odu_enable[o];
@@ -333,7 +334,7 @@ module sncp_selector
       stop_hit[o] = load_named[o] && (load_arb || reader_valid[o]);
       stall_take[o] = request_hit[o] && !load_hit[o]
                       && ((stall_pending[o] && s2_rank == 7'd0) || (stall_active[o] && s2_rank != 7'd0));
-      advance_base[o] = request_hit[o] && !load_hit[o] && reader_valid[o] && !stall_take[o] && guard_q[o];
+      advance_base[o] = request_hit[o] && !load_named[o] && reader_valid[o] && !stall_take[o] && guard_q[o];
       advance[o] = advance_base[o] && in_sequence[o];
       stall_set[o] = stall_in_valid && stall_in_odu == 7'(o);
     end
