@@ -93,6 +93,7 @@ export SNCP_GATE_COPY_FAR = 1
 # splits each gate's sinks into leaves of SNCP_LEAF_SINKS within SNCP_LEAF_SPAN um and groups
 # them under branch buffers. Its trees were half as slow as the builder's on a compact bank,
 # but slower on the spread units, and insertion rose by 2 to 111 ps (cts-51b to cts-51d).
+# The register file's ODU row gates take the script's trees in either case.
 export SNCP_OWN_TREES = 0
 export SNCP_LEAF_SINKS = 24
 export SNCP_LEAF_SPAN = 40

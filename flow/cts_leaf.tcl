@@ -65,7 +65,8 @@ proc buffer_groups {groups master prefix net} {
 
 # The gate's own net spans at most 120 um, box width and height together, or it gets a root
 # buffer: a gate driving six branch buffers 400 um apart took 166 ps in its wire (cts-51b).
-set top_span 120
+# A caller may set own_top_span for gates with few leaves.
+set top_span [expr {[info exists own_top_span] ? $own_top_span : 120}]
 set leaf_gates [lsort [dict keys $gates]]
 foreach name $leaf_gates {
   set gate [dict get $gates $name]

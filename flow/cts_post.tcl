@@ -125,9 +125,20 @@ proc add_delay {pin inst cell buffer_name} {
     insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name $buffer_name \
       -net_name ${buffer_name}_net -location $location
     set_dont_touch [timer_name $inst]
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$iterm isInputSignal]} { return [$iterm getInst] }
+    # An SRAM's clock buffer stays on the gate's own net, ahead of the cells that delay its
+    # bank's tree, so that the lead comes from the whole delay and the SRAM clocks below
+    # trim it. Behind them, banks 2 and 4 kept only 15 ps of lead at FF (cts-54a).
+    set gate_net [[$inst findITerm GCLK] getNet]
+    foreach iterm [$gate_net getITerms] {
+      if {[$iterm isInputSignal]} { set made [$iterm getInst] }
     }
+    foreach iterm [[[$made findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match clk_sram_* [[$iterm getInst] getName]]} {
+        $iterm disconnect
+        $iterm connect $gate_net
+      }
+    }
+    return $made
   } else {
     set net [[$inst findITerm $pin] getNet]
     unset_dont_touch [get_nets [$net getName]]
@@ -259,11 +270,11 @@ puts "sncp balance: $::inserted delay cells"
 
 # SRAM clocks
 # An SRAM whose clock leads its registers by more than it needs gives the difference back to
-# skew: delay cells go in ahead of its clock buffer, down to a lead of about 36 ps at this
-# corner. The lead at the fast corner came out at 0.6 to 0.75 of it (route-51b), which keeps
-# the 20 ps that the macros' input hold needs there, and a context SRAM's 44 ps covers its read
-# into the context pipeline.
-set least_lead 36.0
+# skew: delay cells go in ahead of its clock buffer, down to a lead of about 33 ps at this
+# corner. The SRAM clocks are the earliest sinks, and with 36 ps (44 ps for a context SRAM)
+# skew read 79.6 ps at SS against 80 (route-54b). Routed, the leads at FF came out at 22.1 ps
+# or more (route-54c), which keeps the 20 ps that the macros' input hold needs there.
+set least_lead 33.0
 set srams {}
 foreach entry $::sram_clocks {
   set macro [[lindex $entry 0] getInst]
@@ -275,9 +286,9 @@ foreach entry $::sram_clocks {
   }
   if {![llength $launch]} continue
   # A context SRAM is clocked through 200 um of wire, which keeps its pace at the fast corner
-  # while the cells speed up, so its lead shrinks more there and it keeps 8 ps more here.
+  # while the cells speed up, so its lead shrinks more there and it keeps 4 ps more here.
   set bank [expr {[[$macro getMaster] getName] eq "fakeram7_256x256"}]
-  set least [expr {$bank ? $least_lead : $least_lead + 8.0}]
+  set least [expr {$bank ? $least_lead : $least_lead + 4.0}]
   dict set srams [timer_name $macro] [list $clock_pin $launch [[[[lindex $entry 0] getNet] getFirstOutput] getInst] $least]
 }
 proc sram_lead {clock_pin launch} {

@@ -242,6 +242,31 @@ foreach inst [$block getInsts] {
 }
 puts "sncp trunk: [dict size $sram_launch] registers launch into the SRAMs"
 
+# Far launch registers
+# A launch register goes with its SRAM, so one that the placer left far from it stretches the
+# tree of the gate or copy that clocks the SRAM. The protect context SRAM's address and write
+# registers stood up to 320 um from it, and that copy's tree set insertion (cts-54a). A
+# register of the SRAM's own unit more than 100 um from the macro moves beside its clock pin,
+# and repair after the tree buffers its input.
+set far_launch {}
+dict for {register macro_name} $sram_launch {
+  set owner [regsub {\.u_ram\.u_macro$} $macro_name ""]
+  if {![string match $owner.* $register]} continue
+  set inst [sta::sta_to_db_inst [get_cells $register]]
+  set macro [sta::sta_to_db_inst [get_cells $macro_name]]
+  set box [$macro getBBox]
+  lassign [centre $inst] x y
+  set dx [expr {max(0.0, max([um [$box xMin]] - $x, $x - [um [$box xMax]]))}]
+  set dy [expr {max(0.0, max([um [$box yMin]] - $y, $y - [um [$box yMax]]))}]
+  if {$dx + $dy <= 100.0} continue
+  set pin_box [[$macro findITerm clk] getBBox]
+  place_at $inst {*}[clear_of_macros [um [$pin_box xMin]] [um [$pin_box yMin]]]
+  dict incr far_launch $macro_name
+}
+dict for {macro_name count} $far_launch {
+  puts "sncp trunk: $count far launch registers of $macro_name moved beside it"
+}
+
 proc region_centre {entries} {
   set sum_x 0.0
   set sum_y 0.0
@@ -375,6 +400,46 @@ set band_mid [expr {($band_y0 + $band_y1) / 2}]
 set channel_a [expr {([lindex $columns 0] + $bank_w + [lindex $columns 1]) / 2}]
 set channel_b [expr {([lindex $columns 2] + $bank_w + [lindex $columns 3]) / 2}]
 
+# Row gates
+# A register file row gate stands where the placer left it, up to 90 um from its flops, which
+# then took a tree of four levels and 160 ps below it (cts-54a). Each moves to the centre of
+# its flops before it is given a tap.
+# An ODU row's flops lie among their readers over up to 150 um, so even with their own
+# leaves the rows were the latest roots on the mended RTL, at up to 381.8 ps (cts-54h). The
+# paths from them have over 380 ps of slack, so the flops of each ODU row move together to
+# their centre, six to a row of sites, and the legalizer then gives them their places.
+set row_gates 0
+set packed_rows 0
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]] || [lsearch -exact [dict values $gates] $inst] >= 0} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set flops {}
+  foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$sink isOutputSignal]} continue
+    lassign [centre [$sink getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend flops [$sink getInst]
+  }
+  if {![llength $flops]} continue
+  lassign [clear_of_macros [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]] row_x row_y
+  if {[string match u_regs?g_odu_row* [$inst getName]]} {
+    set index 0
+    foreach flop $flops {
+      set width [um [[$flop getMaster] getWidth]]
+      place_at $flop [expr {$row_x + ($index % 6 - 3) * $width}] [expr {$row_y + ($index / 6 - 2) * $row_h}]
+      incr index
+    }
+    incr packed_rows
+  }
+  place_at $inst $row_x [expr {$row_y + 3 * $row_h}]
+  incr row_gates
+}
+puts "sncp trunk: $row_gates row gates at the centre of their flops, $packed_rows ODU rows packed"
+
 # Ungated taps
 # Every other load of the root (port registers, gate enables, reset synchronizers, the register
 # file's row gates) goes to a tap beside the nearest regional gate, so that taps and gates
@@ -469,9 +534,13 @@ foreach group $groups {
         [expr {$gx - [um [$tap_master getWidth]] - 0.5}] [expr {$gy + $row_h}]
       puts [format "sncp trunk: tap %-6s %4d loads" $name [llength [dict get $taps $name]]]
     }
+    # A row tap stands beside its group buffer, and the tree below the tap reaches the row
+    # gates. Among its row gates, 100 um from the group buffer, the tap took 46 ps (cts-54b)
+    # and its wire slowed the group's other loads, and beside the buffer insertion fell from
+    # 359.1 to 352.6 ps (cts-54e, cts-54g).
     if {[dict exists $row_taps $name]} {
       set loads [dict get $row_taps $name]
-      add_buffer clk_tap_rows_$name $tap_master $group_net $loads {*}[middle [lmap iterm $loads { $iterm getInst }]]
+      add_buffer clk_tap_rows_$name $tap_master $group_net $loads {*}[clear_of_macros [expr {$x + 2.0}] [expr {$y + 2 * $row_h}]]
       puts [format "sncp trunk: row tap %-6s %4d row gates" $name [llength $loads]]
     }
   }
@@ -636,6 +705,25 @@ foreach inst [$block getInsts] {
 
 if {$::env(SNCP_OWN_TREES)} { source flow/cts_leaf.tcl }
 
+# Register file row trees
+# An ODU row's 29 flops lie among their readers over about 125 um, and the tree builder gave
+# them three levels and 69 ps below the gate, which made the rows the latest roots by 27 ps
+# (cts-54b). Each ODU row gate gets the script's own leaves instead (flow/cts_leaf.tcl),
+# which it drives directly. An ICGx2 took 75 ps to drive three leaves (cts-54c), so these
+# gates take the regional gates' cell.
+set regional_gates $gates
+set gates [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match u_regs?g_odu_row* [$inst getName]]} continue
+  $inst swapMaster $gate_master
+  dict set gates [regsub -all {[^A-Za-z0-9]+} [regsub {^u_regs.g_} [$inst getName] ""] _] $inst
+}
+set own_top_span 200
+source flow/cts_leaf.tcl
+unset own_top_span
+set row_tree_gates [dict values $gates]
+set gates $regional_gates
+
 # Trees below the gates and taps
 # Every clock gate's output, the regional gates and the register file's row gates alike, and every
 # tap gets a tree of its own, as does the clk_cfg root.
@@ -657,6 +745,7 @@ foreach iterm [$cfg_mux getITerms] {
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   if {$::env(SNCP_OWN_TREES) && $inst in [dict values $gates]} continue
+  if {$inst in $row_tree_gates} continue
   lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 foreach net [$block getNets] {
