@@ -68,6 +68,7 @@ module sncp_cases (
   real period_ns;
   real core_high_ns;
   real core_low_ns;
+  realtime clock_start;
   longint cyc;
   longint cycle_limit;
   longint judge_from;
@@ -169,10 +170,56 @@ module sncp_cases (
   longint phase[3];
   bit stream_on[3];
 
+  // The calendar: the slot at each position of a round, or -1 for a cycle
+  // without a word, and the position of each slot. A case may use a round
+  // shorter than the 80 positions, as long as each bank still comes at most
+  // once in 8 cycles.
+  longint round_len;
+  int calendar_slot[NUM_SLOT];
+  int calendar_pos[NUM_SLOT];
+
+  // Filler words in every position whose slot carries no ODU of the case,
+  // counted per stream
+  bit filler_on[2];
+  longint filler_sent[2];
+
+  // Cycle at which a copy first put each recent word on its port, indexed by word
+  // number modulo SENT_DEPTH. A word that has left this history is older than
+  // SENT_DEPTH cycles.
+  localparam int SENT_DEPTH = 512;
+  int sent_word[2][NUM_ODU][SENT_DEPTH];
+  longint sent_at[2][NUM_ODU][SENT_DEPTH];
+
   // egress requests in flight, by the edge that sampled them
   bit req_valid_q[HISTORY];
   int req_slot_q[HISTORY];
   longint req_cycle_q[HISTORY];
+
+  function automatic int slot_at(input longint pos);
+    return calendar_slot[int'(pos % round_len)];
+  endfunction
+
+  // the 80 slots in order, one a cycle
+  function automatic void full_calendar();
+    round_len = SLOTS;
+    for (int s = 0; s < NUM_SLOT; s++) begin
+      calendar_slot[s] = s;
+      calendar_pos[s] = s;
+    end
+  endfunction
+
+  // a short round of the listed slots, in increasing order, then idle positions
+  function automatic void short_calendar(input int slots[$], input int length);
+    round_len = longint'(length);
+    for (int s = 0; s < NUM_SLOT; s++) begin
+      calendar_slot[s] = -1;
+      calendar_pos[s] = -1;
+    end
+    foreach (slots[i]) begin
+      calendar_slot[i] = slots[i];
+      calendar_pos[slots[i]] = i;
+    end
+  endfunction
 
   function automatic int mfas_of(input int o, input int word);
     return (word / frame_len[o] + mfas0[o]) % 256;
@@ -187,7 +234,7 @@ module sncp_cases (
 
   // word at rank 0 of the round that holds cycle `at`, with the delay as it stands
   function automatic int round_word(input int side, input int o, input longint at);
-    return base[o] + (int'((at + phase[side]) / SLOTS) - delay[side][o]) * odu_slots[o];
+    return base[o] + (int'((at + phase[side]) / round_len) - delay[side][o]) * odu_slots[o];
   endfunction
 
   function automatic int frame_start_after(input int side, input int o, input int ahead);
@@ -212,9 +259,9 @@ module sncp_cases (
     c = from;
     repeat (NUM_SLOT * (frame_len[o] + 2)) begin
       pos = c + phase[side];
-      s = int'(pos % SLOTS);
-      if (slot_valid[s] && slot_odu[s] == o) begin
-        word = base[o] + (int'(pos / SLOTS) - delay[side][o]) * odu_slots[o] + slot_rank[s];
+      s = slot_at(pos);
+      if (s >= 0 && slot_valid[s] && slot_odu[s] == o) begin
+        word = base[o] + (int'(pos / round_len) - delay[side][o]) * odu_slots[o] + slot_rank[s];
         if (word % frame_len[o] == 0) begin
           return c;
         end
@@ -242,8 +289,8 @@ module sncp_cases (
         fmark = 0;
         data = '0;
         pos = cyc + phase[side];
-        s = int'(pos % SLOTS);
-        if (stream_on[side] && slot_valid[s]) begin
+        s = slot_at(pos);
+        if (stream_on[side] && s >= 0 && slot_valid[s]) begin
           o = slot_odu[s];
           rank = slot_rank[s];
           if (rank == 0) begin
@@ -261,7 +308,7 @@ module sncp_cases (
               delay[side][o]++;
             end
           end
-          word = base[o] + (int'(pos / SLOTS) - delay[side][o]) * odu_slots[o] + rank;
+          word = base[o] + (int'(pos / round_len) - delay[side][o]) * odu_slots[o] + rank;
           if (mode[side][o] != MODE_OFF && !silent_now[side][o]
               && (word < lost_from[side][o] || word >= lost_to[side][o])) begin
             fmark = marker_word(side, o, word);
@@ -276,6 +323,10 @@ module sncp_cases (
               max_sent[side][o] = word;
             end
             any_sent[side][o] = 1;
+            if (sent_word[side][o][word % SENT_DEPTH] != word) begin
+              sent_word[side][o][word % SENT_DEPTH] = word;
+              sent_at[side][o][word % SENT_DEPTH] = cyc;
+            end
             if (fmark) begin
               markers_sent[side][o]++;
               if (ev_active[side][o] && ev_marks[side][o] > 0) begin
@@ -283,6 +334,11 @@ module sncp_cases (
               end
             end
           end
+        end else if (stream_on[side] && s >= 0 && filler_on[side]) begin
+          valid = 1;
+          slot = s[6:0];
+          data = {32'(filler_sent[side]), 7'd127, side[0], 88'd0};
+          filler_sent[side]++;
         end
         if (side == W) begin
           w_valid = valid;
@@ -299,8 +355,9 @@ module sncp_cases (
 
       // mapper: the mapped slots in calendar order from its own phase
       pos = cyc + phase[EG];
-      s = int'(pos % SLOTS);
-      valid = stream_on[EG] && slot_valid[s];
+      s = slot_at(pos);
+      valid = stream_on[EG] && s >= 0 && slot_valid[s];
+      s = s < 0 ? 0 : s;
       eg_req_valid = valid;
       eg_req_slot = s[6:0];
       req_valid_q[int'(cyc % HISTORY)] = valid;
@@ -340,7 +397,12 @@ module sncp_cases (
   int unwritten_to[2][NUM_ODU];
   string unwritten_why[2][NUM_ODU];
 
-  function automatic void odu_response(input int o, input int s, input bit empty, input logic [127:0] data);
+  // A case can also require every data answer to carry a word that its copy put on
+  // the west pins three or more cycles before the request.
+  bit check_age;
+
+  function automatic void odu_response(input int o, input int s, input longint request, input bit empty,
+                                       input logic [127:0] data);
     int word;
     int odu;
     int side;
@@ -390,6 +452,10 @@ module sncp_cases (
     if (!any_sent[side][o] || word > max_sent[side][o]) begin
       fail($sformatf("ODU %0d slot %0d: word %0d delivered before the %s copy sent it (it has sent up to %0d)", o, s, word,
                      side == P ? "protect" : "working", max_sent[side][o]));
+    end else if (check_age && sent_word[side][o][word % SENT_DEPTH] == word
+                 && request - sent_at[side][o][word % SENT_DEPTH] < 3) begin
+      fail($sformatf("ODU %0d slot %0d: word %0d of the %s copy answered for a request %0d cycles after the copy sent it",
+                     o, s, word, side_name(side), request - sent_at[side][o][word % SENT_DEPTH]));
     end
     if (!have_last[o] && sel[o] >= 0 && side != sel[o]) begin
       fail($sformatf("ODU %0d: first word %0d from the %s copy, %s selected", o, word, side == P ? "protect" : "working",
@@ -458,7 +524,7 @@ module sncp_cases (
           end else if (eg_rsp_empty && eg_rsp_data != '0) begin
             fail($sformatf("slot %0d: empty answer with data %h", s, eg_rsp_data));
           end else if (slot_valid[s]) begin
-            odu_response(slot_odu[s], s, eg_rsp_empty, eg_rsp_data);
+            odu_response(slot_odu[s], s, cyc - latency, eg_rsp_empty, eg_rsp_data);
           end
         end
       end
@@ -491,9 +557,11 @@ module sncp_cases (
   // Register master
 
   task automatic cfg_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata, output logic [31:0] rdata,
-                            output bit err, output bit done);
+                            output bit err, output bit done, input bit at_once = 0);
     int waited;
-    @(negedge clk_cfg);
+    if (!at_once) begin
+      @(negedge clk_cfg);
+    end
     cfg_req = 1'b1;
     cfg_we = we;
     cfg_addr = addr;
@@ -520,11 +588,11 @@ module sncp_cases (
     cfg_req = 1'b0;
   endtask
 
-  task automatic reg_write(input logic [15:0] addr, input logic [31:0] wdata);
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] wdata, input bit at_once = 0);
     logic [31:0] rdata;
     bit err;
     bit done;
-    cfg_access(1, addr, wdata, rdata, err, done);
+    cfg_access(1, addr, wdata, rdata, err, done, at_once);
     if (done && err !== 1'b0) begin
       fail($sformatf("write %h to %h ended in cfg_err", wdata, addr));
     end
@@ -599,7 +667,7 @@ module sncp_cases (
   // stand two rounds past it, and the visit after that starts the reader. A start copy
   // that lags the selected one gets there later by the lag.
   function automatic longint restart_window(input longint visit, input int lag_rounds);
-    return 2 * visit + longint'(2 + lag_rounds) * SLOTS;
+    return 2 * visit + longint'(2 + lag_rounds) * round_len;
   endfunction
 
   // cycle in which a copy sends one of its words, with its delay as it stands
@@ -615,7 +683,7 @@ module sncp_cases (
         slot = s;
       end
     end
-    return round * SLOTS + longint'(slot) - phase[side];
+    return round * round_len + longint'(calendar_pos[slot]) - phase[side];
   endfunction
 
   // The discontinuity allowed by expect_hit must come in a response by `limit`. Until
@@ -625,7 +693,7 @@ module sncp_cases (
                                input string where);
     int most;
     int seen;
-    most = odu_slots[o] * int'((limit - since + SLOTS) / SLOTS);
+    most = odu_slots[o] * int'((limit - since + round_len) / round_len);
     if (hit_pending[o]) begin
       fail($sformatf("%s: ODU %0d answered no word of the %s copy from word %0d on by cycle %0d (last word %0d)", where,
                      o, side_name(hit_side[o]), hit_from[o], limit, last_word[o]));
@@ -660,7 +728,7 @@ module sncp_cases (
     bit all;
     last = cyc;
     foreach (list[i]) begin
-      limit.push_back(ready[i] + SLOTS + latency);
+      limit.push_back(ready[i] + round_len + latency);
       if (limit[i] > last) begin
         last = limit[i];
       end
@@ -1973,6 +2041,309 @@ module sncp_cases (
     report(list);
   endtask
 
+  // A stop of the reader that meets a request of its ODU must answer that request
+  // empty. Both parts run on a calendar round of 8 cycles, in which each bank comes
+  // once, so the ODU's words and requests come several times faster than on the
+  // 80-slot round and every cycle of the round can be met.
+  //
+  // First 8 trials of a pending switch that ends with a hit. ODU 0 on slots 7, 8,
+  // 14, 29, 51 and 52 with 16-word frames, a hitless pair with working selected and
+  // a round behind, FS-P pending at boundary power 6. Working falls silent at a
+  // round start, so the reader waits for its next rank-0 word, and SF on working
+  // follows. The first visit that finds the pair long ends the switch with a hit.
+  // Each trial starts from power-on with the same inputs and only the mapper's phase
+  // moved by one, so the stop comes in the same cycle every time, and in one of the
+  // trials the rank-0 request meets it.
+  localparam int STOP_TRIALS = 8;
+  localparam longint STOP_COMMAND_AT = 1080;
+
+  task automatic stop_pending_trial(input int trial);
+    int one[$] = '{0};
+    int slots[$] = '{7, 8, 14, 29, 51, 52};
+    int frame = 16;
+    int word;
+    int seen;
+    longint quiet;
+    longint deadline;
+    longint since[$];
+    longint ready[$];
+    int empties_before[$];
+    bit done;
+    logic [31:0] value;
+    power_on();
+    short_calendar(slots, 8);
+    phase[EG] = trial;
+    check_age = 1;
+    case_label = $sformatf("%s, trial %0d", case_name, trial);
+
+    // Words are numbered afresh in each trial, in whole multiples of 256 frames, so
+    // that the markers and MFAS values stay as they were and a word left in the
+    // ring from an earlier trial is caught. MFAS is 1 at the command, so the
+    // boundary lies 63 frames ahead.
+    traffic(0, frame, 0, 1, 0, MODE_ON, MODE_OFF);
+    base[0] = 3_000_000 + 256 * frame * trial;
+    word = round_word(P, 0, STOP_COMMAND_AT);
+    mfas0[0] = ((1 - word / frame) % 256 + 256) % 256;
+    map_slots(0, slots);
+    sel[0] = W;
+    allow_empty[0] = 1;
+    enable(0, 6);
+    protect_after_working(one);
+    await_all(one, 32'h0000_001F, 32'h0000_001C, 0, 1200, "pair hitless on working");
+    if (cyc >= STOP_COMMAND_AT) begin
+      fail($sformatf("pair hitless only at cycle %0d, after the command is due", cyc));
+    end
+    clear_count(0);
+    wait_until(STOP_COMMAND_AT);
+    command(0, CMD_FS_P);
+    await_status(0, 32'h0000_0003, 32'h0000_0002, 400, "FS-P pending at boundary power 6", value);
+
+    // silent from a round start, for good
+    lost_from[W][0] = round_word(W, 0, cyc) + 2 * odu_slots[0];
+    lost_to[W][0] = 32'h7FFF_FFFF;
+    quiet = send_cycle(W, 0, lost_from[W][0]);
+    wait_until(quiet + 100);
+    expect_hit(0, P, max_sent[P][0] + 1);
+    defects(0, 1, 0, 0, 0);
+
+    // the pending switch ends with a hit
+    deadline = quiet + (LONG_LIMIT + 2) * round_len + 2 * visit_period(1) + 200;
+    done = 0;
+    while (!done) begin
+      seen = max_sent[P][0];
+      status(0, value);
+      if (!value[1] && value[ST_SEL_P]) begin
+        done = 1;
+      end else if (cyc > deadline) begin
+        fail($sformatf("status %h %0d cycles after working fell silent, expected protect selected and no switch pending",
+                       value, cyc - quiet));
+        done = 1;
+      end else if (seen + 1 > hit_from[0]) begin
+        hit_from[0] = seen + 1;
+      end
+    end
+    sel[0] = P;
+    since.push_back(cyc);
+    ready.push_back(cyc + restart_window(visit_period(1), 0));
+    empties_before.push_back(empties[0]);
+    await_resumed(one, since, ready, empties_before, "working silent with FS-P pending");
+    cycles(4 * round_len);
+    check_count(0, 1, 1, "working silent with FS-P pending");
+    check_output(0, "working silent with FS-P pending");
+    report(one);
+  endtask
+
+  // Then 8 trials of an immediate switch. ODU 0 on 8 slots, one in each position
+  // of the round, working in service and protect joining 50 rounds ahead, a long
+  // pair. Working then carries no word for 24 rounds and moves 24 rounds later
+  // (no word lost), so the reader waits for its next rank-0 word, and FS-P is
+  // written in the gap. The trials differ only in the mapper's phase, as above.
+  // The last trial goes on with switches by turns, FS-W and FS-P, on a running
+  // reader, which every cycle's request meets.
+  localparam longint STOP_GAP_AT = 920;
+  localparam int STOP_GAP_ROUNDS = 24;
+  localparam int STOP_TURNS = 4;
+
+  task automatic stop_switch_trial(input int trial);
+    int one[$] = '{0};
+    int slots[$] = '{3, 12, 21, 30, 39, 48, 57, 66};
+    int side;
+    longint since[$];
+    longint ready[$];
+    int empties_before[$];
+    logic [31:0] value;
+    power_on();
+    short_calendar(slots, 8);
+    phase[EG] = trial;
+    check_age = 1;
+    case_label = $sformatf("%s, switch trial %0d", case_name, trial);
+    traffic(0, 16, 40, 0, -50, MODE_ON, MODE_OFF);
+    base[0] = 5_000_000 + 256 * 16 * trial;
+    map_slots(0, slots);
+    sel[0] = W;
+    allow_empty[0] = 1;
+    enable(0, 0);
+    await_all(one, 32'h0000_0005, 32'h0000_0004, 0, 1000, "working alone in service");
+    mode[P][0] = MODE_ON;
+    await_all(one, 32'h0000_002C, 32'h0000_002C, 0, 1000, "protect joined 50 rounds ahead");
+    if (cyc >= STOP_GAP_AT) begin
+      fail($sformatf("protect joined only at cycle %0d, after the gap is due", cyc));
+    end
+    clear_count(0);
+
+    // gap from a round start, FS-P in it
+    wait_until(STOP_GAP_AT);
+    @(negedge clk_core);
+    silent_rounds[W][0] = STOP_GAP_ROUNDS;
+    cycles(2 * int'(round_len));
+    side = P;
+    for (int n = 0; n <= (trial == STOP_TRIALS - 1 ? STOP_TURNS : 0); n++) begin
+      expect_hit(0, side, max_sent[side][0] + 1);
+      allow_empty[0] = 1;
+      since = '{cyc};
+      empties_before = '{empties[0]};
+      command(0, side == P ? CMD_FS_P : CMD_FS_W);
+      sel[0] = side;
+      await_status(0, 32'h0000_0003, 32'(side), 2 * int'(visit_period(1)) + 200, $sformatf("FS to %s", side_name(side)),
+                   value);
+      ready = '{cyc + restart_window(visit_period(1), 0)};
+      await_resumed(one, since, ready, empties_before, $sformatf("switch %0d to %s", n, side_name(side)));
+      cycles(int'(visit_period(1)));
+      check_count(0, n + 1, n + 1, $sformatf("switch %0d to %s", n, side_name(side)));
+      side = 1 - side;
+    end
+    check_output(0, "forced switches of a long pair");
+    report(one);
+  endtask
+
+  task automatic case_stop_request();
+    for (int trial = 0; trial < STOP_TRIALS; trial++) begin
+      stop_pending_trial(trial);
+    end
+    for (int trial = 0; trial < STOP_TRIALS; trial++) begin
+      stop_switch_trial(trial);
+    end
+  endtask
+
+  // Each slot of a pool written `value` at every phase against its working word,
+  // then `restore` again
+  task automatic rename_sweep(input int pool[$], input logic [31:0] value, input logic [31:0] restore, input string what);
+    bit covered[2][16];
+    int left;
+    int pick;
+    int ahead;
+    int band;
+    real fraction;
+    longint start;
+    left = 2 * 16;
+    start = cyc;
+    foreach (covered[b, d]) begin
+      covered[b][d] = 0;
+    end
+
+    // A write crosses into the core on an edge that depends on where in the core
+    // cycle it is raised, so each phase is met from two parts of the cycle, one of
+    // which holds no such step.
+    while (left > 0) begin
+      @(negedge clk_cfg);
+      fraction = ($realtime - clock_start - core_low_ns) / period_ns;
+      fraction = fraction - $floor(fraction);
+      band = fraction >= 0.1 && fraction < 0.35 ? 0 : fraction >= 0.6 && fraction < 0.85 ? 1 : -1;
+      pick = -1;
+      if (band >= 0) begin
+        foreach (pool[i]) begin
+          ahead = int'(((longint'(calendar_pos[pool[i]]) - cyc - phase[W]) % round_len + round_len) % round_len);
+          if (pick < 0 && !covered[band][ahead]) begin
+            pick = pool[i];
+            covered[band][ahead] = 1;
+          end
+        end
+      end
+      if (pick >= 0) begin
+        reg_write(A_SLOT_MAP + 16'(pick), value, 1);
+        reg_write(A_SLOT_MAP + 16'(pick), restore);
+        left--;
+      end
+      if (cyc - start > 20000) begin
+        fail($sformatf("%s: %0d phases left uncovered", what, left));
+        break;
+      end
+    end
+    note($sformatf("%s: %0d writes over %0d cycles", what, 2 * (2 * 16 - left), cyc - start));
+  endtask
+
+  // SLOT_MAP writes that clear [7] of a slot whose row names a disabled ODU, while
+  // the slot carries words, at every phase of the write against the slot's word.
+  // The calendar round has 16 positions: ODU 0 on slots 16 and 44, ODU 5 on 2,
+  // 21, 34 and 62, ODU 23 on 11, 22, 25 and 63, and filler words in the six free
+  // slots 1, 7, 12, 24, 43 and 53. Protect runs a round behind working and 8
+  // cycles earlier in the round. ODU 23 is disabled with its words still arriving.
+  // The free slots are then written 0x80 | 31 (ODU 31 is never enabled) and each is
+  // renamed to ODU 5 alone, and ODU 23's slots are written 0 and mapped to it again.
+  // No live ODU may take a word it did not send, and every word of these slots must
+  // be counted as unprovisioned.
+  task automatic case_slot_clear();
+    int list[$] = '{0, 5};
+    int every[$] = '{0, 5, 23};
+    int free_slots[$] = '{1, 7, 12, 24, 43, 53};
+    int gone_slots[$] = '{11, 22, 25, 63};
+    int order[16] = '{16, 1, 2, 11, 12, 21, 22, 7, 24, 25, 34, 43, 44, 53, 62, 63};
+    int slots[$];
+    logic [31:0] value;
+    logic [31:0] drop[2];
+    foreach (order[i]) begin
+      slots.push_back(order[i]);
+    end
+    short_calendar(slots, 16);
+    phase[P] = 8;
+    traffic(0, 16, 20, 0, 1, MODE_ON, MODE_ON);
+    traffic(5, 16, 90, 0, 1, MODE_ON, MODE_ON);
+    traffic(23, 16, 160, 0, 1, MODE_ON, MODE_ON);
+    map_slots(0, '{16, 44});
+    map_slots(5, '{2, 21, 34, 62});
+    map_slots(23, gone_slots);
+    foreach (every[i]) begin
+      sel[every[i]] = W;
+      allow_empty[every[i]] = 1;
+      mode[P][every[i]] = MODE_OFF;
+      enable(every[i], 0);
+    end
+    protect_after_working(every);
+    await_all(every, 32'h0000_001F, 32'h0000_001C, 1, 4000, "pairs hitless on working");
+    foreach (list[i]) begin
+      allow_empty[list[i]] = 0;
+      clear_count(list[i]);
+    end
+
+    // ODU 23 disabled, its slots then carry filler words
+    disable_odu(23);
+    foreach (gone_slots[i]) begin
+      slot_valid[gone_slots[i]] = 0;
+    end
+
+    // Counts cleared with no filler word near the clearing write
+    cycles(40);
+    reg_write(A_W_DROP, '0);
+    reg_write(A_P_DROP, '0);
+    cycles(40);
+    @(negedge clk_core);
+    filler_sent[W] = 0;
+    filler_sent[P] = 0;
+    filler_on[W] = 1;
+    filler_on[P] = 1;
+    foreach (free_slots[i]) begin
+      reg_write(A_SLOT_MAP + 16'(free_slots[i]), 32'h0000_009F);
+    end
+    rename_sweep(free_slots, 32'h0000_0005, 32'h0000_009F, "free slots renamed to ODU 5");
+    rename_sweep(gone_slots, 32'h0000_0000, 32'h0000_0097, "slots of ODU 23 written 0");
+
+    // Counts read with no filler word near the reading access
+    @(negedge clk_core);
+    filler_on[W] = 0;
+    filler_on[P] = 0;
+    cycles(40);
+    reg_read(A_W_DROP, drop[W]);
+    reg_read(A_P_DROP, drop[P]);
+    for (int side = 0; side < 2; side++) begin
+      if (longint'(drop[side][31:16]) != filler_sent[side] || drop[side][15:0] != 16'd0) begin
+        fail($sformatf("%s reads %h: %0d words counted as unprovisioned and %0d refused, the bench sent %0d into unmapped slots",
+                       side == W ? "W_DROP" : "P_DROP", drop[side], drop[side][31:16], drop[side][15:0],
+                       filler_sent[side]));
+      end
+    end
+    note($sformatf("%0d working and %0d protect words sent into unmapped slots", filler_sent[W], filler_sent[P]));
+    cycles(4 * round_len);
+    foreach (list[i]) begin
+      status(list[i], value);
+      if ((value & 32'h0000_001F) != 32'h0000_001C) begin
+        fail($sformatf("slot map writes: ODU %0d status %h, expected a hitless pair on working", list[i], value));
+      end
+      check_count(list[i], 0, 0, "slot map writes");
+      check_output(list[i], "slot map writes");
+    end
+    report(list);
+  endtask
+
   //--------------------------------------------------------------------------
 
   function automatic int fault_number(input string name);
@@ -1991,7 +2362,8 @@ module sncp_cases (
 
   function automatic bit port_case(input string name);
     case (name)
-      "outage_guard", "load_written", "silent_pending", "far_trust", "frames_lost", "lead_flip": return 1;
+      "outage_guard", "load_written", "silent_pending", "far_trust", "frames_lost", "lead_flip", "stop_request",
+      "slot_clear": return 1;
       default: return 0;
     endcase
   endfunction
@@ -2089,19 +2461,21 @@ module sncp_cases (
       unwritten_from[side][o] = 0;
       unwritten_to[side][o] = 0;
       unwritten_why[side][o] = "";
+      for (int n = 0; n < SENT_DEPTH; n++) begin
+        sent_word[side][o][n] = -1;
+      end
     end
   endfunction
 
-  // One case from power-on, with both resets asserted at entry
-  task automatic run_requested();
-    int response_delay;
-    case_name = requested_name;
-    case_label = port_case(case_name) ? case_name : $sformatf("%s, fault %0d", case_name, fault_number(case_name));
+  // A power-on of the design from both resets, with the case's traffic, maps and
+  // checks cleared. The cycle count starts again from 0.
+  task automatic power_on();
     cyc = 0;
+    reported = 0;
     cycle_limit = 60000;
     judge_from = 64'h7FFF_FFFF_FFFF;
-    error_count = 0;
-    reported = 0;
+    check_age = 0;
+    full_calendar();
     for (int s = 0; s < NUM_SLOT; s++) begin
       slot_valid[s] = 0;
       slot_odu[s] = 0;
@@ -2115,6 +2489,10 @@ module sncp_cases (
     for (int x = 0; x < 3; x++) begin
       phase[x] = 0;
       stream_on[x] = x != EG;
+    end
+    for (int side = 0; side < 2; side++) begin
+      filler_on[side] = 0;
+      filler_sent[side] = 0;
     end
     for (int i = 0; i < HISTORY; i++) begin
       req_valid_q[i] = 0;
@@ -2147,6 +2525,22 @@ module sncp_cases (
     cfg_addr = '0;
     cfg_wdata = '0;
 
+    // clocks restart together once each has finished its last period
+    active = 0;
+    wait (!core_busy && !cfg_busy && !scan_busy);
+    active = 1;
+    clock_start = $realtime;
+    start_up();
+  endtask
+
+  // One case from power-on, with both resets asserted at entry
+  task automatic run_requested();
+    int response_delay;
+    case_name = requested_name;
+    case_label = port_case(case_name) ? case_name : $sformatf("%s, fault %0d", case_name, fault_number(case_name));
+    error_count = 0;
+    reported = 0;
+
     if (!$value$plusargs("response_delay=%d", response_delay)) begin
       response_delay = 0;
     end
@@ -2155,10 +2549,7 @@ module sncp_cases (
       fail($sformatf("the response latency %0d is over the %0d cycles that the mapper allows", latency, LATENCY_LIMIT));
     end
 
-    // clocks restart together once each has finished its last period
-    wait (!core_busy && !cfg_busy && !scan_busy);
-    active = 1;
-    start_up();
+    power_on();
     case (case_name)
       "first": case_first();
       "forced": case_forced();
@@ -2175,6 +2566,8 @@ module sncp_cases (
       "far_trust": case_far_trust();
       "frames_lost": case_frames_lost();
       "lead_flip": case_lead_flip();
+      "stop_request": case_stop_request();
+      "slot_clear": case_slot_clear();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     active = 0;

@@ -86,6 +86,9 @@ module sncp_narrow (
   bit cfg_busy;
   bit scan_busy;
 
+  // holds clk_core low while set, in cfg_clock_stop
+  bit core_held;
+
   // register shadow of the reference model
   sncp_model regs;
 
@@ -118,7 +121,7 @@ module sncp_narrow (
       wait (active);
       core_busy = 1;
       #(core_low_ns);
-      if (active) begin
+      if (active && !core_held) begin
         clk_core = 1'b1;
         #(core_high_ns) clk_core = 1'b0;
       end
@@ -1489,6 +1492,114 @@ module sncp_narrow (
                    reset_errors));
   endtask
 
+  // Register accesses with clk_core stopped in a core reset. A read or write of
+  // TICK meets a core reset that falls at 0.5 ns steps over cycles 2 to 6 of the
+  // access, and clk_core stops 10 core cycles after the reset asserts, while
+  // rst_core_n stays low. Once the access has completed, ID is read and must end
+  // in cfg_err at once, as for any access while the core is not ready. In two
+  // trials of every four rst_cfg_n is then pulsed, and a read of ID raised after
+  // the release must end in cfg_err once the port has settled. A trial's core runs
+  // again before the reset is released.
+  localparam int STOP_AFTER = 10;
+
+  // cfg_ack in cycle 1 of the access, seen at the second rising edge of clk_cfg
+  localparam int NOT_READY_LIMIT = 2;
+
+  int stopped_answers;
+  int slowest_answer[2];
+
+  task automatic not_ready_read(input string where, input int limit, input int after_cfg_reset);
+    bit done;
+    bit err;
+    logic [31:0] rdata;
+    int taken;
+    repeat (4) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    timed_access(0, A_ID, '0, where, done, err, rdata, taken);
+    if (done && taken > slowest_answer[after_cfg_reset]) begin
+      slowest_answer[after_cfg_reset] = taken;
+    end
+    if (done && (err !== 1'b1 || taken > limit)) begin
+      fail($sformatf("%s: cfg_ack with cfg_err %b %0d clk_cfg cycles after the raise, expected cfg_err within %0d", where,
+                     err, taken, limit));
+    end
+  endtask
+
+  task automatic clock_stop_trial(input int kind, input real fall_ns, input bit cfg_pulse, input int trial);
+    string where;
+    logic [15:0] tick_value;
+    bit we;
+    bit done;
+    bit err;
+    logic [31:0] rdata;
+    int taken;
+    where = $sformatf("trial %0d, %s, reset %0.2f ns after the raise", trial, access_name(kind), fall_ns);
+    await_ready(where);
+    tick_value = 16'h2000 + 16'(trial * 53);
+    if (kind == TICK_READ) begin
+      @(negedge clk_cfg);
+      timed_access(1, A_TICK, {16'd0, tick_value}, {where, ", setup write"}, done, err, rdata, taken);
+    end
+    we = kind == TICK_WRITE;
+
+    @(negedge clk_cfg);
+    fork
+      begin
+        #(fall_ns);
+        rst_core_n = 1'b0;
+        repeat (STOP_AFTER) @(posedge clk_core);
+        core_held = 1;
+      end
+      begin
+        timed_access(we, A_TICK, we ? {16'd0, tick_value} : '0, where, done, err, rdata, taken);
+      end
+    join
+    if (done && !err) begin
+      stopped_answers++;
+      if (!we && rdata != {16'd0, tick_value}) begin
+        fail($sformatf("%s: cfg_rdata %h without cfg_err, expected %h", where, rdata, {16'd0, tick_value}));
+      end
+    end
+
+    // core reset with clk_core stopped
+    not_ready_read({where, ", read of ID with clk_core stopped"}, NOT_READY_LIMIT, 0);
+    if (cfg_pulse) begin
+      @(negedge clk_cfg);
+      rst_cfg_n = 1'b0;
+      repeat (3) begin
+        @(posedge clk_cfg);
+        if (cfg_ack !== 1'b0) begin
+          fail($sformatf("%s: cfg_ack %b during the cfg reset", where, cfg_ack));
+        end
+      end
+      @(negedge clk_cfg);
+      rst_cfg_n = 1'b1;
+      not_ready_read({where, ", read of ID after a cfg reset with clk_core stopped"}, ACK_LIMIT, 1);
+    end
+
+    // clk_core runs again before the core reset is released
+    repeat (2) @(negedge clk_cfg);
+    core_held = 0;
+    repeat (4) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic case_cfg_clock_stop();
+    int trial;
+    cycle_limit = 20000;
+    stopped_answers = 0;
+    slowest_answer = '{0, 0};
+    trial = 0;
+    for (int step = 0; step < 32; step++) begin
+      clock_stop_trial(step % 2 == 0 ? TICK_READ : TICK_WRITE, 8.0 + 0.5 * step, step % 4 >= 2, trial);
+      trial++;
+    end
+    await_ready("after the trials");
+    note($sformatf("%0d of %0d accesses met by the reset had an ordinary acknowledge; ID answered in %0d clk_cfg cycles at most, %0d after a cfg reset",
+                   stopped_answers, trial, slowest_answer[0], slowest_answer[1]));
+  endtask
+
   // Responses and the cycles between them, from power-up with nothing requested,
   // then ODU 0 working alone on slots 5, 40, 41 and 42 and slot 6 of the disabled
   // ODU 1, which is answered empty after each answer of slot 5, and at the end
@@ -1549,7 +1660,7 @@ module sncp_narrow (
   function automatic bit knows(input string name);
     case (name)
       "reader_catch", "switch_edge", "cfg_while_visited", "realign_two_slots", "seed_guard", "count_guard",
-      "lag_latest", "cfg_core_reset", "idle_empty": return 1;
+      "lag_latest", "cfg_core_reset", "idle_empty", "cfg_clock_stop": return 1;
       default: return 0;
     endcase
   endfunction
@@ -1570,6 +1681,7 @@ module sncp_narrow (
     // The idle case judges its outputs from late in the power-on reset, the others from the ready core.
     idle_from = name == "idle_empty" ? longint'(RESET_JUDGED) : 64'h7FFF_FFFF_FFFF;
     regs = new();
+    core_held = 0;
     for (int s = 0; s < NUM_SLOT; s++) begin
       slot_valid[s] = 0;
       slot_odu[s] = 0;
@@ -1673,6 +1785,7 @@ module sncp_narrow (
       "lag_latest": case_lag_latest();
       "cfg_core_reset": case_cfg_core_reset();
       "idle_empty": case_idle_empty();
+      "cfg_clock_stop": case_cfg_clock_stop();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     if (idle_faults > 0) begin
