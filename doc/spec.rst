@@ -1923,8 +1923,10 @@ Skew sets the ceiling. The SRAM clock pins count in the 80 ps skew, so an SRAM m
 its own registers by at most 80 ps less the distance from them to the latest register,
 at each corner. The lead at FF is 0.63 to 0.75 of the lead at SS, because the wire keeps
 its pace while the cells speed up. The tree step therefore trims each bank's lead to
-about 32 ps at SS and each context SRAM's to about 40 ps, which keeps 20 ps at FF, and
-keeps no more.
+about 33 ps at SS and each context SRAM's to about 37 ps, which keeps 20 ps at FF, and
+keeps no more. An SRAM's clock buffer hangs on its gate's own output, ahead of any delay
+cells that balancing puts behind the gate, so that the trim starts from a lead that the
+whole delay adds to.
 
 .. list-table:: SRAM lead and the checks that depend on it, route-48r on signoff-48r's extraction (ps)
    :header-rows: 1
@@ -2097,7 +2099,13 @@ shrinks at FF where wire delay does not, so the window is checked at both corner
 unit areas place them, were reached at 252.5 to 267.3 ps at SS, against about 208 ps that
 the budget leaves for the pin, root mux and trunk (review entry V1), so the gates stay in
 the channels. The register file's row gates hang on taps of their
-own. After the tree
+own, which stand beside the group buffers. Each row gate stands at the centre of its
+flops. An ODU row's 29 flops are moved together there before the tree is built, because
+the placer spreads them among their readers over up to 150 um, where they have over
+380 ps of slack. ODU row gates are ``ICGx5`` cells that drive their own leaf buffers
+directly. The registers of a bank or a context pipeline that launch into its SRAM from
+more than 100 um away are moved beside it, since they go on the SRAM's gate or copy.
+After the tree
 builder, delay cells bring every early tree up to about 8 ps short of the latest one,
 and SRAM clocks with spare lead give it back. A delay cell behind a slow edge can add half
 as much again as expected, so a cell that takes its tree past the latest one comes out in

@@ -709,8 +709,8 @@ if {$::env(SNCP_OWN_TREES)} { source flow/cts_leaf.tcl }
 # An ODU row's 29 flops lie among their readers over about 125 um, and the tree builder gave
 # them three levels and 69 ps below the gate, which made the rows the latest roots by 27 ps
 # (cts-54b). Each ODU row gate gets the script's own leaves instead (flow/cts_leaf.tcl),
-# which it drives directly. An ICGx2 took 75 ps to drive three leaves (cts-54c), so these
-# gates take the regional gates' cell.
+# which it drives directly. Driven by an ICGx2 the rows came out 8 ps later still
+# (cts-54c), so these gates take the regional gates' cell.
 set regional_gates $gates
 set gates [dict create]
 foreach inst [$block getInsts] {
