@@ -88,3 +88,22 @@ route-52r,2026-12-22,commit f3b1706,48,"make signoff SIGNOFF_ARGS=--release from
 bench-53,2026-12-23,commit fea10cb (RTL of 231249d),48,"12 bench runs on the mended RTL, 8 at a time: 15 of 15 items pass, 70.4 s of CPU",-,-,-,-,-,-,-
 route-53a,2026-12-23,RTL of 231249d before the start-visit delay fix,48,"trial make final in a work tree: flow's final report setup +4.4 ps, hold +20.3 ps",4.4,0.0,20.3,-,-,-,-
 route-53r,2026-12-23,commit fea10cb,48,"make signoff SIGNOFF_ARGS=--release from a clean clone (138 min): signoff-53r SIGNOFF FAIL, 28 passed, record failed (cell area 23621 and wire length 1.74e6 against release 1.2's recorded 22870 and 1.58e6); mutants 26 of 30 and 18 of 20; clock report insertion 411.6/285.8 ps (fails at SS), skew 67.0/60.1 ps, window 19.1/15.4 ps, SRAM lead at FF under 20 ps at banks 2 and 4 (fails); scan shift and floorplan check pass",14.8,0.0,15.3,0,0,23621,127380
+cts-54r,2026-12-23,commit a03bc69 (release 1.2),48,"release 1.2 rebuilt to the tree stage: insertion 359.8/252.1 ps, skew 69.0/54.9 ps, window 20.9/20.1 ps, least SRAM lead at FF 24.0 ps",-,-,-,-,-,-,-
+cts-54a,2026-12-23,commit dcac3d1,48,"tree stage with the flow of dcac3d1: insertion 395.5/284.8 ps, skew 60.9/64.7 ps, window 19.1/20.8 ps, SRAM lead at FF 15.4 and 14.3 ps at banks 2 and 4 (fail)",-,-,-,-,-,-,-
+cts-54b,2026-12-23,commit dcac3d1,48,"far launch registers beside their SRAM, row gates at the centre of their flops, SRAM clock buffer ahead of the bank's delay cells: insertion 371.0/263.1 ps, skew 75.9/62.8 ps, window 17.4/19.8 ps, least SRAM lead at FF 23.0 ps",-,-,-,-,-,-,-
+cts-54c,2026-12-23,commit dcac3d1,48,"cts-54b with own leaves for the ODU rows on their ICGx2: insertion 376.8/263.5 ps, skew 64.2/60.8 ps",-,-,-,-,-,-,-
+cts-54d,2026-12-23,commit dcac3d1,48,"cts-54c with ICGx5 row gates: insertion 362.0/255.5 ps, skew 71.8/60.6 ps, least SRAM lead at FF 22.7 ps",-,-,-,-,-,-,-
+cts-54e,2026-12-23,commit dcac3d1,48,"cts-54d with leaves over up to 200 um without a branch level: insertion 359.1/255.4 ps, skew 68.9/60.5 ps",-,-,-,-,-,-,-
+cts-54f,2026-12-23,commit dcac3d1,48,"cts-54e with the row taps on the channel's run: insertion 370.8/272.7 ps, window at FF 27.5 ps (fail); not taken",-,-,-,-,-,-,-
+cts-54g,2026-12-23,commit dcac3d1,48,"cts-54e with the row taps beside their group buffers: insertion 352.6/250.0 ps, skew 71.2/63.2 ps, window 19.1/15.2 ps, least SRAM lead at FF 22.8 ps",-,-,-,-,-,-,-
+place-54a,2026-12-23,commit dcac3d1,48,"each ingress unit's registers held to its half of the core: global placement stops with GPL-0303 (a region closes its rows to every other cell); not pursued",-,-,-,-,-,-,-
+cts-54h,2026-12-23,commit 48c1b51 (mended RTL),48,"flow of cts-54g: insertion 381.2/270.0 ps, skew 72.2/68.9 ps, window 11.5/14.8 ps; ODU rows the latest roots at up to 381.8 ps",-,-,-,-,-,-,-
+route-54a,2026-12-23,commit 48c1b51 (mended RTL),48,"cts-54h routed (make final); clock report on the flow's extraction: insertion 391.4/259.1 ps, skew 82.4 (fail)/58.4 ps, window 9.9/6.9 ps",11.7,0.0,19.8,-,-,-,-
+cts-54i,2026-12-23,commit 48c1b51 (mended RTL),48,"cts-54h with each ODU row's flops moved together: insertion 347.4/247.5 ps, skew 72.2/62.1 ps, window 11.4/14.8 ps, least SRAM lead at FF 29.0 ps",-,-,-,-,-,-,-
+route-54b,2026-12-23,commit 48c1b51 (mended RTL),48,"cts-54i routed; clock report on sign-off's extraction: insertion 365.8/256.6 ps, skew 79.6/64.9 ps, window 9.3/14.2 ps, least SRAM lead at FF 28.2 ps",16.9,0.0,19.6,-,-,-,-
+route-54c,2026-12-23,commit 48c1b51 (mended RTL) with the flow of faa462e,48,"route-54b with SRAM leads trimmed to 33 ps at SS (37 ps for a context SRAM); clock report on sign-off's extraction: insertion 363.7/255.5 ps, skew 61.8/57.5 ps, window 9.9/13.8 ps, least SRAM lead at FF 21.8 ps",29.5,0.0,19.8,-,-,-,-
+bench-54,2026-12-23,commit c759117,48,"12 bench runs with the three new cases, 4 at a time beside a sign-off extraction: 15 of 15 items pass, 60.2 s of CPU",-,-,-,-,-,-,-
+signoff-54d,2026-12-23,commit c759117,48,"sign-off of design and bench alone on a quiet machine: 12 runs pass, 64 s of CPU (41.1 s on f3b1706, signoff-52d)",-,-,-,-,-,-,-
+route-54r,2026-12-23,commit ada3029,48,"make signoff SIGNOFF_ARGS=--record from a clean clone (61 min): signoff-54r SIGNOFF PASS (28 checks, lock judged, runs/signoff.csv renewed); clock report on sign-off's extraction: insertion 363.7/255.5 ps (fails at SS), skew 61.8/57.5 ps, window 9.9/13.8 ps, SRAM leads at FF 21.8 to 32.8 ps; mutants 26 of 30 and 18 of 20 by the design's own bench, 27 and 19 with the gate bench; X check, scan shift and floorplan check pass (gate spread open, 13 of 159)",38.7,0.0,11.6,-,0,23215,128180
+handoff-54r,2026-12-23,commit ada3029,48,"make handoff on route-54r with signoff-54r's extraction: every view built, HANDOFF CHECK PASS (547 pins, Liberty at SS, TT and FF with 336 inputs and 164 outputs)",-,-,-,-,-,-,-
+signoff-54s,2026-12-23,commit 9e6456d,48,"make signoff SIGNOFF_ARGS=--release from a clean clone (50 min), same layout as route-54r: SIGNOFF PASS, 29 checks passed, record 17 of 17 against the renewed runs/signoff.csv; mutants 26 of 30 and 18 of 20 under the release bars (survivors 9, 10, 22, 28; control 102, 103); bench runs 53 s; clock report identical to signoff-54r (insertion 363.7 ps at SS fails, the rest passes); X check, scan shift and floorplan check pass",38.7,0.0,11.6,-,0,23215,128180
