@@ -403,7 +403,9 @@ A request is answered empty, with zero data, when:
 3. the ODU's reader is not running: no copy has been in service yet, the selected copy
    or either copy of a pending switch is out of service, or an immediate switch or a
    re-centre has stopped the reader and the new copy has not yet written two rounds
-   (about two comparator sweeps and two calendar rounds of the ODU);
+   (about two comparator sweeps and two calendar rounds of the ODU, and longer by the
+   delay between the copies when the new copy leads a pair that is neither long, far nor
+   mismatched, since the reader then starts from the lag copy);
 4. the reader is falling back behind a later copy and holds for a round of the ODU's
    requests;
 5. the reader is started or stopped for that ODU in the cycle of the request;
