@@ -393,10 +393,15 @@ short.
 
 If the pair is not hitless and the reader is ahead of the selected copy or more than
 a ring (``51 k`` words) behind it, the comparator re-centres the reader: it stops the
-reader and starts it again (see `Reader start`_). The trail ``N_sel - Nr`` is therefore allowed anywhere in ``[0, 51 k]``. It swings
-by up to ``k`` words with the calendar phase of the visit, so a tighter bound near the
-fill of ``k`` words would re-centre a reader that is in place. A re-centre is a hit and
-is counted.
+reader and starts it again (see `Reader start`_). The trail ``N_sel - Nr`` is taken at
+one cycle, the snapshot's. The selector's count of the reader lags its steps by up to two
+cycles, so the comparator takes that count two cycles after the snapshot, when it holds
+every step up to the snapshot. The ring keeps the last 51 words of each slot, so a reader
+that trails by ``51 k`` words or less still finds its next word, and one that trails by
+more would read a word that a later lap has written over. The trail is therefore allowed
+anywhere in ``[0, 51 k]``. It swings by up to ``k`` words with the calendar phase of the
+visit, so a tighter bound near the fill of ``k`` words would re-centre a reader that is in
+place. A re-centre is a hit and is counted.
 
 Visit period
 ~~~~~~~~~~~~

@@ -326,6 +326,7 @@ module sncp
   // selector and banks
   logic [6:0]                      cmp_rd_odu;
   logic                            cmp_rd_take;
+  logic                            cmp_rd_count_take;
   logic [15:0]                     cmp_rd_n;
   logic                            cmp_rd_valid;
   logic                            cmp_rd_stall;
@@ -769,6 +770,7 @@ module sncp
     .p_word_permit         (p_word_permit),
     .rd_odu                (cmp_rd_odu),
     .rd_take               (cmp_rd_take),
+    .rd_count_take         (cmp_rd_count_take),
     .rd_n                  (cmp_rd_n),
     .rd_valid              (cmp_rd_valid),
     .rd_stall              (cmp_rd_stall),
@@ -958,6 +960,7 @@ module sncp
     .stall_odu      (stall_odu),
     .cmp_odu        (cmp_rd_odu),
     .cmp_take       (cmp_rd_take),
+    .cmp_count_take (cmp_rd_count_take),
     .cmp_rd_n       (cmp_rd_n),
     .cmp_rd_valid   (cmp_rd_valid),
     .cmp_rd_stall   (cmp_rd_stall),

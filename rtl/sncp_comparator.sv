@@ -94,6 +94,7 @@ module sncp_comparator
   // reader of the ODU under visit, registered in the selector
   output logic [6:0]              rd_odu,
   output logic                    rd_take,
+  output logic                    rd_count_take,
   input  logic [15:0]             rd_n,
   input  logic                    rd_valid,
   input  logic                    rd_stall,
@@ -209,6 +210,7 @@ module sncp_comparator
   logic       p_capture;
   logic       merging;
   logic       snap_cycle;
+  logic [1:0] count_wait;
 
   // datapath values the sequencer looks at
   kind_t      kind;
@@ -333,9 +335,11 @@ module sncp_comparator
       w_merged <= 1'b0;
       p_merged <= 1'b0;
       snap_cycle <= 1'b0;
+      count_wait <= '0;
     end else begin
       state <= state_next;
       snap_cycle <= (state == ISSUE) && (state_next == WAIT);
+      count_wait <= {count_wait[0], snap_cycle};
       if (advance) begin
         odu_index <= (odu_index == ODU_LAST) ? 7'd0 : odu_index + 7'd1;
       end
@@ -632,8 +636,12 @@ module sncp_comparator
 
   // The selector loads the reader of the ODU under visit in every ISSUE cycle, at the
   // edges at which this unit took it before, so these act as visit context registers.
+  // The reader's word count is taken two cycles after the snapshot cycle instead. Its
+  // count lags its steps by up to two cycles, so it then holds every step up to the
+  // snapshot, the cycle whose word counts the ingress units answer with.
   assign rd_odu = odu_index;
   assign rd_take = state == ISSUE;
+  assign rd_count_take = count_wait[1];
   assign reader_n = rd_n;
   assign reader_valid = rd_valid;
   assign reader_stall = rd_stall;
@@ -1470,6 +1478,8 @@ module sncp_comparator
       assert (!p_capture || (p_rsp_odu == odu_index)) else $error("protect answer for another ODU");
       assert (!(divider_start && divider_busy)) else $error("divider restarted while busy");
       assert (!((state_next == ISSUE || state_next == ACT) && advance)) else $error("ODU index moves before a visit read");
+      assert (!((state == WAIT) && (state_next == EVAL) && (snap_cycle || count_wait[0])))
+        else $error("reader count taken after the visit's evaluation");
     end
   end
 

@@ -84,6 +84,7 @@ module sncp_selector
   input  logic [6:0]                    stall_odu,
   input  logic [6:0]                    cmp_odu,
   input  logic                          cmp_take,
+  input  logic                          cmp_count_take,
   output logic [15:0]                   cmp_rd_n,
   output logic                          cmp_rd_valid,
   output logic                          cmp_rd_stall,
@@ -665,15 +666,22 @@ module sncp_selector
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cmp_rd_n <= '0;
       cmp_rd_valid <= 1'b0;
       cmp_rd_stall <= 1'b0;
       cmp_rd_lost <= 1'b0;
     end else if (cmp_take) begin
-      cmp_rd_n <= cmp_pick_n;
       cmp_rd_valid <= cmp_pick_valid;
       cmp_rd_stall <= cmp_pick_stall;
       cmp_rd_lost <= cmp_pick_lost;
+    end
+  end
+
+  // word count, once it holds the steps up to the comparator's snapshot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmp_rd_n <= '0;
+    end else if (cmp_count_take) begin
+      cmp_rd_n <= cmp_pick_n;
     end
   end
 
