@@ -170,6 +170,11 @@ module sncp_cases (
   longint phase[3];
   bit stream_on[3];
 
+  // The requests of a late ODU come late_by cycles after the calendar position of
+  // their slot, at the position of an unmapped slot of the same bank
+  bit late[NUM_ODU];
+  int late_by;
+
   // The calendar: the slot at each position of a round, or -1 for a cycle
   // without a word, and the position of each slot. A case may use a round
   // shorter than the 80 positions, as long as each bank still comes at most
@@ -281,6 +286,7 @@ module sncp_cases (
     int o;
     int rank;
     int word;
+    int late_slot;
     logic [7:0] mfas;
     if (active) begin
       for (int side = 0; side < 2; side++) begin
@@ -356,7 +362,17 @@ module sncp_cases (
       // mapper: the mapped slots in calendar order from its own phase
       pos = cyc + phase[EG];
       s = slot_at(pos);
-      valid = stream_on[EG] && s >= 0 && slot_valid[s];
+      valid = stream_on[EG] && s >= 0 && slot_valid[s] && !late[slot_odu[s]];
+      if (late_by > 0) begin
+        late_slot = slot_at(pos + round_len - late_by);
+        if (stream_on[EG] && late_slot >= 0 && slot_valid[late_slot] && late[slot_odu[late_slot]]) begin
+          if (valid) begin
+            fail($sformatf("bench: late request of slot %0d meets the request of slot %0d", late_slot, s));
+          end
+          s = late_slot;
+          valid = 1;
+        end
+      end
       s = s < 0 ? 0 : s;
       eg_req_valid = valid;
       eg_req_slot = s[6:0];
@@ -397,6 +413,21 @@ module sncp_cases (
   int unwritten_to[2][NUM_ODU];
   string unwritten_why[2][NUM_ODU];
 
+  // From trail_from on, every data answer must trail the later copy's word of its slot
+  // by at least one word a slot (exactly one with trail_exact) and lie within one ring
+  // of the selected copy's words. Each ODU's first miss is reported.
+  longint trail_from[NUM_ODU];
+  bit trail_exact[NUM_ODU];
+  bit trail_missed[NUM_ODU];
+
+  // A reader that falls back answers whole rounds of its ODU's requests empty, from
+  // rank 0. With whole_rounds set, every empty answer after the first word must be
+  // part of such a round, and the rounds are counted.
+  bit whole_rounds[NUM_ODU];
+  int empty_run[NUM_ODU];
+  int fallback_rounds[NUM_ODU];
+  int fallback_limit[NUM_ODU];
+
   // A case can also require every data answer to carry a word that its copy put on
   // the west pins three or more cycles before the request.
   bit check_age;
@@ -412,6 +443,13 @@ module sncp_cases (
     bit excused;
     if (empty) begin
       empties[o]++;
+      if (watch[o] && have_last[o] && whole_rounds[o]) begin
+        if (empty_run[o] == 0 && slot_rank[s] != 0) begin
+          fail($sformatf("ODU %0d slot %0d: empty answer at rank %0d after word %0d, where a fall-back round would start at rank 0",
+                         o, s, slot_rank[s], last_word[o]));
+        end
+        empty_run[o]++;
+      end
       if (watch[o] && have_last[o] && !allow_empty[o] && !allow_jump[o]) begin
         fail($sformatf("ODU %0d slot %0d: empty answer after word %0d, none allowed here", o, s, last_word[o]));
       end
@@ -445,6 +483,18 @@ module sncp_cases (
       first_data[o] = cyc;
     end
     words[o]++;
+    if (whole_rounds[o] && empty_run[o] > 0) begin
+      if (empty_run[o] % k != 0) begin
+        fail($sformatf("ODU %0d slot %0d: word %0d after %0d empty answers in a row, not whole rounds of %0d", o, s, word,
+                       empty_run[o], k));
+      end
+      fallback_rounds[o] += empty_run[o] / k;
+      if (fallback_rounds[o] > fallback_limit[o]) begin
+        fail($sformatf("ODU %0d slot %0d: word %0d after %0d rounds of empty answers in all, more than the %0d the reader may fall back",
+                       o, s, word, fallback_rounds[o], fallback_limit[o]));
+      end
+      empty_run[o] = 0;
+    end
     if (corrupt) begin
       fail($sformatf("ODU %0d slot %0d: word %0d of the %s copy delivered corrupted (the inverted copy wrote it)", o, s,
                      word, side == P ? "protect" : "working"));
@@ -501,6 +551,41 @@ module sncp_cases (
     have_last[o] = 1;
     last_word[o] = word;
     out_side[o] = side;
+    if (trail_from[o] >= 0 && request >= trail_from[o] && !trail_missed[o]) begin
+      check_trail(o, s, request, word);
+    end
+  endfunction
+
+  // Latest word of a slot that a copy put on the west pins by cycle `at`
+  function automatic int slot_word(input int side, input int o, input int s, input longint at);
+    return base[o] + (int'((at + phase[side] - longint'(calendar_pos[s])) / round_len) - delay[side][o]) * odu_slots[o]
+           + slot_rank[s];
+  endfunction
+
+  // A word on the pins three cycles before a request has taken its ring place by then
+  function automatic void check_trail(input int o, input int s, input longint request, input int word);
+    int k;
+    int later;
+    int lag_word;
+    int sel_word;
+    string want;
+    k = odu_slots[o];
+    want = $sformatf("%0d", k);
+    if (!trail_exact[o]) begin
+      want = {"at least ", want};
+    end
+    later = delay[P][o] >= delay[W][o] ? P : W;
+    lag_word = slot_word(later, o, s, request);
+    sel_word = slot_word(sel[o], o, s, request - 3);
+    if (lag_word - word < k || (trail_exact[o] && lag_word - word != k)) begin
+      fail($sformatf("ODU %0d slot %0d: word %0d answered for the request at cycle %0d, %0d words behind the %s copy's word %0d of that slot, expected %s",
+                     o, s, word, request, lag_word - word, side_name(later), lag_word, want));
+      trail_missed[o] = 1;
+    end else if (sel_word - word >= RING * k) begin
+      fail($sformatf("ODU %0d slot %0d: word %0d answered for the request at cycle %0d, a ring or more behind the %s copy's word %0d of that slot",
+                     o, s, word, request, side_name(sel[o]), sel_word));
+      trail_missed[o] = 1;
+    end
   endfunction
 
   // Responses, exactly `latency` edges after their requests
@@ -2344,6 +2429,155 @@ module sncp_cases (
     report(list);
   endtask
 
+  // Pairs exactly 49 rounds apart, protect behind, whose copies both start in one
+  // cycle at the round after the enables. Working's first word is a marker and
+  // protect's first marker comes 3 to 7 rounds into its words, so working aligns
+  // first, the reader starts from it and then falls back 49 rounds behind protect,
+  // one round a sweep. ODU 9 has eight slots from 14 to 78 and 37-word frames, with
+  // working from about word 4,194,304. The mapper requests each slot in the cycle of
+  // its words, but ODU 41's requests come 8 cycles later. No pair may read long, a
+  // running reader may answer empty only whole fall-back rounds before its pair reads
+  // hitless, no word may be lost or repeated, and no switch or hit is counted. Once a
+  // pair reads hitless, its reader must trail protect by one word a slot or more and
+  // stay within a ring of working.
+  //
+  // With `late_phase` the reader must trail protect by exactly one word a slot, and
+  // once every pair reads hitless ODU 17's requests also come 8 cycles after its
+  // words. A reader that trails by two words a slot then reads ring places that
+  // working has already taken for its next lap.
+  task automatic case_pair_49(input bit late_phase);
+    int list[$] = '{9, 2, 17, 30, 41};
+    int frames[5] = '{37, 26, 20, 29, 16};
+    int mfas[5] = '{0, 200, 61, 130, 250};
+    int first[5] = '{4_194_304, 2_000_000, 3_000_017, 65_530, 1_234_567};
+    int word;
+    int slots[5][$];
+    longint hitless_at[5];
+    bit reported_bad[5];
+    longint round;
+    longint bound;
+    longint limit;
+    longint visit;
+    longint settle;
+    int left;
+    int o;
+    int k;
+    int j;
+    logic [31:0] value;
+    slots[0] = '{14, 24, 39, 46, 66, 74, 76, 78};
+    slots[1] = '{5};
+    slots[2] = '{9, 33, 60};
+    slots[3] = '{2, 19, 43, 51, 70};
+    slots[4] = '{28, 57};
+    late[41] = 1;
+    late_by = 8;
+    visit = visit_period(list.size(), 1);
+
+    // Wait bound, added up: four frames into service, the signature check's 3 j + 4
+    // frames, and a 49-round fall-back at one grant a visit, each starting at the next
+    // rank-0 request
+    bound = 0;
+    foreach (list[i]) begin
+      o = list[i];
+      traffic(o, frames[i], mfas[i], 0, LONG_LIMIT, MODE_OFF, MODE_OFF);
+      map_slots(o, slots[i]);
+      sel[o] = W;
+      allow_empty[o] = 1;
+      whole_rounds[o] = 1;
+      fallback_limit[o] = LONG_LIMIT;
+      trail_exact[o] = late_phase;
+      k = odu_slots[o];
+      j = LONG_LIMIT * k / frames[i];
+      limit = longint'((4 + 3 * j + 4) * frames[i] / k + 2) * round_len + LONG_LIMIT * (visit + round_len) + 2 * visit;
+      bound = limit > bound ? limit : bound;
+      hitless_at[i] = -1;
+      reported_bad[i] = 0;
+    end
+    cycle_limit = longint'(list.size()) * 2 * round_len + bound + 4 * visit + 4000 + (late_phase ? 12 * round_len : 0);
+
+    // Every copy starts at the round after the last enable. Both copies of a slot send
+    // in the same cycle, so the distance never moves from 49 k.
+    foreach (list[i]) begin
+      enable(list[i], 0);
+    end
+    round = (cyc + phase[W]) / round_len + 1;
+    foreach (list[i]) begin
+      o = list[i];
+      word = (first[i] + frames[i] - 1) / frames[i] * frames[i];
+      base[o] = word - int'(round) * odu_slots[o];
+      note($sformatf("ODU %0d: working from word %0d and protect from word %0d at cycle %0d", o, word,
+                     word - LONG_LIMIT * odu_slots[o], round * round_len - phase[W]));
+    end
+    wait_until(round * round_len - phase[W]);
+    foreach (list[i]) begin
+      mode[W][list[i]] = MODE_ON;
+      mode[P][list[i]] = MODE_ON;
+    end
+
+    // Status polled until every pair reads hitless and for a few visits more
+    limit = cyc + bound;
+    settle = -1;
+    left = list.size();
+    while (settle < 0 || cyc < settle) begin
+      foreach (list[i]) begin
+        o = list[i];
+        status(o, value);
+        if ((value[ST_SEL_P] || value[1] || value[ST_LONG] || value[6] || value[7]
+             || (hitless_at[i] >= 0 && (value & 32'h0000_001F) != 32'h0000_001C)) && !reported_bad[i]) begin
+          fail($sformatf("ODU %0d status %h, a pair 49 rounds apart with protect behind must read working selected, no switch pending, not long, no mismatch%s",
+                         o, value, hitless_at[i] >= 0 ? ", and hitless since it first read so" : ""));
+          reported_bad[i] = 1;
+        end
+        if (hitless_at[i] < 0 && (value & 32'h0000_001F) == 32'h0000_001C) begin
+          hitless_at[i] = cyc;
+          allow_empty[o] = 0;
+          trail_from[o] = cyc;
+          left--;
+          note($sformatf("ODU %0d: hitless at cycle %0d after %0d rounds of fall-back, delay %0d", o, cyc,
+                         fallback_rounds[o], value[31:16]));
+        end
+      end
+      if (left == 0 && settle < 0) begin
+        settle = cyc + 3 * visit;
+      end
+      if (settle < 0 && cyc > limit) begin
+        foreach (list[i]) begin
+          if (hitless_at[i] < 0) begin
+            status(list[i], value);
+            fail($sformatf("ODU %0d status %h, not hitless %0d cycles after its enable", list[i], value, bound));
+          end
+        end
+        break;
+      end
+    end
+
+    // ODU 17 late from a round start, which no late request of the round before crosses
+    if (late_phase) begin
+      wait_until(((cyc + phase[EG]) / round_len + 1) * round_len - phase[EG]);
+      late[17] = 1;
+      note($sformatf("ODU 17: requests %0d cycles after its words from here, at word %0d", late_by, last_word[17]));
+      cycles(10 * int'(round_len));
+    end
+
+    // status, counts, delay and copy
+    reg_read(A_EG_DROP, value);
+    if (value[15:0] != 16'd0) begin
+      fail($sformatf("EG_DROP reads %0d, the bench's requests broke the calendar rule", value[15:0]));
+    end
+    foreach (list[i]) begin
+      o = list[i];
+      status(o, value);
+      if ((value & 32'h0000_00FF) != 32'h0000_001C) begin
+        fail($sformatf("ODU %0d status %h at the end, expected a hitless pair on working", o, value));
+      end
+      check_count(o, 0, 0, "pair 49 rounds apart");
+      check_delay(o, "pair 49 rounds apart");
+      check_output(o, "pair 49 rounds apart");
+    end
+    report(list);
+    note($sformatf("%s ends at cycle %0d", case_name, cyc));
+  endtask
+
   //--------------------------------------------------------------------------
 
   function automatic int fault_number(input string name);
@@ -2363,7 +2597,7 @@ module sncp_cases (
   function automatic bit port_case(input string name);
     case (name)
       "outage_guard", "load_written", "silent_pending", "far_trust", "frames_lost", "lead_flip", "stop_request",
-      "slot_clear": return 1;
+      "slot_clear", "pair_49", "pair_49_late": return 1;
       default: return 0;
     endcase
   endfunction
@@ -2443,6 +2677,14 @@ module sncp_cases (
     empties[o] = 0;
     words[o] = 0;
     first_data[o] = -1;
+    late[o] = 0;
+    trail_from[o] = -1;
+    trail_exact[o] = 0;
+    trail_missed[o] = 0;
+    whole_rounds[o] = 0;
+    empty_run[o] = 0;
+    fallback_rounds[o] = 0;
+    fallback_limit[o] = 0;
     for (int side = 0; side < 2; side++) begin
       delay[side][o] = 0;
       mode[side][o] = MODE_OFF;
@@ -2490,6 +2732,7 @@ module sncp_cases (
       phase[x] = 0;
       stream_on[x] = x != EG;
     end
+    late_by = 0;
     for (int side = 0; side < 2; side++) begin
       filler_on[side] = 0;
       filler_sent[side] = 0;
@@ -2568,6 +2811,8 @@ module sncp_cases (
       "lead_flip": case_lead_flip();
       "stop_request": case_stop_request();
       "slot_clear": case_slot_clear();
+      "pair_49": case_pair_49(0);
+      "pair_49_late": case_pair_49(1);
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     active = 0;
