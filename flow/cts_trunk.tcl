@@ -6,6 +6,7 @@
 # The flow sources this file inside a procedure, so the names that the procedures below share
 # are global.
 global block db dbu row_h sram_clocks macros band_y0 band_y1 core_x0 third strip_x middle_x channel_spans gate_master
+global slot_w slot_h core_y0 slot_nx slot_ny slots_taken slots_area slot_block slots_macro
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -401,13 +402,101 @@ set channel_a [expr {([lindex $columns 0] + $bank_w + [lindex $columns 1]) / 2}]
 set channel_b [expr {([lindex $columns 2] + $bank_w + [lindex $columns 3]) / 2}]
 
 # Row gates
-# A register file row gate stands where the placer left it, up to 90 um from its flops, which
-# then took a tree of four levels and 160 ps below it (cts-54a). Each moves to the centre of
-# its flops before it is given a tap.
-# An ODU row's flops lie among their readers over up to 150 um, so even with their own
-# leaves the rows were the latest roots on the mended RTL, at up to 381.8 ps (cts-54h). The
-# paths from them have over 380 ps of slack, so the flops of each ODU row move together to
-# their centre, six to a row of sites, and the legalizer then gives them their places.
+# Each register file row gate moves to the centre of its flops before it is given a tap, so
+# that its tree stays short. The flops of an ODU row lie among their readers, and their paths
+# have over 380 ps of slack, so each ODU row's flops move together as a block, six to a row
+# of sites, and the legalizer then gives them their places. Each block takes a slot of its
+# own on a grid of block-sized slots: the slot nearest the row's centre that lies clear of
+# the macros by 0.5 um and whose neighbourhood of 3 x 3 slots, with the cells already there
+# and the blocks placed before, stays under 40% full. Blocks that share a place are spread
+# by the legalizer over tens of microns, and blocks packed where the cells stand dense leave
+# detailed routing with more than it can close (run record "Register file row slots").
+set row_flops [dict create]
+set flop_w 0.0
+foreach inst [$block getInsts] {
+  if {[string match u_regs?g_odu_row* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    dict set row_flops $inst 1
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$sink isOutputSignal]} continue
+      dict set row_flops [$sink getInst] 1
+      set flop_w [expr {max($flop_w, [um [[[$sink getInst] getMaster] getWidth]])}]
+    }
+  }
+}
+set slot_w [expr {6.0 * $flop_w + 0.6}]
+set slot_h [expr {5.0 * $row_h}]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set slot_nx [expr {int(($core_x1 - $core_x0) / $slot_w)}]
+set slot_ny [expr {int(($core_y1 - $core_y0) / $slot_h)}]
+set slot_block [expr {30.0 * $flop_w * $row_h}]
+set slots_taken [dict create]
+set slots_macro [dict create]
+set slots_area [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    set i0 [expr {int(floor(([um [$box xMin]] - 0.5 - $core_x0) / $slot_w))}]
+    set i1 [expr {int(floor(([um [$box xMax]] + 0.5 - $core_x0) / $slot_w))}]
+    set j0 [expr {int(floor(([um [$box yMin]] - 0.5 - $core_y0) / $slot_h))}]
+    set j1 [expr {int(floor(([um [$box yMax]] + 0.5 - $core_y0) / $slot_h))}]
+    for {set i $i0} {$i <= $i1} {incr i} {
+      for {set j $j0} {$j <= $j1} {incr j} {
+        dict set slots_taken $i,$j 1
+        dict set slots_macro $i,$j 1
+      }
+    }
+    continue
+  }
+  if {[dict exists $row_flops $inst]} continue
+  set key [expr {int(floor(([um [expr {([$box xMin] + [$box xMax]) / 2}]] - $core_x0) / $slot_w))}],[expr {int(floor(([um [expr {([$box yMin] + [$box yMax]) / 2}]] - $core_y0) / $slot_h))}]
+  set area [expr {[um [$box dx]] * [um [$box dy]]}]
+  if {[dict exists $slots_area $key]} { set area [expr {$area + [dict get $slots_area $key]}] }
+  dict set slots_area $key $area
+}
+proc slot_room {i j} {
+  global slot_w slot_h slot_nx slot_ny slots_area slot_block slots_macro
+  set used $slot_block
+  set room 0.0
+  for {set a [expr {$i - 1}]} {$a <= $i + 1} {incr a} {
+    for {set b [expr {$j - 1}]} {$b <= $j + 1} {incr b} {
+      if {$a < 0 || $b < 0 || $a >= $slot_nx || $b >= $slot_ny || [dict exists $slots_macro $a,$b]} continue
+      set room [expr {$room + 0.40 * $slot_w * $slot_h}]
+      if {[dict exists $slots_area $a,$b]} { set used [expr {$used + [dict get $slots_area $a,$b]}] }
+    }
+  }
+  expr {$used <= $room}
+}
+proc free_slot {x y} {
+  global slot_w slot_h core_x0 core_y0 slot_nx slot_ny slots_taken slots_area slot_block
+  set ci [expr {int(floor(($x - $core_x0) / $slot_w))}]
+  set cj [expr {int(floor(($y - $core_y0) / $slot_h))}]
+  for {set ring 0} {$ring < 40} {incr ring} {
+    set best {}
+    for {set i [expr {$ci - $ring}]} {$i <= $ci + $ring} {incr i} {
+      for {set j [expr {$cj - 5 * $ring}]} {$j <= $cj + 5 * $ring} {incr j} {
+        if {$i < 0 || $j < 0 || $i >= $slot_nx || $j >= $slot_ny || [dict exists $slots_taken $i,$j]} continue
+        set sx [expr {$core_x0 + ($i + 0.5) * $slot_w}]
+        set sy [expr {$core_y0 + ($j + 0.5) * $slot_h}]
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best ne {} && $distance >= [lindex $best 0]} continue
+        if {![slot_room $i $j]} continue
+        set best [list $distance $i $j $sx $sy]
+      }
+    }
+    if {$best ne {}} {
+      lassign $best distance i j sx sy
+      dict set slots_taken $i,$j 1
+      set area $slot_block
+      if {[dict exists $slots_area $i,$j]} { set area [expr {$area + [dict get $slots_area $i,$j]}] }
+      dict set slots_area $i,$j $area
+      return [list $sx $sy]
+    }
+  }
+  list $x $y
+}
+
 set row_gates 0
 set packed_rows 0
 foreach iterm [$root_net getITerms] {
@@ -427,6 +516,7 @@ foreach iterm [$root_net getITerms] {
   if {![llength $flops]} continue
   lassign [clear_of_macros [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]] row_x row_y
   if {[string match u_regs?g_odu_row* [$inst getName]]} {
+    lassign [free_slot $row_x $row_y] row_x row_y
     set index 0
     foreach flop $flops {
       set width [um [[$flop getMaster] getWidth]]
