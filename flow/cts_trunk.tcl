@@ -6,7 +6,7 @@
 # The flow sources this file inside a procedure, so the names that the procedures below share
 # are global.
 global block db dbu row_h sram_clocks macros band_y0 band_y1 core_x0 third strip_x middle_x channel_spans gate_master
-global slot_w slot_h core_y0 slot_nx slot_ny slots_taken slots_area slot_block slots_macro
+global slot_w slot_h core_y0 slot_nx slot_ny slots_taken slots_area slot_block slots_macro rows_east
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -403,13 +403,15 @@ set channel_b [expr {([lindex $columns 2] + $bank_w + [lindex $columns 3]) / 2}]
 
 # Row gates
 # Each register file row gate moves to the centre of its flops before it is given a tap, so
-# that its tree stays short. The flops of an ODU row lie among their readers, and their paths
-# have over 380 ps of slack, so each ODU row's flops move together as a block, six to a row
-# of sites, and the legalizer then gives them their places. Each block takes a slot of its
-# own on a grid of block-sized slots: the slot nearest the row's centre that lies clear of
-# the macros by 0.5 um and whose neighbourhood of 3 x 3 slots, with the cells already there
-# and the blocks placed before, stays under 40% full. Blocks that share a place are spread
-# by the legalizer over tens of microns, and blocks packed where the cells stand dense leave
+# that its tree stays short. The flops of an ODU row lie among their readers, so each ODU
+# row's flops move together as a block, six to a row of sites, and the legalizer then gives
+# them their places. Each block takes a slot of its own on a grid of block-sized slots: the
+# slot nearest the row's centre that lies clear of the macros by 0.5 um and whose
+# neighbourhood of 3 x 3 slots, with the cells already there and the blocks placed before,
+# stays under 50% full. When the register file lies east of the bank columns, so do its
+# readers, and the blocks stay there too: wires from blocks across the fourth bank column
+# broke the slew limit and took the setup margin. Blocks that share a place are spread by
+# the legalizer over tens of microns, and blocks packed where the cells stand dense leave
 # detailed routing with more than it can close (run record "Register file row slots").
 set row_flops [dict create]
 set flop_w 0.0
@@ -423,6 +425,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set row_sum_x 0.0
+dict for {inst one} $row_flops { set row_sum_x [expr {$row_sum_x + [lindex [centre $inst] 0]}] }
+set rows_east [expr {$row_sum_x / [dict size $row_flops] > $strip_x}]
 set slot_w [expr {6.0 * $flop_w + 0.6}]
 set slot_h [expr {5.0 * $row_h}]
 set core_y0 [um [$core yMin]]
@@ -462,23 +467,24 @@ proc slot_room {i j} {
   for {set a [expr {$i - 1}]} {$a <= $i + 1} {incr a} {
     for {set b [expr {$j - 1}]} {$b <= $j + 1} {incr b} {
       if {$a < 0 || $b < 0 || $a >= $slot_nx || $b >= $slot_ny || [dict exists $slots_macro $a,$b]} continue
-      set room [expr {$room + 0.40 * $slot_w * $slot_h}]
+      set room [expr {$room + 0.50 * $slot_w * $slot_h}]
       if {[dict exists $slots_area $a,$b]} { set used [expr {$used + [dict get $slots_area $a,$b]}] }
     }
   }
   expr {$used <= $room}
 }
 proc free_slot {x y} {
-  global slot_w slot_h core_x0 core_y0 slot_nx slot_ny slots_taken slots_area slot_block
+  global slot_w slot_h core_x0 core_y0 slot_nx slot_ny slots_taken slots_area slot_block rows_east strip_x
   set ci [expr {int(floor(($x - $core_x0) / $slot_w))}]
   set cj [expr {int(floor(($y - $core_y0) / $slot_h))}]
-  for {set ring 0} {$ring < 40} {incr ring} {
+  for {set ring 0} {$ring < 80} {incr ring} {
     set best {}
     for {set i [expr {$ci - $ring}]} {$i <= $ci + $ring} {incr i} {
       for {set j [expr {$cj - 5 * $ring}]} {$j <= $cj + 5 * $ring} {incr j} {
         if {$i < 0 || $j < 0 || $i >= $slot_nx || $j >= $slot_ny || [dict exists $slots_taken $i,$j]} continue
         set sx [expr {$core_x0 + ($i + 0.5) * $slot_w}]
         set sy [expr {$core_y0 + ($j + 0.5) * $slot_h}]
+        if {$rows_east && $sx < $strip_x - 5.0} continue
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
         if {$best ne {} && $distance >= [lindex $best 0]} continue
         if {![slot_room $i $j]} continue

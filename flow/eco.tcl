@@ -88,6 +88,12 @@ set hold_target [expr {2 * $::env(HOLD_SLACK_MARGIN)}]
 if {$mode eq "func"} {
   repair_timing -hold -hold_margin $hold_target -skip_cell_moves -verbose
 } else {
+  # Slews that the functional round's routing left. Repair buffers on wires over a bank
+  # came out of that round's routing with slews up to 566 ps at sign-off (route-55q).
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+
   # Shift misses at the ends of tight functional paths
   # Hold cells at such an end slow its functional paths as well, which this round cannot
   # see (route-49a: seven buffers before a register file data input, for a shift path
