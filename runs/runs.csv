@@ -107,3 +107,18 @@ signoff-54d,2026-12-23,commit c759117,48,"sign-off of design and bench alone on 
 route-54r,2026-12-23,commit ada3029,48,"make signoff SIGNOFF_ARGS=--record from a clean clone (61 min): signoff-54r SIGNOFF PASS (28 checks, lock judged, runs/signoff.csv renewed); clock report on sign-off's extraction: insertion 363.7/255.5 ps (fails at SS), skew 61.8/57.5 ps, window 9.9/13.8 ps, SRAM leads at FF 21.8 to 32.8 ps; mutants 26 of 30 and 18 of 20 by the design's own bench, 27 and 19 with the gate bench; X check, scan shift and floorplan check pass (gate spread open, 13 of 159)",38.7,0.0,11.6,-,0,23215,128180
 handoff-54r,2026-12-23,commit ada3029,48,"make handoff on route-54r with signoff-54r's extraction: every view built, HANDOFF CHECK PASS (547 pins, Liberty at SS, TT and FF with 336 inputs and 164 outputs)",-,-,-,-,-,-,-
 signoff-54s,2026-12-23,commit 9e6456d,48,"make signoff SIGNOFF_ARGS=--release from a clean clone (50 min), same layout as route-54r: SIGNOFF PASS, 29 checks passed, record 17 of 17 against the renewed runs/signoff.csv; mutants 26 of 30 and 18 of 20 under the release bars (survivors 9, 10, 22, 28; control 102, 103); bench runs 53 s; clock report identical to signoff-54r (insertion 363.7 ps at SS fails, the rest passes); X check, scan shift and floorplan check pass",38.7,0.0,11.6,-,0,23215,128180
+bench-55,2026-12-24,commit 94a6065,48,"12 bench runs with pair_49, 4 at a time beside layout trials: 15 of 15 items pass, 47.2 s of CPU",-,-,-,-,-,-,-
+cts-55a,2026-12-24,commit 64f9176,48,"tree stage, flow of faa462e: insertion 356.6/247.8 ps, skew 67.6/59.2 ps; ODU rows in the east strip spread over up to 84 um (run record Register file row slots)",28.7,0.0,10.0,-,-,-,-
+route-55b,2026-12-24,commit 64f9176,48,"cts-55b (a slot of its own for each row block, clear of fixed cells; tree stage 345.0/241.1 ps): global routing failed, GRT-0116, 144% at (176.7, 122.0) um",-,-,-,congested,-,-,-
+route-55d,2026-12-24,commit 64f9176,48,"cts-55d (slots by room, 85%; rows in the east strip; tree stage 345.0/241.8 ps): detailed routing clean, the ECO's routing left 2289 violations in the strip",-,-,-,0,2289,-,-
+route-55h,2026-12-24,commit 64f9176,48,"cts-55h (65%, macro slots not counted as room; tree stage 344.8/241.6 ps): the ECO's routing left 7525 violations in the strip",4.9,-,-,0,7525,-,-
+route-55j,2026-12-24,commit 64f9176,48,"cts-55j (40%; tree stage 346.1/243.0 ps): routed through the ECO, flow's final report setup +1.8 ps, hold +20.2 ps; clock report 355.9 ps at SS on the flow's extraction, 362.3/250.1 ps on sign-off's (signoff-55j, --only parasitics)",1.8,0.0,20.2,0,0,-,-
+route-55k,2026-12-24,commit 64f9176,48,"cts-55k (65%, no slot among the bank rows; tree stage 340.5/239.1 ps): global routing failed, GRT-0116, 3235 nets into the east strip from the south",-,-,-,congested,-,-,-
+route-55l,2026-12-24,commit 64f9176,48,"cts-55l (40%, no slot east of the bank columns; tree stage 342.9/240.7 ps): global routing failed, GRT-0116, 5951 nets across the second pin channel's east edge",-,-,-,congested,-,-,-
+route-55q,2026-12-24,commit ff082fd,48,"make signoff SIGNOFF_ARGS=--record from a clean clone (the layout of route-55j): SIGNOFF FAIL, 27 checks passed, electrical failed with 36 pins over the slew limit at SS (worst 565.7 ps against 320), on repair buffers of wires across the fourth bank column; mutants 27 of 30 and 19 of 20",15.6,0.0,17.3,-,0,23471,127598
+route-55m,2026-12-24,commit 64f9176,48,"cts-55m (40%, no slot west of x = 170 um; tree stage 341.8/242.1 ps): global routing failed, GRT-0116, 137% at (206.3, 192.7) um",-,-,-,congested,-,-,-
+route-55n,2026-12-24,commit 64f9176,48,"cts-55n (50%, blocks east of the bank columns; tree stage 345.9/241.1 ps) with the ECO's shift round repairing slews: routed clean, flow's final report setup +16.6 ps, hold +20.6 ps, no slew over the limit; clock report 352.0 ps at SS on the flow's extraction, 362.2/250.0 ps on sign-off's, electrical 13 of 13 (signoff-55n, --only parasitics,electrical)",16.6,0.0,20.6,0,0,-,-
+route-55r,2026-12-24,commit 14abfab,48,"make signoff SIGNOFF_ARGS=--record from a clean clone (81 min): signoff-55r SIGNOFF PASS (28 checks, lock judged, runs/signoff.csv renewed); clock report on sign-off's extraction: insertion 362.2/250.0 ps (fails at SS), skew 69.1/54.5 ps, window 16.5/19.6 ps, SRAM leads at FF 26.4 to 33.0 ps; bench 17/17 (64 s of runs), mutants 27 of 30 and 19 of 20 (26 and 18 by the design's own bench); X check, scan shift and floorplan check pass (gate spread open, 12 of 165)",15.2,0.0,12.0,-,0,23278,127598
+signoff-55d,2026-12-24,commit 14abfab,48,"sign-off of design and bench alone on a quiet machine: 12 runs pass, 66 s of CPU",-,-,-,-,-,-,-
+handoff-55r,2026-12-24,commit 14abfab,48,"make handoff on route-55r with signoff-55r's extraction: every view built, HANDOFF CHECK PASS (547 pins, Liberty at SS, TT and FF with 336 inputs and 164 outputs)",-,-,-,-,-,-,-
+bench-55m,2026-12-24,commit d072e5e,48,"listed miss BENCH_RUNS=+test=pair_49_late tests/run_bench.sh: fails as listed (cycle 15689, ODU 30 10 words behind protect where 5 are wanted; ODU 17 words 3000596 to 3000748 lost at cycle 20904)",-,-,-,-,-,-,-

@@ -11,78 +11,68 @@ selected stream one word a cycle. The design is one flat hard block in ASAP7 at
 
 ![Floorplan of the final layout](runs/floorplan.png)
 
-The picture shows the final layout of route-54r, the layout of the mended RTL: the eight
-banks across the middle and the two context SRAMs at the west end (pale boxes with their
-names), the working ingress (green) and the protect ingress (yellow) in the north band,
-the comparator and arbiter (cyan) at the west and south edges, the selector (magenta) in
-the south-east, the bank controllers (red), the register file and port (dark green) at the
-south edge and the clock trunk with its regional gates (blue).
+The picture shows the final layout of route-55r: the eight banks across the middle and the
+two context SRAMs at the west end (pale boxes with their names), the selector (magenta) in
+the north band, the comparator and arbiter (cyan) in the south band, the working ingress
+(green) in the north-west and the middle of the south band, the protect ingress (yellow)
+in the east strip, the north-east and the ends of the south band, the bank controllers
+(red) among the banks, the register file and port (dark green) in the north-west and the
+east strip, and the clock trunk with its regional gates (blue).
 
 The block is **not signed off** at the specification's targets: the `clk_core` insertion
-misses at SS (363.7 ps against 350), as the open list says. Commit 48c1b51 mends three
-faults that the RTL after the port-fault mends still showed at its ports (run record
-"Faults at the ports after the port-fault mends"): a stop of the reader answers a request
-of its ODU in the same cycle empty, an ingress unit takes a word only if its slot is still
-valid where the register file picks the slot's row, and the register port answers
-`cfg_err` at once while the core is not ready even when `clk_core` stopped in the reset.
-Each has a test in the design's own bench (commit c759117) that fails on the RTL before
-(commit dcac3d1). The interface's far-flag bound now adds up to `2 (j + 1)` frames for
-each chance agreement of the signatures.
+misses at SS (362.2 ps against 350), and one fault is open: a reader whose start costs a
+round can trail the later copy of a pair 49 rounds apart by two words a slot, and a mapper
+that then requests late in the round, within the interface's rule, loses words without a
+hit (the listed miss `pair_49_late`). The open list gives both.
 
-The flow builds the clock tree anew for the mended RTL (run record "Clock tree of the
-mended RTL", commit faa462e): launch registers that the placer left far from their SRAM
-move beside it, each register file ODU row's flops move together under an `ICGx5` with
-its own leaves, row taps stand beside their group buffers, and an SRAM's clock stays ahead
-of the cells that delay its bank's tree, so its lead is trimmed from the whole delay.
-
-The layout route-54r and its sign-off run signoff-54r come from one
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit ada3029 with the locked
-limits beside it (61 min). It ended **SIGNOFF PASS** with 28 checks passed and renewed
-runs/signoff.csv (commit 9e6456d). The release run signoff-54s, `make signoff SIGNOFF_ARGS=--release` on a clean checkout of that commit, also ended **SIGNOFF PASS**, 29 checks passed with the record check among them (17 of 17 figures within their margins), mutants 26 of 30 and 18 of 20 under the release bars. The project's clock report on
-the same database fails only the insertion at SS; skew (61.8 and 57.5 ps), the gate
-window (9.9 and 13.8 ps) and every SRAM clock lead at FF (21.8 ps or more) pass. Scan
-shift, the reset X check and the floorplan check pass. The `make signoff` target therefore
-exits with an error, for the clock report alone. Later commits change only documents and
-records.
+Every figure in this file comes from the layout route-55r and its sign-off run
+signoff-55r, one `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
+14abfab with the locked limits beside it (81 min), which ended **SIGNOFF PASS** (28
+checks passed) and renewed runs/signoff.csv (commit d072e5e), unless a row names another
+run. No run under the release bars (`SIGNOFF_ARGS=--release`) was made on this layout;
+the last one, signoff-54s, judged route-54r. The project's clock report on the same
+database fails only the insertion at SS, so the `make signoff` target exits with an error
+for it alone; skew, the gate window and every SRAM clock lead pass, as do scan shift, the
+reset X check and the floorplan check. Later commits change only documents and records.
 
 ## Targets and results
 
-Every figure comes from signoff-54r, the whole sign-off run (`make signoff`) from a clean
-checkout of commit ada3029, on the layout route-54r that the same run built, unless the
-last column names another run. runs/runs.csv lists every run, and runs/signoff-54r.txt and
-runs/signoff-54s.txt hold excerpts of the record run and the release run.
+Every figure comes from signoff-55r, the whole sign-off run (`make signoff`) from a clean
+checkout of commit 14abfab, on the layout route-55r that the same run built, unless the
+last column names another run. runs/runs.csv lists every run, and runs/signoff-55r.txt
+holds excerpts of the run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, lock judged, record renewed; under the release bars SIGNOFF PASS on 9e6456d, record 17 of 17 | signoff-54r; signoff-54s |
-| Throughput | 1,000 words per 1,000 cycles on each stream and at egress | 1,000 | bench `workload`, signoff-54r |
-| Egress latency | at most 8 cycles | 7 | bench `workload`, signoff-54r |
-| Testbench | every run passes, on the RTL and the netlists | 17 of 17 items, with the model cases and edge cases among the 12 runs; gate-level runs 24 of 24 | signoff-54r |
-| Testbench time | the 12 runs within the sign-off command's 40 s | **64 s** with design and bench alone on a quiet machine, measured as the 41.1 s of signoff-52d was; 50 s inside signoff-54r | signoff-54d (c759117) |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks, lock judged, record renewed; not run under the release bars | signoff-55r |
+| Throughput | 1,000 words per 1,000 cycles on each stream and at egress | 1,000 | bench `workload`, signoff-55r |
+| Egress latency | at most 8 cycles | 7 | bench `workload`, signoff-55r |
+| Testbench | every run passes, on the RTL and the netlists | 17 of 17 items, with the model cases and edge cases among the 12 runs; gate-level runs 24 of 24 | signoff-55r |
+| Testbench time | the 12 runs within the sign-off command's 40 s | **66 s** with design and bench alone on a quiet machine, measured as the 41.1 s of signoff-52d was; 64 s inside signoff-55r | signoff-55d (14abfab) |
 | Response latency | judged up to 8 cycles, 9 fails | the self-test of `tests/run_bench.sh` passes at 8 and fails at 9 in all three checkers | bench-54 |
-| Coverage | lines and branches, by the design's own bench | 99.8% of lines, 99.8% of branches | signoff-54r |
-| Mutants | 26 of 30 and 14 of 20 by the design's own bench (release bars) | 26 of 30 (86.7%) and 18 of 20 (90%) by the design's own bench alone, also under the release bars; 27 of 30 and 19 of 20 with the gate activity bench | signoff-54r; signoff-54s |
+| Coverage | lines and branches, by the design's own bench | 99.8% of lines, 99.8% of branches | signoff-55r |
+| Mutants | 26 of 30 and 14 of 20 by the design's own bench (release bars) | 27 of 30 (90%) and 19 of 20 (95%) with the gate activity bench; 26 of 30 (86.7%) and 18 of 20 (90%) by the design's own bench alone, which meet the release bars | signoff-55r |
 | Gate activity | every gate closed without work in its region, open with it | all 142 gates follow their rules; fails on survivors 9 and 100 (not rerun on the mended RTL, whose mutant check counts the gate bench) | `make gates`, commit 25b252c |
-| Equivalence | final netlist equal to the RTL | pass, with `scan_en` at 0; the RTL check took 10 of 83,866 compare points on 20,000 random cycles instead of a proof | signoff-54r |
-| Cells | about 48,000 planned | 128,180 from synthesis at NUM_ODU = 48 (the size check counts 127,950 without buffers and allows 144,000 against the 96,000 that the specification plans; the specification explains the count by unit) | signoff-54r |
-| Setup, 941 ps, 5% OCV, 28 ps | slack of at least 0 in both modes at SS, TT and FF | +38.7 ps (`func`, SS, `u_ingress_p.pos_seed_valid` to `u_sel.guard_q[8]`); every mode and corner met | signoff-54r |
-| Hold, 8 ps | slack of at least 0 in both modes at SS, TT and FF | +11.6 ps (`shift`, FF, `p_data[124]` to its pin register); +12.0 ps in `func` | signoff-54r |
-| Slew, capacitance, fanout | Liberty's limits | every pin within them, both modes, SS, TT and FF | signoff-54r |
-| `clk_core` insertion | at most 350 ps | **363.7 ps at SS**, 255.5 ps at FF (374.1 ps on release 1.2) | clock report, signoff-54r |
-| `clk_core` skew | at most 80 ps | 61.8 ps at SS, 57.5 ps at FF | clock report, signoff-54r |
-| Gate window, regional gates and their copies | at most 25 ps | 9.9 ps at SS, 13.8 ps at FF | clock report, signoff-54r |
-| SRAM clock lead | at least 20 ps at FF (the specification's derivation) | 21.8 to 32.8 ps (estimate, typical SRAM views) | clock report, signoff-54r |
-| Gated `clk_core` flops | at least 85% | 88.2% | clock report, signoff-54r |
-| SLVT cells | at most 35% | 8.5% | clock report, signoff-54r |
-| Gate domains | every sink within 100 um of its gate | **13 of 159 gates and copies have sinks spread further** (boxes up to 221 um) | floorplan check, signoff-54r |
-| Routing | signals on M1 to M7, DRC and LVS clean | no routing violation, DRC and LVS pass | signoff-54r |
-| Static IR drop | at most 3% per rail, 4 mW a bank and 1.5 mW a context SRAM | 1.85% `VDD`, 1.93% `VSS` at 119.2 mW (estimate, SRAM power assumed) | signoff-54r |
-| Outline | 53% at the floorplan, about 1.4:1 | core 227.7 x 319.7 um (1.40:1), die 75,163 um2, 63.9% after routing | route-54r |
-| Pin registers | beside their pins (12 um east, 20 um elsewhere) | all 503 within their limits | floorplan check, signoff-54r |
-| Scan | shift through every chain | 16 chains, 27,113 flops, shift passes through every chain | scan shift, signoff-54r |
-| Reset | no control output unknown after reset | passes on the RTL and the final netlist | X check, signoff-54r |
-| Signals between units | at most 160 bits between two units | at most 152 | unit count, signoff-54r |
-| Hand-off views | every view builds and reads back | `make handoff` with signoff-54r's extraction: HANDOFF CHECK PASS | route-54r |
+| Equivalence | final netlist equal to the RTL | pass, with `scan_en` at 0; the RTL check took 10 of 83,872 compare points on 20,000 random cycles instead of a proof | signoff-55r |
+| Cells | about 48,000 planned | 127,598 from synthesis at NUM_ODU = 48 (the size check counts 127,420 without buffers and allows 144,000 against the 96,000 that the specification plans; the specification explains the count by unit) | signoff-55r |
+| Setup, 941 ps, 5% OCV, 28 ps | slack of at least 0 in both modes at SS, TT and FF | +15.2 ps (`func`, SS, `eg_req_slot[2]` to its pin register `u_sel.s1_slot[2]`); every mode and corner met | signoff-55r |
+| Hold, 8 ps | slack of at least 0 in both modes at SS, TT and FF | +12.0 ps (`shift`, FF, `u_cfg_port.xaddr_q[5]` to `u_regs.addr_q[5]`); +19.4 ps in `func` | signoff-55r |
+| Slew, capacitance, fanout | Liberty's limits | every pin within them, both modes, SS, TT and FF | signoff-55r |
+| `clk_core` insertion | at most 350 ps | **362.2 ps at SS**, 250.0 ps at FF (363.7 ps on route-54r, 374.1 ps on release 1.2) | clock report, signoff-55r |
+| `clk_core` skew | at most 80 ps | 69.1 ps at SS, 54.5 ps at FF | clock report, signoff-55r |
+| Gate window, regional gates and their copies | at most 25 ps | 16.5 ps at SS, 19.6 ps at FF | clock report, signoff-55r |
+| SRAM clock lead | at least 20 ps at FF (the specification's derivation) | 26.4 to 33.0 ps (estimate, typical SRAM views) | clock report, signoff-55r |
+| Gated `clk_core` flops | at least 85% | 88.2% | clock report, signoff-55r |
+| SLVT cells | at most 35% | 9.2% | clock report, signoff-55r |
+| Gate domains | every sink within 100 um of its gate | **12 of 165 gates and copies have a sink further away** (up to 176 um) | floorplan check, signoff-55r |
+| Routing | signals on M1 to M7, DRC and LVS clean | no routing violation, DRC and LVS pass | signoff-55r |
+| Static IR drop | at most 3% per rail, 4 mW a bank and 1.5 mW a context SRAM | 1.84% `VDD`, 1.93% `VSS` at 120.3 mW (estimate, SRAM power assumed) | signoff-55r |
+| Outline | 53% at the floorplan, about 1.4:1 | core 227.7 x 319.7 um (1.40:1), die 75,163 um2, 64.4% after routing | route-55r |
+| Pin registers | beside their pins (12 um east, 20 um elsewhere) | all 503 within their limits | floorplan check, signoff-55r |
+| Scan | shift through every chain | 16 chains, 27,115 flops, shift passes through every chain | scan shift, signoff-55r |
+| Reset | no control output unknown after reset | passes on the RTL and the final netlist | X check, signoff-55r |
+| Signals between units | at most 160 bits between two units | at most 152 | unit count, signoff-55r |
+| Hand-off views | every view builds and reads back | `make handoff` with signoff-55r's extraction: HANDOFF CHECK PASS | route-55r |
 
 The SRAMs have typical views only, so every figure at their pins rests on those views,
 derated by 10% at every corner.
@@ -96,45 +86,54 @@ response against a history of 16 requests (a latency of 8 passes, 9 fails), the 
 activity bench, the constraints of both modes, synthesis, floorplan, pins and every port's
 register beside its pin, power grid, scan, placement, the clock trunk and trees, routing,
 the ECO stage and the GDS (`make final`), the hand-off views and their read-back check
-(`make handoff`), and, on route-54r, every sign-off check and project check but the clock
-report's insertion and the gate domains that cause it. The three port faults of the RTL
-of dcac3d1 and the interface's far-flag bound are mended, and route-54r's SRAM clock leads
-and record meet again. Every whole read of per-ODU state between units is narrowed, and
-`make unit-links` holds each pair of units to 160 bits. CI runs the sign-off of sources,
-bench, coverage and mutants, the layout through placement, equivalence, early sign-off,
-the floorplan check and the count of bits between units.
+(`make handoff`), and, on route-55r, every sign-off check and project check but the clock
+report's insertion and the gate domains that cause it. Every whole read of per-ODU state
+between units is narrowed, and `make unit-links` holds each pair of units to 160 bits. CI
+runs the sign-off of sources, bench, coverage and mutants, the layout through placement,
+equivalence, early sign-off, the floorplan check and the count of bits between units; it
+took 1,142 s on the landing of commit 295fc4a, within the 20-minute aim.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- `clk_core` insertion misses at SS (363.7 ps against 350 on route-54r, 374.1 ps on
-  release 1.2). The trees below the gates take up to six buffers where the budget has
-  three levels, because without unit areas the gates' flops lie over large parts of the
-  core. The plan's unit areas missed setup by 147 ps and would not route, because every
-  exchange between areas ends in the reader's logic. Next: a register at each end of the
-  exchanges between areas, then the areas.
-- The floorplan check's gate domain item is open for the same reason: 13 of 159 gates and
-  copies have sinks over more than 200 um on route-54r.
-- The design's own bench takes 64 s of the sign-off command's 40 on a quiet machine
+- A reader whose start costs a round trails the later copy of a pair by two words a slot
+  after its fall-back. With protect exactly 49 rounds behind, a mapper that then requests
+  8 cycles after the words, within the interface's rule, loses a ring of words with no hit
+  counted. The case `pair_49_late` shows it and fails on this RTL (a listed miss, not one
+  of the bench's runs): `BENCH_RUNS=+test=pair_49_late tests/run_bench.sh`
+  (reader_fill_round).
+- `clk_core` insertion misses at SS (362.2 ps against 350 on route-55r; 363.7 ps on
+  route-54r, 374.1 ps on release 1.2). The latest sinks are the comparator's and
+  arbiter's registers on the comparator's ungated tap. The trees below the gates take up
+  to five buffers where the budget has three levels, because without unit areas the
+  gates' flops lie over large parts of the core, and the register file's rows in the east
+  strip hang on a row tap 64 um away. The plan's unit areas missed setup by 147 ps and
+  would not route, because every exchange between areas ends in the reader's logic. Next:
+  a row tap among the strip's row gates, then a register at each end of the exchanges
+  between areas, and the areas.
+- The floorplan check's gate domain item is open for the same reason: 12 of 165 gates and
+  copies have a sink more than 100 um away on route-55r.
+- The design's own bench takes 66 s of the sign-off command's 40 on a quiet machine
   (bench_time), which slows the mutant and gate-level checks and CI.
-- CI took 2,036 s on the landing of commit dcac3d1, over the 20-minute aim (ci_time).
 - The gate activity check cannot be part of the design's own bench, which the sign-off
   command forbids to reach inside the design, so under the release bars survivors 9 and
   102 stay survivors of the design's own bench (tb_gate_activity, mutant_survivors).
   Survivors 10 and 22 cannot change an output, 28 was not traced, and 103 wants a test
   that takes a high ODU's guarding protect copy out of multiframe.
-- The new `stop_request` case covers stops by switches, not the comparator's re-centre,
-  and its catch rests on the pending-switch form (tb_stop_cases).
+- The `stop_request` case covers stops by switches, not the comparator's re-centre, and
+  its catch rests on the pending-switch form (tb_stop_cases).
 - The copy guard keeps copies of both sides' positions, at 2.9 points of utilization,
   because the locked testbench of release 1.2 could not judge the latency of 8 that an
   exchange of one ODU a request needs. The bench now can, so the next RTL change may
   take it. The floorplan check's window for the placed design ends at 63% instead of 60%
   for that reason.
-- Sign-off's RTL check took 10 of its 83,866 compare points (`u_regs.odu_word_q[24]` and
+- Sign-off's RTL check took 10 of its 83,872 compare points (`u_regs.odu_word_q[24]` and
   nine more) on 20,000 random cycles instead of a proof.
 - One coverage exclusion covers reachable code (a saturation after 256 realignments).
 - Capture mode is neither constrained nor timed, and no test pattern beyond the shift
   check exists. The SRAMs have typical views and no layout, so every figure at their pins
   is an estimate and the GDS holds them as empty cells.
+- No earlier ECO script or metal change stands outside the build: `flow/eco.tcl` is the
+  only ECO, and every build runs it.
 
 ## Releases
 
@@ -210,7 +209,7 @@ fails if any of them fails. `make signoff SIGNOFF_ARGS=--record` also renews
 runs/signoff.csv, against which the record check compares later runs. The sign-off command
 takes `--record` only in a run without the release bars, so a run with
 `SIGNOFF_ARGS=--release` follows on the commit that holds the renewed record. On this
-machine (15 cores) the whole command took 61 min from an empty `build/` for signoff-54r.
+machine (15 cores) the whole command took 81 min from an empty `build/` for signoff-55r.
 
 The test command, which `.ci/run` runs:
 
@@ -222,6 +221,9 @@ constraint that matches nothing, an illegal macro, an unconnected supply or a pl
 that will not route), equivalence of the placed netlist with the RTL, `signoff run --early`
 on the placed layout, the floorplan check with its failing case, and the count of bits
 between units on the synthesized netlist, with independent parts side by side. CI ran it
-in 2,036 s on the landing of commit dcac3d1, over the 20-minute aim, because the mutant
-check repeats the bench's runs, which have grown to 64 s of CPU (ci_time, bench_time).
-It took 906 s at commit d345e1c.
+in 1,142 s on the landing of commit 295fc4a, within the 20-minute aim; the mutant check,
+which repeats the bench's runs, is its longest step (bench_time).
+
+The listed miss, which fails on this RTL and is not one of the bench's runs:
+
+    BENCH_RUNS=+test=pair_49_late tests/run_bench.sh
