@@ -326,8 +326,9 @@ sampled while the core is ready gets one response, 7 cycles after the request is
 port, in request order. A data response has ``eg_rsp_empty`` low and carries the next
 word of the slot's ODU. Over the words of an ODU, the responses deliver the selected
 copy's words in order, each once, through hitless switches, as long as the mapper
-requests every slot of an ODU once in each calendar round of the streams and never falls
-more than one round behind the later copy. A slower mapper overruns the 51-word ring and
+requests every slot of an ODU once in each calendar round of the streams, never earlier
+in the round than the streams' words of that slot, and never more than one round behind
+the later copy. A slower mapper overruns the 51-word ring and
 is not served. An immediate switch, a
 re-centre of the reader, or an outage of the selected copy skips or repeats words and is
 counted as a hit. No answer carries a word that no copy of the ODU has written.
@@ -408,13 +409,17 @@ A request is answered empty, with zero data, when:
    mismatched, since the reader then starts from the lag copy);
 4. the reader is falling back behind a later copy and holds for a round of the ODU's
    requests;
-5. the reader is started or stopped for that ODU in the cycle of the request;
+5. the reader of that ODU is stopped in the cycle of the request, or started in one of the
+   four cycles around it in which it cannot yet serve; when the request is for the word
+   that the reader would give first, the start counts that word as given, so the reader
+   still trails the start copy by one word per slot;
 6. the selected copy, or either copy while a switch is pending, had not sent the word
    that the request would carry three or more cycles before the request (a word on the
    west pins in cycle ``c`` counts for a request on the east pins in cycle ``c + 3`` or
    later);
 7. an earlier request of the same calendar round was answered empty by case 6, or the
-   reader was started after the request for the previous slot of the ODU.
+   reader's start took the start copy's word of the request's slot in the same round (the
+   reader then begins with the next slot of the ODU).
 
 ``EG_EMPTY`` counts every empty answer. Case 4 arises when the second copy of a pair
 aligns later than the live one and lags it. The reader then falls back by one round per

@@ -1019,7 +1019,28 @@ unselected copy of a pair that is not hitless writes nothing, and for a switch f
 lag copy to the lead the words between the two copies' positions are written by
 neither. The comparator then starts the reader again once the new copy has written two
 rounds, and no answer carries a word that no copy of the ODU wrote. A request of the ODU
-in the cycle of a stop is answered empty, as in the cycle of a start.
+in the cycle of a stop is answered empty.
+
+The start pairs the reader with the requests. Its first word, ``Nr + 1``, lies one round
+behind the start copy's next word, at the rank after ``last_p_X``, so the reader must
+serve it for the request of that rank that comes with that next word or later in the
+same round. A request sent in the same cycle as its word reaches the request stage two
+cycles before the word is counted, and the reader serves from the second cycle after the
+load. That request can therefore reach the reader in any of four cycles around the start
+in which it cannot be served: the two cycles before the load, whose requests the
+selector keeps, the load's own cycle, and the cycle after it, when the guard is not yet
+valid. In each of them the request is answered empty, and if its rank is the one that
+the reader would serve next, the reader moves past its word as if it had served it. Up
+to three such words are taken into the load and the fourth by a skip step. The reader
+thus trails the start copy by exactly ``k`` words once it serves, whatever the cycle of
+the start relative to the ODU's requests. A start that missed that request would serve
+its rank a round late and trail the copy by ``2 k`` words, which is a ring behind the lead
+copy of a pair exactly 49 rounds apart, where a request that comes after the lead copy's
+word reads a ring place that the lead copy has just taken.
+
+The pairing assumes that the mapper requests each slot no earlier in the round than the
+start copy's word of that slot, as the interface asks. A request that comes earlier has
+passed before the start and is taken as the request of the previous round.
 
 Each ingress unit picks the position of the ODU to be loaded itself and registers it on
 the ungated clock, from the predecoded ODU number in the selector's load input register.

@@ -297,6 +297,94 @@ module sncp_selector
   assign load_count = load_n - 16'(FILL) * 16'(load_slots);
   assign load_final = (load_last_p + 7'd1) == load_slots;
 
+  // requests around a start
+  // A start pairs the reader with the next request of the rank after the start copy's
+  // last word. A request on the pins with its word reaches s2 two cycles before that
+  // word is counted, and the reader serves from the second cycle after the load, so the
+  // paired request can reach s2 from two cycles before the load to one after it, when
+  // the reader cannot serve it. The reader then moves past its word instead, here for
+  // the first three cycles and by a skip in the fourth. Otherwise it would serve that
+  // rank a round late and trail the copy by two words a slot.
+  logic                  hist1_valid;
+  logic [ODU_GROUPS-1:0] hist1_high;
+  logic [15:0]           hist1_low;
+  logic [6:0]            hist1_rank;
+  logic                  hist2_valid;
+  logic [ODU_GROUPS-1:0] hist2_high;
+  logic [15:0]           hist2_low;
+  logic [6:0]            hist2_rank;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hist1_valid <= 1'b0;
+      hist2_valid <= 1'b0;
+    end else begin
+      hist1_valid <= s2_go;
+      hist2_valid <= hist1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hist1_high <= s2_high;
+    hist1_low <= s2_low;
+    hist1_rank <= s2_rank;
+    hist2_high <= hist1_high;
+    hist2_low <= hist1_low;
+    hist2_rank <= hist1_rank;
+  end
+
+  function automatic logic [6:0] rank_after(input logic [6:0] rank, input logic [6:0] slots);
+    return (rank + 7'd1) == slots ? 7'd0 : rank + 7'd1;
+  endfunction
+
+  logic       early_hit;
+  logic       late_hit;
+  logic       own_hit;
+  logic [6:0] next_rank;
+  logic [6:0] early_next;
+  logic [6:0] late_next;
+  logic [6:0] own_next;
+  logic       early_step;
+  logic       late_step;
+  logic       own_step;
+  logic [1:0] start_steps;
+  logic [1:0] start_wraps;
+  logic [5:0] start_round;
+  logic [6:0] start_last;
+  logic [15:0] start_count;
+  logic       start_final;
+
+  assign early_hit = hist2_valid && |(hist2_high & load_high) && |(hist2_low & load_low);
+  assign late_hit = hist1_valid && |(hist1_high & load_high) && |(hist1_low & load_low);
+  assign own_hit = s2_go && |(s2_high & load_high) && |(s2_low & load_low);
+
+  assign next_rank = load_final ? 7'd0 : load_last_p + 7'd1;
+  assign early_step = early_hit && hist2_rank == next_rank;
+  assign early_next = early_step ? rank_after(next_rank, load_slots) : next_rank;
+  assign late_step = late_hit && hist1_rank == early_next;
+  assign late_next = late_step ? rank_after(early_next, load_slots) : early_next;
+  assign own_step = own_hit && s2_rank == late_next;
+  assign own_next = own_step ? rank_after(late_next, load_slots) : late_next;
+
+  assign start_steps = 2'(early_step) + 2'(late_step) + 2'(own_step);
+  assign start_wraps = 2'(early_step && next_rank == 7'd0) + 2'(late_step && early_next == 7'd0)
+                     + 2'(own_step && late_next == 7'd0);
+
+  // position after the steps: the last rank stepped, one before own_next
+  always_comb begin
+    start_round = 6'((7'(load_round) + 7'(start_wraps)) >= 7'(RING)
+                     ? 7'(load_round) + 7'(start_wraps) - 7'(RING)
+                     : 7'(load_round) + 7'(start_wraps));
+    start_count = load_count + 16'(start_steps);
+    if (start_steps == 2'd0) begin
+      start_last = load_last_p;
+      start_final = load_final;
+    end else begin
+      start_last = own_next == 7'd0 ? load_slots - 7'd1 : own_next - 7'd1;
+      start_final = own_next == 7'd0;
+    end
+  end
+
   // per-ODU reader
   logic [NUM_ODU-1:0][5:0]  reader_round;
   logic [NUM_ODU-1:0][6:0]  reader_last;
@@ -317,6 +405,9 @@ module sncp_selector
   logic [NUM_ODU-1:0]       request_hit;
   logic [NUM_ODU-1:0]       load_hit;
   logic [NUM_ODU-1:0]       advance;
+  logic [NUM_ODU-1:0]       skip;
+  logic [NUM_ODU-1:0]       step;
+  logic [NUM_ODU-1:0]       started_q;
   logic [NUM_ODU-1:0]       stall_take;
   logic [NUM_ODU-1:0]       stall_set;
 
@@ -326,7 +417,9 @@ module sncp_selector
   // the comparator's load of a running reader, stop it instead, because the new copy
   // may have written nothing yet, and the comparator then starts it once that copy
   // has written two rounds. A stop wins over a request of its ODU as a start does, so
-  // that request is answered empty.
+  // that request is answered empty. In the cycle after a start the guard is not yet
+  // valid, so a request that the reader would serve next is answered empty and moves it
+  // on (skip), as the start does for the three cycles before.
   always_comb begin
     for (int o = 0; o < NUM_ODU; o++) begin
       request_hit[o] = s2_go && s2_high[o / 16] && s2_low[o % 16] && cfg_odu_enable[o];
@@ -337,6 +430,9 @@ module sncp_selector
                       && ((stall_pending[o] && s2_rank == 7'd0) || (stall_active[o] && s2_rank != 7'd0));
       advance_base[o] = request_hit[o] && !load_named[o] && reader_valid[o] && !stall_take[o] && guard_q[o];
       advance[o] = advance_base[o] && in_sequence[o];
+      skip[o] = request_hit[o] && !load_named[o] && reader_valid[o] && !stall_take[o]
+                && started_q[o] && in_sequence[o];
+      step[o] = advance[o] || skip[o];
       stall_set[o] = stall_in_valid && stall_in_odu == 7'(o);
     end
   end
@@ -392,7 +488,7 @@ module sncp_selector
     if (rst) begin
       count_valid <= 1'b0;
     end else begin
-      count_valid <= read_go;
+      count_valid <= |step;
     end
   end
 
@@ -567,7 +663,7 @@ module sncp_selector
       ok = (w_ahead | {3{!w_guards}}) & (p_ahead | {3{!p_guards}});
       if (load_hit[o] || stop_hit[o] || halt[o]) begin
         guard_d[o] = 1'b0;
-      end else if (advance[o]) begin
+      end else if (step[o]) begin
         guard_d[o] = advanced_q[o] ? ok[2] : ok[1];
       end else begin
         guard_d[o] = advanced_q[o] ? ok[1] : ok[0];
@@ -579,9 +675,11 @@ module sncp_selector
     if (rst) begin
       guard_q <= '0;
       advanced_q <= '0;
+      started_q <= '0;
     end else begin
       guard_q <= guard_d;
-      advanced_q <= advance;
+      advanced_q <= step;
+      started_q <= load_hit;
     end
   end
 
@@ -609,15 +707,15 @@ module sncp_selector
         stall_active[o] <= 1'b0;
       end else if (load_hit[o]) begin
         stall_active[o] <= 1'b0;
-        reader_round[o] <= load_round;
-        reader_last[o] <= load_last_p;
-        reader_n[o] <= load_count;
-        reader_final[o] <= load_final;
+        reader_round[o] <= start_round;
+        reader_last[o] <= start_last;
+        reader_n[o] <= start_count;
+        reader_final[o] <= start_final;
         reader_valid[o] <= 1'b1;
         reader_lost[o] <= 1'b0;
         stall_pending[o] <= stall_set[o];
       end else begin
-        if (advance[o]) begin
+        if (step[o]) begin
           reader_round[o] <= read_round;
           reader_last[o] <= s2_rank;
           reader_final[o] <= map_rank_after == cfg_odu_slots[o];
