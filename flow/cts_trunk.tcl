@@ -716,12 +716,14 @@ proc gate_arrival {gate} {
 # buffers in front of its clock pin, one a round and timed again, as long as the next one
 # would not take it more than 4 ps past the latest. A buffer took 12 to 19 ps at SS in the
 # trial, and cell delay shrinks at FF where wire does not, so the window needs both corners.
+# The latest is taken again each round, since the pads move the gates that share their
+# nets, and a gate whose pad went too far keeps that step for a later round.
 set pad_master [$db findMaster BUFx4f_ASAP7_75t_SL]
 set pads {}
 set arrivals [dict map {name gate} $gates { gate_arrival $gate }]
-set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 set steps [dict map {name gate} $gates { expr {15.0} }]
 for {set round 1} {$round <= 8} {incr round} {
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set early [dict filter $arrivals script {name arrival} {
     expr {$latest - $arrival > 8.0 && $arrival + [dict get $steps $name] <= $latest + 4.0}
   }]
@@ -742,7 +744,8 @@ for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
 
   # A pad that took its gate more than 4 ps past the latest comes out again, and that gate
-  # takes no more: one BUFx4f took a bank gate 10 ps past (cts-51j).
+  # waits until the latest has moved on by its step: one BUFx4f took a bank gate 10 ps
+  # past (cts-51j).
   set undone 0
   dict for {name arrival} $early {
     set gate [dict get $gates $name]
@@ -759,7 +762,7 @@ for {set round 1} {$round <= 8} {incr round} {
       odb::dbNet_destroy $pad_net
       set_dont_touch $from
       set_dont_touch [$gate getName]
-      dict set steps $name 1e9
+      dict set steps $name [expr {$now - $arrival}]
       incr undone
       continue
     }
@@ -767,6 +770,7 @@ for {set round 1} {$round <= 8} {incr round} {
     dict set steps $name [expr {$now - $arrival}]
     dict set arrivals $name $now
   }
+  puts [format "sncp trunk: pad round %d against %.1f ps, %d gates, %d taken out" $round $latest [dict size $early] $undone]
   if {$undone} { estimate_parasitics -placement }
   set arrivals [dict map {name gate} $gates { gate_arrival $gate }]
 }
