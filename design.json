@@ -37,7 +37,7 @@
     "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=switch,timers", "+test=delay,long,lead_flip", "+test=align,first,forced,seed,outage_guard", "+test=calendar,epoch,long_pair,window", "+test=reset,gap,stall,load,load_written,cfg_clock_stop", "+test=regs,cfg_core_reset,idle_empty", "+test=split,bpow,reader_catch,seed_guard,slot_clear,pair_49", "+test=phase,switch_edge,frames_lost", "+test=join,cfg_while_visited,realign_two_slots", "+test=dropout,count_guard,lag_latest,silent_pending,stop_request", "+test=far,reach,twins,far_trust"]
+    "plusargs": ["+test=workload", "+test=switch,timers", "+test=delay,long,lead_flip", "+test=align,first,forced,seed,outage_guard", "+test=calendar,epoch,long_pair,window", "+test=reset,gap,stall,load,load_written,cfg_clock_stop", "+test=regs,cfg_core_reset,idle_empty", "+test=split,bpow,reader_catch,seed_guard,slot_clear,pair_49_late,start_window", "+test=phase,switch_edge,frames_lost", "+test=join,cfg_while_visited,realign_two_slots", "+test=dropout,count_guard,lag_latest,silent_pending,stop_request", "+test=far,reach,twins,far_trust"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/sncp_ref.sv",

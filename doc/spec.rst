@@ -2768,11 +2768,19 @@ that the silent copy stops after the last slot of a round and returns in slot 0 
 interface's order rule asks. It comes back with whole frames lost, its MFAS ahead, and
 ``+outage_at=N`` moves the outage to ``N`` cycles into ODU 1's two-round frame period.
 
-The case ``pair_49_late`` is not one of the design's runs. It starts the pairs of
-``pair_49``, wants each reader exactly one word a slot behind protect once its pair reads
-hitless, and then moves ODU 17's requests 8 cycles after its words. It fails on this RTL:
-a reader whose start cost a round trails protect by two words a slot, and the late
-requests then lose a ring of words with no hit.
+The case ``pair_49_late`` starts the pairs of ``pair_49``, wants each reader exactly one
+word a slot behind protect once its pair reads hitless, and then moves ODU 17's requests
+8 cycles after its words. It holds every check of ``pair_49``, which is no longer one of
+the runs. The case ``start_window`` starts twelve pairs exactly 49 rounds apart, six
+from working, the lead copy, with a 49-round fall-back, and six from protect, the later
+copy, which aligns first and takes the selection while working joins before the start,
+with the request that each start pairs with the reader placed in every cycle around the
+start in which it is answered empty and in one cycle on either side. It then moves the
+requests 16 and later 24 cycles after their words and wants each answer exactly one word a
+slot behind the start copy and, after the fall-back, behind protect. No port shows when
+a start takes effect, so the slots are placed against the comparator's sweep of this RTL,
+as a copy of the design that prints its starts showed. A change of the sweep's timing
+moves the phases that the case covers.
 
 .. list-table:: Runs of the testbench
    :header-rows: 1
@@ -2808,12 +2816,15 @@ requests then lose a ring of words with no hit.
    * - ``test=regs,cfg_core_reset,idle_empty``
      - the register map, every field, error answers and the counters, then register
        accesses that meet a core reset, and the response outputs in idle cycles
-   * - ``test=split,bpow,reader_catch,seed_guard,slot_clear,pair_49``
+   * - ``test=split,bpow,reader_catch,seed_guard,slot_clear,pair_49_late,start_window``
      - line splits at the bank boundary and markers beside updates, switches at boundary
        powers 3 to 6, a reader that catches its writer, the guard's seed channel,
        ``SLOT_MAP`` writes that clear or rename a slot while its words arrive, at every
-       phase of a 16-cycle round, and five pairs exactly 49 rounds apart (1 to 8 slots,
-       one mapper 8 cycles late) through the fall-back and after they read hitless
+       phase of a 16-cycle round, five pairs exactly 49 rounds apart (1 to 8 slots, one
+       mapper 8 cycles late) through the fall-back, each reader exactly one word a slot
+       behind protect once its pair reads hitless and then a second mapper 8 cycles late,
+       and twelve such pairs whose readers start with the paired request in each cycle
+       around the start, with the mapper 16 and 24 cycles late afterwards
    * - ``test=phase,switch_edge,frames_lost``
      - slot phase mismatch and copies 0 to 100 cycles apart with the unselected copy
        corrupted, then switches started one cycle later each time against the markers,

@@ -132,7 +132,8 @@ module sncp_cases (
   // Traffic. Each copy of an ODU carries word base + (round - delay) * k + rank
   // in the slot of that rank, so a delay in whole rounds keeps both copies of
   // a word in one slot. Changing the delay is a slip (words lost or repeated);
-  // a silent round with the delay raised by one is a gap (no word lost).
+  // a silent round with the delay raised by one is a gap (no word lost). A copy in
+  // MODE_GARBAGE sends a word in each of its slots with no marker and no check bits.
 
   bit slot_valid[NUM_SLOT];
   int slot_odu[NUM_SLOT];
@@ -315,7 +316,11 @@ module sncp_cases (
             end
           end
           word = base[o] + (int'(pos / round_len) - delay[side][o]) * odu_slots[o] + rank;
-          if (mode[side][o] != MODE_OFF && !silent_now[side][o]
+          if (mode[side][o] == MODE_GARBAGE) begin
+            data = {32'(word), 7'(o), side[0], 8'hEE, 80'd0};
+            valid = 1;
+            slot = s[6:0];
+          end else if (mode[side][o] != MODE_OFF && !silent_now[side][o]
               && (word < lost_from[side][o] || word >= lost_to[side][o])) begin
             fmark = marker_word(side, o, word);
             mfas = 8'(mfas_of(o, word));
@@ -415,10 +420,13 @@ module sncp_cases (
 
   // From trail_from on, every data answer must trail the later copy's word of its slot
   // by at least one word a slot (exactly one with trail_exact) and lie within one ring
-  // of the selected copy's words. Each ODU's first miss is reported.
+  // of the selected copy's words. Each ODU's first miss is reported. A trail_side of 0
+  // or 1 takes the trail against that copy instead, and the ODU's first fall-back round
+  // then ends the check.
   longint trail_from[NUM_ODU];
   bit trail_exact[NUM_ODU];
   bit trail_missed[NUM_ODU];
+  int trail_side[NUM_ODU];
 
   // A reader that falls back answers whole rounds of its ODU's requests empty, from
   // rank 0. With whole_rounds set, every empty answer after the first word must be
@@ -449,6 +457,9 @@ module sncp_cases (
                          o, s, slot_rank[s], last_word[o]));
         end
         empty_run[o]++;
+        if (trail_side[o] >= 0) begin
+          trail_from[o] = -1;
+        end
       end
       if (watch[o] && have_last[o] && !allow_empty[o] && !allow_jump[o]) begin
         fail($sformatf("ODU %0d slot %0d: empty answer after word %0d, none allowed here", o, s, last_word[o]));
@@ -574,7 +585,7 @@ module sncp_cases (
     if (!trail_exact[o]) begin
       want = {"at least ", want};
     end
-    later = delay[P][o] >= delay[W][o] ? P : W;
+    later = trail_side[o] >= 0 ? trail_side[o] : delay[P][o] >= delay[W][o] ? P : W;
     lag_word = slot_word(later, o, s, request);
     sel_word = slot_word(sel[o], o, s, request - 3);
     if (lag_word - word < k || (trail_exact[o] && lag_word - word != k)) begin
@@ -2578,6 +2589,267 @@ module sncp_cases (
     note($sformatf("%s ends at cycle %0d", case_name, cyc));
   endtask
 
+  // Reader starts met by a request of the next rank. Twelve pairs exactly 49 rounds
+  // apart, protect behind, not revertive, on a full calendar with the mapper in phase.
+  // In the first six working aligns first, the reader starts from it and falls back 49
+  // rounds. In the other six protect aligns first and takes the selection, working
+  // joins at the next visit, and the reader starts from protect. In each set a request
+  // meets its start in each of the four cycles in which the next rank's request is
+  // answered empty, and in the cycle after them, and in the second set also in the
+  // cycle before them. Once every pair reads hitless, the slots are requested 16
+  // cycles after their words for three rounds, then 24.
+  // Every answer must carry the next word of the selected copy, empty answers may come
+  // only before the first word and in whole fall-back rounds, and each answer must
+  // trail the start copy, and after the fall-back protect, by exactly one word a slot.
+  // No pair may read long or switch once both copies are in service, the delay must
+  // read 49 k and EG_DROP 0.
+  //
+  // No port shows when a start takes effect, because the comparator's sweep sets it. The
+  // slots are placed against the starts of this RTL, which a copy of the design that
+  // prints them shows, so a change of the sweep's timing moves the phases covered here.
+  // To keep the sweep in the same cycles whatever slots the pairs take, each copy
+  // carries its markers in one fixed slot, in frames of whole rounds, and the slots
+  // that no pair uses below 56 carry words of a disabled ODU until every reader runs.
+  localparam int WINDOW_PAIRS = 12;
+  localparam int WINDOW_FILLER = 47;
+
+  task automatic case_start_window();
+    int list[$] = '{46, 5, 12, 33, 27, 39, 22, 15, 40, 17, 36, 18};
+    bit from_p[WINDOW_PAIRS] = '{0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1};
+    int marker[WINDOW_PAIRS] = '{55, 54, 53, 52, 51, 9, 14, 48, 47, 46, 45, 44};
+    int mfas[WINDOW_PAIRS] = '{0, 90, 180, 30, 120, 210, 60, 150, 240, 20, 100, 200};
+    int first[WINDOW_PAIRS] = '{2_000_000, 2_100_000, 2_200_000, 2_300_000, 2_400_000, 2_500_000, 2_600_000,
+                                 2_700_000, 2_800_000, 2_900_000, 3_000_000, 3_100_000};
+    int slots[WINDOW_PAIRS][$];
+    int frames[WINDOW_PAIRS];
+    logic [31:0] want[WINDOW_PAIRS];
+    longint on_w[WINDOW_PAIRS];
+    longint on_p[WINDOW_PAIRS];
+    longint hitless_at[WINDOW_PAIRS];
+    bit reported_bad[WINDOW_PAIRS];
+    int spare[$];
+    longint round;
+    longint next_on;
+    longint bound;
+    longint limit;
+    longint visit;
+    longint settle;
+    int left;
+    int running;
+    int word;
+    int o;
+    int k;
+    int j;
+    logic [31:0] value;
+
+    // Cycle in which a request reaches the reader against the cycle in which the start
+    // takes effect there. The start position leaves out the words of the requests from
+    // -2 to 1, which are answered empty. The next rank comes at 2, -2, -1, 0 and 1 for
+    // ODUs 46, 5, 12, 33 and 27, and at 0, -1, 1, -2 and 2 for ODUs 22, 40, 17, 36 and
+    // 18, with ODU 22's following rank (slot 50) at 1. At ODU 15 the request at -3 is
+    // the last one whose word the start position holds, and ODU 39 starts away from
+    // its requests.
+    slots[0] = '{0, 55};
+    slots[1] = '{13, 54};
+    slots[2] = '{2, 30, 53};
+    slots[3] = '{5, 29, 52};
+    slots[4] = '{15, 23, 51};
+    slots[5] = '{9, 17};
+    slots[6] = '{6, 7, 14, 49, 50};
+    slots[7] = '{12, 48};
+    slots[8] = '{34, 47};
+    slots[9] = '{3, 27, 46};
+    slots[10] = '{11, 45};
+    slots[11] = '{4, 38, 44};
+    check_age = 1;
+    visit = visit_period(list.size(), 1);
+
+    // Wait bound, as for pair_49, with frames of 10 or 17 rounds
+    bound = 0;
+    foreach (list[i]) begin
+      o = list[i];
+      map_slots(o, slots[i]);
+      k = odu_slots[o];
+      frames[i] = (from_p[i] ? 17 : 10) * k;
+      traffic(o, frames[i], mfas[i], 0, LONG_LIMIT, MODE_OFF, MODE_OFF);
+      sel[o] = from_p[i] ? P : W;
+      want[i] = from_p[i] ? 32'h0000_001D : 32'h0000_001C;
+      trail_exact[o] = 1;
+      trail_from[o] = 0;
+      if (!from_p[i]) begin
+        allow_empty[o] = 1;
+        whole_rounds[o] = 1;
+        fallback_limit[o] = LONG_LIMIT;
+        trail_side[o] = W;
+      end
+      j = LONG_LIMIT * k / frames[i];
+      limit = longint'((3 * j + 12) * frames[i] / k + 2) * round_len + LONG_LIMIT * (visit + round_len) + 2 * visit;
+      bound = limit > bound ? limit : bound;
+      hitless_at[i] = -1;
+      reported_bad[i] = 0;
+    end
+    cycle_limit = bound + 4 * visit + 12 * round_len + 6000;
+
+    // Free slots below 56 to the disabled ODU. Every slot below 56 then carries a word
+    // without a marker on both streams until its copy starts.
+    for (int s = 0; s < 56; s++) begin
+      if (!slot_valid[s]) begin
+        spare.push_back(s);
+      end
+    end
+    map_slots(WINDOW_FILLER, spare);
+    @(negedge clk_core);
+    mode[W][WINDOW_FILLER] = MODE_GARBAGE;
+    mode[P][WINDOW_FILLER] = MODE_GARBAGE;
+    foreach (list[i]) begin
+      mode[W][list[i]] = MODE_GARBAGE;
+      mode[P][list[i]] = MODE_GARBAGE;
+    end
+
+    // Copies from the round after the last enable. The start copy's first marker comes
+    // in that round. In the first set protect starts just before its first marker four
+    // rounds or more after working's, so that working alone is seeded. In the second
+    // set working starts just before its first marker after protect's, two rounds
+    // later, so that it is aligned at the visit after the one that seeds protect.
+    foreach (list[i]) begin
+      enable(list[i], from_p[i] ? 3 : 6);
+    end
+    round = (cyc + phase[W]) / round_len + 1;
+    foreach (list[i]) begin
+      o = list[i];
+      k = odu_slots[o];
+      word = (first[i] + frames[i] - 1) / frames[i] * frames[i];
+      if (from_p[i]) begin
+        base[o] = word - int'(round - LONG_LIMIT) * k - slot_rank[marker[i]];
+        on_p[i] = round * round_len - phase[P];
+        on_w[i] = next_marker(W, o, on_p[i]) - 8;
+      end else begin
+        base[o] = word - int'(round) * k - slot_rank[marker[i]];
+        on_w[i] = round * round_len - phase[W];
+        on_p[i] = next_marker(P, o, on_w[i] + 4 * round_len) - 8;
+      end
+    end
+    left = 2 * list.size();
+    while (left > 0) begin
+      next_on = -1;
+      foreach (list[i]) begin
+        if (mode[W][list[i]] != MODE_ON && (next_on < 0 || on_w[i] < next_on)) begin
+          next_on = on_w[i];
+        end
+        if (mode[P][list[i]] != MODE_ON && (next_on < 0 || on_p[i] < next_on)) begin
+          next_on = on_p[i];
+        end
+      end
+      wait_until(next_on);
+      foreach (list[i]) begin
+        if (mode[W][list[i]] != MODE_ON && on_w[i] == next_on) begin
+          mode[W][list[i]] = MODE_ON;
+          left--;
+        end
+        if (mode[P][list[i]] != MODE_ON && on_p[i] == next_on) begin
+          mode[P][list[i]] = MODE_ON;
+          left--;
+        end
+      end
+    end
+
+    // Status polled until every pair reads hitless and for a visit more. The second
+    // set's switch to protect came while working was out of service. The disabled
+    // ODU's words stop once every reader runs.
+    limit = cyc + bound;
+    settle = -1;
+    left = list.size();
+    while (settle < 0 || cyc < settle) begin
+      if (mode[W][WINDOW_FILLER] == MODE_GARBAGE) begin
+        running = 0;
+        foreach (list[i]) begin
+          running += first_data[list[i]] >= 0;
+        end
+        if (running == list.size()) begin
+          mode[W][WINDOW_FILLER] = MODE_OFF;
+          mode[P][WINDOW_FILLER] = MODE_OFF;
+        end
+      end
+      foreach (list[i]) begin
+        o = list[i];
+        status(o, value);
+        if ((value[1] || value[ST_LONG] || value[6] || value[7] || (!from_p[i] && value[ST_SEL_P])
+             || (hitless_at[i] >= 0 && (value & 32'h0000_001F) != want[i])) && !reported_bad[i]) begin
+          fail($sformatf("ODU %0d status %h, expected %s selected, no switch pending, not long, no mismatch and working leading",
+                         o, value, side_name(sel[o])));
+          reported_bad[i] = 1;
+        end
+        if (hitless_at[i] < 0 && (value & 32'h0000_001F) == want[i]) begin
+          hitless_at[i] = cyc;
+          allow_empty[o] = 0;
+          trail_side[o] = -1;
+          trail_from[o] = cyc;
+          left--;
+          note($sformatf("ODU %0d: hitless at cycle %0d after %0d rounds of fall-back, delay %0d", o, cyc,
+                         fallback_rounds[o], value[31:16]));
+          if (from_p[i]) begin
+            check_count(o, 1, 1, "protect selected while working was out of service");
+            clear_count(o);
+          end
+        end
+      end
+      if (left == 0 && settle < 0) begin
+        settle = cyc + visit;
+      end
+      if (settle < 0 && cyc > limit) begin
+        foreach (list[i]) begin
+          if (hitless_at[i] < 0) begin
+            status(list[i], value);
+            fail($sformatf("ODU %0d status %h, not hitless %0d cycles after its enable", list[i], value, bound));
+          end
+        end
+        break;
+      end
+    end
+
+    // Mapper 16 and then 24 cycles late, each from a round start. The mapper takes each
+    // request at a falling edge, so the change is made after the falling edge of the
+    // round's last cycle, or slot 0 would be requested twice in the first late round.
+    for (int step = 0; step < 2; step++) begin
+      round = (cyc + phase[EG] + 2) / round_len + 1;
+      while (cyc + 1 < round * round_len - phase[EG]) begin
+        @(negedge clk_core);
+      end
+      #(core_low_ns / 2);
+      foreach (list[i]) begin
+        late[list[i]] = 1;
+      end
+      late[WINDOW_FILLER] = 1;
+      late_by = step == 0 ? 16 : 24;
+      note($sformatf("requests %0d cycles after their words from cycle %0d", late_by, round * round_len - phase[EG]));
+      cycles(3 * int'(round_len));
+    end
+
+    // status, counts, delay and copy
+    reg_read(A_EG_DROP, value);
+    if (value[15:0] != 16'd0) begin
+      fail($sformatf("EG_DROP reads %0d, the bench's requests broke the calendar rule", value[15:0]));
+    end
+    foreach (list[i]) begin
+      o = list[i];
+      k = odu_slots[o];
+      status(o, value);
+      if ((value & 32'h0000_00FF) != want[i]) begin
+        fail($sformatf("ODU %0d status %h at the end, expected %h", o, value, want[i]));
+      end
+      if (int'(value[31:16]) != LONG_LIMIT * k) begin
+        fail($sformatf("ODU %0d delay reads %0d words, expected %0d", o, value[31:16], LONG_LIMIT * k));
+      end
+      if (!from_p[i] && fallback_rounds[o] != LONG_LIMIT) begin
+        fail($sformatf("ODU %0d fell back %0d rounds, expected %0d", o, fallback_rounds[o], LONG_LIMIT));
+      end
+      check_count(o, 0, 0, "reader start met by a request");
+      check_output(o, "reader start met by a request");
+    end
+    report(list);
+    note($sformatf("%s ends at cycle %0d", case_name, cyc));
+  endtask
+
   //--------------------------------------------------------------------------
 
   function automatic int fault_number(input string name);
@@ -2597,7 +2869,7 @@ module sncp_cases (
   function automatic bit port_case(input string name);
     case (name)
       "outage_guard", "load_written", "silent_pending", "far_trust", "frames_lost", "lead_flip", "stop_request",
-      "slot_clear", "pair_49", "pair_49_late": return 1;
+      "slot_clear", "pair_49", "pair_49_late", "start_window": return 1;
       default: return 0;
     endcase
   endfunction
@@ -2681,6 +2953,7 @@ module sncp_cases (
     trail_from[o] = -1;
     trail_exact[o] = 0;
     trail_missed[o] = 0;
+    trail_side[o] = -1;
     whole_rounds[o] = 0;
     empty_run[o] = 0;
     fallback_rounds[o] = 0;
@@ -2813,6 +3086,7 @@ module sncp_cases (
       "slot_clear": case_slot_clear();
       "pair_49": case_pair_49(0);
       "pair_49_late": case_pair_49(1);
+      "start_window": case_start_window();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     active = 0;
