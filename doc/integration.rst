@@ -15,7 +15,7 @@ The block is **not signed off**, because its clock tree misses the specification
 insertion limit, which the project's own clock report judges. What this means for the
 chip is listed under `What the top must re-time or re-check`_. The release layout of 1.2
 is route-51r, and the verdict of its whole sign-off run, signoff-51r, is SIGNOFF PASS.
-The layout of the RTL mended since, route-55r of commit 14abfab (signoff-55r), has its
+The layout of the RTL mended since, route-56r of commit ae2b512 (signoff-56r), has its
 figures in the README; ``make handoff`` builds its views in the same way. Every figure below names the run that produced it, and the timing, clock and power
 figures stand together under `Measured figures`_, so that they can be brought up to date
 in one place.

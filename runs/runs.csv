@@ -122,3 +122,8 @@ route-55r,2026-12-24,commit 14abfab,48,"make signoff SIGNOFF_ARGS=--record from 
 signoff-55d,2026-12-24,commit 14abfab,48,"sign-off of design and bench alone on a quiet machine: 12 runs pass, 66 s of CPU",-,-,-,-,-,-,-
 handoff-55r,2026-12-24,commit 14abfab,48,"make handoff on route-55r with signoff-55r's extraction: every view built, HANDOFF CHECK PASS (547 pins, Liberty at SS, TT and FF with 336 inputs and 164 outputs)",-,-,-,-,-,-,-
 bench-55m,2026-12-24,commit d072e5e,48,"listed miss BENCH_RUNS=+test=pair_49_late tests/run_bench.sh: fails as listed (cycle 15689, ODU 30 10 words behind protect where 5 are wanted; ODU 17 words 3000596 to 3000748 lost at cycle 20904)",-,-,-,-,-,-,-
+route-56a,2026-12-26,commit 6eca27b,48,"flow of 14abfab on the RTL with the reader start mend: routed clean, flow's final report setup +18.6 ps, hold +20.3 ps; clock report on sign-off's extraction (signoff run --only parasitics): insertion 355.1/248.7 ps, skew 72.8/59.0 ps, gate window 25.0 ps at SS (fails, limit 25) and 24.0 ps at FF, least SRAM lead at FF 22.6 ps (bank 2); six first-round trunk pads came out for good and left north gate copies 20 to 24 ps early",18.6,0.0,20.3,0,0,-,126645
+route-56b,2026-12-26,commit 82b8ba0,48,"early-gate pads judged each round against the latest gate as it stands (tree-stage window 14.5 ps, was 24.0): routed clean, flow's final report setup +14.6 ps, hold +20.2 ps; clock report on sign-off's extraction: insertion 354.2/248.8 ps, skew 71.2/58.5 ps, window 10.5/16.0 ps, least SRAM lead at FF 20.6 ps (bank 2); signoff run --only slack,electrical: setup +18.6 ps, hold +15.5 ps, electrical 13 of 13",14.6,0.0,20.2,0,0,-,126645
+handoff-56b,2026-12-26,commit 82b8ba0,48,"make handoff on route-56b with its sign-off extraction: every view built, HANDOFF CHECK PASS; route-56b's final DEF is byte-identical to route-56r's",-,-,-,-,-,-,-
+bench-56,2026-12-26,commit ae2b512,48,"start_window and pair_49_late on the RTL of d77adf9: start_window fails at cycle 5460 (ODU 5 4 words behind working where 2 are wanted; after the mapper moves 16 cycles late ODU 12 words 2200522 to 2200674 lost, no hit), pair_49_late at cycle 15689; on the mended RTL both pass and the whole bench passes, 12 of 12 runs, 70.6 s of CPU at four jobs",-,-,-,-,-,-,-
+route-56r,2026-12-26,commit ae2b512,48,"make signoff SIGNOFF_ARGS=--record from a clean clone (77 min): signoff-56r SIGNOFF PASS (28 checks, lock judged, runs/signoff.csv renewed); final DEF byte-identical to route-56b's; clock report on sign-off's extraction: insertion 354.2/248.8 ps (fails at SS), skew 71.2/58.5 ps, window 10.5/16.0 ps, SRAM leads at FF 20.6 to 35.7 ps; bench 17/17 (67 s of runs), gatesim 24/24, coverage 99.8/99.8%, mutants 26 of 30 and 19 of 20 (25 and 18 by the design's own bench; new survivor 27); X check, scan shift (16 chains, 27,217 flops) and floorplan check pass (gate spread open, 11 of 162)",18.6,0.0,15.5,-,0,23297,126635

@@ -11,24 +11,24 @@ selected stream one word a cycle. The design is one flat hard block in ASAP7 at
 
 ![Floorplan of the final layout](runs/floorplan.png)
 
-The picture shows the final layout of route-55r: the eight banks across the middle and the
-two context SRAMs at the west end (pale boxes with their names), the selector (magenta) in
-the north band, the comparator and arbiter (cyan) in the south band, the working ingress
-(green) in the north-west and the middle of the south band, the protect ingress (yellow)
-in the east strip, the north-east and the ends of the south band, the bank controllers
-(red) among the banks, the register file and port (dark green) in the north-west and the
-east strip, and the clock trunk with its regional gates (blue).
+The picture shows the final layout of route-56r: the eight banks across the middle and the
+two context SRAMs at the west end (pale boxes with their names), the comparator and arbiter
+(cyan) in the north-west, along the north band's south side and in the south-west, the
+working ingress (green) in the north band, the protect ingress (yellow) in the north-east
+and beside the south context SRAM, the selector (magenta) in the south-east and up the
+east edge, the bank controllers (red) among the banks, the register file and port (dark
+green) in the north-west and the middle of the south band, and the clock trunk with its
+regional gates (blue).
 
 The block is **not signed off** at the specification's targets: the `clk_core` insertion
-misses at SS (362.2 ps against 350), and one fault is open: a reader whose start costs a
-round can trail the later copy of a pair 49 rounds apart by two words a slot, and a mapper
-that then requests late in the round, within the interface's rule, loses words without a
-hit (the listed miss `pair_49_late`). The open list gives both.
+misses at SS (354.2 ps against 350). By the design's own bench alone the mutant check
+catches 25 of 30, one under the release bar, because survivor 27 in the reader's new start
+logic still wants its test. The open list gives both with the other open items.
 
-Every figure in this file comes from the layout route-55r and its sign-off run
-signoff-55r, one `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
-14abfab with the locked limits beside it (81 min), which ended **SIGNOFF PASS** (28
-checks passed) and renewed runs/signoff.csv (commit d072e5e), unless a row names another
+Every figure in this file comes from the layout route-56r and its sign-off run
+signoff-56r, one `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit
+ae2b512 with the locked limits beside it (77 min), which ended **SIGNOFF PASS** (28
+checks passed) and renewed runs/signoff.csv (commit d221cbd), unless a row names another
 run. No run under the release bars (`SIGNOFF_ARGS=--release`) was made on this layout;
 the last one, signoff-54s, judged route-54r. The project's clock report on the same
 database fails only the insertion at SS, so the `make signoff` target exits with an error
@@ -37,42 +37,42 @@ reset X check and the floorplan check. Later commits change only documents and r
 
 ## Targets and results
 
-Every figure comes from signoff-55r, the whole sign-off run (`make signoff`) from a clean
-checkout of commit 14abfab, on the layout route-55r that the same run built, unless the
-last column names another run. runs/runs.csv lists every run, and runs/signoff-55r.txt
+Every figure comes from signoff-56r, the whole sign-off run (`make signoff`) from a clean
+checkout of commit ae2b512, on the layout route-56r that the same run built, unless the
+last column names another run. runs/runs.csv lists every run, and runs/signoff-56r.txt
 holds excerpts of the run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks, lock judged, record renewed; not run under the release bars | signoff-55r |
-| Throughput | 1,000 words per 1,000 cycles on each stream and at egress | 1,000 | bench `workload`, signoff-55r |
-| Egress latency | at most 8 cycles | 7 | bench `workload`, signoff-55r |
-| Testbench | every run passes, on the RTL and the netlists | 17 of 17 items, with the model cases and edge cases among the 12 runs; gate-level runs 24 of 24 | signoff-55r |
-| Testbench time | the 12 runs within the sign-off command's 40 s | **66 s** with design and bench alone on a quiet machine, measured as the 41.1 s of signoff-52d was; 64 s inside signoff-55r | signoff-55d (14abfab) |
-| Response latency | judged up to 8 cycles, 9 fails | the self-test of `tests/run_bench.sh` passes at 8 and fails at 9 in all three checkers | bench-54 |
-| Coverage | lines and branches, by the design's own bench | 99.8% of lines, 99.8% of branches | signoff-55r |
-| Mutants | 26 of 30 and 14 of 20 by the design's own bench (release bars) | 27 of 30 (90%) and 19 of 20 (95%) with the gate activity bench; 26 of 30 (86.7%) and 18 of 20 (90%) by the design's own bench alone, which meet the release bars | signoff-55r |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS, 28 checks, lock judged, record renewed; not run under the release bars | signoff-56r |
+| Throughput | 1,000 words per 1,000 cycles on each stream and at egress | 1,000 | bench `workload`, signoff-56r |
+| Egress latency | at most 8 cycles | 7 | bench `workload`, signoff-56r |
+| Testbench | every run passes, on the RTL and the netlists | 17 of 17 items, with the model cases and edge cases among the 12 runs; gate-level runs 24 of 24 | signoff-56r |
+| Testbench time | the 12 runs within the sign-off command's 40 s | **67 s** inside signoff-56r (66 s with design and bench alone on a quiet machine for signoff-55d, commit 14abfab) | signoff-56r |
+| Response latency | judged up to 8 cycles, 9 fails | the self-test of `tests/run_bench.sh` passes at 8 and fails at 9 in all three checkers | bench-56 |
+| Coverage | lines and branches, by the design's own bench | 99.8% of lines, 99.8% of branches | signoff-56r |
+| Mutants | 26 of 30 and 14 of 20 by the design's own bench (release bars) | 26 of 30 (86.7%) and 19 of 20 (95%) with the gate activity bench; **25 of 30 (83.3%)** and 18 of 20 (90%) by the design's own bench alone, one short of the release bar for all mutants | signoff-56r |
 | Gate activity | every gate closed without work in its region, open with it | all 142 gates follow their rules; fails on survivors 9 and 100 (not rerun on the mended RTL, whose mutant check counts the gate bench) | `make gates`, commit 25b252c |
-| Equivalence | final netlist equal to the RTL | pass, with `scan_en` at 0; the RTL check took 10 of 83,872 compare points on 20,000 random cycles instead of a proof | signoff-55r |
-| Cells | about 48,000 planned | 127,598 from synthesis at NUM_ODU = 48 (the size check counts 127,420 without buffers and allows 144,000 against the 96,000 that the specification plans; the specification explains the count by unit) | signoff-55r |
-| Setup, 941 ps, 5% OCV, 28 ps | slack of at least 0 in both modes at SS, TT and FF | +15.2 ps (`func`, SS, `eg_req_slot[2]` to its pin register `u_sel.s1_slot[2]`); every mode and corner met | signoff-55r |
-| Hold, 8 ps | slack of at least 0 in both modes at SS, TT and FF | +12.0 ps (`shift`, FF, `u_cfg_port.xaddr_q[5]` to `u_regs.addr_q[5]`); +19.4 ps in `func` | signoff-55r |
-| Slew, capacitance, fanout | Liberty's limits | every pin within them, both modes, SS, TT and FF | signoff-55r |
-| `clk_core` insertion | at most 350 ps | **362.2 ps at SS**, 250.0 ps at FF (363.7 ps on route-54r, 374.1 ps on release 1.2) | clock report, signoff-55r |
-| `clk_core` skew | at most 80 ps | 69.1 ps at SS, 54.5 ps at FF | clock report, signoff-55r |
-| Gate window, regional gates and their copies | at most 25 ps | 16.5 ps at SS, 19.6 ps at FF | clock report, signoff-55r |
-| SRAM clock lead | at least 20 ps at FF (the specification's derivation) | 26.4 to 33.0 ps (estimate, typical SRAM views) | clock report, signoff-55r |
-| Gated `clk_core` flops | at least 85% | 88.2% | clock report, signoff-55r |
-| SLVT cells | at most 35% | 9.2% | clock report, signoff-55r |
-| Gate domains | every sink within 100 um of its gate | **12 of 165 gates and copies have a sink further away** (up to 176 um) | floorplan check, signoff-55r |
-| Routing | signals on M1 to M7, DRC and LVS clean | no routing violation, DRC and LVS pass | signoff-55r |
-| Static IR drop | at most 3% per rail, 4 mW a bank and 1.5 mW a context SRAM | 1.84% `VDD`, 1.93% `VSS` at 120.3 mW (estimate, SRAM power assumed) | signoff-55r |
-| Outline | 53% at the floorplan, about 1.4:1 | core 227.7 x 319.7 um (1.40:1), die 75,163 um2, 64.4% after routing | route-55r |
-| Pin registers | beside their pins (12 um east, 20 um elsewhere) | all 503 within their limits | floorplan check, signoff-55r |
-| Scan | shift through every chain | 16 chains, 27,115 flops, shift passes through every chain | scan shift, signoff-55r |
-| Reset | no control output unknown after reset | passes on the RTL and the final netlist | X check, signoff-55r |
-| Signals between units | at most 160 bits between two units | at most 152 | unit count, signoff-55r |
-| Hand-off views | every view builds and reads back | `make handoff` with signoff-55r's extraction: HANDOFF CHECK PASS | route-55r |
+| Equivalence | final netlist equal to the RTL | pass, with `scan_en` at 0; the RTL check took 10 of 84,178 compare points on 20,000 random cycles instead of a proof | signoff-56r |
+| Cells | about 48,000 planned | 126,635 from synthesis at NUM_ODU = 48 (the size check counts 126,480 without buffers and allows 144,000 against the 96,000 that the specification plans; the specification explains the count by unit) | signoff-56r |
+| Setup, 941 ps, 5% OCV, 28 ps | slack of at least 0 in both modes at SS, TT and FF | +18.6 ps (`func`, SS, `u_cmp.w_n[0]` to `u_cmp.later_gap[15]`); every mode and corner met | signoff-56r |
+| Hold, 8 ps | slack of at least 0 in both modes at SS, TT and FF | +15.5 ps (`shift`, FF, `u_cfg_port.xwdata_q[13]` to `u_regs.wdata_q[13]`); +19.1 ps in `func` | signoff-56r |
+| Slew, capacitance, fanout | Liberty's limits | every pin within them, both modes, SS, TT and FF | signoff-56r |
+| `clk_core` insertion | at most 350 ps | **354.2 ps at SS**, 248.8 ps at FF (362.2 ps on route-55r, 374.1 ps on release 1.2) | clock report, signoff-56r |
+| `clk_core` skew | at most 80 ps | 71.2 ps at SS, 58.5 ps at FF | clock report, signoff-56r |
+| Gate window, regional gates and their copies | at most 25 ps | 10.5 ps at SS, 16.0 ps at FF | clock report, signoff-56r |
+| SRAM clock lead | at least 20 ps at FF (the specification's derivation) | 20.6 (bank 2) to 35.7 ps (estimate, typical SRAM views) | clock report, signoff-56r |
+| Gated `clk_core` flops | at least 85% | 87.9% | clock report, signoff-56r |
+| SLVT cells | at most 35% | 11.9% | clock report, signoff-56r |
+| Gate domains | every sink within 100 um of its gate | **11 of 162 gates and copies have a sink further away** (up to 156 um) | floorplan check, signoff-56r |
+| Routing | signals on M1 to M7, DRC and LVS clean | no routing violation, DRC and LVS pass | signoff-56r |
+| Static IR drop | at most 3% per rail, 4 mW a bank and 1.5 mW a context SRAM | 1.84% `VDD`, 1.93% `VSS` at 119.3 mW (estimate, SRAM power assumed) | signoff-56r |
+| Outline | 53% at the floorplan, about 1.4:1 | core 227.7 x 319.7 um (1.40:1), die 75,163 um2, 64.4% after routing | route-56r |
+| Pin registers | beside their pins (12 um east, 20 um elsewhere) | all 503 within their limits | floorplan check, signoff-56r |
+| Scan | shift through every chain | 16 chains, 27,217 flops, shift passes through every chain | scan shift, signoff-56r |
+| Reset | no control output unknown after reset | passes on the RTL and the final netlist | X check, signoff-56r |
+| Signals between units | at most 160 bits between two units | at most 152 | unit count, signoff-56r |
+| Hand-off views | every view builds and reads back | `make handoff` with sign-off's extraction: HANDOFF CHECK PASS, on route-56b, whose final DEF is byte-identical to route-56r's | handoff-56b |
 
 The SRAMs have typical views only, so every figure at their pins rests on those views,
 derated by 10% at every corner.
@@ -86,41 +86,41 @@ response against a history of 16 requests (a latency of 8 passes, 9 fails), the 
 activity bench, the constraints of both modes, synthesis, floorplan, pins and every port's
 register beside its pin, power grid, scan, placement, the clock trunk and trees, routing,
 the ECO stage and the GDS (`make final`), the hand-off views and their read-back check
-(`make handoff`), and, on route-55r, every sign-off check and project check but the clock
+(`make handoff`), and, on route-56r, every sign-off check and project check but the clock
 report's insertion and the gate domains that cause it. Every whole read of per-ODU state
 between units is narrowed, and `make unit-links` holds each pair of units to 160 bits. CI
 runs the sign-off of sources, bench, coverage and mutants, the layout through placement,
-equivalence, early sign-off, the floorplan check and the count of bits between units; it
-took 1,142 s on the landing of commit 295fc4a, within the 20-minute aim.
+equivalence, early sign-off, the floorplan check and the count of bits between units.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- A reader whose start costs a round trails the later copy of a pair by two words a slot
-  after its fall-back. With protect exactly 49 rounds behind, a mapper that then requests
-  8 cycles after the words, within the interface's rule, loses a ring of words with no hit
-  counted. The case `pair_49_late` shows it and fails on this RTL (a listed miss, not one
-  of the bench's runs): `BENCH_RUNS=+test=pair_49_late tests/run_bench.sh`
-  (reader_fill_round).
-- `clk_core` insertion misses at SS (362.2 ps against 350 on route-55r; 363.7 ps on
-  route-54r, 374.1 ps on release 1.2). The latest sinks are the comparator's and
+- `clk_core` insertion misses at SS (354.2 ps against 350 on route-56r; 362.2 ps on
+  route-55r, 374.1 ps on release 1.2). The latest sinks are the comparator's and
   arbiter's registers on the comparator's ungated tap. The trees below the gates take up
   to five buffers where the budget has three levels, because without unit areas the
-  gates' flops lie over large parts of the core, and the register file's rows in the east
-  strip hang on a row tap 64 um away. The plan's unit areas missed setup by 147 ps and
-  would not route, because every exchange between areas ends in the reader's logic. Next:
-  a row tap among the strip's row gates, then a register at each end of the exchanges
-  between areas, and the areas.
-- The floorplan check's gate domain item is open for the same reason: 12 of 165 gates and
-  copies have a sink more than 100 um away on route-55r.
-- The design's own bench takes 66 s of the sign-off command's 40 on a quiet machine
+  gates' flops lie over large parts of the core. The plan's unit areas missed setup by
+  147 ps and would not route, because every exchange between areas ends in the reader's
+  logic. Next: a register at each end of the exchanges between areas, and the areas.
+- The floorplan check's gate domain item is open for the same reason: 11 of 162 gates and
+  copies have a sink more than 100 um away on route-56r.
+- The design's own bench takes 67 s of the sign-off command's 40 inside signoff-56r
   (bench_time), which slows the mutant and gate-level checks and CI.
 - The gate activity check cannot be part of the design's own bench, which the sign-off
   command forbids to reach inside the design, so under the release bars survivors 9 and
   102 stay survivors of the design's own bench (tb_gate_activity, mutant_survivors).
-  Survivors 10 and 22 cannot change an output, 28 was not traced, and 103 wants a test
-  that takes a high ODU's guarding protect copy out of multiframe.
+  Survivors 10 and 22 cannot change an output and 29 was not traced. Survivor 27, the
+  round step of a reader start whose paired request comes in the load's own cycle at
+  rank 0, is new with the start logic and wants a `start_window` pair placed so. With it
+  the design's own bench catches 25 of 30 mutants, one under the release bar. Control
+  survivor 103 wants a test that takes a high ODU's guarding protect copy out of
+  multiframe.
 - The `stop_request` case covers stops by switches, not the comparator's re-centre, and
   its catch rests on the pending-switch form (tb_stop_cases).
+- The case `start_window` places each pair's slots against the comparator's sweep of this
+  RTL, which no port shows, so a change of the sweep's timing can move the phases around
+  a reader's start that it covers without failing (tb_start_window).
+- CI took 1,532 s on the landing of commit d77adf9, over the 20-minute aim. The mutant
+  check, which repeats the bench's runs, is its longest step (ci_time).
 - The copy guard keeps copies of both sides' positions, at 2.9 points of utilization,
   because the locked testbench of release 1.2 could not judge the latency of 8 that an
   exchange of one ODU a request needs. The bench now can, so the next RTL change may
@@ -209,7 +209,7 @@ fails if any of them fails. `make signoff SIGNOFF_ARGS=--record` also renews
 runs/signoff.csv, against which the record check compares later runs. The sign-off command
 takes `--record` only in a run without the release bars, so a run with
 `SIGNOFF_ARGS=--release` follows on the commit that holds the renewed record. On this
-machine (15 cores) the whole command took 81 min from an empty `build/` for signoff-55r.
+machine (15 cores) the whole command took 77 min from an empty `build/` for signoff-56r.
 
 The test command, which `.ci/run` runs:
 
@@ -221,9 +221,5 @@ constraint that matches nothing, an illegal macro, an unconnected supply or a pl
 that will not route), equivalence of the placed netlist with the RTL, `signoff run --early`
 on the placed layout, the floorplan check with its failing case, and the count of bits
 between units on the synthesized netlist, with independent parts side by side. CI ran it
-in 1,142 s on the landing of commit 295fc4a, within the 20-minute aim; the mutant check,
-which repeats the bench's runs, is its longest step (bench_time).
-
-The listed miss, which fails on this RTL and is not one of the bench's runs:
-
-    BENCH_RUNS=+test=pair_49_late tests/run_bench.sh
+in 1,532 s on the landing of commit d77adf9, over the 20-minute aim; the mutant check,
+which repeats the bench's runs, is its longest step (bench_time, ci_time).
